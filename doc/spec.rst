@@ -1,0 +1,876 @@
+.. -----------------------------------------------------------------------------
+.. spec.rst : specification of the XPIC canceller block
+.. -----------------------------------------------------------------------------
+
+===============================================================================
+XPIC specification
+===============================================================================
+
+1 Design
+===============================================================================
+
+The XPIC block cancels cross-polar interference in the return link of a
+satellite hub burst demodulator. The hub receives each return beam on a
+horizontal (H) and a vertical (V) polarization, and the terminals on each
+polarization follow their own burst time plan. Depolarization leaks part of
+each polarization into the other. The block takes both channelizer sample
+streams, pairs every burst with the burst of the other polarization that it
+overlaps most, estimates the 2x2 channel from the two unique words (UW) and
+filters both bursts with a 2x2 MMSE filter of twelve half-symbol taps per path.
+The cleaned symbols go to the per-burst tracking stage with the burst's tag.
+
+The block, ``xpic``, is one flat level in the sky130 high-density cell library
+(sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It
+is planned at about 88,000 cells. No synthesis has run yet, so this is a
+planning figure.
+
+This specification and the interface specification (doc/interface.rst) are the
+documents that verification works from. The interface specification gives
+everything that is seen at the ports and registers. The reference model
+(model/xpic_model) gives the bit-exact arithmetic of the solve and the filter.
+Where the RTL differs from these documents, the documents hold.
+
+1.1 Lane count
+-------------------------------------------------------------------------------
+
+The lane count N is the package parameter ``xpic_pkg::LANES``. The filter has N
+complex lanes and the solve N/2. N is planned at 8 and is chosen after the
+first synthesis from 4, 6, 8 and 12, the even values in the statement's range
+that divide 48, so that the filter keeps time to switch between pairs
+(section 12). The chosen value is the one that brings the cell count nearest
+88,000 while the solve budget (section 12) and the outline cap (section 15)
+still hold. Every throughput figure below scales with N, and the value is read
+back in the VERSION register.
+
+2 Units and pipeline
+===============================================================================
+
+Data flows from the west edge to the east edge. A pair record moves from the
+aligner to the solve and on to the filter, and the solve works one pair ahead
+of the filter. The units and their clock-gating regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Unit
+     - Region
+     - Function
+   * - u_capture
+     - capture
+     - Two sample FIFOs from clk_smp to clk_core with Gray-coded pointers, the
+       sample time base, and the writes into the eight capture banks.
+   * - u_aligner
+     - capture
+     - Descriptor queues, the decision rule of section 9, and the pair queue.
+   * - u_solve
+     - solve
+     - N/2 complex multiply-accumulate lanes, a reciprocal square root and a
+       sequencer. It correlates the unique words, applies the stored
+       least-squares (LS) correction, forms the MMSE system, factors it by
+       Cholesky and runs the substitutions. It owns the LS and Cholesky banks.
+   * - u_filter
+     - filter
+     - N complex lanes, sample windows and double-buffered taps (48 complex).
+       It owns the read ports of the capture banks and serves the solve's UW
+       reads through them.
+   * - u_output
+     - output
+     - Symbol formatting, burst tags and a skid buffer on the symbol port.
+   * - u_apb
+     - pclk and always-on clk_core
+     - APB slave, register file, counters' read path and the window onto the
+       shadow LS table.
+   * - u_clocks
+     - always-on
+     - Regional enable registers, regional clock gates and reset
+       synchronizers.
+
+3 Parameters and data formats
+===============================================================================
+
+The package ``xpic_pkg`` holds the parameters and formats below. The port-level
+formats (sample word, descriptor, symbol word, tag) are given bit by bit in the
+interface specification, sections 2 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Name
+     - Value
+     - Meaning
+   * - LANES
+     - 8
+     - N, the filter's complex lanes
+   * - SOLVE_LANES
+     - LANES/2
+     - the solve's complex lanes
+   * - SAMPLE_W
+     - 12
+     - bits of I and of Q of a sample, two's complement
+   * - RING
+     - 2048
+     - samples per polarization held in the capture ring
+   * - TIME_W
+     - 32
+     - width of the continuous sample index, compared modulo 2^32
+   * - TAP
+     - {re[15:0], im[15:0]}
+     - one complex tap in Q2.13 (value = integer / 2^13)
+   * - TAPS
+     - 48
+     - taps per pair, index = out_pol * 24 + in_pol * 12 + t, with pol 0 = H,
+       pol 1 = V and t = 0 to 11
+   * - WIN_OFFSET
+     - -4
+     - sample offset of tap 0 (see below)
+   * - UW_LEN
+     - 64
+     - QPSK unique-word symbols at the start of every burst
+   * - DECIDE
+     - 448
+     - symbols after a burst's start at which the aligner decides it
+   * - DESC_LEAD
+     - 576
+     - symbols by which a descriptor must lead its burst's start
+
+A burst carries two samples per symbol, and symbol k of a burst that starts at
+continuous sample index s lies at s + 2k. Output symbol k of burst p, which
+starts at s_p, is::
+
+   y[k] = sum over in_pol and t of tap[out_pol * 24 + in_pol * 12 + t] * x_in_pol[s_p + 2k + t - 4]
+
+so both inputs are read at the output burst's own sample times, and each path
+spans twelve samples from two symbols before symbol k to 3.5 symbols after it.
+Rounding and saturation of the products and of the output symbol are those of
+the reference model.
+
+4 Clocks and modes
+===============================================================================
+
+The block has three clocks, which are mutually asynchronous in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 34 20
+
+   * - Clock
+     - Frequency
+     - Period (ns)
+     - Source
+     - Pin side
+   * - clk_core
+     - 106.25 MHz
+     - 9.4118
+     - chip clock generator
+     - north
+   * - clk_smp
+     - 76.8 MHz
+     - 13.0209
+     - channelizer output clock
+     - west
+   * - pclk
+     - 50 MHz
+     - 20.0
+     - APB clock
+     - north
+
+Two timing modes are signed off. In ``func`` the ports scan_en and scan_mode
+are held at 0. In ``shift`` both are held at 1 and all three clock ports carry
+the chip's 25 MHz test clock as one synchronous group, the functional resets
+are held inactive, and scan_mode bypasses the reset synchronizers. Setup
+uncertainty is 3% of each period (0.283 ns on clk_core, 0.391 ns on clk_smp,
+0.6 ns on pclk, 1.2 ns in shift) and hold uncertainty 50 ps.
+
+5 Resets
+===============================================================================
+
+Each clock domain has its own active-low reset port (rst_core_n, rst_smp_n,
+rst_apb_n). A reset is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The logic of the domain therefore
+leaves reset at the second or third rising edge of its clock after the port
+rises, depending on where the release falls against the synchronizer's first
+stage.
+
+5.1 Minimum lengths
+-------------------------------------------------------------------------------
+
+A reset must hold long enough for every domain it reaches to see it, drop the
+transfer in flight and settle its handshakes. Each reset reaches its own domain
+directly and the other domains through a synchronized "peer in reset" flag,
+which takes up to three edges of the receiving clock. A toggle handshake still
+in flight needs up to three further edges to settle. Sixteen periods of the
+slowest clock reached cover these six edges with more than twice that in hand.
+The resulting figures are the specification's minimum lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 24 26
+
+   * - Reset
+     - Clocks reached
+     - Slowest period (ns)
+     - Minimum length (ns)
+   * - rst_core_n
+     - clk_core, pclk, clk_smp
+     - 20.0 (pclk)
+     - 320
+   * - rst_smp_n
+     - clk_smp, clk_core
+     - 13.0209 (clk_smp)
+     - 210
+   * - rst_apb_n
+     - pclk, clk_core, clk_smp
+     - 20.0 (pclk)
+     - 320
+
+A pulse shorter than its minimum length asserts the logic of its own domain,
+but the outcome in the other domains is then not specified.
+
+5.2 Reset of one domain alone
+-------------------------------------------------------------------------------
+
+A reset of one domain alone leaves the other domains running. They learn of it
+through the synchronized flag, drop the transfer in flight and resume at the
+next burst or APB access. No port accepts a transfer while the logic behind it
+is in reset. The outcome of each reset alone is summarized below, and the
+interface specification, section 8, gives what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Outcome
+   * - rst_smp_n
+     - The sample FIFOs are emptied and samples are lost until release. The
+       time base is lost (section 8), so every queued descriptor and pair is
+       flushed and counted, the solve abandons its pair, a burst already
+       started on the symbol port ends with a last beat and the drop flag, and
+       a burst not yet started is dropped. STATUS.smp_in_reset is 1 for the
+       duration. Processing resumes once both streams have shown a frame mark.
+   * - rst_core_n
+     - Every clk_core register returns to its reset value, the configuration
+       registers and counters included. Output valids and desc_*_ready are low,
+       so a burst in flight on the symbol port stops without a last beat. APB
+       accesses end with apb_slverr. Both LS tables become invalid
+       (section 7.6), the time base is lost and CTRL.enable is 0. Software must
+       configure the block, load and swap a table, and set CTRL.enable again.
+   * - rst_apb_n
+     - The pclk side of the APB slave is reset and apb_ready is low. A register
+       or window access in flight takes effect entirely or not at all. The
+       registers, which live on the clk_core side, keep their values, and the
+       datapath goes on without interruption.
+
+6 Clock-gating regions
+===============================================================================
+
+clk_core feeds four gated regions and an always-on branch. Each region has one
+regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en) driven
+directly by its registered enable ``region_on[r]``, which takes the region's
+wake term at every edge and resets to 0. The wake terms are below. Every wake
+term also includes clear_req, the 8-cycle level that clears the counters, so
+that every counter sees the clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Index
+     - Region
+     - Wake term
+   * - 0
+     - capture
+     - cfg_enable, desc_h_valid, desc_v_valid, capture_busy, aligner_busy
+   * - 1
+     - solve
+     - pair_valid, ls_req, swap_req, solve_busy
+   * - 2
+     - filter
+     - tap_valid, commit_valid, bank_rd_req, filter_busy
+   * - 3
+     - output
+     - flt_valid, output_busy
+
+A wake term that rises before edge k sets region_on at edge k+1, the gate's
+latch opens in the following low phase, and the first gated edge is k+2. The
+region therefore clocks within two edges after its wake rises. Three rules
+make this safe. Every ready that a gated unit drives is ANDed with its own
+region_on, so a region accepts nothing on an edge it does not see. A unit's
+busy output is high while it holds work or any of its output valids is high,
+so a sender never stops with a valid raised. Requests into a region are held
+until accepted and are never pulses.
+
+The always-on branch holds u_clocks and the clk_core side of u_apb. The
+synthesis-inferred local gates inside the regions are ``sdlclkp`` cells with
+the test enable on scan_en as well. At least 85% of clk_core flops sit behind a
+clock gate.
+
+7 Memories
+===============================================================================
+
+7.1 Arrangement
+-------------------------------------------------------------------------------
+
+All twelve memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+(683.1 um x 416.5 um, 512 words of 32 bits, one read-write and one read port),
+each behind the wrapper ``xpic_sram`` and clocked by clk_core only. Each port
+has one owner region, and a request from another unit raises the owner's wake
+and waits for it. The use of each instance is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Instances
+     - Content
+     - Port 0 (owner)
+     - Port 1 (owner)
+   * - bank_h0 to bank_h3
+     - H sample ring
+     - capture writes (capture)
+     - filter reads, solve UW reads served by the filter (filter)
+   * - bank_v0 to bank_v3
+     - V sample ring
+     - capture writes (capture)
+     - filter reads, solve UW reads served by the filter (filter)
+   * - ls0, ls1
+     - LS tables, active and shadow
+     - solve reads the active table, APB reads and writes the shadow (solve)
+     - unused, clk1 tied low
+   * - chol0, chol1
+     - MMSE system and Cholesky factor
+     - solve (solve)
+     - solve (solve)
+
+7.2 Access timing
+-------------------------------------------------------------------------------
+
+A read whose enable is high at rising edge k gives its data from edge k+1,
+because the macro drives dout after the falling edge and the wrapper's register
+takes it at the next rising edge with nothing between the pin and the register.
+A unit that drives the address from a register therefore sees the data two
+cycles later. The data holds until the port's next read. A write with enable
+and write enable high at edge k writes the data under the byte mask. No port
+reads an address in the cycle in which the other port writes it. On the
+capture banks this is guaranteed by the overrun check of section 13, which cuts
+a burst before the capture writes over a sample that the burst still needs.
+
+7.3 Capture bank word and ring address
+-------------------------------------------------------------------------------
+
+Each polarization's ring holds 2,048 samples in four banks of 512 words, which
+is 1,024 symbols or about two 512-symbol bursts. A sample of continuous index i
+is stored in bank i mod 4 at word (i mod 2048) / 4, that is bank = i[1:0] and
+word = i[10:2]. Four consecutive samples thus lie in one word address across
+the four banks and are read in one cycle. The bank word is laid out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 31:24
+     - 0
+   * - 23:12
+     - I, two's complement
+   * - 11:0
+     - Q, two's complement
+
+7.4 LS table layout
+-------------------------------------------------------------------------------
+
+One LS table fills one macro and serves the four UW pairs. UW pair u (0 to 3)
+occupies the 128 words from u * 128. Matrices are stored row-major, one complex
+coefficient a word. UW symbols are QPSK at two bits a symbol and sixteen
+symbols a word, with symbol j of a word in bits 2j+1 (sign of I) and 2j (sign
+of Q), where 0 stands for +1 and 1 for -1. The section of one UW pair is laid
+out as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word (from u * 128)
+     - Content
+   * - 0 to 63
+     - joint 8x8 correction of the UW pair
+   * - 64 to 79
+     - 4x4 correction of the H unique word alone
+   * - 80 to 95
+     - 4x4 correction of the V unique word alone
+   * - 96 to 99
+     - H unique-word symbols, symbols 0 to 15 in word 96
+   * - 100 to 103
+     - V unique-word symbols, symbols 0 to 15 in word 100
+   * - 104 to 127
+     - reserved, not read
+
+7.5 Coefficient and Cholesky word formats (open)
+-------------------------------------------------------------------------------
+
+The fixed-point format of the LS coefficients, of the MMSE system and Cholesky
+factor in chol0 and chol1, and of the NOISE register is set by the solve's
+precision study, which has not been made yet. What is decided is that a
+coefficient takes one 32-bit word as a complex value, that the tables are built
+by the reference model's table generator, and that the tap output format is
+Q2.13 (section 3). This section will give the formats when the study is done.
+
+7.6 Table state and swap
+-------------------------------------------------------------------------------
+
+One LS macro holds the active table, which the solve reads, and the other holds
+the shadow table, which software loads through LS_WINDOW. The shadow table is
+always the one that is not active. After rst_core_n, ls0 is active and both
+tables are invalid (STATUS.table_valid = 0), because a core reset can fall in
+the middle of a load. While the active table is invalid, every burst is dropped
+and counted in CNT_NOTABLE. A swap makes the shadow table active and marks it
+valid. It takes effect at once when no pair is being solved, and otherwise at
+the end of the pair in progress, which uses one table from its start to its
+end.
+
+8 Time base and descriptor handling
+===============================================================================
+
+Descriptor start times count samples from the channelizer's frame mark
+(smp_frame). The capture turns them into one continuous 32-bit sample index
+that the aligner, the solve and the filter all use.
+
+Each stream counts samples from its frame marks. The time base becomes valid
+once both streams have shown a frame mark since it was last lost. The
+continuous index of a stream counts the samples written since the first mark
+after that point, and since both streams start at sample 0 of the same frame,
+their indices agree. The block's 2-bit frame count starts at 0 at that mark and
+steps at each H mark. frame_base is the continuous index of the current frame's
+H mark.
+
+A descriptor's 24-bit start counts from the mark of the frame named by its
+2-bit frame field f. On receipt it is compared with the frame count c and
+converted as below. FRAME_LEN is the register of that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - (f - c) mod 4
+     - Frame
+     - Continuous start
+   * - 0
+     - current
+     - frame_base + start
+   * - 1
+     - next
+     - frame_base + FRAME_LEN + start
+   * - 3
+     - previous
+     - frame_base - FRAME_LEN + start
+   * - 2
+     - none
+     - dropped and counted in CNT_NOTIME
+
+The time base is lost on a reset of clk_smp or clk_core logic, when CTRL.enable
+is cleared, and when a frame mark on either stream lies at a distance from that
+stream's previous mark that differs from a nonzero FRAME_LEN. A loss sets
+STATUS.time_lost and clears STATUS.time_valid. On a loss the aligner flushes
+every queued descriptor and pair and counts them in CNT_FLUSH, the solve
+abandons its pair, the filter ends a burst already started on the symbol port
+with a last beat and the drop flag and drops a burst not yet started.
+Descriptors received while the time base is invalid are accepted, dropped and
+counted in CNT_NOTIME.
+
+FRAME_LEN is taken at each H frame mark and applies to the frame that the mark
+starts. It sets the expected distance to the next mark and converts the
+descriptors received during that frame. A value of 0 turns the distance check
+off.
+
+9 Aligner decision rule
+===============================================================================
+
+Every burst is decided once, at its start plus 448 symbols, against the
+descriptors already received. Bursts are decided in start order, and a tie
+between an H and a V burst that start together goes to H first. At its decision
+the burst's candidate is the undecided burst of the other polarization that
+overlaps it most, with any overlap counting (offsets up to 511 symbols). Ties
+go to the earlier start and then to H. The burst pairs with its candidate only
+if no other known undecided burst of its own polarization overlaps the
+candidate more. Otherwise it is processed alone and the candidate stays
+undecided. A burst that overlaps no undecided burst is processed alone. Pairs
+and alone bursts enter the pair queue in decision order, and the output keeps
+that order.
+
+The descriptor lead of 576 symbols makes every rival known at decision time.
+A burst b of its own polarization that could overlap the candidate c more must
+start before c ends, so no later than b0 + 511 + 511 = b0 + 1,022 symbols,
+where b0 is the start of the burst being decided. Its descriptor arrives at the
+latest 576 symbols before its start, that is by b0 + 446, which is before the
+decision at b0 + 448. The same bound holds for the candidate itself.
+
+A descriptor that arrives after its own decision time is processed alone if
+its samples are still intact in the ring, that is if its start is at least
+the write index less 2,048 samples plus the aligner's margin. Otherwise it is
+dropped and counted in CNT_LATE.
+
+The example below shows the rule on two plans whose bursts are all 512 symbols
+long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Burst
+     - Decided at
+     - Candidate
+     - Outcome
+   * - H0
+     - 448
+     - V0 (overlap 112)
+     - H1 overlaps V0 by 400, which is more, so H0 is processed alone.
+   * - V0
+     - 848
+     - H1 (overlap 400)
+     - V1 overlaps H1 by 112 only, so V0 pairs with H1 (offset 112).
+   * - H1
+     - 960
+     - none
+     - already decided with V0
+   * - V1
+     - 1,360
+     - the next H burst, if any
+     - decided by the same rule
+
+10 Tap solve
+===============================================================================
+
+For each pair the solve reads both unique words from the capture banks,
+correlates each received polarization against the UW symbols of the table and
+multiplies the correlations by the stored LS correction. This gives the 2x2
+channel with four half-symbol taps per path. The pair is aligned when both
+bursts are present, start at the same sample and use the same UW pair index. An
+aligned pair uses the joint 8x8 correction of its UW pair. Every other pair,
+offset or alone, uses the 4x4 correction of each transmitter's own unique word,
+because the joint correction assumes both unique words in the same samples.
+
+The solve then forms the 24x24 MMSE system, regularized by NOISE, factors it by
+Cholesky with the reciprocal square root, and runs a forward and a back
+substitution for each output polarization. The result is twelve half-symbol
+taps per path, 48 taps in all, which are loaded into the filter's shadow tap
+set and committed with the pair record. An alone burst uses a 12x12
+direct-path system, and its cross taps and the other output's taps are 0.
+
+NOISE is taken when the solve starts a pair, so a write takes effect at the
+next pair. The solve uses the table that is active when it starts the pair.
+
+11 Filter and output
+===============================================================================
+
+The filter applies the committed 48 taps to both rings, N complex MACs per
+cycle, following the equation of section 3. It holds two tap sets, so the next
+pair's taps load behind the running pair. The output unit formats the symbols,
+attaches the tags and feeds the symbol port through a skid buffer. The beat
+rule, beat order and tag format are given in the interface specification,
+section 4.
+
+12 Throughput and latency
+===============================================================================
+
+12.1 Filter and switching time
+-------------------------------------------------------------------------------
+
+A paired symbol needs 2 outputs x 2 inputs x 12 taps = 48 complex MACs. A
+512-symbol pair thus costs 24,576 MACs, or 24,576/N lane cycles. The sustained
+target of one pair per 25,600/N clk_core cycles leaves 1,024/N cycles between
+pairs for switching. An alone burst needs 12 MACs a symbol, 12/N cycles rounded
+up, so two alone bursts cost less than one pair.
+
+At the rated input of 2N Msym/s a 512-symbol burst lasts 256/N us, which is
+256/N x 106.25 = 27,200/N clk_core cycles. The target is 25,600/27,200 = 94%
+of that, which leaves 6% in hand. The figures for each allowed N are below, rounded down where the figure
+is a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (clk_core cycles)
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - filter cycles per paired symbol, 48/N
+     - 12
+     - 8
+     - 6
+     - 4
+   * - filter cycles per alone symbol, 12/N rounded up
+     - 3
+     - 2
+     - 2
+     - 1
+   * - filter cycles per pair, 24,576/N
+     - 6,144
+     - 4,096
+     - 3,072
+     - 2,048
+   * - target per pair, 25,600/N
+     - 6,400
+     - 4,266
+     - 3,200
+     - 2,133
+   * - switching time, 1,024/N
+     - 256
+     - 170
+     - 128
+     - 85
+   * - rated input per pair, 27,200/N
+     - 6,800
+     - 4,533
+     - 3,400
+     - 2,267
+   * - solve budget, 19,125/N
+     - 4,781
+     - 3,187
+     - 2,390
+     - 1,593
+
+The sample rate per polarization at the rated input is 4N Msample/s, at most
+48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
+and clk_core drains at one sample a cycle per stream.
+
+The testbench's workload run drives back-to-back 512-symbol pairs on both
+polarizations at one pair per 25,400/N cycles for at least eight pairs and
+measures the mean number of clk_core cycles between the last beats of
+consecutive pairs. The goal is that figure times N at most 25,600.
+
+12.2 Solve latency
+-------------------------------------------------------------------------------
+
+The solve latency is counted from the later of the pair's acceptance and the
+capture of the last sample of the later unique word, to the commit of the 48
+taps. It must stay within 360 symbol periods at the rated input. One symbol
+period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
+is 360 x 53.125/N = 19,125/N cycles, 2,390 at N = 8. The cycle model
+(model/solve_cycles.py) counts the figure from the memory ports and the
+dependencies, and this section will carry its result with the run that made it.
+
+The operation count gives an estimate. A pair needs about 7,000 complex MACs
+(1,024 for the UW correlation, 128 for the LS correction, 2,400 to form the
+system, 2,300 for the Cholesky factor and 1,150 for the substitutions) and about
+24 x 20 = 480 cycles of dependent reciprocal square root latency. With the N/2
+lanes fully fed this is 7,000/(N/2) + 480 cycles, 2,230 at N = 8 against the
+budget of 2,390, but 1,647 at N = 12 against 1,593. N = 12 therefore
+needs a faster solve than this estimate, besides the outline cap of
+section 15. The Cholesky banks give two
+complex accesses a cycle, so pivot rows are held in registers to feed the
+lanes.
+
+13 Ring budget and overrun
+===============================================================================
+
+The ring holds 1,024 symbols per polarization. A pair's processing starts when
+the later burst's unique word has been captured and the pair has been decided,
+and the filter then streams behind the capture. At the filter's first symbol
+the oldest sample still needed is that of the earlier burst's first window.
+Its age is the sum of the terms below, taken at their largest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term
+     - Symbols
+   * - pair offset
+     - 511
+   * - later burst's unique word
+     - 64
+   * - solve latency
+     - 360
+   * - filter window
+     - 6
+   * - total
+     - 941
+
+This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
+stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
+in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (5 us
+and 531 cycles at N = 8). Once it starts, the filter runs faster than the input (48/N cycles a
+symbol against 53.125/N), so the margin does not shrink further without a
+stall. The interface specification, section 4.5, states the stall rule at the
+port.
+
+The capture write index is compared in every cycle with the oldest index that
+each queued or running burst needs. A burst that is overtaken before it starts
+is dropped, and a burst overtaken while it is sent ends early with a last beat
+and the drop flag. Both are counted in CNT_OVERRUN. Every symbol sent
+before the cut was computed from intact samples.
+
+14 Timing budgets
+===============================================================================
+
+Every path, scan flops, clock gates, OCV and uncertainty included, must reach
+placed slack within 5% of the clk_core period before the RTL is taken further.
+The budgets below are those that the plan depends on. Figures that rest on the
+memory's typical-only timing model are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Path
+     - Budget at ss, 1.60 V, 100 C
+   * - SRAM dout to its register
+     - Half a period (4.71 ns) less the macro's output delay after the falling
+       edge (0.58 ns, the typical 0.53 ns derated 10%), uncertainty, skew, OCV
+       and setup leaves about 2.6 ns (estimate). The dout pin's 27.6 fF limit
+       bounds the wire, so the register is placed within 100 um of its pin.
+   * - Regional gate enable
+     - Launched at the late flop clock (3.5 to 4.0 ns) and captured at the
+       gate's early clock pin (about 2 ns), which leaves about 6 ns for a
+       direct wire. Nothing sits between the enable register and the gate.
+   * - Solve lane accumulate
+     - A 40-bit complex add in one cycle, fed by a registered product from a
+       multiplier pipelined over two stages.
+   * - Clock-domain crossings
+     - Bounded to 9.4 ns of data path with clock latency ignored. Hold is not
+       checked on the crossings, whose receivers are synchronizers or
+       handshakes.
+   * - Ports
+     - The external delays of the interface specification, section 1, counted
+       from the mean clock arrival at the block's registers.
+
+The SRAM address and mask pins carry a 0.04 ns slew limit that no cell of the
+library meets. They are listed as a macro pin exception with that reason.
+
+15 Floorplan and power
+===============================================================================
+
+15.1 Outline and utilization
+-------------------------------------------------------------------------------
+
+The outline is near-square and is set at RTL freeze from 55% standard-cell
+utilization. Utilization is the area of placed standard cells, taps included,
+at the start of placement, over the placeable area. The placeable area is the
+core less the macros, their 10 um halos and the routing channels, which are
+hard placement blockages apart from the strips that hold each memory's dout
+registers. Every macro face carries pins, so the channels cost more area than
+the statement's estimate of 5.7 mm2 allowed. The sizes below follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - twelve macros, 683.1 um x 416.5 um
+     - 3.41 mm2
+   * - their 10 um halos
+     - 0.27 mm2
+   * - cells at 88,000 (statement's estimate, about 1.0 mm2) over 55%
+     - 1.82 mm2 placeable
+   * - trial outline, 2,600 um square
+     - 6.76 mm2
+   * - left for channels and edge strips at the trial outline
+     - 1.26 mm2
+   * - cap set at freeze, 2,645 um square
+     - 7.0 mm2
+
+About 50,000 of the planned cells are lane logic that scales with N. At N = 12
+they add about 25,000 cells, some 0.28 mm2 of cells and 0.52 mm2 of placeable
+area, which exceeds the 0.24 mm2 between the trial outline and the cap. The cap
+therefore bounds N to 8 or below unless the arrangement changes.
+
+15.2 Arrangement
+-------------------------------------------------------------------------------
+
+The first floorplan has three horizontal bands. The south band holds two rows
+of three macros, with bank_h0 to bank_h3 in the two western columns and ls0 and
+ls1 in the eastern column. The north band mirrors it with bank_v0 to bank_v3,
+chol0 and chol1. Each band is 2 x 416.5 + 60 = 893 um tall, which leaves
+814 um at the trial outline, of which about 700 um forms the middle band after
+room at the core edges for the outer rows' pins. The middle band and the strips
+west and east of the macro columns carry the datapath from west to east. The
+capture and aligner sit at the west pins, the filter lanes between the capture
+banks, the solve lanes between the LS and Cholesky banks, and the output unit
+at the east pins. Each macro is turned so that its busier port faces the middle
+band, with channels of at least 60 um between macros. Pin faces are taken from
+the macro's LEF by query, because every face carries pins (the read port's
+address bits 7 and 8 lie on the south face). Congestion at the channel mouths
+is judged at global routing, and the arrangement is revised there if it fails.
+
+15.3 Layers and power grid
+-------------------------------------------------------------------------------
+
+Signals route on met1 to met4. Power uses met1 rails, vertical met4 straps and
+horizontal met5 straps, which also cross the macros and join their met4 supply
+pins. The grid is fed at both ends of each met5 strap on the west and east
+edges, and those points are the sources of the static IR-drop analysis. Static
+IR drop stays within 3% per rail, counting 5 mW per SRAM (60 mW for the
+twelve).
+
+16 Clock structure
+===============================================================================
+
+clk_core enters at the north edge and runs down a planned trunk through the
+channel between the north macro columns to the middle band. There it splits to
+the four regional gates, each placed at its region's centroid. The local gates
+sit below them, and the SRAM clock pins hang on their region's leaf tree. The
+always-on branch (enable registers, reset and crossing synchronizers) is
+balanced to the same arrival with delay cells. The targets below are measured
+by the project's own script on the signed-off database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Target
+     - Value
+     - Corner
+   * - insertion delay at every flop and clocked SRAM pin
+     - 3.5 to 4.0 ns
+     - ss, ff reported
+   * - skew, gates included
+     - 0.6 ns
+     - ss and ff
+   * - flops behind a clock gate
+     - at least 85% of clk_core flops
+     - netlist
+   * - enable slack at each regional gate
+     - not negative
+     - ss and ff, both modes
+   * - region clocks after its wake rises
+     - within two edges
+     - testbench assertion
+
+The insertion window is a slow-corner figure. It matches the channelizer and
+tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
+tree cells are 2.1 to 2.8 times faster at ff (clkbuf_16 0.342 ns against
+0.162 ns, sdlclkp_4 0.459 ns against 0.188 ns), so no tree can sit inside one
+window at both corners. The ff insertion delay is reported beside the ss
+figure, and by the cells' ratio it is expected near 1.3 to 1.9 ns (estimate).
+The tied clk1 pins of ls0 and ls1 carry no clock and are left out of the
+insertion target.
+
+17 Design for test
+===============================================================================
+
+Every flop is a scan flop. The flops are stitched into eight chains whose
+lengths differ by at most one, ordered by placement after the first global
+placement, between scan_in[7:0] and scan_out[7:0] on the south edge. A chain
+that changes clock domain passes through a lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``). No chain ends on the first stage of a
+synchronizer. Every clock gate, regional and local, is an ``sdlclkp`` cell with
+its test enable on scan_en, so no gate stops a chain in shift mode. scan_mode
+bypasses the reset synchronizers so that the resets are controlled from their
+ports. Shift runs at 25 MHz, and the scan ports' 16 ns budget is 40% of the
+shift period, left for the tester and the chip's scan routing. A shift
+simulation flushes a pattern through every chain of the routed netlist.
+
+18 Status
+===============================================================================
+
+No synthesis, layout, simulation or cycle-model run has been made yet. Every
+figure in this document is a target, a derivation from the formats and clock
+rates above, or a marked estimate. Figures from runs will be added with the
+commit of the run that made them.
