@@ -1,0 +1,197 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst : notes for placing XPIC in the chip
+.. -----------------------------------------------------------------------------
+
+===============================================================================
+XPIC integration notes
+===============================================================================
+
+1 Block
+===============================================================================
+
+XPIC is one flat hard block in the sky130 high-density library
+(sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+inside it. The chip carries one instance. Its ports, registers and reset
+behaviour are given in the interface specification (doc/interface.rst), and
+its function, floorplan and clocking in the specification (doc/spec.rst).
+
+The outline is near-square and is set at RTL freeze from 55% standard-cell
+utilization. Trial layouts use a 2,600 um square (6.76 mm2). The outline set
+at freeze stays within 7 mm2, a square of at most 2,645 um. Inside the block,
+signals route on met1 to met4 and power on met4 and met5. No outline has been
+frozen yet, so the LEF is not available.
+
+2 Pin sides
+===============================================================================
+
+The pins are placed on the edge that faces their partner in the chip, as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Edge
+     - Partner
+     - Pins
+   * - west
+     - channelizer
+     - clk_smp, rst_smp_n, smp_*, desc_h_*, desc_v_*
+   * - east
+     - burst tracking
+     - sym_h_*, sym_v_*, sym_ready
+   * - north
+     - clock generator, APB bridge, reset control
+     - clk_core, pclk, rst_core_n, rst_apb_n, apb_*
+   * - south
+     - chip scan controller
+     - scan_in[7:0], scan_out[7:0], scan_en, scan_mode
+   * - west and east
+     - chip power grid
+     - VPWR and VGND at the ends of the met5 straps
+
+3 Clocks
+===============================================================================
+
+The block takes three functional clocks, which are asynchronous to each other,
+and the chip's test clock in shift mode. Their sources are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 38 34
+
+   * - Clock
+     - Frequency
+     - Source
+     - Notes
+   * - clk_core
+     - 106.25 MHz
+     - chip clock generator
+     - insertion delay 3.5 to 4.0 ns at ss
+   * - clk_smp
+     - 76.8 MHz
+     - channelizer output clock
+     - asynchronous to clk_core
+   * - pclk
+     - 50 MHz
+     - APB bus clock
+     - asynchronous to clk_core
+   * - test clock
+     - 25 MHz
+     - chip scan controller
+     - drives all three clock pins in shift mode
+
+The clk_core insertion delay from the block's pin to every flop and every
+clocked SRAM pin is held from 3.5 to 4.0 ns at the ss corner (1.60 V, 100 C),
+with a skew of at most 0.6 ns. This matches the channelizer and tracking
+neighbours, whose trees are near 4 ns at the same corner, so the chip can feed
+all three from one balanced point and the port budgets hold. At ff the tree cells are
+2.1 to 2.8 times faster, and the block reports its ff insertion delay rather than
+holding it in the window. The chip's tree should therefore balance the
+neighbours against the block at ss and check the ff spread in its own timing.
+No clock tree has been built yet, so neither figure exists.
+
+The port budgets count from the mean clock arrival at the block's registers.
+They are given per port in the interface specification, section 1. In shift
+mode the chip must route its test clock to clk_core, clk_smp and pclk, which
+the block's shift constraints treat as one synchronous clock.
+
+4 Resets
+===============================================================================
+
+Each reset is active low, is asserted asynchronously and is released through a
+synchronizer inside the block. The resets may be asserted and released in any
+order, alone or together, and need no sequencing between them. Each must be
+held low for at least the length below while every clock it reaches is
+running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Clocks reached
+     - Minimum length (ns)
+   * - rst_core_n
+     - clk_core, pclk, clk_smp
+     - 320
+   * - rst_smp_n
+     - clk_smp, clk_core
+     - 210
+   * - rst_apb_n
+     - pclk, clk_core, clk_smp
+     - 320
+
+At power-on the three resets should be held together for at least 320 ns after
+all three clocks run. Software then waits 100 ns before its first register
+access and runs the bring-up of the interface specification, section 7. In
+shift mode the chip must hold the three resets high, and scan_mode bypasses
+the block's reset synchronizers. A reset of one domain alone is allowed in
+operation, and its outcome is given in the interface specification,
+section 8.
+
+5 Power
+===============================================================================
+
+The block has one supply, VPWR, and one ground, VGND. Its grid uses met1
+rails, vertical met4 straps and horizontal met5 straps, which also cross the
+macros and join their met4 supply pins. The grid is fed at both ends of every
+met5 strap, on the west and east edges, and the chip grid must connect every
+one of these ends.
+
+Static IR drop inside the block stays within 3% per rail, measured from the
+met5 feed points and counting 5 mW per SRAM (60 mW for the twelve) with the
+cells' power at the activity of the workload run. Drops in series add, so the
+chip's own limit for a rail is shared between the levels. The chip grid may
+drop, up to the block's feed points, no more than the chip's limit less the
+block's 3%. No IR-drop analysis has run yet.
+
+6 Scan
+===============================================================================
+
+Every flop of the block is a scan flop, stitched into eight chains whose
+lengths differ by at most one. Chain i runs from scan_in[i] to scan_out[i].
+Chains that change clock domain pass through a lockup latch inside the block,
+so the chip can shift all eight from its one test clock. Shift runs at 25 MHz
+with scan_en and scan_mode at 1, and every functional reset held high. The
+scan ports' budget is 16 ns on each side of the 40 ns shift period, which
+leaves 40% of it to the tester and the chip's scan routing. In functional
+operation scan_en and scan_mode must be 0. The chain lengths are given with the
+netlist once the chains are stitched.
+
+7 Hand-off views
+===============================================================================
+
+The Makefile builds the views below from the signed-off database. Every view
+is built from the repository, and none is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - the layout, macros merged
+   * - LEF
+     - outline, pins with their layers and sides, obstructions
+   * - Liberty
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - netlist
+     - the routed netlist with scan chains, in Verilog
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - constraints for the func mode and for the shift mode
+
+The SRAM macros come with a typical-only timing model. Every path through a
+macro in the ss and ff Liberty views rests on that model, so those arcs are
+estimates. The specification, section 14, gives the read budget that depends
+on it.
+
+8 Status
+===============================================================================
+
+No synthesis, layout or sign-off run has been made yet. The figures above are
+the specification's targets, and measured figures will be added with the
+commit of the run that made them.
