@@ -1,0 +1,308 @@
+// -----------------------------------------------------------------------------
+// xpic_apb_regs.sv : register file on the clk_core side of APB
+// -----------------------------------------------------------------------------
+
+module xpic_apb_regs
+  import xpic_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        rst_apb_n,
+
+  input  logic        request_toggle,
+  input  logic [9:0]  request_word,
+  input  logic        request_write,
+  input  logic [31:0] request_wdata,
+  output logic        ack_toggle,
+  output logic [31:0] response_data,
+
+  output logic        cfg_enable,
+  output logic [23:0] cfg_frame_len,
+  output logic [15:0] cfg_noise,
+  output logic        clear_req,
+
+  output logic        ls_req,
+  output logic        ls_write,
+  output logic [8:0]  ls_word,
+  output logic [31:0] ls_wdata_apb,
+  input  logic        ls_done,
+  input  logic [31:0] ls_rdata_apb,
+
+  output logic        swap_req,
+  input  logic        swap_ack,
+  input  logic        table_valid,
+  input  logic        active_table,
+
+  input  logic        time_valid,
+  input  logic        time_lost,
+  input  logic [3:0]  region_on,
+  input  logic        sts_smp_in_reset,
+
+  input  logic [15:0] cnt_pairs,
+  input  logic [15:0] cnt_alone,
+  input  logic [15:0] cnt_late,
+  input  logic [15:0] cnt_overrun_queued,
+  input  logic [15:0] cnt_overrun_solve,
+  input  logic [15:0] cnt_overrun,
+  input  logic [15:0] cnt_notime,
+  input  logic [15:0] cnt_badframe,
+  input  logic [15:0] cnt_notable,
+  input  logic [15:0] cnt_flush,
+  input  logic [15:0] cnt_fifo_overflow
+);
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE      = 32'h5850_4943;
+  localparam logic [31:0] VERSION_VALUE = {8'h00, 8'(LANES), 16'h0100};
+
+  localparam logic [3:0] WORD_ID          = 4'h0;
+  localparam logic [3:0] WORD_VERSION     = 4'h1;
+  localparam logic [3:0] WORD_CTRL        = 4'h2;
+  localparam logic [3:0] WORD_STATUS      = 4'h3;
+  localparam logic [3:0] WORD_FRAME_LEN   = 4'h4;
+  localparam logic [3:0] WORD_NOISE       = 4'h5;
+  localparam logic [3:0] WORD_CNT_PAIRS   = 4'h8;
+  localparam logic [3:0] WORD_CNT_ALONE   = 4'h9;
+  localparam logic [3:0] WORD_CNT_LATE    = 4'ha;
+  localparam logic [3:0] WORD_CNT_OVERRUN = 4'hb;
+  localparam logic [3:0] WORD_CNT_NOTIME  = 4'hc;
+  localparam logic [3:0] WORD_CNT_NOTABLE = 4'hd;
+  localparam logic [3:0] WORD_CNT_FLUSH   = 4'he;
+  localparam logic [3:0] WORD_CNT_FIFO    = 4'hf;
+
+  localparam int CTRL_ENABLE     = 0;
+  localparam int CTRL_SWAP       = 8;
+  localparam int CTRL_CLEAR      = 9;
+  localparam int STATUS_LOST     = 9;
+  localparam int CLEAR_CYCLES    = 8;
+
+  logic        apb_running;
+  logic        request_sync;
+  logic        request_q;
+  logic        start;
+  logic        window;
+  logic        register_write;
+  logic        dropped_q;
+  logic        ls_answer;
+  logic [31:0] read_value;
+  logic        time_lost_q;
+  logic [2:0]  clear_count_q;
+  logic [17:0] overrun_total;
+  logic [16:0] notime_total;
+  logic [15:0] overrun_sum_q;
+  logic [15:0] notime_sum_q;
+
+  // ---------------------------------------------------------------------------
+  // Synchronizers
+  // ---------------------------------------------------------------------------
+
+  xpic_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_apb_running (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .async_in (rst_apb_n),
+    .sync_out (apb_running)
+  );
+
+  xpic_sync u_request (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .async_in (request_toggle),
+    .sync_out (request_sync)
+  );
+
+  // The request passes one stage more than the APB reset flag. An APB reset
+  // clears the request toggle, and the flag must arrive no later, so that the
+  // cleared toggle is never taken for a new request.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= request_sync;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request decode
+  // ---------------------------------------------------------------------------
+
+  // The request registers on the pclk side hold still from the toggle to the
+  // acknowledge, so they are read here in the start cycle only.
+  assign start          = (request_q != ack_toggle) & apb_running & ~ls_req;
+  assign window         = request_word[9];
+  assign register_write = start & ~window & request_write & (request_word[8:4] == '0);
+  assign ls_answer      = ls_req & ls_done & ~dropped_q & apb_running;
+
+  // ---------------------------------------------------------------------------
+  // Read multiplexer
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_value = '0;
+    if (request_word[9:4] == '0) begin
+      case (request_word[3:0])
+        WORD_ID:          read_value = ID_VALUE;
+        WORD_VERSION:     read_value = VERSION_VALUE;
+        WORD_CTRL:        read_value = {22'h0, 1'b0, swap_req, 7'h0, cfg_enable};
+        WORD_STATUS:      read_value = {22'h0, time_lost_q, sts_smp_in_reset, region_on, swap_req, active_table, table_valid, time_valid};
+        WORD_FRAME_LEN:   read_value = {8'h0, cfg_frame_len};
+        WORD_NOISE:       read_value = {16'h0, cfg_noise};
+        WORD_CNT_PAIRS:   read_value = {16'h0, cnt_pairs};
+        WORD_CNT_ALONE:   read_value = {16'h0, cnt_alone};
+        WORD_CNT_LATE:    read_value = {16'h0, cnt_late};
+        WORD_CNT_OVERRUN: read_value = {16'h0, overrun_sum_q};
+        WORD_CNT_NOTIME:  read_value = {16'h0, notime_sum_q};
+        WORD_CNT_NOTABLE: read_value = {16'h0, cnt_notable};
+        WORD_CNT_FLUSH:   read_value = {16'h0, cnt_flush};
+        WORD_CNT_FIFO:    read_value = {16'h0, cnt_fifo_overflow};
+        default:          read_value = '0;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Response and acknowledge
+  // ---------------------------------------------------------------------------
+
+  // A register access is answered in its start cycle, a window access on
+  // ls_done. While APB logic is in reset the toggle returns to its reset value
+  // and a window access still open is marked dropped, so it completes at the
+  // shadow table but is not answered.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ack_toggle <= 1'b0;
+      dropped_q  <= 1'b0;
+    end else begin
+      if ((start && !window) || ls_answer) begin
+        ack_toggle <= ~ack_toggle;
+      end
+      if (!apb_running) begin
+        ack_toggle <= 1'b0;
+      end
+
+      if (ls_req && ls_done) begin
+        dropped_q <= 1'b0;
+      end else if (ls_req && !apb_running) begin
+        dropped_q <= 1'b1;
+      end
+    end
+  end
+
+  // response data
+  // No reset here. A core reset that arrives while an answered access is on
+  // its way back to pclk must not change the data under it.
+  always_ff @(posedge clk_core) begin
+    if (start && !window) begin
+      response_data <= request_write ? '0 : read_value;
+    end else if (ls_answer) begin
+      response_data <= ls_write ? '0 : ls_rdata_apb;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shadow table window
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ls_req <= 1'b0;
+    end else if (start && window) begin
+      ls_req <= 1'b1;
+    end else if (ls_done) begin
+      ls_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ls_write     <= 1'b0;
+      ls_word      <= '0;
+      ls_wdata_apb <= '0;
+    end else if (start && window) begin
+      ls_write     <= request_write;
+      ls_word      <= request_word[8:0];
+      ls_wdata_apb <= request_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cfg_enable    <= 1'b0;
+      cfg_frame_len <= '0;
+      cfg_noise     <= '0;
+    end else if (register_write) begin
+      case (request_word[3:0])
+        WORD_CTRL:      cfg_enable    <= request_wdata[CTRL_ENABLE];
+        WORD_FRAME_LEN: cfg_frame_len <= request_wdata[23:0];
+        WORD_NOISE:     cfg_noise     <= request_wdata[15:0];
+        default:        ;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Swap, clear and time-base status
+  // ---------------------------------------------------------------------------
+
+  // A swap written in the cycle of the acknowledge asks for one more swap.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      swap_req <= 1'b0;
+    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_SWAP]) begin
+      swap_req <= 1'b1;
+    end else if (swap_ack) begin
+      swap_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clear_req     <= 1'b0;
+      clear_count_q <= '0;
+    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_CLEAR]) begin
+      clear_req     <= 1'b1;
+      clear_count_q <= 3'(CLEAR_CYCLES - 1);
+    end else if (clear_count_q != '0) begin
+      clear_count_q <= clear_count_q - 3'd1;
+    end else begin
+      clear_req <= 1'b0;
+    end
+  end
+
+  // A core reset loses the time base, so the sticky bit starts set.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      time_lost_q <= 1'b1;
+    end else if (time_lost) begin
+      time_lost_q <= 1'b1;
+    end else if (register_write && request_word[3:0] == WORD_STATUS && request_wdata[STATUS_LOST]) begin
+      time_lost_q <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Summed counters
+  // ---------------------------------------------------------------------------
+
+  assign overrun_total = 18'(cnt_overrun_queued) + 18'(cnt_overrun_solve) + 18'(cnt_overrun);
+  assign notime_total  = 17'(cnt_notime) + 17'(cnt_badframe);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overrun_sum_q <= '0;
+      notime_sum_q  <= '0;
+    end else begin
+      overrun_sum_q <= overrun_total[17:16] != 2'b00 ? 16'hffff : overrun_total[15:0];
+      notime_sum_q  <= notime_total[16] ? 16'hffff : notime_total[15:0];
+    end
+  end
+
+endmodule
