@@ -85,9 +85,9 @@ The clk_core insertion delay from the block's pin to every flop and every
 clocked SRAM pin is held from 3.5 to 4.0 ns at the ss corner (1.60 V, 100 C),
 with a skew of at most 0.6 ns. This matches the channelizer and tracking
 neighbours, whose trees are near 4 ns at the same corner, so the chip can feed
-all three from one balanced point and the port budgets hold. At ff the tree cells are
-2.1 to 2.8 times faster, and the block reports its ff insertion delay rather than
-holding it in the window. The chip's tree should therefore balance the
+all three from one balanced point and the port budgets hold. At ff the tree
+cells are 2.1 to 2.8 times faster, and the block reports its ff insertion
+delay rather than holding it in the window. The chip's tree should therefore balance the
 neighbours against the block at ss and check the ff spread in its own timing.
 No clock tree has been built yet, so neither figure exists.
 

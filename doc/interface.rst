@@ -353,8 +353,8 @@ sym_*_valid is high.
 A beat is a clk_core cycle in which sym_ready is high and at least one of
 sym_h_valid and sym_v_valid is high. Beat k of a pair carries symbol k of each
 of its bursts that has one, and the valid of a burst without a symbol k is low.
-The two bursts of a pair start in the same beat, even when their
-starts are offset in time, and the shorter burst ends first. sym_*_last is
+The two bursts of a pair start in the same beat, even when their starts are
+offset in time, and the shorter burst ends first. sym_*_last is
 high on the last symbol of its burst. A burst processed alone raises its own
 valid only. No beat carries symbols of two pairs, and pairs leave in the
 aligner's decision order. Cycles without a beat may occur between any two
@@ -370,8 +370,8 @@ on average (6 at N = 8) and a burst alone one every 12/N cycles rounded up.
 4.3 Beat order
 -------------------------------------------------------------------------------
 
-The beats of the usual cases are listed below. The first three rows are one
-pair each, and the alone rows are each a pair of their own.
+The beats of the usual cases are listed below. The first three cases are one
+pair each, and each burst alone is a pair of its own.
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +848,9 @@ accept both.
    * - STATUS.time_lost cleared in the cycle of a new loss
      - The bit stays 1.
    * - descriptor to a closed capture region
-     - The valid wakes the region, desc_*_ready stays low for at least two
-       clk_core edges, and the descriptor is then taken.
+     - The valid wakes the region. desc_*_ready is low at the first clk_core
+       edge after the valid rises, and the descriptor is taken at the second
+       edge at the earliest.
    * - LS_WINDOW access to a closed solve region
      - The access wakes the region and waits with apb_ready low until the
        region has served it.

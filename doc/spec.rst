@@ -35,7 +35,7 @@ Where the RTL differs from these documents, the documents hold.
 
 The lane count N is the package parameter ``xpic_pkg::LANES``. The filter has N
 complex lanes and the solve N/2. N is planned at 8 and is chosen after the
-first synthesis from 4, 6, 8 and 12, the even values in the statement's range
+first synthesis from 4, 6, 8 and 12, the even values from 4 to 12
 that divide 48, so that the filter keeps time to switch between pairs
 (section 12). The chosen value is the one that brings the cell count nearest
 88,000 while the solve budget (section 12) and the outline cap (section 15)
@@ -137,9 +137,9 @@ interface specification, sections 2 to 4.
 
 A burst carries two samples per symbol, and symbol k of a burst that starts at
 continuous sample index s lies at s + 2k. Output symbol k of burst p, which
-starts at s_p, is::
+starts at s_p, on output polarization out_pol, is::
 
-   y[k] = sum over in_pol and t of tap[out_pol * 24 + in_pol * 12 + t] * x_in_pol[s_p + 2k + t - 4]
+   y[k] = sum over in_pol, t of tap[out_pol*24 + in_pol*12 + t] * x_in_pol[s_p + 2k + t - 4]
 
 so both inputs are read at the output burst's own sample times, and each path
 spans twelve samples from two symbols before symbol k to 3.5 symbols after it.
@@ -189,10 +189,10 @@ uncertainty is 3% of each period (0.283 ns on clk_core, 0.391 ns on clk_smp,
 
 Each clock domain has its own active-low reset port (rst_core_n, rst_smp_n,
 rst_apb_n). A reset is asserted asynchronously and released through a
-two-stage synchronizer in its own domain. The logic of the domain therefore
-leaves reset at the second or third rising edge of its clock after the port
-rises, depending on where the release falls against the synchronizer's first
-stage.
+two-stage synchronizer in its own domain. The synchronizer releases at the
+second or third rising edge of its clock after the port rises, depending on
+where the release falls against its first stage, so the domain's logic takes
+its first action at the third or fourth edge.
 
 5.1 Minimum lengths
 -------------------------------------------------------------------------------
@@ -294,7 +294,7 @@ that every counter sees the clear.
      - output
      - flt_valid, output_busy
 
-A wake term that rises before edge k sets region_on at edge k+1, the gate's
+A wake term that rises after edge k sets region_on at edge k+1, the gate's
 latch opens in the following low phase, and the first gated edge is k+2. The
 region therefore clocks within two edges after its wake rises. Three rules
 make this safe. Every ready that a gated unit drives is ANDed with its own
@@ -587,8 +587,8 @@ up, so two alone bursts cost less than one pair.
 
 At the rated input of 2N Msym/s a 512-symbol burst lasts 256/N us, which is
 256/N x 106.25 = 27,200/N clk_core cycles. The target is 25,600/27,200 = 94%
-of that, which leaves 6% in hand. The figures for each allowed N are below, rounded down where the figure
-is a limit.
+of that, which leaves 6% in hand. The figures for each allowed N are below,
+rounded down where the figure is a limit.
 
 .. list-table::
    :header-rows: 1
@@ -660,11 +660,10 @@ The operation count gives an estimate. A pair needs about 7,000 complex MACs
 system, 2,300 for the Cholesky factor and 1,150 for the substitutions) and about
 24 x 20 = 480 cycles of dependent reciprocal square root latency. With the N/2
 lanes fully fed this is 7,000/(N/2) + 480 cycles, 2,230 at N = 8 against the
-budget of 2,390, but 1,647 at N = 12 against 1,593. N = 12 therefore
-needs a faster solve than this estimate, besides the outline cap of
-section 15. The Cholesky banks give two
-complex accesses a cycle, so pivot rows are held in registers to feed the
-lanes.
+budget of 2,390, but 1,647 at N = 12 against 1,593. N = 12 therefore needs
+a faster solve than this estimate, besides the outline cap of section 15. The
+Cholesky banks give two complex accesses a cycle, so pivot rows are held in
+registers to feed the lanes.
 
 13 Ring budget and overrun
 ===============================================================================
@@ -673,7 +672,8 @@ The ring holds 1,024 symbols per polarization. A pair's processing starts when
 the later burst's unique word has been captured and the pair has been decided,
 and the filter then streams behind the capture. At the filter's first symbol
 the oldest sample still needed is that of the earlier burst's first window.
-Its age is the sum of the terms below, taken at their largest.
+With the filter free when the taps are committed, its age is the sum of the
+terms below, taken at their largest.
 
 .. list-table::
    :header-rows: 1
@@ -695,24 +695,24 @@ Its age is the sum of the terms below, taken at their largest.
 This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
 stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
 in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (5 us
-and 531 cycles at N = 8). Once it starts, the filter runs faster than the input (48/N cycles a
-symbol against 53.125/N), so the margin does not shrink further without a
-stall. The interface specification, section 4.5, states the stall rule at the
-port.
+and 531 cycles at N = 8). Once it starts, the filter runs faster than the
+input (48/N cycles a symbol against 53.125/N), so the margin does not shrink
+further without a stall. The interface specification, section 4.5, states
+the stall rule at the port.
 
 The capture write index is compared in every cycle with the oldest index that
 each queued or running burst needs. A burst that is overtaken before it starts
 is dropped, and a burst overtaken while it is sent ends early with a last beat
-and the drop flag. Both are counted in CNT_OVERRUN. Every symbol sent
-before the cut was computed from intact samples.
+and the drop flag. Both are counted in CNT_OVERRUN. Every symbol sent before
+the cut was computed from intact samples.
 
 14 Timing budgets
 ===============================================================================
 
 Every path, scan flops, clock gates, OCV and uncertainty included, must reach
 placed slack within 5% of the clk_core period before the RTL is taken further.
-The budgets below are those that the plan depends on. Figures that rest on the
-memory's typical-only timing model are estimates.
+The budgets below are those that the design depends on. Figures that rest on
+the memory's typical-only timing model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +755,7 @@ at the start of placement, over the placeable area. The placeable area is the
 core less the macros, their 10 um halos and the routing channels, which are
 hard placement blockages apart from the strips that hold each memory's dout
 registers. Every macro face carries pins, so the channels cost more area than
-the statement's estimate of 5.7 mm2 allowed. The sizes below follow.
+the first estimate of 5.7 mm2 allowed. The sizes below follow.
 
 .. list-table::
    :header-rows: 1
@@ -767,7 +767,7 @@ the statement's estimate of 5.7 mm2 allowed. The sizes below follow.
      - 3.41 mm2
    * - their 10 um halos
      - 0.27 mm2
-   * - cells at 88,000 (statement's estimate, about 1.0 mm2) over 55%
+   * - cells at 88,000 (estimate of about 1.0 mm2) over 55%
      - 1.82 mm2 placeable
    * - trial outline, 2,600 um square
      - 6.76 mm2
@@ -845,8 +845,7 @@ by the project's own script on the signed-off database.
 
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
-tree cells are 2.1 to 2.8 times faster at ff (clkbuf_16 0.342 ns against
-0.162 ns, sdlclkp_4 0.459 ns against 0.188 ns), so no tree can sit inside one
+tree cells are 2.1 to 2.8 times faster at ff, so no tree can sit inside one
 window at both corners. The ff insertion delay is reported beside the ss
 figure, and by the cells' ratio it is expected near 1.3 to 1.9 ns (estimate).
 The tied clk1 pins of ls0 and ls1 carry no clock and are left out of the
