@@ -441,8 +441,8 @@ The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's
 first beat counts against that pair too, so stalls during one pair that push
 the next pair's start also count against the next pair. Within this figure no
-symbol is lost. A longer stall cuts the earlier burst of the pair as in
-section 4.4, and can drop the bursts queued behind it.
+symbol is lost. A longer stall cuts the earlier burst of the pair first,
+as in section 4.4, and can drop the bursts queued behind it.
 
 5 APB access
 ===============================================================================

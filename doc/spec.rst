@@ -202,7 +202,7 @@ transfer in flight and settle its handshakes. Each reset reaches its own domain
 directly and the other domains through a synchronized "peer in reset" flag,
 which takes up to three edges of the receiving clock. A toggle handshake still
 in flight needs up to three further edges to settle. Sixteen periods of the
-slowest clock reached cover these six edges with more than twice that in hand.
+slowest clock reached are more than twice these six edges.
 The resulting figures are the specification's minimum lengths.
 
 .. list-table::
