@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# run.py : build and run the capture unit bench against the model
+# -----------------------------------------------------------------------------
+
+import pathlib
+import subprocess
+import sys
+
+HERE  = pathlib.Path(__file__).resolve().parent
+ROOT  = HERE.parents[2]
+BUILD = ROOT / "build" / "capture"
+sys.path.insert(0, str(ROOT / "model"))
+
+from xpic_model.capture import TimeBase, ring_address  # noqa: E402
+
+SOURCES = ["rtl/xpic_sync.sv", "rtl/xpic_reset_sync.sv", "rtl/xpic_sample_fifo.sv", "rtl/xpic_capture.sv",
+           "tests/unit/capture/tb_capture.sv"]
+
+# case, clk_core half period, clk_smp half period (ps)
+RUNS = [
+    ("frames",     4706, 6510),
+    ("frames",     2500, 6510),
+    ("frames",     6400, 6510),
+    ("no_check",   4706, 6510),
+    ("stagger",    4706, 6510),
+    ("overflow",   7000, 6510),
+    ("overflow",  15000, 6510),
+    ("smp_reset",  4706, 6510),
+    ("smp_reset",  4706, 6511),
+    ("core_reset", 4706, 6510),
+    ("enable",     4706, 6510),
+]
+
+
+# --self-test gives the model a wrong frame length, so that every run must fail
+FRAME_LEN_ERROR = 1 if "--self-test" in sys.argv else 0
+
+
+def build():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-TIMESCALEMOD", "--no-sched-zero-delay",
+               "--top-module", "tb_capture", "--Mdir", str(BUILD / "obj"), "-o", "tb_capture"]
+    command += [str(ROOT / s) for s in SOURCES]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    return BUILD / "obj" / "tb_capture"
+
+
+def is_subsequence(short, long):
+    position = 0
+    for item in short:
+        while position < len(long) and long[position] != item:
+            position += 1
+        if position == len(long):
+            return False
+        position += 1
+    return True
+
+
+def check(name, lines, frame_len, has_loss, enabled_at_end):
+    problems = []
+    pushes = ([], [])
+    reads  = ([], [])
+    writes = ([], [])
+    model  = TimeBase(frame_len)
+    expect = ([], [])
+    lost   = 0
+    final  = None
+    for line in lines:
+        field = line.split()
+        if not field:
+            continue
+        tag = field[0]
+        if tag == "P":
+            pushes[int(field[1])].append(int(field[2], 16))
+        elif tag == "A":
+            pol, entry = int(field[1]), int(field[2], 16)
+            reads[pol].append(entry)
+            index = model.sample(pol, entry & 0xFFFFFF, (entry >> 24) & 1, entry >> 25)
+            if index is not None:
+                bank, word = ring_address(index)
+                expect[pol].append((bank, word, entry & 0xFFFFFF))
+        elif tag == "X":
+            model.lose()
+        elif tag == "R":
+            model.reset()
+        elif tag == "C":
+            model.clear_counters()
+        elif tag == "W":
+            writes[int(field[1])].append((int(field[2]), int(field[3]), int(field[4], 16)))
+        elif tag == "L":
+            lost += 1
+        elif tag == "E":
+            final = [int(x) for x in field[1:]]
+        elif tag == "F":
+            problems.append(line)
+        elif tag == "done" or tag == "-":
+            pass
+        else:
+            problems.append("unparsed line: " + line)
+    if final is None:
+        problems.append("no final state line")
+        return problems, {}
+    for pol in (0, 1):
+        if has_loss:
+            if not is_subsequence(reads[pol], pushes[pol]):
+                problems.append("pol %d: reads are not an ordered subsequence of pushes" % pol)
+        elif reads[pol] != pushes[pol]:
+            problems.append("pol %d: %d pushes, %d reads differ" % (pol, len(pushes[pol]), len(reads[pol])))
+        if writes[pol] != expect[pol]:
+            first = next((i for i, (a, b) in enumerate(zip(writes[pol], expect[pol])) if a != b),
+                         min(len(writes[pol]), len(expect[pol])))
+            problems.append("pol %d: writes differ from the model at write %d (%d written, %d expected)"
+                            % (pol, first, len(writes[pol]), len(expect[pol])))
+        if not writes[pol]:
+            problems.append("pol %d: nothing written" % pol)
+    if lost != model.lost:
+        problems.append("time_lost pulses %d, model %d" % (lost, model.lost))
+    overflow, time_valid, wr_h, wr_v, frame_count, frame_base, in_reset, busy = final
+    wanted = [model.overflow, int(model.time_valid), model.wr_index[0], model.wr_index[1],
+              model.frame_count, model.frame_base]
+    if [overflow, time_valid, wr_h, wr_v, frame_count, frame_base] != wanted:
+        problems.append("final state %s, model %s" % (final[:6], wanted))
+    if busy and not enabled_at_end:
+        problems.append("capture_busy high when disabled and idle")
+    return problems, dict(writes=len(writes[0]) + len(writes[1]), lost=lost, overflow=overflow)
+
+
+def main():
+    binary = build()
+    failed = 0
+    for name, core_half, smp_half in RUNS:
+        head = (HERE / "cases" / (name + ".head")).read_text().split("\n")
+        frame_len = int(head[1], 16)
+        case = str(HERE / "cases" / name)
+        result = subprocess.run([str(binary), "+case=" + case, "+core_half_ps=%d" % core_half,
+                                 "+smp_half_ps=%d" % smp_half], capture_output=True, text=True, timeout=60)
+        lines = result.stdout.splitlines()
+        has_loss = name in ("smp_reset", "core_reset", "enable", "overflow")
+        flags = (HERE / "cases" / (name + ".hex")).read_text().split("\n")[1:]
+        enabled_at_end = bool(int(flags[-2], 16) & 0x08)
+        outcome = check(name, lines, frame_len + FRAME_LEN_ERROR, has_loss, enabled_at_end)
+        problems, figures = outcome
+        if result.returncode != 0:
+            problems.append("simulator exit %d" % result.returncode)
+        if not any(l.startswith("done errors=0") for l in lines):
+            problems.append("bench reported errors or did not finish")
+        status = "PASS" if not problems else "FAIL"
+        failed += bool(problems)
+        print("%-4s %-10s core %5d ps smp %5d ps %s" % (status, name, 2 * core_half, 2 * smp_half, figures))
+        for problem in problems[:8]:
+            print("     " + problem)
+    print("capture unit: %d of %d runs failed" % (failed, len(RUNS)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
