@@ -419,8 +419,8 @@ pair each, and each burst alone is a pair of its own.
 A burst is cut when the capture is about to write over samples that it still
 needs (ring overrun) or when the time base is lost. A cut burst that has not
 sent a beat is dropped and sends nothing. A cut burst that has sent beats ends
-with one more beat, which has sym_*_last high and the drop bit set, and whose
-symbol data are not defined. A beat being held when the cut is found is sent
+with one more beat, which has sym_*_last high, the drop bit set and symbol
+data 0. A beat being held when the cut is found is sent
 unchanged first. Every earlier beat of a cut burst carries a correct symbol.
 After an overrun the other burst of the pair goes on unless it is cut too,
 while a loss of the time base cuts both. Cuts and drops by overrun are counted
@@ -671,8 +671,10 @@ STATUS reports the state of the block. Only bit 9 can be written.
 
 FRAME_LEN, NOISE and the counters take effect as follows.
 
-* A write to FRAME_LEN takes effect at the next H frame mark. The frame that
-  mark starts is checked and its descriptors are converted with the new value.
+* A write to FRAME_LEN takes effect at the next frame mark, whose distance is
+  checked against the new value, and for every descriptor taken after the
+  write. Software changes it with CTRL.enable at 0, because a new length
+  applied to a frame that still has the old one loses the time base.
 * A write to NOISE takes effect at the next pair that the solve starts. The
   pair being solved keeps the value it started with.
 * A clear holds the counters at 0 for 8 clk_core cycles and wakes every
@@ -820,7 +822,8 @@ accept both.
      - The pair finishes on the old table, the swap takes effect when it
        ends, and the next pair uses the new table.
    * - swap requested while one is pending
-     - One swap takes place.
+     - One swap takes place. A request written in the clk_core cycle in which
+       the pending swap takes effect asks for one more swap.
    * - descriptors on both polarizations at one edge
      - Both may be taken at the same edge. The order of arrival does not
        matter. Bursts are decided in start order, H first when starts are
@@ -836,8 +839,8 @@ accept both.
      - Whether the decision sees it is free. Such a descriptor has missed its
        576-symbol lead.
    * - FRAME_LEN or NOISE written during a pair
-     - FRAME_LEN takes effect at the next H frame mark, NOISE at the next pair
-       the solve starts (section 6.2).
+     - FRAME_LEN takes effect at the next frame mark and for descriptors taken
+       after the write, NOISE at the next pair the solve starts (section 6.2).
    * - CTRL.enable cleared during a pair
      - The time base is lost at once, with the outcome of section 4.4 and the
        flush of every queued descriptor and pair.

@@ -481,10 +481,12 @@ with a last beat and the drop flag and drops a burst not yet started.
 Descriptors received while the time base is invalid are accepted, dropped and
 counted in CNT_NOTIME.
 
-FRAME_LEN is taken at each H frame mark and applies to the frame that the mark
-starts. It sets the expected distance to the next mark and converts the
-descriptors received during that frame. A value of 0 turns the distance check
-off.
+A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
+is used from the next frame mark on, for the distance check of that mark and
+of every later one, and for every descriptor taken after the write. A change
+while CTRL.enable is 1 therefore loses the time base at the next mark unless
+the frame that ends there already has the new length, so software changes
+FRAME_LEN with CTRL.enable at 0.
 
 9 Aligner decision rule
 ===============================================================================
