@@ -515,7 +515,8 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - NOISE
      - RW
      - 0x00000000
-     - [15:0] MMSE regularization, format set by the solve's precision study
+     - [15:0] MMSE regularization, noise power per sample in units of 4 LSB
+       squared (specification, section 7.5)
    * - 0x020
      - CNT_PAIRS
      - RO

@@ -409,15 +409,40 @@ out as below.
    * - 104 to 127
      - reserved, not read
 
-7.5 Coefficient and Cholesky word formats (open)
+7.5 Coefficient and Cholesky word formats (open in part)
 -------------------------------------------------------------------------------
 
-The fixed-point format of the LS coefficients, of the MMSE system and Cholesky
-factor in chol0 and chol1, and of the NOISE register is set by the solve's
-precision study, which has not been made yet. What is decided is that a
-coefficient takes one 32-bit word as a complex value, that the tables are built
-by the reference model's table generator, and that the tap output format is
-Q2.13 (section 3). This section will give the formats when the study is done.
+These formats are set by the solve's precision study (model/precision_study.py)
+and are fixed when the solve's RTL is. The bit-exact solve model
+(model/xpic_model/solve.py, commit 545abab) uses the formats below. The study,
+run with its default settings on a clean checkout of commit f1b2281 (whose
+model is that of 545abab), gave a worst SINR loss of 0.057 dB against a
+floating-point solve from the same channel estimate, within its 0.5 dB limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Quantity
+     - Format in the model
+   * - LS coefficient (table words 0 to 95 of a section)
+     - one word {re[15:0], im[15:0]}, each signed, value = integer / 2^21
+   * - NOISE register
+     - 16 bits unsigned, noise power per sample in units of 4 LSB squared
+   * - channel estimate
+     - 16 bits signed per part, in sample units / 2^4
+   * - system entries
+     - 20 bits per part, Q2.17, after an even normalizing shift
+   * - Cholesky factor entries
+     - 16 bits per part, Q1.14
+   * - substitution values and solution
+     - 20 bits per part, Q5.14
+   * - tap
+     - 16 bits per part, Q2.13
+
+The word format of chol0 and chol1 is not decided, because the model does not
+place the system and factor in memory words. It will be given here with the
+solve's RTL.
 
 7.6 Table state and swap
 -------------------------------------------------------------------------------
@@ -555,9 +580,15 @@ aligned pair uses the joint 8x8 correction of its UW pair. Every other pair,
 offset or alone, uses the 4x4 correction of each transmitter's own unique word,
 because the joint correction assumes both unique words in the same samples.
 
-The solve then forms the 24x24 MMSE system, regularized by NOISE, factors it by
-Cholesky with the reciprocal square root, and runs a forward and a back
-substitution for each output polarization. The result is twelve half-symbol
+The solve then forms the 24x24 MMSE system, regularized by NOISE, and solves it
+by Cholesky factorization. The two polarizations' unknowns are interleaved,
+which makes the system a band of lower bandwidth 7. The band is factored by a
+right-looking Cholesky, with the reciprocal square root giving each pivot and
+each right-hand side carried as a border row, which performs the forward
+substitution. A back substitution for each output polarization follows. A
+pair whose starts differ by an odd number of samples needs one system per
+output, because the two outputs see the other polarization at different sample
+phases. Every other pair solves one system for both outputs. The result is twelve half-symbol
 taps per path, 48 taps in all, which are loaded into the filter's shadow tap
 set and committed with the pair record. An alone burst uses a 12x12
 direct-path system, and its cross taps and the other output's taps are 0.
@@ -662,10 +693,11 @@ The operation count gives an estimate. A pair needs about 7,000 complex MACs
 system, 2,300 for the Cholesky factor and 1,150 for the substitutions) and about
 24 x 20 = 480 cycles of dependent reciprocal square root latency. With the N/2
 lanes fully fed this is 7,000/(N/2) + 480 cycles, 2,230 at N = 8 against the
-budget of 2,390, but 1,647 at N = 12 against 1,593. N = 12 therefore needs
-a faster solve than this estimate, besides the outline cap of section 15. The
-Cholesky banks give two complex accesses a cycle, so pivot rows are held in
-registers to feed the lanes.
+budget of 2,390, but 1,647 at N = 12 against 1,593. This count is for a dense
+system. The band form of section 10 needs fewer operations to form and factor
+the system, but a pair with an odd offset factors two systems, so only the
+cycle model gives the figure. The Cholesky banks give two complex accesses a
+cycle, so pivot rows are held in registers to feed the lanes.
 
 13 Ring budget and overrun
 ===============================================================================
