@@ -300,19 +300,21 @@ A descriptor is taken at a rising edge of clk_core at which its valid and
 ready are both high. Once valid is raised, the data must hold and valid must
 stay high until the descriptor is taken. The two polarizations are
 independent, and both may be taken at the same edge. desc_*_ready is low while
-the polarization's descriptor queue is full, while the capture region is
-closed, and while the clk_core logic is in reset.
+the aligner's descriptor store is full, while the capture region is closed,
+while the clk_core logic is in reset, and from the moment the H write index
+reaches the start plus 887 samples of the earliest undecided burst until that
+burst is decided (specification, section 9).
 
 A descriptor must be taken at least 576 symbols (1,152 samples) before its
 burst's first sample is written, that is while the H write index is at most
-the burst's continuous start less 1,152. Within one polarization, descriptors
-must arrive in start order, and their bursts must not overlap, as in any slot
-plan. The length must lie from 64 to 512.
+the burst's continuous start less 1,152. Descriptors may arrive in any order.
+The length must lie from 64 to 512, and the block's behaviour for other
+lengths is not specified.
 
 Each burst is decided 448 symbols after its start (specification, section 9).
-A descriptor taken after its burst's decision time is processed alone if its
-samples are still in the ring, and is otherwise dropped and counted in
-CNT_LATE. A descriptor taken less than 576 symbols ahead but before its
+A descriptor taken when the H write index has reached its start plus 864
+samples is late. It is processed alone if the write index is at most its start
+plus 1,792 samples, and is otherwise dropped and counted in CNT_LATE. A descriptor taken less than 576 symbols ahead but before its
 decision time is decided against the descriptors received by then, so its
 pairing can differ from the one it would get with the full lead.
 
@@ -826,9 +828,9 @@ accept both.
      - One swap takes place. A request written in the clk_core cycle in which
        the pending swap takes effect asks for one more swap.
    * - descriptors on both polarizations at one edge
-     - Both may be taken at the same edge. The order of arrival does not
-       matter. Bursts are decided in start order, H first when starts are
-       equal.
+     - Both may be taken at the same edge, and H is then recorded first.
+       Bursts are decided in start order, H first when starts are equal and
+       then the lower id.
    * - descriptor taken in the cycle in which a frame mark moves the frame
        count
      - The order is free. With FRAME_LEN equal to the frame length, both
@@ -836,9 +838,9 @@ accept both.
    * - descriptor taken in the cycle in which the time base is lost
      - The descriptor is counted once, in CNT_FLUSH or CNT_NOTIME. Which of
        the two is free.
-   * - descriptor taken in the cycle of another burst's decision
-     - Whether the decision sees it is free. Such a descriptor has missed its
-       576-symbol lead.
+   * - descriptor presented while a decision is due
+     - desc_*_ready is low from 9 samples before the decision until it is
+       made, so a descriptor is never taken in the cycle of a decision.
    * - FRAME_LEN or NOISE written during a pair
      - FRAME_LEN takes effect at the next frame mark and for descriptors taken
        after the write, NOISE at the next pair the solve starts (section 6.2).

@@ -516,12 +516,13 @@ FRAME_LEN with CTRL.enable at 0.
 9 Aligner decision rule
 ===============================================================================
 
-Every burst is decided once, at its start plus 448 symbols, against the
-descriptors already received. Bursts are decided in start order, and a tie
-between an H and a V burst that start together goes to H first. At its decision
-the burst's candidate is the undecided burst of the other polarization that
-overlaps it most, with any overlap counting (offsets up to 511 symbols). Ties
-go to the earlier start and then to H. The burst pairs with its candidate only
+Every burst is decided once, when the H write index reaches its start plus 448
+symbols (896 samples), against the descriptors already received. Bursts are
+decided in start order. Of bursts that start together, H goes first, and then
+the lower id. At its decision the burst's candidate is the undecided burst of
+the other polarization that overlaps it by the most samples, with any overlap
+counting (offsets up to 511 symbols). Ties go to the earlier start and then to
+the lower id. The burst pairs with its candidate only
 if no other known undecided burst of its own polarization overlaps the
 candidate more. Otherwise it is processed alone and the candidate stays
 undecided. A burst that overlaps no undecided burst is processed alone. Pairs
@@ -535,10 +536,18 @@ where b0 is the start of the burst being decided. Its descriptor arrives at the
 latest 576 symbols before its start, that is by b0 + 446, which is before the
 decision at b0 + 448. The same bound holds for the candidate itself.
 
-A descriptor that arrives after its own decision time is processed alone if
-its samples are still intact in the ring, that is if its start is at least
-the write index less 2,048 samples plus the aligner's margin. Otherwise it is
-dropped and counted in CNT_LATE.
+To keep this exact, desc_*_ready is held low from the moment the H write index
+reaches the start plus 887 samples of the earliest undecided burst until that
+burst is decided. The bursts known to a decision are then exactly those whose
+descriptors were taken before it was due.
+
+A descriptor taken when the H write index has reached its start plus 864
+samples (32 samples before its decision) is late. A late descriptor is queued
+alone at once if the write index is at most its start plus 1,792 samples, the
+ring less a margin of 256 samples, and is otherwise dropped and counted in
+CNT_LATE. A decided pair or burst that reaches the head of the pair queue with
+its start more than 1,792 samples behind the write index is dropped and counted
+in CNT_OVERRUN.
 
 The example below shows the rule on two plans whose bursts are all 512 symbols
 long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
@@ -903,7 +912,9 @@ simulation flushes a pattern through every chain of the routed netlist.
 18 Status
 ===============================================================================
 
-No synthesis, layout, simulation or cycle-model run has been made yet. Every
-figure in this document is a target, a derivation from the formats and clock
-rates above, or a marked estimate. Figures from runs will be added with the
-commit of the run that made them.
+No synthesis, layout, top-level simulation or cycle-model run has been made
+yet. The only figure from a run is the precision study's loss in section 7.5,
+which names its commit. Every other figure in this document is a target, a
+derivation from the formats and clock rates above, or a marked estimate.
+Figures from later runs will be added with the commit of the run that made
+them.
