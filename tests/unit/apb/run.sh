@@ -35,8 +35,9 @@ status=0
 for run in "rtl 1" "settle 1" "settle 2" "settle 3"; do
   set -- $run
   echo "== $1 seed $2"
-  "$build/$1/Vxpic_apb_tb" +verilator+seed+$2 > "$build/$1.$2.log" 2>&1 || true
+  "$build/$1/Vxpic_apb_tb" +verilator+seed+$2 > "$build/$1.$2.log" 2>&1 || status=1
   grep -E 'BENCH|latency|reset in flight|first access' "$build/$1.$2.log"
-  tail -1 "$build/$1.$2.log" | grep -q '^BENCH PASS$' || status=1
+  grep -q '^BENCH PASS$' "$build/$1.$2.log" || status=1
+  grep -q -E 'BENCH FAIL|%Error' "$build/$1.$2.log" && status=1
 done
 exit $status

@@ -26,5 +26,9 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 
-"$build/obj/Vxpic_clocks_tb" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q '^BENCH PASS$'
+status=0
+"$build/obj/Vxpic_clocks_tb" > "$build/run.log" 2>&1 || status=1
+cat "$build/run.log"
+grep -q '^BENCH PASS$' "$build/run.log" || status=1
+grep -q -E 'BENCH FAIL|%Error' "$build/run.log" && status=1
+exit $status
