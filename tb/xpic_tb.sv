@@ -1,0 +1,833 @@
+// -----------------------------------------------------------------------------
+// xpic_tb.sv : self-checking top-level testbench of the canceller
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module xpic_tb;
+
+  import xpic_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+
+  localparam int     COMMANDS_MAX   = 16384;
+  localparam int     SAMPLES_MAX    = 65536;
+  localparam int     BEATS_MAX      = 16384;
+  localparam int     APB_TIMEOUT    = 400;
+  localparam int     DESC_TIMEOUT   = 20000;
+  localparam int     WAIT_TIMEOUT   = 400000;
+  localparam int     ERROR_LIMIT    = 8;
+  localparam real    WATCHDOG_NS    = 3.0e6;
+  localparam real    SLVERR_WINDOW  = 400.0;
+
+  // Bounded waits with every region idle, from the interface specification:
+  // a descriptor is taken within DESC_WAKE_EDGES clk_core edges of its valid
+  // and an LS_WINDOW access ends within APB_WAKE_CYCLES pclk cycles.
+  localparam int     DESC_WAKE_EDGES = 3;
+  localparam int     APB_WAKE_CYCLES = 24;
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core   = 1'b0;
+  logic        clk_smp    = 1'b0;
+  logic        pclk       = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_smp_n  = 1'b0;
+  logic        rst_apb_n  = 1'b0;
+
+  logic [23:0] smp_h_data  = '0;
+  logic        smp_h_valid = 1'b0;
+  logic [23:0] smp_v_data  = '0;
+  logic        smp_v_valid = 1'b0;
+  logic        smp_frame   = 1'b0;
+
+  logic [63:0] desc_h_data  = '0;
+  logic        desc_h_valid = 1'b0;
+  logic        desc_h_ready;
+  logic [63:0] desc_v_data  = '0;
+  logic        desc_v_valid = 1'b0;
+  logic        desc_v_ready;
+
+  logic [31:0] sym_h_data;
+  logic        sym_h_valid;
+  logic        sym_h_last;
+  logic [15:0] sym_h_tag;
+  logic [31:0] sym_v_data;
+  logic        sym_v_valid;
+  logic        sym_v_last;
+  logic [15:0] sym_v_tag;
+  logic        sym_ready = 1'b0;
+
+  logic [11:0] apb_addr   = '0;
+  logic        apb_sel    = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write  = 1'b0;
+  logic [31:0] apb_wdata  = '0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+
+  logic [7:0]  scan_in   = '0;
+  logic [7:0]  scan_out;
+  logic        scan_en   = 1'b0;
+  logic        scan_mode = 1'b0;
+
+  xpic dut (
+    .clk_core     (clk_core),
+    .clk_smp      (clk_smp),
+    .pclk         (pclk),
+    .rst_core_n   (rst_core_n),
+    .rst_smp_n    (rst_smp_n),
+    .rst_apb_n    (rst_apb_n),
+    .smp_h_data   (smp_h_data),
+    .smp_h_valid  (smp_h_valid),
+    .smp_v_data   (smp_v_data),
+    .smp_v_valid  (smp_v_valid),
+    .smp_frame    (smp_frame),
+    .desc_h_data  (desc_h_data),
+    .desc_h_valid (desc_h_valid),
+    .desc_h_ready (desc_h_ready),
+    .desc_v_data  (desc_v_data),
+    .desc_v_valid (desc_v_valid),
+    .desc_v_ready (desc_v_ready),
+    .sym_h_data   (sym_h_data),
+    .sym_h_valid  (sym_h_valid),
+    .sym_h_last   (sym_h_last),
+    .sym_h_tag    (sym_h_tag),
+    .sym_v_data   (sym_v_data),
+    .sym_v_valid  (sym_v_valid),
+    .sym_v_last   (sym_v_last),
+    .sym_v_tag    (sym_v_tag),
+    .sym_ready    (sym_ready),
+    .apb_addr     (apb_addr),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run set-up
+  // ---------------------------------------------------------------------------
+
+  string       case_name;
+  int unsigned seed;
+  real         period_core = 9.4118;
+  real         period_smp  = 13.0209;
+  real         period_apb  = 20.0;
+  real         drive_core;
+  real         drive_smp;
+  real         drive_apb;
+
+  command_t    commands [COMMANDS_MAX];
+  logic [48:0] samples  [SAMPLES_MAX];
+  expected_t   beats    [BEATS_MAX];
+  int          command_count;
+  int          sample_count;
+  int          beat_count;
+
+  scoreboard   board;
+  int          errors;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("BENCH ERROR %0.1f ns: %s", $realtime, text);
+    end
+    if (errors + board.errors > ERROR_LIMIT) begin
+      $display("BENCH FAIL (%0d errors)", errors + board.errors);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if ($value$plusargs("period_ns=%f", period_core)) begin
+    end
+    void'($urandom(seed));
+    drive_core = period_core / 8.0;
+    drive_smp  = period_smp / 8.0;
+    drive_apb  = period_apb / 8.0;
+    $readmemh({"tests/cases/", case_name, ".cmd.hex"}, commands);
+    $readmemh({"tests/cases/", case_name, ".smp.hex"}, samples);
+    $readmemh({"tests/cases/", case_name, ".exp.hex"}, beats);
+    if (commands[0].op != OP_HEADER) begin
+      $display("BENCH ERROR case %s has no command header", case_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    command_count = commands[0].a;
+    sample_count  = commands[0].b;
+    beat_count    = commands[0].c;
+    board = new(beat_count);
+    for (int i = 0; i < beat_count; i++) begin
+      board.expected[i] = beats[i];
+    end
+    board.count = beat_count;
+    $display("BENCH case %s seed %0d: %0d commands, %0d samples, %0d beats, clk_core %0.4f ns",
+             case_name, seed, command_count, sample_count, beat_count, period_core);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clocks, mutually asynchronous
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    #(0.5 + ($urandom % 1000) / 1000.0 * period_core);
+    forever begin
+      #(period_core / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(0.5 + ($urandom % 1000) / 1000.0 * period_smp);
+    forever begin
+      #(period_smp / 2.0) clk_smp = ~clk_smp;
+    end
+  end
+
+  initial begin
+    #(0.5 + ($urandom % 1000) / 1000.0 * period_apb);
+    forever begin
+      #(period_apb / 2.0) pclk = ~pclk;
+    end
+  end
+
+  longint core_cycle;
+  longint apb_cycle;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  always @(posedge pclk) begin
+    apb_cycle <= apb_cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  real  core_reset_end = 0.0;
+  bit   apb_abort;
+  event core_released;
+  event smp_released;
+  event apb_released;
+  real  last_random_delay;
+
+  task automatic reset_pulse(int domain, real length, int align);
+    if (domain == 0) begin
+      rst_core_n     = 1'b0;
+      core_reset_end = 1.0e12;
+    end else if (domain == 1) begin
+      rst_smp_n = 1'b0;
+    end else begin
+      rst_apb_n  = 1'b0;
+      apb_abort  = 1'b1;
+      apb_sel    = 1'b0;
+      apb_enable = 1'b0;
+    end
+    #(length);
+    case (align)
+      1: begin @(posedge clk_core); #(drive_core); end
+      2: begin @(posedge clk_smp); #(drive_smp); end
+      3: begin @(posedge pclk); #(drive_apb); end
+      default: ;
+    endcase
+    if (domain == 0) begin
+      rst_core_n     = 1'b1;
+      core_reset_end = $realtime;
+      -> core_released;
+    end else if (domain == 1) begin
+      rst_smp_n = 1'b1;
+      -> smp_released;
+    end else begin
+      rst_apb_n = 1'b1;
+      apb_abort = 1'b0;
+      -> apb_released;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample source
+  // ---------------------------------------------------------------------------
+
+  // Both streams carry one sample in the same clk_smp cycle, at a rate of
+  // smp_num / smp_den samples per cycle set by the case.
+  longint smp_num;
+  longint smp_den = 1;
+  longint smp_acc;
+  int     smp_sent;
+  bit     smp_fire;
+
+  always @(posedge clk_smp) begin
+    smp_fire = 1'b0;
+    if (smp_num != 0) begin
+      smp_acc = smp_acc + smp_num;
+      if (smp_acc >= smp_den) begin
+        smp_acc  = smp_acc - smp_den;
+        smp_fire = 1'b1;
+      end
+    end
+    #(drive_smp);
+    if (smp_fire && smp_sent < sample_count) begin
+      {smp_frame, smp_h_data, smp_v_data} = samples[smp_sent];
+      smp_h_valid = 1'b1;
+      smp_v_valid = 1'b1;
+      smp_sent++;
+    end else begin
+      smp_h_valid = 1'b0;
+      smp_v_valid = 1'b0;
+      smp_frame   = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor sources
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] desc_queue [2][$];
+  int          desc_bound [2][$];
+  int          desc_wait  [2];
+  int          desc_taken [2];
+  int          desc_wait_max;
+
+  task automatic desc_edge(int pol, logic valid, logic ready);
+    if (valid && ready) begin
+      if (desc_bound[pol][0] > 0) begin
+        if (desc_wait[pol] > desc_wait_max) begin
+          desc_wait_max = desc_wait[pol];
+        end
+        if (desc_wait[pol] > desc_bound[pol][0]) begin
+          fail($sformatf("descriptor %0d of pol %0d waited %0d edges, bound %0d",
+                         desc_taken[pol], pol, desc_wait[pol], desc_bound[pol][0]));
+        end
+      end
+      void'(desc_queue[pol].pop_front());
+      void'(desc_bound[pol].pop_front());
+      desc_taken[pol]++;
+      desc_wait[pol] = 0;
+    end else if (valid) begin
+      desc_wait[pol]++;
+      if (desc_wait[pol] == DESC_TIMEOUT) begin
+        fail($sformatf("descriptor of pol %0d not taken in %0d cycles", pol, DESC_TIMEOUT));
+      end
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    desc_edge(0, desc_h_valid, desc_h_ready);
+    desc_edge(1, desc_v_valid, desc_v_ready);
+    #(drive_core);
+    desc_h_valid = desc_queue[0].size() > 0;
+    desc_v_valid = desc_queue[1].size() > 0;
+    if (desc_h_valid) begin
+      desc_h_data = desc_queue[0][0];
+    end
+    if (desc_v_valid) begin
+      desc_v_data = desc_queue[1][0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Symbol sink, scoreboard and port rules
+  // ---------------------------------------------------------------------------
+
+  int    ready_mode;
+  int    ready_percent = 100;
+  int    ready_hold;
+  int    ready_saved;
+  beat_t held_beat;
+  bit    held;
+  int    idle_cycles;
+
+  function automatic beat_t port_beat();
+    beat_t beat;
+    beat.h_valid = sym_h_valid;
+    beat.h_last  = sym_h_last;
+    beat.h_tag   = sym_h_tag;
+    beat.h_data  = sym_h_data;
+    beat.v_valid = sym_v_valid;
+    beat.v_last  = sym_v_last;
+    beat.v_tag   = sym_v_tag;
+    beat.v_data  = sym_v_data;
+    return beat;
+  endfunction
+
+  always @(posedge clk_core) begin
+    beat_t beat;
+    beat = port_beat();
+
+    // ports quiet in reset
+    if (!rst_core_n) begin
+      if (sym_h_valid || sym_v_valid) begin
+        fail("sym valid while rst_core_n is asserted");
+      end
+      if (desc_h_ready || desc_v_ready) begin
+        fail("desc ready while rst_core_n is asserted");
+      end
+      held = 1'b0;
+    end else begin
+      // a beat holds while sym_ready is low
+      if (held && beat != held_beat) begin
+        fail($sformatf("beat changed while sym_ready was low: %h to %h", held_beat, beat));
+      end
+      if (sym_ready && (sym_h_valid || sym_v_valid)) begin
+        board.take(beat, core_cycle);
+      end
+      held      = !sym_ready && (sym_h_valid || sym_v_valid);
+      held_beat = beat;
+    end
+    if ((sym_h_last && !sym_h_valid) || (sym_v_last && !sym_v_valid)) begin
+      fail("sym last without its valid");
+    end
+    if (sym_h_valid || sym_v_valid) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+
+    #(drive_core);
+    case (ready_mode)
+      0: sym_ready = 1'b1;
+      1: sym_ready = ($urandom % 100) < ready_percent;
+      2: begin
+        sym_ready = 1'b0;
+        ready_hold--;
+        if (ready_hold <= 0) begin
+          ready_mode = ready_saved;
+        end
+      end
+      default: sym_ready = 1'b0;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  bit          apb_busy;
+  int          apb_last_cycles;
+  int          apb_wake_max;
+  logic [31:0] apb_last_rdata;
+  bit          apb_last_slverr;
+  bit          apb_last_aborted;
+  bit          apb_expect_slverr;
+
+  always @(posedge pclk) begin
+    if (!rst_apb_n && apb_ready) begin
+      fail("apb_ready while rst_apb_n is asserted");
+    end
+    if (apb_sel && apb_enable && apb_ready && apb_slverr && rst_core_n
+        && $realtime > core_reset_end + SLVERR_WINDOW && !apb_expect_slverr) begin
+      fail($sformatf("apb_slverr at address %h with clk_core logic out of reset", apb_addr));
+    end
+  end
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, bit immediate);
+    int cycles;
+    apb_last_aborted = 1'b0;
+    apb_last_slverr  = 1'b0;
+    if (!immediate) begin
+      @(posedge pclk);
+      #(drive_apb);
+    end
+    while (!rst_apb_n) begin
+      @(posedge pclk);
+      #(drive_apb);
+    end
+    apb_addr   = addr;
+    apb_write  = write;
+    apb_wdata  = wdata;
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    @(posedge pclk);
+    #(drive_apb);
+    if (apb_abort) begin
+      apb_last_aborted = 1'b1;
+      return;
+    end
+    apb_enable = 1'b1;
+    cycles     = 1;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort) begin
+        apb_last_aborted = 1'b1;
+        apb_last_cycles  = cycles;
+        return;
+      end
+      if (apb_ready) begin
+        break;
+      end
+      cycles++;
+      if (cycles > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %h not ended in %0d cycles", addr, APB_TIMEOUT));
+        break;
+      end
+    end
+    apb_last_rdata  = apb_rdata;
+    apb_last_slverr = apb_slverr;
+    apb_last_cycles = cycles;
+    #(drive_apb);
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  // Flags of an APB command: 0 in the background, 1 at the release of
+  // rst_apb_n, 2 bounded, 3 retry on slverr, 4 slverr expected, 5 no data
+  // check, 6 either value a or value b.
+  task automatic apb_command(command_t command);
+    bit write;
+    bit done;
+    int tries;
+    write = command.op == OP_APB_WRITE;
+    if (command.flags[1]) begin
+      @(apb_released);
+    end
+    apb_busy          = 1'b1;
+    apb_expect_slverr = command.flags[4] || command.flags[3];
+    tries             = 0;
+    done              = 1'b0;
+    while (!done) begin
+      apb_access(write, command.addr[11:0], command.c, command.flags[1] && tries == 0);
+      tries++;
+      done = apb_last_aborted || !apb_last_slverr || !command.flags[3] || tries > 64;
+    end
+    apb_expect_slverr = 1'b0;
+    apb_busy          = 1'b0;
+    if (apb_last_aborted) begin
+      return;
+    end
+    if (command.flags[2]) begin
+      if (apb_last_cycles > apb_wake_max) begin
+        apb_wake_max = apb_last_cycles;
+      end
+      if (apb_last_cycles > APB_WAKE_CYCLES) begin
+        fail($sformatf("APB access to %h took %0d cycles, bound %0d", command.addr, apb_last_cycles, APB_WAKE_CYCLES));
+      end
+    end
+    if (command.flags[4] != apb_last_slverr) begin
+      fail($sformatf("APB access to %h slverr %0d, expected %0d", command.addr, apb_last_slverr, command.flags[4]));
+      return;
+    end
+    if (write || command.flags[5] || apb_last_slverr) begin
+      return;
+    end
+    if (command.flags[6]) begin
+      if ((apb_last_rdata & command.c) != (command.a & command.c) && (apb_last_rdata & command.c) != (command.b & command.c)) begin
+        fail($sformatf("APB read %h = %h, expected %h or %h under mask %h",
+                       command.addr, apb_last_rdata, command.a, command.b, command.c));
+      end
+    end else if ((apb_last_rdata & command.c) < command.a || (apb_last_rdata & command.c) > command.b) begin
+      fail($sformatf("APB read %h = %h, expected %h to %h under mask %h",
+                     command.addr, apb_last_rdata, command.a, command.b, command.c));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+
+  int lanes;
+  int figure_first_pair;
+
+  task automatic read_lanes();
+    apb_access(1'b0, 12'h004, 32'h0, 1'b0);
+    lanes = apb_last_rdata[23:16];
+    if (apb_last_slverr || apb_last_rdata[15:0] != 16'h0100 || lanes < 4 || lanes > 12) begin
+      fail($sformatf("VERSION reads %h", apb_last_rdata));
+      lanes = 8;
+    end
+  endtask
+
+  task automatic print_pair_cycles();
+    longint total;
+    int     pairs;
+    pairs = board.pair_end_cycle.size() - figure_first_pair;
+    if (pairs < 9) begin
+      fail($sformatf("only %0d pairs in the figure window", pairs));
+      return;
+    end
+    total = board.pair_end_cycle[board.pair_end_cycle.size() - 1] - board.pair_end_cycle[figure_first_pair];
+    $display("FIGURE pair_cycles %0.1f", real'(total) / real'(pairs - 1));
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command sequencer
+  // ---------------------------------------------------------------------------
+
+  int cut_base;
+  int absent_base;
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic run_command(command_t command);
+    int waited;
+    case (command.op)
+      OP_WAIT_SMP: begin
+        waited = 0;
+        while (smp_sent < int'(command.a)) begin
+          @(posedge clk_smp);
+          waited++;
+          if (waited > WAIT_TIMEOUT || smp_num == 0 || smp_sent >= sample_count) begin
+            fail($sformatf("wait for sample %0d stopped at %0d", command.a, smp_sent));
+            return;
+          end
+        end
+      end
+      OP_DESC: begin
+        desc_queue[command.flags[0]].push_back({command.b, command.c});
+        desc_bound[command.flags[0]].push_back(command.flags[1] ? DESC_WAKE_EDGES : 0);
+        if (command.flags[2]) begin
+          wait (desc_queue[command.flags[0]].size() == 0);
+        end
+      end
+      OP_DESC_DRAIN: begin
+        waited = 0;
+        while (desc_queue[0].size() > 0 || desc_queue[1].size() > 0) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > DESC_TIMEOUT) begin
+            fail("descriptor queues not drained");
+            return;
+          end
+        end
+      end
+      OP_APB_WRITE, OP_APB_READ: begin
+        wait (!apb_busy);
+        if (command.flags[0]) begin
+          fork
+            apb_command(command);
+          join_none
+          #0;
+        end else begin
+          apb_command(command);
+        end
+      end
+      OP_APB_JOIN: begin
+        wait (!apb_busy);
+      end
+      OP_RESET: begin
+        real delay;
+        delay = command.b / 1000.0;
+        if (command.flags[6]) begin
+          delay = last_random_delay;
+        end else if (command.c != 0) begin
+          delay = delay + ($urandom % command.c) / 1000.0;
+          last_random_delay = delay;
+        end
+        if (delay > 0.0) begin
+          #(delay);
+        end
+        for (int domain = 0; domain < 3; domain++) begin
+          if (command.flags[domain]) begin
+            automatic int   d      = domain;
+            automatic real  length = command.a / 1000.0;
+            automatic int   align  = command.flags[5:4];
+            fork
+              reset_pulse(d, length, align);
+            join_none
+          end
+        end
+        #0;
+        if (command.flags[3]) begin
+          #(command.a / 1000.0);
+          if (command.flags[5:4] != 0) begin
+            @(rst_core_n or rst_smp_n or rst_apb_n);
+          end
+        end
+      end
+      OP_SMP_RATE: begin
+        smp_num = command.a;
+        smp_den = command.b;
+        smp_acc = 0;
+      end
+      OP_WORKLOAD: begin
+        read_lanes();
+        smp_num = longint'(command.a) * longint'(period_smp * 1000.0) * longint'(lanes);
+        smp_den = longint'(command.b) * longint'(period_core * 1000.0);
+        smp_acc = 0;
+        $display("BENCH workload: %0d samples per %0d clk_core cycles", command.a, command.b / lanes);
+      end
+      OP_READY: begin
+        case (command.flags[1:0])
+          0: ready_mode = 0;
+          1: begin
+            ready_mode    = 1;
+            ready_percent = command.a;
+          end
+          2: begin
+            ready_saved = ready_mode;
+            ready_hold  = command.a;
+            ready_mode  = 2;
+            if (command.flags[2]) begin
+              wait (ready_mode != 2);
+            end
+          end
+          default: ready_mode = 3;
+        endcase
+      end
+      OP_WAIT_OUT: begin
+        waited = 0;
+        while (board.index < int'(command.a)) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > (command.b != 0 ? int'(command.b) : WAIT_TIMEOUT)) begin
+            fail($sformatf("output stopped at list entry %0d of %0d (waiting for %0d)", board.index, board.count, command.a));
+            return;
+          end
+        end
+      end
+      OP_SB_MODE: begin
+        if (command.flags[2]) begin
+          board.abandon();
+        end
+        if (command.flags[0]) begin
+          board.checking = 1'b0;
+        end else begin
+          if (command.flags[1]) begin
+            board.resync(command.a);
+          end
+          board.checking = 1'b1;
+        end
+      end
+      OP_WAIT_CORE: begin
+        wait_core(command.a);
+      end
+      OP_WAIT_PS: begin
+        #(command.a / 1000.0);
+      end
+      OP_SYNC: begin
+        case (command.flags[1:0])
+          1: begin @(posedge clk_core); #(drive_core); end
+          2: begin @(posedge clk_smp); #(drive_smp); end
+          default: begin @(posedge pclk); #(drive_apb); end
+        endcase
+      end
+      OP_APB_POLL: begin
+        waited = 0;
+        forever begin
+          wait (!apb_busy);
+          apb_access(1'b0, command.addr[11:0], 32'h0, 1'b0);
+          if (!apb_last_slverr && (apb_last_rdata & command.c) == command.a) begin
+            break;
+          end
+          waited++;
+          if (waited > int'(command.b)) begin
+            fail($sformatf("poll of %h for %h under %h ended at %h", command.addr, command.a, command.c, apb_last_rdata));
+            break;
+          end
+        end
+      end
+      OP_FIGURE: begin
+        if (command.flags[0]) begin
+          print_pair_cycles();
+        end else begin
+          figure_first_pair = board.pair_end_cycle.size();
+        end
+      end
+      OP_EXPECT_CUT: begin
+        if (command.flags[0]) begin
+          cut_base    = board.cuts;
+          absent_base = board.absents;
+        end else begin
+          if (board.cuts - cut_base < int'(command.a) || board.cuts - cut_base > int'(command.b)) begin
+            fail($sformatf("%0d cut bursts, expected %0d to %0d", board.cuts - cut_base, command.a, command.b));
+          end
+          if (board.absents - absent_base < int'(command.c[31:16]) || board.absents - absent_base > int'(command.c[15:0])) begin
+            fail($sformatf("%0d pairs absent, expected %0d to %0d", board.absents - absent_base, command.c[31:16], command.c[15:0]));
+          end
+        end
+      end
+      OP_WAIT_IDLE: begin
+        waited = 0;
+        while (idle_cycles < int'(command.a)) begin
+          @(posedge clk_core);
+          waited++;
+          if (waited > WAIT_TIMEOUT) begin
+            fail("symbol port never went idle");
+            return;
+          end
+        end
+      end
+      OP_NOTE: begin
+        $display("BENCH %0.1f ns: %s", $realtime, string'({command.a, command.b, command.c}));
+      end
+      OP_LANES: begin
+        read_lanes();
+      end
+      default: begin
+        fail($sformatf("unknown command %h", command.op));
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence and verdict
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_run();
+    if (board.index < board.count) begin
+      fail($sformatf("run ended at list entry %0d of %0d", board.index, board.count));
+    end
+    if (desc_queue[0].size() > 0 || desc_queue[1].size() > 0) begin
+      fail("descriptors left untaken");
+    end
+    errors += board.errors;
+    $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent, %0d ignored; desc wait max %0d, APB wake max %0d",
+             board.beats, board.pairs_done, board.cuts, board.absents, board.ignored, desc_wait_max, apb_wake_max);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    for (int i = 1; i < command_count; i++) begin
+      if (commands[i].op == OP_END) begin
+        break;
+      end
+      run_command(commands[i]);
+      if (errors + board.errors > ERROR_LIMIT) begin
+        break;
+      end
+    end
+    wait_core(200);
+    finish_run();
+  end
+
+  always @(posedge clk_core) begin
+    if (board != null && board.errors > ERROR_LIMIT) begin
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,212 @@
+// -----------------------------------------------------------------------------
+// xpic_tb_pkg.sv : testbench commands, beats and symbol scoreboard
+// -----------------------------------------------------------------------------
+
+package xpic_tb_pkg;
+
+  // ---------------------------------------------------------------------------
+  // Command words of tests/cases/*.cmd.hex
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [7:0] {
+    OP_END        = 8'h00,
+    OP_WAIT_SMP   = 8'h01,
+    OP_DESC       = 8'h02,
+    OP_DESC_DRAIN = 8'h03,
+    OP_APB_WRITE  = 8'h04,
+    OP_APB_READ   = 8'h05,
+    OP_RESET      = 8'h06,
+    OP_SMP_RATE   = 8'h07,
+    OP_READY      = 8'h08,
+    OP_WAIT_OUT   = 8'h09,
+    OP_SB_MODE    = 8'h0A,
+    OP_WAIT_CORE  = 8'h0B,
+    OP_APB_POLL   = 8'h0C,
+    OP_FIGURE     = 8'h0D,
+    OP_EXPECT_CUT = 8'h0E,
+    OP_WAIT_IDLE  = 8'h0F,
+    OP_NOTE       = 8'h10,
+    OP_APB_JOIN   = 8'h11,
+    OP_LANES      = 8'h12,
+    OP_WAIT_PS    = 8'h13,
+    OP_SYNC       = 8'h14,
+    OP_WORKLOAD   = 8'h15,
+    OP_HEADER     = 8'hFF
+  } op_t;
+
+  // command fields
+  typedef struct packed {
+    op_t         op;
+    logic [7:0]  flags;
+    logic [15:0] addr;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+  } command_t;
+
+  // one beat at the symbol port
+  typedef struct packed {
+    logic        h_valid;
+    logic        h_last;
+    logic [15:0] h_tag;
+    logic [31:0] h_data;
+    logic        v_valid;
+    logic        v_last;
+    logic [15:0] v_tag;
+    logic [31:0] v_data;
+  } beat_t;
+
+  // expected beat with its tolerance flags
+  typedef struct packed {
+    logic        cut_ok;
+    logic        absent_ok;
+    logic        first;
+    logic        final_beat;
+    logic [23:0] unused;
+    beat_t       beat;
+  } expected_t;
+
+  localparam int TAG_DROP  = 15;
+  localparam int TAG_ALONE = 14;
+
+  // ---------------------------------------------------------------------------
+  // Symbol scoreboard
+  // ---------------------------------------------------------------------------
+
+  // Compares every beat with the model's list. A pair marked absent_ok may be
+  // missing (flushed or dropped at a time-base loss), and a burst marked cut_ok
+  // may end early in a beat with last, the drop flag and data 0.
+  class scoreboard;
+    expected_t expected[];
+    int        count;
+    int        index;
+    bit        checking;
+    bit        h_done;
+    bit        v_done;
+    int        errors;
+    int        beats;
+    int        ignored;
+    int        cuts;
+    int        absents;
+    int        pairs_done;
+    longint    pair_end_cycle[$];
+
+    function new(int size);
+      expected = new[size];
+      count    = 0;
+      index    = 0;
+      checking = 1;
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= 12) begin
+        $display("BENCH ERROR %s", text);
+      end
+    endfunction
+
+    function bit same_burst(expected_t item, beat_t seen);
+      if (item.beat.h_valid && seen.h_valid) begin
+        return item.beat.h_tag[13:0] == seen.h_tag[13:0];
+      end
+      if (item.beat.v_valid && seen.v_valid) begin
+        return item.beat.v_tag[13:0] == seen.v_tag[13:0];
+      end
+      return 0;
+    endfunction
+
+    function void skip_pair();
+      do begin
+        index++;
+      end while (index < count && !expected[index].first);
+    endfunction
+
+    // one polarization of one beat
+    function void check_side(string side, int k, bit exp_valid, bit exp_last,
+                             logic [15:0] exp_tag, logic [31:0] exp_data, bit cut_ok,
+                             bit got_valid, bit got_last, logic [15:0] got_tag,
+                             logic [31:0] got_data, ref bit done);
+      bit want;
+      want = exp_valid && !done;
+      if (got_valid != want) begin
+        error($sformatf("beat %0d (list %0d) %s valid %0d, model %0d", beats, k, side, got_valid, want));
+        return;
+      end
+      if (!got_valid) begin
+        return;
+      end
+      if (got_tag[TAG_DROP] && !exp_tag[TAG_DROP]) begin
+        if (!cut_ok) begin
+          error($sformatf("beat %0d (list %0d) %s tag %h has the drop flag, model %h", beats, k, side, got_tag, exp_tag));
+        end
+        if (got_tag[14:0] != exp_tag[14:0] || !got_last || got_data != 0) begin
+          error($sformatf("beat %0d (list %0d) %s cut beat last %0d tag %h data %h, model tag %h",
+                          beats, k, side, got_last, got_tag, got_data, exp_tag));
+        end
+        cuts++;
+        done = 1;
+        return;
+      end
+      if (got_tag != exp_tag || got_last != exp_last || got_data != exp_data) begin
+        error($sformatf("beat %0d (list %0d) %s last %0d tag %h data %h, model last %0d tag %h data %h",
+                        beats, k, side, got_last, got_tag, got_data, exp_last, exp_tag, exp_data));
+      end
+      if (exp_last) begin
+        done = 1;
+      end
+    endfunction
+
+    function void take(beat_t seen, longint cycle);
+      expected_t item;
+      beats++;
+      if (!checking) begin
+        ignored++;
+        return;
+      end
+      while (index < count && expected[index].first && expected[index].absent_ok
+             && !same_burst(expected[index], seen)) begin
+        absents++;
+        skip_pair();
+      end
+      if (index >= count) begin
+        error($sformatf("beat %0d with tags %h %h beyond the model's %0d beats", beats, seen.h_tag, seen.v_tag, count));
+        return;
+      end
+      item = expected[index];
+      if (item.first) begin
+        h_done = !item.beat.h_valid;
+        v_done = !item.beat.v_valid;
+      end
+      check_side("H", index, item.beat.h_valid, item.beat.h_last, item.beat.h_tag, item.beat.h_data,
+                 item.cut_ok, seen.h_valid, seen.h_last, seen.h_tag, seen.h_data, h_done);
+      check_side("V", index, item.beat.v_valid, item.beat.v_last, item.beat.v_tag, item.beat.v_data,
+                 item.cut_ok, seen.v_valid, seen.v_last, seen.v_tag, seen.v_data, v_done);
+      if (h_done && v_done) begin
+        pairs_done++;
+        pair_end_cycle.push_back(cycle);
+        if (!item.final_beat) begin
+          skip_pair();
+        end else begin
+          index++;
+        end
+      end else begin
+        if (item.final_beat) begin
+          error($sformatf("list %0d ends a pair with a burst still open", index));
+        end
+        index++;
+      end
+    endfunction
+
+    // a pair left open by a reset of clk_core logic
+    function void abandon();
+      if (index < count && !expected[index].first) begin
+        skip_pair();
+      end
+    endfunction
+
+    function void resync(int to_index);
+      index = to_index;
+    endfunction
+  endclass
+
+endpackage
