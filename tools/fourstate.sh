@@ -3,12 +3,10 @@
 # fourstate.sh : four-state simulation of the top with poppy
 # -----------------------------------------------------------------------------
 
-# Usage: tools/fourstate.sh [TOP_FILE]
-# TOP_FILE replaces rtl/xpic.sv, so a changed copy of the top can be tried.
-# Exits 0 only when the run ends with BENCH PASS, no error and exit code 0.
-
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/fourstate}
+
+# An argument names a changed copy of the top to run in place of rtl/xpic.sv.
 top=${1:-$root/rtl/xpic.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
