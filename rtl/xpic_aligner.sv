@@ -223,7 +223,14 @@ module xpic_aligner
   // Decisions
   // ---------------------------------------------------------------------------
 
-  logic       commit_valid;
+  logic        out_request;
+  logic [3:0]  out_index;
+  logic        out_grant;
+  logic [31:0] read_start;
+  logic [9:0]  read_length;
+  logic [13:0] read_id;
+  logic [1:0]  read_uw;
+  logic        commit_valid;
   logic [3:0] commit_first;
   logic       commit_paired;
   logic [3:0] commit_partner;
@@ -239,6 +246,14 @@ module xpic_aligner
     .slot_start     (slot_start_q),
     .slot_length    (slot_length_q),
     .slot_id        (slot_id_q),
+    .slot_uw        (slot_uw_q),
+    .output_request (out_request),
+    .output_index   (out_index),
+    .output_grant   (out_grant),
+    .read_start     (read_start),
+    .read_length    (read_length),
+    .read_id        (read_id),
+    .read_uw        (read_uw),
     .insert_valid   (act_queue),
     .insert_slot    (dec2_slot_q),
     .insert_start   (dec2_start_q),
@@ -314,38 +329,46 @@ module xpic_aligner
 
   typedef enum logic [2:0] {
     OUT_IDLE,
-    OUT_READ,
+    OUT_FETCH,
+    OUT_LOAD,
     OUT_CHECK,
     OUT_ACT,
     OUT_HOLD
   } out_state_t;
 
-  out_state_t out_state_q;
-  logic [7:0] out_item_q;
-  logic       out_over_q;
-  logic       pair_valid_q;
-  pair_t      pair_q;
-  logic [3:0] out_h_slot;
-  logic [3:0] out_v_slot;
+  out_state_t  out_state_q;
+  logic [7:0]  out_item_q;
+  logic        out_pol_q;
+  logic        out_over_q;
+  logic        pair_valid_q;
+  pair_t       pair_q;
+  logic [3:0]  out_h_slot;
+  logic [3:0]  out_v_slot;
+  logic        out_present;
   logic [31:0] out_age_h;
   logic [31:0] out_age_v;
-  logic       out_free;
-  logic       out_drop;
-  logic       taken;
+  logic        out_free;
+  logic        out_drop;
+  logic        taken;
 
-  assign out_h_slot = {1'b0, out_item_q[6:4]};
-  assign out_v_slot = {1'b1, out_item_q[2:0]};
-  assign out_age_h  = wr_index_h - pair_q.h_start;
-  assign out_age_v  = wr_index_h - pair_q.v_start;
-  assign order_pop  = out_state_q == OUT_IDLE && !order_empty && !flush;
-  assign out_free   = out_state_q == OUT_ACT && !flush;
-  assign out_drop   = out_free & out_over_q;
-  assign taken      = pair_valid_q & pair_ready;
+  assign out_h_slot  = {1'b0, out_item_q[6:4]};
+  assign out_v_slot  = {1'b1, out_item_q[2:0]};
+  assign out_present = out_pol_q ? out_item_q[3] : out_item_q[7];
+  assign out_index   = out_pol_q ? out_v_slot : out_h_slot;
+  assign out_request = out_state_q == OUT_FETCH && out_present && !flush;
+  assign out_age_h   = wr_index_h - pair_q.h_start;
+  assign out_age_v   = wr_index_h - pair_q.v_start;
+  assign order_pop   = out_state_q == OUT_IDLE && !order_empty && !flush;
+  assign out_free    = out_state_q == OUT_ACT && !flush;
+  assign out_drop    = out_free & out_over_q;
+  assign taken       = pair_valid_q & pair_ready;
 
+  // slots are read through the engine's port, H then V
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_state_q  <= OUT_IDLE;
       out_item_q   <= '0;
+      out_pol_q    <= 1'b0;
       out_over_q   <= 1'b0;
       pair_valid_q <= 1'b0;
       pair_q       <= '0;
@@ -355,23 +378,38 @@ module xpic_aligner
     end else begin
       case (out_state_q)
         OUT_IDLE: begin
+          out_pol_q <= 1'b0;
           if (!order_empty) begin
             out_item_q  <= order_q[order_head_q[3:0]];
-            out_state_q <= OUT_READ;
+            pair_q      <= '0;
+            out_state_q <= OUT_FETCH;
           end
         end
-        OUT_READ: begin
-          pair_q.h_valid  <= out_item_q[7];
-          pair_q.v_valid  <= out_item_q[3];
-          pair_q.h_start  <= {32{out_item_q[7]}} & slot_start_q[out_h_slot];
-          pair_q.v_start  <= {32{out_item_q[3]}} & slot_start_q[out_v_slot];
-          pair_q.h_length <= {10{out_item_q[7]}} & slot_length_q[out_h_slot];
-          pair_q.v_length <= {10{out_item_q[3]}} & slot_length_q[out_v_slot];
-          pair_q.h_id     <= {14{out_item_q[7]}} & slot_id_q[out_h_slot];
-          pair_q.v_id     <= {14{out_item_q[3]}} & slot_id_q[out_v_slot];
-          pair_q.h_uw     <= {2{out_item_q[7]}} & slot_uw_q[out_h_slot];
-          pair_q.v_uw     <= {2{out_item_q[3]}} & slot_uw_q[out_v_slot];
-          out_state_q     <= OUT_CHECK;
+        OUT_FETCH: begin
+          if (!out_present) begin
+            out_pol_q   <= 1'b1;
+            out_state_q <= out_pol_q ? OUT_CHECK : OUT_FETCH;
+          end else if (out_grant) begin
+            out_state_q <= OUT_LOAD;
+          end
+        end
+        OUT_LOAD: begin
+          if (out_pol_q) begin
+            pair_q.v_valid  <= 1'b1;
+            pair_q.v_start  <= read_start;
+            pair_q.v_length <= read_length;
+            pair_q.v_id     <= read_id;
+            pair_q.v_uw     <= read_uw;
+            out_state_q     <= OUT_CHECK;
+          end else begin
+            pair_q.h_valid  <= 1'b1;
+            pair_q.h_start  <= read_start;
+            pair_q.h_length <= read_length;
+            pair_q.h_id     <= read_id;
+            pair_q.h_uw     <= read_uw;
+            out_pol_q       <= 1'b1;
+            out_state_q     <= OUT_FETCH;
+          end
         end
         OUT_CHECK: begin
           out_over_q  <= (pair_q.h_valid & ~out_age_h[31] & (out_age_h > INTACT_AGE))

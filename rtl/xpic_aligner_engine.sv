@@ -12,6 +12,14 @@ module xpic_aligner_engine (
   input  logic [15:0][31:0] slot_start,
   input  logic [15:0][9:0]  slot_length,
   input  logic [15:0][13:0] slot_id,
+  input  logic [15:0][1:0]  slot_uw,
+  input  logic              output_request,
+  input  logic [3:0]        output_index,
+  output logic              output_grant,
+  output logic [31:0]       read_start,
+  output logic [9:0]        read_length,
+  output logic [13:0]       read_id,
+  output logic [1:0]        read_uw,
   input  logic              insert_valid,
   input  logic [3:0]        insert_slot,
   input  logic [31:0]       insert_start,
@@ -59,12 +67,14 @@ module xpic_aligner_engine (
   // slot read port
   logic [3:0]  read_index;
   logic        read_request;
+  logic [3:0]  port_index;
   logic        sel_valid_q;
   logic [3:0]  sel_slot_q;
   logic        sel_open_q;
   logic [31:0] sel_start_q;
   logic [9:0]  sel_length_q;
   logic [13:0] sel_id_q;
+  logic [1:0]  sel_uw_q;
 
   // overlap reference
   logic [31:0] ref_start_q;
@@ -119,15 +129,26 @@ module xpic_aligner_engine (
     end
   end
 
+  // the output stage of xpic_aligner reads through the same port when the
+  // engine leaves it free
+  assign output_grant = output_request & ~read_request;
+  assign port_index   = read_request ? read_index : output_index;
+
   always_ff @(posedge clk) begin
-    if (read_request) begin
-      sel_slot_q   <= read_index;
-      sel_open_q   <= slot_open[read_index];
-      sel_start_q  <= slot_start[read_index];
-      sel_length_q <= slot_length[read_index];
-      sel_id_q     <= slot_id[read_index];
+    if (read_request || output_request) begin
+      sel_slot_q   <= port_index;
+      sel_open_q   <= slot_open[port_index];
+      sel_start_q  <= slot_start[port_index];
+      sel_length_q <= slot_length[port_index];
+      sel_id_q     <= slot_id[port_index];
+      sel_uw_q     <= slot_uw[port_index];
     end
   end
+
+  assign read_start  = sel_start_q;
+  assign read_length = sel_length_q;
+  assign read_id     = sel_id_q;
+  assign read_uw     = sel_uw_q;
 
   // ---------------------------------------------------------------------------
   // Earliest undecided burst: order by start, then H, then id, then slot
