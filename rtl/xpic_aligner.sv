@@ -340,6 +340,9 @@ module xpic_aligner
   logic [7:0]  out_item_q;
   logic        out_pol_q;
   logic        out_over_q;
+  logic        out_check_q;
+  logic [31:0] free_index_q;
+  logic [4:0]  waiting_q;
   logic        pair_valid_q;
   pair_t       pair_q;
   logic [3:0]  out_h_slot;
@@ -356,12 +359,36 @@ module xpic_aligner
   assign out_present = out_pol_q ? out_item_q[3] : out_item_q[7];
   assign out_index   = out_pol_q ? out_v_slot : out_h_slot;
   assign out_request = out_state_q == OUT_FETCH && out_present && !flush;
-  assign out_age_h   = wr_index_h - pair_q.h_start;
-  assign out_age_v   = wr_index_h - pair_q.v_start;
+  assign out_age_h   = free_index_q - pair_q.h_start;
+  assign out_age_v   = free_index_q - pair_q.v_start;
   assign order_pop   = out_state_q == OUT_IDLE && !order_empty && !flush;
   assign out_free    = out_state_q == OUT_ACT && !flush;
   assign out_drop    = out_free & out_over_q;
   assign taken       = pair_valid_q & pair_ready;
+
+  // Only items that were waiting when the previous pair was taken are checked,
+  // against the write index of that take. An item that finds the output free
+  // is younger than the ring margin when it is decided or queued, and taking
+  // the index of the take keeps the outcome independent of the cycles spent
+  // waiting for the slot port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_index_q <= '0;
+      waiting_q    <= '0;
+      out_check_q  <= 1'b0;
+    end else if (flush) begin
+      waiting_q   <= '0;
+      out_check_q <= 1'b0;
+    end else if (taken) begin
+      free_index_q <= wr_index_h;
+      waiting_q    <= order_tail_q - order_head_q;
+    end else if (order_pop) begin
+      out_check_q <= waiting_q != '0;
+      if (waiting_q != '0) begin
+        waiting_q <= waiting_q - 1'b1;
+      end
+    end
+  end
 
   // slots are read through the engine's port, H then V
   always_ff @(posedge clk or negedge rst_n) begin
@@ -412,8 +439,9 @@ module xpic_aligner
           end
         end
         OUT_CHECK: begin
-          out_over_q  <= (pair_q.h_valid & ~out_age_h[31] & (out_age_h > INTACT_AGE))
-                       | (pair_q.v_valid & ~out_age_v[31] & (out_age_v > INTACT_AGE));
+          out_over_q  <= out_check_q
+                       & ((pair_q.h_valid & ~out_age_h[31] & (out_age_h > INTACT_AGE))
+                       | (pair_q.v_valid & ~out_age_v[31] & (out_age_v > INTACT_AGE)));
           out_state_q <= OUT_ACT;
         end
         OUT_ACT: begin

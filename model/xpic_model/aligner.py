@@ -96,9 +96,11 @@ class Aligner:
     - A late descriptor (arrival index at or beyond start + 864) is queued
       alone at once when arrival - start <= RING - MARGIN (1792), else it is
       dropped and counted as late.
-    - A decided item whose burst has arrival - start above 1792 when it
-      reaches the output register is dropped and counted per burst as a
-      queued overrun.
+    - An item that is still waiting when the solve takes the pair before it
+      is dropped if, at the write index of that take, one of its bursts
+      started more than 1792 samples before; each of its bursts counts as a
+      queued overrun. An item that finds the output free is never dropped,
+      since it is decided at 896 samples or queued late at no more than 1792.
     - Without a time base a descriptor is dropped and counted (notime); with
       frame distance 2 it is dropped and counted (badframe).
     - `time_lost()` flushes and counts every queued burst: undecided ones,

@@ -19,6 +19,7 @@ LOST   = 4
 HOLD   = 5
 CLEAR  = 6
 END    = 7
+RESET  = 8
 
 
 class Case:
@@ -156,6 +157,22 @@ def case_overrun():
     return c, 12000
 
 
+def case_reset():
+    c = Case()
+    c.time(0, 1)
+    for k in range(6):
+        start = 2000 + 1100 * k
+        c.burst(0, start, 512, start - 1400)
+        c.burst(1, start + 100, 512, start - 1400)
+    c.control(HOLD, 2900, 3100)
+    c.control(RESET, 3050, 35)
+    c.control(LOST, 3051)
+    c.time(3400, 1)
+    c.control(RESET, 6000, 35)
+    c.burst(0, 8000, 200, 6000)
+    return c, 11000
+
+
 def case_random(seed, holds=True):
     rng = random.Random(seed)
     c = Case()
@@ -174,11 +191,31 @@ def case_random(seed, holds=True):
     return c, 30000
 
 
+def case_edges(seed):
+    """Dense plans with leads near the late and intact bounds and a time-base loss."""
+    rng = random.Random(seed)
+    c = Case()
+    c.time(0, 1)
+    for pol in (0, 1):
+        position = 1500 + rng.randrange(300)
+        while position < 26000:
+            length = rng.choice([64, 64, 128, 256, 512])
+            lead = rng.choice([1300, 1160, 1152, 400, 0, -850, -863, -864, -870, -1700, -1792, -1793, -1900])
+            c.burst(pol, position, length, position - lead, uw=rng.randrange(4))
+            position += 2 * length + rng.choice([0, 0, 1, 3, 40])
+    at = 12000 + rng.randrange(2000)
+    c.control(LOST, at)
+    c.time(at + 300, 1)
+    c.control(HOLD, 20000, 20000 + rng.choice([300, 1200]))
+    return c, 30000
+
+
 CASES = dict(staggered=case_staggered, idle_v=case_idle_v, look_ahead=case_look_ahead,
              second_review=case_second_review, late=case_late, same_cycle=case_same_cycle,
-             flush=case_flush, frames=case_frames, overrun=case_overrun,
+             flush=case_flush, frames=case_frames, overrun=case_overrun, reset=case_reset,
              random1=lambda: case_random(1), random2=lambda: case_random(2),
-             random3=lambda: case_random(3, holds=False), random4=lambda: case_random(4))
+             random3=lambda: case_random(3, holds=False), random4=lambda: case_random(4),
+             edges1=lambda: case_edges(11), edges2=lambda: case_edges(12), edges3=lambda: case_edges(13))
 
 
 def main():

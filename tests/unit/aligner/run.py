@@ -79,6 +79,8 @@ def check(name, lines, frame_len):
             elif tag == "L":
                 model.advance(int(field[1]))
                 model.time_lost()
+            elif tag == "R":
+                model = Aligner(frame_len, ready_always=False)
             elif tag == "C":
                 model.advance(int(field[1]))
                 model.clear_counters()

@@ -18,6 +18,7 @@ module tb_aligner;
   localparam int KIND_HOLD   = 5;
   localparam int KIND_CLEAR  = 6;
   localparam int KIND_END    = 7;
+  localparam int KIND_RESET  = 8;
 
   logic [127:0] events [0:4095];
   string        case_name;
@@ -88,14 +89,18 @@ module tb_aligner;
 
   always #4706 clk = ~clk;
 
-  initial begin
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+  int reset_count = 5;
+
+  always @(posedge clk) begin
+    if (reset_count > 0) begin
+      reset_count <= reset_count - 1;
+      rst_n       <= reset_count == 1;
+    end
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      region_on <= 1'b1;
+    region_on <= rst_n;
+    begin
       rate_accumulator <= (rate_accumulator + rate) % 100;
       if (rate_accumulator + rate >= 100) begin
         wr_index_h <= wr_index_h + 1;
@@ -180,6 +185,11 @@ module tb_aligner;
           KIND_HOLD: begin
             hold_until <= int'(control[control_next][95:64]);
           end
+          KIND_RESET: begin
+            rst_n       <= 1'b0;
+            reset_count <= int'(control[control_next][95:64]);
+            $display("R %0d", wr_index_h);
+          end
           default: begin
             clear_req   <= 1'b1;
             clear_count <= 7;
@@ -215,6 +225,9 @@ module tb_aligner;
     if (!rst_n && (desc_h_ready || desc_v_ready || pair_valid)) begin
       $display("F ready or valid during reset");
       errors++;
+    end
+    if (!rst_n) begin
+      holding = 1'b0;
     end
     if (rst_n) begin
       if (desc_h_valid && desc_h_ready) begin
