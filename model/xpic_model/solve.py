@@ -32,7 +32,7 @@ W_FRAC        = 14
 TAP_W         = 16
 TAP_SHIFT     = 3       # tap = conj(w) * 2^(TAP_SHIFT - shift / 2)
 SEED_BITS     = 6
-NEWTON_STEPS  = 2
+NEWTON_STEPS  = 1
 
 UPDATE_SHIFT  = 2 * L_FRAC - A_FRAC
 LS_SHIFT      = G_FRAC - H_FRAC
@@ -329,7 +329,7 @@ def factor(band, size, rhs):
     Returns (L band, inverse pivots (mantissa, exponent), y per RHS) where L y = rhs.
     """
     work = {key: (v[0] << (A_FRAC - L_FRAC), v[1] << (A_FRAC - L_FRAC)) for key, v in band.items()}
-    border = [[conj(v) for v in vector] for vector in rhs]
+    border = [list(vector) for vector in rhs]
     factor_band = {}
     pivots = []
     ys = [[None] * size for _ in rhs]
@@ -340,16 +340,15 @@ def factor(band, size, rhs):
         rows = range(j + 1, min(j + BAND, size - 1) + 1)
         for i in rows:
             factor_band[(i, j)] = scale(work[(i, j)], mantissa, A_FRAC - exponent, L_W)
-        column = [scale(b[j], mantissa, A_FRAC - exponent, L_W) for b in border]
-        for b, value in enumerate(column):
-            ys[b][j] = conj(value)
+        for b in range(len(rhs)):
+            ys[b][j] = scale(border[b][j], mantissa, A_FRAC - exponent, L_W)
         for i in rows:
             for c in range(j + 1, i + 1):
                 product = cmul(factor_band[(i, j)], conj(factor_band[(c, j)]))
                 work[(i, c)] = subtract(work[(i, c)], product, UPDATE_SHIFT, A_W)
-        for b, value in enumerate(column):
+        for b in range(len(rhs)):
             for c in rows:
-                product = cmul(value, conj(factor_band[(c, j)]))
+                product = cmul(factor_band[(c, j)], ys[b][j])
                 border[b][c] = subtract(border[b][c], product, UPDATE_SHIFT, A_W)
     return factor_band, pivots, ys
 

@@ -1,0 +1,193 @@
+// -----------------------------------------------------------------------------
+// xpic_solve_corr.sv : unique-word correlation over the capture ring
+// -----------------------------------------------------------------------------
+
+module xpic_solve_corr (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   start,
+  input  logic                   cancel,
+  input  logic                   paired,
+  input  logic                   alone_pol,
+  input  logic [31:0]            h_start,
+  input  logic [31:0]            v_start,
+
+  // unique words, four table words per transmit polarization
+  input  logic                   uw_load,
+  input  logic [2:0]             uw_load_word,
+  input  logic [31:0]            uw_load_data,
+
+  // sample reads through the filter
+  output logic                   bank_rd_req,
+  output logic                   bank_rd_pol,
+  output logic [10:0]            bank_rd_index,
+  input  logic                   bank_rd_ready,
+  input  logic                   bank_rd_valid,
+  input  logic [3:0][23:0]       bank_rd_data,
+  input  logic [31:0]            wr_index_h,
+  input  logic [31:0]            wr_index_v,
+
+  output logic                   done,
+  output logic                   overrun,
+  output logic                   idle,
+  output logic [1:0][7:0][19:0]  c_re,
+  output logic [1:0][7:0][19:0]  c_im
+);
+
+  // ---------------------------------------------------------------------------
+  // Unique words
+  // ---------------------------------------------------------------------------
+
+  logic [1:0][127:0] uw_q;
+
+  always_ff @(posedge clk) begin
+    if (uw_load) begin
+      uw_q[uw_load_word[2]][32 * uw_load_word[1:0] +: 32] <= uw_load_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests: samples s_q + 2k .. + 3 of polarization p, q outer, p inner
+  // ---------------------------------------------------------------------------
+
+  // Overrun margin: a request counts as overtaken when the capture write index
+  // is within four samples of overwriting its first sample, which covers the
+  // read latency. The request is still held until accepted.
+  localparam logic [31:0] OVERRUN_AGE = 32'd2044;
+
+  logic        issuing_q;
+  logic [1:0]  issue_combo_q;
+  logic [5:0]  issue_k_q;
+  logic [31:0] request_index_q;
+  logic [2:0]  outstanding_q;
+  logic        accepted;
+  logic        advance;
+  logic        last_combo;
+  logic        issue_p;
+  logic        issue_q;
+  logic [31:0] issue_start;
+  logic [31:0] age;
+
+  assign accepted    = bank_rd_req & bank_rd_ready;
+  assign advance     = issuing_q & (~bank_rd_req | bank_rd_ready);
+  assign last_combo  = ~paired | (issue_combo_q == 2'd3);
+  assign issue_p     = paired ? issue_combo_q[0] : alone_pol;
+  assign issue_q     = paired ? issue_combo_q[1] : alone_pol;
+  assign issue_start = issue_q ? v_start : h_start;
+  assign age         = (bank_rd_pol ? wr_index_v : wr_index_h) - request_index_q;
+  assign overrun     = bank_rd_req & (age >= OVERRUN_AGE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_rd_req   <= 1'b0;
+      issuing_q     <= 1'b0;
+      outstanding_q <= '0;
+    end else begin
+      outstanding_q <= outstanding_q + 3'(accepted) - 3'(bank_rd_valid);
+      if (start) begin
+        issuing_q <= 1'b1;
+      end else if (cancel | overrun) begin
+        issuing_q <= 1'b0;
+      end else if (advance & (issue_k_q == 6'd63) & last_combo) begin
+        issuing_q <= 1'b0;
+      end
+      if (advance & ~cancel & ~overrun) begin
+        bank_rd_req <= 1'b1;
+      end else if (accepted) begin
+        bank_rd_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_combo_q <= '0;
+      issue_k_q     <= '0;
+    end else if (advance) begin
+      issue_k_q <= issue_k_q + 6'd1;
+      if (issue_k_q == 6'd63) begin
+        issue_combo_q <= issue_combo_q + 2'd1;
+      end
+    end
+    if (advance) begin
+      request_index_q <= issue_start + 32'({issue_k_q, 1'b0});
+      bank_rd_pol     <= issue_p;
+    end
+  end
+
+  assign bank_rd_index = request_index_q[10:0];
+
+  // ---------------------------------------------------------------------------
+  // Responses: c[tau] += conj(u[k]) r[tau]
+  // ---------------------------------------------------------------------------
+
+  logic                   response_q;
+  logic [3:0][23:0]       response_data_q;
+  logic [1:0]             response_combo_q;
+  logic [5:0]             response_k_q;
+  logic                   response_p;
+  logic                   response_q_pol;
+  logic [1:0]             symbol;
+  logic [3:0][19:0]       acc_re_q;
+  logic [3:0][19:0]       acc_im_q;
+  logic [3:0][19:0]       next_re;
+  logic [3:0][19:0]       next_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_q <= 1'b0;
+      done       <= 1'b0;
+    end else begin
+      response_q <= bank_rd_valid;
+      done       <= response_q & (response_k_q == 6'd63) & (~paired | (response_combo_q == 2'd3));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_rd_valid) begin
+      response_data_q <= bank_rd_data;
+    end
+  end
+
+  assign response_p     = paired ? response_combo_q[0] : alone_pol;
+  assign response_q_pol = paired ? response_combo_q[1] : alone_pol;
+  assign symbol         = uw_q[response_q_pol][2 * response_k_q +: 2];
+
+  always_comb begin
+    for (int tau = 0; tau < 4; tau++) begin
+      logic signed [19:0] sample_i;
+      logic signed [19:0] sample_q;
+      logic signed [19:0] term_re;
+      logic signed [19:0] term_im;
+      sample_i = 20'(signed'(response_data_q[tau][23:12]));
+      sample_q = 20'(signed'(response_data_q[tau][11:0]));
+      term_re  = (symbol[1] ? -sample_i : sample_i) + (symbol[0] ? -sample_q : sample_q);
+      term_im  = (symbol[1] ? -sample_q : sample_q) - (symbol[0] ? -sample_i : sample_i);
+      next_re[tau] = (response_k_q == 6'd0) ? term_re : acc_re_q[tau] + term_re;
+      next_im[tau] = (response_k_q == 6'd0) ? term_im : acc_im_q[tau] + term_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      response_combo_q <= '0;
+      response_k_q     <= '0;
+    end else if (response_q) begin
+      response_k_q <= response_k_q + 6'd1;
+      if (response_k_q == 6'd63) begin
+        response_combo_q <= response_combo_q + 2'd1;
+      end
+      acc_re_q <= next_re;
+      acc_im_q <= next_im;
+      if (response_k_q == 6'd63) begin
+        for (int tau = 0; tau < 4; tau++) begin
+          c_re[response_p][4 * response_q_pol + tau] <= next_re[tau];
+          c_im[response_p][4 * response_q_pol + tau] <= next_im[tau];
+        end
+      end
+    end
+  end
+
+  assign idle = ~issuing_q & ~bank_rd_req & (outstanding_q == 3'd0) & ~response_q;
+
+endmodule

@@ -1,0 +1,1390 @@
+// -----------------------------------------------------------------------------
+// xpic_solve_seq.sv : sequencer and datapath of the tap solver
+// -----------------------------------------------------------------------------
+
+module xpic_solve_seq
+  import xpic_pkg::*;
+#(
+  parameter int LANE_COUNT = SOLVE_LANES
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   region_on,
+
+  // pair records
+  input  logic                   pair_valid,
+  input  pair_t                  pair_data,
+  output logic                   pair_ready,
+
+  // correction tables
+  input  logic                   table_valid,
+  input  logic                   swap_pending,
+  output logic                   solve_idle,
+  output logic                   ls_read_en,
+  output logic [8:0]             ls_read_addr,
+  input  logic [31:0]            ls_read_data,
+
+  // correlation
+  output logic                   corr_start,
+  output logic                   corr_cancel,
+  output logic                   corr_paired,
+  output logic                   corr_alone_pol,
+  output logic [31:0]            corr_h_start,
+  output logic [31:0]            corr_v_start,
+  output logic                   uw_load,
+  output logic [2:0]             uw_load_word,
+  output logic [31:0]            uw_load_data,
+  input  logic                   corr_done,
+  input  logic                   corr_overrun,
+  input  logic                   corr_idle,
+  input  logic [1:0][7:0][19:0]  c_re,
+  input  logic [1:0][7:0][19:0]  c_im,
+
+  // Cholesky banks, port 0 writes and port 1 reads, same data in both banks
+  output logic                   chol_write,
+  output logic [8:0]             chol_write_addr,
+  output logic [31:0]            chol_write_data,
+  output logic [1:0]             chol_read,
+  output logic [1:0][8:0]        chol_read_addr,
+  input  logic [1:0][31:0]       chol_read_data,
+
+  input  logic [15:0]            cfg_noise,
+  input  logic                   time_lost,
+  input  logic                   clear_req,
+
+  // taps and commit
+  output logic                   tap_valid,
+  output logic [5:0]             tap_index,
+  output logic [31:0]            tap_data,
+  input  logic                   tap_ready,
+  output logic                   commit_valid,
+  output pair_t                  commit_pair,
+  input  logic                   commit_ready,
+
+  output logic                   busy,
+  output logic [15:0]            cnt_pairs,
+  output logic [15:0]            cnt_alone,
+  output logic [15:0]            cnt_notable,
+  output logic [15:0]            cnt_overrun_solve
+);
+
+  // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // Issue to first dependent issue is LAT cycles: operand register, two
+  // multiply stages, accumulate, then the result is written at the end of the
+  // fourth cycle after the issue.
+  localparam int L        = LANE_COUNT;
+  localparam int LAT      = 5;
+  localparam int F_SOPS   = 9;
+  localparam int F_AOPS   = 28;
+  localparam int F_UOPS   = 42;
+  localparam int B_UOPS   = 14;
+  localparam int RSQRT    = 10;
+
+  function automatic int ceil_div(int a, int b);
+    return (a + b - 1) / b;
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int a_op(int r, int c);
+    return r * (r - 1) / 2 + c - 1;
+  endfunction
+
+  function automatic int a_row(int o);
+    int row;
+    row = 0;
+    for (int r = 1; r <= 7; r++) begin
+      for (int c = 1; c <= r; c++) begin
+        if (a_op(r, c) == o) begin
+          row = r;
+        end
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic int a_col(int o);
+    int col;
+    col = 0;
+    for (int r = 1; r <= 7; r++) begin
+      for (int c = 1; c <= r; c++) begin
+        if (a_op(r, c) == o) begin
+          col = c;
+        end
+      end
+    end
+    return col;
+  endfunction
+
+  function automatic int a_index(int r, int c);
+    return r * (r + 1) / 2 + c;
+  endfunction
+
+  function automatic int a_dest(int o);
+    return a_index(a_row(o) - 1, a_col(o) - 1);
+  endfunction
+
+  localparam int A_DEST [F_AOPS] = '{
+    a_dest(0),  a_dest(1),  a_dest(2),  a_dest(3),  a_dest(4),  a_dest(5),  a_dest(6),
+    a_dest(7),  a_dest(8),  a_dest(9),  a_dest(10), a_dest(11), a_dest(12), a_dest(13),
+    a_dest(14), a_dest(15), a_dest(16), a_dest(17), a_dest(18), a_dest(19), a_dest(20),
+    a_dest(21), a_dest(22), a_dest(23), a_dest(24), a_dest(25), a_dest(26), a_dest(27)
+  };
+
+  localparam int F_USTART = max2(LAT, ceil_div(F_SOPS, L));
+  localparam int F_WRITE  = ceil_div(F_SOPS, L) + LAT - 1;
+
+  function automatic int f_uissue(int o);
+    return F_USTART + o / L;
+  endfunction
+
+  function automatic int f_consume(int c);
+    return (c == 0) ? (6 / L) : (f_uissue(a_op(7, c)) + 3);
+  endfunction
+
+  function automatic int f_row_read(int m);
+    int x;
+    x = -100;
+    for (int i = 0; i <= m; i++) begin
+      x = max2(x + 1, max2(f_consume(2 * i), f_consume(2 * i + 1)) - 3);
+    end
+    return x;
+  endfunction
+
+  function automatic int f_period();
+    int t;
+    t = F_USTART + LAT - 1 + RSQRT;
+    t = max2(t, F_USTART + ceil_div(F_UOPS, L));
+    t = max2(t, f_uissue(F_UOPS - 1) + 4);
+    t = max2(t, f_row_read(3) + 4);
+    t = max2(t, F_WRITE + 10);
+    for (int r = 1; r <= 6; r++) begin
+      t = max2(t, f_uissue(a_op(r + 1, 1)) + LAT - (r - 1) / L);
+    end
+    for (int b = 0; b < 2; b++) begin
+      t = max2(t, f_uissue(F_AOPS + 7 * b) + LAT - (7 + b) / L);
+      for (int c = 1; c <= 6; c++) begin
+        t = max2(t, f_uissue(F_AOPS + 7 * b + c) + LAT - f_uissue(F_AOPS + 7 * b + c - 1) - 3);
+      end
+    end
+    for (int r = 1; r <= 6; r++) begin
+      for (int c = 1; c <= r; c++) begin
+        t = max2(t, f_uissue(a_op(r + 1, c + 1)) + LAT - f_uissue(a_op(r, c)) - 3);
+      end
+    end
+    return t;
+  endfunction
+
+  localparam int F_PERIOD = f_period();
+  localparam int ROW_READ [4] = '{f_row_read(0), f_row_read(1), f_row_read(2), f_row_read(3)};
+  localparam int B_USTART = LAT;
+
+  function automatic int b_uissue(int o);
+    return B_USTART + o / L;
+  endfunction
+
+  localparam int B_YREAD = b_uissue(B_UOPS - 1);
+
+  function automatic int b_period();
+    int t;
+    t = 8;
+    t = max2(t, b_uissue(1) + LAT);
+    t = max2(t, B_USTART + ceil_div(B_UOPS, L));
+    t = max2(t, B_YREAD + 1);
+    for (int o = 0; o + 2 < B_UOPS; o++) begin
+      t = max2(t, b_uissue(o + 2) + LAT - b_uissue(o) - 3);
+    end
+    return t;
+  endfunction
+
+  localparam int B_PERIOD = b_period();
+
+  // ---------------------------------------------------------------------------
+  // Memory map of the Cholesky banks
+  // ---------------------------------------------------------------------------
+
+  localparam logic [8:0] PAT_BASE = 9'd0;
+  localparam logic [8:0] L_BASE   = 9'd32;
+  localparam logic [8:0] INV_BASE = 9'd224;
+  localparam logic [8:0] Y_BASE   = 9'd256;
+  localparam logic [8:0] TAP_BASE = 9'd320;
+
+  // ---------------------------------------------------------------------------
+  // Lane control values
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] MODE_PLAIN  = 2'd0;
+  localparam logic [1:0] MODE_CONJ_B = 2'd1;
+  localparam logic [1:0] MODE_CONJ_A = 2'd2;
+
+  localparam logic [1:0] SCH_NONE   = 2'd0;
+  localparam logic [1:0] SCH_FACTOR = 2'd1;
+  localparam logic [1:0] SCH_BACK   = 2'd2;
+
+  localparam logic [1:0] TERM_LS    = 2'd0;
+  localparam logic [1:0] TERM_DIAG  = 2'd1;
+  localparam logic [1:0] TERM_BAND  = 2'd2;
+
+  localparam logic [2:0] READ_ROW   = 3'd0;
+  localparam logic [2:0] READ_L     = 3'd1;
+  localparam logic [2:0] READ_INV   = 3'd2;
+  localparam logic [2:0] READ_Y     = 3'd3;
+  localparam logic [2:0] READ_TAP   = 3'd4;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_UW,
+    ST_CORR,
+    ST_LS,
+    ST_RDIAG,
+    ST_RFORM,
+    ST_FACTOR,
+    ST_BACK,
+    ST_TAPS,
+    ST_COMMIT,
+    ST_DRAIN
+  } state_t;
+
+  state_t      state_q;
+  pair_t       pair_q;
+  logic        paired_q;
+  logic        aligned_q;
+  logic        odd_q;
+  logic        alone_pol_q;
+  logic        system_q;
+  logic [4:0]  size_q;
+  logic [4:0]  sh_q;
+  logic [39:0] maxdiag_q;
+  logic [5:0]  count_q;
+  logic [5:0]  cyc_q;
+  logic [5:0]  step_q;
+  logic [3:0]  drain_q;
+
+  logic        accept;
+  logic        active;
+  logic        pre;
+  logic [8:0]  base_h;
+  logic [8:0]  base_v;
+
+  assign active     = (state_q != ST_IDLE) & (state_q != ST_DRAIN);
+  assign pair_ready = region_on & (state_q == ST_IDLE) & ~swap_pending & corr_idle & ~time_lost;
+  assign accept     = pair_valid & pair_ready;
+  assign solve_idle = (state_q == ST_IDLE) & corr_idle;
+  assign base_h     = {pair_q.h_uw, 7'd0};
+  assign base_v     = {pair_q.v_uw, 7'd0};
+  assign pre        = step_q < 6'd8;
+
+  assign corr_paired    = paired_q;
+  assign corr_alone_pol = alone_pol_q;
+  assign corr_h_start   = pair_q.h_start;
+  assign corr_v_start   = pair_q.v_start;
+  assign corr_cancel    = (state_q == ST_DRAIN);
+
+  // ---------------------------------------------------------------------------
+  // Channel estimates and window registers
+  // ---------------------------------------------------------------------------
+
+  logic signed [15:0] h_re_q [2][2][4];
+  logic signed [15:0] h_im_q [2][2][4];
+  logic signed [19:0] win_re_q [36];
+  logic signed [19:0] win_im_q [36];
+  logic signed [19:0] border_re_q [2][8];
+  logic signed [19:0] border_im_q [2][8];
+  logic signed [15:0] l_re_q [8];
+  logic signed [15:0] l_im_q [8];
+  logic signed [19:0] sres_re_q [2];
+  logic signed [19:0] sres_im_q [2];
+  logic [15:0]        inv_m_q;
+  logic [3:0]         inv_e_q;
+  logic [15:0]        inv_next_m_q;
+  logic [3:0]         inv_next_e_q;
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic               lane_issue  [L];
+  logic               lane_first  [L];
+  logic               lane_negate [L];
+  logic [1:0]         lane_mode   [L];
+  logic [4:0]         lane_shift  [L];
+  logic               lane_wide   [L];
+  logic signed [15:0] lane_a_re   [L];
+  logic signed [15:0] lane_a_im   [L];
+  logic signed [19:0] lane_b_re   [L];
+  logic signed [19:0] lane_b_im   [L];
+  logic signed [39:0] lane_init_re [L];
+  logic signed [39:0] lane_init_im [L];
+  logic signed [39:0] lane_acc_re [L];
+  logic signed [19:0] lane_result_re [L];
+  logic signed [19:0] lane_result_im [L];
+
+  for (genvar lane = 0; lane < L; lane++) begin : g_lane
+    xpic_solve_lane u_lane (
+      .clk       (clk),
+      .issue     (lane_issue[lane]),
+      .first     (lane_first[lane]),
+      .negate    (lane_negate[lane]),
+      .mode      (lane_mode[lane]),
+      .shift     (lane_shift[lane]),
+      .wide      (lane_wide[lane]),
+      .a_re      (lane_a_re[lane]),
+      .a_im      (lane_a_im[lane]),
+      .b_re      (lane_b_re[lane]),
+      .b_im      (lane_b_im[lane]),
+      .init_re   (lane_init_re[lane]),
+      .init_im   (lane_init_im[lane]),
+      .acc_re    (lane_acc_re[lane]),
+      .result_re (lane_result_re[lane]),
+      .result_im (lane_result_im[lane])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reciprocal square root
+  // ---------------------------------------------------------------------------
+
+  logic        rsqrt_start;
+  logic [15:0] rsqrt_mantissa;
+  logic [3:0]  rsqrt_exponent;
+
+  xpic_rsqrt u_rsqrt (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (rsqrt_start),
+    .value    (lane_result_re[0]),
+    .mantissa (rsqrt_mantissa),
+    .exponent (rsqrt_exponent)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Schedule delay lines
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] sched;
+  logic [1:0] sched_d [1:4];
+  logic [5:0] cyc_d   [1:4];
+
+  assign sched = (state_q == ST_FACTOR) ? SCH_FACTOR : (state_q == ST_BACK) ? SCH_BACK : SCH_NONE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 1; d <= 4; d++) begin
+        sched_d[d] <= SCH_NONE;
+        cyc_d[d]   <= '0;
+      end
+    end else begin
+      sched_d[1] <= sched;
+      cyc_d[1]   <= cyc_q;
+      for (int d = 2; d <= 4; d++) begin
+        sched_d[d] <= sched_d[d - 1];
+        cyc_d[d]   <= cyc_d[d - 1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // System plan
+  // ---------------------------------------------------------------------------
+
+  logic       rhs_two;
+  logic [1:0] rhs_pol;
+  logic [1:0] parity;
+  logic [4:0] last_step;
+
+  assign rhs_two    = paired_q & ~odd_q;
+  assign rhs_pol[0] = paired_q ? (odd_q ? system_q : 1'b0) : alone_pol_q;
+  assign rhs_pol[1] = 1'b1;
+  assign parity[0]  = odd_q & system_q;
+  assign parity[1]  = odd_q & ~system_q;
+  assign last_step  = size_q + 5'd7;
+
+  // ---------------------------------------------------------------------------
+  // Table reads: unique words and LS coefficients
+  // ---------------------------------------------------------------------------
+
+  logic [6:0] ls_terms;
+  logic       ls_issue;
+  logic [2:0] uw_pipe_q;
+  logic [2:0] uw_word_q [3];
+  logic [2:0] ls_pipe_q;
+  logic [5:0] ls_term_q [3];
+
+  assign ls_terms = aligned_q ? 7'd64 : (paired_q ? 7'd32 : 7'd16);
+  assign ls_issue = (state_q == ST_LS) & (7'(count_q) < ls_terms) & ~(count_q == 6'd0 & drain_q != 4'd0);
+
+  always_comb begin
+    ls_read_en   = 1'b0;
+    ls_read_addr = '0;
+    if (state_q == ST_UW && count_q < 6'd8) begin
+      ls_read_en   = 1'b1;
+      ls_read_addr = count_q[2] ? (base_v + 9'd100 + 9'(count_q[1:0])) : (base_h + 9'd96 + 9'(count_q[1:0]));
+    end else if (ls_issue) begin
+      ls_read_en = 1'b1;
+      if (aligned_q) begin
+        ls_read_addr = base_h + 9'(count_q);
+      end else if (paired_q) begin
+        ls_read_addr = (count_q[4] ? base_v : base_h) + 9'd64 + 9'(count_q[4:0]);
+      end else begin
+        ls_read_addr = (alone_pol_q ? base_v : base_h) + 9'd64 + {4'd0, alone_pol_q, 4'd0} + 9'(count_q[3:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uw_pipe_q <= '0;
+      ls_pipe_q <= '0;
+    end else begin
+      uw_pipe_q <= {uw_pipe_q[1:0], (state_q == ST_UW) & (count_q < 6'd8)};
+      ls_pipe_q <= {ls_pipe_q[1:0], ls_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    uw_word_q[0] <= count_q[2:0];
+    uw_word_q[1] <= uw_word_q[0];
+    uw_word_q[2] <= uw_word_q[1];
+    ls_term_q[0] <= count_q;
+    ls_term_q[1] <= ls_term_q[0];
+    ls_term_q[2] <= ls_term_q[1];
+  end
+
+  assign uw_load      = uw_pipe_q[2];
+  assign uw_load_word = uw_word_q[2];
+  assign uw_load_data = ls_read_data;
+
+  // LS term fields at the lane issue
+  logic [5:0] ls_term;
+  logic [2:0] ls_row;
+  logic [2:0] ls_col;
+  logic       ls_word;
+  logic       ls_first;
+  logic       ls_last;
+  logic [2:0] ls_index;
+  logic [1:0] ls_pol;
+
+  assign ls_term  = ls_term_q[2];
+  assign ls_row   = aligned_q ? ls_term[5:3] : {1'b0, ls_term[3:2]};
+  assign ls_col   = aligned_q ? ls_term[2:0] : {1'b0, ls_term[1:0]};
+  assign ls_word  = paired_q ? ls_term[4] : alone_pol_q;
+  assign ls_first = (ls_col == 3'd0);
+  assign ls_index = aligned_q ? ls_col : {ls_word, ls_col[1:0]};
+  assign ls_pol   = paired_q ? 2'b10 : {2{alone_pol_q}};
+  assign ls_last  = aligned_q ? (ls_col == 3'd7) : (ls_col == 3'd3);
+
+  // ---------------------------------------------------------------------------
+  // Band pattern terms: R[i][i - delta] for i mod 4 (pair) or i mod 2 (alone)
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] rho_q;
+  logic [2:0] delta_q;
+  logic       src_q;
+  logic       kk_q;
+  logic       band_issue;
+  logic       band_end;
+  logic [1:0] rho_last;
+  logic [2:0] delta_last;
+  logic       src_last;
+
+  logic       band_q1;
+  logic       band_q2;
+  logic       band_source;
+  logic [3:0] band_t1;
+  logic [3:0] band_t2;
+  logic [1:0] band_tau1;
+  logic signed [4:0] band_tau2;
+  logic [4:0] band_i2;
+
+  assign band_issue = ((state_q == ST_RDIAG) | (state_q == ST_RFORM)) & (drain_q == 4'd0);
+  assign rho_last   = paired_q ? 2'd3 : 2'd1;
+  assign delta_last = (state_q == ST_RFORM) ? 3'd7 : 3'd0;
+  assign src_last   = paired_q;
+  assign band_end   = kk_q & (src_q == src_last) & (delta_q == delta_last) & (rho_q == rho_last);
+
+  assign band_i2     = {3'd2, rho_q} - {2'd0, delta_q};
+  assign band_q1     = paired_q ? rho_q[0] : alone_pol_q;
+  assign band_q2     = paired_q ? band_i2[0] : alone_pol_q;
+  assign band_t1     = paired_q ? {3'd2, rho_q[1]} : {3'd4, rho_q[0]};
+  assign band_t2     = paired_q ? band_i2[4:1] : band_i2[3:0];
+  assign band_source = paired_q ? src_q : alone_pol_q;
+  assign band_tau1   = {kk_q, band_t1[0] ^ parity[band_source]};
+  assign band_tau2   = 5'(signed'({3'd0, band_tau1})) + 5'(signed'({1'b0, band_t2})) - 5'(signed'({1'b0, band_t1}));
+
+  // ---------------------------------------------------------------------------
+  // Term pipeline for LS and band terms (lanes 0 and 1)
+  // ---------------------------------------------------------------------------
+
+  logic       term_issue;
+  logic       term_last;
+  logic [5:0] term_dest;
+  logic [3:0] term_valid_q;
+  logic [3:0] term_last_q;
+  logic [3:0] term_diag_q;
+  logic [1:0] term_kind_q [4];
+  logic [5:0] term_dest_q [4];
+  logic [1:0] term_kind;
+
+  assign term_issue = ls_pipe_q[2] | band_issue;
+  assign term_kind  = ls_pipe_q[2] ? TERM_LS : ((state_q == ST_RDIAG) ? TERM_DIAG : TERM_BAND);
+  assign term_last  = ls_pipe_q[2] ? ls_last : (kk_q & (~paired_q | src_q));
+  assign term_dest  = ls_pipe_q[2] ? (aligned_q ? {3'd0, ls_row} : {3'd0, ls_word, ls_row[1:0]}) : {1'b0, rho_q, delta_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid_q <= '0;
+    end else begin
+      term_valid_q <= {term_valid_q[2:0], term_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_last_q[0] <= term_last;
+    term_diag_q[0] <= (delta_q == 3'd0);
+    term_kind_q[0] <= term_kind;
+    term_dest_q[0] <= term_dest;
+    for (int s = 1; s < 4; s++) begin
+      term_last_q[s] <= term_last_q[s - 1];
+      term_diag_q[s] <= term_diag_q[s - 1];
+      term_kind_q[s] <= term_kind_q[s - 1];
+      term_dest_q[s] <= term_dest_q[s - 1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane issue
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] factor_scale_shift;
+  logic [4:0] back_scale_shift;
+
+  // In the factorization the pivot comes straight from the reciprocal square
+  // root, whose output holds for the whole of the next step.
+  logic [15:0] inv_m;
+  logic [3:0]  inv_e;
+
+  assign inv_m              = (state_q == ST_FACTOR) ? (pre ? 16'd0 : rsqrt_mantissa) : inv_m_q;
+  assign inv_e              = (state_q == ST_FACTOR) ? rsqrt_exponent : inv_e_q;
+  assign factor_scale_shift = 5'd17 - 5'(inv_e);
+  assign back_scale_shift   = 5'd14 - 5'(inv_e);
+
+  always_comb begin
+    for (int lane = 0; lane < L; lane++) begin
+      lane_issue[lane]  = 1'b0;
+      lane_first[lane]  = 1'b1;
+      lane_negate[lane] = 1'b0;
+      lane_mode[lane]   = MODE_PLAIN;
+      lane_shift[lane]  = '0;
+      lane_wide[lane]   = 1'b0;
+      lane_a_re[lane]   = '0;
+      lane_a_im[lane]   = '0;
+      lane_b_re[lane]   = '0;
+      lane_b_im[lane]   = '0;
+    end
+
+    // LS correction: lane p takes receive polarization p
+    if (ls_pipe_q[2]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_issue[lane] = (lane == 0) | paired_q;
+        lane_first[lane] = ls_first;
+        lane_shift[lane] = 5'd17;
+        lane_a_re[lane]  = ls_read_data[31:16];
+        lane_a_im[lane]  = ls_read_data[15:0];
+        lane_b_re[lane]  = c_re[ls_pol[lane]][ls_index];
+        lane_b_im[lane]  = c_im[ls_pol[lane]][ls_index];
+      end
+    end
+
+    // band pattern: h[q1][source][tau1] * conj(h[q2][source][tau2])
+    if (band_issue) begin
+      lane_issue[0] = 1'b1;
+      lane_first[0] = ~kk_q & (~paired_q | ~src_q);
+      lane_mode[0]  = MODE_CONJ_B;
+      lane_shift[0] = (state_q == ST_RDIAG) ? 5'd0 : sh_q;
+      if (band_tau2 >= 5'sd0) begin
+        lane_a_re[0] = h_re_q[band_q1][band_source][band_tau1];
+        lane_a_im[0] = h_im_q[band_q1][band_source][band_tau1];
+      end
+      lane_b_re[0] = 20'(h_re_q[band_q2][band_source][band_tau2[1:0]]);
+      lane_b_im[0] = 20'(h_im_q[band_q2][band_source][band_tau2[1:0]]);
+    end
+
+    // factorization step
+    if (state_q == ST_FACTOR) begin
+      for (int o = 0; o < F_SOPS; o++) begin
+        if (cyc_q == 6'(o / L)) begin
+          lane_issue[o % L] = 1'b1;
+          lane_shift[o % L] = factor_scale_shift;
+          lane_a_re[o % L]  = inv_m;
+          if (o < 7) begin
+            lane_b_re[o % L] = win_re_q[a_index(o + 1, 0)];
+            lane_b_im[o % L] = win_im_q[a_index(o + 1, 0)];
+          end else begin
+            lane_b_re[o % L] = border_re_q[o - 7][0];
+            lane_b_im[o % L] = border_im_q[o - 7][0];
+          end
+        end
+      end
+      for (int o = 0; o < F_UOPS; o++) begin
+        if (cyc_q == 6'(f_uissue(o))) begin
+          lane_issue[o % L]  = 1'b1;
+          lane_negate[o % L] = 1'b1;
+          lane_shift[o % L]  = 5'd11;
+          lane_wide[o % L]   = 1'b1;
+          if (o < F_AOPS) begin
+            lane_mode[o % L] = MODE_CONJ_B;
+            lane_a_re[o % L] = l_re_q[a_row(o)];
+            lane_a_im[o % L] = l_im_q[a_row(o)];
+            lane_b_re[o % L] = 20'(l_re_q[a_col(o)]);
+            lane_b_im[o % L] = 20'(l_im_q[a_col(o)]);
+          end else begin
+            lane_a_re[o % L] = l_re_q[(o - F_AOPS) % 7 + 1];
+            lane_a_im[o % L] = l_im_q[(o - F_AOPS) % 7 + 1];
+            lane_b_re[o % L] = sres_re_q[(o - F_AOPS) / 7];
+            lane_b_im[o % L] = sres_im_q[(o - F_AOPS) / 7];
+          end
+        end
+      end
+    end
+
+    // back substitution step
+    if (state_q == ST_BACK) begin
+      if (cyc_q == 6'd0) begin
+        for (int b = 0; b < 2; b++) begin
+          lane_issue[b] = 1'b1;
+          lane_shift[b] = back_scale_shift;
+          lane_wide[b]  = 1'b1;
+          lane_a_re[b]  = inv_m;
+          lane_b_re[b]  = border_re_q[b][0];
+          lane_b_im[b]  = border_im_q[b][0];
+        end
+      end
+      for (int o = 0; o < B_UOPS; o++) begin
+        if (cyc_q == 6'(b_uissue(o))) begin
+          lane_issue[o % L]  = 1'b1;
+          lane_negate[o % L] = 1'b1;
+          lane_mode[o % L]   = MODE_CONJ_A;
+          lane_shift[o % L]  = 5'd14;
+          lane_wide[o % L]   = 1'b1;
+          lane_a_re[o % L]   = l_re_q[o / 2 + 1];
+          lane_a_im[o % L]   = l_im_q[o / 2 + 1];
+          lane_b_re[o % L]   = sres_re_q[o % 2];
+          lane_b_im[o % L]   = sres_im_q[o % 2];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane initial values, three cycles after the issue
+  // ---------------------------------------------------------------------------
+
+  function automatic logic signed [39:0] half(input logic [4:0] shift);
+    return (shift == 5'd0) ? 40'sd0 : (40'sd1 <<< (shift - 5'd1));
+  endfunction
+
+  logic signed [39:0] noise_init;
+
+  assign noise_init = 40'(cfg_noise) <<< 10;
+
+  always_comb begin
+    for (int lane = 0; lane < L; lane++) begin
+      lane_init_re[lane] = '0;
+      lane_init_im[lane] = '0;
+    end
+
+    if (term_valid_q[2]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (term_kind_q[2] == TERM_LS) begin
+          lane_init_re[lane] = half(5'd17);
+          lane_init_im[lane] = half(5'd17);
+        end else begin
+          lane_init_re[lane] = ((term_kind_q[2] == TERM_BAND) ? half(sh_q) : 40'sd0) + (term_diag_q[2] ? noise_init : 40'sd0);
+          lane_init_im[lane] = (term_kind_q[2] == TERM_BAND) ? half(sh_q) : 40'sd0;
+        end
+      end
+    end
+
+    if (sched_d[3] == SCH_FACTOR) begin
+      for (int o = 0; o < F_SOPS; o++) begin
+        if (cyc_d[3] == 6'(o / L)) begin
+          lane_init_re[o % L] = half(factor_scale_shift);
+          lane_init_im[o % L] = half(factor_scale_shift);
+        end
+      end
+      for (int o = 0; o < F_UOPS; o++) begin
+        if (cyc_d[3] == 6'(f_uissue(o))) begin
+          if (o < F_AOPS) begin
+            lane_init_re[o % L] = (40'(win_re_q[a_index(a_row(o), a_col(o))]) <<< 11) + half(5'd11);
+            lane_init_im[o % L] = (40'(win_im_q[a_index(a_row(o), a_col(o))]) <<< 11) + half(5'd11);
+          end else begin
+            lane_init_re[o % L] = (40'(border_re_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< 11) + half(5'd11);
+            lane_init_im[o % L] = (40'(border_im_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< 11) + half(5'd11);
+          end
+        end
+      end
+    end
+
+    if (sched_d[3] == SCH_BACK) begin
+      if (cyc_d[3] == 6'd0) begin
+        for (int b = 0; b < 2; b++) begin
+          lane_init_re[b] = half(back_scale_shift);
+          lane_init_im[b] = half(back_scale_shift);
+        end
+      end
+      for (int o = 0; o < B_UOPS; o++) begin
+        if (cyc_d[3] == 6'(b_uissue(o))) begin
+          lane_init_re[o % L] = (40'(border_re_q[o % 2][o / 2 + 1]) <<< 14) + half(5'd14);
+          lane_init_im[o % L] = (40'(border_im_q[o % 2][o / 2 + 1]) <<< 14) + half(5'd14);
+        end
+      end
+    end
+  end
+
+  assign rsqrt_start = (sched_d[4] == SCH_FACTOR) & (cyc_d[4] == 6'(F_USTART));
+
+  // ---------------------------------------------------------------------------
+  // Cholesky bank requests
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] j_factor;
+  logic [1:0] row_pattern;
+  logic [4:0] j_back;
+  logic       tap_issue;
+  logic [5:0] tap_issue_q;
+  logic       tap_zero;
+
+  logic             write_en;
+  logic [8:0]       write_addr;
+  logic [31:0]      write_data;
+  logic [1:0]       read_en;
+  logic [1:0][8:0]  read_addr;
+  logic [1:0][2:0]  read_kind;
+  logic [1:0][2:0]  read_target;
+  logic [1:0]       read_mask;
+
+  assign j_factor    = 5'(step_q - 6'd8);
+  assign row_pattern = paired_q ? step_q[1:0] : {1'b0, step_q[0]};
+  assign j_back   = 5'(6'(last_step) - step_q);
+
+  always_comb begin
+    write_en   = 1'b0;
+    write_addr = '0;
+    write_data = '0;
+    read_en         = '0;
+    read_addr       = '0;
+    read_kind       = '0;
+    read_target     = '0;
+    read_mask       = '0;
+
+    // band pattern results
+    if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_BAND) begin
+      write_en   = 1'b1;
+      write_addr = PAT_BASE + 9'(term_dest_q[3][4:0]);
+      write_data = {lane_result_re[0][15:0], lane_result_im[0][15:0]};
+    end
+
+    if (state_q == ST_FACTOR) begin
+      // factor, solution and pivot writes
+      if (!pre) begin
+        for (int i = 0; i < 10; i++) begin
+          if (cyc_q == 6'(F_WRITE + i)) begin
+            write_en = 1'b1;
+            if (i < 7) begin
+              write_addr = L_BASE + {1'b0, j_factor, 3'd0} + 9'(i + 1);
+              write_data = {l_re_q[i + 1], l_im_q[i + 1]};
+            end else if (i < 9) begin
+              write_addr = Y_BASE + 9'((i - 7) * 32) + 9'(j_factor);
+              write_data = {sres_re_q[i - 7][15:0], sres_im_q[i - 7][15:0]};
+            end else begin
+              write_addr = INV_BASE + 9'(j_factor);
+              write_data = {inv_m, 12'd0, inv_e};
+            end
+          end
+        end
+      end
+
+      // next row of the band into the bottom of the window
+      for (int m = 0; m < 4; m++) begin
+        if (cyc_q == 6'(ROW_READ[m])) begin
+          for (int x = 0; x < 2; x++) begin
+            read_en[x]     = 1'b1;
+            read_addr[x]   = PAT_BASE + {4'd0, row_pattern, 3'(7 - 2 * m - x)};
+            read_kind[x]   = READ_ROW;
+            read_target[x] = 3'(2 * m + x);
+            read_mask[x]   = (5'(step_q) < size_q) & (6'(7 - 2 * m - x) <= step_q);
+          end
+        end
+      end
+    end
+
+    if (state_q == ST_BACK) begin
+      // factor row, next pivot
+      for (int m = 0; m < 4; m++) begin
+        if (cyc_q == 6'(m)) begin
+          for (int x = 0; x < 2; x++) begin
+            read_en[x]     = 1'b1;
+            read_kind[x]   = READ_L;
+            read_target[x] = 3'(2 * m + x + 1);
+            read_addr[x]   = L_BASE + {j_back - 5'(2 * m + x + 1), 3'd0} + 9'(2 * m + x + 1);
+            if (2 * m + x + 1 == 8) begin
+              read_kind[x] = READ_INV;
+              read_addr[x] = INV_BASE + 9'(j_back - 5'd1);
+            end
+          end
+        end
+      end
+
+      // solution entry entering the window
+      if (cyc_q == 6'(B_YREAD)) begin
+        for (int x = 0; x < 2; x++) begin
+          read_en[x]     = 1'b1;
+          read_kind[x]   = READ_Y;
+          read_target[x] = 3'(x);
+          read_addr[x]   = Y_BASE + 9'(x * 32) + 9'(j_back - 5'd8);
+          read_mask[x]   = (step_q <= 6'(size_q - 5'd1));
+        end
+      end
+
+      // tap writes
+      for (int b = 0; b < 2; b++) begin
+        if (cyc_q == 6'(LAT + b) && !pre && (b == 0 || rhs_two)) begin
+          write_en   = 1'b1;
+          write_addr = TAP_BASE + 9'(rhs_pol[b] ? 24 : 0) + tap_offset(j_back);
+          write_data = tap_word(sres_re_q[b], sres_im_q[b]);
+        end
+      end
+    end
+
+    if (tap_issue && !tap_zero) begin
+      read_en[0]   = 1'b1;
+      read_kind[0] = READ_TAP;
+      read_addr[0] = TAP_BASE + 9'(tap_issue_q);
+    end
+  end
+
+  // tap address of system index i
+  function automatic logic [8:0] tap_offset(input logic [4:0] i);
+    if (paired_q) begin
+      return 9'(i[0] ? 12 : 0) + 9'(i[4:1]);
+    end
+    return 9'(alone_pol_q ? 12 : 0) + 9'(i);
+  endfunction
+
+  // tap = conj(w) * 2^(3 - sh / 2), rounded and saturated
+  function automatic logic [31:0] tap_word(input logic signed [19:0] w_re, input logic signed [19:0] w_im);
+    logic signed [39:0] value_re;
+    logic signed [39:0] value_im;
+    logic [4:0]         shift;
+    logic signed [15:0] clamp_re;
+    logic signed [15:0] clamp_im;
+    shift    = {1'b0, sh_q[4:1]};
+    value_re = ((40'(w_re) <<< 3) + half(shift)) >>> shift;
+    value_im = ((-(40'(w_im)) <<< 3) + half(shift)) >>> shift;
+    clamp_re = (value_re > 40'sd32767) ? 16'sd32767 : (value_re < -40'sd32768) ? -16'sd32768 : value_re[15:0];
+    clamp_im = (value_im > 40'sd32767) ? 16'sd32767 : (value_im < -40'sd32768) ? -16'sd32768 : value_im[15:0];
+    return {clamp_re, clamp_im};
+  endfunction
+
+  // desired-symbol vector entry of system row i for output pol, window format
+  function automatic logic signed [19:0] desired(input logic pol, input logic [4:0] i, input logic part_im);
+    logic       q;
+    logic [4:0] t;
+    logic signed [25:0] value;
+    q = paired_q ? i[0] : alone_pol_q;
+    t = paired_q ? {1'b0, i[4:1]} : i;
+    value = '0;
+    if (t >= 5'd4 && t <= 5'd7) begin
+      value = part_im ? 26'(h_im_q[q][pol][t[1:0]]) : 26'(h_re_q[q][pol][t[1:0]]);
+      value = value <<< (5'd10 - {1'b0, sh_q[4:1]});
+    end
+    return value[19:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chol_read  <= '0;
+      chol_write <= 1'b0;
+    end else begin
+      chol_read  <= read_en;
+      chol_write <= write_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chol_read_addr  <= read_addr;
+    chol_write_addr <= write_addr;
+    chol_write_data <= write_data;
+  end
+
+  // read return, three cycles after the request
+  logic [1:0]      return_valid_q [3];
+  logic [1:0][2:0] return_kind_q [3];
+  logic [1:0][2:0] return_target_q [3];
+  logic [1:0]      return_mask_q [3];
+  logic [5:0]      return_tap_q [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        return_valid_q[s] <= '0;
+      end
+    end else begin
+      return_valid_q[0] <= read_en;
+      return_valid_q[1] <= return_valid_q[0];
+      return_valid_q[2] <= return_valid_q[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_kind_q[0]   <= read_kind;
+    return_target_q[0] <= read_target;
+    return_mask_q[0]   <= read_mask;
+    return_tap_q[0]    <= tap_issue_q;
+    for (int s = 1; s < 3; s++) begin
+      return_kind_q[s]   <= return_kind_q[s - 1];
+      return_target_q[s] <= return_target_q[s - 1];
+      return_mask_q[s]   <= return_mask_q[s - 1];
+      return_tap_q[s]    <= return_tap_q[s - 1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tap stream, four-entry FIFO ahead of the port
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  tap_inflight_q;
+  logic [2:0]  fifo_count_q;
+  logic [1:0]  fifo_read_q;
+  logic [1:0]  fifo_write_q;
+  logic [5:0]  fifo_index_q [4];
+  logic [31:0] fifo_data_q [4];
+  logic [5:0]  tap_sent_q;
+  logic        tap_push;
+  logic [5:0]  tap_push_index;
+  logic [31:0] tap_push_data;
+  logic        tap_pop;
+  logic [2:0]  zero_pipe_q;
+  logic [5:0]  zero_index_q [3];
+
+  assign tap_zero  = ~paired_q & ((tap_issue_q / 6'd12) != {4'd0, alone_pol_q, alone_pol_q});
+  assign tap_issue = (state_q == ST_TAPS) & (tap_issue_q < 6'd48) & ((fifo_count_q + tap_inflight_q) < 3'd4);
+  assign tap_pop   = tap_valid & tap_ready;
+
+  always_comb begin
+    tap_push       = 1'b0;
+    tap_push_index = '0;
+    tap_push_data  = '0;
+    if (return_valid_q[2][0] && return_kind_q[2][0] == READ_TAP) begin
+      tap_push       = 1'b1;
+      tap_push_index = return_tap_q[2];
+      tap_push_data  = chol_read_data[0];
+    end else if (zero_pipe_q[2]) begin
+      tap_push       = 1'b1;
+      tap_push_index = zero_index_q[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_inflight_q <= '0;
+      fifo_count_q   <= '0;
+      fifo_read_q    <= '0;
+      fifo_write_q   <= '0;
+      zero_pipe_q    <= '0;
+    end else begin
+      zero_pipe_q    <= {zero_pipe_q[1:0], tap_issue & tap_zero};
+      tap_inflight_q <= tap_inflight_q + 3'(tap_issue) - 3'(tap_push);
+      fifo_count_q   <= fifo_count_q + 3'(tap_push) - 3'(tap_pop);
+      if (tap_push) begin
+        fifo_write_q <= fifo_write_q + 2'd1;
+      end
+      if (tap_pop) begin
+        fifo_read_q <= fifo_read_q + 2'd1;
+      end
+      if (state_q != ST_TAPS) begin
+        fifo_count_q   <= '0;
+        fifo_read_q    <= '0;
+        fifo_write_q   <= '0;
+        tap_inflight_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zero_index_q[0] <= tap_issue_q;
+    zero_index_q[1] <= zero_index_q[0];
+    zero_index_q[2] <= zero_index_q[1];
+    if (tap_push) begin
+      fifo_index_q[fifo_write_q] <= tap_push_index;
+      fifo_data_q[fifo_write_q]  <= tap_push_data;
+    end
+  end
+
+  assign tap_valid = (state_q == ST_TAPS) & (fifo_count_q != 3'd0);
+  assign tap_index = fifo_index_q[fifo_read_q];
+  assign tap_data  = fifo_data_q[fifo_read_q];
+
+  // ---------------------------------------------------------------------------
+  // Datapath registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    // channel estimates
+    if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_LS) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane == 0 || paired_q) begin
+          h_re_q[ls_pol[lane]][term_dest_q[3][2]][term_dest_q[3][1:0]] <= lane_result_re[lane][15:0];
+          h_im_q[ls_pol[lane]][term_dest_q[3][2]][term_dest_q[3][1:0]] <= lane_result_im[lane][15:0];
+        end
+      end
+    end
+
+    // factorization results
+    if (sched_d[4] == SCH_FACTOR) begin
+      for (int o = 0; o < F_SOPS; o++) begin
+        if (cyc_d[4] == 6'(o / L)) begin
+          if (o < 7) begin
+            l_re_q[o + 1] <= lane_result_re[o % L][15:0];
+            l_im_q[o + 1] <= lane_result_im[o % L][15:0];
+          end else begin
+            sres_re_q[o - 7] <= lane_result_re[o % L];
+            sres_im_q[o - 7] <= lane_result_im[o % L];
+          end
+        end
+      end
+      for (int o = 0; o < F_UOPS; o++) begin
+        if (cyc_d[4] == 6'(f_uissue(o))) begin
+          if (o < F_AOPS) begin
+            win_re_q[A_DEST[o]] <= lane_result_re[o % L];
+            win_im_q[A_DEST[o]] <= lane_result_im[o % L];
+          end else begin
+            border_re_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7] <= lane_result_re[o % L];
+            border_im_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7] <= lane_result_im[o % L];
+          end
+        end
+      end
+    end
+
+    // back substitution results
+    if (sched_d[4] == SCH_BACK) begin
+      if (cyc_d[4] == 6'd0) begin
+        for (int b = 0; b < 2; b++) begin
+          sres_re_q[b] <= lane_result_re[b];
+          sres_im_q[b] <= lane_result_im[b];
+        end
+      end
+      for (int o = 0; o < B_UOPS; o++) begin
+        if (cyc_d[4] == 6'(b_uissue(o))) begin
+          border_re_q[o % 2][o / 2] <= lane_result_re[o % L];
+          border_im_q[o % 2][o / 2] <= lane_result_im[o % L];
+        end
+      end
+    end
+
+    // read returns
+    for (int x = 0; x < 2; x++) begin
+      if (return_valid_q[2][x]) begin
+        case (return_kind_q[2][x])
+          READ_ROW: begin
+            win_re_q[28 + int'(return_target_q[2][x])] <= return_mask_q[2][x] ? (20'(signed'(chol_read_data[x][31:16])) <<< 3) : 20'sd0;
+            win_im_q[28 + int'(return_target_q[2][x])] <= return_mask_q[2][x] ? (20'(signed'(chol_read_data[x][15:0])) <<< 3) : 20'sd0;
+          end
+          READ_L: begin
+            l_re_q[return_target_q[2][x]] <= chol_read_data[x][31:16];
+            l_im_q[return_target_q[2][x]] <= chol_read_data[x][15:0];
+          end
+          READ_INV: begin
+            inv_next_m_q <= chol_read_data[x][31:16];
+            inv_next_e_q <= chol_read_data[x][3:0];
+          end
+          READ_Y: begin
+            border_re_q[x][7] <= return_mask_q[2][x] ? 20'(signed'(chol_read_data[x][31:16])) : 20'sd0;
+            border_im_q[x][7] <= return_mask_q[2][x] ? 20'(signed'(chol_read_data[x][15:0])) : 20'sd0;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    // right-hand sides entering the window
+    if (state_q == ST_FACTOR && cyc_q == 6'(F_PERIOD - 1)) begin
+      for (int b = 0; b < 2; b++) begin
+        if (5'(step_q) < size_q) begin
+          border_re_q[b][7] <= desired(rhs_pol[b], 5'(step_q), 1'b0);
+          border_im_q[b][7] <= desired(rhs_pol[b], 5'(step_q), 1'b1);
+        end else begin
+          border_re_q[b][7] <= '0;
+          border_im_q[b][7] <= '0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] diag_bits;
+
+  always_comb begin
+    diag_bits = '0;
+    for (int b = 0; b < 40; b++) begin
+      if (maxdiag_q[b]) begin
+        diag_bits = 6'(b + 1);
+      end
+    end
+  end
+
+  logic [1:0] burst_count;
+
+  assign burst_count = paired_q ? 2'd2 : 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q      <= ST_IDLE;
+      count_q      <= '0;
+      cyc_q        <= '0;
+      step_q       <= '0;
+      drain_q      <= '0;
+      system_q     <= 1'b0;
+      corr_start   <= 1'b0;
+      tap_issue_q  <= '0;
+      tap_sent_q   <= '0;
+      commit_valid <= 1'b0;
+    end else begin
+      corr_start <= 1'b0;
+      case (state_q)
+        ST_IDLE: begin
+          if (accept && table_valid) begin
+            state_q  <= ST_UW;
+            count_q  <= '0;
+            system_q <= 1'b0;
+          end
+        end
+
+        ST_UW: begin
+          count_q <= count_q + 6'd1;
+          if (count_q == 6'd10) begin
+            state_q    <= ST_CORR;
+            corr_start <= 1'b1;
+          end
+        end
+
+        ST_CORR: begin
+          if (corr_overrun) begin
+            state_q <= ST_DRAIN;
+            drain_q <= '0;
+          end else if (corr_done) begin
+            state_q <= ST_LS;
+            count_q <= '0;
+            drain_q <= '0;
+          end
+        end
+
+        ST_LS: begin
+          rho_q   <= '0;
+          delta_q <= '0;
+          src_q   <= 1'b0;
+          kk_q    <= 1'b0;
+          if (ls_issue) begin
+            count_q <= count_q + 6'd1;
+            if (7'(count_q) == ls_terms - 7'd1) begin
+              count_q <= '0;
+              drain_q <= 4'd1;
+            end
+          end else if (drain_q != 4'd0) begin
+            drain_q <= drain_q + 4'd1;
+            if (drain_q == 4'd8) begin
+              state_q   <= ST_RDIAG;
+              drain_q   <= '0;
+              maxdiag_q <= '0;
+            end
+          end
+        end
+
+        ST_RDIAG, ST_RFORM: begin
+          if (band_issue) begin
+            kk_q <= ~kk_q;
+            if (kk_q) begin
+              src_q <= (src_q == src_last) ? 1'b0 : 1'b1;
+              if (src_q == src_last) begin
+                delta_q <= (delta_q == delta_last) ? 3'd0 : delta_q + 3'd1;
+                if (delta_q == delta_last) begin
+                  rho_q <= rho_q + 2'd1;
+                end
+              end
+            end
+            if (band_end) begin
+              drain_q <= 4'd1;
+            end
+          end else begin
+            drain_q <= drain_q + 4'd1;
+            if (drain_q == 4'd5) begin
+              drain_q <= '0;
+              rho_q   <= '0;
+              delta_q <= '0;
+              src_q   <= 1'b0;
+              kk_q    <= 1'b0;
+              if (state_q == ST_RDIAG) begin
+                state_q <= ST_RFORM;
+                sh_q    <= sh_of(diag_bits);
+              end else begin
+                state_q <= ST_FACTOR;
+                cyc_q   <= '0;
+                step_q  <= '0;
+              end
+            end
+          end
+        end
+
+        ST_FACTOR: begin
+          cyc_q <= cyc_q + 6'd1;
+          if (cyc_q == 6'(F_PERIOD - 1)) begin
+            cyc_q <= '0;
+            if (step_q == 6'(last_step)) begin
+              state_q <= ST_BACK;
+              step_q  <= '0;
+              inv_m_q <= '0;
+              inv_e_q <= '0;
+            end else begin
+              step_q <= step_q + 6'd1;
+            end
+          end
+        end
+
+        ST_BACK: begin
+          cyc_q <= cyc_q + 6'd1;
+          if (cyc_q == 6'(B_PERIOD - 1)) begin
+            cyc_q <= '0;
+            if (step_q == 6'(last_step)) begin
+              if (odd_q && !system_q) begin
+                system_q  <= 1'b1;
+                state_q   <= ST_RDIAG;
+                drain_q   <= '0;
+                maxdiag_q <= '0;
+              end else begin
+                state_q     <= ST_TAPS;
+                tap_issue_q <= '0;
+                tap_sent_q  <= '0;
+              end
+            end else begin
+              step_q  <= step_q + 6'd1;
+              inv_m_q <= (step_q + 6'd1 < 6'd8) ? 16'd0 : inv_next_m_q;
+              inv_e_q <= inv_next_e_q;
+            end
+          end
+        end
+
+        ST_TAPS: begin
+          if (tap_issue) begin
+            tap_issue_q <= tap_issue_q + 6'd1;
+          end
+          if (tap_pop) begin
+            tap_sent_q <= tap_sent_q + 6'd1;
+            if (tap_sent_q == 6'd47) begin
+              state_q      <= ST_COMMIT;
+              commit_valid <= 1'b1;
+            end
+          end
+        end
+
+        ST_COMMIT: begin
+          if (commit_ready) begin
+            commit_valid <= 1'b0;
+            state_q      <= ST_IDLE;
+          end
+        end
+
+        default: begin
+          drain_q <= drain_q + 4'd1;
+          if (drain_q >= 4'd8 && corr_idle) begin
+            state_q <= ST_IDLE;
+          end
+        end
+      endcase
+
+      if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_DIAG && lane_acc_re[0] > maxdiag_q) begin
+        maxdiag_q <= lane_acc_re[0];
+      end
+
+      if (active && time_lost) begin
+        state_q      <= ST_DRAIN;
+        drain_q      <= '0;
+        commit_valid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic logic [4:0] sh_of(input logic [5:0] bits);
+    logic [5:0] shift;
+    shift = (bits > 6'd14) ? (bits - 6'd14) : 6'd0;
+    shift = shift + {5'd0, shift[0]};
+    return shift[4:0];
+  endfunction
+
+
+  // pair fields
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pair_q      <= pair_data;
+      paired_q    <= pair_data.h_valid & pair_data.v_valid;
+      aligned_q   <= pair_data.h_valid & pair_data.v_valid & (pair_data.h_start == pair_data.v_start) & (pair_data.h_uw == pair_data.v_uw);
+      odd_q       <= pair_data.h_valid & pair_data.v_valid & (pair_data.h_start[0] ^ pair_data.v_start[0]);
+      alone_pol_q <= ~pair_data.h_valid;
+      size_q      <= (pair_data.h_valid & pair_data.v_valid) ? 5'd24 : 5'd12;
+    end
+  end
+
+  assign commit_pair = pair_q;
+  assign busy        = (state_q != ST_IDLE);
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [15:0] bump(input logic [15:0] count, input logic [1:0] step);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(step);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_pairs         <= '0;
+      cnt_alone         <= '0;
+      cnt_notable       <= '0;
+      cnt_overrun_solve <= '0;
+    end else if (clear_req) begin
+      cnt_pairs         <= '0;
+      cnt_alone         <= '0;
+      cnt_notable       <= '0;
+      cnt_overrun_solve <= '0;
+    end else begin
+      if (state_q == ST_COMMIT && commit_ready) begin
+        if (paired_q) begin
+          cnt_pairs <= bump(cnt_pairs, 2'd1);
+        end else begin
+          cnt_alone <= bump(cnt_alone, 2'd1);
+        end
+      end
+      if (accept && !table_valid) begin
+        cnt_notable <= bump(cnt_notable, (pair_data.h_valid & pair_data.v_valid) ? 2'd2 : 2'd1);
+      end
+      if (state_q == ST_CORR && corr_overrun) begin
+        cnt_overrun_solve <= bump(cnt_overrun_solve, burst_count);
+      end
+    end
+  end
+
+endmodule
