@@ -109,6 +109,18 @@ def case_smp_reset():
     return 512, s.flags
 
 
+def case_reset_phase(phase):
+    """An rst_smp_n of minimum length at one of eight points of the crossing."""
+    s = Stream(512, 20 + phase)
+    s.flags += [0] * 4
+    s.run(1100 + phase, 1.0, extra=ENABLE)
+    s.run(17, 1.0, extra=ENABLE | RST_SMP)
+    s.run(900, 1.0, extra=ENABLE)
+    s.run(25, 1.0, extra=ENABLE | RST_CORE)
+    s.run(900, 1.0, extra=ENABLE)
+    return 512, s.flags
+
+
 def case_core_reset():
     s = Stream(512, 6)
     s.flags += [0] * 4
@@ -134,6 +146,8 @@ def case_enable():
 
 CASES = dict(frames=case_frames, no_check=case_no_check, stagger=case_stagger, overflow=case_overflow,
              smp_reset=case_smp_reset, core_reset=case_core_reset, enable=case_enable)
+for phase in range(8):
+    CASES["reset_phase%d" % phase] = (lambda p: lambda: case_reset_phase(p))(phase)
 
 
 def main():

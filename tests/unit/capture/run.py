@@ -30,7 +30,17 @@ RUNS = [
     ("smp_reset",  4706, 6511),
     ("core_reset", 4706, 6510),
     ("enable",     4706, 6510),
-]
+] + [("reset_phase%d" % p, 4706 + 37 * p, 6510) for p in range(8)]
+
+# samples are taken again at most this many clk_smp cycles after a reset
+# release or an enable (synchronizers, the core's settle and the return trip)
+RESUME_LIMIT = 12
+
+# the limit holds up to this clk_core period; the overflow runs use slower ones
+RESUME_CORE_PS = 10000
+
+# flops without reset start from random values, a new seed for every run
+RANDOM_START = ["+verilator+rand+reset+2"]
 
 
 # --self-test gives the model a wrong frame length, so that every run must fail
@@ -40,7 +50,7 @@ FRAME_LEN_ERROR = 1 if "--self-test" in sys.argv else 0
 def build():
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-TIMESCALEMOD", "--no-sched-zero-delay",
+               "-Wno-TIMESCALEMOD", "--no-sched-zero-delay", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tb_capture", "--Mdir", str(BUILD / "obj"), "-o", "tb_capture"]
     command += [str(ROOT / s) for s in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
@@ -56,6 +66,33 @@ def is_subsequence(short, long):
             return False
         position += 1
     return True
+
+
+INVERSE = pow(7919, -1, 1 << 24)
+
+
+def push_cycle(entry, pol):
+    """clk_smp cycle of a pushed sample, from the data the bench derives from it."""
+    offset = 13 if pol == 0 else 370085
+    return ((entry & 0xFFFFFF) - offset) * INVERSE % (1 << 24)
+
+
+def resume_delays(lines, flags):
+    """clk_smp cycles from each reset release or enable to the first sample taken."""
+    starts = []
+    for cycle in range(1, len(flags)):
+        was, now = flags[cycle - 1], flags[cycle]
+        if (was & 0x30) and not (now & 0x30) and (now & 0x08):
+            starts.append(cycle)
+        elif not (was & 0x08) and (now & 0x08) and not (now & 0x30):
+            starts.append(cycle)
+    pushed = sorted(push_cycle(int(l.split()[2], 16), 0) for l in lines if l.startswith("P 0"))
+    delays = []
+    for start in starts:
+        later = [c for c in pushed if c >= start]
+        if later:
+            delays.append(later[0] - start)
+    return delays
 
 
 def check(name, lines, frame_len, has_loss, enabled_at_end):
@@ -84,7 +121,10 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
         elif tag == "X":
             model.lose()
         elif tag == "R":
+            # a core reset also kills the bank write in flight
             model.reset()
+            for pol in (0, 1):
+                del expect[pol][len(writes[pol]):]
         elif tag == "C":
             model.clear_counters()
         elif tag == "W":
@@ -130,18 +170,25 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
 def main():
     binary = build()
     failed = 0
-    for name, core_half, smp_half in RUNS:
+    for run, (name, core_half, smp_half) in enumerate(RUNS):
         head = (HERE / "cases" / (name + ".head")).read_text().split("\n")
         frame_len = int(head[1], 16)
         case = str(HERE / "cases" / name)
         result = subprocess.run([str(binary), "+case=" + case, "+core_half_ps=%d" % core_half,
-                                 "+smp_half_ps=%d" % smp_half], capture_output=True, text=True, timeout=60)
+                                 "+smp_half_ps=%d" % smp_half, "+verilator+seed+%d" % (run + 1)] + RANDOM_START,
+                                capture_output=True, text=True, timeout=60)
         lines = result.stdout.splitlines()
-        has_loss = name in ("smp_reset", "core_reset", "enable", "overflow")
+        has_loss = name.startswith(("smp_reset", "core_reset", "enable", "overflow", "reset_phase"))
         flags = (HERE / "cases" / (name + ".hex")).read_text().split("\n")[1:]
         enabled_at_end = bool(int(flags[-2], 16) & 0x08)
         outcome = check(name, lines, frame_len + FRAME_LEN_ERROR, has_loss, enabled_at_end)
         problems, figures = outcome
+        flag_values = [int(f, 16) for f in flags if f.strip()]
+        delays = resume_delays(lines, flag_values)
+        if delays:
+            figures["resume"] = max(delays)
+            if max(delays) > RESUME_LIMIT and 2 * core_half <= RESUME_CORE_PS:
+                problems.append("first sample taken %d clk_smp cycles after a release" % max(delays))
         if result.returncode != 0:
             problems.append("simulator exit %d" % result.returncode)
         if not any(l.startswith("done errors=0") for l in lines):

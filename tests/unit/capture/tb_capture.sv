@@ -32,6 +32,26 @@ module tb_capture;
     cycles = header[1];
   end
 
+  // Both resets fall at 1 ps and reach the unit through a falling edge, so
+  // that every flop with an asynchronous reset starts from its reset value
+  // whatever the random start state of the synchronizers.
+  logic power_on_level = 1'b1;
+  logic power_on_done  = 1'b0;
+  logic rst_smp_sync_n;
+  logic rst_core_sync_n;
+
+  initial begin
+    #1;
+    rst_smp_raw_n  = 1'b0;
+    rst_core_raw_n = 1'b0;
+    power_on_level = 1'b0;
+    #1;
+    power_on_done  = 1'b1;
+  end
+
+  assign rst_smp_n  = power_on_done ? rst_smp_sync_n  : power_on_level;
+  assign rst_core_n = power_on_done ? rst_core_sync_n : power_on_level;
+
   always #(core_half_ps) clk_core = ~clk_core;
   always #(smp_half_ps)  clk_smp  = ~clk_smp;
 
@@ -39,8 +59,8 @@ module tb_capture;
   // Resets, region gate and stimulus
   // ---------------------------------------------------------------------------
 
-  logic        rst_smp_raw_n  = 1'b0;
-  logic        rst_core_raw_n = 1'b0;
+  logic        rst_smp_raw_n  = 1'b1;
+  logic        rst_core_raw_n = 1'b1;
   logic        rst_smp_n;
   logic        rst_core_n;
   logic        enable_request = 1'b0;
@@ -63,14 +83,14 @@ module tb_capture;
     .clk       (clk_smp),
     .rst_in_n  (rst_smp_raw_n),
     .scan_mode (1'b0),
-    .rst_out_n (rst_smp_n)
+    .rst_out_n (rst_smp_sync_n)
   );
 
   xpic_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_raw_n),
     .scan_mode (1'b0),
-    .rst_out_n (rst_core_n)
+    .rst_out_n (rst_core_sync_n)
   );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -177,7 +197,6 @@ module tb_capture;
   // ---------------------------------------------------------------------------
 
   logic was_running    = 1'b0;
-  logic was_in_reset   = 1'b0;
   int   smp_reset_age  = 0;
   int   core_reset_age = 0;
   int   errors         = 0;
@@ -192,16 +211,16 @@ module tb_capture;
     if (dut.u_fifo_v.push) $display("P 1 %07x", {dut.u_fifo_v.gap_q, dut.u_fifo_v.write_entry});
   end
 
-  always @(negedge clk_core) begin
-    smp_reset_age  = rst_smp_raw_n  ? 0 : smp_reset_age + 1;
-    core_reset_age = rst_core_raw_n ? 0 : core_reset_age + 1;
-    if (!rst_core_n) begin
-      if (!was_in_reset) $display("R");
-      was_in_reset = 1'b1;
-      was_running  = 1'b0;
-    end else begin
-      was_in_reset = 1'b0;
-      if (clear_req && region_on) $display("C");
+  // Events print at the gated edge that acts on them, so that an edge lost to
+  // a reset or a closed gate prints nothing.
+  always @(negedge rst_core_n) begin
+    $display("R");
+    was_running = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_core_n) begin
+      if (clear_req) $display("C");
       if (dut.running) begin
         if (dut.a_h_valid_q) $display("A 0 %07x", dut.a_h_entry_q);
         if (dut.a_v_valid_q) $display("A 1 %07x", dut.a_v_entry_q);
@@ -209,12 +228,15 @@ module tb_capture;
         $display("X");
       end
       was_running = dut.running;
-    end
-    if (region_on) begin
       if (cap_h_en != 0) $display("W 0 %0d %0d %08x", bank_of(cap_h_en), cap_h_addr, cap_h_wdata);
       if (cap_v_en != 0) $display("W 1 %0d %0d %08x", bank_of(cap_v_en), cap_v_addr, cap_v_wdata);
       if (time_lost) $display("L");
     end
+  end
+
+  always @(negedge clk_core) begin
+    smp_reset_age  = rst_smp_raw_n  ? 0 : smp_reset_age + 1;
+    core_reset_age = rst_core_raw_n ? 0 : core_reset_age + 1;
     if ((cap_h_en != 0 || cap_v_en != 0) && (smp_reset_age > 6 || core_reset_age > 0)) begin
       $display("F bank write while a domain is in reset");
       errors++;
