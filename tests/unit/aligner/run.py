@@ -37,7 +37,7 @@ SHIFT = 200 if "--self-test" in sys.argv else 0
 def build():
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-TIMESCALEMOD", "--top-module", "tb_aligner", "--Mdir", str(BUILD / "obj"), "-o", "tb_aligner"]
+               "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique", "--top-module", "tb_aligner", "--Mdir", str(BUILD / "obj"), "-o", "tb_aligner"]
     command += [str(ROOT / s) for s in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return BUILD / "obj" / "tb_aligner"
@@ -122,7 +122,8 @@ def main():
         for rate in RATES:
             runs += 1
             result = subprocess.run([str(binary), "+case=" + str(HERE / "cases" / (name + ".hex")),
-                                     "+rate=%d" % rate, "+frame_len=" + frame_len],
+                                     "+rate=%d" % rate, "+frame_len=" + frame_len,
+                                     "+verilator+rand+reset+2", "+verilator+seed+%d" % (runs + 1)],
                                     capture_output=True, text=True, timeout=60)
             lines = result.stdout.splitlines()
             problems, figures = check(name, lines, int(frame_len))

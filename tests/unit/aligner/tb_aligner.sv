@@ -73,7 +73,7 @@ module tb_aligner;
   // ---------------------------------------------------------------------------
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [31:0] wr_index_h = '0;
   logic [31:0] wr_index_v = '0;
   int          rate_accumulator = 0;
@@ -90,6 +90,12 @@ module tb_aligner;
   always #4706 clk = ~clk;
 
   int reset_count = 5;
+
+  // the reset falls after time 0, so that every flop sees its edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (reset_count > 0) begin
