@@ -180,21 +180,25 @@ module xpic_aligner
   end
 
   always_ff @(posedge clk) begin
-    dec1_flushed_q  <= pick_flushed | flush;
-    dec1_slot_q     <= {pick_v, pick_slot};
-    dec1_notime_q   <= ~in_time_valid_q;
-    dec1_badframe_q <= pick_distance == 2'd2;
-    dec1_start_q    <= pick_start;
-    dec1_arrival_q  <= in_arrival_q;
-    dec1_rest_q     <= pick_field[51:26];
+    if (in_h_valid_q || in_v_valid_q) begin
+      dec1_flushed_q  <= pick_flushed | flush;
+      dec1_slot_q     <= {pick_v, pick_slot};
+      dec1_notime_q   <= ~in_time_valid_q;
+      dec1_badframe_q <= pick_distance == 2'd2;
+      dec1_start_q    <= pick_start;
+      dec1_arrival_q  <= in_arrival_q;
+      dec1_rest_q     <= pick_field[51:26];
+    end
 
-    dec2_flushed_q  <= dec1_flushed_q | flush;
-    dec2_slot_q     <= dec1_slot_q;
-    dec2_notime_q   <= dec1_notime_q;
-    dec2_badframe_q <= dec1_badframe_q;
-    dec2_start_q    <= dec1_start_q;
-    dec2_age_q      <= dec1_arrival_q - dec1_start_q;
-    dec2_rest_q     <= dec1_rest_q;
+    if (dec1_valid_q) begin
+      dec2_flushed_q  <= dec1_flushed_q | flush;
+      dec2_slot_q     <= dec1_slot_q;
+      dec2_notime_q   <= dec1_notime_q;
+      dec2_badframe_q <= dec1_badframe_q;
+      dec2_start_q    <= dec1_start_q;
+      dec2_age_q      <= dec1_arrival_q - dec1_start_q;
+      dec2_rest_q     <= dec1_rest_q;
+    end
   end
 
   logic        act_notime;

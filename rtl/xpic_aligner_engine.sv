@@ -261,24 +261,30 @@ module xpic_aligner_engine (
   end
 
   always_ff @(posedge clk) begin
-    lap1_hit_q    <= sel_open_q & offset_near & ~(state_q == RIVAL && sel_slot_q == next_slot_q);
-    lap1_slot_q   <= sel_slot_q;
-    lap1_offset_q <= {{2{offset_full[10]}}, offset_full[10:0]};
-    lap1_span_q   <= {1'b0, sel_length_q, 1'b0};
-    lap1_id_q     <= sel_id_q;
+    if (sel_valid_q && scanning) begin
+      lap1_hit_q    <= sel_open_q & offset_near & ~(state_q == RIVAL && sel_slot_q == next_slot_q);
+      lap1_slot_q   <= sel_slot_q;
+      lap1_offset_q <= {{2{offset_full[10]}}, offset_full[10:0]};
+      lap1_span_q   <= {1'b0, sel_length_q, 1'b0};
+      lap1_id_q     <= sel_id_q;
+    end
 
-    lap2_hit_q    <= lap1_hit_q;
-    lap2_slot_q   <= lap1_slot_q;
-    lap2_offset_q <= lap1_offset_q;
-    lap2_end_q    <= lap1_offset_q + {1'b0, lap1_span_q};
-    lap2_begin_q  <= lap1_offset_q[12] ? 13'd0 : lap1_offset_q;
-    lap2_id_q     <= lap1_id_q;
+    if (lap1_valid_q) begin
+      lap2_hit_q    <= lap1_hit_q;
+      lap2_slot_q   <= lap1_slot_q;
+      lap2_offset_q <= lap1_offset_q;
+      lap2_end_q    <= lap1_offset_q + {1'b0, lap1_span_q};
+      lap2_begin_q  <= lap1_offset_q[12] ? 13'd0 : lap1_offset_q;
+      lap2_id_q     <= lap1_id_q;
+    end
 
-    lap3_hit_q     <= lap2_hit_q & ~lap2_overlap[12] & (lap2_overlap != '0);
-    lap3_slot_q    <= lap2_slot_q;
-    lap3_offset_q  <= lap2_offset_q;
-    lap3_overlap_q <= lap2_overlap;
-    lap3_id_q      <= lap2_id_q;
+    if (lap2_valid_q) begin
+      lap3_hit_q     <= lap2_hit_q & ~lap2_overlap[12] & (lap2_overlap != '0);
+      lap3_slot_q    <= lap2_slot_q;
+      lap3_offset_q  <= lap2_offset_q;
+      lap3_overlap_q <= lap2_overlap;
+      lap3_id_q      <= lap2_id_q;
+    end
   end
 
   assign lap2_stop    = $signed(lap2_end_q) < $signed({1'b0, ref_span_q}) ? lap2_end_q : {1'b0, ref_span_q};
