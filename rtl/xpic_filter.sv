@@ -57,14 +57,16 @@ module xpic_filter
 );
 
   localparam int CYCLES    = TAPS / LANES;
-  localparam int SEL_W     = $clog2(CYCLES);
   localparam int PRODUCT_W = SAMPLE_W + TAP_W + 1;
 
-  // An alone burst reads one sample a cycle at eight lanes, so each window
-  // keeps two reads in flight behind the twelve samples in use.
-  localparam int DEPTH = LANES > 8 ? 24 : 20;
+  // An alone burst reads one sample a cycle at eight lanes, so its window
+  // keeps two reads in flight behind the twelve samples in use. The cross
+  // windows serve only pairs, at a third of that rate, and keep one.
+  localparam int DIRECT_DEPTH = LANES > 8 ? 24 : 20;
+  localparam int CROSS_DEPTH  = 16;
 
-  logic                                           advance;
+  logic                                           credit;
+  logic [LANES-1:0]                               lane_issue;
   logic                                           swap;
   logic [TAPS-1:0][2*TAP_W-1:0]                   taps;
   logic                                           running;
@@ -86,12 +88,13 @@ module xpic_filter
   logic [3:0]                                     window_request;
   logic [3:0][RING_W-1:0]                         window_index;
   logic [3:0]                                     window_overrun;
-  logic [3:0]                                     window_full_next;
+  logic [3:0]                                     window_holds;
+  logic [3:0]                                     window_holds_more;
   logic [3:0]                                     window_idle;
   logic [3:0][PATH_TAPS-1:0][2*SAMPLE_W-1:0]      window;
 
   logic                                           issue;
-  logic [SEL_W-1:0]                               select;
+  logic [CYCLES-1:0]                              select;
   logic [LANES-1:0]                               lane_enable;
   logic [LANES-1:0][CYCLES-1:0][2*SAMPLE_W-1:0]   lane_samples;
   logic [LANES-1:0][CYCLES-1:0][2*TAP_W-1:0]      lane_taps;
@@ -113,9 +116,6 @@ module xpic_filter
   logic                                           alone;
   logic [13:0]                                    h_id;
   logic [13:0]                                    v_id;
-
-  // The whole lane pipeline holds while a beat waits for the output unit.
-  assign advance = !flt_valid || flt_ready;
 
   // ---------------------------------------------------------------------------
   // Taps
@@ -150,10 +150,11 @@ module xpic_filter
     .window_start_reads (window_start_reads),
     .window_enable      (window_enable),
     .window_shift       (window_shift),
-    .window_full_next   (window_full_next),
+    .window_holds       (window_holds),
+    .window_holds_more  (window_holds_more),
     .window_overrun     (window_overrun),
     .window_idle        (window_idle),
-    .advance            (advance),
+    .credit             (credit),
     .issue              (issue),
     .select             (select),
     .lane_enable        (lane_enable),
@@ -230,7 +231,7 @@ module xpic_filter
 
   for (genvar w = 0; w < 4; w++) begin : g_window
     xpic_filter_window #(
-      .DEPTH (DEPTH)
+      .DEPTH (w % 3 == 0 ? DIRECT_DEPTH : CROSS_DEPTH)
     ) u_window (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -246,7 +247,8 @@ module xpic_filter
       .request     (window_request[w]),
       .read_index  (window_index[w]),
       .overrun     (window_overrun[w]),
-      .full_next   (window_full_next[w]),
+      .holds       (window_holds[w]),
+      .holds_more  (window_holds_more[w]),
       .idle        (window_idle[w]),
       .window      (window[w])
     );
@@ -264,13 +266,14 @@ module xpic_filter
       assign lane_taps[lane][c]    = taps[c * LANES + lane];
     end
 
+    assign lane_issue[lane] = issue && lane_enable[lane];
+
     xpic_filter_lane #(
       .SELECTS (CYCLES)
     ) u_lane (
       .clk        (clk),
-      .advance    (advance),
       .select     (select),
-      .enable     (lane_enable[lane]),
+      .enable     (lane_issue[lane]),
       .samples    (lane_samples[lane]),
       .taps       (lane_taps[lane]),
       .product_re (product_re[lane]),
@@ -285,7 +288,6 @@ module xpic_filter
   xpic_filter_accumulator u_accumulator (
     .clk         (clk),
     .rst_n       (rst_n),
-    .advance     (advance),
     .issue       (issue),
     .path        (path),
     .path_start  (path_start),
@@ -304,7 +306,9 @@ module xpic_filter
     .v_id        (v_id),
     .product_re  (product_re),
     .product_im  (product_im),
+    .credit      (credit),
     .flt_valid   (flt_valid),
+    .flt_ready   (flt_ready),
     .flt_h_valid (flt_h_valid),
     .flt_h_data  (flt_h_data),
     .flt_h_last  (flt_h_last),

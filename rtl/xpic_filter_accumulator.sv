@@ -9,7 +9,6 @@ module xpic_filter_accumulator
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
-  input  logic                                     advance,
 
   // control at the issue cycle
   input  logic                                     issue,
@@ -33,7 +32,9 @@ module xpic_filter_accumulator
   input  logic [LANES-1:0][PRODUCT_W-1:0]          product_re,
   input  logic [LANES-1:0][PRODUCT_W-1:0]          product_im,
 
+  output logic                                     credit,
   output logic                                     flt_valid,
+  input  logic                                     flt_ready,
   output logic                                     flt_h_valid,
   output logic [2*SYMBOL_W-1:0]                    flt_h_data,
   output logic                                     flt_h_last,
@@ -49,6 +50,8 @@ module xpic_filter_accumulator
   localparam int GROUP_W = PRODUCT_W + 2;
   localparam int ACC_W   = PRODUCT_W + 4;
   localparam int STAGES  = 5;
+  localparam int QUEUE   = 4;
+  localparam int QUEUE_W = $clog2(QUEUE + 1);
 
   typedef struct packed {
     logic        valid;
@@ -69,6 +72,17 @@ module xpic_filter_accumulator
     logic [13:0] v_id;
   } control_t;
 
+  typedef struct packed {
+    logic                  h_valid;
+    logic                  h_last;
+    logic [15:0]           h_tag;
+    logic [2*SYMBOL_W-1:0] h_data;
+    logic                  v_valid;
+    logic                  v_last;
+    logic [15:0]           v_tag;
+    logic [2*SYMBOL_W-1:0] v_data;
+  } beat_t;
+
   control_t                              control_in;
   control_t [STAGES-1:0]                 control;
   control_t                              head;
@@ -84,6 +98,13 @@ module xpic_filter_accumulator
   logic [SYMBOL_W-1:0]                   symbol_q;
   logic [2*SYMBOL_W-1:0]                 symbol;
   logic [2*SYMBOL_W-1:0]                 held_h;
+  beat_t [QUEUE-1:0]                     queue;
+  beat_t                                 incoming;
+  logic [QUEUE_W-1:0]                    count;
+  logic [QUEUE_W-1:0]                    owed;
+  logic [QUEUE_W-1:0]                    owed_next;
+  logic                                  push;
+  logic                                  pop;
 
   // ---------------------------------------------------------------------------
   // Control pipeline
@@ -111,14 +132,14 @@ module xpic_filter_accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
-    end else if (advance) begin
+    end else begin
       control <= {control[STAGES-2:0], control_in};
     end
   end
 
   assign head = control[STAGES-1];
   assign busy = head.valid || control[STAGES-2].valid || control[STAGES-3].valid
-             || control[1].valid || control[0].valid;
+             || control[1].valid || control[0].valid || count != '0;
 
   // ---------------------------------------------------------------------------
   // Lane sum in groups of four
@@ -138,10 +159,8 @@ module xpic_filter_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      group_re <= group_re_next;
-      group_im <= group_im_next;
-    end
+    group_re <= group_re_next;
+    group_im <= group_im_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -160,7 +179,7 @@ module xpic_filter_accumulator
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (control[STAGES-2].valid) begin
       if (control[STAGES-2].path_start) begin
         acc_re <= ACC_W'(1 << (TAP_FRAC - 1)) + sum_re;
         acc_im <= ACC_W'(1 << (TAP_FRAC - 1)) + sum_im;
@@ -189,40 +208,69 @@ module xpic_filter_accumulator
   assign symbol   = {symbol_i, symbol_q};
 
   // ---------------------------------------------------------------------------
-  // Beat register
+  // Beat queue
   // ---------------------------------------------------------------------------
 
   // The H result of a step that also computes V waits here for the V result.
   always_ff @(posedge clk) begin
-    if (advance && head.valid && head.path_end && !head.path) begin
+    if (head.valid && head.path_end && !head.path) begin
       held_h <= symbol;
     end
   end
 
+  assign push     = head.valid && head.step_end;
+  assign pop      = flt_valid && flt_ready;
+  assign incoming = '{
+    h_valid: head.h_valid,
+    h_last:  head.h_last,
+    h_tag:   {head.h_drop, head.alone, head.h_id},
+    h_data:  !head.h_computed ? '0 : head.v_computed ? held_h : symbol,
+    v_valid: head.v_valid,
+    v_last:  head.v_last,
+    v_tag:   {head.v_drop, head.alone, head.v_id},
+    v_data:  head.v_computed ? symbol : '0
+  };
+
+  // Entry 0 drives the output ports; a new beat lands behind the held ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flt_valid   <= 1'b0;
-      flt_h_valid <= 1'b0;
-      flt_h_data  <= '0;
-      flt_h_last  <= 1'b0;
-      flt_h_tag   <= '0;
-      flt_v_valid <= 1'b0;
-      flt_v_data  <= '0;
-      flt_v_last  <= 1'b0;
-      flt_v_tag   <= '0;
-    end else if (advance) begin
-      flt_valid <= head.valid && head.step_end;
-      if (head.valid && head.step_end) begin
-        flt_h_valid <= head.h_valid;
-        flt_h_data  <= !head.h_computed ? '0 : head.v_computed ? held_h : symbol;
-        flt_h_last  <= head.h_last;
-        flt_h_tag   <= {head.h_drop, head.alone, head.h_id};
-        flt_v_valid <= head.v_valid;
-        flt_v_data  <= head.v_computed ? symbol : '0;
-        flt_v_last  <= head.v_last;
-        flt_v_tag   <= {head.v_drop, head.alone, head.v_id};
+      queue <= '0;
+      count <= '0;
+    end else begin
+      count <= count + QUEUE_W'(push) - QUEUE_W'(pop);
+      for (int e = 0; e < QUEUE; e++) begin
+        if (push && QUEUE_W'(e) == count - QUEUE_W'(pop)) begin
+          queue[e] <= incoming;
+        end else if (pop) begin
+          queue[e] <= e + 1 < QUEUE ? queue[(e + 1) % QUEUE] : '0;
+        end
       end
     end
   end
+
+  assign flt_valid   = count != '0;
+  assign flt_h_valid = queue[0].h_valid;
+  assign flt_h_data  = queue[0].h_data;
+  assign flt_h_last  = queue[0].h_last;
+  assign flt_h_tag   = queue[0].h_tag;
+  assign flt_v_valid = queue[0].v_valid;
+  assign flt_v_data  = queue[0].v_data;
+  assign flt_v_last  = queue[0].v_last;
+  assign flt_v_tag   = queue[0].v_tag;
+
+  // issue credit
+  // A step may start only while the queue has room for every beat already
+  // issued, so the lane pipeline never stops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed   <= '0;
+      credit <= 1'b0;
+    end else begin
+      owed   <= owed_next;
+      credit <= owed_next < QUEUE_W'(QUEUE);
+    end
+  end
+
+  assign owed_next = owed + QUEUE_W'(issue && step_end) - QUEUE_W'(pop);
 
 endmodule

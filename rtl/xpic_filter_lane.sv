@@ -9,8 +9,7 @@ module xpic_filter_lane
   localparam int PRODUCT_W = SAMPLE_W + TAP_W + 1
 ) (
   input  logic                                clk,
-  input  logic                                advance,
-  input  logic [$clog2(SELECTS)-1:0]          select,
+  input  logic [SELECTS-1:0]                  select,
   input  logic                                enable,
   input  logic [SELECTS-1:0][2*SAMPLE_W-1:0]  samples,
   input  logic [SELECTS-1:0][2*TAP_W-1:0]     taps,
@@ -21,6 +20,8 @@ module xpic_filter_lane
   localparam int HALF_W    = SAMPLE_W / 2;
   localparam int PARTIAL_W = HALF_W + TAP_W;
 
+  logic [2*SAMPLE_W-1:0]         sample_chosen;
+  logic [2*TAP_W-1:0]            tap_chosen;
   logic [2*SAMPLE_W-1:0]         sample_q;
   logic [2*TAP_W-1:0]            tap_q;
   logic signed [SAMPLE_W-1:0]    sample_i;
@@ -42,11 +43,18 @@ module xpic_filter_lane
 
   // operand select
   // A masked lane multiplies a zero sample, so it adds nothing to the sum.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sample_q <= enable ? samples[select] : '0;
-      tap_q    <= taps[select];
+  always_comb begin
+    sample_chosen = '0;
+    tap_chosen    = '0;
+    for (int c = 0; c < SELECTS; c++) begin
+      sample_chosen = sample_chosen | (samples[c] & {(2*SAMPLE_W){select[c]}});
+      tap_chosen    = tap_chosen | (taps[c] & {(2*TAP_W){select[c]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_q <= enable ? sample_chosen : '0;
+    tap_q    <= tap_chosen;
   end
 
   assign sample_i      = sample_q[2*SAMPLE_W-1:SAMPLE_W];
@@ -62,26 +70,22 @@ module xpic_filter_lane
   // half products
   // Each 12x16 multiply is split at sample bit 6 to fit one stage per half.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      ire_low  <= i_low * tap_re;
-      ire_high <= i_high * tap_re;
-      qim_low  <= q_low * tap_im;
-      qim_high <= q_high * tap_im;
-      iim_low  <= i_low * tap_im;
-      iim_high <= i_high * tap_im;
-      qre_low  <= q_low * tap_re;
-      qre_high <= q_high * tap_re;
-    end
+    ire_low  <= i_low * tap_re;
+    ire_high <= i_high * tap_re;
+    qim_low  <= q_low * tap_im;
+    qim_high <= q_high * tap_im;
+    iim_low  <= i_low * tap_im;
+    iim_high <= i_high * tap_im;
+    qre_low  <= q_low * tap_re;
+    qre_high <= q_high * tap_re;
   end
 
   // complex product
   always_ff @(posedge clk) begin
-    if (advance) begin
-      product_re <= (PRODUCT_W'(ire_high) <<< HALF_W) + PRODUCT_W'(ire_low)
-                  - (PRODUCT_W'(qim_high) <<< HALF_W) - PRODUCT_W'(qim_low);
-      product_im <= (PRODUCT_W'(iim_high) <<< HALF_W) + PRODUCT_W'(iim_low)
-                  + (PRODUCT_W'(qre_high) <<< HALF_W) + PRODUCT_W'(qre_low);
-    end
+    product_re <= (PRODUCT_W'(ire_high) <<< HALF_W) + PRODUCT_W'(ire_low)
+                - (PRODUCT_W'(qim_high) <<< HALF_W) - PRODUCT_W'(qim_low);
+    product_im <= (PRODUCT_W'(iim_high) <<< HALF_W) + PRODUCT_W'(iim_low)
+                + (PRODUCT_W'(qre_high) <<< HALF_W) + PRODUCT_W'(qre_low);
   end
 
 endmodule

@@ -5,8 +5,7 @@
 module xpic_filter_sequencer
   import xpic_pkg::*;
 #(
-  localparam int CYCLES = TAPS / LANES,
-  localparam int SEL_W  = $clog2(CYCLES)
+  localparam int CYCLES = TAPS / LANES
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -27,14 +26,15 @@ module xpic_filter_sequencer
   output logic [3:0][8:0]              window_start_reads,
   output logic [3:0]                   window_enable,
   output logic [3:0]                   window_shift,
-  input  logic [3:0]                   window_full_next,
+  input  logic [3:0]                   window_holds,
+  input  logic [3:0]                   window_holds_more,
   input  logic [3:0]                   window_overrun,
   input  logic [3:0]                   window_idle,
 
   // lane cycle
-  input  logic                         advance,
+  input  logic                         credit,
   output logic                         issue,
-  output logic [SEL_W-1:0]             select,
+  output logic [CYCLES-1:0]            select,
   output logic [LANES-1:0]             lane_enable,
   output logic                         path,
   output logic                         path_start,
@@ -70,6 +70,8 @@ module xpic_filter_sequencer
   localparam int ALONE_H_LAST  = (PATH_TAPS + LANES - 1) / LANES - 1;
   localparam int ALONE_V_FIRST = 3 * PATH_TAPS / LANES;
 
+  localparam int SEL_W = $clog2(CYCLES);
+
   function automatic logic [SEL_W-1:0] first_cycle(input logic pol, input logic solo);
     if (!pol) begin
       return '0;
@@ -100,16 +102,17 @@ module xpic_filter_sequencer
   pair_t             next_pair;
   logic              started;
   logic [1:0]        present;
-  logic [1:0][9:0]   length;
+  logic [1:0][9:0]   left;
   logic [1:0][13:0]  id;
   logic [1:0]        ended;
   logic [1:0]        cut;
-  logic [9:0]        symbol;
   logic              in_step;
   logic              dummy;
   logic [SEL_W-1:0]  cycle;
   logic [1:0]        computed;
   logic [1:0]        cut_beat;
+  logic              at_path_end;
+  logic              at_step_end;
 
   logic [1:0]        next_present;
   logic [3:0]        used;
@@ -129,6 +132,13 @@ module xpic_filter_sequencer
   logic              go;
   logic              done;
 
+  logic              in_step_d;
+  logic              dummy_d;
+  logic              path_d;
+  logic [SEL_W-1:0]  cycle_d;
+  logic [1:0]        computed_d;
+  logic [1:0]        cut_beat_d;
+
   assign alone        = present != 2'b11;
   assign next_present = {next_pair.v_valid, next_pair.h_valid};
 
@@ -143,7 +153,15 @@ module xpic_filter_sequencer
 
   assign commit_ready = region_on && !pending;
   assign tap_ready    = region_on && !pending;
-  assign swap         = !running && pending && !time_lost && window_idle == 4'hf;
+
+  // The swap is registered because it loads every active tap and window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap <= 1'b0;
+    end else begin
+      swap <= !running && pending && !time_lost && window_idle == 4'hf && !swap;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,21 +191,26 @@ module xpic_filter_sequencer
   // Step events
   // ---------------------------------------------------------------------------
 
-  assign issue      = in_step && advance;
-  assign path_start = dummy || cycle == first_cycle(path, alone);
-  assign path_end   = dummy || cycle == last_cycle(path, alone);
-  assign step_end   = path_end && (dummy || path || !computed[1]);
-  assign step_last  = issue && step_end;
+  // A window must hold the twelve samples of the next step, or fourteen when
+  // the step now ending shifts it. Samples landing in this cycle are left out,
+  // which at worst delays a step by one cycle.
+  assign issue     = in_step && credit;
+  assign step_end  = at_step_end;
+  assign path_end  = at_path_end;
+  assign step_last = issue && at_step_end;
 
   for (genvar p = 0; p < 2; p++) begin : g_path
-    assign last_symbol[p]   = symbol == length[p] - 10'd1;
+    logic [1:0] ready;
+
+    assign last_symbol[p]   = left[p] == '0;
     assign cut_overrun[p]   = running && present[p] && !ended[p] && !cut[p] && window_overrun[2*p+1 -: 2] != 2'b00;
     assign cut_lost[p]      = running && present[p] && !ended[p] && time_lost && (started || issue);
     assign ended_next[p]    = ended[p] || (step_last && (cut_beat[p] || (computed[p] && last_symbol[p])));
     assign cut_next[p]      = cut[p] || cut_overrun[p] || cut_lost[p];
     assign computed_next[p] = present[p] && !ended_next[p] && !cut_next[p];
     assign cut_beat_next[p] = present[p] && !ended_next[p] && cut_next[p];
-    assign windows_ready[p] = (window_full_next[2*p+1 -: 2] | ~used[2*p+1 -: 2]) == 2'b11;
+    assign ready            = (in_step && computed[p]) ? window_holds_more[2*p+1 -: 2] : window_holds[2*p+1 -: 2];
+    assign windows_ready[p] = (ready | ~used[2*p+1 -: 2]) == 2'b11;
   end
 
   assign drop_pair = running && time_lost && !started && !issue;
@@ -205,7 +228,7 @@ module xpic_filter_sequencer
   end
 
   // ---------------------------------------------------------------------------
-  // Pair and step registers
+  // Pair registers
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,14 +238,12 @@ module xpic_filter_sequencer
       present <= '0;
       ended   <= '0;
       cut     <= '0;
-      symbol  <= '0;
     end else if (swap) begin
-      running <= 1'b1;
+      running <= !time_lost;
       started <= 1'b0;
       present <= next_present;
       ended   <= ~next_present;
       cut     <= '0;
-      symbol  <= '0;
     end else begin
       if (done) begin
         running <= 1'b0;
@@ -230,16 +251,55 @@ module xpic_filter_sequencer
       started <= started || issue;
       ended   <= ended_next;
       cut     <= cut_next;
-      symbol  <= symbol + 10'(step_last);
     end
   end
 
+  // symbols left after the current one
   always_ff @(posedge clk) begin
     if (swap) begin
-      length[0] <= next_pair.h_length;
-      length[1] <= next_pair.v_length;
-      id[0]     <= next_pair.h_id;
-      id[1]     <= next_pair.v_id;
+      left[0] <= next_pair.h_length - 10'd1;
+      left[1] <= next_pair.v_length - 10'd1;
+      id[0]   <= next_pair.h_id;
+      id[1]   <= next_pair.v_id;
+    end else if (step_last) begin
+      left[0] <= left[0] - 10'd1;
+      left[1] <= left[1] - 10'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Step registers
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    in_step_d  = in_step;
+    dummy_d    = dummy;
+    path_d     = path;
+    cycle_d    = cycle;
+    computed_d = computed;
+    cut_beat_d = cut_beat;
+    if (swap || done) begin
+      in_step_d = 1'b0;
+    end else if (!between) begin
+      if (issue) begin
+        if (at_path_end) begin
+          path_d  = 1'b1;
+          cycle_d = first_cycle(1'b1, alone);
+        end else begin
+          cycle_d = cycle + SEL_W'(1);
+        end
+      end
+    end else begin
+      in_step_d = go;
+      if (go) begin
+        dummy_d    = computed_next == 2'b00;
+        path_d     = !computed_next[0] && computed_next[1];
+        cycle_d    = computed_next[0] ? first_cycle(1'b0, alone)
+                   : computed_next[1] ? first_cycle(1'b1, alone)
+                   : '0;
+        computed_d = computed_next;
+        cut_beat_d = cut_beat_next;
+      end
     end
   end
 
@@ -251,47 +311,50 @@ module xpic_filter_sequencer
       cycle    <= '0;
       computed <= '0;
       cut_beat <= '0;
-    end else if (swap || done) begin
-      in_step <= 1'b0;
-    end else if (!between) begin
-      if (issue) begin
-        if (cycle == last_cycle(path, alone)) begin
-          path  <= 1'b1;
-          cycle <= first_cycle(1'b1, alone);
-        end else begin
-          cycle <= cycle + SEL_W'(1);
-        end
-      end
     end else begin
-      in_step <= go;
-      if (go) begin
-        dummy    <= computed_next == 2'b00;
-        path     <= !computed_next[0] && computed_next[1];
-        cycle    <= computed_next[0] ? first_cycle(1'b0, alone)
-                  : computed_next[1] ? first_cycle(1'b1, alone)
-                  : '0;
-        computed <= computed_next;
-        cut_beat <= cut_beat_next;
-      end
+      in_step  <= in_step_d;
+      dummy    <= dummy_d;
+      path     <= path_d;
+      cycle    <= cycle_d;
+      computed <= computed_d;
+      cut_beat <= cut_beat_d;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Lane cycle and beat fields
+  // Lane cycle
   // ---------------------------------------------------------------------------
 
-  assign select = cycle;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_enable[lane] = 1'b0;
+  // The lane selects, masks and cycle flags are decoded from the next state,
+  // so the lanes and the step logic see them straight from registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select      <= '0;
+      lane_enable <= '0;
+      path_start  <= 1'b0;
+      at_path_end <= 1'b0;
+      at_step_end <= 1'b0;
+    end else begin
       for (int c = 0; c < CYCLES; c++) begin
-        if (cycle == SEL_W'(c)) begin
-          lane_enable[lane] = in_step && !dummy && (!alone || input_pol(lane, c) == path);
+        select[c] <= cycle_d == SEL_W'(c);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_enable[lane] <= 1'b0;
+        for (int c = 0; c < CYCLES; c++) begin
+          if (cycle_d == SEL_W'(c)) begin
+            lane_enable[lane] <= in_step_d && !dummy_d && (!alone || input_pol(lane, c) == path_d);
+          end
         end
       end
+      path_start  <= dummy_d || cycle_d == first_cycle(path_d, alone);
+      at_path_end <= dummy_d || cycle_d == last_cycle(path_d, alone);
+      at_step_end <= dummy_d || (cycle_d == last_cycle(path_d, alone) && (path_d || !computed_d[1]));
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Beat fields
+  // ---------------------------------------------------------------------------
 
   assign h_valid    = computed[0] || cut_beat[0];
   assign h_last     = cut_beat[0] || (computed[0] && last_symbol[0]);

@@ -21,7 +21,8 @@ module xpic_filter_window
   output logic                                  request,
   output logic [RING_W-1:0]                     read_index,
   output logic                                  overrun,
-  output logic                                  full_next,
+  output logic                                  holds,
+  output logic                                  holds_more,
   output logic                                  idle,
   output logic [PATH_TAPS-1:0][2*SAMPLE_W-1:0]  window
 );
@@ -29,7 +30,7 @@ module xpic_filter_window
   localparam int PAIRS    = DEPTH / 2;
   localparam int COUNT_W  = $clog2(PAIRS + 1);
   localparam int FLIGHT_W = $clog2(DEPTH / 4 + 1);
-  localparam int FULL     = PATH_TAPS / 2;
+  localparam int STEP     = PATH_TAPS / 2;
 
   // A read waits until the capture index is two samples past its last sample,
   // because a capture write reaches the macro one edge after its index steps.
@@ -42,7 +43,7 @@ module xpic_filter_window
 
   logic [2*SAMPLE_W-1:0] samples [DEPTH];
   logic [COUNT_W-1:0]    count;
-  logic [COUNT_W-1:0]    base;
+  logic [PAIRS:0]        at_count;
   logic [COUNT_W-1:0]    count_next;
   logic [FLIGHT_W-1:0]   flight;
   logic [TIME_W-1:0]     next_read;
@@ -55,18 +56,24 @@ module xpic_filter_window
   logic                  space;
 
   // fill level in sample pairs
-  assign base       = count - COUNT_W'(shift);
-  assign count_next = base + (land ? COUNT_W'(2) : COUNT_W'(0));
-  assign full_next  = count_next >= COUNT_W'(FULL);
+  // A one-hot copy of the count places landing samples without an adder.
+  assign count_next = count - COUNT_W'(shift) + (land ? COUNT_W'(2) : COUNT_W'(0));
+  assign holds      = count >= COUNT_W'(STEP);
+  assign holds_more = count >= COUNT_W'(STEP + 1);
   assign idle       = flight == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      count    <= '0;
+      at_count <= (PAIRS + 1)'(1);
     end else if (start) begin
-      count <= '0;
+      count    <= '0;
+      at_count <= (PAIRS + 1)'(1);
     end else begin
       count <= count_next;
+      for (int j = 0; j <= PAIRS; j++) begin
+        at_count[j] <= count_next == COUNT_W'(j);
+      end
     end
   end
 
@@ -74,6 +81,8 @@ module xpic_filter_window
   // Two new pairs land behind the held ones while the window may shift by one.
   for (genvar i = 0; i < DEPTH; i++) begin : g_sample
     logic [2*SAMPLE_W-1:0] shifted;
+    logic                  first;
+    logic                  second;
 
     if (i + 2 < DEPTH) begin : g_shift
       assign shifted = samples[i + 2];
@@ -81,10 +90,17 @@ module xpic_filter_window
       assign shifted = samples[i];
     end
 
+    assign first  = land && (shift ? at_count[i / 2 + 1] : at_count[i / 2]);
+    if (i >= 2) begin : g_second
+      assign second = land && (shift ? at_count[i / 2] : at_count[i / 2 - 1]);
+    end else begin : g_no_second
+      assign second = land && shift && at_count[0];
+    end
+
     always_ff @(posedge clk) begin
-      if (land && COUNT_W'(i / 2) == base) begin
+      if (first) begin
         samples[i] <= land_data[i % 2];
-      end else if (land && COUNT_W'(i / 2) == base + COUNT_W'(1)) begin
+      end else if (second) begin
         samples[i] <= land_data[i % 2 + 2];
       end else if (shift) begin
         samples[i] <= shifted;

@@ -241,6 +241,7 @@ module filter_tb;
   int     pair_worst = 0;
   logic   finished = 1'b0;
   int     beats_checked = 0;
+  int     first_cycle = 0;
 
   function automatic int offset_of(input logic [31:0] index);
     return int'(index - BASE);
@@ -470,6 +471,9 @@ module filter_tb;
       int          meta_count;
 
       beats_checked <= beats_checked + 1;
+      if (!opened) begin
+        first_cycle <= cycle;
+      end
       pair = pair_of(current);
       meta_first = int'(meta_mem[current][63:32]);
       meta_count = int'(meta_mem[current][31:0]);
@@ -502,6 +506,7 @@ module filter_tb;
           end
           last_measured <= current;
         end
+        $display("pair %0d: %0d beats in %0d cycles from its first beat", current, beat + 1, cycle - first_cycle);
         if (h_cut_now || v_cut_now) begin
           $display("pair %0d: cut at beat %0d (H %0d, V %0d)", current, beat, h_cut_now, v_cut_now);
         end
