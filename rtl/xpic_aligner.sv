@@ -72,7 +72,7 @@ module xpic_aligner
   logic [51:0] in_v_field_q;
   logic [2:0]  in_h_slot_q;
   logic [2:0]  in_v_slot_q;
-  logic [31:0] in_arrival_q;
+  logic [31:0] in_age_base_q;
   logic        in_time_valid_q;
   logic [1:0]  in_frame_count_q;
   logic [31:0] in_frame_base_q;
@@ -107,7 +107,7 @@ module xpic_aligner
 
   always_ff @(posedge clk) begin
     if (accept_h || accept_v) begin
-      in_arrival_q     <= wr_index_h;
+      in_age_base_q    <= wr_index_h - frame_base;
       in_time_valid_q  <= time_valid;
       in_frame_count_q <= frame_count;
       in_frame_base_q  <= frame_base;
@@ -123,7 +123,7 @@ module xpic_aligner
   end
 
   // ---------------------------------------------------------------------------
-  // Decode: continuous start, then age, then action
+  // Decode: continuous start and age, then action
   // ---------------------------------------------------------------------------
 
   logic        pick_v;
@@ -133,6 +133,7 @@ module xpic_aligner
   logic [1:0]  pick_distance;
   logic [31:0] pick_shift;
   logic [31:0] pick_start;
+  logic [31:0] pick_age;
 
   logic        dec1_valid_q;
   logic        dec1_flushed_q;
@@ -140,17 +141,8 @@ module xpic_aligner
   logic        dec1_notime_q;
   logic        dec1_badframe_q;
   logic [31:0] dec1_start_q;
-  logic [31:0] dec1_arrival_q;
+  logic [31:0] dec1_age_q;
   logic [25:0] dec1_rest_q;
-
-  logic        dec2_valid_q;
-  logic        dec2_flushed_q;
-  logic [3:0]  dec2_slot_q;
-  logic        dec2_notime_q;
-  logic        dec2_badframe_q;
-  logic [31:0] dec2_start_q;
-  logic [31:0] dec2_age_q;
-  logic [25:0] dec2_rest_q;
 
   assign pick_v        = ~in_h_valid_q;
   assign pick_field    = pick_v ? in_v_field_q : in_h_field_q;
@@ -167,15 +159,15 @@ module xpic_aligner
     endcase
   end
 
+  // age = arrival - start, with arrival - frame_base formed at acceptance
   assign pick_start = in_frame_base_q + {8'd0, pick_field[23:0]} + pick_shift;
+  assign pick_age   = in_age_base_q - {8'd0, pick_field[23:0]} - pick_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec1_valid_q <= 1'b0;
-      dec2_valid_q <= 1'b0;
     end else begin
       dec1_valid_q <= in_h_valid_q | in_v_valid_q;
-      dec2_valid_q <= dec1_valid_q;
     end
   end
 
@@ -186,18 +178,8 @@ module xpic_aligner
       dec1_notime_q   <= ~in_time_valid_q;
       dec1_badframe_q <= pick_distance == 2'd2;
       dec1_start_q    <= pick_start;
-      dec1_arrival_q  <= in_arrival_q;
+      dec1_age_q      <= pick_age;
       dec1_rest_q     <= pick_field[51:26];
-    end
-
-    if (dec1_valid_q) begin
-      dec2_flushed_q  <= dec1_flushed_q | flush;
-      dec2_slot_q     <= dec1_slot_q;
-      dec2_notime_q   <= dec1_notime_q;
-      dec2_badframe_q <= dec1_badframe_q;
-      dec2_start_q    <= dec1_start_q;
-      dec2_age_q      <= dec1_arrival_q - dec1_start_q;
-      dec2_rest_q     <= dec1_rest_q;
     end
   end
 
@@ -212,16 +194,16 @@ module xpic_aligner
   logic        act_keep;
   logic        decode_idle;
 
-  assign act_late      = ~dec2_age_q[31] & (dec2_age_q >= LATE_AGE);
-  assign act_intact    = ~dec2_age_q[31] & (dec2_age_q <= INTACT_AGE);
-  assign act_notime    = dec2_valid_q & dec2_notime_q;
-  assign act_badframe  = dec2_valid_q & ~dec2_notime_q & dec2_badframe_q;
-  assign act_keep      = dec2_valid_q & ~dec2_notime_q & ~dec2_badframe_q & (~act_late | act_intact);
-  assign act_flush     = act_keep & (dec2_flushed_q | flush);
-  assign act_drop_late = dec2_valid_q & ~dec2_notime_q & ~dec2_badframe_q & act_late & ~act_intact;
+  assign act_late      = ~dec1_age_q[31] & (dec1_age_q >= LATE_AGE);
+  assign act_intact    = ~dec1_age_q[31] & (dec1_age_q <= INTACT_AGE);
+  assign act_notime    = dec1_valid_q & dec1_notime_q;
+  assign act_badframe  = dec1_valid_q & ~dec1_notime_q & dec1_badframe_q;
+  assign act_keep      = dec1_valid_q & ~dec1_notime_q & ~dec1_badframe_q & (~act_late | act_intact);
+  assign act_flush     = act_keep & (dec1_flushed_q | flush);
+  assign act_drop_late = dec1_valid_q & ~dec1_notime_q & ~dec1_badframe_q & act_late & ~act_intact;
   assign act_alone     = act_keep & ~act_flush & act_late;
   assign act_queue     = act_keep & ~act_flush & ~act_late;
-  assign decode_idle   = ~(in_h_valid_q | in_v_valid_q | dec1_valid_q | dec2_valid_q);
+  assign decode_idle   = ~(in_h_valid_q | in_v_valid_q | dec1_valid_q);
 
   // ---------------------------------------------------------------------------
   // Decisions
@@ -259,9 +241,9 @@ module xpic_aligner
     .read_id        (read_id),
     .read_uw        (read_uw),
     .insert_valid   (act_queue),
-    .insert_slot    (dec2_slot_q),
-    .insert_start   (dec2_start_q),
-    .insert_id      (dec2_rest_q[25:12]),
+    .insert_slot    (dec1_slot_q),
+    .insert_start   (dec1_start_q),
+    .insert_id      (dec1_rest_q[25:12]),
     .stall          (stall),
     .busy           (engine_busy),
     .commit_valid   (commit_valid),
@@ -294,10 +276,10 @@ module xpic_aligner
       end
     end else if (act_alone) begin
       order_push = 1'b1;
-      if (dec2_slot_q[3]) begin
-        order_item = {4'b0000, 1'b1, dec2_slot_q[2:0]};
+      if (dec1_slot_q[3]) begin
+        order_item = {4'b0000, 1'b1, dec1_slot_q[2:0]};
       end else begin
-        order_item = {1'b1, dec2_slot_q[2:0], 4'b0000};
+        order_item = {1'b1, dec1_slot_q[2:0], 4'b0000};
       end
     end
   end
@@ -489,14 +471,14 @@ module xpic_aligner
     if (accept_v) begin
       reserve[{1'b1, free_v_q}] = 1'b1;
     end
-    if (dec2_valid_q) begin
+    if (dec1_valid_q) begin
       if (act_queue || act_alone) begin
-        finish[dec2_slot_q] = 1'b1;
+        finish[dec1_slot_q] = 1'b1;
       end else begin
-        release_slots[dec2_slot_q] = 1'b1;
+        release_slots[dec1_slot_q] = 1'b1;
       end
       if (act_alone) begin
-        decide[dec2_slot_q] = 1'b1;
+        decide[dec1_slot_q] = 1'b1;
       end
     end
     if (commit_valid) begin
@@ -534,10 +516,10 @@ module xpic_aligner
 
   always_ff @(posedge clk) begin
     if (act_queue || act_alone) begin
-      slot_start_q[dec2_slot_q]  <= dec2_start_q;
-      slot_uw_q[dec2_slot_q]     <= dec2_rest_q[1:0];
-      slot_length_q[dec2_slot_q] <= dec2_rest_q[11:2];
-      slot_id_q[dec2_slot_q]     <= dec2_rest_q[25:12];
+      slot_start_q[dec1_slot_q]  <= dec1_start_q;
+      slot_uw_q[dec1_slot_q]     <= dec1_rest_q[1:0];
+      slot_length_q[dec1_slot_q] <= dec1_rest_q[11:2];
+      slot_id_q[dec1_slot_q]     <= dec1_rest_q[25:12];
     end
   end
 
