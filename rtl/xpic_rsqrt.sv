@@ -16,13 +16,13 @@ module xpic_rsqrt (
   // ---------------------------------------------------------------------------
 
   // phase[k] is high in cycle k + 1 after the start cycle
-  logic [8:0] phase_q;
+  logic [6:0] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
     end else begin
-      phase_q <= {phase_q[7:0], start};
+      phase_q <= {phase_q[5:0], start};
     end
   end
 
@@ -53,12 +53,6 @@ module xpic_rsqrt (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_q[0]) begin
-      norm_q     <= norm;
-      exponent_q <= norm_exponent;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Seed, 1/sqrt((index + 0.5) / 16) in Q1.14
@@ -68,7 +62,7 @@ module xpic_rsqrt (
   logic [14:0] seed_q;
 
   always_comb begin
-    case (norm_q[18:13])
+    case (norm[18:13])
       6'd16: seed = 15'd16134;
       6'd17: seed = 15'd15666;
       6'd18: seed = 15'd15237;
@@ -122,8 +116,10 @@ module xpic_rsqrt (
   end
 
   always_ff @(posedge clk) begin
-    if (phase_q[1]) begin
-      seed_q <= seed;
+    if (phase_q[0]) begin
+      norm_q     <= norm;
+      exponent_q <= norm_exponent;
+      seed_q     <= seed;
     end
   end
 
@@ -137,14 +133,13 @@ module xpic_rsqrt (
   logic [26:0] partial_lo_q;
   logic [34:0] product;
   logic [15:0] square_q;
-  logic [15:0] ratio_q;
   logic [15:0] step_q;
 
   always_comb begin
-    if (phase_q[4]) begin
+    if (phase_q[3]) begin
       multiplicand = norm_q;
       multiplier   = square_q;
-    end else if (phase_q[7]) begin
+    end else if (phase_q[5]) begin
       multiplicand = 19'(seed_q);
       multiplier   = step_q;
     end else begin
@@ -161,16 +156,13 @@ module xpic_rsqrt (
   assign product = (35'(partial_hi_q) << 8) + 35'(partial_lo_q);
 
   always_ff @(posedge clk) begin
-    if (phase_q[3]) begin
+    if (phase_q[2]) begin
       square_q <= 16'((product + 35'd8192) >> 14);
     end
-    if (phase_q[5]) begin
-      ratio_q <= 16'((product + 35'd65536) >> 17);
+    if (phase_q[4]) begin
+      step_q <= 16'd49152 - 16'((product + 35'd65536) >> 17);
     end
     if (phase_q[6]) begin
-      step_q <= 16'd49152 - ratio_q;
-    end
-    if (phase_q[8]) begin
       mantissa <= 16'((product + 35'd16384) >> 15);
       exponent <= exponent_q;
     end

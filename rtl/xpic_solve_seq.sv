@@ -81,7 +81,7 @@ module xpic_solve_seq
   localparam int F_AOPS   = 28;
   localparam int F_UOPS   = 42;
   localparam int B_UOPS   = 14;
-  localparam int RSQRT    = 10;
+  localparam int RSQRT    = 8;
 
   function automatic int ceil_div(int a, int b);
     return (a + b - 1) / b;
@@ -160,9 +160,9 @@ module xpic_solve_seq
     int t;
     t = F_USTART + LAT - 1 + RSQRT;
     t = max2(t, F_USTART + ceil_div(F_UOPS, L));
-    t = max2(t, f_uissue(F_UOPS - 1) + 4);
+    t = max2(t, f_uissue(F_UOPS - 1));
     t = max2(t, f_row_read(3) + 4);
-    t = max2(t, F_WRITE + 10);
+    t = max2(t, F_WRITE + 9);
     for (int r = 1; r <= 6; r++) begin
       t = max2(t, f_uissue(a_op(r + 1, 1)) + LAT - (r - 1) / L);
     end
@@ -181,6 +181,12 @@ module xpic_solve_seq
   endfunction
 
   localparam int F_PERIOD = f_period();
+
+  // The right-hand side entering the window is written once the last border
+  // update has read the old entry, which can be in the first cycles of the
+  // next step.
+  localparam int BORDER_AT    = f_uissue(F_UOPS - 1) + 3;
+  localparam int BORDER_DELAY = max2(0, BORDER_AT - (F_PERIOD - 1));
   localparam int ROW_READ [4] = '{f_row_read(0), f_row_read(1), f_row_read(2), f_row_read(3)};
   localparam int B_USTART = LAT;
 
@@ -373,6 +379,7 @@ module xpic_solve_seq
   logic [1:0] sched;
   logic [1:0] sched_d [1:4];
   logic [5:0] cyc_d   [1:4];
+  logic [5:0] step_d  [1:4];
 
   assign sched = (state_q == ST_FACTOR) ? SCH_FACTOR : (state_q == ST_BACK) ? SCH_BACK : SCH_NONE;
 
@@ -381,15 +388,29 @@ module xpic_solve_seq
       for (int d = 1; d <= 4; d++) begin
         sched_d[d] <= SCH_NONE;
         cyc_d[d]   <= '0;
+        step_d[d]  <= '0;
       end
     end else begin
       sched_d[1] <= sched;
       cyc_d[1]   <= cyc_q;
+      step_d[1]  <= step_q;
       for (int d = 2; d <= 4; d++) begin
         sched_d[d] <= sched_d[d - 1];
         cyc_d[d]   <= cyc_d[d - 1];
+        step_d[d]  <= step_d[d - 1];
       end
     end
+  end
+
+  logic       border_load;
+  logic [5:0] border_step;
+
+  if (BORDER_DELAY == 0) begin : g_border_now
+    assign border_load = (sched == SCH_FACTOR) & (cyc_q == 6'(BORDER_AT));
+    assign border_step = step_q;
+  end else begin : g_border_late
+    assign border_load = (sched_d[BORDER_DELAY] == SCH_FACTOR) & (cyc_d[BORDER_DELAY] == 6'(BORDER_AT - BORDER_DELAY));
+    assign border_step = step_d[BORDER_DELAY];
   end
 
   // ---------------------------------------------------------------------------
@@ -486,39 +507,47 @@ module xpic_solve_seq
   // Band pattern terms: R[i][i - delta] for i mod 4 (pair) or i mod 2 (alone)
   // ---------------------------------------------------------------------------
 
-  logic [1:0] rho_q;
+  // Lane 0 forms pattern rows 0 and 1 of a pair and lane 1 rows 2 and 3; alone,
+  // lane 0 forms row 0 and lane 1 row 1.
+  logic       rho_q;
   logic [2:0] delta_q;
   logic       src_q;
   logic       kk_q;
   logic       band_issue;
   logic       band_end;
-  logic [1:0] rho_last;
+  logic       rho_last;
   logic [2:0] delta_last;
   logic       src_last;
-
-  logic       band_q1;
-  logic       band_q2;
   logic       band_source;
-  logic [3:0] band_t1;
-  logic [3:0] band_t2;
-  logic [1:0] band_tau1;
-  logic signed [4:0] band_tau2;
-  logic [4:0] band_i2;
 
-  assign band_issue = ((state_q == ST_RDIAG) | (state_q == ST_RFORM)) & (drain_q == 4'd0);
-  assign rho_last   = paired_q ? 2'd3 : 2'd1;
-  assign delta_last = (state_q == ST_RFORM) ? 3'd7 : 3'd0;
-  assign src_last   = paired_q;
-  assign band_end   = kk_q & (src_q == src_last) & (delta_q == delta_last) & (rho_q == rho_last);
+  logic [1:0]        band_rho [2];
+  logic              band_q1 [2];
+  logic              band_q2 [2];
+  logic [3:0]        band_t1 [2];
+  logic [3:0]        band_t2 [2];
+  logic [1:0]        band_tau1 [2];
+  logic signed [4:0] band_tau2 [2];
+  logic [4:0]        band_i2 [2];
 
-  assign band_i2     = {3'd2, rho_q} - {2'd0, delta_q};
-  assign band_q1     = paired_q ? rho_q[0] : alone_pol_q;
-  assign band_q2     = paired_q ? band_i2[0] : alone_pol_q;
-  assign band_t1     = paired_q ? {3'd2, rho_q[1]} : {3'd4, rho_q[0]};
-  assign band_t2     = paired_q ? band_i2[4:1] : band_i2[3:0];
+  assign band_issue  = ((state_q == ST_RDIAG) | (state_q == ST_RFORM)) & (drain_q == 4'd0);
+  assign rho_last    = paired_q;
+  assign delta_last  = (state_q == ST_RFORM) ? 3'd7 : 3'd0;
+  assign src_last    = paired_q;
+  assign band_end    = kk_q & (src_q == src_last) & (delta_q == delta_last) & (rho_q == rho_last);
   assign band_source = paired_q ? src_q : alone_pol_q;
-  assign band_tau1   = {kk_q, band_t1[0] ^ parity[band_source]};
-  assign band_tau2   = 5'(signed'({3'd0, band_tau1})) + 5'(signed'({1'b0, band_t2})) - 5'(signed'({1'b0, band_t1}));
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      band_rho[lane]  = paired_q ? {1'(lane), rho_q} : {1'b0, 1'(lane)};
+      band_i2[lane]   = {3'd2, band_rho[lane]} - {2'd0, delta_q};
+      band_q1[lane]   = paired_q ? band_rho[lane][0] : alone_pol_q;
+      band_q2[lane]   = paired_q ? band_i2[lane][0] : alone_pol_q;
+      band_t1[lane]   = paired_q ? {3'd2, band_rho[lane][1]} : {3'd4, band_rho[lane][0]};
+      band_t2[lane]   = paired_q ? band_i2[lane][4:1] : band_i2[lane][3:0];
+      band_tau1[lane] = {kk_q, band_t1[lane][0] ^ parity[band_source]};
+      band_tau2[lane] = 5'(signed'({3'd0, band_tau1[lane]})) + 5'(signed'({1'b0, band_t2[lane]})) - 5'(signed'({1'b0, band_t1[lane]}));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Term pipeline for LS and band terms (lanes 0 and 1)
@@ -537,7 +566,7 @@ module xpic_solve_seq
   assign term_issue = ls_pipe_q[2] | band_issue;
   assign term_kind  = ls_pipe_q[2] ? TERM_LS : ((state_q == ST_RDIAG) ? TERM_DIAG : TERM_BAND);
   assign term_last  = ls_pipe_q[2] ? ls_last : (kk_q & (~paired_q | src_q));
-  assign term_dest  = ls_pipe_q[2] ? (aligned_q ? {3'd0, ls_row} : {3'd0, ls_word, ls_row[1:0]}) : {1'b0, rho_q, delta_q};
+  assign term_dest  = ls_pipe_q[2] ? (aligned_q ? {3'd0, ls_row} : {3'd0, ls_word, ls_row[1:0]}) : {2'b0, rho_q, delta_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -606,16 +635,18 @@ module xpic_solve_seq
 
     // band pattern: h[q1][source][tau1] * conj(h[q2][source][tau2])
     if (band_issue) begin
-      lane_issue[0] = 1'b1;
-      lane_first[0] = ~kk_q & (~paired_q | ~src_q);
-      lane_mode[0]  = MODE_CONJ_B;
-      lane_shift[0] = (state_q == ST_RDIAG) ? 5'd0 : sh_q;
-      if (band_tau2 >= 5'sd0) begin
-        lane_a_re[0] = h_re_q[band_q1][band_source][band_tau1];
-        lane_a_im[0] = h_im_q[band_q1][band_source][band_tau1];
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_issue[lane] = 1'b1;
+        lane_first[lane] = ~kk_q & (~paired_q | ~src_q);
+        lane_mode[lane]  = MODE_CONJ_B;
+        lane_shift[lane] = (state_q == ST_RDIAG) ? 5'd0 : sh_q;
+        if (band_tau2[lane] >= 5'sd0) begin
+          lane_a_re[lane] = h_re_q[band_q1[lane]][band_source][band_tau1[lane]];
+          lane_a_im[lane] = h_im_q[band_q1[lane]][band_source][band_tau1[lane]];
+        end
+        lane_b_re[lane] = 20'(h_re_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
+        lane_b_im[lane] = 20'(h_im_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
       end
-      lane_b_re[0] = 20'(h_re_q[band_q2][band_source][band_tau2[1:0]]);
-      lane_b_im[0] = 20'(h_im_q[band_q2][band_source][band_tau2[1:0]]);
     end
 
     // factorization step
@@ -786,28 +817,36 @@ module xpic_solve_seq
     read_target     = '0;
     read_mask       = '0;
 
-    // band pattern results
+    // band pattern results, lane 1 one cycle after lane 0
     if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_BAND) begin
       write_en   = 1'b1;
-      write_addr = PAT_BASE + 9'(term_dest_q[3][4:0]);
+      write_addr = PAT_BASE + {4'd0, band_row0(term_dest_q[3][3]), term_dest_q[3][2:0]};
       write_data = {lane_result_re[0][15:0], lane_result_im[0][15:0]};
+    end
+    if (pattern_hold_q) begin
+      write_en   = 1'b1;
+      write_addr = pattern_addr_q;
+      write_data = pattern_data_q;
     end
 
     if (state_q == ST_FACTOR) begin
-      // factor, solution and pivot writes
+      // pivot, factor and solution writes; the pivot goes first, while the
+      // reciprocal square root still holds this step's value
       if (!pre) begin
-        for (int i = 0; i < 10; i++) begin
+        if (cyc_q == 6'd0) begin
+          write_en   = 1'b1;
+          write_addr = INV_BASE + 9'(j_factor);
+          write_data = {inv_m, 12'd0, inv_e};
+        end
+        for (int i = 0; i < 9; i++) begin
           if (cyc_q == 6'(F_WRITE + i)) begin
             write_en = 1'b1;
             if (i < 7) begin
               write_addr = L_BASE + {1'b0, j_factor, 3'd0} + 9'(i + 1);
               write_data = {l_re_q[i + 1], l_im_q[i + 1]};
-            end else if (i < 9) begin
+            end else begin
               write_addr = Y_BASE + 9'((i - 7) * 32) + 9'(j_factor);
               write_data = {sres_re_q[i - 7][15:0], sres_im_q[i - 7][15:0]};
-            end else begin
-              write_addr = INV_BASE + 9'(j_factor);
-              write_data = {inv_m, 12'd0, inv_e};
             end
           end
         end
@@ -870,6 +909,28 @@ module xpic_solve_seq
       read_kind[0] = READ_TAP;
       read_addr[0] = TAP_BASE + 9'(tap_issue_q);
     end
+  end
+
+  // pattern row formed by lane 0, and by lane 1 one cycle later
+  function automatic logic [1:0] band_row0(input logic rho);
+    return paired_q ? {1'b0, rho} : 2'd0;
+  endfunction
+
+  logic        pattern_hold_q;
+  logic [8:0]  pattern_addr_q;
+  logic [31:0] pattern_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_hold_q <= 1'b0;
+    end else begin
+      pattern_hold_q <= term_valid_q[3] & term_last_q[3] & (term_kind_q[3] == TERM_BAND);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pattern_addr_q <= PAT_BASE + {4'd0, paired_q ? {1'b1, term_dest_q[3][3]} : 2'd1, term_dest_q[3][2:0]};
+    pattern_data_q <= {lane_result_re[1][15:0], lane_result_im[1][15:0]};
   end
 
   // tap address of system index i
@@ -1118,11 +1179,11 @@ module xpic_solve_seq
     end
 
     // right-hand sides entering the window
-    if (state_q == ST_FACTOR && cyc_q == 6'(F_PERIOD - 1)) begin
+    if (border_load) begin
       for (int b = 0; b < 2; b++) begin
-        if (5'(step_q) < size_q) begin
-          border_re_q[b][7] <= desired(rhs_pol[b], 5'(step_q), 1'b0);
-          border_im_q[b][7] <= desired(rhs_pol[b], 5'(step_q), 1'b1);
+        if (5'(border_step) < size_q) begin
+          border_re_q[b][7] <= desired(rhs_pol[b], 5'(border_step), 1'b0);
+          border_im_q[b][7] <= desired(rhs_pol[b], 5'(border_step), 1'b1);
         end else begin
           border_re_q[b][7] <= '0;
           border_im_q[b][7] <= '0;
@@ -1135,7 +1196,13 @@ module xpic_solve_seq
   // Sequencer
   // ---------------------------------------------------------------------------
 
-  logic [5:0] diag_bits;
+  logic [5:0]  diag_bits;
+  logic [39:0] diag_pair;
+  logic [39:0] diag_max;
+
+  // diagonal entries are sums of squares, so the accumulators are not negative
+  assign diag_pair = (lane_acc_re[1] > lane_acc_re[0]) ? lane_acc_re[1] : lane_acc_re[0];
+  assign diag_max  = (diag_pair > maxdiag_q) ? diag_pair : maxdiag_q;
 
   always_comb begin
     diag_bits = '0;
@@ -1193,7 +1260,7 @@ module xpic_solve_seq
         end
 
         ST_LS: begin
-          rho_q   <= '0;
+          rho_q   <= 1'b0;
           delta_q <= '0;
           src_q   <= 1'b0;
           kk_q    <= 1'b0;
@@ -1221,7 +1288,7 @@ module xpic_solve_seq
               if (src_q == src_last) begin
                 delta_q <= (delta_q == delta_last) ? 3'd0 : delta_q + 3'd1;
                 if (delta_q == delta_last) begin
-                  rho_q <= rho_q + 2'd1;
+                  rho_q <= ~rho_q;
                 end
               end
             end
@@ -1232,7 +1299,7 @@ module xpic_solve_seq
             drain_q <= drain_q + 4'd1;
             if (drain_q == 4'd5) begin
               drain_q <= '0;
-              rho_q   <= '0;
+              rho_q   <= 1'b0;
               delta_q <= '0;
               src_q   <= 1'b0;
               kk_q    <= 1'b0;
@@ -1314,8 +1381,8 @@ module xpic_solve_seq
         end
       endcase
 
-      if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_DIAG && lane_acc_re[0] > maxdiag_q) begin
-        maxdiag_q <= lane_acc_re[0];
+      if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_DIAG) begin
+        maxdiag_q <= diag_max;
       end
 
       if (active && time_lost) begin
