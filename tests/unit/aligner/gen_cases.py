@@ -173,6 +173,20 @@ def case_reset():
     return c, 11000
 
 
+def case_ties():
+    c = Case()
+    c.time(0, 1)
+    c.burst(0, 3000, 512, 1000)
+    c.burst(1, 3100, 100, 1000)
+    c.burst(1, 3500, 100, 1000)
+    c.burst(0, 8000, 300, 6000)
+    c.burst(1, 8000, 300, 6000)
+    c.burst(1, 12100, 100, 10500)
+    c.burst(1, 12100, 100, 10000)
+    c.burst(0, 12000, 512, 10000)
+    return c, 16000
+
+
 def case_random(seed, holds=True):
     rng = random.Random(seed)
     c = Case()
@@ -213,6 +227,7 @@ def case_edges(seed):
 CASES = dict(staggered=case_staggered, idle_v=case_idle_v, look_ahead=case_look_ahead,
              second_review=case_second_review, late=case_late, same_cycle=case_same_cycle,
              flush=case_flush, frames=case_frames, overrun=case_overrun, reset=case_reset,
+             ties=case_ties,
              random1=lambda: case_random(1), random2=lambda: case_random(2),
              random3=lambda: case_random(3, holds=False), random4=lambda: case_random(4),
              edges1=lambda: case_edges(11), edges2=lambda: case_edges(12), edges3=lambda: case_edges(13))

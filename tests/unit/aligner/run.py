@@ -23,6 +23,7 @@ EXPECTED = dict(
     idle_v=[(1, 0), (2, 0), (3, 0), (4, 0)],
     look_ahead=[(1, 0), (3, 2)],
     second_review=[(1, 0), (2, 3), (0, 4)],
+    ties=[(1, 2), (0, 3), (4, 5), (8, 6), (0, 7)],
 )
 
 FIELDS = ["h_valid", "v_valid", "h_start", "v_start", "h_length", "v_length", "h_id", "v_id", "h_uw", "v_uw"]
@@ -41,6 +42,18 @@ def build():
     command += [str(ROOT / s) for s in SOURCES]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     return BUILD / "obj" / "tb_aligner"
+
+
+def counter_run():
+    """Saturation and clear of the counter, which the plans never reach."""
+    folder = BUILD / "counter"
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-TIMESCALEMOD", "--top-module", "tb_counter", "--Mdir", str(folder), "-o", "tb_counter",
+               str(ROOT / "rtl/xpic_aligner_counter.sv"), str(HERE / "tb_counter.sv")]
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    result = subprocess.run([str(folder / "tb_counter")], capture_output=True, text=True, timeout=60)
+    lines = result.stdout.splitlines()
+    return result.returncode == 0 and "done errors=0" in lines and "peak 65535" in lines
 
 
 def check(name, lines, frame_len):
@@ -113,6 +126,8 @@ def check(name, lines, frame_len):
 
 def main():
     binary = build()
+    counter_passed = counter_run()
+    print("%-4s counter saturation and clear" % ("PASS" if counter_passed else "FAIL"))
     table = (HERE / "cases" / "cases.txt").read_text().split("\n")[1:]
     runs = failed = 0
     for row in table:
@@ -135,6 +150,8 @@ def main():
             print("%-4s %-14s rate %3d %s" % ("FAIL" if problems else "PASS", name, rate, figures))
             for problem in problems[:6]:
                 print("     " + problem)
+    failed += not counter_passed
+    runs += 1
     print("aligner unit: %d of %d runs failed" % (failed, runs))
     return 1 if failed else 0
 
