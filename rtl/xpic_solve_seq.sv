@@ -403,14 +403,14 @@ module xpic_solve_seq
   end
 
   logic       border_load;
-  logic [5:0] border_step;
+  logic [4:0] border_step;
 
   if (BORDER_DELAY == 0) begin : g_border_now
     assign border_load = (sched == SCH_FACTOR) & (cyc_q == 6'(BORDER_AT));
-    assign border_step = step_q;
+    assign border_step = 5'(step_q);
   end else begin : g_border_late
     assign border_load = (sched_d[BORDER_DELAY] == SCH_FACTOR) & (cyc_d[BORDER_DELAY] == 6'(BORDER_AT - BORDER_DELAY));
-    assign border_step = step_d[BORDER_DELAY];
+    assign border_step = 5'(step_d[BORDER_DELAY]);
   end
 
   // ---------------------------------------------------------------------------
@@ -1038,7 +1038,8 @@ module xpic_solve_seq
   logic [5:0]  zero_index_q [3];
 
   assign tap_zero  = ~paired_q & ((tap_issue_q / 6'd12) != {4'd0, alone_pol_q, alone_pol_q});
-  assign tap_issue = (state_q == ST_TAPS) & (tap_issue_q < 6'd48) & ((fifo_count_q + tap_inflight_q) < 3'd4);
+  // A tap popped in this cycle frees its entry for the read issued now.
+  assign tap_issue = (state_q == ST_TAPS) & (tap_issue_q < 6'd48) & ((fifo_count_q + tap_inflight_q - 3'(tap_pop)) < 3'd4);
   assign tap_pop   = tap_valid & tap_ready;
 
   always_comb begin
@@ -1181,9 +1182,9 @@ module xpic_solve_seq
     // right-hand sides entering the window
     if (border_load) begin
       for (int b = 0; b < 2; b++) begin
-        if (5'(border_step) < size_q) begin
-          border_re_q[b][7] <= desired(rhs_pol[b], 5'(border_step), 1'b0);
-          border_im_q[b][7] <= desired(rhs_pol[b], 5'(border_step), 1'b1);
+        if (border_step < size_q) begin
+          border_re_q[b][7] <= desired(rhs_pol[b], border_step, 1'b0);
+          border_im_q[b][7] <= desired(rhs_pol[b], border_step, 1'b1);
         end else begin
           border_re_q[b][7] <= '0;
           border_im_q[b][7] <= '0;

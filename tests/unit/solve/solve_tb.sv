@@ -403,10 +403,10 @@ module solve_tb;
       end else begin
         expect_alone++;
       end
-      $display("FIGURE solve_cycles item %0d %s %0d first tap %0d", number,
+      $display("FIGURE solve_cycles item %0d %s %0d first tap %0d %s", number,
                (pair.h_valid && pair.v_valid) ? ((pair.h_start == pair.v_start) ? "aligned" :
                (((pair.h_start ^ pair.v_start) & 1) != 0) ? "odd" : "even") : "alone",
-               cycle - accept_cycle, first_tap_cycle - accept_cycle);
+               cycle - accept_cycle, first_tap_cycle - accept_cycle, pressure ? "stalled" : "free");
       if ((flags & SWAP_DURING) != 0) begin
         do begin
           @(posedge clk);
