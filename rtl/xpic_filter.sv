@@ -61,9 +61,10 @@ module xpic_filter
 
   // An alone burst reads one sample a cycle at eight lanes, so its window
   // keeps two reads in flight behind the twelve samples in use. The cross
-  // windows serve only pairs, at a third of that rate, and keep one.
+  // windows serve only pairs, at a third of that rate, and keep one. Twelve
+  // lanes need one more read in flight in each.
   localparam int DIRECT_DEPTH = LANES > 8 ? 24 : 20;
-  localparam int CROSS_DEPTH  = 16;
+  localparam int CROSS_DEPTH  = LANES > 8 ? 20 : 16;
 
   logic                                           credit;
   logic [LANES-1:0]                               lane_issue;

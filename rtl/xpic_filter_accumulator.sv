@@ -50,7 +50,7 @@ module xpic_filter_accumulator
   localparam int GROUP_W = PRODUCT_W + 2;
   localparam int ACC_W   = PRODUCT_W + 4;
   localparam int STAGES  = 5;
-  localparam int QUEUE   = 4;
+  localparam int QUEUE   = LANES > 8 ? 8 : 4;
   localparam int QUEUE_W = $clog2(QUEUE + 1);
 
   typedef struct packed {

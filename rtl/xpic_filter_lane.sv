@@ -42,7 +42,8 @@ module xpic_filter_lane
   logic signed [PARTIAL_W-1:0]   qre_high;
 
   // operand select
-  // A masked lane multiplies a zero sample, so it adds nothing to the sum.
+  // A masked or idle lane multiplies a zero sample, so it adds nothing to the
+  // sum, and its tap register holds to save power.
   always_comb begin
     sample_chosen = '0;
     tap_chosen    = '0;
@@ -54,7 +55,12 @@ module xpic_filter_lane
 
   always_ff @(posedge clk) begin
     sample_q <= enable ? sample_chosen : '0;
-    tap_q    <= tap_chosen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      tap_q <= tap_chosen;
+    end
   end
 
   assign sample_i      = sample_q[2*SAMPLE_W-1:SAMPLE_W];

@@ -403,7 +403,7 @@ module filter_tb;
 
     if (bank_rd_req && bank_rd_ready) begin
       bank_rd_req <= 1'b0;
-    end else if (rst_n && !bank_rd_req && written > 1400 && !finished && $urandom_range(0, 24) == 0) begin
+    end else if (rst_n && !bank_rd_req && written > 1400 && current < PAIRS && $urandom_range(0, 24) == 0) begin
       int          back;
       logic [31:0] index;
       back  = $urandom_range(300, 1200);

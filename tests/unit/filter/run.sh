@@ -35,5 +35,12 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-li
 
 # run
 # The run takes a few seconds; a run past the time-out counts as a failure.
-timeout 60 "$build/obj/Vfilter_tb" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -qx "BENCH PASS"
+# The simulator's own report lines, which begin with "- ", follow the verdict.
+status=0
+timeout 60 "$build/obj/Vfilter_tb" > "$build/run.log" 2>&1 || status=$?
+cat "$build/run.log"
+verdict=$(grep -v '^- ' "$build/run.log" | tail -1)
+if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/run.log"; then
+  echo "filter unit test failed (exit $status)"
+  exit 1
+fi
