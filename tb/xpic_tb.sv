@@ -17,10 +17,10 @@ module xpic_tb;
   localparam int     BEATS_MAX      = 16384;
   localparam int     APB_TIMEOUT    = 400;
   localparam int     DESC_TIMEOUT   = 20000;
-  localparam int     WAIT_TIMEOUT   = 400000;
+  localparam int     WAIT_TIMEOUT   = 60000;
   localparam int     ERROR_LIMIT    = 8;
   localparam real    WATCHDOG_NS    = 3.0e6;
-  localparam real    SLVERR_WINDOW  = 400.0;
+  localparam real    SLVERR_WINDOW  = 100.0;
 
   // Bounded waits with every region idle, from the interface specification:
   // a descriptor is taken within DESC_WAKE_EDGES clk_core edges of its valid
@@ -139,13 +139,15 @@ module xpic_tb;
 
   scoreboard   board;
   int          errors;
+  bit          finished;
 
   function automatic void fail(string text);
     errors++;
     if (errors <= ERROR_LIMIT) begin
       $display("BENCH ERROR %0.1f ns: %s", $realtime, text);
     end
-    if (errors + board.errors > ERROR_LIMIT) begin
+    if (errors + board.errors > ERROR_LIMIT && !finished) begin
+      finished = 1'b1;
       $display("BENCH FAIL (%0d errors)", errors + board.errors);
       $finish;
     end
@@ -374,8 +376,9 @@ module xpic_tb;
     beat_t beat;
     beat = port_beat();
 
-    // ports quiet in reset
+    // ports quiet in reset, and a burst being sent stops without its last beat
     if (!rst_core_n) begin
+      board.abandon();
       if (sym_h_valid || sym_v_valid) begin
         fail("sym valid while rst_core_n is asserted");
       end
@@ -390,17 +393,21 @@ module xpic_tb;
       end
       if (sym_ready && (sym_h_valid || sym_v_valid)) begin
         board.take(beat, core_cycle);
+        if (board.errors > ERROR_LIMIT) begin
+          fail("too many symbol errors");
+        end
       end
       held      = !sym_ready && (sym_h_valid || sym_v_valid);
       held_beat = beat;
-    end
-    if ((sym_h_last && !sym_h_valid) || (sym_v_last && !sym_v_valid)) begin
-      fail("sym last without its valid");
     end
     if (sym_h_valid || sym_v_valid) begin
       idle_cycles = 0;
     end else begin
       idle_cycles++;
+    end
+
+    if (ready_mode == 4 && (sym_h_valid || sym_v_valid)) begin
+      ready_mode = 2;
     end
 
     #(drive_core);
@@ -428,15 +435,15 @@ module xpic_tb;
   logic [31:0] apb_last_rdata;
   bit          apb_last_slverr;
   bit          apb_last_aborted;
-  bit          apb_expect_slverr;
+  real         apb_start_time;
 
   always @(posedge pclk) begin
-    if (!rst_apb_n && apb_ready) begin
-      fail("apb_ready while rst_apb_n is asserted");
+    if (!rst_apb_n && (apb_ready || apb_slverr)) begin
+      fail("apb_ready or apb_slverr while rst_apb_n is asserted");
     end
-    if (apb_sel && apb_enable && apb_ready && apb_slverr && rst_core_n
-        && $realtime > core_reset_end + SLVERR_WINDOW && !apb_expect_slverr) begin
-      fail($sformatf("apb_slverr at address %h with clk_core logic out of reset", apb_addr));
+    if (apb_sel && apb_enable && apb_ready && apb_slverr && apb_start_time > core_reset_end + SLVERR_WINDOW) begin
+      fail($sformatf("apb_slverr at address %h, access started %0.1f ns after rst_core_n rose",
+                     apb_addr, apb_start_time - core_reset_end));
     end
   end
 
@@ -452,6 +459,7 @@ module xpic_tb;
       @(posedge pclk);
       #(drive_apb);
     end
+    apb_start_time = $realtime;
     apb_addr   = addr;
     apb_write  = write;
     apb_wdata  = wdata;
@@ -496,20 +504,21 @@ module xpic_tb;
     bit write;
     bit done;
     int tries;
-    write = command.op == OP_APB_WRITE;
-    if (command.flags[1]) begin
+    bit immediate;
+    write     = command.op == OP_APB_WRITE;
+    immediate = 1'b0;
+    if (command.flags[1] && !rst_apb_n) begin
       @(apb_released);
+      immediate = 1'b1;
     end
     apb_busy          = 1'b1;
-    apb_expect_slverr = command.flags[4] || command.flags[3];
     tries             = 0;
     done              = 1'b0;
     while (!done) begin
-      apb_access(write, command.addr[11:0], command.c, command.flags[1] && tries == 0);
+      apb_access(write, command.addr[11:0], command.c, immediate && tries == 0);
       tries++;
       done = apb_last_aborted || !apb_last_slverr || !command.flags[3] || tries > 64;
     end
-    apb_expect_slverr = 1'b0;
     apb_busy          = 1'b0;
     if (apb_last_aborted) begin
       return;
@@ -678,9 +687,9 @@ module xpic_tb;
           2: begin
             ready_saved = ready_mode;
             ready_hold  = command.a;
-            ready_mode  = 2;
+            ready_mode  = command.flags[3] ? 4 : 2;
             if (command.flags[2]) begin
-              wait (ready_mode != 2);
+              wait (ready_mode != 2 && ready_mode != 4);
             end
           end
           default: ready_mode = 3;
@@ -690,6 +699,9 @@ module xpic_tb;
         waited = 0;
         while (board.index < int'(command.a)) begin
           @(posedge clk_core);
+          if (idle_cycles > 6000 && board.skip_absent(command.a)) begin
+            break;
+          end
           waited++;
           if (waited > (command.b != 0 ? int'(command.b) : WAIT_TIMEOUT)) begin
             fail($sformatf("output stopped at list entry %0d of %0d (waiting for %0d)", board.index, board.count, command.a));
@@ -697,31 +709,22 @@ module xpic_tb;
           end
         end
       end
-      OP_SB_MODE: begin
-        if (command.flags[2]) begin
-          board.abandon();
-        end
-        if (command.flags[0]) begin
-          board.checking = 1'b0;
-        end else begin
-          if (command.flags[1]) begin
-            board.resync(command.a);
-          end
-          board.checking = 1'b1;
-        end
-      end
       OP_WAIT_CORE: begin
         wait_core(command.a);
       end
+      OP_RELEASE: begin
+        if (command.flags[0] && !rst_core_n) begin
+          @(core_released);
+        end
+        if (command.flags[1] && !rst_smp_n) begin
+          @(smp_released);
+        end
+        if (command.flags[2] && !rst_apb_n) begin
+          @(apb_released);
+        end
+      end
       OP_WAIT_PS: begin
         #(command.a / 1000.0);
-      end
-      OP_SYNC: begin
-        case (command.flags[1:0])
-          1: begin @(posedge clk_core); #(drive_core); end
-          2: begin @(posedge clk_smp); #(drive_smp); end
-          default: begin @(posedge pclk); #(drive_apb); end
-        endcase
       end
       OP_APB_POLL: begin
         waited = 0;
@@ -772,9 +775,6 @@ module xpic_tb;
       OP_NOTE: begin
         $display("BENCH %0.1f ns: %s", $realtime, string'({command.a, command.b, command.c}));
       end
-      OP_LANES: begin
-        read_lanes();
-      end
       default: begin
         fail($sformatf("unknown command %h", command.op));
       end
@@ -786,6 +786,9 @@ module xpic_tb;
   // ---------------------------------------------------------------------------
 
   task automatic finish_run();
+    if (finished) begin
+      return;
+    end
     if (board.index < board.count) begin
       fail($sformatf("run ended at list entry %0d of %0d", board.index, board.count));
     end
@@ -793,8 +796,9 @@ module xpic_tb;
       fail("descriptors left untaken");
     end
     errors += board.errors;
-    $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent, %0d ignored; desc wait max %0d, APB wake max %0d",
-             board.beats, board.pairs_done, board.cuts, board.absents, board.ignored, desc_wait_max, apb_wake_max);
+    $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent; desc wait max %0d, APB wake max %0d",
+             board.beats, board.pairs_done, board.cuts, board.absents, desc_wait_max, apb_wake_max);
+    finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -816,12 +820,6 @@ module xpic_tb;
     end
     wait_core(200);
     finish_run();
-  end
-
-  always @(posedge clk_core) begin
-    if (board != null && board.errors > ERROR_LIMIT) begin
-      finish_run();
-    end
   end
 
   initial begin

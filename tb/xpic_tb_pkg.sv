@@ -19,7 +19,6 @@ package xpic_tb_pkg;
     OP_SMP_RATE   = 8'h07,
     OP_READY      = 8'h08,
     OP_WAIT_OUT   = 8'h09,
-    OP_SB_MODE    = 8'h0A,
     OP_WAIT_CORE  = 8'h0B,
     OP_APB_POLL   = 8'h0C,
     OP_FIGURE     = 8'h0D,
@@ -27,9 +26,8 @@ package xpic_tb_pkg;
     OP_WAIT_IDLE  = 8'h0F,
     OP_NOTE       = 8'h10,
     OP_APB_JOIN   = 8'h11,
-    OP_LANES      = 8'h12,
+    OP_RELEASE    = 8'h12,
     OP_WAIT_PS    = 8'h13,
-    OP_SYNC       = 8'h14,
     OP_WORKLOAD   = 8'h15,
     OP_HEADER     = 8'hFF
   } op_t;
@@ -80,12 +78,10 @@ package xpic_tb_pkg;
     expected_t expected[];
     int        count;
     int        index;
-    bit        checking;
     bit        h_done;
     bit        v_done;
     int        errors;
     int        beats;
-    int        ignored;
     int        cuts;
     int        absents;
     int        pairs_done;
@@ -95,7 +91,6 @@ package xpic_tb_pkg;
       expected = new[size];
       count    = 0;
       index    = 0;
-      checking = 1;
     endfunction
 
     function void error(string text);
@@ -159,10 +154,6 @@ package xpic_tb_pkg;
     function void take(beat_t seen, longint cycle);
       expected_t item;
       beats++;
-      if (!checking) begin
-        ignored++;
-        return;
-      end
       while (index < count && expected[index].first && expected[index].absent_ok
              && !same_burst(expected[index], seen)) begin
         absents++;
@@ -197,15 +188,31 @@ package xpic_tb_pkg;
       end
     endfunction
 
+    // Pairs from the current index up to `limit` that may all be missing:
+    // they are skipped once the port has gone quiet.
+    function bit skip_absent(int limit);
+      int at;
+      at = index;
+      while (at < limit) begin
+        if (!expected[at].first || !expected[at].absent_ok) begin
+          return 0;
+        end
+        do begin
+          at++;
+        end while (at < count && !expected[at].first);
+      end
+      while (index < limit) begin
+        absents++;
+        skip_pair();
+      end
+      return 1;
+    endfunction
+
     // a pair left open by a reset of clk_core logic
     function void abandon();
       if (index < count && !expected[index].first) begin
         skip_pair();
       end
-    endfunction
-
-    function void resync(int to_index);
-      index = to_index;
     endfunction
   endclass
 

@@ -189,6 +189,13 @@ class Block:
                 self.counts["alone"] = saturated(self.counts["alone"] + 1)
             self.pairs.append(pair)
 
+    def allow_cut(self, count, overrun):
+        """Let the last `count` decided pairs be cut by a stall on sym_ready, and
+        CNT_OVERRUN rise by up to `overrun`."""
+        for pair in self.pairs[-count:]:
+            pair["cut_ok"] = True
+        self.overrun_wide += overrun
+
     # -------------------------------------------------------------------------
     # Registers
     # -------------------------------------------------------------------------

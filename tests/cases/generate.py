@@ -29,7 +29,6 @@ OP_RESET      = 0x06
 OP_SMP_RATE   = 0x07
 OP_READY      = 0x08
 OP_WAIT_OUT   = 0x09
-OP_SB_MODE    = 0x0A
 OP_WAIT_CORE  = 0x0B
 OP_APB_POLL   = 0x0C
 OP_FIGURE     = 0x0D
@@ -37,9 +36,8 @@ OP_EXPECT_CUT = 0x0E
 OP_WAIT_IDLE  = 0x0F
 OP_NOTE       = 0x10
 OP_APB_JOIN   = 0x11
-OP_LANES      = 0x12
+OP_RELEASE    = 0x12
 OP_WAIT_PS    = 0x13
-OP_SYNC       = 0x14
 OP_WORKLOAD   = 0x15
 OP_HEADER     = 0xFF
 
@@ -116,6 +114,7 @@ class Case:
         self.frame_len  = frame_len
         self.first_mark = first_mark
         self.items      = []
+        self.pending    = []
         self.bursts     = []
         self.epoch      = None
         self.position   = 0
@@ -146,6 +145,16 @@ class Case:
         self.command(OP_NOTE, a=value >> 64, b=value >> 32, c=value)
 
     def at(self, position):
+        while self.pending and self.pending[0][0] <= position:
+            when, pol, word = self.pending.pop(0)
+            self.wait_for(when)
+            self.descriptor(pol, word)
+        self.wait_for(position)
+
+    def schedule(self, events):
+        self.pending = sorted(self.pending + list(events), key=lambda e: (e[0], e[1]))
+
+    def wait_for(self, position):
         if position < self.position:
             raise ValueError(f"{self.name}: position {position} is behind {self.position}")
         self.position = position
@@ -172,7 +181,10 @@ class Case:
     def poll(self, address, value, mask, limit=2000):
         self.command(OP_APB_POLL, addr=address, a=value, b=limit, c=mask)
 
-    def reset(self, domains, length=None, delay=0, spread=0, flags=0, model=True):
+    def reset(self, domains, length=None, delay=0, spread=0, flags=0, model=True, model_at=None):
+        if model_at is not None:
+            self.model(lambda m, p=model_at: m.run_to(p))
+            self.position = max(self.position, model_at)
         for domain in (CORE, SMP, APB):
             if not domains & domain:
                 continue
@@ -307,6 +319,8 @@ class Case:
         self.arm(0)
 
     def finish(self):
+        if self.pending:
+            self.at(self.pending[-1][0])
         self.wait_all_out()
         self.command(OP_WAIT_IDLE, a=400)
         self.check_counters()
@@ -406,23 +420,44 @@ class Replay:
 # Cases
 # -----------------------------------------------------------------------------
 
-def paired_plan(case, table, first, count, spacing=1024, lead=1300, offset=0, uws=(0, 1)):
-    """Descriptors (position, pol, word) of back-to-back aligned or offset pairs."""
+def pair_events(case, table, plans, lead=1300):
+    """Descriptors (position, pol, word) of bursts given as (pol, cont start, length, uw)."""
     events = []
-    for k in range(count):
-        start = first + k * spacing
-        uw = uws[k % len(uws)]
-        h_word = case.burst(0, start, 512, uw, table)
-        v_word = case.burst(1, start + offset, 512, uw, table)
-        events.append((case.epoch + start - lead, 0, h_word))
-        events.append((case.epoch + start + offset - lead, 1, v_word))
+    for pol, start, length, uw in plans:
+        word = case.burst(pol, start, length, uw, table)
+        events.append((case.epoch + start - lead, pol, word))
     return sorted(events, key=lambda e: (e[0], e[1]))
 
 
+def paired_plan(case, table, first, count, spacing=1024, lead=1300, offset=0, uws=(0, 1)):
+    plans = []
+    for k in range(count):
+        start = first + k * spacing
+        uw = uws[k % len(uws)]
+        plans.append((0, start, 512, uw))
+        plans.append((1, start + offset, 512, uw))
+    return pair_events(case, table, plans, lead)
+
+
 def send(case, events):
-    for position, pol, word in events:
-        case.at(position)
-        case.descriptor(pol, word)
+    case.schedule(events)
+
+
+def decided(case, cont_start):
+    """Stream position a little after a burst's decision."""
+    return case.epoch + cont_start + 896 + 16
+
+
+def core_bring_up(case, table, pairs=(0, 1), swap=True):
+    """Interface specification, section 7, after rst_core_n alone."""
+    case.wait_ps(100_000)
+    case.write(top.FRAME_LEN, case.frame_len)
+    case.write(top.NOISE, case.noise_reg)
+    case.read(top.STATUS, 0x200, mask=0x20F)
+    if swap:
+        case.load_table(table, pairs, check=False)
+        case.swap(enable=False)
+    case.write(top.CTRL, 0x001)
 
 
 def case_workload():
@@ -441,8 +476,360 @@ def case_workload():
     return case
 
 
+def case_reset_alone():
+    case = Case("reset_alone", 202, frame_len=4096)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    case.rate(*RATED)
+
+    # rst_apb_n alone in mid-traffic: no symbol may change
+    case.note("apb reset")
+    send(case, paired_plan(case, table, first=1536, count=4))
+    case.at(decided(case, 1536) + 1000)
+    case.reset(APB, length=1_000_000, flags=ALIGN_APB)
+    case.read(top.ID, 0x58504943, flags=AFTER_RELEASE)
+    case.read(top.NOISE, case.noise_reg)
+    case.read(top.FRAME_LEN, case.frame_len)
+
+    # rst_smp_n alone in mid-traffic: cut, flush, time base lost until a mark
+    case.note("smp reset")
+    case.at(decided(case, 4608) + 100)
+    case.mark_cuts()
+    case.reset(SMP, length=2_000_000, flags=ALIGN_SMP)
+    case.wait_ps(1_000_000)
+    case.read(top.STATUS, 0x300, mask=0x301)
+    case.command(OP_RELEASE, flags=SMP)
+    case.descriptor(0, case.desc_word(5632, 512, 0, 0x3001))
+    case.command(OP_DESC_DRAIN)
+    case.read(top.STATUS, 0x200, mask=0x301)
+    epoch = case.arm(case.position + 200)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x1, 0x1)
+    case.write(top.STATUS, 0x200)
+    case.wait_all_out()
+    case.expect_cuts(1, 4, 0, 2)
+    send(case, paired_plan(case, table, first=1536, count=4))
+
+    # rst_core_n alone in mid-traffic: port quiet, registers and tables reset
+    case.note("core reset")
+    case.at(decided(case, 4608) + 100)
+    case.reset(CORE, length=1_000_000, flags=ALIGN_CORE)
+    case.read(top.ID, 0, flags=SLVERR)
+    case.descriptor(1, case.desc_word(4608, 512, 0, 0x3002))
+    case.command(OP_RELEASE, flags=CORE)
+    case.read(top.ID, 0x58504943, flags=RETRY)
+    case.command(OP_DESC_DRAIN)
+    core_bring_up(case, table, swap=False)
+    epoch = case.arm(case.position + 200)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x1, 0x1)
+    send(case, paired_plan(case, table, first=1536, count=1))
+    case.at(decided(case, 1536) + 200)
+    case.read(top.STATUS, 0x201, mask=0x20F)
+    case.load_table(table, (0, 1), check=False)
+    case.swap()
+    send(case, paired_plan(case, table, first=4096, count=1))
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_reset_min():
+    case = Case("reset_min", 303, frame_len=4096)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    case.rate(*RATED)
+
+    # rst_apb_n over each cycle of a register write
+    case.note("apb sweep")
+    for step in range(36):
+        case.write_unmodelled(top.NOISE, 0x1111)
+        case.write_unmodelled(top.NOISE, 0x2000 + step, flags=BACKGROUND)
+        case.reset(APB, delay=step * 9_000, flags=ALIGN_APB)
+        case.command(OP_APB_JOIN)
+        case.read_either(top.NOISE, 0x1111, 0x2000 + step, flags=AFTER_RELEASE)
+    case.write(top.NOISE, case.noise_reg)
+
+    # rst_smp_n over each cycle of a sample crossing
+    case.note("smp sweep")
+    position = case.position + 100
+    for step in range(28):
+        case.at(position + 40 * step)
+        case.reset(SMP, delay=step * 2_500)
+    case.wait_ps(600_000)
+    case.read(top.STATUS, 0x200, mask=0x301)
+    epoch = case.arm(case.position + 100)
+    case.at(epoch + 100)
+    case.read(top.STATUS, 0x201, mask=0x301)
+    case.write(top.STATUS, 0x200)
+    send(case, paired_plan(case, table, first=1536, count=1))
+
+    # rst_core_n over each cycle of a register read and of a sample crossing
+    case.at(decided(case, 1536) + 1500)
+    case.wait_all_out()
+    case.note("core sweep")
+    for step in range(24):
+        case.command(OP_APB_READ, flags=BACKGROUND | NO_CHECK | RETRY, addr=top.FRAME_LEN, c=MASK32)
+        case.reset(CORE, delay=step * 12_000, flags=BLOCKING)
+        case.command(OP_APB_JOIN)
+        case.wait_ps(100_000)
+        case.read(top.ID, 0x58504943)
+    position = case.position + 100
+    for step in range(24):
+        case.at(position + 40 * step)
+        case.reset(CORE, delay=step * 3_000)
+    case.wait_ps(600_000)
+    core_bring_up(case, table)
+    case.write(top.STATUS, 0x200)
+    epoch = case.arm(case.position + 300)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x3, 0x3)
+    send(case, paired_plan(case, table, first=1536, count=1))
+
+    # random instant: all three together, then each alone
+    for label, domains in (("all random", CORE | SMP | APB), ("smp random", SMP),
+                           ("core random", CORE), ("apb random", APB)):
+        case.note(label)
+        mark = case.next_mark(case.position + 3000)
+        window = mark + 200
+        span = 1200
+        first = case.cont(window) - 896 - 16 - 300
+        offset = 2 * int(case.rng.integers(0, 200))
+        send(case, paired_plan(case, table, first=first - 1024, count=2, offset=offset))
+        case.at(window)
+        case.reset(domains, spread=span * 31_250, model_at=window + span)
+        if domains & CORE:
+            case.wait_ps(400_000)
+            core_bring_up(case, table)
+        case.wait_ps(400_000)
+        case.read(top.ID, 0x58504943)
+        if domains & (CORE | SMP):
+            epoch = case.arm(case.position + 100)
+            case.at(epoch + 100)
+            case.poll(top.STATUS, 0x3, 0x3)
+            case.wait_all_out()
+            case.write(top.CTRL, 0x201)
+            case.model(lambda m: m.clear())
+            case.write(top.STATUS, 0x200)
+            send(case, paired_plan(case, table, first=1536, count=1))
+        else:
+            send(case, paired_plan(case, table, first=case.cont(case.position) + 1400, count=1))
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_review_plans():
+    case = Case("review_plans", 404, frame_len=4096)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table)
+    case.rate(*RATED)
+    gap = 500
+    base = 1536
+
+    # DR-1 staggered plans: H at 0, 770, 1540 and V at 385, 1155 symbols
+    case.note("staggered")
+    plans = [(0, base, 512, 0), (0, base + 1540, 512, 0), (0, base + 3080, 512, 0),
+             (1, base + 770, 512, 0), (1, base + 2310, 512, 0)]
+    send(case, pair_events(case, table, plans))
+    base += 3080 + 1024 + gap
+
+    # H0 0, H1 512, V0 400, V1 912 symbols: V0 pairs with H1
+    case.note("rival")
+    plans = [(0, base, 512, 1), (0, base + 1024, 512, 1), (1, base + 800, 512, 1), (1, base + 1824, 512, 1)]
+    send(case, pair_events(case, table, plans))
+    base += 1824 + 1024 + gap
+
+    # DR-7 look-ahead: H0 0, V0 300, H1 512 symbols
+    case.note("look-ahead")
+    plans = [(0, base, 512, 2), (1, base + 600, 512, 2), (0, base + 1024, 512, 2)]
+    send(case, pair_events(case, table, plans))
+    base += 1024 + 1024 + gap
+
+    # DR-7 idle V plan
+    case.note("idle V")
+    plans = [(0, base, 512, 3), (0, base + 1024, 512, 3), (0, base + 2048, 512, 3)]
+    send(case, pair_events(case, table, plans))
+    base += 2048 + 1024 + gap
+
+    # DR-4 alone bursts, unequal lengths and tags
+    case.note("alone")
+    plans = [(1, base, 300, 0), (0, base + 1400, 512, 1), (1, base + 1400, 256, 1),
+             (0, base + 2800, 300, 2), (1, base + 4000, 64, 3)]
+    send(case, pair_events(case, table, plans))
+    base += 4000 + 128 + gap
+
+    # joint correction only for aligned UW pairs: other UW, odd and even offsets
+    case.note("alignment")
+    plans = [(0, base, 512, 0), (1, base, 512, 1),
+             (0, base + 2048, 400, 2), (1, base + 2049, 400, 2),
+             (0, base + 4096 + 64, 512, 3), (1, base + 4096, 512, 3)]
+    send(case, pair_events(case, table, plans))
+    base += 4096 + 1024 + gap
+
+    # DR-7 late descriptors: one intact, one overwritten
+    case.note("late")
+    late_ok = case.burst(0, base, 512, 1, table)
+    late_lost = case.burst(1, base + 2200, 512, 1, table)
+    case.schedule([(case.epoch + base + 900, 0, late_ok), (case.epoch + base + 2200 + 1900, 1, late_lost)])
+    base += 2200 + 1900 + gap
+
+    # frame wrap: next-frame and previous-frame descriptors, one two frames away
+    case.note("frame wrap")
+    mark = case.cont(case.next_mark(case.epoch + base + 1400))
+    previous = case.burst(1, mark - 60, 200, 2, table)
+    case.schedule([(case.epoch + mark - 60 + 900, 1, previous)])
+    plans = [(0, mark + 600, 512, 0), (1, mark + 600, 512, 0)]
+    send(case, pair_events(case, table, plans))
+    far = case.desc_word(mark + 3000, 512, 0, 0x3FF0, frame_shift=2)
+    case.schedule([(case.epoch + mark + 1200, 0, far)])
+    base = mark + 1624 + gap
+    case.at(case.epoch + base)
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_review_tables():
+    case = Case("review_tables", 505, frame_len=8192)
+    table = Table(1)
+    other = Table(21)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0,))
+    case.rate(*RATED)
+    stall = 4250 // lanes()
+    send(case, paired_plan(case, table, first=5000, count=1, uws=(0,)))
+    send(case, paired_plan(case, table, first=9000, count=1, uws=(0,)))
+    send(case, paired_plan(case, other, first=11000, count=1, uws=(0,)))
+    send(case, paired_plan(case, other, first=13000, count=1, offset=400, uws=(0,)))
+    send(case, paired_plan(case, other, first=16000, count=1, offset=400, uws=(0,)))
+    send(case, paired_plan(case, other, first=20000, count=1, uws=(0,)))
+    send(case, paired_plan(case, other, first=23000, count=1, offset=1000, uws=(0,)))
+    send(case, paired_plan(case, other, first=26000, count=1, offset=1022, uws=(0,)))
+
+    # DR-3 first pair after idle, with only the capture region open
+    case.note("after idle")
+    case.at(case.epoch + 3000)
+    case.read(top.STATUS, 0x011, mask=0xF1)
+
+    # DR-3 table load with the beam idle, swap while a pair is solved
+    case.note("swap")
+    case.at(decided(case, 5000) + 1200)
+    case.load_table(other, (0,), bounded=True)
+    case.at(decided(case, 9000) + 100)
+    case.write(top.CTRL, 0x101)
+    case.poll(top.STATUS, 0x2, 0xA)
+
+    # DR-6 stall on sym_ready at the lossless limit, then far beyond it
+    case.note("stall 80")
+    case.at(decided(case, 13000))
+    case.command(OP_READY, flags=2 | 8, a=stall)
+    case.at(decided(case, 13400) + 1200)
+    case.wait_all_out()
+    case.read(top.CNT_OVERRUN, 0)
+
+    case.note("stall long")
+    case.at(decided(case, 16000))
+    case.model(lambda m: m.allow_cut(1, 2))
+    case.mark_cuts()
+    case.command(OP_READY, flags=2 | 8, a=9000)
+    case.at(decided(case, 16400) + 3000)
+    case.wait_all_out()
+    case.expect_cuts(1, 2)
+    case.at(decided(case, 20000) + 1500)
+    case.wait_all_out()
+
+    # counters clear
+    case.note("clear")
+    case.check_counters()
+    case.write(top.CTRL, 0x201)
+    case.check_counters()
+
+    # worst-case offsets of the ring budget, alone and with the lossless stall
+    case.note("offset 500")
+    case.at(decided(case, 24000) + 1500)
+    case.wait_all_out()
+    case.note("offset 511")
+    case.at(decided(case, 26000))
+    case.command(OP_READY, flags=2 | 8, a=stall)
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_wake():
+    case = Case("wake", 606, frame_len=4096)
+    table = Table(1)
+    case.note("idle block")
+    case.reset(CORE | SMP | APB, length=500_000, flags=BLOCKING)
+    case.wait_ps(100_000)
+    case.read(top.STATUS, 0x200)
+    case.wait_core(60)
+    case.read(top.STATUS, 0x200)
+
+    # every region closed: a descriptor and an LS_WINDOW access each wake one
+    for step in range(8):
+        case.note(f"wake {step}")
+        case.wait_ps(1_300 * step + 700)
+        case.descriptor(step & 1, case.desc_word(4000 + step, 512, 0, 0x100 + step) if case.epoch else
+                        aligner.encode_descriptor(4000 + step, 0, 0, 512, 0x100 + step),
+                        bounded=True, blocking=True)
+        case.wait_core(40)
+        case.read(top.STATUS, 0x200, mask=0x2F0)
+        word = 17 * step
+        case.write(top.LS_WINDOW + 4 * word, 0x5A000000 + step, flags=BOUNDED)
+        case.wait_core(40)
+        case.read(top.STATUS, 0x200, mask=0x2F0)
+        case.read(top.LS_WINDOW + 4 * word, 0x5A000000 + step, flags=BOUNDED)
+        case.wait_core(40)
+    case.read(top.CNT_NOTIME, 8)
+
+    # register fields
+    case.note("registers")
+    case.write(top.FRAME_LEN, 0xFFFFFFFF)
+    case.read(top.FRAME_LEN, 0x00FFFFFF)
+    case.write(top.NOISE, 0xFFFFFFFF)
+    case.read(top.NOISE, 0x0000FFFF)
+    case.write(top.CTRL, 0xFFFFFCFE)
+    case.read(top.CTRL, 0)
+    case.write(top.ID, 0)
+    case.read(top.ID, 0x58504943)
+    case.write(top.VERSION, 0)
+    case.read(top.VERSION, lanes() << 16 | 0x0100)
+    case.write(top.STATUS, 0xFFFFFDFF)
+    case.read(top.STATUS, 0x200)
+    case.write(top.STATUS, 0x200)
+    case.read(top.STATUS, 0x000)
+    for address in (0x018, 0x01C, 0x040, 0x400, 0x7FC):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+    case.write(top.CTRL, 0x200)
+    case.read(top.CNT_NOTIME, 0)
+    case.write(top.FRAME_LEN, case.frame_len)
+    case.write(top.NOISE, case.noise_reg)
+
+    # a pair through the woken block
+    case.note("pair")
+    case.load_table(table, (0,), bounded=True)
+    case.swap()
+    case.arm(0)
+    case.rate(*RATED)
+    send(case, paired_plan(case, table, first=1536, count=1, uws=(0,)))
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
 CASES = {
-    "workload": case_workload,
+    "workload":    case_workload,
+    "reset_alone": case_reset_alone,
+    "reset_min":   case_reset_min,
+    "review_plans":  case_review_plans,
+    "review_tables": case_review_tables,
+    "wake":        case_wake,
 }
 
 
