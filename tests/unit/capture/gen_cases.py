@@ -84,9 +84,12 @@ def case_stagger():
     s = Stream(400, 3)
     s.offset = [0, 20]
     for cycle in range(3000):
-        extra = ENABLE if cycle >= 395 else 0
-        s.cycle(s.random.random() < 0.95, s.random.random() < 0.95, extra)
-    return 400, s.flags
+        s.cycle(s.random.random() < 0.95, s.random.random() < 0.95)
+    # enable just after a V mark, so that H arms a frame ahead of V and must
+    # give way when V's next mark finds it too far on
+    v_marks = [c for c, f in enumerate(s.flags) if f & FRAME and f & VALID_V and not f & VALID_H and c > 300]
+    start = v_marks[0] + 1
+    return 400, [f | (ENABLE if c >= start else 0) for c, f in enumerate(s.flags)]
 
 
 def case_overflow():
