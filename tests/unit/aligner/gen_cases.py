@@ -147,12 +147,13 @@ def case_frames():
 
 def case_overrun():
     c = Case()
-    c.time(0, 1)
+    c.burst(1, 500, 300, 0)
+    c.time(100, 1)
+    c.control(CLEAR, 1000)
     for k in range(8):
-        c.burst(0, 2000 + 700 * k, 300, 0 + 700 * k)
-        c.burst(1, 2100 + 700 * k, 300, 0 + 700 * k)
+        c.burst(0, 2000 + 700 * k, 300, 1100 + 700 * k)
+        c.burst(1, 2100 + 700 * k, 300, 1100 + 700 * k)
     c.control(HOLD, 2500, 6500)
-    c.control(CLEAR, 8000)
     c.burst(0, 10000, 300, 8500)
     return c, 12000
 

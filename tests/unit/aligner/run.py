@@ -26,10 +26,18 @@ EXPECTED = dict(
     ties=[(1, 2), (0, 3), (4, 5), (8, 6), (0, 7)],
 )
 
+# counters that a case exists to exercise must end nonzero
+EXERCISED = dict(late=["late"], flush=["flush"], frames=["notime", "badframe"], overrun=["overrun"],
+                 edges1=["late", "flush"])
+
 FIELDS = ["h_valid", "v_valid", "h_start", "v_start", "h_length", "v_length", "h_id", "v_id", "h_uw", "v_uw"]
 
 # sample index steps per 100 clk_core cycles: the rated 32 Msamples/s, and one a cycle
 RATES = [30, 100]
+
+# cases run once more with the sample index starting 4096 below its 32-bit wrap
+WRAP_CASES = ["frames", "flush", "random1", "edges1"]
+WRAP_BASE  = 0xFFFFF000
 
 # --self-test moves the model's decision time 100 symbols later, so that runs must fail
 SHIFT = 200 if "--self-test" in sys.argv else 0
@@ -120,6 +128,9 @@ def check(name, lines, frame_len):
         problems.append("aligner_busy high with nothing queued")
     if name in EXPECTED and members != EXPECTED[name]:
         problems.append("pairs %s, the review case needs %s" % (members, EXPECTED[name]))
+    for counter in EXERCISED.get(name, []):
+        if counters[counter] == 0:
+            problems.append("the case leaves %s at 0" % counter)
     figures.update(late=final[1], notime=final[2], badframe=final[3], flush=final[4], overrun=final[5])
     return problems, figures
 
@@ -134,10 +145,13 @@ def main():
         if not row.strip():
             continue
         name, frame_len, _ = row.split()
-        for rate in RATES:
+        settings = [(rate, 0) for rate in RATES]
+        if name in WRAP_CASES:
+            settings.append((RATES[0], WRAP_BASE))
+        for rate, base in settings:
             runs += 1
             result = subprocess.run([str(binary), "+case=" + str(HERE / "cases" / (name + ".hex")),
-                                     "+rate=%d" % rate, "+frame_len=" + frame_len,
+                                     "+rate=%d" % rate, "+frame_len=" + frame_len, "+wr_base=%x" % base,
                                      "+verilator+rand+reset+2", "+verilator+seed+%d" % (runs + 1)],
                                     capture_output=True, text=True, timeout=60)
             lines = result.stdout.splitlines()
@@ -147,7 +161,7 @@ def main():
             if not any(l.startswith("done errors=0") for l in lines):
                 problems.append("bench reported errors or did not finish")
             failed += bool(problems)
-            print("%-4s %-14s rate %3d %s" % ("FAIL" if problems else "PASS", name, rate, figures))
+            print("%-4s %-14s rate %3d base %08x %s" % ("FAIL" if problems else "PASS", name, rate, base, figures))
             for problem in problems[:6]:
                 print("     " + problem)
     failed += not counter_passed

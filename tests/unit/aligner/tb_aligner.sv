@@ -41,6 +41,7 @@ module tb_aligner;
     end
     if (!$value$plusargs("rate=%d", rate)) rate = 30;
     if (!$value$plusargs("frame_len=%d", frame_len)) frame_len = 0;
+    if (!$value$plusargs("wr_base=%h", wr_base)) wr_base = '0;
     for (int i = 0; i < 4096; i++) events[i] = '0;
     $readmemh(case_name, events);
     desc_count    = '{0, 0};
@@ -74,7 +75,9 @@ module tb_aligner;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
-  logic [31:0] wr_index_h = '0;
+  logic [31:0] wr_index_h;
+  logic [31:0] wr_base = '0;
+  int          local_index = 0;
   logic [31:0] wr_index_v = '0;
   int          rate_accumulator = 0;
   logic        time_valid = 1'b0;
@@ -88,6 +91,9 @@ module tb_aligner;
   logic        region_on = 1'b0;
 
   always #4706 clk = ~clk;
+
+  // sample time runs from wr_base, so that a run can cross the 32-bit wrap
+  assign wr_index_h = wr_base + 32'(local_index);
 
   int reset_count = 5;
 
@@ -109,7 +115,7 @@ module tb_aligner;
     begin
       rate_accumulator <= (rate_accumulator + rate) % 100;
       if (rate_accumulator + rate >= 100) begin
-        wr_index_h <= wr_index_h + 1;
+        local_index <= local_index + 1;
         wr_index_v <= wr_index_v + 1;
       end
     end
@@ -163,7 +169,7 @@ module tb_aligner;
     .cnt_badframe       (cnt_badframe)
   );
 
-  assign pair_ready = rst_n && int'(wr_index_h) >= hold_until;
+  assign pair_ready = rst_n && local_index >= hold_until;
 
   // ---------------------------------------------------------------------------
   // Drivers: descriptors wait for their index and stay until accepted
@@ -177,12 +183,12 @@ module tb_aligner;
       end else begin
         clear_req <= 1'b0;
       end
-      if (control_next < control_count && int'(wr_index_h) >= int'(control[control_next][63:32])) begin
+      if (control_next < control_count && local_index >= int'(control[control_next][63:32])) begin
         case (int'(control[control_next][31:0]))
           KIND_TIME: begin
             time_valid  <= control[control_next][64];
             frame_count <= control[control_next][67:66];
-            frame_base  <= control[control_next][127:96];
+            frame_base  <= wr_base + control[control_next][127:96];
           end
           KIND_LOST: begin
             time_lost  <= 1'b1;
@@ -210,9 +216,9 @@ module tb_aligner;
       if (desc_v_valid && desc_v_ready) begin
         desc_next[1] = desc_next[1] + 1;
       end
-      desc_h_valid <= desc_next[0] < desc_count[0] && int'(wr_index_h) >= desc_at[0][desc_next[0]];
+      desc_h_valid <= desc_next[0] < desc_count[0] && local_index >= desc_at[0][desc_next[0]];
       desc_h_data  <= desc_list[0][desc_next[0]];
-      desc_v_valid <= desc_next[1] < desc_count[1] && int'(wr_index_h) >= desc_at[1][desc_next[1]];
+      desc_v_valid <= desc_next[1] < desc_count[1] && local_index >= desc_at[1][desc_next[1]];
       desc_v_data  <= desc_list[1][desc_next[1]];
     end
   end
@@ -259,7 +265,7 @@ module tb_aligner;
       end
       holding = pair_valid && !pair_ready && !time_lost;
       held    = pair_data;
-      if (int'(wr_index_h) >= end_index) begin
+      if (local_index >= end_index) begin
         $display("E %0d %0d %0d %0d %0d %0d %0d", wr_index_h, cnt_late, cnt_notime, cnt_badframe, cnt_flush,
                  cnt_overrun_queued, aligner_busy);
         $display("done errors=%0d", errors);
