@@ -264,6 +264,8 @@ module xpic_aligner
   logic       order_pop;
   logic       order_empty;
 
+  // A commit and a late descriptor never meet: a decision starts only with the
+  // decode stages empty, and no descriptor is taken while one is due.
   always_comb begin
     order_push = 1'b0;
     order_item = '0;

@@ -32,7 +32,8 @@ module xpic_aligner_engine (
   output logic [3:0]        commit_partner
 );
 
-  // stall from start + 886 and decide from start + 896, in samples
+  // Ready falls two cycles after the age of the earliest burst reaches 886,
+  // so no descriptor is taken beyond start + 887. Decisions start at 896.
   localparam logic [31:0] STALL_AGE  = 32'd886;
   localparam logic [31:0] DECIDE_AGE = 32'd896;
   localparam logic [31:0] RANGE_MASK = 32'hffff_fc00;

@@ -236,6 +236,8 @@ module xpic_capture (
   assign running     = state_q == RUN && cfg_enable && !smp_in_reset;
   assign frame_check = cfg_frame_len != '0;
 
+  // A sample that follows samples lost to a full FIFO loses the time base,
+  // because every later index of its stream would be short by the loss.
   assign h_gap   = a_h_entry_q[28:25] != '0;
   assign h_mark  = a_h_entry_q[24];
   assign h_first = a_h_valid_q & ~h_gap & ~armed_h_q & h_mark;
