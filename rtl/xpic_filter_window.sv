@@ -90,11 +90,12 @@ module xpic_filter_window
       assign shifted = samples[i];
     end
 
-    assign first  = land && (shift ? at_count[i / 2 + 1] : at_count[i / 2]);
+    // The first pair only ever takes the first pair of a landing.
+    assign first = land && (shift ? at_count[i / 2 + 1] : at_count[i / 2]);
     if (i >= 2) begin : g_second
       assign second = land && (shift ? at_count[i / 2] : at_count[i / 2 - 1]);
-    end else begin : g_no_second
-      assign second = land && shift && at_count[0];
+    end else begin : g_first_pair
+      assign second = 1'b0;
     end
 
     always_ff @(posedge clk) begin
@@ -152,7 +153,7 @@ module xpic_filter_window
 
   // read request
   assign pending = enable && reads_left != '0;
-  assign space   = 32'(count) + 32'(2 * flight) + 32'd2 <= 32'(PAIRS);
+  assign space   = 8'(count) + 8'(2 * flight) + 8'd2 <= 8'(PAIRS);
   assign request = pending && settled && available && !too_old && space;
   assign overrun = pending && settled && too_old;
 

@@ -39,6 +39,11 @@ module filter_tb;
     $readmemh("tests/unit/filter/vectors/meta.hex", meta_mem);
     $readmemh("tests/unit/filter/vectors/taps.hex", tap_mem);
     $readmemh("tests/unit/filter/vectors/beats.hex", beat_mem);
+    if (meta_mem[PAIRS - 1][31:0] == '0 || beat_mem[BEATS - 1] == '0 || tap_mem[PAIRS * TAPS - 1] == '0
+        || samples_h[SAMPLES - 1] == '0 || pair_mem[PAIRS - 1] == '0) begin
+      $display("BENCH FAIL: vectors missing or short; run gen_vectors.py");
+      $finish;
+    end
   end
 
   function automatic pair_t pair_of(input int number);
