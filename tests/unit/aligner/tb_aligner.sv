@@ -33,6 +33,7 @@ module tb_aligner;
   int          control_count;
   int          control_next;
   int          end_index;
+  logic [31:0] wr_base = '0;
 
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -76,7 +77,6 @@ module tb_aligner;
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic [31:0] wr_index_h;
-  logic [31:0] wr_base = '0;
   int          local_index = 0;
   logic [31:0] wr_index_v = '0;
   int          rate_accumulator = 0;
@@ -240,6 +240,11 @@ module tb_aligner;
     end
     if (!rst_n) begin
       holding = 1'b0;
+    end
+    if (rst_n && $isunknown({desc_h_ready, desc_v_ready, pair_valid, aligner_busy, cnt_late, cnt_notime,
+                             cnt_flush, cnt_overrun_queued, cnt_badframe})) begin
+      $display("F control output unknown after reset");
+      errors++;
     end
     if (rst_n) begin
       if (desc_h_valid && desc_h_ready) begin

@@ -32,26 +32,6 @@ module tb_capture;
     cycles = header[1];
   end
 
-  // Both resets fall at 1 ps and reach the unit through a falling edge, so
-  // that every flop with an asynchronous reset starts from its reset value
-  // whatever the random start state of the synchronizers.
-  logic power_on_level = 1'b1;
-  logic power_on_done  = 1'b0;
-  logic rst_smp_sync_n;
-  logic rst_core_sync_n;
-
-  initial begin
-    #1;
-    rst_smp_raw_n  = 1'b0;
-    rst_core_raw_n = 1'b0;
-    power_on_level = 1'b0;
-    #1;
-    power_on_done  = 1'b1;
-  end
-
-  assign rst_smp_n  = power_on_done ? rst_smp_sync_n  : power_on_level;
-  assign rst_core_n = power_on_done ? rst_core_sync_n : power_on_level;
-
   always #(core_half_ps) clk_core = ~clk_core;
   always #(smp_half_ps)  clk_smp  = ~clk_smp;
 
@@ -78,6 +58,26 @@ module tb_capture;
   logic        smp_v_valid    = 1'b0;
   logic        smp_frame      = 1'b0;
   int          smp_cycle      = 0;
+
+  // Both resets fall at 1 ps and reach the unit through a falling edge, so
+  // that every flop with an asynchronous reset starts from its reset value
+  // whatever the random start state of the synchronizers.
+  logic power_on_level = 1'b1;
+  logic power_on_done  = 1'b0;
+  logic rst_smp_sync_n;
+  logic rst_core_sync_n;
+
+  initial begin
+    #1;
+    rst_smp_raw_n  = 1'b0;
+    rst_core_raw_n = 1'b0;
+    power_on_level = 1'b0;
+    #1;
+    power_on_done  = 1'b1;
+  end
+
+  assign rst_smp_n  = power_on_done ? rst_smp_sync_n  : power_on_level;
+  assign rst_core_n = power_on_done ? rst_core_sync_n : power_on_level;
 
   xpic_reset_sync u_smp_reset (
     .clk       (clk_smp),
@@ -239,6 +239,12 @@ module tb_capture;
     core_reset_age = rst_core_raw_n ? 0 : core_reset_age + 1;
     if ((cap_h_en != 0 || cap_v_en != 0) && (smp_reset_age > 6 || core_reset_age > 0)) begin
       $display("F bank write while a domain is in reset");
+      errors++;
+    end
+    if (rst_core_n && rst_smp_n && $isunknown({cap_h_en, cap_v_en, time_valid, time_lost, capture_busy,
+                                              cnt_fifo_overflow, wr_index_h, wr_index_v, frame_count,
+                                              frame_base, sts_smp_in_reset})) begin
+      $display("F control output unknown after reset");
       errors++;
     end
     if ((cap_h_en & (cap_h_en - 1'b1)) != 0 || (cap_v_en & (cap_v_en - 1'b1)) != 0) begin
