@@ -121,6 +121,7 @@ class Case:
         self.length     = 0
         self.noise_db   = None
         self.ident      = 1
+        self.reserved   = 0
         level           = 2048 * 10 ** (LEVEL_DBFS / 20)
         self.amplitude  = level / np.sqrt(1.0 + 10 ** (LEAKAGE_DB / 10))
         self.noise_power = level ** 2 / 10 ** (SNR_DB / 10)
@@ -257,10 +258,10 @@ class Case:
     def cont(self, position):
         return position - self.epoch
 
-    def desc_word(self, cont_start, length, uw, ident, frame_shift=0):
+    def desc_word(self, cont_start, length, uw, ident, frame_shift=0, reserved=0):
         frame = cont_start // self.frame_len
         start = cont_start - frame * self.frame_len
-        return aligner.encode_descriptor(start, (frame + frame_shift) & 3, uw, length, ident)
+        return aligner.encode_descriptor(start, (frame + frame_shift) & 3, uw, length, ident, reserved)
 
     # -------------------------------------------------------------------------
     # Bursts
@@ -284,7 +285,7 @@ class Case:
             position = self.epoch + cont_start
             self.bursts.append((position, np.array(symbols[:length]), column))
             self.length = max(self.length, position + 2 * length + 64)
-        return self.desc_word(cont_start, length, uw, ident)
+        return self.desc_word(cont_start, length, uw, ident, reserved=self.reserved)
 
     # -------------------------------------------------------------------------
     # Common sequences
@@ -529,7 +530,49 @@ def case_reset_alone():
     case.read(top.STATUS, 0x201, mask=0x20F)
     case.load_table(table, (0, 1), check=False)
     case.swap()
-    send(case, paired_plan(case, table, first=4096, count=1))
+    send(case, paired_plan(case, table, first=4096, count=2))
+
+    # CTRL.enable cleared in mid-traffic: the time base is lost as by a reset
+    case.note("enable off")
+    case.at(decided(case, 5120) + 100)
+    case.mark_cuts()
+    case.write(top.CTRL, 0x000)
+    case.read(top.STATUS, 0x200, mask=0x201)
+    case.write(top.CTRL, 0x001)
+    epoch = case.arm(case.position + 200)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x1, 0x1)
+    case.write(top.STATUS, 0x200)
+    case.wait_all_out()
+    case.expect_cuts(1, 4, 0, 2)
+
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_time_base():
+    case = Case("time_base", 707, frame_len=4096)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    case.rate(*RATED)
+    send(case, paired_plan(case, table, first=1536, count=1))
+
+    # a frame mark at the wrong distance loses the time base
+    case.note("frame check")
+    mark = case.next_mark(case.position + 3000)
+    case.at(mark - 400)
+    case.write(top.FRAME_LEN, case.frame_len + 64)
+    case.at(mark + 400)
+    case.write(top.FRAME_LEN, case.frame_len)
+    case.read(top.STATUS, 0x001, mask=0x201)
+    case.at(mark + case.frame_len + 100)
+    case.read(top.STATUS, 0x200, mask=0x201)
+    epoch = case.arm(mark + 2 * case.frame_len)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x1, 0x1)
+    send(case, paired_plan(case, table, first=1536, count=1))
     case.at(case.length + 2600)
     case.finish()
     return case
@@ -627,6 +670,8 @@ def case_review_plans():
     case.note("bring-up")
     case.bring_up(table)
     case.rate(*RATED)
+    case.ready(1, 75)
+    case.reserved = 0xA5C
     gap = 500
     base = 1536
 
@@ -830,6 +875,7 @@ CASES = {
     "review_plans":  case_review_plans,
     "review_tables": case_review_tables,
     "wake":        case_wake,
+    "time_base":   case_time_base,
 }
 
 
