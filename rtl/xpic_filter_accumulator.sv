@@ -139,7 +139,7 @@ module xpic_filter_accumulator
 
   assign head = control[STAGES-1];
   assign busy = head.valid || control[STAGES-2].valid || control[STAGES-3].valid
-             || control[1].valid || control[0].valid || count != '0;
+             || control[1].valid || control[0].valid;
 
   // ---------------------------------------------------------------------------
   // Lane sum in groups of four

@@ -102,6 +102,7 @@ module xpic_output
   assign sym_v_last  = main_beat.v_last;
   assign sym_v_tag   = main_beat.v_tag;
 
-  assign output_busy = main_full || skid_full;
+  // The skid register fills only behind a full main register.
+  assign output_busy = main_full;
 
 endmodule

@@ -117,9 +117,40 @@ module filter_tb;
   logic              output_busy;
   logic              clear_req = 1'b0;
   logic              region_enable = 1'b1;
-  logic              region_on;
 
-  assign region_on = rst_n && region_enable;
+  // ---------------------------------------------------------------------------
+  // Regional clock gates
+  // ---------------------------------------------------------------------------
+
+  // Each region's enable register follows its wake, and a latch open while the
+  // clock is low passes it to the gate, so a region clocks from the second
+  // edge after its wake rises and sees no edge while it is closed.
+  logic filter_on = 1'b0;
+  logic output_on = 1'b0;
+  logic filter_gate = 1'b0;
+  logic output_gate = 1'b0;
+  logic clk_filter;
+  logic clk_output;
+  int   filter_closed = 0;
+  int   output_closed = 0;
+
+  always @(posedge clk) begin
+    filter_on <= rst_n && region_enable
+              && (tap_valid || commit_valid || bank_rd_req || filter_busy || clear_req);
+    output_on <= rst_n && region_enable && (flt_valid || output_busy || clear_req);
+    filter_closed <= filter_closed + int'(!filter_on);
+    output_closed <= output_closed + int'(!output_on);
+  end
+
+  always_latch begin
+    if (!clk) begin
+      filter_gate = filter_on;
+      output_gate = output_on;
+    end
+  end
+
+  assign clk_filter = clk && filter_gate;
+  assign clk_output = clk && output_gate;
 
   logic [3:0]        cap_en = '0;
   logic [8:0]        cap_addr = '0;
@@ -127,9 +158,9 @@ module filter_tb;
   logic [31:0]       cap_v_wdata = '0;
 
   xpic_filter dut (
-    .clk           (clk),
+    .clk           (clk_filter),
     .rst_n         (rst_n),
-    .region_on     (region_on),
+    .region_on     (filter_on),
     .clear_req     (clear_req),
     .tap_valid     (tap_valid),
     .tap_index     (tap_index),
@@ -168,9 +199,9 @@ module filter_tb;
   );
 
   xpic_output u_output (
-    .clk         (clk),
+    .clk         (clk_output),
     .rst_n       (rst_n),
-    .region_on   (region_on),
+    .region_on   (output_on),
     .flt_valid   (flt_valid),
     .flt_ready   (flt_ready),
     .flt_h_valid (flt_h_valid),
@@ -202,7 +233,7 @@ module filter_tb;
       .addr0  (cap_addr),
       .wdata0 (cap_h_wdata),
       .rdata0 (),
-      .clk1   (clk),
+      .clk1   (clk_filter),
       .en1    (flt_h_en[b]),
       .addr1  (flt_h_addr[b]),
       .rdata1 (flt_h_rdata[b])
@@ -216,7 +247,7 @@ module filter_tb;
       .addr0  (cap_addr),
       .wdata0 (cap_v_wdata),
       .rdata0 (),
-      .clk1   (clk),
+      .clk1   (clk_filter),
       .en1    (flt_v_en[b]),
       .addr1  (flt_v_addr[b]),
       .rdata1 (flt_v_rdata[b])
@@ -647,6 +678,11 @@ module filter_tb;
           end
         end
         $display("solve reads checked %0d, beats checked %0d", reads_done, beats_checked);
+        $display("cycles with the filter region closed %0d, output region closed %0d", filter_closed, output_closed);
+        if (filter_closed == 0 || output_closed == 0) begin
+          $display("BENCH FAIL: a region never closed");
+          errors++;
+        end
         if (reads_done == 0) begin
           $display("BENCH FAIL: no solve read served");
           errors++;
