@@ -45,6 +45,7 @@ module xpic_capture (
   logic [1:0]  settle_q;
   logic        accept_q;
   logic        write_enable;
+  logic        smp_running;
   logic        smp_in_reset;
   logic        enable_echo_sync;
   logic        enable_echo_q;
@@ -90,12 +91,16 @@ module xpic_capture (
     .sync_out (write_enable)
   );
 
-  xpic_sync u_smp_reset_sync (
+  xpic_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_smp_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in (~rst_smp_n),
-    .sync_out (smp_in_reset)
+    .async_in (rst_smp_n),
+    .sync_out (smp_running)
   );
+
+  assign smp_in_reset = ~smp_running;
 
   xpic_sync u_enable_echo_sync (
     .clk      (clk),
