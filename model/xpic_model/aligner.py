@@ -84,10 +84,12 @@ class Aligner:
       at or before `wr_index`; `push` does the same for its arrival index
       first.
     - A descriptor is on time when its arrival index is below
-      start + DECIDE - LATE_GUARD (start + 864). The hardware holds
-      desc_*_ready low from start + 887 of the earliest undecided burst until
-      that burst is decided, so the bursts known to a decision are exactly
-      those whose descriptors arrived before it was due.
+      start + DECIDE - LATE_GUARD (start + 864). The hardware takes no
+      descriptor at an H index beyond start + 887 of the earliest undecided
+      burst until that burst is decided (desc_*_ready is low), so the bursts
+      known to a decision are exactly those whose descriptors arrived before
+      it was due. `push` raises AssertionError on a descriptor that breaks
+      this.
     - b's candidate is the undecided burst of the other polarization with
       the largest overlap in samples (ties to the earlier start, then the
       lower id). b pairs with it unless another undecided burst of b's own
