@@ -252,14 +252,15 @@ module xpic_apb_regs
   // Swap, clear and time-base status
   // ---------------------------------------------------------------------------
 
-  // A swap written in the cycle of the acknowledge asks for one more swap.
+  // A swap written while one is pending joins it, also in the cycle of the
+  // acknowledge, because the solve serves one swap per high period of swap_req.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       swap_req <= 1'b0;
-    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_SWAP]) begin
-      swap_req <= 1'b1;
     end else if (swap_ack) begin
       swap_req <= 1'b0;
+    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_SWAP]) begin
+      swap_req <= 1'b1;
     end
   end
 

@@ -464,6 +464,16 @@ module xpic_apb_tb;
     apb_expect(ADDR_CTRL, 32'h1, "CTRL swap done");
     apb_expect(ADDR_STATUS, 32'h000, "STATUS swap done");
 
+    // a second write while a swap is pending joins it
+    swaps_before = swaps;
+    swap_hold    = 1'b1;
+    apb_write_word(ADDR_CTRL, 32'h101);
+    apb_write_word(ADDR_CTRL, 32'h101);
+    swap_hold = 1'b0;
+    core_step(6);
+    if (swap_req !== 1'b0) fail("swap_req left high after a joined swap");
+    if (swaps != swaps_before + 1) fail($sformatf("%0d swaps for two joined requests", swaps - swaps_before));
+
     clear_len = 0;
     apb_write_word(ADDR_CTRL, 32'h201);
     core_step(12);
