@@ -211,7 +211,7 @@ module xpic_filter_accumulator
   // Beat queue
   // ---------------------------------------------------------------------------
 
-  // The H result of a step that also computes V waits here for the V result.
+  // H result held for the V result
   always_ff @(posedge clk) begin
     if (head.valid && head.path_end && !head.path) begin
       held_h <= symbol;
@@ -231,7 +231,7 @@ module xpic_filter_accumulator
     v_data:  head.v_computed ? symbol : '0
   };
 
-  // Entry 0 drives the output ports; a new beat lands behind the held ones.
+  // Entry 0 drives the output ports, and a new beat lands behind the held ones.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;

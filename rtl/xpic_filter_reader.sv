@@ -34,8 +34,7 @@ module xpic_filter_reader
   logic [2:0]          dest_c;
   logic [2:0]          dest_d;
 
-  // arbitration
-  // The solve's reads come first; the two windows take turns.
+  // arbitration, solve first, windows in turn
   assign window_grant[0] = !solve_request && window_request[0] && (!window_request[1] || !turn);
   assign window_grant[1] = !solve_request && window_request[1] && (!window_request[0] || turn);
   assign read            = solve_request || window_grant != 2'b00;
@@ -49,7 +48,7 @@ module xpic_filter_reader
   end
 
   // bank addresses
-  // Four consecutive samples sit in four banks; the banks below the first
+  // Four consecutive samples sit in four banks, and the banks below the first
   // sample's bank hold theirs in the next word.
   assign index     = solve_request   ? solve_index
                    : window_grant[1] ? window_index[1]

@@ -90,7 +90,6 @@ module xpic_filter_window
       assign shifted = samples[i];
     end
 
-    // The first pair only ever takes the first pair of a landing.
     assign first = land && (shift ? at_count[i / 2 + 1] : at_count[i / 2]);
     if (i >= 2) begin : g_second
       assign second = land && (shift ? at_count[i / 2] : at_count[i / 2 - 1]);

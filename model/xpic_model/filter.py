@@ -2,6 +2,7 @@
 # filter.py : bit-exact model of the canceller filter
 # -----------------------------------------------------------------------------
 
+from . import fixed
 from . import output
 
 # -----------------------------------------------------------------------------
@@ -9,28 +10,28 @@ from . import output
 # -----------------------------------------------------------------------------
 
 SAMPLE_W = 12
+TAP_W = 16
 TAP_FRAC = 13
+SYMBOL_W = 16
 PATH_TAPS = 12
 WIN_OFFSET = -4
-ROUND = 1 << (TAP_FRAC - 1)
 
 
 def sample_iq(word):
     """Signed (i, q) of a 24-bit sample word {I[11:0], Q[11:0]}."""
-    i = (word >> 12) & 0xFFF
-    q = word & 0xFFF
-    return (i - 0x1000 if i & 0x800 else i, q - 0x1000 if q & 0x800 else q)
+    return (fixed.to_signed((word >> SAMPLE_W) & 0xFFF, SAMPLE_W),
+            fixed.to_signed(word & 0xFFF, SAMPLE_W))
 
 
 def tap_value(word):
     """Signed (re, im) of a tap word {re[15:0], im[15:0]}, Q2.13."""
-    re = (word >> 16) & 0xFFFF
-    im = word & 0xFFFF
-    return (re - 0x10000 if re & 0x8000 else re, im - 0x10000 if im & 0x8000 else im)
+    return (fixed.to_signed((word >> TAP_W) & 0xFFFF, TAP_W),
+            fixed.to_signed(word & 0xFFFF, TAP_W))
 
 
-def saturate(value):
-    return max(output.SYMBOL_MIN, min(output.SYMBOL_MAX, value))
+def scale(acc):
+    """Accumulate to output units: rounded half up at 2^-13, saturated to 16 bits."""
+    return fixed.saturate(fixed.round_shift(acc, TAP_FRAC), SYMBOL_W)
 
 
 # -----------------------------------------------------------------------------
@@ -57,9 +58,7 @@ def filter_symbol(out_pol, k, pair, taps, rings):
             smp_i, smp_q = sample_iq(rings[in_pol][index])
             acc_re += tap_re * smp_i - tap_im * smp_q
             acc_im += tap_re * smp_q + tap_im * smp_i
-    sym_i = saturate((acc_re + ROUND) >> TAP_FRAC)
-    sym_q = saturate((acc_im + ROUND) >> TAP_FRAC)
-    return output.pack_symbol(sym_i, sym_q)
+    return output.pack_symbol(scale(acc_re), scale(acc_im))
 
 
 # -----------------------------------------------------------------------------
