@@ -2,6 +2,7 @@
 # -----------------------------------------------------------------------------
 # gen_vectors.py : vectors of the filter and output unit test
 # -----------------------------------------------------------------------------
+
 import pathlib
 import random
 import sys
@@ -123,7 +124,7 @@ def main():
 
     pairs = []
     cursor = LEAD
-    for number, (h_length, v_length, offset, flags, scale) in enumerate(plan):
+    for h_length, v_length, offset, flags, scale in plan:
         h_start = cursor + max(0, -offset)
         v_start = cursor + max(0, offset)
         pair = dict(h_valid=int(h_length > 0), v_valid=int(v_length > 0),
@@ -136,8 +137,8 @@ def main():
         if not v_length:
             pair.update(v_start=0, v_id=0, v_uw=0)
         end = max(h_start + 2 * h_length, v_start + 2 * v_length) + 8
-        # The time-loss pair is followed by one that is dropped, so the capture
-        # is given room to run past the hold of the overrun pair first.
+        # A gap follows the overrun pair, so the capture that runs free during
+        # its hold overwrites none of the next pair's samples.
         cursor = end + GAP + (1600 if flags & HOLD else 0)
         pairs.append((pair, flags, scale))
     samples = cursor + 64

@@ -33,14 +33,18 @@ verilator --binary --timing --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-li
   exit 1
 }
 
-# run
-# The run takes a few seconds; a run past the time-out counts as a failure.
-# The simulator's own report lines, which begin with "- ", follow the verdict.
-status=0
-timeout 60 "$build/obj/Vfilter_tb" > "$build/run.log" 2>&1 || status=$?
-cat "$build/run.log"
-verdict=$(grep -v '^- ' "$build/run.log" | tail -1)
-if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$build/run.log"; then
-  echo "filter unit test failed (exit $status)"
-  exit 1
-fi
+# runs, one a seed of the bench's random choices
+# A run past the time-out counts as a failure. The simulator's own report
+# lines, which begin with "- ", follow the verdict.
+for seed in 1 2 3; do
+  log="$build/run_seed$seed.log"
+  status=0
+  echo "run with seed $seed"
+  timeout 20 "$build/obj/Vfilter_tb" +verilator+seed+$seed > "$log" 2>&1 || status=$?
+  cat "$log"
+  verdict=$(grep -v '^- ' "$log" | tail -1)
+  if [ "$status" -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    echo "filter unit test failed with seed $seed (exit $status)"
+    exit 1
+  fi
+done
