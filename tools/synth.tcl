@@ -1,0 +1,51 @@
+# ------------------------------------------------------------------------------
+# synth.tcl : synthesis of the block at the slow corner
+# ------------------------------------------------------------------------------
+
+lassign $argv out_dir sdc cell_lib memory_lib tech_lef cell_lef memory_lef
+set sources [lrange $argv 7 end]
+
+set_thread_count 4
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+read_liberty $cell_lib
+read_liberty $memory_lib
+read_lef $tech_lef $cell_lef $memory_lef
+
+# Probe and low-power cells are barred as in the kit's flow. Gates without a
+# test enable are barred too, so that every inferred clock gate is a sdlclkp.
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__dlclkp_*
+}
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+read_rtl -top xpic {*}$sources
+read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
+
+synthesize
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_netlist $out_dir/xpic.v
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks > $out_dir/paths.rpt
