@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------------------
+# place.tcl : electrical repair and detailed placement
+# ------------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_stage stitch
+read_timing
+
+set block [ord::get_db_block]
+
+# The read data registers held their places through global placement and are
+# freed now, so that legalization can move them after repair resizes cells.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own. The scan controls are held by
+# case analysis and are buffered by the repair, for they reach every register.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+write_stage place
