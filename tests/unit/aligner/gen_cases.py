@@ -185,7 +185,11 @@ def case_ties():
     c.burst(1, 12100, 100, 10500)
     c.burst(1, 12100, 100, 10000)
     c.burst(0, 12000, 512, 10000)
-    return c, 16000
+    # equal starts where deciding V first would change the order of the items
+    c.burst(0, 16000, 300, 14000)
+    c.burst(1, 16000, 64, 14000)
+    c.burst(1, 16100, 300, 14000)
+    return c, 20000
 
 
 def case_random(seed, holds=True):

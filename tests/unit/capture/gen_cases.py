@@ -98,6 +98,9 @@ def case_overflow():
     s.run(1500, 1.0, extra=ENABLE)
     s.flags.append(ENABLE | CLEAR)
     s.run(1500, 1.0, extra=ENABLE)
+    for gap in (7, 11, 13, 17, 19, 23):
+        s.run(30, 1.0, extra=0)
+        s.run(300 + gap, 1.0, extra=ENABLE)
     return 500, s.flags
 
 

@@ -26,6 +26,7 @@ RUNS = [
     ("stagger",    4706, 6510),
     ("overflow",   7000, 6510),
     ("overflow",  15000, 6510),
+    ("overflow", 150000, 6510),
     ("smp_reset",  4706, 6510),
     ("smp_reset",  4706, 6511),
     ("core_reset", 4706, 6510),
@@ -104,13 +105,22 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
     expect = ([], [])
     lost   = 0
     final  = None
+    dropped = [0, 0]
     for line in lines:
         field = line.split()
         if not field:
             continue
         tag = field[0]
         if tag == "P":
-            pushes[int(field[1])].append(int(field[2], 16))
+            pol, entry = int(field[1]), int(field[2], 16)
+            pushes[pol].append(entry)
+            if entry >> 25 != min(15, dropped[pol]):
+                problems.append("pol %d: push carries %d lost samples, %d were dropped" % (pol, entry >> 25, dropped[pol]))
+            dropped[pol] = 0
+        elif tag == "D":
+            dropped[int(field[1])] += 1
+        elif tag == "Z":
+            dropped = [0, 0]
         elif tag == "A":
             pol, entry = int(field[1]), int(field[2], 16)
             reads[pol].append(entry)
@@ -153,7 +163,7 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
                          min(len(writes[pol]), len(expect[pol])))
             problems.append("pol %d: writes differ from the model at write %d (%d written, %d expected)"
                             % (pol, first, len(writes[pol]), len(expect[pol])))
-        if not writes[pol]:
+        if not writes[pol] and model.overflow == 0:
             problems.append("pol %d: nothing written" % pol)
     if lost != model.lost:
         problems.append("time_lost pulses %d, model %d" % (lost, model.lost))

@@ -206,9 +206,15 @@ module tb_capture;
     return -1;
   endfunction
 
+  logic was_enabled = 1'b0;
+
   always @(negedge clk_smp) begin
     if (dut.u_fifo_h.push) $display("P 0 %07x", {dut.u_fifo_h.gap_q, dut.u_fifo_h.write_entry});
     if (dut.u_fifo_v.push) $display("P 1 %07x", {dut.u_fifo_v.gap_q, dut.u_fifo_v.write_entry});
+    if (dut.u_fifo_h.drop) $display("D 0");
+    if (dut.u_fifo_v.drop) $display("D 1");
+    if (was_enabled && !dut.write_enable) $display("Z");
+    was_enabled = dut.write_enable;
   end
 
   // Events print at the gated edge that acts on them, so that an edge lost to
