@@ -276,6 +276,7 @@ module filter_tb;
   int     pair_count = 0;
   int     pair_worst = 0;
   logic   finished = 1'b0;
+  int     idle_cycles = 0;
   int     beats_checked = 0;
   int     first_cycle = 0;
 
@@ -411,6 +412,7 @@ module filter_tb;
   logic       read_pol [4];
   int         request_offset = 0;
   int         reads_done = 0;
+  int         closed_requests = 0;
 
   always @(posedge clk) begin
     if (bank_rd_valid !== read_pending[3]) begin
@@ -439,12 +441,14 @@ module filter_tb;
 
     if (bank_rd_req && bank_rd_ready) begin
       bank_rd_req <= 1'b0;
-    end else if (rst_n && !bank_rd_req && written > 1400 && current < PAIRS && $urandom_range(0, 24) == 0) begin
+    end else if (rst_n && !bank_rd_req && written > 1400
+                 && ((current < PAIRS && $urandom_range(0, 24) == 0) || idle_cycles == 45)) begin
       int          back;
       logic [31:0] index;
       back  = $urandom_range(300, 1200);
       index = BASE + 32'(written - back);
       bank_rd_req    <= 1'b1;
+      closed_requests <= closed_requests + int'(!filter_on);
       bank_rd_pol    <= 1'($urandom_range(0, 1));
       bank_rd_index  <= index[10:0];
       request_offset <= written - back;
@@ -630,8 +634,6 @@ module filter_tb;
   // End of run
   // ---------------------------------------------------------------------------
 
-  int idle_cycles = 0;
-
   // counter clear and closed region after the last pair
   always @(posedge clk) begin
     if (current >= PAIRS && !finished) begin
@@ -683,8 +685,8 @@ module filter_tb;
           $display("BENCH FAIL: a region never closed");
           errors++;
         end
-        if (reads_done == 0) begin
-          $display("BENCH FAIL: no solve read served");
+        if (reads_done == 0 || closed_requests == 0) begin
+          $display("BENCH FAIL: %0d solve reads served, %0d requested into a closed region", reads_done, closed_requests);
           errors++;
         end
         if (errors == 0) begin
