@@ -231,7 +231,6 @@ module xpic_tb;
   event core_released;
   event smp_released;
   event apb_released;
-  real  last_random_delay;
 
   task automatic reset_pulse(int domain, real length, int align);
     if (domain == 0) begin
@@ -639,10 +638,9 @@ module xpic_tb;
         real delay;
         delay = command.b / 1000.0;
         if (command.flags[6]) begin
-          delay = last_random_delay;
+          delay = 0.0;
         end else if (command.c != 0) begin
           delay = delay + ($urandom % command.c) / 1000.0;
-          last_random_delay = delay;
         end
         if (delay > 0.0) begin
           #(delay);

@@ -37,7 +37,7 @@ COUNT_MAX = 0xFFFF
 # A pair decided less than this many samples before a loss of the time base
 # may still be queued, solved or sent when the loss comes, so its output may
 # be cut or missing (interface specification, section 4.4).
-IN_FLIGHT = 4096
+IN_FLIGHT = 2600
 
 
 class Ring(dict):
@@ -92,6 +92,7 @@ class Block:
         self.flush_extra  = 0
         self.pairs_extra  = [0, 0]
         self.overrun_wide = 0
+        self.overrun_floor = 0
         self.taken        = 0
         self.epoch        = None
         self.planned_epoch = None
@@ -194,12 +195,13 @@ class Block:
                 self.counts["alone"] = saturated(self.counts["alone"] + 1)
             self.pairs.append(pair)
 
-    def allow_cut(self, count, overrun):
+    def allow_cut(self, count, low, high):
         """Let the last `count` decided pairs be cut by a stall on sym_ready, and
-        CNT_OVERRUN rise by up to `overrun`."""
+        CNT_OVERRUN rise by `low` to `high`."""
         for pair in self.pairs[-count:]:
             pair["cut_ok"] = True
-        self.overrun_wide += overrun
+        self.overrun_floor += low
+        self.overrun_wide += high - low
 
     # -------------------------------------------------------------------------
     # Registers
@@ -233,6 +235,7 @@ class Block:
         self.flush_extra  = 0
         self.pairs_extra  = [0, 0]
         self.overrun_wide = 0
+        self.overrun_floor = 0
 
     def status(self):
         return (int(self.time.time_valid)
@@ -249,7 +252,8 @@ class Block:
             CNT_PAIRS:   (pairs_low, self.counts["pairs"]),
             CNT_ALONE:   (alone_low, self.counts["alone"]),
             CNT_LATE:    (aligner["late"], aligner["late"]),
-            CNT_OVERRUN: (aligner["overrun"], saturated(aligner["overrun"] + self.overrun_wide)),
+            CNT_OVERRUN: (saturated(aligner["overrun"] + self.overrun_floor),
+                          saturated(aligner["overrun"] + self.overrun_floor + self.overrun_wide)),
             CNT_NOTIME:  (saturated(aligner["notime"] + aligner["badframe"]),) * 2,
             CNT_NOTABLE: (self.counts["notable"], self.counts["notable"]),
             CNT_FLUSH:   (aligner["flush"], saturated(aligner["flush"] + self.flush_extra)),

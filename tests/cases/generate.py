@@ -58,7 +58,7 @@ BLOCKING      = 0x08
 ALIGN_CORE    = 0x10
 ALIGN_SMP     = 0x20
 ALIGN_APB     = 0x30
-SAME_RANDOM   = 0x40
+WITH_PREVIOUS = 0x40
 
 # reset lengths in ps (interface specification, section 8.1)
 MIN_LENGTH    = {CORE: 320_000, SMP: 210_000, APB: 320_000}
@@ -186,19 +186,20 @@ class Case:
         if model_at is not None:
             self.model(lambda m, p=model_at: m.run_to(p))
             self.position = max(self.position, model_at)
-        for domain in (CORE, SMP, APB):
-            if not domains & domain:
-                continue
+        chosen = [domain for domain in (CORE, SMP, APB) if domains & domain]
+        for domain in chosen:
             span = MIN_LENGTH[domain] if length is None else length
             action = None
             if model and domain == CORE:
                 action = lambda m: m.core_reset()
             elif model and domain == SMP:
                 action = lambda m: m.smp_reset()
-            self.command(OP_RESET, flags=domain | flags, a=span, b=delay, c=spread, action=action)
-            if spread:
-                flags |= SAME_RANDOM
-                spread = 0
+            last = domain == chosen[-1]
+            self.command(OP_RESET, flags=domain | (flags if last else flags & ~BLOCKING),
+                         a=span, b=delay, c=spread, action=action)
+            flags |= WITH_PREVIOUS
+            delay = 0
+            spread = 0
 
     def wait_core(self, cycles):
         self.command(OP_WAIT_CORE, a=cycles)
@@ -309,7 +310,7 @@ class Case:
         self.wait_ps(100_000)
         self.read(top.ID, 0x58504943)
         self.read(top.VERSION, lanes() << 16 | 0x0100)
-        self.read(top.STATUS, 0x200)
+        self.read(top.STATUS, 0x200, mask=0xEFF)
         self.write(top.FRAME_LEN, self.frame_len)
         self.write(top.NOISE, self.noise_reg if noise is None else noise)
         self.read(top.FRAME_LEN, self.frame_len)
@@ -486,12 +487,14 @@ def case_reset_alone():
 
     # rst_apb_n alone in mid-traffic: no symbol may change
     case.note("apb reset")
-    send(case, paired_plan(case, table, first=1536, count=4))
+    send(case, paired_plan(case, table, first=1536, count=5))
     case.at(decided(case, 1536) + 1000)
     case.reset(APB, length=1_000_000, flags=ALIGN_APB)
     case.read(top.ID, 0x58504943, flags=AFTER_RELEASE)
     case.read(top.NOISE, case.noise_reg)
     case.read(top.FRAME_LEN, case.frame_len)
+    case.at(decided(case, 3584) - 400)
+    case.check_counters()
 
     # rst_smp_n alone in mid-traffic: cut, flush, time base lost until a mark
     case.note("smp reset")
@@ -501,7 +504,8 @@ def case_reset_alone():
     case.wait_ps(1_000_000)
     case.read(top.STATUS, 0x300, mask=0x301)
     case.command(OP_RELEASE, flags=SMP)
-    case.descriptor(0, case.desc_word(5632, 512, 0, 0x3001))
+    case.descriptor(0, case.desc_word(6656, 512, 0, 0x3001))
+    case.read(top.ID, 0x58504943)
     case.command(OP_DESC_DRAIN)
     case.read(top.STATUS, 0x200, mask=0x301)
     epoch = case.arm(case.position + 200)
@@ -510,6 +514,7 @@ def case_reset_alone():
     case.write(top.STATUS, 0x200)
     case.wait_all_out()
     case.expect_cuts(1, 4, 0, 2)
+    case.check_counters()
     send(case, paired_plan(case, table, first=1536, count=4))
 
     # rst_core_n alone in mid-traffic: port quiet, registers and tables reset
@@ -530,7 +535,7 @@ def case_reset_alone():
     case.read(top.STATUS, 0x201, mask=0x20F)
     case.load_table(table, (0, 1), check=False)
     case.swap()
-    send(case, paired_plan(case, table, first=4096, count=2))
+    send(case, paired_plan(case, table, first=4096, count=3))
 
     # CTRL.enable cleared in mid-traffic: the time base is lost as by a reset
     case.note("enable off")
@@ -778,7 +783,7 @@ def case_review_tables():
 
     case.note("stall long")
     case.at(decided(case, 16000))
-    case.model(lambda m: m.allow_cut(1, 2))
+    case.model(lambda m: m.allow_cut(1, 1, 2))
     case.mark_cuts()
     case.command(OP_READY, flags=2 | 8, a=9000)
     case.at(decided(case, 16400) + 3000)
@@ -811,9 +816,9 @@ def case_wake():
     case.note("idle block")
     case.reset(CORE | SMP | APB, length=500_000, flags=BLOCKING)
     case.wait_ps(100_000)
-    case.read(top.STATUS, 0x200)
+    case.read(top.STATUS, 0x200, mask=0xEFF)
     case.wait_core(60)
-    case.read(top.STATUS, 0x200)
+    case.read(top.STATUS, 0x200, mask=0xEFF)
 
     # every region closed: a descriptor and an LS_WINDOW access each wake one
     for step in range(8):
@@ -865,6 +870,18 @@ def case_wake():
     send(case, paired_plan(case, table, first=1536, count=1, uws=(0,)))
     case.at(case.length + 2600)
     case.finish()
+
+    # STATUS.smp_in_reset follows rst_smp_n with every region closed
+    case.note("smp status")
+    case.write(top.CTRL, 0x000)
+    case.wait_core(60)
+    case.read(top.STATUS, 0x000, mask=0x1F1)
+    case.reset(SMP, length=2_000_000)
+    case.wait_ps(500_000)
+    case.read(top.STATUS, 0x100, mask=0x1F1)
+    case.command(OP_RELEASE, flags=SMP)
+    case.wait_ps(200_000)
+    case.read(top.STATUS, 0x000, mask=0x1F1)
     return case
 
 
