@@ -129,11 +129,12 @@ module xpic_solve_seq
     return a_index(a_row(o) - 1, a_col(o) - 1);
   endfunction
 
-  localparam int A_DEST [F_AOPS] = '{
-    a_dest(0),  a_dest(1),  a_dest(2),  a_dest(3),  a_dest(4),  a_dest(5),  a_dest(6),
-    a_dest(7),  a_dest(8),  a_dest(9),  a_dest(10), a_dest(11), a_dest(12), a_dest(13),
-    a_dest(14), a_dest(15), a_dest(16), a_dest(17), a_dest(18), a_dest(19), a_dest(20),
-    a_dest(21), a_dest(22), a_dest(23), a_dest(24), a_dest(25), a_dest(26), a_dest(27)
+  // flat vectors so that every simulator takes the tables as parameters
+  localparam logic [6*F_AOPS-1:0] A_DEST = {
+    6'(a_dest(27)), 6'(a_dest(26)), 6'(a_dest(25)), 6'(a_dest(24)), 6'(a_dest(23)), 6'(a_dest(22)), 6'(a_dest(21)),
+    6'(a_dest(20)), 6'(a_dest(19)), 6'(a_dest(18)), 6'(a_dest(17)), 6'(a_dest(16)), 6'(a_dest(15)), 6'(a_dest(14)),
+    6'(a_dest(13)), 6'(a_dest(12)), 6'(a_dest(11)), 6'(a_dest(10)), 6'(a_dest(9)),  6'(a_dest(8)),  6'(a_dest(7)),
+    6'(a_dest(6)),  6'(a_dest(5)),  6'(a_dest(4)),  6'(a_dest(3)),  6'(a_dest(2)),  6'(a_dest(1)),  6'(a_dest(0))
   };
 
   localparam int F_USTART = max2(LAT, ceil_div(F_SOPS, L));
@@ -187,7 +188,7 @@ module xpic_solve_seq
   // next step.
   localparam int BORDER_AT    = f_uissue(F_UOPS - 1) + 3;
   localparam int BORDER_DELAY = max2(0, BORDER_AT - (F_PERIOD - 1));
-  localparam int ROW_READ [4] = '{f_row_read(0), f_row_read(1), f_row_read(2), f_row_read(3)};
+  localparam logic [23:0] ROW_READ = {6'(f_row_read(3)), 6'(f_row_read(2)), 6'(f_row_read(1)), 6'(f_row_read(0))};
   localparam int B_USTART = LAT;
 
   function automatic int b_uissue(int o);
@@ -589,6 +590,28 @@ module xpic_solve_seq
     end
   end
 
+  // pattern row formed by lane 0, and by lane 1 one cycle later
+  function automatic logic [1:0] band_row0(input logic rho);
+    return paired_q ? {1'b0, rho} : 2'd0;
+  endfunction
+
+  logic        pattern_hold_q;
+  logic [8:0]  pattern_addr_q;
+  logic [31:0] pattern_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pattern_hold_q <= 1'b0;
+    end else begin
+      pattern_hold_q <= term_valid_q[3] & term_last_q[3] & (term_kind_q[3] == TERM_BAND);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pattern_addr_q <= PAT_BASE + {4'd0, paired_q ? {1'b1, term_dest_q[3][3]} : 2'd1, term_dest_q[3][2:0]};
+    pattern_data_q <= {lane_result_re[1][15:0], lane_result_im[1][15:0]};
+  end
+
   // ---------------------------------------------------------------------------
   // Lane issue
   // ---------------------------------------------------------------------------
@@ -854,7 +877,7 @@ module xpic_solve_seq
 
       // next row of the band into the bottom of the window
       for (int m = 0; m < 4; m++) begin
-        if (cyc_q == 6'(ROW_READ[m])) begin
+        if (cyc_q == ROW_READ[6*m +: 6]) begin
           for (int x = 0; x < 2; x++) begin
             read_en[x]     = 1'b1;
             read_addr[x]   = PAT_BASE + {4'd0, row_pattern, 3'(7 - 2 * m - x)};
@@ -875,6 +898,7 @@ module xpic_solve_seq
             read_kind[x]   = READ_L;
             read_target[x] = 3'(2 * m + x + 1);
             read_addr[x]   = L_BASE + {j_back - 5'(2 * m + x + 1), 3'd0} + 9'(2 * m + x + 1);
+            read_mask[x]   = ~pre & (j_back >= 5'(2 * m + x + 1));
             if (2 * m + x + 1 == 8) begin
               read_kind[x] = READ_INV;
               read_addr[x] = INV_BASE + 9'(j_back - 5'd1);
@@ -909,28 +933,6 @@ module xpic_solve_seq
       read_kind[0] = READ_TAP;
       read_addr[0] = TAP_BASE + 9'(tap_issue_q);
     end
-  end
-
-  // pattern row formed by lane 0, and by lane 1 one cycle later
-  function automatic logic [1:0] band_row0(input logic rho);
-    return paired_q ? {1'b0, rho} : 2'd0;
-  endfunction
-
-  logic        pattern_hold_q;
-  logic [8:0]  pattern_addr_q;
-  logic [31:0] pattern_data_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pattern_hold_q <= 1'b0;
-    end else begin
-      pattern_hold_q <= term_valid_q[3] & term_last_q[3] & (term_kind_q[3] == TERM_BAND);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pattern_addr_q <= PAT_BASE + {4'd0, paired_q ? {1'b1, term_dest_q[3][3]} : 2'd1, term_dest_q[3][2:0]};
-    pattern_data_q <= {lane_result_re[1][15:0], lane_result_im[1][15:0]};
   end
 
   // tap address of system index i
@@ -1100,6 +1102,12 @@ module xpic_solve_seq
   // Datapath registers
   // ---------------------------------------------------------------------------
 
+  // Scale results of the first eight steps are forced to zero rather than taken
+  // from a zero pivot, so stale window contents never reach a real entry.
+  logic result_pre;
+
+  assign result_pre = step_d[4] < 6'd8;
+
   always_ff @(posedge clk) begin
     // channel estimates
     if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_LS) begin
@@ -1116,19 +1124,19 @@ module xpic_solve_seq
       for (int o = 0; o < F_SOPS; o++) begin
         if (cyc_d[4] == 6'(o / L)) begin
           if (o < 7) begin
-            l_re_q[o + 1] <= lane_result_re[o % L][15:0];
-            l_im_q[o + 1] <= lane_result_im[o % L][15:0];
+            l_re_q[o + 1] <= result_pre ? 16'sd0 : lane_result_re[o % L][15:0];
+            l_im_q[o + 1] <= result_pre ? 16'sd0 : lane_result_im[o % L][15:0];
           end else begin
-            sres_re_q[o - 7] <= lane_result_re[o % L];
-            sres_im_q[o - 7] <= lane_result_im[o % L];
+            sres_re_q[o - 7] <= result_pre ? 20'sd0 : lane_result_re[o % L];
+            sres_im_q[o - 7] <= result_pre ? 20'sd0 : lane_result_im[o % L];
           end
         end
       end
       for (int o = 0; o < F_UOPS; o++) begin
         if (cyc_d[4] == 6'(f_uissue(o))) begin
           if (o < F_AOPS) begin
-            win_re_q[A_DEST[o]] <= lane_result_re[o % L];
-            win_im_q[A_DEST[o]] <= lane_result_im[o % L];
+            win_re_q[int'(A_DEST[6*o +: 6])] <= lane_result_re[o % L];
+            win_im_q[int'(A_DEST[6*o +: 6])] <= lane_result_im[o % L];
           end else begin
             border_re_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7] <= lane_result_re[o % L];
             border_im_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7] <= lane_result_im[o % L];
@@ -1141,8 +1149,8 @@ module xpic_solve_seq
     if (sched_d[4] == SCH_BACK) begin
       if (cyc_d[4] == 6'd0) begin
         for (int b = 0; b < 2; b++) begin
-          sres_re_q[b] <= lane_result_re[b];
-          sres_im_q[b] <= lane_result_im[b];
+          sres_re_q[b] <= result_pre ? 20'sd0 : lane_result_re[b];
+          sres_im_q[b] <= result_pre ? 20'sd0 : lane_result_im[b];
         end
       end
       for (int o = 0; o < B_UOPS; o++) begin
@@ -1162,8 +1170,8 @@ module xpic_solve_seq
             win_im_q[28 + int'(return_target_q[2][x])] <= return_mask_q[2][x] ? (20'(signed'(chol_read_data[x][15:0])) <<< 3) : 20'sd0;
           end
           READ_L: begin
-            l_re_q[return_target_q[2][x]] <= chol_read_data[x][31:16];
-            l_im_q[return_target_q[2][x]] <= chol_read_data[x][15:0];
+            l_re_q[return_target_q[2][x]] <= return_mask_q[2][x] ? chol_read_data[x][31:16] : 16'd0;
+            l_im_q[return_target_q[2][x]] <= return_mask_q[2][x] ? chol_read_data[x][15:0] : 16'd0;
           end
           READ_INV: begin
             inv_next_m_q <= chol_read_data[x][31:16];

@@ -226,7 +226,7 @@ module solve_tb;
   end
 
   always @(posedge clk) begin
-    service_valid    <= {service_valid[2:0], bank_rd_req & bank_rd_ready};
+    service_valid    <= rst_n ? {service_valid[2:0], bank_rd_req & bank_rd_ready} : 4'd0;
     service_pol[0]   <= bank_rd_pol;
     service_index[0] <= bank_rd_index;
     for (int s = 1; s < 4; s++) begin
