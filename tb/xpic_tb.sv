@@ -22,11 +22,12 @@ module xpic_tb;
   localparam real    WATCHDOG_NS    = 3.0e6;
   localparam real    SLVERR_WINDOW  = 100.0;
 
-  // Bounded waits with every region idle, from the interface specification:
-  // a descriptor is taken within DESC_WAKE_EDGES clk_core edges of its valid
-  // and an LS_WINDOW access ends within APB_WAKE_CYCLES pclk cycles.
+  // Waits that wake a closed region. A descriptor may see at most three
+  // clk_core edges with ready low, and an LS_WINDOW access may take four pclk
+  // cycles more than the six of a register access (two clk_core edges of wake
+  // plus the read of the table).
   localparam int     DESC_WAKE_EDGES = 3;
-  localparam int     APB_WAKE_CYCLES = 24;
+  localparam int     APB_WAKE_CYCLES = 10;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -35,9 +36,9 @@ module xpic_tb;
   logic        clk_core   = 1'b0;
   logic        clk_smp    = 1'b0;
   logic        pclk       = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_smp_n  = 1'b0;
-  logic        rst_apb_n  = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_smp_n  = 1'b1;
+  logic        rst_apb_n  = 1'b1;
 
   logic [23:0] smp_h_data  = '0;
   logic        smp_h_valid = 1'b0;
@@ -160,8 +161,7 @@ module xpic_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if ($value$plusargs("period_ns=%f", period_core)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period_core));
     void'($urandom(seed));
     drive_core = period_core / 8.0;
     drive_smp  = period_smp / 8.0;
@@ -184,42 +184,40 @@ module xpic_tb;
     board.count = beat_count;
     $display("BENCH case %s seed %0d: %0d commands, %0d samples, %0d beats, clk_core %0.4f ns",
              case_name, seed, command_count, sample_count, beat_count, period_core);
+    start_clocks();
   end
 
   // ---------------------------------------------------------------------------
-  // Clocks, mutually asynchronous
+  // Clocks, mutually asynchronous, with phases from the seed
   // ---------------------------------------------------------------------------
 
-  initial begin
-    #(0.5 + ($urandom % 1000) / 1000.0 * period_core);
-    forever begin
-      #(period_core / 2.0) clk_core = ~clk_core;
-    end
-  end
-
-  initial begin
-    #(0.5 + ($urandom % 1000) / 1000.0 * period_smp);
-    forever begin
-      #(period_smp / 2.0) clk_smp = ~clk_smp;
-    end
-  end
-
-  initial begin
-    #(0.5 + ($urandom % 1000) / 1000.0 * period_apb);
-    forever begin
-      #(period_apb / 2.0) pclk = ~pclk;
-    end
-  end
+  task automatic start_clocks();
+    real phase_core;
+    real phase_smp;
+    real phase_apb;
+    phase_core = 0.5 + ($urandom % 1000) / 1000.0 * period_core;
+    phase_smp  = 0.5 + ($urandom % 1000) / 1000.0 * period_smp;
+    phase_apb  = 0.5 + ($urandom % 1000) / 1000.0 * period_apb;
+    fork
+      begin
+        #(phase_core);
+        forever #(period_core / 2.0) clk_core = ~clk_core;
+      end
+      begin
+        #(phase_smp);
+        forever #(period_smp / 2.0) clk_smp = ~clk_smp;
+      end
+      begin
+        #(phase_apb);
+        forever #(period_apb / 2.0) pclk = ~pclk;
+      end
+    join_none
+  endtask
 
   longint core_cycle;
-  longint apb_cycle;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
-  end
-
-  always @(posedge pclk) begin
-    apb_cycle <= apb_cycle + 1;
   end
 
   // ---------------------------------------------------------------------------
@@ -358,6 +356,21 @@ module xpic_tb;
   bit    held;
   int    idle_cycles;
 
+  // fields of a side without its valid are not defined
+  function automatic beat_t defined(beat_t beat);
+    if (!beat.h_valid) begin
+      beat.h_last = 1'b0;
+      beat.h_tag  = '0;
+      beat.h_data = '0;
+    end
+    if (!beat.v_valid) begin
+      beat.v_last = 1'b0;
+      beat.v_tag  = '0;
+      beat.v_data = '0;
+    end
+    return beat;
+  endfunction
+
   function automatic beat_t port_beat();
     beat_t beat;
     beat.h_valid = sym_h_valid;
@@ -368,7 +381,7 @@ module xpic_tb;
     beat.v_last  = sym_v_last;
     beat.v_tag   = sym_v_tag;
     beat.v_data  = sym_v_data;
-    return beat;
+    return defined(beat);
   endfunction
 
   always @(posedge clk_core) begin
@@ -431,6 +444,7 @@ module xpic_tb;
   bit          apb_busy;
   int          apb_last_cycles;
   int          apb_wake_max;
+  int          apb_register_max;
   logic [31:0] apb_last_rdata;
   bit          apb_last_slverr;
   bit          apb_last_aborted;
@@ -491,6 +505,9 @@ module xpic_tb;
     apb_last_rdata  = apb_rdata;
     apb_last_slverr = apb_slverr;
     apb_last_cycles = cycles;
+    if (apb_slverr && !write && apb_rdata != 0) begin
+      fail($sformatf("APB read of %h with slverr gave %h, not 0", addr, apb_rdata));
+    end
     #(drive_apb);
     apb_sel    = 1'b0;
     apb_enable = 1'b0;
@@ -521,6 +538,9 @@ module xpic_tb;
     apb_busy          = 1'b0;
     if (apb_last_aborted) begin
       return;
+    end
+    if (!command.flags[2] && command.addr < 12'h800 && apb_last_cycles > apb_register_max) begin
+      apb_register_max = apb_last_cycles;
     end
     if (command.flags[2]) begin
       if (apb_last_cycles > apb_wake_max) begin
@@ -794,8 +814,8 @@ module xpic_tb;
       fail("descriptors left untaken");
     end
     errors += board.errors;
-    $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent; desc wait max %0d, APB wake max %0d",
-             board.beats, board.pairs_done, board.cuts, board.absents, desc_wait_max, apb_wake_max);
+    $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent; desc wait max %0d, APB register max %0d, APB wake max %0d",
+             board.beats, board.pairs_done, board.cuts, board.absents, desc_wait_max, apb_register_max, apb_wake_max);
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
