@@ -21,6 +21,7 @@ module xpic_solve_lane (
   output logic signed [19:0] result_im
 );
 
+  localparam logic [1:0] MODE_PLAIN  = 2'd0;
   localparam logic [1:0] MODE_CONJ_B = 2'd1;
   localparam logic [1:0] MODE_CONJ_A = 2'd2;
 
@@ -101,10 +102,14 @@ module xpic_solve_lane (
   // Stage 2: complex product
   // ---------------------------------------------------------------------------
 
-  logic signed [36:0] rr;
-  logic signed [36:0] ii;
-  logic signed [36:0] ri;
-  logic signed [36:0] ir;
+  // The conjugate modes only flip the signs of cross products, so each part is
+  // one sum of four partial products with a conditional inversion.
+  logic               flip_ii;
+  logic               flip_ri;
+  logic               flip_ir;
+  logic [36:0]        flip_one;
+  logic signed [36:0] product_re;
+  logic signed [36:0] product_im;
   logic signed [36:0] product_re_q;
   logic signed [36:0] product_im_q;
   logic               valid2_q;
@@ -113,31 +118,22 @@ module xpic_solve_lane (
   logic [4:0]         shift2_q;
   logic               wide2_q;
 
-  assign rr = (37'(rr_hi_q) <<< 8) + 37'(rr_lo_q);
-  assign ii = (37'(ii_hi_q) <<< 8) + 37'(ii_lo_q);
-  assign ri = (37'(ri_hi_q) <<< 8) + 37'(ri_lo_q);
-  assign ir = (37'(ir_hi_q) <<< 8) + 37'(ir_lo_q);
+  assign flip_ii = (mode1_q == MODE_PLAIN);
+  assign flip_ri = (mode1_q == MODE_CONJ_B);
+  assign flip_ir = (mode1_q == MODE_CONJ_A);
+
+  assign flip_one   = {35'd0, flip_ii, 1'b0};
+  assign product_re = (37'(rr_hi_q) <<< 8) + 37'(rr_lo_q) + ((37'(ii_hi_q) <<< 8) ^ {37{flip_ii}}) + (37'(ii_lo_q) ^ {37{flip_ii}}) + flip_one;
+  assign product_im = ((37'(ir_hi_q) <<< 8) ^ {37{flip_ir}}) + (37'(ir_lo_q) ^ {37{flip_ir}}) + ((37'(ri_hi_q) <<< 8) ^ {37{flip_ri}}) + (37'(ri_lo_q) ^ {37{flip_ri}}) + {35'd0, flip_ir | flip_ri, 1'b0};
 
   always_ff @(posedge clk) begin
-    case (mode1_q)
-      MODE_CONJ_B: begin
-        product_re_q <= rr + ii;
-        product_im_q <= ir - ri;
-      end
-      MODE_CONJ_A: begin
-        product_re_q <= rr + ii;
-        product_im_q <= ri - ir;
-      end
-      default: begin
-        product_re_q <= rr - ii;
-        product_im_q <= ir + ri;
-      end
-    endcase
-    valid2_q  <= valid1_q;
-    first2_q  <= first1_q;
-    negate2_q <= negate1_q;
-    shift2_q  <= shift1_q;
-    wide2_q   <= wide1_q;
+    product_re_q <= product_re;
+    product_im_q <= product_im;
+    valid2_q     <= valid1_q;
+    first2_q     <= first1_q;
+    negate2_q    <= negate1_q;
+    shift2_q     <= shift1_q;
+    wide2_q      <= wide1_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -156,13 +152,13 @@ module xpic_solve_lane (
 
   assign base_re   = first2_q ? init_re : acc_re;
   assign base_im   = first2_q ? init_im : acc_im;
-  assign addend_re = negate2_q ? -40'(product_re_q) : 40'(product_re_q);
-  assign addend_im = negate2_q ? -40'(product_im_q) : 40'(product_im_q);
+  assign addend_re = 40'(product_re_q) ^ {40{negate2_q}};
+  assign addend_im = 40'(product_im_q) ^ {40{negate2_q}};
 
   always_ff @(posedge clk) begin
     if (valid2_q) begin
-      acc_re   <= base_re + addend_re;
-      acc_im   <= base_im + addend_im;
+      acc_re   <= base_re + addend_re + 40'(negate2_q);
+      acc_im   <= base_im + addend_im + 40'(negate2_q);
       shift3_q <= shift2_q;
       wide3_q  <= wide2_q;
     end
