@@ -75,6 +75,7 @@ module xpic_filter
   logic                                           pipeline_busy;
   logic [1:0]                                     reader_busy;
   logic [1:0]                                     solve_request;
+  logic                                           starved;
   logic [1:0]                                     solve_valid;
   logic [1:0][3:0][2*SAMPLE_W-1:0]                read_data;
   logic [1:0][TIME_W-1:0]                         wr_index;
@@ -183,9 +184,21 @@ module xpic_filter
   // Bank readers, one a polarization
   // ---------------------------------------------------------------------------
 
-  assign bank_rd_ready    = region_on;
-  assign solve_request[0] = bank_rd_req && region_on && !bank_rd_pol;
-  assign solve_request[1] = bank_rd_req && region_on && bank_rd_pol;
+  // The solve's reads come first, but a window that lost its read to one is
+  // served in the next cycle: the solve reads one polarization for 128 cycles
+  // in a row, longer than a window's samples last.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      starved <= 1'b0;
+    end else begin
+      starved <= (solve_request[0] && (window_request[0] || window_request[2]))
+              || (solve_request[1] && (window_request[1] || window_request[3]));
+    end
+  end
+
+  assign bank_rd_ready    = region_on && !starved;
+  assign solve_request[0] = bank_rd_req && bank_rd_ready && !bank_rd_pol;
+  assign solve_request[1] = bank_rd_req && bank_rd_ready && bank_rd_pol;
   assign wr_index[0]      = wr_index_h;
   assign wr_index[1]      = wr_index_v;
 

@@ -413,6 +413,10 @@ module filter_tb;
   int         request_offset = 0;
   int         reads_done = 0;
   int         closed_requests = 0;
+  int         burst_pair = 0;
+  int         burst_base = 0;
+  int         burst_left = 0;
+  int         bursts = 0;
 
   always @(posedge clk) begin
     if (bank_rd_valid !== read_pending[3]) begin
@@ -439,8 +443,29 @@ module filter_tb;
       read_pol[s]    <= read_pol[s - 1];
     end
 
-    if (bank_rd_req && bank_rd_ready) begin
+    // A burst copies the solve's correlation: 128 reads of H, then 128 of V,
+    // each held until accepted and followed at once by the next.
+    if (bank_rd_req && bank_rd_ready && burst_left > 0) begin
+      logic [31:0] index;
+      index = BASE + 32'(burst_base + 2 * ((256 - burst_left) % 128));
+      bank_rd_pol    <= burst_left <= 128;
+      bank_rd_index  <= index[10:0];
+      request_offset <= burst_base + 2 * ((256 - burst_left) % 128);
+      burst_left     <= burst_left - 1;
+    end else if (bank_rd_req && bank_rd_ready) begin
       bank_rd_req <= 1'b0;
+    end else if (rst_n && !bank_rd_req && burst_pair != solve_pair && solve_pair > 0
+                 && (flags_of(solve_pair - 1) & MEASURE) != 0) begin
+      logic [31:0] index;
+      burst_pair     <= solve_pair;
+      burst_base     <= written - 1500;
+      burst_left     <= 255;
+      bursts         <= bursts + 1;
+      index          = BASE + 32'(written - 1500);
+      bank_rd_req    <= 1'b1;
+      bank_rd_pol    <= 1'b0;
+      bank_rd_index  <= index[10:0];
+      request_offset <= written - 1500;
     end else if (rst_n && !bank_rd_req && written > 1400
                  && ((current < PAIRS && $urandom_range(0, 24) == 0) || idle_cycles == 45)) begin
       int          back;
@@ -679,7 +704,11 @@ module filter_tb;
             errors++;
           end
         end
-        $display("solve reads checked %0d, beats checked %0d", reads_done, beats_checked);
+        $display("solve reads checked %0d in %0d bursts and single reads, beats checked %0d", reads_done, bursts, beats_checked);
+        if (bursts == 0) begin
+          $display("BENCH FAIL: no burst of solve reads");
+          errors++;
+        end
         $display("cycles with the filter region closed %0d, output region closed %0d", filter_closed, output_closed);
         if (filter_closed == 0 || output_closed == 0) begin
           $display("BENCH FAIL: a region never closed");
