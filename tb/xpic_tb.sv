@@ -330,9 +330,12 @@ module xpic_tb;
     end
   endtask
 
-  always @(posedge clk_core) begin
+  // DUT outputs are sampled at the falling edge, where they hold the value
+  // that the next rising edge takes, so no ordering at the rising edge matters.
+  always @(negedge clk_core) begin
     desc_edge(0, desc_h_valid, desc_h_ready);
     desc_edge(1, desc_v_valid, desc_v_ready);
+    @(posedge clk_core);
     #(drive_core);
     desc_h_valid = desc_queue[0].size() > 0;
     desc_v_valid = desc_queue[1].size() > 0;
@@ -384,7 +387,7 @@ module xpic_tb;
     return defined(beat);
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     beat_t beat;
     beat = port_beat();
 
@@ -422,6 +425,7 @@ module xpic_tb;
       ready_mode = 2;
     end
 
+    @(posedge clk_core);
     #(drive_core);
     case (ready_mode)
       0: sym_ready = 1'b1;
@@ -450,7 +454,7 @@ module xpic_tb;
   bit          apb_last_aborted;
   real         apb_start_time;
 
-  always @(posedge pclk) begin
+  always @(negedge pclk) begin
     if (!rst_apb_n && (apb_ready || apb_slverr)) begin
       fail("apb_ready or apb_slverr while rst_apb_n is asserted");
     end
@@ -487,7 +491,7 @@ module xpic_tb;
     apb_enable = 1'b1;
     cycles     = 1;
     forever begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (apb_abort) begin
         apb_last_aborted = 1'b1;
         apb_last_cycles  = cycles;
@@ -508,6 +512,7 @@ module xpic_tb;
     if (apb_slverr && !write && apb_rdata != 0) begin
       fail($sformatf("APB read of %h with slverr gave %h, not 0", addr, apb_rdata));
     end
+    @(posedge pclk);
     #(drive_apb);
     apb_sel    = 1'b0;
     apb_enable = 1'b0;
