@@ -148,6 +148,8 @@ module xpic_solve_seq
     return (c == 0) ? (6 / L) : (f_uissue(a_op(7, c)) + 3);
   endfunction
 
+  // bank read cycle of entries 2m and 2m + 1 of the new window row, once the
+  // old entries have been read
   function automatic int f_row_read(int m);
     int x;
     x = -100;
@@ -157,6 +159,8 @@ module xpic_solve_seq
     return x;
   endfunction
 
+  // Factor step period: the pivot chain, lane occupancy, the port slots and
+  // every read of a window entry after its write in the step before.
   function automatic int f_period();
     int t;
     t = F_USTART + LAT - 1 + RSQRT;
@@ -197,6 +201,7 @@ module xpic_solve_seq
 
   localparam int B_YREAD = b_uissue(B_UOPS - 1);
 
+  // substitution step period
   function automatic int b_period();
     int t;
     t = 8;
@@ -828,17 +833,17 @@ module xpic_solve_seq
 
   assign j_factor    = 5'(step_q - 6'd8);
   assign row_pattern = paired_q ? step_q[1:0] : {1'b0, step_q[0]};
-  assign j_back   = 5'(6'(last_step) - step_q);
+  assign j_back      = 5'(6'(last_step) - step_q);
 
   always_comb begin
-    write_en   = 1'b0;
-    write_addr = '0;
-    write_data = '0;
-    read_en         = '0;
-    read_addr       = '0;
-    read_kind       = '0;
-    read_target     = '0;
-    read_mask       = '0;
+    write_en    = 1'b0;
+    write_addr  = '0;
+    write_data  = '0;
+    read_en     = '0;
+    read_addr   = '0;
+    read_kind   = '0;
+    read_target = '0;
+    read_mask   = '0;
 
     // band pattern results, lane 1 one cycle after lane 0
     if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_BAND) begin
@@ -853,8 +858,8 @@ module xpic_solve_seq
     end
 
     if (state_q == ST_FACTOR) begin
-      // pivot, factor and solution writes; the pivot goes first, while the
-      // reciprocal square root still holds this step's value
+      // The pivot is written first, while the reciprocal square root still
+      // holds this step's value, then the factor column and the solutions.
       if (!pre) begin
         if (cyc_q == 6'd0) begin
           write_en   = 1'b1;
@@ -1238,6 +1243,14 @@ module xpic_solve_seq
       tap_issue_q  <= '0;
       tap_sent_q   <= '0;
       commit_valid <= 1'b0;
+      rho_q        <= 1'b0;
+      delta_q      <= '0;
+      src_q        <= 1'b0;
+      kk_q         <= 1'b0;
+      sh_q         <= '0;
+      maxdiag_q    <= '0;
+      inv_m_q      <= '0;
+      inv_e_q      <= '0;
     end else begin
       corr_start <= 1'b0;
       case (state_q)
