@@ -7,6 +7,7 @@ from the port and dependency limits of the sequencer's static schedule."""
 
 import argparse
 import math
+import pathlib
 import re
 import sys
 
@@ -21,6 +22,7 @@ F_AOPS  = 28     # window updates per factor step
 F_UOPS  = 42     # window and border updates per factor step
 B_UOPS  = 14     # border updates per substitution step
 UW_READ = 11     # unique-word reads, eight words and the read latency
+CORR_TAIL = 12   # last sample request to the last correlation written
 LS_TAIL = 8      # last LS coefficient read to the last estimate
 BAND_TAIL = 5    # last band term to the next phase
 TAP_FIRST = 4    # first tap read to tap_valid
@@ -110,7 +112,7 @@ def phases(lanes, case):
     systems = 2 if case == "odd" else 1
     factor, _ = factor_period(lanes)
     back, _ = back_period(lanes)
-    out = [("UW words", UW_READ), ("correlation", combos * 64 + 8), ("LS correction", ls_terms + LS_TAIL)]
+    out = [("UW words", UW_READ), ("correlation", combos * 64 + CORR_TAIL), ("LS correction", ls_terms + LS_TAIL)]
     for s in range(systems):
         tag = f" {s}" if systems > 1 else ""
         out.append(("band diagonal" + tag, diag_terms + BAND_TAIL))
@@ -156,11 +158,21 @@ def check(log, lanes):
     return 0 if worst < 3.0 else 1
 
 
+def package_lanes():
+    """N as set in the package, for the default of the options."""
+    path = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "xpic_pkg.sv"
+    match = re.search(r"localparam int LANES\s*=\s*(\d+);", path.read_text())
+    if not match:
+        raise SystemExit(f"no LANES in {path}")
+    return int(match[1])
+
+
 def main():
+    lanes_n = package_lanes()
     parser = argparse.ArgumentParser(description="cycle model of the tap solve")
-    parser.add_argument("--detail", type=int, default=8, help="print phases at this N")
+    parser.add_argument("--detail", type=int, default=lanes_n, help="print phases at this N")
     parser.add_argument("--check", help="unit-test log to compare against")
-    parser.add_argument("--lanes", type=int, default=4, help="solve lanes of that log")
+    parser.add_argument("--lanes", type=int, default=lanes_n // 2, help="solve lanes of that log")
     args = parser.parse_args()
 
     print("Solve latency, pair accepted to commit_valid, in clk_core cycles (budget 19,125/N)")

@@ -99,11 +99,13 @@ module xpic_solve
   logic                  corr_done;
   logic                  corr_overrun;
   logic                  corr_idle;
-  logic [1:0][7:0][19:0] c_re;
-  logic [1:0][7:0][19:0] c_im;
-  logic                  chol_write;
-  logic [8:0]            chol_write_addr;
-  logic [31:0]           chol_write_data;
+  logic                  c_write;
+  logic [3:0]            c_write_index;
+  logic [19:0]           c_write_re;
+  logic [19:0]           c_write_im;
+  logic                  chol_port0_en;
+  logic                  chol_port0_we;
+  logic [8:0]            chol_port0_addr;
   logic                  seq_busy;
 
   // ---------------------------------------------------------------------------
@@ -162,11 +164,13 @@ module xpic_solve
     .bank_rd_data  (bank_rd_data),
     .wr_index_h    (wr_index_h),
     .wr_index_v    (wr_index_v),
+    .c_write       (c_write),
+    .c_write_index (c_write_index),
+    .c_write_re    (c_write_re),
+    .c_write_im    (c_write_im),
     .done          (corr_done),
     .overrun       (corr_overrun),
-    .idle          (corr_idle),
-    .c_re          (c_re),
-    .c_im          (c_im)
+    .idle          (corr_idle)
   );
 
   // ---------------------------------------------------------------------------
@@ -200,11 +204,15 @@ module xpic_solve
     .corr_done         (corr_done),
     .corr_overrun      (corr_overrun),
     .corr_idle         (corr_idle),
-    .c_re              (c_re),
-    .c_im              (c_im),
-    .chol_write        (chol_write),
-    .chol_write_addr   (chol_write_addr),
-    .chol_write_data   (chol_write_data),
+    .c_write           (c_write),
+    .c_write_index     (c_write_index),
+    .c_write_re        (c_write_re),
+    .c_write_im        (c_write_im),
+    .chol_en0          (chol_port0_en),
+    .chol_we0          (chol_port0_we),
+    .chol_addr0        (chol_port0_addr),
+    .chol_wdata0       (chol_wdata0),
+    .chol_rdata0       (chol_rdata0),
     .chol_read         (chol_en1),
     .chol_read_addr    (chol_addr1),
     .chol_read_data    (chol_rdata1),
@@ -229,13 +237,12 @@ module xpic_solve
   // Cholesky bank ports
   // ---------------------------------------------------------------------------
 
-  // Port 0 of both banks takes the same writes, so either port 1 can read any
-  // entry; port 0 is never read and its read data is left unused.
-  assign chol_en0    = {2{chol_write}};
-  assign chol_we0    = {2{chol_write}};
+  // Port 0 of both banks works at one address. The solve keeps the same words
+  // in both banks apart from the correlations, so either port 1 can read them.
+  assign chol_en0    = {2{chol_port0_en}};
+  assign chol_we0    = {2{chol_port0_we}};
   assign chol_wmask0 = {2{4'hf}};
-  assign chol_addr0  = {2{chol_write_addr}};
-  assign chol_wdata0 = {2{chol_write_data}};
+  assign chol_addr0  = {2{chol_port0_addr}};
 
   assign solve_busy = seq_busy | table_busy | ~corr_idle;
 

@@ -27,11 +27,15 @@ module xpic_solve_corr (
   input  logic [31:0]            wr_index_h,
   input  logic [31:0]            wr_index_v,
 
+  // correlations, one a cycle after each transmit and receive combination
+  output logic                   c_write,
+  output logic [3:0]             c_write_index,
+  output logic [19:0]            c_write_re,
+  output logic [19:0]            c_write_im,
+
   output logic                   done,
   output logic                   overrun,
-  output logic                   idle,
-  output logic [1:0][7:0][19:0]  c_re,
-  output logic [1:0][7:0][19:0]  c_im
+  output logic                   idle
 );
 
   // ---------------------------------------------------------------------------
@@ -133,15 +137,53 @@ module xpic_solve_corr (
   logic [3:0][19:0]       next_re;
   logic [3:0][19:0]       next_im;
 
+  logic             combo_end;
+  logic             writing_q;
+  logic [1:0]       write_tau_q;
+  logic             hold_p_q;
+  logic             hold_q_q;
+  logic             hold_last_q;
+  logic [3:0][19:0] hold_re_q;
+  logic [3:0][19:0] hold_im_q;
+
+  assign combo_end = response_q & (response_k_q == 6'd63);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      response_q <= 1'b0;
-      done       <= 1'b0;
+      response_q  <= 1'b0;
+      writing_q   <= 1'b0;
+      write_tau_q <= '0;
+      done        <= 1'b0;
     end else begin
       response_q <= bank_rd_valid;
-      done       <= response_q & (response_k_q == 6'd63) & (~paired | (response_combo_q == 2'd3));
+      done       <= writing_q & (write_tau_q == 2'd3) & hold_last_q;
+      if (combo_end) begin
+        writing_q   <= 1'b1;
+        write_tau_q <= '0;
+      end else if (writing_q) begin
+        write_tau_q <= write_tau_q + 2'd1;
+        if (write_tau_q == 2'd3) begin
+          writing_q <= 1'b0;
+        end
+      end
     end
   end
+
+  // the four sums of a combination, held while they are written out
+  always_ff @(posedge clk) begin
+    if (combo_end) begin
+      hold_re_q   <= next_re;
+      hold_im_q   <= next_im;
+      hold_p_q    <= response_p;
+      hold_q_q    <= response_q_pol;
+      hold_last_q <= ~paired | (response_combo_q == 2'd3);
+    end
+  end
+
+  assign c_write       = writing_q;
+  assign c_write_index = {hold_p_q, hold_q_q, write_tau_q};
+  assign c_write_re    = hold_re_q[write_tau_q];
+  assign c_write_im    = hold_im_q[write_tau_q];
 
   always_ff @(posedge clk) begin
     if (bank_rd_valid) begin
@@ -179,15 +221,9 @@ module xpic_solve_corr (
       end
       acc_re_q <= next_re;
       acc_im_q <= next_im;
-      if (response_k_q == 6'd63) begin
-        for (int tau = 0; tau < 4; tau++) begin
-          c_re[response_p][4 * response_q_pol + tau] <= next_re[tau];
-          c_im[response_p][4 * response_q_pol + tau] <= next_im[tau];
-        end
-      end
     end
   end
 
-  assign idle = ~issuing_q & ~bank_rd_req & (outstanding_q == 3'd0) & ~response_q;
+  assign idle = ~issuing_q & ~bank_rd_req & (outstanding_q == 3'd0) & ~response_q & ~writing_q;
 
 endmodule

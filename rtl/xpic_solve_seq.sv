@@ -37,13 +37,17 @@ module xpic_solve_seq
   input  logic                   corr_done,
   input  logic                   corr_overrun,
   input  logic                   corr_idle,
-  input  logic [1:0][7:0][19:0]  c_re,
-  input  logic [1:0][7:0][19:0]  c_im,
+  input  logic                   c_write,
+  input  logic [3:0]             c_write_index,
+  input  logic [19:0]            c_write_re,
+  input  logic [19:0]            c_write_im,
 
-  // Cholesky banks, port 0 writes and port 1 reads, same data in both banks
-  output logic                   chol_write,
-  output logic [8:0]             chol_write_addr,
-  output logic [31:0]            chol_write_data,
+  // Cholesky banks, port 0 at the same address in both banks
+  output logic                   chol_en0,
+  output logic                   chol_we0,
+  output logic [8:0]             chol_addr0,
+  output logic [1:0][31:0]       chol_wdata0,
+  input  logic [1:0][31:0]       chol_rdata0,
   output logic [1:0]             chol_read,
   output logic [1:0][8:0]        chol_read_addr,
   input  logic [1:0][31:0]       chol_read_data,
@@ -225,6 +229,7 @@ module xpic_solve_seq
   localparam logic [8:0] INV_BASE = 9'd224;
   localparam logic [8:0] Y_BASE   = 9'd256;
   localparam logic [8:0] TAP_BASE = 9'd320;
+  localparam logic [8:0] C_BASE   = 9'd368;
 
   // ---------------------------------------------------------------------------
   // Lane control values
@@ -247,6 +252,7 @@ module xpic_solve_seq
   localparam logic [2:0] READ_INV   = 3'd2;
   localparam logic [2:0] READ_Y     = 3'd3;
   localparam logic [2:0] READ_TAP   = 3'd4;
+  localparam logic [2:0] READ_C     = 3'd5;
 
   // ---------------------------------------------------------------------------
   // State
@@ -497,7 +503,7 @@ module xpic_solve_seq
   logic       ls_word;
   logic       ls_first;
   logic       ls_last;
-  logic [2:0] ls_index;
+  logic [2:0] ls_c_index;
   logic [1:0] ls_pol;
 
   assign ls_term  = ls_term_q[2];
@@ -505,8 +511,10 @@ module xpic_solve_seq
   assign ls_col   = aligned_q ? ls_term[2:0] : {1'b0, ls_term[1:0]};
   assign ls_word  = paired_q ? ls_term[4] : alone_pol_q;
   assign ls_first = (ls_col == 3'd0);
-  assign ls_index = aligned_q ? ls_col : {ls_word, ls_col[1:0]};
   assign ls_pol   = paired_q ? 2'b10 : {2{alone_pol_q}};
+
+  // correlation index of the term being read
+  assign ls_c_index = aligned_q ? count_q[2:0] : {paired_q ? count_q[4] : alone_pol_q, count_q[1:0]};
   assign ls_last  = aligned_q ? (ls_col == 3'd7) : (ls_col == 3'd3);
 
   // ---------------------------------------------------------------------------
@@ -656,8 +664,8 @@ module xpic_solve_seq
         lane_shift[lane] = 5'd17;
         lane_a_re[lane]  = ls_read_data[31:16];
         lane_a_im[lane]  = ls_read_data[15:0];
-        lane_b_re[lane]  = c_re[ls_pol[lane]][ls_index];
-        lane_b_im[lane]  = c_im[ls_pol[lane]][ls_index];
+        lane_b_re[lane]  = (lane == 0) ? chol_read_data[0][19:0] : chol_rdata0[0][19:0];
+        lane_b_im[lane]  = (lane == 0) ? chol_read_data[1][19:0] : chol_rdata0[1][19:0];
       end
     end
 
@@ -824,7 +832,9 @@ module xpic_solve_seq
 
   logic             write_en;
   logic [8:0]       write_addr;
-  logic [31:0]      write_data;
+  logic [1:0][31:0] write_data;
+  logic             read0_en;
+  logic [8:0]       read0_addr;
   logic [1:0]       read_en;
   logic [1:0][8:0]  read_addr;
   logic [1:0][2:0]  read_kind;
@@ -839,22 +849,41 @@ module xpic_solve_seq
     write_en    = 1'b0;
     write_addr  = '0;
     write_data  = '0;
+    read0_en    = 1'b0;
+    read0_addr  = '0;
     read_en     = '0;
     read_addr   = '0;
     read_kind   = '0;
     read_target = '0;
     read_mask   = '0;
 
+    // correlations, real parts in bank 0 and imaginary parts in bank 1
+    if (c_write) begin
+      write_en      = 1'b1;
+      write_addr    = C_BASE + 9'(c_write_index);
+      write_data[0] = 32'(signed'(c_write_re));
+      write_data[1] = 32'(signed'(c_write_im));
+    end
+
+    // correlations for the LS terms, receive polarization 0 or alone on port 1
+    if (ls_issue) begin
+      read_en    = 2'b11;
+      read_kind  = {READ_C, READ_C};
+      read_addr  = {2{C_BASE + {5'd0, paired_q ? 1'b0 : alone_pol_q, ls_c_index}}};
+      read0_en   = paired_q;
+      read0_addr = C_BASE + {5'd0, 1'b1, ls_c_index};
+    end
+
     // band pattern results, lane 1 one cycle after lane 0
     if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_BAND) begin
       write_en   = 1'b1;
       write_addr = PAT_BASE + {4'd0, band_row0(term_dest_q[3][3]), term_dest_q[3][2:0]};
-      write_data = {lane_result_re[0][15:0], lane_result_im[0][15:0]};
+      write_data = {2{lane_result_re[0][15:0], lane_result_im[0][15:0]}};
     end
     if (pattern_hold_q) begin
       write_en   = 1'b1;
       write_addr = pattern_addr_q;
-      write_data = pattern_data_q;
+      write_data = {2{pattern_data_q}};
     end
 
     if (state_q == ST_FACTOR) begin
@@ -864,17 +893,17 @@ module xpic_solve_seq
         if (cyc_q == 6'd0) begin
           write_en   = 1'b1;
           write_addr = INV_BASE + 9'(j_factor);
-          write_data = {inv_m, 12'd0, inv_e};
+          write_data = {2{inv_m, 12'd0, inv_e}};
         end
         for (int i = 0; i < 9; i++) begin
           if (cyc_q == 6'(F_WRITE + i)) begin
             write_en = 1'b1;
             if (i < 7) begin
               write_addr = L_BASE + {1'b0, j_factor, 3'd0} + 9'(i + 1);
-              write_data = {l_re_q[i + 1], l_im_q[i + 1]};
+              write_data = {2{l_re_q[i + 1], l_im_q[i + 1]}};
             end else begin
               write_addr = Y_BASE + 9'((i - 7) * 32) + 9'(j_factor);
-              write_data = {sres_re_q[i - 7][15:0], sres_im_q[i - 7][15:0]};
+              write_data = {2{sres_re_q[i - 7][15:0], sres_im_q[i - 7][15:0]}};
             end
           end
         end
@@ -928,7 +957,7 @@ module xpic_solve_seq
         if (cyc_q == 6'(LAT + b) && !pre && (b == 0 || rhs_two)) begin
           write_en   = 1'b1;
           write_addr = TAP_BASE + 9'(rhs_pol[b] ? 24 : 0) + tap_offset(j_back);
-          write_data = tap_word(sres_re_q[b], sres_im_q[b]);
+          write_data = {2{tap_word(sres_re_q[b], sres_im_q[b])}};
         end
       end
     end
@@ -980,18 +1009,20 @@ module xpic_solve_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chol_read  <= '0;
-      chol_write <= 1'b0;
+      chol_read <= '0;
+      chol_en0  <= 1'b0;
+      chol_we0  <= 1'b0;
     end else begin
-      chol_read  <= read_en;
-      chol_write <= write_en;
+      chol_read <= read_en;
+      chol_en0  <= write_en | read0_en;
+      chol_we0  <= write_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    chol_read_addr  <= read_addr;
-    chol_write_addr <= write_addr;
-    chol_write_data <= write_data;
+    chol_read_addr <= read_addr;
+    chol_addr0     <= write_en ? write_addr : read0_addr;
+    chol_wdata0    <= write_data;
   end
 
   // read return, three cycles after the request
