@@ -76,12 +76,17 @@ LEVEL_DBFS    = -12.0
 LEAKAGE_DB    = -10.0
 SNR_DB        = 20.0
 PROFILE       = np.array([0.15, 1.0, 0.6, 0.1])
-RATED         = (5, 12)      # 32 Msample/s per stream in the 76.8 MHz clk_smp
 
 
 def lanes():
     text = (ROOT / "rtl" / "xpic_pkg.sv").read_text()
     return int(re.search(r"localparam int LANES\s*=\s*(\d+)", text).group(1))
+
+
+def rated():
+    """The rated input, 4N Msample/s per stream, as samples per clk_smp cycle
+    (76.8 MHz), and one sample's period in ps."""
+    return (5 * lanes(), 96), 250_000 // lanes()
 
 
 def unique_words(first_seed):
@@ -483,7 +488,7 @@ def case_reset_alone():
     table = Table(1)
     case.note("bring-up")
     case.bring_up(table, pairs=(0, 1))
-    case.rate(*RATED)
+    case.rate(*rated()[0])
 
     # rst_apb_n alone in mid-traffic: no symbol may change
     case.note("apb reset")
@@ -561,7 +566,7 @@ def case_time_base():
     table = Table(1)
     case.note("bring-up")
     case.bring_up(table, pairs=(0, 1))
-    case.rate(*RATED)
+    case.rate(*rated()[0])
     send(case, paired_plan(case, table, first=1536, count=1))
 
     # a frame mark at the wrong distance loses the time base
@@ -588,7 +593,7 @@ def case_reset_min():
     table = Table(1)
     case.note("bring-up")
     case.bring_up(table, pairs=(0, 1))
-    case.rate(*RATED)
+    case.rate(*rated()[0])
 
     # rst_apb_n over each cycle of a register write
     case.note("apb sweep")
@@ -647,7 +652,7 @@ def case_reset_min():
         offset = 2 * int(case.rng.integers(0, 200))
         send(case, paired_plan(case, table, first=first - 1024, count=2, offset=offset))
         case.at(window)
-        case.reset(domains, spread=span * 31_250, model_at=window + span)
+        case.reset(domains, spread=span * rated()[1], model_at=window + span)
         if domains & CORE:
             case.wait_ps(400_000)
             core_bring_up(case, table)
@@ -674,7 +679,7 @@ def case_review_plans():
     table = Table(1)
     case.note("bring-up")
     case.bring_up(table)
-    case.rate(*RATED)
+    case.rate(*rated()[0])
     case.ready(1, 75)
     case.reserved = 0xA5C
     gap = 500
@@ -699,10 +704,12 @@ def case_review_plans():
     send(case, pair_events(case, table, plans))
     base += 1024 + 1024 + gap
 
-    # DR-7 idle V plan
+    # DR-7 idle V plan, descriptors in reverse start order
     case.note("idle V")
     plans = [(0, base, 512, 3), (0, base + 1024, 512, 3), (0, base + 2048, 512, 3)]
-    send(case, pair_events(case, table, plans))
+    events = pair_events(case, table, plans)
+    first = events[0][0] - 300
+    send(case, [(first + 10 * k, pol, word) for k, (_, pol, word) in enumerate(reversed(events))])
     base += 2048 + 1024 + gap
 
     # DR-4 alone bursts, unequal lengths and tags
@@ -749,7 +756,7 @@ def case_review_tables():
     other = Table(21)
     case.note("bring-up")
     case.bring_up(table, pairs=(0,))
-    case.rate(*RATED)
+    case.rate(*rated()[0])
     stall = 4250 // lanes()
     send(case, paired_plan(case, table, first=5000, count=1, uws=(0,)))
     send(case, paired_plan(case, table, first=9000, count=1, uws=(0,)))
@@ -866,7 +873,7 @@ def case_wake():
     case.load_table(table, (0,), bounded=True)
     case.swap()
     case.arm(0)
-    case.rate(*RATED)
+    case.rate(*rated()[0])
     send(case, paired_plan(case, table, first=1536, count=1, uws=(0,)))
     case.at(case.length + 2600)
     case.finish()
