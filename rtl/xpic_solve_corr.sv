@@ -72,8 +72,31 @@ module xpic_solve_corr (
   logic [31:0] issue_start;
   logic [31:0] age;
 
+  // Unique words captured
+  // A pair is decided before the later burst's unique word has arrived, so
+  // the requests wait until every sample they read is written. The compare is
+  // registered and one cycle late, which only delays the first request.
+  localparam logic [31:0] UW_SPAN = 32'd130;
+
+  logic [31:0] later_start;
+  logic [31:0] written_h_age;
+  logic [31:0] written_v_age;
+  logic        written_h;
+  logic        written_v;
+  logic        uw_written_q;
+
+  assign later_start   = ($signed(v_start - h_start) > 0) ? v_start : h_start;
+  assign written_h_age = wr_index_h - (paired ? later_start : h_start);
+  assign written_v_age = wr_index_v - (paired ? later_start : v_start);
+  assign written_h     = ~written_h_age[31] & (written_h_age >= UW_SPAN);
+  assign written_v     = ~written_v_age[31] & (written_v_age >= UW_SPAN);
+
+  always_ff @(posedge clk) begin
+    uw_written_q <= paired ? (written_h & written_v) : (alone_pol ? written_v : written_h);
+  end
+
   assign accepted    = bank_rd_req & bank_rd_ready;
-  assign advance     = issuing_q & (~bank_rd_req | bank_rd_ready);
+  assign advance     = issuing_q & uw_written_q & (~bank_rd_req | bank_rd_ready);
   assign last_combo  = ~paired | (issue_combo_q == 2'd3);
   assign issue_p     = paired ? issue_combo_q[0] : alone_pol;
   assign issue_q     = paired ? issue_combo_q[1] : alone_pol;
