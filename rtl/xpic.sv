@@ -69,6 +69,7 @@ module xpic
   logic               rst_core_sync_n;
   logic               rst_smp_sync_n;
   logic               rst_apb_sync_n;
+  logic               sts_smp_in_reset;
 
   xpic_clocks u_clocks (
     .clk_core        (clk_core),
@@ -87,7 +88,8 @@ module xpic
     .clk_output      (clk_output),
     .rst_core_sync_n (rst_core_sync_n),
     .rst_smp_sync_n  (rst_smp_sync_n),
-    .rst_apb_sync_n  (rst_apb_sync_n)
+    .rst_apb_sync_n  (rst_apb_sync_n),
+    .smp_in_reset    (sts_smp_in_reset)
   );
 
   // ---------------------------------------------------------------------------
@@ -99,7 +101,6 @@ module xpic
   logic [23:0] cfg_frame_len;
   logic [15:0] cfg_noise;
   logic        clear_req;
-  logic        sts_smp_in_reset;
 
   // time base
   logic              time_valid;
@@ -249,7 +250,7 @@ module xpic
     .frame_base        (frame_base),
     .capture_busy      (capture_busy),
     .cnt_fifo_overflow (cnt_fifo_overflow),
-    .sts_smp_in_reset  (sts_smp_in_reset)
+    .sts_smp_in_reset  ()
   );
 
   // ---------------------------------------------------------------------------

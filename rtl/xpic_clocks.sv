@@ -21,7 +21,8 @@ module xpic_clocks
   output logic               clk_output,
   output logic               rst_core_sync_n,
   output logic               rst_smp_sync_n,
-  output logic               rst_apb_sync_n
+  output logic               rst_apb_sync_n,
+  output logic               smp_in_reset
 );
 
   logic [REGIONS-1:0] region_clk;
@@ -57,6 +58,19 @@ module xpic_clocks
 
   // Each enable register drives its gate with nothing between, because the
   // gate sits high in the tree and sees an early clock.
+  // Sample reset status on the always-on clock, so that STATUS shows it
+  // while the capture region is closed.
+  logic smp_running;
+
+  xpic_sync u_smp_running (
+    .clk      (clk_core),
+    .rst_n    (rst_core_sync_n),
+    .async_in (rst_smp_sync_n),
+    .sync_out (smp_running)
+  );
+
+  assign smp_in_reset = ~smp_running;
+
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       region_on <= '0;
