@@ -14,3 +14,11 @@ SYNTH_COMMAND = gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(CELL_LIB) $(M
 # ------------------------------------------------------------------------------
 
 LAYOUT_COMMAND = laypnr -no_init -no_splash -threads 4 -exit
+
+# ------------------------------------------------------------------------------
+# Simulation and equivalence
+# ------------------------------------------------------------------------------
+
+SIMULATE       = poppy sim
+VERILATE       = poppy verilate
+EQUIVALENCE    = eqcheck --config
