@@ -65,6 +65,17 @@ set_output_delay {*}$outside -max 7.0 [get_ports apb_* -filter "direction == out
 set_output_delay {*}$outside -min 0.0 [get_ports apb_* -filter "direction == output"]
 
 # ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The reset ports are asserted asynchronously and reach only the reset
+# synchronizers in this mode. Their paths are bounded, not timed to a clock;
+# the release is timed by the synchronizers' own clocks.
+set resets [get_ports {rst_core_n rst_smp_n rst_apb_n}]
+set_max_delay 9.4 -from $resets
+set_false_path -hold -from $resets
+
+# ------------------------------------------------------------------------------
 # Crossings between the functional clocks
 # ------------------------------------------------------------------------------
 

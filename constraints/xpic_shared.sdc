@@ -29,14 +29,3 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 # The memory's address and mask pins state 0.04 ns, which no cell meets. They
 # are held to this figure instead, the memory's own limit for its other inputs.
 set_max_transition 0.5 [current_design]
-
-# ------------------------------------------------------------------------------
-# Resets
-# ------------------------------------------------------------------------------
-
-# The reset ports are asserted asynchronously. Their paths to the synchronizers
-# (and through the scan bypass to every register) are bounded, not timed to a
-# clock, and their release is timed by the synchronizers' own clocks.
-set resets [get_ports {rst_core_n rst_smp_n rst_apb_n}]
-set_max_delay 9.4 -from $resets
-set_false_path -hold -from $resets

@@ -23,23 +23,26 @@ MAX_SIDE           = 2645.0
 TRIAL_SIDE         = 2600.0
 CORE_MARGIN        = 10.0
 HALO               = 10.0
-EDGE_GAP           = 50.0
-ROW_CHANNEL        = 80.0
-COLUMN_CHANNEL     = 60.0
+EDGE_GAP           = 40.0
+ROW_CHANNEL        = 60.0
+COLUMN_CHANNEL     = 100.0
 STRIP_ROWS         = 6
 WEST_SHARE         = 0.55
 TOP_EDGE_GRID      = 6.9
 TOP_EDGE_OFFSET    = 0.8
 MANUFACTURING_GRID = 0.005
 
-# Memories of each band by instance name: capture banks in the two western
-# columns, the solve's tables in the eastern one
-GROUPS = {
-    "south":      "bank_h",
-    "north":      "bank_v",
-    "south_east": "ls",
-    "north_east": "chol",
+# Memories of the two western columns by instance name: the H capture banks
+# in the south band, the V banks in the north band
+WEST_GROUPS = {
+    "south": "bank_h",
+    "north": "bank_v",
 }
+
+# The eastern column holds the solve's tables. Those with both ports in use
+# take the inner rows, next to the middle band, so that only one port of each
+# faces a channel; the others take the outer rows.
+EAST_PREFIXES = ("ls", "chol")
 
 # Face that each R0 face turns to under each orientation
 TURN = {
@@ -114,6 +117,10 @@ def port_faces(pins):
     return {port: max(counts, key=counts.get) for port, counts in faces.items()}
 
 
+def ports_in_use(pins):
+    return len({pin["port"] for pin in pins if pin["used"]})
+
+
 def busier_port(pins):
     """Port with more pins in use; a tie goes to the port that reads data out."""
     used = {}
@@ -181,13 +188,17 @@ def arrange(facts, side):
         sys.exit(f"floorplan: outline {side} leaves no middle band")
 
     groups = {group: sorted(m["name"] for m in facts["macros"] if m["name"].startswith(prefix))
-              for group, prefix in GROUPS.items()}
+              for group, prefix in WEST_GROUPS.items()}
     slots = {
         "south": [(0, "south_outer"), (0, "south_inner"), (1, "south_outer"), (1, "south_inner")],
         "north": [(0, "north_outer"), (0, "north_inner"), (1, "north_outer"), (1, "north_inner")],
-        "south_east": [(2, "south_outer"), (2, "south_inner")],
-        "north_east": [(2, "north_outer"), (2, "north_inner")],
     }
+    east = sorted((m for m in facts["macros"] if m["name"].startswith(EAST_PREFIXES)),
+                  key=lambda m: (-ports_in_use(m["pins"]), m["name"]))
+    east_rows = ["north_inner", "south_inner", "south_outer", "north_outer"]
+    for macro, row_name in zip(east, east_rows):
+        groups[f"east_{row_name}"] = [macro["name"]]
+        slots[f"east_{row_name}"] = [(2, row_name)]
     placed = sum(len(names) for names in groups.values())
     if placed != len(facts["macros"]):
         sys.exit(f"floorplan: {len(facts['macros']) - placed} memories belong to no band")
@@ -196,7 +207,7 @@ def arrange(facts, side):
     for group, names in groups.items():
         if len(names) != len(slots[group]):
             sys.exit(f"floorplan: group {group} has {len(names)} memories for {len(slots[group])} places")
-        toward = "N" if group.startswith("south") else "S"
+        toward = "N" if "south" in group else "S"
         for name, (column, row_name) in zip(names, slots[group]):
             macro = by_name[name]
             orientation = orient(macro, toward)
@@ -205,7 +216,7 @@ def arrange(facts, side):
                 "x": columns[column],
                 "y": rows[row_name],
                 "orientation": orientation,
-                "band": "south" if group.startswith("south") else "north",
+                "band": "south" if "south" in group else "north",
                 "row": row_name,
                 "dout_faces": sorted(dout_faces(macro, orientation)),
             })

@@ -9,7 +9,8 @@
 SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
 OUTLINE    ?= auto
-RTL_FILES  ?= rtl/xpic_pkg.sv $(filter-out rtl/xpic_pkg.sv,$(wildcard rtl/*.sv))
+DENSITY    ?= 0.70
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT            = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB       = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -25,10 +26,10 @@ SDC_FILES  = $(SDC_FUNC) $(SDC_SHIFT) constraints/xpic_shared.sdc
 
 SYNTH_NETLIST = $(SYNTH_DIR)/xpic.v
 
-export TIMING_MODE FLOW_DIR CELL_LIB MEMORY_LIB MEMORY_LEF SYNTH_NETLIST OUTLINE SDC_FUNC SDC_SHIFT
+export DENSITY TIMING_MODE FLOW_DIR CELL_LIB MEMORY_LIB MEMORY_LEF SYNTH_NETLIST OUTLINE SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan global_place stitch place route_global timing picture \
+.PHONY: synth floorplan macro_pins scan global_place stitch place route_global timing picture \
         check_floorplan check_floorplan_fails flow_clean
 
 # ------------------------------------------------------------------------------
@@ -39,8 +40,8 @@ export TIMING_MODE FLOW_DIR CELL_LIB MEMORY_LIB MEMORY_LEF SYNTH_NETLIST OUTLINE
 # their hashes and the settings, and is rewritten only when they differ.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 define run_stage
@@ -99,7 +100,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
 	$(call run_stage,scan)
 
 $(FLOW_DIR)/global_place.stamp: FORCE $(FLOW_DIR)/scan.odb
-	$(call content_stamp,$(FLOW_DIR)/scan.def flow/setup.tcl flow/global_place.tcl $(SDC_FILES))
+	$(call content_stamp,$(FLOW_DIR)/scan.def flow/setup.tcl flow/global_place.tcl $(SDC_FILES),DENSITY=$(DENSITY))
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.stamp
 	$(call run_stage,global_place)
@@ -113,35 +114,44 @@ $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/stitch.odb
 	$(call content_stamp,$(FLOW_DIR)/stitch.def flow/setup.tcl flow/place.tcl $(SDC_FILES))
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,place)
 
-$(FLOW_DIR)/route_global.stamp: FORCE $(FLOW_DIR)/place.odb
-	$(call content_stamp,$(FLOW_DIR)/place.def flow/setup.tcl flow/route_global.tcl)
+$(FLOW_DIR)/route_global.stamp: FORCE $(FLOW_DIR)/placed.odb
+	$(call content_stamp,$(FLOW_DIR)/placed.def flow/setup.tcl flow/route_global.tcl)
 
 $(FLOW_DIR)/route_global.odb: $(FLOW_DIR)/route_global.stamp
 	$(call run_stage,route_global)
 
-$(FLOW_DIR)/timing.stamp: FORCE $(FLOW_DIR)/place.odb
-	$(call content_stamp,$(FLOW_DIR)/place.def flow/setup.tcl flow/timing.tcl $(SDC_FILES))
+$(FLOW_DIR)/timing.stamp: FORCE $(FLOW_DIR)/placed.odb
+	$(call content_stamp,$(FLOW_DIR)/placed.def flow/setup.tcl flow/timing.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/reports/timing_%.txt: TIMING_MODE = $*
 $(FLOW_DIR)/reports/timing_%.txt: $(FLOW_DIR)/timing.stamp
 	$(call run_stage,timing_$*,timing)
 
-floorplan:    $(FLOW_DIR)/floorplan.odb
+floorplan:    $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/macro_pins.toml
+macro_pins:   $(FLOW_DIR)/macro_pins.toml
 scan:         $(FLOW_DIR)/scan.odb
 global_place: $(FLOW_DIR)/global_place.odb
 stitch:       $(FLOW_DIR)/stitch.odb
-place:        $(FLOW_DIR)/place.odb
+place:        $(FLOW_DIR)/placed.odb
 route_global: $(FLOW_DIR)/route_global.odb
 timing:       $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_shift.txt
+
+# ------------------------------------------------------------------------------
+# Lists for the sign-off configuration
+# ------------------------------------------------------------------------------
+
+# The grid's feed points (power_sources.toml) come from the floorplan stage.
+$(FLOW_DIR)/macro_pins.toml: $(FLOW_DIR)/floorplan.odb flow/macro_pins.py
+	python3 flow/macro_pins.py $(FLOW_DIR)/floorplan_facts.json $(KIT_MEMORY_LIB) --out $@
 
 # ------------------------------------------------------------------------------
 # Picture of the placed design
 # ------------------------------------------------------------------------------
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 
@@ -153,8 +163,8 @@ picture: $(FLOW_DIR)/placed.png
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(MEMORY_LEF) --lef $(CELL_LEF)
 
-check_floorplan: $(FLOW_DIR)/place.odb
-	$(CHECK_FLOORPLAN) --start $(FLOW_DIR)/scan.def $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/reports/check_floorplan.rpt
+check_floorplan: $(FLOW_DIR)/placed.odb
+	$(CHECK_FLOORPLAN) --start $(FLOW_DIR)/scan.def $(FLOW_DIR)/placed.def | tee $(FLOW_DIR)/reports/check_floorplan.rpt
 
 # The generated bad floorplan must fail the check, for the faults put into it.
 FLOORPLAN_CASE = tests/cases/floorplan_bad

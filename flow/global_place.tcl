@@ -107,6 +107,6 @@ puts "read data registers fixed beside their memories: $fixed"
 # ------------------------------------------------------------------------------
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(DENSITY)
 
 write_stage global_place

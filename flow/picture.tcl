@@ -7,7 +7,7 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $::env(MEMORY_LEF)
-read_def $flow_dir/place.def
+read_def $flow_dir/placed.def
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false

@@ -37,10 +37,19 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_last_gasp
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 
-write_stage place
+write_stage placed

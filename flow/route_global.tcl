@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_stage place
+read_stage placed
 read_timing
 
 set_routing_layers -signal met1-met4 -clock met1-met4

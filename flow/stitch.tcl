@@ -56,12 +56,12 @@ set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
   set members [lrange $cells $start [expr {$start + $length - 1}]]
-  if {[first_stage [lindex $members end 4]]} {
-    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  set last [llength $members]
+  while {[incr last -1] >= 0 && [first_stage [lindex $members $last 4]]} {}
+  if {$last < 0} {
+    error "chain $chain holds only synchronizer first stages"
   }
-  if {[first_stage [lindex $members end 4]]} {
-    error "chain $chain ends on a synchronizer's first stage"
-  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   lappend chains $members
   incr start $length
 }

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/setup.tcl
-read_stage place
+read_stage placed
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set reports $flow_dir/reports
