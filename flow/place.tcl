@@ -42,8 +42,10 @@ optimize_mirroring
 # Setup repair
 # ------------------------------------------------------------------------------
 
+# Setup repair sizes cells only. Its buffering moves ended 13 ns worse when
+# timed in full, and the repair then took every change back.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -skip_last_gasp
+repair_timing -setup -skip_pin_swap -sequence size
 detailed_placement
 optimize_mirroring
 check_placement -verbose
