@@ -80,7 +80,6 @@ class Block:
     def core_reset(self):
         self.enable       = False
         self.frame_len    = 0
-        self.frame_len_taken = 0
         self.noise        = 0
         self.active       = 0
         self.table_valid  = [False, False]
@@ -151,10 +150,6 @@ class Block:
                     self.epoch = None
                     self.flush()
                     lost = self.time.lost
-            # FRAME_LEN is taken at the H mark, for the frame that it starts
-            if frame:
-                self.time.frame_len = self.frame_len
-                self.frame_len_taken = self.frame_len
             if self.time.time_valid and self.epoch is None:
                 self.epoch = self.position - 1
                 if self.planned_epoch is not None and self.planned_epoch != self.epoch:
@@ -171,7 +166,7 @@ class Block:
     # -------------------------------------------------------------------------
 
     def descriptor(self, pol, word):
-        self.aligner.frame_len = self.frame_len_taken
+        self.aligner.frame_len = self.frame_len
         self.aligner.set_time(self.time.time_valid, self.time.frame_count, self.time.frame_base)
         outcome = self.aligner.push(pol, word, self.time.wr_index[H])
         self.collect()
@@ -223,6 +218,7 @@ class Block:
                 self.time_lost = False
         elif address == FRAME_LEN:
             self.frame_len = value & 0xFFFFFF
+            self.time.frame_len = self.frame_len
         elif address == NOISE:
             self.noise = value & 0xFFFF
         elif address >= LS_WINDOW:

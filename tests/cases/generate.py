@@ -569,19 +569,20 @@ def case_time_base():
     case.rate(*rated()[0])
     send(case, paired_plan(case, table, first=1536, count=1))
 
-    # a frame mark at the wrong distance loses the time base
+    # a frame mark at the wrong distance loses the time base, and the next
+    # mark starts it again
     case.note("frame check")
     mark = case.next_mark(case.position + 3000)
     case.at(mark - 400)
+    case.read(top.STATUS, 0x001, mask=0x201)
     case.write(top.FRAME_LEN, case.frame_len + 64)
     case.at(mark + 400)
-    case.write(top.FRAME_LEN, case.frame_len)
-    case.read(top.STATUS, 0x001, mask=0x201)
-    case.at(mark + case.frame_len + 100)
     case.read(top.STATUS, 0x200, mask=0x201)
-    epoch = case.arm(mark + 2 * case.frame_len)
+    case.write(top.FRAME_LEN, case.frame_len)
+    case.write(top.STATUS, 0x200)
+    epoch = case.arm(mark + 1)
     case.at(epoch + 100)
-    case.poll(top.STATUS, 0x1, 0x1)
+    case.read(top.STATUS, 0x001, mask=0x201)
     send(case, paired_plan(case, table, first=1536, count=1))
     case.at(case.length + 2600)
     case.finish()
