@@ -49,6 +49,7 @@ define run_stage
 	@/usr/bin/time -f "stage $(1): %e s, %M kB" -o $(FLOW_DIR)/$(1).time \
 	  $(LAYOUT_COMMAND) flow/$(or $(2),$(1)).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) $(FLOW_DIR)/$(1).log
 	@cat $(FLOW_DIR)/$(1).time
 endef
 

@@ -9,8 +9,9 @@ read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $::env(MEMORY_LEF)
 read_def $flow_dir/placed.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 800 $flow_dir/placed.png
+# Memories and the placement density, without wires or layers
+save_image -width 800 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option [list "Heat Maps/Placement Density" true] \
+  $flow_dir/placed.png

@@ -50,6 +50,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Every cell's supply pins must be on the grid's nets.
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
