@@ -22,3 +22,9 @@ LAYOUT_COMMAND = laypnr -no_init -no_splash -threads 4 -exit
 SIMULATE       = poppy sim
 VERILATE       = poppy verilate
 EQUIVALENCE    = eqcheck --config
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+
+CHECK_LAYOUT_LOG = tools/check_log.sh
