@@ -9,7 +9,7 @@
 SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
 OUTLINE    ?= auto
-DENSITY    ?= 0.70
+DENSITY    ?= 0.78
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT            = $(PDK_ROOT)/sky130A/libs.ref

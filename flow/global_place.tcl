@@ -6,6 +6,7 @@ source flow/setup.tcl
 read_stage scan
 read_timing
 
+set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -14,7 +15,8 @@ set block [ord::get_db_block]
 
 # Each memory output goes straight into one register, which is fixed in the
 # rows next to its pin so that the wire stays short, packed in pin order and
-# clear of the taps. The placement stage frees them again for legalization.
+# clear of the taps. Each gets the width of its cell's largest size, so that
+# repair can resize it in place.
 set fixed_cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [[$inst getMaster] isBlock]} continue
@@ -31,6 +33,19 @@ proc row_keepouts {row} {
     lappend used [list $x0 $x1]
   }
   lsort -integer -index 0 $used
+}
+
+proc largest_width {master} {
+  regsub {_[0-9]+$} [$master getName] {} family
+  set width [$master getWidth]
+  foreach library [$::db getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${family}_\[0-9\]+\$" [$other getName]]} {
+        set width [expr {max($width, [$other getWidth])}]
+      }
+    }
+  }
+  return $width
 }
 
 proc rows_beside {box face count} {
@@ -68,7 +83,7 @@ foreach macro [$block getInsts] {
     set keepouts [lmap row $rows { row_keepouts $row }]
     foreach entry [lsort -integer -index 0 $list] {
       lassign $entry pin_x inst
-      set width [[$inst getMaster] getWidth]
+      set width [largest_width [$inst getMaster]]
       set best ""
       for {set index 0} {$index < [llength $rows]} {incr index} {
         set row     [lindex $rows $index]

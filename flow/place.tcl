@@ -8,13 +8,26 @@ read_timing
 
 set block [ord::get_db_block]
 
-# The read data registers held their places through global placement and are
-# freed now, so that legalization can move them after repair resizes cells.
+# The read data registers were locked beside their memory pins, each with room
+# for its cell's largest size. They are freed for repair, since locked ones
+# kept their size and the repair then took all its changes back, and they go
+# back to their places before legalization.
+set read_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
   if {[$inst getPlacementStatus] eq "LOCKED"} {
+    lappend read_registers [list $inst {*}[$inst getLocation] [$inst getOrient]]
     $inst setPlacementStatus PLACED
+  }
+}
+
+proc place_read_registers {status} {
+  foreach entry $::read_registers {
+    lassign $entry inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
   }
 }
 
@@ -35,6 +48,7 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # ------------------------------------------------------------------------------
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
 
@@ -44,8 +58,10 @@ optimize_mirroring
 
 # Setup repair sizes cells only. Its buffering moves ended 13 ns worse when
 # timed in full, and the repair then took every change back.
+place_read_registers PLACED
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -sequence size
+place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
 check_placement -verbose
