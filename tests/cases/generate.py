@@ -124,7 +124,6 @@ class Case:
         self.epoch      = None
         self.position   = 0
         self.length     = 0
-        self.noise_db   = None
         self.ident      = 1
         self.reserved   = 0
         level           = 2048 * 10 ** (LEVEL_DBFS / 20)
@@ -137,9 +136,7 @@ class Case:
     # -------------------------------------------------------------------------
 
     def command(self, op, flags=0, addr=0, a=0, b=0, c=0, action=None):
-        word = (op << 120 | flags << 112 | (addr & 0xFFFF) << 96
-                | (a & MASK32) << 64 | (b & MASK32) << 32 | (c & MASK32))
-        self.items.append((word, action))
+        self.items.append((command_word(op, flags, addr, a, b, c), action))
 
     def deferred(self, build):
         """Commands built at replay from the model's state."""
@@ -187,7 +184,7 @@ class Case:
     def poll(self, address, value, mask, limit=2000):
         self.command(OP_APB_POLL, addr=address, a=value, b=limit, c=mask)
 
-    def reset(self, domains, length=None, delay=0, spread=0, flags=0, model=True, model_at=None):
+    def reset(self, domains, length=None, delay=0, spread=0, flags=0, model_at=None):
         if model_at is not None:
             self.model(lambda m, p=model_at: m.run_to(p))
             self.position = max(self.position, model_at)
@@ -195,9 +192,9 @@ class Case:
         for domain in chosen:
             span = MIN_LENGTH[domain] if length is None else length
             action = None
-            if model and domain == CORE:
+            if domain == CORE:
                 action = lambda m: m.core_reset()
-            elif model and domain == SMP:
+            elif domain == SMP:
                 action = lambda m: m.smp_reset()
             last = domain == chosen[-1]
             self.command(OP_RESET, flags=domain | (flags if last else flags & ~BLOCKING),
@@ -212,16 +209,16 @@ class Case:
     def wait_ps(self, ps):
         self.command(OP_WAIT_PS, a=ps)
 
-    def ready(self, mode, value=0, blocking=False):
-        self.command(OP_READY, flags=mode | (4 if blocking else 0), a=value)
+    def ready(self, mode, value=0):
+        self.command(OP_READY, flags=mode, a=value)
 
     def descriptor(self, pol, word, bounded=False, blocking=False):
         flags = pol | (2 if bounded else 0) | (4 if blocking else 0)
         self.command(OP_DESC, flags=flags, b=word >> 32, c=word,
                      action=lambda m: m.descriptor(pol, word))
 
-    def wait_all_out(self, limit=0):
-        self.deferred(lambda m, replay: [command_word(OP_WAIT_OUT, a=replay.beat_count(), b=limit)])
+    def wait_all_out(self):
+        self.deferred(lambda m, replay: [command_word(OP_WAIT_OUT, a=replay.beat_count())])
 
     def check_counters(self):
         def build(m, replay):
