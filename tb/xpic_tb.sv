@@ -351,6 +351,8 @@ module xpic_tb;
   // Symbol sink, scoreboard and port rules
   // ---------------------------------------------------------------------------
 
+  // sym_ready modes: 0 high, 1 random, 2 low for ready_hold cycles, 4 low
+  // and counting ready_hold from the next presented beat
   int    ready_mode;
   int    ready_percent = 100;
   int    ready_hold;
@@ -707,15 +709,11 @@ module xpic_tb;
             ready_mode    = 1;
             ready_percent = command.a;
           end
-          2: begin
+          default: begin
             ready_saved = ready_mode;
             ready_hold  = command.a;
             ready_mode  = command.flags[3] ? 4 : 2;
-            if (command.flags[2]) begin
-              wait (ready_mode != 2 && ready_mode != 4);
-            end
           end
-          default: ready_mode = 3;
         endcase
       end
       OP_WAIT_OUT: begin
