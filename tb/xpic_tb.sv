@@ -765,8 +765,10 @@ module xpic_tb;
       OP_FIGURE: begin
         if (command.flags[0]) begin
           print_pair_cycles();
+          $display("FIGURE traffic_end_ns %0.1f", $realtime);
         end else begin
           figure_first_pair = board.pair_end_cycle.size();
+          $display("FIGURE traffic_start_ns %0.1f", $realtime);
         end
       end
       OP_EXPECT_CUT: begin
