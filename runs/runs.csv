@@ -1,0 +1,17 @@
+run,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,utilization %
+r02_first_placement,ba2b280+,placement,-2.685,-419.09,0.382,not run,not run,1551822,55.3
+r03_density_075,ba2b280+,global route,-0.950,-73.43,0.465,23543,not run,1551822,55.3
+r04_routability,ba2b280+,global route,-4.742,-106.54,0.359,14008,not run,1568379,55.4
+r05_no_early_buffers,ba2b280+,global route,-1.850,-138.48,0.337,20660,not run,1250315,55.6
+r06_channels_repair,ba2b280+,global route,0.169,0.00,0.288,20599,not run,1400144,54.7
+r07_east_column,ba2b280+,global route,-1.972,-240.24,0.315,12903,not run,1266009,54.7
+r08_density_062,ba2b280+,global route,-1.224,-49.20,0.353,25386,not run,1382371,54.7
+r09_density_078,86cb4d7,global route,-1.423,-115.64,0.298,2370,not run,1245361,55.1
+r10_density_070,86cb4d7,global route,-1.801,-265.83,0.330,20802,not run,1267366,55.1
+r11_sizing_repair,d1a55c4,global route,0.173,0.00,0.350,9524,not run,1344294,55.1
+r12_density_085,d1a55c4,global route,0.151,0.00,0.387,22969,not run,1330402,55.1
+r13_outline_2645_078,d1a55c4,global route,0.230,0.00,0.306,1464,not run,1371101,43.4
+r14_outline_2645_070,d1a55c4,global route,0.215,0.00,0.391,653,not run,1385966,43.4
+r15_outline_2600_070,d1a55c4,global route,0.168,0.00,0.244,7802,not run,1369626,47.4
+r16_read_registers,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
+r17_repeat,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
