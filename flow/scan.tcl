@@ -77,6 +77,7 @@ set logic 0
 set flops 0
 set flops_by_clock [dict create]
 set gated_by_clock [dict create]
+set local_by_clock [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
@@ -86,9 +87,10 @@ foreach inst [$block getInsts] {
   incr logic
   if {![regexp {__s?e?df} $name]} continue
   incr flops
-  lassign [clock_source [clock_pin $inst]] port gated
+  lassign [clock_source [clock_pin $inst]] port gates
   dict incr flops_by_clock $port
-  dict incr gated_by_clock $port $gated
+  dict incr gated_by_clock $port [expr {[llength $gates] > 0}]
+  dict incr local_by_clock $port [expr {[lsearch -glob $gates clockgate*] >= 0}]
 }
 
 set report [open $flow_dir/reports/netlist.rpt w]
@@ -97,10 +99,13 @@ puts $report "logic cells               $logic"
 puts $report "flip-flops                $flops"
 puts $report "flip-flops swapped        $swapped"
 puts $report "clock gates retied        $retied"
+# Gates that synthesis inferred are named clockgate*; the regional gates are
+# instantiated in the RTL.
 dict for {port count} $flops_by_clock {
   set gated [dict get $gated_by_clock $port]
-  puts $report [format "%-25s %d flip-flops, %d behind a clock gate (%.1f%%)" \
-    "clock $port" $count $gated [expr {100.0 * $gated / $count}]]
+  set local [dict get $local_by_clock $port]
+  puts $report [format "%-25s %d flip-flops, %d behind a clock gate (%.1f%%), %d behind an inferred gate (%.1f%%)" \
+    "clock $port" $count $gated [expr {100.0 * $gated / $count}] $local [expr {100.0 * $local / $count}]]
 }
 close $report
 puts [exec cat $flow_dir/reports/netlist.rpt]

@@ -39,11 +39,11 @@ proc read_timing {} {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 }
 
-# Clock port of a clock pin and whether a clock gate lies on the way, traced
-# back through gates, buffers and inverters.
+# Clock port of a clock pin and the clock gates on the way, traced back
+# through gates, buffers and inverters.
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  set gated 0
+  set gated {}
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
@@ -57,7 +57,7 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match *dlclkp* $master]} {
-      set gated 1
+      lappend gated [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $master]} {
       foreach pin [$inst getITerms] {
