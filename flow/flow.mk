@@ -12,6 +12,9 @@ OUTLINE    ?= auto
 DENSITY    ?= 0.78
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+PDK_ROOT   ?= /opt/pdk
+FLOW_HOME  ?= /opt/orfs/flow
+
 KIT            = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB       = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF       = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -26,11 +29,15 @@ SDC_FILES  = $(SDC_FUNC) $(SDC_SHIFT) constraints/xpic_shared.sdc
 
 SYNTH_NETLIST = $(SYNTH_DIR)/xpic.v
 
-export DENSITY TIMING_MODE FLOW_DIR CELL_LIB MEMORY_LIB MEMORY_LEF SYNTH_NETLIST OUTLINE SDC_FUNC SDC_SHIFT
+export PDK_ROOT FLOW_HOME DENSITY TIMING_MODE FLOW_DIR CELL_LIB MEMORY_LIB MEMORY_LEF SYNTH_NETLIST OUTLINE SDC_FUNC SDC_SHIFT
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan macro_pins scan global_place stitch place route_global timing picture \
+.PHONY: flow_to_placement synth floorplan macro_pins scan global_place stitch place route_global timing picture \
         check_floorplan check_floorplan_fails flow_clean
+
+# Synthesis to placed timing, global routing, the floorplan check and the lists
+# for the sign-off configuration
+flow_to_placement: timing route_global check_floorplan picture macro_pins
 
 # ------------------------------------------------------------------------------
 # Content stamps
