@@ -36,5 +36,6 @@ before each legalization. Run 16 (commit 57c0f61, outline 2,530 um, density
    ======================================  ==============  ==============
 
 The overflow differs from run 11 by the spread that small netlist changes
-cause, noted in the record of runs 6 to 12. Run 17 repeated run 16 from the
-same commit in the flow's own build folder and gave the same figures.
+cause, noted in the record of runs 6 to 12. Run 17 repeated run 16 at commit
+d62f0ff, which changes only a report, in the flow's own build folder and gave
+the same figures.

@@ -14,4 +14,4 @@ r13_outline_2645_078,d1a55c4,global route,0.230,0.00,0.306,1464,not run,1371101,
 r14_outline_2645_070,d1a55c4,global route,0.215,0.00,0.391,653,not run,1385966,43.4
 r15_outline_2600_070,d1a55c4,global route,0.168,0.00,0.244,7802,not run,1369626,47.4
 r16_read_registers,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
-r17_repeat,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
+r17_repeat,d62f0ff,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
