@@ -56,11 +56,12 @@ optimize_mirroring
 # Setup repair
 # ------------------------------------------------------------------------------
 
-# Setup repair sizes cells only. Its buffering moves ended 13 ns worse when
-# timed in full, and the repair then took every change back.
+# Setup repair sizes cells up only. Its buffering, and its finishing steps that
+# size cells down on the filter's long V reader wires, ended 4 to 13 ns worse
+# when timed in full, and the repair then took every change back.
 place_read_registers PLACED
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -sequence size
+repair_timing -setup -skip_pin_swap -sequence size -skip_size_down
 place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
