@@ -39,3 +39,8 @@ The overflow differs from run 11 by the spread that small netlist changes
 cause, noted in the record of runs 6 to 12. Run 17 repeated run 16 at commit
 d62f0ff, which changes only a report, in the flow's own build folder and gave
 the same figures.
+
+Run 18 (commit aeb3e0f) keeps the setup repair from sizing cells down, after
+a trial at a lower routability target had the repair taken back again on the
+same V reader paths. It gave clk_core WNS +0.166 ns with no miss on any clock,
+4,320 of overflow, and a passing floorplan check.

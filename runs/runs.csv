@@ -15,3 +15,4 @@ r14_outline_2645_070,d1a55c4,global route,0.215,0.00,0.391,653,not run,1385966,4
 r15_outline_2600_070,d1a55c4,global route,0.168,0.00,0.244,7802,not run,1369626,47.4
 r16_read_registers,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
 r17_repeat,d62f0ff,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
+r18_no_size_down,aeb3e0f,global route,0.166,0.00,0.303,4320,not run,1334658,55.1
