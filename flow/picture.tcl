@@ -10,7 +10,7 @@ read_lef $::env(MEMORY_LEF)
 read_def $flow_dir/placed.def
 
 # Memories and the placement density, without wires or layers
-save_image -width 800 \
+save_image -width 600 \
   -display_option {Layers/* false} \
   -display_option {Nets/* false} \
   -display_option [list "Heat Maps/Placement Density" true] \

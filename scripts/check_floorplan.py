@@ -9,8 +9,6 @@ section that is absent or a line that cannot be read fails the check.
 """
 
 import argparse
-import json
-import math
 import re
 import sys
 from pathlib import Path
@@ -323,7 +321,7 @@ def core_box(design):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def constant_nets(design, lef):
+def constant_nets(design):
     """Nets driven by tie cells, directly or through buffers and inverters."""
     components = design["components"]
     pins_of = {}
@@ -359,7 +357,7 @@ def used_pins(design, instance, constant):
 def check_orientation(design, macros_lef, boxes, report):
     lef = macros_lef[MEMORY]
     middle = (design["die"][1] + design["die"][3]) / 2
-    constant = constant_nets(design, macros_lef)
+    constant = constant_nets(design)
     for name, component in memories(design).items():
         used = used_pins(design, name, constant)
         counts = {}
