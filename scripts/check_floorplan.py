@@ -124,6 +124,8 @@ def read_def(path, placed=True):
         x0 = int(x) / scale
         y0 = int(y) / scale
         design["rows"].append((x0, y0, x0 + int(count) * int(step) / scale, y0 + 2.72))
+    if len(design["rows"]) != len(re.findall(r"^ROW ", text, re.M)):
+        raise CheckError(f"{path}: a ROW line cannot be read")
 
     parts = sections(text)
     for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
