@@ -32,7 +32,7 @@ CHAINS             = 8
 SIGNAL_LAYERS      = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS      = {"met1", "met4", "met5"}
 MEMORY             = "sky130_sram_2kbyte_1rw1r_32x512_8"
-LOCKUP             = "sky130_fd_sc_hd__dlxtn_1"
+LOCKUP             = r"__dlxtn_\d+$"
 FIRST_STAGE        = "stage1_q"
 
 # Edge of each port, by name: interfaces by prefix, clocks and resets by name
@@ -524,7 +524,7 @@ def check_chains(design, report):
                     continue
                 if is_scan(inst) and pin == "SCD":
                     return ("cell", inst)
-                if components.get(inst, {}).get("master") == LOCKUP and pin == "D":
+                if re.search(LOCKUP, components.get(inst, {}).get("master", "")) and pin == "D":
                     return ("lockup", inst)
                 if passes(inst) and pin in ("A", "A1", "A_N") and "X" in pins_of.get(inst, {}):
                     frontier.append(pins_of[inst]["X"])
