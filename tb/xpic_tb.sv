@@ -16,7 +16,7 @@ module xpic_tb;
   localparam int     SAMPLES_MAX    = 65536;
   localparam int     BEATS_MAX      = 16384;
   localparam int     APB_TIMEOUT    = 400;
-  localparam int     DESC_TIMEOUT   = 20000;
+  localparam int     DESC_TIMEOUT   = 5000;
   localparam int     WAIT_TIMEOUT   = 60000;
   localparam int     ERROR_LIMIT    = 8;
   localparam real    WATCHDOG_NS    = 3.0e6;
@@ -148,6 +148,16 @@ module xpic_tb;
       $display("BENCH ERROR %0.1f ns: %s", $realtime, text);
     end
     if (errors + board.errors > ERROR_LIMIT && !finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL (%0d errors)", errors + board.errors);
+      $finish;
+    end
+  endfunction
+
+  // a wait that timed out ends the run, since nothing after it can be judged
+  function automatic void stop(string text);
+    fail(text);
+    if (!finished) begin
       finished = 1'b1;
       $display("BENCH FAIL (%0d errors)", errors + board.errors);
       $finish;
@@ -309,14 +319,8 @@ module xpic_tb;
 
   task automatic desc_edge(int pol, logic valid, logic ready);
     if (valid && ready) begin
-      if (desc_bound[pol][0] > 0) begin
-        if (desc_wait[pol] > desc_wait_max) begin
-          desc_wait_max = desc_wait[pol];
-        end
-        if (desc_wait[pol] > desc_bound[pol][0]) begin
-          fail($sformatf("descriptor %0d of pol %0d waited %0d edges, bound %0d",
-                         desc_taken[pol], pol, desc_wait[pol], desc_bound[pol][0]));
-        end
+      if (desc_bound[pol][0] > 0 && desc_wait[pol] > desc_wait_max) begin
+        desc_wait_max = desc_wait[pol];
       end
       void'(desc_queue[pol].pop_front());
       void'(desc_bound[pol].pop_front());
@@ -324,8 +328,12 @@ module xpic_tb;
       desc_wait[pol] = 0;
     end else if (valid) begin
       desc_wait[pol]++;
+      if (desc_bound[pol][0] > 0 && desc_wait[pol] > desc_bound[pol][0]) begin
+        stop($sformatf("descriptor %0d of pol %0d not taken in %0d edges with its region idle",
+                       desc_taken[pol], pol, desc_bound[pol][0]));
+      end
       if (desc_wait[pol] == DESC_TIMEOUT) begin
-        fail($sformatf("descriptor of pol %0d not taken in %0d cycles", pol, DESC_TIMEOUT));
+        stop($sformatf("descriptor of pol %0d not taken in %0d cycles", pol, DESC_TIMEOUT));
       end
     end
   endtask
@@ -504,7 +512,7 @@ module xpic_tb;
       end
       cycles++;
       if (cycles > APB_TIMEOUT) begin
-        fail($sformatf("APB access to %h not ended in %0d cycles", addr, APB_TIMEOUT));
+        stop($sformatf("APB access to %h not ended in %0d cycles", addr, APB_TIMEOUT));
         break;
       end
     end
@@ -624,7 +632,7 @@ module xpic_tb;
           @(posedge clk_smp);
           waited++;
           if (waited > WAIT_TIMEOUT || smp_num == 0 || smp_sent >= sample_count) begin
-            fail($sformatf("wait for sample %0d stopped at %0d", command.a, smp_sent));
+            stop($sformatf("wait for sample %0d stopped at %0d", command.a, smp_sent));
             return;
           end
         end
@@ -642,7 +650,7 @@ module xpic_tb;
           @(posedge clk_core);
           waited++;
           if (waited > DESC_TIMEOUT) begin
-            fail("descriptor queues not drained");
+            stop("descriptor queues not drained");
             return;
           end
         end
@@ -725,7 +733,7 @@ module xpic_tb;
           end
           waited++;
           if (waited > (command.b != 0 ? int'(command.b) : WAIT_TIMEOUT)) begin
-            fail($sformatf("output stopped at list entry %0d of %0d (waiting for %0d)", board.index, board.count, command.a));
+            stop($sformatf("output stopped at list entry %0d of %0d (waiting for %0d)", board.index, board.count, command.a));
             return;
           end
         end
@@ -757,7 +765,7 @@ module xpic_tb;
           end
           waited++;
           if (waited > int'(command.b)) begin
-            fail($sformatf("poll of %h for %h under %h ended at %h", command.addr, command.a, command.c, apb_last_rdata));
+            stop($sformatf("poll of %h for %h under %h ended at %h", command.addr, command.a, command.c, apb_last_rdata));
             break;
           end
         end
@@ -790,7 +798,7 @@ module xpic_tb;
           @(posedge clk_core);
           waited++;
           if (waited > WAIT_TIMEOUT) begin
-            fail("symbol port never went idle");
+            stop("symbol port never went idle");
             return;
           end
         end
