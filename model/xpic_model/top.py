@@ -5,7 +5,6 @@
 from . import aligner as aligner_model
 from . import capture
 from . import filter as filter_model
-from . import output
 
 H = 0
 V = 1
@@ -30,9 +29,7 @@ CNT_FLUSH   = 0x038
 CNT_FIFO    = 0x03C
 LS_WINDOW   = 0x800
 
-COUNTERS = (CNT_PAIRS, CNT_ALONE, CNT_LATE, CNT_OVERRUN, CNT_NOTIME, CNT_NOTABLE,
-            CNT_FLUSH, CNT_FIFO)
-COUNT_MAX = 0xFFFF
+COUNT_MAX   = 0xFFFF
 
 # A pair decided less than this many samples before a loss of the time base
 # may still be queued, solved or sent when the loss comes, so its output may
@@ -78,22 +75,22 @@ class Block:
     # -------------------------------------------------------------------------
 
     def core_reset(self):
-        self.enable       = False
-        self.frame_len    = 0
-        self.noise        = 0
-        self.active       = 0
-        self.table_valid  = [False, False]
-        self.time_lost    = True
-        self.time         = capture.TimeBase(0)
-        self.aligner      = aligner_model.Aligner(0)
-        self.rings        = (Ring(), Ring())
-        self.counts       = dict(pairs=0, alone=0, notable=0)
-        self.flush_extra  = 0
-        self.pairs_extra  = [0, 0]
-        self.overrun_wide = 0
+        self.enable        = False
+        self.frame_len     = 0
+        self.noise         = 0
+        self.active        = 0
+        self.table_valid   = [False, False]
+        self.time_lost     = True
+        self.time          = capture.TimeBase(0)
+        self.aligner       = aligner_model.Aligner(0)
+        self.rings         = (Ring(), Ring())
+        self.counts        = dict(pairs=0, alone=0, notable=0)
+        self.flush_extra   = 0
+        self.pairs_extra   = [0, 0]
+        self.overrun_wide  = 0
         self.overrun_floor = 0
-        self.taken        = 0
-        self.epoch        = None
+        self.taken         = 0
+        self.epoch         = None
         self.planned_epoch = None
         for pair in self.pairs:
             if pair["decided"] > self.position - IN_FLIGHT:
@@ -157,9 +154,6 @@ class Block:
             if self.time.time_valid:
                 self.aligner.advance(self.time.wr_index[H])
                 self.collect()
-
-    def write_index(self):
-        return self.time.wr_index[H]
 
     # -------------------------------------------------------------------------
     # Descriptors and decisions
@@ -227,10 +221,10 @@ class Block:
     def clear(self):
         self.aligner.clear_counters()
         self.time.clear_counters()
-        self.counts       = dict(pairs=0, alone=0, notable=0)
-        self.flush_extra  = 0
-        self.pairs_extra  = [0, 0]
-        self.overrun_wide = 0
+        self.counts        = dict(pairs=0, alone=0, notable=0)
+        self.flush_extra   = 0
+        self.pairs_extra   = [0, 0]
+        self.overrun_wide  = 0
         self.overrun_floor = 0
 
     def status(self):
@@ -277,7 +271,3 @@ class Block:
             result.append(dict(record=record, beats=pair["beats"], taps=pair["taps"],
                                cut_ok=pair["cut_ok"], absent_ok=pair["absent_ok"]))
         return result
-
-
-def beat_word(beat):
-    return output.beat_word(beat)

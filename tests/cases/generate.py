@@ -13,7 +13,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from xpic_model import aligner, solve, top  # noqa: E402
+from xpic_model import aligner, output, solve, top  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Bench command words (tb/xpic_tb_pkg.sv)
@@ -416,7 +416,7 @@ class Replay:
             for k, beat in enumerate(pair["beats"]):
                 flags = (int(pair["cut_ok"]) << 3 | int(pair["absent_ok"]) << 2
                          | int(k == 0) << 1 | int(k == count - 1))
-                result.append(flags << 124 | top.beat_word(beat))
+                result.append(flags << 124 | output.beat_word(beat))
         return result
 
 
