@@ -16,7 +16,7 @@ module xpic_tb;
   localparam int     SAMPLES_MAX    = 65536;
   localparam int     BEATS_MAX      = 16384;
   localparam int     APB_TIMEOUT    = 400;
-  localparam int     DESC_TIMEOUT   = 5000;
+  localparam int     DESC_TIMEOUT   = 16000;
   localparam int     WAIT_TIMEOUT   = 60000;
   localparam int     ERROR_LIMIT    = 8;
   localparam real    WATCHDOG_NS    = 3.0e6;

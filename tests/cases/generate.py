@@ -777,7 +777,11 @@ def case_review_tables():
     case.load_table(other, (0,), bounded=True)
     case.at(decided(case, 9000) + 100)
     case.write(top.CTRL, 0x101)
+    case.read(top.CTRL, 0x101)
+    case.read(top.STATUS, 0x8, mask=0x8)
+    case.write_unmodelled(top.CTRL, 0x101)
     case.poll(top.STATUS, 0x2, 0xA)
+    case.read(top.CTRL, 0x001)
 
     # DR-6 stall on sym_ready at the lossless limit, then far beyond it
     case.note("stall 80")
@@ -803,6 +807,13 @@ def case_review_tables():
     case.check_counters()
     case.write(top.CTRL, 0x201)
     case.check_counters()
+
+    # ten H descriptors at once: the ninth and tenth wait for a free slot
+    case.note("store full")
+    first = 29000
+    plans = [(0, first + 1024 * k, 512, 0) for k in range(10)]
+    events = pair_events(case, other, plans)
+    send(case, [(events[0][0], pol, word) for _, pol, word in events])
 
     # worst-case offsets of the ring budget, alone and with the lossless stall
     case.note("offset 500")
