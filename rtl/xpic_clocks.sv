@@ -26,6 +26,7 @@ module xpic_clocks
 );
 
   logic [REGIONS-1:0] region_clk;
+  logic [REGIONS-1:0] gate_enable;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -56,8 +57,6 @@ module xpic_clocks
   // Regional enables and gates
   // ---------------------------------------------------------------------------
 
-  // Each enable register drives its gate with nothing between, because the
-  // gate sits high in the tree and sees an early clock.
   // Sample reset status on the always-on clock, so that STATUS shows it
   // while the capture region is closed.
   logic smp_running;
@@ -71,6 +70,8 @@ module xpic_clocks
 
   assign smp_in_reset = ~smp_running;
 
+  // Each enable register reaches its gate through one OR gate only, because
+  // the gate sits high in the tree and sees an early clock.
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       region_on <= '0;
@@ -79,30 +80,36 @@ module xpic_clocks
     end
   end
 
+  // Gates also open while the core reset is asserted, so that the regions
+  // flush their pipelines without reset and take their reset on an edge. A
+  // two-state simulation that starts with the synchronized reset already low
+  // applies an asynchronous reset only on a clock edge.
+  assign gate_enable = region_on | {REGIONS{~rst_core_sync_n}};
+
   xpic_clock_gate u_gate_capture (
     .clk       (clk_core),
-    .enable    (region_on[REGION_CAPTURE]),
+    .enable    (gate_enable[REGION_CAPTURE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_CAPTURE])
   );
 
   xpic_clock_gate u_gate_solve (
     .clk       (clk_core),
-    .enable    (region_on[REGION_SOLVE]),
+    .enable    (gate_enable[REGION_SOLVE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_SOLVE])
   );
 
   xpic_clock_gate u_gate_filter (
     .clk       (clk_core),
-    .enable    (region_on[REGION_FILTER]),
+    .enable    (gate_enable[REGION_FILTER]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_FILTER])
   );
 
   xpic_clock_gate u_gate_output (
     .clk       (clk_core),
-    .enable    (region_on[REGION_OUTPUT]),
+    .enable    (gate_enable[REGION_OUTPUT]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_OUTPUT])
   );
