@@ -139,8 +139,8 @@ module xpic_tb;
   int          beat_count;
 
   scoreboard   board;
-  int          errors;
-  bit          finished;
+  int          errors   = 0;
+  bit          finished = 1'b0;
 
   function automatic void fail(string text);
     errors++;
@@ -224,7 +224,7 @@ module xpic_tb;
     join_none
   endtask
 
-  longint core_cycle;
+  longint core_cycle = 0;
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -235,7 +235,7 @@ module xpic_tb;
   // ---------------------------------------------------------------------------
 
   real  core_reset_end = 0.0;
-  bit   apb_abort;
+  bit   apb_abort = 1'b0;
   event core_released;
   event smp_released;
   event apb_released;
@@ -279,11 +279,11 @@ module xpic_tb;
 
   // Both streams carry one sample in the same clk_smp cycle, at a rate of
   // smp_num / smp_den samples per cycle set by the case.
-  longint smp_num;
-  longint smp_den = 1;
-  longint smp_acc;
-  int     smp_sent;
-  bit     smp_fire;
+  longint smp_num  = 0;
+  longint smp_den  = 1;
+  longint smp_acc  = 0;
+  int     smp_sent = 0;
+  bit     smp_fire = 1'b0;
 
   always @(posedge clk_smp) begin
     smp_fire = 1'b0;
@@ -313,9 +313,9 @@ module xpic_tb;
 
   logic [63:0] desc_queue [2][$];
   int          desc_bound [2][$];
-  int          desc_wait  [2];
-  int          desc_taken [2];
-  int          desc_wait_max;
+  int          desc_wait  [2] = '{0, 0};
+  int          desc_taken [2] = '{0, 0};
+  int          desc_wait_max  = 0;
 
   task automatic desc_edge(int pol, logic valid, logic ready);
     if (valid && ready) begin
@@ -361,13 +361,13 @@ module xpic_tb;
 
   // sym_ready modes: 0 high, 1 random, 2 low for ready_hold cycles, 4 low
   // and counting ready_hold from the next presented beat
-  int    ready_mode;
+  int    ready_mode    = 0;
   int    ready_percent = 100;
-  int    ready_hold;
-  int    ready_saved;
-  beat_t held_beat;
-  bit    held;
-  int    idle_cycles;
+  int    ready_hold    = 0;
+  int    ready_saved   = 0;
+  beat_t held_beat     = '0;
+  bit    held          = 1'b0;
+  int    idle_cycles   = 0;
 
   // fields of a side without its valid are not defined
   function automatic beat_t defined(beat_t beat);
@@ -455,14 +455,14 @@ module xpic_tb;
   // APB master
   // ---------------------------------------------------------------------------
 
-  bit          apb_busy;
-  int          apb_last_cycles;
-  int          apb_wake_max;
-  int          apb_register_max;
-  logic [31:0] apb_last_rdata;
-  bit          apb_last_slverr;
-  bit          apb_last_aborted;
-  real         apb_start_time;
+  bit          apb_busy         = 1'b0;
+  int          apb_last_cycles  = 0;
+  int          apb_wake_max     = 0;
+  int          apb_register_max = 0;
+  logic [31:0] apb_last_rdata   = '0;
+  bit          apb_last_slverr  = 1'b0;
+  bit          apb_last_aborted = 1'b0;
+  real         apb_start_time   = 0.0;
 
   always @(negedge pclk) begin
     if (!rst_apb_n && (apb_ready || apb_slverr)) begin
@@ -587,8 +587,8 @@ module xpic_tb;
   // Figures
   // ---------------------------------------------------------------------------
 
-  int lanes;
-  int figure_first_pair;
+  int lanes             = 0;
+  int figure_first_pair = 0;
 
   task automatic read_lanes();
     apb_access(1'b0, 12'h004, 32'h0, 1'b0);
@@ -616,8 +616,8 @@ module xpic_tb;
   // Command sequencer
   // ---------------------------------------------------------------------------
 
-  int cut_base;
-  int absent_base;
+  int cut_base    = 0;
+  int absent_base = 0;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);

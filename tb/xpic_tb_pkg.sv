@@ -88,9 +88,16 @@ package xpic_tb_pkg;
     longint    pair_end_cycle[$];
 
     function new(int size);
-      expected = new[size];
-      count    = 0;
-      index    = 0;
+      expected   = new[size];
+      count      = 0;
+      index      = 0;
+      h_done     = 1'b0;
+      v_done     = 1'b0;
+      errors     = 0;
+      beats      = 0;
+      cuts       = 0;
+      absents    = 0;
+      pairs_done = 0;
     endfunction
 
     function void error(string text);
