@@ -26,7 +26,6 @@ module xpic_clocks
 );
 
   logic [REGIONS-1:0] region_clk;
-  logic [REGIONS-1:0] gate_enable;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -70,46 +69,44 @@ module xpic_clocks
 
   assign smp_in_reset = ~smp_running;
 
-  // Each enable register reaches its gate through one OR gate only, because
-  // the gate sits high in the tree and sees an early clock.
+  // Each enable register drives its gate with nothing between, because the
+  // gate sits high in the tree and sees an early clock. The registers reset
+  // to open, so that every region sees edges while the core reset is held,
+  // flushes the pipelines that have no reset and takes its reset on an edge.
+  // A two-state simulation that starts with the synchronized reset already
+  // low applies an asynchronous reset only on a clock edge.
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      region_on <= '0;
+      region_on <= '1;
     end else begin
       region_on <= region_wake;
     end
   end
 
-  // Gates also open while the core reset is asserted, so that the regions
-  // flush their pipelines without reset and take their reset on an edge. A
-  // two-state simulation that starts with the synchronized reset already low
-  // applies an asynchronous reset only on a clock edge.
-  assign gate_enable = region_on | {REGIONS{~rst_core_sync_n}};
-
   xpic_clock_gate u_gate_capture (
     .clk       (clk_core),
-    .enable    (gate_enable[REGION_CAPTURE]),
+    .enable    (region_on[REGION_CAPTURE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_CAPTURE])
   );
 
   xpic_clock_gate u_gate_solve (
     .clk       (clk_core),
-    .enable    (gate_enable[REGION_SOLVE]),
+    .enable    (region_on[REGION_SOLVE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_SOLVE])
   );
 
   xpic_clock_gate u_gate_filter (
     .clk       (clk_core),
-    .enable    (gate_enable[REGION_FILTER]),
+    .enable    (region_on[REGION_FILTER]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_FILTER])
   );
 
   xpic_clock_gate u_gate_output (
     .clk       (clk_core),
-    .enable    (gate_enable[REGION_OUTPUT]),
+    .enable    (region_on[REGION_OUTPUT]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_OUTPUT])
   );

@@ -19,6 +19,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   "$root/rtl/xpic_pkg.sv" \
   "$root/rtl/xpic_reset_sync.sv" \
+  "$root/rtl/xpic_sync.sv" \
   "$root/rtl/xpic_clock_gate.sv" \
   "$root/rtl/xpic_clocks.sv" \
   "$root/tests/unit/clocks/xpic_clocks_tb.sv" > "$build/build.log" 2>&1 || {

@@ -122,13 +122,13 @@ module xpic_clocks_tb;
     int seen [4];
     int previous;
 
-    // resets held: synchronized outputs low, gates closed
+    // resets held: synchronized outputs low, gates open
     #100;
     if (rst_core_sync_n !== 1'b0 || rst_smp_sync_n !== 1'b0 || rst_apb_sync_n !== 1'b0)
       fail("synchronized resets not asserted");
-    if (region_on !== 4'h0) fail("region enables not cleared by reset");
+    if (region_on !== 4'hf) fail("region enables not set by reset");
     region_burst(4, seen);
-    foreach (seen[r]) if (seen[r] != 0) fail($sformatf("region %0d clocks in reset", r));
+    foreach (seen[r]) if (seen[r] != 4) fail($sformatf("region %0d does not clock in reset", r));
 
     // release on the second edge of each domain's own clock
     check_release("rst_core_sync_n", 0);
@@ -198,14 +198,14 @@ module xpic_clocks_tb;
     region_burst(4, seen);
     foreach (seen[r]) if (seen[r] != 0) fail($sformatf("region %0d clocks after scan_en fell", r));
 
-    // core reset closes the gates at once
-    region_wake = 4'hf;
+    // core reset opens the gates at once
+    region_wake = 4'h0;
     core_step(3);
     rst_core_n = 1'b0;
     #0.5;
-    if (region_on !== 4'h0) fail("core reset does not clear the enables at once");
+    if (region_on !== 4'hf) fail("core reset does not set the enables at once");
     region_burst(3, seen);
-    foreach (seen[r]) if (seen[r] != 0) fail($sformatf("region %0d clocks in core reset", r));
+    foreach (seen[r]) if (seen[r] != 3) fail($sformatf("region %0d does not clock in core reset", r));
     region_wake = 4'h0;
     rst_core_n  = 1'b1;
     core_step(4);
