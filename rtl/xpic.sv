@@ -210,6 +210,23 @@ module xpic
   logic [15:0] cnt_overrun;
 
   // ---------------------------------------------------------------------------
+  // Port handshakes in reset
+  // ---------------------------------------------------------------------------
+
+  // The regions take their reset on a clock edge after the core reset opens
+  // their gates, so the synchronized reset holds the port handshakes low until
+  // then. No port accepts or offers a transfer while the core is in reset.
+  logic aligner_desc_h_ready;
+  logic aligner_desc_v_ready;
+  logic output_sym_h_valid;
+  logic output_sym_v_valid;
+
+  assign desc_h_ready = aligner_desc_h_ready & rst_core_sync_n;
+  assign desc_v_ready = aligner_desc_v_ready & rst_core_sync_n;
+  assign sym_h_valid  = output_sym_h_valid & rst_core_sync_n;
+  assign sym_v_valid  = output_sym_v_valid & rst_core_sync_n;
+
+  // ---------------------------------------------------------------------------
   // Region wakes
   // ---------------------------------------------------------------------------
 
@@ -263,10 +280,10 @@ module xpic
     .region_on          (region_on[REGION_CAPTURE]),
     .desc_h_data        (desc_h_data),
     .desc_h_valid       (desc_h_valid),
-    .desc_h_ready       (desc_h_ready),
+    .desc_h_ready       (aligner_desc_h_ready),
     .desc_v_data        (desc_v_data),
     .desc_v_valid       (desc_v_valid),
-    .desc_v_ready       (desc_v_ready),
+    .desc_v_ready       (aligner_desc_v_ready),
     .time_valid         (time_valid),
     .time_lost          (time_lost),
     .wr_index_h         (wr_index_h),
@@ -411,11 +428,11 @@ module xpic
     .flt_v_last  (flt_v_last),
     .flt_v_tag   (flt_v_tag),
     .sym_h_data  (sym_h_data),
-    .sym_h_valid (sym_h_valid),
+    .sym_h_valid (output_sym_h_valid),
     .sym_h_last  (sym_h_last),
     .sym_h_tag   (sym_h_tag),
     .sym_v_data  (sym_v_data),
-    .sym_v_valid (sym_v_valid),
+    .sym_v_valid (output_sym_v_valid),
     .sym_v_last  (sym_v_last),
     .sym_v_tag   (sym_v_tag),
     .sym_ready   (sym_ready),
