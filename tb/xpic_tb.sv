@@ -638,8 +638,10 @@ module xpic_tb;
         end
       end
       OP_DESC: begin
-        desc_queue[command.flags[0]].push_back({command.b, command.c});
-        desc_bound[command.flags[0]].push_back(command.flags[1] ? DESC_WAKE_EDGES : 0);
+        repeat (command.a > 1 ? command.a : 1) begin
+          desc_queue[command.flags[0]].push_back({command.b, command.c});
+          desc_bound[command.flags[0]].push_back(command.flags[1] ? DESC_WAKE_EDGES : 0);
+        end
         if (command.flags[2]) begin
           wait (desc_queue[command.flags[0]].size() == 0);
         end

@@ -212,10 +212,13 @@ class Case:
     def ready(self, mode, value=0):
         self.command(OP_READY, flags=mode, a=value)
 
-    def descriptor(self, pol, word, bounded=False, blocking=False):
+    def descriptor(self, pol, word, bounded=False, blocking=False, copies=1):
         flags = pol | (2 if bounded else 0) | (4 if blocking else 0)
-        self.command(OP_DESC, flags=flags, b=word >> 32, c=word,
-                     action=lambda m: m.descriptor(pol, word))
+
+        def action(m):
+            for _ in range(copies):
+                m.descriptor(pol, word)
+        self.command(OP_DESC, flags=flags, a=copies, b=word >> 32, c=word, action=action)
 
     def wait_all_out(self):
         self.deferred(lambda m, replay: [command_word(OP_WAIT_OUT, a=replay.beat_count())])
@@ -853,6 +856,11 @@ def case_wake():
         case.read(top.LS_WINDOW + 4 * word, 0x5A000000 + step, flags=BOUNDED)
         case.wait_core(40)
     case.read(top.CNT_NOTIME, 8)
+
+    # CNT_NOTIME saturates at 0xFFFF
+    case.note("saturation")
+    case.descriptor(0, aligner.encode_descriptor(100, 0, 0, 64, 0x200), copies=0xFFFF, blocking=True)
+    case.read(top.CNT_NOTIME, 0xFFFF)
 
     # register fields
     case.note("registers")
