@@ -857,11 +857,6 @@ def case_wake():
         case.wait_core(40)
     case.read(top.CNT_NOTIME, 8)
 
-    # CNT_NOTIME saturates at 0xFFFF
-    case.note("saturation")
-    case.descriptor(0, aligner.encode_descriptor(100, 0, 0, 64, 0x200), copies=0xFFFF, blocking=True)
-    case.read(top.CNT_NOTIME, 0xFFFF)
-
     # register fields
     case.note("registers")
     case.write(top.FRAME_LEN, 0xFFFFFFFF)
@@ -895,6 +890,18 @@ def case_wake():
     send(case, paired_plan(case, table, first=1536, count=1, uws=(0,)))
     case.at(case.length + 2600)
     case.finish()
+
+    # CNT_NOTIME saturates at 0xFFFF without a time base, and stays there when
+    # a descriptor naming a frame two away adds to the sum
+    case.note("saturation")
+    case.write(top.CTRL, 0x000)
+    case.descriptor(0, aligner.encode_descriptor(100, 0, 0, 64, 0x200), copies=0xFFFF, blocking=True)
+    case.check_counters()
+    case.write(top.CTRL, 0x001)
+    epoch = case.arm(case.position + 600)
+    case.at(epoch + 500)
+    case.descriptor(1, case.desc_word(3000, 64, 0, 0x201, frame_shift=2), blocking=True)
+    case.check_counters()
 
     # STATUS.smp_in_reset follows rst_smp_n with every region closed
     case.note("smp status")
