@@ -42,11 +42,24 @@ module xpic_solve_corr (
   // Unique words
   // ---------------------------------------------------------------------------
 
-  logic [1:0][127:0] uw_q;
+  // One register a polarization and fixed slices, because synthesis reads a
+  // variable part-select into a variable element of a packed array otherwise
+  // than the simulator does.
+  logic [127:0] uw_h_q;
+  logic [127:0] uw_v_q;
 
   always_ff @(posedge clk) begin
     if (uw_load) begin
-      uw_q[uw_load_word[2]][32 * uw_load_word[1:0] +: 32] <= uw_load_data;
+      case (uw_load_word)
+        3'd0:    uw_h_q[31:0]   <= uw_load_data;
+        3'd1:    uw_h_q[63:32]  <= uw_load_data;
+        3'd2:    uw_h_q[95:64]  <= uw_load_data;
+        3'd3:    uw_h_q[127:96] <= uw_load_data;
+        3'd4:    uw_v_q[31:0]   <= uw_load_data;
+        3'd5:    uw_v_q[63:32]  <= uw_load_data;
+        3'd6:    uw_v_q[95:64]  <= uw_load_data;
+        default: uw_v_q[127:96] <= uw_load_data;
+      endcase
     end
   end
 
@@ -155,6 +168,7 @@ module xpic_solve_corr (
   logic                   response_p;
   logic                   response_q_pol;
   logic [1:0]             symbol;
+  logic [127:0]           uw_word;
   logic [3:0][19:0]       acc_re_q;
   logic [3:0][19:0]       acc_im_q;
   logic [3:0][19:0]       next_re;
@@ -216,7 +230,8 @@ module xpic_solve_corr (
 
   assign response_p     = paired ? response_combo_q[0] : alone_pol;
   assign response_q_pol = paired ? response_combo_q[1] : alone_pol;
-  assign symbol         = uw_q[response_q_pol][2 * response_k_q +: 2];
+  assign uw_word        = response_q_pol ? uw_v_q : uw_h_q;
+  assign symbol         = uw_word[{response_k_q, 1'b0} +: 2];
 
   always_comb begin
     for (int tau = 0; tau < 4; tau++) begin
