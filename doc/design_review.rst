@@ -6,18 +6,23 @@
 XPIC design review
 ===============================================================================
 
-1 Result
+1 Faults found in the plan
 ===============================================================================
 
 The plan, the first version of the specification, was reviewed before design
-work by engineers who had no part in it.
-They worked concrete cases through it and reported only faults that they could
-show. The rows DR-1 to DR-13 come from the first review. The rows SR-1 to SR-5
-come from a second review of the fixed plan and hold for it. Every fix is now
-in the specification or the interface specification. No test or run named in
-the last column has been made yet, so each is still to be written and run.
+work by engineers who had no part in it. They worked concrete cases through it
+and reported only faults that they could show. The rows DR-1 to DR-13 come
+from the first review. The rows SR-1 to SR-5 come from a second review of the
+fixed plan and hold for it. Every fix is now in the specification or the
+interface specification.
 
-The findings are listed below.
+The last column names what covers each fix in the repository at commit
+b64d891. A case is one of the top-level bench's cases (tests/cases, listed in
+design.json), which the sign-off bench runs, with the part of the case named
+in brackets. A unit bench is under tests/unit, a run is a record in runs/, and
+the floorplan check is scripts/check_floorplan.py, which fails on the bad
+floorplan of tests/cases/floorplan_bad. Where nothing covers a fix yet, the
+column says so.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +42,8 @@ The findings are listed below.
      - Any overlap pairs, up to an offset of 511 symbols. A burst alone uses a
        12x12 direct-path solve and 12 MACs a symbol, so two alone bursts cost
        less than one pair.
-     - testbench run with a staggered plan, solve cycle model
+     - case review_plans (staggered), unit bench aligner (staggered),
+       solve cycle model (alone burst 771 cycles at N = 6)
    * - DR-2
      - The Cholesky banks give two complex accesses a cycle whatever N is. A
        left-looking 24x24 factor then needs about 1,450 cycles alone, and the
@@ -48,7 +54,8 @@ The findings are listed below.
        word a port, so that the banks feed N/2 lanes. The solve latency is
        budgeted at 360 symbols (19,125/N cycles) and counted by a cycle model
        before its RTL.
-     - cycle model figure in the specification, section 12.2, workload run
+     - solve cycle model (2,391 of 3,187 cycles at N = 6), unit bench solve,
+       case workload (pair_cycles 4,236.5)
    * - DR-3
      - SRAM ports used by two regions lost their clock. A UW read of the
        capture banks with the filter region closed saw a stopped clock, and
@@ -59,8 +66,8 @@ The findings are listed below.
        the owner's wake and waits. An APB access to a closed region wakes it
        and holds apb_ready low. apb_slverr answers only an access during a
        clk_core reset.
-     - testbench runs of the first pair after idle and of a table load right
-       after reset and with the beam idle
+     - case review_tables (after idle, swap), case wake (every region
+       closed), unit bench apb (window access to a closed region)
    * - DR-4
      - One valid, one last and one tag served both polarizations, so the
        output could neither mark a burst alone nor name two bursts.
@@ -68,14 +75,15 @@ The findings are listed below.
      - Each polarization has its own valid, last and tag under a shared
        sym_ready. The interface specification, section 4, gives the beat
        order of paired, offset and alone bursts.
-     - tag and order checks in every testbench run
+     - beat, tag and order checks in every case, case review_plans (alone),
+       unit bench filter
    * - DR-5
      - An N that does not divide 48 leaves no time to switch pairs. At
        N = 10 a pair costs 2,560 cycles, exactly 25,600/N.
      - serious
      - N is chosen from 4, 6, 8 and 12, and the choice also checks the solve
        budget and the outline cap.
-     - trial synthesis record in runs/
+     - run 1 (trial synthesis), solve cycle model at N = 4, 6, 8 and 12
    * - DR-6
      - The ring was checked for overrun only when a descriptor was matched.
        With an offset of 384 symbols the oldest sample had about 140 symbols
@@ -86,7 +94,8 @@ The findings are listed below.
        each queued or running burst needs. An overtaken burst ends early with
        a last beat and the drop flag, and is counted. The interface states the
        longest stall that loses nothing (80 symbol periods).
-     - testbench back-pressure run beyond that stall
+     - case review_tables (stall at 708 cycles without loss, stall of 9,000
+       cycles with cuts, offset 511 with the lossless stall)
    * - DR-7
      - Pairing could not be decided from descriptors alone. With the V plan
        idle, H bursts waited for a partner for ever. With H0 at 0, V0 at 300
@@ -97,8 +106,8 @@ The findings are listed below.
        start and then to H. A late descriptor is processed alone if its
        samples are intact, and otherwise dropped and counted. The lead, first
        64 symbols, is now 576 (SR-2).
-     - testbench runs with an idle V plan, the look-ahead case and a late
-       descriptor
+     - case review_plans (look-ahead, idle V, late), unit bench aligner
+       (look_ahead, idle_v, late)
    * - DR-8
      - A reset of one domain alone lost the sample time base. After rst_smp_n
        two or three samples a polarization were lost and every later start was
@@ -109,8 +118,8 @@ The findings are listed below.
        descriptor starts count from it. After a reset of clk_smp or clk_core
        logic the time base is invalid, a status bit is set, and descriptors
        are dropped and counted until both streams show a mark.
-     - testbench runs of each reset alone in mid-traffic, then the first pair
-       after the next frame
+     - case reset_alone (each reset alone in mid-traffic, then the next
+       pairs), case reset_min, unit bench capture (smp_reset, core_reset)
    * - DR-9
      - The three-band floorplan did not fit a 2,350 um square. Pins on every
        macro face make the stack 4 x 416.5 um plus channels, the middle band
@@ -121,7 +130,8 @@ The findings are listed below.
        macros, their halos and the channels. The trial outline is 2,600 um
        square, and the outline set at freeze stays within 7 mm2, which bounds
        N to 8 or below.
-     - floorplan check in CI, global-route congestion record in runs/
+     - floorplan check, runs 13 to 18 (outline against overflow). The
+       global route still overflows at 55% (4,320 in run 18)
    * - DR-10
      - The insertion window could not hold at ff. Tree cells are 2.1 to 2.8
        times slower at ss (clkbuf_16 0.342 ns against 0.162 ns, sdlclkp_4
@@ -130,14 +140,15 @@ The findings are listed below.
      - The window is read at ss, the corner at which the neighbours' 4 ns
        trees are quoted. The ff figure is reported, and the skew limit holds
        at both corners.
-     - acceptance report script
+     - nothing yet. No clock tree has been built, so the acceptance report
+       has not run
    * - DR-11
      - The kit's usual inferred clock gate has no test pin. In shift mode a
        gate whose enable decodes to 0 stops its flops and the pattern is lost.
      - serious
      - Local gates are inferred as sdlclkp cells with the test enable on
        scan_en.
-     - scan shift simulation through every chain
+     - nothing yet. The scan shift simulation has not been run
    * - DR-12
      - The SRAM read budget left out skew and OCV, so about 2.6 ns remain
        rather than 3.6 ns, and the dout pin's 27.6 fF limit bounds the wire
@@ -146,13 +157,16 @@ The findings are listed below.
      - dout registers are placed within 100 um of their pins. The unused clk1
        pins are tied low and left out of the insertion target, which the
        acceptance report states.
-     - placed timing, floorplan check
+     - floorplan check of the read data registers (run 16, farthest
+       20.8 um), placed timing (run 18). The insertion report for the tied
+       clk1 pins has not run
    * - DR-13
      - Bits 7 and 8 of the read port's address lie on the macro's south face,
        not only on its east and north faces.
      - minor
      - Pin faces are taken from the LEF by query and never assumed.
-     - floorplan scripts and the placed-design check
+     - floorplan check of macro orientation from the LEF, which fails on
+       the bad floorplan
    * - SR-1
      - The stored 8x8 correction is right only when both unique words arrive
        in the same samples. Offset pairs and bursts alone got a wrong channel
@@ -161,7 +175,8 @@ The findings are listed below.
      - The LS table also holds a 4x4 correction for each unique word. An
        aligned pair (same start, same UW pair) uses the 8x8, every other pair
        the 4x4 of each word (specification, sections 7.4 and 10).
-     - testbench offset pairs and bursts alone checked against the model
+     - case review_plans (alignment: other UW pair, odd and even offsets),
+       unit bench solve (aligned, odd and alone pairs)
    * - SR-2
      - Pairing in start order locked onto the wrong partner. With H0 at 0,
        H1 at 512, V0 at 400 and V1 at 912, H0 took V0 (overlap 112) although
@@ -171,7 +186,7 @@ The findings are listed below.
        polarization overlaps the candidate more, and is otherwise processed
        alone. The descriptor lead is 576 symbols, so every rival is known at
        decision time (specification, section 9).
-     - testbench run of those four bursts
+     - case review_plans (rival), unit bench aligner (second_review)
    * - SR-3
      - Descriptor starts did not say which frame they counted from, so a
        descriptor sent near a frame mark was placed against the wrong mark.
@@ -179,8 +194,8 @@ The findings are listed below.
      - The FRAME_LEN register and a 2-bit frame field in the descriptor. The
        start is converted to one continuous sample index on receipt
        (specification, section 8).
-     - testbench descriptors for the current, next and previous frame, one
-       two frames away, and one taken at a frame mark
+     - case review_plans (frame wrap), unit bench aligner (frames). No case
+       takes a descriptor in the cycle of a frame mark
    * - SR-4
      - After a sample-clock reset, descriptors already taken and bursts in
        progress were left undefined.
@@ -188,7 +203,8 @@ The findings are listed below.
      - At a loss of the time base every queued descriptor and pair is flushed
        and counted. A burst already started on the symbol port ends with a
        last beat and the drop flag, and one not started is dropped.
-     - testbench run of rst_smp_n in mid-burst with descriptors queued
+     - case reset_alone (rst_smp_n in mid-burst with descriptors queued),
+       unit bench aligner (flush)
    * - SR-5
      - A core reset alone during a table load could leave a half-loaded LS
        table active.
@@ -197,5 +213,88 @@ The findings are listed below.
        and bursts are dropped and counted in CNT_NOTABLE until software loads
        and swaps a table. A swap takes effect at once when no pair is being
        solved.
-     - testbench run of rst_core_n during a table load, with bursts before
-       and after the swap
+     - case reset_alone (rst_core_n in mid-traffic, bursts before and
+       after the swap), case reset_min. No case resets the core during a
+       table load
+
+2 Faults found in the implementation
+===============================================================================
+
+The faults below were found in the RTL, the bench and the flow after the
+reviews, by the benches, the runs and the floorplan check. Each is fixed in
+the commit named, and the specification states the behaviour as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IM-1
+     - The solve read the later burst's unique word before the capture had
+       written it and counted the unwritten samples as an overrun, so pairs
+       offset by 500 and 511 symbols were abandoned.
+     - serious
+     - The solve holds its reads until the later unique word is captured
+       (commit 9624c14).
+     - case review_tables (offset 500, offset 511)
+   * - IM-2
+     - STATUS.smp_in_reset came from the capture region, whose clock stops
+       when the region is closed, so the bit was stale with the block idle.
+     - minor
+     - The bit comes from a synchronizer on the always-on clk_core branch
+       (commit f1954f8).
+     - case wake (smp status, every region closed)
+   * - IM-3
+     - A simulation that started with the synchronized core reset already
+       low left the solve, filter and output regions unreset, because their
+       gates stayed closed and an asynchronous reset acts there only on an
+       edge. The top-level bench failed from random starts.
+     - serious
+     - The regional enables reset to 1, so every region clocks during the
+       core reset (commit c06fac1). desc_*_ready and sym_*_valid are held low
+       by the synchronized core reset (commit 5a7e523).
+     - every case, since the bench starts from random register values,
+       unit bench clocks (gates open in reset)
+   * - IM-4
+     - Synthesis read a variable part-select into a variable element of a
+       packed array in the solve's unique-word register otherwise than the
+       simulator did, so the synthesized correlations differed from the RTL.
+     - serious
+     - One register per polarization with fixed slices (commit b64d891).
+     - nothing yet. Neither gate-level simulation nor equivalence of the
+       full netlist has been run
+   * - IM-5
+     - Under strict priority for the solve's unique-word reads a filter
+       window waited out a run of 128 reads, and each pair lost about 220
+       cycles (3,276 cycles a pair at N = 8).
+     - serious
+     - A window that loses its read is served in the next cycle
+       (commit eb6c51f).
+     - unit bench filter (with the solve's read runs), case workload
+   * - IM-6
+     - A swap written in the cycle of the pending swap's acknowledge kept
+       swap_req high after the acknowledge, although the solve serves one
+       swap for each high period of swap_req.
+     - minor
+     - A swap written while one is pending joins it, also in that cycle
+       (commit 0b9a094).
+     - unit bench apb (two writes for one swap), case review_tables (swap)
+   * - IM-7
+     - The read data registers of run 11 lay up to 175.9 um from their
+       memory pins, beyond the 100 um of the read budget, after repair
+       moved them out of the middle band.
+     - serious
+     - Each register keeps its place beside its pin through repair
+       (commit 57c0f61).
+     - floorplan check (run 16, farthest 20.8 um; runs 17 and 18 pass)
+   * - IM-8
+     - The setup repair at placement buffered long wires, ended 13 to 26 ns
+       short when timed in full, and was taken back whole (runs 7, 9 and 10).
+     - serious
+     - The repair only sizes cells, and only up (commits d1a55c4 and
+       aeb3e0f).
+     - run 18 (clk_core slack +0.166 ns)

@@ -15,17 +15,22 @@ inside it. The chip carries one instance. Its ports, registers and reset
 behaviour are given in the interface specification (doc/interface.rst), and
 its function, floorplan and clocking in the specification (doc/spec.rst).
 
-The outline is near-square and is set at RTL freeze from 55% standard-cell
-utilization. Trial layouts use a 2,600 um square (6.76 mm2). The outline set
-at freeze stays within 7 mm2, a square of at most 2,645 um. Inside the block,
-signals route on met1 to met4 and power on met4 and met5. No outline has been
-frozen yet, so the LEF is not available.
+The outline is near-square and is sized from 55% standard-cell utilization.
+The layouts of runs 11 to 18 (runs/, last commit aeb3e0f) use a 2,530 um
+square (6.40 mm2) at N = 6. The outline set at freeze stays within 7 mm2, a
+square of at most 2,645 um. Global routing still overflows at 2,530 um, so the
+outline may grow up to that cap before it is frozen (specification,
+section 15.1). Inside the block, signals route on met1 to met4 and power on
+met4 and met5. No outline has been frozen yet, so the LEF is not available.
 
 2 Pin sides
 ===============================================================================
 
 The pins are placed on the edge that faces their partner in the chip, as
-below.
+below (flow/pins.tcl and flow/floorplan.py, commit 86cb4d7). The positions are
+those at the 2,530 um outline, in um from the die's south-west corner. Pins on
+the west and east edges are on met3 and those on the north and south edges on
+met2.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +39,27 @@ below.
    * - Edge
      - Partner
      - Pins
-   * - west
+   * - west, 953 to 1,578
      - channelizer
      - clk_smp, rst_smp_n, smp_*, desc_h_*, desc_v_*
-   * - east
+   * - east, 953 to 1,578
      - burst tracking
      - sym_h_*, sym_v_*, sym_ready
-   * - north
-     - clock generator, APB bridge, reset control
-     - clk_core, pclk, rst_core_n, rst_apb_n, apb_*
-   * - south
+   * - north, 836 to 936
+     - clock generator, reset control
+     - clk_core, rst_core_n
+   * - north, 1,619 to 2,520
+     - APB bridge, reset control
+     - pclk, rst_apb_n, apb_*
+   * - south, 1,619 to 1,719
      - chip scan controller
      - scan_in[7:0], scan_out[7:0], scan_en, scan_mode
    * - west and east
      - chip power grid
-     - VPWR and VGND at the ends of the met5 straps
+     - VDD and VSS at the ends of the met5 straps
+
+The west and east pins face the middle band of the floorplan, and the north
+and south pins sit at the mouths of the channels between the macro columns.
 
 3 Clocks
 ===============================================================================
@@ -87,9 +98,9 @@ with a skew of at most 0.6 ns. This matches the channelizer and tracking
 neighbours, whose trees are near 4 ns at the same corner, so the chip can feed
 all three from one balanced point and the port budgets hold. At ff the tree
 cells are 2.1 to 2.8 times faster, and the block reports its ff insertion
-delay rather than holding it in the window. The chip's tree should therefore balance the
-neighbours against the block at ss and check the ff spread in its own timing.
-No clock tree has been built yet, so neither figure exists.
+delay rather than holding it in the window. The chip's tree should therefore
+balance the neighbours against the block at ss and check the ff spread in its
+own timing. No clock tree has been built yet, so neither figure exists.
 
 The port budgets count from the mean clock arrival at the block's registers.
 They are given per port in the interface specification, section 1. In shift
@@ -123,21 +134,25 @@ running.
      - 320
 
 At power-on the three resets should be held together for at least 320 ns after
-all three clocks run. Software then waits 100 ns before its first register
-access and runs the bring-up of the interface specification, section 7. In
-shift mode the chip must hold the three resets high, and scan_mode bypasses
-the block's reset synchronizers. A reset of one domain alone is allowed in
-operation, and its outcome is given in the interface specification,
+all three clocks run. Software then waits 100 ns after rst_core_n rises before
+its first register access, because an access in the first two or three pclk
+cycles after the block's synchronized core reset releases still ends with
+apb_slverr. It then runs the bring-up of the interface specification,
+section 7. In shift mode the chip must hold the three resets high, and
+scan_mode bypasses the block's reset synchronizers. A reset of one domain alone is
+allowed in operation, and its outcome is given in the interface specification,
 section 8.
 
 5 Power
 ===============================================================================
 
-The block has one supply, VPWR, and one ground, VGND. Its grid uses met1
-rails, vertical met4 straps and horizontal met5 straps, which also cross the
-macros and join their met4 supply pins. The grid is fed at both ends of every
-met5 strap, on the west and east edges, and the chip grid must connect every
-one of these ends.
+The block has one supply net, VDD, and one ground net, VSS, which join the
+cells' VPWR and VGND pins and the macros' vccd1 and vssd1 pins. Its grid
+(flow/pdn.tcl, commit ba2b280) uses met1 rails, vertical met4 straps of
+1.60 um at a pitch of 27.14 um and horizontal met5 straps of 1.60 um at a
+pitch of 27.20 um, which reach the die edge, cross the macros and join their
+met4 supply pins. The grid is fed at both ends of every met5 strap, on the
+west and east edges, and the chip grid must connect every one of these ends.
 
 Static IR drop inside the block stays within 3% per rail, measured from the
 met5 feed points and counting 5 mW per SRAM (60 mW for the twelve) with the
@@ -156,8 +171,8 @@ so the chip can shift all eight from its one test clock. Shift runs at 25 MHz
 with scan_en and scan_mode at 1, and every functional reset held high. The
 scan ports' budget is 16 ns on each side of the 40 ns shift period, which
 leaves 40% of it to the tester and the chip's scan routing. In functional
-operation scan_en and scan_mode must be 0. The chain lengths are given with the
-netlist once the chains are stitched.
+operation scan_en and scan_mode must be 0. The flow stitches the chains at
+placement, and their lengths will be given with the routed netlist.
 
 7 Hand-off views
 ===============================================================================
@@ -192,6 +207,35 @@ on it.
 8 Status
 ===============================================================================
 
-No synthesis, layout or sign-off run has been made yet. The figures above are
-the specification's targets, and measured figures will be added with the
-commit of the run that made them.
+The block's state at commit b64d891 is below. The specification, section 18,
+gives the full list with the record of each item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Item
+     - State
+     - Record
+   * - RTL at full size, N = 6
+     - closed
+     - commit b64d891
+   * - top-level bench with mutants
+     - pass
+     - sign-off bench on commit b64d891
+   * - placement and placed timing, ideal clocks
+     - met
+     - run 18, commit aeb3e0f, clk_core setup slack +0.166 ns
+   * - global routing
+     - overflows
+     - run 18, 4,320 at the 2,530 um outline
+   * - clock tree, detailed routing, GDS
+     - not run
+     - 
+   * - IR drop, hand-off views, sign-off
+     - not run
+     - 
+
+Until the outline is frozen and the block is routed, the outline, pin
+positions and power feed points above are those of the placed runs and may
+change.

@@ -12,7 +12,7 @@ symbols of both polarizations to the tracking stage on its east edge, and it
 is configured through an APB slave on its north edge. This document gives
 everything that is seen at the ports and registers, and with the specification
 (doc/spec.rst) it is the document that verification works from. N is the lane
-count, 8 unless VERSION says otherwise.
+count, 6 in this build (commit fdbb38e) and read back in VERSION.
 
 1 Ports
 ===============================================================================
@@ -239,8 +239,9 @@ loaded with 20 fF in the constraints.
 Each polarization delivers at most one sample a clk_smp cycle, qualified by its
 valid, at two samples a symbol and at most 4N Msample/s (2N Msym/s). There is
 no ready. The capture writes samples only while CTRL.enable is 1. A sample
-that finds the block's sample FIFO full is lost and counted in CNT_FIFO, which
-does not happen while the clk_core logic runs.
+that finds the block's sample FIFO full is lost and counted in CNT_FIFO, and
+the time base is lost with it. This does not happen while the clk_core logic
+runs at its rated clock.
 
 smp_frame is read in every cycle in which either valid is high and marks the
 sample of each stream whose valid is high. In a cycle in which both valids are
@@ -299,11 +300,16 @@ the block's continuous sample index is given in the specification, section 8.
 A descriptor is taken at a rising edge of clk_core at which its valid and
 ready are both high. Once valid is raised, the data must hold and valid must
 stay high until the descriptor is taken. The two polarizations are
-independent, and both may be taken at the same edge. desc_*_ready is low while
-the aligner's descriptor store is full, while the capture region is closed,
-while the clk_core logic is in reset, and from the moment the H write index
-reaches the start plus 887 samples of the earliest undecided burst until that
-burst is decided (specification, section 9).
+independent, and both may be taken at the same edge. desc_*_ready is low
+in the cases below.
+
+* The aligner's store of eight descriptors of that polarization is full.
+* The capture region is closed, or the clk_core logic is in reset.
+* The cycle after a descriptor of either polarization is taken, and the two
+  cycles after descriptors of both are taken at one edge.
+* From the moment the H write index reaches the start plus 887 samples of the
+  earliest undecided burst until that burst is decided, which takes a further
+  34 to 49 clk_core cycles after its due time (specification, section 9).
 
 A descriptor must be taken at least 576 symbols (1,152 samples) before its
 burst's first sample is written, that is while the H write index is at most
@@ -311,12 +317,13 @@ the burst's continuous start less 1,152. Descriptors may arrive in any order.
 The length must lie from 64 to 512, and the block's behaviour for other
 lengths is not specified.
 
-Each burst is decided 448 symbols after its start (specification, section 9).
-A descriptor taken when the H write index has reached its start plus 864
-samples is late. It is processed alone if the write index is at most its start
-plus 1,792 samples, and is otherwise dropped and counted in CNT_LATE. A descriptor taken less than 576 symbols ahead but before its
-decision time is decided against the descriptors received by then, so its
-pairing can differ from the one it would get with the full lead.
+Each burst is decided 448 symbols after its start (specification, section 9). A
+descriptor taken when the H write index has reached its start plus 864 samples
+is late. It is processed alone if the write index is at most its start plus
+1,792 samples, and is otherwise dropped and counted in CNT_LATE. A descriptor
+taken less than 576 symbols ahead but before its decision time is decided
+against the descriptors received by then, so its pairing can differ from the
+one it would get with the full lead.
 
 4 Symbol output
 ===============================================================================
@@ -367,7 +374,8 @@ hold unchanged. A valid once raised stays high until its beat is taken, except
 when the clk_core logic is reset.
 
 At the sustained rate a paired burst gives one beat every 48/N clk_core cycles
-on average (6 at N = 8) and a burst alone one every 12/N cycles rounded up.
+on average (8 at N = 6) and a burst alone one every 12/N cycles rounded up
+(2 at N = 6).
 
 4.3 Beat order
 -------------------------------------------------------------------------------
@@ -437,7 +445,8 @@ holds 1,024 symbols per polarization, and the worst case pair (offset of 511
 symbols, solve at its full budget) needs 941 of them when its first beat is
 due (specification, section 13). The specification's figure for the stall
 that loses nothing is therefore 80 symbol periods of the input. At the rated
-input this is 40/N us, or 4,250/N clk_core cycles (531 at N = 8).
+input this is 40/N us, or 4,250/N clk_core cycles (6.7 us and 708 cycles at
+N = 6).
 
 The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's
@@ -461,12 +470,33 @@ window, crosses to clk_core and back by a handshake. Every access therefore
 takes several pclk cycles, and the number varies with the phase of the clocks.
 An LS_WINDOW access also raises the wake of the solve region and waits for it,
 which adds two clk_core edges when the region was closed. Software must wait
-for apb_ready and never rely on a fixed count.
+for apb_ready and never rely on a fixed count. The APB unit bench
+(tests/unit/apb) measured the counts below on the RTL of commit b64d891, with
+the setup cycle included, once with the synchronizers as written and three
+times with a model whose first stage settles late at random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - pclk cycles
+   * - register read or write
+     - 7 to 9
+   * - LS_WINDOW read, solve region open
+     - 8 to 9
+   * - any access while the clk_core logic is in reset
+     - 2
 
 apb_slverr is high only when the access finds the clk_core logic in reset. Such
-an access has no effect and reads 0. An access to an unmapped offset reads 0,
-a write to it or to a read-only register is ignored, and neither gives an
-error. Bits not listed in section 6 read 0 and ignore writes.
+an access has no effect and reads 0. The pclk side learns of the core reset
+through a two-stage synchronizer, so apb_slverr also answers an access that
+starts in the first two or three pclk cycles after the synchronized core reset
+releases. The specification's rule is that software waits 100 ns after
+rst_core_n rises before its first access (section 8.3). An access to an
+unmapped offset reads 0, a write to it or to a read-only register is ignored,
+and neither gives an error. Bits not listed in section 6 read 0 and ignore
+writes.
 
 6 Registers
 ===============================================================================
@@ -496,7 +526,7 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
    * - 0x004
      - VERSION
      - RO
-     - 0x00080100 at N = 8
+     - 0x00060100 at N = 6
      - lane count and version
    * - 0x008
      - CTRL
@@ -568,7 +598,9 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - word apb_addr[10:2] of the shadow LS table
 
 Every counter holds its count in bits 15:0, saturates at 0xFFFF and reads 0 in
-bits 31:16. The reset value of STATUS assumes rst_smp_n is released.
+bits 31:16. The reset value of STATUS assumes rst_smp_n is released and every
+region closed once the core reset ends. While the core reset is held, the
+regional enables are 1, but no access can read them then.
 
 6.2 Fields
 -------------------------------------------------------------------------------
@@ -750,23 +782,24 @@ keep running and resume at the next burst or APB access.
    * - Reset
      - Seen at the ports
    * - rst_smp_n
-     - Samples are ignored. STATUS.smp_in_reset is 1, STATUS.time_valid goes
-       to 0 and STATUS.time_lost to 1. Queued descriptors are flushed and
-       counted in CNT_FLUSH. A burst being sent ends as in section 4.4.
-       Descriptors are still taken and are dropped and counted in CNT_NOTIME
-       until both streams show a frame mark after the release. APB accesses
-       work throughout.
+     - Samples are ignored. STATUS.smp_in_reset is 1, also while every region
+       is closed, STATUS.time_valid goes to 0 and STATUS.time_lost to 1. Queued
+       descriptors are flushed and counted in CNT_FLUSH. A burst being sent
+       ends as in section 4.4. Descriptors are still taken and are dropped and
+       counted in CNT_NOTIME until both streams show a frame mark after the
+       release. APB accesses work throughout.
    * - rst_core_n
-     - desc_*_ready, sym_*_valid and every other clk_core output are low. A
-       burst being sent stops without a last beat. APB accesses end with
+     - desc_*_ready, sym_*_valid and every other clk_core output are low,
+       the first two held low by the synchronized core reset itself. A burst
+       being sent stops without a last beat. APB accesses end with
        apb_slverr. After the release every register holds its reset value,
        and the bring-up of section 7 is needed. Samples are ignored until the
        release and CTRL.enable is set again.
    * - rst_apb_n
      - apb_ready and apb_slverr are low, and an access in progress is
-       abandoned. A write in flight when the reset is asserted takes effect
-       entirely or not at all. Registers, descriptors, samples and symbols are
-       not affected.
+       abandoned. A write in flight when the reset is asserted lands exactly
+       once or not at all, and never twice or in part. Registers,
+       descriptors, samples and symbols are not affected.
 
 8.3 First access after a reset
 -------------------------------------------------------------------------------
@@ -788,15 +821,17 @@ is given below. "Released" means that the reset port has risen.
      - An APB access that starts within 100 ns of the release may end with
        apb_slverr and then has no effect. From 100 ns on, every access
        completes normally (three clk_core and three pclk periods, 88 ns,
-       cover the synchronizers). A descriptor presented at once is held with
+       cover the synchronizers). In the APB unit bench an access started in
+       the first pclk cycle after the synchronized core reset released ended
+       with apb_slverr in 2 cycles. A descriptor presented at once is held with
        desc_*_ready low until the clk_core logic leaves reset and the capture
        region opens. It is then taken and, since CTRL.enable is 0, dropped
        and counted in CNT_NOTIME.
    * - rst_smp_n
-     - Samples presented at the first two clk_smp edges are ignored, one at
-       the third edge may be ignored, and from the fourth edge on every sample
-       is taken. A frame mark on an ignored sample is missed, and the time
-       base then waits for the next mark.
+     - The capture takes samples again 4 to 8 clk_smp cycles after the
+       release, and ignores the samples before (specification, section 8).
+       The same holds after CTRL.enable is set. A frame mark on an ignored
+       sample is missed, and the time base then waits for the next mark.
 
 9 Requests that meet
 ===============================================================================
@@ -825,12 +860,15 @@ accept both.
      - The pair finishes on the old table, the swap takes effect when it
        ends, and the next pair uses the new table.
    * - swap requested while one is pending
-     - One swap takes place. A request written in the clk_core cycle in which
-       the pending swap takes effect asks for one more swap.
+     - The request joins the pending one and one swap takes place. This holds
+       also for a request written in the clk_core cycle in which the pending
+       swap takes effect (commit 0b9a094). A request written after that
+       cycle, when STATUS.swap_pending reads 0, asks for a new swap.
    * - descriptors on both polarizations at one edge
      - Both may be taken at the same edge, and H is then recorded first.
-       Bursts are decided in start order, H first when starts are equal and
-       then the lower id.
+       Bursts are decided in start order, H first when starts are equal,
+       then the lower id, then the descriptor in the lower slot of the
+       store.
    * - descriptor taken in the cycle in which a frame mark moves the frame
        count
      - The order is free. With FRAME_LEN equal to the frame length, both

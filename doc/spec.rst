@@ -21,8 +21,9 @@ The cleaned symbols go to the per-burst tracking stage with the burst's tag.
 
 The block, ``xpic``, is one flat level in the sky130 high-density cell library
 (sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It
-is planned at about 88,000 cells. No synthesis has run yet, so this is a
-planning figure.
+was planned at about 88,000 cells. The trial synthesis of the RTL at commit
+9326a0b gave 90,870 cells at the chosen lane count
+(runs/r01_trial_synthesis.rst).
 
 This specification and the interface specification (doc/interface.rst) are the
 documents that verification works from. The interface specification gives
@@ -34,13 +35,42 @@ Where the RTL differs from these documents, the documents hold.
 -------------------------------------------------------------------------------
 
 The lane count N is the package parameter ``xpic_pkg::LANES``. The filter has N
-complex lanes and the solve N/2. N is planned at 8 and is chosen after the
-first synthesis from 4, 6, 8 and 12, the even values from 4 to 12
-that divide 48, so that the filter keeps time to switch between pairs
-(section 12). The chosen value is the one that brings the cell count nearest
-88,000 while the solve budget (section 12) and the outline cap (section 15)
-still hold. Every throughput figure below scales with N, and the value is read
-back in the VERSION register.
+complex lanes and the solve N/2. N is one of 4, 6, 8 and 12, the even values
+from 4 to 12 that divide 48, so that the filter keeps time to switch between
+pairs (section 12). The value chosen is the one that brings the cell count
+nearest 88,000 while the solve budget (section 12) and the outline cap
+(section 15) still hold. Every throughput figure below scales with N, and the
+value is read back in the VERSION register.
+
+N is set to 6 (commit fdbb38e) on the figures below, from the trial synthesis
+of commit 9326a0b (runs/r01_trial_synthesis.rst) and the solve's cycle model
+(model/solve_cycles.py at commit b64d891). N = 4 was not synthesized, because
+N = 6 already lies within 3% of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 22 24 26
+
+   * - N
+     - Cells
+     - Against 88,000
+     - Odd-offset solve (cycles)
+     - Solve budget (cycles)
+   * - 6
+     - 90,870
+     - 3% over
+     - 2,391
+     - 3,187, met
+   * - 8
+     - 103,822
+     - 18% over
+     - 2,263
+     - 2,390, met
+   * - 12
+     - not run
+     - 
+     - 2,263
+     - 1,593, missed by 670
 
 2 Units and pipeline
 ===============================================================================
@@ -83,8 +113,8 @@ of the filter. The units and their clock-gating regions are listed below.
        shadow LS table.
    * - u_clocks
      - always-on
-     - Regional enable registers, regional clock gates and reset
-       synchronizers.
+     - Regional enable registers, regional clock gates, reset synchronizers
+       and the synchronizer that gives STATUS.smp_in_reset.
 
 3 Parameters and data formats
 ===============================================================================
@@ -101,7 +131,7 @@ interface specification, sections 2 to 4.
      - Value
      - Meaning
    * - LANES
-     - 8
+     - 6
      - N, the filter's complex lanes
    * - SOLVE_LANES
      - LANES/2
@@ -194,6 +224,13 @@ second or third rising edge of its clock after the port rises, depending on
 where the release falls against its first stage, so the domain's logic takes
 its first action at the third or fourth edge.
 
+While the synchronized core reset is low, every regional clock gate is open
+(section 6), so each gated region takes its reset on a clock edge and flushes
+the pipeline registers that have no reset. desc_h_ready, desc_v_ready,
+sym_h_valid and sym_v_valid are held low by the synchronized core reset itself
+in the top level (commit 5a7e523), because a region's reset reaches its
+registers only on that region's edge.
+
 5.1 Minimum lengths
 -------------------------------------------------------------------------------
 
@@ -250,7 +287,9 @@ interface specification, section 8, gives what is seen at the ports.
        flushed and counted, the solve abandons its pair, a burst already
        started on the symbol port ends with a last beat and the drop flag, and
        a burst not yet started is dropped. STATUS.smp_in_reset is 1 for the
-       duration. Processing resumes once both streams have shown a frame mark.
+       duration. It comes from a synchronizer on the always-on clk_core branch
+       (commit f1954f8), so it holds while the capture region is closed.
+       Processing resumes once both streams have shown a frame mark.
    * - rst_core_n
      - Every clk_core register returns to its reset value, the configuration
        registers and counters included. Output valids and desc_*_ready are low,
@@ -270,9 +309,11 @@ interface specification, section 8, gives what is seen at the ports.
 clk_core feeds four gated regions and an always-on branch. Each region has one
 regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en) driven
 directly by its registered enable ``region_on[r]``, which takes the region's
-wake term at every edge and resets to 0. The wake terms are below. Every wake
-term also includes clear_req, the 8-cycle level that clears the counters, so
-that every counter sees the clear.
+wake term at every edge. The enable registers reset to 1, so all four regions
+clock while the core reset is held and every region takes its reset on an edge
+(commit c06fac1). Nothing sits between an enable register and its gate. The
+wake terms are below. Every wake term also includes clear_req, the 8-cycle
+level that clears the counters, so that every counter sees the clear.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +399,15 @@ reads an address in the cycle in which the other port writes it. On the
 capture banks this is guaranteed by the overrun check of section 13, which cuts
 a burst before the capture writes over a sample that the burst still needs.
 
+Port 1 of the capture banks serves the filter's sample windows and the solve's
+unique-word reads. The solve's read has priority, but when a window loses its
+read to the solve, bank_rd_ready falls for the next cycle and the window is
+served then (commit eb6c51f). The solve reads one polarization for 128 cycles
+in a row, longer than a window's samples last, so without this rule a window
+could wait out the whole read run. The solve's 256 unique-word reads of a pair
+then take about 300 cycles (estimate from the filter unit bench at commit
+eb6c51f).
+
 7.3 Capture bank word and ring address
 -------------------------------------------------------------------------------
 
@@ -409,11 +459,11 @@ out as below.
    * - 104 to 127
      - reserved, not read
 
-7.5 Coefficient and Cholesky word formats (open in part)
+7.5 Coefficient and Cholesky word formats
 -------------------------------------------------------------------------------
 
 These formats are set by the solve's precision study (model/precision_study.py)
-and are fixed when the solve's RTL is. The bit-exact solve model
+and the solve's RTL uses them. The bit-exact solve model
 (model/xpic_model/solve.py, commit 545abab) uses the formats below. The study,
 run with its default settings on a clean checkout of commit f1b2281 (whose
 model is that of 545abab), gave a worst SINR loss of 0.057 dB against a
@@ -440,9 +490,30 @@ floating-point solve from the same channel estimate, within its 0.5 dB limit.
    * - tap
      - 16 bits per part, Q2.13
 
-The word format of chol0 and chol1 is not decided, because the model does not
-place the system and factor in memory words. It will be given here with the
-solve's RTL.
+The solve's RTL (rtl/xpic_solve_seq.sv, commit b64d891) places its working
+values in chol0 and chol1 as below. Port 0 writes both macros at one address.
+The correlations keep their real part in chol0 and their imaginary part in
+chol1, each sign-extended from 20 bits, and every other word is written alike
+to both macros so that either read port can fetch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Words
+     - Content
+   * - 0 to 31
+     - band pattern of the system
+   * - 32 to 223
+     - Cholesky factor
+   * - 224 to 255
+     - reciprocal pivots
+   * - 256 to 319
+     - substitution values
+   * - 320 to 367
+     - the 48 taps
+   * - 368 to 383
+     - UW correlations
 
 7.6 Table state and swap
 -------------------------------------------------------------------------------
@@ -497,14 +568,23 @@ converted as below. FRAME_LEN is the register of that name.
      - dropped and counted in CNT_NOTIME
 
 The time base is lost on a reset of clk_smp or clk_core logic, when CTRL.enable
-is cleared, and when a frame mark on either stream lies at a distance from that
-stream's previous mark that differs from a nonzero FRAME_LEN. A loss sets
+is cleared, when a frame mark on either stream lies at a distance from that
+stream's previous mark that differs from a nonzero FRAME_LEN, and when samples
+are lost to a full sample FIFO. A FIFO loss drops the time base because every
+later index of that stream would be short by the samples lost. A loss sets
 STATUS.time_lost and clears STATUS.time_valid. On a loss the aligner flushes
 every queued descriptor and pair and counts them in CNT_FLUSH, the solve
 abandons its pair, the filter ends a burst already started on the symbol port
 with a last beat and the drop flag and drops a burst not yet started.
 Descriptors received while the time base is invalid are accepted, dropped and
 counted in CNT_NOTIME.
+
+After a release of rst_smp_n while CTRL.enable is 1, and after CTRL.enable is
+set, the capture flushes its FIFOs and then opens the sample crossing again.
+The first sample is taken 4 to 8 clk_smp cycles after the release or the
+enable, as the capture unit bench measured it on the RTL of commit b64d891 at
+clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
+is missed, and the time base then waits for the next mark.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
 is used from the next frame mark on, for the distance check of that mark and
@@ -518,16 +598,24 @@ FRAME_LEN with CTRL.enable at 0.
 
 Every burst is decided once, when the H write index reaches its start plus 448
 symbols (896 samples), against the descriptors already received. Bursts are
-decided in start order. Of bursts that start together, H goes first, and then
-the lower id. At its decision the burst's candidate is the undecided burst of
-the other polarization that overlaps it by the most samples, with any overlap
-counting (offsets up to 511 symbols). Ties go to the earlier start and then to
-the lower id. The burst pairs with its candidate only
-if no other known undecided burst of its own polarization overlaps the
-candidate more. Otherwise it is processed alone and the candidate stays
-undecided. A burst that overlaps no undecided burst is processed alone. Pairs
-and alone bursts enter the pair queue in decision order, and the output keeps
-that order.
+decided in start order. Of bursts that start together, H goes first, then the
+lower id, and then the descriptor held in the lower slot of the store
+(rtl/xpic_aligner_engine.sv, commit b64d891). At its decision the burst's
+candidate is the undecided burst of the other polarization that overlaps it by
+the most samples, with any overlap counting (offsets up to 511 symbols). Ties
+go to the earlier start and then to the lower id. The burst pairs with its
+candidate only if no other known undecided burst of its own polarization
+overlaps the candidate more. Otherwise it is processed alone and the candidate
+stays undecided. A burst that overlaps no undecided burst is processed alone.
+Pairs and alone bursts enter the pair queue in decision order, and the output
+keeps that order.
+
+The aligner's store holds eight descriptors per polarization, from acceptance
+until their pair or burst leaves the aligner, and desc_*_ready of a
+polarization is low while its eight slots are full. The decision engine scans
+the store slot by slot. A decision took 49 clk_core cycles for a pair and 34
+for a burst without a candidate in a simulation of the aligner at commit
+b64d891, and desc_*_ready is low while it runs.
 
 The descriptor lead of 576 symbols makes every rival known at decision time.
 A burst b of its own polarization that could overlap the candidate c more must
@@ -594,13 +682,21 @@ by Cholesky factorization. The two polarizations' unknowns are interleaved,
 which makes the system a band of lower bandwidth 7. The band is factored by a
 right-looking Cholesky, with the reciprocal square root giving each pivot and
 each right-hand side carried as a border row, which performs the forward
-substitution. A back substitution for each output polarization follows. A
-pair whose starts differ by an odd number of samples needs one system per
-output, because the two outputs see the other polarization at different sample
-phases. Every other pair solves one system for both outputs. The result is twelve half-symbol
-taps per path, 48 taps in all, which are loaded into the filter's shadow tap
-set and committed with the pair record. An alone burst uses a 12x12
+substitution. A back substitution for each output polarization follows. A pair
+whose starts differ by an odd number of samples needs one system per output,
+because the two outputs see the other polarization at different sample phases.
+Every other pair solves one system for both outputs. The result is twelve
+half-symbol taps per path, 48 taps in all, which are loaded into the filter's
+shadow tap set and committed with the pair record. An alone burst uses a 12x12
 direct-path system, and its cross taps and the other output's taps are 0.
+
+The pair is decided before the later burst's unique word has been captured, so
+the solve holds its sample reads until the capture has written the last
+unique-word sample of the later burst, and of the burst itself when it is alone
+(commit 9624c14). A read is counted as overtaken only when the capture is
+within four samples of overwriting the sample it reads, so a sample not yet
+written never counts as an overrun. Pairs offset by 500 and 511 symbols are
+solved since this change.
 
 NOISE is taken when the solve starts a pair, so a write takes effect at the
 next pair. The solve uses the table that is active when it starts the pair.
@@ -681,10 +777,34 @@ The sample rate per polarization at the rated input is 4N Msample/s, at most
 48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
 and clk_core drains at one sample a cycle per stream.
 
+At the chosen N = 6 the filter spends 8 cycles a paired symbol and 4,096
+cycles a 512-symbol pair, against the target of 25,600/6 = 4,266.7 cycles.
+
 The testbench's workload run drives back-to-back 512-symbol pairs on both
 polarizations at one pair per 25,400/N cycles for at least eight pairs and
 measures the mean number of clk_core cycles between the last beats of
-consecutive pairs. The goal is that figure times N at most 25,600.
+consecutive pairs. The goal is that figure times N at most 25,600. The results
+below are from the sign-off bench on the RTL of commit b64d891.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Goal
+     - Measured
+   * - pair_cycles, clk_core cycles between pairs
+     - 4,266.7
+     - 4,236.5
+   * - pair_cycles x N
+     - at most 25,600
+     - 25,419
+
+The input rate of the run sets this pace (25,400/6 = 4,233.3 cycles a pair),
+so the figure shows that the block keeps up with that input. It is not a
+measure of the block's own upper limit. The filter unit bench, which feeds
+back-to-back pairs together with the solve's read runs, measured 4,110 to
+4,111 cycles between 512-symbol pairs at N = 6 on the RTL of commit b64d891.
 
 12.2 Solve latency
 -------------------------------------------------------------------------------
@@ -693,20 +813,55 @@ The solve latency is counted from the later of the pair's acceptance and the
 capture of the last sample of the later unique word, to the commit of the 48
 taps. It must stay within 360 symbol periods at the rated input. One symbol
 period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
-is 360 x 53.125/N = 19,125/N cycles, 2,390 at N = 8. The cycle model
+is 360 x 53.125/N = 19,125/N cycles, 3,187 at N = 6. The cycle model
 (model/solve_cycles.py) counts the figure from the memory ports and the
-dependencies, and this section will carry its result with the run that made it.
+dependencies of the sequencer's schedule. Its results at commit b64d891 are
+below. The solve's unit bench, run on the same commit with three lanes,
+measured 6 cycles more than the model for each kind of pair (2,397 for an odd
+offset, 1,419 aligned, 777 alone), so the model is 0.2% to 0.8% short of the
+RTL.
 
-The operation count gives an estimate. A pair needs about 7,000 complex MACs
-(1,024 for the UW correlation, 128 for the LS correction, 2,400 to form the
-system, 2,300 for the Cholesky factor and 1,150 for the substitutions) and about
-24 x 20 = 480 cycles of dependent reciprocal square root latency. With the N/2
-lanes fully fed this is 7,000/(N/2) + 480 cycles, 2,230 at N = 8 against the
-budget of 2,390, but 1,647 at N = 12 against 1,593. This count is for a dense
-system. The band form of section 10 needs fewer operations to form and factor
-the system, but a pair with an odd offset factors two systems, so only the
-cycle model gives the figure. The Cholesky banks give two complex accesses a
-cycle, so pivot rows are held in registers to feed the lanes.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - N
+     - Aligned pair
+     - Odd offset
+     - Alone
+     - Budget
+     - Result
+   * - 4
+     - 1,701
+     - 2,967
+     - 951
+     - 4,781
+     - met
+   * - 6
+     - 1,413
+     - 2,391
+     - 771
+     - 3,187
+     - met
+   * - 8
+     - 1,349
+     - 2,263
+     - 731
+     - 2,390
+     - met
+   * - 12
+     - 1,349
+     - 2,263
+     - 731
+     - 1,593
+     - missed by 670
+
+A pair with an odd offset factors two systems, one per output, and sets the
+figure. At N = 6 its largest phases are the two factorizations (608 cycles
+each), the two back substitutions (320 each) and the UW correlation (268). From
+N = 8 on the factor step no longer shortens with more lanes (17 cycles at N = 8
+and at N = 12), so N = 12 gains nothing. The Cholesky banks give two complex
+accesses a cycle, so pivot rows are held in registers to feed the lanes.
 
 13 Ring budget and overrun
 ===============================================================================
@@ -737,8 +892,8 @@ terms below, taken at their largest.
 
 This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
 stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
-in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (5 us
-and 531 cycles at N = 8). Once it starts, the filter runs faster than the
+in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (6.7 us
+and 708 cycles at N = 6). Once it starts, the filter runs faster than the
 input (48/N cycles a symbol against 53.125/N), so the margin does not shrink
 further without a stall. The interface specification, section 4.5, states
 the stall rule at the port.
@@ -786,71 +941,166 @@ the memory's typical-only timing model are estimates.
 The SRAM address and mask pins carry a 0.04 ns slew limit that no cell of the
 library meets. They are listed as a macro pin exception with that reason.
 
+Placed timing with ideal clocks meets these budgets. Run 18 (commit aeb3e0f,
+ss corner, 5% OCV and the setup uncertainty) gave the clk_core worst setup
+slack +0.166 ns with no failing path on any clock, and before any clock tree
+a worst hold slack of +0.303 ns. The trial synthesis (run 1) estimated the
+aligner's path from its stall register to desc_h_ready 0.35 to 0.42 ns short,
+and placement met it.
+
 15 Floorplan and power
 ===============================================================================
 
 15.1 Outline and utilization
 -------------------------------------------------------------------------------
 
-The outline is near-square and is set at RTL freeze from 55% standard-cell
-utilization. Utilization is the area of placed standard cells, taps included,
-at the start of placement, over the placeable area. The placeable area is the
-core less the macros, their 10 um halos and the routing channels, which are
-hard placement blockages apart from the strips that hold each memory's dout
-registers. Every macro face carries pins, so the channels cost more area than
-the first estimate of 5.7 mm2 allowed. The sizes below follow.
+The outline is near-square and is sized by the floorplan script
+(flow/floorplan.py) so that standard cells and taps fill 55% of the placeable
+area at the start of placement. The placeable area is the core less the
+macros, their 10 um halos and the routing channels, which are hard placement
+blockages apart from the strips that hold each memory's read data registers.
+The outline may not exceed 7 mm2, a square of 2,645 um. The layout figures
+below are from the runs recorded in runs/ at N = 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Value
+     - Run (commit)
+   * - synthesized cells and registers
+     - 89,840 and 18,610
+     - runs 6 to 12
+   * - outline, sized at 55%
+     - 2,530 um square, 6.40 mm2
+     - run 18 (aeb3e0f)
+   * - core margin inside the outline
+     - 10 um
+     - flow/floorplan.py (86cb4d7)
+   * - cells and taps over the placeable area at the start of placement
+     - 55.1%
+     - run 18 (aeb3e0f)
+   * - twelve macros, 683.1 um x 416.5 um
+     - 3.41 mm2
+     - 
+   * - global-route overflow
+     - 4,320
+     - run 18 (aeb3e0f)
+
+At 55% the global route still overflows, mostly on met3 in the middle band,
+where the solve and filter lanes sit at a placement density of 0.78. Runs 13
+to 15 (commit d1a55c4) repeated the placement at larger outlines, and a
+2,645 um square nearly cleared the overflow (653 at density 0.70) at 43.4%
+utilization. The outline is a setting of the flow, and the choice between the
+specification's 55% and a routable outline of up to 2,645 um is open until the
+outline is frozen. No detailed routing has been run at any outline.
+
+About 50,000 of the planned cells are lane logic that scales with N. At N = 12
+they add about 25,000 cells, some 0.28 mm2 of cells and 0.52 mm2 of placeable
+area (estimate), so the cap bounds N to 8 or below unless the arrangement
+changes.
+
+15.2 Arrangement
+-------------------------------------------------------------------------------
+
+The floorplan has three horizontal bands, placed by flow/floorplan.py
+(commit 86cb4d7) and shown at the 2,530 um outline below. The south band holds
+two rows of three macros, with bank_h0 to bank_h3 in the two western columns.
+The north band mirrors it with bank_v0 to bank_v3. The eastern column holds
+the solve's tables. chol0 and chol1, which use both ports, take the inner rows
+next to the middle band, and ls0 and ls1, which use one port, take the outer
+rows. This halved the global-route overflow against the first arrangement
+(runs 6 and 7, 20,599 to 12,903). Each macro is turned so that its busier port
+faces the middle band. Pin faces are taken from the macro's LEF by query,
+because every face carries pins (the read port's address bits 7 and 8 lie on
+the south face).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Row
+     - West column
+     - Middle column
+     - East column
+   * - north outer
+     - bank_v0
+     - bank_v2
+     - ls1
+   * - north inner
+     - bank_v1
+     - bank_v3
+     - chol0
+   * - south inner
+     - bank_h1
+     - bank_h3
+     - chol1
+   * - south outer
+     - bank_h0
+     - bank_h2
+     - ls0
+
+The north band's macros keep their orientation (N) and the south band's are
+flipped (FS), so that port 0 of every macro faces the middle band. The middle
+band runs from 953.0 um to 1,578.4 um above the die's south edge, 625 um tall,
+and the columns start at 153.1 um, 936.2 um and 1,719.3 um from its west edge,
+which leaves a west strip of 143.1 um for the capture and aligner. The middle
+band and the strips west and east of the macro columns carry the datapath from
+west to east. The spacings are below.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Item
-     - Area
-   * - twelve macros, 683.1 um x 416.5 um
-     - 3.41 mm2
-   * - their 10 um halos
-     - 0.27 mm2
-   * - cells at 88,000 (estimate of about 1.0 mm2) over 55%
-     - 1.82 mm2 placeable
-   * - trial outline, 2,600 um square
-     - 6.76 mm2
-   * - left for channels and edge strips at the trial outline
-     - 1.26 mm2
-   * - cap set at freeze, 2,645 um square
-     - 7.0 mm2
+   * - Spacing
+     - Width
+   * - halo around each macro
+     - 10 um
+   * - core edge to the outer rows
+     - 40 um
+   * - channel between the two rows of a band
+     - 60 um
+   * - channel between macro columns
+     - 100 um
+   * - read data strip past the halo, on each face with read data in use
+     - 6 cell rows
 
-About 50,000 of the planned cells are lane logic that scales with N. At N = 12
-they add about 25,000 cells, some 0.28 mm2 of cells and 0.52 mm2 of placeable
-area, which exceeds the 0.24 mm2 between the trial outline and the cap. The cap
-therefore bounds N to 8 or below unless the arrangement changes.
-
-15.2 Arrangement
--------------------------------------------------------------------------------
-
-The first floorplan has three horizontal bands. The south band holds two rows
-of three macros, with bank_h0 to bank_h3 in the two western columns and ls0 and
-ls1 in the eastern column. The north band mirrors it with bank_v0 to bank_v3,
-chol0 and chol1. Each band is 2 x 416.5 + 60 = 893 um tall, which leaves
-814 um at the trial outline, of which about 700 um forms the middle band after
-room at the core edges for the outer rows' pins. The middle band and the strips
-west and east of the macro columns carry the datapath from west to east. The
-capture and aligner sit at the west pins, the filter lanes between the capture
-banks, the solve lanes between the LS and Cholesky banks, and the output unit
-at the east pins. Each macro is turned so that its busier port faces the middle
-band, with channels of at least 60 um between macros. Pin faces are taken from
-the macro's LEF by query, because every face carries pins (the read port's
-address bits 7 and 8 lie on the south face). Congestion at the channel mouths
-is judged at global routing, and the arrangement is revised there if it fails.
+The row channels went from 80 to 60 um, the edge gaps from 50 to 40 um and the
+column channels from 60 to 100 um after the congestion map of run 5 showed the
+column channels crowded and the row channels nearly empty (run 6). Global
+placement holds each read data register in the strip beside its memory pin,
+and the floorplan check found the farthest 20.8 um from its pin in run 16
+(commit 57c0f61), within the 100 um of section 14.
 
 15.3 Layers and power grid
 -------------------------------------------------------------------------------
 
-Signals route on met1 to met4. Power uses met1 rails, vertical met4 straps and
-horizontal met5 straps, which also cross the macros and join their met4 supply
-pins. The grid is fed at both ends of each met5 strap on the west and east
-edges, and those points are the sources of the static IR-drop analysis. Static
-IR drop stays within 3% per rail, counting 5 mW per SRAM (60 mW for the
-twelve).
+Signals route on met1 to met4. The power grid (flow/pdn.tcl, commit ba2b280)
+connects the supply VDD and the ground VSS as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Layer
+     - Direction
+     - Straps
+   * - met1
+     - horizontal
+     - rails along the cell rows, 0.48 um
+   * - met4
+     - vertical
+     - 1.60 um at a pitch of 27.14 um
+   * - met5
+     - horizontal
+     - 1.60 um at a pitch of 27.20 um, extended to the die edge and across
+       every macro, where they join the macro's met4 supply pins
+
+The grid is fed at both ends of every met5 strap, on the west and east edges.
+The flow writes those points as the sources of the static IR-drop analysis.
+Static IR drop must stay within 3% per rail, counting 5 mW per SRAM (60 mW for
+the twelve). No IR-drop analysis has been run.
 
 16 Clock structure
 ===============================================================================
@@ -860,8 +1110,9 @@ channel between the north macro columns to the middle band. There it splits to
 the four regional gates, each placed at its region's centroid. The local gates
 sit below them, and the SRAM clock pins hang on their region's leaf tree. The
 always-on branch (enable registers, reset and crossing synchronizers) is
-balanced to the same arrival with delay cells. The targets below are measured
-by the project's own script on the signed-off database.
+balanced to the same arrival with delay cells. The targets below are to be
+measured by the project's own script on the signed-off database. No clock
+tree has been built yet, so none of them has a measured figure.
 
 .. list-table::
    :header-rows: 1
@@ -906,15 +1157,57 @@ synchronizer. Every clock gate, regional and local, is an ``sdlclkp`` cell with
 its test enable on scan_en, so no gate stops a chain in shift mode. scan_mode
 bypasses the reset synchronizers so that the resets are controlled from their
 ports. Shift runs at 25 MHz, and the scan ports' 16 ns budget is 40% of the
-shift period, left for the tester and the chip's scan routing. A shift
-simulation flushes a pattern through every chain of the routed netlist.
+shift period, left for the tester and the chip's scan routing. The flow
+inserts and stitches the chains at placement, and the floorplan check
+(scripts/check_floorplan.py) checks their lengths and lockup latches on the
+placed design. A shift simulation that flushes a pattern through every chain
+of the routed netlist has not been run.
 
 18 Status
 ===============================================================================
 
-No synthesis, layout, top-level simulation or cycle-model run has been made
-yet. The only figure from a run is the precision study's loss in section 7.5,
-which names its commit. Every other figure in this document is a target, a
-derivation from the formats and clock rates above, or a marked estimate.
-Figures from later runs will be added with the commit of the run that made
-them.
+The state of the design at commit b64d891 is below. Every figure in this
+document names the run or commit that made it, and the rest are targets,
+derivations from the formats and clock rates, or marked estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Item
+     - State
+     - Record
+   * - RTL at full size, N = 6
+     - closed
+     - commit fdbb38e sets N, last RTL change commit b64d891
+   * - unit benches of every unit
+     - pass
+     - tests/unit, each bench run on its unit's latest RTL
+   * - top-level bench, six cases
+     - pass
+     - sign-off bench on commit b64d891, with 29 of 30 mutants caught
+       (96.7%) and 14 of 20 control mutants (70%)
+   * - workload figure
+     - met
+     - pair_cycles 4,236.5, times N = 25,419 against 25,600 (commit b64d891)
+   * - solve cycle model
+     - met
+     - 2,391 of 3,187 cycles at N = 6 (commit b64d891)
+   * - trial synthesis
+     - done
+     - run 1, RTL of commit 9326a0b
+   * - placement and placed timing
+     - met
+     - run 18, commit aeb3e0f, clk_core setup slack +0.166 ns
+   * - global routing
+     - overflows
+     - run 18, 4,320 (section 15.1)
+   * - clock tree, detailed routing, GDS
+     - not run
+     - 
+   * - gate-level simulation, equivalence, IR drop, sign-off
+     - not run
+     - 
+
+The top-level case time_base (tests/cases) is generated but is not in the
+bench's case list, so the sign-off bench does not run it.
