@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh : continuous-integration steps with a pass and fail count
+# ------------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -n 25 "$log_dir/$name.log"
+  fi
+}
+
+# sign-off groups on the sources, beside the flow
+( make mutants > "$log_dir/signoff_function.log" 2>&1; echo $? > "$log_dir/signoff_function.rc" ) &
+function_job=$!
+
+# unit benches and the four-state simulation
+step units      make units
+step fourstate  make fourstate
+
+# flow at full size, as far as it goes
+step synth            make synth
+step place            make place
+step timing           make timing
+step route_global     make route_global
+step check_floorplan  make check_floorplan
+step check_floorplan_fails make check_floorplan_fails
+step early            make early
+step picture          make picture
+
+# sign-off groups
+wait "$function_job"
+name=signoff_function
+if [ "$(cat "$log_dir/$name.rc")" = 0 ] && grep -q "^SIGNOFF PARTIAL" "$log_dir/$name.log"; then
+  passed=$((passed + 1))
+  echo "PASS  $name"
+else
+  failed=$((failed + 1))
+  failures+=("$name")
+  echo "FAIL  $name"
+fi
+grep -E "^(PASS|FAIL|OPEN|N/A) " "$log_dir/$name.log" || tail -n 25 "$log_dir/$name.log"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
