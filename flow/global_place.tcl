@@ -122,6 +122,10 @@ puts "read data registers fixed beside their memories: $fixed"
 # ------------------------------------------------------------------------------
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $::env(DENSITY)
+
+# Slack weights nets at most twice over. At the default a small change of the
+# clock gates' enables drove the placement apart (wire estimate 5.5 to 8.3 m,
+# placed WNS -14.7 ns).
+global_placement -timing_driven -routability_driven -timing_driven_net_weight_max 2 -keep_resize_below_overflow 0 -density $::env(DENSITY)
 
 write_stage global_place
