@@ -127,9 +127,9 @@ column says so.
        to the outer rows.
      - serious
      - Utilization (55%) is taken over the placeable area, which excludes the
-       macros, their halos and the channels. The trial outline is 2,600 um
-       square, and the outline set at freeze stays within 7 mm2, which bounds
-       N to 8 or below.
+       macros, their halos and the channels. The outline is sized at 55%
+       (a 2,530 um square at N = 6 since run 11), and the outline set at
+       freeze stays within 7 mm2, which bounds N to 8 or below.
      - floorplan check, runs 13 to 18 (outline against overflow). The
        global route still overflows at 55% (4,320 in run 18)
    * - DR-10

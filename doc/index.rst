@@ -20,4 +20,5 @@ demodulator. Its documents are the following.
    resets, power, scan and hand-off views for chip integration.
 
 The specification and the interface specification are the documents that
-verification works from.
+verification works from. Every measured figure in them names the commit or the
+run record (runs/) that made it.

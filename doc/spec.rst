@@ -42,8 +42,9 @@ nearest 88,000 while the solve budget (section 12) and the outline cap
 (section 15) still hold. Every throughput figure below scales with N, and the
 value is read back in the VERSION register.
 
-N is set to 6 (commit fdbb38e) on the figures below, from the trial synthesis
-of commit 9326a0b (runs/r01_trial_synthesis.rst) and the solve's cycle model
+N is set to 6 (commit fdbb38e). The figures that chose it are below, the
+cells from the trial synthesis of the RTL at commit 9326a0b
+(runs/r01_trial_synthesis.rst) and the solve cycles from the cycle model
 (model/solve_cycles.py at commit b64d891). N = 4 was not synthesized, because
 N = 6 already lies within 3% of the plan.
 
@@ -1182,7 +1183,8 @@ derivations from the formats and clock rates, or marked estimates.
      - commit fdbb38e sets N, last RTL change commit b64d891
    * - unit benches of every unit
      - pass
-     - tests/unit, each bench run on its unit's latest RTL
+     - tests/unit, all six (aligner, apb, capture, clocks, filter, solve) run
+       on commit b64d891
    * - top-level bench, six cases
      - pass
      - sign-off bench on commit b64d891, with 29 of 30 mutants caught
@@ -1209,5 +1211,7 @@ derivations from the formats and clock rates, or marked estimates.
      - not run
      - 
 
-The top-level case time_base (tests/cases) is generated but is not in the
-bench's case list, so the sign-off bench does not run it.
+The top-level case time_base (tests/cases), which checks the frame-length
+loss of the time base and its restart, is generated but is not in the bench's
+case list, so the sign-off bench does not run it. Run alone on commit b64d891
+it passed.
