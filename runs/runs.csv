@@ -16,3 +16,5 @@ r15_outline_2600_070,d1a55c4,global route,0.168,0.00,0.244,7802,not run,1369626,
 r16_read_registers,57c0f61,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
 r17_repeat,d62f0ff,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
 r18_no_size_down,aeb3e0f,global route,0.166,0.00,0.303,4320,not run,1334658,55.1
+r19_placement_apart,4f21fa0,global route,-14.662,-1471.54,0.364,98584,not run,not measured,55.2
+r20_net_weights,e883f63,global route,-0.079,-0.32,0.319,17400,not run,1379123,55.4
