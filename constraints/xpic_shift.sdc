@@ -45,8 +45,8 @@ set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
 
 # The tester drives the resets from the test clock and holds them inactive
 # while shifting. The scan bypass takes them to every register, so they are
-# timed to the test clock like any other input of this mode.
-set_input_delay {*}$outside -max 0.0 [get_ports {rst_core_n rst_smp_n rst_apb_n}]
+# timed to the test clock with the budget of the other tester inputs.
+set_input_delay {*}$outside -max 16.0 [get_ports {rst_core_n rst_smp_n rst_apb_n}]
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_core_n rst_smp_n rst_apb_n}]
 
 # ------------------------------------------------------------------------------
