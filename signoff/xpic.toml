@@ -32,6 +32,52 @@ name = "shift"
 sdc  = ["constraints/xpic_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Functional ports in scan shift
+# ------------------------------------------------------------------------------
+
+# The tester drives and strobes the functional ports on the 25 MHz test clock
+# during shift, with the functional budgets, so every port path stays timed.
+[[timing.port]]
+name     = "smp_*"
+modes    = ["shift"]
+input_ns = [0.0, 5.9]
+driver   = "sky130_fd_sc_hd__buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "sym_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# The resets are held inactive during shift; the tester drives them with the
+# budget of its other inputs.
+[[timing.port]]
+name     = "rst_*"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+driver   = "sky130_fd_sc_hd__buf_4"
+load_ff  = 20
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
