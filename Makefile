@@ -42,7 +42,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,goals --out build/signoff/mutants
 
 # ------------------------------------------------------------------------------
 # Constraints and taps on the placed design
