@@ -55,9 +55,10 @@ def saturated(value):
 class Block:
     """The block in sample time, driven in the order of the bench's commands.
 
-    `samples` is a list of (frame, h_word, v_word) per stream position: the
-    bench presents both streams' sample of one position in the same clk_smp
-    cycle, so the position is the bench's sample count. Every other call
+    `samples` is a list of (frame_h, frame_v, h_word, v_word) per stream
+    position: the bench presents both streams' sample of one position in the
+    same clk_smp cycle or in two consecutive ones, H first, so the position is
+    the bench's sample count. Every other call
     applies at the position reached by the last `run_to`. The solve is a
     function solve_pair(pair, ring_h, ring_v, ls_words, noise) -> 48 taps.
     """
@@ -133,12 +134,12 @@ class Block:
 
     def run_to(self, position):
         while self.position < position:
-            frame, h_word, v_word = self.samples[self.position]
+            frame_h, frame_v, h_word, v_word = self.samples[self.position]
             self.position += 1
             if not self.enable:
                 continue
             lost = self.time.lost
-            for pol, word in ((H, h_word), (V, v_word)):
+            for pol, word, frame in ((H, h_word, frame_h), (V, v_word, frame_v)):
                 index = self.time.sample(pol, word, frame)
                 if index is not None:
                     self.rings[pol][index] = word
