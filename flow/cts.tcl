@@ -1,0 +1,427 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : planned clk_core trunk, regional gates and clock trees
+# ------------------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $::env(PLACE_DIR)/placed.odb
+read_timing
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $insts] / $::dbu}] [expr {$y / [llength $insts] / $::dbu}]
+}
+
+# Cells from a gate's enable pin back to its register. Synthesis may leave a
+# pair of inverters between them; these are kept beside the gate as well.
+proc enable_path {gate} {
+  set path {}
+  set net [[$gate findITerm GATE] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set inst [[driver_of $net] getInst]
+    lappend path $inst
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(inv|buf|clkinv|clkbuf)_} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock buffer of the trunk at a place, driven by a given net; returns its
+# output net.
+proc trunk_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_at $inst $x $y
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set db [ord::get_db]
+set trunk_cells {}
+
+# ------------------------------------------------------------------------------
+# Regions and their gates
+# ------------------------------------------------------------------------------
+
+# Each region's gate goes to the centroid of its units' registers and named
+# cells, and its enable register beside it, so the enable wire is direct.
+set regions {
+  capture {u_capture u_aligner}
+  solve   {u_solve}
+  filter  {u_filter}
+  output  {u_output}
+}
+
+set gates {}
+dict for {region units} $regions {
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach unit $units {
+      if {[string match "${unit}.*" $name]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  set gate [$block findInst u_clocks.u_gate_${region}.u_gate]
+  set enable_path [enable_path $gate]
+  lassign [centroid $members] x y
+  place_at $gate $x $y
+  set offset 0.0
+  foreach inst $enable_path {
+    set offset [expr {$offset + [um [[$inst getMaster] getWidth]] + 1.0}]
+    place_at $inst [expr {$x - 3.0 - $offset}] $y
+  }
+  dict set gates $region [list $gate $enable_path $x $y]
+  puts [format "region %-8s cells %6d  gate at (%7.1f, %7.1f)  enable %s" $region [llength $members] $x $y \
+    [join [lmap inst [lreverse $enable_path] { [$inst getMaster] getName }] " > "]]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk from the north pin
+# ------------------------------------------------------------------------------
+
+# The trunk runs down the channel between the two north macro columns that
+# flank the clock pin, and splits in the middle band below the channel's mouth.
+set port     [$block findBTerm clk_core]
+set port_net [$port getNet]
+set pin_box  [$port getBBox]
+set pin_x    [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core     [$block getCoreArea]
+set core_top [um [$core yMax]]
+set middle   [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+
+set channel_west -1e9
+set channel_east 1e9
+set mouth 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[um [$box yMin]] < $middle} continue
+  set mouth [expr {min($mouth, [um [$box yMin]])}]
+  if {[um [$box xMax]] <= $pin_x + 1} { set channel_west [expr {max($channel_west, [um [$box xMax]])}] }
+  if {[um [$box xMin]] >= $pin_x - 1} { set channel_east [expr {min($channel_east, [um [$box xMin]])}] }
+}
+set channel_x [expr {($channel_west + $channel_east) / 2}]
+puts [format "trunk channel %.1f to %.1f um, mouth at y %.1f um" $channel_west $channel_east $mouth]
+
+# Loads of the port: regional gates and always-on registers
+set always_on {}
+set gate_clocks {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend gate_clocks $iterm
+  } else {
+    lappend always_on $iterm
+  }
+}
+
+# A buffer at the top of the channel and one every 1 mm down it; the wire
+# between them runs in the channel.
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set steps [expr {int(ceil(($core_top - $mouth) / 1000.0))}]
+set net $port_net
+for {set step 0} {$step < $steps} {incr step} {
+  set y [expr {$core_top - 10 - ($core_top - $mouth) * $step / double($steps)}]
+  set net [trunk_buffer clk_trunk_$step $trunk_master $channel_x $y $net]
+}
+
+# The trunk splits at the mouth into three buffers side by side, each driving
+# one branch: west (capture, filter), east (solve, output) and always-on.
+set x [expr {$channel_x - 20}]
+foreach branch {west east always} {
+  set ${branch}_net [trunk_buffer clk_split_$branch $trunk_master $x [expr {$mouth - 12}] $net]
+  set x [expr {$x + 20}]
+}
+
+foreach iterm $gate_clocks {
+  regexp {u_gate_([a-z]+)\.} [[$iterm getInst] getName] -> region
+  if {$region in {capture filter}} {
+    move_loads [list $iterm] $west_net
+  } else {
+    move_loads [list $iterm] $east_net
+  }
+}
+move_loads $always_on $always_net
+
+# ------------------------------------------------------------------------------
+# Legal places for the planned cells
+# ------------------------------------------------------------------------------
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set planned $trunk_cells
+dict for {region entry} $gates {
+  lappend planned [lindex $entry 0] {*}[lindex $entry 1]
+}
+foreach inst $planned {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "placed %-36s %-28s (%7.1f, %7.1f)" [$inst getName] [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]]]
+}
+set_dont_touch [lmap inst $planned { $inst getName }]
+
+# The always-on branch gets its tree from the tree builder, so its net is
+# left free; the other trunk nets are held.
+foreach inst $trunk_cells {
+  set net [[$inst findITerm X] getNet]
+  if {$net ne $always_net} {
+    set_dont_touch [$net getName]
+  }
+}
+set_dont_touch [$port_net getName]
+
+# ------------------------------------------------------------------------------
+# Trees below the gates, clk_smp and pclk
+# ------------------------------------------------------------------------------
+
+# The tree builder is kept from spending skew on data paths: with that skew
+# the reset synchronizers came 0.45 ns early and the read data registers of
+# the memories 0.5 ns late, outside the insertion window. Gates are not
+# copied, so each region keeps its one regional gate.
+estimate_parasitics -placement
+clock_tree_synthesis -no_gate_clones -no_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_tree -no_timing -max_skew 0.25
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance of the branches
+# ------------------------------------------------------------------------------
+
+# Registers and memory clock pins below a net, through buffers and gates
+proc branch_sinks {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      set name   [$master getName]
+      if {[$master isBlock] || [regexp {__s?e?df} $name]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)|sdlclkp} $name]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} { lappend pending [$other getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# The branches are measured at the slow corner without derates. The lighter
+# branches (output, always-on) are brought up to the slowest one by clock
+# buffers in front of their gate or branch buffer.
+proc without_derates {} {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late  1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late  1.0 -net_delay
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+}
+without_derates
+
+set branches {}
+dict for {region entry} $gates {
+  set gate [lindex $entry 0]
+  dict set branches $region [list [$gate findITerm CLK] [branch_sinks [[$gate findITerm GCLK] getNet]]]
+}
+set branch_input [[$block findInst clk_split_always] findITerm A]
+dict set branches always_on [list $branch_input [branch_sinks $always_net]]
+
+set means {}
+dict for {branch entry} $branches {
+  dict set means $branch [mean_arrival [lindex $entry 1]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "branch means before balance: %s, target %.3f ns" $means $target]
+
+set pad_master sky130_fd_sc_hd__clkbuf_2
+dict for {branch entry} $branches {
+  lassign $entry load sinks
+  set inst [$load getInst]
+  lassign [$inst getLocation] x y
+  set step 0.15
+  set mean [mean_arrival $sinks]
+  for {set count 0} {$count < 16 && $target - $mean > $step / 2} {incr count} {
+    unset_dont_touch [[$load getNet] getName]
+    unset_dont_touch [$inst getName]
+    insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
+      -location [list [um $x] [um $y]] -buffer_name clk_pad_${branch} -net_name clk_pad_${branch}
+    set_dont_touch [$inst getName]
+    estimate_parasitics -placement
+    set before $mean
+    set mean [mean_arrival $sinks]
+    set step [expr {max(0.02, $mean - $before)}]
+  }
+  puts [format "branch %-10s %2d pad cells, mean %.3f ns" $branch $count [mean_arrival $sinks]]
+}
+
+# ------------------------------------------------------------------------------
+# Late sinks
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a few memory clock pins up to 0.35 ns behind their
+# region. A sink later than the specification's 4.0 ns at the slow corner,
+# less 20 ps, moves to the net one buffer (or two inverters) higher in its
+# tree. The move is undone if the sink then falls below 3.55 ns.
+set latest   3.98
+set earliest 3.55
+
+proc parent_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return "NULL" }
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {[regexp {__(clk)?buf_} $name]} {
+    return [[$inst findITerm A] getNet]
+  }
+  if {[regexp {__(clk)?inv_} $name]} {
+    set upper [driver_of [[$inst findITerm A] getNet]]
+    if {$upper ne "NULL" && [regexp {__(clk)?inv_} [[[$upper getInst] getMaster] getName]]} {
+      return [[[$upper getInst] findITerm A] getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc move_late_sinks {} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    if {[move_late_sinks_once] == 0} break
+  }
+}
+
+proc move_late_sinks_once {} {
+  set moved 0
+  dict for {branch entry} $::branches {
+    foreach pin [lindex $entry 1] {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {$arrival <= $::latest} continue
+      lassign [split $pin /] inst_name term_name
+      set iterm [[$::block findInst $inst_name] findITerm $term_name]
+      set net [$iterm getNet]
+      set parent [parent_net $net]
+      if {$parent eq "NULL"} continue
+      $iterm disconnect
+      $iterm connect $parent
+      estimate_parasitics -placement
+      set moved_arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {$moved_arrival < $::earliest} {
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set moved_arrival $arrival
+      } else {
+        incr moved
+      }
+      puts [format "late sink %-40s %.3f ns -> %.3f ns" $pin $arrival $moved_arrival]
+    }
+  }
+  puts "late sinks moved up: $moved"
+  return $moved
+}
+
+move_late_sinks
+
+# ------------------------------------------------------------------------------
+# Timing with the built tree
+# ------------------------------------------------------------------------------
+
+# The constraints are read again, so the tree's latency is propagated and the
+# port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Setup is repaired with buffering too, which here ends better than sizing
+# alone on the same tree, and hold at both corners with a margin for routing.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Larger registers from the repair load the leaves more, so late sinks are
+# looked for once again; moves change no place.
+without_derates
+move_late_sinks
+read_timing
+
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_skew -digits 3
+
+write_db  $::env(CTS_DIR)/cts.odb
+write_def $::env(CTS_DIR)/cts.def
