@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------------------
+# cts_route.mk : clock tree, clock report and routing stages
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+CTS_DIR       ?= build/cts
+PLACE_DIR     := $(FLOW_DIR)
+CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl
+ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl
+
+export CTS_DIR PLACE_DIR CELL_LIB_FAST
+
+.PHONY: cts route clock_report
+
+# The stages below write their logs through run_stage, which puts them in
+# FLOW_DIR; here that is the clock and routing folder. The value is private,
+# so the placement stages that these depend on keep their own folder.
+$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb: private override FLOW_DIR   = $(CTS_DIR)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb: private MEMORY_LIB := $(MEMORY_LIB)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+$(CTS_DIR)/cts.stamp: FORCE $(PLACE_DIR)/placed.odb
+	$(call content_stamp,$(PLACE_DIR)/placed.def $(CTS_SCRIPTS) $(SDC_FILES) $(MEMORY_LIB))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.stamp
+	@mkdir -p $(CTS_DIR)/reports
+	$(call run_stage,cts)
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+
+# One session for each corner and mode; the report joins them in that order.
+CLOCK_PARTS = $(foreach mode,func shift,$(foreach corner,ss ff,$(CTS_DIR)/reports/clock_$(mode)_$(corner).txt))
+
+$(CTS_DIR)/reports/clock_%.txt: $(CTS_DIR)/cts.odb flow/clock_report.tcl
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	CLOCK_DB=$(CTS_DIR)/cts.odb CLOCK_OUT=$@ \
+	  $(LAYOUT_COMMAND) flow/clock_report.tcl > $(CTS_DIR)/clock_$*.log 2>&1 \
+	  || { tail -n 20 $(CTS_DIR)/clock_$*.log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) $(CTS_DIR)/clock_$*.log
+
+$(CTS_DIR)/reports/clock.rpt: $(CLOCK_PARTS)
+	cat $^ > $@
+
+clock_report: $(CTS_DIR)/reports/clock.rpt
+cts:          $(CTS_DIR)/cts.odb $(CTS_DIR)/reports/clock.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The memory's LEF states no antenna gate area, so nets into it could break
+# the rule in the layout while the check passes. Routing reads a copy that
+# gives each input pin the area of a small gate.
+MEMORY_LEF_ANTENNA = $(CTS_DIR)/lef/$(notdir $(MEMORY_LEF))
+
+$(MEMORY_LEF_ANTENNA): $(MEMORY_LEF)
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{ pin = 1 } /DIRECTION INPUT/ && pin { print; print "    ANTENNAGATEAREA 0.06 ;"; next } \
+	  /^ *END / { pin = 0 } { print }' $< > $@
+	@test "$$(grep -c 'ANTENNAGATEAREA 0.06' $@)" -eq "$$(grep -c 'DIRECTION INPUT' $<)"
+
+export MEMORY_LEF_ANTENNA
+
+$(CTS_DIR)/route.stamp: FORCE $(CTS_DIR)/cts.odb $(MEMORY_LEF_ANTENNA)
+	$(call content_stamp,$(CTS_DIR)/cts.def $(ROUTE_SCRIPTS) $(MEMORY_LEF_ANTENNA) $(SDC_FILES))
+
+$(CTS_DIR)/route.odb: $(CTS_DIR)/route.stamp
+	$(call run_stage,route)
+
+route: $(CTS_DIR)/route.odb

@@ -1,0 +1,139 @@
+# ------------------------------------------------------------------------------
+# route.tcl : global routing, antenna repair, detailed routing and fill
+# ------------------------------------------------------------------------------
+
+source flow/corners.tcl
+set cts_dir $::env(CTS_DIR)
+read_db $cts_dir/cts.odb
+set ::clock_tree_built 1
+read_timing
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $cts_dir/reports
+
+# ------------------------------------------------------------------------------
+# Antenna gate area of the memory inputs
+# ------------------------------------------------------------------------------
+
+# The database holds the memory as the kit's LEF gives it, without antenna
+# values. The areas of the routing copy of that LEF go onto its pins.
+set lef  [open $::env(MEMORY_LEF_ANTENNA)]
+set pins 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+    set master [$db findMaster $name]
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set mterm [$master findMTerm $name]
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry [expr {round($area * $dbu * $dbu)}]
+    incr pins
+  }
+}
+close $lef
+if {$pins == 0} {
+  error "no antenna gate area in $::env(MEMORY_LEF_ANTENNA)"
+}
+puts "memory input pins with an antenna gate area: $pins"
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# met5 carries the power straps only. The lower layers lose more of their
+# capacity to pin access and the cells' own met1, the upper ones less.
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Overflow is the sum over the crowded gcell edges of the tracks they lack.
+set overflow 0
+if {[file exists $reports/route_congestion.rpt]} {
+  set file [open $reports/route_congestion.rpt]
+  foreach {- lacking} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+    incr overflow $lacking
+  }
+  close $file
+}
+puts "global routing overflow: $overflow"
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db  $cts_dir/route_global.odb
+write_def $cts_dir/route_global.def
+write_guides $cts_dir/route_global.guide
+
+# Detailed routing starts only from a global route without overflow. The
+# map of what overflows goes beside the congestion report.
+if {$overflow > 0} {
+  exec python3 flow/overflow_map.py $reports/route_congestion.rpt $cts_dir/route_global.def > $reports/overflow_map.txt
+  error "global routing leaves an overflow of $overflow, see $reports/overflow_map.txt"
+}
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# Detailed routing also waits for timing within 5% of the clk_core period,
+# the plan's bound for placed slack.
+set worst [sta::worst_slack_cmd max]
+if {$worst < -0.05 * 9.4118} {
+  error "setup slack [format %.3f $worst] ns on global routes is more than 5% of the period short"
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt
+
+# Rerouted nets can break the antenna rules again, so repair and routing
+# repeat while the check finds faults, three rounds at most.
+for {set round 0} {$round < 3} {incr round} {
+  set faults [check_antennas -report_file $reports/antenna.rpt]
+  puts "antenna faults after routing round $round: $faults"
+  if {$faults == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_placement
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Fill and final database
+# ------------------------------------------------------------------------------
+
+filler_placement sky130_fd_sc_hd__fill_*
+global_connect
+check_placement -verbose
+
+write_db  $cts_dir/route.odb
+write_def $cts_dir/route.def
