@@ -85,7 +85,9 @@
       "+case=reset_min",
       "+case=review_plans",
       "+case=review_tables",
-      "+case=wake"
+      "+case=wake",
+      "+case=time_base",
+      "+case=reset_min +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
