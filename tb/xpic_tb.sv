@@ -22,6 +22,9 @@ module xpic_tb;
   localparam real    WATCHDOG_NS    = 3.0e6;
   localparam real    SLVERR_WINDOW  = 100.0;
 
+  // sustained rate, one 512-symbol pair per 25,600/N clk_core cycles
+  localparam int     PAIR_CYCLES_X_LANES = 25600;
+
   // Waits that wake a closed region. A descriptor may see at most three
   // clk_core edges with ready low, and an LS_WINDOW access may take four pclk
   // cycles more than the six of a register access (two clk_core edges of wake
@@ -624,6 +627,10 @@ module xpic_tb;
     total = board.pair_end_cycle[board.pair_end_cycle.size() - 1] - board.pair_end_cycle[figure_first_pair];
     $display("FIGURE pair_cycles %0.1f", real'(total) / real'(pairs - 1));
     $display("FIGURE lanes %0d", lanes);
+    if (total * lanes > longint'(PAIR_CYCLES_X_LANES) * (pairs - 1)) begin
+      fail($sformatf("%0.1f cycles a pair at %0d lanes, over the sustained rate of %0d/N",
+                     real'(total) / real'(pairs - 1), lanes, PAIR_CYCLES_X_LANES));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
