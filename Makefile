@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/cts_route.mk
 include tests/unit/capture/unit.mk
 include tests/unit/aligner/unit.mk
 include tests/unit/filter/filter.mk
