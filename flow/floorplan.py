@@ -30,6 +30,7 @@ STRIP_ROWS         = 6
 WEST_SHARE         = 0.55
 TOP_EDGE_GRID      = 6.9
 TOP_EDGE_OFFSET    = 0.8
+TOP_EDGE_SPREAD    = 0.08
 MANUFACTURING_GRID = 0.005
 
 # Memories of the two western columns by instance name: the H capture banks
@@ -161,7 +162,20 @@ def arrange(facts, side):
     height = facts["macro_height"]
     row = facts["row_height"]
     site = facts["site_width"]
-    core = (CORE_MARGIN, CORE_MARGIN, side - CORE_MARGIN, side - CORE_MARGIN)
+
+    # The core's bottom and top edges go on rows where a memory placed flush
+    # with them has its top edge on the 6.9 um grid.
+    def top_aligned(top):
+        steps = (top - TOP_EDGE_OFFSET) / TOP_EDGE_GRID
+        return abs(steps - round(steps)) * TOP_EDGE_GRID <= TOP_EDGE_SPREAD
+
+    bottom = snap_up(CORE_MARGIN, row)
+    while not top_aligned(bottom + height):
+        bottom = snap(bottom + row, MANUFACTURING_GRID)
+    top = snap(bottom + math.floor((side - CORE_MARGIN - bottom) / row + 1e-9) * row, MANUFACTURING_GRID)
+    while not top_aligned(top):
+        top = snap(top - row, MANUFACTURING_GRID)
+    core = (CORE_MARGIN, bottom, side - CORE_MARGIN, top)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
 
@@ -178,11 +192,15 @@ def arrange(facts, side):
         steps = math.ceil(steps - 1e-9) if upwards else math.floor(steps + 1e-9)
         return snap(steps * TOP_EDGE_GRID + TOP_EDGE_OFFSET - height, MANUFACTURING_GRID)
 
-    rows = {}
-    rows["south_outer"] = aligned(core[1] + EDGE_GAP, True)
-    rows["south_inner"] = aligned(rows["south_outer"] + height + ROW_CHANNEL, True)
-    rows["north_outer"] = aligned(core[3] - EDGE_GAP - height, False)
-    rows["north_inner"] = aligned(rows["north_outer"] - ROW_CHANNEL - height, False)
+    def band_rows(south_gap, north_gap):
+        rows = {}
+        rows["south_outer"] = core[1] if south_gap == 0 else aligned(core[1] + south_gap, True)
+        rows["south_inner"] = aligned(rows["south_outer"] + height + ROW_CHANNEL, True)
+        rows["north_outer"] = core[3] - height if north_gap == 0 else aligned(core[3] - north_gap - height, False)
+        rows["north_inner"] = aligned(rows["north_outer"] - ROW_CHANNEL - height, False)
+        return rows
+
+    rows = band_rows(EDGE_GAP, EDGE_GAP)
     middle = (rows["south_inner"] + height, rows["north_inner"])
     if middle[1] - middle[0] < 4 * ROW_CHANNEL:
         sys.exit(f"floorplan: outline {side} leaves no middle band")
@@ -199,6 +217,19 @@ def arrange(facts, side):
     for macro, row_name in zip(east, east_rows):
         groups[f"east_{row_name}"] = [macro["name"]]
         slots[f"east_{row_name}"] = [(2, row_name)]
+
+    # An outer memory of the eastern column whose outer face has no pin in use
+    # goes flush with the core edge, and its column's inner row moves out with
+    # it, so that the solve's part of the middle band grows.
+    def outer_face_free(row_name):
+        macro = next(m for m in east if groups[f"east_{row_name}"] == [m["name"]])
+        toward, outer = ("N", "S") if row_name.startswith("south") else ("S", "N")
+        orientation = orient(macro, toward)
+        return not any(pin["used"] and TURN[orientation][pin["face"]] == outer for pin in macro["pins"])
+
+    east_rows = band_rows(0.0 if outer_face_free("south_outer") else EDGE_GAP,
+                          0.0 if outer_face_free("north_outer") else EDGE_GAP)
+    column_rows = [rows, rows, east_rows]
     placed = sum(len(names) for names in groups.values())
     if placed != len(facts["macros"]):
         sys.exit(f"floorplan: {len(facts['macros']) - placed} memories belong to no band")
@@ -214,7 +245,7 @@ def arrange(facts, side):
             places.append({
                 "name": name,
                 "x": columns[column],
-                "y": rows[row_name],
+                "y": column_rows[column][row_name],
                 "orientation": orientation,
                 "band": "south" if "south" in group else "north",
                 "row": row_name,
@@ -239,12 +270,30 @@ def arrange(facts, side):
     # Channels: each band's box over the memory columns, from the core edge to
     # the inner rows' faces, is a hard blockage apart from the strips.
     band_boxes = [
-        (columns[0], core[1], columns[2] + width, rows["south_inner"] + height),
-        (columns[0], rows["north_inner"], columns[2] + width, core[3]),
+        (columns[0], core[1], columns[2], rows["south_inner"] + height),
+        (columns[0], rows["north_inner"], columns[2], core[3]),
+        (columns[2], core[1], columns[2] + width, east_rows["south_inner"] + height),
+        (columns[2], east_rows["north_inner"], columns[2] + width, core[3]),
     ]
+    # The strips beside the outer rows are channels too. They carry the outer
+    # memories' side pins and the routes out of the row channels, and the
+    # placer left them empty (1% of their area held cells in run 20), so as
+    # placeable area they only diluted the utilization.
+    outer_strips = []
+    for row_name in ("south_outer", "north_outer"):
+        outer_strips.append((core[0], rows[row_name] - HALO, columns[0], rows[row_name] + height + HALO))
+        outer_strips.append((columns[2] + width, east_rows[row_name] - HALO, core[2], east_rows[row_name] + height + HALO))
+    band_boxes.extend(outer_strips)
     channels = []
     for box in band_boxes:
         channels.extend(subtract(box, strips))
+
+    # The east strip beside the inner rows is a soft blockage: global
+    # placement keeps the solve's logic out of it, so that it carries the routes
+    # between the eastern row channels and the middle band.
+    east_edge = columns[2] + width
+    soft = [(east_edge + HALO, east_rows[row_name] - HALO, core[2], east_rows[row_name] + height + HALO)
+            for row_name in ("south_inner", "north_inner")]
 
     macro_boxes = [(p["x"] - HALO, p["y"] - HALO, p["x"] + width + HALO, p["y"] + height + HALO) for p in places]
     blocked = union_area([*channels, *[(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3])) for b in macro_boxes]])
@@ -272,6 +321,7 @@ def arrange(facts, side):
         "places": places,
         "strips": strips,
         "channels": channels,
+        "soft_blockages": soft,
         "placeable_area": placeable,
         "pin_regions": pin_regions,
     }
@@ -319,6 +369,7 @@ def write_tcl(plan, path):
         f"set macro_halo  {HALO}",
         f"set macro_places {tcl_list([(p['name'], p['x'], p['y'], p['orientation']) for p in plan['places']])}",
         f"set channels    {tcl_list(plan['channels'])}",
+        f"set soft_blockages {tcl_list(plan['soft_blockages'])}",
         f"set pin_regions {tcl_list([(name, *region) for name, region in plan['pin_regions'].items()])}",
         "",
     ]

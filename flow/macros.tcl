@@ -49,6 +49,11 @@ foreach channel $channels {
   odb::dbBlockage_create $block {*}[dbu_box $channel]
 }
 
+# Soft blockages keep out global placement only, so rows stay under them.
+foreach box $soft_blockages {
+  [odb::dbBlockage_create $block {*}[dbu_box $box]] setSoft
+}
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set free [list [list [$box xMin] [$box xMax]]]
