@@ -18,3 +18,22 @@ r17_repeat,d62f0ff,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
 r18_no_size_down,aeb3e0f,global route,0.166,0.00,0.303,4320,not run,1334658,55.1
 r19_placement_apart,4f21fa0,global route,-14.662,-1471.54,0.364,98584,not run,not measured,55.2
 r20_net_weights,e883f63,global route,-0.079,-0.32,0.319,17400,not run,1379123,55.4
+r21_route_model,9f0e90e+,global route,-0.079,-0.32,0.319,32986,not run,1379123,55.4
+r22_density_cap,9f0e90e+,global route,-0.079,-0.32,0.319,32986,not run,1379123,55.4
+r23_outer_strips,9f0e90e+,global route,0.045,0.00,0.359,6326,not run,1366264,55.3
+r24_outer_strip_rows,9f0e90e+,global route,0.160,0.00,0.327,8410,not run,1367537,55.0
+r24_seed2,9f0e90e+,global route,0.174,0.00,0.443,20165,not run,1362327,55.0
+r25_east_strip_wide,9f0e90e+,global route,-0.919,-13.44,0.336,9235,not run,1364342,55.0
+r26_east_strip_soft,9f0e90e+,global route,0.085,0.00,0.304,5505,not run,1395831,55.0
+r26_seed2,9f0e90e+,global route,-0.214,-3.39,0.320,10460,not run,1372372,55.0
+r26_seed3,9f0e90e+,global route,-0.650,-3.76,0.426,10830,not run,1397489,55.0
+r27_early_routes,9f0e90e+,global route,-16.303,-1410.92,0.415,77759,not run,1303989,55.0
+r27_seed2,9f0e90e+,global route,-10.193,-591.10,0.402,82692,not run,1397883,55.0
+r28_solve_room_1,9f0e90e+,global route,-2.599,-161.19,0.347,10645,not run,1388066,55.0
+r28_solve_room_2,9f0e90e+,global route,-4.458,-11.53,0.317,5013,not run,1407925,55.0
+r29_east_flush,9f0e90e+,global route,0.197,0.00,0.348,4605,not run,1373916,54.2
+r29_seed2,9f0e90e+,global route,0.175,0.00,0.382,7377,not run,1374461,54.2
+r29_seed3,9f0e90e+,global route,0.170,0.00,0.398,3319,not run,1377820,54.2
+r30_mouths_soft,9f0e90e+,global route,-4.750,-65.99,0.427,2642,not run,1375532,54.2
+r30_seed2,9f0e90e+,global route,-0.554,-2.55,0.349,6455,not run,1376568,54.2
+r31_committed,1ce5514,global route,0.197,0.00,0.348,4605,not run,1373916,54.2
