@@ -20,6 +20,9 @@ read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[info exists ::env(CLOCK_EXTRACT)]} {
   extract_parasitics -ext_model_file $::env(CLOCK_EXTRACT)
+} elseif {[info exists ::env(CLOCK_GUIDES)]} {
+  read_guides $::env(CLOCK_GUIDES)
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -296,7 +296,7 @@ dict for {branch entry} $branches {
   lassign $entry load sinks
   set inst [$load getInst]
   lassign [$inst getLocation] x y
-  set step 0.15
+  set step 0.2
   set mean [mean_arrival $sinks]
   for {set count 0} {$count < 16 && $target - $mean > $step / 2} {incr count} {
     unset_dont_touch [[$load getNet] getName]
@@ -340,9 +340,19 @@ proc parent_net {net} {
   return "NULL"
 }
 
+# Many late sinks mean an unbalanced tree, which moves cannot mend.
 proc move_late_sinks {} {
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
+    set late 0
+    dict for {branch entry} $::branches {
+      foreach pin [lindex $entry 1] {
+        if {[get_property [get_pins $pin] arrival_max_rise] > $::latest} { incr late }
+      }
+    }
+    if {$late > 64} {
+      error "$late sinks arrive after $::latest ns: the tree is not balanced"
+    }
     if {[move_late_sinks_once] == 0} break
   }
 }
@@ -354,7 +364,9 @@ proc move_late_sinks_once {} {
       set arrival [get_property [get_pins $pin] arrival_max_rise]
       if {$arrival <= $::latest} continue
       lassign [split $pin /] inst_name term_name
-      set iterm [[$::block findInst $inst_name] findITerm $term_name]
+      set inst [$::block findInst $inst_name]
+      if {[$inst isDoNotTouch]} continue
+      set iterm [$inst findITerm $term_name]
       set net [$iterm getNet]
       set parent [parent_net $net]
       if {$parent eq "NULL"} continue

@@ -12,7 +12,7 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl
-ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl
+ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 
 export CTS_DIR PLACE_DIR CELL_LIB_FAST
 
