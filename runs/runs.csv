@@ -18,6 +18,11 @@ r17_repeat,d62f0ff,global route,0.151,0.00,0.327,4225,not run,1321984,55.1
 r18_no_size_down,aeb3e0f,global route,0.166,0.00,0.303,4320,not run,1334658,55.1
 r19_placement_apart,4f21fa0,global route,-14.662,-1471.54,0.364,98584,not run,not measured,55.2
 r20_net_weights,e883f63,global route,-0.079,-0.32,0.319,17400,not run,1379123,55.4
+c1_cts_default_tree,1737373+,clock tree,-0.438,-4.13,0.098,not run,not run,1374583,55.4
+c2_cts_max_skew,1737373+,clock tree,-0.284,-1.98,0.099,not run,not run,1375009,55.4
+c3_cts_split_at_mouth,1737373+,global route,-1.468,-217.08,-0.277,36667,not run,1375025,55.4
+c4_cts_repair_buffers,1737373+,global route,-0.773,-44.25,-0.140,17851,not run,1382856,55.4
+c5_cts_late_sinks,49f5ae3,global route,-0.775,-54.98,-0.075,19199,not run,1375641,55.4
 r21_route_model,9f0e90e+,global route,-0.079,-0.32,0.319,32986,not run,1379123,55.4
 r22_density_cap,9f0e90e+,global route,-0.079,-0.32,0.319,32986,not run,1379123,55.4
 r23_outer_strips,9f0e90e+,global route,0.045,0.00,0.359,6326,not run,1366264,55.3
