@@ -308,13 +308,17 @@ interface specification, section 8, gives what is seen at the ports.
 ===============================================================================
 
 clk_core feeds four gated regions and an always-on branch. Each region has one
-regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en) driven
-directly by its registered enable ``region_on[r]``, which takes the region's
-wake term at every edge. The enable registers reset to 1, so all four regions
-clock while the core reset is held and every region takes its reset on an edge
-(commit c06fac1). Nothing sits between an enable register and its gate. The
-wake terms are below. Every wake term also includes clear_req, the 8-cycle
-level that clears the counters, so that every counter sees the clear.
+regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en). Its
+registered enable ``region_on[r]`` takes the region's wake term at every edge
+and feeds the region's units. A copy of that register, which takes the same
+wake term, drives the gate alone (commit 1f49c99). The enable registers and
+their copies reset to 1, so all four regions clock while the core reset is held
+and every region takes its reset on an edge (commit c06fac1). Nothing sits
+between a copy and its gate. Before commit 1f49c99 the gate hung on
+``region_on`` itself, and synthesis placed two inverters between the capture
+region's register and its gate because of the units' load. The wake terms are
+below. Every wake term also includes clear_req, the 8-cycle level that clears
+the counters, so that every counter sees the clear.
 
 .. list-table::
    :header-rows: 1
@@ -942,12 +946,14 @@ the memory's typical-only timing model are estimates.
 The SRAM address and mask pins carry a 0.04 ns slew limit that no cell of the
 library meets. They are listed as a macro pin exception with that reason.
 
-Placed timing with ideal clocks meets these budgets. Run 18 (commit aeb3e0f,
+Placed timing with ideal clocks meets these budgets. Run 31 (commit 1ce5514,
 ss corner, 5% OCV and the setup uncertainty) gave the clk_core worst setup
-slack +0.166 ns with no failing path on any clock, and before any clock tree
-a worst hold slack of +0.303 ns. The trial synthesis (run 1) estimated the
-aligner's path from its stall register to desc_h_ready 0.35 to 0.42 ns short,
-and placement met it.
+slack +0.197 ns with no failing path on any clock, and before any clock tree
+a worst hold slack of +0.348 ns in the func mode and +0.081 ns in the shift
+mode. Run 18 (commit aeb3e0f) had given +0.166 ns at the 2,530 um outline. On
+the global routes of run 31 the worst setup slack is -0.194 ns. The
+trial synthesis (run 1) estimated the aligner's path from its stall register
+to desc_h_ready 0.35 to 0.42 ns short, and placement met it.
 
 15 Floorplan and power
 ===============================================================================
@@ -956,12 +962,17 @@ and placement met it.
 -------------------------------------------------------------------------------
 
 The outline is near-square and is sized by the floorplan script
-(flow/floorplan.py) so that standard cells and taps fill 55% of the placeable
-area at the start of placement. The placeable area is the core less the
-macros, their 10 um halos and the routing channels, which are hard placement
-blockages apart from the strips that hold each memory's read data registers.
-The outline may not exceed 7 mm2, a square of 2,645 um. The layout figures
-below are from the runs recorded in runs/ at N = 6.
+(flow/floorplan.py) as the smallest square on which its estimate of standard
+cells and taps stays within 55% of the placeable area at the start of
+placement. The placeable area is the core less the macros, their 10 um halos
+and the routing channels. The channels are hard placement blockages apart from
+the strips that hold each memory's read data registers. Since commit 1ce5514
+the strips between the outer memory rows and the core's west and east edges
+are routing channels as well, hard-blocked like the others (section 15.2). The
+soft blockages over the east strip keep out global placement only and count as
+placeable. The outline may not exceed 7 mm2, a square of 2,645 um. The layout
+figures below are from run 31 (commit 1ce5514) at N = 6, which placed the
+netlist of run 20, and the earlier runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -971,31 +982,57 @@ below are from the runs recorded in runs/ at N = 6.
      - Value
      - Run (commit)
    * - synthesized cells and registers
-     - 89,840 and 18,610
-     - runs 6 to 12
-   * - outline, sized at 55%
-     - 2,530 um square, 6.40 mm2
-     - run 18 (aeb3e0f)
-   * - core margin inside the outline
-     - 10 um
-     - flow/floorplan.py (86cb4d7)
-   * - cells and taps over the placeable area at the start of placement
-     - 55.1%
-     - run 18 (aeb3e0f)
+     - 91,071 and 18,610
+     - run 20 (e883f63)
+   * - outline
+     - 2,585.2 um square, 6.68 mm2
+     - run 31 (1ce5514)
+   * - core inside the outline
+     - 10 um from the west and east edges, 19.0 um from the south and
+       17.5 um from the north edge
+     - run 31 (1ce5514)
+   * - cells and taps at the start of placement
+     - 1.157 mm2
+     - run 31 (1ce5514)
+   * - placeable area
+     - 2.133 mm2
+     - run 31 (1ce5514)
+   * - utilization over the placeable area
+     - 54.2%
+     - run 31 (1ce5514)
+   * - the same cells over the placeable area as counted before commit
+       1ce5514, with the outer strips placeable
+     - 48.4%
+     - run 31 (1ce5514)
    * - twelve macros, 683.1 um x 416.5 um
      - 3.41 mm2
      - 
-   * - global-route overflow
-     - 4,320
-     - run 18 (aeb3e0f)
+   * - global-route overflow, layer adjustments of the routing stage
+     - 4,605
+     - run 31 (1ce5514)
+   * - global-route overflow, flat adjustment of 0.2
+     - 139
+     - run 31 (1ce5514)
 
-At 55% the global route still overflows, mostly on met3 in the middle band,
-where the solve and filter lanes sit at a placement density of 0.78. Runs 13
-to 15 (commit d1a55c4) repeated the placement at larger outlines, and a
-2,645 um square nearly cleared the overflow (653 at density 0.70) at 43.4%
-utilization. The outline is a setting of the flow, and the choice between the
-specification's 55% and a routable outline of up to 2,645 um is open until the
-outline is frozen. No detailed routing has been run at any outline.
+The 54.2% is the utilization as this plan defines it. Turning the outer strips
+into channels took about 0.26 mm2 out of the placeable area without adding
+cells, so the same cells counted over the placeable area of runs 13 to 20
+would be 48.4%, and part of the routability gained since run 20 is area. The
+placer had left those strips nearly empty (cells on 1% of their area in
+run 20).
+
+Run 31 still overflows at global routing. With the layer adjustments of the
+routing stage (section 15.3) it lacks 4,605 tracks, 2,538 of them on met1, and
+three placer seeds of the same flow gave 3,319 to 7,377. About 1,200 lie where
+the east column channel opens into the middle band, 730 where the west column
+channel crosses the south row channel and 440 in the row channel between chol0
+and ls1, and the rest is spread over the solve. The flat adjustment of 0.2 used
+before commit 1ce5514 hides most of this (139 on the same placement, against
+17,400 for run 20). The routing stage stops on any overflow, so no detailed
+routing has been run at any outline. Runs 13 to 15 (commit d1a55c4) brought
+the overflow at the flat adjustment to 653 with a 2,645 um square at 43.4%
+utilization. The outline is a setting of the flow and stays open up to the cap
+until it is frozen.
 
 About 50,000 of the planned cells are lane logic that scales with N. At N = 12
 they add about 25,000 cells, some 0.28 mm2 of cells and 0.52 mm2 of placeable
@@ -1005,13 +1042,13 @@ changes.
 15.2 Arrangement
 -------------------------------------------------------------------------------
 
-The floorplan has three horizontal bands, placed by flow/floorplan.py
-(commit 86cb4d7) and shown at the 2,530 um outline below. The south band holds
-two rows of three macros, with bank_h0 to bank_h3 in the two western columns.
-The north band mirrors it with bank_v0 to bank_v3. The eastern column holds
-the solve's tables. chol0 and chol1, which use both ports, take the inner rows
-next to the middle band, and ls0 and ls1, which use one port, take the outer
-rows. This halved the global-route overflow against the first arrangement
+The floorplan has three horizontal bands, placed by flow/floorplan.py (commit
+1ce5514) and given below at the 2,585.2 um outline of run 31. The south band
+holds two rows of three macros, with bank_h0 to bank_h3 in the two western
+columns. The north band mirrors it with bank_v0 to bank_v3. The eastern column
+holds the solve's tables. chol0 and chol1, which use both ports, take the inner
+rows next to the middle band, and ls0 and ls1, which use one port, take the
+outer rows. This halved the global-route overflow against the first arrangement
 (runs 6 and 7, 20,599 to 12,903). Each macro is turned so that its busier port
 faces the middle band. Pin faces are taken from the macro's LEF by query,
 because every face carries pins (the read port's address bits 7 and 8 lie on
@@ -1043,12 +1080,23 @@ the south face).
      - ls0
 
 The north band's macros keep their orientation (N) and the south band's are
-flipped (FS), so that port 0 of every macro faces the middle band. The middle
-band runs from 953.0 um to 1,578.4 um above the die's south edge, 625 um tall,
-and the columns start at 153.1 um, 936.2 um and 1,719.3 um from its west edge,
-which leaves a west strip of 143.1 um for the capture and aligner. The middle
-band and the strips west and east of the macro columns carry the datapath from
-west to east. The spacings are below.
+flipped (FS), so that port 0 of every macro faces the middle band. The columns
+start at 183.4 um, 966.5 um and 1,749.6 um from the die's west edge, which
+leaves a west strip of 173.4 um for the capture and aligner and an east strip
+of 142.5 um. Between the two western columns' inner rows the middle band runs
+from 959.9 um to 1,626.7 um above the die's south edge, 666.8 um tall.
+
+ls0 and ls1 use port 0 only, so their outer faces carry no pin in use, and
+they sit flush with the core's south and north edges. The core's bottom and
+top edges lie on cell rows where a memory placed flush with them has its top
+edge on the 6.9 um grid. chol1 and chol0 follow them, next to the middle band,
+so that under the solve the band runs from 918.5 um to 1,668.1 um, 749.6 um
+tall. The middle band and the strips west and east of the macro columns carry
+the datapath from west to east. The strips beside the outer rows are routing
+channels (section 15.1). The east strip beside the inner rows, between
+chol1's or chol0's halo and the core edge, is a soft blockage, so global
+placement keeps the solve's logic out of it and it carries the routes between
+the eastern row channels and the middle band. The spacings are below.
 
 .. list-table::
    :header-rows: 1
@@ -1059,7 +1107,7 @@ west to east. The spacings are below.
    * - halo around each macro
      - 10 um
    * - core edge to the outer rows
-     - 40 um
+     - 40 um, none for ls0 and ls1
    * - channel between the two rows of a band
      - 60 um
    * - channel between macro columns
@@ -1070,15 +1118,38 @@ west to east. The spacings are below.
 The row channels went from 80 to 60 um, the edge gaps from 50 to 40 um and the
 column channels from 60 to 100 um after the congestion map of run 5 showed the
 column channels crowded and the row channels nearly empty (run 6). Global
-placement holds each read data register in the strip beside its memory pin,
-and the floorplan check found the farthest 20.8 um from its pin in run 16
-(commit 57c0f61), within the 100 um of section 14.
+placement holds each read data register in the strip beside its memory pin.
+The floorplan check found the farthest 20.8 um from its pin in run 16
+(commit 57c0f61) and 20.7 um in run 31 (commit 1ce5514), within the 100 um of
+section 14.
 
 15.3 Layers and power grid
 -------------------------------------------------------------------------------
 
-Signals route on met1 to met4. The power grid (flow/pdn.tcl, commit ba2b280)
-connects the supply VDD and the ground VSS as below.
+Signals route on met1 to met4. Global routing holds back part of each layer's
+capacity, the same in the global-route stage (flow/route_global.tcl, since
+commit 1ce5514) as in the routing stage (flow/route.tcl, commit 567143a), as
+the following table gives. met1 and met2 lose more to pin access and the
+cells' own metal. The routing stage starts detailed routing only from a global
+route without overflow, so congestion is judged at these capacities.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Capacity held back
+   * - met1
+     - 45%
+   * - met2
+     - 35%
+   * - met3
+     - 10%
+   * - met4
+     - 10%
+
+The power grid (flow/pdn.tcl, commit ba2b280) connects the supply VDD and the
+ground VSS as below.
 
 .. list-table::
    :header-rows: 1
@@ -1107,44 +1178,89 @@ the twelve). No IR-drop analysis has been run.
 ===============================================================================
 
 clk_core enters at the north edge and runs down a planned trunk through the
-channel between the north macro columns to the middle band. There it splits to
-the four regional gates, each placed at its region's centroid. The local gates
-sit below them, and the SRAM clock pins hang on their region's leaf tree. The
-always-on branch (enable registers, reset and crossing synchronizers) is
-balanced to the same arrival with delay cells. The targets below are to be
-measured by the project's own script on the signed-off database. No clock
-tree has been built yet, so none of them has a measured figure.
+channel between the north macro columns to the middle band. At the channel's
+mouth three buffers side by side drive the west branch (capture and filter
+gates), the east branch (solve and output gates) and the always-on branch.
+Each regional gate is placed at its region's centroid with its enable register
+beside it. The local gates sit below them, and the SRAM clock pins hang on
+their region's leaf tree. The output and always-on branches are balanced to
+the slowest region with delay buffers. The clock stage (flow/cts.tcl) builds
+the tree, and the project's own script (flow/clock_report.tcl) measures the
+targets below. The targets are to be met on the signed-off database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 34 18 18 30
 
    * - Target
      - Value
      - Corner
+     - Run c5, placed wire estimates
    * - insertion delay at every flop and clocked SRAM pin
      - 3.5 to 4.0 ns
      - ss, ff reported
+     - 3.522 to 3.980 ns at ss, 1.387 to 1.597 ns at ff
    * - skew, gates included
      - 0.6 ns
      - ss and ff
+     - 0.457 ns at ss, 0.210 ns at ff
    * - flops behind a clock gate
      - at least 85% of clk_core flops
      - netlist
+     - 99.0% (run 20, commit e883f63)
    * - enable slack at each regional gate
      - not negative
      - ss and ff, both modes
+     - 2.2 to 6.0 ns at ss and 0.8 to 8.0 ns at ff in func, positive in
+       shift
    * - region clocks after its wake rises
      - within two edges
      - testbench assertion
+     - not part of the clock runs
+
+Runs c1 to c5 (runs/c01_clock_tree.rst) built the tree on the placement of run
+20 (commit e883f63), that is at the 2,530 um outline, before the floorplan of
+commit 1ce5514, and on the netlist before commit 1f49c99. Run c5 was made with
+the clock stage of commit 1efb565 and repeated with the same figures at commit
+49f5ae3. The figures above are those of run c5 on placed wire estimates. Timed
+on run c5's global routes each region's mean is 0.4 to 0.7 ns later, as the
+following table gives, so the insertion window is not met yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, run c5 (commit 49f5ae3)
+     - Placed wire estimates
+     - Global routes
+   * - insertion delay at ss
+     - 3.522 to 3.980 ns
+     - 3.854 to 4.747 ns
+   * - skew at ss
+     - 0.457 ns
+     - 0.893 ns
+   * - insertion delay at ff
+     - 1.387 to 1.597 ns
+     - 1.540 to 1.923 ns
+   * - skew at ff
+     - 0.210 ns
+     - 0.382 ns
+   * - lowest enable slack, func mode
+     - 2.2 ns at ss, 0.8 ns at ff
+     - 2.4 ns at ss, 0.9 ns at ff
+
+The largest part of the change lies in the solve region and on the east
+branch, whose wire detours around the crowded middle band on the global
+routes. The tree has to be built again on the floorplan of commit 1ce5514 and
+balanced on routed parasitics once the global route is free of overflow.
 
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
 tree cells are 2.1 to 2.8 times faster at ff, so no tree can sit inside one
 window at both corners. The ff insertion delay is reported beside the ss
-figure, and by the cells' ratio it is expected near 1.3 to 1.9 ns (estimate).
-The tied clk1 pins of ls0 and ls1 carry no clock and are left out of the
-insertion target.
+figure. The tied clk1 pins of ls0 and ls1 carry no clock and are left out of
+the insertion target, and the clock report counts the 22 clocked SRAM pins
+only.
 
 17 Design for test
 ===============================================================================
@@ -1167,7 +1283,7 @@ of the routed netlist has not been run.
 18 Status
 ===============================================================================
 
-The state of the design at commit b64d891 is below. Every figure in this
+The state of the design at commit 1f49c99 is below. Every figure in this
 document names the run or commit that made it, and the rest are targets,
 derivations from the formats and clock rates, or marked estimates.
 
@@ -1180,7 +1296,10 @@ derivations from the formats and clock rates, or marked estimates.
      - Record
    * - RTL at full size, N = 6
      - closed
-     - commit fdbb38e sets N, last RTL change commit b64d891
+     - commit fdbb38e sets N. The last RTL change, commit 1f49c99, gives each
+       regional gate its own copy of the enable register. It has not yet
+       been through the benches, synthesis or layout, which ran on the
+       commits named below.
    * - unit benches of every unit
      - pass
      - tests/unit, all six (aligner, apb, capture, clocks, filter, solve) run
@@ -1198,20 +1317,33 @@ derivations from the formats and clock rates, or marked estimates.
    * - trial synthesis
      - done
      - run 1, RTL of commit 9326a0b
-   * - placement and placed timing
+   * - floorplan
+     - done
+     - run 31, commit 1ce5514, 2,585.2 um square, 54.2% utilization
+       (section 15.1)
+   * - placement and placed timing, ideal clocks
      - met
-     - run 18, commit aeb3e0f, clk_core setup slack +0.166 ns
+     - run 31, commit 1ce5514, clk_core setup slack +0.197 ns, hold slack
+       +0.348 ns
    * - global routing
      - overflows
-     - run 18, 4,320 (section 15.1)
-   * - clock tree, detailed routing, GDS
+     - run 31, commit 1ce5514, 4,605 at the routing stage's layer
+       adjustments (section 15.1)
+   * - clock tree
+     - built, window not met
+     - runs c1 to c5, commits 1efb565 and 49f5ae3, on the placement of
+       run 20. At ss 3.522 to 3.980 ns with skew 0.457 ns on placed wire
+       estimates, 3.854 to 4.747 ns with skew 0.893 ns on global routes
+       (section 16)
+   * - detailed routing, GDS
      - not run
      - 
    * - gate-level simulation, equivalence, IR drop, sign-off
      - not run
      - 
 
-The top-level case time_base (tests/cases), which checks the frame-length
-loss of the time base and its restart, is generated but is not in the bench's
-case list, so the sign-off bench does not run it. Run alone on commit b64d891
-it passed.
+The top-level case time_base (tests/cases) checks the frame-length loss of the
+time base and its restart. Run alone on commit b64d891 it passed. Since
+commit bb2401f the bench's case list holds it and a second seed of the
+minimum-reset case, eight runs in all, and the pass figures above are those
+of the six cases at commit b64d891.
