@@ -15,20 +15,22 @@ inside it. The chip carries one instance. Its ports, registers and reset
 behaviour are given in the interface specification (doc/interface.rst), and
 its function, floorplan and clocking in the specification (doc/spec.rst).
 
-The outline is near-square and is sized from 55% standard-cell utilization.
-The layouts of runs 11 to 18 (runs/, last commit aeb3e0f) use a 2,530 um
-square (6.40 mm2) at N = 6. The outline set at freeze stays within 7 mm2, a
-square of at most 2,645 um. Global routing still overflows at 2,530 um, so the
-outline may grow up to that cap before it is frozen (specification,
-section 15.1). Inside the block, signals route on met1 to met4 and power on
-met4 and met5. No outline has been frozen yet, so the LEF is not available.
+The outline is near-square and is sized from 55% standard-cell utilization
+over the placeable area. The layout of run 31 (commit 1ce5514) uses a
+2,585.2 um square (6.68 mm2) at N = 6, with 54.2% utilization. The outline set
+at freeze stays within 7 mm2, a square of at most 2,645 um. Global routing
+still overflows at 2,585.2 um, so the outline may grow up to that cap before
+it is frozen (specification, section 15.1). Inside the block, signals route on
+met1 to met4 and power on met4 and met5. No outline has been frozen yet, so the
+LEF is not available.
 
 2 Pin sides
 ===============================================================================
 
 The pins are placed on the edge that faces their partner in the chip, as
-below (flow/pins.tcl and flow/floorplan.py, commit 86cb4d7). The positions are
-those at the 2,530 um outline, in um from the die's south-west corner. Pins on
+below (flow/pins.tcl and flow/floorplan.py, commit 1ce5514). The positions are
+those at the 2,585.2 um outline of run 31, in um from the die's south-west
+corner. Pins on
 the west and east edges are on met3 and those on the north and south edges on
 met2.
 
@@ -39,27 +41,28 @@ met2.
    * - Edge
      - Partner
      - Pins
-   * - west, 953 to 1,578
+   * - west, 960 to 1,627
      - channelizer
      - clk_smp, rst_smp_n, smp_*, desc_h_*, desc_v_*
-   * - east, 953 to 1,578
+   * - east, 960 to 1,627
      - burst tracking
      - sym_h_*, sym_v_*, sym_ready
-   * - north, 836 to 936
+   * - north, 867 to 967
      - clock generator, reset control
      - clk_core, rst_core_n
-   * - north, 1,619 to 2,520
+   * - north, 1,650 to 2,575
      - APB bridge, reset control
      - pclk, rst_apb_n, apb_*
-   * - south, 1,619 to 1,719
+   * - south, 1,650 to 1,750
      - chip scan controller
      - scan_in[7:0], scan_out[7:0], scan_en, scan_mode
    * - west and east
      - chip power grid
      - VDD and VSS at the ends of the met5 straps
 
-The west and east pins face the middle band of the floorplan, and the north
-and south pins sit at the mouths of the channels between the macro columns.
+The west and east pins face the middle band of the floorplan between the
+western columns' inner rows, and the north and south pins sit at the mouths of
+the channels between the macro columns.
 
 3 Clocks
 ===============================================================================
@@ -100,7 +103,11 @@ all three from one balanced point and the port budgets hold. At ff the tree
 cells are 2.1 to 2.8 times faster, and the block reports its ff insertion
 delay rather than holding it in the window. The chip's tree should therefore
 balance the neighbours against the block at ss and check the ff spread in its
-own timing. No clock tree has been built yet, so neither figure exists.
+own timing. The clock tree of run c5 (commit 49f5ae3), built on the placement
+of run 20 before the floorplan of run 31, gives 3.522 to 3.980 ns with a skew
+of 0.457 ns at ss on placed wire estimates, and 1.387 to 1.597 ns with a skew
+of 0.210 ns at ff. On its global routes it gives 3.854 to 4.747 ns with a skew
+of 0.893 ns at ss, so the window is not met yet (specification, section 16).
 
 The port budgets count from the mean clock arrival at the block's registers.
 They are given per port in the interface specification, section 1. In shift
@@ -207,7 +214,7 @@ on it.
 8 Status
 ===============================================================================
 
-The block's state at commit b64d891 is below. The specification, section 18,
+The block's state at commit 1f49c99 is below. The specification, section 18,
 gives the full list with the record of each item.
 
 .. list-table::
@@ -219,17 +226,27 @@ gives the full list with the record of each item.
      - Record
    * - RTL at full size, N = 6
      - closed
-     - commit b64d891
+     - commit 1f49c99, not yet through the benches or layout
    * - top-level bench with mutants
      - pass
      - sign-off bench on commit b64d891
+   * - floorplan
+     - done
+     - run 31, commit 1ce5514, 2,585.2 um square, 54.2% utilization
    * - placement and placed timing, ideal clocks
      - met
-     - run 18, commit aeb3e0f, clk_core setup slack +0.166 ns
+     - run 31, commit 1ce5514, clk_core setup slack +0.197 ns, hold slack
+       +0.348 ns
    * - global routing
      - overflows
-     - run 18, 4,320 at the 2,530 um outline
-   * - clock tree, detailed routing, GDS
+     - run 31, commit 1ce5514, 4,605 at the routing stage's layer
+       adjustments
+   * - clock tree
+     - built, window not met
+     - runs c1 to c5, commits 1efb565 and 49f5ae3, on the placement of
+       run 20, in the window on placed wire estimates but not on global
+       routes
+   * - detailed routing, GDS
      - not run
      - 
    * - IR drop, hand-off views, sign-off
