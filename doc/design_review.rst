@@ -17,7 +17,7 @@ fixed plan and hold for it. Every fix is now in the specification or the
 interface specification.
 
 The last column names what covers each fix in the repository at commit
-b64d891. A case is one of the top-level bench's cases (tests/cases, listed in
+1f49c99. A case is one of the top-level bench's cases (tests/cases, listed in
 design.json), which the sign-off bench runs, with the part of the case named
 in brackets. A unit bench is under tests/unit, a run is a record in runs/, and
 the floorplan check is scripts/check_floorplan.py, which fails on the bad
@@ -128,10 +128,13 @@ column says so.
      - serious
      - Utilization (55%) is taken over the placeable area, which excludes the
        macros, their halos and the channels. The outline is sized at 55%
-       (a 2,530 um square at N = 6 since run 11), and the outline set at
+       (a 2,585.2 um square at N = 6 since commit 1ce5514, whose channels
+       include the strips beside the outer rows), and the outline set at
        freeze stays within 7 mm2, which bounds N to 8 or below.
-     - floorplan check, runs 13 to 18 (outline against overflow). The
-       global route still overflows at 55% (4,320 in run 18)
+     - floorplan check, runs 13 to 31 (outline against overflow). Run 31
+       measures 54.2% over the placeable area, 48.4% as counted before
+       commit 1ce5514. The global route still overflows (4,605 in run 31 at
+       the routing stage's layer adjustments)
    * - DR-10
      - The insertion window could not hold at ff. Tree cells are 2.1 to 2.8
        times slower at ss (clkbuf_16 0.342 ns against 0.162 ns, sdlclkp_4
@@ -140,8 +143,10 @@ column says so.
      - The window is read at ss, the corner at which the neighbours' 4 ns
        trees are quoted. The ff figure is reported, and the skew limit holds
        at both corners.
-     - nothing yet. No clock tree has been built, so the acceptance report
-       has not run
+     - clock report (flow/clock_report.tcl) of run c5, on the placement
+       of run 20: at ss 3.522 to 3.980 ns on placed wire estimates and
+       3.854 to 4.747 ns on global routes, outside the window, at ff
+       1.387 to 1.597 ns reported. Not yet run on a routed database
    * - DR-11
      - The kit's usual inferred clock gate has no test pin. In shift mode a
        gate whose enable decodes to 0 stops its flops and the pattern is lost.
@@ -158,8 +163,9 @@ column says so.
        pins are tied low and left out of the insertion target, which the
        acceptance report states.
      - floorplan check of the read data registers (run 16, farthest
-       20.8 um), placed timing (run 18). The insertion report for the tied
-       clk1 pins has not run
+       20.8 um, run 31, 20.7 um), placed timing (run 31). The clock report
+       of run c5 leaves the tied clk1 pins out and counts 22 memory clock
+       pins
    * - DR-13
      - Bits 7 and 8 of the read port's address lie on the macro's south face,
        not only on its east and north faces.
@@ -298,3 +304,13 @@ the commit named, and the specification states the behaviour as built.
      - The repair only sizes cells, and only up (commits d1a55c4 and
        aeb3e0f).
      - run 18 (clk_core slack +0.166 ns)
+   * - IM-9
+     - The capture region's gate took its enable through two inverters that
+       synthesis placed after ``region_on[0]``, because the same register
+       also loads the units, so the enable was not one wire from its register
+       (runs c1 to c5).
+     - minor
+     - A copy of each enable register drives its gate alone, and the units
+       keep ``region_on`` (commit 1f49c99).
+     - nothing yet. The change has not been through synthesis or the clock
+       stage
