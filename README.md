@@ -12,7 +12,8 @@ N = 6 filter lanes.
 
 ![Placed design](doc/xpic_placed.png)
 
-The picture shows the placed design: the sample banks of each polarization in
+The picture shows the placed design of run 20, at its 2,530 um outline
+before the floorplan of run 31: the sample banks of each polarization in
 the two western columns of the south (H) and north (V) bands, the correction
 and Cholesky tables in the eastern column, and the datapath in the middle
 band, with the placement density as a heat map.
@@ -21,8 +22,8 @@ band, with the placement density as a heat map.
 
 The table gives each target of the specification against the measured
 figure, with the commit of the run that made it. The layout has been taken
-through placement and global routing only; the clock tree, detailed routing
-and sign-off have not been run yet.
+through placement, global routing and a first clock tree. Detailed routing,
+GDS and sign-off have not been run yet.
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
@@ -30,16 +31,17 @@ and sign-off have not been run yet.
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
 | Sustained rate | pair cycles x N at most 25,600 | 4,236.5 x 6 = 25,419 | bench, b64d891 |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
-| Outline | near-square, at most 7 mm2 | 2,530 x 2,530 um, 6.40 mm2 | r20, e883f63 |
-| Utilization at start of placement | 55% | 55.4% | r20, e883f63 |
-| clk_core setup, placed, ss | within 5% of the period now, 0 at sign-off | WNS -0.079 ns, TNS -0.32 ns | r20, e883f63 |
-| clk_smp and pclk setup, placed, ss | 0 at sign-off | WNS +3.98 ns and +6.57 ns | r20, e883f63 |
-| Hold, placed, ideal clocks | 0 at sign-off | func +0.319 ns, shift +0.184 ns | r20, e883f63 |
-| Global-route overflow | none | 17,400 | r20, e883f63 |
+| Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.68 mm2 | r31, 1ce5514 |
+| Utilization at start of placement | 55% | 54.2% over the placeable area, from which the strips beside the outer memory rows are now taken out as routing channels (48.4% with them counted as in r20) | r31, 1ce5514 |
+| clk_core setup, placed, ss | within 5% of the period now, 0 at sign-off | WNS +0.197 ns, TNS 0 | r31, 1ce5514 |
+| clk_smp and pclk setup, placed, ss | 0 at sign-off | WNS +4.09 ns and +6.66 ns | r31, 1ce5514 |
+| Hold, placed, ideal clocks | 0 at sign-off | func +0.348 ns, shift +0.081 ns | r31, 1ce5514 |
+| Global-route overflow | none | 4,605 at the routing stage's layer capacities (139 at the flat 0.2 of the earlier runs) | r31, 1ce5514 |
 | clk_core flops behind a clock gate | at least 85% | 99.0% | r20, e883f63 |
 | Scan chains | eight, lengths within one | 2,326 to 2,327 cells, 2 lockup latches | r20, e883f63 |
-| dout registers | within 100 um of their SRAM pins | at most 20.8 um | r20, e883f63 |
-| Insertion delay and skew | 3.5 to 4.0 ns, 0.6 ns | no clock tree built yet | not run |
+| dout registers | within 100 um of their SRAM pins | at most 20.7 um | r31, 1ce5514 |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.522 to 3.980 ns on placed estimates and 3.854 to 4.747 ns on global routes, not met (ff 1.387 to 1.597 ns) | c5 on the r20 placement, 49f5ae3 |
+| clk_core skew | at most 0.6 ns at ss and ff | 0.457 ns at ss and 0.210 ns at ff on placed estimates, 0.893 ns at ss on global routes, not met | c5 on the r20 placement, 49f5ae3 |
 | Static IR drop | 3% per rail | not run | not run |
 | Sign-off | SIGNOFF PASS | groups lock, design, bench, mutants, goals pass; early run passes on the placed design | b64d891, 6437aa5 |
 
@@ -51,12 +53,21 @@ starts and from all ones. Mutant testing passes its bars with seven
 survivors, listed in the sign-off report and open for better tests. The
 design is synthesized, floorplanned, scan-stitched, placed and globally
 routed at full size, and the early sign-off run passes on the placed design.
+A clock tree has been built and timed on the placement of run 20. The last
+RTL change, commit 1f49c99, which gives each regional clock gate its own copy
+of the enable register, has not yet been through the bench or the flow.
 
-Open: the middle band overflows at global routing at 55% utilization
-(17,400), the clock tree, detailed routing, GDS and the whole sign-off run
-have not been done, and clk_core misses placed setup by 0.079 ns. The design
-is not signed off. The records in [runs/](runs/) give the causes and the
-fixes tried, and [doc/spec.rst](doc/spec.rst) gives the specification.
+Open: global routing of run 31 (commit 1ce5514) still overflows by 4,605
+tracks at the routing stage's layer capacities, about 1,200 of them where the
+east column channel opens into the middle band, and the routing stage stops on
+any overflow. The clock tree of run c5 (commit 49f5ae3) puts every flop and
+clocked SRAM pin at 3.522 to 3.980 ns at ss with a skew of 0.457 ns on placed
+wire estimates, but at 3.854 to 4.747 ns with a skew of 0.893 ns on global
+routes, so the window is not met yet. It was built on the placement of run 20,
+before the floorplan of run 31. Detailed routing, GDS, IR drop and the whole
+sign-off run have not been done. The design is not signed off. The records in
+[runs/](runs/) give the causes and the fixes tried, and
+[doc/spec.rst](doc/spec.rst) gives the specification.
 
 ## Use
 
@@ -86,6 +97,9 @@ and `signoff run --early` on the placed DEF. It ends with a line
 | `make place` | floorplan, power grid, scan, placement |
 | `make timing` | placed timing in both modes |
 | `make route_global` | global routing and its congestion report |
+| `make cts` | clock tree and its clock report |
+| `make clock_report` | clk_core insertion, skew and enable slack per mode and corner |
+| `make route` | routing, which stops with an overflow map while global routing overflows |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
 
@@ -102,7 +116,7 @@ stage is redone when the content of its inputs changes.
 | `tb/` | top-level testbench; `tests/cases/` its generated cases |
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan and placement stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing stages |
 | `tools/` | tool command lines, synthesis script, tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and records of the runs that decided something |
