@@ -312,5 +312,14 @@ the commit named, and the specification states the behaviour as built.
      - minor
      - A copy of each enable register drives its gate alone, and the units
        keep ``region_on`` (commit 1f49c99).
-     - nothing yet. The change has not been through synthesis or the clock
-       stage
+     - synthesis of commit 1f49c99 (each gate's GATE pin is on the Q net of
+       its own register, fanout 1), top-level bench 8 runs pass
+   * - IM-10
+     - If the V mark of the first frame is missed (V marked one cycle before H
+       and the capture opens between them), the time base becomes valid one
+       frame later on V than on H, and the H index leads the V index by
+       FRAME_LEN. The model does the same, so the bench passes.
+     - serious
+     - none yet. The specification's rule that both indices agree does not
+       hold in this case, and it is open.
+     - no test yet
