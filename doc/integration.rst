@@ -226,7 +226,8 @@ gives the full list with the record of each item.
      - Record
    * - RTL at full size, N = 6
      - closed
-     - commit 1f49c99, not yet through the benches or layout
+     - commit 1f49c99, through the bench and the mutant check; layout figures
+       are of the netlist before it
    * - top-level bench with mutants
      - pass
      - sign-off bench on commit b64d891

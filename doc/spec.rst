@@ -1297,9 +1297,10 @@ derivations from the formats and clock rates, or marked estimates.
    * - RTL at full size, N = 6
      - closed
      - commit fdbb38e sets N. The last RTL change, commit 1f49c99, gives each
-       regional gate its own copy of the enable register. It has not yet
-       been through the benches, synthesis or layout, which ran on the
-       commits named below.
+       regional gate its own copy of the enable register. It passes the
+       top-level bench and the mutant check (commit dcc5ad6), and its
+       synthesis puts each gate's enable on its register's output alone.
+       The layout figures below were made on the netlist before it.
    * - unit benches of every unit
      - pass
      - tests/unit, all six (aligner, apb, capture, clocks, filter, solve) run

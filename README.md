@@ -43,19 +43,21 @@ GDS and sign-off have not been run yet.
 | clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.522 to 3.980 ns on placed estimates and 3.854 to 4.747 ns on global routes, not met (ff 1.387 to 1.597 ns) | c5 on the r20 placement, 49f5ae3 |
 | clk_core skew | at most 0.6 ns at ss and ff | 0.457 ns at ss and 0.210 ns at ff on placed estimates, 0.893 ns at ss on global routes, not met | c5 on the r20 placement, 49f5ae3 |
 | Static IR drop | 3% per rail | not run | not run |
-| Sign-off | SIGNOFF PASS | groups lock, design, bench, mutants, goals pass; early run passes on the placed design | b64d891, 6437aa5 |
+| Sign-off | SIGNOFF PASS | not run whole; groups lock, design, bench, mutants and goals pass, and the early run passes on the placed design | dcc5ad6, CI on 1f49c99 |
 
 ## Status
 
 The RTL is complete at full size and passes its self-checking testbench
-(six runs, under 20 s together in Verilator) from a zero start, from random
-starts and from all ones. Mutant testing passes its bars with seven
-survivors, listed in the sign-off report and open for better tests. The
-design is synthesized, floorplanned, scan-stitched, placed and globally
+(eight runs, about 14 s together in Verilator) from a zero start, from random
+starts and from all ones. Mutant testing passes its bars (29 of 30 over all
+modules, 15 of 20 in control logic, commit dcc5ad6); the six survivors and the
+reason each shows at no port are in [runs/m01_mutants.rst](runs/m01_mutants.rst).
+The design is synthesized, floorplanned, scan-stitched, placed and globally
 routed at full size, and the early sign-off run passes on the placed design.
 A clock tree has been built and timed on the placement of run 20. The last
-RTL change, commit 1f49c99, which gives each regional clock gate its own copy
-of the enable register, has not yet been through the bench or the flow.
+RTL change, commit 1f49c99, gives each regional clock gate its own copy of
+the enable register; it passes the bench, and its synthesis puts each gate's
+enable on its register's output net alone.
 
 Open: global routing of run 31 (commit 1ce5514) still overflows by 4,605
 tracks at the routing stage's layer capacities, about 1,200 of them where the
