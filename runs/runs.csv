@@ -42,3 +42,9 @@ r29_seed3,9f0e90e+,global route,0.170,0.00,0.398,3319,not run,1377820,54.2
 r30_mouths_soft,9f0e90e+,global route,-4.750,-65.99,0.427,2642,not run,1375532,54.2
 r30_seed2,9f0e90e+,global route,-0.554,-2.55,0.349,6455,not run,1376568,54.2
 r31_committed,1ce5514,global route,0.197,0.00,0.348,4605,not run,1373916,54.2
+r32_full_flow,dcc5ad6,placement,-6.088,-349.02,0.355,not run,not run,1264549,54.1
+r32_full_flow,dcc5ad6,global route,-12.859,-1054.70,not measured,8498,not run,1264549,54.1
+r32_full_flow,dcc5ad6,clock tree (stopped),0.186,0.00,not measured,not run,not run,not measured,54.1
+r32d_stops_lifted,dcc5ad6+,clock tree,0.190,0.00,0.097,not run,not run,1443802,54.1
+r32d_stops_lifted,dcc5ad6+,global route,-2.993,-19.55,-0.041,10292,not run,1443802,54.1
+r32d_stops_lifted,dcc5ad6+,detailed route,-0.614,-76.46,0.013,10107,0,1486260,54.1
