@@ -17,7 +17,7 @@ fixed plan and hold for it. Every fix is now in the specification or the
 interface specification.
 
 The last column names what covers each fix in the repository at commit
-1f49c99. A case is one of the top-level bench's cases (tests/cases, listed in
+cf1980a. A case is one of the top-level bench's cases (tests/cases, listed in
 design.json), which the sign-off bench runs, with the part of the case named
 in brackets. A unit bench is under tests/unit, a run is a record in runs/, and
 the floorplan check is scripts/check_floorplan.py, which fails on the bad
@@ -310,10 +310,12 @@ the commit named, and the specification states the behaviour as built.
        also loads the units, so the enable was not one wire from its register
        (runs c1 to c5).
      - minor
-     - A copy of each enable register drives its gate alone, and the units
-       keep ``region_on`` (commit 1f49c99).
-     - synthesis of commit 1f49c99 (each gate's GATE pin is on the Q net of
-       its own register, fanout 1), top-level bench 8 runs pass
+     - open. A copy of each enable register for its gate alone (commit
+       1f49c99) put each GATE pin on its own register's output, but the
+       placement of that netlist missed clk_core by 6.09 ns on the filter's
+       window-to-reader path (run 32), and the copy was taken back (commit
+       cf1980a).
+     - runs c1 to c5 and 32 (the enable trace of the clock stage)
    * - IM-10
      - If the V mark of the first frame is missed (V marked one cycle before H
        and the capture opens between them), the time base becomes valid one

@@ -214,7 +214,7 @@ on it.
 8 Status
 ===============================================================================
 
-The block's state at commit 1f49c99 is below. The specification, section 18,
+The block's state at commit cf1980a is below. The specification, section 18,
 gives the full list with the record of each item.
 
 .. list-table::
@@ -226,8 +226,8 @@ gives the full list with the record of each item.
      - Record
    * - RTL at full size, N = 6
      - closed
-     - commit 1f49c99, through the bench and the mutant check; layout figures
-       are of the netlist before it
+     - commit cf1980a (the RTL of run 31; the gate-enable copies of commit
+       1f49c99 were taken back after run 32)
    * - top-level bench with mutants
      - pass
      - sign-off bench on commit b64d891

@@ -309,14 +309,16 @@ interface specification, section 8, gives what is seen at the ports.
 
 clk_core feeds four gated regions and an always-on branch. Each region has one
 regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en). Its
-registered enable ``region_on[r]`` takes the region's wake term at every edge
-and feeds the region's units. A copy of that register, which takes the same
-wake term, drives the gate alone (commit 1f49c99). The enable registers and
-their copies reset to 1, so all four regions clock while the core reset is held
-and every region takes its reset on an edge (commit c06fac1). Nothing sits
-between a copy and its gate. Before commit 1f49c99 the gate hung on
-``region_on`` itself, and synthesis placed two inverters between the capture
-region's register and its gate because of the units' load. The wake terms are
+registered enable ``region_on[r]`` takes the region's wake term at every edge,
+drives the gate and feeds the region's units. The enable registers reset to 1,
+so all four regions clock while the core reset is held and every region takes
+its reset on an edge (commit c06fac1). The gate must see its register with
+nothing between. In the netlist synthesis places two inverters between the
+capture region's register and its gate because of the units' load, which is
+open (design review, IM-9). A copy of each register for its gate alone fixed
+this (commit 1f49c99), but the placement of that netlist missed clk_core by
+6.09 ns (run 32), so it was taken back (commit cf1980a) until placement holds
+the filter's window-to-reader path. The wake terms are
 below. Every wake term also includes clear_req, the 8-cycle level that clears
 the counters, so that every counter sees the clear.
 
@@ -1220,7 +1222,7 @@ targets below. The targets are to be met on the signed-off database.
 
 Runs c1 to c5 (runs/c01_clock_tree.rst) built the tree on the placement of run
 20 (commit e883f63), that is at the 2,530 um outline, before the floorplan of
-commit 1ce5514, and on the netlist before commit 1f49c99. Run c5 was made with
+commit 1ce5514. Run c5 was made with
 the clock stage of commit 1efb565 and repeated with the same figures at commit
 49f5ae3. The figures above are those of run c5 on placed wire estimates. Timed
 on run c5's global routes each region's mean is 0.4 to 0.7 ns later, as the
@@ -1283,7 +1285,7 @@ of the routed netlist has not been run.
 18 Status
 ===============================================================================
 
-The state of the design at commit 1f49c99 is below. Every figure in this
+The state of the design at commit cf1980a is below. Every figure in this
 document names the run or commit that made it, and the rest are targets,
 derivations from the formats and clock rates, or marked estimates.
 
@@ -1296,11 +1298,10 @@ derivations from the formats and clock rates, or marked estimates.
      - Record
    * - RTL at full size, N = 6
      - closed
-     - commit fdbb38e sets N. The last RTL change, commit 1f49c99, gives each
-       regional gate its own copy of the enable register. It passes the
-       top-level bench and the mutant check (commit dcc5ad6), and its
-       synthesis puts each gate's enable on its register's output alone.
-       The layout figures below were made on the netlist before it.
+     - commit fdbb38e sets N. Commit 1f49c99 gave each regional gate its own
+       copy of the enable register; commit cf1980a takes it back because its
+       placement missed clk_core by 6.09 ns (run 32). The RTL is that of the
+       placement of run 31.
    * - unit benches of every unit
      - pass
      - tests/unit, all six (aligner, apb, capture, clocks, filter, solve) run

@@ -48,3 +48,4 @@ r32_full_flow,dcc5ad6,clock tree (stopped),0.186,0.00,not measured,not run,not r
 r32d_stops_lifted,dcc5ad6+,clock tree,0.190,0.00,0.097,not run,not run,1443802,54.1
 r32d_stops_lifted,dcc5ad6+,global route,-2.993,-19.55,-0.041,10292,not run,1443802,54.1
 r32d_stops_lifted,dcc5ad6+,detailed route,-0.614,-76.46,0.013,10107,0,1486260,54.1
+r33_reader_stage,ccf91de+,global route,-4.694,-125.07,0.515,10114,not run,not measured,not measured

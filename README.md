@@ -43,7 +43,7 @@ GDS and sign-off have not been run yet.
 | clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.522 to 3.980 ns on placed estimates and 3.854 to 4.747 ns on global routes, not met (ff 1.387 to 1.597 ns) | c5 on the r20 placement, 49f5ae3 |
 | clk_core skew | at most 0.6 ns at ss and ff | 0.457 ns at ss and 0.210 ns at ff on placed estimates, 0.893 ns at ss on global routes, not met | c5 on the r20 placement, 49f5ae3 |
 | Static IR drop | 3% per rail | not run | not run |
-| Sign-off | SIGNOFF PASS | not run whole; groups lock, design, bench, mutants and goals pass, and the early run passes on the placed design | dcc5ad6, CI on 1f49c99 |
+| Sign-off | SIGNOFF PASS | not run whole; groups lock, design, bench, mutants and goals pass, and the early run passes on the placed design | dcc5ad6, CI on cf1980a |
 
 ## Status
 
@@ -55,9 +55,10 @@ reason each shows at no port are in [runs/m01_mutants.rst](runs/m01_mutants.rst)
 The design is synthesized, floorplanned, scan-stitched, placed and globally
 routed at full size, and the early sign-off run passes on the placed design.
 A clock tree has been built and timed on the placement of run 20. The last
-RTL change, commit 1f49c99, gives each regional clock gate its own copy of
-the enable register; it passes the bench, and its synthesis puts each gate's
-enable on its register's output net alone.
+RTL change, commit 1f49c99, gave each regional clock gate its own copy of
+the enable register, which removed two inverters that synthesis had put
+between the capture enable and its gate. Its placement missed clk_core by
+6.09 ns (run 32), so commit cf1980a takes it back; the inverters are open.
 
 Open: global routing of run 31 (commit 1ce5514) still overflows by 4,605
 tracks at the routing stage's layer capacities, about 1,200 of them where the
@@ -66,8 +67,12 @@ any overflow. The clock tree of run c5 (commit 49f5ae3) puts every flop and
 clocked SRAM pin at 3.522 to 3.980 ns at ss with a skew of 0.457 ns on placed
 wire estimates, but at 3.854 to 4.747 ns with a skew of 0.893 ns on global
 routes, so the window is not met yet. It was built on the placement of run 20,
-before the floorplan of run 31. Detailed routing, GDS, IR drop and the whole
-sign-off run have not been done. The design is not signed off. The records in
+before the floorplan of run 31. In run 32d, on the netlist of commit
+1f49c99 and with the stops lifted in copies of the scripts, the router
+finished with no violation by the sign-off routing check, 6 antenna nets and
+clk_core at -0.614 ns ([runs/r32_full_flow.rst](runs/r32_full_flow.rst)).
+The committed flow has not routed, and GDS, IR drop and the whole sign-off
+run have not been done. The design is not signed off. The records in
 [runs/](runs/) give the causes and the fixes tried, and
 [doc/spec.rst](doc/spec.rst) gives the specification.
 
