@@ -69,12 +69,11 @@ module xpic_clocks
 
   assign smp_in_reset = ~smp_running;
 
-  // Each enable register drives its gate with nothing between, because the
-  // gate sits high in the tree and sees an early clock. The registers reset
-  // to open, so that every region sees edges while the core reset is held,
-  // flushes the pipelines that have no reset and takes its reset on an edge.
-  // A two-state simulation that starts with the synchronized reset already
-  // low applies an asynchronous reset only on a clock edge.
+  // The enable registers reset to open, so that every region sees edges while
+  // the core reset is held, flushes the pipelines that have no reset and
+  // takes its reset on an edge. A two-state simulation that starts with the
+  // synchronized reset already low applies an asynchronous reset only on a
+  // clock edge.
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       region_on <= '1;
@@ -83,30 +82,43 @@ module xpic_clocks
     end
   end
 
+  // A copy of each enable register drives its gate alone, with nothing
+  // between, because the gate sits high in the tree and sees an early clock.
+  // The units' load stays on region_on and never buffers this wire.
+  logic [REGIONS-1:0] gate_enable_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      gate_enable_q <= '1;
+    end else begin
+      gate_enable_q <= region_wake;
+    end
+  end
+
   xpic_clock_gate u_gate_capture (
     .clk       (clk_core),
-    .enable    (region_on[REGION_CAPTURE]),
+    .enable    (gate_enable_q[REGION_CAPTURE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_CAPTURE])
   );
 
   xpic_clock_gate u_gate_solve (
     .clk       (clk_core),
-    .enable    (region_on[REGION_SOLVE]),
+    .enable    (gate_enable_q[REGION_SOLVE]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_SOLVE])
   );
 
   xpic_clock_gate u_gate_filter (
     .clk       (clk_core),
-    .enable    (region_on[REGION_FILTER]),
+    .enable    (gate_enable_q[REGION_FILTER]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_FILTER])
   );
 
   xpic_clock_gate u_gate_output (
     .clk       (clk_core),
-    .enable    (region_on[REGION_OUTPUT]),
+    .enable    (gate_enable_q[REGION_OUTPUT]),
     .scan_en   (scan_en),
     .gated_clk (region_clk[REGION_OUTPUT])
   );
