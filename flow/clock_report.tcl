@@ -18,8 +18,16 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Extracted wires reach the timer only through a SPEF, which is read back and
+# then removed.
 if {[info exists ::env(CLOCK_EXTRACT)]} {
+  set spef [file rootname $output].spef
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CLOCK_EXTRACT)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {[info exists ::env(CLOCK_GUIDES)]} {
   read_guides $::env(CLOCK_GUIDES)
   estimate_parasitics -global_routing
