@@ -23,16 +23,20 @@ module xpic_filter_reader
 
   logic                turn;
   logic [RING_W-1:0]   index;
+  logic [RING_W-1:0]   index_q;
   logic [8:0]          word;
   logic [8:0]          word_next;
   logic                read;
+  logic                read_q;
   logic [1:0]          rotate_a;
   logic [1:0]          rotate_b;
   logic [1:0]          rotate_c;
+  logic [1:0]          rotate_d;
   logic [2:0]          dest_a;
   logic [2:0]          dest_b;
   logic [2:0]          dest_c;
   logic [2:0]          dest_d;
+  logic [2:0]          dest_e;
 
   // arbitration, solve first, windows in turn
   assign window_grant[0] = !solve_request && window_request[0] && (!window_request[1] || !turn);
@@ -47,27 +51,46 @@ module xpic_filter_reader
     end
   end
 
+  // request stage
+  // The granted index is registered beside the windows, and the bank
+  // addresses once more beside the banks, since the outer banks lie over
+  // 1 mm from the windows.
+  assign index = solve_request   ? solve_index
+               : window_grant[1] ? window_index[1]
+               : window_index[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      index_q <= index;
+    end
+  end
+
   // bank addresses
   // Four consecutive samples sit in four banks, and the banks below the first
   // sample's bank hold theirs in the next word.
-  assign index     = solve_request   ? solve_index
-                   : window_grant[1] ? window_index[1]
-                   : window_index[0];
-  assign word      = index[RING_W-1:2];
+  assign word      = index_q[RING_W-1:2];
   assign word_next = word + 9'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_en <= '0;
     end else begin
-      bank_en <= {4{read}};
+      bank_en <= {4{read_q}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
+    if (read_q) begin
       for (int b = 0; b < 4; b++) begin
-        bank_addr[b] <= (2'(b) < index[1:0]) ? word_next : word;
+        bank_addr[b] <= (2'(b) < index_q[1:0]) ? word_next : word;
       end
     end
   end
@@ -79,11 +102,13 @@ module xpic_filter_reader
       dest_b <= '0;
       dest_c <= '0;
       dest_d <= '0;
+      dest_e <= '0;
     end else begin
       dest_a <= {solve_request, window_grant};
       dest_b <= dest_a;
       dest_c <= dest_b;
       dest_d <= dest_c;
+      dest_e <= dest_d;
     end
   end
 
@@ -91,19 +116,20 @@ module xpic_filter_reader
     rotate_a <= index[1:0];
     rotate_b <= rotate_a;
     rotate_c <= rotate_b;
+    rotate_d <= rotate_c;
   end
 
   // sample order
   always_ff @(posedge clk) begin
-    if (dest_c != '0) begin
+    if (dest_d != '0) begin
       for (int j = 0; j < 4; j++) begin
-        read_data[j] <= bank_rdata[2'(rotate_c + 2'(j))][2*SAMPLE_W-1:0];
+        read_data[j] <= bank_rdata[2'(rotate_d + 2'(j))][2*SAMPLE_W-1:0];
       end
     end
   end
 
-  assign window_land = dest_d[1:0];
-  assign solve_valid = dest_d[2];
-  assign busy        = dest_a != '0 || dest_b != '0 || dest_c != '0 || dest_d != '0;
+  assign window_land = dest_e[1:0];
+  assign solve_valid = dest_e[2];
+  assign busy        = dest_a != '0 || dest_b != '0 || dest_c != '0 || dest_d != '0 || dest_e != '0;
 
 endmodule

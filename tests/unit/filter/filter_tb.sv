@@ -407,9 +407,13 @@ module filter_tb;
   end
 
   // bank reads, checked against the sample timeline
-  logic [3:0] read_pending = '0;
-  int         read_offset [4];
-  logic       read_pol [4];
+  // A read returns five cycles after its request is taken: the request and
+  // bank address stages, the macro, its output register and the sample order.
+  localparam int READ_LATENCY = 5;
+
+  logic [READ_LATENCY-1:0] read_pending = '0;
+  int         read_offset [READ_LATENCY];
+  logic       read_pol [READ_LATENCY];
   int         request_offset = 0;
   int         reads_done = 0;
   int         closed_requests = 0;
@@ -419,26 +423,27 @@ module filter_tb;
   int         bursts = 0;
 
   always @(posedge clk) begin
-    if (bank_rd_valid !== read_pending[3]) begin
-      $display("BENCH FAIL cycle %0d: bank_rd_valid %b, expected %b", cycle, bank_rd_valid, read_pending[3]);
+    if (bank_rd_valid !== read_pending[READ_LATENCY-1]) begin
+      $display("BENCH FAIL cycle %0d: bank_rd_valid %b, expected %b", cycle, bank_rd_valid, read_pending[READ_LATENCY-1]);
       errors++;
-    end else if (read_pending[3]) begin
+    end else if (read_pending[READ_LATENCY-1]) begin
       for (int j = 0; j < 4; j++) begin
         logic [23:0] expected;
-        expected = read_pol[3] ? samples_v[read_offset[3] + j] : samples_h[read_offset[3] + j];
+        expected = read_pol[READ_LATENCY-1] ? samples_v[read_offset[READ_LATENCY-1] + j]
+                                            : samples_h[read_offset[READ_LATENCY-1] + j];
         if (bank_rd_data[j] !== expected) begin
           $display("BENCH FAIL cycle %0d: bank read %0d sample %0d is %h, expected %h",
-                   cycle, read_offset[3], j, bank_rd_data[j], expected);
+                   cycle, read_offset[READ_LATENCY-1], j, bank_rd_data[j], expected);
           errors++;
         end
       end
       reads_done <= reads_done + 1;
     end
 
-    read_pending   <= {read_pending[2:0], bank_rd_req && bank_rd_ready};
+    read_pending   <= {read_pending[READ_LATENCY-2:0], bank_rd_req && bank_rd_ready};
     read_offset[0] <= request_offset;
     read_pol[0]    <= bank_rd_pol;
-    for (int s = 3; s > 0; s--) begin
+    for (int s = READ_LATENCY - 1; s > 0; s--) begin
       read_offset[s] <= read_offset[s - 1];
       read_pol[s]    <= read_pol[s - 1];
     end
