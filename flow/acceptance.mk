@@ -14,8 +14,10 @@ ACCEPTANCE_SPEF_DIR ?= build/signoff/xpic/parasitics
 ACCEPTANCE_THREADS  ?= 3
 ACCEPTANCE_LIMITS   ?=
 
-ACCEPTANCE_RC_RULES_ss ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-ACCEPTANCE_RC_RULES_ff ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Without the sign-off run's SPEF the wires are extracted with the rules that
+# sign-off takes at each corner: maximum RC at ss, minimum at ff.
+ACCEPTANCE_RC_RULES_ss ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ACCEPTANCE_RC_RULES_ff ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 ACCEPTANCE_CELL_LIB_ss = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 ACCEPTANCE_CELL_LIB_ff = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -45,7 +47,7 @@ $(ACCEPTANCE_DIR)/parasitics/%.spef: $(ACCEPTANCE_DB) flow/acceptance_extract.tc
 	  ln -s $(abspath $(ACCEPTANCE_SPEF_DIR)/$(SIGNOFF_CORNER_$*).spef) $@; \
 	else \
 	  echo "extract $(ACCEPTANCE_DB) for $*"; \
-	  ACCEPTANCE_DB=$(ACCEPTANCE_DB) ACCEPTANCE_RC_RULES=$(ACCEPTANCE_RC_RULES_$*) ACCEPTANCE_OUT=$@ \
+	  ACCEPTANCE_DB=$(ACCEPTANCE_DB) ACCEPTANCE_RC_RULES=$(ACCEPTANCE_RC_RULES_$*) ACCEPTANCE_TECH_LEF=$(TECH_LEF) ACCEPTANCE_OUT=$@ \
 	    $(LAYOUT_COMMAND) flow/acceptance_extract.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }; \
 	  $(CHECK_LAYOUT_LOG) $(@D)/$*.log; \
 	fi
@@ -101,7 +103,7 @@ acceptance:
 # Report on a bad tree
 # ------------------------------------------------------------------------------
 
-# A routed trial whose tree misses the window (sinks up to 6.2 ns at ss) must
+# A routed trial whose tree misses the window (sinks up to 6.4 ns at ss) must
 # fail, and fail on the insertion and skew items alone. Copies keep the case
 # fixed while the trial's folder changes. The case can be pointed at another
 # database with a tightened target, for example

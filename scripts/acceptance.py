@@ -53,13 +53,13 @@ def read_facts(path):
         lines.pop()
     if not lines or lines[-1] != "end":
         raise Unreadable(f"{path} does not end with its end line")
-    for number, line in enumerate(lines, 1):
+    for index, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind, values = fields[0], fields[1:]
         if kind not in FIELDS:
-            raise Unreadable(f"{path} line {number}: unknown record {kind!r}")
+            raise Unreadable(f"{path} line {index}: unknown record {kind!r}")
         if FIELDS[kind] is not None and len(values) != FIELDS[kind]:
-            raise Unreadable(f"{path} line {number}: {kind} has {len(values)} fields, not {FIELDS[kind]}")
+            raise Unreadable(f"{path} line {index}: {kind} has {len(values)} fields, not {FIELDS[kind]}")
         records.setdefault(kind, []).append(values)
     return records
 
@@ -503,7 +503,7 @@ def clock_slew(report, sessions):
     report.add()
     report.table(["session", "pins", "worst", "at", "limit", "over"], rows, [10, 6, 6, 44, 6, 5], "lrrlrr")
     if not limits and not problems:
-        report.judge("slew", "no clock-path limit in the constraints", "worst slew given", "N/A")
+        report.judge("slew", "none, no clock-path limit is set", "worst slew given in section 5", "N/A")
     else:
         measured = "; ".join(f"{row[0]} {row[2]} ns" for row in rows) or "not measured"
         report.judge("slew", "the constraints' clock-path limit", measured, "FAIL" if problems else "PASS")
