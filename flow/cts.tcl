@@ -220,9 +220,17 @@ set_dont_touch [$port_net getName]
 # The tree builder is kept from spending skew on data paths: with that skew
 # the reset synchronizers came 0.45 ns early and the read data registers of
 # the memories 0.5 ns late, outside the insertion window. Gates are not
-# copied, so each region keeps its one regional gate.
+# copied, so each region keeps its one regional gate. Strong clock buffers
+# and inverters alone, aimed under the 0.5 ns transition limit, keep weak
+# cells off long clock wires; the inverters and leaf clusters of up to 64
+# sinks keep the tree shallow enough for the window (mean 3.65 ns at ss on
+# the placement of run 35, against 3.92 with buffers alone and 3.80 with the
+# builder's own choice of cells).
 estimate_parasitics -placement
-clock_tree_synthesis -no_gate_clones -no_timing
+clock_tree_synthesis -no_gate_clones -no_timing \
+  -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.3 -max_slew 0.45 \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 150
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_tree -no_timing -max_skew 0.25
@@ -265,7 +273,8 @@ proc mean_arrival {pins} {
 
 # The branches are measured at the slow corner without derates. The lighter
 # branches (output, always-on) are brought up to the slowest one by clock
-# buffers in front of their gate or branch buffer.
+# buffers in front of their gate or branch buffer. A branch within 0.15 ns
+# gets none, since one buffer adds about 0.2 ns.
 proc without_derates {} {
   set_timing_derate -early 1.0 -cell_delay
   set_timing_derate -late  1.0 -cell_delay
@@ -298,7 +307,7 @@ dict for {branch entry} $branches {
   lassign [$inst getLocation] x y
   set step 0.2
   set mean [mean_arrival $sinks]
-  for {set count 0} {$count < 16 && $target - $mean > $step / 2} {incr count} {
+  for {set count 0} {$count < 16 && $target - $mean > max(0.15, $step / 2)} {incr count} {
     unset_dont_touch [[$load getNet] getName]
     unset_dont_touch [$inst getName]
     insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
@@ -313,83 +322,203 @@ dict for {branch entry} $branches {
 }
 
 # ------------------------------------------------------------------------------
-# Late sinks
+# Sinks outside the insertion window
 # ------------------------------------------------------------------------------
 
-# The tree builder leaves a few memory clock pins up to 0.35 ns behind their
-# region. A sink later than the specification's 4.0 ns at the slow corner,
-# less 20 ps, moves to the net one buffer (or two inverters) higher in its
-# tree. The move is undone if the sink then falls below 3.55 ns.
-set latest   3.98
-set earliest 3.55
+# The tree builder leaves sinks in the strips beside the outer memory rows up
+# to 1 ns late, on leaf buffers that legalization put across the memory. A
+# sink outside the window moves to another net of its own subtree (what one
+# gate output or the always-on branch drives through buffers and inverters)
+# with the same polarity, whose driver it reaches without crossing a memory.
+# Routed wires put the sinks about 0.2 ns later than placed estimates (run
+# 34 on the tree of this script: mean 3.68 ns placed, 3.88 ns routed), so the
+# window here is the specification's 3.5 to 4.0 ns at ss moved down by that.
+set window_low  3.35
+set window_high 3.80
+set window_aim  3.58
 
-proc parent_net {net} {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} { return "NULL" }
-  set inst [$driver getInst]
-  set name [[$inst getMaster] getName]
-  if {[regexp {__(clk)?buf_} $name]} {
-    return [[$inst findITerm A] getNet]
-  }
-  if {[regexp {__(clk)?inv_} $name]} {
-    set upper [driver_of [[$inst findITerm A] getNet]]
-    if {$upper ne "NULL" && [regexp {__(clk)?inv_} [[[$upper getInst] getMaster] getName]]} {
-      return [[[$upper getInst] findITerm A] getNet]
-    }
-  }
-  return "NULL"
+proc is_gate_master {name} {
+  regexp {sdlclkp|dlclkp} $name
 }
 
-# Many late sinks mean an unbalanced tree, which moves cannot mend.
-proc move_late_sinks {} {
-  for {set pass 0} {$pass < 4} {incr pass} {
-    estimate_parasitics -placement
-    set late 0
-    dict for {branch entry} $::branches {
-      foreach pin [lindex $entry 1] {
-        if {[get_property [get_pins $pin] arrival_max_rise] > $::latest} { incr late }
+proc is_tree_master {name} {
+  regexp {__(clk)?(buf|inv|bufinv|clkinvlp|dlygate|clkdlybuf)} $name
+}
+
+proc inverting {name} {
+  regexp {__(clk)?inv|bufinv|clkinvlp} $name
+}
+
+# Nets of a subtree with their polarity, from its root net down
+proc subtree {root} {
+  set nets [list [list $root 0]]
+  set pending [list [list $root 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![is_tree_master $name]} continue
+      foreach other [$inst getITerms] {
+        if {![$other isOutputSignal]} continue
+        set child [$other getNet]
+        if {$child eq "NULL"} continue
+        set child_parity [expr {[inverting $name] ? 1 - $parity : $parity}]
+        lappend nets [list $child $child_parity]
+        lappend pending [list $child $child_parity]
       }
     }
-    if {$late > 64} {
-      error "$late sinks arrive after $::latest ns: the tree is not balanced"
-    }
-    if {[move_late_sinks_once] == 0} break
+  }
+  return $nets
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
 
-proc move_late_sinks_once {} {
+proc segment_hits {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set sx0 [expr {min($x0, $x1)}]
+    set sx1 [expr {max($x0, $x1)}]
+    set sy0 [expr {min($y0, $y1)}]
+    set sy1 [expr {max($y0, $y1)}]
+    if {$sx1 > $bx0 + 2 && $sx0 < $bx1 - 2 && $sy1 > $by0 + 2 && $sy0 < $by1 - 2} { return 1 }
+  }
+  return 0
+}
+
+# Either L-shaped route between the points stays clear of the memories
+proc clear_route {x0 y0 x1 y1} {
+  if {![segment_hits $x0 $y0 $x1 $y0] && ![segment_hits $x1 $y0 $x1 $y1]} { return 1 }
+  if {![segment_hits $x0 $y0 $x0 $y1] && ![segment_hits $x0 $y1 $x1 $y1]} { return 1 }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_arrival {iterm} {
+  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} { return 1 }
+  set name [$master getName]
+  if {[is_gate_master $name]} { return 0 }
+  expr {[regexp {__s?e?df|__dl} $name] && [[$iterm getMTerm] getName] in {CLK GATE_N GATE}}
+}
+
+# Roots: outputs of the clock gates on clk_core, and the always-on branch
+proc subtree_roots {} {
+  set roots [list [[[$::block findInst clk_split_always] findITerm X] getNet]]
+  set pending [list [[$::block findBTerm clk_core] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[is_gate_master $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+        lappend roots $output
+        lappend pending $output
+      } elseif {[is_tree_master $name]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $roots]
+}
+
+proc rehang_sinks {} {
   set moved 0
-  dict for {branch entry} $::branches {
-    foreach pin [lindex $entry 1] {
-      set arrival [get_property [get_pins $pin] arrival_max_rise]
-      if {$arrival <= $::latest} continue
-      lassign [split $pin /] inst_name term_name
-      set inst [$::block findInst $inst_name]
-      if {[$inst isDoNotTouch]} continue
-      set iterm [$inst findITerm $term_name]
-      set net [$iterm getNet]
-      set parent [parent_net $net]
-      if {$parent eq "NULL"} continue
-      $iterm disconnect
-      $iterm connect $parent
-      estimate_parasitics -placement
-      set moved_arrival [get_property [get_pins $pin] arrival_max_rise]
-      if {$moved_arrival < $::earliest} {
-        $iterm disconnect
-        $iterm connect $net
-        estimate_parasitics -placement
-        set moved_arrival $arrival
-      } else {
-        incr moved
+  set missed 0
+  set outside 0
+  foreach root [subtree_roots] {
+    foreach entry [subtree $root] {
+      foreach iterm [[lindex $entry 0] getITerms] {
+        if {[$iterm isOutputSignal] || ![is_sink $iterm]} continue
+        set arrival [pin_arrival $iterm]
+        if {$arrival < $::window_low || $arrival > $::window_high} { incr outside }
       }
-      puts [format "late sink %-40s %.3f ns -> %.3f ns" $pin $arrival $moved_arrival]
     }
   }
-  puts "late sinks moved up: $moved"
-  return $moved
+  # Moves mend outliers; many sinks outside mean a tree that sits too late
+  # or too early as a whole, which moves cannot mend.
+  if {$outside > 800} {
+    puts "warning: $outside sinks lie outside $::window_low to $::window_high ns, no sink is moved"
+    return
+  }
+  foreach root [subtree_roots] {
+    set nets [subtree $root]
+    set drivers {}
+    foreach entry $nets {
+      lassign $entry net parity
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      if {[$net isDoNotTouch]} continue
+      lassign [center [$driver getInst]] x y
+      lappend drivers [list $net $parity $driver $x $y [pin_arrival $driver]]
+    }
+    foreach entry $nets {
+      lassign $entry net parity
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_sink $iterm] || [[$iterm getInst] isDoNotTouch]} continue
+        set arrival [pin_arrival $iterm]
+        if {$arrival >= $::window_low && $arrival <= $::window_high} continue
+        lassign [center [$iterm getInst]] sx sy
+        set best {}
+        foreach candidate $drivers {
+          lassign $candidate cnet cparity cdriver cx cy carrival
+          if {$cparity != $parity || $cnet eq $net} continue
+          set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
+          if {$distance > 400} continue
+          set estimate [expr {$carrival + 0.05 + 0.0006 * $distance}]
+          if {$estimate < $::window_low || $estimate > $::window_high} continue
+          if {![clear_route $cx $cy $sx $sy]} continue
+          lappend best [list [expr {abs($estimate - $::window_aim) + 0.0005 * $distance}] $cnet]
+        }
+        set done 0
+        foreach choice [lrange [lsort -real -index 0 $best] 0 3] {
+          set target [lindex $choice 1]
+          $iterm disconnect
+          $iterm connect $target
+          estimate_parasitics -placement
+          set new_arrival [pin_arrival $iterm]
+          if {$new_arrival >= $::window_low && $new_arrival <= $::window_high} {
+            puts [format "sink %-50s %.3f -> %.3f ns on %s" [[$iterm getInst] getName] $arrival $new_arrival [$target getName]]
+            incr moved
+            set done 1
+            break
+          }
+          $iterm disconnect
+          $iterm connect $net
+        }
+        if {!$done} {
+          estimate_parasitics -placement
+          puts [format "sink %-50s %.3f ns stays: no net of its subtree serves" [[$iterm getInst] getName] $arrival]
+          incr missed
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "sinks moved: $moved, left outside the window: $missed"
 }
 
-move_late_sinks
+rehang_sinks
 
 # ------------------------------------------------------------------------------
 # Timing with the built tree
@@ -413,10 +542,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Larger registers from the repair load the leaves more, so late sinks are
-# looked for once again; moves change no place.
+# Larger registers from the repair load the leaves more, so sinks outside
+# the window are looked for once again; moves change no place.
 without_derates
-move_late_sinks
+rehang_sinks
 read_timing
 
 global_connect

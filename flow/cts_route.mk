@@ -7,22 +7,23 @@
 # ------------------------------------------------------------------------------
 
 CTS_DIR       ?= build/cts
+FINAL_DIR     ?= build/final
 PLACE_DIR     := $(FLOW_DIR)
 CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
+ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl
 
-export CTS_DIR PLACE_DIR CELL_LIB_FAST
+export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES
 
-.PHONY: cts route clock_report
+.PHONY: cts route clock_report eco
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
 # so the placement stages that these depend on keep their own folder.
-$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb: private override FLOW_DIR   = $(CTS_DIR)
-$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb: private MEMORY_LIB := $(MEMORY_LIB)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -79,3 +80,15 @@ $(CTS_DIR)/route.odb: $(CTS_DIR)/route.stamp
 	$(call run_stage,route)
 
 route: $(CTS_DIR)/route.odb
+
+# ------------------------------------------------------------------------------
+# Repair on the routed design and final views
+# ------------------------------------------------------------------------------
+
+$(CTS_DIR)/eco.stamp: FORCE $(CTS_DIR)/route.odb
+	$(call content_stamp,$(CTS_DIR)/route.def $(ECO_SCRIPTS) $(SDC_FILES))
+
+$(FINAL_DIR)/xpic.odb: $(CTS_DIR)/eco.stamp
+	$(call run_stage,eco)
+
+eco: $(FINAL_DIR)/xpic.odb

@@ -21,7 +21,7 @@ TECH_LEF       = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF       = $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 MEMORY_LEF     = $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 KIT_MEMORY_LIB = $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-MEMORY_LIB     = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+MEMORY_LIB    := $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 SDC_FUNC   = constraints/xpic_func.sdc
 SDC_SHIFT  = constraints/xpic_shift.sdc
