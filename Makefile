@@ -13,7 +13,7 @@ include tests/unit/filter/filter.mk
 
 SIGNOFF_CONFIG = signoff/xpic.toml
 
-.PHONY: all ci units unit-solve unit-apb unit-clocks fourstate bench mutants early signoff
+.PHONY: all ci units unit-solve unit-apb unit-clocks fourstate bench coverage mutants early signoff
 
 all: place timing picture
 
@@ -42,8 +42,13 @@ fourstate:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# The continuous-integration run judges coverage beside the mutants, on the
+# same bench runs.
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants,goals --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
 
 # ------------------------------------------------------------------------------
 # Constraints and taps on the placed design

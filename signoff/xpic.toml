@@ -94,3 +94,41 @@ reason = "scan flops and chains are added after the floorplan; the RTL declares 
 [[rebuilt]]
 committed = "signoff/xpic_macro_pins.toml"
 built     = "build/flow/macro_pins.toml"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_bus.request_toggle", "u_apb.u_regs.ack_toggle", "u_capture.accept_q",
+          "u_capture.u_accept_sync.stage2_q", "u_capture.u_fifo_h.read_gray_q",
+          "u_capture.u_fifo_h.write_gray_q", "u_capture.u_fifo_v.read_gray_q",
+          "u_capture.u_fifo_v.write_gray_q"]
+reason = "APB request and acknowledge toggles, the capture enable handshake and the sample FIFOs' Gray pointers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clocks.u_rst_apb.stage2_q", "u_clocks.u_rst_core.stage2_q", "u_clocks.u_rst_smp.stage2_q"]
+reason = "a domain's synchronized reset tells the other domains that it is running, through a two-stage synchronizer in each"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_smp_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture.u_fifo_h.storage_q", "u_capture.u_fifo_v.storage_q"]
+reason = "sample FIFO words, read only below the synchronized write pointer, so a word is stable for two clk_smp cycles before clk_core takes it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_bus.request_word", "u_apb.u_bus.request_wdata", "u_apb.u_bus.request_write"]
+reason = "APB request fields, held from the request toggle until its acknowledge returns; clk_core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_regs.response_data"]
+reason = "read data, held from the acknowledge toggle until the next request; pclk takes it on the synchronized acknowledge"
