@@ -39,13 +39,16 @@ set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
 read_rtl -top xpic {*}$sources
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
 
-synthesize
+# The stages and hints guide the equivalence proof and leave the netlist as it
+# is, byte for byte.
+synthesize -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
 write_netlist $out_dir/xpic.v
+write_hints $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_checks > $out_dir/paths.rpt
