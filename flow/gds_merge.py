@@ -15,6 +15,10 @@ import klayout.db as db
 METAL_LAYERS = (67, 68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
+THREADS = 3
+
+# Smallest enclosed area of each metal in um2, rules m1.7 to m5.7
+HOLE_AREAS = {68: 0.14, 69: 0.14, 70: 0.2, 71: 0.2, 72: 0.14}
 VIA_PREFIX = "VIA_"
 
 
@@ -129,6 +133,26 @@ def main():
                 top.shapes(drawing).insert(pins)
                 copied += pins.count()
     print(f"gds_merge: {copied} pin shapes copied to the drawing datatype")
+
+    # --------------------------------------------------------------------------
+    # Small enclosed holes
+    # --------------------------------------------------------------------------
+
+    # The router can leave a hole in a met3 loop below the kit's smallest
+    # enclosed area, which its own rules do not see. Each such hole is filled
+    # in the top cell. A hole lies inside one shape, so no net changes.
+    store = db.DeepShapeStore()
+    store.threads = THREADS
+    for number, area in HOLE_AREAS.items():
+        drawing = layout.layer(number, DRAWING_DATATYPE)
+        metal = db.Region(top.begin_shapes_rec(drawing), store)
+        holes = metal.holes().with_area(0, round(area / layout.dbu ** 2), False).flatten()
+        for hole in holes.each():
+            box = hole.bbox().to_dtype(layout.dbu)
+            print(f"gds_merge: filled a hole of {hole.area() * layout.dbu ** 2:.3f} um2 in {number}/{DRAWING_DATATYPE} "
+                  f"at ({box.center().x:.3f}, {box.center().y:.3f})")
+        top.shapes(drawing).insert(holes)
+    del store
 
     # --------------------------------------------------------------------------
     # Write the design's tree alone
