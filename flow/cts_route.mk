@@ -11,19 +11,21 @@ FINAL_DIR     ?= build/final
 PLACE_DIR     := $(FLOW_DIR)
 CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl
+FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl
 
-export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES
+export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
 .PHONY: cts route clock_report eco
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
 # so the placement stages that these depend on keep their own folder.
-$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -82,13 +84,25 @@ $(CTS_DIR)/route.odb: $(CTS_DIR)/route.stamp
 route: $(CTS_DIR)/route.odb
 
 # ------------------------------------------------------------------------------
-# Repair on the routed design and final views
+# Repair on the routed design
 # ------------------------------------------------------------------------------
 
 $(CTS_DIR)/eco.stamp: FORCE $(CTS_DIR)/route.odb
-	$(call content_stamp,$(CTS_DIR)/route.def $(ECO_SCRIPTS) $(SDC_FILES))
+	$(call content_stamp,$(CTS_DIR)/route.def $(ECO_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
 
-$(FINAL_DIR)/xpic.odb: $(CTS_DIR)/eco.stamp
+$(CTS_DIR)/eco.odb: $(CTS_DIR)/eco.stamp
 	$(call run_stage,eco)
+
+# ------------------------------------------------------------------------------
+# Shift-mode hold, fill and final views
+# ------------------------------------------------------------------------------
+
+$(CTS_DIR)/finish.stamp: FORCE $(CTS_DIR)/eco.odb
+	$(call content_stamp,$(CTS_DIR)/eco.odb $(FINISH_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
+
+$(FINAL_DIR)/xpic.odb: $(CTS_DIR)/finish.stamp
+	$(call run_stage,finish)
+
+$(FINAL_DIR)/xpic.def $(FINAL_DIR)/xpic.v: $(FINAL_DIR)/xpic.odb ;
 
 eco: $(FINAL_DIR)/xpic.odb

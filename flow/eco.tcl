@@ -1,23 +1,29 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : timing repair on the routed design, fill and final views
+# eco.tcl : clock, limit and timing repair on the routed design
 # ------------------------------------------------------------------------------
 
 source flow/corners.tcl
 set cts_dir   $::env(CTS_DIR)
-set final_dir $::env(FINAL_DIR)
 read_db $cts_dir/route.odb
 set ::clock_tree_built 1
 read_timing
 
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
 set block   [ord::get_db_block]
 set reports $cts_dir/reports
-set extract [list -ext_model_file $::env(RC_RULES)]
+# Sign-off extracts the slow corner with the kit's maximum rules, which read
+# sinks about 0.2 ns later and slews higher than the flow platform's rules.
+# Hold at ff is then read with more load than sign-off gives it, so hold
+# keeps a margin.
+set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
 
 # ------------------------------------------------------------------------------
 # Routed slack before the repair
 # ------------------------------------------------------------------------------
 
-extract_parasitics {*}$extract
+extract_parasitics -for_timing {*}$extract
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
@@ -38,10 +44,20 @@ report_clock_skew -digits 3
 # Repair rounds
 # ------------------------------------------------------------------------------
 
+# The nets of scan_en and scan_mode are held constant in this mode, so the
+# timer finds no slew on them, while sign-off judges their slew all the same
+# (run 37: 533 pins over 0.5 ns at ss, up to 2.4 ns). A first pass repairs
+# limits alone with them free; its setup aim lies far below any slack.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+repair_routed_timing -rounds 2 -skip_hold -setup_margin -20 -extract_args $extract \
+  -design_args {-case_ports} -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+set_case_analysis 0 $scan_controls
+
 # Each round repairs on extracted wires, routes the changed nets and extracts
-# again; a round that ends worse is undone. Hold keeps the margin of the
-# clock stage at both corners.
-repair_routed_timing -rounds 4 -hold_margin 0.03 -extract_args $extract \
+# again; a round that ends worse is undone. Hold keeps a margin at both
+# corners, since ff is read here with the slow corner's wires.
+repair_routed_timing -rounds 6 -setup_margin 0.1 -hold_margin 0.08 -extract_args $extract \
   -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
 # ------------------------------------------------------------------------------
@@ -56,43 +72,4 @@ if {$faults > 0} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/eco_drc.rpt
 }
 
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-filler_placement sky130_fd_sc_hd__fill_*
-global_connect
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Checks of the final routes
-# ------------------------------------------------------------------------------
-
-drt::check_drc -output_file $reports/final_drc.rpt
-set file [open $reports/final_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts "final routing violations: $violations"
-if {$violations > 0} {
-  error "the final routes have $violations violations, see $reports/final_drc.rpt"
-}
-set opens [check_wiring]
-puts "wiring faults: $opens"
-if {$opens > 0} {
-  error "the final routes have $opens wiring faults"
-}
-
-extract_parasitics {*}$extract
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-
-# ------------------------------------------------------------------------------
-# Final views
-# ------------------------------------------------------------------------------
-
-file mkdir $final_dir
-write_db      $final_dir/xpic.odb
-write_def     $final_dir/xpic.def
-write_verilog $final_dir/xpic.v
+write_db $cts_dir/eco.odb

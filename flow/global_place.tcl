@@ -121,7 +121,9 @@ puts "read data registers fixed beside their memories: $fixed"
 # Global placement
 # ------------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# A conb_1 or and2_0 beside some cells breaks the kit's npc.2 rule (seven
+# markers on run 32d's layout), so each keeps a site free on either side.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # Slack weights nets at most twice over. At the default a small change of the
 # clock gates' enables drove the placement apart (wire estimate 5.5 to 8.3 m,

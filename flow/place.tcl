@@ -47,7 +47,7 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # Legal placement
 # ------------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 place_read_registers LOCKED
 detailed_placement
 optimize_mirroring

@@ -42,14 +42,18 @@ puts "memory input pins with an antenna gate area: $pins"
 # ------------------------------------------------------------------------------
 
 # met5 carries the power straps only. The lower layers lose more of their
-# capacity to pin access and the cells' own met1, the upper ones less.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# capacity to pin access and the cells' own met1, the upper ones less. Clock
+# nets keep to met3 and met4, whose resistance is a fifth of met1's and met2's
+# and which the tree was built on: with them on met1 and met2 the mean sink
+# came about 0.65 ns later at sign-off than placed, the compact output
+# region's about 0.4 ns (run 35, without derates).
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Overflow is the sum over the crowded gcell edges of the tracks they lack.
