@@ -457,9 +457,10 @@ proc subtree_roots {} {
   return [lsort -unique $roots]
 }
 
-# A net that drives sinks only, no tree cell; each takes at most six moved
-# sinks, so that its driver keeps its edge (run 39 overloaded a mid-tree net
-# to a 0.85 ns slew by moves onto it).
+# A net that drives sinks only, no tree cell. Each takes at most three moved
+# sinks and keeps every sink's slew within 0.20 ns at ss: moves onto
+# mid-tree nets gave a 0.85 ns slew (run 39), and up to six moves a leaf put
+# 644 sinks over sign-off's 150 ps at tt (run 40).
 proc leaf_net {net} {
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -468,6 +469,16 @@ proc leaf_net {net} {
     incr sinks
   }
   expr {$sinks > 0}
+}
+
+proc net_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
 }
 
 set added {}
@@ -537,8 +548,8 @@ proc rehang_sinks {} {
           estimate_parasitics -placement
           set new_arrival [pin_arrival $iterm]
           set added [expr {[dict exists $::added $target] ? [dict get $::added $target] : 0}]
-          set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
-          if {$new_arrival >= $::window_low && $new_arrival <= $::window_high && $slew <= 0.25 && $added < 6} {
+          set slew [net_sink_slew $target]
+          if {$new_arrival >= $::window_low && $new_arrival <= $::window_high && $slew <= 0.20 && $added < 3} {
             dict set ::added $target [expr {$added + 1}]
             puts [format "sink %-50s %.3f -> %.3f ns on %s" [[$iterm getInst] getName] $arrival $new_arrival [$target getName]]
             incr moved

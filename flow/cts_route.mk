@@ -20,7 +20,7 @@ FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
-.PHONY: cts route clock_report eco
+.PHONY: cts route clock_report eco picture_routed
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
@@ -106,3 +106,13 @@ $(FINAL_DIR)/xpic.odb: $(CTS_DIR)/finish.stamp
 $(FINAL_DIR)/xpic.def $(FINAL_DIR)/xpic.v: $(FINAL_DIR)/xpic.odb ;
 
 eco: $(FINAL_DIR)/xpic.odb
+
+# ------------------------------------------------------------------------------
+# Picture of the routed design
+# ------------------------------------------------------------------------------
+
+$(FINAL_DIR)/routed.png: $(FINAL_DIR)/xpic.odb flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+picture_routed: $(FINAL_DIR)/routed.png

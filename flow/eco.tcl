@@ -35,6 +35,9 @@ report_tns -min -digits 3
 
 # Detours round the memories put leaves by the outer rows up to 0.6 ns behind
 # the placed estimate, so the tree is evened out once more on the routes.
+# Holding these rounds to a slew as well (run 41) kept a round that put 57
+# pins over the limit and setup at -0.104 ns, so they are judged by skew and
+# slack alone.
 set_propagated_clock [all_clocks]
 repair_clock_tree -max_skew 0.4 -rounds 3 -extract_args $extract \
   -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
