@@ -7,13 +7,17 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/cts_route.mk
+include tools/equivalence.mk
+include flow/acceptance.mk
+include flow/gds.mk
+include tests/scan/scan.mk
 include tests/unit/capture/unit.mk
 include tests/unit/aligner/unit.mk
 include tests/unit/filter/filter.mk
 
 SIGNOFF_CONFIG = signoff/xpic.toml
 
-.PHONY: all ci units unit-solve unit-apb unit-clocks fourstate bench coverage mutants early signoff
+.PHONY: all ci units unit-solve unit-apb unit-clocks fourstate bench coverage mutants early signoff signoff_routed
 
 all: place timing picture
 
@@ -56,6 +60,23 @@ mutants:
 
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Routed design
+# ------------------------------------------------------------------------------
+
+# Slack, limits and antennas on the routed design, as in
+# continuous integration; a miss fails unless signoff/pending lists it.
+signoff_routed: $(FINAL_DIR)/xpic.def
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,antenna --out build/signoff/routed
+
+# The whole sign-off from a clean checkout, then the project's own checks.
+signoff: $(GDS_OUT) $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/xpic; status=$$?; \
+	  $(MAKE) acceptance || status=1; \
+	  $(MAKE) scan_shift scan_shift_fails || status=1; \
+	  $(MAKE) fourstate || status=1; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -34,7 +34,7 @@ function_job=$!
 step units      make units
 step fourstate  make fourstate
 
-# flow at full size, as far as it goes
+# flow at full size to the routed design and its layout
 step synth            make synth
 step place            make place
 step timing           make timing
@@ -43,6 +43,20 @@ step check_floorplan  make check_floorplan
 step check_floorplan_fails make check_floorplan_fails
 step early            make early
 step picture          make picture
+step cts              make cts
+step route            make route
+step eco              make eco
+step gds              make gds
+
+# checks of the routed netlist
+step eqcheck          make eqcheck
+step eqcheck_fails    make eqcheck_fails
+step scan_shift       make scan_shift
+step scan_shift_fails make scan_shift_fails
+
+# Sign-off's slack and routing checks on the routed design: a miss fails
+# unless signoff/pending lists it.
+step signoff_routed   make signoff_routed
 
 # sign-off groups
 wait "$function_job"

@@ -2,13 +2,14 @@
 # xpic.toml : sign-off configuration of the xpic block
 # ------------------------------------------------------------------------------
 
-include  = ["signoff/xpic.limits.toml", "signoff/xpic_macro_pins.toml"]
+include  = ["signoff/xpic.limits.toml", "signoff/xpic_macro_pins.toml", "signoff/xpic_power_sources.toml"]
 design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/xpic.v"
-def   = "build/flow/placed.def"
+def   = "build/final/xpic.def"
+gds   = "build/final/xpic.gds"
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -94,6 +95,19 @@ reason = "scan flops and chains are added after the floorplan; the RTL declares 
 [[rebuilt]]
 committed = "signoff/xpic_macro_pins.toml"
 built     = "build/flow/macro_pins.toml"
+
+[[rebuilt]]
+committed = "signoff/xpic_power_sources.toml"
+built     = "build/flow/power_sources.toml"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The static drop is judged at the slow corner, as the specification states;
+# the grid is fed at both ends of every met5 strap (signoff/xpic_power_sources.toml).
+[power]
+corner = "ss_100C_1v60"
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
