@@ -89,6 +89,33 @@ stage  = "layout"
 reason = "scan flops and chains are added after the floorplan; the RTL declares the scan ports with the outputs tied low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (dlxtn) that the scan stitch puts where a chain changes clock domain; transparent in the low phase, they pass a bit half a cycle later"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words; the interface specification has the byte-offset bits ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable"]
+reason = "an access starts on apb_sel with apb_enable low and holds until apb_ready, so the access phase adds nothing (interface specification, section 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_h_data[52]", "desc_h_data[53]", "desc_h_data[54]", "desc_h_data[55]", "desc_h_data[56]", "desc_h_data[57]",
+          "desc_h_data[58]", "desc_h_data[59]", "desc_h_data[60]", "desc_h_data[61]", "desc_h_data[62]", "desc_h_data[63]",
+          "desc_v_data[52]", "desc_v_data[53]", "desc_v_data[54]", "desc_v_data[55]", "desc_v_data[56]", "desc_v_data[57]",
+          "desc_v_data[58]", "desc_v_data[59]", "desc_v_data[60]", "desc_v_data[61]", "desc_v_data[62]", "desc_v_data[63]"]
+reason = "reserved bits 63:52 of the burst descriptor (interface specification)"
+
+# ------------------------------------------------------------------------------
 # Generated views
 # ------------------------------------------------------------------------------
 
