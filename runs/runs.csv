@@ -49,3 +49,13 @@ r32d_stops_lifted,dcc5ad6+,clock tree,0.190,0.00,0.097,not run,not run,1443802,5
 r32d_stops_lifted,dcc5ad6+,global route,-2.993,-19.55,-0.041,10292,not run,1443802,54.1
 r32d_stops_lifted,dcc5ad6+,detailed route,-0.614,-76.46,0.013,10107,0,1486260,54.1
 r33_reader_stage,ccf91de+,global route,-4.694,-125.07,0.515,10114,not run,not measured,not measured
+r34_balanced_tree,9348037-,clock tree,-2.973,-9.83,0.091,not run,not run,not measured,54.1
+r35_first_routed,020ecd9,final (signoff),-0.596,not measured,-2.022,7255,0,not measured,54.0
+r36_slew_and_shift,020ecd9+,final (signoff),-0.505,not measured,-0.030,8690,0,not measured,54.0
+r37_clock_layers,020ecd9+,final (signoff),-0.499,not measured,-0.010,not recorded,0,not measured,54.0
+r38_scan_controls,020ecd9+,final (signoff),-0.460,not measured,-0.180,not recorded,0,not measured,54.0
+r39_gate_copies,020ecd9+,final (signoff),-0.157,not measured,0.050,not recorded,0,not measured,54.0
+r40_leaf_moves,644e691,final (signoff),-0.0075,not measured,0.042,15232,0,not measured,54.0
+r41_tree_slew,644e691+,final (signoff),-0.104,not measured,0.054,15232,0,not measured,54.0
+r42_signoff,8b084b4,final (whole signoff),0.032,0.00,-0.307,2457,0,1417556,54.0
+r43_finish_changes,8b084b4+,final (signoff),-0.489,not measured,met,2457,0,not measured,54.0
