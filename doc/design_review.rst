@@ -310,12 +310,12 @@ the commit named, and the specification states the behaviour as built.
        also loads the units, so the enable was not one wire from its register
        (runs c1 to c5).
      - minor
-     - open. A copy of each enable register for its gate alone (commit
-       1f49c99) put each GATE pin on its own register's output, but the
-       placement of that netlist missed clk_core by 6.09 ns on the filter's
-       window-to-reader path (run 32), and the copy was taken back (commit
-       cf1980a).
-     - runs c1 to c5 and 32 (the enable trace of the clock stage)
+     - A copy of each enable register for its gate alone (commit 1f49c99,
+       restored by 0951b9d after its revert in cf1980a). The placement miss
+       that had led to the revert lay on the filter's bank address path and
+       is mended by IM-11.
+     - acceptance report of run 42: each GATE pin is driven by
+       ``u_clocks.gate_enable_q[N]`` with nothing between
    * - IM-10
      - If the V mark of the first frame is missed (V marked one cycle before H
        and the capture opens between them), the time base becomes valid one
@@ -325,3 +325,23 @@ the commit named, and the specification states the behaviour as built.
      - none yet. The specification's rule that both indices agree does not
        hold in this case, and it is open.
      - no test yet
+   * - IM-11
+     - With a balanced clock tree the filter's bank address path missed by
+       2.97 ns (run 34): about 5.5 ns of logic from a window counter through
+       the grant and the word increment, then 1.2 mm of wire to the address
+       registers beside the south memories.
+     - serious
+     - The granted index is registered beside the windows and the bank
+       addresses once more beside the banks, one more cycle of read latency
+       (commit 020ecd9).
+     - unit bench filter (five-cycle reads, 4,111 cycles a pair), the eight
+       bench runs; run 35 places at +0.127 ns
+   * - IM-12
+     - The clock tree misses the insertion window and the skew limit at ss
+       on sign-off's extraction: 3.887 to 4.941 ns, skew 1.054 ns (run 42).
+       Each of the tree's ten to fourteen stages reads 0.03 to 0.1 ns slower
+       extracted than estimated, and the 150 ps sink slew at tt that
+       sign-off asks needs smaller leaf clusters, hence more stages.
+     - serious
+     - open, listed in signoff/pending with its figures
+     - acceptance report

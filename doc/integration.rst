@@ -16,13 +16,10 @@ behaviour are given in the interface specification (doc/interface.rst), and
 its function, floorplan and clocking in the specification (doc/spec.rst).
 
 The outline is near-square and is sized from 55% standard-cell utilization
-over the placeable area. The layout of run 31 (commit 1ce5514) uses a
-2,585.2 um square (6.68 mm2) at N = 6, with 54.2% utilization. The outline set
-at freeze stays within 7 mm2, a square of at most 2,645 um. Global routing
-still overflows at 2,585.2 um, so the outline may grow up to that cap before
-it is frozen (specification, section 15.1). Inside the block, signals route on
-met1 to met4 and power on met4 and met5. No outline has been frozen yet, so the
-LEF is not available.
+over the placeable area. It is frozen at a 2,585.2 um square (6.683 mm2) at
+N = 6, with 54.0% utilization at the start of placement (run 42,
+specification, section 15.1). Inside the block, signals route on met1 to
+met4, clocks on met3 and met4, and power on met4 and met5.
 
 2 Pin sides
 ===============================================================================
@@ -214,7 +211,7 @@ on it.
 8 Status
 ===============================================================================
 
-The block's state at commit cf1980a is below. The specification, section 18,
+The block's state at commit 8b084b4 is below. The specification, section 18,
 gives the full list with the record of each item.
 
 .. list-table::
@@ -225,35 +222,28 @@ gives the full list with the record of each item.
      - State
      - Record
    * - RTL at full size, N = 6
-     - closed
-     - commit cf1980a (the RTL of run 31; the gate-enable copies of commit
-       1f49c99 were taken back after run 32)
-   * - top-level bench with mutants
-     - pass
-     - sign-off bench on commit b64d891
-   * - floorplan
+     - frozen
+     - commit 020ecd9
+   * - outline
+     - frozen
+     - 2,585.2 um square, 6.683 mm2
+   * - routed layout and GDS
      - done
-     - run 31, commit 1ce5514, 2,585.2 um square, 54.2% utilization
-   * - placement and placed timing, ideal clocks
-     - met
-     - run 31, commit 1ce5514, clk_core setup slack +0.197 ns, hold slack
-       +0.348 ns
-   * - global routing
-     - overflows
-     - run 31, commit 1ce5514, 4,605 at the routing stage's layer
-       adjustments
+     - run 42, commit 8b084b4: build/final/xpic.def, xpic.v, xpic.odb and
+       xpic.gds, made by ``make eco gds``
    * - clock tree
-     - built, window not met
-     - runs c1 to c5, commits 1efb565 and 49f5ae3, on the placement of
-       run 20, in the window on placed wire estimates but not on global
-       routes
-   * - detailed routing, GDS
-     - not run
-     - 
-   * - IR drop, hand-off views, sign-off
-     - not run
+     - window and skew not met at ss
+     - run 42: clk_core reaches its registers 3.887 to 4.941 ns after the
+       port at ss (the neighbours' trees are about 4 ns), 1.378 to
+       1.709 ns at ff
+   * - whole sign-off run
+     - made, not signed off
+     - run 42; open items in signoff/pending
+   * - hand-off views (LEF abstract, timing views)
+     - not made
      - 
 
-Until the outline is frozen and the block is routed, the outline, pin
-positions and power feed points above are those of the placed runs and may
-change.
+The clock latency of the block is the figure that the chip's tree must
+balance against: about 4.2 ns at ss on average, spread over 1.0 ns, and
+about 1.5 ns at ff. No abstract or timing view has been written; the routed
+DEF and GDS are the hand-off until they are.

@@ -1030,11 +1030,19 @@ the east column channel opens into the middle band, 730 where the west column
 channel crosses the south row channel and 440 in the row channel between chol0
 and ls1, and the rest is spread over the solve. The flat adjustment of 0.2 used
 before commit 1ce5514 hides most of this (139 on the same placement, against
-17,400 for run 20). The routing stage stops on any overflow, so no detailed
-routing has been run at any outline. Runs 13 to 15 (commit d1a55c4) brought
-the overflow at the flat adjustment to 653 with a 2,645 um square at 43.4%
-utilization. The outline is a setting of the flow and stays open up to the cap
-until it is frozen.
+17,400 for run 20). These overflows count against the reduced capacities
+that steer the route off met1 and met2; the detailed router routed run 32d
+from 10,107 of them and run 42 from 2,457 with no violation, so the routing
+stage maps the overflow and stops only on a router violation. Runs 13 to 15
+(commit d1a55c4) brought the overflow at the flat adjustment to 653 with a
+2,645 um square at 43.4% utilization.
+
+The outline is frozen at 2,585.2 um square, 6.683 mm2, with the RTL at
+commit 020ecd9. On the netlist of that commit (89,907 cells) the start of
+placement holds 54.0% of the placeable area in cells and taps (run 42,
+acceptance report), one point under the 55% of the plan. At 55% by the
+counting of runs 13 to 20 the middle band did not route (run 21), so the
+outline is kept at the one that routes.
 
 About 50,000 of the planned cells are lane logic that scales with N. At N = 12
 they add about 25,000 cells, some 0.28 mm2 of cells and 0.52 mm2 of placeable
@@ -1187,74 +1195,70 @@ Each regional gate is placed at its region's centroid with its enable register
 beside it. The local gates sit below them, and the SRAM clock pins hang on
 their region's leaf tree. The output and always-on branches are balanced to
 the slowest region with delay buffers. The clock stage (flow/cts.tcl) builds
-the tree, and the project's own script (flow/clock_report.tcl) measures the
-targets below. The targets are to be met on the signed-off database.
+the tree, the ECO stage (flow/eco.tcl) evens it out once more on the routed
+wires, and the acceptance report (flow/acceptance.tcl, scripts/acceptance.py)
+measures the targets below on the signed-off database.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 18 30
-
-   * - Target
-     - Value
-     - Corner
-     - Run c5, placed wire estimates
-   * - insertion delay at every flop and clocked SRAM pin
-     - 3.5 to 4.0 ns
-     - ss, ff reported
-     - 3.522 to 3.980 ns at ss, 1.387 to 1.597 ns at ff
-   * - skew, gates included
-     - 0.6 ns
-     - ss and ff
-     - 0.457 ns at ss, 0.210 ns at ff
-   * - flops behind a clock gate
-     - at least 85% of clk_core flops
-     - netlist
-     - 99.0% (run 20, commit e883f63)
-   * - enable slack at each regional gate
-     - not negative
-     - ss and ff, both modes
-     - 2.2 to 6.0 ns at ss and 0.8 to 8.0 ns at ff in func, positive in
-       shift
-   * - region clocks after its wake rises
-     - within two edges
-     - testbench assertion
-     - not part of the clock runs
-
-Runs c1 to c5 (runs/c01_clock_tree.rst) built the tree on the placement of run
-20 (commit e883f63), that is at the 2,530 um outline, before the floorplan of
-commit 1ce5514. Run c5 was made with
-the clock stage of commit 1efb565 and repeated with the same figures at commit
-49f5ae3. The figures above are those of run c5 on placed wire estimates. Timed
-on run c5's global routes each region's mean is 0.4 to 0.7 ns later, as the
-following table gives, so the insertion window is not met yet.
+The following table gives the targets.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run c5 (commit 49f5ae3)
-     - Placed wire estimates
-     - Global routes
-   * - insertion delay at ss
-     - 3.522 to 3.980 ns
-     - 3.854 to 4.747 ns
-   * - skew at ss
-     - 0.457 ns
-     - 0.893 ns
-   * - insertion delay at ff
-     - 1.387 to 1.597 ns
-     - 1.540 to 1.923 ns
-   * - skew at ff
-     - 0.210 ns
-     - 0.382 ns
-   * - lowest enable slack, func mode
-     - 2.2 ns at ss, 0.8 ns at ff
-     - 2.4 ns at ss, 0.9 ns at ff
+   * - Target
+     - Value
+     - Corner
+   * - insertion delay at every flop and clocked SRAM pin
+     - 3.5 to 4.0 ns
+     - ss, ff reported
+   * - skew, gates included
+     - 0.6 ns
+     - ss and ff
+   * - flops behind a clock gate
+     - at least 85% of clk_core flops
+     - netlist
+   * - enable slack at each regional gate
+     - not negative
+     - ss and ff, both modes
+   * - region clocks after its wake rises
+     - within two edges
+     - testbench assertion
 
-The largest part of the change lies in the solve region and on the east
-branch, whose wire detours around the crowded middle band on the global
-routes. The tree has to be built again on the floorplan of commit 1ce5514 and
-balanced on routed parasitics once the global route is free of overflow.
+The following table gives the targets measured by the acceptance report on
+the database of the whole sign-off run, run 42 (commit 8b084b4), on that
+run's own parasitics (maximum RC at ss, minimum at ff), without the derates
+of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, run 42
+     - ss
+     - ff
+   * - insertion delay, every flop and clocked SRAM pin
+     - 3.887 to 4.941 ns, mean 4.280 ns
+     - 1.431 to 1.771 ns, mean 1.565 ns
+   * - skew
+     - 1.054 ns
+     - 0.340 ns
+   * - lowest enable slack, both modes
+     - setup 4.567 ns, hold 0.527 ns (worst of both corners)
+     - 
+   * - flops behind a clock gate
+     - 99.0% of clk_core flops
+     - 
+
+The insertion window and the skew limit are not met at ss. The tree is built
+of strong clock buffers and inverters under a 0.25 ns sink slew at ss, which
+sign-off's 150 ps limit at tt needs, and the local gates are copied to the
+leaves. Every stage reads 0.03 to 0.1 ns slower on sign-off's extraction than
+on the placement estimates the tree is built on, and the regions' trees span
+the die with ten to fourteen stages below the port, so the mean lies about
+0.2 ns above the window's top and the sinks beside the outer memory rows
+later still (runs/r35_first_routed.rst, runs/r38_final_layout.rst). In the
+shift mode the clk_smp and pclk trees are delayed to clk_core's arrival, so
+that one test clock reaches every port register within sign-off's 1.2 ns.
 
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
@@ -1279,15 +1283,22 @@ ports. Shift runs at 25 MHz, and the scan ports' 16 ns budget is 40% of the
 shift period, left for the tester and the chip's scan routing. The flow
 inserts and stitches the chains at placement, and the floorplan check
 (scripts/check_floorplan.py) checks their lengths and lockup latches on the
-placed design. A shift simulation that flushes a pattern through every chain
-of the routed netlist has not been run.
+placed design. The scan shift simulation (tests/scan) traces the chains of
+the routed netlist from scan_out to scan_in and flushes a pattern through all
+eight of them with the clock gates in place, in four states from an unknown
+start and in two states from a random one. On run 42 each chain holds 2,331
+cells and all eight pass. Its failing cases (a flop cut out of a chain, and a
+regional gate without its test enable) fail as they must.
 
 18 Status
 ===============================================================================
 
-The state of the design at commit cf1980a is below. Every figure in this
-document names the run or commit that made it, and the rest are targets,
-derivations from the formats and clock rates, or marked estimates.
+The RTL is frozen at commit 020ecd9. From that commit on, an RTL change needs
+a reason from a report, a review or a failing test, and the outline is frozen
+at 2,585.2 um square (section 15.1). The state of the design is below. Every
+figure in this document names the run or commit that made it, and the rest
+are targets, derivations from the formats and clock rates, or marked
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1297,55 +1308,40 @@ derivations from the formats and clock rates, or marked estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - closed
-     - commit fdbb38e sets N. Commit 1f49c99 gave each regional gate its own
-       copy of the enable register; commit cf1980a takes it back because its
-       placement missed clk_core by 6.09 ns (run 32). The RTL is that of the
-       placement of run 31.
+     - frozen
+     - commit 020ecd9. Commit 1f49c99 (restored by 0951b9d) gives each
+       regional gate its own copy of the enable register; commit 020ecd9
+       adds a register stage to the filter's bank reader (runs/r34_reader_path.rst)
    * - unit benches of every unit
      - pass
-     - tests/unit, all six (aligner, apb, capture, clocks, filter, solve) run
-       on commit b64d891
-   * - top-level bench, six cases
+     - tests/unit, all six, at commit 020ecd9
+   * - top-level bench, eight runs, and coverage
      - pass
-     - sign-off bench on commit b64d891, with 29 of 30 mutants caught
-       (96.7%) and 14 of 20 control mutants (70%)
+     - sign-off bench and coverage at commit 020ecd9: 99.3% of lines, 97.4%
+       of branches
+   * - mutants
+     - pass
+     - 29 of 30 and 15 of 20 in control logic (commit dcc5ad6)
    * - workload figure
      - met
-     - pair_cycles 4,236.5, times N = 25,419 against 25,600 (commit b64d891)
-   * - solve cycle model
-     - met
-     - 2,391 of 3,187 cycles at N = 6 (commit b64d891)
-   * - trial synthesis
-     - done
-     - run 1, RTL of commit 9326a0b
-   * - floorplan
-     - done
-     - run 31, commit 1ce5514, 2,585.2 um square, 54.2% utilization
-       (section 15.1)
-   * - placement and placed timing, ideal clocks
-     - met
-     - run 31, commit 1ce5514, clk_core setup slack +0.197 ns, hold slack
-       +0.348 ns
-   * - global routing
-     - overflows
-     - run 31, commit 1ce5514, 4,605 at the routing stage's layer
-       adjustments (section 15.1)
+     - pair_cycles 4,236.5, times N = 25,419 against 25,600
+   * - floorplan and outline
+     - frozen
+     - 2,585.2 um square, 54.0% utilization at the start of placement
+       (run 42, section 15.1)
    * - clock tree
-     - built, window not met
-     - runs c1 to c5, commits 1efb565 and 49f5ae3, on the placement of
-       run 20. At ss 3.522 to 3.980 ns with skew 0.457 ns on placed wire
-       estimates, 3.854 to 4.747 ns with skew 0.893 ns on global routes
+     - built, window and skew not met at ss
+     - run 42, 3.887 to 4.941 ns, skew 1.054 ns at ss, 0.340 ns at ff
        (section 16)
-   * - detailed routing, GDS
-     - not run
-     - 
-   * - gate-level simulation, equivalence, IR drop, sign-off
-     - not run
-     - 
-
-The top-level case time_base (tests/cases) checks the frame-length loss of the
-time base and its restart. Run alone on commit b64d891 it passed. Since
-commit bb2401f the bench's case list holds it and a second seed of the
-minimum-reset case, eight runs in all, and the pass figures above are those
-of the six cases at commit b64d891.
+   * - routing, fill, GDS
+     - done
+     - run 42, commit 8b084b4, no router violation, GDS merged with KLayout
+   * - equivalence of the routed netlist
+     - proved
+     - run 42, scan_en held at 0
+   * - scan shift simulation
+     - pass
+     - run 42, eight chains of 2,331 cells (section 17)
+   * - whole sign-off run
+     - made, not signed off
+     - run 42, commit 8b084b4; open items in signoff/pending
