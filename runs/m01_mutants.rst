@@ -62,3 +62,22 @@ Mutants 25 and 111 would show only in a reset with the clock stopped, which
 the specification does not define. Mutant 112 of the first draw (the order in
 which the streams arm the time base) is caught since commit bb2401f by the
 time_base run.
+
+Whole sign-off run on run 42
+----------------------------
+
+The mutant check of the whole sign-off run (commit 8b084b4, RTL of commit
+020ecd9) caught 28 of 30 over all modules (five others proved equivalent) and
+15 of 20 in control logic (three proved equivalent), above both bars. Its
+survivors are 25, 94, 96, 101, 102 and 111 as above, and one new one:
+
+.. code-block:: text
+
+   6  xpic_filter_window.sv:95: u_filter.g_window[0].u_window.shift stuck at 0
+      as the condition of 'shift ? at_count[i / 2] : at_count[i / 2 - 1]',
+      in the logic of g_sample[10].second
+
+It places the second sample of a landing pair one slot off in window 0 when
+a read lands in the cycle in which the window shifts and the fill level puts
+that pair at slot 10. No bench run reaches that case at N = 6, so the
+survivor is a gap of the tests; no better test has been written yet.
