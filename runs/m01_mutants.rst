@@ -77,7 +77,8 @@ survivors are 25, 94, 96, 101, 102 and 111 as above, and one new one:
       as the condition of 'shift ? at_count[i / 2] : at_count[i / 2 - 1]',
       in the logic of g_sample[10].second
 
-It places the second sample of a landing pair one slot off in window 0 when
-a read lands in the cycle in which the window shifts and the fill level puts
-that pair at slot 10. No bench run reaches that case at N = 6, so the
-survivor is a gap of the tests; no better test has been written yet.
+By the RTL, it places the second sample of a landing pair one slot off in
+window 0 when a read lands in the cycle in which the window shifts and the
+fill level puts that pair at slot 10. The mutant survived every bench run;
+whether the runs never reach that case or reach it without a difference at
+the ports was not looked into, and no better test has been written yet.
