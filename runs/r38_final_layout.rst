@@ -116,8 +116,12 @@ change was taken back and run 42 stays the sign-off layout.
 -----------
 
 The whole sign-off run on run 42 (``signoff run signoff/xpic.toml``, commit
-8b084b4, 42 minutes, both modes at ss, tt and ff) ended as follows; the
-pending list did not exist yet, so every miss counts as a failure here.
+8b084b4, 42 minutes, both modes at ss, tt and ff) was started by hand on the
+flow's build of ``make eco gds``; ``make signoff`` itself, which adds the
+rebuild and the project's own checks, has not been run end to end. The
+acceptance report, the scan shift simulation and the equivalence proof were
+run on the same database afterwards. The run ended as follows; the pending
+list did not exist yet, so every miss counts as a failure here.
 
 .. code-block:: text
 
