@@ -88,3 +88,13 @@ eqcheck_fails: $(EQ_INPUTS) tools/eqcheck/break_gate.py
 	@test "$$(cat $(EQ_DIR)/broken/eqcheck.rc)" = 1 \
 	  || { echo "eqcheck_fails: the broken netlist was not found different (exit $$(cat $(EQ_DIR)/broken/eqcheck.rc))"; exit 1; }
 	@echo "eqcheck_fails: the broken netlist fails the proof, as it must"
+
+# ------------------------------------------------------------------------------
+# Names that the rest of the project uses
+# ------------------------------------------------------------------------------
+
+.PHONY: equivalence equivalence_fails
+
+equivalence: eqcheck
+
+equivalence_fails: eqcheck_fails
