@@ -49,8 +49,8 @@ step eco              make eco
 step gds              make gds
 
 # checks of the routed netlist
-step eqcheck          make eqcheck
-step eqcheck_fails    make eqcheck_fails
+step equivalence      make equivalence
+step equivalence_fails make equivalence_fails
 step scan_shift       make scan_shift
 step scan_shift_fails make scan_shift_fails
 

@@ -129,7 +129,7 @@ took 42 minutes on run 42 with continuous integration running beside it.
 | `make route` | global and detailed routing with antenna repair; stops on any router violation |
 | `make eco` | repair on the routed design, shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
 | `make gds` | GDS of the final design, merged with KLayout |
-| `make eqcheck` | equivalence of the final netlist and the RTL |
+| `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
 | `make acceptance` | acceptance report: insertion, skew, enable slack, gating share, utilization, clock slew |
 | `make signoff_routed` | sign-off's slack, limit and antenna checks on the final design |
