@@ -108,3 +108,11 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 figure = "pair_cycles_times_lanes"
 value  = "bench_pair_cycles * bench_lanes"
 max    = 25600
+
+# ------------------------------------------------------------------------------
+# Outline, frozen with the RTL: 2,585.2 um x 2,585.2 um
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6683260
