@@ -19,7 +19,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains Core
 add_pdn_stripe  -grid core_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe  -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe  -grid core_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
+
+# met5 is twice its minimum width so that every crossing with a met4 strap or
+# memory supply pin holds two via4 cuts. With one cut, the connection beside
+# bank_h1 carried 2.424 mA against the kit's 2.49 mA per cut (run 42).
+add_pdn_stripe  -grid core_grid -layer met5 -width 3.20 -pitch 27.20 -offset 13.60 -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
