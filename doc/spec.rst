@@ -1158,7 +1158,7 @@ route without overflow, so congestion is judged at these capacities.
    * - met4
      - 10%
 
-The power grid (flow/pdn.tcl, commit ba2b280) connects the supply VDD and the
+The power grid (flow/pdn.tcl, commit a11ac54) connects the supply VDD and the
 ground VSS as below.
 
 .. list-table::
@@ -1176,13 +1176,81 @@ ground VSS as below.
      - 1.60 um at a pitch of 27.14 um
    * - met5
      - horizontal
-     - 1.60 um at a pitch of 27.20 um, extended to the die edge and across
+     - 3.20 um at a pitch of 27.20 um, extended to the die edge and across
        every macro, where they join the macro's met4 supply pins
 
 The grid is fed at both ends of every met5 strap, on the west and east edges.
 The flow writes those points as the sources of the static IR-drop analysis.
 Static IR drop must stay within 3% per rail, counting 5 mW per SRAM (60 mW for
-the twelve). No IR-drop analysis has been run.
+the twelve). The whole sign-off run on run 42 (commit 8b084b4), with met5
+straps of 1.60 um, gave a worst drop of 7.35 mV on VDD and 7.51 mV on VSS
+(0.46% and 0.47%) at ss and 188.5 mW.
+
+The technology LEF of the cell library limits the average current at a
+junction temperature of 90 C. A cut layer's limit is given per via: 2.49 mA for
+via4, 0.48 mA for via3 and via2, and 0.29 mA for via. Read as current per
+square micron of cut, the via figure would allow 6.5 uA a cut, which no cell
+meets, so every cut limit is taken per cut. A metal layer's limit is given per
+um of width: 10.17 mA on met5, 6.8 mA on met4 and 2.8 mA on met1. Sign-off does
+not judge current density. Its IR-drop analysis writes one current for each
+via, whatever the via's cuts (an analysis of the grid of commit a11ac54 with
+two-cut vias gave one line for each via), and one for each strap segment. The
+following table gives the worst of these currents in the whole sign-off run on
+run 42 (commit 8b084b4), over VDD and VSS, against the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Connection or strap
+     - Current
+     - Cuts or width
+     - Per cut or um
+     - Share of limit
+   * - via4, met4 to met5, at bank_h1's west supply pin (189.05, 753.44 um),
+       VDD
+     - 2.424 mA
+     - 1 cut
+     - 2.424 mA
+     - 97.3%
+   * - via, via2 and via3, from a met1 rail to a met4 strap
+     - 0.071 mA
+     - 5, 4 and 4 cuts
+     - 0.014 and 0.018 mA
+     - 4.9% (via)
+   * - met5 strap, VDD
+     - 2.508 mA
+     - 1.60 um
+     - 1.57 mA
+     - 15.4%
+   * - met4 strap, VSS
+     - 0.691 mA
+     - 1.60 um
+     - 0.43 mA
+     - 6.4%
+   * - met4 supply pin of bank_v1 (the macro's own metal), VDD
+     - 3.805 mA
+     - 1.74 um
+     - 2.19 mA
+     - 32.2%
+   * - met1 rail, VDD
+     - 0.074 mA
+     - 0.48 um
+     - 0.154 mA
+     - 5.5%
+
+The grid's current-density margin in run 42 is thus 2.7% on via4 (2.424 mA
+against 2.49 mA per cut) and 84.6% on its straps (met5, 1.57 mA against
+10.17 mA per um). Every met4-to-met5 connection held one cut, because a
+1.60 um met5 strap leaves room for one 0.8 um via4 cut with its enclosures.
+The limit is stated at 90 C while the slow corner is 100 C, for which the LEF
+gives no figure. The met5 straps were therefore widened to 3.20 um (commit
+a11ac54), which gives two cuts at 8,939 of the 9,072 met4-to-met5 connections
+of the floorplan. The other 133 lie where a met5 strap covers only the end of
+a met4 strap or memory pin, and in run 42 the vias at those places carried at
+most 0.17 mA. With run 42's current shared by two cuts, the worst cut carries
+about 1.2 mA, 49% of its limit (estimate). The wider grid's own figures come
+from the next whole sign-off run.
 
 16 Clock structure
 ===============================================================================
