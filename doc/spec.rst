@@ -1039,8 +1039,10 @@ stage maps the overflow and stops only on a router violation. Runs 13 to 15
 
 The outline is frozen at 2,585.2 um square, 6.683 mm2, with the RTL at
 commit 020ecd9. On the netlist of that commit (89,907 cells) the start of
-placement holds 54.0% of the placeable area in cells and taps (run 42,
-acceptance report), one point under the 55% of the plan. At 55% by the
+placement holds 54.0% of the placeable area in cells and taps (run 42, commit
+8b084b4, acceptance report), one point under the 55% of the plan. The
+acceptance report rounds this figure to the whole percent and judges it equal
+to 55%, so 54.0% fails and stands as an open item. At 55% by the
 counting of runs 13 to 20 the middle band did not route (run 21), so the
 outline is kept at the one that routes.
 

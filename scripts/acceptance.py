@@ -409,7 +409,7 @@ def gated_share(report, sessions, arguments):
 
 def utilization(report, start, arguments):
     report.title("4 Utilization at the start of placement")
-    target = f"{100 * arguments.utilization:.0f}% within {100 * arguments.utilization_spread:.0f} points"
+    target = f"{100 * arguments.utilization:.0f}%"
     if isinstance(start, str):
         report.add(f"Not measured: {start}")
         report.judge("utilization", target, "not measured", "FAIL")
@@ -442,9 +442,10 @@ def utilization(report, start, arguments):
                        f"{100 * plan['utilization_estimate']:.1f}% over a")
             report.add(f"placeable area of {plan['placeable_area']:,.0f} um2, from the synthesized cell area before")
             report.add("scan insertion plus its scan allowance and a tap share; it is not judged.")
+    # Rounded to the whole percent, as the specification gives the target
     problems = []
-    if abs(value - arguments.utilization) > arguments.utilization_spread:
-        problems.append(f"utilization {100 * value:.1f}%")
+    if math.floor(100 * value + 0.5) != math.floor(100 * arguments.utilization + 0.5):
+        problems.append(f"utilization {100 * value:.1f}%, not {target}")
     report.judge("utilization", target, f"{100 * value:.1f}%", "FAIL" if problems else "PASS")
     return problems
 
@@ -535,7 +536,6 @@ def main():
     parser.add_argument("--skew", type=float, default=0.6)
     parser.add_argument("--gated", type=float, default=0.85)
     parser.add_argument("--utilization", type=float, default=0.55)
-    parser.add_argument("--utilization-spread", type=float, default=0.02)
     arguments = parser.parse_args()
 
     sessions = {}
