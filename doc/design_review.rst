@@ -10,7 +10,7 @@ XPIC design review
 ===============================================================================
 
 The plan, the first version of the specification, was reviewed before design
-work by engineers who had no part in it. They worked concrete cases through it
+work by reviewers who had no part in it. They worked concrete cases through it
 and reported only faults that they could show. The rows DR-1 to DR-13 come
 from the first review. The rows SR-1 to SR-5 come from a second review of the
 fixed plan and hold for it. Every fix is now in the specification or the

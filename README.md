@@ -50,8 +50,8 @@ sign-off run's open items in [signoff/pending](signoff/pending).
 ## Status
 
 The RTL is frozen at commit 020ecd9. From this commit on an RTL change needs a
-reason from a report, a review or a failing test. The runs of this milestone
-called for two RTL changes: commit 1f49c99 (taken back in cf1980a and restored
+reason from a report, a review or a failing test. The runs up to the RTL freeze
+(commit 020ecd9) called for two RTL changes: commit 1f49c99 (taken back in cf1980a and restored
 in 0951b9d) gives each regional clock gate its own copy of the enable
 register, so that no cell stands between the register and the gate, and
 commit 020ecd9 adds a register stage to the filter's bank reader, whose
