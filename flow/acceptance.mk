@@ -103,28 +103,36 @@ acceptance:
 # Report on a bad tree
 # ------------------------------------------------------------------------------
 
-# A routed trial whose tree misses the window (sinks up to 6.4 ns at ss) must
-# fail, and fail on the insertion and skew items alone. Copies keep the case
-# fixed while the trial's folder changes. The case can be pointed at another
-# database with a tightened target, for example
+# A copy of the final database with three delay cells ahead of one leaf clock
+# driver must fail, and the report must name the skew at ff, which the routed
+# tree meets. The start of placement is the flow's own, so utilization fails
+# beside insertion and skew while it stands at 54.0%. The case can be pointed
+# at another database with a tightened target, for example
 # FAILS_LIMITS="--window 1.0 1.5" and FAILS_EXPECTED=insertion.
-FAILS_DIR      = $(ACCEPTANCE_DIR)/fails
-FAILS_DB       ?= build/r32/cts_diag/route.odb
-FAILS_START_DB ?= build/r32/flow/scan.odb
-FAILS_PLAN     ?= $(dir $(FAILS_START_DB))floorplan_plan.json
-FAILS_LIMITS   ?=
-FAILS_EXPECTED ?= insertion skew
+FAILS_DIR       = $(ACCEPTANCE_DIR)/fails
+FAILS_SOURCE_DB ?= $(FINAL_DIR)/xpic.odb
+FAILS_START_DB  ?= $(FLOW_DIR)/scan.odb
+FAILS_PLAN      ?= $(dir $(FAILS_START_DB))floorplan_plan.json
+FAILS_LIMITS    ?=
+FAILS_EXPECTED  ?= insertion skew utilization
+FAILS_MISS      ?= skew: skew [0-9.]+ ns at ff
 
-acceptance_fails:
-	@mkdir -p $(FAILS_DIR)
-	cp -u -p $(FAILS_DB) $(FAILS_DIR)/route.odb
-	cp -u -p $(FAILS_START_DB) $(FAILS_DIR)/start.odb
-	cp -u -p $(FAILS_PLAN) $(FAILS_DIR)/floorplan_plan.json
+$(FAILS_DIR)/route.odb: $(FAILS_SOURCE_DB) flow/acceptance_fails.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	FAILS_SOURCE_DB=$(FAILS_SOURCE_DB) FAILS_OUT=$@ ACCEPTANCE_CELL_LIB=$(ACCEPTANCE_CELL_LIB_ss) ACCEPTANCE_MEMORY_LIB=$(KIT_MEMORY_LIB) \
+	  $(LAYOUT_COMMAND) flow/acceptance_fails.tcl > $(@D)/route.log 2>&1 || { tail -n 20 $(@D)/route.log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) $(@D)/route.log
+	@grep '^leaf driver' $(@D)/route.log
+
+acceptance_fails: $(FAILS_DIR)/route.odb
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory acceptance ACCEPTANCE_DIR=$(FAILS_DIR) ACCEPTANCE_DB=$(FAILS_DIR)/route.odb \
-	  ACCEPTANCE_START_DB=$(FAILS_DIR)/start.odb ACCEPTANCE_PLAN=$(FAILS_DIR)/floorplan_plan.json \
+	  ACCEPTANCE_START_DB=$(FAILS_START_DB) ACCEPTANCE_PLAN=$(FAILS_PLAN) \
 	  ACCEPTANCE_SPEF_DIR= ACCEPTANCE_LIMITS="$(FAILS_LIMITS)"; then \
-	  echo "acceptance passed the bad case $(FAILS_DB)"; exit 1; \
+	  echo "acceptance passed the bad case $(FAILS_DIR)/route.odb"; exit 1; \
 	fi
 	@test "$$(tail -n 1 $(FAILS_DIR)/acceptance.rpt)" = "ACCEPTANCE FAIL $(FAILS_EXPECTED)" \
 	  || { echo "acceptance failed the bad case for other items: $$(tail -n 1 $(FAILS_DIR)/acceptance.rpt)"; exit 1; }
-	@echo "acceptance failed the bad case on $(FAILS_EXPECTED), as it must"
+	@grep -Eq '^  $(FAILS_MISS)$$' $(FAILS_DIR)/acceptance.rpt \
+	  || { echo "acceptance did not report the bad case's miss: $(FAILS_MISS)"; exit 1; }
+	@echo "acceptance failed the bad case on $(FAILS_EXPECTED), with $(FAILS_MISS), as it must"
