@@ -4,7 +4,26 @@
 
 source flow/corners.tcl
 read_db $::env(PLACE_DIR)/placed.odb
-read_timing
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# Clock nets are estimated on the layers they are routed on, met3 and met4.
+# With the platform's values the sinks came 0.43 ns earlier on average than
+# sign-off's extraction of the same routed tree; with the capacitance of both
+# layers scaled by 1.32 the mean error is under 5 ps, with a spread of 75 ps
+# (fit on run 42, runs/r44_clock_calibration.rst). Signal nets are estimated
+# on met1's values and are left as they are.
+set clock_wire_scale 1.32
+
+proc read_clock_timing {} {
+  read_timing
+  set_layer_rc -layer met3 -capacitance [expr {2.14962e-4 * $::clock_wire_scale}] -resistance 1.567e-4
+  set_layer_rc -layer met4 -capacitance [expr {1.48128e-4 * $::clock_wire_scale}] -resistance 1.567e-4
+}
+
+read_clock_timing
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -69,10 +88,29 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Moves loads onto a net; cells and nets held against repair are freed for
+# the move and held again after it.
 proc move_loads {iterms net} {
   foreach iterm $iterms {
-    $iterm disconnect
+    set inst [$iterm getInst]
+    set old  [$iterm getNet]
+    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    if {$old ne "NULL"} {
+      set old_held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $old_held
+    }
     $iterm connect $net
+    $inst setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
   }
 }
 
@@ -83,30 +121,31 @@ set trunk_cells {}
 # Regions and their gates
 # ------------------------------------------------------------------------------
 
-# Each region's gate goes to the centroid of its units' registers and named
-# cells, and its enable register beside it, so the enable wire is direct.
-set regions {
-  capture {u_capture u_aligner}
-  solve   {u_solve}
-  filter  {u_filter}
-  output  {u_output}
+# The four regional gates stand side by side at the middle of the core, where
+# the trunk ends, each with its enable register beside it so the enable wire
+# is direct. Every region reaches all corners of the die (capture and filter
+# read all eight sample banks), so the middle is the point from which the
+# farthest sink of any region is nearest.
+set regions {capture solve filter output}
+
+set core    [$block getCoreArea]
+set split_x [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+set split_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$split_x > [um [$box xMin]] && $split_x < [um [$box xMax]] && $split_y > [um [$box yMin]] && $split_y < [um [$box yMax]]} {
+    error "the middle of the core ($split_x, $split_y) lies on [$inst getName]"
+  }
 }
 
 set gates {}
-dict for {region units} $regions {
-  set members {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach unit $units {
-      if {[string match "${unit}.*" $name]} {
-        lappend members $inst
-        break
-      }
-    }
-  }
+set row 0
+foreach region $regions {
   set gate [$block findInst u_clocks.u_gate_${region}.u_gate]
   set enable_path [enable_path $gate]
-  lassign [centroid $members] x y
+  set x $split_x
+  set y [expr {$split_y + ($row - 1.5) * 10.88}]
   place_at $gate $x $y
   set offset 0.0
   foreach inst $enable_path {
@@ -114,8 +153,9 @@ dict for {region units} $regions {
     place_at $inst [expr {$x - 3.0 - $offset}] $y
   }
   dict set gates $region [list $gate $enable_path $x $y]
-  puts [format "region %-8s cells %6d  gate at (%7.1f, %7.1f)  enable %s" $region [llength $members] $x $y \
+  puts [format "region %-8s gate at (%7.1f, %7.1f)  enable %s" $region $x $y \
     [join [lmap inst [lreverse $enable_path] { [$inst getMaster] getName }] " > "]]
+  incr row
 }
 
 # ------------------------------------------------------------------------------
@@ -123,12 +163,12 @@ dict for {region units} $regions {
 # ------------------------------------------------------------------------------
 
 # The trunk runs down the channel between the two north macro columns that
-# flank the clock pin, and splits in the middle band below the channel's mouth.
+# flank the clock pin, to the channel's mouth in the middle band, and from
+# there to the gates in the middle of the core.
 set port     [$block findBTerm clk_core]
 set port_net [$port getNet]
 set pin_box  [$port getBBox]
 set pin_x    [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set core     [$block getCoreArea]
 set core_top [um [$core yMax]]
 set middle   [um [expr {([$core yMin] + [$core yMax]) / 2}]]
 
@@ -144,7 +184,7 @@ foreach inst [$block getInsts] {
   if {[um [$box xMin]] >= $pin_x - 1} { set channel_east [expr {min($channel_east, [um [$box xMin]])}] }
 }
 set channel_x [expr {($channel_west + $channel_east) / 2}]
-puts [format "trunk channel %.1f to %.1f um, mouth at y %.1f um" $channel_west $channel_east $mouth]
+puts [format "trunk channel %.1f to %.1f um, mouth at y %.1f um, split at (%.1f, %.1f)" $channel_west $channel_east $mouth $split_x $split_y]
 
 # Loads of the port: regional gates and always-on registers
 set always_on {}
@@ -158,8 +198,9 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# A buffer at the top of the channel and one every 1 mm down it; the wire
-# between them runs in the channel.
+# A buffer at the top of the channel and one every 1 mm down it, one at the
+# mouth, and the last beside the gates; the always-on branch starts from its
+# own buffer there.
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set steps [expr {int(ceil(($core_top - $mouth) / 1000.0))}]
 set net $port_net
@@ -167,23 +208,11 @@ for {set step 0} {$step < $steps} {incr step} {
   set y [expr {$core_top - 10 - ($core_top - $mouth) * $step / double($steps)}]
   set net [trunk_buffer clk_trunk_$step $trunk_master $channel_x $y $net]
 }
+set net [trunk_buffer clk_trunk_mouth $trunk_master $channel_x [expr {$mouth - 12}] $net]
+set net [trunk_buffer clk_trunk_split $trunk_master [expr {$split_x + 15}] $split_y $net]
+set always_net [trunk_buffer clk_split_always $trunk_master [expr {$split_x + 30}] $split_y $net]
 
-# The trunk splits at the mouth into three buffers side by side, each driving
-# one branch: west (capture, filter), east (solve, output) and always-on.
-set x [expr {$channel_x - 20}]
-foreach branch {west east always} {
-  set ${branch}_net [trunk_buffer clk_split_$branch $trunk_master $x [expr {$mouth - 12}] $net]
-  set x [expr {$x + 20}]
-}
-
-foreach iterm $gate_clocks {
-  regexp {u_gate_([a-z]+)\.} [[$iterm getInst] getName] -> region
-  if {$region in {capture filter}} {
-    move_loads [list $iterm] $west_net
-  } else {
-    move_loads [list $iterm] $east_net
-  }
-}
+move_loads $gate_clocks $net
 move_loads $always_on $always_net
 
 # ------------------------------------------------------------------------------
@@ -214,33 +243,355 @@ foreach inst $trunk_cells {
 set_dont_touch [$port_net getName]
 
 # ------------------------------------------------------------------------------
-# Trees below the gates, clk_smp and pclk
+# Planned trees below the gates
 # ------------------------------------------------------------------------------
 
-# The tree builder is kept from spending skew on data paths: with that skew
-# the reset synchronizers came 0.45 ns early and the read data registers of
-# the memories 0.5 ns late, outside the insertion window. The local gates are
-# copied to the leaves, which saves their own subtree (0.15 ns off the mean
-# insertion on run 37's placement); the regional gates, held by dont_touch
-# above, stay one to a region. Strong clock buffers
-# and inverters alone, aimed under the 0.5 ns transition limit, keep weak
-# cells off long clock wires; the inverters and leaf clusters of up to 64
-# sinks keep the tree shallow enough for the window (mean 3.65 ns at ss on
-# the placement of run 35, against 3.92 with buffers alone and 3.80 with the
-# builder's own choice of cells). Sign-off holds the clock pins of registers
-# to 150 ps at tt, about 0.25 ns at ss.
+# Below each regional gate, and below the always-on buffer, the tree is built
+# here rather than by the tree builder, which on this die wandered between
+# the memory columns, with paths of 5 to 18 cells (runs/r44_clock_tree.rst).
+# Every sink sees the same cells: a root inverter beside the gate, seven
+# levels of inverters that each split their leaf drivers in two, then one
+# leaf driver, which is either a local clock gate or a leaf buffer for up to
+# 16 sinks that have no local gate.
+set tree_depth     7
+set upper_levels   3
+set leaf_size      16
+set leaf_master    sky130_fd_sc_hd__clkbuf_4
+set upper_master   sky130_fd_sc_hd__clkinv_16
+set lower_master   sky130_fd_sc_hd__clkinv_16
+
+# Memories and the hard blockages of the channels between them
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc is_gate_master {name} {
+  regexp {sdlclkp|dlclkp} $name
+}
+
+proc blocked {x y} {
+  set margin 4.0
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} { return $box }
+  }
+  if {$x < $::core_x0 || $x > $::core_x1 || $y < $::core_y0 || $y > $::core_y1} { return core }
+  return {}
+}
+
+# A point on a memory or a channel moves to the nearest free place beside it.
+proc clear_point {x y} {
+  set box [blocked $x $y]
+  if {![llength $box]} { return [list $x $y] }
+  set margin 4.5
+  set best {}
+  for {set reach 5.0} {$reach < 800} {set reach [expr {$reach * 1.3}]} {
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+      set mx [expr {$x + $dx * $reach}]
+      set my [expr {$y + $dy * $reach}]
+      if {![llength [blocked $mx $my]]} {
+        return [list $mx $my]
+      }
+    }
+  }
+  error "no free place near ($x, $y)"
+}
+
+set core_x0 [expr {[um [$core xMin]] + 5}]
+set core_y0 [expr {[um [$core yMin]] + 5}]
+set core_x1 [expr {[um [$core xMax]] - 5}]
+set core_y1 [expr {[um [$core yMax]] - 5}]
+
+proc item_centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+proc span {items} {
+  if {![llength $items]} { return 0.0 }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Halves of a list of items {x y ...}: of the cuts between 15% and 85% of the
+# items along either side, the one whose halves span least, with a charge for
+# uneven halves. The cut then follows a channel or a row of memories where
+# the items lie on both sides of it, rather than putting both sides under one
+# branch.
+proc halves {items} {
+  set count [llength $items]
+  if {$count < 2} { return [list $items {}] }
+  set best {}
+  set whole [span $items]
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $items]
+    foreach share {0.15 0.2 0.25 0.3 0.35 0.4 0.45 0.5 0.55 0.6 0.65 0.7 0.75 0.8 0.85} {
+      set cut [expr {max(1, min($count - 1, int(round($count * $share))))}]
+      set low  [lrange $sorted 0 [expr {$cut - 1}]]
+      set high [lrange $sorted $cut end]
+      set cost [expr {[span $low] + [span $high] + 0.5 * $whole * abs($share - 0.5)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $low $high]
+      }
+    }
+  }
+  lrange $best 1 2
+}
+
+proc groups_of {items parts} {
+  set groups [list $items]
+  while {[llength $groups] < $parts} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend next $group
+      } else {
+        lappend next {*}[halves $group]
+      }
+    }
+    if {[llength $next] == [llength $groups]} break
+    set groups $next
+  }
+  lmap group $groups { expr {[llength $group] ? $group : [continue]} }
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc tree_buffer {name master x y input} {
+  lassign [clear_point $x $y] x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [output_of $inst] connect $output
+  place_at $inst $x $y
+  lappend ::planned_cells $inst
+  lappend ::planned_nets $output
+  return $output
+}
+
+# The levels are planned from the leaf drivers up: a cell of the last level
+# stands at the centroid of the drivers it feeds, and every other cell midway
+# between the two cells it feeds, so both branches below a cell are alike.
+# Items are leaf drivers {x y iterm}; a plan is {x y children} or, at the
+# last level, {x y items}.
+proc plan_levels {items level} {
+  if {$level == $::tree_depth} {
+    return [list {*}[clear_point {*}[item_centroid $items]] $items]
+  }
+  set children [lmap group [groups_of $items 2] { plan_levels $group [expr {$level + 1}] }]
+  list {*}[clear_point {*}[item_centroid $children]] $children
+}
+
+proc build_levels {name net plan level} {
+  lassign $plan x y below
+  set master [expr {$level <= $::upper_levels ? $::upper_master : $::lower_master}]
+  set output [tree_buffer $name $master $x $y $net]
+  lappend ::level_nets($level) $output
+  if {$level == $::tree_depth} {
+    move_loads [lmap item $below { lindex $item 2 }] $output
+    return
+  }
+  set index 0
+  foreach child $below {
+    build_levels ${name}_$index $output $child [expr {$level + 1}]
+    incr index
+  }
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [um $x] [um $y]
+}
+
+# Sinks in clusters of up to leaf_size within gate_span, each cluster on a
+# leaf buffer at its centroid; returns the leaf buffers' inputs as items.
+proc leaf_buffers {name sinks} {
+  set clusters [list $sinks]
+  set done {}
+  while {[llength $clusters]} {
+    set clusters [lassign $clusters cluster]
+    if {[llength $cluster] < 2 || ([llength $cluster] <= $::leaf_size && [span $cluster] <= $::gate_span)} {
+      lappend done $cluster
+    } else {
+      lappend clusters {*}[halves $cluster]
+    }
+  }
+  set items {}
+  set index 0
+  foreach cluster $done {
+    lassign [item_centroid $cluster] x y
+    lassign [clear_point $x $y] x y
+    set inst [odb::dbInst_create $::block [$::db findMaster $::leaf_master] ${name}_leaf_$index]
+    set output [odb::dbNet_create $::block ${name}_leaf_${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    move_loads [lmap item $cluster { lindex $item 2 }] $output
+    place_at $inst $x $y
+    lappend ::planned_cells $inst
+    lappend ::planned_nets $output
+    lappend items [list $x $y [$inst findITerm A]]
+    incr index
+  }
+  return $items
+}
+
+# A local gate whose registers lie far apart gets a copy for each group of
+# them, each copy beside its group with the same enable and test enable,
+# since one gate driving registers 1 mm apart gave a 1.8 ns edge. The gates
+# take the strongest size, near the leaf buffers' delay. Returns the items of
+# the gate and its copies.
+set gate_span   150.0
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+
+proc split_gate {x y clock_pin} {
+  set gate [$clock_pin getInst]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [list {*}[iterm_xy $iterm] $iterm] }
+  }
+  set groups [list $sinks]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {[span $group] <= $::gate_span || [llength $group] < 2} {
+      lappend done $group
+    } else {
+      lappend groups {*}[halves $group]
+    }
+  }
+  set items {}
+  set index 0
+  foreach group $done {
+    lassign [clear_point {*}[item_centroid $group]] gx gy
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $::block "[$output getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      move_loads [lmap item $group { lindex $item 2 }] $net
+      lappend ::planned_nets $net
+    }
+    place_at $copy $gx $gy
+    $copy swapMaster [$::db findMaster $::gate_master]
+    lappend ::planned_cells $copy
+    lappend items [list $gx $gy [$copy findITerm CLK]]
+    incr index
+  }
+  if {$index > 1} {
+    puts [format "gate %-20s %3d registers, %d copies" [$gate getName] [llength $sinks] [expr {$index - 1}]]
+  }
+  return $items
+}
+
+set planned_cells {}
+set planned_nets  {}
+array set level_nets {}
+
+set roots {}
+dict for {region entry} $gates {
+  set gate [lindex $entry 0]
+  dict set roots $region [list [[$gate findITerm GCLK] getNet] [center_of $gate]]
+}
+dict set roots always_on [list $always_net [center_of [$block findInst clk_split_always]]]
+
+dict for {region entry} $roots {
+  lassign $entry net position
+  set gate_items {}
+  set sink_items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_gate_master $master]} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [is_gate_master [[[$load getInst] getMaster] getName]]} {
+          error "gate [$inst getName] drives another gate, [[$load getInst] getName]"
+        }
+      }
+      lappend gate_items [list {*}[center_of $inst] $iterm]
+    } else {
+      lappend sink_items [list {*}[iterm_xy $iterm] $iterm]
+    }
+  }
+  set gate_items [lmap item $gate_items { split_gate {*}$item }]
+  set gate_items [concat {*}$gate_items]
+  set items [concat $gate_items [leaf_buffers clk_$region $sink_items]]
+  lassign $position x y
+  set root [tree_buffer clk_${region}_root $upper_master [expr {$x + 8}] $y $net]
+  set index 0
+  foreach child [lindex [plan_levels $items 0] 2] {
+    build_levels clk_${region}_$index $root $child 1
+    incr index
+  }
+  puts [format "tree %-10s %5d sinks, %3d local gates, %4d leaf drivers" $region [llength $sink_items] \
+    [llength $gate_items] [llength $items]]
+}
+
+set aimed {}
+foreach inst $planned_cells {
+  dict set aimed [$inst getName] [center_of $inst]
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+foreach inst $planned_cells {
+  $inst setPlacementStatus FIRM
+  lassign [dict get $aimed [$inst getName]] x y
+  lassign [center_of $inst] px py
+  if {abs($px - $x) + abs($py - $y) > 40} {
+    puts [format "tree cell %-36s moved %.0f um by legalization, from (%.0f, %.0f)" [$inst getName] [expr {abs($px - $x) + abs($py - $y)}] $x $y]
+  }
+}
+set_dont_touch [lmap inst $planned_cells { $inst getName }]
+set_dont_touch [lmap net $planned_nets { $net getName }]
+puts "planned tree: [llength $planned_cells] cells"
+
+# ------------------------------------------------------------------------------
+# Trees of clk_smp and pclk
+# ------------------------------------------------------------------------------
+
+set other_roots [lmap clock {clk_smp pclk} { [[$block findBTerm $clock] getNet] getName }]
 estimate_parasitics -placement
-clock_tree_synthesis -clone_clock_gates -no_timing \
-  -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.3 -max_slew 0.45 -max_sink_slew 0.25 \
-  -sink_clustering_size 64 -sink_clustering_max_diameter 150
+clock_tree_synthesis -clk_nets $other_roots \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.1 -max_slew 0.45 -max_sink_slew 0.25 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 150 -no_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_tree -no_timing -max_skew 0.25
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Balance of the branches
+# Balance to the insertion window
 # ------------------------------------------------------------------------------
 
 # Registers and memory clock pins below a net, through buffers and gates
@@ -274,10 +625,6 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# The branches are measured at the slow corner without derates. The lighter
-# branches (output, always-on) are brought up to the slowest one by clock
-# buffers in front of their gate or branch buffer. A branch within 0.15 ns
-# gets none, since one buffer adds about 0.2 ns.
 proc without_derates {} {
   set_timing_derate -early 1.0 -cell_delay
   set_timing_derate -late  1.0 -cell_delay
@@ -288,316 +635,125 @@ proc without_derates {} {
 }
 without_derates
 
-set branches {}
-dict for {region entry} $gates {
-  set gate [lindex $entry 0]
-  dict set branches $region [list [$gate findITerm CLK] [branch_sinks [[$gate findITerm GCLK] getNet]]]
-}
-set branch_input [[$block findInst clk_split_always] findITerm A]
-dict set branches always_on [list $branch_input [branch_sinks $always_net]]
+# Every net of the last level gets delay cells ahead of its cell until its
+# sinks' mean arrival at ss reaches the aim, the middle of the
+# specification's 3.5 to 4.0 ns window. clk_smp and pclk are brought to the
+# same aim, since the shift mode's one test clock holds all port registers
+# together.
+set insertion_aim 3.75
+set pad_master    sky130_fd_sc_hd__clkbuf_2
 
-set means {}
-dict for {branch entry} $branches {
-  dict set means $branch [mean_arrival [lindex $entry 1]]
+set balanced {}
+foreach net $level_nets($tree_depth) {
+  set driver [driver_of $net]
+  set input  [[$driver getInst] findITerm A]
+  lappend balanced [list $input [branch_sinks $net]]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "branch means before balance: %s, target %.3f ns" $means $target]
-
-# In the shift mode one test clock drives all three ports, and sign-off holds
-# every port register within 1.2 ns of their mean arrival. The clk_smp and
-# pclk trees are brought up to clk_core's arrival by buffers ahead of their
-# roots.
 foreach clock {clk_smp pclk} {
   set port_net [[$block findBTerm $clock] getNet]
-  set roots [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $roots] != 1} {
-    error "$clock drives [llength $roots] cells, not one tree root"
+  set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    error "$clock drives [llength $loads] cells, not one tree root"
   }
-  dict set branches $clock [list [lindex $roots 0] [branch_sinks $port_net]]
+  lappend balanced [list [lindex $loads 0] [branch_sinks $port_net]]
 }
 
-set pad_master sky130_fd_sc_hd__clkbuf_2
-dict for {branch entry} $branches {
+set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+foreach entry $balanced mean $means {
+  puts [format "branch %-40s %4d sinks mean %.3f" [[[lindex $entry 0] getInst] getName] [llength [lindex $entry 1]] $mean]
+}
+
+# A last-level net whose sinks come later than the window's aim, where a
+# branch has to go round memories, is fed from two levels higher, from the
+# nearest net of its own tree at that level; two inverters fewer keep its
+# polarity. The move stays if the mean comes nearer the aim.
+set late_limit [expr {$insertion_aim + 0.1}]
+set shortcuts 0
+set index 0
+foreach entry $balanced mean $means {
   lassign $entry load sinks
+  if {$mean <= $late_limit || ![regexp {^(clk_[a-z_]+?)_[0-9]} [[$load getInst] getName] -> prefix]} { incr index; continue }
   set inst [$load getInst]
-  lassign [$inst getLocation] x y
-  set step 0.2
-  set mean [mean_arrival $sinks]
-  for {set count 0} {$count < 24 && $target - $mean > max(0.15, $step / 2)} {incr count} {
+  lassign [center_of $inst] x y
+  set old_net [$load getNet]
+  set candidates {}
+  foreach net $level_nets([expr {$tree_depth - 3}]) {
+    if {![string match ${prefix}_* [$net getName]]} continue
+    lassign [center_of [[driver_of $net] getInst]] cx cy
+    lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
+  }
+  set best_mean $mean
+  set best_net  $old_net
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+    move_loads [list $load] [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [mean_arrival $sinks]
+    if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim)} {
+      set best_mean $trial
+      set best_net  [lindex $candidate 1]
+    }
+  }
+  move_loads [list $load] $best_net
+  if {$best_net ne $old_net} {
+    incr shortcuts
+    puts [format "shortcut %-36s %.3f -> %.3f ns from %s" [$inst getName] $mean $best_mean [$best_net getName]]
+  }
+  lset means $index $best_mean
+  incr index
+}
+estimate_parasitics -placement
+set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+puts "shortcuts: $shortcuts"
+
+set target $insertion_aim
+puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength $balanced] \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+
+# Rounds of one delay cell for every net still short of the target by more
+# than half a cell's delay, which is measured after each round.
+set step 0.15
+set pad_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach entry $balanced mean $means {
+    lassign $entry load sinks
+    if {$target - $mean <= $step / 2} continue
+    set inst [$load getInst]
+    lassign [center_of $inst] x y
     unset_dont_touch [[$load getNet] getName]
     unset_dont_touch [$inst getName]
     insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
-      -location [list [um $x] [um $y]] -buffer_name clk_pad_${branch} -net_name clk_pad_${branch}
+      -location [list $x $y] -buffer_name clk_pad -net_name clk_pad
     set_dont_touch [$inst getName]
-    estimate_parasitics -placement
-    set before $mean
-    set mean [mean_arrival $sinks]
-    set step [expr {max(0.02, $mean - $before)}]
+    incr added
   }
-  puts [format "branch %-10s %2d pad cells, mean %.3f ns" $branch $count [mean_arrival $sinks]]
-}
-
-# ------------------------------------------------------------------------------
-# Sinks far from the others
-# ------------------------------------------------------------------------------
-
-# The tree builder leaves sinks in the strips beside the outer memory rows up
-# to 1 ns late, on leaf buffers that legalization put across the memory. A
-# sink more than a set spread from the median arrival moves to another net of
-# its own subtree (what one gate output or the always-on branch drives
-# through buffers and inverters) with the same polarity, whose driver it
-# reaches without crossing a memory. The window follows the median, since
-# the tree as a whole sits later than the specification's 3.5 to 4.0 ns at ss
-# (run 36: median 4.0 ns placed, with sink slews held for sign-off).
-set window_below 0.22
-set window_above 0.18
-
-proc is_gate_master {name} {
-  regexp {sdlclkp|dlclkp} $name
-}
-
-proc is_tree_master {name} {
-  regexp {__(clk)?(buf|inv|bufinv|clkinvlp|dlygate|clkdlybuf)} $name
-}
-
-proc inverting {name} {
-  regexp {__(clk)?inv|bufinv|clkinvlp} $name
-}
-
-# Nets of a subtree with their polarity, from its root net down
-proc subtree {root} {
-  set nets [list [list $root 0]]
-  set pending [list [list $root 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net parity
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {![is_tree_master $name]} continue
-      foreach other [$inst getITerms] {
-        if {![$other isOutputSignal]} continue
-        set child [$other getNet]
-        if {$child eq "NULL"} continue
-        set child_parity [expr {[inverting $name] ? 1 - $parity : $parity}]
-        lappend nets [list $child $child_parity]
-        lappend pending [list $child $child_parity]
-      }
-    }
-  }
-  return $nets
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
-}
-
-proc segment_hits {x0 y0 x1 y1} {
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    set sx0 [expr {min($x0, $x1)}]
-    set sx1 [expr {max($x0, $x1)}]
-    set sy0 [expr {min($y0, $y1)}]
-    set sy1 [expr {max($y0, $y1)}]
-    if {$sx1 > $bx0 + 2 && $sx0 < $bx1 - 2 && $sy1 > $by0 + 2 && $sy0 < $by1 - 2} { return 1 }
-  }
-  return 0
-}
-
-# Either L-shaped route between the points stays clear of the memories
-proc clear_route {x0 y0 x1 y1} {
-  if {![segment_hits $x0 $y0 $x1 $y0] && ![segment_hits $x1 $y0 $x1 $y1]} { return 1 }
-  if {![segment_hits $x0 $y0 $x0 $y1] && ![segment_hits $x0 $y1 $x1 $y1]} { return 1 }
-  return 0
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc pin_arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} { return 1 }
-  set name [$master getName]
-  if {[is_gate_master $name]} { return 0 }
-  expr {[regexp {__s?e?df|__dl} $name] && [[$iterm getMTerm] getName] in {CLK GATE_N GATE}}
-}
-
-# Roots: outputs of the clock gates on clk_core, and the always-on branch
-proc subtree_roots {} {
-  set roots [list [[[$::block findInst clk_split_always] findITerm X] getNet]]
-  set pending [list [[$::block findBTerm clk_core] getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {[is_gate_master $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-        lappend roots $output
-        lappend pending $output
-      } elseif {[is_tree_master $name]} {
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
-        }
-      }
-    }
-  }
-  return [lsort -unique $roots]
-}
-
-# A net that drives sinks only, no tree cell. Each takes at most three moved
-# sinks and keeps every sink's slew within 0.20 ns at ss: moves onto
-# mid-tree nets gave a 0.85 ns slew (run 39), and up to six moves a leaf put
-# 644 sinks over sign-off's 150 ps at tt (run 40).
-proc leaf_net {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {![is_sink $iterm]} { return 0 }
-    incr sinks
-  }
-  expr {$sinks > 0}
-}
-
-proc net_sink_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
-
-set added {}
-
-proc rehang_sinks {} {
-  set moved 0
-  set missed 0
-  set arrivals {}
-  foreach root [subtree_roots] {
-    foreach entry [subtree $root] {
-      foreach iterm [[lindex $entry 0] getITerms] {
-        if {[$iterm isOutputSignal] || ![is_sink $iterm]} continue
-        lappend arrivals [pin_arrival $iterm]
-      }
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-  set ::window_aim  $median
-  set ::window_low  [expr {$median - $::window_below}]
-  set ::window_high [expr {$median + $::window_above}]
-  set outside 0
-  foreach arrival $arrivals {
-    if {$arrival < $::window_low || $arrival > $::window_high} { incr outside }
-  }
-  puts [format "sink arrivals: median %.3f ns, %d outside %.3f to %.3f ns" $median $outside $::window_low $::window_high]
-  # Moves mend outliers; many sinks outside mean a tree that sits too late
-  # or too early as a whole, which moves cannot mend.
-  if {$outside > 800} {
-    puts "warning: $outside sinks lie outside $::window_low to $::window_high ns, no sink is moved"
-    return
-  }
-  foreach root [subtree_roots] {
-    set nets [subtree $root]
-    set drivers {}
-    foreach entry $nets {
-      lassign $entry net parity
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} continue
-      if {[$net isDoNotTouch] || ![leaf_net $net]} continue
-      lassign [center [$driver getInst]] x y
-      lappend drivers [list $net $parity $driver $x $y [pin_arrival $driver]]
-    }
-    foreach entry $nets {
-      lassign $entry net parity
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![is_sink $iterm] || [[$iterm getInst] isDoNotTouch]} continue
-        set arrival [pin_arrival $iterm]
-        if {$arrival >= $::window_low && $arrival <= $::window_high} continue
-        lassign [center [$iterm getInst]] sx sy
-        set best {}
-        foreach candidate $drivers {
-          lassign $candidate cnet cparity cdriver cx cy carrival
-          if {$cparity != $parity || $cnet eq $net} continue
-          set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
-          if {$distance > 400} continue
-          set estimate [expr {$carrival + 0.05 + 0.0006 * $distance}]
-          if {$estimate < $::window_low || $estimate > $::window_high} continue
-          if {![clear_route $cx $cy $sx $sy]} continue
-          lappend best [list [expr {abs($estimate - $::window_aim) + 0.0005 * $distance}] $cnet]
-        }
-        set done 0
-        foreach choice [lrange [lsort -real -index 0 $best] 0 3] {
-          set target [lindex $choice 1]
-          $iterm disconnect
-          $iterm connect $target
-          estimate_parasitics -placement
-          set new_arrival [pin_arrival $iterm]
-          set added [expr {[dict exists $::added $target] ? [dict get $::added $target] : 0}]
-          set slew [net_sink_slew $target]
-          if {$new_arrival >= $::window_low && $new_arrival <= $::window_high && $slew <= 0.20 && $added < 3} {
-            dict set ::added $target [expr {$added + 1}]
-            puts [format "sink %-50s %.3f -> %.3f ns on %s" [[$iterm getInst] getName] $arrival $new_arrival [$target getName]]
-            incr moved
-            set done 1
-            break
-          }
-          $iterm disconnect
-          $iterm connect $net
-        }
-        if {!$done} {
-          estimate_parasitics -placement
-          puts [format "sink %-50s %.3f ns stays: no net of its subtree serves" [[$iterm getInst] getName] $arrival]
-          incr missed
-        }
-      }
-    }
-  }
+  if {!$added} break
+  incr pad_count $added
   estimate_parasitics -placement
-  puts "sinks moved: $moved, left outside the window: $missed"
-  remove_empty_tree_cells
-}
-
-# Tree cells whose loads all moved away are taken out, up the tree.
-proc remove_empty_tree_cells {} {
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$::block getInsts] {
-      set name [[$inst getMaster] getName]
-      if {![is_tree_master $name] || [$inst isDoNotTouch]} continue
-      set pin [$inst findITerm [expr {[regexp {inv} $name] ? "Y" : "X"}]]
-      if {$pin eq "NULL"} continue
-      set output [$pin getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-      set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-      if {[llength $loads] || [llength [$output getBTerms]]} continue
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      set found 1
-    }
+  set gains {}
+  set before $means
+  set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+  foreach old $before new $means {
+    if {$new - $old > 0.01} { lappend gains [expr {$new - $old}] }
   }
-  estimate_parasitics -placement
-  puts "empty tree cells removed: $removed"
+  if {[llength $gains]} {
+    set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+  }
+  puts [format "balance round %d: %d delay cells of %.3f ns, means %.3f to %.3f ns" $round $added $step \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
+puts "delay cells: $pad_count"
 
-rehang_sinks
+# Sinks at ss, by region, on the calibrated wires
+proc report_insertion {title} {
+  dict for {region entry} $::roots {
+    set arrivals [lmap pin [branch_sinks [lindex $entry 0]] { get_property [get_pins $pin] arrival_max_rise }]
+    puts [format "%s %-10s %5d sinks  %.3f to %.3f ns, mean %.3f" $title $region [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+report_insertion "insertion, built:"
 
 # ------------------------------------------------------------------------------
 # Timing with the built tree
@@ -606,7 +762,7 @@ rehang_sinks
 # The constraints are read again, so the tree's latency is propagated and the
 # port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_timing
+read_clock_timing
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -628,11 +784,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Larger registers from the repair load the leaves more, so sinks outside
-# the window are looked for once again; moves change no place.
 without_derates
-rehang_sinks
-read_timing
+estimate_parasitics -placement
+report_insertion "insertion, repaired:"
+read_clock_timing
 
 global_connect
 foreach inst [$block getInsts] {
