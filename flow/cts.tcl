@@ -10,12 +10,12 @@ read_db $::env(PLACE_DIR)/placed.odb
 # ------------------------------------------------------------------------------
 
 # Clock nets are estimated on the layers they are routed on, met3 and met4.
-# With the platform's values the sinks came 0.43 ns earlier on average than
-# sign-off's extraction of the same routed tree; with the capacitance of both
-# layers scaled by 1.32 the mean error is under 5 ps, with a spread of 75 ps
-# (fit on run 42, runs/r44_clock_calibration.rst). Signal nets are estimated
-# on met1's values and are left as they are.
-set clock_wire_scale 1.32
+# With the platform's values the sinks of run 42 came 0.24 ns later on
+# average on sign-off's extraction than on these estimates; with the
+# capacitance of both layers scaled by 1.16 the mean error is 9 ps, with a
+# spread of 80 ps (flow/clock_calibration.tcl, runs/r44_clock_tree.rst).
+# Signal nets are estimated on met1's values and are left as they are.
+set clock_wire_scale 1.16
 
 proc read_clock_timing {} {
   read_timing
@@ -563,8 +563,20 @@ set aimed {}
 foreach inst $planned_cells {
   dict set aimed [$inst getName] [center_of $inst]
 }
+# Registers stay where their leaf clusters were drawn while the new cells are
+# made legal; other logic may give way.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [regexp {__s?e?df|__dl} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $planned_cells {
   $inst setPlacementStatus FIRM
   lassign [dict get $aimed [$inst getName]] x y
@@ -636,11 +648,12 @@ proc without_derates {} {
 without_derates
 
 # Every net of the last level gets delay cells ahead of its cell until its
-# sinks' mean arrival at ss reaches the aim, the middle of the
-# specification's 3.5 to 4.0 ns window. clk_smp and pclk are brought to the
-# same aim, since the shift mode's one test clock holds all port registers
-# together.
-set insertion_aim 3.75
+# sinks' mean arrival at ss reaches the aim. The aim lies 0.15 ns below the
+# middle of the specification's 3.5 to 4.0 ns window, since the nets that
+# stay later than it lift the sinks' mean by about that much (run 44's
+# placement). clk_smp and pclk are brought to the same aim, since the shift
+# mode's one test clock holds all port registers together.
+set insertion_aim 3.60
 set pad_master    sky130_fd_sc_hd__clkbuf_2
 
 set balanced {}
