@@ -6,8 +6,8 @@
 # Settings
 # ------------------------------------------------------------------------------
 
-GDS_DEF      ?= build/final/xpic.def
-GDS_OUT      ?= build/final/xpic.gds
+GDS_DEF      ?= $(FINAL_DIR)/xpic.def
+GDS_OUT      ?= $(FINAL_DIR)/xpic.gds
 GDS_DIR       = $(patsubst %/,%,$(dir $(GDS_OUT)))
 
 KLAYOUT_TECH  = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
