@@ -867,8 +867,12 @@ accept both.
    * - descriptors on both polarizations at one edge
      - Both may be taken at the same edge, and H is then recorded first.
        Bursts are decided in start order, H first when starts are equal,
-       then the lower id, then the descriptor in the lower slot of the
-       store.
+       then the lower id, then the lower slot of the store.
+   * - two descriptors of one polarization with the same start and id
+     - The one in the lower slot of the store is decided first and is the
+       preferred candidate. A descriptor takes the lowest free slot, so the
+       one taken first goes first unless a slot below its own was freed
+       before the second was taken (specification, section 9).
    * - descriptor taken in the cycle in which a frame mark moves the frame
        count
      - The order is free. With FRAME_LEN equal to the frame length, both

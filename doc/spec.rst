@@ -606,16 +606,15 @@ FRAME_LEN with CTRL.enable at 0.
 Every burst is decided once, when the H write index reaches its start plus 448
 symbols (896 samples), against the descriptors already received. Bursts are
 decided in start order. Of bursts that start together, H goes first, then the
-lower id, and then the descriptor held in the lower slot of the store
-(rtl/xpic_aligner_engine.sv, commit b64d891). At its decision the burst's
+lower id, and then the lower slot of the store. At its decision the burst's
 candidate is the undecided burst of the other polarization that overlaps it by
 the most samples, with any overlap counting (offsets up to 511 symbols). Ties
-go to the earlier start and then to the lower id. The burst pairs with its
-candidate only if no other known undecided burst of its own polarization
-overlaps the candidate more. Otherwise it is processed alone and the candidate
-stays undecided. A burst that overlaps no undecided burst is processed alone.
-Pairs and alone bursts enter the pair queue in decision order, and the output
-keeps that order.
+go to the earlier start, then to the lower id and then to the lower slot. The
+burst pairs with its candidate only if no other known undecided burst of its
+own polarization overlaps the candidate more. Otherwise it is processed alone
+and the candidate stays undecided. A burst that overlaps no undecided burst is
+processed alone. Pairs and alone bursts enter the pair queue in decision order,
+and the output keeps that order.
 
 The aligner's store holds eight descriptors per polarization, from acceptance
 until their pair or burst leaves the aligner, and desc_*_ready of a
@@ -623,6 +622,17 @@ polarization is low while its eight slots are full. The decision engine scans
 the store slot by slot. A decision took 49 clk_core cycles for a pair and 34
 for a burst without a candidate in a simulation of the aligner at commit
 b64d891, and desc_*_ready is low while it runs.
+
+The slots of each polarization are numbered 0 to 7. A descriptor takes the
+lowest free slot of its polarization when it is taken. The slot is freed when
+the descriptor is dropped on receipt, when its pair or alone burst reaches the
+head of the pair queue and is offered to the solve or dropped there, and when
+the time base is lost. The slot decides only between two descriptors of one
+polarization with the same start and id, which announce one burst twice and
+which a correct plan never sends. They go in the order in which they were
+taken, unless a slot below the first one's was freed between the two
+acceptances, in which case the later one goes first. Since they may differ in
+length and UW pair, the outcome can be seen at the symbol port.
 
 The descriptor lead of 576 symbols makes every rival known at decision time.
 A burst b of its own polarization that could overlap the candidate c more must

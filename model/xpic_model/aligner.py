@@ -78,11 +78,16 @@ class Aligner:
 
     Decisions:
 
+    - Each polarization's store has SLOTS slots. A kept descriptor takes the
+      lowest free slot of its polarization when it is accepted, and its slot
+      is freed when its item is offered to the solve (`_load`) or dropped
+      there, or at `time_lost()`. One accepted while every slot is taken
+      gets the first slot freed after it.
     - Burst b is due when the H write index reaches start + DECIDE (896
       samples, 448 symbols). Due bursts are decided in order of start, then
-      H before V, then lower id. `advance(wr_index)` decides every burst due
-      at or before `wr_index`; `push` does the same for its arrival index
-      first.
+      H before V, then lower id, then lower slot. `advance(wr_index)`
+      decides every burst due at or before `wr_index`; `push` does the same
+      for its arrival index first.
     - A descriptor is on time when its arrival index is below
       start + DECIDE - LATE_GUARD (start + 864). The hardware takes no
       descriptor at an H index beyond start + 887 of the earliest undecided
@@ -92,9 +97,9 @@ class Aligner:
       this.
     - b's candidate is the undecided burst of the other polarization with
       the largest overlap in samples (ties to the earlier start, then the
-      lower id). b pairs with it unless another undecided burst of b's own
-      polarization overlaps the candidate by more; then b goes alone and the
-      candidate stays undecided. With no overlapping burst b goes alone.
+      lower id, then the lower slot). b pairs with it unless another
+      undecided burst of b's own polarization overlaps the candidate by more;
+      then b goes alone and the candidate stays undecided. With no overlapping burst b goes alone.
     - A late descriptor (arrival index at or beyond start + 864) is queued
       alone at once when arrival - start <= RING - MARGIN (1792), else it is
       dropped and counted as late.
@@ -107,6 +112,11 @@ class Aligner:
       frame distance 2 it is dropped and counted (badframe).
     - `time_lost()` flushes and counts every queued burst: undecided ones,
       decided ones waiting, and the one or two in the output register.
+
+    The hardware also holds a dropped descriptor's slot for the two or three
+    clk_core cycles of its decode, which this model leaves out, so slots can
+    differ when a descriptor of the same polarization follows a dropped one
+    that closely.
 
     With `ready_always` true the solve takes each item as soon as it is
     decided. Otherwise call `take(wr_index)` when the solve takes the output.
@@ -123,7 +133,8 @@ class Aligner:
         self.output       = None
         self.taken        = []
         self.counters     = dict(late=0, notime=0, badframe=0, flush=0, overrun=0)
-        self.sequence     = 0
+        self.slots        = ([None] * SLOTS, [None] * SLOTS)
+        self.backlog      = ([], [])
         self.wr_index     = 0
 
     # time base state seen at acceptance
@@ -148,26 +159,57 @@ class Aligner:
         if burst is None:
             self._count("badframe")
             return "badframe"
-        burst["pol"]      = pol
-        burst["sequence"] = self.sequence
-        burst["arrival"]  = arrival_index & INDEX_MASK
-        self.sequence += 1
+        burst["pol"]     = pol
+        burst["arrival"] = arrival_index & INDEX_MASK
         age = signed32(arrival_index - burst["start"])
         if age >= DECIDE - LATE_GUARD:
             if age > RING - MARGIN:
                 self._count("late")
                 return "late"
+            self._reserve(burst)
             self._enqueue([burst], arrival_index)
             return "alone"
         for other in self.undecided:
             due = signed32(arrival_index - other["start"])
             if due >= DECIDE - 8:
                 raise AssertionError("descriptor accepted while a decision was due")
+        self._reserve(burst)
         self.undecided.append(burst)
         return "queued"
 
+    # -------------------------------------------------------------------------
+    # Store slots
+    # -------------------------------------------------------------------------
+
+    def _reserve(self, burst):
+        slots = self.slots[burst["pol"]]
+        if None in slots:
+            burst["slot"] = slots.index(None)
+            slots[burst["slot"]] = burst
+        else:
+            burst["slot"] = None
+            self.backlog[burst["pol"]].append(burst)
+
+    def _release(self, burst):
+        pol = burst["pol"]
+        if burst["slot"] is None:
+            self.backlog[pol].remove(burst)
+            return
+        self.slots[pol][burst["slot"]] = None
+        if self.backlog[pol]:
+            self._reserve(self.backlog[pol].pop(0))
+
+    def _slot_rank(self, burst):
+        if burst["slot"] is None:
+            return SLOTS + self.backlog[burst["pol"]].index(burst)
+        return burst["slot"]
+
+    # -------------------------------------------------------------------------
+    # Decisions
+    # -------------------------------------------------------------------------
+
     def _due_key(self, burst, wr_index):
-        return (signed32(burst["start"] - wr_index), burst["pol"], burst["id"], burst["sequence"])
+        return (signed32(burst["start"] - wr_index), burst["pol"], burst["id"], self._slot_rank(burst))
 
     def advance(self, wr_index):
         """Decide every burst due by `wr_index`, each at its own due index."""
@@ -189,7 +231,7 @@ class Aligner:
             shared = overlap(burst, other)
             if shared == 0:
                 continue
-            key = (-shared, signed32(other["start"] - burst["start"]), other["id"], other["sequence"])
+            key = (-shared, signed32(other["start"] - burst["start"]), other["id"], self._slot_rank(other))
             if best is None or key < best_key:
                 best, best_key, best_overlap = other, key, shared
         if best is not None:
@@ -210,6 +252,8 @@ class Aligner:
     def _load(self, wr_index):
         while self.output is None and self.waiting:
             members = self.waiting.pop(0)
+            for burst in members:
+                self._release(burst)
             if any(signed32(wr_index - b["start"]) > RING - MARGIN for b in members):
                 self._count("overrun", len(members))
                 continue
@@ -232,9 +276,11 @@ class Aligner:
         if self.output is not None:
             flushed += self.output["h_valid"] + self.output["v_valid"]
         self._count("flush", flushed)
-        self.undecided = []
-        self.waiting   = []
-        self.output    = None
+        self.undecided  = []
+        self.waiting    = []
+        self.output     = None
+        self.slots      = ([None] * SLOTS, [None] * SLOTS)
+        self.backlog    = ([], [])
         self.time_valid = False
 
     def pairs(self):

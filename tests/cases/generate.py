@@ -771,10 +771,42 @@ def case_review_plans():
     far = case.desc_word(mark + 3000, 512, 0, 0x3FF0, frame_shift=2)
     case.schedule([(case.epoch + mark + 1200, 0, far)])
     base = mark + 1624 + gap
-    case.at(case.epoch + base)
+
+    # two H descriptors equal in start and id: the one taken later holds the
+    # lower slot, so it is decided first, goes alone for want of the larger
+    # overlap, and the other pairs
+    case.note("equal H")
+    base = equal_descriptors(case, table, base, pol=0, lengths=(400, 200), partner=400)
+
+    # two V candidates equal in overlap, start and id: the lower slot pairs
+    case.note("equal V")
+    equal_descriptors(case, table, base, pol=1, lengths=(200, 150), partner=128)
     case.at(case.length + 2600)
     case.finish()
     return case
+
+
+def equal_descriptors(case, table, base, pol, lengths, partner):
+    """Two descriptors of `pol` with one start and id, the first taken while an
+    earlier alone burst holds slot 0 and the second after that slot is freed,
+    and a burst of the other polarization at the same start. Returns the next
+    free start."""
+    start = base + 4000
+    ident = case.ident
+    case.ident += 1
+    first = case.burst(pol, start, lengths[0], 2, table, ident=ident)
+    second = case.burst(pol, start, lengths[1], 2, table, ident=ident, transmit=False)
+    send(case, pair_events(case, table, [(pol, base + 1600, 128, 2)]))
+    send(case, [(case.epoch + base + 1700, pol, first), (case.epoch + base + 2700, pol, second)])
+    send(case, pair_events(case, table, [(1 - pol, start, partner, 2)]))
+    case.at(case.epoch + base + 2700)
+
+    def check(m):
+        held = sorted((b["slot"], b["length"]) for b in m.aligner.undecided if b["pol"] == pol and b["id"] == ident)
+        if [length for _, length in held] != [lengths[1], lengths[0]]:
+            raise ValueError(f"{case.name}: equal descriptors hold slots {held}")
+    case.model(check)
+    return start + 2 * max(lengths + (partner,)) + 600
 
 
 def case_review_tables():
