@@ -26,13 +26,45 @@ step() {
   fi
 }
 
-# sign-off groups on the sources, beside the flow
+# Steps that share no files run side by side: the sign-off groups on the
+# sources and the simulations beside the flow, and the checks of the routed
+# design beside each other.
+background=()
+background_pids=()
+
+start_step() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    "$@" > "$log_dir/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$log_dir/$name.rc" ) &
+  background+=("$name")
+  background_pids+=($!)
+}
+
+collect() {
+  wait "${background_pids[@]}"
+  for name in "${background[@]}"; do
+    read -r status seconds < "$log_dir/$name.rc"
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name ($seconds s)"
+      tail -n 25 "$log_dir/$name.log"
+    fi
+  done
+  background=()
+  background_pids=()
+}
+
 ( make mutants > "$log_dir/signoff_function.log" 2>&1; echo $? > "$log_dir/signoff_function.rc" ) &
 function_job=$!
 
-# unit benches and the four-state simulation
-step units      make units
-step fourstate  make fourstate
+start_step units      make units
+start_step fourstate  make fourstate
 
 # flow at full size to the routed design and its layout
 step synth            make synth
@@ -46,17 +78,17 @@ step picture          make picture
 step cts              make cts
 step route            make route
 step eco              make eco
-step gds              make gds
 
-# checks of the routed netlist
-step equivalence      make equivalence
-step equivalence_fails make equivalence_fails
-step scan_shift       make scan_shift
-step scan_shift_fails make scan_shift_fails
-
-# Sign-off's slack and routing checks on the routed design: a miss fails
+# Checks of the routed design, judged with the unit benches and the
+# four-state simulation. Sign-off's slack and routing checks: a miss fails
 # unless signoff/pending lists it.
-step signoff_routed   make signoff_routed
+start_step gds               make gds
+start_step equivalence       make equivalence
+start_step scan_shift        make scan_shift
+start_step signoff_routed    make signoff_routed
+collect
+step equivalence_fails make equivalence_fails
+step scan_shift_fails  make scan_shift_fails
 
 # sign-off groups
 wait "$function_job"
