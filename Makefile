@@ -10,6 +10,7 @@ include flow/cts_route.mk
 include tools/equivalence.mk
 include flow/acceptance.mk
 include flow/gds.mk
+include flow/views.mk
 include tests/scan/scan.mk
 include tests/unit/capture/unit.mk
 include tests/unit/aligner/unit.mk
