@@ -135,7 +135,7 @@ module xpic_tb;
   real         drive_apb;
 
   command_t    commands [COMMANDS_MAX];
-  logic [51:0] samples  [SAMPLES_MAX];
+  logic [53:0] samples  [SAMPLES_MAX];
   expected_t   beats    [BEATS_MAX];
   int          command_count;
   int          sample_count;
@@ -283,15 +283,18 @@ module xpic_tb;
   // Both streams carry one sample in the same clk_smp cycle, at a rate of
   // smp_num / smp_den samples per cycle set by the case. A sample word with
   // bit 49 set is split: its H sample goes alone in one cycle and its V sample
-  // alone in the next, so each frame mark is seen on one stream at a time, and
-  // bits 50 and 51 then take the mark off the V or the H sample.
+  // alone in the next, or V first with bit 52, so each frame mark is seen on
+  // one stream at a time, and bits 50 and 51 then take the mark off the V or
+  // the H sample. Bit 53 holds the streams after the first half of a split
+  // word until a resume command, so that the capture can open between them.
   longint      smp_num   = 0;
   longint      smp_den   = 1;
   longint      smp_acc   = 0;
   int          smp_sent  = 0;
   bit          smp_fire  = 1'b0;
   bit          smp_split = 1'b0;
-  logic [51:0] smp_word  = '0;
+  bit          smp_hold  = 1'b0;
+  logic [53:0] smp_word  = '0;
 
   always @(posedge clk_smp) begin
     smp_fire = 1'b0;
@@ -303,19 +306,24 @@ module xpic_tb;
       end
     end
     #(drive_smp);
-    if (smp_split) begin
+    if (smp_hold) begin
       smp_h_valid = 1'b0;
-      smp_v_valid = 1'b1;
-      smp_frame   = smp_word[48] && !smp_word[50];
+      smp_v_valid = 1'b0;
+      smp_frame   = 1'b0;
+    end else if (smp_split) begin
+      smp_h_valid = smp_word[52];
+      smp_v_valid = !smp_word[52];
+      smp_frame   = smp_word[48] && !smp_word[smp_word[52] ? 51 : 50];
       smp_split   = 1'b0;
     end else if (smp_fire && smp_sent < sample_count) begin
       smp_word    = samples[smp_sent];
-      smp_frame   = smp_word[48] && !smp_word[51];
+      smp_frame   = smp_word[48] && !smp_word[smp_word[52] ? 50 : 51];
       smp_h_data  = smp_word[47:24];
       smp_v_data  = smp_word[23:0];
-      smp_h_valid = 1'b1;
-      smp_v_valid = !smp_word[49];
+      smp_h_valid = !smp_word[52];
+      smp_v_valid = !smp_word[49] || smp_word[52];
       smp_split   = smp_word[49];
+      smp_hold    = smp_word[53];
       smp_sent++;
     end else begin
       smp_h_valid = 1'b0;
@@ -725,6 +733,9 @@ module xpic_tb;
         smp_num = command.a;
         smp_den = command.b;
         smp_acc = 0;
+      end
+      OP_SMP_RESUME: begin
+        smp_hold = 1'b0;
       end
       OP_WORKLOAD: begin
         read_lanes();

@@ -29,6 +29,7 @@ package xpic_tb_pkg;
     OP_RELEASE    = 8'h12,
     OP_WAIT_PS    = 8'h13,
     OP_WORKLOAD   = 8'h15,
+    OP_SMP_RESUME = 8'h16,
     OP_HEADER     = 8'hFF
   } op_t;
 

@@ -57,16 +57,19 @@ class Block:
 
     `samples` is a list of (frame_h, frame_v, h_word, v_word) per stream
     position: the bench presents both streams' sample of one position in the
-    same clk_smp cycle or in two consecutive ones, H first, so the position is
-    the bench's sample count. Every other call
-    applies at the position reached by the last `run_to`. The solve is a
-    function solve_pair(pair, ring_h, ring_v, ls_words, noise) -> 48 taps.
+    same clk_smp cycle or in two consecutive ones, H first unless the
+    position is in `v_first`, so the position is the bench's sample count.
+    Every other call applies at the position reached by the last `run_to`.
+    The solve is a function solve_pair(pair, ring_h, ring_v, ls_words, noise)
+    -> 48 taps.
     """
 
-    def __init__(self, samples, solve_pair):
+    def __init__(self, samples, solve_pair, v_first=()):
         self.samples    = samples
         self.solve_pair = solve_pair
+        self.v_first    = set(v_first)
         self.position   = 0
+        self.half       = False
         self.tables     = [[0] * 512, [0] * 512]
         self.pairs      = []
         self.core_reset()
@@ -132,22 +135,40 @@ class Block:
     # Samples
     # -------------------------------------------------------------------------
 
-    def run_to(self, position):
+    def run_to(self, position, half=False):
+        """Run the streams up to `position`, and with `half` also the first
+        sample of `position` in the order of presentation."""
         while self.position < position:
-            frame_h, frame_v, h_word, v_word = self.samples[self.position]
-            self.position += 1
+            self.present(2)
+        if half and not self.half:
+            self.present(1)
+
+    def present(self, count):
+        frame_h, frame_v, h_word, v_word = self.samples[self.position]
+        order = [(H, h_word, frame_h), (V, v_word, frame_v)]
+        if self.position in self.v_first:
+            order.reverse()
+        if self.half:
+            order = order[1:]
+        self.half = count == 1
+        for pol, word, frame in order[:count]:
             if not self.enable:
                 continue
             lost = self.time.lost
-            for pol, word, frame in ((H, h_word, frame_h), (V, v_word, frame_v)):
-                index = self.time.sample(pol, word, frame)
-                if index is not None:
-                    self.rings[pol][index] = word
-                if self.time.lost != lost:
-                    self.time_lost = True
-                    self.epoch = None
-                    self.flush()
-                    lost = self.time.lost
+            index = self.time.sample(pol, word, frame)
+            if index is not None:
+                self.rings[pol][index] = word
+            if self.time.lost != lost:
+                self.time_lost = True
+                self.epoch = None
+                self.flush()
+        if not self.half:
+            self.position += 1
+            self.settle()
+
+    def settle(self):
+        """Time-base and aligner state once a position is complete."""
+        if self.enable:
             if self.time.time_valid and self.epoch is None:
                 self.epoch = self.position - 1
                 if self.planned_epoch is not None and self.planned_epoch != self.epoch:
