@@ -28,7 +28,7 @@ VIEWS_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/xpic_$(corner).
 
 export VIEWS_THREADS
 
-.PHONY: views views_spef
+.PHONY: views views_gds views_lef views_netlist views_spef views_sdc views_lib
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -112,6 +112,12 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 VIEWS = $(VIEWS_DIR)/xpic.gds $(VIEWS_DIR)/xpic.lef $(VIEWS_DIR)/xpic.v $(VIEWS_DIR)/xpic_lvs.v \
         $(VIEWS_SPEFS) $(VIEWS_SDC_FILES) $(VIEWS_LIB_FILES)
+
+views_gds:     $(VIEWS_DIR)/xpic.gds
+views_lef:     $(VIEWS_DIR)/xpic.lef
+views_netlist: $(VIEWS_DIR)/xpic.v $(VIEWS_DIR)/xpic_lvs.v
+views_sdc:     $(VIEWS_SDC_FILES)
+views_lib:     $(VIEWS_LIB_FILES)
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
