@@ -1,9 +1,9 @@
 .. -----------------------------------------------------------------------------
-.. integration.rst : notes for placing XPIC in the chip
+.. integration.rst : datasheet of XPIC for chip integration
 .. -----------------------------------------------------------------------------
 
 ===============================================================================
-XPIC integration notes
+XPIC integration datasheet
 ===============================================================================
 
 1 Block
@@ -11,114 +11,264 @@ XPIC integration notes
 
 XPIC is one flat hard block in the sky130 high-density library
 (sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
-inside it. The chip carries one instance. Its ports, registers and reset
-behaviour are given in the interface specification (doc/interface.rst), and
-its function, floorplan and clocking in the specification (doc/spec.rst).
+inside. The chip carries one instance. The outline is a 2,585.2 um square
+(6.683 mm2), frozen with the RTL. Its ports, registers and reset behaviour are
+given in the interface specification, and its function, floorplan and
+clocking in the specification.
 
-The outline is near-square and is sized from 55% standard-cell utilization
-over the placeable area. It is frozen at a 2,585.2 um square (6.683 mm2) at
-N = 6, with 54.0% utilization at the start of placement (run 42,
-specification, section 15.1). Inside the block, signals route on met1 to
-met4, clocks on met3 and met4, and power on met4 and met5.
+The block is not signed off. The figures below come from the final database
+of run 42 (commit 8b084b4), on which the whole sign-off run was made, unless a
+row names another source. The hand-off views of that database were built and
+checked by ``make views views_check views_check_fails`` with the view scripts
+of commit 2801952. Later layouts change the figures, and the views are rebuilt
+from whatever database ``FINAL_DIR`` holds. Section 9 lists every known miss.
 
-2 Pin sides
+2 Pins
 ===============================================================================
 
-The pins are placed on the edge that faces their partner in the chip, as
-below (flow/pins.tcl and flow/floorplan.py, commit 1ce5514). The positions are
-those at the 2,585.2 um outline of run 31, in um from the die's south-west
-corner. Pins on
-the west and east edges are on met3 and those on the north and south edges on
-met2.
+Each pin sits on the edge that faces its partner in the chip. Signal pins on
+the north and south edges are met2 rectangles of 0.14 x 0.485 um, and those on
+the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
+outline. The supply pins are met5 squares at the ends of the met5 straps
+(section 6). The following table gives the positions of run 42, in um along
+the edge from the die's south-west corner (upwards on the west and east edges,
+eastwards on the north and south edges).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 52
+   :widths: 10 20 8 22 40
 
    * - Edge
-     - Partner
+     - Group
      - Pins
-   * - west, 960 to 1,627
-     - channelizer
-     - clk_smp, rst_smp_n, smp_*, desc_h_*, desc_v_*
-   * - east, 960 to 1,627
-     - burst tracking
+     - Position (um)
+     - Partner
+   * - west
+     - smp_h_data, smp_h_valid
+     - 25
+     - 960.5 to 993.1
+     - channelizer, H stream
+   * - west
+     - clk_smp
+     - 1
+     - 1,265.1
+     - channelizer output clock
+   * - west
+     - desc_h_*, desc_v_*
+     - 134
+     - 1,338.6 to 1,590.2
+     - channelizer, burst descriptors
+   * - west
+     - rst_smp_n
+     - 1
+     - 1,432.4
+     - reset control
+   * - west
+     - smp_frame, smp_v_valid, smp_v_data
+     - 26
+     - 1,591.5 to 1,625.5
+     - channelizer, V stream
+   * - east
      - sym_h_*, sym_v_*, sym_ready
-   * - north, 867 to 967
-     - clock generator, reset control
-     - clk_core, rst_core_n
-   * - north, 1,650 to 2,575
+     - 101
+     - 974.1 to 1,231.1
+     - burst tracking
+   * - north
+     - rst_core_n, clk_core
+     - 2
+     - 965.3 and 966.2
+     - reset control, chip clock generator
+   * - north
+     - apb_*, pclk, rst_apb_n
+     - 83
+     - 1,649.8 to 2,564.3
      - APB bridge, reset control
-     - pclk, rst_apb_n, apb_*
-   * - south, 1,650 to 1,750
+   * - south
+     - scan_mode, scan_out[7:0]
+     - 9
+     - 1,649.8 to 1,659.9
      - chip scan controller
-     - scan_in[7:0], scan_out[7:0], scan_en, scan_mode
-   * - west and east
-     - chip power grid
-     - VDD and VSS at the ends of the met5 straps
+   * - south
+     - scan_en, scan_in[7:0]
+     - 9
+     - 1,730.8 to 1,749.2
+     - chip scan controller
 
-The west and east pins face the middle band of the floorplan between the
-western columns' inner rows, and the north and south pins sit at the mouths of
-the channels between the macro columns.
+apb_enable sits apart at 2,559.7 um on the north edge, and pclk at
+1,860.5 um. The LEF abstract gives every pin by name, and ``make views_check``
+compares each one with the final DEF.
 
 3 Clocks
 ===============================================================================
 
+3.1 Sources
+-------------------------------------------------------------------------------
+
 The block takes three functional clocks, which are asynchronous to each other,
-and the chip's test clock in shift mode. Their sources are listed below.
+and the chip's test clock in shift mode, as the following table gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 38 34
+   :widths: 14 14 14 30 28
 
    * - Clock
      - Frequency
+     - Period (ns)
      - Source
-     - Notes
+     - Pin
    * - clk_core
      - 106.25 MHz
+     - 9.4118
      - chip clock generator
-     - insertion delay 3.5 to 4.0 ns at ss
+     - north
    * - clk_smp
      - 76.8 MHz
+     - 13.0209
      - channelizer output clock
-     - asynchronous to clk_core
+     - west
    * - pclk
      - 50 MHz
-     - APB bus clock
-     - asynchronous to clk_core
+     - 20.0
+     - APB clock
+     - north
    * - test clock
      - 25 MHz
+     - 40.0
      - chip scan controller
-     - drives all three clock pins in shift mode
+     - all three clock pins
 
-The clk_core insertion delay from the block's pin to every flop and every
-clocked SRAM pin is held from 3.5 to 4.0 ns at the ss corner (1.60 V, 100 C),
-with a skew of at most 0.6 ns. This matches the channelizer and tracking
-neighbours, whose trees are near 4 ns at the same corner, so the chip can feed
-all three from one balanced point and the port budgets hold. At ff the tree
-cells are 2.1 to 2.8 times faster, and the block reports its ff insertion
-delay rather than holding it in the window. The chip's tree should therefore
-balance the neighbours against the block at ss and check the ff spread in its
-own timing. The clock tree of run c5 (commit 49f5ae3), built on the placement
-of run 20 before the floorplan of run 31, gives 3.522 to 3.980 ns with a skew
-of 0.457 ns at ss on placed wire estimates, and 1.387 to 1.597 ns with a skew
-of 0.210 ns at ff. On its global routes it gives 3.854 to 4.747 ns with a skew
-of 0.893 ns at ss, so the window is not met yet (specification, section 16).
+3.2 Insertion delay at the ports
+-------------------------------------------------------------------------------
 
-The port budgets count from the mean clock arrival at the block's registers.
-They are given per port in the interface specification, section 1. In shift
-mode the chip must route its test clock to clk_core, clk_smp and pclk, which
-the block's shift constraints treat as one synchronous clock.
+The insertion delay runs from the clock pin to the clock pins of the block's
+registers and memories, without the chip's driver. Two sources give it. The acceptance
+report reads clk_core's sinks on the sign-off run's own parasitics. The timing
+models of section 8 carry the delay of each clock from its pin as clock-tree
+arcs, on the views' SPEF and without on-chip variation, and the mean is the
+clock arrival at the register that the port budgets take as their reference.
+The following table gives both for run 42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 20 20
+
+   * - Clock
+     - Source
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - clk_core
+     - acceptance report, sign-off SPEF
+     - 3.887 to 4.941, mean 4.280
+     - not measured
+     - 1.431 to 1.771, mean 1.565
+   * - clk_core
+     - timing models, views' SPEF
+     - 3.705 to 4.723, mean 4.121
+     - 2.036 to 2.586, mean 2.270
+     - 1.348 to 1.679, mean 1.498
+   * - clk_smp
+     - timing models, views' SPEF
+     - 4.016 to 4.070, mean 4.041
+     - 2.174 to 2.220, mean 2.195
+     - 1.436 to 1.483, mean 1.461
+   * - pclk
+     - timing models, views' SPEF
+     - 4.190 to 4.362, mean 4.276
+     - 2.265 to 2.374, mean 2.317
+     - 1.493 to 1.568, mean 1.529
+
+clk_core misses the specification's window of 3.5 to 4.0 ns and its skew
+limit of 0.6 ns at ss (section 9). clk_smp and pclk pass a chain of delay
+buffers behind their pins, so that in shift mode the one test clock reaches
+every register of the three trees at about clk_core's arrival.
+
+3.3 Balancing clk_core
+-------------------------------------------------------------------------------
+
+The channelizer and tracking neighbours have clock trees near 4 ns at ss, and
+the descriptor and symbol budgets assume that their registers and the block's
+registers are clocked together. The block's registers see clk_core at its
+mean insertion delay after the pin, so the chip's tree must bring clk_core to
+the block's pin earlier than to the neighbours' pins by the block's mean less
+the neighbours' insertion. With a neighbour at 4.0 ns this is 0.28 ns at ss on
+the sign-off figure (0.12 ns on the views' figure). The same holds for clk_smp
+against the channelizer and for pclk against the APB bridge.
+
+The tree cells are 2.1 to 2.8 times faster at ff, and the neighbours' ff
+insertion is not known to this block. The chip must therefore check the
+offset at ff in its own timing. At an input, the hold slack of section 3.4
+bounds how much later than its sender the block may be clocked, and the setup
+slack how much earlier. At an output the two change places.
+
+3.4 Port budgets and slacks
+-------------------------------------------------------------------------------
+
+The budgets of the interface specification, section 1, count from the mean
+clock arrival at the block's registers. In the hand-off SDC they stand as
+port delays against a reference pin, a register clock pin of the block whose
+arrival is nearest that mean at each corner. The following table gives the
+worst slack at each interface of run 42 with those budgets, from the hand-off
+netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
+variation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 20 22
+
+   * - Interface
+     - Budget (ns)
+     - Setup, ss (ns)
+     - Hold, ff (ns)
+     - Hold, ss (ns)
+   * - smp_* inputs, clk_smp
+     - 5.9
+     - 2.563
+     - 0.102
+     - 0.418
+   * - desc_* inputs, clk_core
+     - 3.8
+     - 0.428
+     - 0.150
+     - 0.577
+   * - desc_*_ready outputs
+     - 3.8
+     - 1.202
+     - 0.590
+     - 1.936
+   * - sym_ready input
+     - 4.7
+     - 0.050
+     - 0.418
+     - 1.221
+   * - sym_* outputs
+     - 4.7
+     - 0.172
+     - 0.333
+     - 1.185
+   * - apb_* inputs, pclk
+     - 7.0
+     - 1.061
+     - 0.122
+     - 0.622
+   * - apb_* outputs
+     - 7.0
+     - 3.317
+     - 0.235
+     - 0.876
+
+The reset ports carry no budget in the functional mode. Their paths to the
+reset synchronizers are bounded to 9.4 ns, with 4.239 ns of slack at ss.
 
 4 Resets
 ===============================================================================
 
-Each reset is active low, is asserted asynchronously and is released through a
-synchronizer inside the block. The resets may be asserted and released in any
-order, alone or together, and need no sequencing between them. Each must be
-held low for at least the length below while every clock it reaches is
-running.
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The resets may be asserted and
+released in any order, alone or together, and need no sequencing between
+them. Each must be held low for at least the length below while every clock
+that it reaches is running, which is sixteen periods of the slowest of those
+clocks (specification, section 5.1).
 
 .. list-table::
    :header-rows: 1
@@ -137,113 +287,342 @@ running.
      - pclk, clk_core, clk_smp
      - 320
 
-At power-on the three resets should be held together for at least 320 ns after
-all three clocks run. Software then waits 100 ns after rst_core_n rises before
-its first register access, because an access in the first two or three pclk
-cycles after the block's synchronized core reset releases still ends with
-apb_slverr. It then runs the bring-up of the interface specification,
-section 7. In shift mode the chip must hold the three resets high, and
-scan_mode bypasses the block's reset synchronizers. A reset of one domain alone is
-allowed in operation, and its outcome is given in the interface specification,
-section 8.
+A shorter pulse resets its own domain, but the outcome in the other domains is
+then not specified. At power-on the three resets are held together for at
+least 320 ns after all three clocks run. Software waits 100 ns after
+rst_core_n rises before its first register access, because an access in the
+first two or three pclk cycles after the core reset releases still ends with
+apb_slverr (interface specification, section 8). A reset of one domain alone
+is allowed in operation, with the outcome that the interface specification,
+section 8, gives. In shift mode the chip holds the three resets high, and
+scan_mode bypasses the reset synchronizers.
 
-5 Power
+5 Scan
+===============================================================================
+
+5.1 Chains
+-------------------------------------------------------------------------------
+
+Every flop of the block is a scan flop, stitched into eight chains of equal
+length. Chain i runs from scan_in[i] to scan_out[i], and a chain that changes
+clock domain passes a lockup latch (``sky130_fd_sc_hd__dlxtn``), so the chip
+can shift all eight from its one test clock. Every clock gate has its test
+enable on scan_en. The following table gives the chains of run 42, as the
+chain tracer of the scan shift simulation read them from the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Domains
+   * - 0
+     - 2,331
+     - 1, after flop 990
+     - clk_smp (sample FIFOs), then clk_core
+   * - 1 to 6
+     - 2,331 each
+     - none
+     - clk_core
+   * - 7
+     - 2,331
+     - 1, after flop 2,245
+     - clk_core, then pclk (APB)
+
+The 18,648 scan flops are all on chains. The scan shift simulation flushes a
+pattern through all eight chains of run 42 in four states from an unknown
+start and in two states from a random start, and passes.
+
+5.2 Shift mode
+-------------------------------------------------------------------------------
+
+In shift mode the chip drives the same 25 MHz test clock into clk_core,
+clk_smp and pclk, and the block's constraints treat the three trees as one
+clock. The following table gives the shift mode's settings, which the shift
+SDC of section 8 holds with every value resolved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Setting
+   * - scan_en, scan_mode
+     - held at 1 (at 0 in functional operation)
+   * - test clock
+     - 40.0 ns period, setup uncertainty 1.2 ns, hold uncertainty 0.05 ns
+   * - scan_in[7:0], scan_out[7:0]
+     - 16 ns on each side of the mean clock arrival, 40% of the period, left
+       to the tester and the chip's scan routing
+   * - rst_core_n, rst_smp_n, rst_apb_n
+     - held high, driven from the test clock with the 16 ns budget
+   * - functional ports
+     - their functional budgets, against the test clock
+
+The chip must deliver the test clock to the three clock pins at the same time,
+within the skew that its own shift timing allows. Shift-mode hold inside the
+block misses by 0.307 ns at ss on two to four ends (section 9).
+
+6 Power
 ===============================================================================
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
-cells' VPWR and VGND pins and the macros' vccd1 and vssd1 pins. Its grid
-(flow/pdn.tcl, commit ba2b280) uses met1 rails, vertical met4 straps of
-1.60 um at a pitch of 27.14 um and horizontal met5 straps of 1.60 um at a
-pitch of 27.20 um, which reach the die edge, cross the macros and join their
-met4 supply pins. The grid is fed at both ends of every met5 strap, on the
-west and east edges, and the chip grid must connect every one of these ends.
-
-Static IR drop inside the block stays within 3% per rail, measured from the
-met5 feed points and counting 5 mW per SRAM (60 mW for the twelve) with the
-cells' power at the activity of the workload run. Drops in series add, so the
-chip's own limit for a rail is shared between the levels. The chip grid may
-drop, up to the block's feed points, no more than the chip's limit less the
-block's 3%. No IR-drop analysis has run yet.
-
-6 Scan
-===============================================================================
-
-Every flop of the block is a scan flop, stitched into eight chains whose
-lengths differ by at most one. Chain i runs from scan_in[i] to scan_out[i].
-Chains that change clock domain pass through a lockup latch inside the block,
-so the chip can shift all eight from its one test clock. Shift runs at 25 MHz
-with scan_en and scan_mode at 1, and every functional reset held high. The
-scan ports' budget is 16 ns on each side of the 40 ns shift period, which
-leaves 40% of it to the tester and the chip's scan routing. In functional
-operation scan_en and scan_mode must be 0. The flow stitches the chains at
-placement, and their lengths will be given with the routed netlist.
-
-7 Hand-off views
-===============================================================================
-
-The Makefile builds the views below from the signed-off database. Every view
-is built from the repository, and none is committed.
+cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
+gives the grid of run 42 (flow/pdn.tcl at commit 8b084b4).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 16 70
+
+   * - Layer
+     - Direction
+     - Straps
+   * - met1
+     - horizontal
+     - rails along the cell rows, 0.48 um
+   * - met4
+     - vertical
+     - 1.60 um at a pitch of 27.14 um
+   * - met5
+     - horizontal
+     - 1.60 um at a pitch of 27.20 um for each net, VDD and VSS alternating
+       every 13.6 um, from the west edge to the east edge and across every
+       macro
+
+The grid is fed at both ends of every met5 strap. The supply pins of the LEF
+abstract are these feed points, 1.60 um squares on met5 at the west and east
+edges: 93 straps of VDD (186 pins, the topmost centred at y = 2,548.64 um) and
+94 straps of VSS (188 pins, the topmost at y = 2,562.24 um). The chip grid must
+join every one of them. The grid script of commit a11ac54 widens the met5
+straps to 3.20 um at the same pitch, and the feed points move with them
+(signoff/xpic_power_sources.toml). No layout with the wider straps has been
+measured yet.
+
+Static IR drop inside the block must stay within 3% per rail (48 mV at
+1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 42 measured
+7.35 mV (0.46%) on VDD and 7.51 mV (0.47%) on VSS at ss and 188.5 mW, from
+the feed points as ideal sources. Drops in series add, so the block takes 3%
+of each rail from the chip's limit, and the chip's grid may drop no more than
+its limit less 3% up to the feed points. The worst via4 cut of run 42 carried
+2.424 mA against the technology LEF's 2.49 mA (specification, section 15.3).
+
+7 Keep-outs and routing above the block
+===============================================================================
+
+Inside the block, signals route on met1 to met4, clocks on met3 and met4, and
+power on met4 and met5. The LEF abstract states what the chip may use, as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Chip use over the outline
+   * - li1, met1 to met4
+     - none. The whole outline is an obstruction, opened only at each signal
+       pin by the layer's spacing (0.14 um on met2, 0.30 um on met3), so the
+       chip's wire can land on the pin from outside.
+   * - met5
+     - the 12.0 um gaps between the block's straps, along the straps
+       (east-west). The straps are obstructions, and their end squares are
+       the supply pins. With the 3.20 um straps of commit a11ac54 the gaps
+       become 10.4 um.
+
+The chip places no cell or via inside the outline and routes over it on met5
+alone. Chip wires in the met5 gaps run over the block's met4 signal and clock
+routes, and their coupling to them was not analysed (section 9).
+
+8 Hand-off views
+===============================================================================
+
+``make views`` builds the views below into ``build/views/`` (``VIEWS_DIR``)
+from the final database ``$(FINAL_DIR)/xpic.odb``, and the target in the
+table builds one kind alone. None of them is committed. ``make views_check``
+checks them and ``make views_check_fails`` shows that each check fails on a
+bad copy that it builds itself. On run 42's database the views took 54 s and
+the checks with their failing cases 26 s, with four threads a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
 
    * - View
+     - File
+     - Target
      - Content
    * - GDS
-     - the layout, macros merged
-   * - LEF
-     - outline, pins with their layers and sides, obstructions
-   * - Liberty
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - ``xpic.gds``
+     - ``views_gds``
+     - the merged layout of ``make gds``, pin shapes also on the drawing
+       datatype
+   * - LEF abstract
+     - ``xpic.lef``
+     - ``views_lef``
+     - outline, pins on their layers and edges with antenna gate and
+       diffusion areas (zero where a pin has none), obstructions of section 7,
+       supply pins at the feed points
    * - netlist
-     - the routed netlist with scan chains, in Verilog
+     - ``xpic.v``
+     - ``views_netlist``
+     - the final netlist
+   * - LVS netlist
+     - ``xpic_lvs.v``
+     - ``views_netlist``
+     - the final netlist with VDD and VSS ports and supply connections, fill
+       cells left out, taps and antenna diodes kept
    * - SPEF
-     - extracted parasitics for each corner
+     - ``spef/xpic_ss.spef``, ``_tt``, ``_ff``
+     - ``views_spef``
+     - the routed wires extracted with sign-off's rules (maximum RC at ss,
+       nominal at tt, minimum at ff) and the kit's via resistances
    * - SDC
-     - constraints for the func mode and for the shift mode
+     - ``sdc/xpic_func_ss.sdc`` and so on, one for each mode and corner
+     - ``views_sdc``
+     - the project's constraints with every value resolved, port delays with
+       their numbers and reference pins, names relative to the block
+   * - Liberty
+     - ``lib/xpic_func_ss.lib`` and so on, one for each mode and corner
+     - ``views_lib``
+     - cell ``xpic`` with the clock-tree arcs of each clock, setup and hold at
+       every input and clock-to-output at every output that the mode times
 
-The SRAM macros come with a typical-only timing model. Every path through a
-macro in the ss and ff Liberty views rests on that model, so those arcs are
-estimates. The specification, section 14, gives the read budget that depends
-on it.
+At the chip, the netlist, the SPEF and the SDC of a corner are read for the
+block's instance (``read_spef -path``), or the Liberty model of the mode and
+corner stands in for the block.
 
-8 Status
-===============================================================================
+Each SDC and each timing model is written in a session with one corner
+loaded. A session with several corners gives the fast model the slow
+clock-to-output, and would give all corners one reference pin. The models are
+written from the project's SDC without its set_driving_cell, so that the clock
+pins' driver is not counted into every arc. Their setup and hold arcs hold the
+block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
+so the chip's own cell derate must apply to the instance, and the check below
+times the models with sign-off's 5%.
 
-The block's state at commit 8b084b4 is below. The specification, section 18,
-gives the full list with the record of each item.
+The following table gives the checks and their results on run 42.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 44
+   :widths: 22 40 38
+
+   * - Check
+     - What it compares
+     - Result on run 42
+   * - LEF
+     - the abstract read back by the layout tool against the final DEF:
+       pins, directions, shapes, layers, edges, antenna areas, obstructions
+       and outline
+     - pass, 391 pins. The bad copy (outline, a dropped pin, a pin on the
+       wrong layer, a pin without gate area, met2 closed over the pins) fails
+       on all five
+   * - SDC
+     - worst slack and total negative slack of the hand-off SDC against the
+       project's SDC, on the hand-off netlist and SPEF
+     - pass, equal to 0.1 ps in both modes at ss, tt and ff. The bad copy
+       without derates fails
+   * - Liberty
+     - port slacks of each model in a wrapper against flat timing at the same
+       corner, both without the clock pins' driver and without reconvergence
+       credit
+     - pass. Functional mode +0.019 to -0.023 ns, shift mode +0.003 to
+       -0.216 ns, against a margin of +0.025 ns and -0.05 ns (func) or
+       -0.25 ns (shift). An ff model holding the ss delays fails at 674
+       port slacks
+
+The flat timing of run 42 on the views, with the project's SDC, gives the
+following worst slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Side
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - func
+     - setup
+     - -0.125
+     - 2.106
+     - 2.951
+   * - func
+     - hold
+     - 0.418
+     - 0.189
+     - 0.102
+   * - shift
+     - setup
+     - 10.832
+     - 14.562
+     - 15.795
+   * - shift
+     - hold
+     - -0.391
+     - -0.237
+     - -0.177
+
+9 Known misses and weaknesses
+===============================================================================
+
+The block is not signed off. The whole sign-off run on run 42 ended SIGNOFF
+FAIL, and the following items stand open in signoff/pending or were found
+while the views were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
    * - Item
-     - State
-     - Record
-   * - RTL at full size, N = 6
-     - frozen
-     - commit 020ecd9
-   * - outline
-     - frozen
-     - 2,585.2 um square, 6.683 mm2
-   * - routed layout and GDS
-     - done
-     - run 42, commit 8b084b4: build/final/xpic.def, xpic.v, xpic.odb and
-       xpic.gds, made by ``make eco gds``
-   * - clock tree
-     - window and skew not met at ss
-     - run 42: clk_core reaches its registers 3.887 to 4.941 ns after the
-       port at ss (the neighbours' trees are about 4 ns), 1.378 to
-       1.709 ns at ff
-   * - whole sign-off run
-     - made, not signed off
-     - run 42; open items in signoff/pending
-   * - hand-off views (LEF abstract, timing views)
-     - not made
-     - 
-
-The clock latency of the block is the figure that the chip's tree must
-balance against: about 4.2 ns at ss on average, spread over 1.0 ns, and
-about 1.5 ns at ff. No abstract or timing view has been written; the routed
-DEF and GDS are the hand-off until they are.
+     - State and figure (run 42 unless named)
+   * - clk_core insertion window
+     - 3.887 to 4.941 ns at ss against 3.5 to 4.0 ns. The chip must balance
+       to the block's mean (section 3.3)
+   * - clk_core skew
+     - 1.054 ns at ss against 0.6 ns, met at ff (0.340 ns)
+   * - shift-mode hold
+     - -0.307 ns at ss (-0.190 at tt, -0.145 at ff) on two to four ends, from
+       the APB acknowledge toggle to the first stage of its pclk synchronizer.
+       -0.391 ns at ss on the views' SPEF
+   * - slew on scan_en
+     - 108 pins over the 0.5 ns limit at ss, up to 1.50 ns, on the scan_en
+       network. Both modes hold scan_en constant
+   * - antenna
+     - six nets over their ratio on met4 inside the block, up to 21%. One is
+       the net behind apb_wdata[24], whose input buffer the chip's wire
+       loads further
+   * - clock-pin slew
+     - 25 of 18,650 clock pins over 150 ps at tt, worst 195.1 ps
+   * - utilization
+     - 54.0% at the start of placement against 55%. The outline is kept
+   * - views' SPEF at ss
+     - the flow's extractor, with sign-off's rules, reads the functional
+       setup at ss 0.156 ns worse than the sign-off run's own SPEF (-0.125
+       against +0.031 ns, the same timer). At tt and ff the two agree within
+       0.024 ns
+   * - timing models, reconvergence
+     - the models cannot credit clock reconvergence between the block's
+       registers and the port reference. Against the sign-off timing the
+       APB outputs read about 0.47 ns pessimistic at ss (apb_rdata[25])
+   * - timing models, shift mode
+     - every arc relates to clk_core. The models hold only where the three
+       clock pins see the test clock at the same time, and read the pclk and
+       clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
+   * - timing models, resets
+     - in the functional mode the reset ports are bounded by a path delay,
+       which the models do not carry. Their reset arcs read up to 5.2 ns more
+       slack than flat timing and must not be used
+   * - timing models, exceptions
+     - the functional models leave out the crossing exceptions, which end on
+       clocks. The Liberty check finds no port whose slack they change
+   * - LVS netlist
+     - not yet run through an LVS at the chip (not measured)
+   * - coupling over the block
+     - chip wires in the met5 gaps were not analysed against the block's met4
+       routes (not measured)
+   * - wider met5 straps
+     - the grid of commit a11ac54 is not in run 42. Its IR drop, feed points
+       and gaps are not measured in a layout
