@@ -247,10 +247,12 @@ smp_frame is read in every cycle in which either valid is high and marks the
 sample of each stream whose valid is high. In a cycle in which both valids are
 high it marks both samples. The channelizer must therefore present the first
 samples of a frame on the two streams either in the same cycle or each in a
-cycle in which the other stream's valid is low. The marks of the two streams
-must belong to the same frame, so that both streams count from one frame's
-first sample. A mark whose distance from its stream's previous mark differs
-from a nonzero FRAME_LEN loses the time base (specification, section 8).
+cycle in which the other stream's valid is low. The two marks of a frame
+must lie within the skew that the specification, section 8, allows, so that
+both streams count from one frame's first sample. Marks further apart are
+taken as marks of two frames, and the time base then starts at a later frame.
+A mark whose distance from its stream's previous mark differs from a nonzero
+FRAME_LEN loses the time base (specification, section 8).
 
 3 Descriptors
 ===============================================================================

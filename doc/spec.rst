@@ -550,6 +550,13 @@ their indices agree. The block's 2-bit frame count starts at 0 at that mark and
 steps at each H mark. frame_base is the continuous index of the current frame's
 H mark.
 
+The stream whose mark is taken first waits for the other. If it has written
+more than 64 samples since its mark, the mark included, when the other
+stream's mark is taken, the two marks are taken to belong to different frames.
+Its mark is then discarded, and it waits for its next mark. The samples are
+counted in the clk_core cycle in which the later mark is read, and an H sample
+read in that cycle counts before the V sample.
+
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and
 converted as below. FRAME_LEN is the register of that name.
