@@ -318,13 +318,21 @@ the commit named, and the specification states the behaviour as built.
        ``u_clocks.gate_enable_q[N]`` with nothing between
    * - IM-10
      - If the V mark of the first frame is missed (V marked one cycle before H
-       and the capture opens between them), the time base becomes valid one
-       frame later on V than on H, and the H index leads the V index by
-       FRAME_LEN. The model does the same, so the bench passes.
+       and the capture opens between them) and the next frame's marks reach
+       the core together, the time base becomes valid there with the H index
+       leading the V index by FRAME_LEN, and a pair's descriptors are dropped
+       as late. A missed H mark followed by a V mark a cycle ahead of its H
+       mark leaves V leading H, and the pair is lost to overrun. The model
+       did the same, so the bench passed.
      - serious
-     - none yet. The specification's rule that both indices agree does not
-       hold in this case, and it is open.
-     - no test yet
+     - open. The specification (section 8) states the rule that the time
+       base starts at the first frame whose marks are taken on both streams,
+       each counting from its own mark, and the model follows it. The RTL of
+       commit 020ecd9 does not, and it is frozen.
+     - case time_base (missed V mark, next V mark a cycle ahead; missed H
+       mark, next marks together), which passes. Cases missed_v_mark and
+       missed_h_mark fail on the RTL (CNT_LATE 2 and CNT_OVERRUN 2, and the
+       pair never comes out); they are not among the sign-off bench runs
    * - IM-11
      - With a balanced clock tree the filter's bank address path missed by
        2.97 ns (run 34): about 5.5 ns of logic from a window counter through

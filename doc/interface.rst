@@ -833,7 +833,8 @@ is given below. "Released" means that the reset port has risen.
      - The capture takes samples again 4 to 8 clk_smp cycles after the
        release, and ignores the samples before (specification, section 8).
        The same holds after CTRL.enable is set. A frame mark on an ignored
-       sample is missed, and the time base then waits for the next mark.
+       sample is missed, and the time base then starts at the next frame
+       whose marks are taken on both streams.
 
 9 Requests that meet
 ===============================================================================

@@ -542,20 +542,30 @@ Descriptor start times count samples from the channelizer's frame mark
 (smp_frame). The capture turns them into one continuous 32-bit sample index
 that the aligner, the solve and the filter all use.
 
-Each stream counts samples from its frame marks. The time base becomes valid
-once both streams have shown a frame mark since it was last lost. The
-continuous index of a stream counts the samples written since the first mark
-after that point, and since both streams start at sample 0 of the same frame,
-their indices agree. The block's 2-bit frame count starts at 0 at that mark and
-steps at each H mark. frame_base is the continuous index of the current frame's
-H mark.
+Each stream counts samples from its frame marks. Since it was last lost, the
+time base becomes valid at the first frame whose marks are taken on both
+streams. The continuous index of each stream is 0 at its own mark of that
+frame and counts the samples written since, so the two indices agree. The
+block's 2-bit frame count starts at 0 at that frame's H mark and steps at each
+later H mark. frame_base is the continuous index of the current frame's H
+mark.
 
 The stream whose mark is taken first waits for the other. If it has written
 more than 64 samples since its mark, the mark included, when the other
 stream's mark is taken, the two marks are taken to belong to different frames.
 Its mark is then discarded, and it waits for its next mark. The samples are
 counted in the clk_core cycle in which the later mark is read, and an H sample
-read in that cycle counts before the V sample.
+read in that cycle counts before the V sample. A stream that shows another
+mark while it waits counts from that mark. A mark that is missed on one stream
+alone therefore delays the time base by one frame. This happens when the
+capture opens between the two marks of a frame presented in two cycles.
+
+The RTL of commit 020ecd9 does not meet this rule when the waiting stream
+shows its next mark in a clk_core cycle before the other stream's first mark,
+or, for a waiting H stream, in the same cycle. The waiting stream then goes on
+counting from the frame whose mark the other stream missed, and its index
+leads the other stream's by FRAME_LEN while STATUS.time_valid is 1 (design
+review, IM-10).
 
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and
@@ -598,7 +608,7 @@ set, the capture flushes its FIFOs and then opens the sample crossing again.
 The first sample is taken 4 to 8 clk_smp cycles after the release or the
 enable, as the capture unit bench measured it on the RTL of commit b64d891 at
 clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
-is missed, and the time base then waits for the next mark.
+is missed, and the time base then waits for the next frame.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
 is used from the next frame mark on, for the distance check of that mark and

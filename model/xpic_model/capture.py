@@ -35,13 +35,17 @@ class TimeBase:
 
     - A stream is armed at its first frame mark after a loss, and its mark
       sample gets index 0. Samples of a stream that is not armed are dropped.
+    - While the time base is not valid, every later mark of an armed stream
+      gives its mark sample index 0 again (and the frame count 0, on H), so
+      that both streams count from the marks of one frame.
     - When the second stream arms, the first must have written at most
-      MARK_SKEW samples since its own mark, else the first stream is
+      MARK_SKEW samples since its own latest mark, else the first stream is
       disarmed and waits for its next mark (the two marks belonged to
       different frames).
     - The time base is valid while both streams are armed. The frame count
-      is 0 at the first H mark and steps at every later H mark; frame_base
-      is the continuous index of the last H mark.
+      is 0 at the H mark of the frame at which it became valid and steps at
+      every later H mark; frame_base is the continuous index of the last H
+      mark.
     - With frame_len nonzero, a mark whose distance from the stream's
       previous mark differs from frame_len loses the time base, and the
       mark sample is dropped. The distance counter saturates at 2^24 - 1.
@@ -101,7 +105,12 @@ class TimeBase:
             if self.frame_len and self.since[pol] != self.frame_len:
                 self.lose()
                 return None
-            if pol == H:
+            if not self.time_valid:
+                self.wr_index[pol] = 0
+                if pol == H:
+                    self.frame_count = 0
+                    self.frame_base  = 0
+            elif pol == H:
                 self.frame_count = (self.frame_count + 1) & 3
                 self.frame_base  = self.wr_index[H]
             self.since[pol] = 0
