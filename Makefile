@@ -72,11 +72,13 @@ signoff_routed: $(FINAL_DIR)/xpic.def
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,antenna --out build/signoff/routed
 
 # The whole sign-off from a clean checkout, then the project's own checks.
-signoff: $(GDS_OUT) $(SYNTH_NETLIST)
+signoff: $(GDS_OUT) $(SYNTH_NETLIST) $(MEMORY_LEF_ANTENNA)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/xpic; status=$$?; \
 	  $(MAKE) acceptance || status=1; \
+	  $(MAKE) acceptance_fails || status=1; \
 	  $(MAKE) scan_shift scan_shift_fails || status=1; \
 	  $(MAKE) fourstate || status=1; \
+	  $(MAKE) views views_check views_check_fails || status=1; \
 	  exit $$status
 
 # ------------------------------------------------------------------------------
