@@ -120,7 +120,7 @@ $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
 	$(call run_stage,stitch)
 
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/stitch.odb
-	$(call content_stamp,$(FLOW_DIR)/stitch.def flow/setup.tcl flow/place.tcl $(SDC_FILES))
+	$(call content_stamp,$(FLOW_DIR)/stitch.def flow/setup.tcl flow/place.tcl flow/scan_tree.tcl $(SDC_FILES))
 
 $(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.stamp
 	$(call run_stage,place)

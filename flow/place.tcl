@@ -35,11 +35,12 @@ proc place_read_registers {status} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own. The scan controls are held by
-# case analysis and are buffered by the repair, for they reach every register.
+# Every switching port gets a buffer of its own. The scan controls' nets are
+# held for their trees, which are built once the loads stand in their rows.
+set_dont_touch [lmap port {scan_en scan_mode} { [[$block findBTerm $port] getNet] getName }]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
@@ -51,6 +52,13 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
+
+# ------------------------------------------------------------------------------
+# Scan control trees
+# ------------------------------------------------------------------------------
+
+source flow/scan_tree.tcl
+scan_tree::build
 
 # ------------------------------------------------------------------------------
 # Setup repair
@@ -76,6 +84,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Scan control slews after the setup repair
+scan_tree::report_slews "after setup repair"
+puts [exec cat $flow_dir/reports/scan_tree.rpt]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
