@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# finish.tcl : shift-mode hold, fill, route checks and final views
+# finish.tcl : shift-mode hold, branch delays, antennas, fill and views
 # ------------------------------------------------------------------------------
 
 source flow/corners.tcl
@@ -7,15 +7,91 @@ set cts_dir   $::env(CTS_DIR)
 set final_dir $::env(FINAL_DIR)
 read_db $cts_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_SHIFT)
+read_sdc -mode shift $::env(SDC_SHIFT)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
+set db      [ord::get_db]
 set block   [ord::get_db_block]
 set reports $cts_dir/reports
 set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
+set hold_margin 0.05
+
+# New cells are legalized with their neighbours free to give way by up to
+# 30 um. The rows round the APB bus registers are full, so with every other
+# cell locked the delay cell of ack_toggle found room only 477 um from its
+# register; with the neighbours free it lies 21 um away, and 97 cells moved
+# by up to 21 um (run 45). Returns the nets of the new cells and of every
+# cell that moved.
+proc legalize_new {cells} {
+  set block  [ord::get_db_block]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set places $inst [$inst getLocation] }
+  }
+  detailed_placement -max_displacement 30
+  set moved $cells
+  dict for {inst place} $places {
+    if {[$inst getLocation] ne $place} { lappend moved $inst }
+  }
+  puts "cells placed or moved: [llength [lsort -unique $moved]]"
+  set nets {}
+  foreach inst [lsort -unique $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# ------------------------------------------------------------------------------
+# Antenna areas as sign-off reads them
+# ------------------------------------------------------------------------------
+
+# The kit's cell LEF gives the diode's pin a gate area equal to its diffusion,
+# and the check counts it as gate, so each diode more than halved its net's
+# ratio. Sign-off's LEF gives the diode no gate: run 42 had six nets up to 21%
+# over the rule there and none in the router's check.
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] ne "CORE_ANTENNACELL"} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getDefaultAntennaModel] ne "NULL"} {
+        $mterm createDefaultAntennaModel
+      }
+    }
+  }
+}
+
+# The routing stage enters the memory's input gate areas in square database
+# units, a million times the routing copy's LEF, so no net into the memory
+# can fail. They are set again here in square microns, as that LEF states.
+set lef  [open $::env(MEMORY_LEF_ANTENNA)]
+set pins 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+    set master [$db findMaster $name]
+  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set mterm [$master findMTerm $name]
+  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+    incr pins
+  }
+}
+close $lef
+if {$pins == 0} {
+  error "no antenna gate area in $::env(MEMORY_LEF_ANTENNA)"
+}
+puts "memory input pins with an antenna gate area: $pins"
+
+# ------------------------------------------------------------------------------
+# Delay cells on named branches
+# ------------------------------------------------------------------------------
+
+source flow/eco_branches.tcl
 
 # ------------------------------------------------------------------------------
 # Hold in the shift mode
@@ -23,10 +99,48 @@ set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
 
 # One test clock drives all three trees in this mode, so paths between the
 # functional domains are timed; the earlier stages repaired hold in the
-# functional mode alone (run 38: 49 ends short at ff in the shift mode). The
-# setup aim lies far below any slack, so only hold is repaired.
-repair_routed_timing -rounds 3 -skip_design -setup_margin -20 -hold_margin 0.05 -extract_args $extract \
-  -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+# functional mode alone (run 38: 49 ends short at ff in the shift mode). These
+# rounds see the shift mode alone, so the named branches go first and leave
+# them small misses. The setup aim lies far below any slack, so only hold is
+# repaired. The routes mend antennas with metal bridges alone, since the
+# repair's own antenna step also adds gates with an open output; the rounds
+# below add the diodes.
+repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
+  -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
+
+# ------------------------------------------------------------------------------
+# Antennas on the final routes
+# ------------------------------------------------------------------------------
+
+# Diodes raise the allowed ratio of a net but, without gate area of their
+# own, no longer lower its ratio, so metal bridges go first and diodes take
+# what they leave. Each round repairs with a margin and routes again, three
+# rounds at most; the last check is at the rule itself.
+proc antenna_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} { lappend cells $inst }
+  }
+  return $cells
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set faults [check_antennas -report_file $reports/final_antenna.rpt]
+  puts "antenna round $round: $faults faults at the rule"
+  if {$faults == 0} break
+  set before [antenna_cells]
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -jumper_only
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -diode_only
+  set diodes [lmap cell [antenna_cells] { expr {$cell in $before ? [continue] : $cell} }]
+  foreach net [legalize_new $diodes] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "antenna round $round: [llength $diodes] diodes added"
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_antenna_drc.rpt
+}
+set faults [check_antennas -report_file $reports/final_antenna.rpt]
+puts "antenna faults on the final routes: $faults"
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -55,10 +169,29 @@ if {$opens > 0} {
 }
 
 extract_parasitics -for_timing {*}$extract
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+
+# ------------------------------------------------------------------------------
+# Slack of both modes
+# ------------------------------------------------------------------------------
+
+# An extraction made once the functional mode exists gives that mode's nets
+# loads several times too large (an a22o_1 at 3.2 ns), so the mode is set up
+# after the last one. Its scenes come before its constraints, since the port
+# budgets take their reference pins from the clock arrivals.
+set_mode func
+define_scene func_ss -mode func -liberty [list $::env(CELL_LIB) $::env(MEMORY_LIB)]
+define_scene func_ff -mode func -liberty [list $::env(CELL_LIB_FAST) $::env(MEMORY_LIB)]
+read_sdc -mode func $::env(SDC_FUNC)
+
+foreach {mode scenes} {shift {ss ff} func {func_ss func_ff}} {
+  set_mode $mode
+  foreach scene $scenes {
+    foreach {check name} {max setup min hold} {
+      puts "$name slack, $mode mode, $scene:"
+      report_checks -path_delay $check -scenes $scene -format slack_only -digits 3
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Final views
