@@ -18,6 +18,7 @@ gds   = "build/final/xpic.gds"
 # The kit's model prints every access; this one behaves alike without output.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/cts/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # ------------------------------------------------------------------------------
