@@ -59,3 +59,4 @@ r40_leaf_moves,644e691,final (signoff),-0.0075,not measured,0.042,15232,0,not me
 r41_tree_slew,644e691+,final (signoff),-0.104,not measured,0.054,15232,0,not measured,54.0
 r42_signoff,8b084b4,final (whole signoff),0.032,0.00,-0.307,2457,0,1417556,54.0
 r43_finish_changes,8b084b4+,final (signoff),-0.489,not measured,met,2457,0,not measured,54.0
+r45_shift_hold_antenna,0998982,final (signoff),0.026,not measured,0.031,2457,0,not measured,54.0
