@@ -75,14 +75,14 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Clock buffer of the trunk at a place, driven by a given net; returns its
-# output net.
+# Clock buffer or inverter of the trunk at a place, driven by a given net;
+# returns its output net.
 proc trunk_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
+  [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] connect $output
   place_at $inst $x $y
   lappend ::trunk_cells $inst
   return $output
@@ -198,19 +198,17 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# A buffer at the top of the channel and one every 1 mm down it, one at the
-# mouth, and the last beside the gates; the always-on branch starts from its
-# own buffer there.
-set trunk_master sky130_fd_sc_hd__clkbuf_16
-set steps [expr {int(ceil(($core_top - $mouth) / 1000.0))}]
+# Four inverters, at the top of the channel, halfway down it, at its mouth
+# and beside the gates, carry the edge to the split; inverters are faster
+# than buffers on these long wires, and every sink's edge passes this part.
+# The always-on branch starts from its own buffer there.
+set trunk_master sky130_fd_sc_hd__clkinv_16
 set net $port_net
-for {set step 0} {$step < $steps} {incr step} {
-  set y [expr {$core_top - 10 - ($core_top - $mouth) * $step / double($steps)}]
-  set net [trunk_buffer clk_trunk_$step $trunk_master $channel_x $y $net]
-}
+set net [trunk_buffer clk_trunk_0 $trunk_master $channel_x [expr {$core_top - 10}] $net]
+set net [trunk_buffer clk_trunk_1 $trunk_master $channel_x [expr {($core_top + $mouth) / 2}] $net]
 set net [trunk_buffer clk_trunk_mouth $trunk_master $channel_x [expr {$mouth - 12}] $net]
 set net [trunk_buffer clk_trunk_split $trunk_master [expr {$split_x + 15}] $split_y $net]
-set always_net [trunk_buffer clk_split_always $trunk_master [expr {$split_x + 30}] $split_y $net]
+set always_net [trunk_buffer clk_split_always sky130_fd_sc_hd__clkbuf_16 [expr {$split_x + 30}] $split_y $net]
 
 move_loads $gate_clocks $net
 move_loads $always_on $always_net
@@ -232,13 +230,8 @@ foreach inst $planned {
 }
 set_dont_touch [lmap inst $planned { $inst getName }]
 
-# The always-on branch gets its tree from the tree builder, so its net is
-# left free; the other trunk nets are held.
 foreach inst $trunk_cells {
-  set net [[$inst findITerm X] getNet]
-  if {$net ne $always_net} {
-    set_dont_touch [$net getName]
-  }
+  set_dont_touch [[[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet] getName]
 }
 set_dont_touch [$port_net getName]
 
@@ -382,7 +375,10 @@ proc tree_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
   [$inst findITerm A] connect $input
+  $input setDoNotTouch $held
   [output_of $inst] connect $output
   place_at $inst $x $y
   lappend ::planned_cells $inst
@@ -456,6 +452,7 @@ proc leaf_buffers {name sinks} {
     lappend ::planned_cells $inst
     lappend ::planned_nets $output
     lappend items [list $x $y [$inst findITerm A]]
+    lappend ::leaf_drivers [$inst findITerm A]
     incr index
   }
   return $items
@@ -507,6 +504,7 @@ proc split_gate {x y clock_pin} {
     $copy swapMaster [$::db findMaster $::gate_master]
     lappend ::planned_cells $copy
     lappend items [list $gx $gy [$copy findITerm CLK]]
+    lappend ::leaf_drivers [$copy findITerm CLK]
     incr index
   }
   if {$index > 1} {
@@ -517,6 +515,7 @@ proc split_gate {x y clock_pin} {
 
 set planned_cells {}
 set planned_nets  {}
+set leaf_drivers  {}
 array set level_nets {}
 
 set roots {}
@@ -653,7 +652,7 @@ without_derates
 # stay later than it lift the sinks' mean by about that much (run 44's
 # placement). clk_smp and pclk are brought to the same aim, since the shift
 # mode's one test clock holds all port registers together.
-set insertion_aim 3.60
+set insertion_aim 3.72
 set pad_master    sky130_fd_sc_hd__clkbuf_2
 
 set balanced {}
@@ -677,9 +676,10 @@ foreach entry $balanced mean $means {
 }
 
 # A last-level net whose sinks come later than the window's aim, where a
-# branch has to go round memories, is fed from two levels higher, from the
-# nearest net of its own tree at that level; two inverters fewer keep its
-# polarity. The move stays if the mean comes nearer the aim.
+# branch has to go round memories, is fed from two or four levels higher,
+# from the nearest net of its own tree at those levels; an even number of
+# inverters fewer keeps its polarity. The move stays if the mean comes nearer
+# the aim.
 set late_limit [expr {$insertion_aim + 0.1}]
 set shortcuts 0
 set index 0
@@ -690,7 +690,7 @@ foreach entry $balanced mean $means {
   lassign [center_of $inst] x y
   set old_net [$load getNet]
   set candidates {}
-  foreach net $level_nets([expr {$tree_depth - 3}]) {
+  foreach net [concat $level_nets([expr {$tree_depth - 3}]) $level_nets([expr {$tree_depth - 5}])] {
     if {![string match ${prefix}_* [$net getName]]} continue
     lassign [center_of [[driver_of $net] getInst]] cx cy
     lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
@@ -756,6 +756,116 @@ for {set round 0} {$round < 12} {incr round} {
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 puts "delay cells: $pad_count"
+
+# The leaf drivers under one last-level net differ by up to 0.3 ns: gates are
+# slower than leaf buffers, and loads and spans differ. A driver whose sinks
+# come later than the aim by more than leaf_late is fed from the net of its
+# own tree, of the last level or two levels higher (one polarity), that
+# brings it nearest the aim within 300 um; a driver earlier than the aim by
+# more than half a small delay cell gets such a cell ahead of it.
+set leaf_late       0.12
+set leaf_pad_master sky130_fd_sc_hd__clkbuf_1
+
+proc leaf_mean {input} {
+  set output [output_of [$input getInst]]
+  mean_arrival [lmap iterm [[$output getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+}
+
+set last_nets {}
+foreach net [concat $level_nets($tree_depth) $level_nets([expr {$tree_depth - 2}])] {
+  regexp {^(clk_[a-z_]+?)_[0-9]} [$net getName] -> prefix
+  lassign [center_of [[driver_of $net] getInst]] x y
+  dict lappend last_nets $prefix [list $net $x $y]
+}
+
+set moved 0
+foreach input $leaf_drivers {
+  set mean [leaf_mean $input]
+  if {$mean <= $insertion_aim + $leaf_late} continue
+  set feeding [$input getNet]
+  set driver [driver_of $feeding]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^(clk_[a-z_]+?)_[0-9]} [[$driver getInst] getName] -> prefix] || ![dict exists $last_nets $prefix]} continue
+  lassign [center_of [$input getInst]] x y
+  set candidates {}
+  foreach entry [dict get $last_nets $prefix] {
+    lassign $entry net cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$net ne $feeding && $distance < 300} { lappend candidates [list $distance $net] }
+  }
+  set best_mean $mean
+  set best_net  $feeding
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+    move_loads [list $input] [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [leaf_mean $input]
+    if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim) - 0.02} {
+      set best_mean $trial
+      set best_net  [lindex $candidate 1]
+    }
+  }
+  move_loads [list $input] $best_net
+  if {$best_net ne $feeding} { incr moved }
+}
+estimate_parasitics -placement
+puts "late leaf drivers fed from another net: $moved"
+
+set leaf_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach input $leaf_drivers {
+    if {[leaf_mean $input] >= $insertion_aim - 0.06} continue
+    set inst [$input getInst]
+    lassign [center_of $inst] x y
+    set held [$inst isDoNotTouch]
+    unset_dont_touch [$inst getName]
+    unset_dont_touch [[$input getNet] getName]
+    insert_buffer -buffer_cell $leaf_pad_master -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+      -location [list $x $y] -buffer_name clk_pad -net_name clk_pad
+    if {$held} { set_dont_touch [$inst getName] }
+    incr added
+  }
+  if {!$added} break
+  incr leaf_pads $added
+  estimate_parasitics -placement
+  puts "leaf round $round: $added delay cells"
+}
+puts "leaf delay cells: $leaf_pads"
+
+# Tree cells whose loads have all been fed from elsewhere are taken out, up
+# the tree.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set output [output_of $inst]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    $inst setDoNotTouch 0
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    set feeding {}
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        lappend feeding [list $input [$input isDoNotTouch]]
+        $input setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach entry $feeding {
+      [lindex $entry 0] setDoNotTouch [lindex $entry 1]
+    }
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+estimate_parasitics -placement
+puts "tree cells without loads, removed: $removed"
 
 # Sinks at ss, by region, on the calibrated wires
 proc report_insertion {title} {
