@@ -68,7 +68,7 @@ early: $(FLOW_DIR)/placed.def
 
 # Slack, limits and antennas on the routed design, as in
 # continuous integration; a miss fails unless signoff/pending lists it.
-signoff_routed: $(FINAL_DIR)/xpic.def
+signoff_routed: $(FINAL_DIR)/xpic.def $(MEMORY_LEF_ANTENNA)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,antenna --out build/signoff/routed
 
 # The whole sign-off from a clean checkout, then the project's own checks.

@@ -20,7 +20,7 @@ FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
-.PHONY: cts route clock_report eco picture_routed
+.PHONY: cts route eco picture_routed
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
@@ -38,25 +38,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.stamp
 	@mkdir -p $(CTS_DIR)/reports
 	$(call run_stage,cts)
 
-# ------------------------------------------------------------------------------
-# Clock report
-# ------------------------------------------------------------------------------
-
-# One session for each corner and mode; the report joins them in that order.
-CLOCK_PARTS = $(foreach mode,func shift,$(foreach corner,ss ff,$(CTS_DIR)/reports/clock_$(mode)_$(corner).txt))
-
-$(CTS_DIR)/reports/clock_%.txt: $(CTS_DIR)/cts.odb flow/clock_report.tcl
-	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
-	CLOCK_DB=$(CTS_DIR)/cts.odb CLOCK_OUT=$@ \
-	  $(LAYOUT_COMMAND) flow/clock_report.tcl > $(CTS_DIR)/clock_$*.log 2>&1 \
-	  || { tail -n 20 $(CTS_DIR)/clock_$*.log; exit 1; }
-	@$(CHECK_LAYOUT_LOG) $(CTS_DIR)/clock_$*.log
-
-$(CTS_DIR)/reports/clock.rpt: $(CLOCK_PARTS)
-	cat $^ > $@
-
-clock_report: $(CTS_DIR)/reports/clock.rpt
-cts:          $(CTS_DIR)/cts.odb $(CTS_DIR)/reports/clock.rpt
+cts: $(CTS_DIR)/cts.odb
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -116,3 +98,24 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/xpic.odb flow/picture_routed.tcl
 	  || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
 
 picture_routed: $(FINAL_DIR)/routed.png
+
+# ------------------------------------------------------------------------------
+# Calibration of the clock wires
+# ------------------------------------------------------------------------------
+
+# Error of the clock stage's estimates against sign-off's slow-corner SPEF of
+# a routed design, at each scale of the met3 and met4 capacitance.
+CALIBRATION_DB     ?= $(FINAL_DIR)/xpic.odb
+CALIBRATION_SPEF   ?= build/signoff/xpic/parasitics/ss_100C_1v60.spef
+CALIBRATION_SCALES ?= 1.00 1.10 1.16 1.20 1.32
+
+.PHONY: clock_calibration
+
+clock_calibration:
+	@mkdir -p build/calibration
+	CALIBRATION_DB=$(CALIBRATION_DB) CALIBRATION_SPEF=$(CALIBRATION_SPEF) CALIBRATION_SCALES="$(CALIBRATION_SCALES)" \
+	CALIBRATION_OUT=build/calibration/clock_wires.txt \
+	  $(LAYOUT_COMMAND) flow/clock_calibration.tcl > build/calibration/clock_wires.log 2>&1 \
+	  || { tail -n 20 build/calibration/clock_wires.log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) build/calibration/clock_wires.log
+	cat build/calibration/clock_wires.txt
