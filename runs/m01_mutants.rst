@@ -79,6 +79,52 @@ survivors are 25, 94, 96, 101, 102 and 111 as above, and one new one:
 
 By the RTL, it places the second sample of a landing pair one slot off in
 window 0 when a read lands in the cycle in which the window shifts and the
-fill level puts that pair at slot 10. The mutant survived every bench run;
-whether the runs never reach that case or reach it without a difference at
-the ports was not looked into, and no better test has been written yet.
+fill level puts that pair at slot 10.
+
+Survivor 6 shows at no port
+---------------------------
+
+The mutant changes slot 10 only when the window shifts while it holds four or
+five sample pairs. The filter never shifts a window that holds fewer than six.
+A step starts only when every window that it uses holds the six pairs of the
+step, or seven when the step before it shifts, and nothing but a shift takes a
+pair out. No input sequence can therefore reach the mutant's case, and no test
+can catch it. The bench runs agree without proving it: in all eight runs, with
+a counter added to a copy of each window, the fill level at a shift of any
+window was 6 at the lowest.
+
+The rule was proved on the filter unit (xpic_filter with its sequencer,
+readers and four windows) with every port a free input from a reset in the
+first cycle. Two assertions were placed in a copy of each window: no shift
+below six pairs, and the one-hot copy of the fill level equal to the level.
+abc pdr, run by SymbiYosys on that copy, proved all eight assertions in 2 s.
+The harness and the copies are kept outside the repository. A copy of the
+sequencer that starts a step on six pairs even when the step before it shifts
+fails the first assertion at step 19 under smtbmc, which shows that the
+assertion can fail. A direct proof of the mutated filter against the original,
+with both outputs compared in every cycle from a zero start, was stopped
+undecided after 25 minutes. The bench on a copy of the RTL with the mutant
+written in (window 0, slot 10) passed all eight runs, as the proof says it
+must.
+
+The sign-off proof, which takes the whole design and about 20 s, leaves the
+mutant undecided, so sign-off keeps it as a survivor. The design is not
+changed for it. The table gives the mutant check run after the bench gained
+the equal-descriptor and missed-mark sections (``signoff run
+signoff/xpic.toml -j 4 --only lock,design,bench,coverage,mutants,goals``, on
+commit 852bd28 with the RTL of commit 020ecd9).
+
+.. table:: Mutant check at commit 852bd28
+
+   ========================  ============  =========  =================
+   Draw                      Caught        Bar        Run time
+   ========================  ============  =========  =================
+   All modules               28 of 30      26 of 30   700 s, four jobs
+   Control logic             15 of 20      14 of 20   (same run)
+   ========================  ============  =========  =================
+
+The draw and its survivors (6, 25, 94, 96, 101, 102 and 111) are those of the
+whole sign-off run, and five mutants of all modules and three of control
+logic were proved equivalent. Coverage in the same run was 99.3% of lines and
+97.4% of branches. The run ended SIGNOFF FAIL on the goals group alone: it
+asks for die_area_um2, which no check of this selection measures.
