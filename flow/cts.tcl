@@ -10,12 +10,12 @@ read_db $::env(PLACE_DIR)/placed.odb
 # ------------------------------------------------------------------------------
 
 # Clock nets are estimated on the layers they are routed on, met3 and met4.
-# With the platform's values the sinks of run 42 came 0.24 ns later on
-# average on sign-off's extraction than on these estimates; with the
-# capacitance of both layers scaled by 1.16 the mean error is 9 ps, with a
-# spread of 80 ps (flow/clock_calibration.tcl, runs/r44_clock_tree.rst).
+# With the platform's values the sinks come 0.2 to 0.4 ns later on sign-off's
+# extraction than on these estimates; with the capacitance of both layers
+# scaled by 1.34 the mean error is under 25 ps, with a spread of 52 ps, on
+# the planned tree of run 46 (make clock_calibration, runs/r46_clock_tree.rst).
 # Signal nets are estimated on met1's values and are left as they are.
-set clock_wire_scale 1.16
+set clock_wire_scale 1.34
 
 proc read_clock_timing {} {
   read_timing
@@ -245,11 +245,13 @@ set_dont_touch [$port_net getName]
 # Every sink sees the same cells: a root inverter beside the gate, seven
 # levels of inverters that each split their leaf drivers in two, then one
 # leaf driver, which is either a local clock gate or a leaf buffer for up to
-# 16 sinks that have no local gate.
+# 12 sinks that have no local gate. Leaves span at most 100 um, which holds
+# sign-off's 150 ps at the registers at tt (run 46: 3,499 pins over it with
+# 16 sinks and 150 um on clkbuf_4).
 set tree_depth     7
 set upper_levels   3
-set leaf_size      16
-set leaf_master    sky130_fd_sc_hd__clkbuf_4
+set leaf_size      12
+set leaf_master    sky130_fd_sc_hd__clkbuf_8
 set upper_master   sky130_fd_sc_hd__clkinv_16
 set lower_master   sky130_fd_sc_hd__clkinv_16
 
@@ -463,7 +465,7 @@ proc leaf_buffers {name sinks} {
 # since one gate driving registers 1 mm apart gave a 1.8 ns edge. The gates
 # take the strongest size, near the leaf buffers' delay. Returns the items of
 # the gate and its copies.
-set gate_span   150.0
+set gate_span   100.0
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 
 proc split_gate {x y clock_pin} {
