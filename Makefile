@@ -53,7 +53,7 @@ coverage:
 # The continuous-integration run judges coverage beside the mutants, on the
 # same bench runs.
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ------------------------------------------------------------------------------
 # Constraints and taps on the placed design
@@ -66,10 +66,11 @@ early: $(FLOW_DIR)/placed.def
 # Routed design
 # ------------------------------------------------------------------------------
 
-# Slack, limits and antennas on the routed design, as in
-# continuous integration; a miss fails unless signoff/pending lists it.
+# Slack, limits, antennas and the goals on the routed design, as in
+# continuous integration; a miss fails unless signoff/pending lists it. The
+# goals need the bench's figures and the outline's, so those run here too.
 signoff_routed: $(FINAL_DIR)/xpic.def $(MEMORY_LEF_ANTENNA)
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,antenna --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,placement,goals,slack,electrical,antenna --out build/signoff/routed
 
 # The whole sign-off from a clean checkout, then the project's own checks.
 signoff: $(GDS_OUT) $(SYNTH_NETLIST) $(MEMORY_LEF_ANTENNA)
