@@ -60,3 +60,4 @@ r41_tree_slew,644e691+,final (signoff),-0.104,not measured,0.054,15232,0,not mea
 r42_signoff,8b084b4,final (whole signoff),0.032,0.00,-0.307,2457,0,1417556,54.0
 r43_finish_changes,8b084b4+,final (signoff),-0.489,not measured,met,2457,0,not measured,54.0
 r45_shift_hold_antenna,0998982,final (signoff),0.026,not measured,0.031,2457,0,not measured,54.0
+r47_make_signoff,db051a2,final (whole signoff),met,0.00,0.0996,not recorded,0,1450000,54.0
