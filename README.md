@@ -12,8 +12,8 @@ N = 6 filter lanes.
 
 ![Routed design](doc/xpic_routed.png)
 
-The picture shows the routed design of run 42 (commit 8b084b4), the layout
-of the whole sign-off run: the sample banks of each polarization in the two
+The picture shows the routed design of run 42 (commit 8b084b4); the layout
+of run 47 (commit db051a2) has the same floorplan with a planned clock tree: the sample banks of each polarization in the two
 western columns of the south (H) and north (V) bands, the correction and
 Cholesky tables in the eastern column, and the datapath in the middle band,
 with the signal routes on met1 to met4. `make picture_routed` draws it from
@@ -35,17 +35,17 @@ sign-off run's open items in [signoff/pending](signoff/pending).
 | Sustained rate | pair cycles x N at most 25,600 | 4,236.5 x 6 = 25,419 | bench, 020ecd9 |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
-| Utilization at start of placement | 55% | 54.0% (acceptance report, within its 2-point band) | r42, 8b084b4 |
-| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.887 to 4.941 ns, mean 4.280 ns; not met (ff 1.431 to 1.771 ns) | r42, 8b084b4 |
-| clk_core skew | at most 0.6 ns at ss and ff | 1.054 ns at ss, not met; 0.340 ns at ff | r42, 8b084b4 |
-| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.567 ns, hold 0.527 ns at worst | r42, 8b084b4 |
+| Utilization at start of placement | 55% | 54.0%, not met (signoff/pending) | r47, db051a2 |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.693 to 4.291 ns, mean 3.935 ns; not met, 4,721 of 17,594 sinks over 4.0 ns | r47, db051a2 |
+| clk_core skew | at most 0.6 ns at ss and ff | 0.598 ns at ss, 0.199 ns at ff | r47, db051a2 |
+| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.960 ns, hold 1.216 ns at worst | r47, db051a2 |
 | clk_core flops behind a clock gate | at least 85% | 99.0% | r42, 8b084b4 |
 | Scan chains | eight, lengths within one | 2,331 cells each, 2 lockup latches; shift simulation passes in four and two states | r42, 8b084b4 |
 | Equivalence of the routed netlist | proved | equal to the RTL (40 s) | r42, 8b084b4 |
 | Router violations | none | 0 after detailed routing and in the final route check | r42, 8b084b4 |
 | Static IR drop | 3% per rail | 0.459% on VDD, 0.469% on VSS at ss, at 188.5 mW with 5 mW added for each SRAM | r42, 8b084b4 |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | r42 whole run, 8b084b4 |
-| Sign-off | SIGNOFF PASS | not signed off: the whole run ended SIGNOFF FAIL with 25 checks passed (DRC, LVS, IR drop, routing, equivalence, crossings and timing in the functional mode among them); the misses are in signoff/pending | r42, 8b084b4 |
+| Sign-off | SIGNOFF PASS | not signed off: `make signoff` from a clean clone (run 47) ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, slack in both modes at ss, tt and ff, antenna, IR drop, routing, equivalence); failed rebuilt (fixed after) and record, open electrical and clocks ([runs/r47_make_signoff.rst](runs/r47_make_signoff.rst)) | r47, db051a2 |
 
 ## Status
 
