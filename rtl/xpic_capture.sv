@@ -245,11 +245,11 @@ module xpic_capture (
   // because every later index of its stream would be short by the loss.
   assign h_gap   = a_h_entry_q[28:25] != '0;
   assign h_mark  = a_h_entry_q[24];
-  assign h_first = a_h_valid_q & ~h_gap & ~armed_h_q & h_mark;
+  assign h_first = a_h_valid_q & ~h_gap & ~(armed_h_q & armed_v_q) & h_mark & ~h_bad;
   assign h_bad   = a_h_valid_q & ~h_gap & armed_h_q & h_mark & frame_check & (since_h_q != cfg_frame_len);
   assign h_loss  = a_h_valid_q & (h_gap | h_bad);
   assign h_write = a_h_valid_q & ~h_gap & ((armed_h_q & ~h_bad) | h_first);
-  assign h_step  = h_write & armed_h_q & h_mark;
+  assign h_step  = h_write & armed_h_q & armed_v_q & h_mark;
 
   // distance counters saturate at 2^24 - 1
   always_comb begin
@@ -269,7 +269,7 @@ module xpic_capture (
 
   assign v_gap   = a_v_entry_q[28:25] != '0;
   assign v_mark  = a_v_entry_q[24];
-  assign v_first = a_v_valid_q & ~v_gap & ~armed_v_1 & v_mark;
+  assign v_first = a_v_valid_q & ~v_gap & ~(armed_v_1 & armed_h_1) & v_mark & ~v_bad;
   assign v_bad   = a_v_valid_q & ~v_gap & armed_v_1 & v_mark & frame_check & (since_v_q != cfg_frame_len);
   assign v_loss  = a_v_valid_q & (v_gap | v_bad);
   assign v_write = a_v_valid_q & ~v_gap & ((armed_v_1 & ~v_bad) | v_first);
