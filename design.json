@@ -87,6 +87,8 @@
       "+case=review_tables",
       "+case=wake",
       "+case=time_base",
+      "+case=missed_v_mark",
+      "+case=missed_h_mark",
       "+case=reset_min +seed=2"
     ]
   },
