@@ -325,14 +325,15 @@ the commit named, and the specification states the behaviour as built.
        mark leaves V leading H, and the pair is lost to overrun. The model
        did the same, so the bench passed.
      - serious
-     - open. The specification (section 8) states the rule that the time
-       base starts at the first frame whose marks are taken on both streams,
-       each counting from its own mark, and the model follows it. The RTL of
-       commit 020ecd9 does not, and it is frozen.
+     - fixed. A stream that shows another mark while it waits for the other
+       stream's first mark counts from that mark, also when the other
+       stream's mark comes a cycle later or, for a waiting H stream, in the
+       same cycle, as the specification (section 8) states (commit 077cd3c).
      - case time_base (missed V mark, next V mark a cycle ahead; missed H
-       mark, next marks together), which passes. Cases missed_v_mark and
-       missed_h_mark fail on the RTL (CNT_LATE 2 and CNT_OVERRUN 2, and the
-       pair never comes out); they are not among the sign-off bench runs
+       mark, next marks together), and cases missed_v_mark and missed_h_mark,
+       which failed on the RTL of commit 020ecd9 (CNT_LATE 2 and CNT_OVERRUN
+       2, and the pair never came out) and pass at commit 4ea91d2, among the
+       sign-off bench runs
    * - IM-11
      - With a balanced clock tree the filter's bank address path missed by
        2.97 ns (run 34): about 5.5 ns of logic from a window counter through

@@ -560,13 +560,6 @@ mark while it waits counts from that mark. A mark that is missed on one stream
 alone therefore delays the time base by one frame. This happens when the
 capture opens between the two marks of a frame presented in two cycles.
 
-The RTL of commit 020ecd9 does not meet this rule when the waiting stream
-shows its next mark in a clk_core cycle before the other stream's first mark,
-or, for a waiting H stream, in the same cycle. The waiting stream then goes on
-counting from the frame whose mark the other stream missed, and its index
-leads the other stream's by FRAME_LEN while STATUS.time_valid is 1 (design
-review, IM-10).
-
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and
 converted as below. FRAME_LEN is the register of that name.
