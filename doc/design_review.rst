@@ -328,11 +328,11 @@ the commit named, and the specification states the behaviour as built.
      - fixed. A stream that shows another mark while it waits for the other
        stream's first mark counts from that mark, also when the other
        stream's mark comes a cycle later or, for a waiting H stream, in the
-       same cycle, as the specification (section 8) states (commit 077cd3c).
+       same cycle, as the specification (section 8) states (commit 791ffb6).
      - case time_base (missed V mark, next V mark a cycle ahead; missed H
        mark, next marks together), and cases missed_v_mark and missed_h_mark,
        which failed on the RTL of commit 020ecd9 (CNT_LATE 2 and CNT_OVERRUN
-       2, and the pair never came out) and pass at commit 4ea91d2, among the
+       2, and the pair never came out) and pass at commit 02d3a84, among the
        sign-off bench runs
    * - IM-11
      - With a balanced clock tree the filter's bank address path missed by
