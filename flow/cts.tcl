@@ -75,6 +75,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+
 # Clock buffer or inverter of the trunk at a place, driven by a given net;
 # returns its output net.
 proc trunk_buffer {name master x y input} {
@@ -460,12 +461,16 @@ proc leaf_buffers {name sinks} {
   return $items
 }
 
-# A local gate whose registers lie far apart gets a copy for each group of
-# them, each copy beside its group with the same enable and test enable,
-# since one gate driving registers 1 mm apart gave a 1.8 ns edge. The gates
-# take the strongest size, near the leaf buffers' delay. Returns the items of
-# the gate and its copies.
+# A local gate whose registers lie far apart, or that clocks more than
+# gate_size of them, gets a copy for each group of them, each copy beside its
+# group with the same enable and test enable, since one gate driving
+# registers 1 mm apart gave a 1.8 ns edge. The gates take the strongest size,
+# near the leaf buffers' delay; at that size 12 to 15 registers within 70 um
+# read 158 to 178 ps at their clock pins at tt against sign-off's 150 ps
+# (run 47), so a gate clocks 8 at most. Returns the items of the gate and its
+# copies.
 set gate_span   100.0
+set gate_size   8
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 
 proc split_gate {x y clock_pin} {
@@ -479,7 +484,7 @@ proc split_gate {x y clock_pin} {
   set done {}
   while {[llength $groups]} {
     set groups [lassign $groups group]
-    if {[span $group] <= $::gate_span || [llength $group] < 2} {
+    if {([span $group] <= $::gate_span && [llength $group] <= $::gate_size) || [llength $group] < 2} {
       lappend done $group
     } else {
       lappend groups {*}[halves $group]
@@ -502,8 +507,8 @@ proc split_gate {x y clock_pin} {
       move_loads [lmap item $group { lindex $item 2 }] $net
       lappend ::planned_nets $net
     }
-    place_at $copy $gx $gy
     $copy swapMaster [$::db findMaster $::gate_master]
+    place_at $copy $gx $gy
     lappend ::planned_cells $copy
     lappend items [list $gx $gy [$copy findITerm CLK]]
     lappend ::leaf_drivers [$copy findITerm CLK]
@@ -560,35 +565,64 @@ dict for {region entry} $roots {
     [llength $gate_items] [llength $items]]
 }
 
-set aimed {}
-foreach inst $planned_cells {
-  dict set aimed [$inst getName] [center_of $inst]
-}
 # Registers stay where their leaf clusters were drawn while the new cells are
-# made legal; other logic may give way.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [regexp {__s?e?df|__dl} [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# made legal; other logic may give way. The new cells are then held (FIRM)
+# and kept from repair by dont_touch.
+proc legalize_tree_cells {cells} {
+  set aimed {}
+  foreach inst $cells {
+    dict set aimed [$inst getName] [center_of $inst]
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [regexp {__s?e?df|__dl} [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The rows beside the memories are full of registers, and there a tree
+  # cell went up to 481 um from its place (run 48's first trial), which gave
+  # its loads edges over 1 ns. Such cells go back to their places and are
+  # made legal again with the registers free to give way.
+  set far 0
+  foreach inst $cells {
+    lassign [dict get $aimed [$inst getName]] x y
+    lassign [center_of $inst] px py
+    if {abs($px - $x) + abs($py - $y) > 40} {
+      place_at $inst $x $y
+      incr far
+    }
+  }
+  if {$far} {
+    detailed_placement
+    puts "tree cells placed again with the registers free: $far"
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+    lassign [dict get $aimed [$inst getName]] x y
+    lassign [center_of $inst] px py
+    if {abs($px - $x) + abs($py - $y) > 40} {
+      puts [format "tree cell %-36s moved %.0f um by legalization, from (%.0f, %.0f)" [$inst getName] [expr {abs($px - $x) + abs($py - $y)}] $x $y]
+    }
   }
 }
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $planned_cells {
-  $inst setPlacementStatus FIRM
-  lassign [dict get $aimed [$inst getName]] x y
-  lassign [center_of $inst] px py
-  if {abs($px - $x) + abs($py - $y) > 40} {
-    puts [format "tree cell %-36s moved %.0f um by legalization, from (%.0f, %.0f)" [$inst getName] [expr {abs($px - $x) + abs($py - $y)}] $x $y]
-  }
-}
+legalize_tree_cells $planned_cells
 set_dont_touch [lmap inst $planned_cells { $inst getName }]
 set_dont_touch [lmap net $planned_nets { $net getName }]
 puts "planned tree: [llength $planned_cells] cells"
+
+# The copies of the local gates take their test enable from the original's
+# leaf of the scan_en tree, which then spanned up to 1.0 mm and read 0.70 ns
+# at ss in sign-off (run 47); each copy's test enable moves to the nearest
+# leaf of that tree.
+source flow/scan_tree.tcl
+scan_tree::mend
 
 # ------------------------------------------------------------------------------
 # Trees of clk_smp and pclk
@@ -648,13 +682,96 @@ proc without_derates {} {
 }
 without_derates
 
+# Worst slew at the loads of a net, at ss on the calibrated wires. Feeding a
+# late branch or driver from a nearer net adds its wire to that net: in run
+# 47 such nets reached 2.1 to 2.8 mm of wire on one clkinv_16, and sign-off
+# read up to 0.73 ns at their loads against its 0.5 ns limit (these
+# estimates read 1.09 ns there). A move stays only if the net it joins keeps
+# its loads within slew_cap.
+set slew_cap 0.40
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# A net of the planned tree whose loads lie far apart can read well over the
+# cap (run 47: a last-level net of 14 loads over 555 by 1,036 um gave
+# 0.79 ns here). Its driver gets a twin, fed from the same net and standing
+# among the half of the loads further from it, which takes those loads, so
+# the stage count and polarity stay. Each twin adds a load and a wire to the
+# net above, so only nets over twin_slew are split.
+set twin_slew 0.55
+estimate_parasitics -placement
+set twins {}
+for {set round 0} {$round < 3} {incr round} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clk_(capture|solve|filter|output|always_on)_} [$net getName]]} continue
+    if {[net_slew $net] <= $twin_slew} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match *clkinv* [[$inst getMaster] getName]]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend items [list {*}[iterm_xy $iterm] $iterm] }
+    }
+    if {[llength $items] < 2} continue
+    lassign [halves $items] near far
+    lassign [center_of $inst] dx dy
+    lassign [item_centroid $near] nx ny
+    lassign [item_centroid $far] fx fy
+    if {abs($nx - $dx) + abs($ny - $dy) > abs($fx - $dx) + abs($fy - $dy)} {
+      lassign [list $near $far] far near
+      lassign [list $nx $ny $fx $fy] fx fy nx ny
+    }
+    set name "[$inst getName]_twin[llength $twins]"
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set feed [$input getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    [$twin findITerm A] connect $feed
+    $feed setDoNotTouch $held
+    [output_of $twin] connect $output
+    place_at $twin {*}[clear_point $fx $fy]
+    move_loads [lmap item $far { lindex $item 2 }] $output
+    lappend twins $twin
+    lappend planned_nets $output
+    foreach level [array names level_nets] {
+      if {$net in $level_nets($level)} { lappend level_nets($level) $output }
+    }
+    incr split
+  }
+  if {!$split} break
+  estimate_parasitics -placement
+  puts "twin round $round: $split drivers split"
+}
+if {[llength $twins]} {
+  legalize_tree_cells $twins
+  set_dont_touch [lmap inst $twins { $inst getName }]
+  set_dont_touch [lmap net $planned_nets { $net getName }]
+  estimate_parasitics -placement
+}
+puts "twin drivers: [llength $twins]"
+
 # Every net of the last level gets delay cells ahead of its cell until its
-# sinks' mean arrival at ss reaches the aim. The aim lies 0.15 ns below the
-# middle of the specification's 3.5 to 4.0 ns window, since the nets that
-# stay later than it lift the sinks' mean by about that much (run 44's
-# placement). clk_smp and pclk are brought to the same aim, since the shift
-# mode's one test clock holds all port registers together.
-set insertion_aim 3.72
+# sinks' mean arrival at ss reaches the aim. Sign-off's extraction read the
+# sinks of run 47 0.05 to 0.2 ns later than these estimates (0.115 ns at the
+# median), and the nets that stay later than the aim lift the median by
+# 0.1 ns more, so the aim lies 0.2 ns below the middle of the
+# specification's 3.5 to 4.0 ns window. clk_smp and pclk are brought to the
+# same aim, since the shift mode's one test clock holds all port registers
+# together.
+set insertion_aim 3.55
 set pad_master    sky130_fd_sc_hd__clkbuf_2
 
 set balanced {}
@@ -703,6 +820,7 @@ foreach entry $balanced mean $means {
     move_loads [list $load] [lindex $candidate 1]
     estimate_parasitics -placement
     set trial [mean_arrival $sinks]
+    if {[net_slew [lindex $candidate 1]] > $slew_cap} continue
     if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim)} {
       set best_mean $trial
       set best_net  [lindex $candidate 1]
@@ -738,7 +856,7 @@ for {set round 0} {$round < 12} {incr round} {
     unset_dont_touch [[$load getNet] getName]
     unset_dont_touch [$inst getName]
     insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
-      -location [list $x $y] -buffer_name clk_pad -net_name clk_pad
+      -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
     set_dont_touch [$inst getName]
     incr added
   }
@@ -803,6 +921,7 @@ foreach input $leaf_drivers {
     move_loads [list $input] [lindex $candidate 1]
     estimate_parasitics -placement
     set trial [leaf_mean $input]
+    if {[net_slew [lindex $candidate 1]] > $slew_cap} continue
     if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim) - 0.02} {
       set best_mean $trial
       set best_net  [lindex $candidate 1]
@@ -825,7 +944,7 @@ for {set round 0} {$round < 3} {incr round} {
     unset_dont_touch [$inst getName]
     unset_dont_touch [[$input getNet] getName]
     insert_buffer -buffer_cell $leaf_pad_master -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
-      -location [list $x $y] -buffer_name clk_pad -net_name clk_pad
+      -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
     if {$held} { set_dont_touch [$inst getName] }
     incr added
   }
@@ -866,8 +985,17 @@ while {$found} {
     set found 1
   }
 }
-estimate_parasitics -placement
 puts "tree cells without loads, removed: $removed"
+
+# The delay cells are made legal like the tree, before the repair moves
+# other logic: in the full rows by the memories one was put 774 um from its
+# load and drove it with a 1.6 ns edge.
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match clk_pad* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend pads $inst }
+}
+legalize_tree_cells $pads
+estimate_parasitics -placement
 
 # Sinks at ss, by region, on the calibrated wires
 proc report_insertion {title} {
@@ -879,6 +1007,18 @@ proc report_insertion {title} {
   }
 }
 report_insertion "insertion, built:"
+
+# Clock nets of the planned tree whose loads see more than the cap
+set over {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clk_* [$net getName]]} continue
+  set slew [net_slew $net]
+  if {$slew > $slew_cap} { lappend over [list $slew [$net getName]] }
+}
+puts [format "clock nets over %.2f ns at ss: %d" $slew_cap [llength $over]]
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  puts [format "  %.3f ns %s" {*}$entry]
+}
 
 # ------------------------------------------------------------------------------
 # Timing with the built tree

@@ -51,7 +51,25 @@ report_clock_skew -digits 3
 # timer finds no slew on them, while sign-off judges their slew all the same
 # (run 37: 533 pins over 0.5 ns at ss, up to 2.4 ns). A first pass repairs
 # limits alone with them free; its setup aim lies far below any slack.
+# The planned trees of the placement stage (flow/scan_tree.tcl) are held
+# by dont_touch until here, so that the earlier repairs, which see the
+# controls as constants, leave them alone; this pass frees them, since
+# routes round the memories and loads moved by the clock stage left nets of
+# up to 1.4 mm on their repeaters and leaves (run 47: 0.72 ns at ss in
+# sign-off).
 set scan_controls [get_ports {scan_en scan_mode}]
+source flow/scan_tree.tcl
+set freed 0
+foreach inst [$block getInsts] {
+  if {![scan_tree::is_tree_cell $inst]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 0 }
+  }
+  incr freed
+}
+puts "scan control tree cells freed for the limits pass: $freed"
 unset_case_analysis $scan_controls
 repair_routed_timing -rounds 2 -skip_hold -setup_margin -20 -extract_args $extract \
   -design_args {-case_ports} -route_args {-bottom_routing_layer met1 -top_routing_layer met4}

@@ -102,10 +102,11 @@ source flow/eco_branches.tcl
 # functional mode alone (run 38: 49 ends short at ff in the shift mode). These
 # rounds see the shift mode alone, so the named branches go first and leave
 # them small misses. The setup aim lies far below any slack, so only hold is
-# repaired. The routes mend antennas with metal bridges alone, since the
-# repair's own antenna step also adds gates with an open output; the rounds
-# below add the diodes.
-repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
+# repaired. Limits are repaired as well: a delay cell of this repair drove
+# apb_rdata[14] with a 0.84 ns edge at ss in run 47. The routes mend
+# antennas with metal bridges alone, since the repair's own antenna step
+# also adds gates with an open output; the rounds below add the diodes.
+repair_routed_timing -rounds 3 -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
   -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
 
 # ------------------------------------------------------------------------------
