@@ -31,7 +31,11 @@ RUNS = [
     ("smp_reset",  4706, 6511),
     ("core_reset", 4706, 6510),
     ("enable",     4706, 6510),
-] + [("reset_phase%d" % p, 4706 + 37 * p, 6510) for p in range(8)]
+] + [("reset_phase%d" % p, 4706 + 37 * p, 6510) for p in range(8)] + [
+    (name, core_half, 6510)
+    for name in ("missed_v_h_ahead", "missed_v_together", "missed_h_v_ahead", "missed_h_together")
+    for core_half in (2500, 4706, 6400)
+]
 
 # samples are taken again at most this many clk_smp cycles after a reset
 # release or an enable (synchronizers, the core's settle and the return trip)
@@ -44,7 +48,8 @@ RESUME_CORE_PS = 10000
 RANDOM_START = ["+verilator+rand+reset+2"]
 
 
-# --self-test gives the model a wrong frame length, so that every run must fail
+# --self-test gives the model a wrong frame length and the mark check a wrong
+# start index, so that every run must fail
 FRAME_LEN_ERROR = 1 if "--self-test" in sys.argv else 0
 
 
@@ -177,6 +182,59 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
     return problems, dict(writes=len(writes[0]) + len(writes[1]), lost=lost, overflow=overflow)
 
 
+def check_marks(name, lines, flags):
+    """Indices and frame state from the marks that the case names, apart from the model."""
+    path = HERE / "cases" / (name + ".mark")
+    if not path.exists():
+        return []
+    problems = []
+    pushed = ([], [])
+    writes = ([], [])
+    final  = None
+    for line in lines:
+        field = line.split()
+        if field and field[0] == "P":
+            pushed[int(field[1])].append(push_cycle(int(field[2], 16), int(field[1])))
+        elif field and field[0] == "W":
+            pol = int(field[1])
+            writes[pol].append((int(field[2]), int(field[3]), push_cycle(int(field[4], 16), pol)))
+        elif field and field[0] == "E":
+            final = [int(x) for x in field[1:]]
+    if final is None:
+        return ["no final state line"]
+
+    wanted = [None, None, None, None]
+    for line in path.read_text().splitlines()[1:]:
+        role, pol, cycle = line.split()
+        pol, cycle = int(pol), int(cycle, 16)
+        written = [w[2] for w in writes[pol]]
+        if role == "missed" and cycle in pushed[pol]:
+            problems.append("pol %d: mark of cycle %d was meant to be missed but was taken" % (pol, cycle))
+        elif role == "taken" and cycle not in written:
+            problems.append("pol %d: mark of cycle %d was meant to be taken but was not written" % (pol, cycle))
+        elif role == "start":
+            if cycle not in written:
+                problems.append("pol %d: start mark of cycle %d not written" % (pol, cycle))
+                continue
+            first = written.index(cycle)
+            later = writes[pol][first:]
+            wrong = [k for k, w in enumerate(later) if w[:2] != ring_address(k + FRAME_LEN_ERROR)]
+            if wrong:
+                bank, word = later[wrong[0]][:2]
+                problems.append("pol %d: write %d after the start mark at bank %d word %d, index %d expected"
+                                % (pol, wrong[0], bank, word, wrong[0] + FRAME_LEN_ERROR))
+            wanted[pol] = len(later)
+            if pol == 0:
+                marks = [k for k, w in enumerate(later) if flags[w[2]] & 0x04]
+                wanted[2] = (len(marks) - 1) % 4
+                wanted[3] = marks[-1]
+        elif role not in ("missed", "taken"):
+            problems.append("unparsed mark line: " + line)
+    if final[2:6] != wanted:
+        problems.append("indices and frame state %s, from the case's marks %s" % (final[2:6], wanted))
+    return problems
+
+
 def main():
     binary = build()
     failed = 0
@@ -194,6 +252,7 @@ def main():
         outcome = check(name, lines, frame_len + FRAME_LEN_ERROR, has_loss, enabled_at_end)
         problems, figures = outcome
         flag_values = [int(f, 16) for f in flags if f.strip()]
+        problems += check_marks(name, lines, flag_values)
         delays = resume_delays(lines, flag_values)
         if delays:
             figures["resume"] = max(delays)
