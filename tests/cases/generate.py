@@ -676,11 +676,12 @@ def missed_mark(case, table, first, next_v_first):
 
 
 def case_missed_mark(first):
-    """A missed first mark that the RTL of commit 020ecd9 does not recover
-    from: after V first, the next frame's marks come together, and after H
-    first, the next frame's V mark comes a cycle ahead of its H mark. The
-    stream that armed first keeps counting from the missed frame, so its
-    index leads the other stream's by FRAME_LEN (design review, IM-10)."""
+    """A missed first mark: after V first, the next frame's marks come
+    together, and after H first, the next frame's V mark comes a cycle ahead
+    of its H mark. On the RTL of commit 020ecd9 the stream that armed first
+    kept counting from the missed frame, so its index led the other stream's
+    by FRAME_LEN, and both cases failed. They pass from commit 791ffb6 on
+    (design review, IM-10)."""
     name = "missed_v_mark" if first == 1 else "missed_h_mark"
     case = Case(name, 808 + first, frame_len=4096)
     table = Table(1)
