@@ -582,26 +582,51 @@ proc legalize_tree_cells {cells} {
   }
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 
   # The rows beside the memories are full of registers, and there a tree
   # cell went up to 481 um from its place (run 48's first trial), which gave
-  # its loads edges over 1 ns. Such cells go back to their places and are
-  # made legal again with the registers free to give way.
-  set far 0
+  # its loads edges over 1 ns. Freeing the registers for such cells moved
+  # registers up to 550 um from their leaves (run 48). Such cells are tried
+  # again at points round their places, the registers still held, and each
+  # keeps the nearest result.
+  set offsets {{0 25} {0 -25} {25 0} {-25 0} {0 50} {0 -50} {50 0} {-50 0}}
+  set best {}
   foreach inst $cells {
     lassign [dict get $aimed [$inst getName]] x y
     lassign [center_of $inst] px py
-    if {abs($px - $x) + abs($py - $y) > 40} {
-      place_at $inst $x $y
-      incr far
+    dict set best [$inst getName] [list [expr {abs($px - $x) + abs($py - $y)}] $px $py]
+  }
+  foreach offset $offsets {
+    set far {}
+    foreach inst $cells {
+      if {[lindex [dict get $best [$inst getName]] 0] > 40} { lappend far $inst }
+    }
+    if {![llength $far]} break
+    foreach inst $far {
+      lassign [dict get $aimed [$inst getName]] x y
+      place_at $inst {*}[clear_point [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}]]
+    }
+    detailed_placement
+    foreach inst $far {
+      lassign [dict get $aimed [$inst getName]] x y
+      lassign [center_of $inst] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < [lindex [dict get $best [$inst getName]] 0]} {
+        dict set best [$inst getName] [list $distance $px $py]
+      }
+    }
+    puts "tree cells tried again at offset $offset: [llength $far]"
+  }
+  foreach inst $cells {
+    lassign [dict get $best [$inst getName]] distance px py
+    lassign [center_of $inst] cx cy
+    if {$cx != $px || $cy != $py} {
+      place_at $inst $px $py
     }
   }
-  if {$far} {
-    detailed_placement
-    puts "tree cells placed again with the registers free: $far"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   foreach inst $cells {
     $inst setPlacementStatus FIRM
@@ -1034,6 +1059,8 @@ report_worst_slack -min -digits 3
 
 # Setup is repaired with buffering too, which here ends better than sizing
 # alone on the same tree, and hold at both corners with a margin for routing.
+# A margin of 0.5 ns ended at +0.096 ns here and -0.33 ns after routing,
+# against +0.164 and -0.27 ns with 0.2 ns (run 48).
 # The scan controls are held constant in this mode, so their nets show no
 # slew to the timer; they are freed while the limits are repaired, since
 # sign-off judges those nets too.
@@ -1048,6 +1075,52 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The repairs move registers, some by up to 490 um, and the legalizer moved
+# some leaf buffers of the clk_smp and pclk trees as far, which left leaf
+# nets of 300 to 900 um and clock pins over sign-off's 150 ps at tt (run 48;
+# holding the registers cost 0.66 ns of setup). A register now further than
+# 100 um from its leaf driver moves to the nearest leaf driver of its own
+# kind: a leaf buffer of the same tree, or a copy of the same local gate.
+proc leaf_kind {inst} {
+  set name [$inst getName]
+  if {[regexp {^(clk_[a-z_]+?)_leaf_[0-9]+$} $name -> tree]} { return $tree }
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> clock]} { return $clock }
+  if {[regexp {^(.*clockgate\$_[0-9]+)(_copy[0-9]+)?$} $name -> gate]} { return $gate }
+  return ""
+}
+set leaf_drivers_of {}
+foreach inst [$block getInsts] {
+  set kind [leaf_kind $inst]
+  if {$kind ne ""} { dict lappend leaf_drivers_of $kind $inst }
+}
+set remapped 0
+dict for {kind drivers} $leaf_drivers_of {
+  foreach driver $drivers {
+    set output [output_of $driver]
+    if {[$output getNet] eq "NULL"} continue
+    lassign [center_of $driver] dx dy
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {__s?e?df|__dl} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [iterm_xy $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) <= 100} continue
+      set best $driver
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      foreach other $drivers {
+        lassign [center_of $other] ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $distance} {
+          set distance $d
+          set best $other
+        }
+      }
+      if {$best eq $driver} continue
+      move_loads [list $iterm] [[output_of $best] getNet]
+      incr remapped
+    }
+  }
+}
+puts "registers moved to a nearer leaf driver: $remapped"
 
 without_derates
 estimate_parasitics -placement

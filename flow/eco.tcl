@@ -52,25 +52,23 @@ report_clock_skew -digits 3
 # (run 37: 533 pins over 0.5 ns at ss, up to 2.4 ns). A first pass repairs
 # limits alone with them free; its setup aim lies far below any slack.
 # The planned trees of the placement stage (flow/scan_tree.tcl) are held
-# by dont_touch until here, so that the earlier repairs, which see the
-# controls as constants, leave them alone; this pass frees them, since
-# routes round the memories and loads moved by the clock stage left nets of
-# up to 1.4 mm on their repeaters and leaves (run 47: 0.72 ns at ss in
-# sign-off).
+# by dont_touch so that the earlier repairs, which see the controls as
+# constants, leave them alone. Routes round the memories left nets of up to
+# 1.4 mm on some repeaters (run 47: 0.72 ns at ss in sign-off), so the
+# buffers whose loads see more than 0.4 ns on the routed wires are freed for
+# this pass, with their nets. Freeing every tree cell (run 48) rerouted
+# 2,251 nets in the pass and cost the later rounds 0.35 ns of setup.
 set scan_controls [get_ports {scan_en scan_mode}]
 source flow/scan_tree.tcl
+unset_case_analysis $scan_controls
 set freed 0
 foreach inst [$block getInsts] {
-  if {![scan_tree::is_tree_cell $inst]} continue
+  if {![scan_tree::is_tree_cell $inst] || [scan_tree::load_slew $inst] <= 0.4} continue
   $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 0 }
-  }
+  [[$inst findITerm X] getNet] setDoNotTouch 0
   incr freed
 }
-puts "scan control tree cells freed for the limits pass: $freed"
-unset_case_analysis $scan_controls
+puts "scan control tree buffers freed for the limits pass: $freed"
 repair_routed_timing -rounds 2 -skip_hold -setup_margin -20 -extract_args $extract \
   -design_args {-case_ports} -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 set_case_analysis 0 $scan_controls

@@ -102,12 +102,107 @@ source flow/eco_branches.tcl
 # functional mode alone (run 38: 49 ends short at ff in the shift mode). These
 # rounds see the shift mode alone, so the named branches go first and leave
 # them small misses. The setup aim lies far below any slack, so only hold is
-# repaired. Limits are repaired as well: a delay cell of this repair drove
-# apb_rdata[14] with a 0.84 ns edge at ss in run 47. The routes mend
-# antennas with metal bridges alone, since the repair's own antenna step
-# also adds gates with an open output; the rounds below add the diodes.
-repair_routed_timing -rounds 3 -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
+# repaired. The routes mend antennas with metal bridges alone, since the
+# repair's own antenna step also adds gates with an open output; the rounds
+# below add the diodes.
+repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
   -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
+
+# ------------------------------------------------------------------------------
+# Output ports behind delay cells
+# ------------------------------------------------------------------------------
+
+# A delay cell of the hold repair drove apb_rdata[14] with a 0.84 ns edge at
+# ss (run 47). An output whose edge is over 0.4 ns gets a buffer ahead of its
+# port, which adds delay and so keeps its hold.
+extract_parasitics -for_timing {*}$extract
+set weak {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  if {[get_property [get_ports [$bterm getName]] slew_max] > 0.4} { lappend weak [$bterm getName] }
+}
+foreach port $weak {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $port] -buffer_name port_buffer -net_name port_net
+}
+puts "output ports given a buffer: [llength $weak] $weak"
+if {[llength $weak]} {
+  set added [lmap inst [$block getInsts] { expr {[string match port_buffer* [$inst getName]] ? $inst : [continue]} }]
+  foreach net [legalize_new $added] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_port_drc.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Weak drivers of long nets
+# ------------------------------------------------------------------------------
+
+# Delay cells of the hold repairs, small drivers and some repeaters drive
+# long nets, and sign-off read their loads over the 0.5 ns slew limit at ss
+# (run 48: up to 1.37 ns on the routed wires). The routed repair rounds undo
+# a change that costs slack anywhere, and repair_design on the routed wires
+# added 40 more pins over the limit (run 48). Such a net therefore gets one
+# buffer: beside a small driver (sizes 1 and 2), which then drives the long
+# wire, or halfway to its loads after a larger one. This adds delay, so hold
+# is kept. Both modes' nets are seen with the scan controls free, and the
+# scan control trees' nets are included.
+source flow/scan_tree.tcl
+unset_case_analysis [get_ports {scan_en scan_mode}]
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -for_timing {*}$extract
+  set weak {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "NULL" || ![llength $loads]} continue
+    set inst [$driver getInst]
+    if {[$net isDoNotTouch] && ![scan_tree::is_tree_cell $inst]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.45} { lappend weak [list $net $inst $loads] }
+  }
+  foreach entry $weak {
+    lassign $entry net inst loads
+    lassign [scan_tree::cell_center $inst] dx dy
+    if {[regexp {_(1|2)$} [[$inst getMaster] getName]]} {
+      set master sky130_fd_sc_hd__buf_4
+      set place [list [expr {$dx + 3}] $dy]
+    } else {
+      set master sky130_fd_sc_hd__buf_8
+      set lx 0.0
+      set ly 0.0
+      foreach iterm $loads {
+        lassign [scan_tree::cell_center [$iterm getInst]] x y
+        set lx [expr {$lx + $x / [llength $loads]}]
+        set ly [expr {$ly + $y / [llength $loads]}]
+      }
+      set place [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
+    }
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $master \
+      -load_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+      -location $place -buffer_name wire_driver_$round -net_name wire_driver_net
+  }
+  puts "round $round: long nets given a buffer: [llength $weak]"
+  if {[llength $weak]} {
+    set added [lmap inst [$block getInsts] { expr {[string match wire_driver_$round* [$inst getName]] ? $inst : [continue]} }]
+    foreach net [legalize_new $added] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+      -output_drc $reports/final_driver_drc.rpt
+  }
+}
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 # ------------------------------------------------------------------------------
 # Antennas on the final routes
