@@ -659,6 +659,15 @@ clock_tree_synthesis -clk_nets $other_roots \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.1 -max_slew 0.45 -max_sink_slew 0.25 \
   -sink_clustering_size 32 -sink_clustering_max_diameter 150 -no_timing
+
+# Their buffers are made legal and held like the planned tree's: the repairs'
+# legalization moved leaf buffers of pclk up to 940 um from their registers
+# in the full rows by the APB bus (run 48).
+set other_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_.*_(clk_smp|pclk)$} [$inst getName]]} { lappend other_cells $inst }
+}
+legalize_tree_cells $other_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
