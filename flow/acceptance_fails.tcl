@@ -68,6 +68,9 @@ remove_fillers
 # sinks past the skew limit at ff as well, where the routed tree meets it.
 lassign [$leaf getLocation] x y
 set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+# The clock stage holds its leaf drivers and their nets with dont_touch.
+unset_dont_touch [$leaf getName]
+unset_dont_touch [[[$leaf findITerm A] getNet] getName]
 set load [get_pins [$leaf getName]/A]
 foreach stage {1 2 3} {
   set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $load -location $location \

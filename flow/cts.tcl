@@ -800,12 +800,13 @@ puts "twin drivers: [llength $twins]"
 # Every net of the last level gets delay cells ahead of its cell until its
 # sinks' mean arrival at ss reaches the aim. Sign-off's extraction read the
 # sinks of run 47 0.05 to 0.2 ns later than these estimates (0.115 ns at the
-# median), and the nets that stay later than the aim lift the median by
-# 0.1 ns more, so the aim lies 0.2 ns below the middle of the
-# specification's 3.5 to 4.0 ns window. clk_smp and pclk are brought to the
-# same aim, since the shift mode's one test clock holds all port registers
-# together.
-set insertion_aim 3.55
+# median), and its mean came at 3.935 ns with an aim of 3.72 ns. An aim of
+# 3.55 ns (run 49) fed twice as many late nets from higher levels, whose
+# sinks then came up to 4.9 ns, with 1.44 ns of skew and setup 0.3 ns worse
+# after routing, so the aim stays at 3.72 ns. clk_smp and pclk are brought
+# to the same aim, since the shift mode's one test clock holds all port
+# registers together.
+set insertion_aim 3.72
 set pad_master    sky130_fd_sc_hd__clkbuf_2
 
 set balanced {}
