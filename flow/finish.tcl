@@ -187,10 +187,13 @@ for {set round 0} {$round < 2} {incr round} {
       }
       set place [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
     }
+    set held [lmap iterm $loads { expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]} }]
+    foreach load $held { $load setDoNotTouch 0 }
     $net setDoNotTouch 0
     insert_buffer -buffer_cell $master \
       -load_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
       -location $place -buffer_name wire_driver_$round -net_name wire_driver_net
+    foreach load $held { $load setDoNotTouch 1 }
   }
   puts "round $round: long nets given a buffer: [llength $weak]"
   if {[llength $weak]} {
