@@ -73,8 +73,10 @@ signoff_routed: $(FINAL_DIR)/xpic.def $(MEMORY_LEF_ANTENNA)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,placement,goals,slack,electrical,antenna --out build/signoff/routed
 
 # The whole sign-off from a clean checkout, then the project's own checks.
+# The run writes its figures to runs/signoff.csv, which is committed from the
+# run that backs a release.
 signoff: $(GDS_OUT) $(SYNTH_NETLIST) $(MEMORY_LEF_ANTENNA) $(FLOW_DIR)/macro_pins.toml
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/xpic; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/xpic; status=$$?; \
 	  $(MAKE) acceptance || status=1; \
 	  $(MAKE) acceptance_fails || status=1; \
 	  $(MAKE) scan_shift scan_shift_fails || status=1; \

@@ -17,9 +17,11 @@ namespace eval scan_tree {
 # ------------------------------------------------------------------------------
 
 # Most loads and largest side (um) of a cluster at each level, from the sinks
-# up; the last level repeats until one buffer drives the rest.
+# up; the last level repeats until one buffer drives the rest. Leaves of 32
+# loads over 120 um read up to 0.62 ns at the scan enable pins at ss in
+# sign-off (run 52), so leaves take 20 loads over 90 um.
 variable tree_levels {
-  {32   120}
+  {20    90}
   {8    250}
   {4    500}
   {4   1000}
