@@ -75,8 +75,11 @@ set_case_analysis 0 $scan_controls
 
 # Each round repairs on extracted wires, routes the changed nets and extracts
 # again; a round that ends worse is undone. Hold keeps a margin at both
-# corners, since ff is read here with the slow corner's wires.
-repair_routed_timing -rounds 6 -setup_margin 0.1 -hold_margin 0.08 -extract_args $extract \
+# corners, since ff is read here with the slow corner's wires. Run 54 ended
+# these rounds at -0.320 ns here and sign-off read -0.143 ns at 32 ends, a
+# narrow miss, so rounds are made for any gain, and at their end late nets
+# that go round are shortened and late registers' clocks moved.
+repair_routed_timing -rounds 6 -all_gains -setup_margin 0.1 -hold_margin 0.08 -extract_args $extract \
   -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
 # ------------------------------------------------------------------------------

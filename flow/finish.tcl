@@ -113,8 +113,10 @@ repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -ho
 # ------------------------------------------------------------------------------
 
 # A delay cell of the hold repair drove apb_rdata[14] with a 0.84 ns edge at
-# ss (run 47). An output whose edge is over 0.4 ns gets a buffer ahead of its
-# port, which adds delay and so keeps its hold.
+# ss (run 47). An output whose edge is over 0.4 ns gets a buffer beside its
+# driver, which then drives the wire to the port; it adds delay, so hold is
+# kept. Placed by the port, the buffer left the delay cell a 1.05 ns edge on
+# the long wire (run 54).
 extract_parasitics -for_timing {*}$extract
 set weak {}
 foreach bterm [$block getBTerms] {
@@ -122,7 +124,11 @@ foreach bterm [$block getBTerms] {
   if {[get_property [get_ports [$bterm getName]] slew_max] > 0.4} { lappend weak [$bterm getName] }
 }
 foreach port $weak {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $port] -buffer_name port_buffer -net_name port_net
+  set iterms [[[$block findBTerm $port] getNet] getITerms]
+  set driver [lindex [lmap iterm $iterms { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set box [[$driver getInst] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $port] -buffer_name port_buffer -net_name port_net \
+    -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 puts "output ports given a buffer: [llength $weak] $weak"
 if {[llength $weak]} {
