@@ -1132,6 +1132,38 @@ dict for {kind drivers} $leaf_drivers_of {
 }
 puts "registers moved to a nearer leaf driver: $remapped"
 
+# Leaf drivers, and the tree cells above them, that have lost every load go:
+# a driver of a net without loads has no wires to extract, and the
+# acceptance report stops on it (run 54).
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[leaf_kind $inst] eq "" && ![regexp {^clk_[a-z_]+_[0-9_]+$|^clkbuf_.*_(clk_smp|pclk)$} $name]} continue
+    set output [output_of $inst]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    $inst setDoNotTouch 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        lappend inputs [list $input [$input isDoNotTouch]]
+        $input setDoNotTouch 0
+      }
+    }
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    odb::dbInst_destroy $inst
+    foreach entry $inputs { [lindex $entry 0] setDoNotTouch [lindex $entry 1] }
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+puts "leaf drivers and tree cells without loads, removed: $removed"
+
 without_derates
 estimate_parasitics -placement
 report_insertion "insertion, repaired:"
