@@ -16,12 +16,13 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-The block is not signed off. The figures below come from the final database
-of run 42 (commit 8b084b4), on which the whole sign-off run was made, unless a
-row names another source. The hand-off views of that database were built and
-checked by ``make views views_check views_check_fails`` with the view scripts
-of commit 2801952. Later layouts change the figures, and the views are rebuilt
-from whatever database ``FINAL_DIR`` holds. Section 9 lists every known miss.
+The block is not signed off. The figures below come from run 54 (commit
+1679019), a ``make signoff`` from a clean checkout, unless a row names another
+source. That run built the final database, made the whole sign-off run on it,
+and built and checked its hand-off views by ``make views views_check
+views_check_fails`` with the view scripts of the same commit. Later layouts
+change the figures, and the views are rebuilt from whatever database
+``FINAL_DIR`` holds. Section 9 lists every known miss.
 
 2 Pins
 ===============================================================================
@@ -29,8 +30,8 @@ from whatever database ``FINAL_DIR`` holds. Section 9 lists every known miss.
 Each pin sits on the edge that faces its partner in the chip. Signal pins on
 the north and south edges are met2 rectangles of 0.14 x 0.485 um, and those on
 the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
-outline. The supply pins are met5 squares at the ends of the met5 straps
-(section 6). The following table gives the positions of run 42, in um along
+outline. The supply pins are met5 rectangles at the ends of the met5 straps
+(section 6). The following table gives the positions of run 54, in um along
 the edge from the die's south-west corner (upwards on the west and east edges,
 eastwards on the north and south edges).
 
@@ -51,27 +52,27 @@ eastwards on the north and south edges).
    * - west
      - clk_smp
      - 1
-     - 1,265.1
+     - 1,288.3
      - channelizer output clock
    * - west
      - desc_h_*, desc_v_*
-     - 134
-     - 1,338.6 to 1,590.2
+     - 132
+     - 1,021.7 to 1,591.5
      - channelizer, burst descriptors
    * - west
      - rst_smp_n
      - 1
-     - 1,432.4
+     - 1,368.5
      - reset control
    * - west
      - smp_frame, smp_v_valid, smp_v_data
      - 26
-     - 1,591.5 to 1,625.5
+     - 1,372.6 to 1,625.5
      - channelizer, V stream
    * - east
      - sym_h_*, sym_v_*, sym_ready
      - 101
-     - 974.1 to 1,231.1
+     - 986.3 to 1,152.3
      - burst tracking
    * - north
      - rst_core_n, clk_core
@@ -91,12 +92,18 @@ eastwards on the north and south edges).
    * - south
      - scan_en, scan_in[7:0]
      - 9
-     - 1,730.8 to 1,749.2
+     - 1,694.0 to 1,749.2
      - chip scan controller
 
-apb_enable sits apart at 2,559.7 um on the north edge, and pclk at
-1,860.5 um. The LEF abstract gives every pin by name, and ``make views_check``
-compares each one with the final DEF.
+On the west edge the descriptor pins lie in two spans, 1,021.7 to 1,140.0 um
+and 1,315.5 to 1,591.5 um, and clk_smp, rst_smp_n and smp_frame (1,372.6 um)
+sit between them. smp_v_valid and smp_v_data lie from 1,592.9 to 1,625.5 um.
+On the north edge most APB pins lie from 1,649.8 to 1,816.3 um. pclk sits
+apart at 1,860.5 um, five apb_rdata pins at 2,436.4 to 2,468.6 um, and
+apb_enable, apb_addr[1] and apb_addr[0] at 2,559.7 to 2,564.3 um. On the south
+edge scan_en sits at 1,694.0 um and scan_in[7:0] at 1,740.9 to 1,749.2 um. The
+LEF abstract gives every pin by name, and ``make views_check`` compares each
+one with the final DEF.
 
 3 Clocks
 ===============================================================================
@@ -141,12 +148,16 @@ and the chip's test clock in shift mode, as the following table gives.
 -------------------------------------------------------------------------------
 
 The insertion delay runs from the clock pin to the clock pins of the block's
-registers and memories, without the chip's driver. Two sources give it. The acceptance
-report reads clk_core's sinks on the sign-off run's own parasitics. The timing
-models of section 8 carry the delay of each clock from its pin as clock-tree
-arcs, on the views' SPEF and without on-chip variation, and the mean is the
-clock arrival at the register that the port budgets take as their reference.
-The following table gives both for run 42.
+registers and memories. Three sources give it. The acceptance report reads
+clk_core's sinks on the sign-off run's own parasitics. The sign-off run gives
+the mean clock arrival at the registers, from which its port budgets count.
+Both count the constraints' driving cell (``sky130_fd_sc_hd__buf_4``) ahead of
+the pin. The timing models of section 8 carry the delay of each clock from its
+pin as clock-tree arcs, on the views' SPEF and without on-chip variation or a
+driver. The table gives their arcs for an ideal edge at the pin (the first
+slew index), and their mean is the clock arrival at the register that the port
+budgets take as their reference. The following table gives the three for
+run 54.
 
 .. list-table::
    :header-rows: 1
@@ -159,27 +170,44 @@ The following table gives both for run 42.
      - ff (ns)
    * - clk_core
      - acceptance report, sign-off SPEF
-     - 3.887 to 4.941, mean 4.280
      - not measured
-     - 1.431 to 1.771, mean 1.565
+     - not measured
+     - not measured
+   * - clk_core
+     - sign-off run, sign-off SPEF
+     - mean 3.906
+     - mean 2.190
+     - mean 1.474
    * - clk_core
      - timing models, views' SPEF
-     - 3.705 to 4.723, mean 4.121
-     - 2.036 to 2.586, mean 2.270
-     - 1.348 to 1.679, mean 1.498
+     - 3.192 to 3.928, mean 3.586
+     - 1.830 to 2.196, mean 2.001
+     - 1.229 to 1.466, mean 1.349
+   * - clk_smp
+     - sign-off run, sign-off SPEF
+     - mean 3.893
+     - mean 2.125
+     - mean 1.409
    * - clk_smp
      - timing models, views' SPEF
-     - 4.016 to 4.070, mean 4.041
-     - 2.174 to 2.220, mean 2.195
-     - 1.436 to 1.483, mean 1.461
+     - 3.497 to 3.667, mean 3.628
+     - 1.908 to 2.006, mean 1.974
+     - 1.259 to 1.337, mean 1.314
+   * - pclk
+     - sign-off run, sign-off SPEF
+     - mean 3.831
+     - mean 2.112
+     - mean 1.395
    * - pclk
      - timing models, views' SPEF
-     - 4.190 to 4.362, mean 4.276
-     - 2.265 to 2.374, mean 2.317
-     - 1.493 to 1.568, mean 1.529
+     - 3.443 to 3.543, mean 3.510
+     - 1.881 to 1.938, mean 1.919
+     - 1.245 to 1.285, mean 1.271
 
-clk_core misses the specification's window of 3.5 to 4.0 ns and its skew
-limit of 0.6 ns at ss (section 9). clk_smp and pclk pass a chain of delay
+The acceptance report of run 54 did not measure clk_core's insertion and
+skew, so the specification's window of 3.5 to 4.0 ns and skew limit of 0.6 ns
+are not judged for this run (section 9). The models' clk_core arcs span
+0.736 ns at ss and 0.237 ns at ff. clk_smp and pclk pass a chain of delay
 buffers behind their pins, so that in shift mode the one test clock reaches
 every register of the three trees at about clk_core's arrival.
 
@@ -191,11 +219,13 @@ the descriptor and symbol budgets assume that their registers and the block's
 registers are clocked together. The block's registers see clk_core at its
 mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
-the neighbours' insertion. With a neighbour at 4.0 ns this is 0.28 ns at ss on
-the sign-off figure (0.12 ns on the views' figure). The same holds for clk_smp
-against the channelizer and for pclk against the APB bridge.
+the neighbours' insertion, or later where that difference is negative. With a
+neighbour at 4.0 ns the block's pin is clocked 0.09 ns later at ss on the
+sign-off figure, which counts the constraints' driver, or 0.41 ns later on the
+models' figure, which starts at the pin. The same holds for clk_smp against
+the channelizer and for pclk against the APB bridge.
 
-The tree cells are 2.1 to 2.8 times faster at ff, and the neighbours' ff
+The tree cells are 2.6 to 2.8 times faster at ff, and the neighbours' ff
 insertion is not known to this block. The chip must therefore check the
 offset at ff in its own timing. At an input, the hold slack of section 3.4
 bounds how much later than its sender the block may be clocked, and the setup
@@ -208,7 +238,7 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 42 with those budgets, from the hand-off
+worst slack at each interface of run 54 with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -223,42 +253,42 @@ variation).
      - Hold, ss (ns)
    * - smp_* inputs, clk_smp
      - 5.9
-     - 2.563
-     - 0.102
-     - 0.418
+     - 1.786
+     - 0.120
+     - 0.498
    * - desc_* inputs, clk_core
      - 3.8
-     - 0.428
-     - 0.150
-     - 0.577
+     - 0.136
+     - 0.125
+     - 0.544
    * - desc_*_ready outputs
      - 3.8
-     - 1.202
-     - 0.590
-     - 1.936
+     - 0.669
+     - 0.681
+     - 2.193
    * - sym_ready input
      - 4.7
-     - 0.050
-     - 0.418
-     - 1.221
+     - 0.002
+     - 0.233
+     - 0.826
    * - sym_* outputs
      - 4.7
-     - 0.172
-     - 0.333
-     - 1.185
+     - 0.121
+     - 0.472
+     - 1.504
    * - apb_* inputs, pclk
      - 7.0
-     - 1.061
-     - 0.122
-     - 0.622
+     - 4.919
+     - 0.094
+     - 0.586
    * - apb_* outputs
      - 7.0
-     - 3.317
-     - 0.235
-     - 0.876
+     - 9.054
+     - 0.373
+     - 1.242
 
 The reset ports carry no budget in the functional mode. Their paths to the
-reset synchronizers are bounded to 9.4 ns, with 4.239 ns of slack at ss.
+reset synchronizers are bounded to 9.4 ns, with 6.642 ns of slack at ss.
 
 4 Resets
 ===============================================================================
@@ -307,7 +337,7 @@ Every flop of the block is a scan flop, stitched into eight chains of equal
 length. Chain i runs from scan_in[i] to scan_out[i], and a chain that changes
 clock domain passes a lockup latch (``sky130_fd_sc_hd__dlxtn``), so the chip
 can shift all eight from its one test clock. Every clock gate has its test
-enable on scan_en. The following table gives the chains of run 42, as the
+enable on scan_en. The following table gives the chains of run 54, as the
 chain tracer of the scan shift simulation read them from the final netlist.
 
 .. list-table::
@@ -332,7 +362,7 @@ chain tracer of the scan shift simulation read them from the final netlist.
      - clk_core, then pclk (APB)
 
 The 18,648 scan flops are all on chains. The scan shift simulation flushes a
-pattern through all eight chains of run 42 in four states from an unknown
+pattern through all eight chains of run 54 in four states from an unknown
 start and in two states from a random start, and passes.
 
 5.2 Shift mode
@@ -363,14 +393,15 @@ SDC of section 8 holds with every value resolved.
 
 The chip must deliver the test clock to the three clock pins at the same time,
 within the skew that its own shift timing allows. Shift-mode hold inside the
-block misses by 0.307 ns at ss on two to four ends (section 9).
+block passes in run 54, with +0.479 ns at ss, +0.209 ns at tt and +0.086 ns
+at ff.
 
 6 Power
 ===============================================================================
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
 cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
-gives the grid of run 42 (flow/pdn.tcl at commit 8b084b4).
+gives the grid of run 54 (flow/pdn.tcl at commit 1679019).
 
 .. list-table::
    :header-rows: 1
@@ -387,26 +418,25 @@ gives the grid of run 42 (flow/pdn.tcl at commit 8b084b4).
      - 1.60 um at a pitch of 27.14 um
    * - met5
      - horizontal
-     - 1.60 um at a pitch of 27.20 um for each net, VDD and VSS alternating
+     - 3.20 um at a pitch of 27.20 um for each net, VDD and VSS alternating
        every 13.6 um, from the west edge to the east edge and across every
        macro
 
 The grid is fed at both ends of every met5 strap. The supply pins of the LEF
-abstract are these feed points, 1.60 um squares on met5 at the west and east
-edges: 93 straps of VDD (186 pins, the topmost centred at y = 2,548.64 um) and
-94 straps of VSS (188 pins, the topmost at y = 2,562.24 um). The chip grid must
-join every one of them. The grid script of commit a11ac54 widens the met5
-straps to 3.20 um at the same pitch, and the feed points move with them
-(signoff/xpic_power_sources.toml). No layout with the wider straps has been
-measured yet.
+abstract are these feed points, met5 rectangles of 1.60 x 3.20 um at the west
+and east edges: 93 straps of VDD (186 pins, the topmost centred at
+y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
+y = 2,562.24 um). The chip grid must join every one of them.
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at
-1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 42 measured
-7.35 mV (0.46%) on VDD and 7.51 mV (0.47%) on VSS at ss and 188.5 mW, from
+1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 54 measured
+5.37 mV (0.34%) on VDD and 5.50 mV (0.34%) on VSS at ss and 206.2 mW, from
 the feed points as ideal sources. Drops in series add, so the block takes 3%
 of each rail from the chip's limit, and the chip's grid may drop no more than
-its limit less 3% up to the feed points. The worst via4 cut of run 42 carried
-2.424 mA against the technology LEF's 2.49 mA (specification, section 15.3).
+its limit less 3% up to the feed points. The worst met4-to-met5 connection of
+run 54, at bank_h1's west supply pin on VDD, carried 2.939 mA through its two
+via4 cuts, about 1.47 mA a cut against the technology LEF's 2.49 mA
+(specification, section 15.3).
 
 7 Keep-outs and routing above the block
 ===============================================================================
@@ -426,10 +456,9 @@ following table gives.
        pin by the layer's spacing (0.14 um on met2, 0.30 um on met3), so the
        chip's wire can land on the pin from outside.
    * - met5
-     - the 12.0 um gaps between the block's straps, along the straps
-       (east-west). The straps are obstructions, and their end squares are
-       the supply pins. With the 3.20 um straps of commit a11ac54 the gaps
-       become 10.4 um.
+     - the 10.4 um gaps between the block's straps, along the straps
+       (east-west). The straps are obstructions, and their end rectangles
+       are the supply pins.
 
 The chip places no cell or via inside the outline and routes over it on met5
 alone. Chip wires in the met5 gaps run over the block's met4 signal and clock
@@ -442,8 +471,9 @@ routes, and their coupling to them was not analysed (section 9).
 from the final database ``$(FINAL_DIR)/xpic.odb``, and the target in the
 table builds one kind alone. None of them is committed. ``make views_check``
 checks them and ``make views_check_fails`` shows that each check fails on a
-bad copy that it builds itself. On run 42's database the views took 54 s and
-the checks with their failing cases 26 s, with four threads a session.
+bad copy that it builds itself. On run 54's database the views took about
+130 s and the checks with their failing cases about 80 s, with four threads a
+session and another layout run on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +532,7 @@ block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
 so the chip's own cell derate must apply to the instance, and the check below
 times the models with sign-off's 5%.
 
-The following table gives the checks and their results on run 42.
+The following table gives the checks and their results on run 54.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +540,7 @@ The following table gives the checks and their results on run 42.
 
    * - Check
      - What it compares
-     - Result on run 42
+     - Result on run 54
    * - LEF
      - the abstract read back by the layout tool against the final DEF:
        pins, directions, shapes, layers, edges, antenna areas, obstructions
@@ -527,12 +557,12 @@ The following table gives the checks and their results on run 42.
      - port slacks of each model in a wrapper against flat timing at the same
        corner, both without the clock pins' driver and without reconvergence
        credit
-     - pass. Functional mode +0.019 to -0.023 ns, shift mode +0.003 to
-       -0.216 ns, against a margin of +0.025 ns and -0.05 ns (func) or
-       -0.25 ns (shift). An ff model holding the ss delays fails at 674
+     - pass. Functional mode +0.015 to -0.017 ns, shift mode +0.002 to
+       -0.221 ns, against a margin of +0.025 ns and -0.05 ns (func) or
+       -0.25 ns (shift). An ff model holding the ss delays fails at 676
        port slacks
 
-The flat timing of run 42 on the views, with the project's SDC, gives the
+The flat timing of run 54 on the views, with the project's SDC, gives the
 following worst slacks.
 
 .. list-table::
@@ -546,75 +576,89 @@ following worst slacks.
      - ff (ns)
    * - func
      - setup
-     - -0.125
-     - 2.106
-     - 2.951
+     - -0.320
+     - 2.072
+     - 2.919
    * - func
      - hold
-     - 0.418
-     - 0.189
-     - 0.102
+     - 0.455
+     - 0.172
+     - 0.062
    * - shift
      - setup
-     - 10.832
-     - 14.562
-     - 15.795
+     - 12.338
+     - 15.055
+     - 16.152
    * - shift
      - hold
-     - -0.391
-     - -0.237
-     - -0.177
+     - 0.455
+     - 0.172
+     - 0.062
 
 9 Known misses and weaknesses
 ===============================================================================
 
-The block is not signed off. The whole sign-off run on run 42 ended SIGNOFF
-FAIL, and the following items stand open in signoff/pending or were found
-while the views were made.
+The block is not signed off. The whole sign-off run on run 54 ended SIGNOFF
+FAIL, with the slack check failed and the clocks and electrical checks open
+on rows of signoff/pending, and its acceptance report ended ACCEPTANCE FAIL.
+The following table gives every failed or open item of the two, and the
+weaknesses found while the views were made.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State and figure (run 42 unless named)
-   * - clk_core insertion window
-     - 3.887 to 4.941 ns at ss against 3.5 to 4.0 ns. The chip must balance
-       to the block's mean (section 3.3)
-   * - clk_core skew
-     - 1.054 ns at ss against 0.6 ns, met at ff (0.340 ns)
-   * - shift-mode hold
-     - -0.307 ns at ss (-0.190 at tt, -0.145 at ff) on two to four ends, from
-       the APB acknowledge toggle to the first stage of its pclk synchronizer.
-       -0.391 ns at ss on the views' SPEF
-   * - slew on scan_en
-     - 108 pins over the 0.5 ns limit at ss, up to 1.50 ns, on the scan_en
-       network. Both modes hold scan_en constant
-   * - antenna
-     - six nets over their ratio on met4 inside the block, up to 21%. One is
-       the net behind apb_wdata[24], whose input buffer the chip's wire
-       loads further
-   * - clock-pin slew
-     - 25 of 18,650 clock pins over 150 ps at tt, worst 195.1 ps
-   * - utilization
-     - 54.0% at the start of placement against 55%. The outline is kept
+     - State and figure (run 54)
+   * - functional setup at ss (sign-off slack, failed)
+     - -0.143 ns at 32 of 48,816 endpoints, 1.836 ns in all, worst from
+       u_capture.wr_index_v_q[1] to u_filter.g_window[3].u_window.available.
+       Setup passes at tt (+2.063 ns) and ff (+2.903 ns) and in shift mode
+   * - slew at ss and tt (sign-off electrical, open)
+     - 52 pins over the 0.5 ns limit at ss and 8 at tt in both modes, worst
+       1.158 ns at ss (0.700 ns at tt) at the input of the repeater
+       wire283808. They lie on APB data registers, on buffers of the repair
+       stages and on five pins of the scan_en tree (up to 0.683 ns). Both
+       modes hold scan_en constant
+   * - clock-pin slew at tt (sign-off clocks, open)
+     - 8 of 18,650 clock pins over 150 ps at tt in both modes, worst
+       176.1 ps at u_apb.u_regs.response_data[5]
+   * - clk_core insertion window (acceptance, failed)
+     - not measured. The report stops at two clock buffers of the final
+       netlist whose output nets have no load (clk_always_on_leaf_22 on
+       clk_core, clkbuf_leaf_4_pclk on pclk), and which the sign-off SPEF
+       therefore leaves without parasitics. The models' arcs give 3.192 to
+       3.928 ns at ss from the pin, without the driver (section 3.2)
+   * - clk_core skew (acceptance, failed)
+     - not measured, for the same reason. The models' arcs span 0.736 ns at
+       ss and 0.237 ns at ff, against 0.6 ns
+   * - enable slack (acceptance, failed)
+     - setup 4.563 ns and hold 1.230 ns at worst, judged failed for the same
+       reason
+   * - gated share (acceptance, failed)
+     - 99.0% of clk_core flops against at least 85%, judged failed for the
+       same reason
+   * - utilization (acceptance, failed)
+     - 53.8% at the start of placement against 55%. The outline is kept
+   * - acceptance failing case
+     - ``make acceptance_fails`` failed, because its bad copy failed on
+       enable and gated besides insertion, skew and utilization
    * - views' SPEF at ss
      - the flow's extractor, with sign-off's rules, reads the functional
-       setup at ss 0.156 ns worse than the sign-off run's own SPEF (-0.125
-       against +0.031 ns, the same timer). At tt and ff the two agree within
-       0.024 ns
+       setup at ss 0.177 ns worse than the sign-off run's own SPEF (-0.320
+       against -0.143 ns). At tt and ff the two agree within 0.031 ns
    * - timing models, reconvergence
      - the models cannot credit clock reconvergence between the block's
-       registers and the port reference. Against the sign-off timing the
-       APB outputs read about 0.47 ns pessimistic at ss (apb_rdata[25])
+       registers and the port reference. Against the hand-off timing the
+       APB outputs read about 0.32 ns pessimistic at ss (apb_rdata)
    * - timing models, shift mode
      - every arc relates to clk_core. The models hold only where the three
        clock pins see the test clock at the same time, and read the pclk and
        clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
    * - timing models, resets
      - in the functional mode the reset ports are bounded by a path delay,
-       which the models do not carry. Their reset arcs read up to 5.2 ns more
-       slack than flat timing and must not be used
+       which the models do not carry. Their reset arcs read up to 3.45 ns
+       more slack than flat timing and must not be used
    * - timing models, exceptions
      - the functional models leave out the crossing exceptions, which end on
        clocks. The Liberty check finds no port whose slack they change
@@ -623,6 +667,3 @@ while the views were made.
    * - coupling over the block
      - chip wires in the met5 gaps were not analysed against the block's met4
        routes (not measured)
-   * - wider met5 straps
-     - the grid of commit a11ac54 is not in run 42. Its IR drop, feed points
-       and gaps are not measured in a layout
