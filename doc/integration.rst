@@ -16,8 +16,8 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-The block is not signed off. The figures below come from run 54 (commit
-1679019), a ``make signoff`` from a clean checkout, unless a row names another
+The block is not signed off. The figures below come from run 56 (commit
+950e09c), a ``make signoff`` from a clean checkout, unless a row names another
 source. That run built the final database, made the whole sign-off run on it,
 and built and checked its hand-off views by ``make views views_check
 views_check_fails`` with the view scripts of the same commit. Later layouts
@@ -31,7 +31,7 @@ Each pin sits on the edge that faces its partner in the chip. Signal pins on
 the north and south edges are met2 rectangles of 0.14 x 0.485 um, and those on
 the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
 outline. The supply pins are met5 rectangles at the ends of the met5 straps
-(section 6). The following table gives the positions of run 54, in um along
+(section 6). The following table gives the positions of run 56, in um along
 the edge from the die's south-west corner (upwards on the west and east edges,
 eastwards on the north and south edges).
 
@@ -157,7 +157,7 @@ pin as clock-tree arcs, on the views' SPEF and without on-chip variation or a
 driver. The table gives their arcs for an ideal edge at the pin (the first
 slew index), and their mean is the clock arrival at the register that the port
 budgets take as their reference. The following table gives the three for
-run 54.
+run 56.
 
 .. list-table::
    :header-rows: 1
@@ -175,39 +175,39 @@ run 54.
      - not measured
    * - clk_core
      - sign-off run, sign-off SPEF
-     - mean 3.906
-     - mean 2.190
-     - mean 1.474
+     - mean 3.911
+     - mean 2.195
+     - mean 1.478
    * - clk_core
      - timing models, views' SPEF
-     - 3.192 to 3.928, mean 3.586
-     - 1.830 to 2.196, mean 2.001
-     - 1.229 to 1.466, mean 1.349
+     - 3.174 to 3.917, mean 3.583
+     - 1.820 to 2.191, mean 2.000
+     - 1.228 to 1.463, mean 1.349
    * - clk_smp
      - sign-off run, sign-off SPEF
-     - mean 3.893
-     - mean 2.125
-     - mean 1.409
+     - mean 3.897
+     - mean 2.127
+     - mean 1.410
    * - clk_smp
      - timing models, views' SPEF
-     - 3.497 to 3.667, mean 3.628
-     - 1.908 to 2.006, mean 1.974
-     - 1.259 to 1.337, mean 1.314
+     - 3.527 to 3.669, mean 3.630
+     - 1.926 to 2.007, mean 1.976
+     - 1.269 to 1.338, mean 1.315
    * - pclk
      - sign-off run, sign-off SPEF
-     - mean 3.831
+     - mean 3.829
      - mean 2.112
-     - mean 1.395
+     - mean 1.397
    * - pclk
      - timing models, views' SPEF
-     - 3.443 to 3.543, mean 3.510
-     - 1.881 to 1.938, mean 1.919
-     - 1.245 to 1.285, mean 1.271
+     - 3.424 to 3.572, mean 3.528
+     - 1.870 to 1.956, mean 1.930
+     - 1.238 to 1.298, mean 1.279
 
-The acceptance report of run 54 did not measure clk_core's insertion and
+The acceptance report of run 56 did not measure clk_core's insertion and
 skew, so the specification's window of 3.5 to 4.0 ns and skew limit of 0.6 ns
 are not judged for this run (section 9). The models' clk_core arcs span
-0.736 ns at ss and 0.237 ns at ff. clk_smp and pclk pass a chain of delay
+0.743 ns at ss and 0.235 ns at ff. clk_smp and pclk pass a chain of delay
 buffers behind their pins, so that in shift mode the one test clock reaches
 every register of the three trees at about clk_core's arrival.
 
@@ -221,7 +221,7 @@ mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
 the neighbours' insertion, or later where that difference is negative. With a
 neighbour at 4.0 ns the block's pin is clocked 0.09 ns later at ss on the
-sign-off figure, which counts the constraints' driver, or 0.41 ns later on the
+sign-off figure, which counts the constraints' driver, or 0.42 ns later on the
 models' figure, which starts at the pin. The same holds for clk_smp against
 the channelizer and for pclk against the APB bridge.
 
@@ -238,7 +238,7 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 54 with those budgets, from the hand-off
+worst slack at each interface of run 56 with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -253,42 +253,42 @@ variation).
      - Hold, ss (ns)
    * - smp_* inputs, clk_smp
      - 5.9
-     - 1.786
-     - 0.120
-     - 0.498
+     - 1.780
+     - 0.123
+     - 0.546
    * - desc_* inputs, clk_core
      - 3.8
-     - 0.136
-     - 0.125
-     - 0.544
+     - 0.106
+     - 0.134
+     - 0.568
    * - desc_*_ready outputs
      - 3.8
-     - 0.669
+     - 0.541
      - 0.681
-     - 2.193
+     - 2.216
    * - sym_ready input
      - 4.7
-     - 0.002
-     - 0.233
-     - 0.826
+     - 0.062
+     - 0.335
+     - 1.100
    * - sym_* outputs
      - 4.7
-     - 0.121
-     - 0.472
-     - 1.504
+     - 0.065
+     - 0.465
+     - 1.486
    * - apb_* inputs, pclk
      - 7.0
-     - 4.919
-     - 0.094
-     - 0.586
+     - 4.873
+     - 0.113
+     - 0.629
    * - apb_* outputs
      - 7.0
-     - 9.054
-     - 0.373
-     - 1.242
+     - 9.611
+     - 0.402
+     - 1.319
 
 The reset ports carry no budget in the functional mode. Their paths to the
-reset synchronizers are bounded to 9.4 ns, with 6.642 ns of slack at ss.
+reset synchronizers are bounded to 9.4 ns, with 6.588 ns of slack at ss.
 
 4 Resets
 ===============================================================================
@@ -337,7 +337,7 @@ Every flop of the block is a scan flop, stitched into eight chains of equal
 length. Chain i runs from scan_in[i] to scan_out[i], and a chain that changes
 clock domain passes a lockup latch (``sky130_fd_sc_hd__dlxtn``), so the chip
 can shift all eight from its one test clock. Every clock gate has its test
-enable on scan_en. The following table gives the chains of run 54, as the
+enable on scan_en. The following table gives the chains of run 56, as the
 chain tracer of the scan shift simulation read them from the final netlist.
 
 .. list-table::
@@ -362,7 +362,7 @@ chain tracer of the scan shift simulation read them from the final netlist.
      - clk_core, then pclk (APB)
 
 The 18,648 scan flops are all on chains. The scan shift simulation flushes a
-pattern through all eight chains of run 54 in four states from an unknown
+pattern through all eight chains of run 56 in four states from an unknown
 start and in two states from a random start, and passes.
 
 5.2 Shift mode
@@ -393,7 +393,7 @@ SDC of section 8 holds with every value resolved.
 
 The chip must deliver the test clock to the three clock pins at the same time,
 within the skew that its own shift timing allows. Shift-mode hold inside the
-block passes in run 54, with +0.479 ns at ss, +0.209 ns at tt and +0.086 ns
+block passes in run 56, with +0.211 ns at ss, +0.163 ns at tt and +0.081 ns
 at ff.
 
 6 Power
@@ -401,7 +401,8 @@ at ff.
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
 cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
-gives the grid of run 54 (flow/pdn.tcl at commit 1679019).
+gives the grid of run 56 (flow/pdn.tcl at commit 950e09c, unchanged since
+run 54).
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +430,12 @@ y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
 y = 2,562.24 um). The chip grid must join every one of them.
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at
-1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 54 measured
-5.37 mV (0.34%) on VDD and 5.50 mV (0.34%) on VSS at ss and 206.2 mW, from
+1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 56 measured
+5.37 mV (0.34%) on VDD and 5.50 mV (0.34%) on VSS at ss and 206.1 mW, from
 the feed points as ideal sources. Drops in series add, so the block takes 3%
 of each rail from the chip's limit, and the chip's grid may drop no more than
 its limit less 3% up to the feed points. The worst met4-to-met5 connection of
-run 54, at bank_h1's west supply pin on VDD, carried 2.939 mA through its two
+run 56, at bank_h1's west supply pin on VDD, carried 2.939 mA through its two
 via4 cuts, about 1.47 mA a cut against the technology LEF's 2.49 mA
 (specification, section 15.3).
 
@@ -532,7 +533,7 @@ block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
 so the chip's own cell derate must apply to the instance, and the check below
 times the models with sign-off's 5%.
 
-The following table gives the checks and their results on run 54.
+The following table gives the checks and their results on run 56.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +541,7 @@ The following table gives the checks and their results on run 54.
 
    * - Check
      - What it compares
-     - Result on run 54
+     - Result on run 56
    * - LEF
      - the abstract read back by the layout tool against the final DEF:
        pins, directions, shapes, layers, edges, antenna areas, obstructions
@@ -557,12 +558,12 @@ The following table gives the checks and their results on run 54.
      - port slacks of each model in a wrapper against flat timing at the same
        corner, both without the clock pins' driver and without reconvergence
        credit
-     - pass. Functional mode +0.015 to -0.017 ns, shift mode +0.002 to
+     - pass. Functional mode +0.009 to -0.011 ns, shift mode +0.002 to
        -0.221 ns, against a margin of +0.025 ns and -0.05 ns (func) or
        -0.25 ns (shift). An ff model holding the ss delays fails at 676
        port slacks
 
-The flat timing of run 54 on the views, with the project's SDC, gives the
+The flat timing of run 56 on the views, with the project's SDC, gives the
 following worst slacks.
 
 .. list-table::
@@ -576,65 +577,66 @@ following worst slacks.
      - ff (ns)
    * - func
      - setup
-     - -0.320
-     - 2.072
-     - 2.919
+     - -0.219
+     - 2.088
+     - 2.913
    * - func
      - hold
-     - 0.455
-     - 0.172
-     - 0.062
+     - 0.469
+     - 0.188
+     - 0.085
    * - shift
      - setup
-     - 12.338
-     - 15.055
-     - 16.152
+     - 12.310
+     - 15.051
+     - 16.147
    * - shift
      - hold
-     - 0.455
-     - 0.172
-     - 0.062
+     - 0.218
+     - 0.171
+     - 0.085
 
 9 Known misses and weaknesses
 ===============================================================================
 
-The block is not signed off. The whole sign-off run on run 54 ended SIGNOFF
-FAIL, with the slack check failed and the clocks and electrical checks open
-on rows of signoff/pending, and its acceptance report ended ACCEPTANCE FAIL.
-The following table gives every failed or open item of the two, and the
-weaknesses found while the views were made.
+The block is not signed off. The whole sign-off run on run 56 ended SIGNOFF
+FAIL with 26 checks passed, the antenna and slack checks failed and the clocks
+and electrical checks open on rows of signoff/pending, and its acceptance
+report ended ACCEPTANCE FAIL. The following table gives every failed or open
+item of the two, and the weaknesses found while the views were made.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State and figure (run 54)
+     - State and figure (run 56)
+   * - antenna (sign-off antenna, failed)
+     - 1 net, net210676 on met4 at bank_v2.u_macro/din0[11], with a
+       side-area ratio of 552.93 against 400
    * - functional setup at ss (sign-off slack, failed)
-     - -0.143 ns at 32 of 48,816 endpoints, 1.836 ns in all, worst from
-       u_capture.wr_index_v_q[1] to u_filter.g_window[3].u_window.available.
-       Setup passes at tt (+2.063 ns) and ff (+2.903 ns) and in shift mode
-   * - slew at ss and tt (sign-off electrical, open)
-     - 52 pins over the 0.5 ns limit at ss and 8 at tt in both modes, worst
-       1.158 ns at ss (0.700 ns at tt) at the input of the repeater
-       wire283808. They lie on APB data registers, on buffers of the repair
-       stages and on five pins of the scan_en tree (up to 0.683 ns). Both
-       modes hold scan_en constant
+     - -0.181 ns at 17 of 48,816 endpoints, 0.940 ns in all, worst from
+       u_apb.u_bus.request_word[3] to u_apb.u_regs.response_data[4].
+       Setup passes at tt (+2.065 ns) and ff (+2.897 ns) and in shift mode
+   * - slew at ss (sign-off electrical, open)
+     - 51 pins over the 0.5 ns limit at ss in both modes, worst 0.707 ns at
+       _131785_/Y and the D pin of u_aligner.pair_q[68] that it drives. No
+       pin is over the limit at tt or ff
    * - clock-pin slew at tt (sign-off clocks, open)
      - 8 of 18,650 clock pins over 150 ps at tt in both modes, worst
-       176.1 ps at u_apb.u_regs.response_data[5]
+       173.74 ps at u_apb.u_regs.response_data[5]
    * - clk_core insertion window (acceptance, failed)
-     - not measured. The report stops at two clock buffers of the final
-       netlist whose output nets have no load (clk_always_on_leaf_22 on
-       clk_core, clkbuf_leaf_4_pclk on pclk), and which the sign-off SPEF
-       therefore leaves without parasitics. The models' arcs give 3.192 to
-       3.928 ns at ss from the pin, without the driver (section 3.2)
+     - not measured. The report stops at one delay cell of the clk_core
+       tree, clk_pad181943, which drives a clk_core net without loads, so
+       that the sign-off SPEF holds no wires for it. The models' arcs give
+       3.174 to 3.917 ns at ss from the pin, without the driver
+       (section 3.2)
    * - clk_core skew (acceptance, failed)
-     - not measured, for the same reason. The models' arcs span 0.736 ns at
-       ss and 0.237 ns at ff, against 0.6 ns
+     - not measured, for the same reason. The models' arcs span 0.743 ns at
+       ss and 0.235 ns at ff, against 0.6 ns
    * - enable slack (acceptance, failed)
-     - setup 4.563 ns and hold 1.230 ns at worst, judged failed for the same
-       reason
+     - setup 4.549 ns and hold 1.233 ns at worst, judged failed for the
+       same reason
    * - gated share (acceptance, failed)
      - 99.0% of clk_core flops against at least 85%, judged failed for the
        same reason
@@ -645,8 +647,8 @@ weaknesses found while the views were made.
        enable and gated besides insertion, skew and utilization
    * - views' SPEF at ss
      - the flow's extractor, with sign-off's rules, reads the functional
-       setup at ss 0.177 ns worse than the sign-off run's own SPEF (-0.320
-       against -0.143 ns). At tt and ff the two agree within 0.031 ns
+       setup at ss 0.038 ns worse than the sign-off run's own SPEF (-0.219
+       against -0.181 ns). At tt and ff the two agree within 0.023 ns
    * - timing models, reconvergence
      - the models cannot credit clock reconvergence between the block's
        registers and the port reference. Against the hand-off timing the
