@@ -1383,12 +1383,13 @@ regional gate without its test enable) fail as they must.
 18 Status
 ===============================================================================
 
-The RTL is frozen at commit 020ecd9. From that commit on, an RTL change needs
+The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
 a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). The state of the design is below. Every
-figure in this document names the run or commit that made it, and the rest
-are targets, derivations from the formats and clock rates, or marked
-estimates.
+at 2,585.2 um square (section 15.1). One change was made since, for failing
+tests: commit 791ffb6 (design review, IM-10). The state of the design is
+below. Every figure in this document names the run or commit that made it,
+and the rest are targets, derivations from the formats and clock rates, or
+marked estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1398,40 +1399,44 @@ estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - frozen
-     - commit 020ecd9. Commit 1f49c99 (restored by 0951b9d) gives each
-       regional gate its own copy of the enable register; commit 020ecd9
-       adds a register stage to the filter's bank reader (runs/r34_reader_path.rst)
+     - frozen, one change
+     - commit 020ecd9, and commit 791ffb6 for IM-10. Commit 1f49c99
+       (restored by 0951b9d) gives each regional gate its own copy of the
+       enable register; commit 020ecd9 adds a register stage to the
+       filter's bank reader (runs/r34_reader_path.rst)
    * - unit benches of every unit
      - pass
-     - tests/unit, all six, at commit 020ecd9
-   * - top-level bench, eight runs, and coverage
+     - tests/unit, all six, at commit 791ffb6, with four capture cases for
+       IM-10 (commit 2460944)
+   * - top-level bench, ten runs, and coverage
      - pass
-     - sign-off bench and coverage at commit 020ecd9: 99.3% of lines, 97.4%
-       of branches
+     - run 56, commit 950e09c: 99.3% of lines, 97.4% of branches
    * - mutants
      - pass
-     - 29 of 30 and 15 of 20 in control logic (commit dcc5ad6)
+     - run 56: 29 of 30, and 15 of 20 in control logic
    * - workload figure
      - met
      - pair_cycles 4,236.5, times N = 25,419 against 25,600
    * - floorplan and outline
      - frozen
-     - 2,585.2 um square, 54.0% utilization at the start of placement
-       (run 42, section 15.1)
+     - 2,585.2 um square, 53.8% utilization at the start of placement
+       (run 56, section 15.1), against 55%
    * - clock tree
      - built, window and skew not met at ss
-     - run 42, 3.887 to 4.941 ns, skew 1.054 ns at ss, 0.340 ns at ff
-       (section 16)
+     - run 56, commit 950e09c: 3.559 to 4.326 ns, spread 0.767 ns at ss, by
+       a probe of sign-off's SPEF; the acceptance report measured none
+       (section 16, runs/r54_closure.rst)
    * - routing, fill, GDS
      - done
-     - run 42, commit 8b084b4, no router violation, GDS merged with KLayout
+     - run 56, no router violation, DRC and LVS pass, one antenna net
    * - equivalence of the routed netlist
      - proved
-     - run 42, scan_en held at 0
+     - run 56, scan_en held at 0
    * - scan shift simulation
      - pass
-     - run 42, eight chains of 2,331 cells (section 17)
+     - run 56, eight chains of 2,331 cells (section 17)
    * - whole sign-off run
      - made, not signed off
-     - run 42, commit 8b084b4; open items in signoff/pending
+     - run 56, commit 950e09c: SIGNOFF FAIL, 26 passed; setup at ss
+       -0.181 ns and one antenna net failed, slew and clock pin slew open;
+       open items in signoff/pending

@@ -61,3 +61,9 @@ r42_signoff,8b084b4,final (whole signoff),0.032,0.00,-0.307,2457,0,1417556,54.0
 r43_finish_changes,8b084b4+,final (signoff),-0.489,not measured,met,2457,0,not measured,54.0
 r45_shift_hold_antenna,0998982,final (signoff),0.026,not measured,0.031,2457,0,not measured,54.0
 r47_make_signoff,db051a2,final (whole signoff),met,0.00,0.0996,not recorded,0,1450000,54.0
+r48_clock_trials,b2e789d+ (RTL 020ecd9),routed repair (flow extraction),-0.567,-55.5,0.065,not measured,0,not measured,54.0
+r49_make_signoff,b2e789d,final (whole signoff),-7.071,-382,0.0716,not measured,0,1473367,53.8
+r52_clean_flow,b403102,routed repair (flow extraction),-0.495,-63.75,0.091,not measured,not run,not measured,53.8
+r54_make_signoff,1679019,final (whole signoff),-0.143,-1.836,0.0816,not measured,0,1471371,53.8
+r55_make_signoff,c44da81,final (signoff stopped in DRC),-0.130,-0.166,met,not measured,not run,not measured,53.8
+r56_make_signoff,950e09c,final (whole signoff),-0.181,-0.940,0.0808,not measured,0,1471709,53.8

@@ -3,11 +3,17 @@ xpic,bench_lanes,6
 xpic,bench_pair_cycles,4236.5
 xpic,bench_traffic_end_ns,659321
 xpic,bench_traffic_start_ns,49704.8
-xpic,cell_area_um2,1.41756e+06
+xpic,cell_area_um2,1.47171e+06
 xpic,core_area_um2,6.53716e+06
 xpic,die_area_um2,6.68326e+06
-xpic,hold_slack_ns,-0.307166
+xpic,excepted_endpoints,558
+xpic,exceptions,8
+xpic,hold_slack_ns,0.080839
+xpic,max_delays_ns,9.4
+xpic,pair_cycles_times_lanes,25419
 xpic,period_ns,9.4118
-xpic,power_mw,188.549
-xpic,setup_slack_ns,0.031823
-xpic,synth_cells,89895
+xpic,power_mw,206.117
+xpic,setup_slack_ns,-0.181292
+xpic,synth_cells,89402
+xpic,timed_endpoints,102835
+xpic,wire_length_um,7.08832e+06

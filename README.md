@@ -10,82 +10,99 @@ half-symbol taps per path. The block `xpic` is one flat sky130hd level with
 twelve `sky130_sram_2kbyte_1rw1r_32x512_8` macros, a 106.25 MHz core clock and
 N = 6 filter lanes.
 
+**The block is not signed off.** Release 1.0 (commit 950e09c) is backed by
+run 56, `make signoff` from a clean checkout at that commit, which ended
+SIGNOFF FAIL with 26 checks passed: setup at ss misses by 0.181 ns at 17 of
+48,816 ends and one memory input net breaks an antenna rule, the slew limit
+at ss (51 pins) and the clock pin slew at tt (8 pins) stay open, and the
+acceptance report measured no clock figure. The hand-off views come from
+that run's final database, which `make` rebuilds at that commit
+(`build/final/xpic.odb`).
+
 ![Routed design](doc/xpic_routed.png)
 
-The picture shows the routed design of run 42 (commit 8b084b4); the layout
-of run 47 (commit db051a2) has the same floorplan with a planned clock tree: the sample banks of each polarization in the two
-western columns of the south (H) and north (V) bands, the correction and
-Cholesky tables in the eastern column, and the datapath in the middle band,
-with the signal routes on met1 to met4. `make picture_routed` draws it from
-the final DEF.
+The picture shows the routed design of run 56 (commit 950e09c): the sample
+banks of each polarization in the two western columns of the north (V) and
+south (H) bands, the correction and Cholesky tables in the eastern column,
+and the datapath in the middle band, with the signal routes on met1 to met4.
+`make picture_routed` draws it from the final database.
+
+## Release 1.0
+
+| Item | State |
+|------|-------|
+| Commit | 950e09c; later commits change documents and records only |
+| Run | run 56, `make signoff` from a clean clone beside the locked limits (lock check passed), 64 minutes with four threads a layout stage |
+| Sign-off | SIGNOFF FAIL: 26 passed; failed slack and antenna; open clocks and electrical ([runs/r54_closure.rst](runs/r54_closure.rst)); figures in [runs/signoff.csv](runs/signoff.csv), written by that run's `--record` |
+| Closed since run 47 | IM-10 (RTL fix 791ffb6, two bench cases and four unit cases), clock pin slew at tt from 72 to 8 pins, slew at ss from 127 to 51 pins and none at tt, the acceptance report's failing case built from the final database |
+| Open | setup at ss, one antenna net, slew, clock pin slew, the clk_core insertion window and skew, utilization; every item stands in [signoff/pending](signoff/pending) with its figure and cause |
+| Project's own checks | scan shift simulation passes in four and two states, four-state simulation passes, the views' checks pass and each fails on its bad case; the acceptance report fails (a delay cell of the clock tree drives a net without loads) and so does its failing case |
+| Views | `make views` from run 56's database: GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst)) |
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Runs 35 to 42 are recorded in
-[runs/r35_first_routed.rst](runs/r35_first_routed.rst) and
-[runs/r38_final_layout.rst](runs/r38_final_layout.rst), and the whole
-sign-off run's open items in [signoff/pending](signoff/pending).
+figure, with the run and commit that made it. Runs 48 to 56 are recorded
+in [runs/r54_closure.rst](runs/r54_closure.rst), earlier runs in the other
+records of [runs/](runs/), and the open items in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Cells, synthesized | about 88,000 | 89,907 (18,648 flops) at N = 6 | r35, 020ecd9 |
-| Cells, routed | | 127,789 besides 29,063 taps and 126,930 fill cells | r42, 8b084b4 |
+| Cells, synthesized | about 88,000 | 89,402 (18,648 flops) at N = 6 | r56, 950e09c |
+| Cells, routed | | 129,231 besides taps and fill | r56, 950e09c |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
-| Sustained rate | pair cycles x N at most 25,600 | 4,236.5 x 6 = 25,419 | bench, 020ecd9 |
+| Sustained rate | pair cycles x N at most 25,600 | 4,236.5 x 6 = 25,419 | r56, 950e09c |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
-| Utilization at start of placement | 55% | 54.0%, not met (signoff/pending) | r47, db051a2 |
-| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.693 to 4.291 ns, mean 3.935 ns; not met, 4,721 of 17,594 sinks over 4.0 ns | r47, db051a2 |
-| clk_core skew | at most 0.6 ns at ss and ff | 0.598 ns at ss, 0.199 ns at ff | r47, db051a2 |
-| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.960 ns, hold 1.216 ns at worst | r47, db051a2 |
-| clk_core flops behind a clock gate | at least 85% | 99.0% | r42, 8b084b4 |
-| Scan chains | eight, lengths within one | 2,331 cells each, 2 lockup latches; shift simulation passes in four and two states | r42, 8b084b4 |
-| Equivalence of the routed netlist | proved | equal to the RTL (40 s) | r42, 8b084b4 |
-| Router violations | none | 0 after detailed routing and in the final route check | r42, 8b084b4 |
-| Static IR drop | 3% per rail | 0.459% on VDD, 0.469% on VSS at ss, at 188.5 mW with 5 mW added for each SRAM | r42, 8b084b4 |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | r42 whole run, 8b084b4 |
-| Sign-off | SIGNOFF PASS | not signed off: `make signoff` from a clean clone (run 47) ended SIGNOFF FAIL with 26 checks passed (DRC, LVS, slack in both modes at ss, tt and ff, antenna, IR drop, routing, equivalence); failed rebuilt (fixed after) and record, open electrical and clocks ([runs/r47_make_signoff.rst](runs/r47_make_signoff.rst)) | r47, db051a2 |
+| Utilization at start of placement | 55% | 53.8%, not met | r56, 950e09c |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | not measured by the acceptance report; a probe of sign-off's SPEF reads 3.559 to 4.326 ns, mean 3.911 ns, 3,462 of 17,595 sinks over 4.0 ns (run 47: 4,721) | r56, 950e09c |
+| clk_core skew | at most 0.6 ns at ss and ff | not measured by the acceptance report; 0.767 ns at ss by the probe, 0.765 ns by sign-off's clock_skew figure | r56, 950e09c |
+| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.549 ns, hold 1.233 ns at worst (printed, judged failed with the report) | r56, 950e09c |
+| clk_core flops behind a clock gate | at least 85% | 99.0% (printed, judged failed with the report) | r56, 950e09c |
+| Scan chains | eight, lengths within one | 2,331 cells each, 2 lockup latches; shift simulation passes in four and two states | r56, 950e09c |
+| Setup and hold, both modes, ss, tt, ff | not negative | setup -0.181 ns at ss (17 ends); hold +0.081 ns at worst | r56, 950e09c |
+| Slew and capacitance | 0.5 ns; Liberty limits | 51 pins over at ss, none at tt or ff | r56, 950e09c |
+| Clock pin slew | 150 ps at tt | 8 of 18,650 pins over, 173.7 ps | r56, 950e09c |
+| Antenna | no net over the rule | 1 net (ratio 552.93 against 400) | r56, 950e09c |
+| Equivalence of the routed netlist | proved | equal to the RTL with scan_en held at 0 | r56, 950e09c |
+| DRC and LVS | no marker, no fault | passed | r56, 950e09c |
+| Static IR drop | 3% per rail | 0.344% (5.5 mV) at 206.1 mW | r56, 950e09c |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | r56, 950e09c |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 26 passed | r56, 950e09c |
 
 ## Status
 
-The RTL is frozen at commit 020ecd9. From this commit on an RTL change needs a
-reason from a report, a review or a failing test. The runs up to the RTL freeze
-(commit 020ecd9) called for two RTL changes: commit 1f49c99 (taken back in cf1980a and restored
-in 0951b9d) gives each regional clock gate its own copy of the enable
-register, so that no cell stands between the register and the gate, and
-commit 020ecd9 adds a register stage to the filter's bank reader, whose
-address path ran 1.2 mm from the windows to the south memories and missed by
-2.97 ns (run 34). The outline is frozen at 2,585.2 um square.
+The RTL was frozen at commit 020ecd9. Since then one RTL change was made,
+for a failing test: commit 791ffb6 restarts a waiting stream's time base on
+each frame mark until both streams are armed (design review IM-10; the
+bench cases missed_v_mark and missed_h_mark failed on 020ecd9 and pass from
+791ffb6). The outline is frozen at 2,585.2 um square.
 
-The design is taken at full size from the RTL to a routed, filled and
-checked layout and a GDS by the committed flow (`make gds`), and the whole
-sign-off run has been made on it in both modes at ss, tt and ff. That run passed 25 checks, among them the kit's DRC deck (236 rules, no
-marker), LVS (no fault), the router's rules, equivalence and crossings,
-setup in both modes (+0.032 ns at worst), functional hold, power and IR drop
-(0.47% at worst). It failed on the structure check, for want of entries
-that commit 69c6608 then added (structure passes with them on the same
-layout), and on six antenna nets, shift-mode hold on the APB acknowledge
-synchronizer (-0.307 ns, two to four ends), slew on the scan_en network (108
-pins at ss), 25 clock pins over 150 ps at tt, and a missing record row.
-These stand in [signoff/pending](signoff/pending), with the clock tree's
-insertion window and skew from the acceptance report. The design is not
-signed off.
+The flow takes the design at full size from the RTL to a routed, filled and
+checked layout and a GDS (`make gds`), and `make signoff` runs the whole
+sign-off and the project's own checks on it. The clock stage builds the
+clk_core tree itself (flow/cts.tcl): a trunk to the regional gates in the
+middle of the core, seven levels of inverters below each gate, one leaf
+driver per group of sinks, and delay cells and feeds from nearer nets to
+balance the leaves to an aim of 3.72 ns on placement estimates. Its sinks
+still spread by about 0.77 ns at ss, the latest being the filter's gates of
+the bank read registers by the north and south memories, which the tree
+reaches through long level nets.
 
-The RTL passes its self-checking testbench (eight runs, about 14 s together
-in Verilator) from a zero start, from random starts and from all ones, the
-gate-level simulation of the synthesized netlist in all six cases from three
-seeds and all ones, and the mutant check (28 of 30 over all modules, 15 of
-20 in control logic, in the whole run; earlier survivors and why each shows
-at no port are in [runs/m01_mutants.rst](runs/m01_mutants.rst)). Coverage is
-99.3% of lines and 97.4% of branches. The routed netlist is proved
-equal to the RTL with scan_en held at 0, and a scan shift simulation of the
-routed netlist flushes a pattern through all eight chains with the clock
-gates in place. The clock tree misses the specification's insertion window
-and skew at ss: its stages read 0.03 to 0.1 ns slower each on sign-off's
-extraction than on placement estimates, and the regions' trees span the
-die with ten to fourteen stages below the port
-([runs/r38_final_layout.rst](runs/r38_final_layout.rst)).
+Known weaknesses of run 56, besides the open items:
+
+- The delay cell clk_pad181943 drives a clk_core net without loads after
+  the clock stage moves registers to nearer leaves. The stage removes leaf
+  drivers and tree cells left so, but not delay cells; the acceptance
+  report fails closed on it, and its failing case then fails for that
+  reason too.
+- The run's `--record` rewrote runs/signoff.csv in the checkout before the
+  acceptance report ran, so that report names its scripts as
+  "950e09c-dirty".
+- Setup at ss differs by up to 0.05 ns from run to run of the same flow
+  (runs 54 to 56), and the flow's own extraction reads the worst path
+  0.04 to 0.18 ns worse than sign-off.
 
 ## Use
 
@@ -100,26 +117,28 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the unit benches, the four-state simulation, the sign-off groups
-`lock`, `design`, `bench`, `coverage`, `mutants` and `goals`, the flow at full
+`lock`, `design`, `bench`, `coverage` and `mutants`, the flow at full
 size from synthesis through placement, the clock tree, routing, the ECO and
 finish stages to the GDS, the floorplan and scan check (and its check on a bad
 floorplan), `signoff run --early` on the placed DEF, the equivalence proof of
 the routed netlist and the scan shift simulation (each with a case that must
 fail), and sign-off's slack, limit and antenna checks on the routed design,
-which fail on any miss that [signoff/pending](signoff/pending) does not list.
+and goals, which fail on any miss that [signoff/pending](signoff/pending) does not list.
 It ends with a line `ci: N passed, M failed`.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
-`signoff run signoff/xpic.toml` whole, and then the acceptance report, the
-scan shift simulation and the four-state simulation. The whole sign-off run
-took 42 minutes on run 42 with continuous integration running beside it.
+`signoff run signoff/xpic.toml --record` whole, which writes the run's
+figures to runs/signoff.csv, and then the acceptance report and its failing
+case, the scan shift simulation and its failing case, the four-state
+simulation, and the hand-off views with their checks and failing cases. It
+took 64 minutes for run 56, of which the whole sign-off run took 44.
 
 | Target | What it does |
 |--------|--------------|
 | `make units` | unit benches of every unit |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | the same with coverage |
-| `make mutants` | the same with coverage, mutants and goals |
+| `make mutants` | the same with coverage and mutants |
 | `make fourstate` | four-state simulation after reset |
 | `make synth` | synthesis at the slow corner |
 | `make place` | floorplan, power grid, scan, placement |
@@ -132,8 +151,12 @@ took 42 minutes on run 42 with continuous integration running beside it.
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
 | `make acceptance` | acceptance report: insertion, skew, enable slack, gating share, utilization, clock slew |
-| `make signoff_routed` | sign-off's slack, limit and antenna checks on the final design |
-| `make signoff` | the whole sign-off and the project's own checks |
+| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed, which must fail |
+| `make views` | hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst), section 8) |
+| `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
+| `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
+| `make signoff_routed` | sign-off's slack, limit, antenna and goal checks on the final design |
+| `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make picture_routed` | picture of the routed design |
