@@ -960,7 +960,12 @@ the memory's typical-only timing model are estimates.
    * - Clock-domain crossings
      - Bounded to 9.4 ns of data path with clock latency ignored. Hold is not
        checked on the crossings, whose receivers are synchronizers or
-       handshakes.
+       handshakes. Every crossing ends on a register of the receiving clock,
+       with no logic between. The APB request fields are taken into clk_core
+       registers on the edge that passes the synchronized request toggle on,
+       and are decoded from there. Run 56 (commit 950e09c) had decoded them
+       straight from the pclk registers, and that path ended 0.181 ns short
+       at ss.
    * - Ports
      - The external delays of the interface specification, section 1, counted
        from the mean clock arrival at the block's registers.

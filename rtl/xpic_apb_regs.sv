@@ -82,6 +82,9 @@ module xpic_apb_regs
   logic        apb_running;
   logic        request_sync;
   logic        request_q;
+  logic [9:0]  word_q;
+  logic        write_q;
+  logic [31:0] wdata_q;
   logic        start;
   logic        window;
   logic        register_write;
@@ -127,14 +130,26 @@ module xpic_apb_regs
   end
 
   // ---------------------------------------------------------------------------
-  // Request decode
+  // Request capture and decode
   // ---------------------------------------------------------------------------
 
-  // The request registers on the pclk side hold still from the toggle to the
-  // acknowledge, so they are read here in the start cycle only.
+  // The request fields are taken into clk_core registers on the edge that
+  // passes the new toggle to request_q, so that the crossing ends on a
+  // register and the decode and read select are timed within clk_core. The
+  // pclk side holds the fields from the toggle to the acknowledge, and the
+  // toggle needs two clk_core edges to reach request_sync, so they have
+  // settled by then.
+  always_ff @(posedge clk_core) begin
+    if (request_sync != request_q) begin
+      word_q  <= request_word;
+      write_q <= request_write;
+      wdata_q <= request_wdata;
+    end
+  end
+
   assign start          = (request_q != ack_toggle) & apb_running & ~ls_req;
-  assign window         = request_word[9];
-  assign register_write = start & ~window & request_write & (request_word[8:4] == '0);
+  assign window         = word_q[9];
+  assign register_write = start & ~window & write_q & (word_q[8:4] == '0);
   assign ls_answer      = ls_req & ls_done & ~dropped_q & apb_running;
 
   // ---------------------------------------------------------------------------
@@ -143,8 +158,8 @@ module xpic_apb_regs
 
   always_comb begin
     read_value = '0;
-    if (request_word[9:4] == '0) begin
-      case (request_word[3:0])
+    if (word_q[9:4] == '0) begin
+      case (word_q[3:0])
         WORD_ID:          read_value = ID_VALUE;
         WORD_VERSION:     read_value = VERSION_VALUE;
         WORD_CTRL:        read_value = {22'h0, 1'b0, swap_req, 7'h0, cfg_enable};
@@ -197,7 +212,7 @@ module xpic_apb_regs
   // its way back to pclk must not change the data under it.
   always_ff @(posedge clk_core) begin
     if (start && !window) begin
-      response_data <= request_write ? '0 : read_value;
+      response_data <= write_q ? '0 : read_value;
     end else if (ls_answer) begin
       response_data <= ls_write ? '0 : ls_rdata_apb;
     end
@@ -223,9 +238,9 @@ module xpic_apb_regs
       ls_word      <= '0;
       ls_wdata_apb <= '0;
     end else if (start && window) begin
-      ls_write     <= request_write;
-      ls_word      <= request_word[8:0];
-      ls_wdata_apb <= request_wdata;
+      ls_write     <= write_q;
+      ls_word      <= word_q[8:0];
+      ls_wdata_apb <= wdata_q;
     end
   end
 
@@ -239,10 +254,10 @@ module xpic_apb_regs
       cfg_frame_len <= '0;
       cfg_noise     <= '0;
     end else if (register_write) begin
-      case (request_word[3:0])
-        WORD_CTRL:      cfg_enable    <= request_wdata[CTRL_ENABLE];
-        WORD_FRAME_LEN: cfg_frame_len <= request_wdata[23:0];
-        WORD_NOISE:     cfg_noise     <= request_wdata[15:0];
+      case (word_q[3:0])
+        WORD_CTRL:      cfg_enable    <= wdata_q[CTRL_ENABLE];
+        WORD_FRAME_LEN: cfg_frame_len <= wdata_q[23:0];
+        WORD_NOISE:     cfg_noise     <= wdata_q[15:0];
         default:        ;
       endcase
     end
@@ -259,7 +274,7 @@ module xpic_apb_regs
       swap_req <= 1'b0;
     end else if (swap_ack) begin
       swap_req <= 1'b0;
-    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_SWAP]) begin
+    end else if (register_write && word_q[3:0] == WORD_CTRL && wdata_q[CTRL_SWAP]) begin
       swap_req <= 1'b1;
     end
   end
@@ -268,7 +283,7 @@ module xpic_apb_regs
     if (!rst_core_n) begin
       clear_req     <= 1'b0;
       clear_count_q <= '0;
-    end else if (register_write && request_word[3:0] == WORD_CTRL && request_wdata[CTRL_CLEAR]) begin
+    end else if (register_write && word_q[3:0] == WORD_CTRL && wdata_q[CTRL_CLEAR]) begin
       clear_req     <= 1'b1;
       clear_count_q <= 3'(CLEAR_CYCLES - 1);
     end else if (clear_count_q != '0) begin
@@ -284,7 +299,7 @@ module xpic_apb_regs
       time_lost_q <= 1'b1;
     end else if (time_lost) begin
       time_lost_q <= 1'b1;
-    end else if (register_write && request_word[3:0] == WORD_STATUS && request_wdata[STATUS_LOST]) begin
+    end else if (register_write && word_q[3:0] == WORD_STATUS && wdata_q[STATUS_LOST]) begin
       time_lost_q <= 1'b0;
     end
   end
