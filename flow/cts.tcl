@@ -1132,16 +1132,17 @@ dict for {kind drivers} $leaf_drivers_of {
 }
 puts "registers moved to a nearer leaf driver: $remapped"
 
-# Leaf drivers, and the tree cells above them, that have lost every load go:
-# a driver of a net without loads has no wires to extract, and the
-# acceptance report stops on it (run 54).
+# Leaf drivers, and the tree cells and delay cells above them, that have lost
+# every load go: a driver of a net without loads has no wires to extract, and
+# the acceptance report stops on it (run 54 on a leaf driver, run 56 on the
+# delay cell clk_pad181943).
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[leaf_kind $inst] eq "" && ![regexp {^clk_[a-z_]+_[0-9_]+$|^clkbuf_.*_(clk_smp|pclk)$} $name]} continue
+    if {[leaf_kind $inst] eq "" && ![regexp {^clk_[a-z_]+_[0-9_]+$|^clk_pad[0-9]+$|^clkbuf_.*_(clk_smp|pclk)$} $name]} continue
     set output [output_of $inst]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
