@@ -516,11 +516,17 @@ def clock_slew(report, sessions):
 # ------------------------------------------------------------------------------
 
 def commit(root):
+    """Commit of the checkout, marked dirty for changes other than the sign-off
+    record, which make signoff rewrites before this report runs."""
+    def git(*arguments):
+        return subprocess.run(["git", "-C", root, *arguments], capture_output=True, text=True,
+                              check=True).stdout.strip()
     try:
-        return subprocess.run(["git", "-C", root, "describe", "--always", "--dirty"], capture_output=True,
-                              text=True, check=True).stdout.strip()
+        name = git("describe", "--always")
+        changed = git("status", "--porcelain", "--untracked-files=no", "--", ".", ":(exclude)runs/signoff.csv")
     except (OSError, subprocess.CalledProcessError):
         return "unknown"
+    return f"{name}-dirty" if changed else name
 
 
 def main():
