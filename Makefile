@@ -15,6 +15,7 @@ include tests/scan/scan.mk
 include tests/unit/capture/unit.mk
 include tests/unit/aligner/unit.mk
 include tests/unit/filter/filter.mk
+include tests/proof/survivor6/survivor6.mk
 
 SIGNOFF_CONFIG = signoff/xpic.toml
 
