@@ -93,19 +93,41 @@ can catch it. The bench runs agree without proving it: in all eight runs, with
 a counter added to a copy of each window, the fill level at a shift of any
 window was 6 at the lowest.
 
-The rule was proved on the filter unit (xpic_filter with its sequencer,
-readers and four windows) with every port a free input from a reset in the
-first cycle. Two assertions were placed in a copy of each window: no shift
-below six pairs, and the one-hot copy of the fill level equal to the level.
-abc pdr, run by SymbiYosys on that copy, proved all eight assertions in 2 s.
-The harness and the copies are kept outside the repository. A copy of the
-sequencer that starts a step on six pairs even when the step before it shifts
-fails the first assertion at step 19 under smtbmc, which shows that the
-assertion can fail. A direct proof of the mutated filter against the original,
-with both outputs compared in every cycle from a zero start, was stopped
-undecided after 25 minutes. The bench on a copy of the RTL with the mutant
-written in (window 0, slot 10) passed all eight runs, as the proof says it
-must.
+The rule is proved on the filter unit (xpic_filter with its sequencer,
+readers and four windows) with every port a free input and a reset in the
+first cycle. The harness in tests/proof/survivor6 places two assertions in a
+copy of each window in the build folder: no shift below six pairs, and the
+one-hot copy of the fill level equal to the level. ``make survivor6_proof``
+proves all eight by abc pdr. ``make survivor6_proof_fails`` runs the same
+assertions by bounded model check (smtbmc with z3, 30 steps) on a copy whose
+sequencer starts a step on six pairs even when the step before it shifts, and
+passes only if that copy fails the shift assertion. Either target fails on a
+time-out, a tool error, an undecided property or a count of assertions other
+than eight. Neither runs in CI.
+
+The results at commit ff21376 are given below. The run times are those of the
+whole make target, and abc pdr itself took 1.8 s.
+
+.. table:: Survivor 6 proof at commit ff21376
+
+   ========================  ============================================  ========
+   Target                    Result                                        Run time
+   ========================  ============================================  ========
+   survivor6_proof           8 of 8 assertions proved                      5 s
+   survivor6_proof_fails     shift assertion of window 3 fails at step 19  38 s
+   ========================  ============================================  ========
+
+Both jobs turn the unit's outputs into internal nets, so that only the cone
+of the assertions is kept. With the lane multipliers left in, smtbmc had not
+finished step 8 after a minute. The second assertion does not bound the level
+to the window's depth. A form that also bounds it was left undecided by abc
+pdr after 600 s. The mutant does not need the bound, because it differs from
+the design only at fill levels of four and five pairs.
+
+A direct proof of the mutated filter against the original, with both outputs
+compared in every cycle from a zero start, was stopped undecided after 25
+minutes. The bench on a copy of the RTL with the mutant written in (window 0,
+slot 10) passed all eight runs, as the proof says it must.
 
 The sign-off proof, which takes the whole design and about 20 s, leaves the
 mutant undecided, so sign-off keeps it as a survivor. The design is not
