@@ -14,6 +14,7 @@ include flow/views.mk
 include tests/scan/scan.mk
 include tests/unit/capture/unit.mk
 include tests/unit/aligner/unit.mk
+include tests/unit/apb/unit.mk
 include tests/unit/filter/filter.mk
 include tests/proof/survivor6/survivor6.mk
 
@@ -36,7 +37,7 @@ unit-apb:
 unit-clocks:
 	tests/unit/clocks/run.sh
 
-units: unit-capture unit-capture-self-test unit-aligner unit-aligner-self-test test-filter unit-solve unit-apb unit-clocks
+units: unit-capture unit-capture-self-test unit-aligner unit-aligner-self-test test-filter unit-solve unit-apb unit-apb-crossing unit-apb-crossing-fails unit-clocks
 
 # ------------------------------------------------------------------------------
 # Simulation of the whole block
