@@ -22,7 +22,7 @@ unit-apb-crossing-fails:
 	status=0; \
 	  REGS=$(APB_EARLY_DIR)/xpic_apb_regs.sv BUILD_DIR=$(APB_EARLY_DIR) tests/unit/apb/crossing.sh \
 	    > $(APB_EARLY_DIR)/crossing.log || status=$$?; \
-	  cat $(APB_EARLY_DIR)/crossing.log; \
+	  grep -E '^(== |crossing)' $(APB_EARLY_DIR)/crossing.log; \
 	  test $$status -eq 1
 	grep -q -E '^BENCH FAIL at .*(carried out|took 0x|wrote NOISE|read gave)' $(APB_EARLY_DIR)/crossing.log
 	@echo "APB CROSSING SELF-TEST PASS"

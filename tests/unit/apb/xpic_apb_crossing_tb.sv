@@ -448,6 +448,7 @@ module xpic_apb_crossing_tb;
       if (outcome != SERVED) fail($sformatf("first access after the APB reset ended as %s", outcome.name()));
       else if (read_data !== {8'h0, frame_expected})
         fail($sformatf("first access after the APB reset read 0x%08h, expected 0x%06h", read_data, frame_expected));
+      else probe_ok[which]++;
       if (edges < 3 || edges > 4) fail($sformatf("first access after the APB reset opened at pclk edge %0d", edges));
       if (write_kind && trial_outcome == ABORTED) begin
         if (frame_writes - frame_before == 1) landed[which]++;
@@ -522,7 +523,7 @@ module xpic_apb_crossing_tb;
       which = reset_t'(r);
       $display("%s reset of %0.0f ns, %0d trials: writes landed %0d, not landed %0d; reads served %0d, slverr %0d; abandoned %0d; first access served %0d, slverr %0d",
                which.name(), RESET_TIME, sweep[r], landed[r], not_landed[r], read_ok[r], read_error[r], abandoned[r],
-               r == APB ? sweep[r] : probe_ok[r], probe_err[r]);
+               probe_ok[r], probe_err[r]);
     end
     if (landed[APB] == 0 || not_landed[APB] == 0) fail("APB reset sweep missed a write outcome");
     if (read_ok[CORE] == 0 || read_error[CORE] == 0) fail("core reset sweep missed a read outcome");
