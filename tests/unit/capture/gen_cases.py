@@ -208,6 +208,78 @@ def case_missed_mark(waiting, lead, seed):
     return 320, flags, marks
 
 
+def case_short_frames(frame_len, seed):
+    """Frames of 64 samples or fewer with both marks of a frame in one cycle.
+    The capture opens in the cycle after a mark, so both streams count from
+    the next one."""
+    s = Stream(frame_len, seed)
+    s.flags += [0] * 4
+    s.run(6 * frame_len, 0.9)
+    opened = mark_cycles(s.flags, 0)[-1] + 1
+    s.run(2400, 0.9)
+    flags = [f | (ENABLE if c >= opened else 0) for c, f in enumerate(s.flags)]
+    first = [c for c in mark_cycles(flags, 0) if c > opened][0]
+    return frame_len, flags, [("start", 0, first), ("start", 1, first)]
+
+
+def case_split_mark(first, frame_len, seed):
+    """Both marks of a frame at one sample position, presented in two cycles,
+    the stream `first` first. The streams pause between the two cycles and the
+    capture opens in the pause, so only the second mark is taken. The next
+    frame's marks come in two cycles in the same order, and with frames of 64
+    samples or fewer the stream that waits has then written no more than 64
+    samples since its mark."""
+    second = 1 - first
+    alone = [first == 0, first == 1]
+    s = Stream(frame_len, seed)
+    s.flags += [0] * 4
+    s.run(6 * frame_len, 0.9)
+    while s.count[0] % frame_len:
+        s.cycle(True, True)
+    missed = len(s.flags)
+    s.cycle(*alone)
+    for _ in range(12):
+        s.cycle(False, False)
+    taken = len(s.flags)
+    s.cycle(not alone[0], not alone[1])
+    s.cycle(True, True)
+    while s.count[0] % frame_len:
+        s.cycle(True, True)
+    start = {first: len(s.flags), second: len(s.flags) + 1}
+    s.cycle(*alone)
+    s.cycle(not alone[0], not alone[1])
+    s.run(2400, 0.9)
+
+    # The first sample is taken 4 to 8 cycles after the enable, so the enable
+    # comes 10 cycles before the second mark.
+    flags = [f | (ENABLE if c >= taken - 10 else 0) for c, f in enumerate(s.flags)]
+    marks = [("missed", first, missed), ("taken", second, taken), ("start", 0, start[0]), ("start", 1, start[1])]
+    return frame_len, flags, marks
+
+
+def case_skewed_mark(waiting, frame_len, skew, seed):
+    """Frames of 64 samples or fewer with the other stream's marks `skew`
+    samples ahead of the waiting stream's. The capture opens between the two
+    marks of a frame, so only the waiting stream's mark is taken, and the
+    other stream's next mark follows it by fewer than 64 samples."""
+    other = 1 - waiting
+    s = Stream(frame_len, seed)
+    s.offset[other] = skew
+    s.flags += [0] * 4
+    s.run(8 * frame_len, 1.0)
+    s.run(2400, 0.95)
+    missed = [c for c in mark_cycles(s.flags, other) if c > 4 * frame_len][0]
+    taken  = [c for c in mark_cycles(s.flags, waiting) if c > missed][0]
+    start  = {other: [c for c in mark_cycles(s.flags, other) if c > taken][0]}
+    start[waiting] = [c for c in mark_cycles(s.flags, waiting) if c > start[other]][0]
+
+    # the first sample is taken 4 to 8 cycles after the enable, so between
+    # the missed mark and the waiting stream's mark
+    flags = [f | (ENABLE if c >= missed - 1 else 0) for c, f in enumerate(s.flags)]
+    marks = [("missed", other, missed), ("taken", waiting, taken), ("start", 0, start[0]), ("start", 1, start[1])]
+    return frame_len, flags, marks
+
+
 CASES = dict(frames=case_frames, no_check=case_no_check, stagger=case_stagger, overflow=case_overflow,
              smp_reset=case_smp_reset, core_reset=case_core_reset, enable=case_enable)
 for phase in range(8):
@@ -218,6 +290,18 @@ MISSED_MARK = dict(missed_v_h_ahead=(0, 1), missed_v_together=(0, 0), missed_h_v
                    missed_h_together=(1, 0))
 for seed, (name, (waiting, lead)) in enumerate(MISSED_MARK.items(), 30):
     CASES[name] = (lambda w, l, s: lambda: case_missed_mark(w, l, s))(waiting, lead, seed)
+
+
+# frames of 64 samples or fewer, and 65 just above: marks together, a missed
+# first mark with both marks at one position, and with marks 24 samples apart
+CASES["short_frames"]    = lambda: case_short_frames(64, 40)
+CASES["short_frames_16"] = lambda: case_short_frames(16, 41)
+CASES["short_split_v"]   = lambda: case_split_mark(1, 64, 42)
+CASES["short_split_h"]   = lambda: case_split_mark(0, 64, 43)
+CASES["split_65_v"]      = lambda: case_split_mark(1, 65, 44)
+CASES["split_65_h"]      = lambda: case_split_mark(0, 65, 45)
+CASES["short_skew_v"]    = lambda: case_skewed_mark(0, 64, 24, 46)
+CASES["short_skew_h"]    = lambda: case_skewed_mark(1, 64, 24, 47)
 
 
 def main():

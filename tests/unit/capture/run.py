@@ -33,9 +33,18 @@ RUNS = [
     ("enable",     4706, 6510),
 ] + [("reset_phase%d" % p, 4706 + 37 * p, 6510) for p in range(8)] + [
     (name, core_half, 6510)
-    for name in ("missed_v_h_ahead", "missed_v_together", "missed_h_v_ahead", "missed_h_together")
+    for name in ("missed_v_h_ahead", "missed_v_together", "missed_h_v_ahead", "missed_h_together",
+                 "short_frames", "short_split_v", "short_split_h")
     for core_half in (2500, 4706, 6400)
-]
+] + [(name, 4706, 6510) for name in ("short_frames_16", "split_65_v", "split_65_h", "short_skew_v", "short_skew_h")]
+
+# Cases that the capture fails at commit e7265ba, kept as listed misses. With
+# frames of 64 samples or fewer the stream that waits has written at most 64
+# samples since its mark when the other stream's next mark is taken, so the
+# two marks are taken as one frame's and the waiting stream's index leads by
+# a frame, where the specification starts the time base at the next frame.
+# Only the check against the case's marks may fail in these runs.
+LISTED_MISSES = ("short_split_v", "short_split_h", "short_skew_v", "short_skew_h")
 
 # samples are taken again at most this many clk_smp cycles after a reset
 # release or an enable (synchronizers, the core's settle and the return trip)
@@ -238,6 +247,7 @@ def check_marks(name, lines, flags):
 def main():
     binary = build()
     failed = 0
+    misses = 0
     for run, (name, core_half, smp_half) in enumerate(RUNS):
         head = (HERE / "cases" / (name + ".head")).read_text().split("\n")
         frame_len = int(head[1], 16)
@@ -252,7 +262,7 @@ def main():
         outcome = check(name, lines, frame_len + FRAME_LEN_ERROR, has_loss, enabled_at_end)
         problems, figures = outcome
         flag_values = [int(f, 16) for f in flags if f.strip()]
-        problems += check_marks(name, lines, flag_values)
+        mark_problems = check_marks(name, lines, flag_values)
         delays = resume_delays(lines, flag_values)
         if delays:
             figures["resume"] = max(delays)
@@ -262,12 +272,22 @@ def main():
             problems.append("simulator exit %d" % result.returncode)
         if not any(l.startswith("done errors=0") for l in lines):
             problems.append("bench reported errors or did not finish")
-        status = "PASS" if not problems else "FAIL"
-        failed += bool(problems)
-        print("%-4s %-10s core %5d ps smp %5d ps %s" % (status, name, 2 * core_half, 2 * smp_half, figures))
-        for problem in problems[:8]:
+        listed = name in LISTED_MISSES and not FRAME_LEN_ERROR
+        if listed and mark_problems and not problems:
+            status = "MISS"
+            misses += 1
+        elif listed:
+            status = "FAIL"
+            failed += 1
+            problems.append("listed miss: the marks check passed or another check failed")
+        else:
+            status = "PASS" if not (problems or mark_problems) else "FAIL"
+            failed += bool(problems or mark_problems)
+        print("%-4s %-10s core %5d ps smp %5d ps %s%s" % (status, name, 2 * core_half, 2 * smp_half, figures,
+                                                          " listed miss" if listed else ""))
+        for problem in (problems + mark_problems)[:8]:
             print("     " + problem)
-    print("capture unit: %d of %d runs failed" % (failed, len(RUNS)))
+    print("capture unit: %d of %d runs failed, %d listed misses" % (failed, len(RUNS), misses))
     return 1 if failed else 0
 
 
