@@ -131,6 +131,7 @@ class Case:
         self.one_sided  = {}
         self.v_first    = set()
         self.hold       = set()
+        self.hidden     = set()
         level           = 2048 * 10 ** (LEVEL_DBFS / 20)
         self.amplitude  = level / np.sqrt(1.0 + 10 ** (LEAKAGE_DB / 10))
         self.noise_power = level ** 2 / 10 ** (SNR_DB / 10)
@@ -385,7 +386,8 @@ class Case:
 
     def build(self, directory):
         samples, split = self.synthesize()
-        model = top.Block(samples, solve.solve_pair, self.v_first)
+        seen = [(fh and n not in self.hidden, fv, h, v) for n, (fh, fv, h, v) in enumerate(samples)]
+        model = top.Block(seen, solve.solve_pair, self.v_first)
         replay = Replay(model)
         words = []
         for item, action in self.items:
@@ -693,6 +695,62 @@ def case_missed_mark(first):
     case.at(decided(case, 1536) + 1500)
     case.wait_all_out()
     missed_mark(case, table, first=first, next_v_first=first == 0)
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def short_frame_events(case, table, plans, lead=1300):
+    """As pair_events, with each start counted from the frame in which its
+    descriptor is sent, because frames are far shorter than the lead."""
+    events = []
+    for pol, start, length, uw in plans:
+        ident = case.ident
+        case.ident += 1
+        case.burst(pol, start, length, uw, table, ident=ident)
+        frame = (start - lead) // case.frame_len
+        word = aligner.encode_descriptor(start - frame * case.frame_len, frame & 3, uw, length, ident)
+        events.append((case.epoch + start - lead, pol, word))
+    return sorted(events, key=lambda e: (e[0], e[1]))
+
+
+def case_short_frames():
+    """Frames of 64 samples. A pair in normal operation, then both marks of a
+    frame presented in two cycles, V first, with the capture opening between
+    them, and the next frame's V mark again a cycle ahead of its H mark. H has
+    then written 64 samples since its mark, so the 64-sample rule takes the
+    two marks as one frame's, while the specification starts the time base at
+    the next frame (section 8). The model follows the rule as the capture
+    does, so it is not shown the H mark of the frame whose V mark was missed,
+    and its outputs are those of the specification. The capture of commit
+    e7265ba fails the second pair, which stands as a listed miss; at 65
+    samples a frame the same case passes."""
+    case = Case("short_frames", 909, frame_len=64)
+    table = Table(1)
+    plan = [(0, 1536, 512, 0), (1, 1536, 512, 0)]
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    case.rate(*rated()[0])
+    send(case, short_frame_events(case, table, plan))
+
+    case.note("listed miss")
+    case.note("missed V mark")
+    case.at(decided(case, 1536) + 1500)
+    case.wait_all_out()
+    case.write(top.CTRL, 0x000)
+    mark = case.next_mark(case.position + 300)
+    case.pause_at(mark, v_first=True)
+    case.write(top.CTRL, 0x001)
+    case.wait_ps(1_000_000)
+    case.read(top.STATUS, 0x000, mask=0x001)
+    case.resume()
+    case.v_first.add(mark + case.frame_len)
+    case.hidden.add(mark)
+    epoch = case.arm(mark + case.frame_len)
+    case.at(epoch + 100)
+    case.read(top.STATUS, 0x001, mask=0x001)
+    case.write(top.STATUS, 0x200)
+    send(case, short_frame_events(case, table, plan))
     case.at(case.length + 2600)
     case.finish()
     return case
@@ -1068,6 +1126,7 @@ CASES = {
     "time_base":   case_time_base,
     "missed_v_mark": lambda: case_missed_mark(1),
     "missed_h_mark": lambda: case_missed_mark(0),
+    "short_frames":  case_short_frames,
 }
 
 
