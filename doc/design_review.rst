@@ -354,3 +354,21 @@ the commit named, and the specification states the behaviour as built.
      - serious
      - open, listed in signoff/pending with its figures
      - acceptance report
+   * - IM-13
+     - With frames of 64 samples or fewer, a stream whose first mark is
+       missed (the capture opens between the two marks of a frame) never
+       writes more than 64 samples before the other stream's mark, so its
+       mark is never discarded and it pairs with the other stream's mark of
+       the next frame. Its index then leads by one frame, against the
+       specification's rule that a missed mark delays the time base by one
+       frame (section 8). The model does the same, so only checks against
+       the case's own marks see it.
+     - serious
+     - open. The specification sets no frame length above 64 samples, and
+       the capture's discard threshold is fixed at 64. The failing runs stay
+       in as listed misses; the block-level case is not among the sign-off
+       bench runs, since a failing run there stops the mutant check.
+     - capture unit bench (short_split_v, short_split_h, short_skew_v,
+       short_skew_h at FRAME_LEN 64 and 16, listed misses; the same split
+       at 65 passes), case short_frames (fails from beat 513 on commit
+       e7265ba; the same case at 65 samples a frame passes)
