@@ -119,9 +119,11 @@ The following table compares the two stages on the same placement.
   higher level rather than share the level-4 nets. A trial that gave each
   group its own level-4 cell moved the load to the level-3 nets and read
   2.816 to 4.888 ns.
-* Global routing of this tree (``make route``) stood at 34,718 tracks of
-  overflow after 18 extra iterations, where run 56 ended at 5,212 after 37.
-  The routed repair and sign-off's extraction of this tree were not reached
-  within the trial, so no figure above comes from a SPEF, and the offset
+* Global routing of this tree (``make route``) ended at 34,718 tracks of
+  overflow, where run 56 ended at 5,212. Its cause (the rule of double width
+  and spacing on the upper nets, or the five regions' cells that stand
+  together at every point of the pattern) was not found. Detailed routing
+  was stopped, and the routed repair and sign-off's extraction of this tree
+  were not reached, so no figure above comes from a SPEF, and the offset
   between the estimate and sign-off for this tree is not measured.
 * ff, clock pin slew at tt and the acceptance report were not run.
