@@ -237,39 +237,37 @@ foreach inst $trunk_cells {
 set_dont_touch [$port_net getName]
 
 # ------------------------------------------------------------------------------
-# Leaf drivers
+# Planned trees below the gates
 # ------------------------------------------------------------------------------
 
-# Every sink hangs on one leaf driver: a local gate of at most gate_size
-# registers, or a leaf buffer of at most leaf_size sinks that have no local
-# gate (always-on registers and memory clock pins among them). Leaves span at
-# most 100 um, which holds sign-off's 150 ps at the registers at tt (run 46:
-# 3,499 pins over it with 16 sinks and 150 um on clkbuf_4).
-set leaf_size   12
-set leaf_master sky130_fd_sc_hd__clkbuf_8
-set gate_span   100.0
-set gate_size   8
-set gate_master sky130_fd_sc_hd__sdlclkp_4
+# Below each regional gate, and below the always-on buffer, the tree is built
+# here rather than by the tree builder, which on this die wandered between
+# the memory columns, with paths of 5 to 18 cells (runs/r44_clock_tree.rst).
+# Every sink sees the same cells: a root inverter beside the gate, seven
+# levels of inverters that each split their leaf drivers in two, then one
+# leaf driver, which is either a local clock gate or a leaf buffer for up to
+# 12 sinks that have no local gate. Leaves span at most 100 um, which holds
+# sign-off's 150 ps at the registers at tt (run 46: 3,499 pins over it with
+# 16 sinks and 150 um on clkbuf_4).
+set tree_depth     7
+set upper_levels   3
+set leaf_size      12
+set leaf_master    sky130_fd_sc_hd__clkbuf_8
+set upper_master   sky130_fd_sc_hd__clkinv_16
+set lower_master   sky130_fd_sc_hd__clkinv_16
 
 # Memories and the hard blockages of the channels between them
 set macro_boxes {}
-set memory_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-set memory_boxes $macro_boxes
-set soft_boxes {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
-  set box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {[$blockage isSoft]} {
-    lappend soft_boxes $box
-  } else {
-    lappend macro_boxes $box
-  }
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
 proc is_gate_master {name} {
@@ -290,6 +288,8 @@ proc blocked {x y} {
 proc clear_point {x y} {
   set box [blocked $x $y]
   if {![llength $box]} { return [list $x $y] }
+  set margin 4.5
+  set best {}
   for {set reach 5.0} {$reach < 800} {set reach [expr {$reach * 1.3}]} {
     foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
       set mx [expr {$x + $dx * $reach}]
@@ -327,7 +327,8 @@ proc span {items} {
 # Halves of a list of items {x y ...}: of the cuts between 15% and 85% of the
 # items along either side, the one whose halves span least, with a charge for
 # uneven halves. The cut then follows a channel or a row of memories where
-# the items lie on both sides of it.
+# the items lie on both sides of it, rather than putting both sides under one
+# branch.
 proc halves {items} {
   set count [llength $items]
   if {$count < 2} { return [list $items {}] }
@@ -348,19 +349,21 @@ proc halves {items} {
   lrange $best 1 2
 }
 
-# Groups of at most size items within gate_span
-proc clusters {items size} {
-  set pending [list $items]
-  set done {}
-  while {[llength $pending]} {
-    set pending [lassign $pending group]
-    if {[llength $group] < 2 || ([llength $group] <= $size && [span $group] <= $::gate_span)} {
-      lappend done $group
-    } else {
-      lappend pending {*}[halves $group]
+proc groups_of {items parts} {
+  set groups [list $items]
+  while {[llength $groups] < $parts} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] < 2} {
+        lappend next $group
+      } else {
+        lappend next {*}[halves $group]
+      }
     }
+    if {[llength $next] == [llength $groups]} break
+    set groups $next
   }
-  return $done
+  lmap group $groups { expr {[llength $group] ? $group : [continue]} }
 }
 
 proc output_of {inst} {
@@ -368,6 +371,51 @@ proc output_of {inst} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   error "[$inst getName] has no output"
+}
+
+proc tree_buffer {name master x y input} {
+  lassign [clear_point $x $y] x y
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  [$inst findITerm A] connect $input
+  $input setDoNotTouch $held
+  [output_of $inst] connect $output
+  place_at $inst $x $y
+  lappend ::planned_cells $inst
+  lappend ::planned_nets $output
+  return $output
+}
+
+# The levels are planned from the leaf drivers up: a cell of the last level
+# stands at the centroid of the drivers it feeds, and every other cell midway
+# between the two cells it feeds, so both branches below a cell are alike.
+# Items are leaf drivers {x y iterm}; a plan is {x y children} or, at the
+# last level, {x y items}.
+proc plan_levels {items level} {
+  if {$level == $::tree_depth} {
+    return [list {*}[clear_point {*}[item_centroid $items]] $items]
+  }
+  set children [lmap group [groups_of $items 2] { plan_levels $group [expr {$level + 1}] }]
+  list {*}[clear_point {*}[item_centroid $children]] $children
+}
+
+proc build_levels {name net plan level} {
+  lassign $plan x y below
+  set master [expr {$level <= $::upper_levels ? $::upper_master : $::lower_master}]
+  set output [tree_buffer $name $master $x $y $net]
+  lappend ::level_nets($level) $output
+  if {$level == $::tree_depth} {
+    move_loads [lmap item $below { lindex $item 2 }] $output
+    return
+  }
+  set index 0
+  foreach child $below {
+    build_levels ${name}_$index $output $child [expr {$level + 1}]
+    incr index
+  }
 }
 
 proc iterm_xy {iterm} {
@@ -380,33 +428,34 @@ proc iterm_xy {iterm} {
   list [um $x] [um $y]
 }
 
-proc tree_buffer {name master x y input} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set output [odb::dbNet_create $::block ${name}_net]
-  $output setSigType CLOCK
-  if {$input ne "NULL"} {
-    set held [$input isDoNotTouch]
-    $input setDoNotTouch 0
-    [$inst findITerm A] connect $input
-    $input setDoNotTouch $held
-  }
-  [output_of $inst] connect $output
-  place_at $inst $x $y
-  lappend ::planned_cells $inst
-  lappend ::planned_nets $output
-  return $inst
-}
-
-# Sinks without a local gate, in clusters on leaf buffers; returns the leaf
-# buffers' inputs as items {x y iterm}.
+# Sinks in clusters of up to leaf_size within gate_span, each cluster on a
+# leaf buffer at its centroid; returns the leaf buffers' inputs as items.
 proc leaf_buffers {name sinks} {
+  set clusters [list $sinks]
+  set done {}
+  while {[llength $clusters]} {
+    set clusters [lassign $clusters cluster]
+    if {[llength $cluster] < 2 || ([llength $cluster] <= $::leaf_size && [span $cluster] <= $::gate_span)} {
+      lappend done $cluster
+    } else {
+      lappend clusters {*}[halves $cluster]
+    }
+  }
   set items {}
   set index 0
-  foreach cluster [clusters $sinks $::leaf_size] {
-    lassign [clear_point {*}[item_centroid $cluster]] x y
-    set inst [tree_buffer ${name}_leaf_$index $::leaf_master $x $y NULL]
-    move_loads [lmap item $cluster { lindex $item 2 }] [[output_of $inst] getNet]
+  foreach cluster $done {
+    lassign [item_centroid $cluster] x y
+    lassign [clear_point $x $y] x y
+    set inst [odb::dbInst_create $::block [$::db findMaster $::leaf_master] ${name}_leaf_$index]
+    set output [odb::dbNet_create $::block ${name}_leaf_${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    move_loads [lmap item $cluster { lindex $item 2 }] $output
+    place_at $inst $x $y
+    lappend ::planned_cells $inst
+    lappend ::planned_nets $output
     lappend items [list $x $y [$inst findITerm A]]
+    lappend ::leaf_drivers [$inst findITerm A]
     incr index
   }
   return $items
@@ -415,20 +464,35 @@ proc leaf_buffers {name sinks} {
 # A local gate whose registers lie far apart, or that clocks more than
 # gate_size of them, gets a copy for each group of them, each copy beside its
 # group with the same enable and test enable, since one gate driving
-# registers 1 mm apart gave a 1.8 ns edge. At the strongest size 12 to 15
-# registers within 70 um read 158 to 178 ps at their clock pins at tt
-# against sign-off's 150 ps (run 47), so a gate clocks 8 at most. Returns the
-# items of the gate and its copies.
-proc split_gate {clock_pin} {
+# registers 1 mm apart gave a 1.8 ns edge. The gates take the strongest size,
+# near the leaf buffers' delay; at that size 12 to 15 registers within 70 um
+# read 158 to 178 ps at their clock pins at tt against sign-off's 150 ps
+# (run 47), so a gate clocks 8 at most. Returns the items of the gate and its
+# copies.
+set gate_span   100.0
+set gate_size   8
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+
+proc split_gate {x y clock_pin} {
   set gate [$clock_pin getInst]
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks [list {*}[iterm_xy $iterm] $iterm] }
   }
+  set groups [list $sinks]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {([span $group] <= $::gate_span && [llength $group] <= $::gate_size) || [llength $group] < 2} {
+      lappend done $group
+    } else {
+      lappend groups {*}[halves $group]
+    }
+  }
   set items {}
   set index 0
-  foreach group [clusters $sinks $::gate_size] {
+  foreach group $done {
     lassign [clear_point {*}[item_centroid $group]] gx gy
     if {$index == 0} {
       set copy $gate
@@ -447,6 +511,7 @@ proc split_gate {clock_pin} {
     place_at $copy $gx $gy
     lappend ::planned_cells $copy
     lappend items [list $gx $gy [$copy findITerm CLK]]
+    lappend ::leaf_drivers [$copy findITerm CLK]
     incr index
   }
   if {$index > 1} {
@@ -457,6 +522,8 @@ proc split_gate {clock_pin} {
 
 set planned_cells {}
 set planned_nets  {}
+set leaf_drivers  {}
+array set level_nets {}
 
 set roots {}
 dict for {region entry} $gates {
@@ -465,7 +532,6 @@ dict for {region entry} $gates {
 }
 dict set roots always_on [list $always_net [center_of [$block findInst clk_split_always]]]
 
-set leaf_items {}
 dict for {region entry} $roots {
   lassign $entry net position
   set gate_items {}
@@ -473,151 +539,30 @@ dict for {region entry} $roots {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_gate_master [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[is_gate_master $master]} {
       foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$load isInputSignal] && [is_gate_master [[[$load getInst] getMaster] getName]]} {
           error "gate [$inst getName] drives another gate, [[$load getInst] getName]"
         }
       }
-      lappend gate_items {*}[split_gate $iterm]
+      lappend gate_items [list {*}[center_of $inst] $iterm]
     } else {
       lappend sink_items [list {*}[iterm_xy $iterm] $iterm]
     }
   }
+  set gate_items [lmap item $gate_items { split_gate {*}$item }]
+  set gate_items [concat {*}$gate_items]
   set items [concat $gate_items [leaf_buffers clk_$region $sink_items]]
-  dict set leaf_items $region $items
-  puts [format "leaves %-10s %5d sinks, %4d local gates and copies, %4d leaf drivers" $region [llength $sink_items] \
-    [llength $gate_items] [llength $items]]
-}
-
-# ------------------------------------------------------------------------------
-# Matched distribution from the split to the taps
-# ------------------------------------------------------------------------------
-
-# One pattern of taps serves all five trees: an H-tree in the middle band
-# from the split, drawn by flow/clock_plan.py, whose every point is free by
-# construction. Every tap of a region sees the same cells and the same wire at
-# each level, and each leaf driver goes to the tap nearest along the routes.
-# Leaf drivers beyond tap_reach of every tap, and those past tap_size on one
-# tap, are grouped within group_span and get taps of their own.
-set tap_reach  250
-set group_span 700
-set tap_size   40
-
-set plan_input  $::env(CTS_DIR)/clock_plan.in
-set plan_output $::env(CTS_DIR)/clock_plan.txt
-set handle [open $plan_input w]
-puts $handle "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
-puts $handle "split $split_x $split_y"
-puts $handle "tap_reach $tap_reach"
-puts $handle "group_span $group_span"
-puts $handle "tap_size $tap_size"
-foreach box $memory_boxes { puts $handle "macro $box" }
-foreach box [concat $macro_boxes $soft_boxes] { puts $handle "blockage $box" }
-set pins_by_name {}
-set driver_region {}
-dict for {region items} $leaf_items {
-  foreach item $items {
-    lassign $item x y iterm
-    set name [[$iterm getInst] getName]
-    dict set pins_by_name $name $iterm
-    dict set driver_region $name $region
-    puts $handle "driver $name $region $x $y"
-  }
-}
-close $handle
-puts [exec python3 flow/clock_plan.py $plan_input $plan_output 2>@1]
-
-# Plan: nodes by level {x y parent}, level 1 fed from the region's root and
-# the last level being the taps, and the leaf drivers of each tap.
-set node_plan {}
-set tap_drivers {}
-set level_lengths {}
-set handle [open $plan_output r]
-while {[gets $handle line] >= 0} {
-  set fields [split $line]
-  switch [lindex $fields 0] {
-    length     { dict set level_lengths [lindex $fields 1] [lindex $fields 2] }
-    node       { dict set node_plan [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 5] }
-    tap        { dict lappend tap_drivers [lindex $fields 2] [dict get $pins_by_name [lindex $fields 3]] }
-  }
-}
-close $handle
-set depth [llength [dict keys $node_plan]]
-dict for {level length} $level_lengths {
-  puts [format "level %d: %3d cells, %4d um from their parents" $level [dict size [dict get $node_plan $level]] $length]
-}
-
-# Each region takes the branches that reach its own leaf drivers. Two roots
-# beside the gate feed the pattern's west and east halves. The roots are
-# buffers and the six levels inverters, which at ss take about half a
-# buffer's 0.3 to 0.45 ns, so that the mean comes near the window's centre
-# with no delay cell. A cell that feeds one branch only, and a tap with few
-# leaf drivers, takes a smaller size, so that its stage stays near the
-# others'.
-set level_masters [lrepeat 6 sky130_fd_sc_hd__clkinv_16]
-set root_master sky130_fd_sc_hd__clkbuf_16
-
-proc sized_master {master share} {
-  regexp {^(.*_)([0-9]+)$} $master -> stem size
-  return ${stem}[expr {$size / $share}]
-}
-
-set upper_nets {}
-set tap_cells {}
-dict for {region entry} $roots {
-  lassign $entry net position
-  set used {}
-  set fanout {}
-  dict for {tap drivers} $tap_drivers {
-    set own [lmap iterm $drivers {
-      expr {[dict get $driver_region [[$iterm getInst] getName]] eq $region ? $iterm : [continue]}
-    }]
-    if {![llength $own]} continue
-    dict set used $depth $tap $own
-    set index $tap
-    for {set level $depth} {$level > 1} {incr level -1} {
-      set parent [lindex [dict get $node_plan $level $index] 2]
-      if {![dict exists $used [expr {$level - 1}] $parent] || [lsearch -exact [dict get $used [expr {$level - 1}] $parent] $index] < 0} {
-        dict set used [expr {$level - 1}] $parent [concat [expr {[dict exists $used [expr {$level - 1}] $parent] ? [dict get $used [expr {$level - 1}] $parent] : {}}] $index]
-      }
-      set index $parent
-    }
-  }
   lassign $position x y
-  set cells {}
-  foreach index [lsort -integer [dict keys [dict get $used 1]]] {
-    set root [tree_buffer clk_${region}_root_$index $root_master [expr {$x + 8 + 12 * $index}] $y $net]
-    lappend upper_nets [[output_of $root] getNet]
-    dict set cells 0 $index $root
+  set root [tree_buffer clk_${region}_root $upper_master [expr {$x + 8}] $y $net]
+  set index 0
+  foreach child [lindex [plan_levels $items 0] 2] {
+    build_levels clk_${region}_$index $root $child 1
+    incr index
   }
-  for {set level 1} {$level <= $depth} {incr level} {
-    foreach index [lsort -integer [dict keys [dict get $used $level]]] {
-      lassign [dict get $node_plan $level $index] x y parent
-      set feed [[output_of [dict get $cells [expr {$level - 1}] [expr {$level == 1 ? $index : $parent}]]] getNet]
-      set master [lindex $level_masters [expr {$level - 1}]]
-      if {$level < $depth} {
-        set children [dict get $used $level $index]
-        if {[llength $children] == 1} {
-          lassign [dict get $node_plan [expr {$level + 1}] [lindex $children 0]] cx cy
-          if {abs($cx - $x) + abs($cy - $y) < 200} { set master [sized_master $master 2] }
-        }
-      } else {
-        set loads [llength [dict get $used $level $index]]
-        set master [sized_master $master [expr {$loads <= 4 ? 4 : $loads <= 12 ? 2 : 1}]]
-      }
-      set inst [tree_buffer clk_${region}_${level}_$index $master $x $y $feed]
-      dict set cells $level $index $inst
-      if {$level < $depth} {
-        lappend upper_nets [[output_of $inst] getNet]
-      } else {
-        move_loads [dict get $used $level $index] [[output_of $inst] getNet]
-        lappend tap_cells $inst
-      }
-    }
-  }
-  puts [format "tree %-10s %3d taps, %3d cells" $region [dict size [dict get $used $depth]] \
-    [::tcl::mathop::+ {*}[lmap level [dict keys $cells] { dict size [dict get $cells $level] }]]]
+  puts [format "tree %-10s %5d sinks, %3d local gates, %4d leaf drivers" $region [llength $sink_items] \
+    [llength $gate_items] [llength $items]]
 }
 
 # Registers stay where their leaf clusters were drawn while the new cells are
@@ -695,14 +640,7 @@ proc legalize_tree_cells {cells} {
 legalize_tree_cells $planned_cells
 set_dont_touch [lmap inst $planned_cells { $inst getName }]
 set_dont_touch [lmap net $planned_nets { $net getName }]
-puts "planned tree: [llength $planned_cells] cells, [llength $tap_cells] taps"
-
-# The upper nets take twice the width and spacing on the clock layers, so
-# that their wires are alike after routing and less coupled to signals.
-create_ndr -name clock_upper -width {met3:met4 *2} -spacing {met3:met4 *2}
-foreach net $upper_nets {
-  assign_ndr -ndr clock_upper -net [$net getName]
-}
+puts "planned tree: [llength $planned_cells] cells"
 
 # The copies of the local gates take their test enable from the original's
 # leaf of the scan_en tree, which then spanned up to 1.0 mm and read 0.70 ns
@@ -731,17 +669,11 @@ foreach inst [$block getInsts] {
 }
 legalize_tree_cells $other_cells
 set_propagated_clock [all_clocks]
-
-proc without_derates {} {
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late  1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late  1.0 -net_delay
-  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-}
-without_derates
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance to the insertion window
+# ------------------------------------------------------------------------------
 
 # Registers and memory clock pins below a net, through buffers and gates
 proc branch_sinks {net} {
@@ -774,82 +706,24 @@ proc mean_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# The shift mode's one test clock holds all port registers together, so the
-# clk_smp and pclk trees are brought to clk_core's mean arrival with delay
-# cells at their roots.
-set pad_master sky130_fd_sc_hd__clkbuf_2
-set core_sinks [branch_sinks $port_net]
-set core_mean  [mean_arrival $core_sinks]
-foreach clock {clk_smp pclk} {
-  set clock_net [[$block findBTerm $clock] getNet]
-  set loads [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads] != 1} {
-    error "$clock drives [llength $loads] cells, not one tree root"
-  }
-  set load  [lindex $loads 0]
-  set sinks [branch_sinks $clock_net]
-  set pads 0
-  while {[mean_arrival $sinks] < $core_mean - 0.08 && $pads < 16} {
-    set inst [$load getInst]
-    insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
-      -location [center_of $inst] -buffer_name clk_pad -net_name clk_pad
-    estimate_parasitics -placement
-    incr pads
-  }
-  puts [format "%s: %d delay cells, sinks' mean %.3f ns against %.3f ns" $clock $pads [mean_arrival $sinks] $core_mean]
+proc without_derates {} {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late  1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late  1.0 -net_delay
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+  set_timing_derate -late  1.0 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 }
-set pads {}
-foreach inst [$block getInsts] {
-  if {[string match clk_pad* [$inst getName]]} { lappend pads $inst }
-}
-legalize_tree_cells $pads
-set_dont_touch [lmap inst $pads { $inst getName }]
-estimate_parasitics -placement
+without_derates
 
-# Arrival at ss on the calibrated wires, by region: at the taps' inputs, at
-# the leaf drivers' inputs and at the sinks
-proc spread_line {title values} {
-  set values [lsort -real $values]
-  set count [llength $values]
-  format "%-34s %5d  %.3f %.3f %.3f %.3f %.3f  spread %.3f" $title $count [lindex $values 0] \
-    [lindex $values [expr {int(0.05 * $count)}]] [lindex $values [expr {int(0.5 * $count)}]] \
-    [lindex $values [expr {int(0.95 * $count)}]] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]
-}
+# Worst slew at the loads of a net, at ss on the calibrated wires. Feeding a
+# late branch or driver from a nearer net adds its wire to that net: in run
+# 47 such nets reached 2.1 to 2.8 mm of wire on one clkinv_16, and sign-off
+# read up to 0.73 ns at their loads against its 0.5 ns limit (these
+# estimates read 1.09 ns there). A move stays only if the net it joins keeps
+# its loads within slew_cap.
+set slew_cap 0.40
 
-# The clock's rising edge reaches a pin after an inverter as a fall.
-proc edge_arrival {pin} {
-  set pin [get_pins $pin]
-  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
-
-proc report_insertion {title} {
-  puts "$title: count, least, 5%, 50%, 95%, most (ns)"
-  set everything {}
-  dict for {region entry} $::roots {
-    set taps {}
-    set leaves {}
-    foreach inst [$::block getInsts] {
-      set name [$inst getName]
-      if {[regexp "^clk_${region}_$::depth\_\[0-9\]+$" $name]} {
-        lappend taps [edge_arrival $name/A]
-        foreach iterm [[[output_of $inst] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend leaves [edge_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-          }
-        }
-      }
-    }
-    set sinks [lmap pin [branch_sinks [lindex $entry 0]] { get_property [get_pins $pin] arrival_max_rise }]
-    lappend everything {*}$sinks
-    puts [spread_line "  $region taps" $taps]
-    puts [spread_line "  $region leaf drivers" $leaves]
-    puts [spread_line "  $region sinks" $sinks]
-  }
-  puts [spread_line "  clk_core sinks" $everything]
-}
-report_insertion "insertion, built"
-
-# Clock nets of the planned tree whose loads see more than 0.4 ns
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -859,13 +733,324 @@ proc net_slew {net} {
   }
   return $worst
 }
+
+# A net of the planned tree whose loads lie far apart can read well over the
+# cap (run 47: a last-level net of 14 loads over 555 by 1,036 um gave
+# 0.79 ns here). Its driver gets a twin, fed from the same net and standing
+# among the half of the loads further from it, which takes those loads, so
+# the stage count and polarity stay. Each twin adds a load and a wire to the
+# net above, so only nets over twin_slew are split.
+set twin_slew 0.55
+estimate_parasitics -placement
+set twins {}
+for {set round 0} {$round < 3} {incr round} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clk_(capture|solve|filter|output|always_on)_} [$net getName]]} continue
+    if {[net_slew $net] <= $twin_slew} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match *clkinv* [[$inst getMaster] getName]]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend items [list {*}[iterm_xy $iterm] $iterm] }
+    }
+    if {[llength $items] < 2} continue
+    lassign [halves $items] near far
+    lassign [center_of $inst] dx dy
+    lassign [item_centroid $near] nx ny
+    lassign [item_centroid $far] fx fy
+    if {abs($nx - $dx) + abs($ny - $dy) > abs($fx - $dx) + abs($fy - $dy)} {
+      lassign [list $near $far] far near
+      lassign [list $nx $ny $fx $fy] fx fy nx ny
+    }
+    set name "[$inst getName]_twin[llength $twins]"
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set feed [$input getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    [$twin findITerm A] connect $feed
+    $feed setDoNotTouch $held
+    [output_of $twin] connect $output
+    place_at $twin {*}[clear_point $fx $fy]
+    move_loads [lmap item $far { lindex $item 2 }] $output
+    lappend twins $twin
+    lappend planned_nets $output
+    foreach level [array names level_nets] {
+      if {$net in $level_nets($level)} { lappend level_nets($level) $output }
+    }
+    incr split
+  }
+  if {!$split} break
+  estimate_parasitics -placement
+  puts "twin round $round: $split drivers split"
+}
+if {[llength $twins]} {
+  legalize_tree_cells $twins
+  set_dont_touch [lmap inst $twins { $inst getName }]
+  set_dont_touch [lmap net $planned_nets { $net getName }]
+  estimate_parasitics -placement
+}
+puts "twin drivers: [llength $twins]"
+
+# Every net of the last level gets delay cells ahead of its cell until its
+# sinks' mean arrival at ss reaches the aim. Sign-off's extraction read the
+# sinks of run 47 0.05 to 0.2 ns later than these estimates (0.115 ns at the
+# median), and its mean came at 3.935 ns with an aim of 3.72 ns. An aim of
+# 3.55 ns (run 49) fed twice as many late nets from higher levels, whose
+# sinks then came up to 4.9 ns, with 1.44 ns of skew and setup 0.3 ns worse
+# after routing, so the aim stays at 3.72 ns. clk_smp and pclk are brought
+# to the same aim, since the shift mode's one test clock holds all port
+# registers together.
+set insertion_aim 3.72
+set pad_master    sky130_fd_sc_hd__clkbuf_2
+
+set balanced {}
+foreach net $level_nets($tree_depth) {
+  set driver [driver_of $net]
+  set input  [[$driver getInst] findITerm A]
+  lappend balanced [list $input [branch_sinks $net]]
+}
+foreach clock {clk_smp pclk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    error "$clock drives [llength $loads] cells, not one tree root"
+  }
+  lappend balanced [list [lindex $loads 0] [branch_sinks $port_net]]
+}
+
+set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+foreach entry $balanced mean $means {
+  puts [format "branch %-40s %4d sinks mean %.3f" [[[lindex $entry 0] getInst] getName] [llength [lindex $entry 1]] $mean]
+}
+
+# A last-level net whose sinks come later than the window's aim, where a
+# branch has to go round memories, is fed from two or four levels higher,
+# from the nearest net of its own tree at those levels; an even number of
+# inverters fewer keeps its polarity. The move stays if the mean comes nearer
+# the aim.
+set late_limit [expr {$insertion_aim + 0.1}]
+set shortcuts 0
+set index 0
+foreach entry $balanced mean $means {
+  lassign $entry load sinks
+  if {$mean <= $late_limit || ![regexp {^(clk_[a-z_]+?)_[0-9]} [[$load getInst] getName] -> prefix]} { incr index; continue }
+  set inst [$load getInst]
+  lassign [center_of $inst] x y
+  set old_net [$load getNet]
+  set candidates {}
+  foreach net [concat $level_nets([expr {$tree_depth - 3}]) $level_nets([expr {$tree_depth - 5}])] {
+    if {![string match ${prefix}_* [$net getName]]} continue
+    lassign [center_of [[driver_of $net] getInst]] cx cy
+    lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $net]
+  }
+  set best_mean $mean
+  set best_net  $old_net
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+    move_loads [list $load] [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [mean_arrival $sinks]
+    if {[net_slew [lindex $candidate 1]] > $slew_cap} continue
+    if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim)} {
+      set best_mean $trial
+      set best_net  [lindex $candidate 1]
+    }
+  }
+  move_loads [list $load] $best_net
+  if {$best_net ne $old_net} {
+    incr shortcuts
+    puts [format "shortcut %-36s %.3f -> %.3f ns from %s" [$inst getName] $mean $best_mean [$best_net getName]]
+  }
+  lset means $index $best_mean
+  incr index
+}
+estimate_parasitics -placement
+set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+puts "shortcuts: $shortcuts"
+
+set target $insertion_aim
+puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength $balanced] \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+
+# Rounds of one delay cell for every net still short of the target by more
+# than half a cell's delay, which is measured after each round.
+set step 0.15
+set pad_count 0
+for {set round 0} {$round < 12} {incr round} {
+  set added 0
+  foreach entry $balanced mean $means {
+    lassign $entry load sinks
+    if {$target - $mean <= $step / 2} continue
+    set inst [$load getInst]
+    lassign [center_of $inst] x y
+    unset_dont_touch [[$load getNet] getName]
+    unset_dont_touch [$inst getName]
+    insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
+      -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
+    set_dont_touch [$inst getName]
+    incr added
+  }
+  if {!$added} break
+  incr pad_count $added
+  estimate_parasitics -placement
+  set gains {}
+  set before $means
+  set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+  foreach old $before new $means {
+    if {$new - $old > 0.01} { lappend gains [expr {$new - $old}] }
+  }
+  if {[llength $gains]} {
+    set step [lindex [lsort -real $gains] [expr {[llength $gains] / 2}]]
+  }
+  puts [format "balance round %d: %d delay cells of %.3f ns, means %.3f to %.3f ns" $round $added $step \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+puts "delay cells: $pad_count"
+
+# The leaf drivers under one last-level net differ by up to 0.3 ns: gates are
+# slower than leaf buffers, and loads and spans differ. A driver whose sinks
+# come later than the aim by more than leaf_late is fed from the net of its
+# own tree, of the last level or two levels higher (one polarity), that
+# brings it nearest the aim within 300 um; a driver earlier than the aim by
+# more than half a small delay cell gets such a cell ahead of it.
+set leaf_late       0.12
+set leaf_pad_master sky130_fd_sc_hd__clkbuf_1
+
+proc leaf_mean {input} {
+  set output [output_of [$input getInst]]
+  mean_arrival [lmap iterm [[$output getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+}
+
+set last_nets {}
+foreach net [concat $level_nets($tree_depth) $level_nets([expr {$tree_depth - 2}])] {
+  regexp {^(clk_[a-z_]+?)_[0-9]} [$net getName] -> prefix
+  lassign [center_of [[driver_of $net] getInst]] x y
+  dict lappend last_nets $prefix [list $net $x $y]
+}
+
+set moved 0
+foreach input $leaf_drivers {
+  set mean [leaf_mean $input]
+  if {$mean <= $insertion_aim + $leaf_late} continue
+  set feeding [$input getNet]
+  set driver [driver_of $feeding]
+  if {$driver eq "NULL"} continue
+  if {![regexp {^(clk_[a-z_]+?)_[0-9]} [[$driver getInst] getName] -> prefix] || ![dict exists $last_nets $prefix]} continue
+  lassign [center_of [$input getInst]] x y
+  set candidates {}
+  foreach entry [dict get $last_nets $prefix] {
+    lassign $entry net cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$net ne $feeding && $distance < 300} { lappend candidates [list $distance $net] }
+  }
+  set best_mean $mean
+  set best_net  $feeding
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+    move_loads [list $input] [lindex $candidate 1]
+    estimate_parasitics -placement
+    set trial [leaf_mean $input]
+    if {[net_slew [lindex $candidate 1]] > $slew_cap} continue
+    if {abs($trial - $insertion_aim) < abs($best_mean - $insertion_aim) - 0.02} {
+      set best_mean $trial
+      set best_net  [lindex $candidate 1]
+    }
+  }
+  move_loads [list $input] $best_net
+  if {$best_net ne $feeding} { incr moved }
+}
+estimate_parasitics -placement
+puts "late leaf drivers fed from another net: $moved"
+
+set leaf_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach input $leaf_drivers {
+    if {[leaf_mean $input] >= $insertion_aim - 0.06} continue
+    set inst [$input getInst]
+    lassign [center_of $inst] x y
+    set held [$inst isDoNotTouch]
+    unset_dont_touch [$inst getName]
+    unset_dont_touch [[$input getNet] getName]
+    insert_buffer -buffer_cell $leaf_pad_master -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+      -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
+    if {$held} { set_dont_touch [$inst getName] }
+    incr added
+  }
+  if {!$added} break
+  incr leaf_pads $added
+  estimate_parasitics -placement
+  puts "leaf round $round: $added delay cells"
+}
+puts "leaf delay cells: $leaf_pads"
+
+# Tree cells whose loads have all been fed from elsewhere are taken out, up
+# the tree.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set output [output_of $inst]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    $inst setDoNotTouch 0
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    set feeding {}
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL"} {
+        lappend feeding [list $input [$input isDoNotTouch]]
+        $input setDoNotTouch 0
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach entry $feeding {
+      [lindex $entry 0] setDoNotTouch [lindex $entry 1]
+    }
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+puts "tree cells without loads, removed: $removed"
+
+# The delay cells are made legal like the tree, before the repair moves
+# other logic: in the full rows by the memories one was put 774 um from its
+# load and drove it with a 1.6 ns edge.
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match clk_pad* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend pads $inst }
+}
+legalize_tree_cells $pads
+estimate_parasitics -placement
+
+# Sinks at ss, by region, on the calibrated wires
+proc report_insertion {title} {
+  dict for {region entry} $::roots {
+    set arrivals [lmap pin [branch_sinks [lindex $entry 0]] { get_property [get_pins $pin] arrival_max_rise }]
+    puts [format "%s %-10s %5d sinks  %.3f to %.3f ns, mean %.3f" $title $region [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+report_insertion "insertion, built:"
+
+# Clock nets of the planned tree whose loads see more than the cap
 set over {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clk_* [$net getName]]} continue
   set slew [net_slew $net]
-  if {$slew > 0.4} { lappend over [list $slew [$net getName]] }
+  if {$slew > $slew_cap} { lappend over [list $slew [$net getName]] }
 }
-puts [format "clock nets over 0.40 ns at ss: %d" [llength $over]]
+puts [format "clock nets over %.2f ns at ss: %d" $slew_cap [llength $over]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "  %.3f ns %s" {*}$entry]
 }
@@ -982,7 +1167,7 @@ puts "leaf drivers and tree cells without loads, removed: $removed"
 
 without_derates
 estimate_parasitics -placement
-report_insertion "insertion, repaired"
+report_insertion "insertion, repaired:"
 read_clock_timing
 
 global_connect

@@ -13,7 +13,7 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/scan_tree.tcl
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
 FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl
