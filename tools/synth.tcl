@@ -32,6 +32,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
 
+# Only clk_core is gated. The clk_smp and pclk trees are built from their
+# ports alone, so a gate there drives its registers with no tree: at commit
+# cefe051 synthesis gated the sample FIFOs and the APB request registers
+# (63 gates it had left out before), and sign-off read 4.7 ns of clock slew
+# behind them.
+set_clock_gating -except {u_capture.u_fifo_h.* u_capture.u_fifo_v.* u_apb.u_bus.*}
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
