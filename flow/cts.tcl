@@ -644,8 +644,9 @@ puts "planned tree: [llength $planned_cells] cells"
 
 # The copies of the local gates take their test enable from the original's
 # leaf of the scan_en tree, which then spanned up to 1.0 mm and read 0.70 ns
-# at ss in sign-off (run 47); each copy's test enable moves to the nearest
-# leaf of that tree.
+# at ss in sign-off (run 47). Each copy's test enable, and every load of the
+# scan and reset trees that this stage moved from its leaf, moves to the
+# nearest leaf of its tree with room.
 source flow/scan_tree.tcl
 scan_tree::mend
 

@@ -56,8 +56,9 @@ report_clock_skew -digits 3
 # constants, leave them alone. Routes round the memories left nets of up to
 # 1.4 mm on some repeaters (run 47: 0.72 ns at ss in sign-off), so the
 # buffers whose loads see more than 0.4 ns on the routed wires are freed for
-# this pass, with their nets. Freeing every tree cell (run 48) rerouted
-# 2,251 nets in the pass and cost the later rounds 0.35 ns of setup.
+# this pass, with their nets, and the reset trees' buffers by the same rule.
+# Freeing every tree cell (run 48) rerouted 2,251 nets in the pass and cost
+# the later rounds 0.35 ns of setup.
 set scan_controls [get_ports {scan_en scan_mode}]
 source flow/scan_tree.tcl
 unset_case_analysis $scan_controls

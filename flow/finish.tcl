@@ -226,6 +226,15 @@ foreach {mode scenes} {shift {ss ff} func {func_ss func_ff}} {
 }
 
 # ------------------------------------------------------------------------------
+# Planned trees on the final routes
+# ------------------------------------------------------------------------------
+
+source flow/scan_tree.tcl
+scan_tree::report_resets "final routes"
+scan_tree::report_leaves "final routes"
+scan_tree::check_leaves
+
+# ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 

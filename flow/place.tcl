@@ -35,9 +35,11 @@ proc place_read_registers {status} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every switching port gets a buffer of its own. The scan controls' nets are
-# held for their trees, which are built once the loads stand in their rows.
-set_dont_touch [lmap port {scan_en scan_mode} { [[$block findBTerm $port] getNet] getName }]
+# Every switching port gets a buffer of its own. The nets of the scan
+# controls and synchronized resets are held for their trees, which are built
+# once the loads stand in their rows.
+source flow/scan_tree.tcl
+scan_tree::hold_networks
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
@@ -54,11 +56,14 @@ detailed_placement
 optimize_mirroring
 
 # ------------------------------------------------------------------------------
-# Scan control trees
+# Scan control and reset trees
 # ------------------------------------------------------------------------------
 
-source flow/scan_tree.tcl
 scan_tree::build
+
+# The reset logic and the short reset nets that the trees leave free
+estimate_parasitics -placement
+repair_design
 
 # ------------------------------------------------------------------------------
 # Setup repair
@@ -74,6 +79,7 @@ place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+scan_tree::hold_places
 
 # Every cell's supply pins must be on the grid's nets.
 global_connect
@@ -85,8 +91,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Scan control slews after the setup repair
+# Planned trees after the setup repair
 scan_tree::report_slews "after setup repair"
+scan_tree::report_resets "after setup repair"
 puts [exec cat $flow_dir/reports/scan_tree.rpt]
 
 estimate_parasitics -placement
