@@ -175,6 +175,33 @@ set faults [check_antennas -report_file $reports/final_antenna.rpt]
 puts "antenna faults on the final routes: $faults"
 
 # ------------------------------------------------------------------------------
+# Rings on held nets
+# ------------------------------------------------------------------------------
+
+# The router leaves a ring of wire on a net under dont_touch (a leaf of the
+# core reset tree after the routed repair). Such a net is freed, its wire
+# taken off and routed again, and it is held again.
+with_output_to_variable wiring { check_wiring -verbose }
+set rings {}
+foreach {- name} [regexp -all -inline -line {^Loop (\S+) } $wiring] {
+  lappend rings [$block findNet $name]
+}
+set rings [lsort -unique $rings]
+puts "nets with rings of wire: [llength $rings]"
+if {[llength $rings]} {
+  set held [lmap net $rings { $net isDoNotTouch }]
+  foreach net $rings {
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_ring_drc.rpt
+  foreach net $rings hold $held {
+    $net setDoNotTouch $hold
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
