@@ -114,8 +114,41 @@ database.
    reset leaves                 none      none       260
    ===========================  ========  =========  ========
 
-Sign-off's slack and electrical checks on the final database of 6aa9075 had
-not finished when this record was written.
+Sign-off's slack and electrical checks (``--only
+lock,design,placement,slack,electrical``) were run on the final database of
+6aa9075; the following table sets them beside run 56. The reset figures are
+the worst recovery and removal paths from u_clocks.u_rst_core.stage2_q.
+
+.. table:: Sign-off, func mode
+
+   ==================================  ==========  ==========
+   Item                                run 56      6aa9075
+   ==================================  ==========  ==========
+   core reset recovery at ss (ns)      +1.144      +1.292
+   core reset removal at ff (ns)       +0.300      +0.543
+   scan enable pins over 0.5 ns at ss  25          383
+   worst scan enable pin at ss (ns)    0.697       3.114
+   pins over 0.5 ns at ss              51          642
+   worst pin at ss (ns)                0.707       4.507
+   setup at ss, worst (ns)             -0.181      -0.930
+   ==================================  ==========  ==========
+
+.. code-block:: text
+
+   6aa9075, signoff --only lock,design,placement,slack,electrical
+   fail setup/func/ss_100C_1v60: -0.92988 ns, u_apb.u_regs.word_q[6] to
+        u_apb.u_regs.response_data[30]; 627 of 49005 endpoints miss
+   fail slew/func/ss_100C_1v60: 642 pins over; worst
+        u_apb.u_bus.request_wdata[6]$_DFFE_PP_/CLK 4.507 ns
+   u_apb.u_regs.wdata_q[22]$_DFFE_PP_/SCE   3.114 ns
+
+The leaf limit holds, but the sign-off slews are far worse than in run 56,
+and the worst of them lie on the APB registers by the north edge, on their
+clock pins and scan enables. The baseline at fbaca84, which adds those
+registers (commit 0874017), read 568 scan enable pins over 0.5 ns and up to
+3.25 ns on the flow's extraction, against 404 and 2.98 ns at 6aa9075, so
+most of the loss predates these trees. Sign-off was not run on the baseline,
+and the clock pin slews were not traced.
 
 4. What stays open
 ------------------
@@ -132,5 +165,10 @@ not finished when this record was written.
   90 um like the others.
 * The finish stage's make rule does not list flow/scan_tree.tcl among its
   inputs, so a change to the checks alone does not rerun it.
-* Not run: whole ``make signoff``, DRC, LVS, equivalence, the scan shift
-  simulation and the acceptance report on the new database.
+* Clock pin slew up to 4.5 ns at ss and setup at -0.93 ns on the APB
+  registers, seen on 6aa9075 and not traced to a cause. Whether the FIRM
+  tree cells crowd the clock stage's legalization there is unchecked (the
+  clock stage ended with 14 clock nets over 0.40 ns against 6 at fbaca84).
+* Not run: whole ``make signoff``, sign-off on the baseline, DRC, LVS,
+  equivalence, the scan shift simulation and the acceptance report on the
+  new database.
