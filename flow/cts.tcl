@@ -1166,6 +1166,12 @@ while {$found} {
 }
 puts "leaf drivers and tree cells without loads, removed: $removed"
 
+# The repairs above moved registers by up to 490 um, away from the leaves of
+# the scan and reset trees as well, and the routed repair then chained
+# buffers on the stretched leaves (run 58: the core reset regrew to depth 20,
+# the APB reset to 29). Those loads go back to a near leaf with room.
+scan_tree::mend
+
 without_derates
 estimate_parasitics -placement
 report_insertion "insertion, repaired:"
