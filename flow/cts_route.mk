@@ -16,7 +16,7 @@ RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.ma
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
-FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl
+FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
