@@ -66,15 +66,13 @@ estimate_parasitics -placement
 repair_design
 
 # ------------------------------------------------------------------------------
-# Setup repair
+# Legal placement
 # ------------------------------------------------------------------------------
 
-# Setup repair sizes cells up only. Its buffering, and its finishing steps that
-# size cells down on the filter's long V reader wires, ended 4 to 13 ns worse
-# when timed in full, and the repair then took every change back.
-place_read_registers PLACED
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -sequence size -skip_size_down
+# Setup is repaired in the clock stage, on the built tree. A sizing repair
+# here took every change back in run 56, and at commit 8c122cd it sized
+# 30,562 cells up (2.3% more area), which put the clock stage at 72% and
+# left detailed routing at 175,326 violations.
 place_read_registers LOCKED
 detailed_placement
 optimize_mirroring
