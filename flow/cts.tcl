@@ -285,7 +285,12 @@ proc blocked {x y} {
 }
 
 # A point on a memory or a channel moves to the nearest free place beside it.
+# A point beyond the core is first brought to its edge: a retry offset put a
+# tree cell by the north edge 24 um outside it, where every search direction
+# crossed the memories or the core's edge.
 proc clear_point {x y} {
+  set x [expr {min(max($x, $::core_x0), $::core_x1)}]
+  set y [expr {min(max($y, $::core_y0), $::core_y1)}]
   set box [blocked $x $y]
   if {![llength $box]} { return [list $x $y] }
   set margin 4.5
