@@ -25,16 +25,16 @@ file mkdir $reports
 
 # The aim is on the scale of sign-off's slow-corner SPEF. On run 56 this
 # extraction of eco.odb read each leaf's sinks earlier than sign-off read the
-# final database, by 24 ps for every millimetre of routed clock wire above
-# the leaf less 36 ps (residual 10 ps rms and 40 ps at most over 2,527
+# final database, by 23.7 ps for every millimetre of routed clock wire above
+# the leaf less 37 ps (residual 10.5 ps rms and 40 ps at most over 2,527
 # leaves, against 25 ps rms for a constant). The leaf stage itself agreed
 # within 16 ps. The fast corner is read here with the slow corner's wires,
-# and sign-off read it 15 ps per millimetre plus 32 ps earlier.
+# and sign-off read it 14.1 ps per millimetre plus 36 ps earlier.
 set insertion_aim 3.75
-set ss_per_um     0.000024
-set ss_offset     -0.0359
-set ff_per_um     -0.000015
-set ff_offset     -0.0315
+set ss_per_um     0.0000237
+set ss_offset     -0.0369
+set ff_per_um     -0.0000141
+set ff_offset     -0.0361
 
 # Leaves within the dead band (ns) stay, and a size is taken only where it
 # lowers the squared error of its net by at least min_gain.
