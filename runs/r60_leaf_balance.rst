@@ -1,0 +1,215 @@
+.. -----------------------------------------------------------------------------
+.. r60_leaf_balance.rst : run 60, clk_core leaf drivers sized on routed wires
+.. -----------------------------------------------------------------------------
+
+Run 60: clk_core leaf drivers sized on the routed wires
+=======================================================
+
+The leaf balance stage (``flow/leaf_balance.tcl``, make target ``balance``)
+runs between the routed repair and the finish stage. It reads
+``build/cts/eco.odb``, extracts the routed wires at ss, sizes the clk_core
+leaf drivers towards a mean sink arrival of 3.75 ns on sign-off's scale,
+routes the changed nets again and writes ``build/cts/balance.odb``, which the
+finish stage reads. It was developed on run 56's routed database (commit
+950e09c) and run on two others, listed in section 4.
+
+1. Cause
+--------
+
+Run 56 (release 1.0) read the clk_core sinks from 3.559 to 4.326 ns on
+sign-off's SPEF at ss, mean 3.911 ns, with 3,462 of 17,595 sinks over
+4.0 ns. The clock stage balances on placement estimates, and extraction then
+moves each leaf by a different amount. The same database was read three ways
+(ss, no derates): sign-off's SPEF of the final database, the flow's own
+extraction of the final database, and the flow's extraction of eco.odb. The
+following table gives the differences per leaf driver (2,527 leaves, ns).
+
+.. table:: Run 56, sign-off SPEF less the flow's extraction, per leaf
+
+   ======================================  ======  =====  ======  ======
+   Comparison (mean sink arrival)          mean    rms    least   most
+   ======================================  ======  =====  ======  ======
+   finish stage (final less eco.odb)       -0.004  0.001  -0.006  +0.002
+   sign-off less eco.odb, ss               +0.084  0.025  +0.014  +0.182
+   leaf stage alone, ss                    -0.004  0.003  -0.016  +0.020
+   length model's residual, ss             0       0.011  -0.040  +0.037
+   sign-off less eco.odb, ff               -0.108  0.017  -0.138  -0.049
+   length model's residual, ff             0       0.010  -0.062  +0.065
+   ======================================  ======  =====  ======  ======
+
+The finish stage leaves the clock as it is, and the leaf stage is extracted
+alike. The error builds up above the leaf drivers and grows with the routed
+clock wire between the port and the leaf (correlation 0.91), by 23.7 ps
+for each millimetre, less 37 ps. The region means differ for that reason
+(output 0.029 ns, capture 0.058, filter 0.079, solve 0.099). At ff the
+flow reads the slow corner's wires, so it reads later than sign-off, by
+14.1 ps for each millimetre plus 36 ps. Adding the via resistances of the
+technology LEF to the flow's extraction moved the offset by 5 ps only.
+
+2. Method
+---------
+
+The stage measures each leaf driver's mean sink arrival at ss without
+derates, adds the offset of its routed clock wire, and tries every size of
+its kind: clkbuf_2, 4, 8 and 16 for leaf buffers, sdlclkp_1, 2 and 4 for
+local gates. The following table gives the settings.
+
+.. table:: Settings of the leaf balance stage
+
+   ==================  ==========  =============================================
+   Setting             Value       Reason
+   ==================  ==========  =============================================
+   aim                 3.75 ns     middle of the 3.5 to 4.0 ns window, sign-off scale
+   conversion, ss      23.7 ps/mm  run 56, residual 10.5 ps rms
+                       -37 ps
+   dead band           20 ps       leaves nearer the aim are not tried
+   gain                2%          of the squared error of the leaf's net
+   hold floor          0.05 ns     the finish stage's hold margin
+   setup floor         0.10 ns     the routed repair's setup aim
+   setup cost          20 ps       95th percentile of the conversion's error
+   ==================  ==========  =============================================
+
+A size changes the leaf's input load, so every other leaf on the same net
+moves too. Each trial is judged by the squared error of all sinks on that
+net, with the other leaves read at their inputs, and a size is taken for a
+gain of 2% at least. Leaves are tried latest or earliest first, in two
+passes.
+
+A later leaf helps setup into its registers and costs setup out of them,
+and the reverse holds for hold. Each leaf keeps the worst setup and hold
+slack (derated, worst of ss and ff) of its registers' data pins and outputs,
+which a move shifts by its change in arrival. A move is refused if it takes
+a hold slack below 0.05 ns, or further down where it already lies below, or
+if it costs a setup slack more than 20 ps where the slack ends below 0.10 ns.
+The limit of 20 ps is the conversion's 95th percentile error, so no move
+pays setup for a gain that the conversion cannot resolve. The ss change is
+also applied at ff, where it is smaller, so hold at ff is judged with
+margin. After routing, the stage fails if hold ends below the lower of its
+earlier value and 0.05 ns, or setup more than 20 ps below the lower of its
+earlier value and 0.10 ns.
+
+A size must fit the gap between the leaf's neighbours in its row, so no
+other cell moves: the leaf keeps its place or slides left within its gap.
+Only the resized leaves' input and output nets are routed again, inside an
+incremental global routing session, then by the detailed router. The stage
+then extracts again and reports.
+
+3. What the sizing can reach
+----------------------------
+
+The late end of the window is set above the leaf drivers. On run 56's
+eco.odb, the 200 latest clkbuf_8 leaves (a median of 12 other leaves on
+their net) were given each faster driver in turn, alone, on the extracted
+wires. The following table gives the median change in arrival (ns).
+
+.. table:: Run 56, faster drivers for the 200 latest leaves
+
+   ==========================  ===========  ===================  ==============
+   Driver                      leaf itself  each other leaf      whole net
+   ==========================  ===========  ===================  ==============
+   clkbuf_16                   -0.020       +0.0026              +0.012
+   clkinv_4 then clkinv_8      -0.051       +0.0048              +0.006
+   ==========================  ===========  ===================  ==============
+
+The last column gives the leaf's change when every leaf on its net takes
+the same driver. A stronger driver's input load costs its net about as much
+as it gains, so sizing cannot bring the mean down, and it helps the latest
+sinks only where they share a net with earlier ones. The inverter pairs were
+measured with no wire between the two cells and are not in the stage.
+
+4. Results
+----------
+
+Each figure below is the stage's own report (ss without derates on the
+flow's extraction, converted to sign-off's scale by the length model), with
+slack derated. The stage of commit 3a8c48a was run on three routed
+databases:
+
+* run 56's eco.odb (commit 950e09c);
+* a routed database of commit 46a9796, whose routed repair carried a slew
+  margin of 20% that is not committed;
+* the flow of this branch (commit 3a8c48a), from synthesis, with the
+  finish stage after it.
+
+The following table gives run 56's sinks, converted to sign-off's scale
+(ns), before and after the stage.
+
+.. table:: Run 56's eco.odb, sinks on sign-off's scale
+
+   ==========  ======  =====================  =====================  ===============
+   Region      Sinks   before min/mean/max    after min/mean/max     over 4.0 ns
+   ==========  ======  =====================  =====================  ===============
+   capture     2,500   3.661 / 3.822 / 4.122  3.667 / 3.822 / 4.121  36 / 36
+   solve       6,329   3.726 / 3.962 / 4.284  3.727 / 3.961 / 4.288  2,269 / 2,269
+   filter      8,391   3.693 / 3.907 / 4.312  3.718 / 3.906 / 4.312  1,254 / 1,250
+   output      202     3.690 / 3.845 / 4.017  3.729 / 3.849 / 4.017  24 / 22
+   always-on   173     3.522 / 3.795 / 3.978  3.589 / 3.809 / 3.978  0 / 0
+   all         17,595  3.522 / 3.913 / 4.312  3.589 / 3.912 / 4.312  3,583 / 3,577
+   ==========  ======  =====================  =====================  ===============
+
+On the flow's own scale the same sinks read 3.414 to 4.163 ns before
+(spread 0.749 ns) and 3.480 to 4.164 ns after (0.684 ns). Sign-off read
+3.559 to 4.326 ns (mean 3.911 ns) on the final database before the stage,
+where the conversion gives 3.522 to 4.312 ns (mean 3.913 ns).
+
+The following table gives the same for the routed database of commit
+46a9796, whose tree came out later.
+
+.. table:: Commit 46a9796's eco.odb, sinks on sign-off's scale
+
+   ==========  ======  =====================  =====================  ===============
+   Region      Sinks   before min/mean/max    after min/mean/max     over 4.0 ns
+   ==========  ======  =====================  =====================  ===============
+   capture     2,500   3.892 / 4.061 / 4.402  3.892 / 4.060 / 4.402  1,975 / 1,972
+   solve       6,329   3.828 / 4.085 / 4.548  3.828 / 4.085 / 4.485  4,996 / 4,970
+   filter      8,391   3.691 / 4.116 / 4.610  3.736 / 4.116 / 4.610  7,364 / 7,363
+   output      202     3.870 / 4.026 / 4.227  3.870 / 4.026 / 4.227  105 / 101
+   always-on   216     3.555 / 4.094 / 4.424  3.581 / 4.090 / 4.425  165 / 157
+   all         17,638  3.555 / 4.096 / 4.610  3.581 / 4.095 / 4.610  14,605 / 14,563
+   ==========  ======  =====================  =====================  ===============
+
+The following table gives the stage on each database (slack derated, flow's
+extraction, worst of all path groups).
+
+.. table:: Leaf balance stage, before and after
+
+   ===========================  ===================  ===================
+   Item                         run 56 (950e09c)     46a9796
+   ===========================  ===================  ===================
+   leaf drivers                 2,527                2,549
+   resized                      338                  85
+   to clkbuf_2 / 4 / 16         268 / 44 / 19        58 / 5 / 19
+   to sdlclkp_1                 7                    3
+   moves refused for slack      21                   22
+   nets routed again            553                  164
+   routing violations           0                    0
+   stage run time (4 threads)   146 s                164 s
+   spread, sign-off scale       0.790 to 0.723       1.055 to 1.029
+   mean, sign-off scale         3.913 to 3.912       4.096 to 4.095
+   setup WNS at ss              -0.145 to -0.149     -0.528 to -0.530
+   setup TNS                    -8.466 to -8.032     -204.317 to -205.734
+   setup WNS at ff              +2.642 to +2.642     +2.667 to +2.667
+   hold WNS at ss               +0.455 to +0.472     +0.399 to +0.399
+   hold WNS at ff               +0.086 to +0.086     +0.085 to +0.078
+   ===========================  ===================  ===================
+
+5. What failed and what is open
+-------------------------------
+
+* The mean stays where the tree above the leaves puts it (3.912 ns on run
+  56, 4.095 ns on commit 46a9796), well above the aim of 3.75 ns, and the
+  latest sinks move only where a late leaf shares its net with early ones
+  (solve on commit 46a9796, 4.548 to 4.485 ns). The stage mostly raises the
+  earliest sinks, by slowing their leaves.
+* Sized for each leaf alone (first trial), 1,671 leaves were resized, most
+  of them to clkbuf_16, and the mean came out 13 ps later. The stage has
+  judged each trial by its whole net since.
+* With the neighbours free to give way within 15 um, 614 resized leaves
+  moved 4,781 cells, 10,109 nets were routed again and setup at ss fell from
+  -0.145 to -0.441 ns, which the stage's own check stopped. With every other
+  cell locked, the legalizer put larger leaves up to 2.3 mm away, and hold
+  fell to -8.1 ns. Sizes now have to fit their gap.
+* Inverter pairs are measured (section 3) but not built into the stage.
+* The conversion comes from one database. Its error on another tree is
+  checked in section 4 only where sign-off's SPEF was read.
+* The shift mode is not judged here; the finish stage repairs its hold.
