@@ -209,6 +209,9 @@ extraction, worst of all path groups).
   -0.145 to -0.441 ns, which the stage's own check stopped. With every other
   cell locked, the legalizer put larger leaves up to 2.3 mm away, and hold
   fell to -8.1 ns. Sizes now have to fit their gap.
+* The stage's closing check of setup and hold stopped both of those trials,
+  and check_placement stopped on a leaf moved onto its neighbour in
+  balance.odb. The check of routing violations has not been seen to fail.
 * Inverter pairs are measured (section 3) but not built into the stage.
 * The conversion comes from one database. Its error on another tree is
   checked in section 4 only where sign-off's SPEF was read.
