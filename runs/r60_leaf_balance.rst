@@ -32,9 +32,9 @@ following table gives the differences per leaf driver (2,527 leaves, ns).
    finish stage (final less eco.odb)       -0.004  0.001  -0.006  +0.002
    sign-off less eco.odb, ss               +0.084  0.025  +0.014  +0.182
    leaf stage alone, ss                    -0.004  0.003  -0.016  +0.020
-   length model's residual, ss             0       0.011  -0.040  +0.037
+   length model's residual, ss             0       0.011  -0.025  +0.040
    sign-off less eco.odb, ff               -0.108  0.017  -0.138  -0.049
-   length model's residual, ff             0       0.010  -0.062  +0.065
+   length model's residual, ff             0       0.010  -0.022  +0.062
    ======================================  ======  =====  ======  ======
 
 The finish stage leaves the clock as it is, and the leaf stage is extracted
@@ -120,16 +120,17 @@ measured with no wire between the two cells and are not in the stage.
 4. Results
 ----------
 
-Each figure below is the stage's own report (ss without derates on the
-flow's extraction, converted to sign-off's scale by the length model), with
-slack derated. The stage of commit 3a8c48a was run on three routed
-databases:
+The stage of commit 3a8c48a was run on three routed databases: run 56's
+eco.odb (commit 950e09c), a routed database of commit 46a9796 whose routed
+repair carried a slew margin of 20% that is not committed, and the flow of
+this branch from synthesis (commit 6573287, whose stages up to the routed
+repair are those of 46a9796). The figures of sections 4.1 and 4.2 are the
+stage's own report: ss without derates on the flow's extraction, converted
+to sign-off's scale by the length model, and slack with derates. Section 4.3
+reads sign-off's SPEF.
 
-* run 56's eco.odb (commit 950e09c);
-* a routed database of commit 46a9796, whose routed repair carried a slew
-  margin of 20% that is not committed;
-* the flow of this branch (commit 3a8c48a), from synthesis, with the
-  finish stage after it.
+4.1 Run 56
+~~~~~~~~~~
 
 The following table gives run 56's sinks, converted to sign-off's scale
 (ns), before and after the stage.
@@ -152,8 +153,11 @@ On the flow's own scale the same sinks read 3.414 to 4.163 ns before
 3.559 to 4.326 ns (mean 3.911 ns) on the final database before the stage,
 where the conversion gives 3.522 to 4.312 ns (mean 3.913 ns).
 
-The following table gives the same for the routed database of commit
-46a9796, whose tree came out later.
+4.2 Commit 46a9796 and the flow of this branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives the routed database of commit 46a9796, whose tree
+came out later than run 56's.
 
 .. table:: Commit 46a9796's eco.odb, sinks on sign-off's scale
 
@@ -173,34 +177,93 @@ extraction, worst of all path groups).
 
 .. table:: Leaf balance stage, before and after
 
-   ===========================  ===================  ===================
-   Item                         run 56 (950e09c)     46a9796
-   ===========================  ===================  ===================
-   leaf drivers                 2,527                2,549
-   resized                      338                  85
-   to clkbuf_2 / 4 / 16         268 / 44 / 19        58 / 5 / 19
-   to sdlclkp_1                 7                    3
-   moves refused for slack      21                   22
-   nets routed again            553                  164
-   routing violations           0                    0
-   stage run time (4 threads)   146 s                164 s
-   spread, sign-off scale       0.790 to 0.723       1.055 to 1.029
-   mean, sign-off scale         3.913 to 3.912       4.096 to 4.095
-   setup WNS at ss              -0.145 to -0.149     -0.528 to -0.530
-   setup TNS                    -8.466 to -8.032     -204.317 to -205.734
-   setup WNS at ff              +2.642 to +2.642     +2.667 to +2.667
-   hold WNS at ss               +0.455 to +0.472     +0.399 to +0.399
-   hold WNS at ff               +0.086 to +0.086     +0.085 to +0.078
-   ===========================  ===================  ===================
+   ===========================  ====================  ====================  ======================
+   Item                         run 56 (950e09c)      46a9796               6573287 (own flow)
+   ===========================  ====================  ====================  ======================
+   leaf drivers                 2,527                 2,549                 2,549
+   resized                      338                   85                    86
+   to clkbuf_2 / 4 / 16         268 / 44 / 19         58 / 5 / 19           59 / 5 / 19
+   to sdlclkp_1                 7                     3                     3
+   moves refused for slack      21                    22                    24
+   nets routed again            553                   164                   166
+   routing violations           0                     0                     0
+   stage run time (4 threads)   146 s                 164 s                 167 s
+   spread, sign-off scale       0.790 to 0.723        1.055 to 1.029        1.055 to 1.029
+   mean, sign-off scale         3.913 to 3.912        4.096 to 4.095        4.095 to 4.095
+   setup WNS at ss              -0.145 to -0.149      -0.528 to -0.530      -0.518 to -0.536
+   setup TNS                    -8.466 to -8.032      -204.317 to -205.734  -215.695 to -216.509
+   setup WNS at ff              +2.642 to +2.642      +2.667 to +2.667      +2.687 to +2.687
+   hold WNS at ss               +0.455 to +0.472      +0.399 to +0.399      +0.399 to +0.399
+   hold WNS at ff               +0.086 to +0.086      +0.085 to +0.078      +0.082 to +0.078
+   ===========================  ====================  ====================  ======================
+
+4.3 Sign-off's SPEF, flow of this branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of this branch was taken through the finish stage twice, from
+balance.odb and, for comparison, from eco.odb, and each final DEF was read
+by ``signoff run signoff/xpic.toml --only lock,design,placement,slack``
+(commit 6573287). The sinks were then read on sign-off's ss and ff SPEF
+without derates. The following table gives them by region (ns).
+
+.. table:: Flow of commit 6573287, sinks on sign-off's SPEF, without and with the stage
+
+   ==========  ======  =====================  =====================  ===============
+   Region      Sinks   without min/mean/max   with min/mean/max      over 4.0 ns
+   ==========  ======  =====================  =====================  ===============
+   capture     2,500   3.891 / 4.059 / 4.427  3.890 / 4.057 / 4.426  1,958 / 1,953
+   solve       6,329   3.828 / 4.082 / 4.581  3.828 / 4.082 / 4.490  4,998 / 4,969
+   filter      8,391   3.703 / 4.116 / 4.614  3.745 / 4.116 / 4.615  7,706 / 7,705
+   output      202     3.872 / 4.024 / 4.224  3.872 / 4.024 / 4.223  105 / 105
+   always-on   216     3.630 / 4.125 / 4.435  3.652 / 4.120 / 4.435  166 / 166
+   all         17,638  3.630 / 4.095 / 4.614  3.652 / 4.095 / 4.615  14,933 / 14,898
+   ==========  ======  =====================  =====================  ===============
+
+The following table gives the figures of the two sign-off runs, with skew
+taken as the latest sink less the earliest.
+
+.. table:: Flow of commit 6573287, sign-off without and with the stage
+
+   ===============================  ====================  ====================
+   Item                             without               with
+   ===============================  ====================  ====================
+   skew at ss (ns)                  0.985                 0.963
+   skew at ff (ns)                  0.346                 0.330
+   setup at ss, worst (ns)          -0.714                -0.718
+   ends missing setup               620                   627
+   setup, total (ns)                -86.84                -87.30
+   recovery at ss, worst (ns)       -0.308                -0.308
+   hold, worst (ns)                 +0.0509               +0.0509
+   ===============================  ====================  ====================
+
+.. code-block:: text
+
+   with the stage, commit 6573287
+   FAIL  slack  45 of 48 items passed, 276 s
+     fail recovery/func/ss_100C_1v60: -0.30829 ns, u_clocks.u_rst_core.stage2_q to
+          u_filter.u_reader_v.bank_en[3]/RESET_B; 7 of 2459 endpoints miss
+     fail output_setup/func/ss_100C_1v60: -0.01227 ns, to sym_h_valid
+     fail setup/func/ss_100C_1v60: -0.71784 ns, u_filter.u_reader_v.index_q[1] to
+          u_filter.u_reader_v.bank_addr[12]/D; 627 of 49006 endpoints miss
+
+On this tree the conversion of section 1 read the leaves' mean arrival at ss
+within 1 ps on average, 13 ps rms, 24 ps at the 95th percentile and 81 ps
+at most; at ff it put them 22 ps too late on average (11 ps rms). On the
+flow's extraction converted, the stage's final database read 3.580 to
+4.609 ns where sign-off read 3.652 to 4.615 ns.
 
 5. What failed and what is open
 -------------------------------
 
 * The mean stays where the tree above the leaves puts it (3.912 ns on run
-  56, 4.095 ns on commit 46a9796), well above the aim of 3.75 ns, and the
-  latest sinks move only where a late leaf shares its net with early ones
-  (solve on commit 46a9796, 4.548 to 4.485 ns). The stage mostly raises the
-  earliest sinks, by slowing their leaves.
+  56, 4.095 ns on commit 6573287), well above the aim of 3.75 ns. The stage
+  raises the earliest sinks by slowing their leaves, and moves the latest
+  only where a late leaf shares its net with early ones (solve on commit
+  6573287, 4.581 to 4.490 ns on sign-off's SPEF). Skew at ss fell by 22 ps
+  on sign-off's SPEF, at a cost of 4 ps of setup.
+* The conversion misses the earliest sinks by up to 80 ps on a new tree
+  (3.580 against 3.652 ns), and its ff offset is 22 ps off there. Its
+  coefficients come from run 56 alone.
 * Sized for each leaf alone (first trial), 1,671 leaves were resized, most
   of them to clkbuf_16, and the mean came out 13 ps later. The stage has
   judged each trial by its whole net since.
@@ -212,7 +275,9 @@ extraction, worst of all path groups).
 * The stage's closing check of setup and hold stopped both of those trials,
   and check_placement stopped on a leaf moved onto its neighbour in
   balance.odb. The check of routing violations has not been seen to fail.
+* On commit 6573287 the flow's setup fell by 18 ps (-0.518 to -0.536 ns),
+  close to the closing check's 20 ps, although no single move may cost
+  more than 20 ps; sign-off read 4 ps. Costs of moves at both ends of one
+  path add up, and the check then stops the flow rather than undoing moves.
 * Inverter pairs are measured (section 3) but not built into the stage.
-* The conversion comes from one database. Its error on another tree is
-  checked in section 4 only where sign-off's SPEF was read.
 * The shift mode is not judged here; the finish stage repairs its hold.
