@@ -172,6 +172,23 @@ came out later than run 56's.
    all         17,638  3.555 / 4.096 / 4.610  3.581 / 4.095 / 4.610  14,605 / 14,563
    ==========  ======  =====================  =====================  ===============
 
+The following table gives the stage's report on the flow of this branch on
+the flow's own scale (ns), at ss and at ff (read with the slow corner's
+wires).
+
+.. table:: Flow of commit 6573287, sinks on the flow's extraction
+
+   ==========  =====================  =====================  ==============  ==============
+   Region      ss before              ss after               ff before       ff after
+   ==========  =====================  =====================  ==============  ==============
+   capture     3.833 / 3.994 / 4.312  3.833 / 3.993 / 4.312  1.558 to 1.836  1.558 to 1.836
+   solve       3.742 / 3.992 / 4.422  3.744 / 3.992 / 4.356  1.531 to 1.873  1.531 to 1.845
+   filter      3.588 / 4.026 / 4.442  3.633 / 4.026 / 4.442  1.515 to 1.889  1.531 to 1.889
+   output      3.845 / 4.001 / 4.202  3.845 / 4.001 / 4.202  1.545 to 1.682  1.545 to 1.682
+   always-on   3.446 / 4.019 / 4.366  3.472 / 4.015 / 4.366  1.515 to 1.839  1.524 to 1.839
+   all         3.446 / 4.009 / 4.442  3.472 / 4.009 / 4.442  1.515 to 1.889  1.524 to 1.889
+   ==========  =====================  =====================  ==============  ==============
+
 The following table gives the stage on each database (slack derated, flow's
 extraction, worst of all path groups).
 
