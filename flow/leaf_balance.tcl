@@ -242,28 +242,34 @@ foreach row [$block getRows] {
 }
 set cells_in_row {}
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} continue
-  dict lappend cells_in_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  dict lappend cells_in_row [[$inst getBBox] yMin] $inst
 }
-dict for {leaf entry} $leaves {
+
+proc row_gap {leaf} {
   set box [$leaf getBBox]
   set x0 [$box xMin]
   set x1 [$box xMax]
   set low -1
-  set high -1
-  foreach segment [dict get $row_of [$box yMin]] {
+  foreach segment [dict get $::row_of [$box yMin]] {
     lassign $segment row_x0 row_x1 site origin
-    if {$x0 >= $row_x0 && $x1 <= $row_x1} { lassign [list $row_x0 $row_x1] low high; break }
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} {
+      lassign [list $row_x0 $row_x1] low high
+      break
+    }
   }
   if {$low < 0} { error "[$leaf getName] lies in no row" }
-  foreach cell [dict get $cells_in_row [$box yMin]] {
-    lassign $cell cell_x0 cell_x1 inst
+  foreach inst [dict get $::cells_in_row [$box yMin]] {
     if {$inst eq $leaf} continue
-    if {$cell_x1 <= $x0} { set low [expr {max($low, $cell_x1)}] }
-    if {$cell_x0 >= $x1} { set high [expr {min($high, $cell_x0)}] }
+    set other [$inst getBBox]
+    if {[$other xMax] <= $x0} { set low [expr {max($low, [$other xMax])}] }
+    if {[$other xMin] >= $x1} { set high [expr {min($high, [$other xMin])}] }
   }
-  dict set leaves $leaf room [list $low $high $site $origin]
+  list $low $high $site $origin
+}
+
+dict for {leaf entry} $leaves {
+  dict set leaves $leaf room [row_gap $leaf]
 }
 
 # Worst setup and hold slack of each leaf's capture and launch pins
@@ -423,22 +429,36 @@ foreach inst $resized {
   $inst setDoNotTouch 0
   $inst swapMaster [$db findMaster [dict get $original [$inst getName]]]
 }
+# Two leaves side by side may both have chosen a larger size in one gap, so
+# each gap is measured again as the sizes are made, and a size that no
+# longer fits is dropped.
 global_route -start_incremental
+set dropped {}
 foreach inst $resized {
-  $inst swapMaster [$db findMaster [lindex [dict get $moves [$inst getName]] 0]]
-  $inst setDoNotTouch [dict get $held $inst]
-  lassign [dict get $leaves $inst room] low high site origin
+  lassign [row_gap $inst] low high site origin
+  set master [$db findMaster [lindex [dict get $moves [$inst getName]] 0]]
+  set width  [$master getWidth]
   lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
   if {$x + $width > $high} {
     set x [expr {$origin + (($high - $width - $origin) / $site) * $site}]
   }
-  if {$x < $low} { error "[$inst getName] does not fit between $low and $high" }
+  if {$x < $low} {
+    lappend dropped $inst
+    $inst setDoNotTouch [dict get $held $inst]
+    continue
+  }
+  $inst swapMaster $master
+  $inst setDoNotTouch [dict get $held $inst]
   set status [$inst getPlacementStatus]
   $inst setPlacementStatus PLACED
   $inst setLocation $x $y
   $inst setPlacementStatus $status
 }
+foreach inst $dropped {
+  set moves [dict remove $moves [$inst getName]]
+}
+set resized [lmap inst $resized { expr {$inst in $dropped ? [continue] : $inst} }]
+puts "sizes dropped for want of room: [llength $dropped]"
 check_placement -verbose
 
 set nets {}
