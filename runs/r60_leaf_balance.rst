@@ -127,7 +127,9 @@ this branch from synthesis (commit 6573287, whose stages up to the routed
 repair are those of 46a9796). The figures of sections 4.1 and 4.2 are the
 stage's own report: ss without derates on the flow's extraction, converted
 to sign-off's scale by the length model, and slack with derates. Section 4.3
-reads sign-off's SPEF.
+reads sign-off's SPEF. The stage's later commit (0dcaab7) measures each
+gap again as the sizes are made and drops a size that no longer fits; it
+gave the same figures on run 56 and dropped none.
 
 4.1 Run 56
 ~~~~~~~~~~
