@@ -115,7 +115,9 @@ The last column gives the leaf's change when every leaf on its net takes
 the same driver. A stronger driver's input load costs its net about as much
 as it gains, so sizing cannot bring the mean down, and it helps the latest
 sinks only where they share a net with earlier ones. The inverter pairs were
-measured with no wire between the two cells and are not in the stage.
+measured with no wire between the two cells, and a new cell on a net puts
+that net back on placement estimates in the timer, so a pair cannot be
+judged on extracted wires as the sizes are. Pairs are not in the stage.
 
 4. Results
 ----------
