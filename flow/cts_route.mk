@@ -13,11 +13,11 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
-ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
-ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
+CTS_SCRIPTS     = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
+ROUTE_SCRIPTS   = flow/corners.tcl flow/route.tcl flow/overflow_map.py
+ECO_SCRIPTS     = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
 BALANCE_SCRIPTS = flow/corners.tcl flow/leaf_balance.tcl
-FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl
+FINISH_SCRIPTS  = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
