@@ -13,20 +13,19 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS     = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
-ROUTE_SCRIPTS   = flow/corners.tcl flow/route.tcl flow/overflow_map.py
-ECO_SCRIPTS     = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
-BALANCE_SCRIPTS = flow/corners.tcl flow/leaf_balance.tcl
-FINISH_SCRIPTS  = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
+ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
+ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
+FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
-.PHONY: cts route eco balance picture_routed
+.PHONY: cts route eco picture_routed
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
 # so the placement stages that these depend on keep their own folder.
-$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(CTS_DIR)/balance.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -77,23 +76,11 @@ $(CTS_DIR)/eco.odb: $(CTS_DIR)/eco.stamp
 	$(call run_stage,eco)
 
 # ------------------------------------------------------------------------------
-# Leaf drivers sized on the routed wires
-# ------------------------------------------------------------------------------
-
-$(CTS_DIR)/balance.stamp: FORCE $(CTS_DIR)/eco.odb
-	$(call content_stamp,$(CTS_DIR)/eco.odb $(BALANCE_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
-
-$(CTS_DIR)/balance.odb: $(CTS_DIR)/balance.stamp
-	$(call run_stage,balance,leaf_balance)
-
-balance: $(CTS_DIR)/balance.odb
-
-# ------------------------------------------------------------------------------
 # Shift-mode hold, fill and final views
 # ------------------------------------------------------------------------------
 
-$(CTS_DIR)/finish.stamp: FORCE $(CTS_DIR)/balance.odb
-	$(call content_stamp,$(CTS_DIR)/balance.odb $(FINISH_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
+$(CTS_DIR)/finish.stamp: FORCE $(CTS_DIR)/eco.odb
+	$(call content_stamp,$(CTS_DIR)/eco.odb $(FINISH_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
 
 $(FINAL_DIR)/xpic.odb: $(CTS_DIR)/finish.stamp
 	$(call run_stage,finish)

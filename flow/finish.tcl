@@ -5,7 +5,7 @@
 source flow/corners.tcl
 set cts_dir   $::env(CTS_DIR)
 set final_dir $::env(FINAL_DIR)
-read_db $cts_dir/balance.odb
+read_db $cts_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc -mode shift $::env(SDC_SHIFT)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
