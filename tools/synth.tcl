@@ -32,6 +32,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
 
+# Sign-off times with 5% OCV, and the planned tree loses about 0.3 ns between
+# registers (0.25 of the estimate's 1.2 ns tree). Without these figures the
+# netlist was built just fast enough for ideal clocks: at commit 8085c09 a
+# window's 32-bit read counter came out as a ripple of and3_1 cells and
+# missed by 2.9 ns after the routed repair.
+set_layout_estimate -figures {derate 0.05 skew 0.25}
+
 # Only clk_core is gated. The clk_smp and pclk trees are built from their
 # ports alone, so a gate there drives its registers with no tree: at commit
 # cefe051 synthesis gated the sample FIFOs and the APB request registers
