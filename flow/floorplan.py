@@ -20,11 +20,9 @@ import sys
 
 TARGET_UTILIZATION = 0.55
 MAX_SIDE           = 2645.0
-MAX_ASPECT         = 1.02
 TRIAL_SIDE         = 2600.0
 CORE_MARGIN        = 10.0
 HALO               = 10.0
-ROW_MIN_WIDTH      = 14.0
 EDGE_GAP           = 40.0
 ROW_CHANNEL        = 60.0
 COLUMN_CHANNEL     = 100.0
@@ -72,6 +70,22 @@ def snap_up(value, grid):
 # Rectangle arithmetic
 # ------------------------------------------------------------------------------
 
+def union_area(rects):
+    xs = sorted({x for r in rects for x in (r[0], r[2])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= x0 and r[2] >= x1)
+        covered = 0.0
+        top = -math.inf
+        for y0, y1 in spans:
+            if y1 <= top:
+                continue
+            covered += y1 - max(y0, top)
+            top = y1
+        area += covered * (x1 - x0)
+    return area
+
+
 def subtract(rect, holes):
     """Pieces of rect not covered by holes, as a grid of rectangles."""
     xs = sorted({rect[0], rect[2], *[min(max(h[i], rect[0]), rect[2]) for h in holes for i in (0, 2)]})
@@ -89,67 +103,6 @@ def subtract(rect, holes):
                 column.append([x0, y0, x1, y1])
         pieces.extend(column)
     return [tuple(p) for p in pieces]
-
-
-def row_pieces(core, channels, macro_boxes, row, site):
-    """Rows as the floorplan stage leaves them, as (x0, y0, x1, index).
-
-    The channels cut every row that they touch, inward to whole sites, the
-    tap stage cuts the rows under each halo outward to whole sites and drops
-    pieces shorter than ROW_MIN_WIDTH, and the core's west edge is moved onto
-    the site grid first.
-    """
-    origin = snap_up(core[0], site)
-    end = origin + math.floor((core[2] - origin) / site + 1e-9) * site
-    pieces = []
-    for index in range(math.floor((core[3] - core[1]) / row + 1e-9)):
-        y0 = core[1] + index * row
-        y1 = y0 + row
-        free = [(origin, end)]
-        for box in channels:
-            if box[1] >= y1 - 1e-6 or box[3] <= y0 + 1e-6:
-                continue
-            cut = []
-            for a, b in free:
-                if box[0] > a:
-                    cut.append((a, min(b, box[0])))
-                if box[2] < b:
-                    cut.append((max(a, box[2]), b))
-            free = cut
-        free = [(origin + math.ceil((a - origin) / site - 1e-9) * site, b) for a, b in free]
-        free = [(a, a + math.floor((b - a) / site + 1e-9) * site) for a, b in free if b - a >= site - 1e-9]
-
-        for box in macro_boxes:
-            if box[1] >= y1 - 1e-6 or box[3] <= y0 + 1e-6:
-                continue
-            cut = []
-            for a, b in free:
-                if box[0] > a:
-                    cut.append((a, origin + math.floor((min(b, box[0]) - origin) / site + 1e-9) * site))
-                if box[2] < b:
-                    cut.append((origin + math.ceil((max(a, box[2]) - origin) / site - 1e-9) * site, b))
-            free = [(a, b) for a, b in cut if b > a]
-        pieces.extend((a, y0, b, index) for a, b in free if b - a >= ROW_MIN_WIDTH - 1e-6)
-    return pieces
-
-
-def tap_count(rows, distance):
-    """Taps that the tap stage puts into the rows.
-
-    A row with rows above and below gets a tap every second distance, the
-    rows staggered; along a core edge, a channel or a halo every distance.
-    """
-    spans = {}
-    for a, _, b, index in rows:
-        spans.setdefault(index, []).append((a, b))
-    count = 0.0
-    for a, _, b, index in rows:
-        covered = 0.0
-        for below in spans.get(index - 1, []):
-            for above in spans.get(index + 1, []):
-                covered += max(0.0, min(b, below[1], above[1]) - max(a, below[0], above[0]))
-        count += covered / (2 * distance) + (b - a - covered) / distance
-    return count
 
 
 # ------------------------------------------------------------------------------
@@ -204,7 +157,7 @@ def dout_faces(macro, orientation):
 # Arrangement
 # ------------------------------------------------------------------------------
 
-def arrange(facts, die_width, die_height):
+def arrange(facts, side):
     width = facts["macro_width"]
     height = facts["macro_height"]
     row = facts["row_height"]
@@ -219,11 +172,12 @@ def arrange(facts, die_width, die_height):
     bottom = snap_up(CORE_MARGIN, row)
     while not top_aligned(bottom + height):
         bottom = snap(bottom + row, MANUFACTURING_GRID)
-    top = snap(bottom + math.floor((die_height - CORE_MARGIN - bottom) / row + 1e-9) * row, MANUFACTURING_GRID)
+    top = snap(bottom + math.floor((side - CORE_MARGIN - bottom) / row + 1e-9) * row, MANUFACTURING_GRID)
     while not top_aligned(top):
         top = snap(top - row, MANUFACTURING_GRID)
-    core = (CORE_MARGIN, bottom, die_width - CORE_MARGIN, top)
+    core = (CORE_MARGIN, bottom, side - CORE_MARGIN, top)
     core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
 
     spare = core_width - 3 * width - 2 * COLUMN_CHANNEL
     west_strip = snap_down(spare * WEST_SHARE, site)
@@ -249,7 +203,7 @@ def arrange(facts, die_width, die_height):
     rows = band_rows(EDGE_GAP, EDGE_GAP)
     middle = (rows["south_inner"] + height, rows["north_inner"])
     if middle[1] - middle[0] < 4 * ROW_CHANNEL:
-        sys.exit(f"floorplan: outline {die_width} x {die_height} leaves no middle band")
+        sys.exit(f"floorplan: outline {side} leaves no middle band")
 
     groups = {group: sorted(m["name"] for m in facts["macros"] if m["name"].startswith(prefix))
               for group, prefix in WEST_GROUPS.items()}
@@ -342,7 +296,8 @@ def arrange(facts, die_width, die_height):
             for row_name in ("south_inner", "north_inner")]
 
     macro_boxes = [(p["x"] - HALO, p["y"] - HALO, p["x"] + width + HALO, p["y"] + height + HALO) for p in places]
-    rows = row_pieces(core, channels, macro_boxes, row, site)
+    blocked = union_area([*channels, *[(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3])) for b in macro_boxes]])
+    placeable = core_width * core_height - blocked
 
     # Pin edges: west and east over the middle band, north and south at the
     # mouths of the channels between the memory columns.
@@ -357,7 +312,8 @@ def arrange(facts, die_width, die_height):
     }
 
     return {
-        "die": (0.0, 0.0, die_width, die_height),
+        "side": side,
+        "die": (0.0, 0.0, side, side),
         "core": core,
         "middle": middle,
         "columns": columns,
@@ -366,51 +322,32 @@ def arrange(facts, die_width, die_height):
         "strips": strips,
         "channels": channels,
         "soft_blockages": soft,
-        "rows": rows,
-        "placeable_area": sum((r[2] - r[0]) * row for r in rows),
+        "placeable_area": placeable,
         "pin_regions": pin_regions,
     }
 
 
 def utilization(facts, plan):
-    taps = tap_count(plan["rows"], snap_down(facts["tap_distance"], facts["site_width"]))
-    cells = facts["cell_area"] + facts["scan_area_increase"] + taps * facts["tap_width"] * facts["row_height"]
-    return cells / plan["placeable_area"]
+    tap_share = facts["tap_width"] / (2 * facts["tap_distance"])
+    cells = facts["cell_area"] + facts["scan_area_increase"]
+    return cells / plan["placeable_area"] + tap_share
 
 
-def fits(facts, die_width, die_height):
-    try:
-        plan = arrange(facts, die_width, die_height)
-    except SystemExit:
-        return False
-    return utilization(facts, plan) <= TARGET_UTILIZATION
-
-
-def choose_outline(facts, outline):
-    """Die width and height: the smallest square that meets the target, narrowed.
-
-    The core's top and bottom edges must let the outer memories meet the 6.9 um
-    grid, so the core height moves in steps of about 90 um and the square
-    leaves the cells short of the target. The width then comes down by whole
-    sites, out of the strips west and east of the memory columns, while the
-    estimate stays at or under the target and the outline near square.
-    """
+def choose_side(facts, outline):
     if outline != "auto":
-        width, _, height = outline.partition("x")
-        return float(width), float(height or width)
+        return float(outline)
     grid = 2 * facts["site_width"] * 10
     side = snap_up(MAX_SIDE * 0.85, grid)
-    while side <= MAX_SIDE and not fits(facts, side, side):
+    while side <= MAX_SIDE:
+        try:
+            plan = arrange(facts, side)
+        except SystemExit:
+            side = snap(side + grid, MANUFACTURING_GRID)
+            continue
+        if utilization(facts, plan) <= TARGET_UTILIZATION:
+            return side
         side = snap(side + grid, MANUFACTURING_GRID)
-    if side > MAX_SIDE:
-        side = snap_down(MAX_SIDE, grid)
-        return side, side
-    width = side
-    while True:
-        narrower = snap(width - facts["site_width"], MANUFACTURING_GRID)
-        if side / narrower > MAX_ASPECT or not fits(facts, narrower, side):
-            return width, side
-        width = narrower
+    return snap_down(MAX_SIDE, grid)
 
 
 # ------------------------------------------------------------------------------
@@ -443,8 +380,7 @@ def write_tcl(plan, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("facts", help="JSON facts written by the floorplan stage")
-    parser.add_argument("--outline", default="auto",
-                        help="die side, or width x height (2560x2585.2), in um, or auto for the target utilization")
+    parser.add_argument("--outline", default="auto", help="die side in um, or auto for the target utilization")
     parser.add_argument("--tcl", required=True, help="Tcl plan to write")
     parser.add_argument("--json", required=True, help="JSON plan to write")
     arguments = parser.parse_args()
@@ -452,10 +388,10 @@ def main():
     with open(arguments.facts) as handle:
         facts = json.load(handle)
 
-    width, height = choose_outline(facts, arguments.outline)
-    if max(width, height) > MAX_SIDE:
-        sys.exit(f"floorplan: outline {width} x {height} um is over the {MAX_SIDE} um cap")
-    plan = arrange(facts, width, height)
+    side = choose_side(facts, arguments.outline)
+    if side > MAX_SIDE:
+        sys.exit(f"floorplan: outline {side} um is over the {MAX_SIDE} um cap")
+    plan = arrange(facts, side)
     plan["utilization_estimate"] = utilization(facts, plan)
     plan["target_utilization"] = TARGET_UTILIZATION
     plan["settings"] = {
@@ -470,7 +406,7 @@ def main():
     write_tcl(plan, arguments.tcl)
     with open(arguments.json, "w") as handle:
         json.dump(plan, handle, indent=1)
-    print(f"floorplan: outline {width:.2f} x {height:.2f} um, placeable {plan['placeable_area'] / 1e6:.3f} mm2, "
+    print(f"floorplan: side {side:.2f} um, placeable {plan['placeable_area'] / 1e6:.3f} mm2, "
           f"estimated utilization {100 * plan['utilization_estimate']:.1f}%")
 
 
