@@ -253,3 +253,28 @@ south pin regions with the memory columns, and neither was checked beyond
 the floorplan check. The specification's floorplan figures, the limits'
 outline comment and the open utilization item still describe the
 2,585.2 um square.
+
+6. Trial on the netlist of commit f6762d0
+-----------------------------------------
+
+Once the clock stage brought points beyond the core to its edge (commit
+8085c09), both outlines were built side by side on the netlist of commit
+f6762d0, whose synthesis counts the 5% derate and the skew between
+registers. The narrowed outline came to 2,570.0 x 2,585.2 um (the estimate's
+55.0%). The following table gives the figures of the two builds.
+
+.. table:: Square and narrowed outline, netlist of f6762d0
+
+   =================================  ================  ================
+   Item                               Square            Narrowed
+   =================================  ================  ================
+   clock stage setup WNS (ns)         -0.480            -2.717
+   clock stage setup TNS (ns)         -0.889            -99.143
+   clock stage hold WNS (ns)          +0.033            -0.043
+   global route overflow, total       37,364            101,434
+   global route wire (m)              10.87             11.81
+   setup WNS on the global routes     -1.833            -9.463
+   =================================  ================  ================
+
+The narrowed build was stopped in detailed routing. The square outline of
+2,585.2 um stays, and utilization stays an open item at 53.6%.
