@@ -427,7 +427,10 @@ The grid is fed at both ends of every met5 strap. The supply pins of the LEF
 abstract are these feed points, met5 rectangles of 1.60 x 3.20 um at the west
 and east edges: 93 straps of VDD (186 pins, the topmost centred at
 y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
-y = 2,562.24 um). The chip grid must join every one of them.
+y = 2,562.24 um). The chip grid must join every one of them. The LEF abstract
+holds exactly these rectangles, 186 for VDD and 188 for VSS (run 62's LEF was
+counted rectangle by rectangle; an earlier count of 187 and 189 had also
+counted the word RECT inside the pins' DIRECTION lines).
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at
 1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 56 measured
@@ -474,7 +477,12 @@ table builds one kind alone. None of them is committed. ``make views_check``
 checks them and ``make views_check_fails`` shows that each check fails on a
 bad copy that it builds itself. On run 54's database the views took about
 130 s and the checks with their failing cases about 80 s, with four threads a
-session and another layout run on the machine.
+session and another layout run on the machine; they were not timed alone on
+a later database. On run 62's database (commit f6762d0, not a release) the
+LEF and SDC checks passed and the Liberty check failed: at five port arcs
+the timing model is more optimistic than flat timing by more than its
+0.025 ns tolerance, at most 0.050 ns of setup at apb_wdata[4] at ss, so the
+failing cases were not run.
 
 .. list-table::
    :header-rows: 1

@@ -1390,8 +1390,10 @@ regional gate without its test enable) fail as they must.
 
 The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
 a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). One change was made since, for failing
-tests: commit 791ffb6 (design review, IM-10). The state of the design is
+at 2,585.2 um square (section 15.1). Two changes were made since: commit
+791ffb6 for failing tests (design review, IM-10), and commit 0874017, which
+takes the APB request fields into clk_core registers before decode, for run
+56's worst setup path (section 14). The state of the design is
 below. Every figure in this document names the run or commit that made it,
 and the rest are targets, derivations from the formats and clock rates, or
 marked estimates.
@@ -1404,8 +1406,9 @@ marked estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - frozen, one change
-     - commit 020ecd9, and commit 791ffb6 for IM-10. Commit 1f49c99
+     - frozen, two changes
+     - commit 020ecd9, commit 791ffb6 for IM-10 and commit 0874017 for the
+       APB crossing. Commit 1f49c99
        (restored by 0951b9d) gives each regional gate its own copy of the
        enable register; commit 020ecd9 adds a register stage to the
        filter's bank reader (runs/r34_reader_path.rst)
@@ -1445,3 +1448,13 @@ marked estimates.
      - run 56, commit 950e09c: SIGNOFF FAIL, 26 passed; setup at ss
        -0.181 ns and one antenna net failed, slew and clock pin slew open;
        open items in signoff/pending
+   * - whole sign-off run after release 1.0
+     - made, not signed off
+     - run 62, commit f6762d0: SIGNOFF FAIL, 26 passed; setup at ss
+       -0.925 ns, 939 slew pins at ss, 320 clock pins over 150 ps at tt;
+       acceptance report: insertion 3.727 to 4.819 ns, skew 1.092 ns,
+       utilization 54.3% failed, enable slack and gated share passed
+       (runs/r62_make_signoff.rst)
+   * - short frames
+     - open
+     - design review IM-13, listed misses in the capture unit bench

@@ -172,3 +172,14 @@ and the clock pin slews were not traced.
 * Not run: whole ``make signoff``, sign-off on the baseline, DRC, LVS,
   equivalence, the scan shift simulation and the acceptance report on the
   new database.
+
+Note on the netlist
+-------------------
+
+The builds of this record (commits fbaca84 and 6aa9075) used a netlist in
+which synthesis had also gated the sample FIFOs and the APB request
+registers, with no tree behind those gates (runs/r61_flow_changes.rst, build
+1). The APB clock pin slews of up to 4.5 ns and part of the slew and setup
+figures above come from that fault, which commit ba03980 removed. On the
+netlist of commit f6762d0 the same trees ended the routed repair at
+-0.987 ns, against -1.583 ns without them (run 61, builds A and C).

@@ -67,3 +67,10 @@ r52_clean_flow,b403102,routed repair (flow extraction),-0.495,-63.75,0.091,not m
 r54_make_signoff,1679019,final (whole signoff),-0.143,-1.836,0.0816,not measured,0,1471371,53.8
 r55_make_signoff,c44da81,final (signoff stopped in DRC),-0.130,-0.166,met,not measured,not run,not measured,53.8
 r56_make_signoff,950e09c,final (whole signoff),-0.181,-0.940,0.0808,not measured,0,1471709,53.8
+r57_matched_tree,d1312b6,clock stage (placement estimate),-1.602,not measured,-0.153,34718,not run,not measured,not measured
+r58_control_trees,6aa9075,final (signoff slack subset),-0.930,not measured,not measured,not measured,0,not measured,not measured
+r59_narrowed_outline,fe610a3,placement (placed timing),0.161,not measured,0.389,6909,not run,not measured,54.98
+r60_leaf_balance,6573287,routed (signoff slack subset),-0.718,not measured,0.0509,not measured,not run,not measured,not measured
+r61_build_A,f6762d0,routed repair (flow extraction),-0.987,-414.998,0.088,37364,0,not measured,53.6
+r61_build_C,f6762d0 without run 58,routed repair (flow extraction),-1.583,-604.263,0.036,not measured,0,not measured,53.6
+r62_make_signoff,f6762d0,final (whole signoff),-0.925,-241,-0.0059,not measured,0,1491400,54.3

@@ -10,14 +10,17 @@ half-symbol taps per path. The block `xpic` is one flat sky130hd level with
 twelve `sky130_sram_2kbyte_1rw1r_32x512_8` macros, a 106.25 MHz core clock and
 N = 6 filter lanes.
 
-**The block is not signed off.** Release 1.0 (commit 950e09c) is backed by
-run 56, `make signoff` from a clean checkout at that commit, which ended
-SIGNOFF FAIL with 26 checks passed: setup at ss misses by 0.181 ns at 17 of
-48,816 ends and one memory input net breaks an antenna rule, the slew limit
-at ss (51 pins) and the clock pin slew at tt (8 pins) stay open, and the
-acceptance report measured no clock figure. The hand-off views come from
-that run's final database, which `make` rebuilds at that commit
-(`build/final/xpic.odb`).
+**The block is not signed off.** Release 1.0 (commit 950e09c, run 56) is
+still the best sign-off of the block: SIGNOFF FAIL with 26 checks passed,
+setup at ss 0.181 ns short at 17 ends. Run 62, `make signoff` from a clean
+checkout of commit f6762d0, runs the sign-off on the later work (the APB crossing ending
+on a register, planned reset trees, scan control leaves held to their limit,
+synthesis that counts sign-off's derate) and ends SIGNOFF FAIL as well, with
+setup at ss 0.925 ns short at 1,008 ends and 939 pins over the slew limit:
+the netlists after the APB change route with 16% more wire than run 56's,
+and the cause was not found ([runs/r61_flow_changes.rst](runs/r61_flow_changes.rst),
+[signoff/pending](signoff/pending)). The hand-off views of release 1.0 come
+from run 56's database, which `make` rebuilds at commit 950e09c.
 
 ![Routed design](doc/xpic_routed.png)
 
@@ -65,7 +68,7 @@ records of [runs/](runs/), and the open items in
 | Slew and capacitance | 0.5 ns; Liberty limits | 51 pins over at ss, none at tt or ff | r56, 950e09c |
 | Clock pin slew | 150 ps at tt | 8 of 18,650 pins over, 173.7 ps | r56, 950e09c |
 | Antenna | no net over the rule | 1 net (ratio 552.93 against 400) | r56, 950e09c |
-| Equivalence of the routed netlist | proved | equal to the RTL with scan_en held at 0 | r56, 950e09c |
+| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 16,534 of 18,651 registers' next states proved, the other 2,117 compare points on 64 random runs of 20,000 cycles | r56, 950e09c |
 | DRC and LVS | no marker, no fault | passed | r56, 950e09c |
 | Static IR drop | 3% per rail | 0.344% (5.5 mV) at 206.1 mW | r56, 950e09c |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | r56, 950e09c |
@@ -73,11 +76,13 @@ records of [runs/](runs/), and the open items in
 
 ## Status
 
-The RTL was frozen at commit 020ecd9. Since then one RTL change was made,
-for a failing test: commit 791ffb6 restarts a waiting stream's time base on
-each frame mark until both streams are armed (design review IM-10; the
-bench cases missed_v_mark and missed_h_mark failed on 020ecd9 and pass from
-791ffb6). The outline is frozen at 2,585.2 um square.
+The RTL was frozen at commit 020ecd9. Two RTL changes were made since, each
+for a failing test or report: commit 791ffb6 restarts a waiting stream's time
+base on each frame mark until both streams are armed (design review IM-10),
+and commit 0874017 takes the APB request fields into clk_core registers on the
+synchronized toggle before they are decoded, since run 56's worst setup path
+crossed from pclk through the decode under the 9.4 ns crossing bound. The
+outline is frozen at 2,585.2 um square.
 
 The flow takes the design at full size from the RTL to a routed, filled and
 checked layout and a GDS (`make gds`), and `make signoff` runs the whole
@@ -85,24 +90,55 @@ sign-off and the project's own checks on it. The clock stage builds the
 clk_core tree itself (flow/cts.tcl): a trunk to the regional gates in the
 middle of the core, seven levels of inverters below each gate, one leaf
 driver per group of sinks, and delay cells and feeds from nearer nets to
-balance the leaves to an aim of 3.72 ns on placement estimates. Its sinks
-still spread by about 0.77 ns at ss, the latest being the filter's gates of
-the bank read registers by the north and south memories, which the tree
-reaches through long level nets.
+balance the leaves on placement estimates. Since release 1.0 the placement
+stage also plans the trees of the synchronized resets, the scan control
+leaves keep their limit of 20 loads to the final database
+([runs/r58_control_trees.rst](runs/r58_control_trees.rst)), synthesis gates
+clk_core registers only and counts sign-off's 5% derate and the skew between
+registers, and the placement stage no longer repairs setup
+([runs/r61_flow_changes.rst](runs/r61_flow_changes.rst)). Three attempts were
+recorded and taken back: a clk_core tree on a matched H-tree pattern in the
+middle band ([run 57](runs/r57_matched_tree.rst)), an outline narrowed to
+55% utilization ([run 59](runs/r59_utilization.rst)) and a stage that sizes
+the leaf drivers on the routed database ([run 60](runs/r60_leaf_balance.rst)).
 
-Known weaknesses of run 56, besides the open items:
+The following table compares run 62 (commit f6762d0) with release 1.0.
 
-- The delay cell clk_pad181943 drives a clk_core net without loads after
-  the clock stage moves registers to nearer leaves. The stage removes leaf
-  drivers and tree cells left so, but not delay cells; the acceptance
-  report fails closed on it, and its failing case then fails for that
-  reason too.
-- The run's `--record` rewrote runs/signoff.csv in the checkout before the
-  acceptance report ran, so that report names its scripts as
-  "950e09c-dirty".
-- Setup at ss differs by up to 0.05 ns from run to run of the same flow
-  (runs 54 to 56), and the flow's own extraction reads the worst path
-  0.04 to 0.18 ns worse than sign-off.
+| Item | Run 56 (950e09c) | Run 62 (f6762d0) |
+|------|------------------|------------------|
+| Sign-off | FAIL, 26 passed | FAIL, 26 passed; failed slack and antenna (the antenna row of signoff/pending no longer failed), open clocks and electrical |
+| Setup at ss | -0.181 ns, 17 ends | -0.925 ns, 1,008 ends; APB crossing +3.9 ns |
+| Output setup, shift hold | met | -0.062 ns at sym_v_valid; -0.006 ns at one synchronizer at ff |
+| Slew over 0.5 ns | 51 pins at ss, none at tt, ff | 939 at ss, 157 at tt, 54 at ff |
+| Clock pins over 150 ps at tt | 8 | 320 (pclk leaves by the APB bus) |
+| Antenna | 1 net | none |
+| clk_core insertion at ss | not measured (3.559 to 4.326 ns by a probe) | 3.727 to 4.819 ns, mean 4.101 ns |
+| clk_core skew | not measured (0.767 ns at ss by a probe) | 1.092 ns at ss, 0.362 ns at ff |
+| Enable slack, gated share | not judged | pass (setup 4.747 ns, hold 1.258 ns; 98.8%) |
+| Utilization | 53.8% | 54.3% |
+| Scan shift, four-state simulation | pass | pass |
+
+Known weaknesses, besides the open items:
+
+- The netlists made after the APB change (from commit 0874017 on) lead the
+  clock stage's design repair to buffer about 10,000 nets (2.3% more area)
+  against about 900 on run 56's netlist, global routing to 16% more wire
+  and the routed repair to end with about 1,100 pins over the slew limit on
+  the flow's extraction. The cause was not found. Builds of nearly equal
+  netlists differ by up to 2 ns of setup after the clock stage (run 61).
+- Run 56's antenna fault is read with the driver's diffusion by the router's
+  check and without it by sign-off's, on a net that climbs to met4 and back;
+  the rule that tells that net from the many similar ones that pass was not
+  found, and no repair was added (runs/r61_flow_changes.rst, section 4).
+- With frames of 64 samples or fewer, a stream whose first mark is missed
+  pairs with the other stream's next frame (design review IM-13). The
+  capture unit cases stay in as listed misses; the block-level case
+  short_frames is not among the sign-off bench runs, since a failing run
+  there stops the mutant check.
+- Sign-off's rtl check passes but is not a full proof: in run 62, 2,149 of
+  56,920 compare points (u_aligner.dec1_age_q and others) rest on 64 random
+  runs of 20,000 cycles. The routed netlist is proved equal to the
+  synthesized one.
 
 ## Use
 
@@ -125,17 +161,20 @@ the routed netlist and the scan shift simulation (each with a case that must
 fail), and sign-off's slack, limit and antenna checks on the routed design,
 and goals, which fail on any miss that [signoff/pending](signoff/pending) does not list.
 It ends with a line `ci: N passed, M failed`.
+Continuous integration took 1,643 s on this machine at commit 3dfc4ed; it
+was not timed at later commits, whose routing and repair stages ran slower.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
 `signoff run signoff/xpic.toml --record` whole, which writes the run's
 figures to runs/signoff.csv, and then the acceptance report and its failing
 case, the scan shift simulation and its failing case, the four-state
 simulation, and the hand-off views with their checks and failing cases. It
-took 64 minutes for run 56, of which the whole sign-off run took 44.
+took 64 minutes for run 56, of which the whole sign-off run took 44, and
+90 minutes for run 62 with other layout runs on the machine.
 
 | Target | What it does |
 |--------|--------------|
-| `make units` | unit benches of every unit |
+| `make units` | unit benches of every unit, the APB crossing bench at the minimum reset lengths and its failing copy |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | the same with coverage |
 | `make mutants` | the same with coverage and mutants |
@@ -155,6 +194,7 @@ took 64 minutes for run 56, of which the whole sign-off run took 44.
 | `make views` | hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst), section 8) |
 | `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
 | `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
+| `make survivor6_proof` | proof that mutant survivor 6 cannot be reached, and `make survivor6_proof_fails` its failing copy; outside CI ([runs/m01_mutants.rst](runs/m01_mutants.rst)) |
 | `make signoff_routed` | sign-off's slack, limit, antenna and goal checks on the final design |
 | `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
