@@ -100,3 +100,8 @@ build of the same commit in the main checkout (run 61, build A) showed the
 cause that is known so far: the clock stage's design repair buffered about
 10,000 nets on this netlist against about 900 on run 56's, and the routes
 needed 16% more wire. Release 1.0 therefore stays the block's release.
+
+runs/r62_routed.png is the picture of run 62's final database
+(``make picture_routed`` in the clone), and runs/r62_signoff.csv is the
+run's figures as its ``--record`` wrote them; runs/signoff.csv stays that of
+run 56, which backs release 1.0.
