@@ -161,8 +161,9 @@ the routed netlist and the scan shift simulation (each with a case that must
 fail), and sign-off's slack, limit and antenna checks on the routed design,
 and goals, which fail on any miss that [signoff/pending](signoff/pending) does not list.
 It ends with a line `ci: N passed, M failed`.
-Continuous integration took 1,643 s on this machine at commit 3dfc4ed; it
-was not timed at later commits, whose routing and repair stages ran slower.
+Continuous integration took 1,643 s on this machine at commit 3dfc4ed, and
+46 minutes at commit e95fd95 from a clean clone with an empty HOME (20
+steps passed), of which detailed routing took 1,220 s.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
 `signoff run signoff/xpic.toml --record` whole, which writes the run's
