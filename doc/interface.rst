@@ -248,9 +248,10 @@ sample of each stream whose valid is high. In a cycle in which both valids are
 high it marks both samples. The channelizer must therefore present the first
 samples of a frame on the two streams either in the same cycle or each in a
 cycle in which the other stream's valid is low. The two marks of a frame
-must lie within the skew that the specification, section 8, allows, so that
-both streams count from one frame's first sample. Marks further apart are
-taken as marks of two frames, and the time base then starts at a later frame.
+must lie within the pairing limit of the specification, section 8, which
+follows FRAME_LEN and stays below half a frame, so that both streams count
+from one frame's first sample. Marks further apart are taken as marks of two
+frames, and the time base then starts at a later frame.
 A mark whose distance from its stream's previous mark differs from a nonzero
 FRAME_LEN loses the time base (specification, section 8).
 
@@ -544,7 +545,9 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - FRAME_LEN
      - RW
      - 0x00000000
-     - [23:0] samples per frame, 0 turns the frame check off
+     - [23:0] samples per frame, 0 or 3 to 16,777,215. 0 turns the frame
+       check off, and 1 or 2 keeps the time base invalid (specification,
+       section 8)
    * - 0x014
      - NOISE
      - RW

@@ -551,14 +551,45 @@ later H mark. frame_base is the continuous index of the current frame's H
 mark.
 
 The stream whose mark is taken first waits for the other. If it has written
-more than 64 samples since its mark, the mark included, when the other
+more than P samples since its mark, the mark included, when the other
 stream's mark is taken, the two marks are taken to belong to different frames.
 Its mark is then discarded, and it waits for its next mark. The samples are
 counted in the clk_core cycle in which the later mark is read, and an H sample
 read in that cycle counts before the V sample. A stream that shows another
-mark while it waits counts from that mark. A mark that is missed on one stream
-alone therefore delays the time base by one frame. This happens when the
-capture opens between the two marks of a frame presented in two cycles.
+mark while it waits counts from that mark. The pairing limit P follows
+FRAME_LEN as in the table below. With FRAME_LEN nonzero it is below half a
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - FRAME_LEN
+     - Pairing limit P (samples)
+   * - 0
+     - 64
+   * - 1 and 2, below the range
+     - 0
+   * - 3 to 128
+     - (FRAME_LEN - 1) / 2, rounded down
+   * - 129 to 16,777,215
+     - 64
+
+The marks of one frame must pair, that is, the stream marked first must have
+written at most P samples when the other stream's mark is taken. A mark that
+is missed on one stream alone then delays the time base by one frame, because
+the other stream's next mark comes more than P samples after the waiting
+stream's mark. This holds while both streams present samples in the same
+cycles apart from the cycles of their marks. A mark is missed when the capture
+opens between the two marks of a frame. With FRAME_LEN at 0 the frame length
+is unknown to the capture, and the rule then holds only for frames of at least
+129 samples.
+
+FRAME_LEN must be 0 or lie from 3 to 16,777,215 samples. At 3, P is 1, the
+least at which marks presented in one cycle pair, since the H mark counts
+before the V mark. The register also takes the values 1 and 2, but no two
+marks pair then, so the time base stays invalid and every descriptor is
+dropped and counted in CNT_NOTIME.
 
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and
@@ -604,8 +635,9 @@ clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
 is missed, and the time base then waits for the next frame.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
-is used from the next frame mark on, for the distance check of that mark and
-of every later one, and for every descriptor taken after the write. A change
+is used from the next frame mark on, for the distance check and the pairing
+limit of that mark and of every later one, and for every descriptor taken
+after the write. A change
 while CTRL.enable is 1 therefore loses the time base at the next mark unless
 the frame that ends there already has the new length, so software changes
 FRAME_LEN with CTRL.enable at 0.

@@ -5,7 +5,7 @@
 RING       = 2048
 INDEX_MASK = 0xFFFFFFFF
 SINCE_MAX  = 0xFFFFFF
-MARK_SKEW  = 64
+PAIR_LIMIT = 64
 COUNT_MAX  = 0xFFFF
 H          = 0
 V          = 1
@@ -15,6 +15,14 @@ def ring_address(index):
     """Return (bank, word) of continuous sample index `index` in the ring."""
     position = index % RING
     return position & 3, position >> 2
+
+
+def pair_limit(frame_len):
+    """Samples that the stream marked first may have written, its mark
+    included, for the other stream's mark to count as the same frame's."""
+    if frame_len == 0:
+        return PAIR_LIMIT
+    return min(PAIR_LIMIT, (frame_len - 1) // 2)
 
 
 def bank_word(sample):
@@ -39,9 +47,11 @@ class TimeBase:
       gives its mark sample index 0 again (and the frame count 0, on H), so
       that both streams count from the marks of one frame.
     - When the second stream arms, the first must have written at most
-      MARK_SKEW samples since its own latest mark, else the first stream is
-      disarmed and waits for its next mark (the two marks belonged to
-      different frames).
+      pair_limit(frame_len) samples since its own latest mark, else the
+      first stream is disarmed and waits for its next mark (the two marks
+      belonged to different frames). The limit is below half a frame, so a
+      mark missed on one stream cannot pair with the other stream's next
+      mark.
     - The time base is valid while both streams are armed. The frame count
       is 0 at the H mark of the frame at which it became valid and steps at
       every later H mark; frame_base is the continuous index of the last H
@@ -92,7 +102,7 @@ class TimeBase:
         if not self.armed[pol]:
             if not frame:
                 return None
-            if self.armed[other] and self.since[other] > MARK_SKEW:
+            if self.armed[other] and self.since[other] > pair_limit(self.frame_len):
                 self.armed[other] = False
             self.armed[pol]    = True
             self.wr_index[pol] = 0
