@@ -33,8 +33,6 @@ module xpic_capture (
   output logic        sts_smp_in_reset
 );
 
-  localparam logic [23:0] MARK_SKEW = 24'd64;
-
   typedef enum logic [1:0] {
     IDLE,
     SETTLE,
@@ -77,6 +75,7 @@ module xpic_capture (
   logic [1:0]  frame_count_q;
   logic [31:0] frame_base_q;
   logic [15:0] overflow_q;
+  logic [6:0]  pair_limit_q;
 
   // ---------------------------------------------------------------------------
   // Domain handshake
@@ -209,6 +208,28 @@ module xpic_capture (
   end
 
   // ---------------------------------------------------------------------------
+  // Pairing limit
+  // ---------------------------------------------------------------------------
+
+  // Marks of one frame pair only while the stream marked first has written at
+  // most this many samples, 64 or (FRAME_LEN - 1) / 2 if smaller. Staying
+  // below half a frame keeps a stream whose first mark was missed from
+  // pairing with the other stream's next mark.
+  logic       frame_len_short;
+  logic [7:0] frame_len_less;
+
+  assign frame_len_short = cfg_frame_len != '0 && cfg_frame_len <= 24'd128;
+  assign frame_len_less  = cfg_frame_len[7:0] - 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_limit_q <= 7'd64;
+    end else begin
+      pair_limit_q <= frame_len_short ? frame_len_less[7:1] : 7'd64;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Time base, H sample then V sample
   // ---------------------------------------------------------------------------
 
@@ -222,6 +243,8 @@ module xpic_capture (
   logic        h_write;
   logic        h_step;
   logic [23:0] since_h_next;
+  logic        since_h_over;
+  logic        since_h_reach;
   logic        since_h_far;
   logic        since_v_far;
   logic        armed_h_1;
@@ -261,8 +284,12 @@ module xpic_capture (
     end
   end
 
-  assign since_v_far = since_v_q > MARK_SKEW;
-  assign since_h_far = since_h_next > MARK_SKEW;
+  // since_h_next > pair_limit_q, taken from the registered count so that
+  // the increment stays off this path
+  assign since_h_over  = since_h_q > {17'd0, pair_limit_q};
+  assign since_h_reach = since_h_q >= {17'd0, pair_limit_q};
+  assign since_h_far   = (h_first | h_step) ? (pair_limit_q == '0) : h_write ? since_h_reach : since_h_over;
+  assign since_v_far   = since_v_q > {17'd0, pair_limit_q};
 
   assign armed_h_1 = ~h_loss & (armed_h_q | h_first);
   assign armed_v_1 = ~h_loss & armed_v_q & ~(h_first & since_v_far);

@@ -209,9 +209,8 @@ def case_missed_mark(waiting, lead, seed):
 
 
 def case_short_frames(frame_len, seed):
-    """Frames of 64 samples or fewer with both marks of a frame in one cycle.
-    The capture opens in the cycle after a mark, so both streams count from
-    the next one."""
+    """Short frames with both marks of a frame in one cycle. The capture opens
+    in the cycle after a mark, so both streams count from the next one."""
     s = Stream(frame_len, seed)
     s.flags += [0] * 4
     s.run(6 * frame_len, 0.9)
@@ -226,9 +225,8 @@ def case_split_mark(first, frame_len, seed):
     """Both marks of a frame at one sample position, presented in two cycles,
     the stream `first` first. The streams pause between the two cycles and the
     capture opens in the pause, so only the second mark is taken. The next
-    frame's marks come in two cycles in the same order, and with frames of 64
-    samples or fewer the stream that waits has then written no more than 64
-    samples since its mark."""
+    frame's marks come in two cycles in the same order, and the stream that
+    waits has then written one frame since its mark."""
     second = 1 - first
     alone = [first == 0, first == 1]
     s = Stream(frame_len, seed)
@@ -258,10 +256,10 @@ def case_split_mark(first, frame_len, seed):
 
 
 def case_skewed_mark(waiting, frame_len, skew, seed):
-    """Frames of 64 samples or fewer with the other stream's marks `skew`
-    samples ahead of the waiting stream's. The capture opens between the two
-    marks of a frame, so only the waiting stream's mark is taken, and the
-    other stream's next mark follows it by fewer than 64 samples."""
+    """The other stream's marks `skew` samples ahead of the waiting stream's.
+    The capture opens between the two marks of a frame, so only the waiting
+    stream's mark is taken, and the other stream's next mark follows it by
+    the frame length less the skew."""
     other = 1 - waiting
     s = Stream(frame_len, seed)
     s.offset[other] = skew
@@ -278,6 +276,15 @@ def case_skewed_mark(waiting, frame_len, skew, seed):
     flags = [f | (ENABLE if c >= missed - 1 else 0) for c, f in enumerate(s.flags)]
     marks = [("missed", other, missed), ("taken", waiting, taken), ("start", 0, start[0]), ("start", 1, start[1])]
     return frame_len, flags, marks
+
+
+def case_no_pairing(frame_len, seed):
+    """FRAME_LEN below the specification's range, with marks of both streams
+    together: no two marks pair, so the time base never becomes valid."""
+    s = Stream(frame_len, seed)
+    s.flags += [0] * 4
+    s.run(2400, 0.9, extra=ENABLE)
+    return frame_len, s.flags, [("invalid", 0, mark_cycles(s.flags, 0)[0])]
 
 
 CASES = dict(frames=case_frames, no_check=case_no_check, stagger=case_stagger, overflow=case_overflow,
@@ -302,6 +309,18 @@ CASES["split_65_v"]      = lambda: case_split_mark(1, 65, 44)
 CASES["split_65_h"]      = lambda: case_split_mark(0, 65, 45)
 CASES["short_skew_v"]    = lambda: case_skewed_mark(0, 64, 24, 46)
 CASES["short_skew_h"]    = lambda: case_skewed_mark(1, 64, 24, 47)
+
+# pairing limit: marks 40 apart in frames of 100, the largest skew below
+# half a frame of 64, 63 apart at 129 where the limit is 64 again, split
+# marks in the shortest frame in range, and a frame length below the range
+CASES["skew_100_v"]      = lambda: case_skewed_mark(0, 100, 40, 48)
+CASES["skew_100_h"]      = lambda: case_skewed_mark(1, 100, 40, 49)
+CASES["skew_limit_v"]    = lambda: case_skewed_mark(0, 64, 30, 50)
+CASES["skew_limit_h"]    = lambda: case_skewed_mark(1, 64, 30, 51)
+CASES["skew_129_v"]      = lambda: case_skewed_mark(0, 129, 63, 52)
+CASES["split_3_v"]       = lambda: case_split_mark(1, 3, 54)
+CASES["split_3_h"]       = lambda: case_split_mark(0, 3, 55)
+CASES["frame_len_2"]     = lambda: case_no_pairing(2, 56)
 
 
 def main():

@@ -36,15 +36,9 @@ RUNS = [
     for name in ("missed_v_h_ahead", "missed_v_together", "missed_h_v_ahead", "missed_h_together",
                  "short_frames", "short_split_v", "short_split_h")
     for core_half in (2500, 4706, 6400)
-] + [(name, 4706, 6510) for name in ("short_frames_16", "split_65_v", "split_65_h", "short_skew_v", "short_skew_h")]
-
-# Cases that the capture fails at commit e7265ba, kept as listed misses. With
-# frames of 64 samples or fewer the stream that waits has written at most 64
-# samples since its mark when the other stream's next mark is taken, so the
-# two marks are taken as one frame's and the waiting stream's index leads by
-# a frame, where the specification starts the time base at the next frame.
-# Only the check against the case's marks may fail in these runs.
-LISTED_MISSES = ("short_split_v", "short_split_h", "short_skew_v", "short_skew_h")
+] + [(name, 4706, 6510) for name in ("short_frames_16", "split_65_v", "split_65_h", "short_skew_v", "short_skew_h",
+                                      "skew_100_v", "skew_100_h", "skew_limit_v", "skew_limit_h", "skew_129_v",
+                                      "split_3_v", "split_3_h", "frame_len_2")]
 
 # samples are taken again at most this many clk_smp cycles after a reset
 # release or an enable (synchronizers, the core's settle and the return trip)
@@ -58,7 +52,8 @@ RANDOM_START = ["+verilator+rand+reset+2"]
 
 
 # --self-test gives the model a wrong frame length and the mark check a wrong
-# start index, so that every run must fail
+# start index or, where no marks may pair, a wrong verdict, so that every run
+# must fail
 FRAME_LEN_ERROR = 1 if "--self-test" in sys.argv else 0
 
 
@@ -213,6 +208,7 @@ def check_marks(name, lines, flags):
         return ["no final state line"]
 
     wanted = [None, None, None, None]
+    invalid = False
     for line in path.read_text().splitlines()[1:]:
         role, pol, cycle = line.split()
         pol, cycle = int(pol), int(cycle, 16)
@@ -237,9 +233,13 @@ def check_marks(name, lines, flags):
                 marks = [k for k, w in enumerate(later) if flags[w[2]] & 0x04]
                 wanted[2] = (len(marks) - 1) % 4
                 wanted[3] = marks[-1]
+        elif role == "invalid":
+            invalid = True
+            if final[1] or any(l.startswith("L") for l in lines) or FRAME_LEN_ERROR:
+                problems.append("the time base became valid, where no two marks may pair")
         elif role not in ("missed", "taken"):
             problems.append("unparsed mark line: " + line)
-    if final[2:6] != wanted:
+    if not invalid and final[2:6] != wanted:
         problems.append("indices and frame state %s, from the case's marks %s" % (final[2:6], wanted))
     return problems
 
@@ -247,7 +247,6 @@ def check_marks(name, lines, flags):
 def main():
     binary = build()
     failed = 0
-    misses = 0
     for run, (name, core_half, smp_half) in enumerate(RUNS):
         head = (HERE / "cases" / (name + ".head")).read_text().split("\n")
         frame_len = int(head[1], 16)
@@ -272,22 +271,12 @@ def main():
             problems.append("simulator exit %d" % result.returncode)
         if not any(l.startswith("done errors=0") for l in lines):
             problems.append("bench reported errors or did not finish")
-        listed = name in LISTED_MISSES and not FRAME_LEN_ERROR
-        if listed and mark_problems and not problems:
-            status = "MISS"
-            misses += 1
-        elif listed:
-            status = "FAIL"
-            failed += 1
-            problems.append("listed miss: the marks check passed or another check failed")
-        else:
-            status = "PASS" if not (problems or mark_problems) else "FAIL"
-            failed += bool(problems or mark_problems)
-        print("%-4s %-10s core %5d ps smp %5d ps %s%s" % (status, name, 2 * core_half, 2 * smp_half, figures,
-                                                          " listed miss" if listed else ""))
+        status = "PASS" if not (problems or mark_problems) else "FAIL"
+        failed += bool(problems or mark_problems)
+        print("%-4s %-10s core %5d ps smp %5d ps %s" % (status, name, 2 * core_half, 2 * smp_half, figures))
         for problem in (problems + mark_problems)[:8]:
             print("     " + problem)
-    print("capture unit: %d of %d runs failed, %d listed misses" % (failed, len(RUNS), misses))
+    print("capture unit: %d of %d runs failed" % (failed, len(RUNS)))
     return 1 if failed else 0
 
 
