@@ -89,6 +89,7 @@
       "+case=time_base",
       "+case=missed_v_mark",
       "+case=missed_h_mark",
+      "+case=short_frames",
       "+case=reset_min +seed=2"
     ]
   },

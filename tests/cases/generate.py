@@ -718,13 +718,13 @@ def case_short_frames():
     """Frames of 64 samples. A pair in normal operation, then both marks of a
     frame presented in two cycles, V first, with the capture opening between
     them, and the next frame's V mark again a cycle ahead of its H mark. H has
-    then written 64 samples since its mark, so the 64-sample rule takes the
-    two marks as one frame's, while the specification starts the time base at
-    the next frame (section 8). The model follows the rule as the capture
-    does, so it is not shown the H mark of the frame whose V mark was missed,
-    and its outputs are those of the specification. The capture of commit
-    e7265ba fails the second pair, which stands as a listed miss; at 65
-    samples a frame the same case passes."""
+    then written 64 samples since its mark, and the time base must start at
+    the next frame (specification, section 8). The case was written while the
+    capture and the model paired marks up to a fixed 64 samples apart, so the
+    model is not shown the H mark of the frame whose V mark was missed, and
+    its outputs are those of the specification. The capture of commit e7265ba
+    fails the second pair from beat 513. The case passes from commit 76ce18f
+    on, where the pairing limit follows FRAME_LEN."""
     case = Case("short_frames", 909, frame_len=64)
     table = Table(1)
     plan = [(0, 1536, 512, 0), (1, 1536, 512, 0)]
