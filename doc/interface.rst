@@ -545,7 +545,7 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - FRAME_LEN
      - RW
      - 0x00000000
-     - [23:0] samples per frame, 0 or 3 to 16,777,215. 0 turns the frame
+     - [23:0] samples per frame, 0 or 5 to 16,777,215. 0 turns the frame
        check off, and 1 or 2 keeps the time base invalid (specification,
        section 8)
    * - 0x014

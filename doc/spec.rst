@@ -570,26 +570,31 @@ frame.
      - 64
    * - 1 and 2, below the range
      - 0
-   * - 3 to 128
+   * - 3 and 4, below the range
+     - 1
+   * - 5 to 128
      - (FRAME_LEN - 1) / 2, rounded down
    * - 129 to 16,777,215
      - 64
 
-The marks of one frame must pair, that is, the stream marked first must have
-written at most P samples when the other stream's mark is taken. A mark that
-is missed on one stream alone then delays the time base by one frame, because
-the other stream's next mark comes more than P samples after the waiting
-stream's mark. This holds while both streams present samples in the same
-cycles apart from the cycles of their marks. A mark is missed when the capture
-opens between the two marks of a frame. With FRAME_LEN at 0 the frame length
-is unknown to the capture, and the rule then holds only for frames of at least
-129 samples.
+The marks of one frame must pair with a sample of margin, that is, the stream
+marked first must have written at most P - 1 samples when the other stream's
+mark is taken. The margin is needed because the two sample FIFOs synchronize
+their write pointers apart, so one stream's sample can be read a clk_core
+cycle later than the other's. A mark that is missed on one stream alone then
+delays the time base by one frame, because the other stream's next mark comes
+more than P samples after the waiting stream's mark. This holds while both
+streams present samples in the same cycles apart from the cycles of their
+marks. A mark is missed when the capture opens between the two marks of a
+frame. With FRAME_LEN at 0 the frame length is unknown to the capture, and the
+rule then holds only for frames of at least 129 samples.
 
-FRAME_LEN must be 0 or lie from 3 to 16,777,215 samples. At 3, P is 1, the
-least at which marks presented in one cycle pair, since the H mark counts
-before the V mark. The register also takes the values 1 and 2, but no two
-marks pair then, so the time base stays invalid and every descriptor is
-dropped and counted in CNT_NOTIME.
+FRAME_LEN must be 0 or lie from 5 to 16,777,215 samples. From 5 on, P is at
+least 2, so marks presented in one cycle pair with the margin, although the H
+mark counts as one sample written when the V mark is taken. The register also
+takes the values 1 to 4, and P then follows the table. At 1 and 2 no two
+marks pair, so the time base stays invalid and every descriptor is dropped
+and counted in CNT_NOTIME. At 3 and 4 marks pair without the margin.
 
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and

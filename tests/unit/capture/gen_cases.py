@@ -312,7 +312,8 @@ CASES["short_skew_h"]    = lambda: case_skewed_mark(1, 64, 24, 47)
 
 # pairing limit: marks 40 apart in frames of 100, the largest skew below
 # half a frame of 64, 63 apart at 129 where the limit is 64 again, split
-# marks in the shortest frame in range, and a frame length below the range
+# marks at 3 and 4, below the range, and at 5, the shortest frame in range,
+# and a frame length at which no marks pair
 CASES["skew_100_v"]      = lambda: case_skewed_mark(0, 100, 40, 48)
 CASES["skew_100_h"]      = lambda: case_skewed_mark(1, 100, 40, 49)
 CASES["skew_limit_v"]    = lambda: case_skewed_mark(0, 64, 30, 50)
@@ -320,6 +321,9 @@ CASES["skew_limit_h"]    = lambda: case_skewed_mark(1, 64, 30, 51)
 CASES["skew_129_v"]      = lambda: case_skewed_mark(0, 129, 63, 52)
 CASES["split_3_v"]       = lambda: case_split_mark(1, 3, 54)
 CASES["split_3_h"]       = lambda: case_split_mark(0, 3, 55)
+CASES["split_4_v"]       = lambda: case_split_mark(1, 4, 57)
+CASES["split_5_v"]       = lambda: case_split_mark(1, 5, 58)
+CASES["split_5_h"]       = lambda: case_split_mark(0, 5, 59)
 CASES["frame_len_2"]     = lambda: case_no_pairing(2, 56)
 
 

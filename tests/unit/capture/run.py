@@ -38,7 +38,8 @@ RUNS = [
     for core_half in (2500, 4706, 6400)
 ] + [(name, 4706, 6510) for name in ("short_frames_16", "split_65_v", "split_65_h", "short_skew_v", "short_skew_h",
                                       "skew_100_v", "skew_100_h", "skew_limit_v", "skew_limit_h", "skew_129_v",
-                                      "split_3_v", "split_3_h", "frame_len_2")]
+                                      "split_3_v", "split_3_h", "split_4_v", "split_5_v", "split_5_h",
+                                      "frame_len_2")]
 
 # samples are taken again at most this many clk_smp cycles after a reset
 # release or an enable (synchronizers, the core's settle and the return trip)
