@@ -361,14 +361,18 @@ the commit named, and the specification states the behaviour as built.
        mark is never discarded and it pairs with the other stream's mark of
        the next frame. Its index then leads by one frame, against the
        specification's rule that a missed mark delays the time base by one
-       frame (section 8). The model does the same, so only checks against
-       the case's own marks see it.
+       frame (section 8). Frames of up to 128 samples fail the same way when
+       the marks lie apart (40 samples in frames of 100). The model did the
+       same, so only checks against the case's own marks saw it.
      - serious
-     - open. The specification sets no frame length above 64 samples, and
-       the capture's discard threshold is fixed at 64. The failing runs stay
-       in as listed misses; the block-level case is not among the sign-off
-       bench runs, since a failing run there stops the mutant check.
-     - capture unit bench (short_split_v, short_split_h, short_skew_v,
-       short_skew_h at FRAME_LEN 64 and 16, listed misses; the same split
-       at 65 passes), case short_frames (fails from beat 513 on commit
-       e7265ba; the same case at 65 samples a frame passes)
+     - fixed. The pairing limit follows FRAME_LEN: 64 samples, or
+       (FRAME_LEN - 1) / 2 rounded down where that is smaller, so it stays
+       below half a frame (commit 3edde34 for the specification and the
+       model, commit 76ce18f for the capture, which registers the limit).
+       FRAME_LEN lies from 5 to 16,777,215 or is 0, and the marks of one
+       frame must pair a sample inside the limit (commit 9c23f38).
+     - capture unit bench (short_split_v, short_split_h, short_skew_v and
+       short_skew_h, listed misses until commit 76ce18f; skew_100, skew_limit,
+       split_3 to split_5 and frame_len_2, which fail on commit 6f2af2e),
+       case short_frames (failed from beat 513 on commit 6f2af2e, passes at
+       commit 76ce18f), among the sign-off bench runs

@@ -712,9 +712,10 @@ STATUS reports the state of the block. Only bit 9 can be written.
 FRAME_LEN, NOISE and the counters take effect as follows.
 
 * A write to FRAME_LEN takes effect at the next frame mark, whose distance is
-  checked against the new value, and for every descriptor taken after the
-  write. Software changes it with CTRL.enable at 0, because a new length
-  applied to a frame that still has the old one loses the time base.
+  checked against the new value and whose pairing limit follows it, and for
+  every descriptor taken after the write. Software changes it with
+  CTRL.enable at 0, because a new length applied to a frame that still has
+  the old one loses the time base.
 * A write to NOISE takes effect at the next pair that the solve starts. The
   pair being solved keeps the value it started with.
 * A clear holds the counters at 0 for 8 clk_core cycles and wakes every

@@ -1427,13 +1427,14 @@ regional gate without its test enable) fail as they must.
 
 The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
 a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). Two changes were made since: commit
-791ffb6 for failing tests (design review, IM-10), and commit 0874017, which
+at 2,585.2 um square (section 15.1). Three changes were made since: commit
+791ffb6 for failing tests (design review, IM-10), commit 0874017, which
 takes the APB request fields into clk_core registers before decode, for run
-56's worst setup path (section 14). The state of the design is
-below. Every figure in this document names the run or commit that made it,
-and the rest are targets, derivations from the formats and clock rates, or
-marked estimates.
+56's worst setup path (section 14), and commit 76ce18f, which makes the
+pairing limit of frame marks follow FRAME_LEN, for failing tests (design
+review, IM-13). The state of the design is below. Every figure in this
+document names the run or commit that made it, and the rest are targets,
+derivations from the formats and clock rates, or marked estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1443,16 +1444,16 @@ marked estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - frozen, two changes
-     - commit 020ecd9, commit 791ffb6 for IM-10 and commit 0874017 for the
-       APB crossing. Commit 1f49c99
+     - frozen, three changes
+     - commit 020ecd9, commit 791ffb6 for IM-10, commit 0874017 for the
+       APB crossing and commit 76ce18f for IM-13. Commit 1f49c99
        (restored by 0951b9d) gives each regional gate its own copy of the
        enable register; commit 020ecd9 adds a register stage to the
        filter's bank reader (runs/r34_reader_path.rst)
    * - unit benches of every unit
      - pass
-     - tests/unit, all six, at commit 791ffb6, with four capture cases for
-       IM-10 (commit 2460944)
+     - tests/unit, all six, at commit 9c23f38, with the capture cases for
+       IM-10 (commit 2460944) and IM-13 (57 capture runs)
    * - top-level bench, ten runs, and coverage
      - pass
      - run 56, commit 950e09c: 99.3% of lines, 97.4% of branches
@@ -1493,5 +1494,7 @@ marked estimates.
        utilization 54.3% failed, enable slack and gated share passed
        (runs/r62_make_signoff.rst)
    * - short frames
-     - open
-     - design review IM-13, listed misses in the capture unit bench
+     - fixed
+     - design review IM-13, commit 76ce18f; the capture unit bench and the
+       top-level bench of eleven runs, short_frames among them, pass at
+       commit 9c23f38 (RTL only, no coverage or mutants)

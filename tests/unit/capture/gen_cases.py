@@ -299,8 +299,8 @@ for seed, (name, (waiting, lead)) in enumerate(MISSED_MARK.items(), 30):
     CASES[name] = (lambda w, l, s: lambda: case_missed_mark(w, l, s))(waiting, lead, seed)
 
 
-# frames of 64 samples or fewer, and 65 just above: marks together, a missed
-# first mark with both marks at one position, and with marks 24 samples apart
+# short frames: marks together at 64 and 16, a missed first mark with both
+# marks at one position at 64 and 65, and with marks 24 samples apart at 64
 CASES["short_frames"]    = lambda: case_short_frames(64, 40)
 CASES["short_frames_16"] = lambda: case_short_frames(16, 41)
 CASES["short_split_v"]   = lambda: case_split_mark(1, 64, 42)

@@ -76,13 +76,16 @@ records of [runs/](runs/), and the open items in
 
 ## Status
 
-The RTL was frozen at commit 020ecd9. Two RTL changes were made since, each
+The RTL was frozen at commit 020ecd9. Three RTL changes were made since, each
 for a failing test or report: commit 791ffb6 restarts a waiting stream's time
 base on each frame mark until both streams are armed (design review IM-10),
-and commit 0874017 takes the APB request fields into clk_core registers on the
+commit 0874017 takes the APB request fields into clk_core registers on the
 synchronized toggle before they are decoded, since run 56's worst setup path
-crossed from pclk through the decode under the 9.4 ns crossing bound. The
-outline is frozen at 2,585.2 um square.
+crossed from pclk through the decode under the 9.4 ns crossing bound, and
+commit 76ce18f makes the pairing limit of frame marks follow FRAME_LEN, so
+that a mark missed on one stream delays the time base by one frame at every
+frame length (design review IM-13). The outline is frozen at 2,585.2 um
+square.
 
 The flow takes the design at full size from the RTL to a routed, filled and
 checked layout and a GDS (`make gds`), and `make signoff` runs the whole
@@ -130,11 +133,12 @@ Known weaknesses, besides the open items:
   check and without it by sign-off's, on a net that climbs to met4 and back;
   the rule that tells that net from the many similar ones that pass was not
   found, and no repair was added (runs/r61_flow_changes.rst, section 4).
-- With frames of 64 samples or fewer, a stream whose first mark is missed
-  pairs with the other stream's next frame (design review IM-13). The
-  capture unit cases stay in as listed misses; the block-level case
-  short_frames is not among the sign-off bench runs, since a failing run
-  there stops the mutant check.
+- The pairing of frame marks, fixed for short frames in commit 76ce18f
+  (design review IM-13), asks the channelizer for a sample of margin inside
+  the pairing limit, because the H and V sample FIFOs synchronize their
+  pointers apart (specification, section 8). The benches keep both FIFOs in
+  step, so that margin is derived and not tested. The layout, coverage and
+  mutants have not been run on this change.
 - Sign-off's rtl check passes but is not a full proof: in run 62, 2,149 of
   56,920 compare points (u_aligner.dec1_age_q and others) rest on 64 random
   runs of 20,000 cycles. The routed netlist is proved equal to the
