@@ -197,6 +197,46 @@ module xpic_apb_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Access lengths
+  // ---------------------------------------------------------------------------
+
+  // clk_core edges from the request toggle to the edge that returns the
+  // acknowledge, that edge included
+  int core_edges   = 0;
+  int request_edge = 0;
+  int ack_edges    = 0;
+
+  always @(posedge clk_core) core_edges++;
+  always @(dut.request_toggle) request_edge = core_edges;
+  always @(dut.ack_toggle) ack_edges = core_edges - request_edge;
+
+  typedef struct {
+    int count;
+    int pclk_min;
+    int pclk_max;
+    int core_min;
+    int core_max;
+  } span_t;
+
+  bit    measuring     = 1'b0;
+  span_t register_span = '{0, 1000, 0, 1000, 0};
+  span_t window_span   = '{0, 1000, 0, 1000, 0};
+
+  function automatic span_t widen(input span_t span, input int pclk_cycles, input int core_cycles);
+    span.count++;
+    if (pclk_cycles < span.pclk_min) span.pclk_min = pclk_cycles;
+    if (pclk_cycles > span.pclk_max) span.pclk_max = pclk_cycles;
+    if (core_cycles < span.core_min) span.core_min = core_cycles;
+    if (core_cycles > span.core_max) span.core_max = core_cycles;
+    return span;
+  endfunction
+
+  function automatic string span_text(input span_t span);
+    return $sformatf("%0d accesses, pclk cycles %0d to %0d, clk_core edges from request to acknowledge %0d to %0d",
+                     span.count, span.pclk_min, span.pclk_max, span.core_min, span.core_max);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------------------
 
@@ -210,6 +250,12 @@ module xpic_apb_tb;
   bit          last_aborted;
 
   task automatic apb_access(input logic [11:0] addr, input logic write, input logic [31:0] wdata);
+    bit served;
+    bit window_open;
+
+    served       = 1'b0;
+    window_open  = ls_delay == 0 && !ls_hold;
+    ack_edges    = 0;
     last_aborted = 1'b0;
     last_error   = 1'b0;
     last_rdata   = 'x;
@@ -232,6 +278,7 @@ module xpic_apb_tb;
       if (apb_ready === 1'b1) begin
         last_rdata = apb_rdata;
         last_error = apb_slverr;
+        served     = 1'b1;
         @(posedge pclk);
         #1;
         break;
@@ -244,6 +291,12 @@ module xpic_apb_tb;
     end
     apb_sel    = 1'b0;
     apb_enable = 1'b0;
+
+    // lengths of accesses served without a reset
+    if (measuring && served && last_error === 1'b0) begin
+      if (!addr[11]) register_span = widen(register_span, last_cycles, ack_edges);
+      else if (!write && window_open) window_span = widen(window_span, last_cycles, ack_edges);
+    end
   endtask
 
   task automatic apb_write_word(input logic [11:0] addr, input logic [31:0] wdata);
@@ -540,6 +593,9 @@ module xpic_apb_tb;
     window_cycles = last_cycles;
     $display("latency in pclk cycles, setup phase included: register read %0d, register write %0d, window read with an open region %0d",
              read_cycles, write_cycles, window_cycles);
+    $display("latency of register reads and writes: %s", span_text(register_span));
+    $display("latency of window reads with an open region: %s", span_text(window_span));
+    if (register_span.count == 0 || window_span.count == 0) fail("no access lengths measured");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -690,10 +746,12 @@ module xpic_apb_tb;
     apb_expect(ADDR_ID, ID_VALUE, "first access after reset");
     pclk_step(2);
 
+    measuring = 1'b1;
     test_registers();
     test_swap_clear();
     test_window();
     report_latency();
+    measuring = 1'b0;
     test_apb_reset();
     test_core_reset();
     test_both_resets();
