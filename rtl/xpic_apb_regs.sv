@@ -88,8 +88,11 @@ module xpic_apb_regs
   logic        start;
   logic        window;
   logic        register_write;
+  logic        taken_q;
+  logic        answer_q;
   logic        dropped_q;
   logic        ls_answer;
+  logic [15:0] select_q;
   logic [31:0] read_value;
   logic        time_lost_q;
   logic [2:0]  clear_count_q;
@@ -147,7 +150,7 @@ module xpic_apb_regs
     end
   end
 
-  assign start          = (request_q != ack_toggle) & apb_running & ~ls_req;
+  assign start          = (request_q != taken_q) & apb_running & ~ls_req;
   assign window         = word_q[9];
   assign register_write = start & ~window & write_q & (word_q[8:4] == '0);
   assign ls_answer      = ls_req & ls_done & ~dropped_q & apb_running;
@@ -156,46 +159,58 @@ module xpic_apb_regs
   // Read multiplexer
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    read_value = '0;
-    if (word_q[9:4] == '0) begin
-      case (word_q[3:0])
-        WORD_ID:          read_value = ID_VALUE;
-        WORD_VERSION:     read_value = VERSION_VALUE;
-        WORD_CTRL:        read_value = {22'h0, 1'b0, swap_req, 7'h0, cfg_enable};
-        WORD_STATUS:      read_value = {22'h0, time_lost_q, sts_smp_in_reset, region_on, swap_req, active_table, table_valid, time_valid};
-        WORD_FRAME_LEN:   read_value = {8'h0, cfg_frame_len};
-        WORD_NOISE:       read_value = {16'h0, cfg_noise};
-        WORD_CNT_PAIRS:   read_value = {16'h0, cnt_pairs};
-        WORD_CNT_ALONE:   read_value = {16'h0, cnt_alone};
-        WORD_CNT_LATE:    read_value = {16'h0, cnt_late};
-        WORD_CNT_OVERRUN: read_value = {16'h0, overrun_sum_q};
-        WORD_CNT_NOTIME:  read_value = {16'h0, notime_sum_q};
-        WORD_CNT_NOTABLE: read_value = {16'h0, cnt_notable};
-        WORD_CNT_FLUSH:   read_value = {16'h0, cnt_flush};
-        WORD_CNT_FIFO:    read_value = {16'h0, cnt_fifo_overflow};
-        default:          read_value = '0;
-      endcase
+  // The word decode is registered, one bit per word, and the multiplexer
+  // reads it a cycle later, because decode and multiplexer in one cycle
+  // missed setup. word_q holds from the start cycle to the acknowledge, so
+  // the select is valid in the answer cycle. A write, a window access or an
+  // unmapped word selects nothing and reads 0.
+  always_ff @(posedge clk_core) begin
+    select_q <= '0;
+    if (!write_q && word_q[9:4] == '0) begin
+      select_q[word_q[3:0]] <= 1'b1;
     end
   end
+
+  assign read_value = ({32{select_q[WORD_ID]}}          & ID_VALUE)
+                    | ({32{select_q[WORD_VERSION]}}     & VERSION_VALUE)
+                    | ({32{select_q[WORD_CTRL]}}        & {22'h0, 1'b0, swap_req, 7'h0, cfg_enable})
+                    | ({32{select_q[WORD_STATUS]}}      & {22'h0, time_lost_q, sts_smp_in_reset, region_on, swap_req, active_table, table_valid, time_valid})
+                    | ({32{select_q[WORD_FRAME_LEN]}}   & {8'h0, cfg_frame_len})
+                    | ({32{select_q[WORD_NOISE]}}       & {16'h0, cfg_noise})
+                    | ({32{select_q[WORD_CNT_PAIRS]}}   & {16'h0, cnt_pairs})
+                    | ({32{select_q[WORD_CNT_ALONE]}}   & {16'h0, cnt_alone})
+                    | ({32{select_q[WORD_CNT_LATE]}}    & {16'h0, cnt_late})
+                    | ({32{select_q[WORD_CNT_OVERRUN]}} & {16'h0, overrun_sum_q})
+                    | ({32{select_q[WORD_CNT_NOTIME]}}  & {16'h0, notime_sum_q})
+                    | ({32{select_q[WORD_CNT_NOTABLE]}} & {16'h0, cnt_notable})
+                    | ({32{select_q[WORD_CNT_FLUSH]}}   & {16'h0, cnt_flush})
+                    | ({32{select_q[WORD_CNT_FIFO]}}    & {16'h0, cnt_fifo_overflow});
 
   // ---------------------------------------------------------------------------
   // Response and acknowledge
   // ---------------------------------------------------------------------------
 
-  // A register access is answered in its start cycle, a window access on
-  // ls_done. While APB logic is in reset the toggle returns to its reset value
-  // and a window access still open is marked dropped, so it completes at the
-  // shadow table but is not answered.
+  // taken_q follows the request toggle in the start cycle, so that an access
+  // starts once. A register access is answered in the cycle after its start,
+  // a window access on ls_done. While APB logic is in reset both toggles
+  // return to their reset value and a window access still open is marked
+  // dropped, so it completes at the shadow table but is not answered.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      taken_q    <= 1'b0;
+      answer_q   <= 1'b0;
       ack_toggle <= 1'b0;
       dropped_q  <= 1'b0;
     end else begin
-      if ((start && !window) || ls_answer) begin
+      if (start) begin
+        taken_q <= request_q;
+      end
+      answer_q <= start & ~window;
+      if (answer_q || ls_answer) begin
         ack_toggle <= ~ack_toggle;
       end
       if (!apb_running) begin
+        taken_q    <= 1'b0;
         ack_toggle <= 1'b0;
       end
 
@@ -211,8 +226,8 @@ module xpic_apb_regs
   // No reset here. A core reset that arrives while an answered access is on
   // its way back to pclk must not change the data under it.
   always_ff @(posedge clk_core) begin
-    if (start && !window) begin
-      response_data <= write_q ? '0 : read_value;
+    if (answer_q) begin
+      response_data <= read_value;
     end else if (ls_answer) begin
       response_data <= ls_write ? '0 : ls_rdata_apb;
     end
