@@ -152,21 +152,21 @@ module xpic_apb_regs
 
   assign start          = (request_q != taken_q) & apb_running & ~ls_req;
   assign window         = word_q[9];
-  assign register_write = start & ~window & write_q & (word_q[8:4] == '0);
+  assign register_write = answer_q & write_q;
   assign ls_answer      = ls_req & ls_done & ~dropped_q & apb_running;
 
   // ---------------------------------------------------------------------------
-  // Read multiplexer
+  // Word select and read multiplexer
   // ---------------------------------------------------------------------------
 
-  // The word decode is registered, one bit per word, and the multiplexer
-  // reads it a cycle later, because decode and multiplexer in one cycle
-  // missed setup. word_q holds from the start cycle to the acknowledge, so
-  // the select is valid in the answer cycle. A write, a window access or an
-  // unmapped word selects nothing and reads 0.
+  // The word decode is registered, one bit per word, and register writes and
+  // the multiplexer use it a cycle later, because decode and multiplexer in
+  // one cycle missed setup. word_q holds from the start cycle to the
+  // acknowledge, so the select is valid in the answer cycle. A window access
+  // or an unmapped word selects nothing and reads 0.
   always_ff @(posedge clk_core) begin
     select_q <= '0;
-    if (!write_q && word_q[9:4] == '0) begin
+    if (word_q[9:4] == '0) begin
       select_q[word_q[3:0]] <= 1'b1;
     end
   end
@@ -191,10 +191,11 @@ module xpic_apb_regs
   // ---------------------------------------------------------------------------
 
   // taken_q follows the request toggle in the start cycle, so that an access
-  // starts once. A register access is answered in the cycle after its start,
-  // a window access on ls_done. While APB logic is in reset both toggles
-  // return to their reset value and a window access still open is marked
-  // dropped, so it completes at the shadow table but is not answered.
+  // starts once. A register access is carried out and answered in the cycle
+  // after its start, a window access is answered on ls_done. While APB logic
+  // is in reset both toggles return to their reset value and a window access
+  // still open is marked dropped, so it completes at the shadow table but is
+  // not answered.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       taken_q    <= 1'b0;
@@ -227,7 +228,7 @@ module xpic_apb_regs
   // its way back to pclk must not change the data under it.
   always_ff @(posedge clk_core) begin
     if (answer_q) begin
-      response_data <= read_value;
+      response_data <= write_q ? '0 : read_value;
     end else if (ls_answer) begin
       response_data <= ls_write ? '0 : ls_rdata_apb;
     end
@@ -269,12 +270,15 @@ module xpic_apb_regs
       cfg_frame_len <= '0;
       cfg_noise     <= '0;
     end else if (register_write) begin
-      case (word_q[3:0])
-        WORD_CTRL:      cfg_enable    <= wdata_q[CTRL_ENABLE];
-        WORD_FRAME_LEN: cfg_frame_len <= wdata_q[23:0];
-        WORD_NOISE:     cfg_noise     <= wdata_q[15:0];
-        default:        ;
-      endcase
+      if (select_q[WORD_CTRL]) begin
+        cfg_enable <= wdata_q[CTRL_ENABLE];
+      end
+      if (select_q[WORD_FRAME_LEN]) begin
+        cfg_frame_len <= wdata_q[23:0];
+      end
+      if (select_q[WORD_NOISE]) begin
+        cfg_noise <= wdata_q[15:0];
+      end
     end
   end
 
@@ -289,7 +293,7 @@ module xpic_apb_regs
       swap_req <= 1'b0;
     end else if (swap_ack) begin
       swap_req <= 1'b0;
-    end else if (register_write && word_q[3:0] == WORD_CTRL && wdata_q[CTRL_SWAP]) begin
+    end else if (register_write && select_q[WORD_CTRL] && wdata_q[CTRL_SWAP]) begin
       swap_req <= 1'b1;
     end
   end
@@ -298,7 +302,7 @@ module xpic_apb_regs
     if (!rst_core_n) begin
       clear_req     <= 1'b0;
       clear_count_q <= '0;
-    end else if (register_write && word_q[3:0] == WORD_CTRL && wdata_q[CTRL_CLEAR]) begin
+    end else if (register_write && select_q[WORD_CTRL] && wdata_q[CTRL_CLEAR]) begin
       clear_req     <= 1'b1;
       clear_count_q <= 3'(CLEAR_CYCLES - 1);
     end else if (clear_count_q != '0) begin
@@ -314,7 +318,7 @@ module xpic_apb_regs
       time_lost_q <= 1'b1;
     end else if (time_lost) begin
       time_lost_q <= 1'b1;
-    end else if (register_write && word_q[3:0] == WORD_STATUS && wdata_q[STATUS_LOST]) begin
+    end else if (register_write && select_q[WORD_STATUS] && wdata_q[STATUS_LOST]) begin
       time_lost_q <= 1'b0;
     end
   end
