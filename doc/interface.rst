@@ -474,22 +474,29 @@ takes several pclk cycles, and the number varies with the phase of the clocks.
 An LS_WINDOW access also raises the wake of the solve region and waits for it,
 which adds two clk_core edges when the region was closed. Software must wait
 for apb_ready and never rely on a fixed count. The APB unit bench
-(tests/unit/apb) measured the counts below on the RTL of commit b64d891, with
-the setup cycle included, once with the synchronizers as written and three
-times with a model whose first stage settles late at random.
+(tests/unit/apb) measured the counts below on the RTL of commit 059aab3, once
+with the synchronizers as written and three times with a model whose first
+stage settles late at random. Each run covers 93 register accesses and two to
+five LS_WINDOW reads before its reset tests. The pclk count includes the setup
+cycle. The clk_core count runs from the request toggle to the edge that
+returns the acknowledge, and a register write takes effect on that edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Access
      - pclk cycles
+     - clk_core edges
    * - register read or write
      - 7 to 9
+     - 5 to 6
    * - LS_WINDOW read, solve region open
-     - 8 to 9
+     - 8 to 10
+     - 6 to 7
    * - any access while the clk_core logic is in reset
      - 2
+     - none
 
 apb_slverr is high only when the access finds the clk_core logic in reset. Such
 an access has no effect and reads 0. The pclk side learns of the core reset
