@@ -248,9 +248,10 @@ sample of each stream whose valid is high. In a cycle in which both valids are
 high it marks both samples. The channelizer must therefore present the first
 samples of a frame on the two streams either in the same cycle or each in a
 cycle in which the other stream's valid is low. The two marks of a frame
-must lie within the skew that the specification, section 8, allows, so that
-both streams count from one frame's first sample. Marks further apart are
-taken as marks of two frames, and the time base then starts at a later frame.
+must lie within the pairing limit of the specification, section 8, which
+follows FRAME_LEN and stays below half a frame, so that both streams count
+from one frame's first sample. Marks further apart are taken as marks of two
+frames, and the time base then starts at a later frame.
 A mark whose distance from its stream's previous mark differs from a nonzero
 FRAME_LEN loses the time base (specification, section 8).
 
@@ -473,22 +474,29 @@ takes several pclk cycles, and the number varies with the phase of the clocks.
 An LS_WINDOW access also raises the wake of the solve region and waits for it,
 which adds two clk_core edges when the region was closed. Software must wait
 for apb_ready and never rely on a fixed count. The APB unit bench
-(tests/unit/apb) measured the counts below on the RTL of commit b64d891, with
-the setup cycle included, once with the synchronizers as written and three
-times with a model whose first stage settles late at random.
+(tests/unit/apb) measured the counts below on the RTL of commit 059aab3, once
+with the synchronizers as written and three times with a model whose first
+stage settles late at random. Each run covers 93 register accesses and two to
+five LS_WINDOW reads before its reset tests. The pclk count includes the setup
+cycle. The clk_core count runs from the request toggle to the edge that
+returns the acknowledge, and a register write takes effect on that edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Access
      - pclk cycles
+     - clk_core edges
    * - register read or write
      - 7 to 9
+     - 5 to 6
    * - LS_WINDOW read, solve region open
-     - 8 to 9
+     - 8 to 10
+     - 6 to 7
    * - any access while the clk_core logic is in reset
      - 2
+     - none
 
 apb_slverr is high only when the access finds the clk_core logic in reset. Such
 an access has no effect and reads 0. The pclk side learns of the core reset
@@ -544,7 +552,9 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - FRAME_LEN
      - RW
      - 0x00000000
-     - [23:0] samples per frame, 0 turns the frame check off
+     - [23:0] samples per frame, 0 or 5 to 16,777,215. 0 turns the frame
+       check off, and 1 or 2 keeps the time base invalid (specification,
+       section 8)
    * - 0x014
      - NOISE
      - RW
@@ -709,9 +719,10 @@ STATUS reports the state of the block. Only bit 9 can be written.
 FRAME_LEN, NOISE and the counters take effect as follows.
 
 * A write to FRAME_LEN takes effect at the next frame mark, whose distance is
-  checked against the new value, and for every descriptor taken after the
-  write. Software changes it with CTRL.enable at 0, because a new length
-  applied to a frame that still has the old one loses the time base.
+  checked against the new value and whose pairing limit follows it, and for
+  every descriptor taken after the write. Software changes it with
+  CTRL.enable at 0, because a new length applied to a frame that still has
+  the old one loses the time base.
 * A write to NOISE takes effect at the next pair that the solve starts. The
   pair being solved keeps the value it started with.
 * A clear holds the counters at 0 for 8 clk_core cycles and wakes every

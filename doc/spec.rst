@@ -551,14 +551,50 @@ later H mark. frame_base is the continuous index of the current frame's H
 mark.
 
 The stream whose mark is taken first waits for the other. If it has written
-more than 64 samples since its mark, the mark included, when the other
+more than P samples since its mark, the mark included, when the other
 stream's mark is taken, the two marks are taken to belong to different frames.
 Its mark is then discarded, and it waits for its next mark. The samples are
 counted in the clk_core cycle in which the later mark is read, and an H sample
 read in that cycle counts before the V sample. A stream that shows another
-mark while it waits counts from that mark. A mark that is missed on one stream
-alone therefore delays the time base by one frame. This happens when the
-capture opens between the two marks of a frame presented in two cycles.
+mark while it waits counts from that mark. The pairing limit P follows
+FRAME_LEN as in the table below. With FRAME_LEN nonzero it is below half a
+frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - FRAME_LEN
+     - Pairing limit P (samples)
+   * - 0
+     - 64
+   * - 1 and 2, below the range
+     - 0
+   * - 3 and 4, below the range
+     - 1
+   * - 5 to 128
+     - (FRAME_LEN - 1) / 2, rounded down
+   * - 129 to 16,777,215
+     - 64
+
+The marks of one frame must pair with a sample of margin, that is, the stream
+marked first must have written at most P - 1 samples when the other stream's
+mark is taken. The margin is needed because the two sample FIFOs synchronize
+their write pointers apart, so one stream's sample can be read a clk_core
+cycle later than the other's. A mark that is missed on one stream alone then
+delays the time base by one frame, because the other stream's next mark comes
+more than P samples after the waiting stream's mark. This holds while both
+streams present samples in the same cycles apart from the cycles of their
+marks. A mark is missed when the capture opens between the two marks of a
+frame. With FRAME_LEN at 0 the frame length is unknown to the capture, and the
+rule then holds only for frames of at least 129 samples.
+
+FRAME_LEN must be 0 or lie from 5 to 16,777,215 samples. From 5 on, P is at
+least 2, so marks presented in one cycle pair with the margin, although the H
+mark counts as one sample written when the V mark is taken. The register also
+takes the values 1 to 4, and P then follows the table. At 1 and 2 no two
+marks pair, so the time base stays invalid and every descriptor is dropped
+and counted in CNT_NOTIME. At 3 and 4 marks pair without the margin.
 
 A descriptor's 24-bit start counts from the mark of the frame named by its
 2-bit frame field f. On receipt it is compared with the frame count c and
@@ -604,8 +640,9 @@ clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
 is missed, and the time base then waits for the next frame.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
-is used from the next frame mark on, for the distance check of that mark and
-of every later one, and for every descriptor taken after the write. A change
+is used from the next frame mark on, for the distance check and the pairing
+limit of that mark and of every later one, and for every descriptor taken
+after the write. A change
 while CTRL.enable is 1 therefore loses the time base at the next mark unless
 the frame that ends there already has the new length, so software changes
 FRAME_LEN with CTRL.enable at 0.
@@ -1390,13 +1427,14 @@ regional gate without its test enable) fail as they must.
 
 The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
 a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). Two changes were made since: commit
-791ffb6 for failing tests (design review, IM-10), and commit 0874017, which
+at 2,585.2 um square (section 15.1). Three changes were made since: commit
+791ffb6 for failing tests (design review, IM-10), commit 0874017, which
 takes the APB request fields into clk_core registers before decode, for run
-56's worst setup path (section 14). The state of the design is
-below. Every figure in this document names the run or commit that made it,
-and the rest are targets, derivations from the formats and clock rates, or
-marked estimates.
+56's worst setup path (section 14), and commit 76ce18f, which makes the
+pairing limit of frame marks follow FRAME_LEN, for failing tests (design
+review, IM-13). The state of the design is below. Every figure in this
+document names the run or commit that made it, and the rest are targets,
+derivations from the formats and clock rates, or marked estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1406,16 +1444,16 @@ marked estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - frozen, two changes
-     - commit 020ecd9, commit 791ffb6 for IM-10 and commit 0874017 for the
-       APB crossing. Commit 1f49c99
+     - frozen, three changes
+     - commit 020ecd9, commit 791ffb6 for IM-10, commit 0874017 for the
+       APB crossing and commit 76ce18f for IM-13. Commit 1f49c99
        (restored by 0951b9d) gives each regional gate its own copy of the
        enable register; commit 020ecd9 adds a register stage to the
        filter's bank reader (runs/r34_reader_path.rst)
    * - unit benches of every unit
      - pass
-     - tests/unit, all six, at commit 791ffb6, with four capture cases for
-       IM-10 (commit 2460944)
+     - tests/unit, all six, at commit 9c23f38, with the capture cases for
+       IM-10 (commit 2460944) and IM-13 (57 capture runs)
    * - top-level bench, ten runs, and coverage
      - pass
      - run 56, commit 950e09c: 99.3% of lines, 97.4% of branches
@@ -1456,5 +1494,7 @@ marked estimates.
        utilization 54.3% failed, enable slack and gated share passed
        (runs/r62_make_signoff.rst)
    * - short frames
-     - open
-     - design review IM-13, listed misses in the capture unit bench
+     - fixed
+     - design review IM-13, commit 76ce18f; the capture unit bench and the
+       top-level bench of eleven runs, short_frames among them, pass at
+       commit 9c23f38 (RTL only, no coverage or mutants)

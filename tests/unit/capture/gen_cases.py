@@ -209,9 +209,8 @@ def case_missed_mark(waiting, lead, seed):
 
 
 def case_short_frames(frame_len, seed):
-    """Frames of 64 samples or fewer with both marks of a frame in one cycle.
-    The capture opens in the cycle after a mark, so both streams count from
-    the next one."""
+    """Short frames with both marks of a frame in one cycle. The capture opens
+    in the cycle after a mark, so both streams count from the next one."""
     s = Stream(frame_len, seed)
     s.flags += [0] * 4
     s.run(6 * frame_len, 0.9)
@@ -226,9 +225,8 @@ def case_split_mark(first, frame_len, seed):
     """Both marks of a frame at one sample position, presented in two cycles,
     the stream `first` first. The streams pause between the two cycles and the
     capture opens in the pause, so only the second mark is taken. The next
-    frame's marks come in two cycles in the same order, and with frames of 64
-    samples or fewer the stream that waits has then written no more than 64
-    samples since its mark."""
+    frame's marks come in two cycles in the same order, and the stream that
+    waits has then written one frame since its mark."""
     second = 1 - first
     alone = [first == 0, first == 1]
     s = Stream(frame_len, seed)
@@ -258,10 +256,10 @@ def case_split_mark(first, frame_len, seed):
 
 
 def case_skewed_mark(waiting, frame_len, skew, seed):
-    """Frames of 64 samples or fewer with the other stream's marks `skew`
-    samples ahead of the waiting stream's. The capture opens between the two
-    marks of a frame, so only the waiting stream's mark is taken, and the
-    other stream's next mark follows it by fewer than 64 samples."""
+    """The other stream's marks `skew` samples ahead of the waiting stream's.
+    The capture opens between the two marks of a frame, so only the waiting
+    stream's mark is taken, and the other stream's next mark follows it by
+    the frame length less the skew."""
     other = 1 - waiting
     s = Stream(frame_len, seed)
     s.offset[other] = skew
@@ -280,6 +278,15 @@ def case_skewed_mark(waiting, frame_len, skew, seed):
     return frame_len, flags, marks
 
 
+def case_no_pairing(frame_len, seed):
+    """FRAME_LEN below the specification's range, with marks of both streams
+    together: no two marks pair, so the time base never becomes valid."""
+    s = Stream(frame_len, seed)
+    s.flags += [0] * 4
+    s.run(2400, 0.9, extra=ENABLE)
+    return frame_len, s.flags, [("invalid", 0, mark_cycles(s.flags, 0)[0])]
+
+
 CASES = dict(frames=case_frames, no_check=case_no_check, stagger=case_stagger, overflow=case_overflow,
              smp_reset=case_smp_reset, core_reset=case_core_reset, enable=case_enable)
 for phase in range(8):
@@ -292,8 +299,8 @@ for seed, (name, (waiting, lead)) in enumerate(MISSED_MARK.items(), 30):
     CASES[name] = (lambda w, l, s: lambda: case_missed_mark(w, l, s))(waiting, lead, seed)
 
 
-# frames of 64 samples or fewer, and 65 just above: marks together, a missed
-# first mark with both marks at one position, and with marks 24 samples apart
+# short frames: marks together at 64 and 16, a missed first mark with both
+# marks at one position at 64 and 65, and with marks 24 samples apart at 64
 CASES["short_frames"]    = lambda: case_short_frames(64, 40)
 CASES["short_frames_16"] = lambda: case_short_frames(16, 41)
 CASES["short_split_v"]   = lambda: case_split_mark(1, 64, 42)
@@ -302,6 +309,22 @@ CASES["split_65_v"]      = lambda: case_split_mark(1, 65, 44)
 CASES["split_65_h"]      = lambda: case_split_mark(0, 65, 45)
 CASES["short_skew_v"]    = lambda: case_skewed_mark(0, 64, 24, 46)
 CASES["short_skew_h"]    = lambda: case_skewed_mark(1, 64, 24, 47)
+
+# pairing limit: marks 40 apart in frames of 100, the largest skew below
+# half a frame of 64, 63 apart at 129 where the limit is 64 again, split
+# marks at 3 and 4, below the range, and at 5, the shortest frame in range,
+# and a frame length at which no marks pair
+CASES["skew_100_v"]      = lambda: case_skewed_mark(0, 100, 40, 48)
+CASES["skew_100_h"]      = lambda: case_skewed_mark(1, 100, 40, 49)
+CASES["skew_limit_v"]    = lambda: case_skewed_mark(0, 64, 30, 50)
+CASES["skew_limit_h"]    = lambda: case_skewed_mark(1, 64, 30, 51)
+CASES["skew_129_v"]      = lambda: case_skewed_mark(0, 129, 63, 52)
+CASES["split_3_v"]       = lambda: case_split_mark(1, 3, 54)
+CASES["split_3_h"]       = lambda: case_split_mark(0, 3, 55)
+CASES["split_4_v"]       = lambda: case_split_mark(1, 4, 57)
+CASES["split_5_v"]       = lambda: case_split_mark(1, 5, 58)
+CASES["split_5_h"]       = lambda: case_split_mark(0, 5, 59)
+CASES["frame_len_2"]     = lambda: case_no_pairing(2, 56)
 
 
 def main():
