@@ -295,6 +295,13 @@ def arrange(facts, side):
     soft = [(east_edge + HALO, east_rows[row_name] - HALO, core[2], east_rows[row_name] + height + HALO)
             for row_name in ("south_inner", "north_inner")]
 
+    # The read-data strips are soft blockages too. Global placement then
+    # leaves them to the read registers, which are fixed there before it, and
+    # the repairs find room beside them. Filled with other logic, a strip had
+    # no site for a repair buffer within 500 um, and the clock stage's repair
+    # threw cells out of it across the memories (runs/r63_clock_stage_repair.rst).
+    soft.extend(strips)
+
     macro_boxes = [(p["x"] - HALO, p["y"] - HALO, p["x"] + width + HALO, p["y"] + height + HALO) for p in places]
     blocked = union_area([*channels, *[(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3])) for b in macro_boxes]])
     placeable = core_width * core_height - blocked
