@@ -216,15 +216,28 @@ module xpic
   // The regions take their reset on a clock edge after the core reset opens
   // their gates, so the synchronized reset holds the port handshakes low until
   // then. No port accepts or offers a transfer while the core is in reset.
+  // The reset clears ports_open_q at once and the register opens the ports
+  // one clk_core edge after release. Taken from the reset net itself, the
+  // gating ran through the whole reset tree to the ports and was the block's
+  // latest path.
   logic aligner_desc_h_ready;
   logic aligner_desc_v_ready;
   logic output_sym_h_valid;
   logic output_sym_v_valid;
+  logic ports_open_q;
 
-  assign desc_h_ready = aligner_desc_h_ready & rst_core_sync_n;
-  assign desc_v_ready = aligner_desc_v_ready & rst_core_sync_n;
-  assign sym_h_valid  = output_sym_h_valid & rst_core_sync_n;
-  assign sym_v_valid  = output_sym_v_valid & rst_core_sync_n;
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      ports_open_q <= 1'b0;
+    end else begin
+      ports_open_q <= 1'b1;
+    end
+  end
+
+  assign desc_h_ready = aligner_desc_h_ready & ports_open_q;
+  assign desc_v_ready = aligner_desc_v_ready & ports_open_q;
+  assign sym_h_valid  = output_sym_h_valid & ports_open_q;
+  assign sym_v_valid  = output_sym_v_valid & ports_open_q;
 
   // ---------------------------------------------------------------------------
   // Region wakes
