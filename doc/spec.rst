@@ -228,9 +228,11 @@ its first action at the third or fourth edge.
 While the synchronized core reset is low, every regional clock gate is open
 (section 6), so each gated region takes its reset on a clock edge and flushes
 the pipeline registers that have no reset. desc_h_ready, desc_v_ready,
-sym_h_valid and sym_v_valid are held low by the synchronized core reset itself
-in the top level (commit 5a7e523), because a region's reset reaches its
-registers only on that region's edge.
+sym_h_valid and sym_v_valid are held low in the top level while the core is in
+reset (commit 5a7e523), because a region's reset reaches its registers only on
+that region's edge. A register cleared by the synchronized core reset gates
+them, and it opens the four handshakes at the first clk_core edge after the
+release, so the ports stay closed for one cycle more than the regions.
 
 5.1 Minimum lengths
 -------------------------------------------------------------------------------
