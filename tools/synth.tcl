@@ -33,11 +33,11 @@ set_design_rules -same_polarity
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
 
 # Sign-off times with 5% OCV, and the planned tree loses about 0.3 ns between
-# registers (0.25 of the estimate's 1.2 ns tree). Without these figures the
-# netlist was built just fast enough for ideal clocks: at commit 8085c09 a
-# window's 32-bit read counter came out as a ripple of and3_1 cells and
-# missed by 2.9 ns after the routed repair.
-set_layout_estimate -figures {derate 0.05 skew 0.25}
+# registers. Without these figures the netlist was built just fast enough for
+# ideal clocks: at commit 8085c09 a window's 32-bit read counter came out as a
+# ripple of and3_1 cells and missed by 2.9 ns after the routed repair. The
+# skew is a share of the clock latency set below (0.075 of 3.9 ns).
+set_layout_estimate -figures {derate 0.05 skew 0.075}
 
 # Only clk_core is gated. The clk_smp and pclk trees are built from their
 # ports alone, so a gate there drives its registers with no tree: at commit
@@ -52,6 +52,14 @@ set_clock_gating -except {u_capture.u_fifo_h.* u_capture.u_fifo_v.* u_apb.u_bus.
 
 read_rtl -top xpic {*}$sources
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc
+
+# The port budgets count from the registers' mean clock arrival, but
+# synthesis gave the registers its own tree of about 3.9 ns and the ports
+# none, so every port path read 3.9 ns short. The clock was then taken as
+# missed by 10% on the path to sym_v_valid, and register paths were built
+# for that reach (runs/r63_clock_stage_repair.rst). A latency of the planned
+# tree's insertion puts ports and registers on one footing.
+set_clock_latency 3.9 [get_clocks {clk_core clk_smp pclk}]
 
 # The stages and hints guide the equivalence proof and leave the netlist as it
 # is, byte for byte.
