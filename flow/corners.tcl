@@ -24,3 +24,17 @@ proc read_timing {} {
   read_sdc $::env(SDC_FUNC)
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 }
+
+# The port budgets count from the register clock pin nearest the mean
+# arrival, which the constraints pick when they are read. Read before any
+# wires were estimated, they picked it on arrivals without wire delay, and
+# on global routes one such pin lay 1.67 ns after the mean: sym_ready read
+# -1.078 ns there and -0.48 ns with the pin picked on the wires (run 63).
+# Every stage reads the constraints again once its wires are estimated.
+proc read_port_budgets {{mode func}} {
+  if {$mode eq "shift"} {
+    read_sdc -mode shift $::env(SDC_SHIFT)
+  } else {
+    read_sdc $::env(SDC_FUNC)
+  }
+}

@@ -1070,6 +1070,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
 set ::clock_tree_built 1
 read_clock_timing
 estimate_parasitics -placement
+read_port_budgets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -1192,6 +1193,7 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+read_port_budgets
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

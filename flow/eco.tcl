@@ -24,6 +24,7 @@ set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
 # ------------------------------------------------------------------------------
 
 extract_parasitics -for_timing {*}$extract
+read_port_budgets
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -105,6 +105,8 @@ source flow/eco_branches.tcl
 # repaired. The routes mend antennas with metal bridges alone, since the
 # repair's own antenna step also adds gates with an open output; the rounds
 # below add the diodes.
+extract_parasitics -for_timing {*}$extract
+read_port_budgets shift
 repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
   -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
 

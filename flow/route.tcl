@@ -68,6 +68,7 @@ if {[file exists $reports/route_congestion.rpt]} {
 puts "global routing overflow: $overflow"
 
 estimate_parasitics -global_routing
+read_port_budgets
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
