@@ -66,18 +66,20 @@ function_job=$!
 start_step units      make units
 start_step fourstate  make fourstate
 
-# flow at full size to the routed design and its layout
+# flow at full size to the routed design and its layout; the checks of the
+# placed design read it alone, so they run beside the clock and routing stages
 step synth            make synth
 step place            make place
-step timing           make timing
-step route_global     make route_global
-step check_floorplan  make check_floorplan
-step check_floorplan_fails make check_floorplan_fails
-step early            make early
-step picture          make picture
+start_step timing                make timing
+start_step route_global          make route_global
+start_step check_floorplan       make check_floorplan
+start_step check_floorplan_fails make check_floorplan_fails
+start_step early                 make early
+start_step picture               make picture
 step cts              make cts
 step route            make route
 step eco              make eco
+collect
 
 # Checks of the routed design, judged with the unit benches and the
 # four-state simulation. Sign-off's slack and routing checks: a miss fails
