@@ -39,6 +39,11 @@ and C each change one input of A.
    F1     950e09c   ff4d743               836       9.877     7,429     +0.156      -0.581
    F2     0874017   ff4d743               824       9.977     7,266     0.000       -0.656
    F3     f6762d0   ff4d743               993       10.335    10,801    +0.099      -0.421
+   M      81d6c8d   ff4d743               760       10.228    6,529     +0.142      -0.616
+   R      d2c3771   d2c3771               775       9.746     3,042     +0.374      -0.143
+   P      d2c3771,  d2c3771               853       10.037    8,989     +0.194      -1.078
+          without                                                                   (-0.48)
+          7b56edf
    =====  ========  ====================  ========  ========  ========  ==========  ==========
 
 "Repaired nets" is the count of nets that the clock stage's limit repair
@@ -123,7 +128,43 @@ but it is more than the 0.1 ns asked for. The extra wire over run 56 (about
 0.5 m on run 56's own netlist) comes with the flow after release 1.0 (reset
 trees, scan leaf limit) and with the logic that the strips now keep out.
 
-4. Synthesis of the four commits
+4. The last changes
+-------------------
+
+Build M is the netlist of the RTL batch of issue 16 (the capture pairing
+limit of design review IM-13 and the registered APB word select) on the
+fixed flow. Two further causes of spread showed in it and are fixed.
+
+* Synthesis read every port path 3.9 ns short. The port budgets count from
+  the registers' mean clock arrival, but synthesis gave the registers its
+  own estimate of the tree and the ports none. It then took the clock as
+  missed by 9.6% on the path from the core reset to sym_h_valid, and built
+  the register paths for that reach (its worst register path -0.138 ns).
+  With the planned tree's 3.9 ns given to it as clock latency (commit
+  d2c3771), its estimate meets the clock with 0.02 ns to spare on a
+  register path, with 93,167 cells against 93,739. The gating of the four
+  port handshakes by the synchronized core reset ran through the whole
+  reset tree to the ports; a register now gates them and opens them one
+  clk_core edge after the release (commit 7b56edf). Build R has both.
+* The flow's port budgets moved with the pin they count from. The
+  constraints pick the register clock pin nearest the mean arrival when
+  they are read, and each stage read them before its wires were estimated,
+  so the pin was picked on arrivals without wire delay. In build P (R's
+  flow on a netlist without the port register) the pin lay 1.67 ns after
+  the mean on the global routes, and sym_ready to u_output.main_beat[45]
+  read -1.078 ns; read again on the wires, it reads -0.48 ns (TNS -168.4
+  against -24.0 ns). In R the pin happened to lie at the mean, and the
+  figures did not change. Every stage now reads the constraints again once
+  its wires are estimated (commit 10fc580).
+
+Builds R and P, whose netlists differ by the port register alone, end the
+clock stage at +0.374 and +0.194 ns, both over the stage's 0.2 ns aim or
+near it, and global routing at -0.143 and -0.48 ns once the budgets are
+read on the wires. That is 0.34 ns apart, more than the 0.1 ns asked for;
+the worst ends of P are the aligner's dec1 registers, of R the aligner and
+filter registers, so they are not the same paths moving.
+
+5. Synthesis of the four commits
 --------------------------------
 
 The following table gives synthesis of the commits between the two
@@ -160,7 +201,7 @@ counts the 5% derate and 0.25 ns of skew, so its clock is missed by
 0.07 ns without them. The messages and the estimate report are excerpted in
 the tools folder (tools/excerpts/r63_synthesis.txt).
 
-5. Not done
+6. Not done
 -----------
 
 * The issue asks for the repaired nets sorted by unit, by the limit broken
