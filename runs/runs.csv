@@ -74,3 +74,12 @@ r60_leaf_balance,6573287,routed (signoff slack subset),-0.718,not measured,0.050
 r61_build_A,f6762d0,routed repair (flow extraction),-0.987,-414.998,0.088,37364,0,not measured,53.6
 r61_build_C,f6762d0 without run 58,routed repair (flow extraction),-1.583,-604.263,0.036,not measured,0,not measured,53.6
 r62_make_signoff,f6762d0,final (whole signoff),-0.925,-241,-0.0059,not measured,0,1491400,54.3
+r63_build_A,950e09c,global route (flow estimate),-0.547,-38.664,-0.043,4672,not run,not measured,not measured
+r63_build_B,950e09c netlist + 6f2af2e flow,global route (flow estimate),-2.120,-384.206,-0.041,12157,not run,not measured,not measured
+r63_build_C,0874017 netlist + 950e09c flow,global route (flow estimate),-3.532,-263.187,-1.635,27823,not run,not measured,not measured
+r63_build_F1,950e09c netlist + ff4d743 flow,global route (flow estimate),-0.581,-42.521,-0.020,7429,not run,not measured,not measured
+r63_build_F2,0874017 netlist + ff4d743 flow,global route (flow estimate),-0.656,-97.561,0.007,7266,not run,not measured,not measured
+r63_build_F3,f6762d0 netlist + ff4d743 flow,global route (flow estimate),-0.421,-28.446,-0.013,10801,not run,not measured,not measured
+r63_build_M,81d6c8d,global route (flow estimate),-0.616,-51.738,0.008,6529,not run,not measured,not measured
+r63_build_R,d2c3771,global route (flow estimate),-0.143,-0.991,not recorded,3042,not run,not measured,not measured
+r63_build_P,d2c3771 without 7b56edf,global route (flow estimate),-1.078,-168.400,-0.131,8989,not run,not measured,not measured
