@@ -479,10 +479,12 @@ bad copy that it builds itself. On run 54's database the views took about
 130 s and the checks with their failing cases about 80 s, with four threads a
 session and another layout run on the machine; they were not timed alone on
 a later database. On run 62's database (commit f6762d0, not a release) the
-LEF and SDC checks passed and the Liberty check failed: at five port arcs
-the timing model is more optimistic than flat timing by more than its
-0.025 ns tolerance, at most 0.050 ns of setup at apb_wdata[4] at ss, so the
-failing cases were not run.
+LEF and SDC checks passed and the Liberty check failed at five port arcs:
+the timing model gives up to 0.045 ns more hold slack than flat timing,
+where 0.025 ns is allowed, and at apb_wdata[4] at ss 0.050 ns less setup
+slack, where 0.05 ns is allowed, so the failing cases were not run. These
+inputs drove port wires of 583 to 680 um, which a model can only show as a
+load at the pin.
 
 .. list-table::
    :header-rows: 1

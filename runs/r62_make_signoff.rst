@@ -68,10 +68,12 @@ as f6762d0. The following table gives its judgement.
 The acceptance report's failing case failed as it must. The scan shift
 simulation passed on eight chains in four and two states, and its two
 failing cases failed. The four-state simulation passed. The hand-off views
-were built; their LEF and SDC checks passed and the Liberty check failed, at
-five port arcs whose timing model is more optimistic than flat timing by
-over 0.025 ns (apb_wdata[4] setup at ss by 0.050 ns, hold by 0.045 ns), so
-``make signoff`` stopped there and the views' failing cases were not run.
+were built; their LEF and SDC checks passed and the Liberty check failed at
+five port arcs. At four of them the timing model gives more hold slack than
+flat timing by over 0.025 ns (apb_wdata[4] at ss by 0.045 ns), and at the
+fifth 0.050 ns less setup slack, just over the 0.05 ns of pessimism allowed
+(apb_wdata[4] at ss). ``make signoff`` stopped there and the views' failing
+cases were not run.
 The whole run took 90 minutes.
 
 3. Comparison with release 1.0
