@@ -66,38 +66,6 @@ estimate_parasitics -placement
 repair_design
 
 # ------------------------------------------------------------------------------
-# Input port buffers
-# ------------------------------------------------------------------------------
-
-# A timing model gives an input pin only a lumped load, so a long wire from
-# the pin to its first cell makes the model read hold late. The APB pins
-# stand over the channel and ls1, up to 300 um from the nearest rows, and in
-# run 62 the clock stage's repairs took their buffers out or moved them: port
-# wires of up to 680 um were left, and the model read hold 0.045 ns late at
-# apb_wdata[4]. A buffer farther than 100 um from its pin is held (FIRM)
-# where it is legalized, which keeps its place, size and port net through
-# the later repairs. Since no repair can size it then, one weaker than the
-# buf_4 that the constraints put outside each port becomes a buf_4.
-proc port_wire {bterm} {
-  lassign [[lindex [[$bterm getNet] getITerms] 0] getAvgXY] - x y
-  set box [$bterm getBBox]
-  expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / 1000.0}
-}
-
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
-  set buffer [[lindex [$net getITerms] 0] getInst]
-  if {![regexp {__(clk)?buf_([0-9]+)$} [[$buffer getMaster] getName] -> - drive]} continue
-  if {[port_wire $bterm] <= 100} continue
-  if {$drive < 4} {
-    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  }
-  lappend port_buffers [list $bterm $buffer]
-}
-
-# ------------------------------------------------------------------------------
 # Legal placement
 # ------------------------------------------------------------------------------
 
@@ -110,14 +78,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 scan_tree::hold_places
-
-set farthest {0 -}
-foreach entry $port_buffers {
-  lassign $entry bterm buffer
-  $buffer setPlacementStatus FIRM
-  if {[port_wire $bterm] > [lindex $farthest 0]} { set farthest [list [port_wire $bterm] [$bterm getName]] }
-}
-puts [format "input port buffers held: %d, farthest %.0f um from %s" [llength $port_buffers] {*}$farthest]
 
 # Every cell's supply pins must be on the grid's nets.
 global_connect
