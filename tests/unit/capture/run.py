@@ -39,7 +39,11 @@ RUNS = [
 ] + [(name, 4706, 6510) for name in ("short_frames_16", "split_65_v", "split_65_h", "short_skew_v", "short_skew_h",
                                       "skew_100_v", "skew_100_h", "skew_limit_v", "skew_limit_h", "skew_129_v",
                                       "split_3_v", "split_3_h", "split_4_v", "split_5_v", "split_5_h",
-                                      "frame_len_2")]
+                                      "frame_len_2")
+# The pairing-limit runs take a clk_core slower than clk_smp, so that the core
+# falls behind the writes and reads a sample of each stream in one cycle.
+] + [("limit_%d_%s_%s" % (frame_len, side, outcome), core_half, 6510)
+     for frame_len, core_half in ((66, 7500), (130, 7000)) for side in "hv" for outcome in ("at", "over")]
 
 # samples are taken again at most this many clk_smp cycles after a reset
 # release or an enable (synchronizers, the core's settle and the return trip)
@@ -195,10 +199,14 @@ def check_marks(name, lines, flags):
     problems = []
     pushed = ([], [])
     writes = ([], [])
+    reads  = ([], [])
     final  = None
     for line in lines:
         field = line.split()
-        if field and field[0] == "P":
+        if field and field[0] == "A":
+            pol = int(field[1])
+            reads[pol].append((push_cycle(int(field[2], 16), pol), int(field[3])))
+        elif field and field[0] == "P":
             pushed[int(field[1])].append(push_cycle(int(field[2], 16), int(field[1])))
         elif field and field[0] == "W":
             pol = int(field[1])
@@ -210,14 +218,19 @@ def check_marks(name, lines, flags):
 
     wanted = [None, None, None, None]
     invalid = False
+    taken = {}
     for line in path.read_text().splitlines()[1:]:
-        role, pol, cycle = line.split()
+        role, pol, cycle, *count = line.split()
         pol, cycle = int(pol), int(cycle, 16)
         written = [w[2] for w in writes[pol]]
         if role == "missed" and cycle in pushed[pol]:
             problems.append("pol %d: mark of cycle %d was meant to be missed but was taken" % (pol, cycle))
         elif role == "taken" and cycle not in written:
             problems.append("pol %d: mark of cycle %d was meant to be taken but was not written" % (pol, cycle))
+        elif role == "taken":
+            taken[pol] = cycle
+        elif role == "beside":
+            problems += check_beside(reads, pol, cycle, taken.get(1 - pol), int(count[0]))
         elif role == "start":
             if cycle not in written:
                 problems.append("pol %d: start mark of cycle %d not written" % (pol, cycle))
@@ -238,11 +251,31 @@ def check_marks(name, lines, flags):
             invalid = True
             if final[1] or any(l.startswith("L") for l in lines) or FRAME_LEN_ERROR:
                 problems.append("the time base became valid, where no two marks may pair")
-        elif role not in ("missed", "taken"):
+        elif role not in ("missed", "taken", "beside"):
             problems.append("unparsed mark line: " + line)
     if not invalid and final[2:6] != wanted:
         problems.append("indices and frame state %s, from the case's marks %s" % (final[2:6], wanted))
     return problems
+
+
+def check_beside(reads, pol, cycle, taken, count):
+    """The mark of `pol` pushed in clk_smp cycle `cycle` must be read in the
+    clk_core cycle of a sample of the other stream, which has then written
+    `count` samples since its mark of clk_smp cycle `taken`, an H sample read
+    beside the V mark counted and a V sample beside the H mark not."""
+    other = 1 - pol
+    at = [k for c, k in reads[pol] if c == cycle]
+    pushed = [c for c, k in reads[other]]
+    if not at or taken not in pushed:
+        return ["pol %d: mark of cycle %d or the other stream's mark not read" % (pol, cycle)]
+    if not any(k == at[0] for c, k in reads[other]):
+        return ["pol %d: mark of cycle %d read with no sample of pol %d beside it" % (pol, cycle, other)]
+    since = pushed.index(taken)
+    counted = [k for c, k in reads[other][since:] if k < at[0] or (k == at[0] and other == 0)]
+    if len(counted) != count:
+        return ["pol %d: %d samples written at the mark of cycle %d, the case needs %d"
+                % (other, len(counted), cycle, count)]
+    return []
 
 
 def main():

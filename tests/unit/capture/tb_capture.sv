@@ -197,6 +197,7 @@ module tb_capture;
   // ---------------------------------------------------------------------------
 
   logic was_running    = 1'b0;
+  int   read_cycle     = 0;
   int   smp_reset_age  = 0;
   int   core_reset_age = 0;
   int   errors         = 0;
@@ -227,9 +228,10 @@ module tb_capture;
   always @(posedge clk) begin
     if (rst_core_n) begin
       if (clear_req) $display("C");
+      read_cycle++;
       if (dut.running) begin
-        if (dut.a_h_valid_q) $display("A 0 %07x", dut.a_h_entry_q);
-        if (dut.a_v_valid_q) $display("A 1 %07x", dut.a_v_entry_q);
+        if (dut.a_h_valid_q) $display("A 0 %07x %0d", dut.a_h_entry_q, read_cycle);
+        if (dut.a_v_valid_q) $display("A 1 %07x %0d", dut.a_v_entry_q, read_cycle);
       end else if (was_running) begin
         $display("X");
       end
