@@ -90,7 +90,8 @@
       "+case=missed_v_mark",
       "+case=missed_h_mark",
       "+case=short_frames",
-      "+case=reset_min +seed=2"
+      "+case=reset_min +seed=2",
+      "+case=mark_limit +period_ns=16"
     ]
   },
   "spec": "doc/spec.rst",

@@ -756,6 +756,47 @@ def case_short_frames():
     return case
 
 
+def case_mark_limit():
+    """H marked alone and V alone 64 samples later, in frames of 2048 where
+    the pairing limit is 64. H has then written 65 samples when V's mark is
+    read, so the two marks must not pair, and the time base starts at the
+    next frame (specification, section 8). The run takes a clk_core period of
+    16 ns, longer than clk_smp's, and samples come in every cycle for 32
+    samples before V's mark, so the core reads the sample FIFOs behind the
+    writes and reads H's sample of V's position in the cycle of V's mark. At
+    the rated clocks that sample is read a cycle earlier. A capture that
+    keeps H's mark whenever H writes in the cycle of V's mark (since_h_reach
+    stuck at 0) pairs the marks in this run and passes at the rated clocks.
+    The pair is sent at an eighth of a sample per clk_smp cycle, which the
+    slower core filters without overrun."""
+    case = Case("mark_limit", 1313, frame_len=2048)
+    table = Table(1)
+    first = case.first_mark
+    case.one_sided[first] = (1, 0)
+    case.one_sided[first + 64] = (0, 1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    epoch = case.arm(first + 1)
+
+    case.note("mark limit")
+    case.rate(1, 2)
+    case.at(first + 32)
+    case.rate(1, 1)
+    case.at(first + 68)
+    case.rate(1, 2)
+    case.at(first + 600)
+    case.read(top.STATUS, 0x000, mask=0x001)
+    case.at(epoch + 100)
+    case.read(top.STATUS, 0x001, mask=0x001)
+
+    case.note("pair")
+    case.rate(1, 8)
+    send(case, paired_plan(case, table, first=1536, count=1))
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
 def case_reset_min():
     case = Case("reset_min", 303, frame_len=4096)
     table = Table(1)
@@ -1127,6 +1168,7 @@ CASES = {
     "missed_v_mark": lambda: case_missed_mark(1),
     "missed_h_mark": lambda: case_missed_mark(0),
     "short_frames":  case_short_frames,
+    "mark_limit":    case_mark_limit,
 }
 
 
