@@ -375,4 +375,7 @@ the commit named, and the specification states the behaviour as built.
        short_skew_h, listed misses until commit 76ce18f; skew_100, skew_limit,
        split_3 to split_5 and frame_len_2, which fail on commit 6f2af2e),
        case short_frames (failed from beat 513 on commit 6f2af2e, passes at
-       commit 76ce18f), among the sign-off bench runs
+       commit 76ce18f), among the sign-off bench runs; the limit at P and
+       P + 1 samples in the capture unit bench (limit_66 and limit_130,
+       commit 61a5062) and case mark_limit at a clk_core period of 16 ns
+       (commit db8dcad)

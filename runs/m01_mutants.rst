@@ -150,3 +150,140 @@ whole sign-off run, and five mutants of all modules and three of control
 logic were proved equivalent. Coverage in the same run was 99.3% of lines and
 97.4% of branches. The run ended SIGNOFF FAIL on the goals group alone: it
 asks for die_area_um2, which no check of this selection measures.
+
+Mutant check after the last RTL changes
+---------------------------------------
+
+The RTL changes merged at commit 81d6c8d (the pairing limit of frame marks
+from FRAME_LEN, design review IM-13, and the APB request fields taken into
+clk_core registers) move the draw. The check was run on them at commit
+ea7798b with ``signoff run signoff/xpic.toml -j 4 --only
+lock,design,bench,coverage,mutants`` and passed its bars with eight
+survivors. Survivor 98 was then answered by the tests of the next section,
+and the check was repeated at commit db8dcad on the same RTL and the same
+draw.
+
+.. table:: Mutant check on the RTL of commit 81d6c8d
+
+   ========================  ===============  ===============  =========
+   Draw                      Commit ea7798b   Commit db8dcad   Bar
+   ========================  ===============  ===============  =========
+   All modules               27 of 30         27 of 30         26 of 30
+   Control logic             15 of 20         16 of 20         14 of 20
+   Bench runs                11               12
+   Mutant run time           524 s            492 s
+   ========================  ===============  ===============  =========
+
+Both runs proved four mutants of all modules and two of control logic
+equivalent, and used four jobs. Coverage was 99.2% of lines (1,988 of
+2,004) and 97.3% of branches (970 of 997) in both. The twelve bench runs of
+commit db8dcad take 9.2 s of RTL simulation, against 9.1 s for the eleven
+before. Two survivors of commit ea7798b are new to this record:
+
+.. code-block:: text
+
+   98  (control): rtl/xpic_capture.sv:290: u_capture.since_h_reach stuck at 0
+   30  (all): rtl/xpic_apb_regs.sv:146: 'request_sync != request_q' stuck at
+       1, in the logic of u_apb.u_regs.wdata_q
+
+Survivor 98 is caught at commit db8dcad by the run
+case=mark_limit,period_ns=16, and seven survive. Six of them survived the
+earlier draws, three under new numbers, for the reasons given above. Survivor
+30 is new.
+
+.. table:: Surviving mutants at commit db8dcad
+
+   ====  =====================================================  ===============================================
+   No.   Mutant                                                  Why no port shows it
+   ====  =====================================================  ===============================================
+   7     xpic_filter_window.sv:95, window 0 places the second    Survivor 6 of the earlier draws. The filter
+         sample of slot 10 one slot off at a shift               never shifts a window holding fewer than six
+                                                                 pairs (proved, see above).
+   25    xpic_sync.sv:17, write-pointer synchronizer stage 2     As before.
+         of the H sample FIFO never reset
+   30    xpic_apb_regs.sv:146, wdata_q taken in every cycle,     See below.
+         not on the synchronized request toggle
+   94    xpic_capture.sv:264, running without its RUN term       As before (line 241 then).
+   96    xpic_solve_seq.sv:1133, tap_valid outside the tap       As before.
+         phase
+   104   xpic_filter_reader.sv:46, V reader turn inverted        Survivor 101 of the earlier draws, timing only.
+   105   xpic_solve_seq.sv:1159, one write of win_im_q lost in   Survivor 102 of the earlier draws, a zero
+         the factorization                                       imaginary part.
+   ====  =====================================================  ===============================================
+
+Survivor 111 of the earlier draws (stage 2 of the APB request synchronizer
+never reset) is no longer drawn.
+
+Survivor 98 and its tests
+-------------------------
+
+With since_h_reach stuck at 0 the capture keeps H's mark whenever H writes a
+sample in the clk_core cycle in which V's mark is read, however far H has run.
+The specification counts that H sample before V's mark (section 8), so a case
+in which H has written P + 1 samples or more, the last of them in that cycle,
+tells the mutant from the design. No earlier run produced that cycle, and at
+the rated clocks the simulation cannot. A sample that is not a mark never
+shares a clk_smp cycle with the other stream's mark, since smp_frame marks
+both streams. Samples pushed in two clk_smp cycles (13.02 ns apart) are then
+read in two clk_core cycles (9.41 ns apart), because the write pointers reach
+clk_core through synchronizer stages of fixed delay in simulation. In silicon
+a pointer bit that settles a cycle late brings them together, which is why the
+specification asks a sample of margin.
+
+The new tests therefore run clk_core slower than clk_smp, with samples in
+every cycle before the later mark, so that the core reads both FIFOs in step
+behind the writes. The capture unit bench prints the clk_core cycle of every
+read and checks that the later mark is read beside a sample of the stream
+marked first and that this stream has then written exactly the case's count.
+The top-level case mark_limit takes a clk_core period of 16 ns as the twelfth
+sign-off bench run (``+case=mark_limit +period_ns=16``).
+
+.. table:: New tests on the RTL and on the mutant
+
+   =====================================  ============  ==============  ====================
+   Test                                   clk_core      RTL             since_h_reach at 0
+   =====================================  ============  ==============  ====================
+   capture unit bench, 65 runs            5 to 300 ns   0 failed        4 failed
+   limit_66 and limit_130, at P           15 and 14 ns  4 pass          4 pass
+   limit_66 and limit_130, at P + 1       15 and 14 ns  4 pass          4 fail
+   case mark_limit, seeds 1 to 8          16 ns         pass            fail
+   case mark_limit, seeds 1 to 8          9.4118 ns     pass            pass
+   =====================================  ============  ==============  ====================
+
+The unit cases (commit 61a5062) cover P = 32 (FRAME_LEN 66) and P = 64
+(FRAME_LEN 130), with H or V marked first. At P samples the marks pair, and
+at P + 1 they do not; these frames are 2P + 2 long, so every later wait is
+also over the limit and the time base stays invalid. The mutant pairs the
+marks in the four P + 1 runs, where the earlier 57 runs all passed on it.
+Two more copies show that both sides of the limit are held. With
+since_h_reach as ``>`` instead of ``>=`` the two H-first P + 1 runs fail, and
+with since_v_far as ``>=`` instead of ``>`` the two V-first runs at P fail.
+Run at 9.4 ns, every one of the eight fails the check that the mark is read
+beside a sample. The case mark_limit (commit db8dcad) marks H alone and V
+alone 64 samples later in frames of 2048. On the mutant, STATUS.time_valid
+reads 1 after V's mark where 0 is expected, and the bench fails. On the RTL,
+the time base starts at the next frame and a pair comes out as the model
+gives it.
+
+Survivor 30 shows at no port
+----------------------------
+
+The mutant copies request_wdata into wdata_q in every clk_core cycle instead
+of on the edge that passes the synchronized toggle on. The pclk side loads the
+request fields only when an access starts, which is in the edge that flips the
+toggle unless the clk_core logic is in reset, and holds them until the
+acknowledge returns, apb_slverr ends the access or an APB reset abandons it.
+clk_core reads wdata_q at the start of a window access and in the answer cycle
+of a register write, one and two edges after it is taken and no later than the
+edge that returns the acknowledge, so every read finds the value that the
+design takes. After an APB reset, a new access, which the master drives after
+a pclk edge, can load the fields at the second pclk edge after the toggle (40
+ns later) at the earliest. The last read finds the value that the mutant
+copied at most 37.6 ns after the toggle at the rated clocks. A reset of either
+side also cancels a start not yet made, since it returns the request toggle
+and taken_q to 0 together. The crossing bench passes on a copy with the mutant
+written in (4,272, 4,716 and 4,704 trials, 0 errors), and so does the APB unit
+bench. The mutant stays listed.
+
+The gate-level runs of the new bench run, the layout and a whole sign-off
+run were not made for this record.

@@ -137,8 +137,11 @@ Known weaknesses, besides the open items:
   (design review IM-13), asks the channelizer for a sample of margin inside
   the pairing limit, because the H and V sample FIFOs synchronize their
   pointers apart (specification, section 8). The benches keep both FIFOs in
-  step, so that margin is derived and not tested. The layout, coverage and
-  mutants have not been run on this change.
+  step, so that margin is derived and not tested. The limit itself is tested
+  at P and P + 1 samples, with a clk_core slower than clk_smp so that a
+  sample of each stream is read in one cycle. The layout has not been run on
+  this change. Coverage and mutants were, at commit db8dcad
+  ([runs/m01_mutants.rst](runs/m01_mutants.rst)).
 - Sign-off's rtl check passes but is not a full proof: in run 62, 2,149 of
   56,920 compare points (u_aligner.dec1_age_q and others) rest on 64 random
   runs of 20,000 cycles. The routed netlist is proved equal to the
