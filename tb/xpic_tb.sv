@@ -187,6 +187,16 @@ module xpic_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    // A case whose check needs its own clk_core period names it in the
+    // header (10 ps units), so that a run at another period fails rather
+    // than pass without reaching that check.
+    if (commands[0].addr != 0 && (period_core * 100.0 < commands[0].addr - 0.5 ||
+                                  period_core * 100.0 > commands[0].addr + 0.5)) begin
+      $display("BENCH ERROR case %s needs a clk_core period of %0.2f ns, run at %0.4f ns", case_name,
+               commands[0].addr / 100.0, period_core);
+      $display("BENCH FAIL");
+      $finish;
+    end
     command_count = commands[0].a;
     sample_count  = commands[0].b;
     beat_count    = commands[0].c;
