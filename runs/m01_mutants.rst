@@ -236,7 +236,9 @@ behind the writes. The capture unit bench prints the clk_core cycle of every
 read and checks that the later mark is read beside a sample of the stream
 marked first and that this stream has then written exactly the case's count.
 The top-level case mark_limit takes a clk_core period of 16 ns as the twelfth
-sign-off bench run (``+case=mark_limit +period_ns=16``).
+sign-off bench run (``+case=mark_limit +period_ns=16``). Since commit bb0467a
+its header names that period, and the bench fails it at any other, so that
+the run cannot pass without reaching its check.
 
 .. table:: New tests on the RTL and on the mutant
 
