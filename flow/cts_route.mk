@@ -15,8 +15,8 @@ RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.ma
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
-ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl
-FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl
+ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl
+FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/antenna_areas.tcl
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 
@@ -119,3 +119,29 @@ clock_calibration:
 	  || { tail -n 20 build/calibration/clock_wires.log; exit 1; }
 	@$(CHECK_LAYOUT_LOG) build/calibration/clock_wires.log
 	cat build/calibration/clock_wires.txt
+
+# ------------------------------------------------------------------------------
+# Antenna check on the final routes
+# ------------------------------------------------------------------------------
+
+# The router's check with sign-off's gate areas stands in for sign-off's own
+# check on the nets that signoff/pending names. Its failing case gives the
+# memory inputs a tenth of their gate area, which puts about 300 of their
+# nets over the rule, and must fail.
+ANTENNA_DIR = build/antenna
+
+antenna_run = mkdir -p $(ANTENNA_DIR) && ANTENNA_GATE_SCALE=$(1) ANTENNA_REPORT=$(ANTENNA_DIR)/$(2).rpt \
+  $(LAYOUT_COMMAND) flow/antenna_check.tcl > $(ANTENNA_DIR)/$(2).log 2>&1
+
+.PHONY: antenna_check antenna_check_fails
+
+antenna_check: $(FINAL_DIR)/xpic.odb $(MEMORY_LEF_ANTENNA) flow/antenna_check.tcl flow/antenna_areas.tcl
+	@$(call antenna_run,1.0,check) || { tail -n 20 $(ANTENNA_DIR)/check.log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) $(ANTENNA_DIR)/check.log
+	@grep "antenna faults on the final routes: 0 " $(ANTENNA_DIR)/check.log
+
+antenna_check_fails: $(FINAL_DIR)/xpic.odb $(MEMORY_LEF_ANTENNA) flow/antenna_check.tcl flow/antenna_areas.tcl
+	@if $(call antenna_run,0.1,fails); then tail -n 5 $(ANTENNA_DIR)/fails.log; \
+	  echo "antenna_check passed the memory inputs at a tenth of their gate area"; exit 1; fi
+	@grep -E "antenna faults on the final routes: [1-9][0-9]* \(memory gate area scale 0.1\)" $(ANTENNA_DIR)/fails.log \
+	  || { tail -n 20 $(ANTENNA_DIR)/fails.log; echo "antenna_check failed without counting faults"; exit 1; }

@@ -13,6 +13,7 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 set block   [ord::get_db_block]
 set reports $cts_dir/reports
+source flow/slew_eco.tcl
 # Sign-off extracts the slow corner with the kit's maximum rules, which read
 # sinks about 0.2 ns later and slews higher than the flow platform's rules.
 # Hold at ff is then read with more load than sign-off gives it, so hold
@@ -85,6 +86,36 @@ repair_routed_timing -rounds 6 -all_gains -setup_margin 0.1 -hold_margin 0.08 -e
   -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 
 # ------------------------------------------------------------------------------
+# Drivers of nets over the slew limit
+# ------------------------------------------------------------------------------
+
+# The rounds above undo a round that mends limits where it costs setup: in
+# run 64 the limits pass would have taken the pins at or over the limits
+# from 253 to 82 and 75 for 0.04 ns of setup and was undone, and sign-off
+# read about 60 pins over 0.5 ns at ss on repeaters of long routes
+# (load_slew*) and the like. Each driver of a net over 0.48 ns gets a larger
+# cell or a buffer (flow/slew_eco.tcl), with its neighbours free to give way,
+# but drivers and neighbours within 0.3 ns of setup slack stay as they are.
+# The same ECO ahead of the rounds, at 0.45 ns and without that guard,
+# changed 207 drivers and moved 1,922 cells, and the routed setup fell from
+# -0.136 to -0.456 ns (run 65). A driver with no larger kind is left as it
+# is: among cells held in place a buffer found no pin access in a trial.
+# Two more rounds follow.
+extract_parasitics -for_timing {*}$extract
+set changed [slew_eco::repair 0.48 0 {} 0.3 0]
+read_port_budgets
+puts "drivers over 0.48 ns given a larger cell or a buffer: [llength $changed]"
+if {[llength $changed]} {
+  slew_eco::mark_critical 0.3
+  foreach net [slew_eco::legalize $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/eco_slew_drc.rpt
+  repair_routed_timing -rounds 2 -all_gains -setup_margin 0.1 -hold_margin 0.08 -extract_args $extract \
+    -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+}
+
+# ------------------------------------------------------------------------------
 # Antennas after the repair
 # ------------------------------------------------------------------------------
 
@@ -95,5 +126,16 @@ if {$faults > 0} {
   detailed_placement
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/eco_drc.rpt
 }
+
+# ------------------------------------------------------------------------------
+# Cells near the worst setup slack
+# ------------------------------------------------------------------------------
+
+# The finish stage times the shift mode alone, so the cells within 0.3 ns of
+# setup slack here are marked in the database, and its ECO holds them where
+# they stand (flow/slew_eco.tcl).
+extract_parasitics -for_timing {*}$extract
+read_port_budgets
+slew_eco::mark_critical 0.3
 
 write_db $cts_dir/eco.odb

@@ -19,73 +19,14 @@ set reports $cts_dir/reports
 set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
 set hold_margin 0.05
 
-# New cells are legalized with their neighbours free to give way by up to
-# 30 um. The rows round the APB bus registers are full, so with every other
-# cell locked the delay cell of ack_toggle found room only 477 um from its
-# register; with the neighbours free it lies 21 um away, and 97 cells moved
-# by up to 21 um (run 45). Returns the nets of the new cells and of every
-# cell that moved.
-proc legalize_new {cells} {
-  set block  [ord::get_db_block]
-  set places {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set places $inst [$inst getLocation] }
-  }
-  detailed_placement -max_displacement 30
-  set moved $cells
-  dict for {inst place} $places {
-    if {[$inst getLocation] ne $place} { lappend moved $inst }
-  }
-  puts "cells placed or moved: [llength [lsort -unique $moved]]"
-  set nets {}
-  foreach inst [lsort -unique $moved] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-    }
-  }
-  return [lsort -unique $nets]
-}
+source flow/slew_eco.tcl
 
 # ------------------------------------------------------------------------------
 # Antenna areas as sign-off reads them
 # ------------------------------------------------------------------------------
 
-# The kit's cell LEF gives the diode's pin a gate area equal to its diffusion,
-# and the check counts it as gate, so each diode more than halved its net's
-# ratio. Sign-off's LEF gives the diode no gate: run 42 had six nets up to 21%
-# over the rule there and none in the router's check.
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] ne "CORE_ANTENNACELL"} continue
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getDefaultAntennaModel] ne "NULL"} {
-        $mterm createDefaultAntennaModel
-      }
-    }
-  }
-}
-
-# The routing stage enters the memory's input gate areas in square database
-# units, a million times the routing copy's LEF, so no net into the memory
-# can fail. They are set again here in square microns, as that LEF states.
-set lef  [open $::env(MEMORY_LEF_ANTENNA)]
-set pins 0
-while {[gets $lef line] >= 0} {
-  if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
-    set master [$db findMaster $name]
-  } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-    set mterm [$master findMTerm $name]
-  } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
-    [$mterm createDefaultAntennaModel] addGateAreaEntry $area
-    incr pins
-  }
-}
-close $lef
-if {$pins == 0} {
-  error "no antenna gate area in $::env(MEMORY_LEF_ANTENNA)"
-}
-puts "memory input pins with an antenna gate area: $pins"
+source flow/antenna_areas.tcl
+antenna_areas::set_signoff_areas $::env(MEMORY_LEF_ANTENNA) 1.0
 
 # ------------------------------------------------------------------------------
 # Delay cells on named branches
@@ -107,8 +48,55 @@ source flow/eco_branches.tcl
 # below add the diodes.
 extract_parasitics -for_timing {*}$extract
 read_port_budgets shift
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 repair_routed_timing -rounds 3 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
   -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
+
+# ------------------------------------------------------------------------------
+# Nets of the new delay cells over the slew limit
+# ------------------------------------------------------------------------------
+
+# The rounds above mend no limits, and the rows round the APB register
+# fields are 97 to 98% full, so the delay cells that they put on the
+# request_wdata and request_word to wdata_q and word_q paths stand 230 to
+# 360 um off the 41 um between the registers, and no legalization found
+# them room nearer (run 65). A request register (sedfxtp_1) then drove that
+# detour with a 0.82 ns edge at ss and the delay cell drove it back (run 64:
+# 105 of sign-off's 169 pins over 0.5 ns at ss). Each driver of a net of a
+# new cell that is over 0.45 ns gets a larger cell or a buffer
+# (flow/slew_eco.tcl), with its neighbours free to give way but for those
+# that the routing stage marked within 0.3 ns of setup slack; repair by this
+# session's timer, the shift mode's, took the functional mode's setup to
+# -1.84 ns at an input port buffer in a trial (run 65). A larger cell loads
+# the nets into it (a request register's data input read 0.80 ns after the
+# first pass in a trial), so a second pass takes the nets of the changed
+# cells too. A larger driver shortens its paths, so hold is repaired once
+# more.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { lappend new_cells $inst }
+}
+set touched $new_cells
+for {set pass 0} {$pass < 2} {incr pass} {
+  extract_parasitics -for_timing {*}$extract
+  set changed [slew_eco::repair 0.45 1 $touched]
+  read_port_budgets shift
+  puts "slew pass $pass: [llength $touched] cells; drivers of their nets over 0.45 ns given a larger cell or a buffer: [llength $changed]"
+  if {![llength $changed]} break
+  foreach net [slew_eco::legalize $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_slew_drc.rpt
+  set touched [concat $touched $changed]
+}
+if {[llength $touched] > [llength $new_cells]} {
+  extract_parasitics -for_timing {*}$extract
+  read_port_budgets shift
+  repair_routed_timing -rounds 2 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
+    -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
+}
 
 # ------------------------------------------------------------------------------
 # Output ports behind delay cells

@@ -1,0 +1,203 @@
+# ------------------------------------------------------------------------------
+# slew_eco.tcl : larger drivers for nets over the slew limit on routed wires
+# ------------------------------------------------------------------------------
+
+# The routed repair's rounds are judged by setup, hold and limits together,
+# and undo a round that mends limits where it costs setup; the hold rounds
+# of the finish stage mend no limits at all. This ECO gives each driver of a
+# net over the limit a larger cell of its own kind, at least twice its drive
+# and at least a 4, where it stands; a cell with no larger kind gets a buf_4
+# behind it. It chooses by the limits alone, so it serves in a session of
+# either mode. Clock nets are left to the tree's own stages, and nets with a
+# driver or load under dont_touch (the planned trees) to their own repair.
+
+namespace eval slew_eco {}
+
+# New cells are legalized with their neighbours free to give way by up to
+# 30 um. The rows round the APB bus registers are full, so with every other
+# cell locked the delay cell of ack_toggle found room only 477 um from its
+# register; with the neighbours free it lies 21 um away, and 97 cells moved
+# by up to 21 um (run 45). Returns the nets of the new cells and of every
+# cell that moved.
+proc legalize_new {cells} {
+  set block  [ord::get_db_block]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set places $inst [$inst getLocation] }
+  }
+  detailed_placement -max_displacement 30
+  set moved $cells
+  dict for {inst place} $places {
+    if {[$inst getLocation] ne $place} { lappend moved $inst }
+  }
+  puts "cells placed or moved: [llength [lsort -unique $moved]]"
+  set nets {}
+  foreach inst [lsort -unique $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Pins over the given slew at ss: the design's limit is set to it for the
+# report, so the caller reads its constraints again afterwards. Returns the
+# full names of the drivers' pins of those nets.
+proc slew_eco::drivers {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators -scenes ss }
+  set drivers [dict create]
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set p [get_pins -quiet $pin]
+    if {$p eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $p] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# The smallest usable master of the same kind with at least twice the
+# drive and at least a 4, or "" if there is none.
+proc slew_eco::larger {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> kind size]} { return "" }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.*_)(\d+)$} [$other getName] -> other_kind other_size]} continue
+      if {$other_kind ne $kind || $other_size < max(2 * $size, 4)} continue
+      set cells [get_lib_cells -quiet [$other getName]]
+      if {![llength $cells] || [get_property [lindex $cells 0] dont_use]} continue
+      if {$best eq "" || $other_size < $best_size} { set best $other; set best_size $other_size }
+    }
+  }
+  return $best
+}
+
+# Setup slack through a pin, with no constraint read as ample.
+proc slew_eco::slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return 1e30 }
+  return $slack
+}
+
+# Resizes or buffers the drivers of nets over the limit; with a list of
+# cells, only drivers of nets that touch one of them. With a guard over 0
+# (ns, in a session of the functional mode), a driver is left as it is where
+# the setup slack through it, or through a driver of one of its inputs,
+# which then sees a larger load, is under the guard; a driver marked
+# setup_critical (slew_eco::mark_critical) is left too. With buffers at 0, a
+# driver with no larger kind is left as it is. The slews are read with
+# the scan controls free, and the controls are held at the mode's value
+# again before the slack is read. Returns the cells that changed.
+proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
+  set block [ord::get_db_block]
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  set touch [dict create]
+  foreach inst $only {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set touch [[$iterm getNet] getName] 1 }
+    }
+  }
+  set over [drivers $limit]
+  set_case_analysis $controls_value $controls
+  set changed {}
+  foreach pin $over {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    if {[llength $only] && ![dict exists $touch [$net getName]]} continue
+    set held_loads [lmap it [$net getITerms] { expr {[[$it getInst] isDoNotTouch] ? $it : [continue]} }]
+    if {[llength $held_loads]} continue
+    set mark [odb::dbBoolProperty_find $inst setup_critical]
+    if {$mark ne "NULL" && [$mark getValue]} {
+      puts "slew: [$inst getName] left, marked setup_critical"
+      continue
+    }
+    if {$guard > 0} {
+      set near [slack [get_pins $pin]]
+      foreach input [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        foreach feed [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+          set near [expr {min($near, [slack $feed])}]
+        }
+      }
+      if {$near < $guard} {
+        puts "slew: [$inst getName] left, [format %.3f $near] ns of setup slack near it"
+        continue
+      }
+    }
+    set larger [larger [$inst getMaster]]
+    if {$larger ne ""} {
+      puts "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
+      replace_cell [$inst getName] [$larger getName]
+      lappend changed $inst
+    } elseif {$buffers} {
+      set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? "[[$it getInst] getName]/[[$it getMTerm] getName]" : [continue]} }]
+      set box [$inst getBBox]
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -buffer_name slew_buffer -net_name slew_net \
+        -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+      puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName]"
+      lappend changed $buffer
+    } else {
+      puts "slew: [$inst getName] [[$inst getMaster] getName] left, no larger cell of its kind"
+    }
+  }
+  return $changed
+}
+
+# Marks each cell with an output whose setup slack is under the guard with
+# the database property setup_critical, and clears the mark of the others,
+# so that a later session of the shift mode alone, which cannot see the
+# functional mode's slack, still knows them. Returns the count marked.
+proc slew_eco::mark_critical {guard} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set critical 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] < $guard} {
+        set critical 1
+        break
+      }
+    }
+    set mark [odb::dbBoolProperty_find $inst setup_critical]
+    if {$mark ne "NULL"} {
+      $mark setValue $critical
+    } elseif {$critical} {
+      odb::dbBoolProperty_create $inst setup_critical 1
+    }
+    incr count $critical
+  }
+  puts "cells marked setup_critical (under $guard ns of setup slack): $count"
+  return $count
+}
+
+# Legalizes the changed cells with their neighbours free to give way, as
+# legalize_new does, but holds every cell marked setup_critical where it
+# stands: in a trial (run 65) neighbours of resized drivers moved by up to
+# 17 um on the worst paths of the aligner and the correlator and cost them
+# 0.055 ns, and in another a move of 0.92 um beside the APB register fields
+# and the routes again cost the correlator's worst path 0.115 ns. Returns
+# the nets to route again.
+proc slew_eco::legalize {changed} {
+  set block [ord::get_db_block]
+  set own [dict create]
+  foreach inst $changed { dict set own $inst 1 }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
+    set mark [odb::dbBoolProperty_find $inst setup_critical]
+    if {$mark ne "NULL" && [$mark getValue]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "cells held for their setup slack while the changed cells are legalized: [llength $held]"
+  set nets [legalize_new $changed]
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  return $nets
+}
