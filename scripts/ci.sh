@@ -83,12 +83,15 @@ collect
 
 # Checks of the routed design, judged with the unit benches and the
 # four-state simulation. Sign-off's slack and routing checks: a miss fails
-# unless signoff/pending lists it.
+# unless signoff/pending lists it. The router's antenna check stands in for
+# sign-off's on the nets of its tool row, and its failing case must fail.
 start_step gds               make gds
 start_step equivalence       make equivalence
 start_step scan_shift        make scan_shift
 start_step signoff_routed    make signoff_routed
+start_step antenna_check     make antenna_check
 collect
+step antenna_check_fails make antenna_check_fails
 step equivalence_fails make equivalence_fails
 step scan_shift_fails  make scan_shift_fails
 
