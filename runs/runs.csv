@@ -83,3 +83,13 @@ r63_build_F3,f6762d0 netlist + ff4d743 flow,global route (flow estimate),-0.421,
 r63_build_M,81d6c8d,global route (flow estimate),-0.616,-51.738,0.008,6529,not run,not measured,not measured
 r63_build_R,d2c3771,global route (flow estimate),-0.143,-0.991,not recorded,3042,not run,not measured,not measured
 r63_build_P,d2c3771 without 7b56edf,global route (flow estimate),-1.078,-168.400,-0.131,8989,not run,not measured,not measured
+r64_make_signoff,ea7798b,final (whole signoff),0.064,0,0.105,not measured,0,not recorded,not recorded
+r65_trial_X1,4c75eff + limits pass in finish,final (signoff slack subset),-0.512,not measured,0.106,not measured,0,not measured,not measured
+r65_trial_V1,4c75eff + delay cells moved,final (signoff slack subset),0.033,0,0.093,not measured,0,not measured,not measured
+r65_trial_V3,4c75eff + repair_design in finish,final (signoff slack subset),-1.835,not measured,0.110,not measured,0,not measured,not measured
+r65_trial_V4,4c75eff + finish ECO on all drivers,final (signoff slack subset),0.009,0,0.104,not measured,0,not measured,not measured
+r65_trial_V10,4c75eff + finish ECO on new cells,final (signoff slack subset),-0.051,not measured,0.104,not measured,0,not measured,not measured
+r65_trial_V9,routing-stage ECO + finish ECO,final (signoff slack subset),0.023,0,0.105,not measured,0,not measured,not measured
+r65_trial_V11,V9 + marked cells held,final (signoff slack subset),0.041,0,0.108,not measured,0,not measured,not measured
+r65_trial_V12,9f4c9cf,final (signoff slack subset),0.041,0,0.109,not measured,0,not measured,not measured
+r66_make_signoff,449bbc1,final (whole signoff),0.0636,0,0.1055,not measured,0,1491340,54.4
