@@ -7,8 +7,7 @@
 # of the finish stage mend no limits at all. This ECO gives each driver of a
 # net over the limit a larger cell of its own kind, at least twice its drive
 # and at least a 4, where it stands; a cell with no larger kind gets a buf_4
-# behind it, as does a register, whose larger cell would load its clock
-# tree. It chooses by the limits alone, so it serves in a session of
+# behind it. It chooses by the limits alone, so it serves in a session of
 # either mode. Clock nets are left to the tree's own stages, and nets with a
 # driver or load under dont_touch (the planned trees) to their own repair.
 
@@ -131,10 +130,7 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
         continue
       }
     }
-    # A larger register loads its clock tree: sedfxtp_4 request registers
-    # put a pclk leaf 1.66 ps over sign-off's 150 ps at tt in run 67. A
-    # register gets a buffer behind it instead.
-    set larger [expr {[[$inst getMaster] isSequential] ? "" : [larger [$inst getMaster]]}]
+    set larger [larger [$inst getMaster]]
     if {$larger ne ""} {
       puts "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
       replace_cell [$inst getName] [$larger getName]
@@ -147,7 +143,7 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName]"
       lappend changed $buffer
     } else {
-      puts "slew: [$inst getName] [[$inst getMaster] getName] left, a register or no larger cell of its kind"
+      puts "slew: [$inst getName] [[$inst getMaster] getName] left, no larger cell of its kind"
     }
   }
   return $changed
