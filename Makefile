@@ -68,11 +68,13 @@ early: $(FLOW_DIR)/placed.def
 # Routed design
 # ------------------------------------------------------------------------------
 
-# Slack, limits, antennas and the goals on the routed design, as in
-# continuous integration; a miss fails unless signoff/pending lists it. The
-# goals need the bench's figures and the outline's, so those run here too.
+# Slack, limits, clock pin slews, antennas and the goals on the routed
+# design, as in continuous integration; a miss fails unless signoff/pending
+# lists it. The goals need the bench's figures and the outline's, so those
+# run here too. The clocks group joined after run 67, whose one clock pin
+# over its limit only the whole sign-off showed.
 signoff_routed: $(FINAL_DIR)/xpic.def $(MEMORY_LEF_ANTENNA)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,placement,goals,slack,electrical,antenna --out build/signoff/routed
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,placement,goals,slack,electrical,antenna,clocks --out build/signoff/routed
 
 # The whole sign-off from a clean checkout, then the project's own checks.
 # The run writes its figures to runs/signoff.csv, which is committed from the
