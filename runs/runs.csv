@@ -93,3 +93,5 @@ r65_trial_V9,routing-stage ECO + finish ECO,final (signoff slack subset),0.023,0
 r65_trial_V11,V9 + marked cells held,final (signoff slack subset),0.041,0,0.108,not measured,0,not measured,not measured
 r65_trial_V12,9f4c9cf,final (signoff slack subset),0.041,0,0.109,not measured,0,not measured,not measured
 r66_make_signoff,449bbc1,final (whole signoff),0.0636,0,0.1055,not measured,0,1491340,54.4
+r67_make_signoff,1a7bb7f,final (whole signoff),0.0406,0,0.1092,not measured,0,1492028,54.4
+r67_trial_8544dba,8544dba (CI routed signoff),final (signoff slack subset),-0.0004,-0.0004,0.0967,not measured,0,1492114,not measured
