@@ -484,7 +484,12 @@ the timing model gives up to 0.045 ns more hold slack than flat timing,
 where 0.025 ns is allowed, and at apb_wdata[4] at ss 0.050 ns less setup
 slack, where 0.05 ns is allowed, so the failing cases were not run. These
 inputs drove port wires of 583 to 680 um, which a model can only show as a
-load at the pin.
+load at the pin. On the databases of runs 66 and 67 (commits 449bbc1 and
+1a7bb7f, not releases), with the port wires short again, the LEF, SDC and
+Liberty checks passed, the models within +0.025 and -0.05 ns of flat
+timing in the functional mode, and each failing case failed as it must
+(runs/r67_make_signoff.rst). The views of a release still come from run
+56's database.
 
 .. list-table::
    :header-rows: 1

@@ -1429,13 +1429,18 @@ regional gate without its test enable) fail as they must.
 
 The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
 a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). Three changes were made since: commit
+at 2,585.2 um square (section 15.1). Five changes were made since: commit
 791ffb6 for failing tests (design review, IM-10), commit 0874017, which
 takes the APB request fields into clk_core registers before decode, for run
-56's worst setup path (section 14), and commit 76ce18f, which makes the
-pairing limit of frame marks follow FRAME_LEN, for failing tests (design
-review, IM-13). The state of the design is below. Every figure in this
-document names the run or commit that made it, and the rest are targets,
+56's worst setup path (section 14), commit 76ce18f, which makes the pairing
+limit of frame marks follow FRAME_LEN, for failing tests (design review,
+IM-13), commits 6738264 and 059aab3, which register the APB word select
+between the decode and the read multiplexer, for run 62's path from word_q
+to response_data (-0.778 ns at ss), and commit 7b56edf, which opens the
+port handshakes by a register one clk_core edge after the core reset's
+release, for the synthesized netlist's path from the reset tree to the
+ports. The state of the design is below. Every figure in this document
+names the run or commit that made it, and the rest are targets,
 derivations from the formats and clock rates, or marked estimates.
 
 .. list-table::
@@ -1446,57 +1451,70 @@ derivations from the formats and clock rates, or marked estimates.
      - State
      - Record
    * - RTL at full size, N = 6
-     - frozen, three changes
+     - frozen, five changes
      - commit 020ecd9, commit 791ffb6 for IM-10, commit 0874017 for the
-       APB crossing and commit 76ce18f for IM-13. Commit 1f49c99
-       (restored by 0951b9d) gives each regional gate its own copy of the
-       enable register; commit 020ecd9 adds a register stage to the
-       filter's bank reader (runs/r34_reader_path.rst)
+       APB crossing, commit 76ce18f for IM-13, commits 6738264 and 059aab3
+       for the APB read select and commit 7b56edf for the port
+       handshakes. Commit 1f49c99 (restored by 0951b9d) gives each
+       regional gate its own copy of the enable register; commit 020ecd9
+       adds a register stage to the filter's bank reader
+       (runs/r34_reader_path.rst)
    * - unit benches of every unit
      - pass
-     - tests/unit, all six, at commit 9c23f38, with the capture cases for
-       IM-10 (commit 2460944) and IM-13 (57 capture runs)
-   * - top-level bench, ten runs, and coverage
+     - tests/unit, all six, at commit db8dcad, with the capture cases for
+       IM-10 (commit 2460944) and IM-13 (65 capture runs, eight of them at
+       the pairing limit and one past it)
+   * - top-level bench, twelve runs, and coverage
      - pass
-     - run 56, commit 950e09c: 99.3% of lines, 97.4% of branches
+     - commit db8dcad: 99.2% of lines, 97.3% of branches
+       (runs/m01_mutants.rst); short_frames and mark_limit among the runs
    * - mutants
      - pass
-     - run 56: 29 of 30, and 15 of 20 in control logic
+     - commit db8dcad: 27 of 30, and 16 of 20 in control logic
+       (runs/m01_mutants.rst)
    * - workload figure
      - met
-     - pair_cycles 4,236.5, times N = 25,419 against 25,600
+     - pair_cycles 4,236.6, times N = 25,419.6 against 25,600 (run 66,
+       commit 449bbc1)
    * - floorplan and outline
      - frozen
      - 2,585.2 um square, 53.8% utilization at the start of placement
        (run 56, section 15.1), against 55%
    * - clock tree
      - built, window and skew not met at ss
-     - run 56, commit 950e09c: 3.559 to 4.326 ns, spread 0.767 ns at ss, by
-       a probe of sign-off's SPEF; the acceptance report measured none
-       (section 16, runs/r54_closure.rst)
+     - run 67, commit 1a7bb7f: 3.604 to 4.815 ns, skew 1.210 ns at ss
+       and 0.430 ns at ff (acceptance report; section 16,
+       runs/r67_make_signoff.rst)
    * - routing, fill, GDS
      - done
-     - run 56, no router violation, DRC and LVS pass, one antenna net
+     - run 67: no router violation, DRC and LVS pass, one antenna net in
+       sign-off's check (a tool row of signoff/pending), none in the
+       router's
    * - equivalence of the routed netlist
      - proved
-     - run 56, scan_en held at 0
+     - run 67, scan_en held at 0
    * - scan shift simulation
      - pass
-     - run 56, eight chains of 2,331 cells (section 17)
+     - run 67, eight chains of 2,339 and 2,340 cells (section 17)
    * - whole sign-off run
      - made, not signed off
-     - run 56, commit 950e09c: SIGNOFF FAIL, 26 passed; setup at ss
-       -0.181 ns and one antenna net failed, slew and clock pin slew open;
-       open items in signoff/pending
+     - run 56, commit 950e09c (release 1.0): SIGNOFF FAIL, 26 passed;
+       setup at ss -0.181 ns and one antenna net failed, slew and clock
+       pin slew open; open items in signoff/pending
    * - whole sign-off run after release 1.0
      - made, not signed off
      - run 62, commit f6762d0: SIGNOFF FAIL, 26 passed; setup at ss
-       -0.925 ns, 939 slew pins at ss, 320 clock pins over 150 ps at tt;
-       acceptance report: insertion 3.727 to 4.819 ns, skew 1.092 ns,
-       utilization 54.3% failed, enable slack and gated share passed
-       (runs/r62_make_signoff.rst)
+       -0.925 ns, 939 slew pins at ss (runs/r62_make_signoff.rst). Run
+       66, commit 449bbc1: SIGNOFF OPEN, 28 passed, setup and hold met in
+       both modes at every corner, open slew (169 pins at ss) and one
+       antenna net. Run 67, commit 1a7bb7f, with the slew ECO: SIGNOFF
+       FAIL, 27 passed, setup +0.041 ns and hold +0.109 ns, clocks failed
+       on one pin (151.66 ps against 150 ps at tt), open slew (50 pins at
+       ss, 1 at tt) and the antenna net (runs/r67_make_signoff.rst)
    * - short frames
      - fixed
-     - design review IM-13, commit 76ce18f; the capture unit bench and the
-       top-level bench of eleven runs, short_frames among them, pass at
-       commit 9c23f38 (RTL only, no coverage or mutants)
+     - design review IM-13, commit 76ce18f; the capture unit bench (65
+       runs) and the top-level bench of twelve runs, short_frames and
+       mark_limit among them, pass at commit db8dcad, with coverage and
+       mutants (runs/m01_mutants.rst); the layout of the change is runs 66
+       and 67

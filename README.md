@@ -10,21 +10,25 @@ half-symbol taps per path. The block `xpic` is one flat sky130hd level with
 twelve `sky130_sram_2kbyte_1rw1r_32x512_8` macros, a 106.25 MHz core clock and
 N = 6 filter lanes.
 
-**The block is not signed off.** Release 1.0 (commit 950e09c, run 56) is
-still the best sign-off of the block: SIGNOFF FAIL with 26 checks passed,
-setup at ss 0.181 ns short at 17 ends. Run 62, `make signoff` from a clean
-checkout of commit f6762d0, runs the sign-off on the later work (the APB crossing ending
-on a register, planned reset trees, scan control leaves held to their limit,
-synthesis that counts sign-off's derate) and ends SIGNOFF FAIL as well, with
-setup at ss 0.925 ns short at 1,008 ends and 939 pins over the slew limit:
-the netlists after the APB change route with 16% more wire than run 56's,
-and the cause was not found ([runs/r61_flow_changes.rst](runs/r61_flow_changes.rst),
-[signoff/pending](signoff/pending)). The hand-off views of release 1.0 come
-from run 56's database, which `make` rebuilds at commit 950e09c.
+**The block is not signed off, and release 1.1 was not made.** The last
+`make signoff`, from a clean clone of commit 1a7bb7f (run 67), ends SIGNOFF
+FAIL with 27 checks passed. Setup and hold are met in both modes at every
+corner (+0.041 ns and +0.109 ns). The clocks check failed on one pclk leaf
+pin at 151.66 ps against 150 ps at tt, loaded by the request registers that
+the new slew ECO grew; its attempted fix was taken back and it is a listed
+miss now. Open on listed rows: slew (50 pins over 0.5 ns at ss, 1 at tt and
+none at ff, against 169, 2 and 0 in run 66) and one antenna net that
+sign-off's check reads without its driver's diffusion, a `tool:` row for
+which the router's own check stands in (`make antenna_check`). The
+acceptance report still fails the clk_core insertion window, skew and
+utilization. Every open item stands in [signoff/pending](signoff/pending)
+with its figure, cause and attempts. Release 1.0 (commit 950e09c, run 56)
+remains the last release; its hand-off views come from run 56's database,
+which `make` rebuilds at commit 950e09c.
 
 ![Routed design](doc/xpic_routed.png)
 
-The picture shows the routed design of run 56 (commit 950e09c): the sample
+The picture shows the routed design of run 67 (commit 1a7bb7f): the sample
 banks of each polarization in the two western columns of the north (V) and
 south (H) bands, the correction and Cholesky tables in the eastern column,
 and the datapath in the middle band, with the signal routes on met1 to met4.
@@ -34,7 +38,7 @@ and the datapath in the middle band, with the signal routes on met1 to met4.
 
 | Item | State |
 |------|-------|
-| Commit | 950e09c; later commits change documents and records only |
+| Commit | 950e09c |
 | Run | run 56, `make signoff` from a clean clone beside the locked limits (lock check passed), 64 minutes with four threads a layout stage |
 | Sign-off | SIGNOFF FAIL: 26 passed; failed slack and antenna; open clocks and electrical ([runs/r54_closure.rst](runs/r54_closure.rst)); figures in [runs/signoff.csv](runs/signoff.csv), written by that run's `--record` |
 | Closed since run 47 | IM-10 (RTL fix 791ffb6, two bench cases and four unit cases), clock pin slew at tt from 72 to 8 pins, slew at ss from 127 to 51 pins and none at tt, the acceptance report's failing case built from the final database |
@@ -45,47 +49,50 @@ and the datapath in the middle band, with the signal routes on met1 to met4.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Runs 48 to 56 are recorded
-in [runs/r54_closure.rst](runs/r54_closure.rst), earlier runs in the other
-records of [runs/](runs/), and the open items in
+figure, with the run and commit that made it. Runs 66 to 68 are recorded
+in [runs/r67_make_signoff.rst](runs/r67_make_signoff.rst), run 65 in
+[runs/r65_finish_trials.rst](runs/r65_finish_trials.rst), earlier runs in
+the other records of [runs/](runs/), and the open items in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Cells, synthesized | about 88,000 | 89,402 (18,648 flops) at N = 6 | r56, 950e09c |
-| Cells, routed | | 129,231 besides taps and fill | r56, 950e09c |
+| Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r68, 1a7bb7f |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
-| Sustained rate | pair cycles x N at most 25,600 | 4,236.5 x 6 = 25,419 | r56, 950e09c |
+| Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r68, 1a7bb7f |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
-| Utilization at start of placement | 55% | 53.8%, not met | r56, 950e09c |
-| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | not measured by the acceptance report; a probe of sign-off's SPEF reads 3.559 to 4.326 ns, mean 3.911 ns, 3,462 of 17,595 sinks over 4.0 ns (run 47: 4,721) | r56, 950e09c |
-| clk_core skew | at most 0.6 ns at ss and ff | not measured by the acceptance report; 0.767 ns at ss by the probe, 0.765 ns by sign-off's clock_skew figure | r56, 950e09c |
-| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.549 ns, hold 1.233 ns at worst (printed, judged failed with the report) | r56, 950e09c |
-| clk_core flops behind a clock gate | at least 85% | 99.0% (printed, judged failed with the report) | r56, 950e09c |
-| Scan chains | eight, lengths within one | 2,331 cells each, 2 lockup latches; shift simulation passes in four and two states | r56, 950e09c |
-| Setup and hold, both modes, ss, tt, ff | not negative | setup -0.181 ns at ss (17 ends); hold +0.081 ns at worst | r56, 950e09c |
-| Slew and capacitance | 0.5 ns; Liberty limits | 51 pins over at ss, none at tt or ff | r56, 950e09c |
-| Clock pin slew | 150 ps at tt | 8 of 18,650 pins over, 173.7 ps | r56, 950e09c |
-| Antenna | no net over the rule | 1 net (ratio 552.93 against 400) | r56, 950e09c |
-| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 16,534 of 18,651 registers' next states proved, the other 2,117 compare points on 64 random runs of 20,000 cycles | r56, 950e09c |
-| DRC and LVS | no marker, no fault | passed | r56, 950e09c |
-| Static IR drop | 3% per rail | 0.344% (5.5 mV) at 206.1 mW | r56, 950e09c |
-| Coverage | 90% of lines and branches | 99.3% lines, 97.4% branches | r56, 950e09c |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 26 passed | r56, 950e09c |
+| Utilization at start of placement | 55% | 54.4%, not met | r68, 1a7bb7f |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.604 to 4.815 ns at ss, mean 3.967 ns, 5,430 of 17,661 sinks over 4.0 ns, not met | r68, 1a7bb7f |
+| clk_core skew | at most 0.6 ns at ss and ff | 1.210 ns at ss, 0.430 ns at ff, not met | r68, 1a7bb7f |
+| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.896 ns, hold 1.236 ns, met | r68, 1a7bb7f |
+| clk_core flops behind a clock gate | at least 85% | 98.7%, met | r68, 1a7bb7f |
+| Scan chains | eight, lengths within one | eight chains of 2,339 and 2,340 cells; shift simulation passes in four and two states | r68, 1a7bb7f |
+| Setup and hold, both modes, ss, tt, ff | not negative | met: setup +0.041 ns at ss, hold +0.109 ns at ff | r68, 1a7bb7f |
+| Slew and capacitance | 0.5 ns; Liberty limits | 50 pins over at ss, 1 at tt, none at ff; capacitance met | r68, 1a7bb7f |
+| Clock pin slew | 150 ps at tt | 1 of 18,717 pins over, 151.66 ps | r68, 1a7bb7f |
+| Antenna | no net over the rule | 1 net in sign-off's check (net181629, 3,061 against 400), a tool row; none in the router's check | r68, 1a7bb7f |
+| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 2,136 of 56,992 compare points rest on random runs of 20,000 cycles | r68, 1a7bb7f |
+| DRC and LVS | no marker, no fault | passed | r68, 1a7bb7f |
+| Static IR drop | 3% per rail | 0.328% (5.3 mV) at 207.6 mW | r68, 1a7bb7f |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | db8dcad |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 passed (clocks failed on 1 pin) | r68, 1a7bb7f |
 
 ## Status
 
-The RTL was frozen at commit 020ecd9. Three RTL changes were made since, each
-for a failing test or report: commit 791ffb6 restarts a waiting stream's time
-base on each frame mark until both streams are armed (design review IM-10),
-commit 0874017 takes the APB request fields into clk_core registers on the
-synchronized toggle before they are decoded, since run 56's worst setup path
-crossed from pclk through the decode under the 9.4 ns crossing bound, and
-commit 76ce18f makes the pairing limit of frame marks follow FRAME_LEN, so
-that a mark missed on one stream delays the time base by one frame at every
-frame length (design review IM-13). The outline is frozen at 2,585.2 um
-square.
+The RTL was frozen at commit 020ecd9. Five RTL changes were made since,
+each for a failing test or report: commit 791ffb6 restarts a waiting
+stream's time base on each frame mark until both streams are armed (design
+review IM-10); commit 0874017 takes the APB request fields into clk_core
+registers on the synchronized toggle before they are decoded, since run
+56's worst setup path crossed from pclk through the decode; commit 76ce18f
+makes the pairing limit of frame marks follow FRAME_LEN, so that a mark
+missed on one stream delays the time base by one frame at every frame
+length (design review IM-13); commits 6738264 and 059aab3 register the APB
+word select between the decode and the read multiplexer (run 62: word_q to
+response_data -0.778 ns at ss); and commit 7b56edf opens the port
+handshakes by a register one clk_core edge after the core reset's release.
+The outline is frozen at 2,585.2 um square.
 
 The flow takes the design at full size from the RTL to a routed, filled and
 checked layout and a GDS (`make gds`), and `make signoff` runs the whole
@@ -93,57 +100,73 @@ sign-off and the project's own checks on it. The clock stage builds the
 clk_core tree itself (flow/cts.tcl): a trunk to the regional gates in the
 middle of the core, seven levels of inverters below each gate, one leaf
 driver per group of sinks, and delay cells and feeds from nearer nets to
-balance the leaves on placement estimates. Since release 1.0 the placement
-stage also plans the trees of the synchronized resets, the scan control
-leaves keep their limit of 20 loads to the final database
-([runs/r58_control_trees.rst](runs/r58_control_trees.rst)), synthesis gates
-clk_core registers only and counts sign-off's 5% derate and the skew between
-registers, and the placement stage no longer repairs setup
-([runs/r61_flow_changes.rst](runs/r61_flow_changes.rst)). Three attempts were
-recorded and taken back: a clk_core tree on a matched H-tree pattern in the
-middle band ([run 57](runs/r57_matched_tree.rst)), an outline narrowed to
-55% utilization ([run 59](runs/r59_utilization.rst)) and a stage that sizes
-the leaf drivers on the routed database ([run 60](runs/r60_leaf_balance.rst)).
+balance the leaves on placement estimates. The placement stage plans the
+trees of the synchronized resets and the scan control leaves
+([runs/r58_control_trees.rst](runs/r58_control_trees.rst)).
 
-The following table compares run 62 (commit f6762d0) with release 1.0.
+The loss after release 1.0 (run 62) was traced in run 63
+([runs/r63_clock_stage_repair.rst](runs/r63_clock_stage_repair.rst)): the
+clock stage's limit repair found no site in the read-data strips between the
+memories, which other logic filled to 81 to 93%, and threw 73,000 to 86,000
+cells up to 1.5 mm across the memories, buffering 7,000 to 12,000 nets. The
+strips became soft blockages (commit ff4d743), and the clock stage now
+repairs 760 to 993 nets (run 56: 867). Synthesis now counts the planned
+tree's 3.9 ns of latency, so that port paths count from the same edge as
+registers (commit d2c3771), and each stage reads the port budgets again once
+its wires are estimated (commit 10fc580). Run 65 found the causes of the
+slew misses left on the routed design and added an ECO for them
+([runs/r65_finish_trials.rst](runs/r65_finish_trials.rst)).
 
-| Item | Run 56 (950e09c) | Run 62 (f6762d0) |
-|------|------------------|------------------|
-| Sign-off | FAIL, 26 passed | FAIL, 26 passed; failed slack and antenna (the antenna row of signoff/pending no longer failed), open clocks and electrical |
-| Setup at ss | -0.181 ns, 17 ends | -0.925 ns, 1,008 ends; APB crossing +3.9 ns |
-| Output setup, shift hold | met | -0.062 ns at sym_v_valid; -0.006 ns at one synchronizer at ff |
-| Slew over 0.5 ns | 51 pins at ss, none at tt, ff | 939 at ss, 157 at tt, 54 at ff |
-| Clock pins over 150 ps at tt | 8 | 320 (pclk leaves by the APB bus) |
-| Antenna | 1 net | none |
-| clk_core insertion at ss | not measured (3.559 to 4.326 ns by a probe) | 3.727 to 4.819 ns, mean 4.101 ns |
-| clk_core skew | not measured (0.767 ns at ss by a probe) | 1.092 ns at ss, 0.362 ns at ff |
-| Enable slack, gated share | not judged | pass (setup 4.747 ns, hold 1.258 ns; 98.8%) |
-| Utilization | 53.8% | 54.3% |
-| Scan shift, four-state simulation | pass | pass |
+The following table compares the whole sign-off runs of this issue with
+release 1.0. Runs 66 and 67 are `make signoff` from clean clones.
+
+| Item | Run 56 (950e09c) | Run 62 (f6762d0) | Run 66 (449bbc1) | Run 67 (1a7bb7f) |
+|------|------------------|------------------|------------------|------------------|
+| Sign-off | FAIL, 26 passed | FAIL, 26 passed | OPEN, 28 passed; open antenna, electrical | FAIL, 27 passed; failed clocks (1 pin, listed since); open antenna, electrical |
+| Setup at ss (worst) | -0.181 ns, 17 ends | -0.925 ns, 1,008 ends | +0.064 ns | +0.041 ns |
+| Hold (worst) | +0.081 ns | -0.006 ns (shift, ff) | +0.105 ns | +0.109 ns |
+| Slew over 0.5 ns | 51 at ss | 939 at ss, 157 at tt, 54 at ff | 169 at ss, 2 at tt | 50 at ss, 1 at tt |
+| Clock pins over 150 ps at tt | 8 | 320 | none | 1 (151.66 ps) |
+| Antenna (sign-off's check) | 1 net | none | 1 net (net181629) | 1 net (net181629, tool row) |
+| clk_core insertion at ss | 3.559 to 4.326 ns (probe) | 3.727 to 4.819 ns | 3.605 to 4.810 ns | 3.604 to 4.815 ns |
+| clk_core skew at ss | 0.767 ns (probe) | 1.092 ns | 1.205 ns | 1.210 ns |
+| Utilization | 53.8% | 54.3% | 54.4% | 54.4% |
+| Cells, synthesized | 89,402 | 91,585 | 93,155 | 93,155 |
+| Scan shift, four-state, views' checks | pass | pass; the Liberty check failed | pass | pass |
 
 Known weaknesses, besides the open items:
 
-- The netlists made after the APB change (from commit 0874017 on) lead the
-  clock stage's design repair to buffer about 10,000 nets (2.3% more area)
-  against about 900 on run 56's netlist, global routing to 16% more wire
-  and the routed repair to end with about 1,100 pins over the slew limit on
-  the flow's extraction. The cause was not found. Builds of nearly equal
-  netlists differ by up to 2 ns of setup after the clock stage (run 61).
-- Run 56's antenna fault is read with the driver's diffusion by the router's
-  check and without it by sign-off's, on a net that climbs to met4 and back;
-  the rule that tells that net from the many similar ones that pass was not
-  found, and no repair was added (runs/r61_flow_changes.rst, section 4).
-- The pairing of frame marks, fixed for short frames in commit 76ce18f
-  (design review IM-13), asks the channelizer for a sample of margin inside
-  the pairing limit, because the H and V sample FIFOs synchronize their
-  pointers apart (specification, section 8). The benches keep both FIFOs in
-  step, so that margin is derived and not tested. The limit itself is tested
-  at P and P + 1 samples, with a clk_core slower than clk_smp so that a
-  sample of each stream is read in one cycle. The layout has not been run on
-  this change. Coverage and mutants were, at commit db8dcad
-  ([runs/m01_mutants.rst](runs/m01_mutants.rst)).
-- Sign-off's rtl check passes but is not a full proof: in run 62, 2,149 of
-  56,920 compare points (u_aligner.dec1_age_q and others) rest on 64 random
+- Builds of two netlists that differ by the port handshake register alone
+  (run 63, builds R and P) end the clock stage 0.18 ns apart and global
+  routing 0.34 ns apart, more than the 0.1 ns that the issue asked for; their
+  worst paths are not the same.
+- The slew ECO moves cells: each trial that moved neighbours near the worst
+  paths lost up to 0.115 ns of setup there (run 65), so the ECO holds the
+  cells within 0.3 ns of the flow's setup slack and leaves drivers near them,
+  and some pins stay over the limit for that reason. Run 67's setup margin
+  is +0.041 ns against run 66's +0.064 ns.
+- Continuous integration's routed sign-off left out the clocks group until
+  run 67, so the clock pin that run 67's slew ECO put over its limit passed
+  continuous integration at commit 1a7bb7f and failed only the whole
+  sign-off; the group is in it now.
+- Sign-off's antenna check and the router's read a driver's diffusion
+  differently on nets that climb to a higher layer and drop back between
+  the gate and the driver; run 65 shows the difference on one net by an
+  edited copy of its route, but a repair that sign-off's check would pass
+  was not found (bridges moved the fault to another net).
+- The pairing of frame marks (design review IM-13) asks the channelizer for
+  a sample of margin inside the pairing limit, because the H and V sample
+  FIFOs synchronize their pointers apart (specification, section 8). The
+  benches keep both FIFOs in step, so that margin is derived and not tested.
+  The limit itself is tested at P and P + 1 samples with a clk_core slower
+  than clk_smp (case mark_limit at a 16 ns clk_core period), outside the
+  rated clocks.
+- Mutant survivor 30 (wdata_q taken in every cycle) is argued not to show at
+  any port; the argument rests on the pclk side holding the request fields
+  from the toggle to the end of the access, which the crossing bench
+  exercises but no proof covers ([runs/m01_mutants.rst](runs/m01_mutants.rst)).
+- Sign-off's rtl check passes but is not a full proof: in run 66, 2,136 of
+  56,992 compare points (u_aligner.dec1_age_q and others) rest on random
   runs of 20,000 cycles. The routed netlist is proved equal to the
   synthesized one.
 
@@ -165,20 +188,38 @@ size from synthesis through placement, the clock tree, routing, the ECO and
 finish stages to the GDS, the floorplan and scan check (and its check on a bad
 floorplan), `signoff run --early` on the placed DEF, the equivalence proof of
 the routed netlist and the scan shift simulation (each with a case that must
-fail), and sign-off's slack, limit and antenna checks on the routed design,
-and goals, which fail on any miss that [signoff/pending](signoff/pending) does not list.
+fail), sign-off's slack, limit, clock pin slew and antenna checks on the
+routed design, and goals, which fail on any miss that
+[signoff/pending](signoff/pending) does not list,
+and the router's antenna check on the final routes with its failing case,
+which stands in for sign-off's antenna check on the net of its `tool:` row.
 It ends with a line `ci: N passed, M failed`.
-Continuous integration took 1,643 s on this machine at commit 3dfc4ed, and
-46 minutes at commit e95fd95 from a clean clone with an empty HOME (20
-steps passed), of which detailed routing took 1,220 s.
+On this machine, from a clean clone with an empty HOME, continuous
+integration took 46 minutes at commit e95fd95 (20 steps passed), 30.4
+minutes at commit 07842e9 with nothing else running (19 of 20 steps passed;
+the routed sign-off step failed on stale rows of signoff/pending), and 37.3
+minutes at commit 1a7bb7f (22 steps passed), with run 67's `make signoff`
+running beside it. The steps at commit 1a7bb7f, in seconds: synthesis 27,
+placement 53, clock stage 316, routing 154, routed repair with the slew ECO
+and finish 999; beside the clock and routing stages the placed design's
+checks (timing 6, global route 55, floorplan check 88, early sign-off 109,
+picture 4) and the unit benches (202); then the GDS 154, equivalence 36,
+scan shift 13, routed sign-off 434 and the antenna check 2 side by side,
+the antenna check's failing case 3, equivalence's failing case 211 and the
+scan shift's failing case 38; the sign-off groups with mutants run beside
+the whole. The routed repair is the longest step: 839 s at commit 07842e9,
+999 s at commit 1a7bb7f with the slew ECO and its two extra repair rounds,
+under the load of the run beside it.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
 `signoff run signoff/xpic.toml --record` whole, which writes the run's
 figures to runs/signoff.csv, and then the acceptance report and its failing
 case, the scan shift simulation and its failing case, the four-state
-simulation, and the hand-off views with their checks and failing cases. It
-took 64 minutes for run 56, of which the whole sign-off run took 44, and
-90 minutes for run 62 with other layout runs on the machine.
+simulation, the router's antenna check and its failing case, and the
+hand-off views with their checks and failing cases. It took 64 minutes for
+run 56, of which the whole sign-off run took 44, 90 minutes for run 62 and
+75.5 minutes for run 66 with other layout runs on the machine, and
+85.8 minutes for run 67 with continuous integration beside it.
 
 | Target | What it does |
 |--------|--------------|
@@ -193,7 +234,7 @@ took 64 minutes for run 56, of which the whole sign-off run took 44, and
 | `make route_global` | global routing of the placement and its congestion report |
 | `make cts` | clock tree and its clock report |
 | `make route` | global and detailed routing with antenna repair; stops on any router violation |
-| `make eco` | repair on the routed design, shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
+| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl), shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
@@ -203,7 +244,8 @@ took 64 minutes for run 56, of which the whole sign-off run took 44, and
 | `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
 | `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
 | `make survivor6_proof` | proof that mutant survivor 6 cannot be reached, and `make survivor6_proof_fails` its failing copy; outside CI ([runs/m01_mutants.rst](runs/m01_mutants.rst)) |
-| `make signoff_routed` | sign-off's slack, limit, antenna and goal checks on the final design |
+| `make signoff_routed` | sign-off's slack, limit, clock pin slew, antenna and goal checks on the final design |
+| `make antenna_check` | the router's antenna check on the final routes with the gate areas that sign-off reads, and `make antenna_check_fails` its failing case (the memory inputs at a tenth of their gate area) |
 | `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
