@@ -49,7 +49,7 @@ and the datapath in the middle band, with the signal routes on met1 to met4.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Runs 66 to 68 are recorded
+figure, with the run and commit that made it. Runs 66 and 67 are recorded
 in [runs/r67_make_signoff.rst](runs/r67_make_signoff.rst), run 65 in
 [runs/r65_finish_trials.rst](runs/r65_finish_trials.rst), earlier runs in
 the other records of [runs/](runs/), and the open items in
@@ -57,26 +57,26 @@ the other records of [runs/](runs/), and the open items in
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r68, 1a7bb7f |
+| Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r67, 1a7bb7f |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
-| Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r68, 1a7bb7f |
+| Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r67, 1a7bb7f |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
-| Utilization at start of placement | 55% | 54.4%, not met | r68, 1a7bb7f |
-| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.604 to 4.815 ns at ss, mean 3.967 ns, 5,430 of 17,661 sinks over 4.0 ns, not met | r68, 1a7bb7f |
-| clk_core skew | at most 0.6 ns at ss and ff | 1.210 ns at ss, 0.430 ns at ff, not met | r68, 1a7bb7f |
-| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.896 ns, hold 1.236 ns, met | r68, 1a7bb7f |
-| clk_core flops behind a clock gate | at least 85% | 98.7%, met | r68, 1a7bb7f |
-| Scan chains | eight, lengths within one | eight chains of 2,339 and 2,340 cells; shift simulation passes in four and two states | r68, 1a7bb7f |
-| Setup and hold, both modes, ss, tt, ff | not negative | met: setup +0.041 ns at ss, hold +0.109 ns at ff | r68, 1a7bb7f |
-| Slew and capacitance | 0.5 ns; Liberty limits | 50 pins over at ss, 1 at tt, none at ff; capacitance met | r68, 1a7bb7f |
-| Clock pin slew | 150 ps at tt | 1 of 18,717 pins over, 151.66 ps | r68, 1a7bb7f |
-| Antenna | no net over the rule | 1 net in sign-off's check (net181629, 3,061 against 400), a tool row; none in the router's check | r68, 1a7bb7f |
-| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 2,136 of 56,992 compare points rest on random runs of 20,000 cycles | r68, 1a7bb7f |
-| DRC and LVS | no marker, no fault | passed | r68, 1a7bb7f |
-| Static IR drop | 3% per rail | 0.328% (5.3 mV) at 207.6 mW | r68, 1a7bb7f |
+| Utilization at start of placement | 55% | 54.4%, not met | r67, 1a7bb7f |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.604 to 4.815 ns at ss, mean 3.967 ns, 5,430 of 17,661 sinks over 4.0 ns, not met | r67, 1a7bb7f |
+| clk_core skew | at most 0.6 ns at ss and ff | 1.210 ns at ss, 0.430 ns at ff, not met | r67, 1a7bb7f |
+| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.896 ns, hold 1.236 ns, met | r67, 1a7bb7f |
+| clk_core flops behind a clock gate | at least 85% | 98.7%, met | r67, 1a7bb7f |
+| Scan chains | eight, lengths within one | eight chains of 2,339 and 2,340 cells; shift simulation passes in four and two states | r67, 1a7bb7f |
+| Setup and hold, both modes, ss, tt, ff | not negative | met: setup +0.041 ns at ss, hold +0.109 ns at ff | r67, 1a7bb7f |
+| Slew and capacitance | 0.5 ns; Liberty limits | 50 pins over at ss, 1 at tt, none at ff; capacitance met | r67, 1a7bb7f |
+| Clock pin slew | 150 ps at tt | 1 of 18,717 pins over, 151.66 ps | r67, 1a7bb7f |
+| Antenna | no net over the rule | 1 net in sign-off's check (net181629, 3,061 against 400), a tool row; none in the router's check | r67, 1a7bb7f |
+| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 2,136 of 56,992 compare points rest on random runs of 20,000 cycles | r67, 1a7bb7f |
+| DRC and LVS | no marker, no fault | passed | r67, 1a7bb7f |
+| Static IR drop | 3% per rail | 0.328% (5.3 mV) at 207.6 mW | r67, 1a7bb7f |
 | Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | db8dcad |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 passed (clocks failed on 1 pin) | r68, 1a7bb7f |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 passed (clocks failed on 1 pin) | r67, 1a7bb7f |
 
 ## Status
 
