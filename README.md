@@ -196,20 +196,22 @@ which stands in for sign-off's antenna check on the net of its `tool:` row.
 It ends with a line `ci: N passed, M failed`.
 On this machine, from a clean clone with an empty HOME, continuous
 integration took 46 minutes at commit e95fd95 (20 steps passed), 30.4
-minutes at commit 07842e9 with nothing else running (19 of 20 steps passed;
-the routed sign-off step failed on stale rows of signoff/pending), and 37.3
-minutes at commit 1a7bb7f (22 steps passed), with run 67's `make signoff`
-running beside it. The steps at commit 1a7bb7f, in seconds: synthesis 27,
-placement 53, clock stage 316, routing 154, routed repair with the slew ECO
-and finish 999; beside the clock and routing stages the placed design's
-checks (timing 6, global route 55, floorplan check 88, early sign-off 109,
-picture 4) and the unit benches (202); then the GDS 154, equivalence 36,
-scan shift 13, routed sign-off 434 and the antenna check 2 side by side,
-the antenna check's failing case 3, equivalence's failing case 211 and the
-scan shift's failing case 38; the sign-off groups with mutants run beside
-the whole. The routed repair is the longest step: 839 s at commit 07842e9,
-999 s at commit 1a7bb7f with the slew ECO and its two extra repair rounds,
-under the load of the run beside it.
+minutes at commit 07842e9 (19 of 20 steps passed; the routed sign-off step
+failed on stale rows of signoff/pending), 37.3 minutes at commit 1a7bb7f
+with run 67's `make signoff` beside it, and 37.2 minutes at commit 49c7e06
+with nothing else running (22 steps passed). The steps at commit 49c7e06,
+in seconds: synthesis 29, placement 58, clock stage 325, routing 151,
+routed repair with the slew ECO and finish 942; beside the clock and
+routing stages the placed design's checks (timing 8, global route 60,
+floorplan check 123, early sign-off 126, picture 6) and the unit benches
+(218); then the GDS 125, equivalence 30, scan shift 12, routed sign-off 600
+and the antenna check 2 side by side; the antenna check's failing case 2,
+equivalence's failing case 103 and the scan shift's failing case 23; the
+sign-off groups with mutants run beside the whole. Against commit 07842e9
+the routed repair grew by about 100 s with the slew ECO's two extra repair
+rounds, and the routed sign-off by about 290 s with the clocks group; the
+failing cases of equivalence and scan shift, which run after it one by one,
+could run beside it.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
 `signoff run signoff/xpic.toml --record` whole, which writes the run's
