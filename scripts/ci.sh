@@ -32,14 +32,39 @@ step() {
 background=()
 background_pids=()
 
+run_recorded() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$log_dir/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "$log_dir/$name.rc"
+}
+
 start_step() {
   local name=$1
   shift
-  ( start=$SECONDS
-    "$@" > "$log_dir/$name.log" 2>&1
-    echo "$? $((SECONDS - start))" > "$log_dir/$name.rc" ) &
+  ( run_recorded "$name" "$@" ) &
   background+=("$name")
   background_pids+=($!)
+}
+
+# Steps that share a build folder run one after another in one background
+# job, beside the other steps: start_chain NAME COMMAND [NAME COMMAND ...]
+start_chain() {
+  local names=()
+  local index
+  for ((index = 1; index <= $#; index += 2)); do
+    names+=("${!index}")
+  done
+  ( while [ $# -gt 0 ]; do
+      run_recorded "$1" bash -c "$2"
+      shift 2
+    done ) &
+  local pid=$!
+  for name in "${names[@]}"; do
+    background+=("$name")
+    background_pids+=("$pid")
+  done
 }
 
 collect() {
@@ -85,15 +110,14 @@ collect
 # four-state simulation. Sign-off's slack and routing checks: a miss fails
 # unless signoff/pending lists it. The router's antenna check stands in for
 # sign-off's on the nets of its tool row, and its failing case must fail.
-start_step gds               make gds
-start_step equivalence       make equivalence
-start_step scan_shift        make scan_shift
-start_step signoff_routed    make signoff_routed
-start_step antenna_check     make antenna_check
+# Each check and its failing case share a folder, so they run one after the
+# other, and all of them beside the routed sign-off, the longest step.
+start_step  gds            make gds
+start_step  signoff_routed make signoff_routed
+start_chain equivalence "make equivalence" equivalence_fails "make equivalence_fails"
+start_chain scan_shift "make scan_shift" scan_shift_fails "make scan_shift_fails"
+start_chain antenna_check "make antenna_check" antenna_check_fails "make antenna_check_fails"
 collect
-step antenna_check_fails make antenna_check_fails
-step equivalence_fails make equivalence_fails
-step scan_shift_fails  make scan_shift_fails
 
 # sign-off groups
 wait "$function_job"
