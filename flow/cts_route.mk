@@ -14,6 +14,7 @@ RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
+SHIFT_SCRIPTS  = flow/corners.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl
 FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/antenna_areas.tcl
@@ -25,7 +26,7 @@ export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
 # so the placement stages that these depend on keep their own folder.
-$(CTS_DIR)/cts.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/shift_hold.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -38,7 +39,14 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.stamp
 	@mkdir -p $(CTS_DIR)/reports
 	$(call run_stage,cts)
 
-cts: $(CTS_DIR)/cts.odb
+# Hold of the shift mode on the placed tree (flow/shift_hold.tcl)
+$(CTS_DIR)/shift_hold.stamp: FORCE $(CTS_DIR)/cts.odb
+	$(call content_stamp,$(CTS_DIR)/cts.def $(SHIFT_SCRIPTS) $(SDC_FILES) $(MEMORY_LIB))
+
+$(CTS_DIR)/shift_hold.odb: $(CTS_DIR)/shift_hold.stamp
+	$(call run_stage,shift_hold)
+
+cts: $(CTS_DIR)/shift_hold.odb
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -57,8 +65,8 @@ $(MEMORY_LEF_ANTENNA): $(MEMORY_LEF)
 
 export MEMORY_LEF_ANTENNA
 
-$(CTS_DIR)/route.stamp: FORCE $(CTS_DIR)/cts.odb $(MEMORY_LEF_ANTENNA)
-	$(call content_stamp,$(CTS_DIR)/cts.def $(ROUTE_SCRIPTS) $(MEMORY_LEF_ANTENNA) $(SDC_FILES))
+$(CTS_DIR)/route.stamp: FORCE $(CTS_DIR)/shift_hold.odb $(MEMORY_LEF_ANTENNA)
+	$(call content_stamp,$(CTS_DIR)/shift_hold.def $(ROUTE_SCRIPTS) $(MEMORY_LEF_ANTENNA) $(SDC_FILES))
 
 $(CTS_DIR)/route.odb: $(CTS_DIR)/route.stamp
 	$(call run_stage,route)

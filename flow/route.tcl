@@ -4,7 +4,7 @@
 
 source flow/corners.tcl
 set cts_dir $::env(CTS_DIR)
-read_db $cts_dir/cts.odb
+read_db $cts_dir/shift_hold.odb
 set ::clock_tree_built 1
 read_timing
 
