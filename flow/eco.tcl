@@ -60,7 +60,10 @@ report_clock_skew -digits 3
 # buffers whose loads see more than 0.4 ns on the routed wires are freed for
 # this pass, with their nets, and the reset trees' buffers by the same rule.
 # Freeing every tree cell (run 48) rerouted 2,251 nets in the pass and cost
-# the later rounds 0.35 ns of setup.
+# the later rounds 0.35 ns of setup. The flow's extraction reads slews about
+# 0.03 ns under sign-off's on these nets (run 67: repeaters of 1.2 to 1.4 mm
+# at 0.48 to 0.50 ns here and 0.50 to 0.53 ns in sign-off), so the pass keeps
+# a tenth of the limit in hand.
 set scan_controls [get_ports {scan_en scan_mode}]
 source flow/scan_tree.tcl
 unset_case_analysis $scan_controls
@@ -73,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan control tree buffers freed for the limits pass: $freed"
 repair_routed_timing -rounds 2 -skip_hold -setup_margin -20 -extract_args $extract \
-  -design_args {-case_ports} -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+  -design_args {-case_ports -slew_margin 10} -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 set_case_analysis 0 $scan_controls
 
 # Each round repairs on extracted wires, routes the changed nets and extracts
@@ -93,20 +96,25 @@ repair_routed_timing -rounds 6 -all_gains -setup_margin 0.1 -hold_margin 0.08 -e
 # run 64 the limits pass would have taken the pins at or over the limits
 # from 253 to 82 and 75 for 0.04 ns of setup and was undone, and sign-off
 # read about 60 pins over 0.5 ns at ss on repeaters of long routes
-# (load_slew*) and the like. Each driver of a net over 0.48 ns gets a larger
-# cell or a buffer (flow/slew_eco.tcl), with its neighbours free to give way,
-# but drivers and neighbours within 0.3 ns of setup slack stay as they are.
-# The same ECO ahead of the rounds, at 0.45 ns and without that guard,
-# changed 207 drivers and moved 1,922 cells, and the routed setup fell from
-# -0.136 to -0.456 ns (run 65). A driver with no larger kind is left as it
-# is: among cells held in place a buffer found no pin access in a trial.
-# Two more rounds follow.
+# (load_slew*) and the like. Each driver of a net over 0.46 ns gets a larger
+# cell (flow/slew_eco.tcl), with its neighbours free to give way, but
+# drivers and neighbours within 0.3 ns of setup slack stay as they are; a
+# register grows only where the larger cell fits on free sites over its own
+# place. The threshold was 0.48 ns in run 67, where sign-off read these nets
+# 0.02 to 0.03 ns above the flow's extraction. The same ECO ahead of the
+# rounds, at 0.45 ns and without that guard, changed 207 drivers and moved
+# 1,922 cells, and the routed setup fell from -0.136 to -0.456 ns (run 65).
+# A driver with no larger kind gets a buf_12 midway on its route where that
+# is over 500 um; a buf_4 beside such a driver, among cells held in place,
+# found no pin access in a trial of run 65, and in this issue's trial 26
+# drivers of the largest sizes were left over 0.46 ns. Two more rounds
+# follow.
 extract_parasitics -for_timing {*}$extract
-set changed [slew_eco::repair 0.48 0 {} 0.3 0]
+slew_eco::mark_critical 0.3
+set changed [slew_eco::repair 0.46 0 {} 0.3 2]
 read_port_budgets
-puts "drivers over 0.48 ns given a larger cell or a buffer: [llength $changed]"
+puts "drivers over 0.46 ns given a larger cell or a buffer: [llength $changed]"
 if {[llength $changed]} {
-  slew_eco::mark_critical 0.3
   foreach net [slew_eco::legalize $changed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

@@ -91,6 +91,30 @@ for {set pass 0} {$pass < 2} {incr pass} {
     -output_drc $reports/final_slew_drc.rpt
   set touched [concat $touched $changed]
 }
+
+# A last pass takes every net. The routing stage's last repair rounds and the
+# moves of the passes above leave drivers over the limit that no new cell
+# touches: in run 67 a nor3_1 at 0.63 ns, a register's output at 0.55 ns and
+# a nor2_1 that a legalization had moved by 58 um, at 0.71 ns. Drivers marked
+# setup_critical, and drivers whose inputs come from marked cells, are left.
+# A larger cell loads the nets into it (a clkbuf_1 ahead of an inverter grown
+# from inv_6 to inv_12 read 0.52 ns in a trial of this issue), so a second
+# pass takes the nets of the cells that the first changed.
+set only {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  extract_parasitics -for_timing {*}$extract
+  set changed [slew_eco::repair 0.45 1 $only 0 2]
+  read_port_budgets shift
+  puts "slew pass over [expr {$pass ? "the changed cells' nets" : "all nets"}]: drivers over 0.45 ns given a larger cell or a buffer: [llength $changed]"
+  if {![llength $changed]} break
+  foreach net [slew_eco::legalize $changed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_slew_drc.rpt
+  set touched [concat $touched $changed]
+  set only $changed
+}
 if {[llength $touched] > [llength $new_cells]} {
   extract_parasitics -for_timing {*}$extract
   read_port_budgets shift

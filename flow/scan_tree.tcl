@@ -355,8 +355,132 @@ proc control_buffer {name seat loads {size 0}} {
   return $inst
 }
 
+# Memories, in um, for the paths below
+proc macro_boxes {} {
+  variable macro_boxes
+  if {![info exists macro_boxes]} {
+    set macro_boxes {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend macro_boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$v / double($dbu)} }]
+    }
+  }
+  return $macro_boxes
+}
+
+# Whether the straight leg from one point to another, along x or along y,
+# crosses a memory
+proc leg_blocked {xa ya xb yb} {
+  foreach box [macro_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {max($xa, $xb) > $x0 && min($xa, $xb) < $x1 && max($ya, $yb) > $y0 && min($ya, $yb) < $y1} { return 1 }
+  }
+  return 0
+}
+
+# Corner points of a path from one point to another that goes round the
+# memories: along y first and then x where that crosses none, else along x
+# first, else along the shortest path on a grid of path_bin um cells that
+# the memories close (the routes can pass no memory, since the memories
+# close met1 to met4).
+variable path_bin 20.0
+
+proc path_points {x0 y0 x1 y1} {
+  if {![leg_blocked $x0 $y0 $x0 $y1] && ![leg_blocked $x0 $y1 $x1 $y1]} {
+    return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  }
+  if {![leg_blocked $x0 $y0 $x1 $y0] && ![leg_blocked $x1 $y0 $x1 $y1]} {
+    return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  }
+  variable path_bin
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set nx [expr {int(ceil([$die xMax] / $dbu / $path_bin))}]
+  set ny [expr {int(ceil([$die yMax] / $dbu / $path_bin))}]
+  set closed [dict create]
+  foreach box [macro_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    for {set i [expr {int($bx0 / $path_bin)}]} {$i <= int($bx1 / $path_bin)} {incr i} {
+      for {set j [expr {int($by0 / $path_bin)}]} {$j <= int($by1 / $path_bin)} {incr j} {
+        set cx [expr {($i + 0.5) * $path_bin}]
+        set cy [expr {($j + 0.5) * $path_bin}]
+        if {$cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1} { dict set closed "$i $j" 1 }
+      }
+    }
+  }
+  set start "[expr {int($x0 / $path_bin)}] [expr {int($y0 / $path_bin)}]"
+  set goal  "[expr {int($x1 / $path_bin)}] [expr {int($y1 / $path_bin)}]"
+  set from [dict create $start ""]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell eq $goal} break
+    lassign $cell i j
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set next "[expr {$i + $di}] [expr {$j + $dj}]"
+      lassign $next ni nj
+      if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} continue
+      if {[dict exists $from $next] || [dict exists $closed $next]} continue
+      dict set from $next $cell
+      lappend queue $next
+    }
+  }
+  if {![dict exists $from $goal]} {
+    return [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]
+  }
+  set cells {}
+  for {set cell $goal} {$cell ne ""} {set cell [dict get $from $cell]} {
+    set cells [linsert $cells 0 $cell]
+  }
+  # corners of the cell path, with the true end points
+  set points [list [list $x0 $y0]]
+  set previous ""
+  for {set k 1} {$k < [llength $cells] - 1} {incr k} {
+    lassign [lindex $cells [expr {$k - 1}]] ai aj
+    lassign [lindex $cells [expr {$k + 1}]] bi bj
+    if {$ai != $bi && $aj != $bj} {
+      lassign [lindex $cells $k] i j
+      lappend points [list [expr {($i + 0.5) * $path_bin}] [expr {($j + 0.5) * $path_bin}]]
+    }
+  }
+  lappend points [list $x1 $y1]
+  return $points
+}
+
+# Point at a length along a path of corner points
+proc point_along {points along} {
+  set done 0.0
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    lassign [lindex $points [expr {$k - 1}]] xa ya
+    lassign [lindex $points $k] xb yb
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$done + $leg >= $along && $leg > 0} {
+      set f [expr {($along - $done) / $leg}]
+      return [list [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
+    }
+    set done [expr {$done + $leg}]
+  }
+  return [lindex $points end]
+}
+
 # Buffers every trunk step on the way from a point to a load pin, along y
 # first and then x; returns the pin that a driver at the point must reach.
+# A straight step across a memory row leaves its route to go round the
+# memory through a channel: in run 67 repeaters of the scan enable stood 446
+# to 451 um apart across the north memories, and their routes took 1,401 to
+# 2,471 um (0.52 to 0.81 ns at ss in sign-off). Steps along the paths round
+# the memories (path_points), with no repeater where no seat lies within
+# half a step, raised global routing's overflow from 3,042 to 3,949 and
+# left its slack after repair at -0.387 ns against +0.073 ns in a trial of
+# this issue (one build each; builds that differ by one register have
+# differed by 0.34 ns there), so the steps stay straight, and the routing
+# stage's slew ECO (flow/slew_eco.tcl) puts a repeater midway on such
+# routes.
 proc repeat_path {prefix x0 y0 load {step 0}} {
   variable trunk_step
   variable repeats

@@ -7,11 +7,17 @@
 # of the finish stage mend no limits at all. This ECO gives each driver of a
 # net over the limit a larger cell of its own kind, at least twice its drive
 # and at least a 4, where it stands; a cell with no larger kind gets a buf_4
-# behind it. It chooses by the limits alone, so it serves in a session of
+# behind it, or with buffers at 2 a buf_12 midway on its route. It chooses by the limits alone, so it serves in a session of
 # either mode. Clock nets are left to the tree's own stages, and nets with a
 # driver or load under dont_touch (the planned trees) to their own repair.
 
 namespace eval slew_eco {}
+
+# The repeaters below take their paths and seats from the planned trees'
+# helpers.
+if {[info commands scan_tree::path_points] eq ""} {
+  source flow/scan_tree.tcl
+}
 
 # New cells are legalized with their neighbours free to give way by up to
 # 30 um. The rows round the APB bus registers are full, so with every other
@@ -76,6 +82,126 @@ proc slew_eco::larger {master} {
   return $best
 }
 
+# A register that grows must stay beside its clock leaf. In run 67 the
+# finish stage grew 22 APB request registers from sedfxtp_1 to sedfxtp_4 in
+# rows 97 to 98% full, and the legalizer moved them up to 195 um: their pclk
+# leaf net grew from 74 to 572 um of wire and one clock pin read 151.66 ps
+# at tt against sign-off's 150 ps (the clock pin's capacitance is the same
+# at every size, 1.767 to 1.774 fF at tt). A register therefore takes its
+# larger cell over its own place and is held there while the legalizer
+# moves its neighbours; with free sites only, a trial of this issue left a
+# register's output at 0.84 ns. Returns the x (database units) at which the
+# larger cell covers the old one's place, overlaps no cell that the
+# legalizer cannot move (held, fixed or marked setup_critical) and overlaps
+# the least of the others, or "" where there is none.
+proc slew_eco::register_room {inst master} {
+  variable occupied
+  variable row_spans
+  set block [ord::get_db_block]
+  if {![info exists occupied]} {
+    set occupied [dict create]
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "NONE" || [[$other getMaster] isBlock]} continue
+      set box [$other getBBox]
+      set mark [odb::dbBoolProperty_find $other setup_critical]
+      set fixed [expr {[$other getPlacementStatus] ne "PLACED" || ($mark ne "NULL" && [$mark getValue])}]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $other $fixed]
+    }
+    set row_spans [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing]]
+    }
+  }
+  set box   [$inst getBBox]
+  set y     [$box yMin]
+  set x0    [$box xMin]
+  set width [$master getWidth]
+  if {![dict exists $row_spans $y]} { return "" }
+  set extra [expr {$width - [$box dx]}]
+  set best ""
+  set best_overlap 0
+  foreach span [dict get $row_spans $y] {
+    lassign $span row_x0 row_x1 site
+    if {$x0 < $row_x0 || $x0 >= $row_x1} continue
+    for {set x [expr {$x0 - $extra}]} {$x <= $x0} {incr x $site} {
+      if {$x < $row_x0 || $x + $width > $row_x1} continue
+      set blocked 0
+      set overlap 0
+      foreach cell [dict get $occupied $y] {
+        lassign $cell a b other fixed
+        if {$other eq $inst || $a >= $x + $width || $b <= $x} continue
+        if {$fixed} { set blocked 1; break }
+        incr overlap [expr {min($b, $x + $width) - max($a, $x)}]
+      }
+      if {$blocked} continue
+      if {$best eq "" || $overlap < $best_overlap} {
+        set best $x
+        set best_overlap $overlap
+      }
+    }
+  }
+  return $best
+}
+
+# A driver of the largest size of its kind over the limit drives a long
+# route: in run 67 buffers and inverters of sizes 12 and 16 drove 1.05 to
+# 1.44 mm at 0.50 to 0.53 ns at ss in sign-off, and the scan enable's buf_12
+# repeaters 1.4 to 2.5 mm round the memories. Such a net of over
+# repeat_wire um of routed wire gets a buf_12 midway on the path from the
+# driver to its loads' centroid that goes round the memories
+# (scan_tree::path_points), at the standard cell nearest to that point, and
+# the buffer takes all the loads. Returns the buffer, or "" for a short net.
+namespace eval slew_eco { variable repeat_wire 500.0 }
+
+proc slew_eco::repeater {inst net} {
+  variable repeat_wire
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire getLength] / 1000.0 < $repeat_wire} { return "" }
+  set loads {}
+  set xs 0.0
+  set ys 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [scan_tree::cell_center [$iterm getInst]] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  if {![llength $loads]} { return "" }
+  lassign [scan_tree::cell_center $inst] dx dy
+  set points [scan_tree::path_points $dx $dy [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
+  set length 0.0
+  for {set k 1} {$k < [llength $points]} {incr k} {
+    lassign [lindex $points [expr {$k - 1}]] xa ya
+    lassign [lindex $points $k] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  if {![info exists ::scan_tree::row_seats]} { scan_tree::find_seats }
+  set seat [scan_tree::cell_seat {*}[scan_tree::point_along $points [expr {$length / 2}]]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads -location $seat \
+    -buffer_name slew_repeater -net_name slew_repeater_net
+}
+
+# Whether a driver of one of the cell's inputs is marked setup_critical: a
+# larger cell loads those drivers, and a session of the shift mode alone
+# cannot read the functional mode's slack through them.
+proc slew_eco::input_marked {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      set mark [odb::dbBoolProperty_find [$other getInst] setup_critical]
+      if {$mark ne "NULL" && [$mark getValue]} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc slew_eco::is_register {master} {
+  regexp {__(s?e?df|dlx|dlr)} [$master getName]
+}
+
 # Setup slack through a pin, with no constraint read as ample.
 proc slew_eco::slack {pin} {
   set slack [get_property $pin slack_max]
@@ -93,6 +219,8 @@ proc slew_eco::slack {pin} {
 # the scan controls free, and the controls are held at the mode's value
 # again before the slack is read. Returns the cells that changed.
 proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
+  variable occupied
+  unset -nocomplain occupied
   set block [ord::get_db_block]
   set controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $controls
@@ -118,6 +246,10 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       puts "slew: [$inst getName] left, marked setup_critical"
       continue
     }
+    if {$guard <= 0 && [input_marked $inst]} {
+      puts "slew: [$inst getName] left, a driver of its inputs is marked setup_critical"
+      continue
+    }
     if {$guard > 0} {
       set near [slack [get_pins $pin]]
       foreach input [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
@@ -131,10 +263,35 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       }
     }
     set larger [larger [$inst getMaster]]
-    if {$larger ne ""} {
+    if {$larger ne "" && [is_register [$inst getMaster]]} {
+      set x [register_room $inst $larger]
+      if {$x eq ""} {
+        puts "slew: [$inst getName] [[$inst getMaster] getName] left, a register whose place held cells close to [$larger getName]"
+        continue
+      }
+      set y [lindex [$inst getLocation] 1]
+      variable restore
+      dict set restore $inst [$inst getPlacementStatus]
+      puts "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName] in its place"
+      replace_cell [$inst getName] [$larger getName]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      variable occupied
+      dict lappend occupied $y [list $x [expr {$x + [$larger getWidth]}] $inst 1]
+      lappend changed $inst
+    } elseif {$larger ne ""} {
       puts "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
       replace_cell [$inst getName] [$larger getName]
       lappend changed $inst
+    } elseif {$buffers == 2} {
+      set repeater [repeater $inst $net]
+      if {$repeater eq ""} {
+        puts "slew: [$inst getName] [[$inst getMaster] getName] left, no larger cell of its kind and a short route"
+        continue
+      }
+      puts "slew: [$inst getName] [[$inst getMaster] getName] given [$repeater getName] midway on its route"
+      lappend changed $repeater
     } elseif {$buffers} {
       set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? "[[$it getInst] getName]/[[$it getMTerm] getName]" : [continue]} }]
       set box [$inst getBBox]
@@ -199,5 +356,10 @@ proc slew_eco::legalize {changed} {
   puts "cells held for their setup slack while the changed cells are legalized: [llength $held]"
   set nets [legalize_new $changed]
   foreach inst $held { $inst setPlacementStatus PLACED }
+  variable restore
+  if {[info exists restore]} {
+    dict for {inst status} $restore { $inst setPlacementStatus $status }
+    unset restore
+  }
   return $nets
 }
