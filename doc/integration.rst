@@ -488,7 +488,9 @@ load at the pin. On the databases of runs 66 and 67 (commits 449bbc1 and
 1a7bb7f, not releases), with the port wires short again, the LEF, SDC and
 Liberty checks passed, the models within +0.025 and -0.05 ns of flat
 timing in the functional mode, and each failing case failed as it must
-(runs/r67_make_signoff.rst). The views of a release still come from run
+(runs/r67_make_signoff.rst). On run 69's database (commit f598787, not a
+release) the same checks passed and each failing case failed
+(runs/r69_make_signoff.rst). The views of a release still come from run
 56's database.
 
 .. list-table::

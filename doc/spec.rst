@@ -1424,6 +1424,16 @@ start and in two states from a random one. On run 42 each chain holds 2,331
 cells and all eight pass. Its failing cases (a flop cut out of a chain, and a
 regional gate without its test enable) fail as they must.
 
+In the shift mode one test clock drives the clk_core, clk_smp and pclk
+trees, so the paths between the functional domains are timed for hold
+there, though the functional mode times them only against the 9.4 ns
+data-path limit of the crossings. The flow repairs that hold on the placed
+tree (flow/shift_hold.tcl): a delay cell goes in front of each APB request
+capture register (wdata_q, word_q, write_q) below 0.25 ns of hold at ff and
+of each synchronizer's first stage below 0.10 ns, and the other ends under
+0.10 ns are padded to 0.20 ns. The finish stage repairs what the routes
+leave at 0.05 ns (runs/r68_slew_classes.rst).
+
 18 Status
 ===============================================================================
 
@@ -1482,20 +1492,21 @@ derivations from the formats and clock rates, or marked estimates.
        (run 56, section 15.1), against 55%
    * - clock tree
      - built, window and skew not met at ss
-     - run 67, commit 1a7bb7f: 3.604 to 4.815 ns, skew 1.210 ns at ss
-       and 0.430 ns at ff (acceptance report; section 16,
-       runs/r67_make_signoff.rst)
+     - run 69, commit f598787: 3.584 to 4.966 ns, skew 1.382 ns at ss
+       and 0.487 ns at ff; best run 67, commit 1a7bb7f: 3.604 to
+       4.815 ns, skew 1.210 ns at ss and 0.430 ns at ff (acceptance
+       report; section 16, runs/r69_make_signoff.rst); six of its nets
+       over the 0.5 ns slew limit at ss (runs/r68_slew_classes.rst)
    * - routing, fill, GDS
      - done
-     - run 67: no router violation, DRC and LVS pass, one antenna net in
-       sign-off's check (a tool row of signoff/pending), none in the
-       router's
+     - run 69: no router violation, DRC and LVS pass, no antenna net in
+       sign-off's check or the router's
    * - equivalence of the routed netlist
      - proved
-     - run 67, scan_en held at 0
+     - run 69, scan_en held at 0
    * - scan shift simulation
      - pass
-     - run 67, eight chains of 2,339 and 2,340 cells (section 17)
+     - run 69, eight chains of 2,339 and 2,340 cells (section 17)
    * - whole sign-off run
      - made, not signed off
      - run 56, commit 950e09c (release 1.0): SIGNOFF FAIL, 26 passed;
@@ -1510,7 +1521,11 @@ derivations from the formats and clock rates, or marked estimates.
        antenna net. Run 67, commit 1a7bb7f, with the slew ECO: SIGNOFF
        FAIL, 27 passed, setup +0.041 ns and hold +0.109 ns, clocks failed
        on one pin (151.66 ps against 150 ps at tt), open slew (50 pins at
-       ss, 1 at tt) and the antenna net (runs/r67_make_signoff.rst)
+       ss, 1 at tt) and the antenna net (runs/r67_make_signoff.rst).
+       Run 69, commit f598787, with the slew fixes by cause of run 68:
+       SIGNOFF OPEN, 28 passed, setup +0.119 ns and hold +0.086 ns, open
+       slew on six clock nets (22 pins at ss, none at tt or ff), clock pin
+       slew and antenna pass (runs/r69_make_signoff.rst)
    * - short frames
      - fixed
      - design review IM-13, commit 76ce18f; the capture unit bench (65

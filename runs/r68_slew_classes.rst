@@ -69,45 +69,46 @@ routes move them by up to 0.2 ns, and by then the rows round them are full.
 
 .. table:: Trials of this issue
 
-   =====  ===========================================================  ==========================================
-   Trial  Change                                                       Result
-   =====  ===========================================================  ==========================================
-   a      clock stage: twins of the planned tree at 0.42 ns in six    29 twins (6), 125 shortcuts (33); capture
-          rounds, before the balance (0.55 ns, three rounds)           sinks 2.846 to 5.576 ns (3.556 to 4.088);
-                                                                       clock-stage setup -1.295 ns; stopped
-   b      clock stage: one round of twins at 0.42 ns after the        7 twins; capture sinks 3.407 to 5.760 ns:
-          balance                                                      a twin of the capture root's net; stopped
-   c      clock stage: repair_design with a slew margin of 20% and    5,631 nets over the limit (209), 3,978
-          1,000 um of unbuffered wire at most; the shift-mode hold     buffers (845); global routing overflow
-          stage; the routed changes of trial h                         5,280 (3,042), slack -0.637 ns (-0.143);
-                                                                       routed -0.583 ns; the finish stage's
-                                                                       shift-mode rounds added 1 cell (155)
-   d      shift-mode hold stage with a 0.15 ns margin at every end    753 ends, 692 delay cells, most on scan
-                                                                       paths within one domain
-   e      placement: scan repeaters along paths round the memories;   overflow 5,144; routed -0.208 ns; finish
-          clock stage: 1,000 um wire limit, clkbuf_16 repeaters on     stage's pass over all nets changed about
-          five nets over 0.45 ns after the balance; trial h's          230 drivers, moved 2,198 cells, and its
-          stages; finish pass over all nets                            route began at 18,120 violations; stopped
-                                                                       after 25 minutes
-   f      trial e without the clock repeaters                          overflow 6,272; routed -0.534 ns with
-                                                                       2,602 pins at or over the limits; stopped
-   g      from run 67's placement, to global routing: scan paths      overflow 3,949, slack after repair
-          alone (g2); the clock stage's changes of trial e alone       -0.387 ns (g2); 4,072 and -0.219 ns (g3);
-          (g3); the shift-mode hold stage alone (g4)                   3,188 and +0.034 ns (g4); run 67: 3,042
-                                                                       and +0.073 ns
-   h      g4 with the routed changes: ECO at 0.46 ns, the routed      sign-off: setup +0.123 ns, hold +0.087 ns;
-          repair's limits pass with a 10% slew margin, registers      slew 40 pins at ss, none at tt or ff; no
-          grown in place, finish pass over all nets                    clock pin over 150 ps; antenna passes
-   p      h with clkbuf_16 repeaters after the balance on six (p1,    filter sinks up to 5.287 ns (4.665);
-          over 0.42 ns) or five (p2, over 0.45 ns) planned nets        routed -0.580 ns (p1) and -0.615 ns (p2)
-                                                                       against h's -0.130 ns; stopped
-   r      h with the repeaters before the balance (r1), or with       r1: overflow 8,043, global routing
-          the clk_smp and pclk tree's slew aim at 0.38 ns (r2)         -0.263 ns; r2: the same tree as h
-   q      h with the routed changes of section 3 in full: a buf_12    sign-off: setup +0.119 ns, hold
-          midway on long routes of the largest drivers, registers     +0.086 ns; slew 22 pins at ss, all on six
-          grown over their place with their neighbours moved, a       clock nets, none at tt or ff; no clock
-          second pass on the nets of changed cells                     pin over 150 ps; antenna passes
-   =====  ===========================================================  ==========================================
+   =====  ============================================================  ============================================
+   Trial  Change                                                        Result
+   =====  ============================================================  ============================================
+   a      clock stage: twins of the planned tree at 0.42 ns in six      29 twins (6), 125 shortcuts (33); capture
+          rounds, before the balance (0.55 ns, three rounds)            sinks 2.846 to 5.576 ns (3.556 to 4.088);
+                                                                        clock-stage setup -1.295 ns; stopped
+   b      clock stage: one round of twins at 0.42 ns after the balance  7 twins; capture sinks 3.407 to 5.760 ns: a
+                                                                        twin of the capture root's net; stopped
+   c      clock stage: repair_design with a slew margin of 20% and      5,631 nets over the limit (209), 3,978
+          1,000 um of unbuffered wire at most; the shift-mode hold      buffers (845); global routing overflow 5,280
+          stage; the routed changes of trial h                          (3,042), slack -0.637 ns (-0.143); routed
+                                                                        -0.583 ns; the finish stage's shift-mode
+                                                                        rounds added 1 cell (155)
+   d      shift-mode hold stage with a 0.15 ns margin at every end      753 ends, 692 delay cells, most on scan
+                                                                        paths within one domain
+   e      placement: scan repeaters along paths round the memories;     overflow 5,144; routed -0.208 ns; finish
+          clock stage: 1,000 um wire limit, clkbuf_16 repeaters on      stage's pass over all nets changed about 230
+          five nets over 0.45 ns after the balance; trial h's stages;   drivers, moved 2,198 cells, and its route
+          finish pass over all nets                                     began at 18,120 violations; stopped after 25
+                                                                        minutes
+   f      trial e without the clock repeaters                           overflow 6,272; routed -0.534 ns with 2,602
+                                                                        pins at or over the limits; stopped
+   g      from run 67's placement, to global routing: scan paths alone  overflow 3,949, slack after repair -0.387 ns
+          (g2); the clock stage's changes of trial e alone (g3); the    (g2); 4,072 and -0.219 ns (g3); 3,188 and
+          shift-mode hold stage alone (g4)                              +0.034 ns (g4); run 67: 3,042 and +0.073 ns
+   h      g4 with the routed changes: ECO at 0.46 ns, the routed        sign-off: setup +0.123 ns, hold +0.087 ns;
+          repair's limits pass with a 10% slew margin, registers grown  slew 40 pins at ss, none at tt or ff; no
+          only onto free sites over their place, finish pass over all   clock pin over 150 ps; antenna passes
+          nets
+   p      h with clkbuf_16 repeaters after the balance on six (p1,      filter sinks up to 5.287 ns (4.665); routed
+          over 0.42 ns) or five (p2, over 0.45 ns) planned nets         -0.580 ns (p1) and -0.615 ns (p2) against
+                                                                        h's -0.130 ns; stopped
+   r      g4 with the repeaters before the balance (r1), or with the    r1: overflow 8,043, global routing -0.263
+          clk_smp and pclk tree's slew aim at 0.38 ns (r2), to global   ns; r2: the same tree as g4, overflow 3,188
+          routing
+   q      h with the routed changes of section 3 in full: a buf_12      sign-off: setup +0.119 ns, hold +0.086 ns;
+          midway on long routes of the largest drivers, registers       slew 22 pins at ss, all on six clock nets,
+          grown over their place with their neighbours moved, a second  none at tt or ff; no clock pin over 150 ps;
+          pass on the nets of changed cells                             antenna passes
+   =====  ============================================================  ============================================
 
 Builds of this flow that differ by one register have ended global routing
 0.34 ns apart (runs/r63_clock_stage_repair.rst), so a single trial is weak
@@ -190,4 +191,17 @@ rounds have fewer cells to place.
 4. Result
 ---------
 
-RESULT
+Run 69 (``make signoff`` from a clean clone of commit f598787,
+runs/r69_make_signoff.rst) built the same layout as trial q, byte for byte
+from the clock stage to the final DEF, and sign-off read the same figures:
+SIGNOFF OPEN with 28 checks passed, the slew row open on the six clock
+nets, and the clock pin and antenna checks passed. The antenna net of run
+67's ``tool:`` row (net181629) routes otherwise in trial q and run 69, and
+sign-off's check passes on every net, so that row was taken out of
+signoff/pending; the reading of run 65 (section 1 of
+runs/r65_finish_trials.rst) was not tried again on a net that shows it.
+
+Continuous integration at commit f598787 took 31.3 minutes with run 69
+beside it (22 steps passed): the routing stage and finish took 679 s
+against 942 s at commit 49c7e06, and the failing cases of equivalence,
+scan shift and the antenna check now run beside the routed sign-off.

@@ -95,3 +95,16 @@ r65_trial_V12,9f4c9cf,final (signoff slack subset),0.041,0,0.109,not measured,0,
 r66_make_signoff,449bbc1,final (whole signoff),0.0636,0,0.1055,not measured,0,1491340,54.4
 r67_make_signoff,1a7bb7f,final (whole signoff),0.0406,0,0.1092,not measured,0,1492028,54.4
 r67_trial_8544dba,8544dba (CI routed signoff),final (signoff slack subset),-0.0004,-0.0004,0.0967,not measured,0,1492114,not measured
+r68_trial_a,f649cd5+ (twins at 0.42 ns before the balance),clock tree,-1.295,not measured,0.009,not run,not run,not measured,not measured
+r68_trial_c,f649cd5+ (clock-stage repair margin 20% and wire limit),global route,-0.637,-31.95,-0.073,5280,not run,not measured,not measured
+r68_trial_e,f649cd5+ (scan paths; clock stage wire limit and repeaters),routed repair (stopped in finish),-0.132,-0.54,0.082,5144,not run,not measured,not measured
+r68_trial_f,f649cd5+ (trial e without clock repeaters),global route,-0.930,-7.47,0.087,6272,not run,not measured,not measured
+r68_trial_g2,f649cd5+ (scan paths alone),global route,-0.419,-6.93,-0.027,3949,not run,not measured,not measured
+r68_trial_g3,f649cd5+ (clock-stage changes of trial e alone),global route,-0.476,-5.66,-0.057,4072,not run,not measured,not measured
+r68_trial_g4,f649cd5+ (shift-mode hold stage alone),global route,-0.163,-1.13,-0.051,3188,not run,not measured,not measured
+r68_trial_h,f649cd5+ (g4 with routed changes),final (signoff slack subset),0.1233,0,0.0872,3188,0,not measured,not measured
+r68_trial_p1,f649cd5+ (h with clock repeaters over 0.42 ns),routed (stopped),-0.580,-73.51,0.088,1938,not run,not measured,not measured
+r68_trial_p2,f649cd5+ (h with clock repeaters over 0.45 ns),routed (stopped),-0.615,-49.18,0.050,3429,not run,not measured,not measured
+r68_trial_r1,f649cd5+ (clock repeaters before the balance),global route,-0.263,not measured,not measured,8043,not run,not measured,not measured
+r68_trial_q,d2e0ecc (flow of commits b37338f and d2e0ecc),final (signoff slack subset),0.1188,0,0.0856,3188,0,not measured,not measured
+r69_make_signoff,f598787,final (whole signoff),0.1188,0,0.0856,3188,0,1491334,54.4
