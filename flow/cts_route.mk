@@ -132,10 +132,11 @@ clock_calibration:
 # Antenna check on the final routes
 # ------------------------------------------------------------------------------
 
-# The router's check with sign-off's gate areas stands in for sign-off's own
-# check on the nets that signoff/pending names. Its failing case gives the
-# memory inputs a tenth of their gate area, which puts about 300 of their
-# nets over the rule, and must fail.
+# The router's check with sign-off's gate areas, beside sign-off's own. It
+# stood in for sign-off's check on the net of a tool row of signoff/pending
+# in runs 64 to 67; since run 69 sign-off's check passes too. Its failing
+# case gives the memory inputs a tenth of their gate area, which puts about
+# 300 of their nets over the rule, and must fail.
 ANTENNA_DIR = build/antenna
 
 antenna_run = mkdir -p $(ANTENNA_DIR) && ANTENNA_GATE_SCALE=$(1) ANTENNA_REPORT=$(ANTENNA_DIR)/$(2).rpt \

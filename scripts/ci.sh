@@ -108,8 +108,8 @@ collect
 
 # Checks of the routed design, judged with the unit benches and the
 # four-state simulation. Sign-off's slack and routing checks: a miss fails
-# unless signoff/pending lists it. The router's antenna check stands in for
-# sign-off's on the nets of its tool row, and its failing case must fail.
+# unless signoff/pending lists it. The router's antenna check runs beside
+# sign-off's, and its failing case must fail.
 # Each check and its failing case share a folder, so they run one after the
 # other, and all of them beside the routed sign-off, the longest step.
 start_step  gds            make gds
