@@ -175,8 +175,10 @@ Known weaknesses, besides the open items:
   not spread so, but each was tried once.
 - The slew ECO still moves cells: drivers within 0.3 ns of the flow's setup
   slack, and drivers fed by such cells, are left as they are, and the
-  legalizer may move unmarked neighbours up to 160 um where rows are full
-  (run 69's finish stage: 636 cells moved for 37 changed drivers).
+  legalizer moves unmarked neighbours where rows are full (run 69: 662
+  cells moved in the routing stage's ECO and 636 in the finish stage's pass
+  over all nets), and it put new midway repeaters up to 160 um from their
+  aimed places, six to ten cells over 12 rows in each pass.
 - The midway repeater of a long route is placed on a path round the
   memories that the flow estimates, not on the routed wire; the router may
   take another channel.
