@@ -202,6 +202,7 @@ signoff/pending; the reading of run 65 (section 1 of
 runs/r65_finish_trials.rst) was not tried again on a net that shows it.
 
 Continuous integration at commit f598787 took 31.3 minutes with run 69
-beside it (22 steps passed): the routing stage and finish took 679 s
-against 942 s at commit 49c7e06, and the failing cases of equivalence,
-scan shift and the antenna check now run beside the routed sign-off.
+beside it, and 29.1 minutes at commit 2135c0f alone (22 steps passed each
+time): the routing stage and finish took 620 s against 942 s at commit
+49c7e06, and the failing cases of equivalence, scan shift and the antenna
+check now run beside the routed sign-off.

@@ -238,20 +238,21 @@ On this machine, from a clean clone with an empty HOME, continuous
 integration took 46 minutes at commit e95fd95 (20 steps passed), 30.4
 minutes at commit 07842e9 (19 of 20 steps passed; the routed sign-off step
 failed on stale rows of signoff/pending), 37.2 minutes at commit 49c7e06
-with nothing else running, and 31.3 minutes at commit f598787 with run 69's
-`make signoff` beside it (22 steps passed, 0 failed). The steps at commit
-f598787, in seconds: synthesis 34, placement 73, clock stage with the
-shift-mode hold stage 290, routing 157, routed repair with the slew ECO and
-finish 679; beside the clock and routing stages the placed design's checks
-(timing 8, global route 63, floorplan check 102, early sign-off 115,
-picture 7) and the unit benches (233); then side by side the GDS 117, the
-routed sign-off 647, equivalence 28 and its failing case 141, the scan
-shift 11 and its failing case 24, and the antenna check 1 and its failing
-case 2 (each check and its failing case share a folder and run one after
-the other); the sign-off groups with mutants run beside the whole.
-Against commit 49c7e06 the routed repair and finish took 263 s less, since
-the ECO and the finish stage's rounds place fewer cells, and the failing
-cases no longer wait for the routed sign-off.
+with nothing else running, 31.3 minutes at commit f598787 with run 69's
+`make signoff` beside it, and 29.1 minutes at commit 2135c0f with nothing
+else running (22 steps passed, 0 failed, the lock check passed beside the
+locked limits). The steps at commit 2135c0f, in seconds: synthesis 19,
+placement 42, clock stage with the shift-mode hold stage 261, routing 174,
+routed repair with the slew ECO and finish 620; beside the clock and
+routing stages the placed design's checks (timing 5, global route 52,
+floorplan check 68, early sign-off 94, picture 4) and the unit benches
+(168); then side by side the GDS 140, the routed sign-off 630, equivalence
+33 and its failing case 181, the scan shift 13 and its failing case 28,
+and the antenna check 2 and its failing case 2 (each check and its failing
+case share a folder and run one after the other); the sign-off groups with
+mutants run beside the whole. Against commit 49c7e06 the routed repair and
+finish took 322 s less, since the ECO and the finish stage's rounds place
+fewer cells, and the failing cases no longer wait for the routed sign-off.
 
 `make signoff` rebuilds from a clean checkout to the GDS, runs
 `signoff run signoff/xpic.toml --record` whole, which writes the run's
