@@ -537,6 +537,17 @@ dict for {region entry} $gates {
 }
 dict set roots always_on [list $always_net [center_of [$block findInst clk_split_always]]]
 
+# The clk_core trees are either the matched levels of the specification's
+# clock structure section (clock_tree matched, the default), planned by
+# flow/clock_plan.py from the leaf drivers, or the bisected levels of
+# release 1.1 (clock_tree bisected), kept for comparison.
+set clock_tree $::env(CLOCK_TREE)
+if {$clock_tree ni {matched bisected}} {
+  error "CLOCK_TREE is $clock_tree, not matched or bisected"
+}
+puts "clk_core tree: $clock_tree"
+
+set region_items {}
 dict for {region entry} $roots {
   lassign $entry net position
   set gate_items {}
@@ -559,15 +570,133 @@ dict for {region entry} $roots {
   set gate_items [lmap item $gate_items { split_gate {*}$item }]
   set gate_items [concat {*}$gate_items]
   set items [concat $gate_items [leaf_buffers clk_$region $sink_items]]
-  lassign $position x y
-  set root [tree_buffer clk_${region}_root $upper_master [expr {$x + 8}] $y $net]
-  set index 0
-  foreach child [lindex [plan_levels $items 0] 2] {
-    build_levels clk_${region}_$index $root $child 1
-    incr index
-  }
+  dict set region_items $region $items
   puts [format "tree %-10s %5d sinks, %3d local gates, %4d leaf drivers" $region [llength $sink_items] \
     [llength $gate_items] [llength $items]]
+  if {$clock_tree eq "bisected"} {
+    lassign $position x y
+    set root [tree_buffer clk_${region}_root $upper_master [expr {$x + 8}] $y $net]
+    set index 0
+    foreach child [lindex [plan_levels $items 0] 2] {
+      build_levels clk_${region}_$index $root $child 1
+      incr index
+    }
+  }
+}
+
+# Matched levels. Each row gives a level's route length from its parent
+# (um), the tolerance on it, the most children of one node, the share of the
+# lower levels' reach counted when children are picked, and the inverter that
+# drives the level's wire from the parent's place. The tap's inverter drives
+# its leaf drivers within tap_reach. Every clk_core sink so passes the trunk,
+# its regional gate, six inverters and one leaf driver (specification, clock
+# structure section).
+set matched_levels {
+  {640 50 4  0.90 sky130_fd_sc_hd__clkinv_16}
+  {640 50 4  0.90 sky130_fd_sc_hd__clkinv_16}
+  {640 50 4  0.90 sky130_fd_sc_hd__clkinv_16}
+  {320 25 8  0.95 sky130_fd_sc_hd__clkinv_16}
+  {160 15 10 1.00 sky130_fd_sc_hd__clkinv_8}
+}
+set tap_master sky130_fd_sc_hd__clkinv_8
+set tap_reach  100
+set tap_items  12
+set long_level 450
+
+proc json_box {box} {
+  format {[%.2f, %.2f, %.2f, %.2f]} {*}$box
+}
+
+proc plan_matched {} {
+  set route_blocks {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend route_blocks [json_box [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
+    }
+  }
+  set cell_blocks [lmap box $::macro_boxes { json_box $box }]
+  # The mouths of the channels between memory columns carry the scan, reset
+  # and signal nets into the rows; tree nodes stand clear of them, since a
+  # trial with nodes there sent a scan enable repeater's net round the
+  # congestion on 2,415 um of wire where 935 um had served (run 70).
+  set macros [lsort -real -index 0 [lmap inst [$::block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]] [um [[$inst getBBox] xMax]] [um [[$inst getBBox] yMax]]] : [continue]}
+  }]]
+  foreach left $macros {
+    foreach right $macros {
+      lassign $left lx0 ly0 lx1 ly1
+      lassign $right rx0 ry0 rx1 ry1
+      set gap [expr {$rx0 - $lx1}]
+      if {$gap <= 0 || $gap > 150 || min($ly1, $ry1) - max($ly0, $ry0) < 100} continue
+      foreach y [list [expr {max($ly0, $ry0)}] [expr {min($ly1, $ry1)}]] {
+        lappend cell_blocks [json_box [list [expr {$lx1 - 40}] [expr {$y - 80}] [expr {$rx0 + 40}] [expr {$y + 80}]]]
+      }
+    }
+  }
+  set levels [lmap row $::matched_levels {
+    lassign $row length tolerance fanout share
+    format {{"length": %s, "tolerance": %s, "fanout": %s, "reach_share": %s}} $length $tolerance $fanout $share
+  }]
+  set trees {}
+  dict for {region items} $::region_items {
+    lassign [lindex [dict get $::roots $region] 1] x y
+    set points [lmap item $items { format {[%.2f, %.2f]} [lindex $item 0] [lindex $item 1] }]
+    lappend trees [format {{"name": "%s", "root": [%.2f, %.2f], "items": [%s]}} $region $x $y [join $points ", "]]
+  }
+  set core [$::block getCoreArea]
+  set input $::env(CTS_DIR)/clock_plan.json
+  set file [open $input w]
+  puts $file [format {{"core": %s, "route_blocks": [%s], "cell_blocks": [%s], "levels": [%s], "tap_reach": %s, "tap_items": %s, "long_level": %s, "trees": [%s]}} \
+    [json_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]] \
+    [join $route_blocks ", "] [join $cell_blocks ", "] [join $levels ", "] $::tap_reach $::tap_items $::long_level [join $trees ", "]]
+  close $file
+  set output $::env(CTS_DIR)/clock_plan.tcl
+  puts [exec python3 flow/clock_plan.py $input --out $output]
+  uplevel #0 [list source $output]
+}
+
+# Builds a planned tree: each node's place holds one inverter for each of its
+# children, which drives the wire to that child, and a tap holds the inverter
+# that drives its leaf drivers.
+proc build_matched {region root_net} {
+  set input [dict create 0 $root_net]
+  set place {}
+  set level_of {}
+  foreach node $::plan_nodes {
+    lassign $node tree id level parent x y
+    if {$tree ne $region} continue
+    dict set place $id [list $x $y]
+    dict set level_of $id $level
+    if {$parent < 0} continue
+    lassign [dict get $place $parent] px py
+    set master [lindex $::matched_levels [expr {$level - 1}] 4]
+    set net [tree_buffer clk_${region}_${level}_$id $master $px $py [dict get $input $parent]]
+    dict set input $id $net
+    lappend ::level_nets($level) $net
+  }
+  set taps {}
+  foreach entry $::plan_items {
+    lassign $entry tree item node
+    if {$tree ne $region} continue
+    dict lappend taps $node [lindex [dict get $::region_items $region] $item 2]
+  }
+  dict for {node iterms} $taps {
+    lassign [dict get $place $node] x y
+    set net [tree_buffer clk_${region}_tap_$node $::tap_master $x $y [dict get $input $node]]
+    move_loads $iterms $net
+    lappend ::level_nets(tap) $net
+  }
+  puts [format "matched tree %-10s %4d nodes, %4d taps" $region [dict size $place] [dict size $taps]]
+}
+
+if {$clock_tree eq "matched"} {
+  plan_matched
+  dict for {region entry} $roots {
+    if {[dict exists $region_items $region]} {
+      build_matched $region [lindex $entry 0]
+    }
+  }
 }
 
 # Registers stay where their leaf clusters were drawn while the new cells are
@@ -746,7 +875,7 @@ proc net_slew {net} {
 # among the half of the loads further from it, which takes those loads, so
 # the stage count and polarity stay. Each twin adds a load and a wire to the
 # net above, so only nets over twin_slew are split.
-set twin_slew 0.55
+set twin_slew [expr {$clock_tree eq "bisected" ? 0.55 : 1e9}]
 estimate_parasitics -placement
 set twins {}
 for {set round 0} {$round < 3} {incr round} {
@@ -803,6 +932,236 @@ if {[llength $twins]} {
 }
 puts "twin drivers: [llength $twins]"
 
+# Each inverter of the matched tree loads its parent's wire with its input,
+# 0.038 pF for a clkinv_16 or the capacitance of 130 um of wire, so a node
+# of many children slows the wire that feeds it: on the first trial each
+# child on a tap's path added 0.03 to 0.044 ns at ss, and the taps of the
+# filter tree spread over 0.65 ns. The inverter that drives each level's wire
+# is sized to its load, level by level from the taps up: every inverter of
+# the level is timed at each size, and each takes the size that brings its
+# sinks' mean nearest to the level's edge_quantile of the means at full size,
+# with the slew at its loads within slew_cap. A lightly loaded wire so takes
+# a weaker inverter, and every level keeps its kind of cell and its length.
+set edge_sizes {
+  clkinv {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+  clkbuf {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+}
+set edge_quantile 0.9
+# The estimate read 0.40 ns where sign-off read 0.506 ns at the inputs of
+# level 5 under a level-4 wire of 16 children (run 70), so the sizing keeps
+# more in hand than slew_cap.
+set matched_slew_cap 0.33
+proc size_to_target {insts sizes_of target_of slew_limit} {
+  set sinks {}
+  foreach inst $insts {
+    dict set sinks [$inst getName] [branch_sinks [[output_of $inst] getNet]]
+    $inst setDoNotTouch 0
+  }
+  set timed {}
+  for {set index 0} {$index < 4} {incr index} {
+    set any 0
+    foreach inst $insts {
+      set sizes [dict get $sizes_of [$inst getName]]
+      if {$index < [llength $sizes]} {
+        $inst swapMaster [$::db findMaster [lindex $sizes $index]]
+        set any 1
+      }
+    }
+    if {!$any} break
+    estimate_parasitics -placement
+    foreach inst $insts {
+      set sizes [dict get $sizes_of [$inst getName]]
+      if {$index >= [llength $sizes]} continue
+      dict set timed [$inst getName] [lindex $sizes $index] \
+        [list [mean_arrival [dict get $sinks [$inst getName]]] [net_slew [[output_of $inst] getNet]]]
+    }
+  }
+  set targets [uplevel 1 [list apply $target_of $timed]]
+  set resized 0
+  foreach inst $insts {
+    set name [$inst getName]
+    set target [dict get $targets $name]
+    set best [lindex [dict get $sizes_of $name] 0]
+    set best_error 1e9
+    dict for {size entry} [dict get $timed $name] {
+      lassign $entry mean slew
+      if {$slew > $slew_limit && $size ne [lindex [dict get $sizes_of $name] 0]} continue
+      if {abs($mean - $target) < $best_error} {
+        set best $size
+        set best_error [expr {abs($mean - $target)}]
+      }
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [$::db findMaster $best]
+    if {$best ne [lindex [dict get $sizes_of $name] 0]} { incr resized }
+  }
+  return $resized
+}
+# Targets of one level: for each region, the quantile of its inverters'
+# means at the first (full) size.
+set level_target {{timed} {
+  set by_region {}
+  dict for {name entry} $timed {
+    regexp {^clk_([a-z_]+?)_(tap|[0-9]+)_} $name -> region
+    dict lappend by_region $region [lindex [dict get $entry [lindex [dict keys $entry] 0]] 0]
+  }
+  set quantiles {}
+  dict for {region values} $by_region {
+    set sorted [lsort -real $values]
+    dict set quantiles $region [lindex $sorted [expr {int($::edge_quantile * ([llength $sorted] - 1))}]]
+  }
+  set targets {}
+  dict for {name entry} $timed {
+    regexp {^clk_([a-z_]+?)_(tap|[0-9]+)_} $name -> region
+    dict set targets $name [dict get $quantiles $region]
+  }
+  return $targets
+}}
+if {$clock_tree eq "matched"} {
+  set sized_cells {}
+  for {set level [llength $matched_levels]} {$level >= 1} {incr level -1} {
+    set insts [lmap net $level_nets($level) { [driver_of $net] getInst }]
+    lassign [lindex $matched_levels [expr {$level - 1}]] length - - - master
+    regexp {__(clkinv|clkbuf)_} $master -> family
+    set sizes [dict get $edge_sizes $family]
+    if {$length >= $long_level} { set sizes [lrange $sizes 0 1] }
+    set sizes_of {}
+    foreach inst $insts { dict set sizes_of [$inst getName] $sizes }
+    set resized [size_to_target $insts $sizes_of $level_target $matched_slew_cap]
+    lappend sized_cells {*}$insts
+    puts "level $level inverters sized down: $resized of [llength $insts]"
+  }
+  legalize_tree_cells $sized_cells
+  foreach inst $sized_cells { $inst setDoNotTouch 1 }
+  estimate_parasitics -placement
+}
+
+# Each inverter of the matched tree loads its parent's wire with 0.038 pF,
+# the wire of 130 um, so a tap under nodes of many children comes later: in
+# the first trial each child on the path added 0.03 to 0.044 ns at ss, and
+# the taps of the filter tree spread over 0.65 ns. The tap inverters are
+# sized against it: every tap is timed at each size, and each takes the
+# size that brings its sinks' mean nearest to its tree's median, with its
+# leaf drivers' slew within slew_cap.
+set tap_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set tap_quantile 0.5
+if {$clock_tree eq "matched"} {
+  set taps [lmap inst [$block getInsts] { expr {[regexp {^clk_[a-z_]+_tap_[0-9]+$} [$inst getName]] ? $inst : [continue]} }]
+  set tap_sinks {}
+  foreach inst $taps {
+    dict set tap_sinks [$inst getName] [branch_sinks [[output_of $inst] getNet]]
+  }
+  foreach inst $taps { $inst setDoNotTouch 0 }
+  set timed {}
+  foreach size $tap_sizes {
+    foreach inst $taps { $inst swapMaster [$db findMaster $size] }
+    estimate_parasitics -placement
+    foreach inst $taps {
+      dict set timed [$inst getName] $size [list [mean_arrival [dict get $tap_sinks [$inst getName]]] \
+        [net_slew [[output_of $inst] getNet]]]
+    }
+  }
+  set targets {}
+  foreach inst $taps {
+    regexp {^clk_([a-z_]+)_tap_} [$inst getName] -> region
+    dict lappend means_at_default $region [lindex [dict get $timed [$inst getName] $tap_master] 0]
+  }
+  dict for {region values} $means_at_default {
+    set sorted [lsort -real $values]
+    dict set targets $region [lindex $sorted [expr {int($tap_quantile * ([llength $sorted] - 1))}]]
+  }
+  set resized 0
+  foreach inst $taps {
+    regexp {^clk_([a-z_]+)_tap_} [$inst getName] -> region
+    set target [dict get $targets $region]
+    set best $tap_master
+    set best_error 1e9
+    foreach size $tap_sizes {
+      lassign [dict get $timed [$inst getName] $size] mean slew
+      if {$slew > $slew_cap} continue
+      if {abs($mean - $target) < $best_error} {
+        set best $size
+        set best_error [expr {abs($mean - $target)}]
+      }
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [$db findMaster $best]
+    if {$best ne $tap_master} { incr resized }
+  }
+  legalize_tree_cells $taps
+  foreach inst $taps { $inst setDoNotTouch 1 }
+  estimate_parasitics -placement
+  dict for {region target} $targets {
+    puts [format "taps of %-10s sized to %.3f ns" $region $target]
+  }
+  puts "tap inverters sized: $resized of [llength $taps]"
+}
+
+# The leaf drivers under one tap differ as well: a local gate takes about
+# 0.40 ns at ss and a clkbuf_8 leaf buffer 0.24 ns (run 69 on sign-off's
+# extraction). Each leaf driver is timed at the sizes of its kind and takes
+# the one that brings its sinks' mean nearest to its tree's tap target, with
+# its sinks' slew within leaf_slew_cap. The estimate reads a leaf's slew low:
+# a clkbuf_2 on eight registers within 88 um read under 0.20 ns at ss here
+# and 165 ps at tt in sign-off, against its 150 ps (run 70), so the cap is
+# 0.14 ns and the smallest sizes are clkbuf_4 and sdlclkp_2.
+set leaf_sizes {
+  buffer {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+  gate   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
+}
+set leaf_slew_cap 0.14
+if {$clock_tree eq "matched"} {
+  set leaves {}
+  foreach input $leaf_drivers {
+    set inst [$input getInst]
+    if {[$inst getMaster] eq "NULL"} continue
+    set feeding [driver_of [$input getNet]]
+    if {$feeding eq "NULL" || ![regexp {^clk_([a-z_]+)_tap_} [[$feeding getInst] getName] -> region]} continue
+    set kind [expr {[is_gate_master [[$inst getMaster] getName]] ? "gate" : "buffer"}]
+    lappend leaves [list $inst $kind $region [[$inst getMaster] getName] [branch_sinks [[output_of $inst] getNet]]]
+    $inst setDoNotTouch 0
+  }
+  set timed {}
+  for {set index 0} {$index < 4} {incr index} {
+    foreach leaf $leaves {
+      lassign $leaf inst kind
+      set sizes [dict get $leaf_sizes $kind]
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]]
+    }
+    estimate_parasitics -placement
+    foreach leaf $leaves {
+      lassign $leaf inst kind region original sinks
+      set sizes [dict get $leaf_sizes $kind]
+      if {$index >= [llength $sizes]} continue
+      set slew 0.0
+      foreach pin $sinks { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}] }
+      dict set timed [$inst getName] [lindex $sizes $index] [list [mean_arrival $sinks] $slew]
+    }
+  }
+  set resized 0
+  foreach leaf $leaves {
+    lassign $leaf inst kind region original sinks
+    set target [dict get $targets $region]
+    set best $original
+    set best_error 1e9
+    dict for {size entry} [dict get $timed [$inst getName]] {
+      lassign $entry mean slew
+      if {$slew > $leaf_slew_cap} continue
+      if {abs($mean - $target) < $best_error} {
+        set best $size
+        set best_error [expr {abs($mean - $target)}]
+      }
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [$db findMaster $best]
+    if {$best ne $original} { incr resized }
+  }
+  legalize_tree_cells [lmap leaf $leaves { lindex $leaf 0 }]
+  foreach leaf $leaves { [lindex $leaf 0] setDoNotTouch 1 }
+  estimate_parasitics -placement
+  puts "leaf drivers sized: $resized of [llength $leaves]"
+}
+
 # Every net of the last level gets delay cells ahead of its cell until its
 # sinks' mean arrival at ss reaches the aim. Sign-off's extraction read the
 # sinks of run 47 0.05 to 0.2 ns later than these estimates (0.115 ns at the
@@ -815,8 +1174,18 @@ puts "twin drivers: [llength $twins]"
 set insertion_aim 3.72
 set pad_master    sky130_fd_sc_hd__clkbuf_2
 
+# The matched trees are not padded: their sinks' mean is the aim of the
+# clk_smp and pclk trees, which the shift mode's one test clock holds to
+# clk_core's port registers.
 set balanced {}
-foreach net $level_nets($tree_depth) {
+set core_sinks {}
+if {$clock_tree eq "matched"} {
+  dict for {region entry} $roots {
+    lappend core_sinks {*}[branch_sinks [lindex $entry 0]]
+  }
+  puts [format "clk_core sinks: %d, mean %.3f ns" [llength $core_sinks] [mean_arrival $core_sinks]]
+}
+foreach net [expr {$clock_tree eq "bisected" ? $level_nets($tree_depth) : $level_nets(1)}] {
   set driver [driver_of $net]
   set input  [[$driver getInst] findITerm A]
   lappend balanced [list $input [branch_sinks $net]]
@@ -840,7 +1209,7 @@ foreach entry $balanced mean $means {
 # from the nearest net of its own tree at those levels; an even number of
 # inverters fewer keeps its polarity. The move stays if the mean comes nearer
 # the aim.
-set late_limit [expr {$insertion_aim + 0.1}]
+set late_limit [expr {$clock_tree eq "bisected" ? $insertion_aim + 0.1 : 1e9}]
 set shortcuts 0
 set index 0
 foreach entry $balanced mean $means {
@@ -879,6 +1248,11 @@ estimate_parasitics -placement
 set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
 puts "shortcuts: $shortcuts"
 
+# The matched trees' first-level branches, and clk_smp and pclk, are brought
+# to the latest first-level branch.
+if {$clock_tree eq "matched"} {
+  set insertion_aim [tcl::mathfunc::max {*}[lrange $means 0 end-2]]
+}
 set target $insertion_aim
 puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength $balanced] \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
@@ -887,7 +1261,7 @@ puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength 
 # than half a cell's delay, which is measured after each round.
 set step 0.15
 set pad_count 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set added 0
   foreach entry $balanced mean $means {
     lassign $entry load sinks
@@ -935,7 +1309,7 @@ proc leaf_mean {input} {
 }
 
 set last_nets {}
-foreach net [concat $level_nets($tree_depth) $level_nets([expr {$tree_depth - 2}])] {
+foreach net [expr {$clock_tree eq "bisected" ? [concat $level_nets($tree_depth) $level_nets([expr {$tree_depth - 2}])] : {}}] {
   regexp {^(clk_[a-z_]+?)_[0-9]} [$net getName] -> prefix
   lassign [center_of [[driver_of $net] getInst]] x y
   dict lappend last_nets $prefix [list $net $x $y]
@@ -975,7 +1349,7 @@ estimate_parasitics -placement
 puts "late leaf drivers fed from another net: $moved"
 
 set leaf_pads 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < ($clock_tree eq "bisected" ? 3 : 0)} {incr round} {
   set added 0
   foreach input $leaf_drivers {
     if {[leaf_mean $input] >= $insertion_aim - 0.06} continue
@@ -1059,6 +1433,12 @@ foreach net [$block getNets] {
 puts [format "clock nets over %.2f ns at ss: %d" $slew_cap [llength $over]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "  %.3f ns %s" {*}$entry]
+}
+
+# A trial of the tree alone stops here (CTS_TREE_ONLY set), before timing.
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  write_db $::env(CTS_DIR)/tree_only.odb
+  exit
 }
 
 # ------------------------------------------------------------------------------

@@ -13,13 +13,17 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/scan_tree.tcl
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/scan_tree.tcl
+
+# clk_core's trees below the regional gates: matched levels from the
+# insertion budget, or the bisected levels of release 1.1
+CLOCK_TREE    ?= matched
 SHIFT_SCRIPTS  = flow/corners.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl
 FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/antenna_areas.tcl
 
-export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW
+export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW CLOCK_TREE
 
 .PHONY: cts route eco picture_routed
 
@@ -33,7 +37,7 @@ $(CTS_DIR)/cts.odb $(CTS_DIR)/shift_hold.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco
 # ------------------------------------------------------------------------------
 
 $(CTS_DIR)/cts.stamp: FORCE $(PLACE_DIR)/placed.odb
-	$(call content_stamp,$(PLACE_DIR)/placed.def $(CTS_SCRIPTS) $(SDC_FILES) $(MEMORY_LIB))
+	$(call content_stamp,$(PLACE_DIR)/placed.def $(CTS_SCRIPTS) $(SDC_FILES) $(MEMORY_LIB),CLOCK_TREE=$(CLOCK_TREE))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.stamp
 	@mkdir -p $(CTS_DIR)/reports
