@@ -1099,15 +1099,14 @@ if {$clock_tree eq "matched"} {
 
 # The leaf drivers under one tap differ as well: a local gate takes about
 # 0.40 ns at ss and a clkbuf_8 leaf buffer 0.24 ns (run 69 on sign-off's
-# extraction). Each leaf driver is timed at the sizes of its kind and takes
-# the one that brings its sinks' mean nearest to its tree's tap target, with
-# its sinks' slew within leaf_slew_cap. The estimate reads a leaf's slew low:
-# a clkbuf_2 on eight registers within 88 um read under 0.20 ns at ss here
-# and 165 ps at tt in sign-off, against its 150 ps (run 70), so the cap is
-# 0.14 ns and the smallest sizes are clkbuf_4 and sdlclkp_2.
+# extraction). A leaf buffer whose sinks come later than its tree's tap
+# target takes a clkbuf_16 where that brings them nearer. No leaf driver is
+# made smaller: the repairs after this stage spread registers along the
+# narrow strips, and a clkbuf_4 whose eight registers had moved to 293 um of
+# wire read 188 ps at tt in sign-off against its 150 ps (run 70).
 set leaf_sizes {
-  buffer {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-  gate   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
+  buffer {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  gate   {sky130_fd_sc_hd__sdlclkp_4}
 }
 set leaf_slew_cap 0.14
 if {$clock_tree eq "matched"} {
