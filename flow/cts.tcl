@@ -1099,13 +1099,17 @@ if {$clock_tree eq "matched"} {
 
 # The leaf drivers under one tap differ as well: a local gate takes about
 # 0.40 ns at ss and a clkbuf_8 leaf buffer 0.24 ns (run 69 on sign-off's
-# extraction). A leaf buffer whose sinks come later than its tree's tap
-# target takes a clkbuf_16 where that brings them nearer. No leaf driver is
-# made smaller: the repairs after this stage spread registers along the
-# narrow strips, and a clkbuf_4 whose eight registers had moved to 293 um of
-# wire read 188 ps at tt in sign-off against its 150 ps (run 70).
+# extraction). The step below times each leaf driver at the sizes open to its
+# kind and takes the one that brings its sinks' mean nearest to its tree's
+# tap target, with its sinks' slew within leaf_slew_cap. Each kind now keeps
+# its one size. Smaller leaves missed sign-off's 150 ps at the clock pins at
+# tt once the later repairs had spread their registers along the strips (a
+# clkbuf_4 on 293 um of wire read 188 ps, run 70), and clkbuf_16 on 670 late
+# leaves raised global routing's overflow from 3,315 to 6,469 and left the
+# routed design at -0.352 ns against -0.004 ns (run 70), for a gain in
+# spread under 0.02 ns.
 set leaf_sizes {
-  buffer {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  buffer {sky130_fd_sc_hd__clkbuf_8}
   gate   {sky130_fd_sc_hd__sdlclkp_4}
 }
 set leaf_slew_cap 0.14
