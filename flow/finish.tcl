@@ -92,6 +92,49 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set touched [concat $touched $changed]
 }
 
+# The planned trees' buffers (flow/scan_tree.tcl) are held by dont_touch,
+# so the passes here leave their nets. In run 70 (variant E) the net from
+# scan_en_repeat_118 to scan_en_repeat_117, between the band and the strip
+# between the north rows, was routed round a crowded channel on 2,354 um of
+# wire (907 um in run 69) and read 1.044 ns at ss and 0.66 ns at tt in
+# sign-off. A tree buffer whose loads see more than 0.45 ns, with the
+# controls free, gets a buf_12 midway on its path round the memories.
+set controls [get_ports {scan_en scan_mode}]
+extract_parasitics -for_timing {*}$extract
+unset_case_analysis $controls
+set long_trees {}
+foreach inst [$block getInsts] {
+  if {[scan_tree::is_tree_cell $inst] && [scan_tree::load_slew $inst] > 0.45} {
+    lappend long_trees $inst
+  }
+}
+set_case_analysis 1 $controls
+set repeaters {}
+foreach inst $long_trees {
+  set net [[$inst findITerm X] getNet]
+  set held [concat [list $inst] [lmap iterm [$net getITerms] { $iterm getInst }]]
+  foreach cell $held { $cell setDoNotTouch 0 }
+  $net setDoNotTouch 0
+  set repeater [slew_eco::repeater $inst $net]
+  foreach cell $held { $cell setDoNotTouch 1 }
+  $net setDoNotTouch 1
+  if {$repeater eq ""} {
+    puts "tree buffer [$inst getName] over 0.45 ns at its loads, on a short route"
+    continue
+  }
+  puts "tree buffer [$inst getName] given [$repeater getName] midway on its route"
+  lappend repeaters $repeater
+}
+if {[llength $repeaters]} {
+  foreach net [slew_eco::legalize $repeaters] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_slew_drc.rpt
+  set touched [concat $touched $repeaters]
+}
+puts "planned tree buffers given a midway repeater: [llength $repeaters]"
+
 # A last pass takes every net. The routing stage's last repair rounds and the
 # moves of the passes above leave drivers over the limit that no new cell
 # touches: in run 67 a nor3_1 at 0.63 ns, a register's output at 0.55 ns and
