@@ -379,3 +379,100 @@ the commit named, and the specification states the behaviour as built.
        P + 1 samples in the capture unit bench (limit_66 and limit_130,
        commit 61a5062) and case mark_limit at a clk_core period of 16 ns
        (commit db8dcad)
+
+3 Review of the matched clock tree
+===============================================================================
+
+The clock structure of release 1.2 (specification, section 16: the
+insertion budget, the matched levels, their sizing and balance) was reviewed
+before its construction was taken into the flow, by a reviewer who had no
+part in the plan and was given only the statement of work and that section.
+The reviewer worked the nearest and farthest sinks at ss and ff, a region
+woken two edges before it must clock, the shift mode through every gate, the
+routing of the long levels in the channels and the memories' read half cycle
+through the plan, and reported the findings below. The fix column gives what
+changed in the section; the last column names the run or report that covers
+it (run 70 is the set of clock-tree trials and builds recorded in
+runs/r70_matched_tree.rst).
+
+The cases that held were the enable slack at a regional gate (5.9 ns at ss),
+the two-edge wake rule, shift through every gate, the polarity of the new
+tree (ten inversions from the north pin), the channel tracks for the long
+levels (about 108 met4 tracks in a 100 um channel against 61 long-level nets
+of five trees), the default routing rule, the read half cycle (3.24 ns left
+before on-chip variation) and the ff skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The levels table gave levels 4 and 5 0.26 to 0.38 and 0.23 to 0.35
+       ns at ss, but a level-4 wire with 8 full-size children takes 0.50 ns
+       and a level-5 node with 16 taps 0.48 to 0.71 ns by the section's own
+       model; a sink under the largest fanouts reaches 4.72 ns on the
+       estimate.
+     - serious
+     - The table gives 0.26 to 0.50 and 0.23 to 0.48 ns with the children's
+       inputs counted, level 5 takes at most 10 children, the section
+       states that every child has its own wire from its parent's place,
+       and the clock stage sizes each level's inverters to their load.
+     - clock stage insertion report and acceptance report of run 70
+   * - CR-2
+     - Sizing and the first level's delay cells only add delay, and the
+       cells bring every tree to the latest one, so no step places the trees
+       in the window: the section's ranges give 3.39 to 4.34 ns at sign-off.
+     - serious
+     - open. No step can make a branch earlier than its full-size cells
+       allow; the latest branch sets the floor, and the window is missed
+       above while it lies later than 3.80 ns on the estimate.
+     - acceptance report of run 70; signoff/pending, insertion row
+   * - CR-3
+     - The skew budget of 0.54 ns did not count the estimate's spread
+       against extraction (0.15 ns from run 47) inside the window's 0.5 ns,
+       nor plus-or-minus route tolerances, nor the residual between trees.
+     - moderate
+     - The budget is split against the window: 0.35 ns on the estimate and
+       0.15 ns for the extraction spread, with lines for the tolerances
+       (0.07 ns) and the trees' residual (0.04 ns).
+     - acceptance report of run 70 (skew at ss)
+   * - CR-4
+     - The section aligned clk_smp and pclk to clk_core's mean in one place
+       and to the latest branch in another, and bounded neither tree's
+       spread.
+     - minor
+     - One reference, the latest first-level branch at ss on the estimate,
+       and the trees' own skew of 0.1 ns are stated.
+     - sign-off's clocks group and the scan shift simulation
+   * - CR-5
+     - The new tree was said to be two stages shorter than run 69's nearest
+       paths; it has as many (seven below the gate). Two run 69 rows listed
+       one inverter too many.
+     - minor
+     - Corrected in the section.
+     - section 16
+   * - CR-6
+     - The route lengths disagreed with the coordinates: the east strip's
+       ends and the die's corners lie up to 2,560 um from the split.
+     - minor
+     - The section gives where cells can stand (the hard blockages close
+       the east strip below 445 um and above 2,141 um, and the west strip's
+       corners hold the farthest sinks at 2,390 um) and the empty corners'
+       distance.
+     - section 16; the planner's report of drivers beyond reach
+   * - CR-7
+     - The sink counts per area left 597 sinks unaccounted.
+     - minor
+     - Corrected (597 in the other strips and the east column's gaps).
+     - section 16
+   * - CR-8
+     - The ff speed ratio of 2.1 to 2.8 disagreed with the section's tables
+       (2.7 to 3.3).
+     - minor
+     - Corrected to run 69's ratios.
+     - section 16

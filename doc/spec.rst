@@ -1322,16 +1322,17 @@ from the next whole sign-off run.
 ===============================================================================
 
 clk_core enters at the north edge and runs down a planned trunk through the
-channel between the north macro columns to the middle band. At the channel's
-mouth three buffers side by side drive the west branch (capture and filter
-gates), the east branch (solve and output gates) and the always-on branch.
-Each regional gate is placed at its region's centroid with its enable register
-beside it. The local gates sit below them, and the SRAM clock pins hang on
-their region's leaf tree. The output and always-on branches are balanced to
-the slowest region with delay buffers. The clock stage (flow/cts.tcl) builds
-the tree, the ECO stage (flow/eco.tcl) evens it out once more on the routed
-wires, and the acceptance report (flow/acceptance.tcl, scripts/acceptance.py)
-measures the targets below on the signed-off database.
+channel between the north macro columns to the middle of the core, where the
+four regional gates and the always-on buffer stand side by side, each gate
+with its enable register beside it. Below each of them a tree of matched
+levels, drawn from the insertion budget below, carries the edge to the leaf
+drivers: the local gates, copied to groups of at most eight registers, and
+leaf buffers for up to twelve sinks within 100 um. The SRAM clock pins hang
+on their region's leaf buffers. The clock stage (flow/cts.tcl with
+flow/clock_plan.py) builds the trees, the ECO stage (flow/eco.tcl) evens the
+routed tree once more, and the acceptance report (flow/acceptance.tcl,
+scripts/acceptance.py) measures the targets below on the signed-off
+database.
 
 The following table gives the targets.
 
@@ -1358,49 +1359,352 @@ The following table gives the targets.
      - within two edges
      - testbench assertion
 
-The following table gives the targets measured by the acceptance report on
-the database of the whole sign-off run, run 42 (commit 8b084b4), on that
-run's own parasitics (maximum RC at ss, minimum at ff), without the derates
-of the constraints.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure, run 42
-     - ss
-     - ff
-   * - insertion delay, every flop and clocked SRAM pin
-     - 3.887 to 4.941 ns, mean 4.280 ns
-     - 1.431 to 1.771 ns, mean 1.565 ns
-   * - skew
-     - 1.054 ns
-     - 0.340 ns
-   * - lowest enable slack, both modes
-     - setup 4.567 ns, hold 0.527 ns (worst of both corners)
-     - 
-   * - flops behind a clock gate
-     - 99.0% of clk_core flops
-     - 
-
-The insertion window and the skew limit are not met at ss. The tree is built
-of strong clock buffers and inverters under a 0.25 ns sink slew at ss, which
-sign-off's 150 ps limit at tt needs, and the local gates are copied to the
-leaves. Every stage reads 0.03 to 0.1 ns slower on sign-off's extraction than
-on the placement estimates the tree is built on, and the regions' trees span
-the die with ten to fourteen stages below the port, so the mean lies about
-0.2 ns above the window's top and the sinks beside the outer memory rows
-later still (runs/r35_first_routed.rst, runs/r38_final_layout.rst). In the
-shift mode the clk_smp and pclk trees are delayed to clk_core's arrival, so
-that one test clock reaches every port register within sign-off's 1.2 ns.
-
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
-tree cells are 2.1 to 2.8 times faster at ff, so no tree can sit inside one
-window at both corners. The ff insertion delay is reported beside the ss
+tree cells are 2.7 to 3.3 times faster at ff (run 69), so no tree can sit
+inside one window at both corners. The ff insertion delay is reported beside the ss
 figure. The tied clk1 pins of ls0 and ls1 carry no clock and are left out of
 the insertion target, and the clock report counts the 22 clocked SRAM pins
-only.
+only. In the shift mode the clk_smp and pclk trees are delayed at their roots
+to the latest first-level branch of clk_core at ss on the estimate, so that
+one test clock reaches every port register within sign-off's 1.2 ns. Their
+own trees are built for 0.1 ns of skew, and the delay cells stand in the
+functional mode as well. The regional enable registers stand in u_clocks and
+are clocked by the always-on tree.
+
+16.1 Insertion budget
+-------------------------------------------------------------------------------
+
+The budget is taken from sign-off's extraction of run 69 (commit f598787,
+the bisected tree of release 1.1), at ss and ff without the derates of the
+constraints, stage by stage from the north pin. Every figure below is an
+arrival at the stage's load pin of the rising clock edge.
+
+.. list-table:: Common part of every clk_core path, run 69
+   :header-rows: 1
+   :widths: 34 18 12 18 18
+
+   * - Stage
+     - Cell
+     - Route (um)
+     - ss (ns)
+     - ff (ns)
+   * - north pin to the trunk's first inverter
+     - port
+     - 38
+     - 0.158
+     - 0.068
+   * - trunk, top of the channel
+     - clkinv_16
+     - 589
+     - 0.401
+     - 0.154
+   * - trunk, halfway down
+     - clkinv_16
+     - 499
+     - 0.608
+     - 0.242
+   * - trunk, channel mouth
+     - clkinv_16
+     - 716
+     - 0.869
+     - 0.338
+   * - split, to the regional gates
+     - clkinv_16
+     - 62
+     - 1.020
+     - 0.397
+   * - regional gate output
+     - sdlclkp_4
+     - 32
+     - 1.470
+     - 0.547
+
+The sinks below were traced from the regional gate on. The nearest is the
+earliest sink of run 69; the others are the farthest kinds: the read-data
+strip past an outer memory row, the outer rows' clock pins, the ends of the
+west strip and the south edge.
+
+.. list-table:: Sinks of run 69 below the regional gate
+   :header-rows: 1
+   :widths: 30 12 22 12 12 12
+
+   * - Sink
+     - Route from the split (um)
+     - Stages below the gate (longest nets, um)
+     - ss (ns)
+     - ff (ns)
+     - Worst slew ss (ns)
+   * - u_filter lane 3 ire_high[13], band (nearest)
+     - 990
+     - 6 clkinv_16, clkbuf_8 (1,249, 895, 596)
+     - 3.585
+     - 1.347
+     - 0.422
+   * - bank_v2 rdata1[22], north read-data strip
+     - 1,880
+     - 8 clkinv_16, sdlclkp_4 (1,833, 1,645, 2,364)
+     - 4.966
+     - 1.834
+     - 0.634
+   * - bank_v0 clk1, outer north row
+     - 1,690
+     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
+     - 4.773
+     - 1.787
+     - 0.522
+   * - bank_v0 read1_q, west strip, north end
+     - 2,390
+     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
+     - 4.757
+     - 1.781
+     - 0.522
+   * - bank_h0 clk1, outer south row
+     - 1,690
+     - 6 clkinv_16, clkbuf_2, clkbuf_8 (1,249, 1,256)
+     - 4.063
+     - 1.519
+     - 0.422
+   * - bank_h0 read1_q, west strip, south end
+     - 2,390
+     - 6 clkinv_16, clkbuf_1, clkbuf_8 (1,249, 973)
+     - 3.811
+     - 1.434
+     - 0.422
+   * - bank_h2 read1_q, south read-data strip
+     - 1,830
+     - 8 clkinv_16, clkbuf_8 (1,249, 1,256, 1,377)
+     - 4.340
+     - 1.638
+     - 0.422
+
+So the paths below the gate pass 6 or 8 inverters, some with a delay cell,
+and differ in their wire, and
+the late ones pass nets of 1.3 to 2.4 mm that reach loads on both sides of a
+memory row, whose stages take 0.44 to 0.68 ns at slews of 0.51 to 0.63 ns.
+The gate-to-sink spread of 1.381 ns at ss (0.487 ns at ff) is that of the
+acceptance report of run 69.
+
+The stages of run 69 give the following model, at ss on sign-off's
+extraction:
+
+* a clkinv_16 stage takes about 0.20 ns plus 0.18 ns per mm of route, with a
+  slew of 0.15 to 0.30 ns up to 800 um; at ff 0.06 ns plus 0.08 ns per mm;
+* every clkinv_16 on the driven net adds its input, 0.038 pF or the
+  capacitance of 130 um of clock wire, about 0.03 ns at ss (a clkinv_8
+  0.020 pF, a clkbuf_16 0.0075 pF);
+* sdlclkp_4 takes 0.44 ns at ss and 0.15 ns at ff as a regional gate, and
+  0.40 and 0.12 ns as a local gate with six registers; a clkbuf_8 leaf
+  buffer 0.22 to 0.26 ns and 0.08 ns within 40 um, 0.38 and 0.13 ns at 90
+  to 130 um;
+* a clock wire's own RC is small: 0.5 x 0.157 ohm/um x 0.288 fF/um x L^2 is
+  9 ps at 640 um, so the driver and the loads set a stage's delay.
+
+The clock stage builds on the placement estimate with the met3 and met4
+capacitance scaled by 1.34. On the bisected tree its sinks read within 25 ps
+of sign-off on the mean, with a spread of 52 ps (run 46), and the leaf
+drivers' inputs 0.05 to 0.2 ns early (median 0.115 ns, run 47). That offset
+is counted as +0.1 ns below and is measured again on the matched tree.
+
+The core spans 10 to 2,575 um in x and 19 to 2,568 um in y. The twelve
+memories (683 x 417 um) stand in three columns, x 183 to 866, 966 to 1,650
+and 1,750 to 2,433 um, with 100 um channels between them, and in two rows
+south of the middle band (y 60 to 477 and 543 to 960 um in the west and
+middle columns) and two north of it (1,627 to 2,043 and 2,110 to 2,526 um);
+the east column's four stand at 19 to 436, 502 to 919, 1,668 to 2,085 and
+2,151 to 2,568 um. Cells stand in the middle band (y 960 to 1,627 um), the
+west strip (x 10 to 183 um, y 487 to 2,099 um and the die's corners), the
+east strip (x 2,433 to 2,575 um, y 445 to 2,141 um), the strips between
+the rows (67 um high), the strips by the north and south edges (42 and
+41 um high, reaching the die's west corners beyond the west strip's hard
+blockages) and the east column's gaps. Of the 17,661 sinks of run 69, 12,903
+stand in the band, 3,261 in the west strip, 878 in the east strip, 597 in
+the other strips and gaps, and the 22 memory clock pins on the memories'
+faces.
+
+Route lengths follow the free corridors round the memories (met3 and met4
+are closed over them), on a 10 um grid from the split at (1,289, 1,296 um):
+the nearest sinks lie next to the split, the band's ends 1,270 to 1,280 um
+away, the middle strips' clock pins 1,200 um, the outer rows' clock pins
+1,690 um, the read-data strips by the die edge 1,830 to 1,880 um, the east
+column's read registers 1,980 um and the read registers in the die's north
+and south west corners 2,390 um, the farthest sinks. The die's other corners
+lie up to 2,550 um away but hold no cell. The
+channels between the macro columns are 900 um long on each side of the
+band, crossed by the middle strips at their halves, and no cell can stand in
+them, so a level that cannot span 450 um cannot leave the band.
+
+16.2 Matched levels
+-------------------------------------------------------------------------------
+
+Every clk_core sink passes the trunk, its regional gate, the same number and
+kinds of cells below it, and the same route length at each level within the
+level's tolerance. The levels are set by the budget as follows.
+
+* Length: the farthest sink lies 2,390 um from the split by the corridors,
+  so the levels' lengths and the tap's reach add up to more than that
+  (2,500 um), each level's children are placed at its length from their
+  parent, and a sink near the split is reached by a path that goes out and
+  comes back.
+* Wires: a node holds one inverter for each of its children, and each
+  drives its own wire to its child, so every level's net is a single wire of
+  the level's length, loaded at its end by the child's inverters.
+* Long and short levels: three levels of 640 um carry the edge through the
+  channels into the middle and edge strips and to the strips' ends; the
+  levels of 320 and 160 um and the tap's 100 um spread it within free rows.
+  The planner counts a leaf driver as reachable below a node only along
+  paths that its lower levels can take.
+* Number: five levels and the tap's inverter are six inverters, an even
+  number, so the leaves see the rising edge. With the leaf that is seven
+  stages below the gate, as run 69's shortest paths and two fewer than its
+  longest.
+* Cells: clkinv_16 on the long levels and at the 320 um level; the 160 um
+  level, the tap and the leaves are sized as below.
+* Routing rule: the default rule on every level. The rule of double width
+  and spacing on met3 and met4 gains little here (the wire's own RC is 9 ps
+  at 640 um) and takes two more tracks along each net: on the matched tree
+  of the first trial of run 70, the rule on its 61 nets of the three long
+  levels raised global routing's overflow from 2,657 to 4,720, 92% of the
+  rise in the middle band and mostly on gcell edges that no clock net
+  crosses, where the displaced signal nets went. Run 57 gave the rule to
+  every net from the roots to the 64 taps of five trees that stood together
+  in the middle band, some ten times as many nets, which accounts for its
+  overflow of 34,718 against 5,212.
+
+.. list-table:: Levels of the matched tree (flow/cts.tcl, matched_levels)
+   :header-rows: 1
+   :widths: 10 16 14 14 22 12 12
+
+   * - Level
+     - Route from parent (um)
+     - Tolerance (um)
+     - Most children
+     - Cell driving the level
+     - ss (ns)
+     - ff (ns)
+   * - 1
+     - 640
+     - 50
+     - 4
+     - clkinv_16
+     - 0.32 to 0.43
+     - 0.11 to 0.15
+   * - 2
+     - 640
+     - 50
+     - 4
+     - clkinv_16
+     - 0.32 to 0.43
+     - 0.11 to 0.15
+   * - 3
+     - 640
+     - 50
+     - 4
+     - clkinv_16 or clkinv_8
+     - 0.32 to 0.43
+     - 0.11 to 0.15
+   * - 4
+     - 320
+     - 25
+     - 8
+     - clkinv_16, 8 or 4
+     - 0.26 to 0.50
+     - 0.09 to 0.17
+   * - 5
+     - 160
+     - 15
+     - 10
+     - clkinv_16, 8 or 4
+     - 0.23 to 0.48
+     - 0.08 to 0.16
+   * - tap
+     - within 100 of its leaf drivers, at most 12
+     - 
+     - 
+     - clkinv_16, 8, 4 or 2
+     - 0.15 to 0.30
+     - 0.05 to 0.10
+   * - leaf
+     - within 100 of its sinks
+     - 
+     - 
+     - sdlclkp_4; clkbuf_8
+     - 0.22 to 0.45
+     - 0.08 to 0.15
+
+The delays of levels 4 and 5 include their children's inputs: a level-4
+wire carries up to 10 level-5 inverters, and a level-5 wire one tap. With
+the common part at 1.47 ns, the six inverters at 1.6 to 2.6 ns and the leaf
+at 0.22 to 0.45 ns, the sinks can reach 3.3 to 4.5 ns at ss on the estimate.
+The sizes below bring each sink towards its tree's common figure and the
+first level's delay cells bring the trees together. A sink lands in the
+window at sign-off if it lies at 3.45 to 3.80 ns on the estimate, with the
+offset of +0.05 to +0.2 ns, so the tree's own spread on the estimate is
+budgeted as follows.
+
+.. list-table:: Skew budget at ss
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - ns
+   * - route length within plus or minus the levels' tolerances (50, 50,
+       50, 25, 15 um)
+     - 0.07
+   * - children of the nodes on a path, after sizing
+     - 0.08
+   * - tap and leaf loads and kinds, after sizing
+     - 0.08
+   * - between trees after the first level's delay cells
+     - 0.04
+   * - routed repair and legalization
+     - 0.08
+   * - total on the estimate
+     - 0.35
+   * - estimate against extraction, spread
+     - 0.15
+   * - total at sign-off
+     - 0.50
+
+The cells are 2.7 to 3.3 times faster at ff (run 69), so the ff skew is not
+the binding figure.
+
+The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves, which
+keep run 69's construction (at most 8 registers on a local gate, 12 sinks on
+a leaf buffer, within 100 um; run 69's worst was 123.9 ps). A leaf driver is
+made smaller only if its sinks' slew stays within 0.20 ns at ss on the
+estimate.
+
+16.3 Sizing and balance
+-------------------------------------------------------------------------------
+
+A node's children load the wire that feeds it, so a tap under nodes of many
+children comes later: on the first trial each child on a tap's path added
+0.03 to 0.044 ns at ss, and the filter tree's taps spread over 0.65 ns. The
+clock stage therefore sizes each level's inverters to their load, from the
+taps up: every inverter of a level is timed at each of its sizes, and each
+takes the size that brings its sinks' mean nearest to the level's 90th
+percentile at full size, with the slew at its loads within 0.33 ns at ss on
+the estimate (sign-off read 0.506 ns where the estimate read 0.40 ns under a
+level-4 wire of 16 children). It then sizes the taps and the leaf drivers to
+their tree's median in the same way. The leaf drivers keep their size
+(clkbuf_8 and sdlclkp_4): smaller leaves missed the 150 ps at the clock pins
+once the later repairs had spread their registers along the strips, and
+larger ones crowded the band (run 70). The leaf kinds' difference of about
+0.16 ns at ss so stays in the tree, against the 0.08 ns that the skew budget
+gives taps and leaves. Tree nodes stand 80 um clear of the channels' mouths, where the
+scan, reset and signal nets enter the rows. The trees are
+brought together by delay cells at their first level, ahead of every path of
+a first-level branch alike, and clk_smp and pclk are brought to the latest
+branch for the shift mode. No delay cell, twin or shortcut stands inside a
+tree.
+
+The arrangement of the memories is kept: the budget fits it, since every
+sink lies within the levels' reach along the corridors, and a new
+arrangement would move the read-data registers and the channels that the
+long levels use. A read-data register and its memory's clock pin are placed
+within 100 um of each other and so usually share a tap or a node of the
+fifth level.
 
 17 Design for test
 ===============================================================================
