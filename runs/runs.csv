@@ -108,3 +108,11 @@ r68_trial_p2,f649cd5+ (h with clock repeaters over 0.45 ns),routed (stopped),-0.
 r68_trial_r1,f649cd5+ (clock repeaters before the balance),global route,-0.263,not measured,not measured,8043,not run,not measured,not measured
 r68_trial_q,d2e0ecc (flow of commits b37338f and d2e0ecc),final (signoff slack subset),0.1188,0,0.0856,3188,0,not measured,not measured
 r69_make_signoff,f598787,final (whole signoff),0.1188,0,0.0856,3188,0,1491334,54.4
+r70_trial_e,be1318a+ (matched levels; trial e of run 70),routed (routing stage),0.018,0,0.099,2225,0,not measured,not measured
+r70_trial_j,be1318a+ (matched levels; trial j of run 70),final (signoff slack subset),-0.153,-0.708,0.082,3510,0,not measured,not measured
+r70_trial_A,be1318a+ (matched levels; variant A of run 70),final (signoff slack subset),0.099,0,0.095,3244,0,not measured,not measured
+r70_trial_B,be1318a+ (matched levels; variant B of run 70),final (signoff slack subset),0.076,0,0.098,3146,0,not measured,not measured
+r70_trial_C,7649e3d (matched levels; variant C of run 70),final (signoff slack subset),-0.323,-0.323,0.097,3363,0,not measured,not measured
+r70_trial_D,b2b5ae2 (matched levels; variant D of run 70),routed (stopped in the routed ECO),-0.352,-24.270,0.093,6469,not run,not measured,not measured
+r70_trial_E,0520dfe (matched levels; variant E of run 70),final (signoff slack subset),0.136,0,0.051,3315,0,not measured,not measured
+r70_trial_E2,0adf3b7 (matched levels; variant E with the finish stage's tree repeaters),final (signoff slack subset),0.136,0,0.052,3315,0,not measured,not measured
