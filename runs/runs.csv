@@ -116,3 +116,4 @@ r70_trial_C,7649e3d (matched levels; variant C of run 70),final (signoff slack s
 r70_trial_D,b2b5ae2 (matched levels; variant D of run 70),routed (stopped in the routed ECO),-0.352,-24.270,0.093,6469,not run,not measured,not measured
 r70_trial_E,0520dfe (matched levels; variant E of run 70),final (signoff slack subset),0.136,0,0.051,3315,0,not measured,not measured
 r70_trial_E2,0adf3b7 (matched levels; variant E with the finish stage's tree repeaters),final (signoff slack subset),0.136,0,0.052,3315,0,not measured,not measured
+r71_make_signoff,e5b41bc,final (whole signoff),0.1356,0,0.0522,3315,0,1491931,54.4

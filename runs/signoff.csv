@@ -1,19 +1,19 @@
 name,figure,value
 xpic,bench_lanes,6
-xpic,bench_pair_cycles,4236.5
-xpic,bench_traffic_end_ns,659321
-xpic,bench_traffic_start_ns,49704.8
-xpic,cell_area_um2,1.47171e+06
+xpic,bench_pair_cycles,4236.6
+xpic,bench_traffic_end_ns,659464
+xpic,bench_traffic_start_ns,49844.8
+xpic,cell_area_um2,1.49193e+06
 xpic,core_area_um2,6.53716e+06
 xpic,die_area_um2,6.68326e+06
-xpic,excepted_endpoints,558
+xpic,excepted_endpoints,344
 xpic,exceptions,8
-xpic,hold_slack_ns,0.080839
+xpic,hold_slack_ns,0.052157
 xpic,max_delays_ns,9.4
-xpic,pair_cycles_times_lanes,25419
+xpic,pair_cycles_times_lanes,25419.6
 xpic,period_ns,9.4118
-xpic,power_mw,206.117
-xpic,setup_slack_ns,-0.181292
-xpic,synth_cells,89402
-xpic,timed_endpoints,102835
-xpic,wire_length_um,7.08832e+06
+xpic,power_mw,204.673
+xpic,setup_slack_ns,0.135573
+xpic,synth_cells,93155
+xpic,timed_endpoints,103171
+xpic,wire_length_um,7.39445e+06
