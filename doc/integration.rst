@@ -16,9 +16,12 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-The block is not signed off. The figures below come from run 56 (commit
-950e09c), a ``make signoff`` from a clean checkout, unless a row names another
-source. That run built the final database, made the whole sign-off run on it,
+The block is signed off by run 71 (commit e5b41bc, release 1.2), a ``make
+signoff`` from a clean checkout that ended SIGNOFF PASS, and the hand-off
+views of release 1.2 come from its database (section 8). The other figures
+below come from run 56 (commit 950e09c), a ``make signoff`` from a clean
+checkout, unless a row names another source; they were not measured again
+on run 71. That run built the final database, made the whole sign-off run on it,
 and built and checked its hand-off views by ``make views views_check
 views_check_fails`` with the view scripts of the same commit. Later layouts
 change the figures, and the views are rebuilt from whatever database
@@ -490,8 +493,10 @@ Liberty checks passed, the models within +0.025 and -0.05 ns of flat
 timing in the functional mode, and each failing case failed as it must
 (runs/r67_make_signoff.rst). On run 69's database (commit f598787, not a
 release) the same checks passed and each failing case failed
-(runs/r69_make_signoff.rst). The views of a release still come from run
-56's database.
+(runs/r69_make_signoff.rst). On run 71's database (commit e5b41bc,
+release 1.2) the LEF, SDC and Liberty checks passed and each failing case
+failed (runs/r71_make_signoff.rst); the views of release 1.2 are those that
+``make signoff`` built from it.
 
 .. list-table::
    :header-rows: 1
@@ -616,8 +621,13 @@ following worst slacks.
 9 Known misses and weaknesses
 ===============================================================================
 
-The block is not signed off. The whole sign-off run on run 56 ended SIGNOFF
-FAIL with 26 checks passed, the antenna and slack checks failed and the clocks
+Run 71 (commit e5b41bc, release 1.2) ended SIGNOFF PASS with 30 checks
+passed. Its acceptance report misses the clk_core insertion window (3.605 to
+4.355 ns at ss), the skew (0.750 ns at ss, 0.338 ns at ff) and the
+utilization (54.4%), which signoff/pending lists; a chip that times the
+block's ports from its clock pin should take the insertion delay of the
+views rather than 3.5 to 4.0 ns. The table below is kept for release 1.0:
+the whole sign-off run on run 56 ended SIGNOFF FAIL with 26 checks passed, the antenna and slack checks failed and the clocks
 and electrical checks open on rows of signoff/pending, and its acceptance
 report ended ACCEPTANCE FAIL. The following table gives every failed or open
 item of the two, and the weaknesses found while the views were made.

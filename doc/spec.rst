@@ -1558,8 +1558,9 @@ level's tolerance. The levels are set by the budget as follows.
   number, so the leaves see the rising edge. With the leaf that is seven
   stages below the gate, as run 69's shortest paths and two fewer than its
   longest.
-* Cells: clkinv_16 on the long levels and at the 320 um level; the 160 um
-  level, the tap and the leaves are sized as below.
+* Cells: clkinv_16 on the long levels and at the 320 um level, clkinv_8 at
+  the 160 um level and the tap, all sized to their load as below; the leaves
+  keep release 1.1's clkbuf_8 and sdlclkp_4.
 * Routing rule: the default rule on every level. The rule of double width
   and spacing on met3 and met4 gains little here (the wire's own RC is 9 ps
   at 640 um) and takes two more tracks along each net: on the matched tree
@@ -1671,9 +1672,8 @@ the binding figure.
 
 The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves, which
 keep run 69's construction (at most 8 registers on a local gate, 12 sinks on
-a leaf buffer, within 100 um; run 69's worst was 123.9 ps). A leaf driver is
-made smaller only if its sinks' slew stays within 0.20 ns at ss on the
-estimate.
+a leaf buffer, within 100 um; run 69's worst was 123.9 ps), and which are
+not sized (section 16.3).
 
 16.3 Sizing and balance
 -------------------------------------------------------------------------------
@@ -1686,14 +1686,14 @@ taps up: every inverter of a level is timed at each of its sizes, and each
 takes the size that brings its sinks' mean nearest to the level's 90th
 percentile at full size, with the slew at its loads within 0.33 ns at ss on
 the estimate (sign-off read 0.506 ns where the estimate read 0.40 ns under a
-level-4 wire of 16 children). It then sizes the taps and the leaf drivers to
-their tree's median in the same way. The leaf drivers keep their size
-(clkbuf_8 and sdlclkp_4): smaller leaves missed the 150 ps at the clock pins
-once the later repairs had spread their registers along the strips, and
-larger ones crowded the band (run 70). The leaf kinds' difference of about
-0.16 ns at ss so stays in the tree, against the 0.08 ns that the skew budget
-gives taps and leaves. Tree nodes stand 80 um clear of the channels' mouths, where the
-scan, reset and signal nets enter the rows. The trees are
+level-4 wire of 16 children). It then sizes the taps to their tree's
+median in the same way. The leaf drivers keep their size (clkbuf_8 and
+sdlclkp_4): smaller leaves missed the 150 ps at the clock pins once the
+later repairs had spread their registers along the strips, and larger ones
+crowded the band (run 70). The leaf kinds' difference of about 0.16 ns at
+ss so stays in the tree, against the 0.08 ns that the skew budget gives
+taps and leaves. Tree nodes stand 80 um clear of the channels' mouths,
+where the scan, reset and signal nets enter the rows. The trees are
 brought together by delay cells at their first level, ahead of every path of
 a first-level branch alike, and clk_smp and pclk are brought to the latest
 branch for the shift mode. No delay cell, twin or shortcut stands inside a
@@ -1795,29 +1795,29 @@ derivations from the formats and clock rates, or marked estimates.
      - 2,585.2 um square, 53.8% utilization at the start of placement
        (run 56, section 15.1), against 55%
    * - clock tree
-     - built, window and skew not met at ss
-     - run 69, commit f598787: 3.584 to 4.966 ns, skew 1.382 ns at ss
-       and 0.487 ns at ff; best run 67, commit 1a7bb7f: 3.604 to
-       4.815 ns, skew 1.210 ns at ss and 0.430 ns at ff (acceptance
-       report; section 16, runs/r69_make_signoff.rst); six of its nets
-       over the 0.5 ns slew limit at ss (runs/r68_slew_classes.rst)
+     - matched levels built, window and skew not met at ss
+     - run 71, commit e5b41bc: 3.605 to 4.355 ns, skew 0.750 ns at ss and
+       0.338 ns at ff (acceptance report; section 16,
+       runs/r71_make_signoff.rst, runs/r70_matched_tree.rst); release
+       1.1's bisected tree, run 69, commit f598787: 3.584 to 4.966 ns,
+       skew 1.382 ns at ss and 0.487 ns at ff
    * - routing, fill, GDS
      - done
-     - run 69: no router violation, DRC and LVS pass, no antenna net in
+     - run 71: no router violation, DRC and LVS pass, no antenna net in
        sign-off's check or the router's
    * - equivalence of the routed netlist
      - proved
-     - run 69, scan_en held at 0
+     - run 71, scan_en held at 0
    * - scan shift simulation
      - pass
-     - run 69, eight chains of 2,339 and 2,340 cells (section 17)
+     - run 71, eight chains of 2,339 and 2,340 cells (section 17)
    * - whole sign-off run
      - made, not signed off
      - run 56, commit 950e09c (release 1.0): SIGNOFF FAIL, 26 passed;
        setup at ss -0.181 ns and one antenna net failed, slew and clock
        pin slew open; open items in signoff/pending
    * - whole sign-off run after release 1.0
-     - made, not signed off
+     - made, signed off at run 71
      - run 62, commit f6762d0: SIGNOFF FAIL, 26 passed; setup at ss
        -0.925 ns, 939 slew pins at ss (runs/r62_make_signoff.rst). Run
        66, commit 449bbc1: SIGNOFF OPEN, 28 passed, setup and hold met in
@@ -1829,7 +1829,10 @@ derivations from the formats and clock rates, or marked estimates.
        Run 69, commit f598787, with the slew fixes by cause of run 68:
        SIGNOFF OPEN, 28 passed, setup +0.119 ns and hold +0.086 ns, open
        slew on six clock nets (22 pins at ss, none at tt or ff), clock pin
-       slew and antenna pass (runs/r69_make_signoff.rst)
+       slew and antenna pass (runs/r69_make_signoff.rst). Run 71, commit
+       e5b41bc, with the matched clock tree: SIGNOFF PASS, 30 passed, setup
+       +0.136 ns and hold +0.052 ns, no slew or clock pin over its limit
+       (runs/r71_make_signoff.rst)
    * - short frames
      - fixed
      - design review IM-13, commit 76ce18f; the capture unit bench (65

@@ -10,40 +10,43 @@ half-symbol taps per path. The block `xpic` is one flat sky130hd level with
 twelve `sky130_sram_2kbyte_1rw1r_32x512_8` macros, a 106.25 MHz core clock and
 N = 6 filter lanes.
 
-**The block is not signed off, and release 1.1 was not made.** The last
-`make signoff`, from a clean clone of commit f598787 (run 69), ends SIGNOFF
-OPEN with 28 checks passed; the only open item is slew on six nets of the
-clock tree. Setup and hold are met in both modes at every corner (+0.119 ns
-at ss and +0.086 ns at ff), no clock pin is over 150 ps at tt, and
-sign-off's antenna check passes. The slew fixes by cause of run 68 took
-every signal net within the 0.5 ns limit; 22 pins at ss (none at tt or ff)
-stay over it, all on planned clk_core nets whose loads lie on both sides of
-a memory row, and on clk_smp's first level. The acceptance report still
-fails the clk_core insertion window, skew and utilization. Every open item
-stands in [signoff/pending](signoff/pending) with its figure, cause and
-attempts. Release 1.0 (commit 950e09c, run 56) remains the last release;
-its hand-off views come from run 56's database, which `make` rebuilds at
-commit 950e09c.
+**The block is signed off.** `make signoff` from a clean clone of commit
+e5b41bc (run 71) ends SIGNOFF PASS with 30 checks passed (frozen, levels,
+faults and record not applicable), and the project's own checks pass but the
+acceptance report. Setup and hold are met in both modes at every corner
+(+0.136 ns at ss, +0.052 ns in the shift mode at ff), no pin is over the
+slew limit at any corner, the worst clock pin reads 128.3 ps at tt, and DRC,
+LVS and the antenna rule pass. The clk_core tree is now built from an
+insertion budget as matched levels (specification, section 16), which took
+the skew at ss from 1.382 to 0.750 ns and the latest sink from 4.966 to
+4.355 ns; the acceptance report still misses the 3.5 to 4.0 ns window
+(8,771 of 17,661 sinks above it, none below), the 0.6 ns skew and the 55%
+utilization, and these three rows stand in
+[signoff/pending](signoff/pending) as the third attempt's figures.
+Release 1.2 is made at commit e5b41bc: `signoff run --release` on run
+71's clone ends SIGNOFF PASS (31 passed, the record check among them), and
+its hand-off views come from run 71's database.
 
 ![Routed design](doc/xpic_routed.png)
 
-The picture shows the routed design of run 69 (commit f598787): the sample
+The picture shows the routed design of run 71 (commit e5b41bc): the sample
 banks of each polarization in the two western columns of the north (V) and
 south (H) bands, the correction and Cholesky tables in the eastern column,
 and the datapath in the middle band, with the signal routes on met1 to met4.
 `make picture_routed` draws it from the final database.
 
-## Release 1.0
+## Release 1.2
 
 | Item | State |
 |------|-------|
-| Commit | 950e09c |
-| Run | run 56, `make signoff` from a clean clone beside the locked limits (lock check passed), 64 minutes with four threads a layout stage |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 passed, open slew (listed) | r69, f598787 |
-| Closed since run 47 | IM-10 (RTL fix 791ffb6, two bench cases and four unit cases), clock pin slew at tt from 72 to 8 pins, slew at ss from 127 to 51 pins and none at tt, the acceptance report's failing case built from the final database |
-| Open | setup at ss, one antenna net, slew, clock pin slew, the clk_core insertion window and skew, utilization; every item stands in [signoff/pending](signoff/pending) with its figure and cause |
-| Project's own checks | scan shift simulation passes in four and two states, four-state simulation passes, the views' checks pass and each fails on its bad case; the acceptance report fails (a delay cell of the clock tree drives a net without loads) and so does its failing case |
-| Views | `make views` from run 56's database: GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst)) |
+| Commit | e5b41bc |
+| Run | run 71, `make signoff` from a clean clone beside the locked limits (lock passed), 49.3 minutes with four threads a layout stage ([runs/r71_make_signoff.rst](runs/r71_make_signoff.rst)) |
+| Sign-off | SIGNOFF PASS, 30 passed; figures in [runs/r71_signoff.csv](runs/r71_signoff.csv) |
+| Bar: no sign-off group fails | met |
+| Bar: acceptance window and skew met, or the third attempt's figures listed | listed: 3.605 to 4.355 ns at ss, skew 0.750 ns at ss and 0.338 ns at ff, by region in signoff/pending and [runs/r71_make_signoff.rst](runs/r71_make_signoff.rst) |
+| Bar: the project's own checks pass as for release 1.1 | met: scan trace and shift in four and two states, four-state simulation, the router's antenna check and the views' checks pass, and each failing case fails |
+| `signoff run --release` | SIGNOFF PASS, 31 passed (record 20 of 20 against runs/signoff.csv; frozen, levels and faults not applicable), 33.4 minutes on run 71's clone |
+| Views | `make signoff` built them from run 71's database and checked them: GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst)) |
 
 ## Release 1.1, not made
 
@@ -57,39 +60,50 @@ and the datapath in the middle band, with the signal routes on met1 to met4.
 | `signoff run --release` | not run, since a bar is not met |
 | Views | built from run 69's database and checked by `make signoff`; not release views |
 
+## Release 1.0
+
+| Item | State |
+|------|-------|
+| Commit | 950e09c |
+| Run | run 56, `make signoff` from a clean clone beside the locked limits (lock check passed), 64 minutes with four threads a layout stage |
+| Sign-off | SIGNOFF FAIL, 26 passed: setup at ss -0.181 ns and one antenna net failed, slew and clock pin slew open |
+| Closed since run 47 | IM-10 (RTL fix 791ffb6, two bench cases and four unit cases), clock pin slew at tt from 72 to 8 pins, slew at ss from 127 to 51 pins and none at tt, the acceptance report's failing case built from the final database |
+| Open | setup at ss, one antenna net, slew, clock pin slew, the clk_core insertion window and skew, utilization; every item stands in [signoff/pending](signoff/pending) with its figure and cause |
+| Project's own checks | scan shift simulation passes in four and two states, four-state simulation passes, the views' checks pass and each fails on its bad case; the acceptance report fails (a delay cell of the clock tree drives a net without loads) and so does its failing case |
+| Views | `make views` from run 56's database: GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst)) |
+
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Run 69 is recorded in
-[runs/r69_make_signoff.rst](runs/r69_make_signoff.rst), the slew trials of
-run 68 in [runs/r68_slew_classes.rst](runs/r68_slew_classes.rst), runs 66
-and 67 in [runs/r67_make_signoff.rst](runs/r67_make_signoff.rst), run 65 in
-[runs/r65_finish_trials.rst](runs/r65_finish_trials.rst), earlier runs in
-the other records of [runs/](runs/), and the open items in
+figure, with the run and commit that made it. Run 71 is recorded in
+[runs/r71_make_signoff.rst](runs/r71_make_signoff.rst), the clock-tree
+trials of run 70 in [runs/r70_matched_tree.rst](runs/r70_matched_tree.rst),
+run 69 in [runs/r69_make_signoff.rst](runs/r69_make_signoff.rst), earlier
+runs in the other records of [runs/](runs/), and the open items in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |--------|---------------|----------|--------------|
-| Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r69, f598787 |
+| Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r71, e5b41bc |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
-| Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r69, f598787 |
+| Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r71, e5b41bc |
 | Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
-| Utilization at start of placement | 55% | 54.4%, not met | r69, f598787 |
-| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.584 to 4.966 ns at ss, mean 3.977 ns, 6,125 of 17,661 sinks over 4.0 ns, not met (best: run 67, 3.604 to 4.815 ns, 5,430 over) | r69, f598787 |
-| clk_core skew | at most 0.6 ns at ss and ff | 1.382 ns at ss, 0.487 ns at ff, not met (best: run 67, 1.210 and 0.430 ns) | r69, f598787 |
-| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.898 ns, hold 1.236 ns, met | r69, f598787 |
-| clk_core flops behind a clock gate | at least 85% | 98.7%, met | r69, f598787 |
-| Scan chains | eight, lengths within one | eight chains of 2,339 and 2,340 cells; shift simulation passes in four and two states | r69, f598787 |
-| Setup and hold, both modes, ss, tt, ff | not negative | met: setup +0.119 ns at ss, hold +0.086 ns at ff | r69, f598787 |
-| Slew and capacitance | 0.5 ns; Liberty limits | 22 pins over at ss, all on six clock nets, none at tt or ff; capacitance met | r69, f598787 |
-| Clock pin slew | 150 ps at tt | met, worst 123.9 ps | r69, f598787 |
-| Antenna | no net over the rule | met in sign-off's check and in the router's | r69, f598787 |
-| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; against the RTL 2,145 of 56,992 compare points rest on random runs of 20,000 cycles | r69, f598787 |
-| DRC and LVS | no marker, no fault | passed | r69, f598787 |
-| Static IR drop | 3% per rail | 0.328% (5.25 mV) at 207.5 mW | r69, f598787 |
-| Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | db8dcad |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 passed, open slew (listed) | r69, f598787 |
+| Utilization at start of placement | 55% | 54.4%, not met | r71, e5b41bc |
+| clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.605 to 4.355 ns at ss, mean 4.007 ns, 8,771 of 17,661 sinks over 4.0 ns, none under 3.5 ns, not met; 1.327 to 1.665 ns at ff | r71, e5b41bc |
+| clk_core skew | at most 0.6 ns at ss and ff | 0.750 ns at ss, not met; 0.338 ns at ff | r71, e5b41bc |
+| Enable slack at the regional gates | not negative, both modes, ss and ff | setup 4.819 ns, hold 1.257 ns, met | r71, e5b41bc |
+| clk_core flops behind a clock gate | at least 85% | 98.7%, met | r71, e5b41bc |
+| Scan chains | eight, lengths within one | eight chains of 2,339 and 2,340 cells; shift simulation passes in four and two states | r71, e5b41bc |
+| Setup and hold, both modes, ss, tt, ff | not negative | met: setup +0.136 ns at ss, hold +0.052 ns (shift mode, ff) | r71, e5b41bc |
+| Slew and capacitance | 0.5 ns; Liberty limits | met at every corner | r71, e5b41bc |
+| Clock pin slew | 150 ps at tt | met, worst 128.3 ps | r71, e5b41bc |
+| Antenna | no net over the rule | met in sign-off's check and in the router's | r71, e5b41bc |
+| Equivalence of the routed netlist | proved | proved equal to the synthesized netlist with scan_en held at 0; sign-off's rtl check passes | r71, e5b41bc |
+| DRC and LVS | no marker, no fault | passed | r71, e5b41bc |
+| Static IR drop | 3% per rail | 0.323% (5.17 mV) at 204.7 mW | r71, e5b41bc |
+| Coverage | 90% of lines and branches | 99.2% lines, 97.3% branches | r71, e5b41bc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | r71, e5b41bc |
 
 ## Status
 
@@ -111,9 +125,13 @@ The flow takes the design at full size from the RTL to a routed, filled and
 checked layout and a GDS (`make gds`), and `make signoff` runs the whole
 sign-off and the project's own checks on it. The clock stage builds the
 clk_core tree itself (flow/cts.tcl): a trunk to the regional gates in the
-middle of the core, seven levels of inverters below each gate, one leaf
-driver per group of sinks, and delay cells and feeds from nearer nets to
-balance the leaves on placement estimates. The placement stage plans the
+middle of the core and, below each gate, matched levels that
+flow/clock_plan.py plans from the insertion budget of the specification's
+section 16 (three levels of 640 um of route that cross the channels between
+the memories, levels of 320 and 160 um, a tap and one leaf driver per group
+of sinks); each level's inverters and the taps are sized to their load and
+delay cells at the first level bring the trees together. `CLOCK_TREE =
+bisected` builds release 1.1's bisected tree instead. The placement stage plans the
 trees of the synchronized resets and the scan control leaves
 ([runs/r58_control_trees.rst](runs/r58_control_trees.rst)).
 
@@ -145,22 +163,37 @@ loads on both sides of a memory row, and every change of the tree that was
 tried (twins or repeaters, before or after the balance) cost the clock's
 insertion or setup more than it gained.
 
-The following table compares the whole sign-off runs since release 1.0.
-Runs 66, 67 and 69 are `make signoff` from clean clones.
+Run 70 ([runs/r70_matched_tree.rst](runs/r70_matched_tree.rst)) replaced
+the bisected tree with the matched one. The budget, taken stage by stage from
+run 69's extraction, showed its late sinks on nets of 1.3 to 2.4 mm that
+reached loads on both sides of a memory row, and its paths below the gates
+differing by two inverters. A review of the new clock section by a reviewer
+with no part in it found eight faults, one of them open
+([doc/design_review.rst](doc/design_review.rst), section 3). The trials found
+that each inverter loads its parent's wire like 130 um of wire, and size
+each level against it; that sized leaves either broke the clock pin slew or
+crowded the band, so leaves keep their size; and that the planned tree nodes
+at the channels' mouths sent a scan-enable net round a 2,354 um detour,
+which the finish stage now mends with a midway repeater on such nets. The
+clock stage takes about 100 s where it took 300 s, and the routed ECO 212 s
+where it took 579 s.
 
-| Item | Run 56 (950e09c) | Run 62 (f6762d0) | Run 66 (449bbc1) | Run 67 (1a7bb7f) | Run 69 (f598787) |
-|------|------------------|------------------|------------------|------------------|------------------|
-| Sign-off | FAIL, 26 passed | FAIL, 26 passed | OPEN, 28 passed; open antenna, electrical | FAIL, 27 passed; failed clocks (1 pin); open antenna, electrical | OPEN, 28 passed; open electrical (lock passed beside the limits) |
-| Setup at ss (worst) | -0.181 ns, 17 ends | -0.925 ns, 1,008 ends | +0.064 ns | +0.041 ns | +0.119 ns |
-| Hold (worst) | +0.081 ns | -0.006 ns (shift, ff) | +0.105 ns | +0.109 ns | +0.086 ns |
-| Slew over 0.5 ns | 51 at ss | 939 at ss, 157 at tt, 54 at ff | 169 at ss, 2 at tt | 50 at ss, 1 at tt | 22 at ss, on six clock nets |
-| Clock pins over 150 ps at tt | 8 | 320 | none | 1 (151.66 ps) | none |
-| Antenna (sign-off's check) | 1 net | none | 1 net (net181629) | 1 net (net181629, tool row) | none |
-| clk_core insertion at ss | 3.559 to 4.326 ns (probe) | 3.727 to 4.819 ns | 3.605 to 4.810 ns | 3.604 to 4.815 ns | 3.584 to 4.966 ns |
-| clk_core skew at ss | 0.767 ns (probe) | 1.092 ns | 1.205 ns | 1.210 ns | 1.382 ns |
-| Utilization | 53.8% | 54.3% | 54.4% | 54.4% | 54.4% |
-| Cells, synthesized | 89,402 | 91,585 | 93,155 | 93,155 | 93,155 |
-| Scan shift, four-state, views' checks | pass | pass; the Liberty check failed | pass | pass | pass |
+The following table compares the whole sign-off runs since release 1.0.
+Runs 66, 67, 69 and 71 are `make signoff` from clean clones.
+
+| Item | Run 56 (950e09c) | Run 62 (f6762d0) | Run 66 (449bbc1) | Run 67 (1a7bb7f) | Run 69 (f598787) | Run 71 (e5b41bc) |
+|------|------------------|------------------|------------------|------------------|------------------|------------------|
+| Sign-off | FAIL, 26 passed | FAIL, 26 passed | OPEN, 28 passed; open antenna, electrical | FAIL, 27 passed; failed clocks (1 pin); open antenna, electrical | OPEN, 28 passed; open electrical (lock passed beside the limits) | PASS, 30 passed (lock passed) |
+| Setup at ss (worst) | -0.181 ns, 17 ends | -0.925 ns, 1,008 ends | +0.064 ns | +0.041 ns | +0.119 ns | +0.136 ns |
+| Hold (worst) | +0.081 ns | -0.006 ns (shift, ff) | +0.105 ns | +0.109 ns | +0.086 ns | +0.052 ns |
+| Slew over 0.5 ns | 51 at ss | 939 at ss, 157 at tt, 54 at ff | 169 at ss, 2 at tt | 50 at ss, 1 at tt | 22 at ss, on six clock nets | none |
+| Clock pins over 150 ps at tt | 8 | 320 | none | 1 (151.66 ps) | none | none (128.3 ps) |
+| Antenna (sign-off's check) | 1 net | none | 1 net (net181629) | 1 net (net181629, tool row) | none | none |
+| clk_core insertion at ss | 3.559 to 4.326 ns (probe) | 3.727 to 4.819 ns | 3.605 to 4.810 ns | 3.604 to 4.815 ns | 3.584 to 4.966 ns | 3.605 to 4.355 ns |
+| clk_core skew at ss | 0.767 ns (probe) | 1.092 ns | 1.205 ns | 1.210 ns | 1.382 ns | 0.750 ns |
+| Utilization | 53.8% | 54.3% | 54.4% | 54.4% | 54.4% | 54.4% |
+| Cells, synthesized | 89,402 | 91,585 | 93,155 | 93,155 | 93,155 | 93,155 |
+| Scan shift, four-state, views' checks | pass | pass; the Liberty check failed | pass | pass | pass | pass |
 
 Known weaknesses, besides the open items:
 
@@ -168,11 +201,26 @@ Known weaknesses, besides the open items:
   (run 63, builds R and P) end the clock stage 0.18 ns apart and global
   routing 0.34 ns apart, more than the 0.1 ns that the issue asked for; their
   worst paths are not the same.
-- The trials of run 68 are single builds, and near-identical builds have
-  differed by 0.34 ns at global routing; the changes that were not taken
-  (scan repeaters along paths round the memories, a wire limit at the clock
-  stage, clock-net repeaters) lost by more than that or in figures that do
-  not spread so, but each was tried once.
+- The trials of runs 68 and 70 are single builds. In run 70 variants with
+  the same placement and small changes to the clock stage ended sign-off's
+  setup anywhere from -0.323 to +0.136 ns, a single path of the aligner
+  with a 0.87 ns data slew deciding one of them; run 71 passes by
+  0.136 ns, and a later change to the tree can move that by as much.
+- The matched tree misses the insertion window because no step of the
+  clock stage can make a branch earlier than its full-size cells allow
+  (design review CR-2). The planner leaves 4 to 226 of a tree's leaf
+  drivers beyond every node's reach and hangs them on the nearest tap, so
+  the latest sinks sit under a tap of 19 leaf drivers against 12; the leaf
+  kinds (a local gate 0.16 ns slower than a leaf buffer) are not sized; and
+  the sizing reads slews low on the estimate (0.40 ns where sign-off read
+  0.506 ns).
+- Nodes of the matched tree near the channels' mouths crowd the routes
+  into the rows: a scan-enable net took a 2,354 um detour in run 70. Nodes
+  now stand 80 um clear of the mouths, and the finish stage puts a midway
+  repeater on any planned scan or reset tree net over 0.45 ns (five in run
+  71), but the number of clock nets a channel carries is not planned.
+- Hold in run 71 is met by 0.052 ns (run 69: 0.086 ns), in the shift mode
+  at ff.
 - The slew ECO still moves cells: drivers within 0.3 ns of the flow's setup
   slack, and drivers fed by such cells, are left as they are, and the
   legalizer moves unmarked neighbours where rows are full (run 69: 662
@@ -185,15 +233,10 @@ Known weaknesses, besides the open items:
 - The shift-mode hold stage aims the APB request capture ends at 0.25 ns,
   from run 67's drift of up to 0.2 ns between placement and routing; a
   layout that drifts further leaves the finish stage more to do.
-- Run 69's clk_core skew at ss is 1.382 ns against run 67's 1.210 ns with
-  the same clock-stage database: the latest sinks, bank_v2's port 1 read
-  registers, hang below one of the six clock nets over the slew limit, and
-  the routed stage's changes moved them 0.15 ns later. The cause in the
-  routed repair was not traced.
 - Sign-off's antenna check and the router's read a driver's diffusion
   differently on nets that climb to a higher layer and drop back between
   the gate and the driver (run 65, one net, shown by edited copies of its
-  route). Run 69's routes pass both checks, so no row stands for it, but a
+  route). Runs 69 and 71 pass both checks, so no row stands for it, but a
   later layout can meet the same difference again.
 - The pairing of frame marks (design review IM-13) asks the channelizer for
   a sample of margin inside the pairing limit, because the H and V sample
@@ -241,7 +284,8 @@ failed on stale rows of signoff/pending), 37.2 minutes at commit 49c7e06
 with nothing else running, 31.3 minutes at commit f598787 with run 69's
 `make signoff` beside it, and 29.1 minutes at commit 2135c0f with nothing
 else running (22 steps passed, 0 failed, the lock check passed beside the
-locked limits). The steps at commit 2135c0f, in seconds: synthesis 19,
+locked limits), and 19.7 minutes at commit e5b41bc with run 71's
+`make signoff` beside it (22 passed, 0 failed, the lock check passed). The steps at commit 2135c0f, in seconds: synthesis 19,
 placement 42, clock stage with the shift-mode hold stage 261, routing 174,
 routed repair with the slew ECO and finish 620; beside the clock and
 routing stages the placed design's checks (timing 5, global route 52,
@@ -262,8 +306,8 @@ simulation, the router's antenna check and its failing case, and the
 hand-off views with their checks and failing cases. It took 64 minutes for
 run 56, of which the whole sign-off run took 44, 90 minutes for run 62 and
 75.5 minutes for run 66 with other layout runs on the machine,
-85.8 minutes for run 67 and 68.2 minutes for run 69 with continuous
-integration beside it. It ends with status 1 while the acceptance report
+85.8 minutes for run 67, 68.2 minutes for run 69 and 49.3 minutes for run
+71 with continuous integration beside it. It ends with status 1 while the acceptance report
 fails.
 
 | Target | What it does |
@@ -277,9 +321,9 @@ fails.
 | `make place` | floorplan, power grid, scan, placement |
 | `make timing` | placed timing in both modes |
 | `make route_global` | global routing of the placement and its congestion report |
-| `make cts` | clock tree and its clock report, then the shift mode's hold on the placed tree (flow/shift_hold.tcl) |
+| `make cts` | clock tree of matched levels (flow/cts.tcl, flow/clock_plan.py; `CLOCK_TREE=bisected` for release 1.1's tree) and its clock report, then the shift mode's hold on the placed tree (flow/shift_hold.tcl) |
 | `make route` | global and detailed routing with antenna repair; stops on any router violation |
-| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: larger cells, registers grown over their own place, a buf_12 midway on long routes of the largest drivers), shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
+| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: larger cells, registers grown over their own place, a buf_12 midway on long routes of the largest drivers and of the planned scan and reset trees), shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
