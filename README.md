@@ -285,7 +285,9 @@ with nothing else running, 31.3 minutes at commit f598787 with run 69's
 `make signoff` beside it, and 29.1 minutes at commit 2135c0f with nothing
 else running (22 steps passed, 0 failed, the lock check passed beside the
 locked limits), and 19.7 minutes at commit e5b41bc with run 71's
-`make signoff` beside it (22 passed, 0 failed, the lock check passed). The steps at commit 2135c0f, in seconds: synthesis 19,
+`make signoff` beside it (22 passed, 0 failed, the lock check passed), and
+18.6 minutes at commit fb9a6f4 with nothing else running (22 passed, 0
+failed). The steps at commit 2135c0f, in seconds: synthesis 19,
 placement 42, clock stage with the shift-mode hold stage 261, routing 174,
 routed repair with the slew ECO and finish 620; beside the clock and
 routing stages the placed design's checks (timing 5, global route 52,
