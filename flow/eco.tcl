@@ -106,9 +106,8 @@ repair_routed_timing -rounds 6 -all_gains -setup_margin 0.1 -hold_margin 0.08 -e
 # 1,922 cells, and the routed setup fell from -0.136 to -0.456 ns (run 65).
 # A driver with no larger kind gets a buf_12 midway on its route where that
 # is over 500 um; a buf_4 beside such a driver, among cells held in place,
-# found no pin access in a trial of run 65, and in this issue's trial 26
-# drivers of the largest sizes were left over 0.46 ns. Two more rounds
-# follow.
+# found no pin access in a trial of run 65, and a trial of run 68 left 26
+# drivers of the largest sizes over 0.46 ns. Two more rounds follow.
 extract_parasitics -for_timing {*}$extract
 slew_eco::mark_critical 0.3
 set changed [slew_eco::repair 0.46 0 {} 0.3 2]

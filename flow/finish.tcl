@@ -141,7 +141,7 @@ puts "planned tree buffers given a midway repeater: [llength $repeaters]"
 # a nor2_1 that a legalization had moved by 58 um, at 0.71 ns. Drivers marked
 # setup_critical, and drivers whose inputs come from marked cells, are left.
 # A larger cell loads the nets into it (a clkbuf_1 ahead of an inverter grown
-# from inv_6 to inv_12 read 0.52 ns in a trial of this issue), so a second
+# from inv_6 to inv_12 read 0.52 ns in trial h of run 68), so a second
 # pass takes the nets of the cells that the first changed.
 set only {}
 for {set pass 0} {$pass < 2} {incr pass} {

@@ -476,8 +476,8 @@ proc point_along {points along} {
 # 2,471 um (0.52 to 0.81 ns at ss in sign-off). Steps along the paths round
 # the memories (path_points), with no repeater where no seat lies within
 # half a step, raised global routing's overflow from 3,042 to 3,949 and
-# left its slack after repair at -0.387 ns against +0.073 ns in a trial of
-# this issue (one build each; builds that differ by one register have
+# left its slack after repair at -0.387 ns against +0.073 ns in trial g2
+# of run 68 (one build each; builds that differ by one register have
 # differed by 0.34 ns there), so the steps stay straight, and the routing
 # stage's slew ECO (flow/slew_eco.tcl) puts a repeater midway on such
 # routes.

@@ -80,7 +80,7 @@ puts "delay cells on branches: [llength $delay_cells]"
 # the ends under the margin are repaired, and those to twice the margin: at
 # a margin of 0.15 ns for every end, the repair found 753 ends, most of them
 # scan paths within one domain that the routes hardly move, and added 692
-# cells (trial of this issue).
+# cells (trial d of run 68).
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -hold_beyond $hold_margin
 

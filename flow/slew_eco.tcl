@@ -89,7 +89,7 @@ proc slew_eco::larger {master} {
 # at tt against sign-off's 150 ps (the clock pin's capacitance is the same
 # at every size, 1.767 to 1.774 fF at tt). A register therefore takes its
 # larger cell over its own place and is held there while the legalizer
-# moves its neighbours; with free sites only, a trial of this issue left a
+# moves its neighbours; with free sites only, trial h of run 68 left a
 # register's output at 0.84 ns. Returns the x (database units) at which the
 # larger cell covers the old one's place, overlaps no cell that the
 # legalizer cannot move (held, fixed or marked setup_critical) and overlaps

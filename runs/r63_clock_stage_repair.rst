@@ -124,16 +124,17 @@ netlists (run 56: 867), and global routing needs 9.88 to 10.33 m of wire
 APB change alone, end the clock stage 0.156 ns apart (+0.156 and 0.000 ns)
 and global routing 0.075 ns apart (-0.581 and -0.656 ns). The clock stage
 aims at 0.2 ns of setup margin, and the spread of 0.156 ns stays within it,
-but it is more than the 0.1 ns asked for. The extra wire over run 56 (about
+but it is more than the 0.1 ns aimed at between builds. The extra wire over run 56 (about
 0.5 m on run 56's own netlist) comes with the flow after release 1.0 (reset
 trees, scan leaf limit) and with the logic that the strips now keep out.
 
 4. The last changes
 -------------------
 
-Build M is the netlist of the RTL batch of issue 16 (the capture pairing
-limit of design review IM-13 and the registered APB word select) on the
-fixed flow. Two further causes of spread showed in it and are fixed.
+Build M is the netlist of commit 81d6c8d, the last RTL changes (the
+capture pairing limit of design review IM-13 and the registered APB word
+select), on the fixed flow. Two further causes of spread showed in it and
+are fixed.
 
 * Synthesis read every port path 3.9 ns short. The port budgets count from
   the registers' mean clock arrival, but synthesis gave the registers its
@@ -160,7 +161,7 @@ fixed flow. Two further causes of spread showed in it and are fixed.
 Builds R and P, whose netlists differ by the port register alone, end the
 clock stage at +0.374 and +0.194 ns, both over the stage's 0.2 ns aim or
 near it, and global routing at -0.143 and -0.48 ns once the budgets are
-read on the wires. That is 0.34 ns apart, more than the 0.1 ns asked for;
+read on the wires. That is 0.34 ns apart, more than the 0.1 ns aimed at between builds;
 the worst ends of P are the aligner's dec1 registers, of R the aligner and
 filter registers, so they are not the same paths moving.
 
@@ -204,8 +205,8 @@ the tools folder (tools/excerpts/r63_synthesis.txt).
 6. Not done
 -----------
 
-* The issue asks for the repaired nets sorted by unit, by the limit broken
-  and by driver-to-load distance. The probes sorted them by unit and by the
+* The repaired nets were not sorted by the limit broken or by
+  driver-to-load distance. The probes sorted them by unit and by the
   distance that their cells moved; the limit broken per net is not printed
   by the repair, so only its totals (slew 202 to 454 violations and
   capacitance 12 to 69 at the start of each repair) are known.

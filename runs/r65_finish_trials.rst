@@ -6,8 +6,8 @@ Run 65: slew and antenna on the routed design
 =============================================
 
 Run 64 (``make signoff`` from a clean clone of commit ea7798b) met setup and
-hold in both modes at every corner and failed two classes of issue 16's
-closure: 169 pins over the 0.5 ns slew limit at ss (2 at tt, none at ff)
+hold in both modes at every corner and failed two classes of sign-off:
+169 pins over the 0.5 ns slew limit at ss (2 at tt, none at ff)
 and one net over the antenna rule. Run 65 finds the causes and tries fixes
 on the routing stage's database of the same flow. The machine was replaced
 between the two; the flow rebuilt at commit 4c75eff (flow scripts as at
@@ -180,4 +180,4 @@ buf_16, clkbuf_16, inv_12) on long routes, which would need a repeater on
 the route; and drivers near the worst setup slack, which the ECO leaves.
 The clock pins would need the clock stage's net split and slew cap to
 allow for what the routed wires add over its estimates, which changes the
-tree; that was not tried in this issue.
+tree; that was not tried in run 65.

@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. r67_make_signoff.rst : make signoff after the fixes of issue 16 (runs 66 and 67)
+.. r67_make_signoff.rst : make signoff after the fixes of runs 63 and 65 (runs 66 and 67)
 .. -----------------------------------------------------------------------------
 
 Runs 66 and 67: make signoff from clean clones
@@ -105,12 +105,12 @@ The acceptance report's figures at ss:
 3. Utilization, third attempt
 -----------------------------
 
-Issue 16 asked for the outline narrowed to 55% (run 59, commit fe610a3) to
-be built again on the repaired flow, beside the square, from the same
-netlist, and judged at global routing. The narrowed outline is the
-floorplan script of commit fe610a3 with the read-data strips soft-blocked
-as in commit ff4d743; the square is the flow of run 67. Both ran to the
-routing stage's global routing with the netlist of runs 66 and 67.
+The outline narrowed to 55% (run 59, commit fe610a3) was built again on
+the repaired flow, beside the square, from the same netlist, and judged at
+global routing. The narrowed outline is the floorplan script of commit
+fe610a3 with the read-data strips soft-blocked as in commit ff4d743; the
+square is the flow of run 67. Both ran to the routing stage's global
+routing with the netlist of runs 66 and 67.
 
 .. table:: Narrowed outline against the square
 
@@ -127,6 +127,6 @@ routing stage's global routing with the netlist of runs 66 and 67.
    After the repair            +0.073 ns             -1.685 ns (-27.7)
    ==========================  ====================  ====================
 
-The narrowed outline is worse in every figure that the issue names, so the
+The narrowed outline is worse in every figure of global routing, so the
 2,585.2 um square stays and utilization stays a listed miss
 (signoff/pending).

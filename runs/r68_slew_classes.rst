@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. r68_slew_classes.rst : slew and clock pin slew by cause (issue of release 1.1)
+.. r68_slew_classes.rst : slew and clock pin slew by cause (release 1.1)
 .. -----------------------------------------------------------------------------
 
 Run 68: slew and clock pin slew by cause
@@ -67,7 +67,7 @@ routes move them by up to 0.2 ns, and by then the rows round them are full.
 2. Trials
 ---------
 
-.. table:: Trials of this issue
+.. table:: Trials of run 68
 
    =====  ============================================================  ============================================
    Trial  Change                                                        Result
@@ -118,8 +118,8 @@ by more, or in figures that do not spread so (overflow, clock insertion).
 3. Fixes taken
 --------------
 
-Trial q is the flow of this issue's commits; the clock stage is that of
-run 67.
+Trial q is the flow of commits b37338f and d2e0ecc; the clock stage is
+that of run 67.
 
 * Shift-mode hold on the placed tree (flow/shift_hold.tcl, a stage between
   the clock stage and routing). The APB request to wdata_q, word_q and
