@@ -18,6 +18,8 @@ demodulator. Its documents are the following.
    their fixes.
 4. `Integration notes <integration.rst>`_ cover the outline, pins, clocks,
    resets, power, scan and hand-off views for chip integration.
+5. `Releases and status <releases.rst>`_ lists each release, the sign-off
+   runs compared, the state of the design and its known weaknesses.
 
 The specification and the interface specification are the documents that
 verification works from. Every measured figure in them names the commit or the

@@ -25,7 +25,7 @@ FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/sca
 
 export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW CLOCK_TREE
 
-.PHONY: cts route eco picture_routed
+.PHONY: cts route eco picture_routed picture_routed_small
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
@@ -110,6 +110,20 @@ $(FINAL_DIR)/routed.png: $(FINAL_DIR)/xpic.odb flow/picture_routed.tcl
 	  || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
 
 picture_routed: $(FINAL_DIR)/routed.png
+
+# The README's small picture, drawn by the same script at a smaller width.
+# PICTURE_DIR may lie outside FINAL_DIR, so a database that must not be
+# written can still be drawn.
+PICTURE_DIR         ?= $(FINAL_DIR)
+PICTURE_SMALL_WIDTH ?= 650
+
+$(PICTURE_DIR)/routed_small.png: $(FINAL_DIR)/xpic.odb flow/picture_routed.tcl
+	@mkdir -p $(@D)
+	PICTURE_WIDTH=$(PICTURE_SMALL_WIDTH) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture_routed.tcl > $(@D)/picture_small.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture_small.log; exit 1; }
+
+picture_routed_small: $(PICTURE_DIR)/routed_small.png
 
 # ------------------------------------------------------------------------------
 # Calibration of the clock wires

@@ -1,0 +1,381 @@
+.. -----------------------------------------------------------------------------
+.. releases.rst : releases, sign-off runs and weaknesses of XPIC
+.. -----------------------------------------------------------------------------
+
+===============================================================================
+XPIC releases and status
+===============================================================================
+
+1 State of the design
+===============================================================================
+
+The block ``xpic`` is signed off. ``make signoff`` from a clean clone of
+commit e5b41bc (run 71) ends SIGNOFF PASS with 30 checks passed (frozen,
+levels, faults and record not applicable), and the project's own checks pass
+except the acceptance report. Setup and hold are met in both modes at every
+corner (+0.136 ns at ss, +0.052 ns in the shift mode at ff), no pin is over
+the slew limit at any corner, the worst clock pin reads 128.3 ps at tt, and
+DRC, LVS and the antenna rule pass.
+
+The clk_core tree is now built from an insertion budget as matched levels
+(specification, section 16). Against the bisected tree of run 69 this took
+the skew at ss from 1.382 to 0.750 ns and the latest sink from 4.966 to
+4.355 ns. The acceptance report still misses the 3.5 to 4.0 ns window
+(8,771 of 17,661 sinks above it, none below), the 0.6 ns skew and the 55%
+utilization. These three rows stand in signoff/pending under the keys
+``acceptance_insertion``, ``acceptance_skew`` and ``acceptance_utilization``
+with the third attempt's figures. Release 1.2 is made at commit e5b41bc:
+``signoff run --release`` on run 71's clone ends SIGNOFF PASS (31 passed,
+the record check among them), and its hand-off views come from run 71's
+database.
+
+2 Releases
+===============================================================================
+
+2.1 Release 1.2
+-------------------------------------------------------------------------------
+
+Release 1.2 is made from run 71. The following table gives its state against
+the bars of a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Commit
+     - e5b41bc
+   * - Run
+     - run 71, ``make signoff`` from a clean clone beside the locked limits
+       (lock passed), 49.3 minutes with four threads a layout stage
+       (runs/r71_make_signoff.rst)
+   * - Sign-off
+     - SIGNOFF PASS, 30 passed; figures in runs/r71_signoff.csv
+   * - Bar: no sign-off group fails
+     - met
+   * - Bar: acceptance window and skew met, or the third attempt's figures
+       listed
+     - listed: 3.605 to 4.355 ns at ss, skew 0.750 ns at ss and 0.338 ns at
+       ff, by region in signoff/pending and runs/r71_make_signoff.rst
+   * - Bar: the project's own checks pass as for release 1.1
+     - met: scan trace and shift in four and two states, four-state
+       simulation, the router's antenna check and the views' checks pass,
+       and each failing case fails
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 passed (record 20 of 20 against runs/signoff.csv;
+       frozen, levels and faults not applicable), 33.4 minutes on run 71's
+       clone
+   * - Views
+     - ``make signoff`` built them from run 71's database and checked them:
+       GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
+       SDC (integration notes, section 8)
+
+2.2 Release 1.1, not made
+-------------------------------------------------------------------------------
+
+Release 1.1 was not made, because the slew row of run 69 stayed open. The
+following table gives the candidate's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Candidate
+     - commit f598787, run 69: ``make signoff`` from a clean clone, 68.2
+       minutes (runs/r69_make_signoff.rst)
+   * - Sign-off
+     - SIGNOFF OPEN: 28 passed, open slew (22 pins at ss on six clock nets,
+       listed); figures in runs/r69_signoff.csv
+   * - Bar: no group fails
+     - met
+   * - Bar: open rows only the acceptance rows (and a true antenna ``tool:``
+       row)
+     - not met: the slew row stays open; the antenna row is gone, since
+       sign-off's antenna check passes
+   * - Bar: scan shift, four-state, router's antenna check and views' checks
+       pass, each failing case fails
+     - met
+   * - ``signoff run --release``
+     - not run, since a bar is not met
+   * - Views
+     - built from run 69's database and checked by ``make signoff``; not
+       release views
+
+2.3 Release 1.0
+-------------------------------------------------------------------------------
+
+Release 1.0 is made from run 56. The following table gives its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Commit
+     - 950e09c
+   * - Run
+     - run 56, ``make signoff`` from a clean clone beside the locked limits
+       (lock check passed), 64 minutes with four threads a layout stage
+   * - Sign-off
+     - SIGNOFF FAIL, 26 passed: setup at ss -0.181 ns and one antenna net
+       failed, slew and clock pin slew open
+   * - Closed since run 47
+     - IM-10 (RTL fix 791ffb6, two bench cases and four unit cases), clock
+       pin slew at tt from 72 to 8 pins, slew at ss from 127 to 51 pins and
+       none at tt, the acceptance report's failing case built from the final
+       database
+   * - Open
+     - setup at ss, one antenna net, slew, clock pin slew, the clk_core
+       insertion window and skew, utilization; every item stood in
+       signoff/pending with its figure and cause
+   * - Project's own checks
+     - scan shift simulation passes in four and two states, four-state
+       simulation passes, the views' checks pass and each fails on its bad
+       case; the acceptance report fails (a delay cell of the clock tree
+       drives a net without loads) and so does its failing case
+   * - Views
+     - ``make views`` from run 56's database: GDS, LEF, Liberty at ss, tt and
+       ff for both modes, netlists, SPEF and SDC (integration notes)
+
+3 Sign-off runs since release 1.0
+===============================================================================
+
+The following table compares the whole sign-off runs since release 1.0.
+Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Item
+     - Run 56 (950e09c)
+     - Run 62 (f6762d0)
+     - Run 66 (449bbc1)
+     - Run 67 (1a7bb7f)
+     - Run 69 (f598787)
+     - Run 71 (e5b41bc)
+   * - Sign-off
+     - FAIL, 26 passed
+     - FAIL, 26 passed
+     - OPEN, 28 passed; open antenna, electrical
+     - FAIL, 27 passed; failed clocks (1 pin); open antenna, electrical
+     - OPEN, 28 passed; open electrical (lock passed beside the limits)
+     - PASS, 30 passed (lock passed)
+   * - Setup at ss (worst)
+     - -0.181 ns, 17 ends
+     - -0.925 ns, 1,008 ends
+     - +0.064 ns
+     - +0.041 ns
+     - +0.119 ns
+     - +0.136 ns
+   * - Hold (worst)
+     - +0.081 ns
+     - -0.006 ns (shift, ff)
+     - +0.105 ns
+     - +0.109 ns
+     - +0.086 ns
+     - +0.052 ns
+   * - Slew over 0.5 ns
+     - 51 at ss
+     - 939 at ss, 157 at tt, 54 at ff
+     - 169 at ss, 2 at tt
+     - 50 at ss, 1 at tt
+     - 22 at ss, on six clock nets
+     - none
+   * - Clock pins over 150 ps at tt
+     - 8
+     - 320
+     - none
+     - 1 (151.66 ps)
+     - none
+     - none (128.3 ps)
+   * - Antenna (sign-off's check)
+     - 1 net
+     - none
+     - 1 net (net181629)
+     - 1 net (net181629, tool row)
+     - none
+     - none
+   * - clk_core insertion at ss
+     - 3.559 to 4.326 ns (probe)
+     - 3.727 to 4.819 ns
+     - 3.605 to 4.810 ns
+     - 3.604 to 4.815 ns
+     - 3.584 to 4.966 ns
+     - 3.605 to 4.355 ns
+   * - clk_core skew at ss
+     - 0.767 ns (probe)
+     - 1.092 ns
+     - 1.205 ns
+     - 1.210 ns
+     - 1.382 ns
+     - 0.750 ns
+   * - Utilization
+     - 53.8%
+     - 54.3%
+     - 54.4%
+     - 54.4%
+     - 54.4%
+     - 54.4%
+   * - Cells, synthesized
+     - 89,402
+     - 91,585
+     - 93,155
+     - 93,155
+     - 93,155
+     - 93,155
+   * - Scan shift, four-state, views' checks
+     - pass
+     - pass; the Liberty check failed
+     - pass
+     - pass
+     - pass
+     - pass
+
+The durations of these runs and of continuous integration are recorded in
+runs/ci_times.rst.
+
+4 Status
+===============================================================================
+
+4.1 RTL
+-------------------------------------------------------------------------------
+
+The RTL was frozen at commit 020ecd9. Five RTL changes were made since, each
+for a failing test or report. Commit 791ffb6 restarts a waiting stream's
+time base on each frame mark until both streams are armed (design review
+IM-10). Commit 0874017 takes the APB request fields into clk_core registers
+on the synchronized toggle before they are decoded, since run 56's worst
+setup path crossed from pclk through the decode. Commit 76ce18f makes the
+pairing limit of frame marks follow FRAME_LEN, so that a mark missed on one
+stream delays the time base by one frame at every frame length (design
+review IM-13). Commits 6738264 and 059aab3 register the APB word select
+between the decode and the read multiplexer (run 62: word_q to
+response_data -0.778 ns at ss). Commit 7b56edf opens the port handshakes by
+a register one clk_core edge after the core reset's release. The outline is
+frozen at 2,585.2 um square.
+
+4.2 Flow
+-------------------------------------------------------------------------------
+
+The flow takes the design at full size from the RTL to a routed, filled and
+checked layout and a GDS (``make gds``), and ``make signoff`` runs the whole
+sign-off and the project's own checks on it. The clock stage builds the
+clk_core tree itself (flow/cts.tcl). It builds a trunk to the regional gates
+in the middle of the core and, below each gate, matched levels that
+flow/clock_plan.py plans from the insertion budget of the specification's
+section 16 (three levels of 640 um of route that cross the channels between
+the memories, levels of 320 and 160 um, a tap and one leaf driver per group
+of sinks). Each level's inverters and the taps are sized to their load, and
+delay cells at the first level bring the trees together. ``CLOCK_TREE =
+bisected`` builds release 1.1's bisected tree instead. The placement stage
+plans the trees of the synchronized resets and the scan control leaves
+(runs/r58_control_trees.rst).
+
+4.3 Runs after release 1.0
+-------------------------------------------------------------------------------
+
+The loss after release 1.0 (run 62) was traced in run 63
+(runs/r63_clock_stage_repair.rst). The clock stage's limit repair found no
+site in the read-data strips between the memories, which other logic filled
+to 81 to 93%, and threw 73,000 to 86,000 cells up to 1.5 mm across the
+memories, buffering 7,000 to 12,000 nets. The strips became soft blockages
+(commit ff4d743), and the clock stage now repairs 760 to 993 nets (run 56:
+867). Synthesis now counts the planned tree's 3.9 ns of latency, so that
+port paths count from the same edge as registers (commit d2c3771), and each
+stage reads the port budgets again once its wires are estimated (commit
+10fc580). Run 65 found the causes of the slew misses left on the routed
+design and added an ECO for them (runs/r65_finish_trials.rst).
+
+Run 68 traced run 67's 50 slew pins and its one clock pin to their causes
+and fixed them where they arise (runs/r68_slew_classes.rst). The shift
+mode's hold between the functional domains is now repaired on the placed
+tree (flow/shift_hold.tcl), so the finish stage no longer strings delay
+cells through full rows and the APB request registers need no larger cell.
+A register that grows does so over its own place, with its neighbours
+moved, so its clock leaf keeps its wire. The largest drivers on long routes
+get a buf_12 midway on the path round the memories, and the routed repair
+keeps a margin for sign-off's extraction. Setup rose from +0.041 to
++0.119 ns. What stayed over the limit in run 69 was six clock nets. The
+bisected tree put their loads on both sides of a memory row, and every
+change of the tree that was tried (twins or repeaters, before or after the
+balance) cost the clock's insertion or setup more than it gained.
+
+Run 70 (runs/r70_matched_tree.rst) replaced the bisected tree with the
+matched one. The budget, taken stage by stage from run 69's extraction,
+showed its late sinks on nets of 1.3 to 2.4 mm that reached loads on both
+sides of a memory row, and its paths below the gates differing by two
+inverters. An independent review of the new clock section found eight
+faults, one of them open (design review, section 3). The trials found that
+each inverter loads its parent's wire like 130 um of wire, and size each
+level against it. Sized leaves either broke the clock pin slew or crowded
+the band, so leaves keep their size. The planned tree nodes at the
+channels' mouths sent a scan-enable net round a 2,354 um detour, which the
+finish stage now mends with a midway repeater on such nets. The clock stage
+takes about 100 s where it took 300 s, and the routed ECO 212 s where it
+took 579 s.
+
+5 Known weaknesses
+===============================================================================
+
+The following weaknesses stand besides the open items of signoff/pending.
+
+* Builds of two netlists that differ by the port handshake register alone
+  (run 63, builds R and P) end the clock stage 0.18 ns apart and global
+  routing 0.34 ns apart, more than the 0.1 ns aimed at. Their worst paths
+  are not the same.
+* The trials of runs 68 and 70 are single builds. In run 70 variants with
+  the same placement and small changes to the clock stage ended sign-off's
+  setup anywhere from -0.323 to +0.136 ns, a single path of the aligner with
+  a 0.87 ns data slew deciding one of them. Run 71 passes by 0.136 ns, and a
+  later change to the tree can move that by as much.
+* The matched tree misses the insertion window because no step of the clock
+  stage can make a branch earlier than its full-size cells allow (design
+  review CR-2). The planner leaves 4 to 226 of a tree's leaf drivers beyond
+  every node's reach and hangs them on the nearest tap, so the latest sinks
+  sit under a tap of 19 leaf drivers against 12. The leaf kinds (a local
+  gate 0.16 ns slower than a leaf buffer) are not sized, and the sizing
+  reads slews low on the estimate (0.40 ns where sign-off read 0.506 ns).
+* Nodes of the matched tree near the channels' mouths crowd the routes into
+  the rows, and a scan-enable net took a 2,354 um detour in run 70. Nodes
+  now stand 80 um clear of the mouths, and the finish stage puts a midway
+  repeater on any planned scan or reset tree net over 0.45 ns (five in run
+  71), but the number of clock nets a channel carries is not planned.
+* Hold in run 71 is met by 0.052 ns (run 69: 0.086 ns), in the shift mode
+  at ff.
+* The slew ECO still moves cells. Drivers within 0.3 ns of the flow's setup
+  slack, and drivers fed by such cells, are left as they are, and the
+  legalizer moves unmarked neighbours where rows are full (run 69: 662
+  cells moved in the routing stage's ECO and 636 in the finish stage's pass
+  over all nets). It put new midway repeaters up to 160 um from their aimed
+  places, six to ten cells over 12 rows in each pass.
+* The midway repeater of a long route is placed on a path round the
+  memories that the flow estimates, not on the routed wire, and the router
+  may take another channel.
+* The shift-mode hold stage aims the APB request capture ends at 0.25 ns,
+  from run 67's drift of up to 0.2 ns between placement and routing. A
+  layout that drifts further leaves the finish stage more to do.
+* Sign-off's antenna check and the router's read a driver's diffusion
+  differently on nets that climb to a higher layer and drop back between
+  the gate and the driver (run 65, one net, shown by edited copies of its
+  route). Runs 69 and 71 pass both checks, so no row stands for it, but a
+  later layout can meet the same difference again.
+* The pairing of frame marks (design review IM-13) asks the channelizer for
+  a sample of margin inside the pairing limit, because the H and V sample
+  FIFOs synchronize their pointers apart (specification, section 8). The
+  benches keep both FIFOs in step, so that margin is derived and not
+  tested. The limit itself is tested at P and P + 1 samples with a clk_core
+  slower than clk_smp (case mark_limit at a 16 ns clk_core period), outside
+  the rated clocks.
+* Mutant survivor 30 (wdata_q taken in every cycle) is argued not to show at
+  any port. The argument rests on the pclk side holding the request fields
+  from the toggle to the end of the access, which the crossing bench
+  exercises but no proof covers (runs/m01_mutants.rst).
+* Sign-off's rtl check passes but is not a full proof. In run 69, 2,145 of
+  56,992 compare points (u_aligner.dec1_age_q and others) rest on random
+  runs of 20,000 cycles. The routed netlist is proved equal to the
+  synthesized one.
