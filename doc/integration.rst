@@ -17,14 +17,12 @@ given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
 The block is signed off by run 71 (commit e5b41bc, release 1.2), a ``make
-signoff`` from a clean checkout that ended SIGNOFF PASS, and the hand-off
-views of release 1.2 come from its database (section 8). The other figures
-below come from run 56 (commit 950e09c), a ``make signoff`` from a clean
-checkout, unless a row names another source; they were not measured again
-on run 71. That run built the final database, made the whole sign-off run on it,
-and built and checked its hand-off views by ``make views views_check
-views_check_fails`` with the view scripts of the same commit. Later layouts
-change the figures, and the views are rebuilt from whatever database
+signoff`` from a clean checkout that ended SIGNOFF PASS. That run built the
+final database, made the whole sign-off run on it, and built and checked its
+hand-off views by ``make views views_check views_check_fails`` with the view
+scripts of the same commit. ``signoff run --release`` on the same clone also
+passed. Every figure below is run 71's unless it names another run. Later
+layouts change the figures, and the views are rebuilt from whatever database
 ``FINAL_DIR`` holds. Section 9 lists every known miss.
 
 2 Pins
@@ -34,9 +32,12 @@ Each pin sits on the edge that faces its partner in the chip. Signal pins on
 the north and south edges are met2 rectangles of 0.14 x 0.485 um, and those on
 the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
 outline. The supply pins are met5 rectangles at the ends of the met5 straps
-(section 6). The following table gives the positions of run 56, in um along
-the edge from the die's south-west corner (upwards on the west and east edges,
-eastwards on the north and south edges).
+(section 6). The floorplan gives each interface its range of the edge, and
+the pin placer orders the pins within it, so the positions can change from
+one layout run to the next. The following table gives the positions in run
+71's final DEF, in um along the edge from the die's south-west corner
+(upwards on the west and east edges, eastwards on the north and south
+edges).
 
 .. list-table::
    :header-rows: 1
@@ -48,63 +49,75 @@ eastwards on the north and south edges).
      - Position (um)
      - Partner
    * - west
-     - smp_h_data, smp_h_valid
-     - 25
-     - 960.5 to 993.1
-     - channelizer, H stream
-   * - west
-     - clk_smp
-     - 1
-     - 1,288.3
-     - channelizer output clock
-   * - west
      - desc_h_*, desc_v_*
      - 132
-     - 1,021.7 to 1,591.5
+     - 960.5 to 1,584.7
      - channelizer, burst descriptors
+   * - west
+     - smp_v_valid, smp_v_data
+     - 25
+     - 1,482.7 to 1,602.4
+     - channelizer, V stream
+   * - west
+     - smp_h_data, smp_h_valid
+     - 25
+     - 1,583.4 to 1,624.2
+     - channelizer, H stream
    * - west
      - rst_smp_n
      - 1
-     - 1,368.5
+     - 1,586.1
      - reset control
    * - west
-     - smp_frame, smp_v_valid, smp_v_data
-     - 26
-     - 1,372.6 to 1,625.5
-     - channelizer, V stream
+     - clk_smp
+     - 1
+     - 1,587.5
+     - channelizer output clock
+   * - west
+     - smp_frame
+     - 1
+     - 1,625.5
+     - channelizer
    * - east
      - sym_h_*, sym_v_*, sym_ready
      - 101
-     - 986.3 to 1,152.3
+     - 990.4 to 1,171.3
      - burst tracking
    * - north
-     - rst_core_n, clk_core
+     - clk_core, rst_core_n
      - 2
      - 965.3 and 966.2
-     - reset control, chip clock generator
+     - chip clock generator, reset control
    * - north
      - apb_*, pclk, rst_apb_n
      - 83
      - 1,649.8 to 2,564.3
      - APB bridge, reset control
    * - south
-     - scan_mode, scan_out[7:0]
-     - 9
-     - 1,649.8 to 1,659.9
+     - scan_en, scan_mode, scan_in[0]
+     - 3
+     - 1,649.8 to 1,651.6
      - chip scan controller
    * - south
-     - scan_en, scan_in[7:0]
-     - 9
-     - 1,694.0 to 1,749.2
+     - scan_out[7:0]
+     - 8
+     - 1,656.2 to 1,674.6
+     - chip scan controller
+   * - south
+     - scan_in[7:1]
+     - 7
+     - 1,740.9 to 1,749.2
      - chip scan controller
 
-On the west edge the descriptor pins lie in two spans, 1,021.7 to 1,140.0 um
-and 1,315.5 to 1,591.5 um, and clk_smp, rst_smp_n and smp_frame (1,372.6 um)
-sit between them. smp_v_valid and smp_v_data lie from 1,592.9 to 1,625.5 um.
-On the north edge most APB pins lie from 1,649.8 to 1,816.3 um. pclk sits
-apart at 1,860.5 um, five apb_rdata pins at 2,436.4 to 2,468.6 um, and
-apb_enable, apb_addr[1] and apb_addr[0] at 2,559.7 to 2,564.3 um. On the south
-edge scan_en sits at 1,694.0 um and scan_in[7:0] at 1,740.9 to 1,749.2 um. The
+On the west edge 71 descriptor pins lie from 960.5 to 1,168.6 um, with
+desc_h_ready at the top of that span. Eight more stand alone between 1,255.6
+and 1,436.5 um, among them desc_v_ready (1,255.6 um) and desc_v_valid
+(1,285.5 um). The last 53, desc_h_valid among them, lie from 1,489.5 to
+1,584.7 um, interleaved with the V stream. rst_smp_n and clk_smp sit at the
+lower end of the H stream, which ends with smp_frame. On the north edge 71 APB
+pins, rst_apb_n among them (1,678.3 um), lie from 1,649.8 to 1,761.1 um.
+pclk sits apart at 1,860.5 um, apb_wdata[31:24] at 2,441.9 to 2,453.0 um,
+and apb_enable, apb_addr[1] and apb_addr[0] at 2,559.7 to 2,564.3 um. The
 LEF abstract gives every pin by name, and ``make views_check`` compares each
 one with the final DEF.
 
@@ -152,15 +165,16 @@ and the chip's test clock in shift mode, as the following table gives.
 
 The insertion delay runs from the clock pin to the clock pins of the block's
 registers and memories. Three sources give it. The acceptance report reads
-clk_core's sinks on the sign-off run's own parasitics. The sign-off run gives
-the mean clock arrival at the registers, from which its port budgets count.
-Both count the constraints' driving cell (``sky130_fd_sc_hd__buf_4``) ahead of
-the pin. The timing models of section 8 carry the delay of each clock from its
-pin as clock-tree arcs, on the views' SPEF and without on-chip variation or a
-driver. The table gives their arcs for an ideal edge at the pin (the first
-slew index), and their mean is the clock arrival at the register that the port
-budgets take as their reference. The following table gives the three for
-run 56.
+clk_core's sinks on the sign-off run's own parasitics at ss and ff. The
+sign-off run gives the mean clock arrival at the registers, from which its
+port budgets count. Both count the constraints' driving cell
+(``sky130_fd_sc_hd__buf_4``) ahead of the pin. The timing models of section 8
+carry the delay of each clock from its pin as clock-tree arcs, on the views'
+SPEF and without on-chip variation or a driver. The table gives their arcs
+for an ideal edge at the pin (the first slew index), and their mean is the
+clock arrival at the register that the port budgets take as their reference,
+timed on the same SPEF without a driver. The following table gives the three
+for run 71.
 
 .. list-table::
    :header-rows: 1
@@ -173,46 +187,48 @@ run 56.
      - ff (ns)
    * - clk_core
      - acceptance report, sign-off SPEF
+     - 3.605 to 4.355, mean 4.007
      - not measured
-     - not measured
-     - not measured
+     - 1.327 to 1.665, mean 1.521
    * - clk_core
      - sign-off run, sign-off SPEF
-     - mean 3.911
-     - mean 2.195
-     - mean 1.478
+     - mean 4.009
+     - mean 2.259
+     - mean 1.521
    * - clk_core
      - timing models, views' SPEF
-     - 3.174 to 3.917, mean 3.583
-     - 1.820 to 2.191, mean 2.000
-     - 1.228 to 1.463, mean 1.349
+     - 3.256 to 4.032, mean 3.691
+     - 1.789 to 2.276, mean 2.072
+     - 1.186 to 1.540, mean 1.397
    * - clk_smp
      - sign-off run, sign-off SPEF
-     - mean 3.897
-     - mean 2.127
-     - mean 1.410
+     - mean 4.315
+     - mean 2.338
+     - mean 1.543
    * - clk_smp
      - timing models, views' SPEF
-     - 3.527 to 3.669, mean 3.630
-     - 1.926 to 2.007, mean 1.976
-     - 1.269 to 1.338, mean 1.315
+     - 4.007 to 4.131, mean 4.106
+     - 2.159 to 2.242, mean 2.225
+     - 1.422 to 1.483, mean 1.472
    * - pclk
      - sign-off run, sign-off SPEF
-     - mean 3.829
-     - mean 2.112
-     - mean 1.397
+     - mean 3.826
+     - mean 2.138
+     - mean 1.403
    * - pclk
      - timing models, views' SPEF
-     - 3.424 to 3.572, mean 3.528
-     - 1.870 to 1.956, mean 1.930
-     - 1.238 to 1.298, mean 1.279
+     - 3.349 to 3.485, mean 3.464
+     - 1.854 to 1.932, mean 1.920
+     - 1.225 to 1.275, mean 1.267
 
-The acceptance report of run 56 did not measure clk_core's insertion and
-skew, so the specification's window of 3.5 to 4.0 ns and skew limit of 0.6 ns
-are not judged for this run (section 9). The models' clk_core arcs span
-0.743 ns at ss and 0.235 ns at ff. clk_smp and pclk pass a chain of delay
-buffers behind their pins, so that in shift mode the one test clock reaches
-every register of the three trees at about clk_core's arrival.
+The acceptance report reads ss and ff only, so clk_core has no tt figure from
+it. It places 8,771 of clk_core's 17,661 sinks above the specification's
+window of 3.5 to 4.0 ns at ss and none below, and measures a skew of
+0.750 ns at ss and 0.338 ns at ff against the limit of 0.6 ns (section 9).
+The models' clk_core arcs span 0.775 ns at ss and 0.354 ns at ff. clk_smp
+and pclk pass a chain of delay buffers behind their pins, so that in shift
+mode the one test clock reaches every register of the three trees at about
+clk_core's arrival.
 
 3.3 Balancing clk_core
 -------------------------------------------------------------------------------
@@ -223,16 +239,16 @@ registers are clocked together. The block's registers see clk_core at its
 mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
 the neighbours' insertion, or later where that difference is negative. With a
-neighbour at 4.0 ns the block's pin is clocked 0.09 ns later at ss on the
-sign-off figure, which counts the constraints' driver, or 0.42 ns later on the
-models' figure, which starts at the pin. The same holds for clk_smp against
-the channelizer and for pclk against the APB bridge.
+neighbour at 4.0 ns the block's pin is clocked 0.01 ns earlier at ss on the
+sign-off figure of run 71, which counts the constraints' driver, or 0.31 ns
+later on the models' figure, which starts at the pin. The same holds for
+clk_smp against the channelizer and for pclk against the APB bridge.
 
-The tree cells are 2.6 to 2.8 times faster at ff, and the neighbours' ff
-insertion is not known to this block. The chip must therefore check the
-offset at ff in its own timing. At an input, the hold slack of section 3.4
-bounds how much later than its sender the block may be clocked, and the setup
-slack how much earlier. At an output the two change places.
+The tree cells are 2.6 to 2.8 times faster at ff in run 71, and the
+neighbours' ff insertion is not known to this block. The chip must therefore
+check the offset at ff in its own timing. At an input, the hold slack of
+section 3.4 bounds how much later than its sender the block may be clocked,
+and the setup slack how much earlier. At an output the two change places.
 
 3.4 Port budgets and slacks
 -------------------------------------------------------------------------------
@@ -241,7 +257,7 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 56 with those budgets, from the hand-off
+worst slack at each interface of run 71 with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -256,42 +272,45 @@ variation).
      - Hold, ss (ns)
    * - smp_* inputs, clk_smp
      - 5.9
-     - 1.780
-     - 0.123
-     - 0.546
+     - 1.407
+     - 0.108
+     - 0.412
    * - desc_* inputs, clk_core
      - 3.8
-     - 0.106
-     - 0.134
-     - 0.568
+     - 0.328
+     - 0.178
+     - 0.652
    * - desc_*_ready outputs
      - 3.8
-     - 0.541
-     - 0.681
-     - 2.216
+     - 0.571
+     - 0.576
+     - 1.945
    * - sym_ready input
      - 4.7
-     - 0.062
-     - 0.335
-     - 1.100
+     - 0.120
+     - 0.358
+     - 1.141
    * - sym_* outputs
      - 4.7
-     - 0.065
-     - 0.465
-     - 1.486
+     - 0.278
+     - 0.472
+     - 1.558
    * - apb_* inputs, pclk
      - 7.0
-     - 4.873
-     - 0.113
-     - 0.629
+     - 7.661
+     - 0.121
+     - 0.615
    * - apb_* outputs
      - 7.0
-     - 9.611
-     - 0.402
-     - 1.319
+     - 8.107
+     - 0.498
+     - 1.508
 
-The reset ports carry no budget in the functional mode. Their paths to the
-reset synchronizers are bounded to 9.4 ns, with 6.588 ns of slack at ss.
+The reserved descriptor bits (desc_h_data[63:52] and desc_v_data[63:52]),
+apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 71's netlist,
+so they have no slack. The reset ports carry no budget in the functional
+mode. Their paths to the reset synchronizers are bounded to 9.4 ns, with
+6.204 ns of slack at ss.
 
 4 Resets
 ===============================================================================
@@ -336,12 +355,13 @@ scan_mode bypasses the reset synchronizers.
 5.1 Chains
 -------------------------------------------------------------------------------
 
-Every flop of the block is a scan flop, stitched into eight chains of equal
-length. Chain i runs from scan_in[i] to scan_out[i], and a chain that changes
-clock domain passes a lockup latch (``sky130_fd_sc_hd__dlxtn``), so the chip
-can shift all eight from its one test clock. Every clock gate has its test
-enable on scan_en. The following table gives the chains of run 56, as the
-chain tracer of the scan shift simulation read them from the final netlist.
+Every flop of the block is a scan flop, stitched into eight chains whose
+lengths differ by at most one flop. Chain i runs from scan_in[i] to
+scan_out[i], and a chain that changes clock domain passes a lockup latch
+(``sky130_fd_sc_hd__dlxtn``), so the chip can shift all eight from its one
+test clock. Every clock gate has its test enable on scan_en. The following
+table gives the chains of run 71, as the chain tracer of the scan shift
+simulation read them from the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -352,21 +372,26 @@ chain tracer of the scan shift simulation read them from the final netlist.
      - Lockup latches
      - Domains
    * - 0
-     - 2,331
+     - 2,340
      - 1, after flop 990
-     - clk_smp (sample FIFOs), then clk_core
-   * - 1 to 6
-     - 2,331 each
+     - clk_smp (sample FIFOs and their synchronizers), then clk_core
+   * - 1 and 2
+     - 2,340 each
+     - none
+     - clk_core
+   * - 3 to 6
+     - 2,339 each
      - none
      - clk_core
    * - 7
-     - 2,331
-     - 1, after flop 2,245
+     - 2,339
+     - 1, after flop 2,253
      - clk_core, then pclk (APB)
 
-The 18,648 scan flops are all on chains. The scan shift simulation flushes a
-pattern through all eight chains of run 56 in four states from an unknown
-start and in two states from a random start, and passes.
+The 18,715 scan flops are all on chains. The scan shift simulation flushes a
+pattern through all eight chains of run 71 in 5,080 shift cycles, in four
+states from an unknown start and in two states from a random start, and
+passes.
 
 5.2 Shift mode
 -------------------------------------------------------------------------------
@@ -396,15 +421,15 @@ SDC of section 8 holds with every value resolved.
 
 The chip must deliver the test clock to the three clock pins at the same time,
 within the skew that its own shift timing allows. Shift-mode hold inside the
-block passes in run 56, with +0.211 ns at ss, +0.163 ns at tt and +0.081 ns
-at ff.
+block passes in run 71's sign-off, with +0.128 ns at ss, +0.120 ns at tt and
++0.052 ns at ff.
 
 6 Power
 ===============================================================================
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
 cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
-gives the grid of run 56 (flow/pdn.tcl at commit 950e09c, unchanged since
+gives the grid of run 71 (flow/pdn.tcl at commit e5b41bc, unchanged since
 run 54).
 
 .. list-table::
@@ -430,20 +455,21 @@ The grid is fed at both ends of every met5 strap. The supply pins of the LEF
 abstract are these feed points, met5 rectangles of 1.60 x 3.20 um at the west
 and east edges: 93 straps of VDD (186 pins, the topmost centred at
 y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
-y = 2,562.24 um). The chip grid must join every one of them. The LEF abstract
-holds exactly these rectangles, 186 for VDD and 188 for VSS (run 62's LEF was
-counted rectangle by rectangle; an earlier count of 187 and 189 had also
-counted the word RECT inside the pins' DIRECTION lines).
+y = 2,562.24 um). The chip grid must join every one of them. Run 71's LEF
+abstract holds exactly these rectangles, counted one by one, 186 for VDD and
+188 for VSS.
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at
-1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 56 measured
-5.37 mV (0.34%) on VDD and 5.50 mV (0.34%) on VSS at ss and 206.1 mW, from
-the feed points as ideal sources. Drops in series add, so the block takes 3%
-of each rail from the chip's limit, and the chip's grid may drop no more than
-its limit less 3% up to the feed points. The worst met4-to-met5 connection of
-run 56, at bank_h1's west supply pin on VDD, carried 2.939 mA through its two
-via4 cuts, about 1.47 mA a cut against the technology LEF's 2.49 mA
-(specification, section 15.3).
+1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 71 measured
+5.05 mV (0.32%) on VDD and 5.17 mV (0.32%) on VSS at ss and 204.7 mW, from
+the feed points as ideal sources, both worst near (912, 1,065) um. Drops in series add, so the block takes 3% of each rail from
+the chip's limit, and the chip's grid may drop no more than its limit less 3%
+up to the feed points. The worst met4-to-met5 connection of run 71, at
+bank_h1's west supply pin on VDD, carried 2.913 mA through its two via4 cuts,
+about 1.46 mA a cut against the technology LEF's 2.49 mA (specification,
+section 15.3). The memories' power rests only on their Liberty data and the
+5 mW figure, and the activity comes from a simulation without cell delays,
+which leaves out glitch power, so the power and the IR drop are estimates.
 
 7 Keep-outs and routing above the block
 ===============================================================================
@@ -478,25 +504,14 @@ routes, and their coupling to them was not analysed (section 9).
 from the final database ``$(FINAL_DIR)/xpic.odb``, and the target in the
 table builds one kind alone. None of them is committed. ``make views_check``
 checks them and ``make views_check_fails`` shows that each check fails on a
-bad copy that it builds itself. On run 54's database the views took about
-130 s and the checks with their failing cases about 80 s, with four threads a
-session and another layout run on the machine; they were not timed alone on
-a later database. On run 62's database (commit f6762d0, not a release) the
-LEF and SDC checks passed and the Liberty check failed at five port arcs:
-the timing model gives up to 0.045 ns more hold slack than flat timing,
-where 0.025 ns is allowed, and at apb_wdata[4] at ss 0.050 ns less setup
-slack, where 0.05 ns is allowed, so the failing cases were not run. These
-inputs drove port wires of 583 to 680 um, which a model can only show as a
-load at the pin. On the databases of runs 66 and 67 (commits 449bbc1 and
-1a7bb7f, not releases), with the port wires short again, the LEF, SDC and
-Liberty checks passed, the models within +0.025 and -0.05 ns of flat
-timing in the functional mode, and each failing case failed as it must
-(runs/r67_make_signoff.rst). On run 69's database (commit f598787, not a
-release) the same checks passed and each failing case failed
-(runs/r69_make_signoff.rst). On run 71's database (commit e5b41bc,
-release 1.2) the LEF, SDC and Liberty checks passed and each failing case
-failed (runs/r71_make_signoff.rst); the views of release 1.2 are those that
-``make signoff`` built from it.
+bad copy that it builds itself. The views of release 1.2 are those that
+``make signoff`` built from run 71's database, and on them the LEF, SDC and
+Liberty checks passed and each failing case failed
+(runs/r71_make_signoff.rst). The views were last timed on run 54's database
+(commit 1679019), where they took about 130 s and the checks with their
+failing cases about 80 s, with four threads a session and another layout run
+on the machine. In run 71 they ran inside ``make signoff`` and were not timed
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +570,7 @@ block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
 so the chip's own cell derate must apply to the instance, and the check below
 times the models with sign-off's 5%.
 
-The following table gives the checks and their results on run 56.
+The following table gives the checks and their results on run 71.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +578,7 @@ The following table gives the checks and their results on run 56.
 
    * - Check
      - What it compares
-     - Result on run 56
+     - Result on run 71
    * - LEF
      - the abstract read back by the layout tool against the final DEF:
        pins, directions, shapes, layers, edges, antenna areas, obstructions
@@ -580,12 +595,12 @@ The following table gives the checks and their results on run 56.
      - port slacks of each model in a wrapper against flat timing at the same
        corner, both without the clock pins' driver and without reconvergence
        credit
-     - pass. Functional mode +0.009 to -0.011 ns, shift mode +0.002 to
-       -0.221 ns, against a margin of +0.025 ns and -0.05 ns (func) or
-       -0.25 ns (shift). An ff model holding the ss delays fails at 676
+     - pass. Functional mode +0.013 to -0.015 ns, shift mode +0.003 to
+       -0.219 ns, against a margin of +0.025 ns and -0.05 ns (func) or
+       -0.25 ns (shift). An ff model holding the ss delays fails at 674
        port slacks
 
-The flat timing of run 56 on the views, with the project's SDC, gives the
+The flat timing of run 71 on the views, with the project's SDC, gives the
 following worst slacks.
 
 .. list-table::
@@ -599,98 +614,90 @@ following worst slacks.
      - ff (ns)
    * - func
      - setup
-     - -0.219
-     - 2.088
-     - 2.913
+     - -0.024
+     - 2.173
+     - 2.994
    * - func
      - hold
-     - 0.469
-     - 0.188
-     - 0.085
+     - 0.412
+     - 0.196
+     - 0.081
    * - shift
      - setup
-     - 12.310
-     - 15.051
-     - 16.147
+     - 14.424
+     - 16.593
+     - 17.420
    * - shift
      - hold
-     - 0.218
-     - 0.171
-     - 0.085
+     - 0.086
+     - 0.083
+     - 0.030
+
+The functional setup at ss fails on the views' SPEF, at two endpoints,
+although sign-off passes it on its own SPEF (section 9).
 
 9 Known misses and weaknesses
 ===============================================================================
 
 Run 71 (commit e5b41bc, release 1.2) ended SIGNOFF PASS with 30 checks
-passed. Its acceptance report misses the clk_core insertion window (3.605 to
-4.355 ns at ss), the skew (0.750 ns at ss, 0.338 ns at ff) and the
-utilization (54.4%), which signoff/pending lists; a chip that times the
-block's ports from its clock pin should take the insertion delay of the
-views rather than 3.5 to 4.0 ns. The table below is kept for release 1.0:
-the whole sign-off run on run 56 ended SIGNOFF FAIL with 26 checks passed, the antenna and slack checks failed and the clocks
-and electrical checks open on rows of signoff/pending, and its acceptance
-report ended ACCEPTANCE FAIL. The following table gives every failed or open
-item of the two, and the weaknesses found while the views were made.
+passed, and ``signoff run --release`` on the same clone passed with 31. The
+antenna, slack, slew and clock-pin slew checks, which run 56 (release 1.0)
+failed or left open, all pass. The project's acceptance report of run 71 ended
+ACCEPTANCE FAIL on insertion, skew and utilization, which signoff/pending
+lists, and passed the enable slack (setup 4.819 ns, hold 1.257 ns) and the
+gated share (98.7% of clk_core flops). The following table gives every
+failed or open item of run 71 and the weaknesses found while its views were
+made and checked.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State and figure (run 56)
-   * - antenna (sign-off antenna, failed)
-     - 1 net, net210676 on met4 at bank_v2.u_macro/din0[11], with a
-       side-area ratio of 552.93 against 400
-   * - functional setup at ss (sign-off slack, failed)
-     - -0.181 ns at 17 of 48,816 endpoints, 0.940 ns in all, worst from
-       u_apb.u_bus.request_word[3] to u_apb.u_regs.response_data[4].
-       Setup passes at tt (+2.065 ns) and ff (+2.897 ns) and in shift mode
-   * - slew at ss (sign-off electrical, open)
-     - 51 pins over the 0.5 ns limit at ss in both modes, worst 0.707 ns at
-       _131785_/Y and the D pin of u_aligner.pair_q[68] that it drives. No
-       pin is over the limit at tt or ff
-   * - clock-pin slew at tt (sign-off clocks, open)
-     - 8 of 18,650 clock pins over 150 ps at tt in both modes, worst
-       173.74 ps at u_apb.u_regs.response_data[5]
+     - State and figure (run 71)
    * - clk_core insertion window (acceptance, failed)
-     - not measured. The report stops at one delay cell of the clk_core
-       tree, clk_pad181943, which drives a clk_core net without loads, so
-       that the sign-off SPEF holds no wires for it. The models' arcs give
-       3.174 to 3.917 ns at ss from the pin, without the driver
-       (section 3.2)
+     - 3.605 to 4.355 ns at ss on sign-off's extraction, mean 4.007 ns, with
+       8,771 of 17,661 sinks over 4.0 ns and none under 3.5 ns. The earliest
+       sinks are bank_v0's port 1 read registers (filter), the latest are in
+       u_solve.u_seq (solve). A chip that times the block's ports from its
+       clock pin should take the insertion delay of section 3.2 rather than
+       3.5 to 4.0 ns
    * - clk_core skew (acceptance, failed)
-     - not measured, for the same reason. The models' arcs span 0.743 ns at
-       ss and 0.235 ns at ff, against 0.6 ns
-   * - enable slack (acceptance, failed)
-     - setup 4.549 ns and hold 1.233 ns at worst, judged failed for the
-       same reason
-   * - gated share (acceptance, failed)
-     - 99.0% of clk_core flops against at least 85%, judged failed for the
-       same reason
+     - 0.750 ns at ss and 0.338 ns at ff against 0.6 ns. Within a region
+       the ss skew is 0.520 ns (capture), 0.609 ns (solve), 0.600 ns
+       (filter), 0.138 ns (output) and 0.297 ns (always-on)
    * - utilization (acceptance, failed)
-     - 53.8% at the start of placement against 55%. The outline is kept
-   * - acceptance failing case
-     - ``make acceptance_fails`` failed, because its bad copy failed on
-       enable and gated besides insertion, skew and utilization
+     - 54.4% at the start of placement against 55%. The outline is kept
    * - views' SPEF at ss
      - the flow's extractor, with sign-off's rules, reads the functional
-       setup at ss 0.038 ns worse than the sign-off run's own SPEF (-0.219
-       against -0.181 ns). At tt and ff the two agree within 0.023 ns
+       setup at ss 0.159 ns worse than the sign-off run's own SPEF (-0.024
+       against +0.136 ns). Two endpoints fail, u_aligner.dec1_start_q[30]
+       and [31], from u_aligner.in_h_valid_q, with 0.043 ns of negative slack
+       in all. The functional model at ss therefore gives clk_core a
+       minimum period of 9.435 ns, 0.024 ns above its period of 9.4118 ns.
+       The other functional figures agree within 0.01 ns. Shift-mode hold
+       reads up to 0.04 ns less on the views (0.030 against 0.052 ns at ff)
    * - timing models, reconvergence
      - the models cannot credit clock reconvergence between the block's
        registers and the port reference. Against the hand-off timing the
-       APB outputs read about 0.32 ns pessimistic at ss (apb_rdata)
+       APB outputs read 0.31 to 0.35 ns pessimistic at ss, most at
+       apb_rdata[11]
    * - timing models, shift mode
      - every arc relates to clk_core. The models hold only where the three
        clock pins see the test clock at the same time, and read the pclk and
        clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
    * - timing models, resets
      - in the functional mode the reset ports are bounded by a path delay,
-       which the models do not carry. Their reset arcs read up to 3.45 ns
+       which the models do not carry. Their reset arcs read up to 3.70 ns
        more slack than flat timing and must not be used
    * - timing models, exceptions
      - the functional models leave out the crossing exceptions, which end on
        clocks. The Liberty check finds no port whose slack they change
+   * - timing models, port wires
+     - a model can show a port wire only as a load at the pin. On run 62's
+       database (commit f6762d0, not a release), with input port wires of
+       583 to 680 um, the Liberty check failed at five port arcs by up to
+       0.045 ns. On run 71 every port arc is within the check's margin
    * - LVS netlist
      - not yet run through an LVS at the chip (not measured)
    * - coupling over the block
