@@ -14,10 +14,13 @@
 # leaf driver below the node lies within the reach of one of them, the
 # reach being the sum of the lower levels' lengths and the tap's own reach.
 # A leaf driver near the root is thus reached by a path that goes out and
-# comes back, and every leaf driver passes the same levels and lengths.
+# comes back, and every leaf driver passes the same levels and lengths. A
+# tap takes at most tap_items leaf drivers; a driver that no tap reaches
+# takes a tap of its own at the last level's place nearest to it.
 #
-# Output: a Tcl file that sets plan_nodes {tree id level parent x y} and
-# plan_items {tree item node}, and a report of each level's lengths.
+# Output: a Tcl file that sets plan_nodes {tree id level parent x y},
+# plan_items {tree item node} and plan_misses {tree level over x y}, and a
+# report of each level's lengths.
 
 import argparse
 import collections
@@ -117,7 +120,9 @@ class Grid:
 
 def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
     items = tree["items"]
-    item_cells = [grid.nearest(grid.index(x, y), grid.route) for x, y in items]
+    # A leaf driver counts from the nearest point that the short levels can
+    # pass, since a tap's wire reaches it from there through a channel.
+    item_cells = [grid.nearest(grid.index(x, y), grid.near) for x, y in items]
     nodes = []  # (id, level, parent, x, y)
     assignment = {}
     misses = []
@@ -170,6 +175,7 @@ def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
         short_steps = int(short_reach / STEP) + 1
         long_steps = int(sum(l["length"] + l["tolerance"] for l in long_below) / STEP)
         cover = {}
+        inside = {}
         for c in candidates:
             if long_below:
                 around = grid.distances(c, long_steps)
@@ -177,15 +183,28 @@ def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
                 dist = grid.distances(None, short_steps, True, seeds)
             else:
                 dist = grid.distances(c, short_steps, True)
-            cover[c] = {m: dist[mc] for mc, ms in member_cells.items() if mc in dist for m in ms}
+            # A child's own children stand one level's length away from it,
+            # so a leaf driver closer to it than that length less the reach
+            # below cannot be reached by going out and back.
+            direct = {}
+            if not last:
+                below = levels[level + 1]
+                inner = below["length"] - below["tolerance"] \
+                    - (sum(l["length"] for l in levels[level + 2:]) + tap_reach) * below.get("reach_share", 1.0)
+                if inner > 0:
+                    direct = grid.distances(c, int(inner / STEP))
+            inside[c] = direct
+            cover[c] = {m: dist[mc] for mc, ms in member_cells.items() if mc in dist and mc not in direct for m in ms}
         # Farthest first: each child is the candidate that reaches the
         # farthest leaf driver not yet reached, and of those the one that
         # reaches most; a driver that no candidate reaches is left to the
         # nearest child and reported.
         chosen = []
+        picked = {}
+        relaxed = False
         uncovered = set(members)
         order = sorted(members, key=lambda m: -from_parent.get(item_cells[m], 10 ** 6))
-        while uncovered and len(chosen) < spec["fanout"]:
+        while uncovered and len(chosen) < spec.get("fanout_max", spec["fanout"]):
             far = next(m for m in order if m in uncovered)
             best = None
             for c in candidates:
@@ -197,10 +216,27 @@ def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
                 key = (len(near), -sum(d for d, _ in near))
                 if best is None or key > best[0]:
                     best = (key, c, [m for _, m in near])
+            if best is None and not relaxed:
+                # No candidate reaches it with the share in hand: the reach
+                # is counted again in full, from any distance.
+                relaxed = True
+                full_steps = int((sum(l["length"] for l in levels[level + 1:] if l["length"] < long_level) + tap_reach) / STEP) + 1
+                for c in candidates:
+                    if long_below:
+                        around = grid.distances(c, long_steps)
+                        dist = grid.distances(None, full_steps, True, [k for k in around if grid.cell[k]])
+                    else:
+                        dist = grid.distances(c, full_steps, True)
+                    for mc, ms in member_cells.items():
+                        if mc in dist and mc not in inside[c]:
+                            for m in ms:
+                                cover[c].setdefault(m, dist[mc])
+                continue
             if best is None:
                 uncovered.discard(far)
                 continue
             chosen.append(best[1])
+            picked[best[1]] = best[2]
             uncovered -= set(best[2])
         if not chosen:
             # Leaf drivers given to this node beyond its reach: the child
@@ -210,10 +246,31 @@ def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
             cover[chosen[0]] = {}
         groups = {c: [] for c in chosen}
         whole = {}
+        if last:
+            # A tap takes the leaf drivers it was picked for, so that none
+            # drives more than tap_items.
+            for c in chosen:
+                groups[c] = list(picked.get(c, ()))
+        taken = {m for c in chosen for m in groups[c]}
         for m in members:
-            options = [(cover[c][m], c) for c in chosen if m in cover[c]]
+            if m in taken:
+                continue
+            options = [] if last else [(cover[c][m], c) for c in chosen if m in cover[c]]
             if options:
                 groups[min(options)[1]].append(m)
+            elif last:
+                # A tap of its own, or room on a tap, at the place of the
+                # level nearest to the driver along the routes
+                target = grid.distances(item_cells[m], 10 ** 6)
+                for c in sorted(candidates, key=lambda c: target.get(c, 10 ** 6)):
+                    if c not in groups:
+                        groups[c] = []
+                        chosen.append(c)
+                    if len(groups[c]) < cap:
+                        groups[c].append(m)
+                        if target.get(c, 10 ** 6) * STEP > tap_reach:
+                            misses.append((level + 1, target.get(c, 10 ** 6) * STEP - tap_reach, items[m]))
+                        break
             else:
                 for c in chosen:
                     if c not in whole:
@@ -238,7 +295,7 @@ def plan_tree(grid, tree, levels, tap_reach, tap_items, long_level, log):
         by_level = collections.Counter(m[0] for m in misses)
         log.write(f"{tree['name']:10s} {len(misses)} leaf drivers beyond reach, by up to {max(m[1] for m in misses):.0f} um, "
                   f"by level {dict(sorted(by_level.items()))}\n")
-    return nodes, assignment
+    return nodes, assignment, misses
 
 
 def main():
@@ -253,17 +310,21 @@ def main():
         out.write("# generated by flow/clock_plan.py from the clock stage's leaf drivers, do not edit\n")
         node_lines = []
         item_lines = []
+        miss_lines = []
         for tree in data["trees"]:
             if not tree["items"]:
                 continue
-            nodes, assignment = plan_tree(grid, tree, data["levels"], data["tap_reach"], data["tap_items"],
+            nodes, assignment, misses = plan_tree(grid, tree, data["levels"], data["tap_reach"], data["tap_items"],
                                            data["long_level"], log)
             for node_id, level, parent, x, y in nodes:
                 node_lines.append(f"  {{{tree['name']} {node_id} {level} {parent} {x:.2f} {y:.2f}}}")
             for item, node in sorted(assignment.items()):
                 item_lines.append(f"  {{{tree['name']} {item} {node}}}")
+            for level, over, (x, y) in misses:
+                miss_lines.append(f"  {{{tree['name']} {level} {over:.0f} {x:.2f} {y:.2f}}}")
         out.write("set plan_nodes {\n" + "\n".join(node_lines) + "\n}\n")
         out.write("set plan_items {\n" + "\n".join(item_lines) + "\n}\n")
+        out.write("set plan_misses {\n" + "\n".join(miss_lines) + "\n}\n")
 
 
 if __name__ == "__main__":

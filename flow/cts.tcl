@@ -681,15 +681,24 @@ proc build_matched {region root_net} {
     if {$tree ne $region} continue
     dict lappend taps $node [lindex [dict get $::region_items $region] $item 2]
   }
+  # A local gate is about 0.16 ns slower than a leaf buffer (run 70), so
+  # the two kinds take taps of their own, which the tap sizing sets apart.
   dict for {node iterms} $taps {
     lassign [dict get $place $node] x y
-    set net [tree_buffer clk_${region}_tap_$node $::tap_master $x $y [dict get $input $node]]
-    move_loads $iterms $net
-    lappend ::level_nets(tap) $net
+    set kinds {}
+    foreach iterm $iterms {
+      dict lappend kinds [expr {[is_gate_master [[[$iterm getInst] getMaster] getName]] ? "_gate" : ""}] $iterm
+    }
+    dict for {suffix group} $kinds {
+      set net [tree_buffer clk_${region}_tap_$node$suffix $::tap_master $x $y [dict get $input $node]]
+      move_loads $group $net
+      lappend ::level_nets(tap) $net
+    }
   }
   puts [format "matched tree %-10s %4d nodes, %4d taps" $region [dict size $place] [dict size $taps]]
 }
 
+source flow/tap_check.tcl
 if {$clock_tree eq "matched"} {
   plan_matched
   dict for {region entry} $roots {
@@ -697,6 +706,8 @@ if {$clock_tree eq "matched"} {
       build_matched $region [lindex $entry 0]
     }
   }
+  puts "leaf drivers beyond their level's reach: [llength $plan_misses]"
+  check_taps $block $tap_items
 }
 
 # Registers stay where their leaf clusters were drawn while the new cells are
@@ -833,6 +844,14 @@ proc branch_sinks {net} {
   return $pins
 }
 
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $latest
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -932,6 +951,36 @@ if {[llength $twins]} {
 }
 puts "twin drivers: [llength $twins]"
 
+# A regional gate that drives two first-level inverters (0.076 pF) took
+# 0.59 ns at ss against 0.31 ns with one (run 71), and every other tree was
+# brought to it. Before the sizing, every first-level inverter on such a
+# gate but the one of most sinks is fed through a clkbuf_16 (0.0075 pF),
+# which gives the gate back most of its speed.
+set isolated 0
+set isolation_buffers {}
+if {$clock_tree eq "matched"} {
+  set by_net {}
+  foreach net $level_nets(1) {
+    set input [[[driver_of $net] getInst] findITerm A]
+    dict lappend by_net [[$input getNet] getName] [list [llength [branch_sinks $net]] $input]
+  }
+  dict for {name loads} $by_net {
+    foreach load [lrange [lsort -integer -decreasing -index 0 $loads] 1 end] {
+      set inst [[lindex $load 1] getInst]
+      lassign [center_of $inst] x y
+      unset_dont_touch $name
+      unset_dont_touch [$inst getName]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list "[$inst getName]/A"] \
+        -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
+      set_dont_touch [$inst getName]
+      lappend isolation_buffers [[driver_of [[lindex $load 1] getNet]] getInst]
+      incr isolated
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "first-level inverters fed through a buffer: $isolated"
+
 # Each inverter of the matched tree loads its parent's wire with its input,
 # 0.038 pF for a clkinv_16 or the capacitance of 130 um of wire, so a node
 # of many children slows the wire that feeds it: on the first trial each
@@ -946,7 +995,7 @@ set edge_sizes {
   clkinv {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
   clkbuf {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 }
-set edge_quantile 0.9
+set edge_quantile 0.75
 # The estimate read 0.40 ns where sign-off read 0.506 ns at the inputs of
 # level 5 under a level-4 wire of 16 children (run 70), so the sizing keeps
 # more in hand than slew_cap.
@@ -973,10 +1022,21 @@ proc size_to_target {insts sizes_of target_of slew_limit} {
       set sizes [dict get $sizes_of [$inst getName]]
       if {$index >= [llength $sizes]} continue
       dict set timed [$inst getName] [lindex $sizes $index] \
-        [list [mean_arrival [dict get $sinks [$inst getName]]] [net_slew [[output_of $inst] getNet]]]
+        [list [mean_arrival [dict get $sinks [$inst getName]]] [net_slew [[output_of $inst] getNet]] \
+           [latest_arrival [dict get $sinks [$inst getName]]]]
     }
   }
   set targets [uplevel 1 [list apply $target_of $timed]]
+
+  # A smaller size slows the whole branch, its late sinks too: no branch may
+  # so end later than its region's latest sink at full size (run 71's
+  # latest sinks hung on a branch sized down to its mean).
+  set latest {}
+  dict for {name entry} $timed {
+    set region [region_of_cell $name]
+    set full [lindex [dict get $entry [lindex [dict keys $entry] 0]] 2]
+    if {![dict exists $latest $region] || $full > [dict get $latest $region]} { dict set latest $region $full }
+  }
   set resized 0
   foreach inst $insts {
     set name [$inst getName]
@@ -984,8 +1044,9 @@ proc size_to_target {insts sizes_of target_of slew_limit} {
     set best [lindex [dict get $sizes_of $name] 0]
     set best_error 1e9
     dict for {size entry} [dict get $timed $name] {
-      lassign $entry mean slew
-      if {$slew > $slew_limit && $size ne [lindex [dict get $sizes_of $name] 0]} continue
+      lassign $entry mean slew late
+      if {$size ne [lindex [dict get $sizes_of $name] 0] && \
+          ($slew > $slew_limit || $late > [dict get $latest [region_of_cell $name]])} continue
       if {abs($mean - $target) < $best_error} {
         set best $size
         set best_error [expr {abs($mean - $target)}]
@@ -997,26 +1058,36 @@ proc size_to_target {insts sizes_of target_of slew_limit} {
   }
   return $resized
 }
-# Targets of one level: for each region, the quantile of its inverters'
-# means at the first (full) size.
-set level_target {{timed} {
+# Targets by region: the quantile of the cells' means at a reference size
+# (the first size timed if none), kept in region_targets.
+proc region_of {name} {
+  regexp {^clk_([a-z_]+?)_(tap|leaf|[0-9]+)_} $name -> region
+  return $region
+}
+proc region_of_cell {name} {
+  if {[info exists ::leaf_region] && [dict exists $::leaf_region $name]} {
+    return [dict get $::leaf_region $name]
+  }
+  region_of $name
+}
+proc quantile_targets {timed quantile {reference ""}} {
   set by_region {}
   dict for {name entry} $timed {
-    regexp {^clk_([a-z_]+?)_(tap|[0-9]+)_} $name -> region
-    dict lappend by_region $region [lindex [dict get $entry [lindex [dict keys $entry] 0]] 0]
+    set size [expr {$reference ne "" && [dict exists $entry $reference] ? $reference : [lindex [dict keys $entry] 0]}]
+    dict lappend by_region [region_of $name] [lindex [dict get $entry $size] 0]
   }
-  set quantiles {}
+  set ::region_targets {}
   dict for {region values} $by_region {
     set sorted [lsort -real $values]
-    dict set quantiles $region [lindex $sorted [expr {int($::edge_quantile * ([llength $sorted] - 1))}]]
+    dict set ::region_targets $region [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
   }
   set targets {}
   dict for {name entry} $timed {
-    regexp {^clk_([a-z_]+?)_(tap|[0-9]+)_} $name -> region
-    dict set targets $name [dict get $quantiles $region]
+    dict set targets $name [dict get $::region_targets [region_of $name]]
   }
   return $targets
-}}
+}
+set level_target {{timed} { quantile_targets $timed $::edge_quantile }}
 if {$clock_tree eq "matched"} {
   set sized_cells {}
   for {set level [llength $matched_levels]} {$level >= 1} {incr level -1} {
@@ -1042,52 +1113,17 @@ if {$clock_tree eq "matched"} {
 # the taps of the filter tree spread over 0.65 ns. The tap inverters are
 # sized against it: every tap is timed at each size, and each takes the
 # size that brings its sinks' mean nearest to its tree's median, with its
-# leaf drivers' slew within slew_cap.
+# leaf drivers' slew within matched_slew_cap. At slew_cap a tap of run 72's
+# trials read 0.52 ns at sign-off.
 set tap_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
 set tap_quantile 0.5
+set tap_target {{timed} { quantile_targets $timed $::tap_quantile $::tap_master }}
 if {$clock_tree eq "matched"} {
-  set taps [lmap inst [$block getInsts] { expr {[regexp {^clk_[a-z_]+_tap_[0-9]+$} [$inst getName]] ? $inst : [continue]} }]
-  set tap_sinks {}
-  foreach inst $taps {
-    dict set tap_sinks [$inst getName] [branch_sinks [[output_of $inst] getNet]]
-  }
-  foreach inst $taps { $inst setDoNotTouch 0 }
-  set timed {}
-  foreach size $tap_sizes {
-    foreach inst $taps { $inst swapMaster [$db findMaster $size] }
-    estimate_parasitics -placement
-    foreach inst $taps {
-      dict set timed [$inst getName] $size [list [mean_arrival [dict get $tap_sinks [$inst getName]]] \
-        [net_slew [[output_of $inst] getNet]]]
-    }
-  }
-  set targets {}
-  foreach inst $taps {
-    regexp {^clk_([a-z_]+)_tap_} [$inst getName] -> region
-    dict lappend means_at_default $region [lindex [dict get $timed [$inst getName] $tap_master] 0]
-  }
-  dict for {region values} $means_at_default {
-    set sorted [lsort -real $values]
-    dict set targets $region [lindex $sorted [expr {int($tap_quantile * ([llength $sorted] - 1))}]]
-  }
-  set resized 0
-  foreach inst $taps {
-    regexp {^clk_([a-z_]+)_tap_} [$inst getName] -> region
-    set target [dict get $targets $region]
-    set best $tap_master
-    set best_error 1e9
-    foreach size $tap_sizes {
-      lassign [dict get $timed [$inst getName] $size] mean slew
-      if {$slew > $slew_cap} continue
-      if {abs($mean - $target) < $best_error} {
-        set best $size
-        set best_error [expr {abs($mean - $target)}]
-      }
-    }
-    $inst setPlacementStatus PLACED
-    $inst swapMaster [$db findMaster $best]
-    if {$best ne $tap_master} { incr resized }
-  }
+  set taps [lmap inst [$block getInsts] { expr {[regexp {^clk_[a-z_]+_tap_[0-9]+(_gate)?$} [$inst getName]] ? $inst : [continue]} }]
+  set sizes_of {}
+  foreach inst $taps { dict set sizes_of [$inst getName] $tap_sizes }
+  set resized [size_to_target $taps $sizes_of $tap_target $matched_slew_cap]
+  set targets $region_targets
   legalize_tree_cells $taps
   foreach inst $taps { $inst setDoNotTouch 1 }
   estimate_parasitics -placement
@@ -1113,54 +1149,28 @@ set leaf_sizes {
   gate   {sky130_fd_sc_hd__sdlclkp_4}
 }
 set leaf_slew_cap 0.14
+set leaf_target {{timed} {
+  set targets {}
+  dict for {name entry} $timed { dict set targets $name [dict get $::targets [dict get $::leaf_region $name]] }
+  return $targets
+}}
 if {$clock_tree eq "matched"} {
   set leaves {}
+  set leaf_region {}
+  set sizes_of {}
   foreach input $leaf_drivers {
     set inst [$input getInst]
     if {[$inst getMaster] eq "NULL"} continue
     set feeding [driver_of [$input getNet]]
     if {$feeding eq "NULL" || ![regexp {^clk_([a-z_]+)_tap_} [[$feeding getInst] getName] -> region]} continue
     set kind [expr {[is_gate_master [[$inst getMaster] getName]] ? "gate" : "buffer"}]
-    lappend leaves [list $inst $kind $region [[$inst getMaster] getName] [branch_sinks [[output_of $inst] getNet]]]
-    $inst setDoNotTouch 0
+    lappend leaves $inst
+    dict set leaf_region [$inst getName] $region
+    dict set sizes_of [$inst getName] [dict get $leaf_sizes $kind]
   }
-  set timed {}
-  for {set index 0} {$index < 4} {incr index} {
-    foreach leaf $leaves {
-      lassign $leaf inst kind
-      set sizes [dict get $leaf_sizes $kind]
-      $inst swapMaster [$db findMaster [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]]
-    }
-    estimate_parasitics -placement
-    foreach leaf $leaves {
-      lassign $leaf inst kind region original sinks
-      set sizes [dict get $leaf_sizes $kind]
-      if {$index >= [llength $sizes]} continue
-      set slew 0.0
-      foreach pin $sinks { set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}] }
-      dict set timed [$inst getName] [lindex $sizes $index] [list [mean_arrival $sinks] $slew]
-    }
-  }
-  set resized 0
-  foreach leaf $leaves {
-    lassign $leaf inst kind region original sinks
-    set target [dict get $targets $region]
-    set best $original
-    set best_error 1e9
-    dict for {size entry} [dict get $timed [$inst getName]] {
-      lassign $entry mean slew
-      if {$slew > $leaf_slew_cap} continue
-      if {abs($mean - $target) < $best_error} {
-        set best $size
-        set best_error [expr {abs($mean - $target)}]
-      }
-    }
-    $inst setPlacementStatus PLACED
-    $inst swapMaster [$db findMaster $best]
-    if {$best ne $original} { incr resized }
-  }
-  legalize_tree_cells [lmap leaf $leaves { lindex $leaf 0 }]
-  foreach leaf $leaves { [lindex $leaf 0] setDoNotTouch 1 }
+  set resized [size_to_target $leaves $sizes_of $leaf_target $leaf_slew_cap]
+  legalize_tree_cells $leaves
+  foreach inst $leaves { $inst setDoNotTouch 1 }
   estimate_parasitics -placement
   puts "leaf drivers sized: $resized of [llength $leaves]"
 }
@@ -1176,10 +1186,11 @@ if {$clock_tree eq "matched"} {
 # registers together.
 set insertion_aim 3.72
 set pad_master    sky130_fd_sc_hd__clkbuf_2
+set pad_sizes     {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 
-# The matched trees are not padded: their sinks' mean is the aim of the
-# clk_smp and pclk trees, which the shift mode's one test clock holds to
-# clk_core's port registers.
+# The matched trees' first-level branches are brought to their latest large
+# branch below, and clk_smp and pclk with them, since the shift mode's one
+# test clock holds those trees to clk_core's port registers.
 set balanced {}
 set core_sinks {}
 if {$clock_tree eq "matched"} {
@@ -1203,6 +1214,7 @@ foreach clock {clk_smp pclk} {
 }
 
 set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
+
 foreach entry $balanced mean $means {
   puts [format "branch %-40s %4d sinks mean %.3f" [[[lindex $entry 0] getInst] getName] [llength [lindex $entry 1]] $mean]
 }
@@ -1252,23 +1264,43 @@ set means [lmap entry $balanced { mean_arrival [lindex $entry 1] }]
 puts "shortcuts: $shortcuts"
 
 # The matched trees' first-level branches, and clk_smp and pclk, are brought
-# to the latest first-level branch.
+# to the latest first-level branch of at least balance_sinks sinks. A small
+# branch to the die's far corner (the filter tree's second, 105 sinks) came
+# latest on a trial of run 72 and would have taken the other 17,500 sinks up
+# with it.
+set balance_sinks 500
 if {$clock_tree eq "matched"} {
-  set insertion_aim [tcl::mathfunc::max {*}[lrange $means 0 end-2]]
+  set large {}
+  foreach entry [lrange $balanced 0 end-2] mean [lrange $means 0 end-2] {
+    if {[llength [lindex $entry 1]] >= $balance_sinks} { lappend large $mean }
+  }
+  set insertion_aim [tcl::mathfunc::max {*}$large]
 }
+
+# The branch that sets the target is never padded. A delay cell ahead of a
+# sibling on the same gate output lightens the gate's load, and the latest
+# branch then came 0.1 ns early, took a cell of 0.15 ns and ended 0.11 ns
+# over the target with its 8,300 sinks (a trial of run 72).
+set target_branch [lsearch -real -exact $means $insertion_aim]
 set target $insertion_aim
 puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength $balanced] \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
 
 # Rounds of one delay cell for every net still short of the target by more
-# than half a cell's delay, which is measured after each round.
+# than half a cell's delay, which is measured after each round. A cell
+# ahead of a matched tree's first-level inverter gives about 0.3 ns.
 set step 0.15
 set pad_count 0
+set tree_pads $isolation_buffers
 for {set round 0} {$round < 20} {incr round} {
   set added 0
+  set index -1
   foreach entry $balanced mean $means {
     lassign $entry load sinks
-    if {$target - $mean <= $step / 2} continue
+    incr index
+    set tree_branch [expr {$clock_tree eq "matched" && $index < [llength $balanced] - 2}]
+    set half [expr {$tree_branch ? 0.05 : $step / 2}]
+    if {$target - $mean <= $half || $index == $target_branch} continue
     set inst [$load getInst]
     lassign [center_of $inst] x y
     unset_dont_touch [[$load getNet] getName]
@@ -1277,6 +1309,21 @@ for {set round 0} {$round < 20} {incr round} {
       -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
     set_dont_touch [$inst getName]
     incr added
+    # A cell ahead of a tree's first level takes the size that brings the
+    # branch nearest the target: clkbuf_2 gives about 0.3 ns there, too
+    # coarse for branches 0.1 to 0.2 ns short.
+    if {$tree_branch} {
+      set pad [[driver_of [$load getNet]] getInst]
+      lappend tree_pads $pad
+      set best {}
+      foreach size $pad_sizes {
+        $pad swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $sinks] - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+      }
+      $pad swapMaster [$db findMaster [lindex $best 1]]
+    }
   }
   if {!$added} break
   incr pad_count $added
@@ -1351,11 +1398,26 @@ foreach input $leaf_drivers {
 estimate_parasitics -placement
 puts "late leaf drivers fed from another net: $moved"
 
+# On the matched trees only the early tail is padded, against the mean of
+# its own tree: small branches whose inverters the sizing took to its
+# smallest size came 0.4 ns before the trees' means at sign-off (run 71,
+# bank_v0's read registers at 3.605 ns).
+set leaf_early  [expr {$clock_tree eq "bisected" ? 0.06 : 0.2}]
+set leaf_rounds [expr {$clock_tree eq "bisected" ? 3 : 2}]
 set leaf_pads 0
-for {set round 0} {$round < ($clock_tree eq "bisected" ? 3 : 0)} {incr round} {
+for {set round 0} {$round < $leaf_rounds} {incr round} {
   set added 0
+  if {$clock_tree eq "matched"} {
+    foreach region [dict keys $roots] {
+      dict set region_mean $region [mean_arrival [branch_sinks [lindex [dict get $roots $region] 0]]]
+    }
+  }
   foreach input $leaf_drivers {
-    if {[leaf_mean $input] >= $insertion_aim - 0.06} continue
+    set aim $insertion_aim
+    if {$clock_tree eq "matched" && [dict exists $leaf_region [[$input getInst] getName]]} {
+      set aim [dict get $region_mean [dict get $leaf_region [[$input getInst] getName]]]
+    }
+    if {[leaf_mean $input] >= $aim - $leaf_early} continue
     set inst [$input getInst]
     lassign [center_of $inst] x y
     set held [$inst isDoNotTouch]
@@ -1413,6 +1475,9 @@ foreach inst [$block getInsts] {
   if {[string match clk_pad* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend pads $inst }
 }
 legalize_tree_cells $pads
+if {[llength $tree_pads]} {
+  set_dont_touch [lmap inst $tree_pads { $inst getName }]
+}
 estimate_parasitics -placement
 
 # Sinks at ss, by region, on the calibrated wires

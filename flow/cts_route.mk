@@ -13,7 +13,7 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/scan_tree.tcl
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/tap_check.tcl flow/scan_tree.tcl
 
 # clk_core's trees below the regional gates: matched levels from the
 # insertion budget, or the bisected levels of release 1.1
@@ -51,6 +51,17 @@ $(CTS_DIR)/shift_hold.odb: $(CTS_DIR)/shift_hold.stamp
 	$(call run_stage,shift_hold)
 
 cts: $(CTS_DIR)/shift_hold.odb
+
+# The clock stage fails when a tap drives more leaf drivers than the budget
+# allows (flow/tap_check.tcl). Its failing case judges the built tree against
+# a budget of four, which the taps of the large trees exceed, and must fail.
+.PHONY: tap_check_fails
+
+tap_check_fails: $(CTS_DIR)/cts.odb flow/tap_check.tcl
+	@if TAP_CHECK_DB=$(CTS_DIR)/cts.odb TAP_CHECK_LIMIT=4 $(LAYOUT_COMMAND) flow/tap_check.tcl > $(CTS_DIR)/tap_check_fails.log 2>&1; then \
+	  tail -n 5 $(CTS_DIR)/tap_check_fails.log; echo "tap check passed taps of more than four leaf drivers"; exit 1; fi
+	@grep -E "tap check: [0-9]+ of [0-9]+ taps drive more than 4 leaf drivers" $(CTS_DIR)/tap_check_fails.log \
+	  || { tail -n 20 $(CTS_DIR)/tap_check_fails.log; echo "tap check failed without counting taps"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Routing

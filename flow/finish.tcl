@@ -163,6 +163,24 @@ if {[llength $touched] > [llength $new_cells]} {
   read_port_budgets shift
   repair_routed_timing -rounds 2 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
     -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
+
+  # The hold repair above left six pins over the limit, up to 0.85 ns, on a
+  # trial of run 72, so the nets over it take the two passes once more.
+  set only {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    extract_parasitics -for_timing {*}$extract
+    set changed [slew_eco::repair 0.45 1 $only 0 2]
+    read_port_budgets shift
+    puts "slew pass after the hold repair over [expr {$pass ? "the changed cells' nets" : "all nets"}]: drivers over 0.45 ns given a larger cell or a buffer: [llength $changed]"
+    if {![llength $changed]} break
+    foreach net [slew_eco::legalize $changed] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+      -output_drc $reports/final_slew_drc.rpt
+    set touched [concat $touched $changed]
+    set only $changed
+  }
 }
 
 # ------------------------------------------------------------------------------

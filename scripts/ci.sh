@@ -102,6 +102,7 @@ start_step check_floorplan_fails make check_floorplan_fails
 start_step early                 make early
 start_step picture               make picture
 step cts              make cts
+start_step tap_check_fails make tap_check_fails
 step route            make route
 step eco              make eco
 collect
