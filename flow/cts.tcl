@@ -799,12 +799,15 @@ scan_tree::mend
 # Trees of clk_smp and pclk
 # ------------------------------------------------------------------------------
 
+# Buffers at most 600 um apart: clk_smp's root drove 1.5 mm of wire to its
+# five children at 0.52 ns at sign-off (a trial of run 72), which the tree
+# builder's own estimate kept within 0.35 ns.
 set other_roots [lmap clock {clk_smp pclk} { [[$block findBTerm $clock] getNet] getName }]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $other_roots \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.1 -max_slew 0.45 -max_sink_slew 0.25 \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 150 -no_timing
+  -root_buf sky130_fd_sc_hd__clkbuf_16 -max_skew 0.1 -max_slew 0.35 -max_sink_slew 0.25 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 150 -distance_between_buffers 600 -no_timing
 
 # Their buffers are made legal and held like the planned tree's: the repairs'
 # legalization moved leaf buffers of pclk up to 940 um from their registers
@@ -954,10 +957,9 @@ puts "twin drivers: [llength $twins]"
 # A regional gate that drives two first-level inverters (0.076 pF) took
 # 0.59 ns at ss against 0.31 ns with one (run 71), and every other tree was
 # brought to it. Before the sizing, every first-level inverter on such a
-# gate but the one of most sinks is fed through a clkbuf_16 (0.0075 pF),
-# which gives the gate back most of its speed.
+# gate but the one of most sinks is fed through a clkbuf_16 (0.0075 pF); the
+# filter gate then took 0.49 ns (trial 17 of run 72).
 set isolated 0
-set isolation_buffers {}
 if {$clock_tree eq "matched"} {
   set by_net {}
   foreach net $level_nets(1) {
@@ -973,7 +975,6 @@ if {$clock_tree eq "matched"} {
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list "[$inst getName]/A"] \
         -location [clear_point $x $y] -buffer_name clk_pad -net_name clk_pad
       set_dont_touch [$inst getName]
-      lappend isolation_buffers [[driver_of [[lindex $load 1] getNet]] getInst]
       incr isolated
     }
   }
@@ -1113,8 +1114,10 @@ if {$clock_tree eq "matched"} {
 # the taps of the filter tree spread over 0.65 ns. The tap inverters are
 # sized against it: every tap is timed at each size, and each takes the
 # size that brings its sinks' mean nearest to its tree's median, with its
-# leaf drivers' slew within matched_slew_cap. At slew_cap a tap of run 72's
-# trials read 0.52 ns at sign-off.
+# leaf drivers' slew within slew_cap. A tap that reads over the limit on the
+# routed wires is grown by the finish stage (flow/finish.tcl): a trial of
+# run 72 with matched_slew_cap here moved every later stage and ended with
+# worse setup, hold and clock pins.
 set tap_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
 set tap_quantile 0.5
 set tap_target {{timed} { quantile_targets $timed $::tap_quantile $::tap_master }}
@@ -1122,7 +1125,7 @@ if {$clock_tree eq "matched"} {
   set taps [lmap inst [$block getInsts] { expr {[regexp {^clk_[a-z_]+_tap_[0-9]+(_gate)?$} [$inst getName]] ? $inst : [continue]} }]
   set sizes_of {}
   foreach inst $taps { dict set sizes_of [$inst getName] $tap_sizes }
-  set resized [size_to_target $taps $sizes_of $tap_target $matched_slew_cap]
+  set resized [size_to_target $taps $sizes_of $tap_target $slew_cap]
   set targets $region_targets
   legalize_tree_cells $taps
   foreach inst $taps { $inst setDoNotTouch 1 }
@@ -1291,7 +1294,6 @@ puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength 
 # ahead of a matched tree's first-level inverter gives about 0.3 ns.
 set step 0.15
 set pad_count 0
-set tree_pads $isolation_buffers
 for {set round 0} {$round < 20} {incr round} {
   set added 0
   set index -1
@@ -1314,7 +1316,6 @@ for {set round 0} {$round < 20} {incr round} {
     # coarse for branches 0.1 to 0.2 ns short.
     if {$tree_branch} {
       set pad [[driver_of [$load getNet]] getInst]
-      lappend tree_pads $pad
       set best {}
       foreach size $pad_sizes {
         $pad swapMaster [$db findMaster $size]
@@ -1475,8 +1476,8 @@ foreach inst [$block getInsts] {
   if {[string match clk_pad* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} { lappend pads $inst }
 }
 legalize_tree_cells $pads
-if {[llength $tree_pads]} {
-  set_dont_touch [lmap inst $tree_pads { $inst getName }]
+if {$clock_tree eq "matched"} {
+  set_dont_touch [lmap inst $pads { $inst getName }]
 }
 estimate_parasitics -placement
 

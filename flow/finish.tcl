@@ -135,6 +135,46 @@ if {[llength $repeaters]} {
 }
 puts "planned tree buffers given a midway repeater: [llength $repeaters]"
 
+# Taps and level inverters of the clk_core trees that the clock stage sized
+# down read up to 0.52 ns at sign-off where its estimate kept them within
+# 0.40 ns (a clkinv_2 on four leaf drivers over 240 um, a trial of run 72).
+# Such an inverter whose loads see more than 0.45 ns here takes the next
+# larger size; its sinks come a little earlier, which the hold repair below
+# sees.
+extract_parasitics -for_timing {*}$extract
+set grown {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_(capture|solve|filter|output|always_on)_(tap_)?[0-9]+(_gate)?$} [$inst getName]]} continue
+  if {![regexp {__clkinv_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 16} continue
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  if {$worst <= 0.45} continue
+  set larger [slew_eco::larger [$inst getMaster]]
+  if {$larger eq ""} continue
+  puts [format "tree inverter %s %s to %s, %.3f ns at its loads" [$inst getName] [[$inst getMaster] getName] [$larger getName] $worst]
+  set nets [list $net [[$inst findITerm A] getNet]]
+  foreach held [concat [list $inst] $nets] { $held setDoNotTouch 0 }
+  replace_cell [$inst getName] [$larger getName]
+  foreach held [concat [list $inst] $nets] { $held setDoNotTouch 1 }
+  lappend grown $inst
+}
+if {[llength $grown]} {
+  foreach net [slew_eco::legalize $grown] {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net setDoNotTouch $held
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_slew_drc.rpt
+  set touched [concat $touched $grown]
+}
+puts "clk_core tree inverters grown for slew: [llength $grown]"
+
 # A last pass takes every net. The routing stage's last repair rounds and the
 # moves of the passes above leave drivers over the limit that no new cell
 # touches: in run 67 a nor3_1 at 0.63 ns, a register's output at 0.55 ns and
@@ -164,23 +204,6 @@ if {[llength $touched] > [llength $new_cells]} {
   repair_routed_timing -rounds 2 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
     -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
 
-  # The hold repair above left six pins over the limit, up to 0.85 ns, on a
-  # trial of run 72, so the nets over it take the two passes once more.
-  set only {}
-  for {set pass 0} {$pass < 2} {incr pass} {
-    extract_parasitics -for_timing {*}$extract
-    set changed [slew_eco::repair 0.45 1 $only 0 2]
-    read_port_budgets shift
-    puts "slew pass after the hold repair over [expr {$pass ? "the changed cells' nets" : "all nets"}]: drivers over 0.45 ns given a larger cell or a buffer: [llength $changed]"
-    if {![llength $changed]} break
-    foreach net [slew_eco::legalize $changed] {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
-      -output_drc $reports/final_slew_drc.rpt
-    set touched [concat $touched $changed]
-    set only $changed
-  }
 }
 
 # ------------------------------------------------------------------------------
