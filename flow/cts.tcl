@@ -1547,13 +1547,27 @@ check_placement -verbose
 # nets of 300 to 900 um and clock pins over sign-off's 150 ps at tt (run 48;
 # holding the registers cost 0.66 ns of setup). A register now further than
 # 100 um from its leaf driver moves to the nearest leaf driver of its own
-# kind: a leaf buffer of the same tree, or a copy of the same local gate.
+# kind with room: a leaf buffer of the same tree, or a copy of the same local
+# gate. A leaf that took more than its share went over sign-off's 150 ps at
+# tt (14 sinks on a clkbuf_8 over 383 um, a trial of run 72).
 proc leaf_kind {inst} {
   set name [$inst getName]
   if {[regexp {^(clk_[a-z_]+?)_leaf_[0-9]+$} $name -> tree]} { return $tree }
   if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> clock]} { return $clock }
   if {[regexp {^(.*clockgate\$_[0-9]+)(_copy[0-9]+)?$} $name -> gate]} { return $gate }
   return ""
+}
+proc leaf_loads {inst} {
+  set count 0
+  foreach iterm [[[output_of $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+proc leaf_room {inst} {
+  if {[regexp {^clk_[a-z_]+?_leaf_[0-9]+$} [$inst getName]]} { return $::leaf_size }
+  if {[regexp {clockgate\$_} [$inst getName]]} { return $::gate_size }
+  return 32
 }
 set leaf_drivers_of {}
 foreach inst [$block getInsts] {
@@ -1575,7 +1589,7 @@ dict for {kind drivers} $leaf_drivers_of {
       foreach other $drivers {
         lassign [center_of $other] ox oy
         set d [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$d < $distance} {
+        if {$d < $distance && [leaf_loads $other] < [leaf_room $other]} {
           set distance $d
           set best $other
         }

@@ -175,6 +175,43 @@ if {[llength $grown]} {
 }
 puts "clk_core tree inverters grown for slew: [llength $grown]"
 
+# The extraction here counts no coupling capacitance, which sign-off's does,
+# so long nets read low: a buf_16 on 1,164 um of wire read 0.53 ns at
+# sign-off (trial 22 of run 72) where this stage saw it at 0.443 ns. A
+# signal net of more than 1,000 um whose loads see more than 0.44 ns here
+# takes a buf_12 midway on its route. Taken to 800 um and 0.38 ns, the step
+# gave 82 nets a repeater and cost 0.2 ns of setup on the configuration paths
+# into the solver's lanes.
+extract_parasitics -for_timing {*}$extract
+unset_case_analysis $controls
+set long_pins [slew_eco::drivers 0.44]
+set_case_analysis 1 $controls
+set midway {}
+foreach pin $long_pins {
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire getLength] / 1000.0 < 1000} continue
+  set length [expr {[$wire getLength] / 1000.0}]
+  set held_loads [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? $iterm : [continue]} }]
+  if {[llength $held_loads]} continue
+  set repeater [slew_eco::repeater $inst $net]
+  if {$repeater eq ""} continue
+  puts [format "long net %s of %.0f um given %s midway" [$net getName] $length [$repeater getName]]
+  lappend midway $repeater
+}
+if {[llength $midway]} {
+  foreach net [slew_eco::legalize $midway] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $reports/final_slew_drc.rpt
+  set touched [concat $touched $midway]
+}
+puts "long nets given a midway repeater: [llength $midway]"
+
 # A last pass takes every net. The routing stage's last repair rounds and the
 # moves of the passes above leave drivers over the limit that no new cell
 # touches: in run 67 a nor3_1 at 0.63 ns, a register's output at 0.55 ns and
@@ -203,7 +240,6 @@ if {[llength $touched] > [llength $new_cells]} {
   read_port_budgets shift
   repair_routed_timing -rounds 2 -skip_design -skip_antennas -setup_margin -20 -hold_margin $hold_margin \
     -extract_args $extract -route_args {-bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas}
-
 }
 
 # ------------------------------------------------------------------------------
