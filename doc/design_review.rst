@@ -476,3 +476,105 @@ before on-chip variation) and the ff skew.
      - minor
      - Corrected to run 69's ratios.
      - section 16
+
+4 Review of the amended budget
+===============================================================================
+
+The amended clock budget (specification, section 16.4) and its construction
+in flow/cts.tcl and flow/clock_plan.py were reviewed by a reviewer who had no
+part in them, with the statement of work, the plan and section 3 above. The
+reviewer was given the latest and earliest sinks of run 71 and of trial 17
+of run 72 (runs/r72_fourth_attempt.rst), traced stage by stage at ss and ff,
+and both acceptance reports, and worked the latest and the earliest sink at
+both corners, the shift mode through every gate, the skew budget against the
+measured spread and the table of causes against the code. The fix column
+gives what changed; the last column names the run or report that covers it.
+
+The cases that held were the shift mode (all 131 sdlclkp_4 take their test
+enable from scan_en, every flop of the three clocks reaches its port through
+buffers, inverters and gates with an even number of inversions, and the new
+clkbuf_16 and delay cells do not invert), run 71's latest-sink table and its
+gate-load figures against the traces and the Liberty, the fanout caps and the
+tap cap of 12, the ff skew, the enable slack and the gated share, and every
+row of the table of causes as coded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-9
+     - The estimate's error against extraction depends on the branch: in
+       trial 17 the earliest sink read 0.150 ns later on the estimate than
+       on extraction and the latest 0.111 ns earlier, and the filter tree's
+       small branch moved 0.172 ns on its mean. The section gave one offset
+       of 0.08 to 0.10 ns and blamed the early tail on sizing; the leaf
+       padding, judged on the estimate, cannot see it.
+     - serious
+     - The cause in section 16.4 is rewritten and section 16.5 gives the
+       error by branch. Open: the clock wires are calibrated on release
+       1.1's tree, and no step balances on extracted parasitics.
+     - acceptance report of run 73; signoff/pending, insertion row
+   * - CR-10
+     - Trial 17 spreads 0.597 ns against a window of 0.5 ns, so no common
+       shift fits it, and the budget's lines (0.35 ns on the estimate, 0.04
+       ns between trees) read 0.454 and 0.189 ns.
+     - serious
+     - open, as CR-2. The late side is set by the filter tree's full-size
+       paths (a level-3 wire of seven children over 748 um), which no step
+       makes earlier. Section 16.5 gives the limiting stage and the figures.
+     - acceptance report of run 73; signoff/pending, insertion and skew rows
+   * - CR-11
+     - 147 leaf drivers are still beyond reach (filter 109, by up to 1,223
+       um); misses at levels 2 to 4 still go to the nearest node, and 11
+       taps stand 409 to 1,316 um from a driver.
+     - moderate
+     - open. The count is reported by the clock stage and stated in section
+       16.5; the stage fails only on a tap of more than 12 leaf drivers.
+     - clock stage log of run 73
+   * - CR-12
+     - The level table and the uniform path of section 16.2 do not describe
+       the built tree: stage delays outside the table's ranges, routes
+       outside the tolerances (the planner widens a tolerance up to four
+       times), two taps on some level-5 wires, and the clkbuf_16 and delay
+       cells below the gates.
+     - moderate
+     - Section 16.5 states these departures with run 73's figures.
+     - section 16.5
+   * - CR-13
+     - A tap with one leaf driver cannot be slowed by sizing it down (its
+       sinks read 3.630, 3.582, 3.566 and 3.579 ns at clkinv_16 to
+       clkinv_2, since the lighter load speeds the level above), and the
+       levels are sized before the taps change their loads.
+     - moderate
+     - open; such taps are left to the leaf padding.
+     - clock stage log of run 73
+   * - CR-14
+     - The section said the ECO stage evens the routed tree; its clock
+       round changed no cell in trial 17, since the tree is held.
+     - moderate
+     - The section now names what acts after the clock stage: the finish
+       stage grows a tree inverter that reads over 0.45 ns on the routes.
+       Balancing on the routed wires stays open.
+     - section 16
+   * - CR-15
+     - Trial 17 ran older code than the section described (taps within 0.40
+       ns, clk_smp and pclk within 0.45 ns), so no figure stood for the code
+       as written, and the section said no review was held.
+     - moderate
+     - The section names the run that measured the code (run 73, make
+       signoff) and this review.
+     - run 73
+   * - CR-16
+     - Run 71's second branch had 105 sinks, not 93; the trunk comparison
+       mixed its end points (214 um and 0.04 ns, not 311 um and 0.06 ns);
+       the offset held for three regions only; the shift-mode reference
+       omitted the 500-sink rule; a comment overstated the gate's gain; a
+       list was built and never read.
+     - minor
+     - Corrected in the section and the code.
+     - section 16; flow/cts.tcl

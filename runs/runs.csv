@@ -117,3 +117,11 @@ r70_trial_D,b2b5ae2 (matched levels; variant D of run 70),routed (stopped in the
 r70_trial_E,0520dfe (matched levels; variant E of run 70),final (signoff slack subset),0.136,0,0.051,3315,0,not measured,not measured
 r70_trial_E2,0adf3b7 (matched levels; variant E with the finish stage's tree repeaters),final (signoff slack subset),0.136,0,0.052,3315,0,not measured,not measured
 r71_make_signoff,e5b41bc,final (whole signoff),0.1356,0,0.0522,3315,0,1491931,54.4
+r72_trial_T16,fd81a31 before its commit (fourth attempt; trial 16 of run 72),final (signoff slack subset),0.036,0,0.107,2399,not run,not measured,not measured
+r72_trial_T17,fd81a31 before its commit (fourth attempt; trial 17 of run 72),final (signoff slack subset),0.168,0,0.104,2550,not run,not measured,not measured
+r72_trial_T18,fd81a31 before its commit (fourth attempt; trial 18 of run 72),final (signoff slack subset),-0.055,not measured,0.043,3028,not run,not measured,not measured
+r72_trial_T19,89bd5e0 before its commit (fourth attempt; trial 19 of run 72),final (signoff slack subset),0.003,0,0.043,3028,not run,not measured,not measured
+r72_trial_T20,89bd5e0 before its commit (fourth attempt; trial 20 of run 72),final (signoff slack subset),0.168,0,0.104,2550,not run,not measured,not measured
+r72_trial_T21,89bd5e0 (fourth attempt; trial 21 of run 72),final (signoff slack subset),0.112,0,0.097,2414,not run,not measured,not measured
+r72_trial_T22F,967774e (fourth attempt; trial 22 with the finish stage of 967774e),final (signoff slack subset),0.228,0,0.090,2291,not run,not measured,not measured
+r72_trial_T23,967774e with six children on level 4 (trial 23 of run 72),final (signoff slack subset),-0.478,-9.11,0.070,7521,not run,not measured,not measured
