@@ -1329,8 +1329,9 @@ levels, drawn from the insertion budget below, carries the edge to the leaf
 drivers: the local gates, copied to groups of at most eight registers, and
 leaf buffers for up to twelve sinks within 100 um. The SRAM clock pins hang
 on their region's leaf buffers. The clock stage (flow/cts.tcl with
-flow/clock_plan.py) builds the trees, the ECO stage (flow/eco.tcl) evens the
-routed tree once more, and the acceptance report (flow/acceptance.tcl,
+flow/clock_plan.py) builds the trees, the finish stage (flow/finish.tcl)
+grows a tree inverter whose loads read over 0.45 ns on the routed wires, and
+the acceptance report (flow/acceptance.tcl,
 scripts/acceptance.py) measures the targets below on the signed-off
 database.
 
@@ -1366,7 +1367,8 @@ inside one window at both corners. The ff insertion delay is reported beside the
 figure. The tied clk1 pins of ls0 and ls1 carry no clock and are left out of
 the insertion target, and the clock report counts the 22 clocked SRAM pins
 only. In the shift mode the clk_smp and pclk trees are delayed at their roots
-to the latest first-level branch of clk_core at ss on the estimate, so that
+to the latest first-level branch of clk_core with at least 500 sinks at ss
+on the estimate, so that
 one test clock reaches every port register within sign-off's 1.2 ns. Their
 own trees are built for 0.1 ns of skew, and the delay cells stand in the
 functional mode as well. The regional enable registers stand in u_clocks and
@@ -1683,21 +1685,31 @@ children comes later: on the first trial each child on a tap's path added
 0.03 to 0.044 ns at ss, and the filter tree's taps spread over 0.65 ns. The
 clock stage therefore sizes each level's inverters to their load, from the
 taps up: every inverter of a level is timed at each of its sizes, and each
-takes the size that brings its sinks' mean nearest to the level's 90th
+takes the size that brings its sinks' mean nearest to the level's 75th
 percentile at full size, with the slew at its loads within 0.33 ns at ss on
 the estimate (sign-off read 0.506 ns where the estimate read 0.40 ns under a
-level-4 wire of 16 children). It then sizes the taps to their tree's
-median in the same way. The leaf drivers keep their size (clkbuf_8 and
-sdlclkp_4): smaller leaves missed the 150 ps at the clock pins once the
-later repairs had spread their registers along the strips, and larger ones
-crowded the band (run 70). The leaf kinds' difference of about 0.16 ns at
-ss so stays in the tree, against the 0.08 ns that the skew budget gives
-taps and leaves. Tree nodes stand 80 um clear of the channels' mouths,
-where the scan, reset and signal nets enter the rows. The trees are
-brought together by delay cells at their first level, ahead of every path of
-a first-level branch alike, and clk_smp and pclk are brought to the latest
-branch for the shift mode. No delay cell, twin or shortcut stands inside a
-tree.
+level-4 wire of 16 children) and its latest sink no later than its region's
+latest at full size. It then sizes the taps to their tree's median, and
+times the leaf drivers, by the same procedure. The leaf drivers keep their
+size (clkbuf_8 and sdlclkp_4): smaller leaves missed the 150 ps at the clock
+pins once the later repairs had spread their registers along the strips,
+and larger ones crowded the band (run 70). The two kinds stand on taps of
+their own at each node (a tap of local gates and a tap of leaf buffers), so
+the tap sizing takes up their difference of about 0.16 ns at ss. Tree nodes
+stand 80 um clear of the channels' mouths, where the scan, reset and signal
+nets enter the rows.
+
+Before the sizing, a regional gate that drives more than one first-level
+inverter keeps the one of most sinks on its output and feeds the others
+through a clkbuf_16, so the gate drives about one inverter's load, as
+section 16.4 derives. The trees are then brought together by delay cells at their first
+level, ahead of every path of a first-level branch alike: the target is the
+latest first-level branch of at least 500 sinks, which is not padded, and
+each delay cell takes the size (clkbuf_16, 8, 4 or 2) that brings its branch
+nearest the target. clk_smp and pclk are brought to the same target for the
+shift mode. A leaf driver whose sinks come more than 0.2 ns before its
+tree's mean then gets a clkbuf_1 ahead of it. No twin or shortcut stands
+inside a tree.
 
 The arrangement of the memories is kept: the budget fits it, since every
 sink lies within the levels' reach along the corridors, and a new
@@ -1705,6 +1717,270 @@ arrangement would move the read-data registers and the channels that the
 long levels use. A read-data register and its memory's clock pin are placed
 within 100 um of each other and so usually share a tap or a node of the
 fifth level.
+
+16.4 Amended budget
+-------------------------------------------------------------------------------
+
+Run 71 (commit e5b41bc) met sign-off with the matched tree but left its sinks
+at 3.605 to 4.355 ns at ss, with a mean of 4.007 ns and 0.750 ns of skew. Its
+latest sink, traced on sign-off's extraction without the derates of the
+constraints, is given in the following table (arrival at each stage's load
+pin of the rising edge).
+
+.. list-table:: Latest sink of run 71, u_solve.u_seq.win_re_q[21][17]
+   :header-rows: 1
+   :widths: 34 16 12 12 12 14
+
+   * - Stage
+     - Cell
+     - Route (um)
+     - Loads
+     - ss (ns)
+     - ff (ns)
+   * - north pin to the trunk
+     - port
+     - 38
+     - 1
+     - 0.161
+     - 0.069
+   * - trunk, three inverters and the split, to the regional gate
+     - clkinv_16
+     - 1,863
+     - 5
+     - 0.999
+     - 0.393
+   * - solve gate to the first level's delay cell
+     - sdlclkp_4
+     - 33
+     - 1
+     - 1.312
+     - 0.484
+   * - delay cell to level 1
+     - clkbuf_2
+     - 4
+     - 1
+     - 1.716
+     - 0.649
+   * - level 1
+     - clkinv_16
+     - 621
+     - 4
+     - 2.145
+     - 0.805
+   * - level 2
+     - clkinv_16
+     - 579
+     - 4
+     - 2.534
+     - 0.970
+   * - level 3
+     - clkinv_16
+     - 602
+     - 5
+     - 2.931
+     - 1.120
+   * - level 4
+     - clkinv_16
+     - 342
+     - 7
+     - 3.358
+     - 1.307
+   * - level 5
+     - clkinv_4
+     - 166
+     - 1
+     - 3.727
+     - 1.426
+   * - tap
+     - clkinv_16
+     - 407
+     - 19
+     - 4.009
+     - 1.541
+   * - leaf buffer to the register
+     - clkbuf_8
+     - 118
+     - 12
+     - 4.355
+     - 1.665
+
+The common part reaches the regional gate's clock pin at 0.999 ns (its
+output at 1.31 to 1.59 ns, by the gate's load). The trunk's route from its
+first inverter to the split is 1,804 um against 1,590 um of Manhattan
+distance, since it runs down the channel between the north macro columns
+west of the pin; the 214 um cost about 0.04 ns and stay, since the trunk and
+the pin are not changed. The earliest sink (bank_v0 rdata1[3], 3.605 ns)
+hangs on the filter tree's second first-level branch of 105 sinks, whose
+lower inverters the sizing had taken to clkinv_8, clkinv_8 and clkinv_4 and
+whose tap drives one local gate (0.124 ns).
+
+Each cause of the spread and the window's upper edge is given with its
+figure at ss on run 71 and the fix of the fourth attempt in the following
+table.
+
+.. list-table:: Causes and fixes
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cause
+     - Figure (run 71)
+     - Fix
+   * - the planner left leaf drivers beyond reach and hung them on the
+       nearest node
+     - 4 to 226 a tree (filter 226, solve 100, capture 73); a tap with 19
+       leaf drivers over 407 um, 0.28 ns against 0.12 to 0.2 ns
+     - leaf drivers count from the nearest point the short levels can pass,
+       a child does not count drivers nearer than its own children can
+       reach, the reach is counted in full before a driver is given up, and
+       a tap takes only the drivers it was picked for (at most 12); a driver
+       still unreached takes a tap of its own at the nearest place of the
+       last level. The clock stage fails when a tap drives more than 12.
+   * - the regional gate's load
+     - the filter gate drove two clkinv_16 (0.076 pF) in 0.594 ns, the solve
+       gate one delay cell in 0.313 ns; every tree was brought to the
+       filter tree, so the solve path above carries a delay cell of 0.404 ns
+     - before the sizing, every first-level inverter on a gate but the one
+       of most sinks is fed through a clkbuf_16 (0.0075 pF), so the gate
+       drives about one inverter's load
+   * - the balance target
+     - the latest first-level branch (3.902 ns on the estimate) set the
+       target of all trees
+     - the target is the latest branch of at least 500 sinks, which is not
+       padded itself, and each first-level delay cell takes the size
+       (clkbuf_16 to clkbuf_2) that brings its branch nearest the target
+   * - children on the latest path
+     - a level-4 wire with 7 children, a level-5 inverter sized down to
+       clkinv_4 on the branch that held the latest sinks
+     - sizing aims each level at the 75th percentile of its means rather than
+       the 90th, and no size may take a branch's latest sink past its
+       region's latest at full size; taps keep 0.33 ns of slew on the
+       estimate, as the levels do
+   * - leaf kinds
+     - a local gate about 0.16 ns slower than a clkbuf_8 leaf buffer, both
+       under one tap
+     - the two kinds take taps of their own at each node, and the tap
+       sizing sets them apart
+   * - small branches
+     - the filter tree's second branch read 0.03 ns before the target on the
+       estimate and 0.24 ns before the mean at sign-off; the estimate reads
+       lightly loaded stages slow and heavily loaded ones fast (section
+       16.5), so its sinks come early at sign-off
+     - a leaf driver more than 0.2 ns before its tree's mean on the estimate
+       gets a delay cell ahead of it; the estimate's error by branch is not
+       corrected (open)
+   * - repairs after the clock stage
+     - leaf spans grew by more than 30 um on 10 of 2,380 leaf nets between
+       the clock stage's start and its end, and not at all after it (run 71)
+     - none needed; the leaf buffer of the latest sink drives 12 registers
+       over 118 um of wire from its own clustering (at most 100 um apart)
+
+The aim of the balance is the window's middle, 3.75 ns at sign-off. On run
+71 the capture, solve and filter means read 0.08 to 0.10 ns earlier on the
+clock stage's estimate than at sign-off (output 0.04 ns later, always-on
+0.03 ns earlier), which puts the aim at 3.65 to 3.67 ns on the estimate. No
+step can make a tree earlier than its latest large branch, which the balance
+takes as its target, so the aim is met only where that branch lies at or
+below it.
+
+The skew budget of section 16.2 holds with the leaf kinds in it as
+follows: route tolerances 0.07 ns, children after sizing 0.08 ns, taps and
+leaves with the kinds on taps of their own 0.08 ns, between trees after the
+first level's sized delay cells 0.04 ns, repairs 0.08 ns, 0.35 ns on the
+estimate and 0.50 ns at sign-off with the estimate's spread.
+
+The trunk, the pin, the regional gate cells and the leaf cells are
+unchanged; the clkbuf_16 after a gate and the sized first-level delay cells
+change the cells below the gates. The section was reviewed with trial 17's
+data by a reviewer who had no part in it (design review, section 4).
+
+16.5 Result of the fourth attempt
+-------------------------------------------------------------------------------
+
+Run 73 (``make signoff`` of commit 967774e, SIGNOFF PASS) builds the tree of
+section 16.4. On sign-off's extraction its sinks lie at 3.539 to 4.112 ns at
+ss, with a mean of 3.860 ns, none under 3.5 ns and 1,702 of 17,661 over 4.0
+ns, and the skew is 0.573 ns at ss and 0.263 ns at ff, within the 0.6 ns
+limit at both corners. The following table gives the figures by region.
+
+.. list-table:: clk_core insertion of run 73 by region (ns)
+   :header-rows: 1
+   :widths: 18 14 22 12 22 12
+
+   * - Region
+     - Sinks
+     - ss
+     - Skew
+     - ff
+     - Skew
+   * - capture
+     - 2,507
+     - 3.629 to 4.071
+     - 0.442
+     - 1.358 to 1.530
+     - 0.172
+   * - solve
+     - 6,329
+     - 3.539 to 4.084
+     - 0.545
+     - 1.300 to 1.544
+     - 0.244
+   * - filter
+     - 8,390
+     - 3.539 to 4.112
+     - 0.573
+     - 1.326 to 1.563
+     - 0.237
+   * - output
+     - 202
+     - 3.668 to 3.788
+     - 0.121
+     - 1.380 to 1.421
+     - 0.041
+   * - always-on
+     - 233
+     - 3.643 to 3.909
+     - 0.266
+     - 1.383 to 1.510
+     - 0.127
+
+The latest sink (u_filter.g_window[1] samples, 4.112 ns) passes the filter
+gate at 1.479 ns (0.48 ns with one inverter and the clkbuf_16 on its output,
+against 0.594 ns in run 71), then levels 1 and 2 of four children each
+(0.409 and 0.401 ns), level 3 of six children over 614 um (0.452 ns), level
+4 of seven children over 373 um (0.450 ns), a level-5 inverter that the
+sizing took to clkinv_4 (0.359 ns), a tap of 12 leaf drivers over 349 um
+(0.243 ns) and a clkbuf_8 leaf of 11 registers (0.319 ns). The earliest
+(ls1 rdata0[30], 3.539 ns) passes the solve gate and a first-level delay
+cell sized to clkbuf_8 (1.620 ns), levels of two and three children whose
+inverters the sizing took to clkinv_8, 8 and 4, a tap of three local gates
+(0.148 ns) and a local gate of four registers (0.339 ns).
+
+The window is missed by the spread: 0.573 ns of sinks against a window of
+0.5 ns. Centred on the window, the tree would still leave 0.037 ns on each
+side. The stages that limit it are the heavily loaded long levels on the
+latest paths (a level-3 or level-4 wire with six or seven children takes
+about 0.05 ns more than one with four, twice on the latest path) against the
+lightly loaded ones of the earliest, which no sizing makes slower (design
+review, CR-13), and the estimate's error by branch: the clock stage's
+estimate read the latest sink 0.11 ns early and the earliest 0.15 ns late on
+trial 17 (design review, CR-9), so the balance, which sees the estimate
+only, cannot correct it. The mean lies 0.11 ns above the window's middle,
+since no step makes the latest large branch (the target of the balance)
+earlier. A trial with at most six children on level 4 (run 72, trial 23)
+came out with a skew of 0.664 ns and missed setup by 0.478 ns.
+
+The built tree departs from the uniform path of section 16.2 in these
+ways, all on run 73's database: the planner widens a level's tolerance up to
+four times where no place is free at its length, and the routes differ from
+the planned lengths (on the two traced paths 600 to 724 um on the long
+levels, 348 and 373 um on level 4 and 129 and 146 um on level 5); 147 leaf
+drivers are left beyond their level's reach and hang on the nearest node
+(design review, CR-11); a level-5 wire can carry two taps, one for each leaf
+kind; the filter gate's second first-level inverter stands behind a
+clkbuf_16; and the first-level delay cells (clkbuf_16 to clkbuf_2), 17 leaf
+delay cells (clkbuf_1) and the one tap that the finish stage grew stand in
+some paths and not in others. The stage's tap check found 435 taps, none
+with more than 12 leaf drivers.
 
 17 Design for test
 ===============================================================================
@@ -1795,29 +2071,30 @@ derivations from the formats and clock rates, or marked estimates.
      - 2,585.2 um square, 53.8% utilization at the start of placement
        (run 56, section 15.1), against 55%
    * - clock tree
-     - matched levels built, window and skew not met at ss
-     - run 71, commit e5b41bc: 3.605 to 4.355 ns, skew 0.750 ns at ss and
-       0.338 ns at ff (acceptance report; section 16,
-       runs/r71_make_signoff.rst, runs/r70_matched_tree.rst); release
-       1.1's bisected tree, run 69, commit f598787: 3.584 to 4.966 ns,
-       skew 1.382 ns at ss and 0.487 ns at ff
+     - matched levels finished, skew met, window not met at ss
+     - run 73, commit 967774e: 3.539 to 4.112 ns (1,702 sinks over 4.0
+       ns), skew 0.573 ns at ss and 0.263 ns at ff (acceptance report;
+       section 16.5, runs/r73_make_signoff.rst, runs/r72_fourth_attempt.rst);
+       run 71, commit e5b41bc: 3.605 to 4.355 ns, skew 0.750 ns at ss and
+       0.338 ns at ff; release 1.1's bisected tree, run 69, commit
+       f598787: 3.584 to 4.966 ns, skew 1.382 ns at ss and 0.487 ns at ff
    * - routing, fill, GDS
      - done
-     - run 71: no router violation, DRC and LVS pass, no antenna net in
+     - run 73: no router violation, DRC and LVS pass, no antenna net in
        sign-off's check or the router's
    * - equivalence of the routed netlist
      - proved
-     - run 71, scan_en held at 0
+     - run 73, scan_en held at 0
    * - scan shift simulation
      - pass
-     - run 71, eight chains of 2,339 and 2,340 cells (section 17)
+     - run 73, eight chains of 2,339 and 2,340 cells (section 17)
    * - whole sign-off run
      - made, not signed off
      - run 56, commit 950e09c (release 1.0): SIGNOFF FAIL, 26 passed;
        setup at ss -0.181 ns and one antenna net failed, slew and clock
        pin slew open; open items in signoff/pending
    * - whole sign-off run after release 1.0
-     - made, signed off at run 71
+     - made, signed off at runs 71 and 73
      - run 62, commit f6762d0: SIGNOFF FAIL, 26 passed; setup at ss
        -0.925 ns, 939 slew pins at ss (runs/r62_make_signoff.rst). Run
        66, commit 449bbc1: SIGNOFF OPEN, 28 passed, setup and hold met in
@@ -1832,7 +2109,10 @@ derivations from the formats and clock rates, or marked estimates.
        slew and antenna pass (runs/r69_make_signoff.rst). Run 71, commit
        e5b41bc, with the matched clock tree: SIGNOFF PASS, 30 passed, setup
        +0.136 ns and hold +0.052 ns, no slew or clock pin over its limit
-       (runs/r71_make_signoff.rst)
+       (runs/r71_make_signoff.rst). Run 73, commit 967774e, with the
+       finished tree: SIGNOFF PASS, 30 passed, setup +0.228 ns and hold
+       +0.090 ns, no slew pin over its limit, clock pins 142.3 ps at tt
+       (runs/r73_make_signoff.rst)
    * - short frames
      - fixed
      - design review IM-13, commit 76ce18f; the capture unit bench (65

@@ -51,6 +51,10 @@ and what else ran on the machine.
      - 18.6
      - 22 passed, 0 failed
      - nothing else running
+   * - 967774e
+     - 19.7
+     - 23 passed, 0 failed (the tap check's failing case added)
+     - run 73's ``make signoff``
 
 2. Steps at commit 2135c0f
 --------------------------
@@ -162,5 +166,10 @@ following table gives its duration in each run where it was timed.
      - 49.3
      - continuous integration beside it for its first 20 minutes; the whole
        sign-off run took about 34 minutes
+   * - 73
+     - 967774e
+     - 51.0
+     - continuous integration beside it for its first 20 minutes; the whole
+       sign-off run took about 36 minutes
 
 ``signoff run --release`` on run 71's clone took 33.4 minutes (release 1.2).

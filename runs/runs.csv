@@ -125,3 +125,4 @@ r72_trial_T20,89bd5e0 before its commit (fourth attempt; trial 20 of run 72),fin
 r72_trial_T21,89bd5e0 (fourth attempt; trial 21 of run 72),final (signoff slack subset),0.112,0,0.097,2414,not run,not measured,not measured
 r72_trial_T22F,967774e (fourth attempt; trial 22 with the finish stage of 967774e),final (signoff slack subset),0.228,0,0.090,2291,not run,not measured,not measured
 r72_trial_T23,967774e with six children on level 4 (trial 23 of run 72),final (signoff slack subset),-0.478,-9.11,0.070,7521,not run,not measured,not measured
+r73_make_signoff,967774e,final (whole signoff),0.2277,0,0.0900,2291,0,1496986,54.4
