@@ -10,29 +10,70 @@ XPIC releases and status
 ===============================================================================
 
 The block ``xpic`` is signed off. ``make signoff`` from a clean clone of
-commit e5b41bc (run 71) ends SIGNOFF PASS with 30 checks passed (frozen,
+commit 967774e (run 73) ends SIGNOFF PASS with 30 checks passed (frozen,
 levels, faults and record not applicable), and the project's own checks pass
 except the acceptance report. Setup and hold are met in both modes at every
-corner (+0.136 ns at ss, +0.052 ns in the shift mode at ff), no pin is over
-the slew limit at any corner, the worst clock pin reads 128.3 ps at tt, and
+corner (+0.228 ns at ss, +0.090 ns in the shift mode at ff), no pin is over
+the slew limit at any corner, the worst clock pin reads 142.3 ps at tt, and
 DRC, LVS and the antenna rule pass.
 
-The clk_core tree is now built from an insertion budget as matched levels
-(specification, section 16). Against the bisected tree of run 69 this took
-the skew at ss from 1.382 to 0.750 ns and the latest sink from 4.966 to
-4.355 ns. The acceptance report still misses the 3.5 to 4.0 ns window
-(8,771 of 17,661 sinks above it, none below), the 0.6 ns skew and the 55%
-utilization. These three rows stand in signoff/pending under the keys
-``acceptance_insertion``, ``acceptance_skew`` and ``acceptance_utilization``
-with the third attempt's figures. Release 1.2 is made at commit e5b41bc:
-``signoff run --release`` on run 71's clone ends SIGNOFF PASS (31 passed,
-the record check among them), and its hand-off views come from run 71's
-database.
+The clk_core tree is the matched tree of release 1.2, finished at the causes
+that run 70 traced (specification, sections 16.4 and 16.5). Against run 71
+this took the skew at ss from 0.750 to 0.573 ns, within the 0.6 ns limit at
+both corners, and the latest sink from 4.355 to 4.112 ns. The acceptance
+report still misses the 3.5 to 4.0 ns window (1,702 of 17,661 sinks above
+it, none below) and the 55% utilization. These two rows stand in
+signoff/pending under the keys ``acceptance_insertion`` (the fourth
+attempt's figures) and ``acceptance_utilization``. Release 1.3 is made at
+commit 967774e: ``signoff run --release`` on run 73's clone ends SIGNOFF
+PASS (31 passed, the record check among them), and its hand-off views come
+from run 73's database.
 
 2 Releases
 ===============================================================================
 
-2.1 Release 1.2
+2.1 Release 1.3
+-------------------------------------------------------------------------------
+
+Release 1.3 is made from run 73. The following table gives its state against
+the bars of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Commit
+     - 967774e
+   * - Run
+     - run 73, ``make signoff`` from a clean clone beside the locked limits
+       (lock passed), 51.0 minutes with four threads a layout stage
+       (runs/r73_make_signoff.rst)
+   * - Sign-off
+     - SIGNOFF PASS, 30 passed; figures in runs/r73_signoff.csv
+   * - Bar: the acceptance report's insertion or skew better than run 71's,
+       none of its other items worse
+     - met: skew 0.573 ns at ss and 0.263 ns at ff (run 71: 0.750 and
+       0.338 ns), now within the limit; insertion 3.539 to 4.112 ns with
+       1,702 sinks over the window and none under (run 71: 3.605 to 4.355
+       ns, 8,771 over); enable slack setup 4.882 ns (4.819 ns) and hold
+       1.216 ns (1.257 ns, both passing), gated share 98.7% and
+       utilization 54.4% as before
+   * - Bar: the project's own checks pass as for release 1.2
+     - met: scan trace and shift in four and two states, four-state
+       simulation, the router's antenna check, the tap check's failing case
+       and the views' checks pass, and each failing case fails
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 passed (record 20 of 20 against runs/signoff.csv;
+       frozen, levels and faults not applicable), 36.2 minutes on run 73's
+       clone
+   * - Views
+     - ``make signoff`` built them from run 73's database and checked them:
+       GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
+       SDC (integration notes, section 8)
+
+2.2 Release 1.2
 -------------------------------------------------------------------------------
 
 Release 1.2 is made from run 71. The following table gives its state against
@@ -71,7 +112,7 @@ the bars of a release.
        GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
        SDC (integration notes, section 8)
 
-2.2 Release 1.1, not made
+2.3 Release 1.1, not made
 -------------------------------------------------------------------------------
 
 Release 1.1 was not made, because the slew row of run 69 stayed open. The
@@ -104,7 +145,7 @@ following table gives the candidate's state.
      - built from run 69's database and checked by ``make signoff``; not
        release views
 
-2.3 Release 1.0
+2.4 Release 1.0
 -------------------------------------------------------------------------------
 
 Release 1.0 is made from run 56. The following table gives its state.
@@ -145,11 +186,11 @@ Release 1.0 is made from run 56. The following table gives its state.
 ===============================================================================
 
 The following table compares the whole sign-off runs since release 1.0.
-Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
+Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Item
      - Run 56 (950e09c)
@@ -158,12 +199,14 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - Run 67 (1a7bb7f)
      - Run 69 (f598787)
      - Run 71 (e5b41bc)
+     - Run 73 (967774e)
    * - Sign-off
      - FAIL, 26 passed
      - FAIL, 26 passed
      - OPEN, 28 passed; open antenna, electrical
      - FAIL, 27 passed; failed clocks (1 pin); open antenna, electrical
      - OPEN, 28 passed; open electrical (lock passed beside the limits)
+     - PASS, 30 passed (lock passed)
      - PASS, 30 passed (lock passed)
    * - Setup at ss (worst)
      - -0.181 ns, 17 ends
@@ -172,6 +215,7 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - +0.041 ns
      - +0.119 ns
      - +0.136 ns
+     - +0.228 ns
    * - Hold (worst)
      - +0.081 ns
      - -0.006 ns (shift, ff)
@@ -179,12 +223,14 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - +0.109 ns
      - +0.086 ns
      - +0.052 ns
+     - +0.090 ns
    * - Slew over 0.5 ns
      - 51 at ss
      - 939 at ss, 157 at tt, 54 at ff
      - 169 at ss, 2 at tt
      - 50 at ss, 1 at tt
      - 22 at ss, on six clock nets
+     - none
      - none
    * - Clock pins over 150 ps at tt
      - 8
@@ -193,11 +239,13 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - 1 (151.66 ps)
      - none
      - none (128.3 ps)
+     - none (worst 142.3 ps)
    * - Antenna (sign-off's check)
      - 1 net
      - none
      - 1 net (net181629)
      - 1 net (net181629, tool row)
+     - none
      - none
      - none
    * - clk_core insertion at ss
@@ -207,6 +255,7 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - 3.604 to 4.815 ns
      - 3.584 to 4.966 ns
      - 3.605 to 4.355 ns
+     - 3.539 to 4.112 ns
    * - clk_core skew at ss
      - 0.767 ns (probe)
      - 1.092 ns
@@ -214,9 +263,11 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - 1.210 ns
      - 1.382 ns
      - 0.750 ns
+     - 0.573 ns
    * - Utilization
      - 53.8%
      - 54.3%
+     - 54.4%
      - 54.4%
      - 54.4%
      - 54.4%
@@ -228,9 +279,11 @@ Runs 66, 67, 69 and 71 are ``make signoff`` from clean clones.
      - 93,155
      - 93,155
      - 93,155
+     - 93,155
    * - Scan shift, four-state, views' checks
      - pass
      - pass; the Liberty check failed
+     - pass
      - pass
      - pass
      - pass
@@ -328,25 +381,34 @@ The following weaknesses stand besides the open items of signoff/pending.
   (run 63, builds R and P) end the clock stage 0.18 ns apart and global
   routing 0.34 ns apart, more than the 0.1 ns aimed at. Their worst paths
   are not the same.
-* The trials of runs 68 and 70 are single builds. In run 70 variants with
-  the same placement and small changes to the clock stage ended sign-off's
-  setup anywhere from -0.323 to +0.136 ns, a single path of the aligner with
-  a 0.87 ns data slew deciding one of them. Run 71 passes by 0.136 ns, and a
-  later change to the tree can move that by as much.
-* The matched tree misses the insertion window because no step of the clock
-  stage can make a branch earlier than its full-size cells allow (design
-  review CR-2). The planner leaves 4 to 226 of a tree's leaf drivers beyond
-  every node's reach and hangs them on the nearest tap, so the latest sinks
-  sit under a tap of 19 leaf drivers against 12. The leaf kinds (a local
-  gate 0.16 ns slower than a leaf buffer) are not sized, and the sizing
-  reads slews low on the estimate (0.40 ns where sign-off read 0.506 ns).
+* The trials of runs 68, 70 and 72 are single builds. In run 72, trials on
+  one placement that differ in one step ended sign-off's setup anywhere from
+  +0.003 to +0.229 ns and left 0 to 59 slew pins over the limit; the routed
+  ECO's end state (4 or 49 to 66 pins at the flow's limits) foretold the
+  slew misses. Run 73 passes by 0.228 ns, and a later change to the tree
+  can move that by as much.
+* The matched tree misses the insertion window by its spread (0.573 ns
+  against 0.5 ns): the long levels on the latest paths carry six or seven
+  children, lightly loaded branches cannot be slowed by sizing (design
+  review CR-13), and the clock stage's estimate errs by branch, 0.28 ns or
+  more between the earliest and the latest sinks (CR-9), which the balance
+  cannot see. No step balances the tree on the routed wires, and the routed
+  ECO's clock round changes no cell of the held tree (CR-14). 147 leaf
+  drivers stay beyond their level's reach (CR-11). The mean lies 0.11 ns
+  above the window's middle, since no step makes the latest large branch
+  earlier.
 * Nodes of the matched tree near the channels' mouths crowd the routes into
   the rows, and a scan-enable net took a 2,354 um detour in run 70. Nodes
   now stand 80 um clear of the mouths, and the finish stage puts a midway
-  repeater on any planned scan or reset tree net over 0.45 ns (five in run
-  71), but the number of clock nets a channel carries is not planned.
-* Hold in run 71 is met by 0.052 ns (run 69: 0.086 ns), in the shift mode
-  at ff.
+  repeater on any planned scan or reset tree net over 0.45 ns, but the
+  number of clock nets a channel carries is not planned.
+* The flow's extraction counts no coupling capacitance, so long nets read
+  low against sign-off (a buf_16 on 1,164 um of wire at 0.443 ns against
+  0.53 ns, run 72). The finish stage repeats nets over 1,000 um that read
+  over 0.44 ns (12 in run 73); shorter or lower nets rest on the margin of
+  its 0.45 ns limit. The same margin gave a tap of run 72 0.52 ns at
+  sign-off, which the finish stage now grows.
+* Hold in run 73 is met by 0.090 ns, in the shift mode at ff.
 * The slew ECO still moves cells. Drivers within 0.3 ns of the flow's setup
   slack, and drivers fed by such cells, are left as they are, and the
   legalizer moves unmarked neighbours where rows are full (run 69: 662
@@ -362,7 +424,7 @@ The following weaknesses stand besides the open items of signoff/pending.
 * Sign-off's antenna check and the router's read a driver's diffusion
   differently on nets that climb to a higher layer and drop back between
   the gate and the driver (run 65, one net, shown by edited copies of its
-  route). Runs 69 and 71 pass both checks, so no row stands for it, but a
+  route). Runs 69, 71 and 73 pass both checks, so no row stands for it, but a
   later layout can meet the same difference again.
 * The pairing of frame marks (design review IM-13) asks the channelizer for
   a sample of margin inside the pairing limit, because the H and V sample
@@ -375,7 +437,7 @@ The following weaknesses stand besides the open items of signoff/pending.
   any port. The argument rests on the pclk side holding the request fields
   from the toggle to the end of the access, which the crossing bench
   exercises but no proof covers (runs/m01_mutants.rst).
-* Sign-off's rtl check passes but is not a full proof. In run 69, 2,145 of
+* Sign-off's rtl check passes but is not a full proof. In run 73, 2,133 of
   56,992 compare points (u_aligner.dec1_age_q and others) rest on random
   runs of 20,000 cycles. The routed netlist is proved equal to the
   synthesized one.

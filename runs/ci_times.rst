@@ -172,4 +172,5 @@ following table gives its duration in each run where it was timed.
      - continuous integration beside it for its first 20 minutes; the whole
        sign-off run took about 36 minutes
 
-``signoff run --release`` on run 71's clone took 33.4 minutes (release 1.2).
+``signoff run --release`` on run 71's clone took 33.4 minutes (release 1.2), and on run
+73's clone 36.2 minutes (release 1.3).
