@@ -16,12 +16,13 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-The block is signed off by run 71 (commit e5b41bc, release 1.2), a ``make
+The block is signed off by run 73 (commit 967774e, release 1.3), a ``make
 signoff`` from a clean checkout that ended SIGNOFF PASS. That run built the
 final database, made the whole sign-off run on it, and built and checked its
 hand-off views by ``make views views_check views_check_fails`` with the view
 scripts of the same commit. ``signoff run --release`` on the same clone also
-passed. Every figure below is run 71's unless it names another run. Later
+passed (runs/r73_make_signoff.rst). Every figure below is run 73's unless
+it names another run. Later
 layouts change the figures, and the views are rebuilt from whatever database
 ``FINAL_DIR`` holds. Section 9 lists every known miss.
 
@@ -34,8 +35,9 @@ the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
 outline. The supply pins are met5 rectangles at the ends of the met5 straps
 (section 6). The floorplan gives each interface its range of the edge, and
 the pin placer orders the pins within it, so the positions can change from
-one layout run to the next. The following table gives the positions in run
-71's final DEF, in um along the edge from the die's south-west corner
+one layout run to the next. Run 73 places every pin, supply pins included,
+exactly where run 71 placed it. The following table gives the positions in
+run 73's final DEF, in um along the edge from the die's south-west corner
 (upwards on the west and east edges, eastwards on the north and south
 edges).
 
@@ -174,7 +176,7 @@ SPEF and without on-chip variation or a driver. The table gives their arcs
 for an ideal edge at the pin (the first slew index), and their mean is the
 clock arrival at the register that the port budgets take as their reference,
 timed on the same SPEF without a driver. The following table gives the three
-for run 71.
+for run 73.
 
 .. list-table::
    :header-rows: 1
@@ -187,45 +189,45 @@ for run 71.
      - ff (ns)
    * - clk_core
      - acceptance report, sign-off SPEF
-     - 3.605 to 4.355, mean 4.007
+     - 3.539 to 4.112, mean 3.860
      - not measured
-     - 1.327 to 1.665, mean 1.521
+     - 1.300 to 1.563, mean 1.457
    * - clk_core
      - sign-off run, sign-off SPEF
-     - mean 4.009
-     - mean 2.259
-     - mean 1.521
+     - mean 3.860
+     - mean 2.166
+     - mean 1.457
    * - clk_core
      - timing models, views' SPEF
-     - 3.256 to 4.032, mean 3.691
-     - 1.789 to 2.276, mean 2.072
-     - 1.186 to 1.540, mean 1.397
+     - 3.184 to 3.799, mean 3.541
+     - 1.762 to 2.137, mean 1.979
+     - 1.172 to 1.442, mean 1.331
    * - clk_smp
      - sign-off run, sign-off SPEF
-     - mean 4.315
-     - mean 2.338
-     - mean 1.543
+     - mean 4.040
+     - mean 2.211
+     - mean 1.466
    * - clk_smp
      - timing models, views' SPEF
-     - 4.007 to 4.131, mean 4.106
-     - 2.159 to 2.242, mean 2.225
-     - 1.422 to 1.483, mean 1.472
+     - 3.650 to 3.783, mean 3.739
+     - 1.990 to 2.071, mean 2.045
+     - 1.321 to 1.377, mean 1.362
    * - pclk
      - sign-off run, sign-off SPEF
-     - mean 3.826
-     - mean 2.138
-     - mean 1.403
+     - mean 3.540
+     - mean 1.965
+     - mean 1.300
    * - pclk
      - timing models, views' SPEF
-     - 3.349 to 3.485, mean 3.464
-     - 1.854 to 1.932, mean 1.920
-     - 1.225 to 1.275, mean 1.267
+     - 3.034 to 3.313, mean 3.299
+     - 1.667 to 1.832, mean 1.824
+     - 1.106 to 1.216, mean 1.210
 
 The acceptance report reads ss and ff only, so clk_core has no tt figure from
-it. It places 8,771 of clk_core's 17,661 sinks above the specification's
-window of 3.5 to 4.0 ns at ss and none below, and measures a skew of
-0.750 ns at ss and 0.338 ns at ff against the limit of 0.6 ns (section 9).
-The models' clk_core arcs span 0.775 ns at ss and 0.354 ns at ff. clk_smp
+it. It places 1,702 of clk_core's 17,661 sinks above the specification's
+window of 3.5 to 4.0 ns at ss and none below (section 9), and measures a
+skew of 0.573 ns at ss and 0.263 ns at ff, within the limit of 0.6 ns.
+The models' clk_core arcs span 0.614 ns at ss and 0.270 ns at ff. clk_smp
 and pclk pass a chain of delay buffers behind their pins, so that in shift
 mode the one test clock reaches every register of the three trees at about
 clk_core's arrival.
@@ -239,12 +241,12 @@ registers are clocked together. The block's registers see clk_core at its
 mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
 the neighbours' insertion, or later where that difference is negative. With a
-neighbour at 4.0 ns the block's pin is clocked 0.01 ns earlier at ss on the
-sign-off figure of run 71, which counts the constraints' driver, or 0.31 ns
+neighbour at 4.0 ns the block's pin is clocked 0.14 ns later at ss on the
+sign-off figure of run 73, which counts the constraints' driver, or 0.46 ns
 later on the models' figure, which starts at the pin. The same holds for
 clk_smp against the channelizer and for pclk against the APB bridge.
 
-The tree cells are 2.6 to 2.8 times faster at ff in run 71, and the
+The tree cells are 2.6 to 2.8 times faster at ff in run 73, and the
 neighbours' ff insertion is not known to this block. The chip must therefore
 check the offset at ff in its own timing. At an input, the hold slack of
 section 3.4 bounds how much later than its sender the block may be clocked,
@@ -257,7 +259,7 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 71 with those budgets, from the hand-off
+worst slack at each interface of run 73 with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -272,45 +274,45 @@ variation).
      - Hold, ss (ns)
    * - smp_* inputs, clk_smp
      - 5.9
-     - 1.407
-     - 0.108
-     - 0.412
+     - 1.355
+     - 0.167
+     - 0.613
    * - desc_* inputs, clk_core
      - 3.8
-     - 0.328
-     - 0.178
-     - 0.652
+     - 0.177
+     - 0.210
+     - 0.766
    * - desc_*_ready outputs
      - 3.8
-     - 0.571
-     - 0.576
-     - 1.945
+     - 1.793
+     - 0.493
+     - 1.737
    * - sym_ready input
      - 4.7
-     - 0.120
-     - 0.358
-     - 1.141
+     - 0.310
+     - 0.414
+     - 1.312
    * - sym_* outputs
      - 4.7
-     - 0.278
-     - 0.472
-     - 1.558
+     - 0.973
+     - 0.398
+     - 1.331
    * - apb_* inputs, pclk
      - 7.0
-     - 7.661
-     - 0.121
-     - 0.615
+     - 7.761
+     - 0.145
+     - 0.649
    * - apb_* outputs
      - 7.0
-     - 8.107
-     - 0.498
-     - 1.508
+     - 8.833
+     - 0.402
+     - 1.266
 
 The reserved descriptor bits (desc_h_data[63:52] and desc_v_data[63:52]),
-apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 71's netlist,
+apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 73's netlist,
 so they have no slack. The reset ports carry no budget in the functional
 mode. Their paths to the reset synchronizers are bounded to 9.4 ns, with
-6.204 ns of slack at ss.
+7.108 ns of slack at ss.
 
 4 Resets
 ===============================================================================
@@ -360,7 +362,7 @@ lengths differ by at most one flop. Chain i runs from scan_in[i] to
 scan_out[i], and a chain that changes clock domain passes a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip can shift all eight from its one
 test clock. Every clock gate has its test enable on scan_en. The following
-table gives the chains of run 71, as the chain tracer of the scan shift
+table gives the chains of run 73, as the chain tracer of the scan shift
 simulation read them from the final netlist.
 
 .. list-table::
@@ -389,7 +391,7 @@ simulation read them from the final netlist.
      - clk_core, then pclk (APB)
 
 The 18,715 scan flops are all on chains. The scan shift simulation flushes a
-pattern through all eight chains of run 71 in 5,080 shift cycles, in four
+pattern through all eight chains of run 73 in 5,080 shift cycles, in four
 states from an unknown start and in two states from a random start, and
 passes.
 
@@ -421,15 +423,15 @@ SDC of section 8 holds with every value resolved.
 
 The chip must deliver the test clock to the three clock pins at the same time,
 within the skew that its own shift timing allows. Shift-mode hold inside the
-block passes in run 71's sign-off, with +0.128 ns at ss, +0.120 ns at tt and
-+0.052 ns at ff.
+block passes in run 73's sign-off, with +0.445 ns at ss, +0.217 ns at tt and
++0.090 ns at ff.
 
 6 Power
 ===============================================================================
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
 cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
-gives the grid of run 71 (flow/pdn.tcl at commit e5b41bc, unchanged since
+gives the grid of run 73 (flow/pdn.tcl at commit 967774e, unchanged since
 run 54).
 
 .. list-table::
@@ -455,21 +457,22 @@ The grid is fed at both ends of every met5 strap. The supply pins of the LEF
 abstract are these feed points, met5 rectangles of 1.60 x 3.20 um at the west
 and east edges: 93 straps of VDD (186 pins, the topmost centred at
 y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
-y = 2,562.24 um). The chip grid must join every one of them. Run 71's LEF
+y = 2,562.24 um). The chip grid must join every one of them. Run 73's LEF
 abstract holds exactly these rectangles, counted one by one, 186 for VDD and
 188 for VSS.
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at
-1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 71 measured
-5.05 mV (0.32%) on VDD and 5.17 mV (0.32%) on VSS at ss and 204.7 mW, from
-the feed points as ideal sources, both worst near (912, 1,065) um. Drops in series add, so the block takes 3% of each rail from
-the chip's limit, and the chip's grid may drop no more than its limit less 3%
-up to the feed points. The worst met4-to-met5 connection of run 71, at
-bank_h1's west supply pin on VDD, carried 2.913 mA through its two via4 cuts,
-about 1.46 mA a cut against the technology LEF's 2.49 mA (specification,
-section 15.3). The memories' power rests only on their Liberty data and the
-5 mW figure, and the activity comes from a simulation without cell delays,
-which leaves out glitch power, so the power and the IR drop are estimates.
+1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 73 measured
+5.18 mV (0.32%) on VDD and 5.26 mV (0.33%) on VSS at ss and 206.7 mW, from
+the feed points as ideal sources, both worst near (912, 1,062) um. Drops in
+series add, so the block takes 3% of each rail from the chip's limit, and the
+chip's grid may drop no more than its limit less 3% up to the feed points.
+The worst met4-to-met5 connection of run 73, at bank_h1's west supply pin on
+VDD, carried 2.923 mA through its two via4 cuts, about 1.46 mA a cut against
+the technology LEF's 2.49 mA (specification, section 15.3). The memories'
+power rests only on their Liberty data and the 5 mW figure, and the activity
+comes from a simulation without cell delays, which leaves out glitch power,
+so the power and the IR drop are estimates.
 
 7 Keep-outs and routing above the block
 ===============================================================================
@@ -504,14 +507,14 @@ routes, and their coupling to them was not analysed (section 9).
 from the final database ``$(FINAL_DIR)/xpic.odb``, and the target in the
 table builds one kind alone. None of them is committed. ``make views_check``
 checks them and ``make views_check_fails`` shows that each check fails on a
-bad copy that it builds itself. The views of release 1.2 are those that
-``make signoff`` built from run 71's database, and on them the LEF, SDC and
-Liberty checks passed and each failing case failed
-(runs/r71_make_signoff.rst). The views were last timed on run 54's database
-(commit 1679019), where they took about 130 s and the checks with their
-failing cases about 80 s, with four threads a session and another layout run
-on the machine. In run 71 they ran inside ``make signoff`` and were not timed
-alone.
+bad copy that it builds itself. The views of release 1.3 are those that
+``make signoff`` built from run 73's database with the view scripts of commit
+967774e, which are those of run 71, and on them the LEF, SDC and Liberty
+checks passed and each failing case failed. The views were last timed on
+run 54's database (commit 1679019), where they took about 130 s and the
+checks with their failing cases about 80 s, with four threads a session and
+another layout run on the machine. In run 73 they ran inside ``make signoff``
+and were not timed alone.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +573,7 @@ block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
 so the chip's own cell derate must apply to the instance, and the check below
 times the models with sign-off's 5%.
 
-The following table gives the checks and their results on run 71.
+The following table gives the checks and their results on run 73.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +581,7 @@ The following table gives the checks and their results on run 71.
 
    * - Check
      - What it compares
-     - Result on run 71
+     - Result on run 73
    * - LEF
      - the abstract read back by the layout tool against the final DEF:
        pins, directions, shapes, layers, edges, antenna areas, obstructions
@@ -595,12 +598,12 @@ The following table gives the checks and their results on run 71.
      - port slacks of each model in a wrapper against flat timing at the same
        corner, both without the clock pins' driver and without reconvergence
        credit
-     - pass. Functional mode +0.013 to -0.015 ns, shift mode +0.003 to
+     - pass. Functional mode +0.013 to -0.014 ns, shift mode +0.003 to
        -0.219 ns, against a margin of +0.025 ns and -0.05 ns (func) or
-       -0.25 ns (shift). An ff model holding the ss delays fails at 674
+       -0.25 ns (shift). An ff model holding the ss delays fails at 675
        port slacks
 
-The flat timing of run 71 on the views, with the project's SDC, gives the
+The flat timing of run 73 on the views, with the project's SDC, gives the
 following worst slacks.
 
 .. list-table::
@@ -614,81 +617,84 @@ following worst slacks.
      - ff (ns)
    * - func
      - setup
-     - -0.024
-     - 2.173
-     - 2.994
+     - 0.102
+     - 2.228
+     - 3.055
    * - func
      - hold
-     - 0.412
-     - 0.196
-     - 0.081
+     - 0.531
+     - 0.249
+     - 0.126
    * - shift
      - setup
-     - 14.424
-     - 16.593
-     - 17.420
+     - 14.501
+     - 16.485
+     - 17.317
    * - shift
      - hold
-     - 0.086
-     - 0.083
-     - 0.030
+     - 0.421
+     - 0.217
+     - 0.103
 
-The functional setup at ss fails on the views' SPEF, at two endpoints,
-although sign-off passes it on its own SPEF (section 9).
+Every slack is positive. The functional setup at ss reads 0.125 ns less on the
+views' SPEF than on sign-off's own (section 9).
 
 9 Known misses and weaknesses
 ===============================================================================
 
-Run 71 (commit e5b41bc, release 1.2) ended SIGNOFF PASS with 30 checks
+Run 73 (commit 967774e, release 1.3) ended SIGNOFF PASS with 30 checks
 passed, and ``signoff run --release`` on the same clone passed with 31. The
 antenna, slack, slew and clock-pin slew checks, which run 56 (release 1.0)
-failed or left open, all pass. The project's acceptance report of run 71 ended
-ACCEPTANCE FAIL on insertion, skew and utilization, which signoff/pending
-lists, and passed the enable slack (setup 4.819 ns, hold 1.257 ns) and the
-gated share (98.7% of clk_core flops). The following table gives every
-failed or open item of run 71 and the weaknesses found while its views were
-made and checked.
+failed or left open, all pass. The project's acceptance report of run 73 ended
+ACCEPTANCE FAIL on insertion and utilization, which signoff/pending lists. It
+passed the skew (0.573 ns at ss and 0.263 ns at ff against 0.6 ns), which run
+71 failed with 0.750 ns at ss. It also passed the enable slack (setup
+4.882 ns, hold 1.216 ns) and the gated share (98.7% of clk_core flops). The
+following table gives every failed or open item of run 73 and the weaknesses
+found while its views were made and checked.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State and figure (run 71)
+     - State and figure (run 73)
    * - clk_core insertion window (acceptance, failed)
-     - 3.605 to 4.355 ns at ss on sign-off's extraction, mean 4.007 ns, with
-       8,771 of 17,661 sinks over 4.0 ns and none under 3.5 ns. The earliest
-       sinks are bank_v0's port 1 read registers (filter), the latest are in
-       u_solve.u_seq (solve). A chip that times the block's ports from its
-       clock pin should take the insertion delay of section 3.2 rather than
-       3.5 to 4.0 ns
-   * - clk_core skew (acceptance, failed)
-     - 0.750 ns at ss and 0.338 ns at ff against 0.6 ns. Within a region
-       the ss skew is 0.520 ns (capture), 0.609 ns (solve), 0.600 ns
-       (filter), 0.138 ns (output) and 0.297 ns (always-on)
+     - 3.539 to 4.112 ns at ss on sign-off's extraction, mean 3.860 ns, with
+       1,702 of 17,661 sinks over 4.0 ns and none under 3.5 ns. The earliest
+       sinks are ls1's port 0 read registers (solve) and bank_h2's port 1
+       clock pin (filter), the latest are in u_filter.g_window[1] (filter).
+       Run 71 read 3.605 to 4.355 ns with 8,771 sinks over. A chip that
+       times the block's ports from its clock pin should take the insertion
+       delay of section 3.2 rather than 3.5 to 4.0 ns
    * - utilization (acceptance, failed)
      - 54.4% at the start of placement against 55%. The outline is kept
    * - views' SPEF at ss
      - the flow's extractor, with sign-off's rules, reads the functional
-       setup at ss 0.159 ns worse than the sign-off run's own SPEF (-0.024
-       against +0.136 ns). Two endpoints fail, u_aligner.dec1_start_q[30]
-       and [31], from u_aligner.in_h_valid_q, with 0.043 ns of negative slack
-       in all. The functional model at ss therefore gives clk_core a
-       minimum period of 9.435 ns, 0.024 ns above its period of 9.4118 ns.
-       The other functional figures agree within 0.01 ns. Shift-mode hold
-       reads up to 0.04 ns less on the views (0.030 against 0.052 ns at ff)
+       setup at ss 0.125 ns worse than the sign-off run's own SPEF (+0.102
+       against +0.228 ns), and no endpoint fails. The worst endpoint on the
+       views is u_aligner.u_count_flush.count[14], from
+       u_aligner.dec1_age_q[26] (+0.289 ns at sign-off). Sign-off's worst
+       endpoint, u_aligner.dec1_start_q[30], reads +0.11 ns on the views.
+       The functional model at ss gives clk_core a minimum period of
+       9.309 ns, 0.102 ns below its period of 9.4118 ns. Run 71's views
+       failed this setup by 0.024 ns at u_aligner.dec1_start_q[30] and [31],
+       and its model gave 9.435 ns. The other functional figures agree
+       within 0.01 ns. Shift mode reads up to 0.033 ns less on the views
+       (setup 14.501 against 14.534 ns and hold 0.421 against 0.445 ns at
+       ss)
    * - timing models, reconvergence
      - the models cannot credit clock reconvergence between the block's
        registers and the port reference. Against the hand-off timing the
-       APB outputs read 0.31 to 0.35 ns pessimistic at ss, most at
-       apb_rdata[11]
+       APB outputs read 0.18 to 0.28 ns pessimistic at ss, in setup most at
+       apb_rdata[15]
    * - timing models, shift mode
      - every arc relates to clk_core. The models hold only where the three
        clock pins see the test clock at the same time, and read the pclk and
        clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
    * - timing models, resets
      - in the functional mode the reset ports are bounded by a path delay,
-       which the models do not carry. Their reset arcs read up to 3.70 ns
+       which the models do not carry. Their reset arcs read up to 3.35 ns
        more slack than flat timing and must not be used
    * - timing models, exceptions
      - the functional models leave out the crossing exceptions, which end on
@@ -697,7 +703,7 @@ made and checked.
      - a model can show a port wire only as a load at the pin. On run 62's
        database (commit f6762d0, not a release), with input port wires of
        583 to 680 um, the Liberty check failed at five port arcs by up to
-       0.045 ns. On run 71 every port arc is within the check's margin
+       0.045 ns. On run 73 every port arc is within the check's margin
    * - LVS netlist
      - not yet run through an LVS at the chip (not measured)
    * - coupling over the block
