@@ -55,6 +55,10 @@ and what else ran on the machine.
      - 19.7
      - 23 passed, 0 failed (the tap check's failing case added)
      - run 73's ``make signoff``
+   * - 4dc06b9
+     - 19.9
+     - 23 passed, 0 failed
+     - timing sessions of the integration notes beside it
 
 2. Steps at commit 2135c0f
 --------------------------
