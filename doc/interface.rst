@@ -274,7 +274,9 @@ are laid out as below.
    * - 23:0
      - start
      - sample index of the burst's first sample (first UW symbol), counted
-       from the frame mark of its frame. Symbol k lies at start + 2k.
+       from the frame mark of its frame. Symbol k lies at start + 2k. A start
+       of FRAME_LEN or more is added to the frame's base as it stands, so it
+       names a sample of a later frame.
    * - 25:24
      - frame
      - low two bits of the frame number, counted by the block from the first
@@ -304,21 +306,33 @@ A descriptor is taken at a rising edge of clk_core at which its valid and
 ready are both high. Once valid is raised, the data must hold and valid must
 stay high until the descriptor is taken. The two polarizations are
 independent, and both may be taken at the same edge. desc_*_ready is low
-in the cases below.
+in the cases below and high otherwise.
 
 * The aligner's store of eight descriptors of that polarization is full.
 * The capture region is closed, or the clk_core logic is in reset.
 * The cycle after a descriptor of either polarization is taken, and the two
   cycles after descriptors of both are taken at one edge.
+* The fifth cycle after a descriptor is taken, or the sixth for the V
+  descriptor of two taken at one edge, when its burst becomes the earliest
+  undecided burst.
+* The two cycles after the clk_core cycle in which the time base is lost.
 * From the moment the H write index reaches the start plus 887 samples of the
   earliest undecided burst until that burst is decided, which takes a further
   34 to 49 clk_core cycles after its due time (specification, section 9).
+
+A sample counts in the H write index from the sixth or seventh clk_core edge
+after the clk_smp edge that presents it, that is 5 to 7 clk_core periods (47
+to 66 ns) later. The seventh edge is reached when a synchronizer of the sample
+FIFO resolves one edge late. This range is derived from the RTL of commit
+e7058e8.
 
 A descriptor must be taken at least 576 symbols (1,152 samples) before its
 burst's first sample is written, that is while the H write index is at most
 the burst's continuous start less 1,152. Descriptors may arrive in any order.
 The length must lie from 64 to 512, and the block's behaviour for other
-lengths is not specified.
+lengths is not specified. The first two symbols of a burst whose continuous
+start is below 4 are not specified, because the filter's first window begins
+4 samples before the start and so reads samples from before the time base.
 
 Each burst is decided 448 symbols after its start (specification, section 9). A
 descriptor taken when the H write index has reached its start plus 864 samples
@@ -435,6 +449,12 @@ sent a beat is dropped and sends nothing. A cut burst that has sent beats ends
 with one more beat, which has sym_*_last high, the drop bit set and symbol
 data 0. A beat being held when the cut is found is sent
 unchanged first. Every earlier beat of a cut burst carries a correct symbol.
+After the clk_core cycle in which the time base is lost (STATUS.time_valid
+falls), a burst being sent gives at most 7 further beats before its drop beat,
+or 11 at N = 12. They are the step under way, the filter's beat queue (4
+beats, 8 at N = 12) and the two output registers. A frame mark at a wrong
+distance loses the time base at the fifth or sixth clk_core edge after the
+clk_smp edge that presents it, and beats sent before that edge come on top.
 After an overrun the other burst of the pair goes on unless it is cut too,
 while a loss of the time base cuts both. Cuts and drops by overrun are counted
 in CNT_OVERRUN. A burst cut or abandoned after it left the pair queue at a loss
@@ -457,6 +477,15 @@ first beat counts against that pair too, so stalls during one pair that push
 the next pair's start also count against the next pair. Within this figure no
 symbol is lost. A longer stall cuts the earlier burst of the pair first,
 as in section 4.4, and can drop the bursts queued behind it.
+
+The solve takes as long for a pair of short bursts as for a pair of
+512-symbol bursts (specification, section 12.2), so the solve and not the
+input limits a plan of short bursts. Such a plan loses nothing while each
+pair or burst alone starts no sooner after the one before it than that one's
+solve time. At N = 6 this is 2,397 clk_core cycles (271 symbol periods of the
+rated input) after an odd-offset pair, 1,419 (161) after any other pair and
+777 (88) after a burst alone. A denser plan drops bursts by ring overrun and
+counts them in CNT_OVERRUN.
 
 5 APB access
 ===============================================================================
@@ -597,7 +626,7 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - RO
      - 0
      - queued descriptors and queued pairs flushed at a loss of the time base,
-       one count each
+       one count per descriptor, so a queued pair counts two
    * - 0x03C
      - CNT_FIFO
      - RO
@@ -698,7 +727,9 @@ STATUS reports the state of the block. Only bit 9 can be written.
      - swap_pending
      - RO
      - 0
-     - a swap is requested and has not yet taken effect
+     - a swap is requested and has not yet taken effect. It falls one
+       clk_core cycle after active_table changes, so a read can show the
+       new table with swap_pending still 1.
    * - 7:4
      - region_on
      - RO
@@ -796,11 +827,12 @@ keep running and resume at the next burst or APB access.
      - Seen at the ports
    * - rst_smp_n
      - Samples are ignored. STATUS.smp_in_reset is 1, also while every region
-       is closed, STATUS.time_valid goes to 0 and STATUS.time_lost to 1. Queued
-       descriptors are flushed and counted in CNT_FLUSH. A burst being sent
-       ends as in section 4.4. Descriptors are still taken and are dropped and
-       counted in CNT_NOTIME until both streams show a frame mark after the
-       release. APB accesses work throughout.
+       is closed, STATUS.time_valid goes to 0 and STATUS.time_lost to 1 if
+       the time base was valid. Queued descriptors are flushed and counted in
+       CNT_FLUSH. A burst being sent ends as in section 4.4. Descriptors are
+       still taken and are dropped and counted in CNT_NOTIME until both
+       streams show a frame mark after the release. APB accesses work
+       throughout.
    * - rst_core_n
      - desc_*_ready, sym_*_valid and every other clk_core output are low,
        the first two held low by the synchronized core reset itself. A burst
@@ -872,12 +904,14 @@ accept both.
        must wait until swap_pending is 0.
    * - swap requested while a pair is being solved
      - The pair finishes on the old table, the swap takes effect when it
-       ends, and the next pair uses the new table.
+       ends, and the next pair uses the new table. STATUS.swap_pending
+       falls one clk_core cycle after STATUS.active_table changes.
    * - swap requested while one is pending
-     - The request joins the pending one and one swap takes place. This holds
-       also for a request written in the clk_core cycle in which the pending
-       swap takes effect (commit 0b9a094). A request written after that
-       cycle, when STATUS.swap_pending reads 0, asks for a new swap.
+     - The request joins the pending one and one swap takes place.
+       STATUS.active_table changes one clk_core cycle before
+       STATUS.swap_pending falls, and a request written in that cycle joins
+       the swap that has just taken effect. A request written after it, when
+       STATUS.swap_pending reads 0, asks for a new swap.
    * - descriptors on both polarizations at one edge
      - Both may be taken at the same edge, and H is then recorded first.
        Bursts are decided in start order, H first when starts are equal,
@@ -894,6 +928,9 @@ accept both.
    * - descriptor taken in the cycle in which the time base is lost
      - The descriptor is counted once, in CNT_FLUSH or CNT_NOTIME. Which of
        the two is free.
+   * - descriptor taken in the cycle in which the time base becomes valid
+     - The order is free. The descriptor is dropped and counted in
+       CNT_NOTIME, or taken into the new time base.
    * - descriptor presented while a decision is due
      - desc_*_ready is low from 9 samples before the decision until it is
        made, so a descriptor is never taken in the cycle of a decision.
