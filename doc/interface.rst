@@ -390,9 +390,36 @@ While sym_ready is low, the valids, data, lasts and tags of a presented beat
 hold unchanged. A valid once raised stays high until its beat is taken, except
 when the clk_core logic is reset.
 
-At the sustained rate a paired burst gives one beat every 48/N clk_core cycles
-on average (8 at N = 6) and a burst alone one every 12/N cycles rounded up
-(2 at N = 6).
+Once the samples of a burst are captured, the filter gives its beats at the
+mean intervals below, in clk_core cycles, as measured with sym_ready high on
+the RTL of commit e7058e8. Every interval is shorter than a symbol period of
+the rated input (53.125/N cycles), so at the input's pace the beats follow
+the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 13 13 13 13
+
+   * - Beats of
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - a pair while both bursts last
+     - 12
+     - 8
+     - 6.5
+     - 4
+   * - the longer burst of a pair after the shorter has ended
+     - 6.5
+     - 5.5
+     - 5
+     - 2.25
+   * - a burst alone
+     - 3
+     - 2.25
+     - 2.25
+     - 1.33
 
 4.3 Beat order
 -------------------------------------------------------------------------------
@@ -469,7 +496,13 @@ symbols, solve at its full budget) needs 941 of them when its first beat is
 due (specification, section 13). The specification's figure for the stall
 that loses nothing is therefore 80 symbol periods of the input. At the rated
 input this is 40/N us, or 4,250/N clk_core cycles (6.7 us and 708 cycles at
-N = 6).
+N = 6). At N = 12 the solve of an odd-offset pair takes 2,263 cycles, 511
+symbol periods of the rated input against its budget of 360 (specification,
+section 12.2). The worst case pair then needs 1,092 symbols of the ring, and
+at the rated input bursts can be lost with sym_ready always high. At N = 12
+the figure and the rule that no symbol is lost within it hold up to an input
+of 16 Msym/s per polarization, the rated input of N = 8, where the figure is
+531 clk_core cycles.
 
 The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's

@@ -311,18 +311,15 @@ interface specification, section 8, gives what is seen at the ports.
 
 clk_core feeds four gated regions and an always-on branch. Each region has one
 regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en). Its
-registered enable ``region_on[r]`` takes the region's wake term at every edge,
-drives the gate and feeds the region's units. The enable registers reset to 1,
-so all four regions clock while the core reset is held and every region takes
-its reset on an edge (commit c06fac1). The gate must see its register with
-nothing between. In the netlist synthesis places two inverters between the
-capture region's register and its gate because of the units' load, which is
-open (design review, IM-9). A copy of each register for its gate alone fixed
-this (commit 1f49c99), but the placement of that netlist missed clk_core by
-6.09 ns (run 32), so it was taken back (commit cf1980a) until placement holds
-the filter's window-to-reader path. The wake terms are
-below. Every wake term also includes clear_req, the 8-cycle level that clears
-the counters, so that every counter sees the clear.
+registered enable ``region_on[r]`` takes the region's wake term at every edge
+and feeds the region's units. A copy of that register, ``gate_enable_q[r]``,
+takes the same wake term and drives the gate alone, so the gate sees its
+register with nothing between and the units' load never buffers that wire.
+The enable registers and their copies reset to 1, so all four regions clock
+while the core reset is held and every region takes its reset on an edge
+(commit c06fac1). The wake terms are below. Every wake term also includes
+clear_req, the 8-cycle level that clears the counters, so that every counter
+sees the clear.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +341,10 @@ the counters, so that every counter sees the clear.
      - output
      - flt_valid, output_busy
 
-A wake term that rises after edge k sets region_on at edge k+1, the gate's
-latch opens in the following low phase, and the first gated edge is k+2. The
-region therefore clocks within two edges after its wake rises. Three rules
-make this safe. Every ready that a gated unit drives is ANDed with its own
+A wake term that rises after edge k sets region_on and its copy at edge k+1,
+the gate's latch opens in the following low phase, and the first gated edge
+is k+2. The region therefore clocks within two edges after its wake rises.
+Three rules make this safe. Every ready that a gated unit drives is ANDed with its own
 region_on, so a region accepts nothing on an edge it does not see. A unit's
 busy output is high while it holds work or any of its output valids is high,
 so a sender never stops with a valid raised. Requests into a region are held
@@ -698,7 +695,8 @@ descriptors were taken before it was due.
 A descriptor taken when the H write index has reached its start plus 864
 samples (32 samples before its decision) is late. A late descriptor is queued
 alone at once if the write index is at most its start plus 1,792 samples, the
-ring less a margin of 256 samples, and is otherwise dropped and counted in
+ring less a margin of 256 samples (at N = 12 enough only up to the input rate
+of section 13), and is otherwise dropped and counted in
 CNT_LATE. A decided pair or burst that reaches the head of the pair queue with
 its start more than 1,792 samples behind the write index is dropped and counted
 in CNT_OVERRUN.
@@ -786,8 +784,9 @@ section 4.
 A paired symbol needs 2 outputs x 2 inputs x 12 taps = 48 complex MACs. A
 512-symbol pair thus costs 24,576 MACs, or 24,576/N lane cycles. The sustained
 target of one pair per 25,600/N clk_core cycles leaves 1,024/N cycles between
-pairs for switching. An alone burst needs 12 MACs a symbol, 12/N cycles rounded
-up, so two alone bursts cost less than one pair.
+pairs for switching. An alone burst needs 12 MACs a symbol, and it takes 3
+cycles a symbol at N = 4, 2.25 at N = 6 and 8 and 1.33 at N = 12, so two
+alone bursts cost less than one pair.
 
 At the rated input of 2N Msym/s a 512-symbol burst lasts 256/N us, which is
 256/N x 106.25 = 27,200/N clk_core cycles. The target is 25,600/27,200 = 94%
@@ -803,30 +802,30 @@ rounded down where the figure is a limit.
      - N = 6
      - N = 8
      - N = 12
-   * - filter cycles per paired symbol, 48/N
+   * - filter cycles per paired symbol, 48/N except at N = 8
      - 12
      - 8
-     - 6
+     - 6.5
      - 4
-   * - filter cycles per alone symbol, 12/N rounded up
+   * - filter cycles per alone symbol
      - 3
-     - 2
-     - 2
-     - 1
-   * - filter cycles per pair, 24,576/N
+     - 2.25
+     - 2.25
+     - 1.33
+   * - filter cycles per pair, 512 paired symbols
      - 6,144
      - 4,096
-     - 3,072
+     - 3,328
      - 2,048
    * - target per pair, 25,600/N
      - 6,400
      - 4,266
      - 3,200
      - 2,133
-   * - switching time, 1,024/N
+   * - switching time, target less filter cycles
      - 256
      - 170
-     - 128
+     - none, 128 over
      - 85
    * - rated input per pair, 27,200/N
      - 6,800
@@ -838,6 +837,17 @@ rounded down where the figure is a limit.
      - 3,187
      - 2,390
      - 1,593
+
+The filter cycles per symbol are the mean intervals between beats that a
+simulation of the filter gave on the RTL of commit e7058e8 at each N, with the
+burst's samples captured before it starts (interface specification, section
+4.2). At N = 8 a paired symbol takes 6.5 cycles against 48/N = 6, so the
+filter alone misses the target per pair at N = 8. At N = 12 the solve of an
+odd-offset pair (2,263 cycles, section 12.2) exceeds the target per pair of
+2,133, so odd-offset pairs back to back at the rated input lose bursts. At
+N = 12 the figures of this section hold up to an input of 16 Msym/s per
+polarization, the rated input of N = 8, where the target per pair is 3,200
+cycles (section 13).
 
 The sample rate per polarization at the rated input is 4N Msample/s, at most
 48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
@@ -960,9 +970,15 @@ This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
 stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
 in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (6.7 us
 and 708 cycles at N = 6). Once it starts, the filter runs faster than the
-input (48/N cycles a symbol against 53.125/N), so the margin does not shrink
-further without a stall. The interface specification, section 4.5, states
-the stall rule at the port.
+input (every figure of section 12.1 is below 53.125/N cycles a symbol), so the
+margin does not shrink further without a stall. The interface specification,
+section 4.5, states the stall rule at the port.
+
+At N = 12 the solve of an odd-offset pair takes 511 symbol periods of the
+rated input against its 360 (section 12.2), so the worst case pair needs 1,092
+symbols and bursts are lost with sym_ready always high. At N = 12 this budget,
+the stall figure and the late margin of section 9 hold up to an input of 16
+Msym/s per polarization, the rated input of N = 8.
 
 The capture write index is compared in every cycle with the oldest index that
 each queued or running burst needs. A burst that is overtaken before it starts
