@@ -87,6 +87,7 @@ signoff: $(GDS_OUT) $(SYNTH_NETLIST) $(MEMORY_LEF_ANTENNA) $(FLOW_DIR)/macro_pin
 	  $(MAKE) fourstate || status=1; \
 	  $(MAKE) antenna_check antenna_check_fails || status=1; \
 	  $(MAKE) tap_check_fails || status=1; \
+	  $(MAKE) enable_check_fails || status=1; \
 	  $(MAKE) views views_check views_check_fails || status=1; \
 	  exit $$status
 

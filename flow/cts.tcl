@@ -54,21 +54,6 @@ proc centroid {insts} {
   list [expr {$x / [llength $insts] / $::dbu}] [expr {$y / [llength $insts] / $::dbu}]
 }
 
-# Cells from a gate's enable pin back to its register. Synthesis may leave a
-# pair of inverters between them; these are kept beside the gate as well.
-proc enable_path {gate} {
-  set path {}
-  set net [[$gate findITerm GATE] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set inst [[driver_of $net] getInst]
-    lappend path $inst
-    set master [[$inst getMaster] getName]
-    if {![regexp {__(inv|buf|clkinv|clkbuf)_} $master]} break
-    set net [[$inst findITerm A] getNet]
-  }
-  return $path
-}
-
 proc place_at {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
@@ -140,22 +125,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each enable register stands west of its gate, and the buffer that takes
+# the register's scan output west of the register, so the held enable net
+# stays a few microns long.
+source flow/enable_check.tcl
+set regional_gates [regional_gates $block]
 set gates {}
 set row 0
 foreach region $regions {
-  set gate [$block findInst u_clocks.u_gate_${region}.u_gate]
-  set enable_path [enable_path $gate]
+  if {![dict exists $regional_gates $region]} {
+    error "no regional gate of the $region region was found"
+  }
+  set gate [dict get $regional_gates $region]
+  set enable [[$gate findITerm GATE] getNet]
+  if {$enable eq "NULL" || [driver_of $enable] eq "NULL"} {
+    error "the $region gate's GATE pin has no driver"
+  }
+  set register [[driver_of $enable] getInst]
   set x $split_x
   set y [expr {$split_y + ($row - 1.5) * 10.88}]
   place_at $gate $x $y
   set offset 0.0
-  foreach inst $enable_path {
+  set beside [list $register]
+  foreach iterm [$enable getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $gate && $inst ne $register} { lappend beside $inst }
+  }
+  foreach inst $beside {
     set offset [expr {$offset + [um [[$inst getMaster] getWidth]] + 1.0}]
     place_at $inst [expr {$x - 3.0 - $offset}] $y
   }
-  dict set gates $region [list $gate $enable_path $x $y]
-  puts [format "region %-8s gate at (%7.1f, %7.1f)  enable %s" $region $x $y \
-    [join [lmap inst [lreverse $enable_path] { [$inst getMaster] getName }] " > "]]
+  dict set gates $region [list $gate [list $register] $x $y]
+  puts [format "region %-8s gate at (%7.1f, %7.1f)  enable from %s (%s), net also to %s" $region $x $y \
+    [$register getName] [[$register getMaster] getName] [join [lmap inst [lrange $beside 1 end] { $inst getName }] ", "]]
   incr row
 }
 
@@ -1662,6 +1664,9 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_clock_skew -digits 3
+
+# Every regional gate's enable comes straight from its register.
+check_enables $block
 
 write_db  $::env(CTS_DIR)/cts.odb
 write_def $::env(CTS_DIR)/cts.def

@@ -13,7 +13,8 @@ CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/tap_check.tcl flow/scan_tree.tcl
+CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/tap_check.tcl flow/enable_check.tcl \
+                 flow/scan_tree.tcl
 
 # clk_core's trees below the regional gates: matched levels from the
 # insertion budget, or the bisected levels of release 1.1
@@ -62,6 +63,30 @@ tap_check_fails: $(CTS_DIR)/cts.odb flow/tap_check.tcl
 	  tail -n 5 $(CTS_DIR)/tap_check_fails.log; echo "tap check passed taps of more than four leaf drivers"; exit 1; fi
 	@grep -E "tap check: [0-9]+ of [0-9]+ taps drive more than 4 leaf drivers" $(CTS_DIR)/tap_check_fails.log \
 	  || { tail -n 20 $(CTS_DIR)/tap_check_fails.log; echo "tap check failed without counting taps"; exit 1; }
+
+# The clock stage also fails when a regional gate's GATE pin is not driven by
+# its own enable register (flow/enable_check.tcl). Its failing case is a copy
+# of the stage's database with a buffer between the capture gate and its
+# register, and must fail on that gate alone.
+.PHONY: enable_check_fails
+
+ENABLE_FAILS_DIR    = $(CTS_DIR)/enable_fails
+ENABLE_FAILS_REGION = capture
+
+$(ENABLE_FAILS_DIR)/cts.odb: $(CTS_DIR)/cts.odb flow/enable_check.tcl flow/enable_check_fails.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	ENABLE_FAILS_SOURCE_DB=$(CTS_DIR)/cts.odb ENABLE_FAILS_REGION=$(ENABLE_FAILS_REGION) ENABLE_FAILS_OUT=$@ \
+	  $(LAYOUT_COMMAND) flow/enable_check_fails.tcl > $(@D)/copy.log 2>&1 || { tail -n 20 $(@D)/copy.log; exit 1; }
+	@$(CHECK_LAYOUT_LOG) $(@D)/copy.log
+	@grep '^enable buffer' $(@D)/copy.log
+
+enable_check_fails: $(ENABLE_FAILS_DIR)/cts.odb
+	@if ENABLE_CHECK_DB=$< $(LAYOUT_COMMAND) flow/enable_check.tcl > $(ENABLE_FAILS_DIR)/check.log 2>&1; then \
+	  tail -n 5 $(ENABLE_FAILS_DIR)/check.log; echo "enable check passed a buffer before the $(ENABLE_FAILS_REGION) gate"; exit 1; fi
+	@grep -E "enable check: 1 of 4 regional gates not driven directly by their enable register: $(ENABLE_FAILS_REGION) by enable_fails_buffer[0-9]*/X$$" \
+	  $(ENABLE_FAILS_DIR)/check.log \
+	  || { tail -n 20 $(ENABLE_FAILS_DIR)/check.log; echo "enable check failed without naming the buffer"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -103,6 +103,7 @@ start_step early                 make early
 start_step picture               make picture
 step cts              make cts
 start_step tap_check_fails make tap_check_fails
+start_step enable_check_fails make enable_check_fails
 step route            make route
 step eco              make eco
 collect

@@ -129,6 +129,7 @@ The make targets are the following.
 | `make survivor6_proof` | proof that mutant survivor 6 cannot be reached, and `make survivor6_proof_fails` its failing copy; outside CI ([runs/m01_mutants.rst](runs/m01_mutants.rst)) |
 | `make signoff_routed` | sign-off's slack, limit, clock pin slew, antenna and goal checks on the final design |
 | `make tap_check_fails` | the clock stage's tap check on the built tree with a budget of four leaf drivers a tap, which must fail (the stage itself fails when a tap drives more than twelve) |
+| `make enable_check_fails` | the clock stage's enable check on a copy of its database with a buffer between the capture gate and its enable register, which must fail (the stage itself fails when any regional gate's enable is not driven directly by its register) |
 | `make antenna_check` | the router's antenna check on the final routes with the gate areas that sign-off reads, and `make antenna_check_fails` its failing case (the memory inputs at a tenth of their gate area) |
 | `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
