@@ -114,7 +114,7 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.stamp
 	$(call run_stage,global_place)
 
 $(FLOW_DIR)/stitch.stamp: FORCE $(FLOW_DIR)/global_place.odb
-	$(call content_stamp,$(FLOW_DIR)/global_place.def flow/setup.tcl flow/stitch.tcl)
+	$(call content_stamp,$(FLOW_DIR)/global_place.def flow/setup.tcl flow/stitch.tcl flow/enable_check.tcl)
 
 $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
 	$(call run_stage,stitch)

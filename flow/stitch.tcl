@@ -156,6 +156,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts $record "\]"
 close $record
 
+# ------------------------------------------------------------------------------
+# Enable nets of the regional gates
+# ------------------------------------------------------------------------------
+
+# Each enable register's Q drives its regional gate and the next scan input.
+# The scan input moves onto a buffer of its own and the enable net is held
+# with dont_touch, so the repairs, which buffer the scan path for hold in the
+# shift mode, can put no cell between the register and its gate.
+source flow/enable_check.tcl
+set scan_buffer [$db findMaster sky130_fd_sc_hd__buf_2]
+dict for {region gate} [regional_gates $block] {
+  set gate_pin [$gate findITerm GATE]
+  set enable   [$gate_pin getNet]
+  set loads    [lmap iterm [$enable getITerms] { expr {[$iterm isOutputSignal] || $iterm eq $gate_pin ? [continue] : $iterm} }]
+  set driver   [lmap iterm [$enable getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  if {[llength $driver] != 1} {
+    error "the enable net [$enable getName] of the $region gate has [llength $driver] drivers"
+  }
+  set buffer [new_cell $scan_buffer enable_scan_buffer_$region [lindex $driver 0]]
+  set net [odb::dbNet_create $block enable_scan_$region]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm X] connect $net
+  $enable setDoNotTouch 1
+  puts "enable net [$enable getName]: [$gate getName]/GATE and [$buffer getName], held; [llength $loads] loads moved to [$net getName]"
+}
+
 # Tie cells left without loads go.
 foreach inst [$block getInsts] {
   if {![string match *__conb_* [[$inst getMaster] getName]]} continue
