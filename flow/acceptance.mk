@@ -68,10 +68,10 @@ define acceptance_session
 	@$(CHECK_LAYOUT_LOG) $(@D)/$(1)_$*.log
 endef
 
-$(ACCEPTANCE_DIR)/facts/func_%.tsv: $(ACCEPTANCE_DIR)/parasitics/%.spef $(ACCEPTANCE_DB) flow/acceptance.tcl $(SDC_FILES)
+$(ACCEPTANCE_DIR)/facts/func_%.tsv: $(ACCEPTANCE_DIR)/parasitics/%.spef $(ACCEPTANCE_DB) flow/acceptance.tcl flow/enable_check.tcl $(SDC_FILES)
 	$(call acceptance_session,func)
 
-$(ACCEPTANCE_DIR)/facts/shift_%.tsv: $(ACCEPTANCE_DIR)/parasitics/%.spef $(ACCEPTANCE_DB) flow/acceptance.tcl $(SDC_FILES)
+$(ACCEPTANCE_DIR)/facts/shift_%.tsv: $(ACCEPTANCE_DIR)/parasitics/%.spef $(ACCEPTANCE_DB) flow/acceptance.tcl flow/enable_check.tcl $(SDC_FILES)
 	$(call acceptance_session,shift)
 
 $(ACCEPTANCE_DIR)/facts/start.tsv: $(ACCEPTANCE_START_DB) flow/acceptance_start.tcl
@@ -104,26 +104,31 @@ acceptance:
 # ------------------------------------------------------------------------------
 
 # A copy of the final database with three delay cells ahead of one leaf clock
-# driver must fail, and the report must name the skew at ff, which the routed
-# tree meets. The start of placement is the flow's own, so utilization fails
-# beside insertion and skew while it stands at 54.0%. The case can be pointed
-# at another database with a tightened target, for example
-# FAILS_LIMITS="--window 1.0 1.5" and FAILS_EXPECTED=insertion.
-FAILS_DIR       = $(ACCEPTANCE_DIR)/fails
-FAILS_SOURCE_DB ?= $(FINAL_DIR)/xpic.odb
-FAILS_START_DB  ?= $(FLOW_DIR)/scan.odb
-FAILS_PLAN      ?= $(dir $(FAILS_START_DB))floorplan_plan.json
-FAILS_LIMITS    ?=
-FAILS_EXPECTED  ?= insertion skew utilization
-FAILS_MISS      ?= skew: skew [0-9.]+ ns at ff
+# driver and a buffer between the capture gate and its enable register must
+# fail, and the report must name the skew at ff, which the routed tree meets,
+# and the buffer as the gate's driver. The start of placement is the flow's
+# own, so utilization fails beside insertion, skew and the driver while it
+# stands at 54.0%. The case can be pointed at another database with a
+# tightened target, for example FAILS_LIMITS="--window 1.0 1.5" and
+# FAILS_EXPECTED="insertion direct".
+FAILS_DIR         = $(ACCEPTANCE_DIR)/fails
+FAILS_SOURCE_DB   ?= $(FINAL_DIR)/xpic.odb
+FAILS_START_DB    ?= $(FLOW_DIR)/scan.odb
+FAILS_PLAN        ?= $(dir $(FAILS_START_DB))floorplan_plan.json
+FAILS_LIMITS      ?=
+FAILS_EXPECTED    ?= insertion skew direct utilization
+FAILS_MISS        ?= skew: skew [0-9.]+ ns at ff
+FAILS_DRIVER_MISS ?= direct: $(ENABLE_FAILS_REGION) gate driven by enable_fails_buffer[0-9]*/X .*
 
-$(FAILS_DIR)/route.odb: $(FAILS_SOURCE_DB) flow/acceptance_fails.tcl
+$(FAILS_DIR)/route.odb: $(FAILS_SOURCE_DB) flow/acceptance_fails.tcl flow/enable_check.tcl flow/enable_check_fails.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	FAILS_SOURCE_DB=$(FAILS_SOURCE_DB) FAILS_OUT=$@ ACCEPTANCE_CELL_LIB=$(ACCEPTANCE_CELL_LIB_ss) ACCEPTANCE_MEMORY_LIB=$(KIT_MEMORY_LIB) \
+	ENABLE_FAILS_REGION=$(ENABLE_FAILS_REGION) \
 	  $(LAYOUT_COMMAND) flow/acceptance_fails.tcl > $(@D)/route.log 2>&1 || { tail -n 20 $(@D)/route.log; exit 1; }
 	@$(CHECK_LAYOUT_LOG) $(@D)/route.log
 	@grep '^leaf driver' $(@D)/route.log
+	@grep '^enable buffer' $(@D)/route.log
 
 acceptance_fails: $(FAILS_DIR)/route.odb
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory acceptance ACCEPTANCE_DIR=$(FAILS_DIR) ACCEPTANCE_DB=$(FAILS_DIR)/route.odb \
@@ -135,4 +140,6 @@ acceptance_fails: $(FAILS_DIR)/route.odb
 	  || { echo "acceptance failed the bad case for other items: $$(tail -n 1 $(FAILS_DIR)/acceptance.rpt)"; exit 1; }
 	@grep -Eq '^  $(FAILS_MISS)$$' $(FAILS_DIR)/acceptance.rpt \
 	  || { echo "acceptance did not report the bad case's miss: $(FAILS_MISS)"; exit 1; }
-	@echo "acceptance failed the bad case on $(FAILS_EXPECTED), with $(FAILS_MISS), as it must"
+	@grep -Eq '^  $(FAILS_DRIVER_MISS)$$' $(FAILS_DIR)/acceptance.rpt \
+	  || { echo "acceptance did not report the bad case's miss: $(FAILS_DRIVER_MISS)"; exit 1; }
+	@echo "acceptance failed the bad case on $(FAILS_EXPECTED), with $(FAILS_MISS) and the buffered enable, as it must"

@@ -174,12 +174,14 @@ foreach entry $tree {
 # Regional gate enables
 # ------------------------------------------------------------------------------
 
+source flow/enable_check.tcl
+set regional_gates [regional_gates $block]
 foreach region {capture solve filter output} {
-  set inst [$block findInst u_clocks.u_gate_${region}.u_gate]
-  if {$inst eq "NULL"} {
+  if {![dict exists $regional_gates $region]} {
     emit enable $region missing
     continue
   }
+  set inst [dict get $regional_gates $region]
   set pin [sta::db_to_sta_pin [$inst findITerm GATE]]
   set row [list enable $region [get_full_name $pin]]
   foreach side {max min} {
@@ -191,6 +193,12 @@ foreach region {capture solve filter output} {
     }
   }
   emit {*}$row
+}
+
+# The cell that drives each GATE pin, judged against the region's own
+# enable register
+foreach record [enable_drivers $block] {
+  emit enable_driver {*}[lmap key {region pin net driver master register direct held} { dict get $record $key }]
 }
 
 # ------------------------------------------------------------------------------

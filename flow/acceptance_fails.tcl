@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# acceptance_fails.tcl : routed copy with one leaf clock delayed
+# acceptance_fails.tcl : routed copy with a late leaf and buffered enable
 # ------------------------------------------------------------------------------
 
 set_thread_count $::env(ACCEPTANCE_THREADS)
@@ -77,6 +77,13 @@ foreach stage {1 2 3} {
               -buffer_name acceptance_fails_delay_$stage -net_name acceptance_fails_delay_$stage]
   set load [get_pins [get_full_name $cell]/A]
 }
+
+# ------------------------------------------------------------------------------
+# Buffer before one regional gate
+# ------------------------------------------------------------------------------
+
+source flow/enable_check_fails.tcl
+buffer_enable $block $::env(ENABLE_FAILS_REGION)
 
 detailed_placement
 check_placement

@@ -14,7 +14,7 @@ import time
 SESSIONS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
 REGIONS  = ["capture", "solve", "filter", "output", "always_on"]
 GATES    = ["capture", "solve", "filter", "output"]
-ITEMS    = ["insertion", "skew", "enable", "gated", "utilization", "slew"]
+ITEMS    = ["insertion", "skew", "enable", "direct", "gated", "utilization", "slew"]
 
 FIELDS = {
     "session":          7,
@@ -24,6 +24,7 @@ FIELDS = {
     "unclocked":        3,
     "unannotated":      2,
     "enable":           None,
+    "enable_driver":    8,
     "sink":             9,
     "gate":             7,
     "tree_pin":         4,
@@ -122,6 +123,14 @@ def session_facts(folder, mode, corner, database):
         enables[region] = {"pin": pin, "setup": number(setup, pin), "hold": number(hold, pin),
                            "setup_start": setup_start, "hold_start": hold_start}
     facts["enables"] = enables
+
+    drivers = {}
+    for region, pin, net, driver, master, register, direct, held in records.get("enable_driver", []):
+        if direct not in ("0", "1") or held not in ("0", "1"):
+            raise Unreadable(f"{path}: enable_driver line of {region} has flags {direct!r} and {held!r}")
+        drivers[region] = {"pin": pin, "net": net, "driver": driver, "master": master, "register": register,
+                           "direct": direct == "1", "held": held == "1"}
+    facts["drivers"] = drivers
 
     facts["tree"] = [{"port": port, "region": region, "pin": pin, "slew": number(slew, pin)}
                      for port, region, pin, slew in records.get("tree_pin", [])]
@@ -306,11 +315,11 @@ def insertion_and_skew(report, sessions, arguments):
 
 
 # ------------------------------------------------------------------------------
-# Item 3: enable slack
+# Items 3 and 4: enable slack and driver
 # ------------------------------------------------------------------------------
 
 def enable_slack(report, sessions):
-    report.title("2 Enable slack at the regional gates")
+    report.title("2 Enable slack and drivers at the regional gates")
     report.add("The slack is that of the GATE pin of each regional gate, against the gate's")
     report.add("own clock pin, with the constraints and derates as they stand. The following")
     report.add("table gives setup and hold slack in each mode and corner (ns).")
@@ -361,8 +370,40 @@ def enable_slack(report, sessions):
     return problems
 
 
+def enable_drivers(report, sessions):
+    report.add()
+    report.add("Each GATE pin must be driven by the Q pin of its region's own enable register,")
+    report.add("with no buffer, inverter or other cell between. The following table gives the")
+    report.add("driver found on each GATE net, and whether the net is held from repair.")
+    report.add()
+    problems = []
+    facts = next((sessions[key] for key in SESSIONS if isinstance(sessions.get(key), dict)), None)
+    if facts is None:
+        report.add("Not measured: no session was read.")
+        report.judge("direct", "each GATE pin on its enable register", "not measured", "FAIL")
+        return ["no session was read"]
+    rows = []
+    direct = 0
+    for region in GATES:
+        entry = facts["drivers"].get(region)
+        if entry is None:
+            problems.append(f"{region}: no driver record in {facts['path']}")
+            rows.append([region, "-", "not found", "-", "-"])
+            continue
+        rows.append([region, entry["net"], entry["driver"], entry["master"].replace("sky130_fd_sc_hd__", ""),
+                     "yes" if entry["held"] else "no"])
+        if entry["direct"]:
+            direct += 1
+        else:
+            problems.append(f"{region} gate driven by {entry['driver']} ({entry['master']}), not {entry['register']}/Q")
+    report.table(["region", "GATE net", "driver", "cell", "held"], rows, [8, 26, 38, 9, 4], "lllll")
+    report.judge("direct", "each GATE pin on its enable register", f"{direct} of {len(GATES)} direct",
+                 "FAIL" if problems else "PASS")
+    return problems
+
+
 # ------------------------------------------------------------------------------
-# Item 4: share of flops behind a clock gate
+# Item 5: share of flops behind a clock gate
 # ------------------------------------------------------------------------------
 
 def gated_share(report, sessions, arguments):
@@ -404,7 +445,7 @@ def gated_share(report, sessions, arguments):
 
 
 # ------------------------------------------------------------------------------
-# Item 5: utilization at the start of placement
+# Item 6: utilization at the start of placement
 # ------------------------------------------------------------------------------
 
 def utilization(report, start, arguments):
@@ -451,7 +492,7 @@ def utilization(report, start, arguments):
 
 
 # ------------------------------------------------------------------------------
-# Item 6: clock-path slew
+# Item 7: clock-path slew
 # ------------------------------------------------------------------------------
 
 def clock_slew(report, sessions):
@@ -583,6 +624,7 @@ def main():
     problems = {}
     problems["insertion"], problems["skew"] = insertion_and_skew(report, sessions, arguments)
     problems["enable"] = enable_slack(report, sessions)
+    problems["direct"] = enable_drivers(report, sessions)
     problems["gated"] = gated_share(report, sessions, arguments)
     problems["utilization"] = utilization(report, start, arguments)
     problems["slew"] = clock_slew(report, sessions)

@@ -121,8 +121,8 @@ The make targets are the following.
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
-| `make acceptance` | acceptance report: insertion, skew, enable slack, gating share, utilization, clock slew |
-| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed, which must fail |
+| `make acceptance` | acceptance report: insertion, skew, enable slack and drivers, gating share, utilization, clock slew |
+| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed and a buffer before the capture gate's enable, which must fail |
 | `make views` | hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst), section 8) |
 | `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
 | `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
