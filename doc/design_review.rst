@@ -313,9 +313,13 @@ the commit named, and the specification states the behaviour as built.
      - A copy of each enable register for its gate alone (commit 1f49c99,
        restored by 0951b9d after its revert in cf1980a). The placement miss
        that had led to the revert lay on the filter's bank address path and
-       is mended by IM-11.
-     - acceptance report of run 42: each GATE pin is driven by
-       ``u_clocks.gate_enable_q[N]`` with nothing between
+       is mended by IM-11. From scan stitching on, the enable net carries
+       only the gate and a buffer of the scan path, and is held from repair.
+     - the clock stage's enable check and the acceptance report's direct
+       item, which fail unless each GATE pin is driven by the Q pin of
+       ``u_clocks.gate_enable_q[N]`` with no cell between; each fails on a
+       copy of the database with a buffer before the capture gate
+       (``make enable_check_fails``, ``make acceptance_fails``)
    * - IM-10
      - If the V mark of the first frame is missed (V marked one cycle before H
        and the capture opens between them) and the next frame's marks reach
