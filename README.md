@@ -121,14 +121,15 @@ The make targets are the following.
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
-| `make acceptance` | acceptance report: insertion, skew, enable slack, gating share, utilization, clock slew |
-| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed, which must fail |
+| `make acceptance` | acceptance report: insertion, skew, enable slack and drivers, gating share, utilization, clock slew |
+| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed and a buffer before the capture gate's enable, which must fail |
 | `make views` | hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst), section 8) |
 | `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
 | `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
 | `make survivor6_proof` | proof that mutant survivor 6 cannot be reached, and `make survivor6_proof_fails` its failing copy; outside CI ([runs/m01_mutants.rst](runs/m01_mutants.rst)) |
 | `make signoff_routed` | sign-off's slack, limit, clock pin slew, antenna and goal checks on the final design |
 | `make tap_check_fails` | the clock stage's tap check on the built tree with a budget of four leaf drivers a tap, which must fail (the stage itself fails when a tap drives more than twelve) |
+| `make enable_check_fails` | the clock stage's enable check on a copy of its database with a buffer between the capture gate and its enable register, which must fail (the stage itself fails when any regional gate's enable is not driven directly by its register) |
 | `make antenna_check` | the router's antenna check on the final routes with the gate areas that sign-off reads, and `make antenna_check_fails` its failing case (the memory inputs at a tenth of their gate area) |
 | `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
