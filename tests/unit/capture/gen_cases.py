@@ -156,6 +156,39 @@ def case_enable():
     return 450, s.flags
 
 
+# rated input of 4N Msample/s a stream at N = 6, in samples a clk_smp cycle
+RATED = 24.0 / 76.8
+
+
+def case_core_reset_enable(seed, resets):
+    """Core resets of 320 to 380 ns at random points of the rated input. The
+    reset clears CTRL.enable, so the capture region closes after the release,
+    and the enable is set again 0.1 to 0.4 us later."""
+    s = Stream(512, seed)
+    s.flags += [0] * 4
+    s.run(600, RATED, extra=ENABLE)
+    for _ in range(resets):
+        s.run(s.random.randint(25, 29), RATED, extra=RST_CORE)
+        s.run(s.random.randint(8, 31), RATED)
+        s.run(s.random.randint(40, 160), RATED, extra=ENABLE)
+    return 512, s.flags
+
+
+def case_smp_reset_closed(seed, resets):
+    """Resets of the clk_smp logic of 210 to 260 ns while CTRL.enable is 0
+    and the capture region is closed, the enable set again 0.1 to 0.4 us
+    after the release, at the rated input."""
+    s = Stream(512, seed)
+    s.flags += [0] * 4
+    s.run(600, RATED, extra=ENABLE)
+    for _ in range(resets):
+        s.run(s.random.randint(10, 30), RATED)
+        s.run(s.random.randint(17, 20), RATED, extra=RST_SMP)
+        s.run(s.random.randint(8, 31), RATED)
+        s.run(s.random.randint(40, 160), RATED, extra=ENABLE)
+    return 512, s.flags
+
+
 def mark_cycles(flags, pol):
     valid = VALID_H if pol == 0 else VALID_V
     return [c for c, f in enumerate(flags) if f & FRAME and f & valid]
@@ -340,6 +373,10 @@ CASES = dict(frames=case_frames, no_check=case_no_check, stagger=case_stagger, o
              smp_reset=case_smp_reset, core_reset=case_core_reset, enable=case_enable)
 for phase in range(8):
     CASES["reset_phase%d" % phase] = (lambda p: lambda: case_reset_phase(p))(phase)
+
+# many resets at random phases of the two clocks, each followed by a new enable
+CASES["core_reset_enable"] = lambda: case_core_reset_enable(8, 400)
+CASES["smp_reset_closed"]  = lambda: case_smp_reset_closed(9, 400)
 
 # first mark missed on one stream: waiting stream, lead of its next mark
 MISSED_MARK = dict(missed_v_h_ahead=(0, 1), missed_v_together=(0, 0), missed_h_v_ahead=(1, 1),

@@ -31,6 +31,7 @@ RUNS = [
     ("smp_reset",  4706, 6511),
     ("core_reset", 4706, 6510),
     ("enable",     4706, 6510),
+] + [(name, core_half, 6510) for name in ("core_reset_enable", "smp_reset_closed") for core_half in (4706, 4690, 4722)
 ] + [("reset_phase%d" % p, 4706 + 37 * p, 6510) for p in range(8)] + [
     (name, core_half, 6510)
     for name in ("missed_v_h_ahead", "missed_v_together", "missed_h_v_ahead", "missed_h_together",
@@ -49,8 +50,17 @@ RUNS = [
 # release or an enable (synchronizers, the core's settle and the return trip)
 RESUME_LIMIT = 12
 
+# runs at the rated input, whose gaps between samples would add to the delay,
+# so it is taken to the cycle in which the write side opens
+SPARSE_INPUT = ("core_reset_enable", "smp_reset_closed")
+
 # the limit holds up to this clk_core period; the overflow runs use slower ones
 RESUME_CORE_PS = 10000
+
+# A clk_core of this period or shorter drains both FIFOs faster than clk_smp
+# fills them, so no sample may find a FIFO full (interface specification,
+# section 2).
+LOSSLESS_CORE_PS = 10000
 
 # flops without reset start from random values, a new seed for every run
 RANDOM_START = ["+verilator+rand+reset+2"]
@@ -92,8 +102,9 @@ def push_cycle(entry, pol):
     return ((entry & 0xFFFFFF) - offset) * INVERSE % (1 << 24)
 
 
-def resume_delays(lines, flags):
-    """clk_smp cycles from each reset release or enable to the first sample taken."""
+def resume_delays(lines, flags, sparse=False):
+    """clk_smp cycles from each reset release or enable to the first sample
+    taken, or with `sparse` to the first cycle in which one would be taken."""
     starts = []
     for cycle in range(1, len(flags)):
         was, now = flags[cycle - 1], flags[cycle]
@@ -101,7 +112,10 @@ def resume_delays(lines, flags):
             starts.append(cycle)
         elif not (was & 0x08) and (now & 0x08) and not (now & 0x30):
             starts.append(cycle)
-    pushed = sorted(push_cycle(int(l.split()[2], 16), 0) for l in lines if l.startswith("P 0"))
+    if sparse:
+        pushed = sorted(int(l.split()[1]) for l in lines if l.startswith("O "))
+    else:
+        pushed = sorted(push_cycle(int(l.split()[2], 16), 0) for l in lines if l.startswith("P 0"))
     delays = []
     for start in starts:
         later = [c for c in pushed if c >= start]
@@ -145,8 +159,9 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
         elif tag == "X":
             model.lose()
         elif tag == "R":
-            # a core reset also kills the bank write in flight
+            # a core reset also kills the bank write in flight and clears CNT_FIFO
             model.reset()
+            model.clear_counters()
             for pol in (0, 1):
                 del expect[pol][len(writes[pol]):]
         elif tag == "C":
@@ -157,6 +172,8 @@ def check(name, lines, frame_len, has_loss, enabled_at_end):
             lost += 1
         elif tag == "E":
             final = [int(x) for x in field[1:]]
+        elif tag == "O":
+            pass
         elif tag == "F":
             problems.append(line)
         elif tag == "done" or tag == "-":
@@ -296,11 +313,14 @@ def main():
         problems, figures = outcome
         flag_values = [int(f, 16) for f in flags if f.strip()]
         mark_problems = check_marks(name, lines, flag_values)
-        delays = resume_delays(lines, flag_values)
+        delays = resume_delays(lines, flag_values, name in SPARSE_INPUT)
         if delays:
             figures["resume"] = max(delays)
             if max(delays) > RESUME_LIMIT and 2 * core_half <= RESUME_CORE_PS:
                 problems.append("first sample taken %d clk_smp cycles after a release" % max(delays))
+        drops = sum(1 for l in lines if l.startswith("D "))
+        if drops and 2 * core_half <= LOSSLESS_CORE_PS:
+            problems.append("%d samples lost to a full FIFO at a clk_core period of %d ps" % (drops, 2 * core_half))
         if result.returncode != 0:
             problems.append("simulator exit %d" % result.returncode)
         if not any(l.startswith("done errors=0") for l in lines):

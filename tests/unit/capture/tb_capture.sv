@@ -93,9 +93,12 @@ module tb_capture;
     .rst_out_n (rst_core_sync_n)
   );
 
+  // The enable register opens the region during the core reset, as the
+  // block's own does, and closes it at the first edge after the release
+  // unless a wake term holds it.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      region_on <= 1'b0;
+      region_on <= 1'b1;
     end else begin
       region_on <= cfg_enable | capture_busy | clear_req;
     end
@@ -214,8 +217,9 @@ module tb_capture;
     if (dut.u_fifo_v.push) $display("P 1 %07x", {dut.u_fifo_v.gap_q, dut.u_fifo_v.write_entry});
     if (dut.u_fifo_h.drop) $display("D 0");
     if (dut.u_fifo_v.drop) $display("D 1");
-    if (was_enabled && !dut.write_enable) $display("Z");
-    was_enabled = dut.write_enable;
+    if (was_enabled && !dut.u_fifo_h.write_enable) $display("Z");
+    if (!was_enabled && dut.u_fifo_h.write_enable) $display("O %0d", smp_cycle - 1);
+    was_enabled = dut.u_fifo_h.write_enable;
   end
 
   // Events print at the gated edge that acts on them, so that an edge lost to
