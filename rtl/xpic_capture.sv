@@ -43,6 +43,10 @@ module xpic_capture (
   logic [1:0]  settle_q;
   logic        accept_q;
   logic        write_enable;
+  logic        write_open;
+  logic        write_open_q;
+  logic        write_settled_h;
+  logic        write_settled_v;
   logic        smp_running;
   logic        smp_in_reset;
   logic        enable_echo_sync;
@@ -90,6 +94,19 @@ module xpic_capture (
     .sync_out (write_enable)
   );
 
+  // The write side opens once both FIFOs show it the read pointer that the
+  // core flushed to. After a core reset that pointer can arrive later than
+  // accept_q, and a stale read pointer 16 entries behind reads as full.
+  assign write_open = write_enable & (write_open_q | (write_settled_h & write_settled_v));
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      write_open_q <= 1'b0;
+    end else begin
+      write_open_q <= write_open;
+    end
+  end
+
   xpic_sync #(
     .RESET_VALUE (1'b1)
   ) u_smp_reset_sync (
@@ -117,39 +134,43 @@ module xpic_capture (
   assign pop_v = state_q == RUN;
 
   xpic_sample_fifo u_fifo_h (
-    .clk_write    (clk_smp),
-    .rst_write_n  (rst_smp_n),
-    .write_enable (write_enable),
-    .write_valid  (smp_h_valid),
-    .write_entry  ({smp_frame, smp_h_data}),
-    .clk_read     (clk),
-    .rst_read_n   (rst_n),
-    .read_flush   (flush),
-    .read_pop     (pop_h),
-    .read_valid   (fifo_h_valid),
-    .read_entry   (fifo_h_entry)
+    .clk_write     (clk_smp),
+    .rst_write_n   (rst_smp_n),
+    .write_enable  (write_open),
+    .write_valid   (smp_h_valid),
+    .write_entry   ({smp_frame, smp_h_data}),
+    .write_settled (write_settled_h),
+    .clk_read      (clk),
+    .rst_read_n    (rst_n),
+    .read_flush    (flush),
+    .read_pop      (pop_h),
+    .read_valid    (fifo_h_valid),
+    .read_entry    (fifo_h_entry)
   );
 
   xpic_sample_fifo u_fifo_v (
-    .clk_write    (clk_smp),
-    .rst_write_n  (rst_smp_n),
-    .write_enable (write_enable),
-    .write_valid  (smp_v_valid),
-    .write_entry  ({smp_frame, smp_v_data}),
-    .clk_read     (clk),
-    .rst_read_n   (rst_n),
-    .read_flush   (flush),
-    .read_pop     (pop_v),
-    .read_valid   (fifo_v_valid),
-    .read_entry   (fifo_v_entry)
+    .clk_write     (clk_smp),
+    .rst_write_n   (rst_smp_n),
+    .write_enable  (write_open),
+    .write_valid   (smp_v_valid),
+    .write_entry   ({smp_frame, smp_v_data}),
+    .write_settled (write_settled_v),
+    .clk_read      (clk),
+    .rst_read_n    (rst_n),
+    .read_flush    (flush),
+    .read_pop      (pop_v),
+    .read_valid    (fifo_v_valid),
+    .read_entry    (fifo_v_entry)
   );
 
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
 
-  // SETTLE keeps flushing for three cycles after the write side stopped, so
-  // that no sample pushed before the enable is read after it.
+  // SETTLE keeps flushing for three cycles after the write side stopped, the
+  // depth of the write pointer's crossing, so that the read side flushes to
+  // the write side's own pointer and no sample pushed before the enable is
+  // read after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= IDLE;

@@ -8,6 +8,7 @@ module xpic_sample_fifo (
   input  logic        write_enable,
   input  logic        write_valid,
   input  logic [24:0] write_entry,
+  output logic        write_settled,
   input  logic        clk_read,
   input  logic        rst_read_n,
   input  logic        read_flush,
@@ -64,6 +65,9 @@ module xpic_sample_fifo (
   // Write side
   // ---------------------------------------------------------------------------
 
+  // The write side stands still while it is closed, so a read pointer seen
+  // equal to its own is the one that the read side flushed to.
+  assign write_settled  = read_gray_view_q == write_gray_q;
   assign full           = write_gray_q == {~read_gray_view_q[PTR_W-1:PTR_W-2], read_gray_view_q[PTR_W-3:0]};
   assign push           = write_enable & write_valid & ~full;
   assign drop           = write_enable & write_valid & full;
