@@ -20,6 +20,9 @@ module filter_tb;
   localparam int HOLD        = 1 << 5;
   localparam int SLOW_SAMPLE = 1 << 6;
   localparam int LOSE_EARLY  = 1 << 7;
+  localparam int HOLD_FIRST  = 1 << 9;
+  localparam int OVERTAKEN   = 1 << 10;
+  localparam int OVERTAKEN_H = 1 << 11;
 
   // ---------------------------------------------------------------------------
   // Vectors
@@ -290,7 +293,7 @@ module filter_tb;
     int    low;
     pair = pair_of(current < PAIRS ? current : PAIRS - 1);
     low = SAMPLES;
-    if (pair.h_valid && !h_done) begin
+    if (pair.h_valid && !h_done && (flags_of(current < PAIRS ? current : PAIRS - 1) & OVERTAKEN_H) == 0) begin
       low = offset_of(pair.h_start) + 2 * (beat < int'(pair.h_length) ? beat : int'(pair.h_length)) - 4;
     end
     if (pair.v_valid && !v_done) begin
@@ -328,11 +331,31 @@ module filter_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Overtaking: a pair held from its first beat, the capture running free
+  // ---------------------------------------------------------------------------
+
+  // A pair held from its first beat lets the capture run REACH samples past
+  // the first V sample of the next pair overtaken on H, which is then within
+  // the ring for its V burst and beyond it for its H burst.
+  int overtake_target = 0;
+
+  initial begin
+    for (int p = PAIRS - 1; p >= 0; p--) begin
+      if ((flags_of(p) & OVERTAKEN_H) != 0) begin
+        overtake_target = offset_of(pair_of(p).v_start) - 4 + REACH;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Capture: writes both rings and steps the write index
   // ---------------------------------------------------------------------------
 
-  int written = 0;
-  int capture_wait = 0;
+  int   written = 0;
+  int   capture_wait = 0;
+  logic overtaking;
+
+  assign overtaking = current < PAIRS && (flags_of(current) & HOLD_FIRST) != 0 && written < overtake_target;
 
   always @(posedge clk) begin
     cap_en <= '0;
@@ -342,7 +365,7 @@ module filter_tb;
     if (rst_n && written < SAMPLES && written < early_limit && cap_en == '0) begin
       if (capture_wait > 0) begin
         capture_wait <= capture_wait - 1;
-      end else if (free_capture || written < oldest + RING - GUARD) begin
+      end else if (free_capture || overtaking || written < oldest + RING - GUARD) begin
         logic [31:0] index;
         index = BASE + 32'(written);
         cap_en[index[1:0]] <= 1'b1;
@@ -507,6 +530,8 @@ module filter_tb;
         held <= 1'b1;
         free_capture <= 1'b0;
       end
+    end else if (overtaking) begin
+      sym_ready <= 1'b0;
     end else if ((flags & PRESSURE) != 0) begin
       sym_ready <= $urandom_range(0, 1) == 1;
     end else begin
@@ -553,7 +578,7 @@ module filter_tb;
       h_cut_now = h_cut;
       v_cut_now = v_cut;
       if (!opened) begin
-        h_end = !pair.h_valid;
+        h_end = !pair.h_valid || (flags & OVERTAKEN_H) != 0;
         v_end = !pair.v_valid;
       end
 
@@ -685,8 +710,8 @@ module filter_tb;
       idle_cycles <= idle_cycles + 1;
       if (idle_cycles == 8) begin
         $display("bursts cut by overrun %0d", cnt_overrun);
-        if (cnt_overrun != 16'd2) begin
-          $display("BENCH FAIL: %0d overruns counted, expected 2", cnt_overrun);
+        if (cnt_overrun != 16'(OVERRUNS)) begin
+          $display("BENCH FAIL: %0d overruns counted, expected %0d", cnt_overrun, OVERRUNS);
           errors++;
         end
       end

@@ -21,6 +21,7 @@ SEED    = 20261223
 BASE    = (1 << 32) - 5000
 LEAD    = 64
 GAP     = 24
+REACH   = 1900
 OUT_DIR = pathlib.Path(__file__).resolve().parent / "vectors"
 
 # pair control word bits
@@ -33,6 +34,9 @@ HOLD        = 1 << 5
 SLOW_SAMPLE = 1 << 6
 LOSE_EARLY  = 1 << 7
 HALF_TAPS   = 1 << 8
+HOLD_FIRST  = 1 << 9
+OVERTAKEN   = 1 << 10
+OVERTAKEN_H = 1 << 11
 
 RULE = "// " + "-" * 77 + "\n"
 
@@ -120,6 +124,10 @@ def main():
         (300, 300,    0, DROPPED,            1500),
         (  0, 200,    0, PRESSURE,           1500),
         (150, 150,    2, 0,                  1500),
+        (200, 200,    0, HOLD_FIRST | MAY_CUT, 1500),
+        (150, 150,    0, DROPPED | OVERTAKEN, 1500),
+        (160, 200,  300, OVERTAKEN_H,        1500),
+        (100, 100,    0, 0,                  1500),
     ]
 
     pairs = []
@@ -138,8 +146,12 @@ def main():
             pair.update(v_start=0, v_id=0, v_uw=0)
         end = max(h_start + 2 * h_length, v_start + 2 * v_length) + 8
         # A gap follows the overrun pair, so the capture that runs free during
-        # its hold overwrites none of the next pair's samples.
+        # its hold overwrites none of the next pair's samples. The capture runs
+        # REACH samples past the first V sample of a pair overtaken on H, and
+        # the next pair starts beyond that.
         cursor = end + GAP + (1600 if flags & HOLD else 0)
+        if flags & OVERTAKEN_H:
+            cursor = max(cursor, v_start - 4 + REACH + GAP)
         pairs.append((pair, flags, scale))
     samples = cursor + 64
 
@@ -186,10 +198,21 @@ def main():
     for name, (what, lines) in files.items():
         (OUT_DIR / name).write_text(banner(name, what) + "\n".join(lines) + "\n")
 
-    sizes = ("localparam int BASE    = 32'h%08x;\n"
-             "localparam int SAMPLES = %d;\n"
-             "localparam int PAIRS   = %d;\n"
-             "localparam int BEATS   = %d;\n") % (BASE, samples, len(pairs), len(beat_lines))
+    # bursts cut or dropped by overrun: both of a held pair or of a pair
+    # overtaken before its first beat, and the H burst of a pair overtaken on H
+    overruns = 0
+    for pair, flags, scale in pairs:
+        if flags & (HOLD | HOLD_FIRST | OVERTAKEN):
+            overruns += pair["h_valid"] + pair["v_valid"]
+        elif flags & OVERTAKEN_H:
+            overruns += 1
+
+    sizes = ("localparam int BASE     = 32'h%08x;\n"
+             "localparam int SAMPLES  = %d;\n"
+             "localparam int PAIRS    = %d;\n"
+             "localparam int BEATS    = %d;\n"
+             "localparam int OVERRUNS = %d;\n"
+             "localparam int REACH    = %d;\n") % (BASE, samples, len(pairs), len(beat_lines), overruns, REACH)
     (OUT_DIR / "sizes.svh").write_text(banner("sizes.svh", "vector sizes") + "\n" + sizes)
     print("samples %d pairs %d beats %d saturated parts %d exact halves %d"
           % (samples, len(pairs), len(beat_lines), saturated, halves))
