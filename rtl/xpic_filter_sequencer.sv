@@ -100,7 +100,7 @@ module xpic_filter_sequencer
   // ---------------------------------------------------------------------------
 
   pair_t             next_pair;
-  logic              started;
+  logic [1:0]        sent;
   logic [1:0]        present;
   logic [1:0][9:0]   left;
   logic [1:0][13:0]  id;
@@ -119,9 +119,13 @@ module xpic_filter_sequencer
   logic [3:0]        next_used;
   logic [1:0]        last_symbol;
   logic              step_last;
+  logic [1:0]        begun;
+  logic [1:0]        overtaken;
+  logic [1:0]        lost;
+  logic [1:0]        dropped;
   logic [1:0]        cut_overrun;
   logic [1:0]        cut_lost;
-  logic              drop_pair;
+  logic              replan;
   logic [1:0]        ended_next;
   logic [1:0]        cut_next;
   logic [1:0]        computed_next;
@@ -199,13 +203,19 @@ module xpic_filter_sequencer
   assign path_end  = at_path_end;
   assign step_last = issue && at_step_end;
 
+  // A burst has begun once a step that computes its symbol issues. Cut
+  // before that, it is dropped and sends nothing.
   for (genvar p = 0; p < 2; p++) begin : g_path
     logic [1:0] ready;
 
     assign last_symbol[p]   = left[p] == '0;
-    assign cut_overrun[p]   = running && present[p] && !ended[p] && !cut[p] && window_overrun[2*p+1 -: 2] != 2'b00;
-    assign cut_lost[p]      = running && present[p] && !ended[p] && time_lost && (started || issue);
-    assign ended_next[p]    = ended[p] || (step_last && (cut_beat[p] || (computed[p] && last_symbol[p])));
+    assign begun[p]         = sent[p] || (issue && computed[p]);
+    assign overtaken[p]     = running && present[p] && !ended[p] && !cut[p] && window_overrun[2*p+1 -: 2] != 2'b00;
+    assign lost[p]          = running && present[p] && !ended[p] && time_lost;
+    assign dropped[p]       = (overtaken[p] || lost[p]) && !begun[p];
+    assign cut_overrun[p]   = overtaken[p] && begun[p];
+    assign cut_lost[p]      = lost[p] && begun[p];
+    assign ended_next[p]    = ended[p] || dropped[p] || (step_last && (cut_beat[p] || (computed[p] && last_symbol[p])));
     assign cut_next[p]      = cut[p] || cut_overrun[p] || cut_lost[p];
     assign computed_next[p] = present[p] && !ended_next[p] && !cut_next[p];
     assign cut_beat_next[p] = present[p] && !ended_next[p] && cut_next[p];
@@ -213,13 +223,15 @@ module xpic_filter_sequencer
     assign windows_ready[p] = (ready | ~used[2*p+1 -: 2]) == 2'b11;
   end
 
-  assign drop_pair = running && time_lost && !started && !issue;
-  assign between   = !in_step || step_last;
+  // A step planned for a burst that is dropped before it issues is planned
+  // again without that burst.
+  assign replan    = in_step && !issue && dropped != 2'b00;
+  assign between   = !in_step || step_last || replan;
   assign more      = (computed_next | cut_beat_next) != 2'b00;
-  assign go        = running && !drop_pair && between && more
+  assign go        = running && between && more
                   && (!computed_next[0] || windows_ready[0])
                   && (!computed_next[1] || windows_ready[1]);
-  assign done      = running && (drop_pair || (between && !more));
+  assign done      = running && between && !more;
 
   // window control
   for (genvar w = 0; w < 4; w++) begin : g_window
@@ -234,13 +246,13 @@ module xpic_filter_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      started <= 1'b0;
+      sent    <= '0;
       present <= '0;
       ended   <= '0;
       cut     <= '0;
     end else if (swap) begin
       running <= !time_lost;
-      started <= 1'b0;
+      sent    <= '0;
       present <= next_present;
       ended   <= ~next_present;
       cut     <= '0;
@@ -248,7 +260,7 @@ module xpic_filter_sequencer
       if (done) begin
         running <= 1'b0;
       end
-      started <= started || issue;
+      sent    <= begun;
       ended   <= ended_next;
       cut     <= cut_next;
     end
@@ -376,10 +388,10 @@ module xpic_filter_sequencer
       cnt_overrun <= '0;
     end else if (clear_req) begin
       cnt_overrun <= '0;
-    end else if (cut_overrun != 2'b00) begin
-      cnt_overrun <= (17'(cnt_overrun) + 17'(cut_overrun[0]) + 17'(cut_overrun[1]) > 17'hffff)
+    end else if (overtaken != 2'b00) begin
+      cnt_overrun <= (17'(cnt_overrun) + 17'(overtaken[0]) + 17'(overtaken[1]) > 17'hffff)
                    ? 16'hffff
-                   : cnt_overrun + 16'(cut_overrun[0]) + 16'(cut_overrun[1]);
+                   : cnt_overrun + 16'(overtaken[0]) + 16'(overtaken[1]);
     end
   end
 
