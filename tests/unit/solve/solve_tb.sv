@@ -420,6 +420,52 @@ module solve_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Loss of the time base with a restarted write index
+  // ---------------------------------------------------------------------------
+
+  // The pair of item `number` again, lost while the correlator requests a V
+  // sample. In the edge of the loss the V write index restarts at 0, as the
+  // capture's does when it takes the other stream's frame mark as the first
+  // of a new time base. The pair is abandoned and no overrun is counted.
+  task automatic run_restart(input int number);
+    pair_t pair;
+    int    counted;
+
+    pair     = pair_t'(pair_mem[number][$bits(pair_t)-1:0]);
+    item     = number;
+    pressure = 1'b0;
+    counted  = int'(cnt_overrun_solve);
+
+    @(negedge clk);
+    taps_seen  = 0;
+    wr_index_h = meta_mem[number][63:32];
+    wr_index_v = meta_mem[number][31:0];
+    pair_data  = pair;
+    pair_valid = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (!pair_ready);
+    @(negedge clk);
+    pair_valid = 1'b0;
+
+    while (!(bank_rd_req && bank_rd_pol)) begin
+      @(negedge clk);
+    end
+    time_lost  = 1'b1;
+    wr_index_v = '0;
+    @(negedge clk);
+    time_lost = 1'b0;
+    do begin
+      @(posedge clk);
+    end while (solve_busy);
+    check(!commit_valid && taps_seen == 0, "pair lost with a restarted index left no taps");
+    check(int'(cnt_overrun_solve) == counted,
+          $sformatf("cnt_overrun_solve %0d after a loss with a restarted index, expected %0d",
+                    cnt_overrun_solve, counted));
+    repeat (5) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -436,6 +482,11 @@ module solve_tb;
     check(table_valid && active_table == 1'b1, "first swap makes table 1 valid and active");
     for (int number = 1; number < ITEMS; number++) begin
       run_item(number);
+    end
+    for (int number = 0; number < ITEMS; number++) begin
+      if ((int'(meta_mem[number][127:96]) & LOSE_TIME) != 0) begin
+        run_restart(number);
+      end
     end
 
     check(cnt_pairs == 16'(expect_pairs), $sformatf("cnt_pairs %0d, expected %0d", cnt_pairs, expect_pairs));
