@@ -204,13 +204,15 @@ module xpic_filter_sequencer
   assign step_last = issue && at_step_end;
 
   // A burst has begun once a step that computes its symbol issues. Cut
-  // before that, it is dropped and sends nothing.
+  // before that, it is dropped and sends nothing. No overrun is judged in the
+  // cycle of a loss of the time base, whose edge can restart a write index.
   for (genvar p = 0; p < 2; p++) begin : g_path
     logic [1:0] ready;
 
     assign last_symbol[p]   = left[p] == '0;
     assign begun[p]         = sent[p] || (issue && computed[p]);
-    assign overtaken[p]     = running && present[p] && !ended[p] && !cut[p] && window_overrun[2*p+1 -: 2] != 2'b00;
+    assign overtaken[p]     = running && present[p] && !ended[p] && !cut[p] && !time_lost
+                            && window_overrun[2*p+1 -: 2] != 2'b00;
     assign lost[p]          = running && present[p] && !ended[p] && time_lost;
     assign dropped[p]       = (overtaken[p] || lost[p]) && !begun[p];
     assign cut_overrun[p]   = overtaken[p] && begun[p];

@@ -1501,7 +1501,8 @@ module xpic_solve_seq
       if (accept && !table_valid) begin
         cnt_notable <= bump(cnt_notable, (pair_data.h_valid & pair_data.v_valid) ? 2'd2 : 2'd1);
       end
-      if (state_q == ST_CORR && corr_overrun) begin
+      // A loss of the time base can restart a write index in its own edge.
+      if (state_q == ST_CORR && corr_overrun && !time_lost) begin
         cnt_overrun_solve <= bump(cnt_overrun_solve, burst_count);
       end
     end
