@@ -436,7 +436,10 @@ with one more beat, which has sym_*_last high, the drop bit set and symbol
 data 0. A beat being held when the cut is found is sent
 unchanged first. Every earlier beat of a cut burst carries a correct symbol.
 After an overrun the other burst of the pair goes on unless it is cut too,
-while a loss of the time base cuts both. Cuts and drops by overrun are counted
+while a loss of the time base cuts both. The two bursts of a pair are judged
+apart, so a burst of a pair can be dropped before the pair's first beat while
+the other is sent. The pair's beats then carry the other burst alone, with
+the alone bit 0. Cuts and drops by overrun are counted
 in CNT_OVERRUN. A burst cut or abandoned after it left the pair queue at a loss
 of the time base is not counted, and the loss shows in STATUS.time_lost.
 
@@ -581,7 +584,8 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - RO
      - 0
      - bursts cut or dropped by ring overrun, queued, being solved or being
-       sent
+       sent, but not those cut or abandoned at a loss of the time base
+       (section 4.4)
    * - 0x030
      - CNT_NOTIME
      - RO

@@ -636,10 +636,20 @@ counted in CNT_NOTIME.
 
 After a release of rst_smp_n while CTRL.enable is 1, and after CTRL.enable is
 set, the capture flushes its FIFOs and then opens the sample crossing again.
-The first sample is taken 4 to 8 clk_smp cycles after the release or the
-enable, as the capture unit bench measured it on the RTL of commit b64d891 at
-clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
-is missed, and the time base then waits for the next frame.
+The flush runs for three clk_core cycles, the depth of the write pointer's
+synchronizer, so each FIFO's read pointer is set to the write side's own
+pointer. The clk_smp side opens only when both FIFOs show it that read pointer.
+The flushed pointer can reach the clk_smp side after the accept flag, because a
+core reset returns the read pointer to 0 and the capture region can close
+before the read side has taken the write pointer across, and a clk_smp reset
+with the region closed leaves the old read pointer in place. A stale read
+pointer 16 entries from the write pointer would read as a full FIFO. The first
+sample is taken 4 to 8 clk_smp cycles after the release or the enable, as the
+capture unit bench measured it on the RTL of commit 352a92a at clk_core periods
+of 5.0 to 12.8 ns. In its runs of 400 core resets and 400 clk_smp resets at the
+rated input the clk_smp side opened 6 to 7 cycles after the enable. A frame
+mark on a sample that is not taken is missed, and the time base then waits for
+the next frame.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
 is used from the next frame mark on, for the distance check and the pairing
@@ -968,7 +978,19 @@ The capture write index is compared in every cycle with the oldest index that
 each queued or running burst needs. A burst that is overtaken before it starts
 is dropped, and a burst overtaken while it is sent ends early with a last beat
 and the drop flag. Both are counted in CNT_OVERRUN. Every symbol sent before
-the cut was computed from intact samples.
+the cut was computed from intact samples. Each burst of a pair is judged on
+its own. A burst starts when the filter issues the first step that computes
+its symbol, and that symbol is then sent, so a burst overtaken before it
+starts sends nothing while the other burst of its pair can still be sent.
+
+No overrun is judged in the clk_core cycle in which the time base is lost,
+because the frame mark that loses it can, in the same edge, restart the other
+stream's write index at 0 as the first mark of a new time base (section 8),
+and the correlator's compare would then find its request overtaken. The
+filter's compares are signed and registered and the pair queue's check is held
+off by the flush, so no check sees a restarted index before the loss has cut
+or flushed its bursts. A burst cut or abandoned at a loss is therefore not
+counted in CNT_OVERRUN.
 
 14 Timing budgets
 ===============================================================================
