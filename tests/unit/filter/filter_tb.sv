@@ -21,7 +21,6 @@ module filter_tb;
   localparam int SLOW_SAMPLE = 1 << 6;
   localparam int LOSE_EARLY  = 1 << 7;
   localparam int HOLD_FIRST  = 1 << 9;
-  localparam int OVERTAKEN   = 1 << 10;
   localparam int OVERTAKEN_H = 1 << 11;
 
   // ---------------------------------------------------------------------------
