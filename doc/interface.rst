@@ -483,7 +483,10 @@ beats, 8 at N = 12) and the two output registers. A frame mark at a wrong
 distance loses the time base at the fifth or sixth clk_core edge after the
 clk_smp edge that presents it, and beats sent before that edge come on top.
 After an overrun the other burst of the pair goes on unless it is cut too,
-while a loss of the time base cuts both. Cuts and drops by overrun are counted
+while a loss of the time base cuts both. The two bursts of a pair are judged
+apart, so a burst of a pair can be dropped before the pair's first beat while
+the other is sent. The pair's beats then carry the other burst alone, with
+the alone bit 0. Cuts and drops by overrun are counted
 in CNT_OVERRUN. A burst cut or abandoned after it left the pair queue at a loss
 of the time base is not counted, and the loss shows in STATUS.time_lost.
 
@@ -643,7 +646,8 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - RO
      - 0
      - bursts cut or dropped by ring overrun, queued, being solved or being
-       sent
+       sent, but not those cut or abandoned at a loss of the time base
+       (section 4.4)
    * - 0x030
      - CNT_NOTIME
      - RO
