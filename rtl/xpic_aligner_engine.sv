@@ -292,19 +292,17 @@ module xpic_aligner_engine (
   assign lap2_overlap = lap2_stop - lap2_begin_q;
   assign lap_busy     = sel_valid_q | lap1_valid_q | lap2_valid_q | lap3_valid_q;
 
-  // candidate: largest overlap, then earlier start, then lower id
+  // candidate: earliest start, then lower id, then the slot scanned first
   logic better;
 
   always_comb begin
     better = 1'b0;
-    if (!best_valid_q || lap3_overlap_q > best_overlap_q) begin
+    if (!best_valid_q) begin
       better = 1'b1;
-    end else if (lap3_overlap_q == best_overlap_q) begin
-      if (lap3_offset_q != best_offset_q) begin
-        better = $signed(lap3_offset_q) < $signed(best_offset_q);
-      end else begin
-        better = lap3_id_q < best_id_q;
-      end
+    end else if (lap3_offset_q != best_offset_q) begin
+      better = $signed(lap3_offset_q) < $signed(best_offset_q);
+    end else begin
+      better = lap3_id_q < best_id_q;
     end
   end
 

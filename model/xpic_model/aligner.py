@@ -95,11 +95,12 @@ class Aligner:
       known to a decision are exactly those whose descriptors arrived before
       it was due. `push` raises AssertionError on a descriptor that breaks
       this.
-    - b's candidate is the undecided burst of the other polarization with
-      the largest overlap in samples (ties to the earlier start, then the
-      lower id, then the lower slot). b pairs with it unless another
-      undecided burst of b's own polarization overlaps the candidate by more;
-      then b goes alone and the candidate stays undecided. With no overlapping burst b goes alone.
+    - b's candidate is the undecided burst of the other polarization that
+      overlaps b and starts first (ties to the lower id, then the lower
+      slot). b pairs with it unless another undecided burst of b's own
+      polarization overlaps the candidate by more than b does; then b goes
+      alone and the candidate stays undecided. With no overlapping burst b
+      goes alone.
     - A late descriptor (arrival index at or beyond start + 864) is queued
       alone at once when arrival - start <= RING - MARGIN (1792), else it is
       dropped and counted as late.
@@ -231,7 +232,7 @@ class Aligner:
             shared = overlap(burst, other)
             if shared == 0:
                 continue
-            key = (-shared, signed32(other["start"] - burst["start"]), other["id"], self._slot_rank(other))
+            key = (signed32(other["start"] - burst["start"]), other["id"], self._slot_rank(other))
             if best is None or key < best_key:
                 best, best_key, best_overlap = other, key, shared
         if best is not None:

@@ -192,6 +192,19 @@ def case_ties():
     return c, 20000
 
 
+def case_pair_order():
+    """A short burst, a long burst of the other polarization 43 samples
+    earlier and a long burst of the short one's polarization 376 samples
+    later, on H and then on V: the long early burst pairs with the short one."""
+    c = Case()
+    c.time(0, 1)
+    for short_pol, base in ((0, 3000), (1, 8000)):
+        c.burst(short_pol, base, 64, base - 1300)
+        c.burst(1 - short_pol, base - 43, 441, base - 43 - 1247)
+        c.burst(short_pol, base + 376, 442, base + 376 - 1656)
+    return c, 12000
+
+
 def case_random(seed, holds=True):
     rng = random.Random(seed)
     c = Case()
@@ -232,7 +245,7 @@ def case_edges(seed):
 CASES = dict(staggered=case_staggered, idle_v=case_idle_v, look_ahead=case_look_ahead,
              second_review=case_second_review, late=case_late, same_cycle=case_same_cycle,
              flush=case_flush, frames=case_frames, overrun=case_overrun, reset=case_reset,
-             ties=case_ties,
+             ties=case_ties, pair_order=case_pair_order,
              random1=lambda: case_random(1), random2=lambda: case_random(2),
              random3=lambda: case_random(3, holds=False), random4=lambda: case_random(4),
              edges1=lambda: case_edges(11), edges2=lambda: case_edges(12), edges3=lambda: case_edges(13))

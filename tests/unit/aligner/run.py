@@ -23,7 +23,8 @@ EXPECTED = dict(
     idle_v=[(1, 0), (2, 0), (3, 0), (4, 0)],
     look_ahead=[(1, 0), (3, 2)],
     second_review=[(1, 0), (2, 3), (0, 4)],
-    ties=[(1, 2), (0, 3), (4, 5), (8, 6), (0, 7), (9, 11), (0, 10)],
+    ties=[(1, 2), (0, 3), (4, 5), (8, 6), (0, 7), (9, 10), (0, 11)],
+    pair_order=[(1, 2), (3, 0), (5, 4), (0, 6)],
 )
 
 # counters that a case exists to exercise must end nonzero
