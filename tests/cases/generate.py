@@ -965,10 +965,38 @@ def case_review_plans():
 
     # two V candidates equal in overlap, start and id: the lower slot pairs
     case.note("equal V")
-    equal_descriptors(case, table, base, pol=1, lengths=(200, 150), partner=128)
+    base = equal_descriptors(case, table, base, pol=1, lengths=(200, 150), partner=128)
+
+    # pair order: a burst that starts inside a long pair waits behind it
+    case.ready(0)
+    pair_order(case, table, base + gap)
     case.at(case.length + 2600)
     case.finish()
     return case
+
+
+def pair_order(case, table, base):
+    """A short burst, a long burst of the other polarization 43 samples earlier
+    and a long burst of the short burst's polarization 376 samples later
+    (specification, section 9), at the rated input with sym_ready high. The
+    long early burst pairs with the short one and the late burst goes alone
+    behind them, so every burst must be sent whole and CNT_OVERRUN must not
+    move. The plan runs with the short burst on H and then on V."""
+    for short_pol in (0, 1):
+        case.note("pair order %s" % "HV"[short_pol])
+        events = []
+        for pol, start, length, uw, lead in ((short_pol, base, 64, 0, 1300),
+                                             (1 - short_pol, base - 43, 441, 1, 1247),
+                                             (short_pol, base + 376, 442, 2, 1656)):
+            word = case.burst(pol, start, length, uw, table)
+            events.append((case.epoch + start - lead, pol, word))
+        send(case, sorted(events, key=lambda e: (e[0], e[1])))
+        case.at(decided(case, base + 376) + 2000)
+        case.wait_all_out()
+        case.deferred(lambda m, replay: [command_word(OP_APB_READ, addr=top.CNT_OVERRUN,
+                                                      a=m.counters()[top.CNT_OVERRUN][0],
+                                                      b=m.counters()[top.CNT_OVERRUN][1], c=MASK32)])
+        base += 5000
 
 
 def equal_descriptors(case, table, base, pol, lengths, partner):
