@@ -14,9 +14,10 @@ satellite hub burst demodulator. The hub receives each return beam on a
 horizontal (H) and a vertical (V) polarization, and the terminals on each
 polarization follow their own burst time plan. Depolarization leaks part of
 each polarization into the other. The block takes both channelizer sample
-streams, pairs every burst with the burst of the other polarization that it
-overlaps most, estimates the 2x2 channel from the two unique words (UW) and
-filters both bursts with a 2x2 MMSE filter of twelve half-symbol taps per path.
+streams, pairs every burst with an overlapping burst of the other
+polarization (section 9), estimates the 2x2 channel from the two unique words
+(UW) and filters both bursts with a 2x2 MMSE filter of twelve half-symbol taps
+per path.
 The cleaned symbols go to the per-burst tracking stage with the burst's tag.
 
 The block, ``xpic``, is one flat level in the sky130 high-density cell library
@@ -656,21 +657,27 @@ Every burst is decided once, when the H write index reaches its start plus 448
 symbols (896 samples), against the descriptors already received. Bursts are
 decided in start order. Of bursts that start together, H goes first, then the
 lower id, and then the lower slot of the store. At its decision the burst's
-candidate is the undecided burst of the other polarization that overlaps it by
-the most samples, with any overlap counting (offsets up to 511 symbols). Ties
-go to the earlier start, then to the lower id and then to the lower slot. The
-burst pairs with its candidate only if no other known undecided burst of its
-own polarization overlaps the candidate more. Otherwise it is processed alone
-and the candidate stays undecided. A burst that overlaps no undecided burst is
-processed alone. Pairs and alone bursts enter the pair queue in decision order,
-and the output keeps that order.
+candidate is the undecided burst of the other polarization that overlaps it
+and starts first, with any overlap counting (offsets up to 1,023 samples).
+Ties go to the lower id and then to the lower slot. The burst pairs with its
+candidate only if no other known undecided burst of its own polarization
+overlaps the candidate by more samples than the burst does. Otherwise it is
+processed alone and the candidate stays undecided. A burst that overlaps no
+undecided burst is processed alone. Pairs and alone bursts enter the pair
+queue in decision order, and the output keeps that order.
+
+The candidate is the earliest overlapping burst, which is not always the one
+that the burst overlaps most, so a pair may cancel with the channel of a burst
+that shares fewer samples with it than another one would. The rule is chosen
+for the order of the pair queue that it gives, which bounds the time that a
+burst waits behind the entries decided before it (section 13).
 
 The aligner's store holds eight descriptors per polarization, from acceptance
 until their pair or burst leaves the aligner, and desc_*_ready of a
 polarization is low while its eight slots are full. The decision engine scans
-the store slot by slot. A decision took 49 clk_core cycles for a pair and 34
-for a burst without a candidate in a simulation of the aligner at commit
-b64d891, and desc_*_ready is low while it runs.
+the store slot by slot. A decision takes 49 clk_core cycles when the burst has
+a candidate and 34 when it has none, as measured in the top-level testbench on
+the RTL of commit 9dcc93c, and desc_*_ready is low while it runs.
 
 The slots of each polarization are numbered 0 to 7. A descriptor takes the
 lowest free slot of its polarization when it is taken. The slot is freed when
@@ -703,6 +710,21 @@ CNT_LATE. A decided pair or burst that reaches the head of the pair queue with
 its start more than 1,792 samples behind the write index is dropped and counted
 in CNT_OVERRUN.
 
+The rule gives the pair queue the following order. Every burst decided after
+an entry of the pair queue, with a descriptor taken with the full lead, starts
+no earlier than the entry's later burst, and no earlier than the end of the
+entry's burst of its own polarization. Let b be the burst whose decision made
+the entry and c its candidate, if it paired. A burst x decided later was
+undecided at b's decision, and b was then the earliest undecided burst, so x
+starts no earlier than b. If x has b's polarization, it does not overlap b and
+therefore starts at or after b's end, which lies after c's start because c
+overlaps b. If x has c's polarization and started before c, it would start
+inside b, since c starts before b ends, and it would be known at b's decision
+by the bound above. It would then have been the candidate in place of c. So x
+starts no earlier than c, and because it does not overlap c, at or after c's
+end. When the entry is an alone burst b, x starts no earlier than b, and at or
+after b's end if it has b's polarization.
+
 The example below shows the rule on two plans whose bursts are all 512 symbols
 long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
 
@@ -730,6 +752,32 @@ long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
      - 1,360
      - the next H burst, if any
      - decided by the same rule
+
+The second example has bursts of unequal lengths, with its starts and decision
+times in samples: H2 of 64 symbols at 0, V2 of 441 symbols at -43 and H3 of
+442 symbols at 376. V2 overlaps H2 by 128 samples and H3 by 463.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Burst
+     - Decided at
+     - Candidate
+     - Outcome
+   * - V2
+     - 853
+     - H2 (starts first)
+     - No other V burst overlaps H2, so V2 pairs with H2 (offset 43 samples).
+   * - H2
+     - 896
+     - none
+     - already decided with V2
+   * - H3
+     - 1,272
+     - none
+     - No undecided V burst overlaps H3, so it is processed alone behind the
+       pair (V2, H2), which it starts after.
 
 10 Tap solve
 ===============================================================================
@@ -932,37 +980,221 @@ accesses a cycle, so pivot rows are held in registers to feed the lanes.
 13 Ring budget and overrun
 ===============================================================================
 
-The ring holds 1,024 symbols per polarization. A pair's processing starts when
-the later burst's unique word has been captured and the pair has been decided,
-and the filter then streams behind the capture. At the filter's first symbol
-the oldest sample still needed is that of the earlier burst's first window.
-With the filter free when the taps are committed, its age is the sum of the
-terms below, taken at their largest.
+The ring holds 2,048 samples (1,024 symbols) per polarization. The filter
+reads each entry of the pair queue, a pair or a burst alone, from its first
+window, which starts four samples before the entry's earlier burst
+(WIN_OFFSET). A window read is overtaken when the capture write index is more
+than 2,032 samples past it. The 16 samples short of the ring cover the
+comparison's one-cycle-old index and a read still on its way to the macro. The
+age of the first window when it is read, that is the write index less the
+window's start, must therefore stay within 2,032 samples. Figures in this
+section are in samples at the rated input of 4N Msample/s per polarization,
+where one sample lasts 106.25/(4N) clk_core cycles and one symbol period two
+samples.
+
+The first window of an entry is read once the entry's taps are committed and
+the filter has sent the entry ahead. The solve takes an entry when it has
+committed the entry ahead, starts it when the later burst's unique word has
+been captured, and commits it once the filter has taken the taps of the entry
+ahead. The first window is therefore read at the latest of the four times
+below, each an event followed by the steps that still come after it, and its
+age is that time less the window's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Event
+     - Followed by
+   * - decision, 896 samples after the earlier start
+     - solve latency, window
+   * - later burst's unique word captured, 128 samples after the later start
+     - solve latency, window
+   * - solve of the entry ahead committed
+     - solve latency, window
+   * - last beat of the entry ahead
+     - filter switching time, window
+
+Once an entry has started, the filter sends its beats faster than the input
+brings symbols. The rates below were measured in the top-level testbench on
+the RTL of commit 9dcc93c, with LANES set to each N. A beat of a pair carries
+both bursts until the shorter one ends, and then the longer one alone. A step
+whose window has not yet received its next samples waits for them, so some
+beats take more cycles than their MACs need (48/N with both bursts, 24/N with
+one left and 12/N rounded up alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Beat (cycles, samples)
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - pair, both bursts
+     - 12, 1.81
+     - 8, 1.81
+     - 6.5, 1.96
+     - 4, 1.81
+   * - pair, one burst left
+     - 6.5, 0.98
+     - 5.5, 1.24
+     - 5.0, 1.51
+     - 2.25, 1.02
+   * - burst alone
+     - 3.0, 0.46
+     - 2.27, 0.51
+     - 2.25, 0.68
+     - 1.34, 0.60
+
+Each rate is below two samples a beat, so the first window is the oldest read
+of an entry.
+
+13.1 Own terms
+-------------------------------------------------------------------------------
+
+With the solve and the filter free, the age of an entry's first window is the
+sum below, taken at its largest. The later burst of a pair can start up to
+1,023 samples after the earlier one and still overlap it.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Term
-     - Symbols
+     - Samples
    * - pair offset
-     - 511
+     - 1,023
    * - later burst's unique word
-     - 64
-   * - solve latency
-     - 360
-   * - filter window
-     - 6
+     - 128
+   * - solve latency at its budget, 19,125/N cycles (360 symbol periods)
+     - 720
+   * - window ahead of the earlier burst's start
+     - 4
    * - total
-     - 941
+     - 1,875
 
-This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
-stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
-in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (6.7 us
-and 708 cycles at N = 6). Once it starts, the filter runs faster than the
-input (48/N cycles a symbol against 53.125/N), so the margin does not shrink
-further without a stall. The interface specification, section 4.5, states
-the stall rule at the port.
+The decision comes 896 samples after the earlier start, so it sets no more than
+896 + 720 + 4 = 1,620 samples. The total leaves 2,032 - 1,875 = 157 samples.
+The specification's figure for the stall on sym_ready that loses nothing is 78
+symbol periods (156 samples). At the rated input this is 39/N us or 4,143/N
+clk_core cycles (6.5 us and 690 cycles at N = 6). The interface
+specification, section 4.5, states the stall rule at the port.
+
+13.2 Waits behind the entry ahead
+-------------------------------------------------------------------------------
+
+Entries leave in decision order, so an entry also waits for the solve and the
+filter of the entries decided before it. By the order of the pair queue
+(section 9), every burst decided after an entry starts no earlier than that
+entry's later burst, and no earlier than the end of its burst of the same
+polarization.
+
+A plan at the rated burst rate starts the bursts of each polarization at least
+1,024 samples apart, which is at most one burst a polarization in the time of
+a 512-symbol burst, the rate that the sustained throughput of section 12
+assumes. For such a plan the own terms bound every wait, for the reasons
+below.
+
+* Behind a pair, every later burst starts at least 1,024 samples after the
+  pair's earlier burst, because the pair holds a burst of its polarization
+  that starts no later than it. The pair takes the filter for at most 512
+  beats at the rate of both bursts, at most 1,006 samples (N = 8), so the
+  entry behind is read younger than the pair was. The pair's solve is
+  committed by its earlier start plus 1,023 + 128 + 720 = 1,871 samples,
+  before any later decision at 1,024 + 896 = 1,920.
+* Behind a burst alone, a burst of the other polarization may start with it.
+  Its solve then waits at most for the alone burst's decision, the 17 samples
+  of the decision engine and the pair queue, and the alone burst's solve, so
+  its age is at most 896 + 17 + 222 + 720 + 4 = 1,859 samples at N = 8 and
+  less at N = 4 and 6. Its filter waits at most for the 512 beats of the alone
+  burst, which gives 896 + 17 + 222 + 350 + 4 = 1,489 samples at N = 8.
+
+The table below gives the own terms with the solve latency of the cycle model
+(section 12.2, with the 6 cycles that the RTL takes more), against the age
+measured for a pair offset by 1,023 samples on the RTL of commit 9dcc93c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Samples
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - solve of an odd-offset pair
+     - 448
+     - 541
+     - 683
+     - 1,025
+   * - own terms, 1,023 + 128 + solve + 4
+     - 1,603
+     - 1,696
+     - 1,838
+     - 2,180
+   * - measured age
+     - 1,602
+     - 1,695
+     - 1,836
+     - 2,176, cut
+   * - filter time of a 512-symbol pair, measured
+     - 927
+     - 928
+     - 1,006
+     - 932
+
+At N = 12 the solve misses its budget (section 12.2) and the first window of
+such a pair is overtaken before it is read.
+
+13.3 Denser plans
+-------------------------------------------------------------------------------
+
+When the bursts of a polarization start closer than 1,024 samples, a burst can
+start inside a pair decided before it, after the end of the pair's burst of
+its own polarization when that burst is the shorter one. It then waits while
+the filter sends the rest of the longer burst. The longest such wait follows a
+pair of a 512-symbol burst at s and a 64-symbol burst of the other
+polarization at s + 1, an odd offset decided at s + 896, with the next burst
+of the short burst's polarization at s + 129. Its first window is read after
+the pair's decision, the odd-offset solve, 64 beats of both bursts and 448
+beats of one, so its age is 896 + solve + filter - 129 + 4 samples plus the
+decision's own cycles. The table below gives the age measured on the RTL of
+commit 9dcc93c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Samples
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - filter time of the pair
+     - 556
+     - 675
+     - 805
+     - 577
+   * - measured age of the next burst
+     - 1,783
+     - 2,001
+     - 2,277, cut
+     - 2,400, cut
+
+At N = 4 and 6 one such wait fits the ring, with 31 samples left at N = 6. When the entry ahead was itself delayed by the solve or the filter of
+an entry before it, the waits add up. This happens when entries follow one
+another faster than the solve takes them. At N = 6 the plan H of 64 symbols at
+s - 127, V of 512 at s, H of 64 at s + 1 and H of 64 at s + 129 is such a case.
+The burst at s - 127 goes alone and holds the solve, so the pair of V and the
+H burst at s + 1 is committed 51 samples later than without it, and the H burst
+at s + 129 is read at an age of 2,052 samples. A burst that is overtaken in this
+way is treated as any other overrun below. No stall margin is specified for
+plans denser than the rated burst rate.
+
+13.4 Overrun
+-------------------------------------------------------------------------------
 
 The capture write index is compared in every cycle with the oldest index that
 each queued or running burst needs. A burst that is overtaken before it starts
