@@ -93,8 +93,8 @@ column says so.
      - The write index is compared in every cycle with the oldest index that
        each queued or running burst needs. An overtaken burst ends early with
        a last beat and the drop flag, and is counted. The interface states the
-       longest stall that loses nothing (80 symbol periods).
-     - case review_tables (stall at 708 cycles without loss, stall of 9,000
+       longest stall that loses nothing (78 symbol periods).
+     - case review_tables (stall at 690 cycles without loss, stall of 9,000
        cycles with cuts, offset 511 with the lossless stall)
    * - DR-7
      - Pairing could not be decided from descriptors alone. With the V plan

@@ -444,18 +444,22 @@ of the time base is not counted, and the loss shows in STATUS.time_lost.
 -------------------------------------------------------------------------------
 
 sym_ready may be held low for any length of time. The ring of 2,048 samples
-holds 1,024 symbols per polarization, and the worst case pair (offset of 511
-symbols, solve at its full budget) needs 941 of them when its first beat is
-due (specification, section 13). The specification's figure for the stall
-that loses nothing is therefore 80 symbol periods of the input. At the rated
-input this is 40/N us, or 4,250/N clk_core cycles (6.7 us and 708 cycles at
-N = 6).
+holds 1,024 symbols per polarization, and a window is overtaken 16 samples
+before the capture reaches it. When the bursts of each polarization start at
+least 1,024 samples apart, the worst case pair (offset of 1,023 samples, solve
+at its full budget) has its first window 1,875 samples old when it is read
+(specification, section 13). The specification's figure for the stall that
+loses nothing is therefore 78 symbol periods of the input. At the rated input
+this is 39/N us, or 4,143/N clk_core cycles (6.5 us and 690 cycles at N = 6).
+For plans whose bursts of a polarization start closer together, no stall
+margin is specified, and a burst that waits behind the pairs decided before it
+can be overtaken without a stall (specification, section 13.3).
 
 The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's
 first beat counts against that pair too, so stalls during one pair that push
 the next pair's start also count against the next pair. Within this figure no
-symbol is lost. A longer stall cuts the earlier burst of the pair first,
+symbol of such a plan is lost. A longer stall cuts the earlier burst of the pair first,
 as in section 4.4, and can drop the bursts queued behind it.
 
 5 APB access
@@ -918,7 +922,7 @@ accept both.
        region has served it.
    * - register access with every region closed
      - The registers are always clocked, so the access wakes no region.
-   * - sym_ready held low beyond 80 symbol periods
+   * - sym_ready held low beyond 78 symbol periods
      - The earlier burst of the pair is cut as in section 4.4 and counted in
        CNT_OVERRUN. Queued bursts whose samples are overwritten are dropped
        and counted there too.

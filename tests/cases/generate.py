@@ -1029,7 +1029,7 @@ def case_review_tables():
     case.note("bring-up")
     case.bring_up(table, pairs=(0,))
     case.rate(*rated()[0])
-    stall = 4250 // lanes()
+    stall = 4143 // lanes()
     send(case, paired_plan(case, table, first=5000, count=1, uws=(0,)))
     send(case, paired_plan(case, table, first=9000, count=1, uws=(0,)))
     send(case, paired_plan(case, other, first=11000, count=1, uws=(0,)))
@@ -1057,7 +1057,7 @@ def case_review_tables():
     case.read(top.CTRL, 0x001)
 
     # DR-6 stall on sym_ready at the lossless limit, then far beyond it
-    case.note("stall 80")
+    case.note("stall 78")
     case.at(decided(case, 13000))
     case.command(OP_READY, flags=2 | 8, a=stall)
     case.at(decided(case, 13400) + 1200)
