@@ -759,9 +759,10 @@ module xpic_solve_seq
     return (shift == 5'd0) ? 40'sd0 : (40'sd1 <<< (shift - 5'd1));
   endfunction
 
+  logic [15:0]        noise_q;
   logic signed [39:0] noise_init;
 
-  assign noise_init = 40'(cfg_noise) <<< 10;
+  assign noise_init = 40'(noise_q) <<< 10;
 
   always_comb begin
     for (int lane = 0; lane < L; lane++) begin
@@ -1463,6 +1464,7 @@ module xpic_solve_seq
       odd_q       <= pair_data.h_valid & pair_data.v_valid & (pair_data.h_start[0] ^ pair_data.v_start[0]);
       alone_pol_q <= ~pair_data.h_valid;
       size_q      <= (pair_data.h_valid & pair_data.v_valid) ? 5'd24 : 5'd12;
+      noise_q     <= cfg_noise;
     end
   end
 

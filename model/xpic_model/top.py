@@ -189,6 +189,10 @@ class Block:
         return outcome
 
     def collect(self):
+        # A pair takes NOISE and the active table at its decision. The solve
+        # takes them when it starts the pair, which is later only while the
+        # pair waits in the pair queue, so a case writes NOISE or swaps a
+        # table only when no decided pair waits there.
         taken = self.aligner.taken
         while self.taken < len(taken):
             record = taken[self.taken]
