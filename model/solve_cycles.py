@@ -16,11 +16,13 @@ import sys
 # -----------------------------------------------------------------------------
 
 LAT     = 5      # lane issue to first dependent issue
-RSQRT   = 8      # reciprocal square root, value to mantissa
+RSQRT   = 11     # reciprocal square root, value to mantissa
 F_SOPS  = 9      # scale operations per factor step (7 rows, 2 borders)
 F_AOPS  = 28     # window updates per factor step
 F_UOPS  = 42     # window and border updates per factor step
 B_UOPS  = 14     # border updates per substitution step
+ROW     = 8      # band entries read into the window per factor step
+L_READS = 7      # factor entries read per substitution step
 UW_READ = 11     # unique-word reads, eight words and the read latency
 CORR_TAIL = 12   # last sample request to the last correlation written
 LS_TAIL = 8      # last LS coefficient read to the last estimate
@@ -49,9 +51,10 @@ def factor_period(lanes):
     def consume(c):
         return 6 // lanes if c == 0 else uissue(a_op(7, c)) + 3
 
-    row_read = -100
-    for m in range(4):
-        row_read = max(row_read + 1, max(consume(2 * m), consume(2 * m + 1)) - 3)
+    # one band entry a cycle, each once its old window entry has been read
+    row_read = -1
+    for k in range(ROW):
+        row_read = max(row_read + 1, consume(k) - 3)
     limits = {
         "pivot chain": ustart + LAT - 1 + RSQRT,
         "lane occupancy": ustart + ceil_div(F_UOPS, lanes),
@@ -78,17 +81,31 @@ def factor_period(lanes):
     return period, reason
 
 
+def back_start(lanes):
+    """First update issue of a substitution step: factor entry t, read in cycle
+    t - 1, is in its register four cycles later for its first update."""
+    start = LAT
+    for t in range(1, L_READS + 1):
+        start = max(start, t - 1 + 4 - (2 * t - 2) // lanes)
+    return start
+
+
 def back_period(lanes):
     """Step period of the back substitution and the limit that sets it."""
+    ustart = back_start(lanes)
 
     def uissue(o):
-        return LAT + o // lanes
+        return ustart + o // lanes
 
+    # factor row and next pivot in cycles 0 to 7, then one solution entry a cycle
+    yread = L_READS
+    for b in range(2):
+        yread = max(yread + 1, uissue(B_UOPS - 2 + b))
     limits = {
-        "port 1 reads": 8,
+        "next pivot": L_READS + 5,
         "pivot chain": uissue(1) + LAT,
-        "lane occupancy": LAT + ceil_div(B_UOPS, lanes),
-        "solution load": uissue(B_UOPS - 1) + 1,
+        "lane occupancy": ustart + ceil_div(B_UOPS, lanes),
+        "solution load": yread + 1,
     }
     for o in range(B_UOPS - 2):
         key = "border update order"

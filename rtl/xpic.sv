@@ -99,7 +99,7 @@ module xpic
   // configuration and status
   logic        cfg_enable;
   logic [23:0] cfg_frame_len;
-  logic [15:0] cfg_noise;
+  logic [23:0] cfg_noise;
   logic        clear_req;
 
   // time base

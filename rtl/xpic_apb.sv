@@ -19,7 +19,7 @@ module xpic_apb (
 
   output logic        cfg_enable,
   output logic [23:0] cfg_frame_len,
-  output logic [15:0] cfg_noise,
+  output logic [23:0] cfg_noise,
   output logic        clear_req,
 
   output logic        ls_req,

@@ -18,7 +18,7 @@ module xpic_apb_regs
 
   output logic        cfg_enable,
   output logic [23:0] cfg_frame_len,
-  output logic [15:0] cfg_noise,
+  output logic [23:0] cfg_noise,
   output logic        clear_req,
 
   output logic        ls_req,
@@ -176,7 +176,7 @@ module xpic_apb_regs
                     | ({32{select_q[WORD_CTRL]}}        & {22'h0, 1'b0, swap_req, 7'h0, cfg_enable})
                     | ({32{select_q[WORD_STATUS]}}      & {22'h0, time_lost_q, sts_smp_in_reset, region_on, swap_req, active_table, table_valid, time_valid})
                     | ({32{select_q[WORD_FRAME_LEN]}}   & {8'h0, cfg_frame_len})
-                    | ({32{select_q[WORD_NOISE]}}       & {16'h0, cfg_noise})
+                    | ({32{select_q[WORD_NOISE]}}       & {8'h0, cfg_noise})
                     | ({32{select_q[WORD_CNT_PAIRS]}}   & {16'h0, cnt_pairs})
                     | ({32{select_q[WORD_CNT_ALONE]}}   & {16'h0, cnt_alone})
                     | ({32{select_q[WORD_CNT_LATE]}}    & {16'h0, cnt_late})
@@ -277,7 +277,7 @@ module xpic_apb_regs
         cfg_frame_len <= wdata_q[23:0];
       end
       if (select_q[WORD_NOISE]) begin
-        cfg_noise <= wdata_q[15:0];
+        cfg_noise <= wdata_q[23:0];
       end
     end
   end

@@ -1,13 +1,14 @@
 // -----------------------------------------------------------------------------
-// xpic_rsqrt.sv : reciprocal square root, table seed and one Newton step
+// xpic_rsqrt.sv : reciprocal square root, table seed and Newton steps
 // -----------------------------------------------------------------------------
 
 module xpic_rsqrt (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
-  input  logic signed [19:0] value,
-  output logic [15:0]        mantissa,
+  input  logic signed [27:0] value,
+  input  logic [26:0]        floor,
+  output logic [22:0]        mantissa,
   output logic [3:0]         exponent
 );
 
@@ -16,135 +17,195 @@ module xpic_rsqrt (
   // ---------------------------------------------------------------------------
 
   // phase[k] is high in cycle k + 1 after the start cycle
-  logic [6:0] phase_q;
+  logic [9:0] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
     end else begin
-      phase_q <= {phase_q[5:0], start};
+      phase_q <= {phase_q[8:0], start};
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Clamp and normalize to [1, 4) in Q2.17 by an even shift
+  // Floor, then normalize to [1, 4) in Q2.26 by an even shift
   // ---------------------------------------------------------------------------
 
-  logic [18:0] value_q;
-  logic [18:0] norm;
-  logic [3:0]  norm_exponent;
-  logic [18:0] norm_q;
-  logic [3:0]  exponent_q;
+  logic signed [27:0] value_q;
+  logic [26:0]        pivot_q;
+  logic [27:0]        norm;
+  logic [3:0]         norm_exponent;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      value_q <= (value > 20'sd0) ? value[18:0] : 19'd1;
+      value_q <= value;
+    end
+    if (phase_q[0]) begin
+      pivot_q <= (value_q > $signed({1'b0, floor})) ? value_q[26:0] : floor;
     end
   end
 
   always_comb begin
-    norm          = value_q;
+    norm          = {1'b0, pivot_q};
     norm_exponent = 4'd0;
-    for (int k = 9; k >= 0; k--) begin
-      if ((40'(value_q) << (2 * k)) >= 40'h20000) begin
-        norm          = 19'(40'(value_q) << (2 * k));
+    for (int k = 13; k >= 0; k--) begin
+      if ((56'(pivot_q) << (2 * k)) >= 56'h4000000) begin
+        norm          = 28'(56'(pivot_q) << (2 * k));
         norm_exponent = 4'(k);
       end
     end
   end
 
-
   // ---------------------------------------------------------------------------
-  // Seed, 1/sqrt((index + 0.5) / 16) in Q1.14
+  // Seed, 3/2 y in Q1.15 and y^3 / 2 in Q0.17 for y = 1/sqrt((index + 0.5) / 32)
   // ---------------------------------------------------------------------------
 
-  logic [14:0] seed;
-  logic [14:0] seed_q;
+  logic [31:0] seed;
+  logic [27:0] norm_q;
+  logic [3:0]  exponent_q;
+  logic [15:0] three_halves_q;
+  logic [15:0] cube_q;
 
   always_comb begin
-    case (norm[18:13])
-      6'd16: seed = 15'd16134;
-      6'd17: seed = 15'd15666;
-      6'd18: seed = 15'd15237;
-      6'd19: seed = 15'd14841;
-      6'd20: seed = 15'd14474;
-      6'd21: seed = 15'd14134;
-      6'd22: seed = 15'd13816;
-      6'd23: seed = 15'd13519;
-      6'd24: seed = 15'd13240;
-      6'd25: seed = 15'd12978;
-      6'd26: seed = 15'd12731;
-      6'd27: seed = 15'd12497;
-      6'd28: seed = 15'd12276;
-      6'd29: seed = 15'd12066;
-      6'd30: seed = 15'd11867;
-      6'd31: seed = 15'd11677;
-      6'd32: seed = 15'd11496;
-      6'd33: seed = 15'd11323;
-      6'd34: seed = 15'd11158;
-      6'd35: seed = 15'd10999;
-      6'd36: seed = 15'd10848;
-      6'd37: seed = 15'd10702;
-      6'd38: seed = 15'd10562;
-      6'd39: seed = 15'd10428;
-      6'd40: seed = 15'd10298;
-      6'd41: seed = 15'd10173;
-      6'd42: seed = 15'd10053;
-      6'd43: seed = 15'd9937;
-      6'd44: seed = 15'd9824;
-      6'd45: seed = 15'd9716;
-      6'd46: seed = 15'd9611;
-      6'd47: seed = 15'd9509;
-      6'd48: seed = 15'd9410;
-      6'd49: seed = 15'd9315;
-      6'd50: seed = 15'd9222;
-      6'd51: seed = 15'd9132;
-      6'd52: seed = 15'd9045;
-      6'd53: seed = 15'd8960;
-      6'd54: seed = 15'd8877;
-      6'd55: seed = 15'd8797;
-      6'd56: seed = 15'd8719;
-      6'd57: seed = 15'd8643;
-      6'd58: seed = 15'd8568;
-      6'd59: seed = 15'd8496;
-      6'd60: seed = 15'd8426;
-      6'd61: seed = 15'd8357;
-      6'd62: seed = 15'd8290;
-      6'd63: seed = 15'd8224;
-      default: seed = 15'd16384;
+    case (norm[27:21])
+      7'd32: seed = {16'd48772, 16'd64029};
+      7'd33: seed = {16'd48039, 16'd61184};
+      7'd34: seed = {16'd47338, 16'd58543};
+      7'd35: seed = {16'd46666, 16'd56087};
+      7'd36: seed = {16'd46022, 16'd53798};
+      7'd37: seed = {16'd45405, 16'd51660};
+      7'd38: seed = {16'd44811, 16'd49661};
+      7'd39: seed = {16'd44240, 16'd47787};
+      7'd40: seed = {16'd43691, 16'd46028};
+      7'd41: seed = {16'd43161, 16'd44374};
+      7'd42: seed = {16'd42650, 16'd42818};
+      7'd43: seed = {16'd42157, 16'd41350};
+      7'd44: seed = {16'd41681, 16'd39964};
+      7'd45: seed = {16'd41220, 16'd38653};
+      7'd46: seed = {16'd40775, 16'd37413};
+      7'd47: seed = {16'd40343, 16'd36238};
+      7'd48: seed = {16'd39925, 16'd35123};
+      7'd49: seed = {16'd39520, 16'd34064};
+      7'd50: seed = {16'd39126, 16'd33057};
+      7'd51: seed = {16'd38745, 16'd32099};
+      7'd52: seed = {16'd38374, 16'd31186};
+      7'd53: seed = {16'd38014, 16'd30316};
+      7'd54: seed = {16'd37663, 16'd29486};
+      7'd55: seed = {16'd37322, 16'd28692};
+      7'd56: seed = {16'd36991, 16'd27934};
+      7'd57: seed = {16'd36668, 16'd27208};
+      7'd58: seed = {16'd36353, 16'd26514};
+      7'd59: seed = {16'd36046, 16'd25848};
+      7'd60: seed = {16'd35747, 16'd25210};
+      7'd61: seed = {16'd35455, 16'd24598};
+      7'd62: seed = {16'd35170, 16'd24010};
+      7'd63: seed = {16'd34892, 16'd23445};
+      7'd64: seed = {16'd34621, 16'd22902};
+      7'd65: seed = {16'd34355, 16'd22379};
+      7'd66: seed = {16'd34096, 16'd21876};
+      7'd67: seed = {16'd33843, 16'd21392};
+      7'd68: seed = {16'd33595, 16'd20925};
+      7'd69: seed = {16'd33352, 16'd20475};
+      7'd70: seed = {16'd33115, 16'd20041};
+      7'd71: seed = {16'd32882, 16'd19622};
+      7'd72: seed = {16'd32655, 16'd19218};
+      7'd73: seed = {16'd32432, 16'd18827};
+      7'd74: seed = {16'd32214, 16'd18449};
+      7'd75: seed = {16'd31999, 16'd18084};
+      7'd76: seed = {16'd31790, 16'd17730};
+      7'd77: seed = {16'd31584, 16'd17388};
+      7'd78: seed = {16'd31382, 16'd17057};
+      7'd79: seed = {16'd31184, 16'd16736};
+      7'd80: seed = {16'd30990, 16'd16425};
+      7'd81: seed = {16'd30799, 16'd16124};
+      7'd82: seed = {16'd30612, 16'd15832};
+      7'd83: seed = {16'd30428, 16'd15548};
+      7'd84: seed = {16'd30247, 16'd15273};
+      7'd85: seed = {16'd30070, 16'd15006};
+      7'd86: seed = {16'd29896, 16'd14746};
+      7'd87: seed = {16'd29724, 16'd14494};
+      7'd88: seed = {16'd29556, 16'd14249};
+      7'd89: seed = {16'd29390, 16'd14011};
+      7'd90: seed = {16'd29228, 16'd13779};
+      7'd91: seed = {16'd29067, 16'd13554};
+      7'd92: seed = {16'd28910, 16'd13335};
+      7'd93: seed = {16'd28755, 16'd13122};
+      7'd94: seed = {16'd28602, 16'd12914};
+      7'd95: seed = {16'd28452, 16'd12712};
+      7'd96: seed = {16'd28304, 16'd12515};
+      7'd97: seed = {16'd28159, 16'd12322};
+      7'd98: seed = {16'd28015, 16'd12135};
+      7'd99: seed = {16'd27874, 16'd11953};
+      7'd100: seed = {16'd27735, 16'd11775};
+      7'd101: seed = {16'd27598, 16'd11601};
+      7'd102: seed = {16'd27463, 16'd11432};
+      7'd103: seed = {16'd27330, 16'd11267};
+      7'd104: seed = {16'd27199, 16'd11105};
+      7'd105: seed = {16'd27070, 16'd10948};
+      7'd106: seed = {16'd26943, 16'd10794};
+      7'd107: seed = {16'd26817, 16'd10644};
+      7'd108: seed = {16'd26693, 16'd10497};
+      7'd109: seed = {16'd26571, 16'd10353};
+      7'd110: seed = {16'd26451, 16'd10213};
+      7'd111: seed = {16'd26332, 16'd10076};
+      7'd112: seed = {16'd26214, 16'd9942};
+      7'd113: seed = {16'd26099, 16'd9811};
+      7'd114: seed = {16'd25984, 16'd9683};
+      7'd115: seed = {16'd25872, 16'd9557};
+      7'd116: seed = {16'd25760, 16'd9434};
+      7'd117: seed = {16'd25651, 16'd9314};
+      7'd118: seed = {16'd25542, 16'd9197};
+      7'd119: seed = {16'd25435, 16'd9081};
+      7'd120: seed = {16'd25329, 16'd8969};
+      7'd121: seed = {16'd25225, 16'd8858};
+      7'd122: seed = {16'd25122, 16'd8750};
+      7'd123: seed = {16'd25020, 16'd8644};
+      7'd124: seed = {16'd24919, 16'd8540};
+      7'd125: seed = {16'd24820, 16'd8438};
+      7'd126: seed = {16'd24721, 16'd8338};
+      7'd127: seed = {16'd24624, 16'd8240};
+      default: seed = {16'd32768, 16'd0};
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (phase_q[0]) begin
-      norm_q     <= norm;
-      exponent_q <= norm_exponent;
-      seed_q     <= seed;
+    if (phase_q[1]) begin
+      norm_q         <= norm;
+      exponent_q     <= norm_exponent;
+      three_halves_q <= seed[31:16];
+      cube_q         <= seed[15:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Newton step y (3 - x y^2) / 2 on one two-stage multiplier
+  // Newton steps on one two-stage multiplier
   // ---------------------------------------------------------------------------
 
-  logic [18:0] multiplicand;
+  // The seed's step is y1 = 3/2 y - x (y^3 / 2). The full step that follows is
+  // y2 = y1 (3 - x y1^2) / 2, with x y1 taken first.
+  logic [27:0] multiplicand;
   logic [15:0] multiplier;
-  logic [26:0] partial_hi_q;
-  logic [26:0] partial_lo_q;
-  logic [34:0] product;
-  logic [15:0] square_q;
-  logic [15:0] step_q;
+  logic [35:0] partial_hi_q;
+  logic [35:0] partial_lo_q;
+  logic [43:0] product;
+  logic [15:0] y1_q;
+  logic [27:0] root_q;
+  logic [27:0] step_q;
+  logic [24:0] result;
 
   always_comb begin
-    if (phase_q[3]) begin
+    if (phase_q[2]) begin
       multiplicand = norm_q;
-      multiplier   = square_q;
-    end else if (phase_q[5]) begin
-      multiplicand = 19'(seed_q);
-      multiplier   = step_q;
+      multiplier   = cube_q;
+    end else if (phase_q[4]) begin
+      multiplicand = norm_q;
+      multiplier   = y1_q;
+    end else if (phase_q[6]) begin
+      multiplicand = root_q;
+      multiplier   = y1_q;
     end else begin
-      multiplicand = 19'(seed_q);
-      multiplier   = 16'(seed_q);
+      multiplicand = step_q;
+      multiplier   = y1_q;
     end
   end
 
@@ -153,17 +214,21 @@ module xpic_rsqrt (
     partial_lo_q <= multiplicand * multiplier[7:0];
   end
 
-  assign product = (35'(partial_hi_q) << 8) + 35'(partial_lo_q);
+  assign product = (44'(partial_hi_q) << 8) + 44'(partial_lo_q);
+  assign result  = 25'((product + 44'd262144) >> 19);
 
   always_ff @(posedge clk) begin
-    if (phase_q[2]) begin
-      square_q <= 16'((product + 35'd8192) >> 14);
+    if (phase_q[3]) begin
+      y1_q <= three_halves_q - 16'((product + 44'd134217728) >> 28);
     end
-    if (phase_q[4]) begin
-      step_q <= 16'd49152 - 16'((product + 35'd65536) >> 17);
+    if (phase_q[5]) begin
+      root_q <= 28'((product + 44'd16384) >> 15);
     end
-    if (phase_q[6]) begin
-      mantissa <= 16'((product + 35'd16384) >> 15);
+    if (phase_q[7]) begin
+      step_q <= 28'(((44'd3 << 41) - product + 44'd16384) >> 15);
+    end
+    if (phase_q[9]) begin
+      mantissa <= (result > 25'h7FFFFF) ? 23'h7FFFFF : result[22:0];
       exponent <= exponent_q;
     end
   end

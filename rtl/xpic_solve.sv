@@ -55,7 +55,7 @@ module xpic_solve
   output logic             table_valid,
   output logic             active_table,
 
-  input  logic [15:0]      cfg_noise,
+  input  logic [23:0]      cfg_noise,
   input  logic             time_lost,
   input  logic [31:0]      wr_index_h,
   input  logic [31:0]      wr_index_v,
@@ -237,8 +237,9 @@ module xpic_solve
   // Cholesky bank ports
   // ---------------------------------------------------------------------------
 
-  // Port 0 of both banks works at one address. The solve keeps the same words
-  // in both banks apart from the correlations, so either port 1 can read them.
+  // Port 0 of both banks works at one address. A complex entry keeps its real
+  // part in chol0 and its imaginary part in chol1, so the read ports of both
+  // banks also read one address.
   assign chol_en0    = {2{chol_port0_en}};
   assign chol_we0    = {2{chol_port0_we}};
   assign chol_wmask0 = {2{4'hf}};

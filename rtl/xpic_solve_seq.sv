@@ -52,7 +52,7 @@ module xpic_solve_seq
   output logic [1:0][8:0]        chol_read_addr,
   input  logic [1:0][31:0]       chol_read_data,
 
-  input  logic [15:0]            cfg_noise,
+  input  logic [23:0]            cfg_noise,
   input  logic                   time_lost,
   input  logic                   clear_req,
 
@@ -85,7 +85,9 @@ module xpic_solve_seq
   localparam int F_AOPS   = 28;
   localparam int F_UOPS   = 42;
   localparam int B_UOPS   = 14;
-  localparam int RSQRT    = 8;
+  localparam int RSQRT    = 11;
+  localparam int ROW      = 8;
+  localparam int L_READS  = 7;
 
   function automatic int ceil_div(int a, int b);
     return (a + b - 1) / b;
@@ -152,13 +154,13 @@ module xpic_solve_seq
     return (c == 0) ? (6 / L) : (f_uissue(a_op(7, c)) + 3);
   endfunction
 
-  // bank read cycle of entries 2m and 2m + 1 of the new window row, once the
-  // old entries have been read
-  function automatic int f_row_read(int m);
+  // bank read cycle of entry k of the new window row, one a cycle, once the
+  // old entry has been read
+  function automatic int f_row_read(int k);
     int x;
-    x = -100;
-    for (int i = 0; i <= m; i++) begin
-      x = max2(x + 1, max2(f_consume(2 * i), f_consume(2 * i + 1)) - 3);
+    x = -1;
+    for (int i = 0; i <= k; i++) begin
+      x = max2(x + 1, f_consume(i) - 3);
     end
     return x;
   endfunction
@@ -170,7 +172,7 @@ module xpic_solve_seq
     t = F_USTART + LAT - 1 + RSQRT;
     t = max2(t, F_USTART + ceil_div(F_UOPS, L));
     t = max2(t, f_uissue(F_UOPS - 1));
-    t = max2(t, f_row_read(3) + 4);
+    t = max2(t, f_row_read(ROW - 1) + 4);
     t = max2(t, F_WRITE + 9);
     for (int r = 1; r <= 6; r++) begin
       t = max2(t, f_uissue(a_op(r + 1, 1)) + LAT - (r - 1) / L);
@@ -196,22 +198,40 @@ module xpic_solve_seq
   // next step.
   localparam int BORDER_AT    = f_uissue(F_UOPS - 1) + 3;
   localparam int BORDER_DELAY = max2(0, BORDER_AT - (F_PERIOD - 1));
-  localparam logic [23:0] ROW_READ = {6'(f_row_read(3)), 6'(f_row_read(2)), 6'(f_row_read(1)), 6'(f_row_read(0))};
-  localparam int B_USTART = LAT;
+  localparam logic [6*ROW-1:0] ROW_READ = {
+    6'(f_row_read(7)), 6'(f_row_read(6)), 6'(f_row_read(5)), 6'(f_row_read(4)),
+    6'(f_row_read(3)), 6'(f_row_read(2)), 6'(f_row_read(1)), 6'(f_row_read(0))
+  };
+
+  // Factor entry t of a substitution step is read in cycle t - 1 and is in its
+  // register four cycles later, for its first update.
+  function automatic int b_start();
+    int t;
+    t = LAT;
+    for (int e = 1; e <= L_READS; e++) begin
+      t = max2(t, e + 3 - (2 * e - 2) / L);
+    end
+    return t;
+  endfunction
+
+  localparam int B_USTART = b_start();
 
   function automatic int b_uissue(int o);
     return B_USTART + o / L;
   endfunction
 
-  localparam int B_YREAD = b_uissue(B_UOPS - 1);
+  // The solution entries enter the border once its last update has read the
+  // old entry, one a cycle after the factor row and the next pivot.
+  localparam int B_YREAD0 = max2(L_READS + 1, b_uissue(B_UOPS - 2));
+  localparam int B_YREAD1 = max2(B_YREAD0 + 1, b_uissue(B_UOPS - 1));
 
   // substitution step period
   function automatic int b_period();
     int t;
-    t = 8;
+    t = L_READS + 5;
     t = max2(t, b_uissue(1) + LAT);
     t = max2(t, B_USTART + ceil_div(B_UOPS, L));
-    t = max2(t, B_YREAD + 1);
+    t = max2(t, B_YREAD1 + 1);
     for (int o = 0; o + 2 < B_UOPS; o++) begin
       t = max2(t, b_uissue(o + 2) + LAT - b_uissue(o) - 3);
     end
@@ -281,7 +301,7 @@ module xpic_solve_seq
   logic        system_q;
   logic [4:0]  size_q;
   logic [4:0]  sh_q;
-  logic [39:0] maxdiag_q;
+  logic [51:0] maxdiag_q;
   logic [5:0]  count_q;
   logic [5:0]  cyc_q;
   logic [5:0]  step_q;
@@ -313,17 +333,17 @@ module xpic_solve_seq
 
   logic signed [15:0] h_re_q [2][2][4];
   logic signed [15:0] h_im_q [2][2][4];
-  logic signed [19:0] win_re_q [36];
-  logic signed [19:0] win_im_q [36];
-  logic signed [19:0] border_re_q [2][8];
-  logic signed [19:0] border_im_q [2][8];
-  logic signed [15:0] l_re_q [8];
-  logic signed [15:0] l_im_q [8];
-  logic signed [19:0] sres_re_q [2];
-  logic signed [19:0] sres_im_q [2];
-  logic [15:0]        inv_m_q;
+  logic signed [27:0] win_re_q [36];
+  logic signed [27:0] win_im_q [36];
+  logic signed [27:0] border_re_q [2][8];
+  logic signed [27:0] border_im_q [2][8];
+  logic signed [23:0] l_re_q [8];
+  logic signed [23:0] l_im_q [8];
+  logic signed [23:0] sres_re_q [2];
+  logic signed [23:0] sres_im_q [2];
+  logic [22:0]        inv_m_q;
   logic [3:0]         inv_e_q;
-  logic [15:0]        inv_next_m_q;
+  logic [22:0]        inv_next_m_q;
   logic [3:0]         inv_next_e_q;
 
   // ---------------------------------------------------------------------------
@@ -335,16 +355,16 @@ module xpic_solve_seq
   logic               lane_negate [L];
   logic [1:0]         lane_mode   [L];
   logic [4:0]         lane_shift  [L];
-  logic               lane_wide   [L];
-  logic signed [15:0] lane_a_re   [L];
-  logic signed [15:0] lane_a_im   [L];
-  logic signed [19:0] lane_b_re   [L];
-  logic signed [19:0] lane_b_im   [L];
-  logic signed [39:0] lane_init_re [L];
-  logic signed [39:0] lane_init_im [L];
-  logic signed [39:0] lane_acc_re [L];
-  logic signed [19:0] lane_result_re [L];
-  logic signed [19:0] lane_result_im [L];
+  logic [1:0]         lane_width  [L];
+  logic signed [23:0] lane_a_re   [L];
+  logic signed [23:0] lane_a_im   [L];
+  logic signed [27:0] lane_b_re   [L];
+  logic signed [27:0] lane_b_im   [L];
+  logic signed [51:0] lane_init_re [L];
+  logic signed [51:0] lane_init_im [L];
+  logic signed [51:0] lane_acc_re [L];
+  logic signed [27:0] lane_result_re [L];
+  logic signed [27:0] lane_result_im [L];
 
   for (genvar lane = 0; lane < L; lane++) begin : g_lane
     xpic_solve_lane u_lane (
@@ -354,7 +374,7 @@ module xpic_solve_seq
       .negate    (lane_negate[lane]),
       .mode      (lane_mode[lane]),
       .shift     (lane_shift[lane]),
-      .wide      (lane_wide[lane]),
+      .width     (lane_width[lane]),
       .a_re      (lane_a_re[lane]),
       .a_im      (lane_a_im[lane]),
       .b_re      (lane_b_re[lane]),
@@ -372,7 +392,8 @@ module xpic_solve_seq
   // ---------------------------------------------------------------------------
 
   logic        rsqrt_start;
-  logic [15:0] rsqrt_mantissa;
+  logic [26:0] pivot_floor;
+  logic [22:0] rsqrt_mantissa;
   logic [3:0]  rsqrt_exponent;
 
   xpic_rsqrt u_rsqrt (
@@ -380,6 +401,7 @@ module xpic_solve_seq
     .rst_n    (rst_n),
     .start    (rsqrt_start),
     .value    (lane_result_re[0]),
+    .floor    (pivot_floor),
     .mantissa (rsqrt_mantissa),
     .exponent (rsqrt_exponent)
   );
@@ -608,9 +630,10 @@ module xpic_solve_seq
     return paired_q ? {1'b0, rho} : 2'd0;
   endfunction
 
-  logic        pattern_hold_q;
-  logic [8:0]  pattern_addr_q;
-  logic [31:0] pattern_data_q;
+  logic               pattern_hold_q;
+  logic [8:0]         pattern_addr_q;
+  logic signed [27:0] pattern_re_q;
+  logic signed [27:0] pattern_im_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -622,25 +645,39 @@ module xpic_solve_seq
 
   always_ff @(posedge clk) begin
     pattern_addr_q <= PAT_BASE + {4'd0, paired_q ? {1'b1, term_dest_q[3][3]} : 2'd1, term_dest_q[3][2:0]};
-    pattern_data_q <= {lane_result_re[1][15:0], lane_result_im[1][15:0]};
+    pattern_re_q   <= lane_result_re[1];
+    pattern_im_q   <= lane_result_im[1];
   end
 
   // ---------------------------------------------------------------------------
   // Lane issue
   // ---------------------------------------------------------------------------
 
+  localparam logic [1:0] WIDTH_16 = 2'd0;
+  localparam logic [1:0] WIDTH_24 = 2'd1;
+  localparam logic [1:0] WIDTH_28 = 2'd2;
+
+  // updates back to the window (Q1.26) and solution (Q5.18) formats
+  localparam logic [4:0] UPDATE_SHIFT = 5'd20;
+  localparam logic [4:0] BORDER_SHIFT = 5'd19;
+  localparam logic [4:0] BACK_SHIFT   = 5'd23;
+
+  // scales to the factor (Q0.23), forward substitution (Q1.22) and solution
+  // formats
   logic [4:0] factor_scale_shift;
+  logic [4:0] border_scale_shift;
   logic [4:0] back_scale_shift;
 
   // In the factorization the pivot comes straight from the reciprocal square
   // root, whose output holds for the whole of the next step.
-  logic [15:0] inv_m;
+  logic [22:0] inv_m;
   logic [3:0]  inv_e;
 
-  assign inv_m              = (state_q == ST_FACTOR) ? (pre ? 16'd0 : rsqrt_mantissa) : inv_m_q;
+  assign inv_m              = (state_q == ST_FACTOR) ? (pre ? 23'd0 : rsqrt_mantissa) : inv_m_q;
   assign inv_e              = (state_q == ST_FACTOR) ? rsqrt_exponent : inv_e_q;
-  assign factor_scale_shift = 5'd17 - 5'(inv_e);
-  assign back_scale_shift   = 5'd14 - 5'(inv_e);
+  assign factor_scale_shift = 5'd26 - 5'(inv_e);
+  assign border_scale_shift = 5'd27 - 5'(inv_e);
+  assign back_scale_shift   = 5'd23 - 5'(inv_e);
 
   always_comb begin
     for (int lane = 0; lane < L; lane++) begin
@@ -649,7 +686,7 @@ module xpic_solve_seq
       lane_negate[lane] = 1'b0;
       lane_mode[lane]   = MODE_PLAIN;
       lane_shift[lane]  = '0;
-      lane_wide[lane]   = 1'b0;
+      lane_width[lane]  = WIDTH_16;
       lane_a_re[lane]   = '0;
       lane_a_im[lane]   = '0;
       lane_b_re[lane]   = '0;
@@ -662,10 +699,10 @@ module xpic_solve_seq
         lane_issue[lane] = (lane == 0) | paired_q;
         lane_first[lane] = ls_first;
         lane_shift[lane] = 5'd17;
-        lane_a_re[lane]  = ls_read_data[31:16];
-        lane_a_im[lane]  = ls_read_data[15:0];
-        lane_b_re[lane]  = (lane == 0) ? chol_read_data[0][19:0] : chol_rdata0[0][19:0];
-        lane_b_im[lane]  = (lane == 0) ? chol_read_data[1][19:0] : chol_rdata0[1][19:0];
+        lane_a_re[lane]  = 24'(signed'(ls_read_data[31:16]));
+        lane_a_im[lane]  = 24'(signed'(ls_read_data[15:0]));
+        lane_b_re[lane]  = (lane == 0) ? chol_read_data[0][27:0] : chol_rdata0[0][27:0];
+        lane_b_im[lane]  = (lane == 0) ? chol_read_data[1][27:0] : chol_rdata0[1][27:0];
       end
     end
 
@@ -676,12 +713,13 @@ module xpic_solve_seq
         lane_first[lane] = ~kk_q & (~paired_q | ~src_q);
         lane_mode[lane]  = MODE_CONJ_B;
         lane_shift[lane] = (state_q == ST_RDIAG) ? 5'd0 : sh_q;
+        lane_width[lane] = WIDTH_28;
         if (band_tau2[lane] >= 5'sd0) begin
-          lane_a_re[lane] = h_re_q[band_q1[lane]][band_source][band_tau1[lane]];
-          lane_a_im[lane] = h_im_q[band_q1[lane]][band_source][band_tau1[lane]];
+          lane_a_re[lane] = 24'(h_re_q[band_q1[lane]][band_source][band_tau1[lane]]);
+          lane_a_im[lane] = 24'(h_im_q[band_q1[lane]][band_source][band_tau1[lane]]);
         end
-        lane_b_re[lane] = 20'(h_re_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
-        lane_b_im[lane] = 20'(h_im_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
+        lane_b_re[lane] = 28'(h_re_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
+        lane_b_im[lane] = 28'(h_im_q[band_q2[lane]][band_source][band_tau2[lane][1:0]]);
       end
     end
 
@@ -690,8 +728,9 @@ module xpic_solve_seq
       for (int o = 0; o < F_SOPS; o++) begin
         if (cyc_q == 6'(o / L)) begin
           lane_issue[o % L] = 1'b1;
-          lane_shift[o % L] = factor_scale_shift;
-          lane_a_re[o % L]  = inv_m;
+          lane_shift[o % L] = (o < 7) ? factor_scale_shift : border_scale_shift;
+          lane_width[o % L] = WIDTH_24;
+          lane_a_re[o % L]  = 24'(inv_m);
           if (o < 7) begin
             lane_b_re[o % L] = win_re_q[a_index(o + 1, 0)];
             lane_b_im[o % L] = win_im_q[a_index(o + 1, 0)];
@@ -705,19 +744,19 @@ module xpic_solve_seq
         if (cyc_q == 6'(f_uissue(o))) begin
           lane_issue[o % L]  = 1'b1;
           lane_negate[o % L] = 1'b1;
-          lane_shift[o % L]  = 5'd11;
-          lane_wide[o % L]   = 1'b1;
+          lane_shift[o % L]  = (o < F_AOPS) ? UPDATE_SHIFT : BORDER_SHIFT;
+          lane_width[o % L]  = WIDTH_28;
           if (o < F_AOPS) begin
             lane_mode[o % L] = MODE_CONJ_B;
             lane_a_re[o % L] = l_re_q[a_row(o)];
             lane_a_im[o % L] = l_im_q[a_row(o)];
-            lane_b_re[o % L] = 20'(l_re_q[a_col(o)]);
-            lane_b_im[o % L] = 20'(l_im_q[a_col(o)]);
+            lane_b_re[o % L] = 28'(l_re_q[a_col(o)]);
+            lane_b_im[o % L] = 28'(l_im_q[a_col(o)]);
           end else begin
             lane_a_re[o % L] = l_re_q[(o - F_AOPS) % 7 + 1];
             lane_a_im[o % L] = l_im_q[(o - F_AOPS) % 7 + 1];
-            lane_b_re[o % L] = sres_re_q[(o - F_AOPS) / 7];
-            lane_b_im[o % L] = sres_im_q[(o - F_AOPS) / 7];
+            lane_b_re[o % L] = 28'(sres_re_q[(o - F_AOPS) / 7]);
+            lane_b_im[o % L] = 28'(sres_im_q[(o - F_AOPS) / 7]);
           end
         end
       end
@@ -729,8 +768,8 @@ module xpic_solve_seq
         for (int b = 0; b < 2; b++) begin
           lane_issue[b] = 1'b1;
           lane_shift[b] = back_scale_shift;
-          lane_wide[b]  = 1'b1;
-          lane_a_re[b]  = inv_m;
+          lane_width[b] = WIDTH_24;
+          lane_a_re[b]  = 24'(inv_m);
           lane_b_re[b]  = border_re_q[b][0];
           lane_b_im[b]  = border_im_q[b][0];
         end
@@ -740,12 +779,12 @@ module xpic_solve_seq
           lane_issue[o % L]  = 1'b1;
           lane_negate[o % L] = 1'b1;
           lane_mode[o % L]   = MODE_CONJ_A;
-          lane_shift[o % L]  = 5'd14;
-          lane_wide[o % L]   = 1'b1;
+          lane_shift[o % L]  = BACK_SHIFT;
+          lane_width[o % L]  = WIDTH_24;
           lane_a_re[o % L]   = l_re_q[o / 2 + 1];
           lane_a_im[o % L]   = l_im_q[o / 2 + 1];
-          lane_b_re[o % L]   = sres_re_q[o % 2];
-          lane_b_im[o % L]   = sres_im_q[o % 2];
+          lane_b_re[o % L]   = 28'(sres_re_q[o % 2]);
+          lane_b_im[o % L]   = 28'(sres_im_q[o % 2]);
         end
       end
     end
@@ -755,14 +794,21 @@ module xpic_solve_seq
   // Lane initial values, three cycles after the issue
   // ---------------------------------------------------------------------------
 
-  function automatic logic signed [39:0] half(input logic [4:0] shift);
-    return (shift == 5'd0) ? 40'sd0 : (40'sd1 <<< (shift - 5'd1));
+  function automatic logic signed [51:0] half(input logic [4:0] shift);
+    return (shift == 5'd0) ? 52'sd0 : (52'sd1 <<< (shift - 5'd1));
   endfunction
 
-  logic [15:0]        noise_q;
-  logic signed [39:0] noise_init;
+  // NOISE is in units of 2^-6 LSB squared, the band in units of 2^-8.
+  logic [23:0]        noise_q;
+  logic signed [51:0] noise_init;
+  logic [27:0]        floor_shifted;
 
-  assign noise_init = 40'(noise_q) <<< 10;
+  assign noise_init = 52'(noise_q) <<< 2;
+
+  // Every pivot of the regularized band is at least the normalized noise, so
+  // a pivot that rounding leaves below it is taken at it.
+  assign floor_shifted = 28'((noise_init + half(sh_q)) >>> sh_q);
+  assign pivot_floor   = (floor_shifted == 28'd0) ? 27'd1 : floor_shifted[26:0];
 
   always_comb begin
     for (int lane = 0; lane < L; lane++) begin
@@ -776,8 +822,8 @@ module xpic_solve_seq
           lane_init_re[lane] = half(5'd17);
           lane_init_im[lane] = half(5'd17);
         end else begin
-          lane_init_re[lane] = ((term_kind_q[2] == TERM_BAND) ? half(sh_q) : 40'sd0) + (term_diag_q[2] ? noise_init : 40'sd0);
-          lane_init_im[lane] = (term_kind_q[2] == TERM_BAND) ? half(sh_q) : 40'sd0;
+          lane_init_re[lane] = ((term_kind_q[2] == TERM_BAND) ? half(sh_q) : 52'sd0) + (term_diag_q[2] ? noise_init : 52'sd0);
+          lane_init_im[lane] = (term_kind_q[2] == TERM_BAND) ? half(sh_q) : 52'sd0;
         end
       end
     end
@@ -785,18 +831,18 @@ module xpic_solve_seq
     if (sched_d[3] == SCH_FACTOR) begin
       for (int o = 0; o < F_SOPS; o++) begin
         if (cyc_d[3] == 6'(o / L)) begin
-          lane_init_re[o % L] = half(factor_scale_shift);
-          lane_init_im[o % L] = half(factor_scale_shift);
+          lane_init_re[o % L] = half((o < 7) ? factor_scale_shift : border_scale_shift);
+          lane_init_im[o % L] = half((o < 7) ? factor_scale_shift : border_scale_shift);
         end
       end
       for (int o = 0; o < F_UOPS; o++) begin
         if (cyc_d[3] == 6'(f_uissue(o))) begin
           if (o < F_AOPS) begin
-            lane_init_re[o % L] = (40'(win_re_q[a_index(a_row(o), a_col(o))]) <<< 11) + half(5'd11);
-            lane_init_im[o % L] = (40'(win_im_q[a_index(a_row(o), a_col(o))]) <<< 11) + half(5'd11);
+            lane_init_re[o % L] = (52'(win_re_q[a_index(a_row(o), a_col(o))]) <<< UPDATE_SHIFT) + half(UPDATE_SHIFT);
+            lane_init_im[o % L] = (52'(win_im_q[a_index(a_row(o), a_col(o))]) <<< UPDATE_SHIFT) + half(UPDATE_SHIFT);
           end else begin
-            lane_init_re[o % L] = (40'(border_re_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< 11) + half(5'd11);
-            lane_init_im[o % L] = (40'(border_im_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< 11) + half(5'd11);
+            lane_init_re[o % L] = (52'(border_re_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< BORDER_SHIFT) + half(BORDER_SHIFT);
+            lane_init_im[o % L] = (52'(border_im_q[(o - F_AOPS) / 7][(o - F_AOPS) % 7 + 1]) <<< BORDER_SHIFT) + half(BORDER_SHIFT);
           end
         end
       end
@@ -811,8 +857,8 @@ module xpic_solve_seq
       end
       for (int o = 0; o < B_UOPS; o++) begin
         if (cyc_d[3] == 6'(b_uissue(o))) begin
-          lane_init_re[o % L] = (40'(border_re_q[o % 2][o / 2 + 1]) <<< 14) + half(5'd14);
-          lane_init_im[o % L] = (40'(border_im_q[o % 2][o / 2 + 1]) <<< 14) + half(5'd14);
+          lane_init_re[o % L] = (52'(border_re_q[o % 2][o / 2 + 1]) <<< BACK_SHIFT) + half(BACK_SHIFT);
+          lane_init_im[o % L] = (52'(border_im_q[o % 2][o / 2 + 1]) <<< BACK_SHIFT) + half(BACK_SHIFT);
         end
       end
     end
@@ -831,20 +877,30 @@ module xpic_solve_seq
   logic [5:0] tap_issue_q;
   logic       tap_zero;
 
+  // A complex entry keeps its real part in bank 0 and its imaginary part in
+  // bank 1 at one address, so a read takes both read ports. Pivots and taps
+  // are written alike to both banks.
   logic             write_en;
   logic [8:0]       write_addr;
   logic [1:0][31:0] write_data;
   logic             read0_en;
   logic [8:0]       read0_addr;
-  logic [1:0]       read_en;
-  logic [1:0][8:0]  read_addr;
-  logic [1:0][2:0]  read_kind;
-  logic [1:0][2:0]  read_target;
-  logic [1:0]       read_mask;
+  logic             read_en;
+  logic [8:0]       read_addr;
+  logic [2:0]       read_kind;
+  logic [2:0]       read_target;
+  logic             read_mask;
 
   assign j_factor    = 5'(step_q - 6'd8);
   assign row_pattern = paired_q ? step_q[1:0] : {1'b0, step_q[0]};
   assign j_back      = 5'(6'(last_step) - step_q);
+
+  // forward substitution value, Q1.22, rounded to the solution format Q5.18
+  function automatic logic [31:0] solution_word(input logic signed [23:0] value);
+    logic signed [24:0] rounded;
+    rounded = (25'(value) + 25'sd8) >>> 4;
+    return 32'(rounded);
+  endfunction
 
   always_comb begin
     write_en    = 1'b0;
@@ -852,13 +908,13 @@ module xpic_solve_seq
     write_data  = '0;
     read0_en    = 1'b0;
     read0_addr  = '0;
-    read_en     = '0;
+    read_en     = 1'b0;
     read_addr   = '0;
     read_kind   = '0;
     read_target = '0;
-    read_mask   = '0;
+    read_mask   = 1'b0;
 
-    // correlations, real parts in bank 0 and imaginary parts in bank 1
+    // correlations
     if (c_write) begin
       write_en      = 1'b1;
       write_addr    = C_BASE + 9'(c_write_index);
@@ -868,23 +924,25 @@ module xpic_solve_seq
 
     // correlations for the LS terms, receive polarization 0 or alone on port 1
     if (ls_issue) begin
-      read_en    = 2'b11;
-      read_kind  = {READ_C, READ_C};
-      read_addr  = {2{C_BASE + {5'd0, paired_q ? 1'b0 : alone_pol_q, ls_c_index}}};
+      read_en    = 1'b1;
+      read_kind  = READ_C;
+      read_addr  = C_BASE + {5'd0, paired_q ? 1'b0 : alone_pol_q, ls_c_index};
       read0_en   = paired_q;
       read0_addr = C_BASE + {5'd0, 1'b1, ls_c_index};
     end
 
     // band pattern results, lane 1 one cycle after lane 0
     if (term_valid_q[3] && term_last_q[3] && term_kind_q[3] == TERM_BAND) begin
-      write_en   = 1'b1;
-      write_addr = PAT_BASE + {4'd0, band_row0(term_dest_q[3][3]), term_dest_q[3][2:0]};
-      write_data = {2{lane_result_re[0][15:0], lane_result_im[0][15:0]}};
+      write_en      = 1'b1;
+      write_addr    = PAT_BASE + {4'd0, band_row0(term_dest_q[3][3]), term_dest_q[3][2:0]};
+      write_data[0] = 32'(lane_result_re[0]);
+      write_data[1] = 32'(lane_result_im[0]);
     end
     if (pattern_hold_q) begin
-      write_en   = 1'b1;
-      write_addr = pattern_addr_q;
-      write_data = {2{pattern_data_q}};
+      write_en      = 1'b1;
+      write_addr    = pattern_addr_q;
+      write_data[0] = 32'(pattern_re_q);
+      write_data[1] = 32'(pattern_im_q);
     end
 
     if (state_q == ST_FACTOR) begin
@@ -894,62 +952,61 @@ module xpic_solve_seq
         if (cyc_q == 6'd0) begin
           write_en   = 1'b1;
           write_addr = INV_BASE + 9'(j_factor);
-          write_data = {2{inv_m, 12'd0, inv_e}};
+          write_data = {2{5'd0, inv_m, inv_e}};
         end
         for (int i = 0; i < 9; i++) begin
           if (cyc_q == 6'(F_WRITE + i)) begin
             write_en = 1'b1;
             if (i < 7) begin
-              write_addr = L_BASE + {1'b0, j_factor, 3'd0} + 9'(i + 1);
-              write_data = {2{l_re_q[i + 1], l_im_q[i + 1]}};
+              write_addr    = L_BASE + {1'b0, j_factor, 3'd0} + 9'(i + 1);
+              write_data[0] = 32'(l_re_q[i + 1]);
+              write_data[1] = 32'(l_im_q[i + 1]);
             end else begin
-              write_addr = Y_BASE + 9'((i - 7) * 32) + 9'(j_factor);
-              write_data = {2{sres_re_q[i - 7][15:0], sres_im_q[i - 7][15:0]}};
+              write_addr    = Y_BASE + 9'((i - 7) * 32) + 9'(j_factor);
+              write_data[0] = solution_word(sres_re_q[i - 7]);
+              write_data[1] = solution_word(sres_im_q[i - 7]);
             end
           end
         end
       end
 
       // next row of the band into the bottom of the window
-      for (int m = 0; m < 4; m++) begin
-        if (cyc_q == ROW_READ[6*m +: 6]) begin
-          for (int x = 0; x < 2; x++) begin
-            read_en[x]     = 1'b1;
-            read_addr[x]   = PAT_BASE + {4'd0, row_pattern, 3'(7 - 2 * m - x)};
-            read_kind[x]   = READ_ROW;
-            read_target[x] = 3'(2 * m + x);
-            read_mask[x]   = (5'(step_q) < size_q) & (6'(7 - 2 * m - x) <= step_q);
-          end
+      for (int k = 0; k < ROW; k++) begin
+        if (cyc_q == ROW_READ[6*k +: 6]) begin
+          read_en     = 1'b1;
+          read_addr   = PAT_BASE + {4'd0, row_pattern, 3'(7 - k)};
+          read_kind   = READ_ROW;
+          read_target = 3'(k);
+          read_mask   = (5'(step_q) < size_q) & (6'(7 - k) <= step_q);
         end
       end
     end
 
     if (state_q == ST_BACK) begin
-      // factor row, next pivot
-      for (int m = 0; m < 4; m++) begin
-        if (cyc_q == 6'(m)) begin
-          for (int x = 0; x < 2; x++) begin
-            read_en[x]     = 1'b1;
-            read_kind[x]   = READ_L;
-            read_target[x] = 3'(2 * m + x + 1);
-            read_addr[x]   = L_BASE + {j_back - 5'(2 * m + x + 1), 3'd0} + 9'(2 * m + x + 1);
-            read_mask[x]   = ~pre & (j_back >= 5'(2 * m + x + 1));
-            if (2 * m + x + 1 == 8) begin
-              read_kind[x] = READ_INV;
-              read_addr[x] = INV_BASE + 9'(j_back - 5'd1);
-            end
-          end
+      // factor row, then the next pivot
+      for (int t = 1; t <= L_READS; t++) begin
+        if (cyc_q == 6'(t - 1)) begin
+          read_en     = 1'b1;
+          read_kind   = READ_L;
+          read_target = 3'(t);
+          read_addr   = L_BASE + {j_back - 5'(t), 3'd0} + 9'(t);
+          read_mask   = ~pre & (j_back >= 5'(t));
         end
       end
+      if (cyc_q == 6'(L_READS)) begin
+        read_en   = 1'b1;
+        read_kind = READ_INV;
+        read_addr = INV_BASE + 9'(j_back - 5'd1);
+      end
 
-      // solution entry entering the window
-      if (cyc_q == 6'(B_YREAD)) begin
-        for (int x = 0; x < 2; x++) begin
-          read_en[x]     = 1'b1;
-          read_kind[x]   = READ_Y;
-          read_target[x] = 3'(x);
-          read_addr[x]   = Y_BASE + 9'(x * 32) + 9'(j_back - 5'd8);
-          read_mask[x]   = (step_q <= 6'(size_q - 5'd1));
+      // solution entries entering the window
+      for (int b = 0; b < 2; b++) begin
+        if (cyc_q == 6'(b == 0 ? B_YREAD0 : B_YREAD1)) begin
+          read_en     = 1'b1;
+          read_kind   = READ_Y;
+          read_target = 3'(b);
+          read_addr   = Y_BASE + 9'(b * 32) + 9'(j_back - 5'd8);
+          read_mask   = (step_q <= 6'(size_q - 5'd1));
         end
       end
 
@@ -964,9 +1021,9 @@ module xpic_solve_seq
     end
 
     if (tap_issue && !tap_zero) begin
-      read_en[0]   = 1'b1;
-      read_kind[0] = READ_TAP;
-      read_addr[0] = TAP_BASE + 9'(tap_issue_q);
+      read_en   = 1'b1;
+      read_kind = READ_TAP;
+      read_addr = TAP_BASE + 9'(tap_issue_q);
     end
   end
 
@@ -978,34 +1035,34 @@ module xpic_solve_seq
     return 9'(alone_pol_q ? 12 : 0) + 9'(i);
   endfunction
 
-  // tap = conj(w) * 2^(3 - sh / 2), rounded and saturated
-  function automatic logic [31:0] tap_word(input logic signed [19:0] w_re, input logic signed [19:0] w_im);
-    logic signed [39:0] value_re;
-    logic signed [39:0] value_im;
+  // tap = conj(w) * 2^-(7 + ceil(sh / 2)), rounded and saturated
+  function automatic logic [31:0] tap_word(input logic signed [23:0] w_re, input logic signed [23:0] w_im);
+    logic signed [51:0] value_re;
+    logic signed [51:0] value_im;
     logic [4:0]         shift;
     logic signed [15:0] clamp_re;
     logic signed [15:0] clamp_im;
-    shift    = {1'b0, sh_q[4:1]};
-    value_re = ((40'(w_re) <<< 3) + half(shift)) >>> shift;
-    value_im = ((-(40'(w_im)) <<< 3) + half(shift)) >>> shift;
-    clamp_re = (value_re > 40'sd32767) ? 16'sd32767 : (value_re < -40'sd32768) ? -16'sd32768 : value_re[15:0];
-    clamp_im = (value_im > 40'sd32767) ? 16'sd32767 : (value_im < -40'sd32768) ? -16'sd32768 : value_im[15:0];
+    shift    = 5'd7 + 5'((sh_q + 5'd1) >> 1);
+    value_re = (52'(w_re) + half(shift)) >>> shift;
+    value_im = (-(52'(w_im)) + half(shift)) >>> shift;
+    clamp_re = (value_re > 52'sd32767) ? 16'sd32767 : (value_re < -52'sd32768) ? -16'sd32768 : value_re[15:0];
+    clamp_im = (value_im > 52'sd32767) ? 16'sd32767 : (value_im < -52'sd32768) ? -16'sd32768 : value_im[15:0];
     return {clamp_re, clamp_im};
   endfunction
 
   // desired-symbol vector entry of system row i for output pol, window format
-  function automatic logic signed [19:0] desired(input logic pol, input logic [4:0] i, input logic part_im);
+  function automatic logic signed [27:0] desired(input logic pol, input logic [4:0] i, input logic part_im);
     logic       q;
     logic [4:0] t;
-    logic signed [25:0] value;
+    logic signed [29:0] value;
     q = paired_q ? i[0] : alone_pol_q;
     t = paired_q ? {1'b0, i[4:1]} : i;
     value = '0;
     if (t >= 5'd4 && t <= 5'd7) begin
-      value = part_im ? 26'(h_im_q[q][pol][t[1:0]]) : 26'(h_re_q[q][pol][t[1:0]]);
-      value = value <<< (5'd10 - {1'b0, sh_q[4:1]});
+      value = part_im ? 30'(h_im_q[q][pol][t[1:0]]) : 30'(h_re_q[q][pol][t[1:0]]);
+      value = value <<< (5'd13 - {1'b0, sh_q[4:1]});
     end
-    return value[19:0];
+    return value[27:0];
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1014,34 +1071,30 @@ module xpic_solve_seq
       chol_en0  <= 1'b0;
       chol_we0  <= 1'b0;
     end else begin
-      chol_read <= read_en;
+      chol_read <= {2{read_en}};
       chol_en0  <= write_en | read0_en;
       chol_we0  <= write_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    chol_read_addr <= read_addr;
+    chol_read_addr <= {2{read_addr}};
     chol_addr0     <= write_en ? write_addr : read0_addr;
     chol_wdata0    <= write_data;
   end
 
   // read return, three cycles after the request
-  logic [1:0]      return_valid_q [3];
-  logic [1:0][2:0] return_kind_q [3];
-  logic [1:0][2:0] return_target_q [3];
-  logic [1:0]      return_mask_q [3];
-  logic [5:0]      return_tap_q [3];
+  logic [2:0] return_valid_q;
+  logic [2:0] return_kind_q [3];
+  logic [2:0] return_target_q [3];
+  logic       return_mask_q [3];
+  logic [5:0] return_tap_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        return_valid_q[s] <= '0;
-      end
+      return_valid_q <= '0;
     end else begin
-      return_valid_q[0] <= read_en;
-      return_valid_q[1] <= return_valid_q[0];
-      return_valid_q[2] <= return_valid_q[1];
+      return_valid_q <= {return_valid_q[1:0], read_en};
     end
   end
 
@@ -1085,7 +1138,7 @@ module xpic_solve_seq
     tap_push       = 1'b0;
     tap_push_index = '0;
     tap_push_data  = '0;
-    if (return_valid_q[2][0] && return_kind_q[2][0] == READ_TAP) begin
+    if (return_valid_q[2] && return_kind_q[2] == READ_TAP) begin
       tap_push       = 1'b1;
       tap_push_index = return_tap_q[2];
       tap_push_data  = chol_read_data[0];
@@ -1161,11 +1214,11 @@ module xpic_solve_seq
       for (int o = 0; o < F_SOPS; o++) begin
         if (cyc_d[4] == 6'(o / L)) begin
           if (o < 7) begin
-            l_re_q[o + 1] <= result_pre ? 16'sd0 : lane_result_re[o % L][15:0];
-            l_im_q[o + 1] <= result_pre ? 16'sd0 : lane_result_im[o % L][15:0];
+            l_re_q[o + 1] <= result_pre ? 24'sd0 : lane_result_re[o % L][23:0];
+            l_im_q[o + 1] <= result_pre ? 24'sd0 : lane_result_im[o % L][23:0];
           end else begin
-            sres_re_q[o - 7] <= result_pre ? 20'sd0 : lane_result_re[o % L];
-            sres_im_q[o - 7] <= result_pre ? 20'sd0 : lane_result_im[o % L];
+            sres_re_q[o - 7] <= result_pre ? 24'sd0 : lane_result_re[o % L][23:0];
+            sres_im_q[o - 7] <= result_pre ? 24'sd0 : lane_result_im[o % L][23:0];
           end
         end
       end
@@ -1186,8 +1239,8 @@ module xpic_solve_seq
     if (sched_d[4] == SCH_BACK) begin
       if (cyc_d[4] == 6'd0) begin
         for (int b = 0; b < 2; b++) begin
-          sres_re_q[b] <= result_pre ? 20'sd0 : lane_result_re[b];
-          sres_im_q[b] <= result_pre ? 20'sd0 : lane_result_im[b];
+          sres_re_q[b] <= result_pre ? 24'sd0 : lane_result_re[b][23:0];
+          sres_im_q[b] <= result_pre ? 24'sd0 : lane_result_im[b][23:0];
         end
       end
       for (int o = 0; o < B_UOPS; o++) begin
@@ -1198,30 +1251,28 @@ module xpic_solve_seq
       end
     end
 
-    // read returns
-    for (int x = 0; x < 2; x++) begin
-      if (return_valid_q[2][x]) begin
-        case (return_kind_q[2][x])
-          READ_ROW: begin
-            win_re_q[28 + int'(return_target_q[2][x])] <= return_mask_q[2][x] ? (20'(signed'(chol_read_data[x][31:16])) <<< 3) : 20'sd0;
-            win_im_q[28 + int'(return_target_q[2][x])] <= return_mask_q[2][x] ? (20'(signed'(chol_read_data[x][15:0])) <<< 3) : 20'sd0;
-          end
-          READ_L: begin
-            l_re_q[return_target_q[2][x]] <= return_mask_q[2][x] ? chol_read_data[x][31:16] : 16'd0;
-            l_im_q[return_target_q[2][x]] <= return_mask_q[2][x] ? chol_read_data[x][15:0] : 16'd0;
-          end
-          READ_INV: begin
-            inv_next_m_q <= chol_read_data[x][31:16];
-            inv_next_e_q <= chol_read_data[x][3:0];
-          end
-          READ_Y: begin
-            border_re_q[x][7] <= return_mask_q[2][x] ? 20'(signed'(chol_read_data[x][31:16])) : 20'sd0;
-            border_im_q[x][7] <= return_mask_q[2][x] ? 20'(signed'(chol_read_data[x][15:0])) : 20'sd0;
-          end
-          default: begin
-          end
-        endcase
-      end
+    // read returns, real part from bank 0 and imaginary part from bank 1
+    if (return_valid_q[2]) begin
+      case (return_kind_q[2])
+        READ_ROW: begin
+          win_re_q[28 + int'(return_target_q[2])] <= return_mask_q[2] ? chol_read_data[0][27:0] : 28'sd0;
+          win_im_q[28 + int'(return_target_q[2])] <= return_mask_q[2] ? chol_read_data[1][27:0] : 28'sd0;
+        end
+        READ_L: begin
+          l_re_q[return_target_q[2]] <= return_mask_q[2] ? chol_read_data[0][23:0] : 24'sd0;
+          l_im_q[return_target_q[2]] <= return_mask_q[2] ? chol_read_data[1][23:0] : 24'sd0;
+        end
+        READ_INV: begin
+          inv_next_m_q <= chol_read_data[0][26:4];
+          inv_next_e_q <= chol_read_data[0][3:0];
+        end
+        READ_Y: begin
+          border_re_q[return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[0][23:0])) : 28'sd0;
+          border_im_q[return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[1][23:0])) : 28'sd0;
+        end
+        default: begin
+        end
+      endcase
     end
 
     // right-hand sides entering the window
@@ -1243,8 +1294,8 @@ module xpic_solve_seq
   // ---------------------------------------------------------------------------
 
   logic [5:0]  diag_bits;
-  logic [39:0] diag_pair;
-  logic [39:0] diag_max;
+  logic [51:0] diag_pair;
+  logic [51:0] diag_max;
 
   // diagonal entries are sums of squares, so the accumulators are not negative
   assign diag_pair = (lane_acc_re[1] > lane_acc_re[0]) ? lane_acc_re[1] : lane_acc_re[0];
@@ -1252,7 +1303,7 @@ module xpic_solve_seq
 
   always_comb begin
     diag_bits = '0;
-    for (int b = 0; b < 40; b++) begin
+    for (int b = 0; b < 52; b++) begin
       if (maxdiag_q[b]) begin
         diag_bits = 6'(b + 1);
       end
@@ -1401,7 +1452,7 @@ module xpic_solve_seq
               end
             end else begin
               step_q  <= step_q + 6'd1;
-              inv_m_q <= (step_q + 6'd1 < 6'd8) ? 16'd0 : inv_next_m_q;
+              inv_m_q <= (step_q + 6'd1 < 6'd8) ? 23'd0 : inv_next_m_q;
               inv_e_q <= inv_next_e_q;
             end
           end
@@ -1447,11 +1498,9 @@ module xpic_solve_seq
     end
   end
 
+  // normalizing shift, largest diagonal below 2^26
   function automatic logic [4:0] sh_of(input logic [5:0] bits);
-    logic [5:0] shift;
-    shift = (bits > 6'd14) ? (bits - 6'd14) : 6'd0;
-    shift = shift + {5'd0, shift[0]};
-    return shift[4:0];
+    return (bits > 6'd26) ? 5'(bits - 6'd26) : 5'd0;
   endfunction
 
 

@@ -21,20 +21,26 @@ PAIR_WORDS    = 128
 
 G_FRAC        = 21      # LS coefficient, 16-bit signed, value = integer / 2^21
 H_FRAC        = 4       # channel estimate, 16-bit signed, sample units / 2^4
-NOISE_FRAC    = -2      # NOISE register, unsigned, sample power in units of 4
-R_BITS        = 14      # normalized diagonal stays below 2^14 (Q1.14)
-A_W           = 20      # window entries, Q2.17
-A_FRAC        = 17
-L_W           = 16      # factor entries, Q1.14
-L_FRAC        = 14
-W_W           = 20      # substitution values and solution, Q5.14
-W_FRAC        = 14
+NOISE_W       = 24      # NOISE register, unsigned
+NOISE_FRAC    = 6       # NOISE in units of 2^-6 of the sample power
+R_FRAC        = 26      # normalized diagonal stays below 2^26
+A_W           = 28      # window entries, Q1.26
+A_FRAC        = 26
+L_W           = 24      # factor entries, Q0.23
+L_FRAC        = 23
+M_FRAC        = 23      # reciprocal pivot mantissa, Q0.23
+Y_W           = 24      # forward substitution values, Q1.22
+Y_FRAC        = 22
+W_W           = 24      # back substitution values and solution, Q5.18
+W_FRAC        = 18
 TAP_W         = 16
-TAP_SHIFT     = 3       # tap = conj(w) * 2^(TAP_SHIFT - shift / 2)
-SEED_BITS     = 6
-NEWTON_STEPS  = 1
+TAP_SHIFT     = 7       # tap = conj(w) * 2^-(TAP_SHIFT + ceil(shift / 2))
+DESIRED_SHIFT = 13      # right-hand side = h * 2^(DESIRED_SHIFT - floor(shift / 2))
+SEED_BITS     = 7
 
 UPDATE_SHIFT  = 2 * L_FRAC - A_FRAC
+BORDER_SHIFT  = L_FRAC + Y_FRAC - A_FRAC
+NOISE_SHIFT   = 2 * H_FRAC - NOISE_FRAC
 LS_SHIFT      = G_FRAC - H_FRAC
 
 
@@ -155,29 +161,36 @@ def ls_table_words(uw_h_symbols, uw_v_symbols):
 # -----------------------------------------------------------------------------
 
 def seed_table():
-    """Seed of 1/sqrt(x) in Q1.14 for x = (index + 0.5) / 16, index 16..63."""
-    return [round((1 << 14) / math.sqrt((index + 0.5) / 16)) for index in range(64)]
+    """(3/2 y, y^3 / 2) for y = 1/sqrt(x), x = (index + 0.5) / 32, index 32..127,
+    in Q1.15 and Q0.17."""
+    table = {}
+    for index in range(1 << (SEED_BITS - 2), 1 << SEED_BITS):
+        y = 1 / math.sqrt((index + 0.5) / (1 << (SEED_BITS - 2)))
+        table[index] = (round(1.5 * y * (1 << 15)), round(y ** 3 / 2 * (1 << 17)))
+    return table
 
 
 SEED = seed_table()
 
 
 def rsqrt(value):
-    """(mantissa, exponent) of 1/sqrt(value / 2^17) for a positive Q2.17 value.
+    """(mantissa, exponent) of 1/sqrt(value / 2^26) for a positive Q1.26 value.
 
-    mantissa is Q1.14 in (0.5, 1], and 1/sqrt = mantissa * 2^exponent.
+    mantissa is Q0.23 in (0.5, 1), and 1/sqrt = mantissa * 2^exponent. The seed
+    gives a first Newton step in one product, y1 = 3/2 y - x (y^3 / 2); a second
+    full step follows.
     """
     exponent = 0
     norm = value
-    while norm < (1 << 17):
+    while norm < (1 << A_FRAC):
         norm <<= 2
         exponent += 1
-    y = SEED[norm >> 13]
-    for _ in range(NEWTON_STEPS):
-        square = (y * y + (1 << 13)) >> 14
-        product = (norm * square + (1 << 16)) >> 17
-        y = (y * ((3 << 14) - product) + (1 << 14)) >> 15
-    return y, exponent
+    three_halves, cube = SEED[norm >> (A_FRAC + 2 - SEED_BITS)]
+    y1 = three_halves - round_shift(norm * cube, A_FRAC + 2)
+    root = round_shift(norm * y1, 15)
+    step = round_shift((3 << (A_FRAC + 15)) - root * y1, 15)
+    mantissa = round_shift(y1 * step, 15 + A_FRAC + 1 - M_FRAC)
+    return min(mantissa, (1 << M_FRAC) - 1), exponent
 
 
 # -----------------------------------------------------------------------------
@@ -296,24 +309,27 @@ def system(h, sources, parity, index):
 
 
 def normalize(band, size, noise):
-    """Add the noise and shift the band so its largest diagonal is below 2^14 (even shift)."""
+    """Add the noise and shift the band so its largest diagonal is below 2^26.
+
+    Returns the band, the shift and the pivot floor, the normalized noise or 1.
+    """
     for i in range(size):
         re, im = band[(i, i)]
-        band[(i, i)] = (re + (noise << (2 * H_FRAC - NOISE_FRAC)), im)
+        band[(i, i)] = (re + (noise << NOISE_SHIFT), im)
     top = max(band[(i, i)][0] for i in range(size))
-    shift = max(0, top.bit_length() - R_BITS)
-    shift += shift & 1
-    return {key: (round_shift(v[0], shift), round_shift(v[1], shift)) for key, v in band.items()}, shift
+    shift = max(0, top.bit_length() - R_FRAC)
+    floor = max(1, round_shift(noise << NOISE_SHIFT, shift))
+    return {key: (round_shift(v[0], shift), round_shift(v[1], shift)) for key, v in band.items()}, shift, floor
 
 
 def desired(h, out_pol, index, shift):
-    """RHS of output out_pol in the window format Q2.17."""
+    """Right-hand side of output out_pol in the window format Q1.26."""
     out = []
     for q, t in index:
         tau = t - DESIRED_DELAY
         if 0 <= tau < CHANNEL_TAPS:
             re, im = h[q][out_pol][tau]
-            out.append((re << (10 - shift // 2), im << (10 - shift // 2)))
+            out.append((re << (DESIRED_SHIFT - shift // 2), im << (DESIRED_SHIFT - shift // 2)))
         else:
             out.append((0, 0))
     return out
@@ -323,25 +339,27 @@ def desired(h, out_pol, index, shift):
 # Banded Cholesky with bordered right-hand sides, back substitution
 # -----------------------------------------------------------------------------
 
-def factor(band, size, rhs):
+def factor(band, size, rhs, floor):
     """Right-looking band Cholesky, R = L L^H, with each RHS carried as a border row.
 
-    Returns (L band, inverse pivots (mantissa, exponent), y per RHS) where L y = rhs.
+    A pivot below the floor is taken at the floor, since every pivot of the
+    regularized system is at least the noise. Returns (L band, inverse pivots
+    (mantissa, exponent), y per RHS) where L y = rhs.
     """
-    work = {key: (v[0] << (A_FRAC - L_FRAC), v[1] << (A_FRAC - L_FRAC)) for key, v in band.items()}
+    work = dict(band)
     border = [list(vector) for vector in rhs]
     factor_band = {}
     pivots = []
     ys = [[None] * size for _ in rhs]
     for j in range(size):
         pivot = work[(j, j)][0]
-        mantissa, exponent = rsqrt(pivot if pivot > 0 else 1)
+        mantissa, exponent = rsqrt(pivot if pivot > floor else floor)
         pivots.append((mantissa, exponent))
         rows = range(j + 1, min(j + BAND, size - 1) + 1)
         for i in rows:
-            factor_band[(i, j)] = scale(work[(i, j)], mantissa, A_FRAC - exponent, L_W)
+            factor_band[(i, j)] = scale(work[(i, j)], mantissa, A_FRAC + M_FRAC - L_FRAC - exponent, L_W)
         for b in range(len(rhs)):
-            ys[b][j] = scale(border[b][j], mantissa, A_FRAC - exponent, L_W)
+            ys[b][j] = scale(border[b][j], mantissa, A_FRAC + M_FRAC - Y_FRAC - exponent, Y_W)
         for i in rows:
             for c in range(j + 1, i + 1):
                 product = cmul(factor_band[(i, j)], conj(factor_band[(c, j)]))
@@ -349,17 +367,17 @@ def factor(band, size, rhs):
         for b in range(len(rhs)):
             for c in rows:
                 product = cmul(factor_band[(c, j)], ys[b][j])
-                border[b][c] = subtract(border[b][c], product, UPDATE_SHIFT, A_W)
+                border[b][c] = subtract(border[b][c], product, BORDER_SHIFT, A_W)
     return factor_band, pivots, ys
 
 
 def back_substitute(factor_band, pivots, y, size):
-    """Solve L^H w = y from the last row up, Q5.14."""
-    work = list(y)
+    """Solve L^H w = y from the last row up, Q5.18."""
+    work = [(round_shift(v[0], Y_FRAC - W_FRAC), round_shift(v[1], Y_FRAC - W_FRAC)) for v in y]
     w = [None] * size
     for j in range(size - 1, -1, -1):
         mantissa, exponent = pivots[j]
-        w[j] = scale(work[j], mantissa, W_FRAC - exponent, W_W)
+        w[j] = scale(work[j], mantissa, M_FRAC - exponent, W_W)
         for i in range(max(0, j - BAND), j):
             product = cmul(conj(factor_band[(j, i)]), w[j])
             work[i] = subtract(work[i], product, L_FRAC, W_W)
@@ -367,8 +385,9 @@ def back_substitute(factor_band, pivots, y, size):
 
 
 def taps_of(w, shift):
-    return [(saturate(round_shift(v[0], shift // 2 - TAP_SHIFT), TAP_W),
-             saturate(round_shift(-v[1], shift // 2 - TAP_SHIFT), TAP_W)) for v in w]
+    shift_w = TAP_SHIFT + (shift + 1) // 2
+    return [(saturate(round_shift(v[0], shift_w), TAP_W),
+             saturate(round_shift(-v[1], shift_w), TAP_W)) for v in w]
 
 
 # -----------------------------------------------------------------------------
@@ -394,9 +413,9 @@ def solve_detail(pair, ring_h, ring_v, ls_words, noise):
     systems = []
     for outputs, sources, parity, size, alone_pol in plan(pair):
         index = index_map(size, alone_pol)
-        band, shift = normalize(system(h, sources, parity, index), size, noise)
+        band, shift, floor = normalize(system(h, sources, parity, index), size, noise)
         rhs = [desired(h, p, index, shift) for p in outputs]
-        factor_band, pivots, ys = factor(band, size, rhs)
+        factor_band, pivots, ys = factor(band, size, rhs, floor)
         solutions = []
         for p, y in zip(outputs, ys):
             w = back_substitute(factor_band, pivots, y, size)
@@ -404,7 +423,7 @@ def solve_detail(pair, ring_h, ring_v, ls_words, noise):
             for i, value in enumerate(taps_of(w, shift)):
                 q, t = index[i]
                 taps[p * 24 + q * 12 + t] = value
-        systems.append(dict(outputs=outputs, shift=shift, band=band, rhs=rhs,
+        systems.append(dict(outputs=outputs, shift=shift, floor=floor, band=band, rhs=rhs,
                             factor=factor_band, pivots=pivots, ys=ys, w=solutions))
     return dict(h=h, taps=[pack16(t) for t in taps], systems=systems)
 
@@ -414,7 +433,7 @@ def solve_pair(pair, ring_h, ring_v, ls_words, noise):
 
     ring_h, ring_v map a continuous sample index to its 24-bit sample word {I, Q}.
     ls_words: the 512 words of the active LS table. noise: NOISE register, sample power
-    in units of 4. Tap index = out_pol * 24 + in_pol * 12 + t; taps of an absent
+    in units of 2^-6. Tap index = out_pol * 24 + in_pol * 12 + t; taps of an absent
     output or path are 0.
     """
     return solve_detail(pair, ring_h, ring_v, ls_words, noise)["taps"]

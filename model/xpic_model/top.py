@@ -240,7 +240,7 @@ class Block:
             self.frame_len = value & 0xFFFFFF
             self.time.frame_len = self.frame_len
         elif address == NOISE:
-            self.noise = value & 0xFFFF
+            self.noise = value & 0xFFFFFF
         elif address >= LS_WINDOW:
             self.tables[1 - self.active][(address >> 2) & 0x1FF] = value & 0xFFFFFFFF
 

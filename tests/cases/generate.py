@@ -14,6 +14,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from xpic_model import aligner, output, solve, top  # noqa: E402
+from xpic_model.fixed import sample_iq  # noqa: E402
+import precision_study  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Bench command words (tb/xpic_tb_pkg.sv)
@@ -78,6 +80,10 @@ LEAKAGE_DB    = -10.0
 SNR_DB        = 20.0
 PROFILE       = np.array([0.15, 1.0, 0.6, 0.1])
 
+# channel of the high-SNR case in LSB, per transmitter [receive H, receive V]
+HIGH_SNR_H    = np.array([[500, 100, 0, 0], [150j, 0, 0, 0]])
+HIGH_SNR_V    = np.array([[150, 0, 0, 0], [500, -80j, 0, 0]])
+
 
 def lanes():
     text = (ROOT / "rtl" / "xpic_pkg.sv").read_text()
@@ -133,10 +139,11 @@ class Case:
         self.hold       = set()
         self.hidden     = set()
         self.period_ps  = 0
+        self.quiet      = []
         level           = 2048 * 10 ** (LEVEL_DBFS / 20)
         self.amplitude  = level / np.sqrt(1.0 + 10 ** (LEAKAGE_DB / 10))
         self.noise_power = level ** 2 / 10 ** (SNR_DB / 10)
-        self.noise_reg  = int(round(self.noise_power / 4))
+        self.noise_reg  = noise_word(self.noise_power)
 
     # -------------------------------------------------------------------------
     # Command list
@@ -293,8 +300,10 @@ class Case:
     # Bursts
     # -------------------------------------------------------------------------
 
-    def burst(self, pol, cont_start, length, uw, table, ident=None, transmit=True):
-        """A burst at continuous start in the current epoch; returns its descriptor."""
+    def burst(self, pol, cont_start, length, uw, table, ident=None, transmit=True, column=None):
+        """A burst at continuous start in the current epoch; returns its descriptor.
+        column: the burst's channel [receive H, receive V] in LSB, else random
+        at the case's level."""
         if ident is None:
             ident = self.ident
             self.ident += 1
@@ -303,13 +312,16 @@ class Case:
             symbols = [complex(*s) for s in words]
             data = self.rng.choice([-1.0, 1.0], size=(length - len(symbols), 2))
             symbols += [complex(i, q) for i, q in data]
-            column = np.zeros((2, 4), complex)
-            for p in range(2):
-                gain = 1.0 if p == pol else 10 ** (LEAKAGE_DB / 20)
-                taps = (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) * PROFILE
-                column[p] = gain * taps / np.linalg.norm(taps)
+            scale = 1.0
+            if column is None:
+                scale = self.amplitude
+                column = np.zeros((2, 4), complex)
+                for p in range(2):
+                    gain = 1.0 if p == pol else 10 ** (LEAKAGE_DB / 20)
+                    taps = (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) * PROFILE
+                    column[p] = gain * taps / np.linalg.norm(taps)
             position = self.epoch + cont_start
-            self.bursts.append((position, np.array(symbols[:length]), column))
+            self.bursts.append((position, pol, np.array(symbols[:length]), column, scale))
             self.length = max(self.length, position + 2 * length + 64)
         return self.desc_word(cont_start, length, uw, ident, reserved=self.reserved)
 
@@ -363,14 +375,16 @@ class Case:
             raise ValueError(f"{self.name}: {length} samples")
         sigma = np.sqrt(self.noise_power / 2)
         rx = sigma * (self.rng.standard_normal((2, length)) + 1j * self.rng.standard_normal((2, length)))
-        for position, symbols, column in self.bursts:
+        for first, last, power in self.quiet:
+            rx[:, first:last] *= np.sqrt(power / self.noise_power)
+        for position, _, symbols, column, scale in self.bursts:
             wave = np.zeros(2 * len(symbols) + 4, complex)
             for p in range(2):
                 wave[:] = 0
                 for tau in range(4):
                     wave[tau:tau + 2 * len(symbols):2] += column[p, tau] * symbols
                 end = min(length, position + len(wave))
-                rx[p, position:end] += self.amplitude * wave[:end - position]
+                rx[p, position:end] += scale * wave[:end - position]
         quant_i = np.clip(np.round(rx.real), -2048, 2047).astype(np.int64)
         quant_q = np.clip(np.round(rx.imag), -2048, 2047).astype(np.int64)
         marks = {n: (1, 1) for n in range(self.first_mark, length, self.frame_len)}
@@ -415,6 +429,11 @@ class Case:
         write_hex(directory / f"{self.name}.smp.hex", banner, sample_words, digits)
         write_hex(directory / f"{self.name}.exp.hex", banner, beats, 32)
         return len(words), len(samples), len(beats), replay.pairs
+
+
+def noise_word(power):
+    """NOISE register value of a noise power per sample in LSB squared."""
+    return min((1 << solve.NOISE_W) - 1, int(round(power * 2 ** solve.NOISE_FRAC)))
 
 
 def command_word(op, flags=0, addr=0, a=0, b=0, c=0):
@@ -1068,6 +1087,7 @@ def case_review_tables():
     case.at(decided(case, 26000))
     case.command(OP_READY, flags=2 | 8, a=stall)
     case.at(case.length + 2600)
+    solve_sections(case, other)
     case.finish()
     return case
 
@@ -1104,7 +1124,7 @@ def case_wake():
     case.write(top.FRAME_LEN, 0xFFFFFFFF)
     case.read(top.FRAME_LEN, 0x00FFFFFF)
     case.write(top.NOISE, 0xFFFFFFFF)
-    case.read(top.NOISE, 0x0000FFFF)
+    case.read(top.NOISE, 0x00FFFFFF)
     case.write(top.CTRL, 0xFFFFFCFE)
     case.read(top.CTRL, 0)
     case.write(top.ID, 0)
@@ -1157,6 +1177,80 @@ def case_wake():
     case.wait_ps(200_000)
     case.read(top.STATUS, 0x000, mask=0x1F1)
     return case
+
+
+def solve_sections(case, table):
+    """An aligned pair through a fixed channel at 1 LSB of noise a component
+    ("high snr"), then NOISE written while pairs are solved ("noise held")."""
+    power = 2.0
+    first = case.cont(case.position) + 1400
+    base = first + 3072
+    case.quiet.append((case.epoch + first - 200, case.epoch + base + 2600, power))
+    case.note("high snr")
+    case.write(top.NOISE, noise_word(power))
+    plans = [(0, first, 512, HIGH_SNR_H), (1, first, 512, HIGH_SNR_V),
+             (0, base, 150, HIGH_SNR_H), (1, base + 1, 150, HIGH_SNR_V),
+             (0, base + 1024, 150, HIGH_SNR_H), (1, base + 1024, 150, HIGH_SNR_V),
+             (0, base + 2048, 150, HIGH_SNR_H)]
+    events = []
+    for pol, start, length, column in plans:
+        word = case.burst(pol, start, length, 0, table, column=column)
+        events.append((case.epoch + start - 1300, pol, word))
+    send(case, sorted(events, key=lambda e: (e[0], e[1])))
+    case.at(decided(case, first) + 1200)
+    case.wait_all_out()
+    case.model(lambda m: check_high_snr(case, m, first, power))
+
+    # NOISE written during an odd-offset pair's second system and before an
+    # aligned pair's only system: each pair keeps the value it started with,
+    # and the alone burst after them takes the last one
+    case.note("noise held")
+    case.at(decided(case, base) + 120)
+    case.write(top.NOISE, noise_word(8000.0))
+    case.at(decided(case, base + 1024) + 30)
+    case.write(top.NOISE, noise_word(power))
+    case.at(decided(case, base + 2048) + 300)
+    case.wait_all_out()
+
+
+def check_high_snr(case, m, first, power):
+    """The model's symbols of the pair at `first` lose at most 0.5 dB of SINR
+    against float64 MMSE taps from the model's own channel estimate."""
+    pair = next(p for p in m.pairs if p["record"]["h_start"] == first and p["record"]["v_valid"])
+    record = pair["record"]
+    rings = pair["rings"]
+    detail = solve.solve_detail(record, rings[0], rings[1], pair["table"], pair["noise"])
+    h = np.array([[[complex(*tap) / (1 << solve.H_FRAC) for tap in path] for path in row]
+                  for row in detail["h"]])
+    length = record["h_length"]
+    starts = (record["h_start"], record["v_start"])
+    samples = np.zeros((2, first + 2 * length + 16), complex)
+    for p in range(2):
+        for n in range(first - 16, samples.shape[1]):
+            samples[p, n] = complex(*sample_iq(rings[p][n]))
+    beats = next(e for e in m.expected() if e["record"] is record)["beats"]
+    data = range(solve.UW_LEN, length)
+    for p, side in enumerate(("h", "v")):
+        sent = next(symbols for position, pol, symbols, _, _ in case.bursts
+                    if position == case.epoch + first and pol == p)
+        reference = sent[solve.UW_LEN:length]
+        taps = precision_study.float_taps(h, starts, power, p)
+        float_out = np.array([sum(taps[q][t] * samples[q, starts[p] + 2 * k + t - 4]
+                                  for q in range(2) for t in range(12)) for k in data])
+        model_out = np.array([complex(*output.unpack_symbol(beats[k][side + "_data"])) for k in data])
+        model_sinr = sinr_of(model_out, reference)
+        float_sinr = sinr_of(float_out, reference)
+        print(f"{case.name}: {side.upper()} output SINR {model_sinr:.2f} dB, float64 MMSE {float_sinr:.2f} dB")
+        if float_sinr - model_sinr > 0.5:
+            raise ValueError(f"{case.name}: {side.upper()} output loses {float_sinr - model_sinr:.2f} dB "
+                             "against float64 MMSE")
+
+
+def sinr_of(values, reference):
+    """SINR in dB of received values against the sent symbols, after the best gain."""
+    gain = np.sum(values * reference.conj()) / np.sum(np.abs(reference) ** 2)
+    error = values - gain * reference
+    return 10 * np.log10(np.abs(gain) ** 2 * np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
 
 
 CASES = {

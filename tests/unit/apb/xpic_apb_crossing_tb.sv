@@ -96,7 +96,7 @@ module xpic_apb_crossing_tb;
 
   logic        cfg_enable;
   logic [23:0] cfg_frame_len;
-  logic [15:0] cfg_noise;
+  logic [23:0] cfg_noise;
   logic        clear_req;
   logic        ls_req;
   logic        ls_write;
@@ -210,16 +210,16 @@ module xpic_apb_crossing_tb;
   logic [23:0] frame_allowed [2] = '{24'h0, 24'h0};
   logic [15:0] noise_allowed [3] = '{16'h0, 16'h0, 16'h0};
   logic [23:0] frame_seen        = '0;
-  logic [15:0] noise_seen        = '0;
+  logic [23:0] noise_seen        = '0;
 
   always @(posedge clk_core) begin
     if (cfg_frame_len != frame_seen && cfg_frame_len != 24'h0 &&
         cfg_frame_len != frame_allowed[0] && cfg_frame_len != frame_allowed[1])
       fail($sformatf("FRAME_LEN took 0x%06h, written were 0x%06h and 0x%06h",
                      cfg_frame_len, frame_allowed[0], frame_allowed[1]));
-    if (cfg_noise != noise_seen && cfg_noise != 16'h0 && cfg_noise != noise_allowed[0] &&
+    if (cfg_noise != noise_seen && cfg_noise != 24'h0 && cfg_noise != noise_allowed[0] &&
         cfg_noise != noise_allowed[1] && cfg_noise != noise_allowed[2])
-      fail($sformatf("NOISE took 0x%04h, not a value written", cfg_noise));
+      fail($sformatf("NOISE took 0x%06h, not a value written", cfg_noise));
     frame_seen = cfg_frame_len;
     noise_seen = cfg_noise;
   end

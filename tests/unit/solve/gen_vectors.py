@@ -90,8 +90,27 @@ def synth_rings(rng, pair, uws, level_dbfs, snr_db, leakage_db):
             q = max(-2048, min(2047, round(value.imag)))
             words[(first + n) % RING] = pack_sample(i, q)
         rings.append(words)
-    noise_word = min(0xFFFF, round(2 * sigma * sigma * scale * scale * 2.0 ** solve.NOISE_FRAC))
+    noise_word = min((1 << solve.NOISE_W) - 1, round(2 * sigma * sigma * scale * scale * 2.0 ** solve.NOISE_FRAC))
     return rings, noise_word
+
+
+def sparse_rings(rng, pair, uws):
+    """Two rings through a channel of a few taps (LSB) and no noise, whose
+    band leaves pivots at the noise floor."""
+    taps = ([[0, 0, 700j, 700j], [0, 0, 700, 0]],
+            [[-300j, 0, 0, 0], [0, -600j, -600j, 0]])
+    starts = (pair["h_start"], pair["v_start"])
+    rx = [[0j] * RING for _ in range(2)]
+    for q in range(2):
+        for m in range(-110, 280):
+            if 0 <= m < solve.UW_LEN:
+                a = complex(*uws[q][m])
+            else:
+                a = complex(rng.choice((-1, 1)), rng.choice((-1, 1)))
+            for p in range(2):
+                for tau in range(4):
+                    rx[p][(starts[q] + 2 * m + tau) % RING] += taps[q][p][tau] * a
+    return [[pack_sample(round(x.real), round(x.imag)) for x in rx[p]] for p in range(2)]
 
 
 def pair_word(pair):
@@ -111,8 +130,9 @@ def main():
     table_b = solve.ls_table_words(uws_b[0], uws_b[1])
 
     # (h present, v present, v - h offset in samples, h_uw, v_uw, flags, ring, noise)
-    # ring: "real" for bursts through a channel, "random" for uniform random words;
-    # noise: None for the scenario's noise power, else the register value.
+    # ring: "real" for bursts through a channel at 20 dB SNR, "high" at 60 dB,
+    # "sparse" through a few taps without noise, "random" for uniform random
+    # words; noise: None for the scenario's noise power, else the register value.
     base = (1 << 32) - 1500
     plan = [
         (1, 1,    0, 0, 0, NO_TABLE,                      "real",   None),
@@ -123,12 +143,16 @@ def main():
         (0, 1,    0, 0, 1, EXPECT_TAPS | PRESSURE,        "real",   None),
         (1, 1,  -37, 1, 2, EXPECT_TAPS,                   "random", 0),
         (1, 1,    0, 2, 2, LOSE_TIME,                     "real",   None),
-        (1, 1,    0, 2, 2, EXPECT_TAPS,                   "real",   0xFFFF),
+        (1, 1,    0, 2, 2, EXPECT_TAPS,                   "real",   0xFFFFFF),
         (1, 1,  200, 0, 3, OVERRUN,                       "real",   None),
         (1, 1,   -9, 3, 0, EXPECT_TAPS | LOAD_B | SWAP_DURING, "real", None),
         (1, 1,   40, 1, 3, EXPECT_TAPS | TABLE_B,         "real",   None),
         (0, 1,    0, 0, 2, EXPECT_TAPS | TABLE_B,         "real",   0),
         (1, 1,    0, 3, 3, EXPECT_TAPS | TABLE_B,         "random", 100),
+        (1, 1,    0, 0, 0, EXPECT_TAPS | TABLE_B,         "high",   None),
+        (1, 1,    7, 2, 1, EXPECT_TAPS | TABLE_B,         "high",   None),
+        (1, 0,    0, 1, 0, EXPECT_TAPS | TABLE_B,         "high",   None),
+        (1, 1,    7, 3, 2, EXPECT_TAPS | TABLE_B,         "sparse", 3),
     ]
 
     pairs = []
@@ -146,8 +170,12 @@ def main():
                     v_uw=v_uw if v_on else 0)
         uws = uws_b if flags & TABLE_B else uws_a
         words = (uws[0][pair["h_uw"]], uws[1][pair["v_uw"]])
-        if kind == "real":
-            rings, noise_word = synth_rings(rng, pair, words, -12.0 - 6 * (number % 3), 20.0, -10.0)
+        if kind in ("real", "high"):
+            snr = 60.0 if kind == "high" else 20.0
+            rings, noise_word = synth_rings(rng, pair, words, -12.0 - 6 * (number % 3), snr, -10.0)
+        elif kind == "sparse":
+            rings = sparse_rings(rng, pair, words)
+            noise_word = 0
         else:
             rings = [[rng.getrandbits(24) for _ in range(RING)] for _ in range(2)]
             noise_word = 0

@@ -100,7 +100,7 @@ module solve_tb;
   logic             swap_ack;
   logic             table_valid;
   logic             active_table;
-  logic [15:0]      cfg_noise = '0;
+  logic [23:0]      cfg_noise = '0;
   logic             time_lost = 1'b0;
   logic [31:0]      wr_index_h = '0;
   logic [31:0]      wr_index_v = '0;
@@ -346,7 +346,7 @@ module solve_tb;
 
     @(negedge clk);
     taps_seen  = 0;
-    cfg_noise  = meta_mem[number][79:64];
+    cfg_noise  = meta_mem[number][87:64];
     wr_index_h = meta_mem[number][63:32];
     wr_index_v = meta_mem[number][31:0];
     pair_data  = pair;
