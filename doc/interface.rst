@@ -559,8 +559,9 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - NOISE
      - RW
      - 0x00000000
-     - [15:0] MMSE regularization, noise power per sample in units of 4 LSB
-       squared (specification, section 7.5)
+     - [23:0] MMSE regularization, noise power per sample in units of 2^-6
+       LSB squared, the samples' quantization noise included (specification,
+       section 7.5)
    * - 0x020
      - CNT_PAIRS
      - RO

@@ -42,11 +42,12 @@ nearest 88,000 while the solve budget (section 12) and the outline cap
 (section 15) still hold. Every throughput figure below scales with N, and the
 value is read back in the VERSION register.
 
-N is set to 6 (commit fdbb38e). The figures that chose it are below, the
-cells from the trial synthesis of the RTL at commit 9326a0b
-(runs/r01_trial_synthesis.rst) and the solve cycles from the cycle model
-(model/solve_cycles.py at commit b64d891). N = 4 was not synthesized, because
-N = 6 already lies within 3% of the plan.
+N is set to 6 (commit fdbb38e), from the cells of the trial synthesis of the
+RTL at commit 9326a0b (runs/r01_trial_synthesis.rst). The table gives those
+cells and the solve cycles of the cycle model (model/solve_cycles.py) at
+commit 1ccec40, whose wider solve arithmetic (section 7.5) leaves N = 8 over
+the solve budget. N = 4 was not synthesized, because N = 6 already lies within
+3% of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +61,18 @@ N = 6 already lies within 3% of the plan.
    * - 6
      - 90,870
      - 3% over
-     - 2,391
+     - 2,711
      - 3,187, met
    * - 8
      - 103,822
      - 18% over
-     - 2,263
-     - 2,390, met
+     - 2,583
+     - 2,390, missed by 193
    * - 12
      - not run
      - 
-     - 2,263
-     - 1,593, missed by 670
+     - 2,647
+     - 1,593, missed by 1,054
 
 2 Units and pipeline
 ===============================================================================
@@ -471,12 +472,15 @@ out as below.
 7.5 Coefficient and Cholesky word formats
 -------------------------------------------------------------------------------
 
-These formats are set by the solve's precision study (model/precision_study.py)
-and the solve's RTL uses them. The bit-exact solve model
-(model/xpic_model/solve.py, commit 545abab) uses the formats below. The study,
-run with its default settings on a clean checkout of commit f1b2281 (whose
-model is that of 545abab), gave a worst SINR loss of 0.057 dB against a
-floating-point solve from the same channel estimate, within its 0.5 dB limit.
+These formats are set by the solve's precision study (model/precision_study.py),
+and the bit-exact solve model (model/xpic_model/solve.py) and the solve's RTL
+use them. Every pivot of the regularized system is at least the noise power,
+so the pivots span the system's spread, about the per-sample SNR. At 60 dB the
+noise lies about 2^-20 below the largest diagonal, and the band, the factor
+and the reciprocal pivots must carry 23 to 26 fractional bits to keep the
+rounding well below it. An error in a reciprocal pivot acts as an error in its
+pivot, so the reciprocal needs the factor's precision. The formats are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -487,23 +491,115 @@ floating-point solve from the same channel estimate, within its 0.5 dB limit.
    * - LS coefficient (table words 0 to 95 of a section)
      - one word {re[15:0], im[15:0]}, each signed, value = integer / 2^21
    * - NOISE register
-     - 16 bits unsigned, noise power per sample in units of 4 LSB squared
+     - 24 bits unsigned, noise power per sample in units of 2^-6 LSB squared
    * - channel estimate
      - 16 bits signed per part, in sample units / 2^4
    * - system entries
-     - 20 bits per part, Q2.17, after an even normalizing shift
+     - 28 bits per part, Q1.26, after the smallest right shift that puts the
+       largest diagonal below 2^26
    * - Cholesky factor entries
-     - 16 bits per part, Q1.14
-   * - substitution values and solution
-     - 20 bits per part, Q5.14
+     - 24 bits per part, Q0.23
+   * - reciprocal pivot
+     - 23-bit mantissa, Q0.23, and a 4-bit exponent
+   * - forward substitution values
+     - 24 bits per part, Q1.22
+   * - back substitution values and solution
+     - 24 bits per part, Q5.18
    * - tap
      - 16 bits per part, Q2.13
 
-The solve's RTL (rtl/xpic_solve_seq.sv, commit b64d891) places its working
+The lanes multiply a 24-bit by a 28-bit complex operand into a 52-bit
+accumulate. The reciprocal square root reads a seed of 3/2 y and y^3/2 for
+y = 1/sqrt(x) from a 96-entry table on the top 7 bits of the normalized
+pivot, takes a first Newton step in one product, y1 = 3/2 y - x y^3/2, and a
+second full step, and gives its mantissa 11 cycles after the pivot. A pivot
+that rounding leaves below the noise, normalized like the band, is taken at
+the noise, and with NOISE at 0 a pivot of zero or below is taken at one LSB.
+
+The study draws random channels at -12 dBFS with the cross paths 10 dB down,
+at per-sample SNRs of 15 to 60 dB, the upper end being what 12-bit samples
+carry at that level. It solves aligned, even-offset (6 samples), odd-offset
+(7 samples) and alone bursts with the model, NOISE at the noise power, and
+compares each output's SINR with that of float64 MMSE taps from the model's
+own channel estimate. Run with its default settings (8 channels a row) on a
+clean checkout of commit 1ccec40, it gave the worst losses below, all within
+its 0.5 dB limit. The largest mean loss of a row was 0.072 dB. The same study
+run on the model of commit 8f83f31, with the previous formats (factor Q1.14,
+window Q2.17), lost up to 0.435 dB at 30 dB and up to 66.6 dB from 35 dB on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - SNR (dB)
+     - Aligned
+     - Even offset
+     - Odd offset
+     - Alone
+   * - 15
+     - 0.005
+     - 0.008
+     - 0.008
+     - 0.004
+   * - 20
+     - 0.008
+     - 0.009
+     - 0.016
+     - 0.014
+   * - 25
+     - 0.019
+     - 0.021
+     - 0.010
+     - 0.046
+   * - 30
+     - 0.052
+     - 0.021
+     - 0.014
+     - 0.066
+   * - 35
+     - 0.046
+     - 0.035
+     - 0.012
+     - 0.104
+   * - 40
+     - 0.063
+     - 0.023
+     - 0.012
+     - 0.220
+   * - 45
+     - 0.049
+     - 0.019
+     - 0.010
+     - 0.191
+   * - 50
+     - 0.103
+     - 0.046
+     - 0.014
+     - 0.144
+   * - 55
+     - 0.095
+     - 0.099
+     - 0.011
+     - 0.207
+   * - 60
+     - 0.195
+     - 0.101
+     - 0.043
+     - 0.355
+
+The samples' own quantization noise, 1/6 LSB squared, is part of the noise
+power that NOISE states. At lower levels it dominates at high SNR, and the
+study's option --quantization counts it. So counted, the worst loss was
+0.138 dB at -24 dBFS and 0.171 dB at -30 dBFS (commit 1ccec40). At -30 dBFS
+with NOISE below the quantization noise the system is regularized too little,
+and the loss reached 73.5 dB.
+
+The solve's RTL (rtl/xpic_solve_seq.sv, commit 1ccec40) places its working
 values in chol0 and chol1 as below. Port 0 writes both macros at one address.
-The correlations keep their real part in chol0 and their imaginary part in
-chol1, each sign-extended from 20 bits, and every other word is written alike
-to both macros so that either read port can fetch it.
+A complex entry keeps its real part in chol0 and its imaginary part in chol1
+at one address, each sign-extended to 32 bits, so a read takes the read ports
+of both macros. The reciprocal pivots and the taps are written alike to both
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +612,9 @@ to both macros so that either read port can fetch it.
    * - 32 to 223
      - Cholesky factor
    * - 224 to 255
-     - reciprocal pivots
+     - reciprocal pivots, {5'b0, mantissa, exponent}
    * - 256 to 319
-     - substitution values
+     - forward substitution values, rounded to the solution format
    * - 320 to 367
      - the 48 taps
    * - 368 to 383
@@ -748,7 +844,9 @@ by Cholesky factorization. The two polarizations' unknowns are interleaved,
 which makes the system a band of lower bandwidth 7. The band is factored by a
 right-looking Cholesky, with the reciprocal square root giving each pivot and
 each right-hand side carried as a border row, which performs the forward
-substitution. A back substitution for each output polarization follows. A pair
+substitution. A pivot that rounding leaves below the normalized noise, the
+least pivot that the regularized system has, is taken at the noise (section
+7.5). A back substitution for each output polarization follows. A pair
 whose starts differ by an odd number of samples needs one system per output,
 because the two outputs see the other polarization at different sample phases.
 Every other pair solves one system for both outputs. The result is twelve
@@ -764,8 +862,9 @@ within four samples of overwriting the sample it reads, so a sample not yet
 written never counts as an overrun. Pairs offset by 500 and 511 symbols are
 solved since this change.
 
-NOISE is taken when the solve starts a pair, so a write takes effect at the
-next pair. The solve uses the table that is active when it starts the pair.
+The solve registers NOISE when it accepts a pair, and every system of the pair
+is regularized by that copy, so a write takes effect at the next pair. The
+solve uses the table that is active when it starts the pair.
 
 11 Filter and output
 ===============================================================================
@@ -881,11 +980,12 @@ taps. It must stay within 360 symbol periods at the rated input. One symbol
 period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
 is 360 x 53.125/N = 19,125/N cycles, 3,187 at N = 6. The cycle model
 (model/solve_cycles.py) counts the figure from the memory ports and the
-dependencies of the sequencer's schedule. Its results at commit b64d891 are
+dependencies of the sequencer's schedule. Its results at commit 1ccec40 are
 below. The solve's unit bench, run on the same commit with three lanes,
-measured 6 cycles more than the model for each kind of pair (2,397 for an odd
-offset, 1,419 aligned, 777 alone), so the model is 0.2% to 0.8% short of the
-RTL.
+measured 6 cycles more than the model for each kind of pair (2,717 for an odd
+offset, 1,579 aligned, 877 alone), so the model is 0.2% to 0.7% short of the
+RTL. With two, four and six lanes the bench measured 6 cycles more than the
+model as well.
 
 .. list-table::
    :header-rows: 1
@@ -898,36 +998,40 @@ RTL.
      - Budget
      - Result
    * - 4
-     - 1,701
-     - 2,967
-     - 951
+     - 1,733
+     - 3,031
+     - 971
      - 4,781
      - met
    * - 6
-     - 1,413
-     - 2,391
-     - 771
+     - 1,573
+     - 2,711
+     - 871
      - 3,187
      - met
    * - 8
-     - 1,349
-     - 2,263
-     - 731
+     - 1,509
+     - 2,583
+     - 831
      - 2,390
-     - met
+     - missed by 193
    * - 12
-     - 1,349
-     - 2,263
-     - 731
+     - 1,541
+     - 2,647
+     - 851
      - 1,593
-     - missed by 670
+     - missed by 1,054
 
 A pair with an odd offset factors two systems, one per output, and sets the
-figure. At N = 6 its largest phases are the two factorizations (608 cycles
-each), the two back substitutions (320 each) and the UW correlation (268). From
-N = 8 on the factor step no longer shortens with more lanes (17 cycles at N = 8
-and at N = 12), so N = 12 gains nothing. The Cholesky banks give two complex
-accesses a cycle, so pivot rows are held in registers to feed the lanes.
+figure. At N = 6 its largest phases are the two factorizations (704 cycles
+each), the two back substitutions (384 each) and the UW correlation (268). A
+complex entry of the system and the factor takes the read ports of both
+Cholesky banks (section 7.5). A factor step therefore reads the next row of the
+band one entry a cycle, each once the window has used the entry it replaces,
+which sets the step at 22 cycles at N = 6. A back substitution step reads its
+factor row, the next pivot and the two solution entries one a cycle, 12
+cycles. From N = 8 on the factor step is set by the pivot chain through the
+reciprocal square root, 20 cycles, so N = 8 and N = 12 miss the budget.
 
 13 Ring budget and overrun
 ===============================================================================
@@ -994,8 +1098,8 @@ the memory's typical-only timing model are estimates.
        gate's early clock pin (about 2 ns), which leaves about 6 ns for a
        direct wire. Nothing sits between the enable register and the gate.
    * - Solve lane accumulate
-     - A 40-bit complex add in one cycle, fed by a registered product from a
-       multiplier pipelined over two stages.
+     - A 52-bit complex add in one cycle, fed by a registered product from a
+       24 x 28-bit multiplier pipelined over two stages.
    * - Clock-domain crossings
      - Bounded to 9.4 ns of data path with clock latency ignored. Hold is not
        checked on the crossings, whose receivers are synchronizers or

@@ -34,7 +34,7 @@ earlier runs in the other records of [runs/](runs/), and the open items in
 | Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r73, 967774e |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
 | Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r73, 967774e |
-| Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
+| Solve latency | at most 19,125/N = 3,187 cycles | 2,711 (odd-offset pair, cycle model) | 1ccec40 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
 | Utilization at start of placement | 55% | 54.4%, not met | r73, 967774e |
 | clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.539 to 4.112 ns at ss, mean 3.860 ns, 1,702 of 17,661 sinks over 4.0 ns, none under 3.5 ns, not met; 1.300 to 1.563 ns at ff | r73, 967774e |
