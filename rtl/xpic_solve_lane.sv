@@ -23,72 +23,91 @@ module xpic_solve_lane (
 
   localparam logic [1:0] MODE_PLAIN  = 2'd0;
   localparam logic [1:0] MODE_CONJ_B = 2'd1;
-  localparam logic [1:0] MODE_CONJ_A = 2'd2;
 
   // ---------------------------------------------------------------------------
-  // Stage 0: operand registers
+  // Stage 0: operand sums
   // ---------------------------------------------------------------------------
 
+  // The product takes three real multipliers, with s = -1 for conj(a) and 1
+  // otherwise:
+  //   k1 = a_re (b_re + b_im)
+  //   k2 = b_im (a_re + s a_im)
+  //   k3 = b_re (a_re - s a_im)
+  //   re = k1 - k2, im = k1 - k3
+  // Both conjugate modes form conj(a) b, and a conj(b) is its conjugate, so in
+  // mode CONJ_B the accumulate negates the imaginary part. Mode 3 is not
+  // issued.
+  logic               conjugate;
   logic               valid0_q;
   logic               first0_q;
   logic               negate0_q;
-  logic [1:0]         mode0_q;
+  logic               flip0_q;
   logic [4:0]         shift0_q;
   logic [1:0]         width0_q;
   logic signed [23:0] a_re_q;
-  logic signed [23:0] a_im_q;
   logic signed [27:0] b_re_q;
   logic signed [27:0] b_im_q;
+  logic signed [28:0] b_sum_q;
+  logic signed [24:0] a_plus_q;
+  logic signed [24:0] a_minus_q;
+
+  assign conjugate = (mode != MODE_PLAIN);
 
   always_ff @(posedge clk) begin
     valid0_q  <= issue;
     first0_q  <= first;
     negate0_q <= negate;
-    mode0_q   <= mode;
+    flip0_q   <= (mode == MODE_CONJ_B);
     shift0_q  <= shift;
     width0_q  <= width;
     a_re_q    <= a_re;
-    a_im_q    <= a_im;
     b_re_q    <= b_re;
     b_im_q    <= b_im;
+    b_sum_q   <= 29'(b_re) + 29'(b_im);
+    a_plus_q  <= 25'(a_re) + (25'(a_im) ^ {25{conjugate}}) + 25'(conjugate);
+    a_minus_q <= 25'(a_re) + (25'(a_im) ^ {25{!conjugate}}) + 25'(!conjugate);
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 1: partial products, a split into a high signed byte and two low
-  // unsigned bytes
+  // Stage 1: partial products, the a operands split into a high signed byte
+  // and two low unsigned bytes
   // ---------------------------------------------------------------------------
 
+  // The high byte's product of k2 and k3 can need one bit more than its
+  // register holds, and that bit lands above the 52-bit sum.
   logic signed [8:0]  a_re_byte [3];
-  logic signed [8:0]  a_im_byte [3];
-  logic signed [36:0] rr_q [3];
-  logic signed [36:0] ii_q [3];
-  logic signed [36:0] ri_q [3];
-  logic signed [36:0] ir_q [3];
+  logic signed [9:0]  a_plus_byte [3];
+  logic signed [9:0]  a_minus_byte [3];
+  logic signed [36:0] k1_q [3];
+  logic signed [35:0] k2_q [3];
+  logic signed [35:0] k3_q [3];
   logic               valid1_q;
   logic               first1_q;
   logic               negate1_q;
-  logic [1:0]         mode1_q;
+  logic               flip1_q;
   logic [4:0]         shift1_q;
   logic [1:0]         width1_q;
 
-  assign a_re_byte[0] = {1'b0, a_re_q[7:0]};
-  assign a_re_byte[1] = {1'b0, a_re_q[15:8]};
-  assign a_re_byte[2] = {a_re_q[23], a_re_q[23:16]};
-  assign a_im_byte[0] = {1'b0, a_im_q[7:0]};
-  assign a_im_byte[1] = {1'b0, a_im_q[15:8]};
-  assign a_im_byte[2] = {a_im_q[23], a_im_q[23:16]};
+  assign a_re_byte[0]    = {1'b0, a_re_q[7:0]};
+  assign a_re_byte[1]    = {1'b0, a_re_q[15:8]};
+  assign a_re_byte[2]    = {a_re_q[23], a_re_q[23:16]};
+  assign a_plus_byte[0]  = {2'b00, a_plus_q[7:0]};
+  assign a_plus_byte[1]  = {2'b00, a_plus_q[15:8]};
+  assign a_plus_byte[2]  = {a_plus_q[24], a_plus_q[24:16]};
+  assign a_minus_byte[0] = {2'b00, a_minus_q[7:0]};
+  assign a_minus_byte[1] = {2'b00, a_minus_q[15:8]};
+  assign a_minus_byte[2] = {a_minus_q[24], a_minus_q[24:16]};
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      rr_q[k] <= a_re_byte[k] * b_re_q;
-      ii_q[k] <= a_im_byte[k] * b_im_q;
-      ri_q[k] <= a_re_byte[k] * b_im_q;
-      ir_q[k] <= a_im_byte[k] * b_re_q;
+      k1_q[k] <= a_re_byte[k] * b_sum_q;
+      k2_q[k] <= a_plus_byte[k] * b_im_q;
+      k3_q[k] <= a_minus_byte[k] * b_re_q;
     end
     valid1_q  <= valid0_q;
     first1_q  <= first0_q;
     negate1_q <= negate0_q;
-    mode1_q   <= mode0_q;
+    flip1_q   <= flip0_q;
     shift1_q  <= shift0_q;
     width1_q  <= width0_q;
   end
@@ -97,48 +116,38 @@ module xpic_solve_lane (
   // Stage 2: complex product
   // ---------------------------------------------------------------------------
 
-  // The conjugate modes only flip the signs of cross products, so each part is
-  // one sum of six partial products with a conditional inversion, and the
-  // three inverted terms need 3 added back.
-  logic               flip_ii;
-  logic               flip_ri;
-  logic               flip_ir;
-  logic signed [51:0] term_rr [3];
-  logic signed [51:0] term_ii [3];
-  logic signed [51:0] term_ri [3];
-  logic signed [51:0] term_ir [3];
+  logic signed [51:0] term_k1 [3];
+  logic signed [51:0] term_k2 [3];
+  logic signed [51:0] term_k3 [3];
   logic signed [51:0] product_re;
   logic signed [51:0] product_im;
   logic signed [51:0] product_re_q;
   logic signed [51:0] product_im_q;
   logic               valid2_q;
   logic               first2_q;
-  logic               negate2_q;
+  logic               negate_re2_q;
+  logic               negate_im2_q;
   logic [4:0]         shift2_q;
   logic [1:0]         width2_q;
 
-  assign flip_ii = (mode1_q == MODE_PLAIN);
-  assign flip_ri = (mode1_q == MODE_CONJ_B);
-  assign flip_ir = (mode1_q == MODE_CONJ_A);
-
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      term_rr[k] = 52'(rr_q[k]) <<< (8 * k);
-      term_ii[k] = (52'(ii_q[k]) <<< (8 * k)) ^ {52{flip_ii}};
-      term_ri[k] = (52'(ri_q[k]) <<< (8 * k)) ^ {52{flip_ri}};
-      term_ir[k] = (52'(ir_q[k]) <<< (8 * k)) ^ {52{flip_ir}};
+      term_k1[k] = 52'(k1_q[k]) <<< (8 * k);
+      term_k2[k] = 52'(k2_q[k]) <<< (8 * k);
+      term_k3[k] = 52'(k3_q[k]) <<< (8 * k);
     end
   end
 
-  assign product_re = term_rr[0] + term_rr[1] + term_rr[2] + term_ii[0] + term_ii[1] + term_ii[2] + {50'd0, {2{flip_ii}}};
-  assign product_im = term_ir[0] + term_ir[1] + term_ir[2] + term_ri[0] + term_ri[1] + term_ri[2] + {50'd0, {2{flip_ir | flip_ri}}};
+  assign product_re = term_k1[0] + term_k1[1] + term_k1[2] - term_k2[0] - term_k2[1] - term_k2[2];
+  assign product_im = term_k1[0] + term_k1[1] + term_k1[2] - term_k3[0] - term_k3[1] - term_k3[2];
 
   always_ff @(posedge clk) begin
     product_re_q <= product_re;
     product_im_q <= product_im;
     valid2_q     <= valid1_q;
     first2_q     <= first1_q;
-    negate2_q    <= negate1_q;
+    negate_re2_q <= negate1_q;
+    negate_im2_q <= negate1_q ^ flip1_q;
     shift2_q     <= shift1_q;
     width2_q     <= width1_q;
   end
@@ -160,13 +169,13 @@ module xpic_solve_lane (
 
   assign base_re   = first2_q ? init_re : acc_re;
   assign base_im   = first2_q ? init_im : acc_im;
-  assign addend_re = product_re_q ^ {52{negate2_q}};
-  assign addend_im = product_im_q ^ {52{negate2_q}};
+  assign addend_re = product_re_q ^ {52{negate_re2_q}};
+  assign addend_im = product_im_q ^ {52{negate_im2_q}};
 
   always_ff @(posedge clk) begin
     if (valid2_q) begin
-      acc_re   <= base_re + addend_re + 52'(negate2_q);
-      acc_im   <= base_im + addend_im + 52'(negate2_q);
+      acc_re   <= base_re + addend_re + 52'(negate_re2_q);
+      acc_im   <= base_im + addend_im + 52'(negate_im2_q);
       shift3_q <= shift2_q;
       width3_q <= width2_q;
     end
