@@ -1363,7 +1363,8 @@ the memory's typical-only timing model are estimates.
        direct wire. Nothing sits between the enable register and the gate.
    * - Solve lane accumulate
      - A 52-bit complex add in one cycle, fed by a registered product from a
-       24 x 28-bit multiplier pipelined over two stages.
+       24 x 28-bit complex multiplier, three real multipliers pipelined over
+       two stages.
    * - Clock-domain crossings
      - Bounded to 9.4 ns of data path with clock latency ignored. Hold is not
        checked on the crossings, whose receivers are synchronizers or
