@@ -8,7 +8,8 @@
 
 SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
-OUTLINE    ?= auto
+# Outline frozen with the RTL; auto would size the die for the target utilization
+OUTLINE    ?= 2585.2
 DENSITY    ?= 0.78
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

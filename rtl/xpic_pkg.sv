@@ -8,7 +8,7 @@ package xpic_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  localparam int LANES       = 6;
+  localparam int LANES       = 4;
   localparam int SOLVE_LANES = LANES / 2;
 
   // ---------------------------------------------------------------------------
