@@ -19,8 +19,12 @@ module xpic_tb;
   localparam int     DESC_TIMEOUT   = 16000;
   localparam int     WAIT_TIMEOUT   = 60000;
   localparam int     ERROR_LIMIT    = 8;
-  localparam real    WATCHDOG_NS    = 3.0e6;
+  localparam real    WATCHDOG_NS    = 6.0e6;
   localparam real    SLVERR_WINDOW  = 100.0;
+
+  // registers that the bench reads on its own
+  localparam logic [11:0] CTRL_ADDRESS     = 12'h008;
+  localparam logic [11:0] CNT_FIFO_ADDRESS = 12'h03C;
 
   // sustained rate, one 512-symbol pair per 25,600/N clk_core cycles
   localparam int     PAIR_CYCLES_X_LANES = 25600;
@@ -126,6 +130,9 @@ module xpic_tb;
   // ---------------------------------------------------------------------------
 
   string       case_name;
+  string       case_list;
+  string       case_names [$];
+  string       failed_cases;
   int unsigned seed;
   real         period_core = 9.4118;
   real         period_smp  = 13.0209;
@@ -141,35 +148,34 @@ module xpic_tb;
   int          sample_count;
   int          beat_count;
 
-  scoreboard   board;
-  int          errors   = 0;
-  bit          finished = 1'b0;
+  scoreboard    board   = new(0);
+  burst_tracker tracker = new();
+  int           errors  = 0;
+  bit           case_over = 1'b0;
 
+  // Too many errors, or a wait that timed out, ends the case, since nothing
+  // after it can be judged.
   function automatic void fail(string text);
     errors++;
     if (errors <= ERROR_LIMIT) begin
       $display("BENCH ERROR %0.1f ns: %s", $realtime, text);
     end
-    if (errors + board.errors > ERROR_LIMIT && !finished) begin
-      finished = 1'b1;
-      $display("BENCH FAIL (%0d errors)", errors + board.errors);
-      $finish;
+    if (errors + board.errors + tracker.errors > ERROR_LIMIT) begin
+      case_over = 1'b1;
     end
   endfunction
 
-  // a wait that timed out ends the run, since nothing after it can be judged
   function automatic void stop(string text);
     fail(text);
-    if (!finished) begin
-      finished = 1'b1;
-      $display("BENCH FAIL (%0d errors)", errors + board.errors);
-      $finish;
-    end
+    case_over = 1'b1;
   endfunction
 
+  // +case takes one case or several with commas between them, which run one
+  // after another in this simulation, each from its own reset
   initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "workload";
+    int first;
+    if (!$value$plusargs("case=%s", case_list)) begin
+      case_list = "workload";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -179,23 +185,35 @@ module xpic_tb;
     drive_core = period_core / 8.0;
     drive_smp  = period_smp / 8.0;
     drive_apb  = period_apb / 8.0;
+    first = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i == case_list.len() || case_list[i] == ",") begin
+        case_names.push_back(case_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    start_clocks();
+  end
+
+  // files and scoreboard of one case; 0 when the case cannot run
+  function automatic bit load_case(string name);
+    case_name = name;
+    commands[0] = '0;
     $readmemh({"tests/cases/", case_name, ".cmd.hex"}, commands);
     $readmemh({"tests/cases/", case_name, ".smp.hex"}, samples);
     $readmemh({"tests/cases/", case_name, ".exp.hex"}, beats);
     if (commands[0].op != OP_HEADER) begin
-      $display("BENCH ERROR case %s has no command header", case_name);
-      $display("BENCH FAIL");
-      $finish;
+      fail($sformatf("case %s has no command header", case_name));
+      return 0;
     end
     // A case whose check needs its own clk_core period names it in the
     // header (10 ps units), so that a run at another period fails rather
     // than pass without reaching that check.
     if (commands[0].addr != 0 && (period_core * 100.0 < commands[0].addr - 0.5 ||
                                   period_core * 100.0 > commands[0].addr + 0.5)) begin
-      $display("BENCH ERROR case %s needs a clk_core period of %0.2f ns, run at %0.4f ns", case_name,
-               commands[0].addr / 100.0, period_core);
-      $display("BENCH FAIL");
-      $finish;
+      fail($sformatf("case %s needs a clk_core period of %0.2f ns, run at %0.4f ns", case_name,
+                     commands[0].addr / 100.0, period_core));
+      return 0;
     end
     command_count = commands[0].a;
     sample_count  = commands[0].b;
@@ -207,8 +225,8 @@ module xpic_tb;
     board.count = beat_count;
     $display("BENCH case %s seed %0d: %0d commands, %0d samples, %0d beats, clk_core %0.4f ns",
              case_name, seed, command_count, sample_count, beat_count, period_core);
-    start_clocks();
-  end
+    return 1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Clocks, mutually asynchronous, with phases from the seed
@@ -247,7 +265,8 @@ module xpic_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
-  real  core_reset_end = 0.0;
+  real  core_reset_end   = 0.0;
+  real  core_reset_start = 0.0;
   bit   apb_abort = 1'b0;
   event core_released;
   event smp_released;
@@ -255,8 +274,9 @@ module xpic_tb;
 
   task automatic reset_pulse(int domain, real length, int align);
     if (domain == 0) begin
-      rst_core_n     = 1'b0;
-      core_reset_end = 1.0e12;
+      rst_core_n       = 1'b0;
+      core_reset_start = $realtime;
+      core_reset_end   = 1.0e12;
     end else if (domain == 1) begin
       rst_smp_n = 1'b0;
     end else begin
@@ -297,6 +317,8 @@ module xpic_tb;
   // one stream at a time, and bits 50 and 51 then take the mark off the V or
   // the H sample. Bit 53 holds the streams after the first half of a split
   // word until a resume command, so that the capture can open between them.
+  // In free mode the streams carry a count in place of the case's samples,
+  // without frame marks, and the case's sample position stands still.
   longint      smp_num   = 0;
   longint      smp_den   = 1;
   longint      smp_acc   = 0;
@@ -304,6 +326,8 @@ module xpic_tb;
   bit          smp_fire  = 1'b0;
   bit          smp_split = 1'b0;
   bit          smp_hold  = 1'b0;
+  bit          smp_free  = 1'b0;
+  logic [11:0] smp_count = '0;
   logic [53:0] smp_word  = '0;
 
   always @(posedge clk_smp) begin
@@ -325,6 +349,13 @@ module xpic_tb;
       smp_v_valid = !smp_word[52];
       smp_frame   = smp_word[48] && !smp_word[smp_word[52] ? 51 : 50];
       smp_split   = 1'b0;
+    end else if (smp_fire && smp_free) begin
+      smp_count   = smp_count + 1'b1;
+      smp_h_data  = {smp_count, ~smp_count};
+      smp_v_data  = {~smp_count, smp_count};
+      smp_h_valid = 1'b1;
+      smp_v_valid = 1'b1;
+      smp_frame   = 1'b0;
     end else if (smp_fire && smp_sent < sample_count) begin
       smp_word    = samples[smp_sent];
       smp_frame   = smp_word[48] && !smp_word[smp_word[52] ? 50 : 51];
@@ -436,13 +467,15 @@ module xpic_tb;
     beat_t beat;
     beat = port_beat();
 
-    // ports quiet in reset, and a burst being sent stops without its last beat
+    // Ports quiet in reset, and a burst being sent stops without its last
+    // beat. A reset asserted at this very edge is judged at the next one,
+    // since the outputs may not have settled within the time step.
     if (!rst_core_n) begin
       board.abandon();
-      if (sym_h_valid || sym_v_valid) begin
+      if ((sym_h_valid || sym_v_valid) && core_reset_start < $realtime) begin
         fail("sym valid while rst_core_n is asserted");
       end
-      if (desc_h_ready || desc_v_ready) begin
+      if ((desc_h_ready || desc_v_ready) && core_reset_start < $realtime) begin
         fail("desc ready while rst_core_n is asserted");
       end
       held = 1'b0;
@@ -452,8 +485,14 @@ module xpic_tb;
         fail($sformatf("beat changed while sym_ready was low: %h to %h", held_beat, beat));
       end
       if (sym_ready && (sym_h_valid || sym_v_valid)) begin
+        if (beat.h_valid) begin
+          tracker.take(0, beat.h_last, beat.h_tag, beat.h_data);
+        end
+        if (beat.v_valid) begin
+          tracker.take(1, beat.v_last, beat.v_tag, beat.v_data);
+        end
         board.take(beat, core_cycle);
-        if (board.errors > ERROR_LIMIT) begin
+        if (board.errors + tracker.errors > ERROR_LIMIT) begin
           fail("too many symbol errors");
         end
       end
@@ -652,6 +691,42 @@ module xpic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Repeated core resets
+  // ---------------------------------------------------------------------------
+
+  // Each round asserts rst_core_n at a random phase for a random length, sets
+  // CTRL.enable a random time after the release and reads CNT_FIFO, which
+  // must stay 0 since no sample may be lost.
+  task automatic core_loop(int rounds, int reset_low_ns, int reset_high_ns, int enable_low_ns, int enable_high_ns);
+    real length;
+    real pause;
+    int  losses;
+    int  done;
+    losses = 0;
+    done   = 0;
+    wait (!apb_busy);
+    for (int round = 0; round < rounds && !case_over; round++) begin
+      #(($urandom % 20000) / 1000.0);
+      length = reset_low_ns + ($urandom % ((reset_high_ns - reset_low_ns) * 1000 + 1)) / 1000.0;
+      reset_pulse(0, length, 0);
+      pause = enable_low_ns + ($urandom % ((enable_high_ns - enable_low_ns) * 1000 + 1)) / 1000.0;
+      #(pause);
+      apb_access(1'b1, CTRL_ADDRESS, 32'h1, 1'b0);
+      if (apb_last_slverr) begin
+        fail($sformatf("core reset %0d: CTRL write %0.1f ns after the release ended with apb_slverr", round, pause));
+      end
+      apb_access(1'b0, CNT_FIFO_ADDRESS, 32'h0, 1'b0);
+      if (apb_last_slverr || apb_last_rdata != 0) begin
+        losses++;
+        fail($sformatf("core reset %0d (%0.1f ns low, CTRL.enable written %0.1f ns after the release): CNT_FIFO reads %0d, slverr %0d",
+                       round, length, pause, apb_last_rdata, apb_last_slverr));
+      end
+      done++;
+    end
+    $display("BENCH %0.1f ns: %0d core resets, %0d with CNT_FIFO above 0", $realtime, done, losses);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Command sequencer
   // ---------------------------------------------------------------------------
 
@@ -740,9 +815,10 @@ module xpic_tb;
         end
       end
       OP_SMP_RATE: begin
-        smp_num = command.a;
-        smp_den = command.b;
-        smp_acc = 0;
+        smp_num  = command.a;
+        smp_den  = command.b;
+        smp_acc  = 0;
+        smp_free = command.flags[0];
       end
       OP_SMP_RESUME: begin
         smp_hold = 1'b0;
@@ -850,6 +926,21 @@ module xpic_tb;
       OP_NOTE: begin
         $display("BENCH %0.1f ns: %s", $realtime, string'({command.a, command.b, command.c}));
       end
+      OP_BURST: begin
+        tracker.expect_burst(command.flags[0], command.a, command.b, command.flags[2:1]);
+      end
+      OP_BURSTS_END: begin
+        int count;
+        tracker.check(count);
+        $display("BENCH %0.1f ns: %0d bursts followed", $realtime, count);
+      end
+      OP_CORE_LOOP: begin
+        core_loop(command.a, command.b[31:16], command.b[15:0], command.c[31:16], command.c[15:0]);
+      end
+      OP_MODEL_MISS: begin
+        fail($sformatf("the case generator's check of the reference model failed: %s output SINR %0.2f dB, %0.2f dB below the floating-point solve",
+                       command.flags[0] ? "V" : "H", $signed(command.a) / 100.0, $signed(command.b) / 100.0));
+      end
       default: begin
         fail($sformatf("unknown command %h", command.op));
       end
@@ -860,47 +951,125 @@ module xpic_tb;
   // Main sequence and verdict
   // ---------------------------------------------------------------------------
 
-  task automatic finish_run();
-    if (finished) begin
-      return;
+  // state that a case leaves behind, cleared with every reset asserted
+  task automatic between_cases();
+    rst_core_n       = 1'b0;
+    rst_smp_n        = 1'b0;
+    rst_apb_n        = 1'b0;
+    core_reset_start = $realtime;
+    core_reset_end   = 1.0e12;
+    apb_abort        = 1'b1;
+    apb_sel          = 1'b0;
+    apb_enable       = 1'b0;
+    apb_busy         = 1'b0;
+    smp_num          = 0;
+    smp_den          = 1;
+    smp_acc          = 0;
+    smp_sent         = 0;
+    smp_split        = 1'b0;
+    smp_hold         = 1'b0;
+    smp_free         = 1'b0;
+    for (int pol = 0; pol < 2; pol++) begin
+      desc_queue[pol].delete();
+      desc_bound[pol].delete();
+      desc_wait[pol]  = 0;
+      desc_taken[pol] = 0;
     end
-    if (board.index < board.count) begin
-      fail($sformatf("run ended at list entry %0d of %0d", board.index, board.count));
+    desc_wait_max     = 0;
+    ready_mode        = 0;
+    ready_hold        = 0;
+    ready_saved       = 0;
+    apb_register_max  = 0;
+    apb_wake_max      = 0;
+    figure_first_pair = 0;
+    cut_base          = 0;
+    absent_base       = 0;
+    #(500.0);
+    rst_core_n       = 1'b1;
+    rst_smp_n        = 1'b1;
+    rst_apb_n        = 1'b1;
+    apb_abort        = 1'b0;
+    core_reset_end   = $realtime;
+    wait_core(20);
+  endtask
+
+  // Verdict of one case, which returns its error count. An error found
+  // between two cases counts against the next.
+  function automatic int finish_case();
+    int total;
+    if (!case_over) begin
+      if (board.index < board.count) begin
+        fail($sformatf("run ended at list entry %0d of %0d", board.index, board.count));
+      end
+      if (desc_queue[0].size() > 0 || desc_queue[1].size() > 0) begin
+        fail("descriptors left untaken");
+      end
     end
-    if (desc_queue[0].size() > 0 || desc_queue[1].size() > 0) begin
-      fail("descriptors left untaken");
-    end
-    errors += board.errors;
+    total = errors + board.errors + tracker.errors;
     $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent; desc wait max %0d, APB register max %0d, APB wake max %0d",
              board.beats, board.pairs_done, board.cuts, board.absents, desc_wait_max, apb_register_max, apb_wake_max);
-    finished = 1'b1;
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+    if (case_names.size() > 1) begin
+      $display("BENCH case %s %s", case_name, total == 0 ? "passed" : $sformatf("failed with %0d errors", total));
     end
-    $finish;
+    errors = 0;
+    return total;
+  endfunction
+
+  // one case: its commands until the end, a wait that timed out, too many
+  // errors or the watchdog
+  task automatic run_case(string name);
+    case_over = 1'b0;
+    board     = new(0);
+    tracker   = new();
+    if (load_case(name)) begin
+      fork
+        begin
+          fork
+            begin
+              for (int i = 1; i < command_count && !case_over; i++) begin
+                if (commands[i].op == OP_END) begin
+                  break;
+                end
+                run_command(commands[i]);
+              end
+              wait_core(200);
+            end
+            wait (case_over);
+            begin
+              #(WATCHDOG_NS);
+              stop("watchdog");
+            end
+          join_any
+          disable fork;
+        end
+      join
+    end
   endtask
 
   initial begin
+    int total;
+    int found;
     #1;
-    for (int i = 1; i < command_count; i++) begin
-      if (commands[i].op == OP_END) begin
-        break;
+    total = 0;
+    foreach (case_names[i]) begin
+      if (i > 0) begin
+        between_cases();
       end
-      run_command(commands[i]);
-      if (errors + board.errors > ERROR_LIMIT) begin
-        break;
+      run_case(case_names[i]);
+      found = finish_case();
+      if (found > 0) begin
+        failed_cases = total == 0 ? case_name : {failed_cases, ", ", case_name};
       end
+      total += found;
     end
-    wait_core(200);
-    finish_run();
-  end
-
-  initial begin
-    #(WATCHDOG_NS);
-    fail("watchdog");
-    finish_run();
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else if (case_names.size() > 1) begin
+      $display("BENCH FAIL (%0d errors in %s)", total, failed_cases);
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+    end
+    $finish;
   end
 
 endmodule

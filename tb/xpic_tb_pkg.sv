@@ -30,6 +30,10 @@ package xpic_tb_pkg;
     OP_WAIT_PS    = 8'h13,
     OP_WORKLOAD   = 8'h15,
     OP_SMP_RESUME = 8'h16,
+    OP_BURST      = 8'h17,
+    OP_BURSTS_END = 8'h18,
+    OP_CORE_LOOP  = 8'h19,
+    OP_MODEL_MISS = 8'h1A,
     OP_HEADER     = 8'hFF
   } op_t;
 
@@ -67,6 +71,11 @@ package xpic_tb_pkg;
 
   localparam int TAG_DROP  = 15;
   localparam int TAG_ALONE = 14;
+
+  // outcome of one burst at the symbol port
+  localparam int BURST_WHOLE  = 0;
+  localparam int BURST_ABSENT = 1;
+  localparam int BURST_CUT    = 2;
 
   // ---------------------------------------------------------------------------
   // Symbol scoreboard
@@ -221,6 +230,108 @@ package xpic_tb_pkg;
       if (index < count && !expected[index].first) begin
         skip_pair();
       end
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Burst tracker
+  // ---------------------------------------------------------------------------
+
+  // Follows each listed burst by polarization and id, whatever pair it leaves
+  // in: a whole burst sends all its beats with no drop flag, an absent burst
+  // sends nothing, and a cut burst ends in a beat with the drop flag.
+  class burst_tracker;
+    int          outcome  [int];
+    int          length   [int];
+    int          sent     [int];
+    bit          ended    [int];
+    bit          dropped  [int];
+    int          errors;
+
+    function new();
+      errors = 0;
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= 12) begin
+        $display("BENCH ERROR %s", text);
+      end
+    endfunction
+
+    function string name(int key);
+      return $sformatf("%s burst %0d", key >> 14 ? "V" : "H", key & 16'h3FFF);
+    endfunction
+
+    function void expect_burst(int pol, int id, int size, int kind);
+      int key;
+      key          = pol << 14 | id;
+      outcome[key] = kind;
+      length[key]  = size;
+      sent[key]    = 0;
+      ended[key]   = 1'b0;
+      dropped[key] = 1'b0;
+    endfunction
+
+    // one valid side of a taken beat
+    function void take(int pol, bit last, logic [15:0] tag, logic [31:0] data);
+      int key;
+      key = pol << 14 | tag[13:0];
+      if (!outcome.exists(key)) begin
+        return;
+      end
+      if (outcome[key] == BURST_ABSENT && sent[key] == 0) begin
+        error($sformatf("%s sends a beat (last %0d, tag %h, data %h), but it must send nothing",
+                        name(key), last, tag, data));
+      end
+      if (ended[key]) begin
+        error($sformatf("%s sends beat %0d after its last", name(key), sent[key]));
+      end else if (tag[TAG_DROP]) begin
+        ended[key]   = 1'b1;
+        dropped[key] = 1'b1;
+        if (outcome[key] == BURST_WHOLE) begin
+          error($sformatf("%s is cut: beat %0d of %0d has the drop flag", name(key), sent[key], length[key]));
+        end
+        if (!last) begin
+          error($sformatf("%s beat %0d has the drop flag without last", name(key), sent[key]));
+        end
+      end else if (last) begin
+        ended[key] = 1'b1;
+        if (sent[key] + 1 != length[key]) begin
+          error($sformatf("%s has last at beat %0d of %0d", name(key), sent[key], length[key]));
+        end
+      end else if (sent[key] + 1 >= length[key]) begin
+        error($sformatf("%s has no last at beat %0d of %0d", name(key), sent[key], length[key]));
+      end
+      sent[key]++;
+    endfunction
+
+    // every listed burst against its outcome, then the list is emptied; a
+    // cut or a beat of an absent burst was reported when it was seen
+    function void check(output int count);
+      count = 0;
+      foreach (outcome[key]) begin
+        count++;
+        case (outcome[key])
+          BURST_WHOLE: begin
+            if (!dropped[key] && (!ended[key] || sent[key] != length[key])) begin
+              error($sformatf("%s sent %0d of %0d beats", name(key), sent[key], length[key]));
+            end
+          end
+          BURST_CUT: begin
+            if (!dropped[key]) begin
+              error($sformatf("%s sent %0d of %0d beats and no drop beat, but it must be cut",
+                              name(key), sent[key], length[key]));
+            end
+          end
+          default: ;
+        endcase
+      end
+      outcome.delete();
+      length.delete();
+      sent.delete();
+      ended.delete();
+      dropped.delete();
     endfunction
   endclass
 
