@@ -87,11 +87,11 @@
       "+case=review_tables",
       "+case=wake",
       "+case=time_base",
-      "+case=missed_v_mark",
-      "+case=missed_h_mark",
-      "+case=short_frames",
+      "+case=missed_v_mark,missed_h_mark,short_frames",
       "+case=reset_min +seed=2",
-      "+case=mark_limit +period_ns=16"
+      "+case=mark_limit +period_ns=16",
+      "+case=loss_behind_pair,overtaken_unstarted,overrun_at_mark",
+      "+case=high_snr_taps,noise_during_solve,enable_after_core_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,6 +14,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from xpic_model import aligner, output, solve, top  # noqa: E402
+from xpic_model import filter as filter_model  # noqa: E402
+import precision_study  # noqa: E402
 
 # -----------------------------------------------------------------------------
 # Bench command words (tb/xpic_tb_pkg.sv)
@@ -40,6 +42,10 @@ OP_RELEASE    = 0x12
 OP_WAIT_PS    = 0x13
 OP_WORKLOAD   = 0x15
 OP_SMP_RESUME = 0x16
+OP_BURST      = 0x17
+OP_BURSTS_END = 0x18
+OP_CORE_LOOP  = 0x19
+OP_MODEL_MISS = 0x1A
 OP_HEADER     = 0xFF
 
 # APB flags
@@ -60,6 +66,11 @@ ALIGN_CORE    = 0x10
 ALIGN_SMP     = 0x20
 ALIGN_APB     = 0x30
 WITH_PREVIOUS = 0x40
+
+# burst outcomes at the symbol port
+WHOLE         = 0
+ABSENT        = 1
+CUT           = 2
 
 # reset lengths in ps (interface specification, section 8.1)
 MIN_LENGTH    = {CORE: 320_000, SMP: 210_000, APB: 320_000}
@@ -118,6 +129,8 @@ class Case:
         self.name       = name
         self.rng        = np.random.default_rng(seed)
         self.frame_len  = frame_len
+        self.frame_reg  = frame_len
+        self.misses     = []
         self.first_mark = first_mark
         self.items      = []
         self.pending    = []
@@ -264,6 +277,22 @@ class Case:
     def model(self, action):
         self.items.append((None, action))
 
+    def track(self, events, outcome=WHOLE):
+        """Follow the bursts of descriptor events at the symbol port by
+        polarization and id, whatever pair they leave in."""
+        for _, pol, word in events:
+            ident = (word >> 38) & 0x3FFF
+            length = (word >> 28) & 0x3FF
+            self.command(OP_BURST, flags=pol | outcome << 1, a=ident, b=length)
+
+    def tracked_end(self):
+        """Judge every followed burst."""
+        self.command(OP_BURSTS_END)
+
+    def read_zero(self, addresses):
+        for address in addresses:
+            self.read(address, 0)
+
     # -------------------------------------------------------------------------
     # Frames and time base
     # -------------------------------------------------------------------------
@@ -293,8 +322,10 @@ class Case:
     # Bursts
     # -------------------------------------------------------------------------
 
-    def burst(self, pol, cont_start, length, uw, table, ident=None, transmit=True):
-        """A burst at continuous start in the current epoch; returns its descriptor."""
+    def burst(self, pol, cont_start, length, uw, table, ident=None, transmit=True, column=None):
+        """A burst at continuous start in the current epoch; returns its descriptor.
+        `column` gives the channel from this burst to each receive polarization,
+        four sample taps each, in place of a random one."""
         if ident is None:
             ident = self.ident
             self.ident += 1
@@ -303,11 +334,12 @@ class Case:
             symbols = [complex(*s) for s in words]
             data = self.rng.choice([-1.0, 1.0], size=(length - len(symbols), 2))
             symbols += [complex(i, q) for i, q in data]
-            column = np.zeros((2, 4), complex)
-            for p in range(2):
-                gain = 1.0 if p == pol else 10 ** (LEAKAGE_DB / 20)
-                taps = (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) * PROFILE
-                column[p] = gain * taps / np.linalg.norm(taps)
+            if column is None:
+                column = np.zeros((2, 4), complex)
+                for p in range(2):
+                    gain = 1.0 if p == pol else 10 ** (LEAKAGE_DB / 20)
+                    taps = (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) * PROFILE
+                    column[p] = gain * taps / np.linalg.norm(taps)
             position = self.epoch + cont_start
             self.bursts.append((position, np.array(symbols[:length]), column))
             self.length = max(self.length, position + 2 * length + 64)
@@ -336,9 +368,9 @@ class Case:
         self.read(top.ID, 0x58504943)
         self.read(top.VERSION, lanes() << 16 | 0x0100)
         self.read(top.STATUS, 0x200, mask=0xEFF)
-        self.write(top.FRAME_LEN, self.frame_len)
+        self.write(top.FRAME_LEN, self.frame_reg)
         self.write(top.NOISE, self.noise_reg if noise is None else noise)
-        self.read(top.FRAME_LEN, self.frame_len)
+        self.read(top.FRAME_LEN, self.frame_reg)
         self.load_table(table, pairs)
         self.swap(enable=False)
         self.write(top.STATUS, 0x200)
@@ -1159,6 +1191,353 @@ def case_wake():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Waits behind a pair, overruns, taps at high SNR, NOISE and core resets
+# -----------------------------------------------------------------------------
+
+def finish_tracked(case):
+    """Judge the followed bursts once the port is idle, then read the loss
+    counters, which no legal plan at the rated input may raise, and check
+    the symbols in the model's order. CNT_PAIRS and CNT_ALONE are not read,
+    since they follow the pairing rule."""
+    case.at(case.length + 2600)
+    case.command(OP_WAIT_IDLE, a=400)
+    case.tracked_end()
+    case.read_zero((top.CNT_OVERRUN, top.CNT_LATE, top.CNT_FLUSH, top.CNT_NOTIME, top.CNT_NOTABLE, top.CNT_FIFO))
+    case.wait_all_out()
+    case.check_status()
+
+
+def behind_pair_plan(case, table, start, first):
+    """Burst A (64 symbols) on `first` at start, B (441) on the other
+    polarization at start - 43 and C (442) on `first` at start + 376. B is
+    decided first and pairs with C at an odd offset, and A goes alone behind
+    that pair."""
+    second = 1 - first
+    a = case.burst(first, start, 64, 0, table)
+    b = case.burst(second, start - 43, 441, 1, table)
+    c = case.burst(first, start + 376, 442, 2, table)
+    events = [(case.epoch + start - 1300, first, a),
+              (case.epoch + start - 43 - 1247, second, b),
+              (case.epoch + start + 376 - 1656, first, c)]
+    return sorted(events, key=lambda e: (e[0], e[1]))
+
+
+def legal_plan(case, table, first, count, backlog=512):
+    """A random legal plan of `count` bursts from continuous start `first`,
+    and the first start after it. Each burst has a random polarization,
+    length (64 to 512 symbols) and UW pair. Bursts of one polarization do not
+    overlap and start at least 450 samples apart, so a store never fills,
+    and each descriptor leads its burst by 1,160 to 1,700 samples. Bursts come
+    no faster than the rated input: a filter that sent every burst alone at
+    one symbol a symbol period would never fall more than `backlog` samples
+    behind."""
+    rng = case.rng
+    free = [first, first]
+    work = first
+    plans = []
+    for _ in range(count):
+        pol = int(rng.integers(2))
+        length = int(rng.integers(64, 513))
+        start = max(free[pol] + int(rng.integers(0, 400)), work - backlog)
+        free[pol] = start + max(2 * length, 450)
+        work = max(work, start) + 2 * length
+        plans.append((pol, start, length, int(rng.integers(4))))
+
+    # No descriptor arrives in the last samples before another burst's
+    # decision, where the model cannot place it.
+    events = []
+    for pol, start, length, uw in plans:
+        word = case.burst(pol, start, length, uw, table)
+        arrival = start - int(rng.integers(1160, 1701))
+        while any(other + aligner.DECIDE - 16 <= arrival <= other + aligner.DECIDE + 16 for _, other, _, _ in plans):
+            arrival -= 32
+        events.append((case.epoch + arrival, pol, word))
+    return sorted(events, key=lambda e: (e[0], e[1])), max(free)
+
+
+def case_loss_behind_pair():
+    """Bursts decided alone behind a long pair, with FRAME_LEN 0 and
+    sym_ready high: the plan of three bursts in both polarization orders,
+    then random legal plans. Every burst must be sent whole and no loss
+    counted (interface specification, section 4.5)."""
+    case = Case("loss_behind_pair", 1414, frame_len=1 << 16)
+    case.frame_reg = 0
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table)
+    case.rate(*rated()[0])
+
+    case.note("plans")
+    for start, pol in ((1600, 0), (5700, 1)):
+        events = behind_pair_plan(case, table, start, first=pol)
+        case.track(events)
+        send(case, events)
+    first = 9800
+    for _ in range(3):
+        events, free = legal_plan(case, table, first, count=10)
+        case.track(events)
+        send(case, events)
+        first = free + 2400
+    finish_tracked(case)
+    return case
+
+
+def symbols_of(beats, side):
+    values = []
+    for beat in beats:
+        if beat[side + "_valid"]:
+            i, q = output.unpack_symbol(beat[side + "_data"])
+            values.append(complex(i, q))
+    return np.array(values)
+
+
+def sinr_db(received, sent):
+    """SINR of received symbols against the sent ones, after the best complex gain."""
+    gain = np.sum(received * sent.conj()) / np.sum(np.abs(sent) ** 2)
+    error = received - gain * sent
+    return 10 * np.log10(np.abs(gain) ** 2 * np.sum(np.abs(sent) ** 2) / np.sum(np.abs(error) ** 2))
+
+
+def float_outputs(pair, out_pol, noise_power):
+    """One output of a pair filtered with taps from a float64 MMSE solve of
+    the model's own channel estimate."""
+    record = pair["record"]
+    ring_h, ring_v = pair["rings"]
+    estimate = solve.solve_detail(record, ring_h, ring_v, pair["table"], pair["noise"])["h"]
+    channel = np.array([[[complex(*estimate[p][q][tau]) / (1 << solve.H_FRAC) for tau in range(4)]
+                         for q in range(2)] for p in range(2)])
+    starts = (record["h_start"], record["v_start"])
+    taps = precision_study.float_taps(channel, starts, noise_power, out_pol)
+    length = record["h_length" if out_pol == 0 else "v_length"]
+    values = []
+    for k in range(length):
+        total = 0j
+        for q, ring in enumerate((ring_h, ring_v)):
+            for t in range(solve.PATH_TAPS):
+                i, q_part = filter_model.sample_iq(ring[starts[out_pol] + 2 * k + t + filter_model.WIN_OFFSET])
+                total += taps[q][t] * complex(i, q_part)
+        values.append(total)
+    return np.array(values)
+
+
+def case_high_snr_taps():
+    """An aligned pair at high SNR: direct paths of 500 LSB with an echo,
+    cross paths of 150 LSB, noise of 1 LSB per component and NOISE at that
+    noise power, rounded to the register's unit of 4 LSB squared. The generator compares the SINR of the model's outputs
+    with a float64 MMSE solve of the model's channel estimate, and the
+    bench compares the block with the model. A failed first check is written
+    into the case, so that the bench fails too."""
+    case = Case("high_snr_taps", 1515, frame_len=8192)
+    case.amplitude = 1.0
+    case.noise_power = 2.0
+    noise = int(np.floor(case.noise_power / 2 ** -solve.NOISE_FRAC + 0.5))
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0,), noise=noise)
+    case.rate(*rated()[0])
+
+    # received H: H at 500 with an echo of 100, V at 150; received V: V at
+    # 500 with an echo of -80j, H at 150j (rows are the receive polarizations)
+    case.note("high SNR")
+    start = 1536
+    h_column = np.array([[500, 100, 0, 0], [150j, 0, 0, 0]])
+    v_column = np.array([[150, 0, 0, 0], [500, -80j, 0, 0]])
+    h_word = case.burst(0, start, 512, 0, table, column=h_column)
+    v_word = case.burst(1, start, 512, 0, table, column=v_column)
+    sent = (case.bursts[-2][1], case.bursts[-1][1])
+    send(case, [(case.epoch + start - 1300, 0, h_word), (case.epoch + start - 1300, 1, v_word)])
+    case.at(case.epoch + start + 2 * 512 + 64)
+
+    def check(m, replay):
+        pair = m.expected()[-1]
+        stored = m.pairs[-1]
+        words = []
+        for pol, side in enumerate(("h", "v")):
+            data = slice(solve.UW_LEN, None)
+            fixed = sinr_db(symbols_of(pair["beats"], side)[data], sent[pol][data])
+            ideal = sinr_db(float_outputs(stored, pol, noise * 2 ** -solve.NOISE_FRAC)[data], sent[pol][data])
+            text = f"{side.upper()} output SINR {fixed:.2f} dB, float64 MMSE {ideal:.2f} dB, loss {ideal - fixed:.2f} dB"
+            print(f"{case.name}: {text}")
+            if ideal - fixed > 0.5:
+                case.misses.append(text + " (limit 0.5 dB)")
+                words.append(command_word(OP_MODEL_MISS, flags=pol, a=int(round(fixed * 100)) & MASK32,
+                                          b=int(round((ideal - fixed) * 100)) & MASK32))
+        return words
+    case.deferred(check)
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_noise_during_solve():
+    """NOISE written while an odd-offset pair is solved, about 600 clk_core
+    cycles after its decision: both outputs must come from the value that
+    the pair started with (interface specification, section 6.2)."""
+    case = Case("noise_during_solve", 1616, frame_len=8192)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(1,), noise=7)
+    case.rate(*rated()[0])
+
+    case.note("NOISE in solve")
+    start = 1536
+    send(case, pair_events(case, table, [(0, start, 150, 1), (1, start + 1, 150, 1)]))
+    case.at(decided(case, start) + 120)
+
+    # the new value must change the V output, or the case would not see it
+    def differs(m):
+        stored = m.pairs[-1]
+        record = stored["record"]
+        ring_h, ring_v = stored["rings"]
+        taps = solve.solve_pair(record, ring_h, ring_v, stored["table"], 2000)
+        beats = filter_model.filter_pair(record, taps, ring_h, ring_v)
+        if stored["noise"] != 7 or [b["v_data"] for b in beats] == [b["v_data"] for b in m.expected()[-1]["beats"]]:
+            raise ValueError(f"{case.name}: NOISE 2000 leaves the V output unchanged")
+    case.model(differs)
+    case.write(top.NOISE, 2000)
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
+def case_overtaken_unstarted():
+    """Four pairs of 400-symbol bursts, H at 1,024 i and V at 1,024 i + 2,
+    with sym_ready low for 40,000 clk_core cycles from the first presented
+    beat. The first pair sends its held beat and ends with drop beats, the
+    three later pairs are overtaken before their first beat and must send
+    nothing, and CNT_OVERRUN counts all eight bursts (interface
+    specification, section 4.4)."""
+    case = Case("overtaken_unstarted", 1717, frame_len=8192)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0, 1))
+    case.rate(*rated()[0])
+
+    case.note("overtaken")
+    first = 1536
+    events = []
+    for i in range(4):
+        start = first + 1024 * i
+        h_word = case.burst(0, start, 400, i % 2, table)
+        v_word = case.burst(1, start + 2, 400, i % 2, table)
+        events += [(case.epoch + start - 1300, 0, h_word), (case.epoch + start - 1290, 1, v_word)]
+    case.track(events[:2], CUT)
+    case.track(events[2:], ABSENT)
+    send(case, events)
+    case.at(decided(case, first))
+    case.command(OP_READY, flags=2 | 8, a=40000)
+    case.at(decided(case, first + 3072))
+
+    def allow(m):
+        m.allow_cut(4, 8, 8)
+        for pair in m.pairs[-3:]:
+            pair["absent_ok"] = True
+    case.model(allow)
+    case.at(case.length + 2600)
+    case.wait_all_out()
+    case.command(OP_WAIT_IDLE, a=400)
+    case.tracked_end()
+
+    # A pair dropped in the pair queue is never solved, so CNT_PAIRS counts
+    # the first pair and any later one that the solve took before the cut.
+    case.read(top.CNT_OVERRUN, 8)
+    case.read(top.CNT_PAIRS, 1, 4)
+    case.read_zero((top.CNT_ALONE, top.CNT_LATE, top.CNT_FLUSH, top.CNT_NOTIME, top.CNT_NOTABLE, top.CNT_FIFO))
+    case.check_status()
+    return case
+
+
+def mark_during(case, table, plans, offset, outcome):
+    """A pair or two from continuous start 1,536 of the current time base,
+    an extra mark on both streams at `offset` samples after that start,
+    which loses the time base, and the time base again from the next
+    regular mark."""
+    events = pair_events(case, table, [(pol, 1536 + start, length, uw) for pol, start, length, uw in plans])
+    case.track(events, outcome)
+    send(case, events)
+    mark = case.epoch + 1536 + offset
+    case.one_sided[mark] = (1, 1)
+    case.at(mark + 200)
+    case.read(top.STATUS, 0x200, mask=0x201)
+    case.write(top.STATUS, 0x200)
+    epoch = case.arm(mark + 1)
+    case.at(epoch + 100)
+    case.read(top.STATUS, 0x001, mask=0x201)
+    case.command(OP_WAIT_IDLE, a=400)
+    case.tracked_end()
+
+
+def case_overrun_at_mark():
+    """A loss of the time base at a frame mark, in frames of 6,000 samples,
+    while pairs are solved, queued and sent. CNT_OVERRUN must stay 0, a pair
+    that has left the pair queue is counted in neither CNT_OVERRUN nor
+    CNT_FLUSH, a queued pair is flushed and counted in CNT_FLUSH, and a pair
+    being sent is cut (interface specification, sections 4.4 and 6.1). The
+    counters are cleared after each part."""
+    case = Case("overrun_at_mark", 1818, frame_len=6000)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(1, 3))
+    case.rate(*rated()[0])
+
+    # H of 241 symbols, V of 106 symbols 108 samples later, and the mark
+    # about 150 clk_core cycles after the decision, in the UW correlation
+    case.note("in solve")
+    mark_during(case, table, [(0, 0, 241, 3), (1, 108, 106, 1)], aligner.DECIDE + 35, ABSENT)
+    case.read_zero((top.CNT_OVERRUN, top.CNT_FLUSH))
+    case.write(top.CTRL, 0x201)
+
+    # The mark while an odd-offset pair is solved and the next one waits at
+    # the head of the pair queue. CNT_FLUSH counts that pair once or each
+    # of its bursts, which the interface specification leaves open.
+    case.note("in queue")
+    mark_during(case, table, [(0, 0, 64, 3), (1, 1, 64, 3), (0, 200, 241, 1), (1, 201, 241, 1)], 1200, ABSENT)
+    case.read(top.CNT_OVERRUN, 0)
+    case.read(top.CNT_FLUSH, 1, 2)
+    case.write(top.CTRL, 0x201)
+
+    # the mark while both bursts of a pair are sent
+    case.note("in filter")
+    mark_during(case, table, [(0, 0, 241, 3), (1, 108, 241, 1)], aligner.DECIDE + 450, CUT)
+    case.read_zero((top.CNT_OVERRUN, top.CNT_FLUSH))
+    case.finish()
+    return case
+
+
+def case_enable_after_core_reset():
+    """rst_core_n asserted 3,000 times at a random phase for 320 to 380 ns
+    with samples at the rated input, CTRL.enable set 0.1 to 0.4 us after each
+    release and CNT_FIFO read, which must stay 0 (interface specification,
+    sections 2 and 8.2). The samples of these rounds are a count, not the
+    case's. A pair then runs through the block after a normal bring-up."""
+    case = Case("enable_after_core_reset", 1919, frame_len=4096)
+    table = Table(1)
+    case.note("start")
+    case.reset(CORE | SMP | APB, length=500_000, flags=BLOCKING)
+    case.wait_ps(100_000)
+    case.write(top.CTRL, 0x001)
+    case.command(OP_SMP_RATE, flags=1, a=rated()[0][0], b=rated()[0][1])
+    case.wait_ps(1_000_000)
+
+    case.note("core resets")
+    case.command(OP_CORE_LOOP, a=3000, b=320 << 16 | 380, c=100 << 16 | 400, action=lambda m: m.core_reset())
+
+    case.note("pair")
+    case.reset(CORE, flags=BLOCKING)
+    case.rate(0, 1)
+    core_bring_up(case, table, pairs=(0,))
+    case.write(top.STATUS, 0x200)
+    case.rate(*rated()[0])
+    epoch = case.arm(0)
+    case.at(epoch + 100)
+    case.poll(top.STATUS, 0x3, 0x3)
+    send(case, paired_plan(case, table, first=1536, count=1, uws=(0,)))
+    case.at(case.length + 2600)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload":    case_workload,
     "reset_alone": case_reset_alone,
@@ -1171,6 +1550,12 @@ CASES = {
     "missed_h_mark": lambda: case_missed_mark(0),
     "short_frames":  case_short_frames,
     "mark_limit":    case_mark_limit,
+    "loss_behind_pair":        case_loss_behind_pair,
+    "high_snr_taps":           case_high_snr_taps,
+    "noise_during_solve":      case_noise_during_solve,
+    "overtaken_unstarted":     case_overtaken_unstarted,
+    "overrun_at_mark":         case_overrun_at_mark,
+    "enable_after_core_reset": case_enable_after_core_reset,
 }
 
 
@@ -1179,11 +1564,19 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to generate (default: all)")
     args = parser.parse_args()
     directory = pathlib.Path(__file__).resolve().parent
+    misses = []
     for name in args.names or CASES:
         case = CASES[name]()
         commands, samples, beats, pairs = case.build(directory)
         print(f"{name}: {commands} commands, {samples} samples, {beats} beats in {pairs} pairs")
+        misses += [f"{name}: {text}" for text in case.misses]
+
+    # A failed check of the model is written into its case, which then fails
+    # in the bench, and ends the generator with status 1.
+    for text in misses:
+        print(f"FAIL {text}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
