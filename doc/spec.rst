@@ -14,9 +14,10 @@ satellite hub burst demodulator. The hub receives each return beam on a
 horizontal (H) and a vertical (V) polarization, and the terminals on each
 polarization follow their own burst time plan. Depolarization leaks part of
 each polarization into the other. The block takes both channelizer sample
-streams, pairs every burst with the burst of the other polarization that it
-overlaps most, estimates the 2x2 channel from the two unique words (UW) and
-filters both bursts with a 2x2 MMSE filter of twelve half-symbol taps per path.
+streams, pairs every burst with an overlapping burst of the other
+polarization (section 9), estimates the 2x2 channel from the two unique words
+(UW) and filters both bursts with a 2x2 MMSE filter of twelve half-symbol taps
+per path.
 The cleaned symbols go to the per-burst tracking stage with the burst's tag.
 
 The block, ``xpic``, is one flat level in the sky130 high-density cell library
@@ -42,11 +43,12 @@ nearest 88,000 while the solve budget (section 12) and the outline cap
 (section 15) still hold. Every throughput figure below scales with N, and the
 value is read back in the VERSION register.
 
-N is set to 6 (commit fdbb38e). The figures that chose it are below, the
-cells from the trial synthesis of the RTL at commit 9326a0b
-(runs/r01_trial_synthesis.rst) and the solve cycles from the cycle model
-(model/solve_cycles.py at commit b64d891). N = 4 was not synthesized, because
-N = 6 already lies within 3% of the plan.
+N is set to 6 (commit fdbb38e), from the cells of the trial synthesis of the
+RTL at commit 9326a0b (runs/r01_trial_synthesis.rst). The table gives those
+cells and the solve cycles of the cycle model (model/solve_cycles.py) at
+commit 1ccec40, whose wider solve arithmetic (section 7.5) leaves N = 8 over
+the solve budget. N = 4 was not synthesized, because N = 6 already lies within
+3% of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +62,18 @@ N = 6 already lies within 3% of the plan.
    * - 6
      - 90,870
      - 3% over
-     - 2,391
+     - 2,711
      - 3,187, met
    * - 8
      - 103,822
      - 18% over
-     - 2,263
-     - 2,390, met
+     - 2,583
+     - 2,390, missed by 193
    * - 12
      - not run
      - 
-     - 2,263
-     - 1,593, missed by 670
+     - 2,647
+     - 1,593, missed by 1,054
 
 2 Units and pipeline
 ===============================================================================
@@ -311,18 +313,15 @@ interface specification, section 8, gives what is seen at the ports.
 
 clk_core feeds four gated regions and an always-on branch. Each region has one
 regional gate (``sky130_fd_sc_hd__sdlclkp_4``, test enable on scan_en). Its
-registered enable ``region_on[r]`` takes the region's wake term at every edge,
-drives the gate and feeds the region's units. The enable registers reset to 1,
-so all four regions clock while the core reset is held and every region takes
-its reset on an edge (commit c06fac1). The gate must see its register with
-nothing between. In the netlist synthesis places two inverters between the
-capture region's register and its gate because of the units' load, which is
-open (design review, IM-9). A copy of each register for its gate alone fixed
-this (commit 1f49c99), but the placement of that netlist missed clk_core by
-6.09 ns (run 32), so it was taken back (commit cf1980a) until placement holds
-the filter's window-to-reader path. The wake terms are
-below. Every wake term also includes clear_req, the 8-cycle level that clears
-the counters, so that every counter sees the clear.
+registered enable ``region_on[r]`` takes the region's wake term at every edge
+and feeds the region's units. A copy of that register, ``gate_enable_q[r]``,
+takes the same wake term and drives the gate alone, so the gate sees its
+register with nothing between and the units' load never buffers that wire.
+The enable registers and their copies reset to 1, so all four regions clock
+while the core reset is held and every region takes its reset on an edge
+(commit c06fac1). The wake terms are below. Every wake term also includes
+clear_req, the 8-cycle level that clears the counters, so that every counter
+sees the clear.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +343,10 @@ the counters, so that every counter sees the clear.
      - output
      - flt_valid, output_busy
 
-A wake term that rises after edge k sets region_on at edge k+1, the gate's
-latch opens in the following low phase, and the first gated edge is k+2. The
-region therefore clocks within two edges after its wake rises. Three rules
-make this safe. Every ready that a gated unit drives is ANDed with its own
+A wake term that rises after edge k sets region_on and its copy at edge k+1,
+the gate's latch opens in the following low phase, and the first gated edge
+is k+2. The region therefore clocks within two edges after its wake rises.
+Three rules make this safe. Every ready that a gated unit drives is ANDed with its own
 region_on, so a region accepts nothing on an edge it does not see. A unit's
 busy output is high while it holds work or any of its output valids is high,
 so a sender never stops with a valid raised. Requests into a region are held
@@ -471,12 +470,15 @@ out as below.
 7.5 Coefficient and Cholesky word formats
 -------------------------------------------------------------------------------
 
-These formats are set by the solve's precision study (model/precision_study.py)
-and the solve's RTL uses them. The bit-exact solve model
-(model/xpic_model/solve.py, commit 545abab) uses the formats below. The study,
-run with its default settings on a clean checkout of commit f1b2281 (whose
-model is that of 545abab), gave a worst SINR loss of 0.057 dB against a
-floating-point solve from the same channel estimate, within its 0.5 dB limit.
+These formats are set by the solve's precision study (model/precision_study.py),
+and the bit-exact solve model (model/xpic_model/solve.py) and the solve's RTL
+use them. Every pivot of the regularized system is at least the noise power,
+so the pivots span the system's spread, about the per-sample SNR. At 60 dB the
+noise lies about 2^-20 below the largest diagonal, and the band, the factor
+and the reciprocal pivots must carry 23 to 26 fractional bits to keep the
+rounding well below it. An error in a reciprocal pivot acts as an error in its
+pivot, so the reciprocal needs the factor's precision. The formats are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -487,23 +489,115 @@ floating-point solve from the same channel estimate, within its 0.5 dB limit.
    * - LS coefficient (table words 0 to 95 of a section)
      - one word {re[15:0], im[15:0]}, each signed, value = integer / 2^21
    * - NOISE register
-     - 16 bits unsigned, noise power per sample in units of 4 LSB squared
+     - 24 bits unsigned, noise power per sample in units of 2^-6 LSB squared
    * - channel estimate
      - 16 bits signed per part, in sample units / 2^4
    * - system entries
-     - 20 bits per part, Q2.17, after an even normalizing shift
+     - 28 bits per part, Q1.26, after the smallest right shift that puts the
+       largest diagonal below 2^26
    * - Cholesky factor entries
-     - 16 bits per part, Q1.14
-   * - substitution values and solution
-     - 20 bits per part, Q5.14
+     - 24 bits per part, Q0.23
+   * - reciprocal pivot
+     - 23-bit mantissa, Q0.23, and a 4-bit exponent
+   * - forward substitution values
+     - 24 bits per part, Q1.22
+   * - back substitution values and solution
+     - 24 bits per part, Q5.18
    * - tap
      - 16 bits per part, Q2.13
 
-The solve's RTL (rtl/xpic_solve_seq.sv, commit b64d891) places its working
+The lanes multiply a 24-bit by a 28-bit complex operand into a 52-bit
+accumulate. The reciprocal square root reads a seed of 3/2 y and y^3/2 for
+y = 1/sqrt(x) from a 96-entry table on the top 7 bits of the normalized
+pivot, takes a first Newton step in one product, y1 = 3/2 y - x y^3/2, and a
+second full step, and gives its mantissa 11 cycles after the pivot. A pivot
+that rounding leaves below the noise, normalized like the band, is taken at
+the noise, and with NOISE at 0 a pivot of zero or below is taken at one LSB.
+
+The study draws random channels at -12 dBFS with the cross paths 10 dB down,
+at per-sample SNRs of 15 to 60 dB, the upper end being what 12-bit samples
+carry at that level. It solves aligned, even-offset (6 samples), odd-offset
+(7 samples) and alone bursts with the model, NOISE at the noise power, and
+compares each output's SINR with that of float64 MMSE taps from the model's
+own channel estimate. Run with its default settings (8 channels a row) on a
+clean checkout of commit 1ccec40, it gave the worst losses below, all within
+its 0.5 dB limit. The largest mean loss of a row was 0.072 dB. The same study
+run on the model of commit 8f83f31, with the previous formats (factor Q1.14,
+window Q2.17), lost up to 0.435 dB at 30 dB and up to 66.6 dB from 35 dB on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - SNR (dB)
+     - Aligned
+     - Even offset
+     - Odd offset
+     - Alone
+   * - 15
+     - 0.005
+     - 0.008
+     - 0.008
+     - 0.004
+   * - 20
+     - 0.008
+     - 0.009
+     - 0.016
+     - 0.014
+   * - 25
+     - 0.019
+     - 0.021
+     - 0.010
+     - 0.046
+   * - 30
+     - 0.052
+     - 0.021
+     - 0.014
+     - 0.066
+   * - 35
+     - 0.046
+     - 0.035
+     - 0.012
+     - 0.104
+   * - 40
+     - 0.063
+     - 0.023
+     - 0.012
+     - 0.220
+   * - 45
+     - 0.049
+     - 0.019
+     - 0.010
+     - 0.191
+   * - 50
+     - 0.103
+     - 0.046
+     - 0.014
+     - 0.144
+   * - 55
+     - 0.095
+     - 0.099
+     - 0.011
+     - 0.207
+   * - 60
+     - 0.195
+     - 0.101
+     - 0.043
+     - 0.355
+
+The samples' own quantization noise, 1/6 LSB squared, is part of the noise
+power that NOISE states. At lower levels it dominates at high SNR, and the
+study's option --quantization counts it. So counted, the worst loss was
+0.138 dB at -24 dBFS and 0.171 dB at -30 dBFS (commit 1ccec40). At -30 dBFS
+with NOISE below the quantization noise the system is regularized too little,
+and the loss reached 73.5 dB.
+
+The solve's RTL (rtl/xpic_solve_seq.sv, commit 1ccec40) places its working
 values in chol0 and chol1 as below. Port 0 writes both macros at one address.
-The correlations keep their real part in chol0 and their imaginary part in
-chol1, each sign-extended from 20 bits, and every other word is written alike
-to both macros so that either read port can fetch it.
+A complex entry keeps its real part in chol0 and its imaginary part in chol1
+at one address, each sign-extended to 32 bits, so a read takes the read ports
+of both macros. The reciprocal pivots and the taps are written alike to both
+macros.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +610,9 @@ to both macros so that either read port can fetch it.
    * - 32 to 223
      - Cholesky factor
    * - 224 to 255
-     - reciprocal pivots
+     - reciprocal pivots, {5'b0, mantissa, exponent}
    * - 256 to 319
-     - substitution values
+     - forward substitution values, rounded to the solution format
    * - 320 to 367
      - the 48 taps
    * - 368 to 383
@@ -636,10 +730,20 @@ counted in CNT_NOTIME.
 
 After a release of rst_smp_n while CTRL.enable is 1, and after CTRL.enable is
 set, the capture flushes its FIFOs and then opens the sample crossing again.
-The first sample is taken 4 to 8 clk_smp cycles after the release or the
-enable, as the capture unit bench measured it on the RTL of commit b64d891 at
-clk_core periods of 5.0 to 12.8 ns. A frame mark on a sample that is not taken
-is missed, and the time base then waits for the next frame.
+The flush runs for three clk_core cycles, the depth of the write pointer's
+synchronizer, so each FIFO's read pointer is set to the write side's own
+pointer. The clk_smp side opens only when both FIFOs show it that read pointer.
+The flushed pointer can reach the clk_smp side after the accept flag, because a
+core reset returns the read pointer to 0 and the capture region can close
+before the read side has taken the write pointer across, and a clk_smp reset
+with the region closed leaves the old read pointer in place. A stale read
+pointer 16 entries from the write pointer would read as a full FIFO. The first
+sample is taken 4 to 8 clk_smp cycles after the release or the enable, as the
+capture unit bench measured it on the RTL of commit 352a92a at clk_core periods
+of 5.0 to 12.8 ns. In its runs of 400 core resets and 400 clk_smp resets at the
+rated input the clk_smp side opened 6 to 7 cycles after the enable. A frame
+mark on a sample that is not taken is missed, and the time base then waits for
+the next frame.
 
 A value of 0 in FRAME_LEN turns the distance check off. A write to FRAME_LEN
 is used from the next frame mark on, for the distance check and the pairing
@@ -656,21 +760,27 @@ Every burst is decided once, when the H write index reaches its start plus 448
 symbols (896 samples), against the descriptors already received. Bursts are
 decided in start order. Of bursts that start together, H goes first, then the
 lower id, and then the lower slot of the store. At its decision the burst's
-candidate is the undecided burst of the other polarization that overlaps it by
-the most samples, with any overlap counting (offsets up to 511 symbols). Ties
-go to the earlier start, then to the lower id and then to the lower slot. The
-burst pairs with its candidate only if no other known undecided burst of its
-own polarization overlaps the candidate more. Otherwise it is processed alone
-and the candidate stays undecided. A burst that overlaps no undecided burst is
-processed alone. Pairs and alone bursts enter the pair queue in decision order,
-and the output keeps that order.
+candidate is the undecided burst of the other polarization that overlaps it
+and starts first, with any overlap counting (offsets up to 1,023 samples).
+Ties go to the lower id and then to the lower slot. The burst pairs with its
+candidate only if no other known undecided burst of its own polarization
+overlaps the candidate by more samples than the burst does. Otherwise it is
+processed alone and the candidate stays undecided. A burst that overlaps no
+undecided burst is processed alone. Pairs and alone bursts enter the pair
+queue in decision order, and the output keeps that order.
+
+The candidate is the earliest overlapping burst, which is not always the one
+that the burst overlaps most, so a pair may cancel with the channel of a burst
+that shares fewer samples with it than another one would. The rule is chosen
+for the order of the pair queue that it gives, which bounds the time that a
+burst waits behind the entries decided before it (section 13).
 
 The aligner's store holds eight descriptors per polarization, from acceptance
 until their pair or burst leaves the aligner, and desc_*_ready of a
 polarization is low while its eight slots are full. The decision engine scans
-the store slot by slot. A decision took 49 clk_core cycles for a pair and 34
-for a burst without a candidate in a simulation of the aligner at commit
-b64d891, and desc_*_ready is low while it runs.
+the store slot by slot. A decision takes 49 clk_core cycles when the burst has
+a candidate and 34 when it has none, as measured in the top-level testbench on
+the RTL of commit 9dcc93c, and desc_*_ready is low while it runs.
 
 The slots of each polarization are numbered 0 to 7. A descriptor takes the
 lowest free slot of its polarization when it is taken. The slot is freed when
@@ -698,10 +808,26 @@ descriptors were taken before it was due.
 A descriptor taken when the H write index has reached its start plus 864
 samples (32 samples before its decision) is late. A late descriptor is queued
 alone at once if the write index is at most its start plus 1,792 samples, the
-ring less a margin of 256 samples, and is otherwise dropped and counted in
+ring less a margin of 256 samples (at N = 12 enough only up to the input rate
+of section 13), and is otherwise dropped and counted in
 CNT_LATE. A decided pair or burst that reaches the head of the pair queue with
 its start more than 1,792 samples behind the write index is dropped and counted
 in CNT_OVERRUN.
+
+The rule gives the pair queue the following order. Every burst decided after
+an entry of the pair queue, with a descriptor taken with the full lead, starts
+no earlier than the entry's later burst, and no earlier than the end of the
+entry's burst of its own polarization. Let b be the burst whose decision made
+the entry and c its candidate, if it paired. A burst x decided later was
+undecided at b's decision, and b was then the earliest undecided burst, so x
+starts no earlier than b. If x has b's polarization, it does not overlap b and
+therefore starts at or after b's end, which lies after c's start because c
+overlaps b. If x has c's polarization and started before c, it would start
+inside b, since c starts before b ends, and it would be known at b's decision
+by the bound above. It would then have been the candidate in place of c. So x
+starts no earlier than c, and because it does not overlap c, at or after c's
+end. When the entry is an alone burst b, x starts no earlier than b, and at or
+after b's end if it has b's polarization.
 
 The example below shows the rule on two plans whose bursts are all 512 symbols
 long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
@@ -731,6 +857,32 @@ long, with starts H0 at 0, H1 at 512, V0 at 400 and V1 at 912.
      - the next H burst, if any
      - decided by the same rule
 
+The second example has bursts of unequal lengths, with its starts and decision
+times in samples: H2 of 64 symbols at 0, V2 of 441 symbols at -43 and H3 of
+442 symbols at 376. V2 overlaps H2 by 128 samples and H3 by 463.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Burst
+     - Decided at
+     - Candidate
+     - Outcome
+   * - V2
+     - 853
+     - H2 (starts first)
+     - No other V burst overlaps H2, so V2 pairs with H2 (offset 43 samples).
+   * - H2
+     - 896
+     - none
+     - already decided with V2
+   * - H3
+     - 1,272
+     - none
+     - No undecided V burst overlaps H3, so it is processed alone behind the
+       pair (V2, H2), which it starts after.
+
 10 Tap solve
 ===============================================================================
 
@@ -748,7 +900,9 @@ by Cholesky factorization. The two polarizations' unknowns are interleaved,
 which makes the system a band of lower bandwidth 7. The band is factored by a
 right-looking Cholesky, with the reciprocal square root giving each pivot and
 each right-hand side carried as a border row, which performs the forward
-substitution. A back substitution for each output polarization follows. A pair
+substitution. A pivot that rounding leaves below the normalized noise, the
+least pivot that the regularized system has, is taken at the noise (section
+7.5). A back substitution for each output polarization follows. A pair
 whose starts differ by an odd number of samples needs one system per output,
 because the two outputs see the other polarization at different sample phases.
 Every other pair solves one system for both outputs. The result is twelve
@@ -764,8 +918,9 @@ within four samples of overwriting the sample it reads, so a sample not yet
 written never counts as an overrun. Pairs offset by 500 and 511 symbols are
 solved since this change.
 
-NOISE is taken when the solve starts a pair, so a write takes effect at the
-next pair. The solve uses the table that is active when it starts the pair.
+The solve registers NOISE when it accepts a pair, and every system of the pair
+is regularized by that copy, so a write takes effect at the next pair. The
+solve uses the table that is active when it starts the pair.
 
 11 Filter and output
 ===============================================================================
@@ -786,8 +941,9 @@ section 4.
 A paired symbol needs 2 outputs x 2 inputs x 12 taps = 48 complex MACs. A
 512-symbol pair thus costs 24,576 MACs, or 24,576/N lane cycles. The sustained
 target of one pair per 25,600/N clk_core cycles leaves 1,024/N cycles between
-pairs for switching. An alone burst needs 12 MACs a symbol, 12/N cycles rounded
-up, so two alone bursts cost less than one pair.
+pairs for switching. An alone burst needs 12 MACs a symbol, and it takes 3
+cycles a symbol at N = 4, 2.25 at N = 6 and 8 and 1.33 at N = 12, so two
+alone bursts cost less than one pair.
 
 At the rated input of 2N Msym/s a 512-symbol burst lasts 256/N us, which is
 256/N x 106.25 = 27,200/N clk_core cycles. The target is 25,600/27,200 = 94%
@@ -803,30 +959,30 @@ rounded down where the figure is a limit.
      - N = 6
      - N = 8
      - N = 12
-   * - filter cycles per paired symbol, 48/N
+   * - filter cycles per paired symbol, 48/N except at N = 8
      - 12
      - 8
-     - 6
+     - 6.5
      - 4
-   * - filter cycles per alone symbol, 12/N rounded up
+   * - filter cycles per alone symbol
      - 3
-     - 2
-     - 2
-     - 1
-   * - filter cycles per pair, 24,576/N
+     - 2.25
+     - 2.25
+     - 1.33
+   * - filter cycles per pair, 512 paired symbols
      - 6,144
      - 4,096
-     - 3,072
+     - 3,328
      - 2,048
    * - target per pair, 25,600/N
      - 6,400
      - 4,266
      - 3,200
      - 2,133
-   * - switching time, 1,024/N
+   * - switching time, target less filter cycles
      - 256
      - 170
-     - 128
+     - none, 128 over
      - 85
    * - rated input per pair, 27,200/N
      - 6,800
@@ -838,6 +994,17 @@ rounded down where the figure is a limit.
      - 3,187
      - 2,390
      - 1,593
+
+The filter cycles per symbol are the mean intervals between beats that a
+simulation of the filter gave on the RTL of commit e7058e8 at each N, with the
+burst's samples captured before it starts (interface specification, section
+4.2). At N = 8 a paired symbol takes 6.5 cycles against 48/N = 6, so the
+filter alone misses the target per pair at N = 8. At N = 12 the solve of an
+odd-offset pair (2,263 cycles, section 12.2) exceeds the target per pair of
+2,133, so odd-offset pairs back to back at the rated input lose bursts. At
+N = 12 the figures of this section hold up to an input of 16 Msym/s per
+polarization, the rated input of N = 8, where the target per pair is 3,200
+cycles (section 13).
 
 The sample rate per polarization at the rated input is 4N Msample/s, at most
 48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
@@ -881,11 +1048,12 @@ taps. It must stay within 360 symbol periods at the rated input. One symbol
 period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
 is 360 x 53.125/N = 19,125/N cycles, 3,187 at N = 6. The cycle model
 (model/solve_cycles.py) counts the figure from the memory ports and the
-dependencies of the sequencer's schedule. Its results at commit b64d891 are
+dependencies of the sequencer's schedule. Its results at commit 1ccec40 are
 below. The solve's unit bench, run on the same commit with three lanes,
-measured 6 cycles more than the model for each kind of pair (2,397 for an odd
-offset, 1,419 aligned, 777 alone), so the model is 0.2% to 0.8% short of the
-RTL.
+measured 6 cycles more than the model for each kind of pair (2,717 for an odd
+offset, 1,579 aligned, 877 alone), so the model is 0.2% to 0.7% short of the
+RTL. With two, four and six lanes the bench measured 6 cycles more than the
+model as well.
 
 .. list-table::
    :header-rows: 1
@@ -898,77 +1066,277 @@ RTL.
      - Budget
      - Result
    * - 4
-     - 1,701
-     - 2,967
-     - 951
+     - 1,733
+     - 3,031
+     - 971
      - 4,781
      - met
    * - 6
-     - 1,413
-     - 2,391
-     - 771
+     - 1,573
+     - 2,711
+     - 871
      - 3,187
      - met
    * - 8
-     - 1,349
-     - 2,263
-     - 731
+     - 1,509
+     - 2,583
+     - 831
      - 2,390
-     - met
+     - missed by 193
    * - 12
-     - 1,349
-     - 2,263
-     - 731
+     - 1,541
+     - 2,647
+     - 851
      - 1,593
-     - missed by 670
+     - missed by 1,054
 
 A pair with an odd offset factors two systems, one per output, and sets the
-figure. At N = 6 its largest phases are the two factorizations (608 cycles
-each), the two back substitutions (320 each) and the UW correlation (268). From
-N = 8 on the factor step no longer shortens with more lanes (17 cycles at N = 8
-and at N = 12), so N = 12 gains nothing. The Cholesky banks give two complex
-accesses a cycle, so pivot rows are held in registers to feed the lanes.
+figure. At N = 6 its largest phases are the two factorizations (704 cycles
+each), the two back substitutions (384 each) and the UW correlation (268). A
+complex entry of the system and the factor takes the read ports of both
+Cholesky banks (section 7.5). A factor step therefore reads the next row of the
+band one entry a cycle, each once the window has used the entry it replaces,
+which sets the step at 22 cycles at N = 6. A back substitution step reads its
+factor row, the next pivot and the two solution entries one a cycle, 12
+cycles. From N = 8 on the factor step is set by the pivot chain through the
+reciprocal square root, 20 cycles, so N = 8 and N = 12 miss the budget.
 
 13 Ring budget and overrun
 ===============================================================================
 
-The ring holds 1,024 symbols per polarization. A pair's processing starts when
-the later burst's unique word has been captured and the pair has been decided,
-and the filter then streams behind the capture. At the filter's first symbol
-the oldest sample still needed is that of the earlier burst's first window.
-With the filter free when the taps are committed, its age is the sum of the
-terms below, taken at their largest.
+The ring holds 2,048 samples (1,024 symbols) per polarization. The filter
+reads each entry of the pair queue, a pair or a burst alone, from its first
+window, which starts four samples before the entry's earlier burst
+(WIN_OFFSET). A window read is overtaken when the capture write index is more
+than 2,032 samples past it. The 16 samples short of the ring cover the
+comparison's one-cycle-old index and a read still on its way to the macro. The
+age of the first window when it is read, that is the write index less the
+window's start, must therefore stay within 2,032 samples. Figures in this
+section are in samples at the rated input of 4N Msample/s per polarization,
+where one sample lasts 106.25/(4N) clk_core cycles and one symbol period two
+samples.
+
+The first window of an entry is read once the entry's taps are committed and
+the filter has sent the entry ahead. The solve takes an entry when it has
+committed the entry ahead, starts it when the later burst's unique word has
+been captured, and commits it once the filter has taken the taps of the entry
+ahead. The first window is therefore read at the latest of the four times
+below, each an event followed by the steps that still come after it, and its
+age is that time less the window's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Event
+     - Followed by
+   * - decision, 896 samples after the earlier start
+     - solve latency, window
+   * - later burst's unique word captured, 128 samples after the later start
+     - solve latency, window
+   * - solve of the entry ahead committed
+     - solve latency, window
+   * - last beat of the entry ahead
+     - filter switching time, window
+
+Once an entry has started, the filter sends its beats faster than the input
+brings symbols. The rates below were measured in the top-level testbench on
+the RTL of commit 9dcc93c, with LANES set to each N. A beat of a pair carries
+both bursts until the shorter one ends, and then the longer one alone. A step
+whose window has not yet received its next samples waits for them, so some
+beats take more cycles than their MACs need (48/N with both bursts, 24/N with
+one left and 12/N rounded up alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Beat (cycles, samples)
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - pair, both bursts
+     - 12, 1.81
+     - 8, 1.81
+     - 6.5, 1.96
+     - 4, 1.81
+   * - pair, one burst left
+     - 6.5, 0.98
+     - 5.5, 1.24
+     - 5.0, 1.51
+     - 2.25, 1.02
+   * - burst alone
+     - 3.0, 0.46
+     - 2.27, 0.51
+     - 2.25, 0.68
+     - 1.34, 0.60
+
+Each rate is below two samples a beat, so the first window is the oldest read
+of an entry.
+
+13.1 Own terms
+-------------------------------------------------------------------------------
+
+With the solve and the filter free, the age of an entry's first window is the
+sum below, taken at its largest. The later burst of a pair can start up to
+1,023 samples after the earlier one and still overlap it.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Term
-     - Symbols
+     - Samples
    * - pair offset
-     - 511
+     - 1,023
    * - later burst's unique word
-     - 64
-   * - solve latency
-     - 360
-   * - filter window
-     - 6
+     - 128
+   * - solve latency at its budget, 19,125/N cycles (360 symbol periods)
+     - 720
+   * - window ahead of the earlier burst's start
+     - 4
    * - total
-     - 941
+     - 1,875
 
-This leaves 1,024 - 941 = 83 symbols. The specification's figure for the
-stall on sym_ready that loses nothing is 80 symbol periods, which keeps three
-in hand. At the rated input this is 40/N us or 4,250/N clk_core cycles (6.7 us
-and 708 cycles at N = 6). Once it starts, the filter runs faster than the
-input (48/N cycles a symbol against 53.125/N), so the margin does not shrink
-further without a stall. The interface specification, section 4.5, states
-the stall rule at the port.
+The decision comes 896 samples after the earlier start, so it sets no more than
+896 + 720 + 4 = 1,620 samples. The total leaves 2,032 - 1,875 = 157 samples.
+The specification's figure for the stall on sym_ready that loses nothing is 78
+symbol periods (156 samples). At the rated input this is 39/N us or 4,143/N
+clk_core cycles (6.5 us and 690 cycles at N = 6). The interface
+specification, section 4.5, states the stall rule at the port.
+
+13.2 Waits behind the entry ahead
+-------------------------------------------------------------------------------
+
+Entries leave in decision order, so an entry also waits for the solve and the
+filter of the entries decided before it. By the order of the pair queue
+(section 9), every burst decided after an entry starts no earlier than that
+entry's later burst, and no earlier than the end of its burst of the same
+polarization.
+
+A plan at the rated burst rate starts the bursts of each polarization at least
+1,024 samples apart, which is at most one burst a polarization in the time of
+a 512-symbol burst, the rate that the sustained throughput of section 12
+assumes. For such a plan the own terms bound every wait, for the reasons
+below.
+
+* Behind a pair, every later burst starts at least 1,024 samples after the
+  pair's earlier burst, because the pair holds a burst of its polarization
+  that starts no later than it. The pair takes the filter for at most 512
+  beats at the rate of both bursts, at most 1,006 samples (N = 8), so the
+  entry behind is read younger than the pair was. The pair's solve is
+  committed by its earlier start plus 1,023 + 128 + 720 = 1,871 samples,
+  before any later decision at 1,024 + 896 = 1,920.
+* Behind a burst alone, a burst of the other polarization may start with it.
+  Its solve then waits at most for the alone burst's decision, the 17 samples
+  of the decision engine and the pair queue, and the alone burst's solve, so
+  its age is at most 896 + 17 + 222 + 720 + 4 = 1,859 samples at N = 8 and
+  less at N = 4 and 6. Its filter waits at most for the 512 beats of the alone
+  burst, which gives 896 + 17 + 222 + 350 + 4 = 1,489 samples at N = 8.
+
+The table below gives the own terms with the solve latency of the cycle model
+(section 12.2, with the 6 cycles that the RTL takes more), against the age
+measured for a pair offset by 1,023 samples on the RTL of commit 9dcc93c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Samples
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - solve of an odd-offset pair
+     - 448
+     - 541
+     - 683
+     - 1,025
+   * - own terms, 1,023 + 128 + solve + 4
+     - 1,603
+     - 1,696
+     - 1,838
+     - 2,180
+   * - measured age
+     - 1,602
+     - 1,695
+     - 1,836
+     - 2,176, cut
+   * - filter time of a 512-symbol pair, measured
+     - 927
+     - 928
+     - 1,006
+     - 932
+
+At N = 12 the solve misses its budget (section 12.2) and the first window of
+such a pair is overtaken before it is read.
+
+13.3 Denser plans
+-------------------------------------------------------------------------------
+
+When the bursts of a polarization start closer than 1,024 samples, a burst can
+start inside a pair decided before it, after the end of the pair's burst of
+its own polarization when that burst is the shorter one. It then waits while
+the filter sends the rest of the longer burst. The longest such wait follows a
+pair of a 512-symbol burst at s and a 64-symbol burst of the other
+polarization at s + 1, an odd offset decided at s + 896, with the next burst
+of the short burst's polarization at s + 129. Its first window is read after
+the pair's decision, the odd-offset solve, 64 beats of both bursts and 448
+beats of one, so its age is 896 + solve + filter - 129 + 4 samples plus the
+decision's own cycles. The table below gives the age measured on the RTL of
+commit 9dcc93c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Samples
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - filter time of the pair
+     - 556
+     - 675
+     - 805
+     - 577
+   * - measured age of the next burst
+     - 1,783
+     - 2,001
+     - 2,277, cut
+     - 2,400, cut
+
+At N = 4 and 6 one such wait fits the ring, with 31 samples left at N = 6. When the entry ahead was itself delayed by the solve or the filter of
+an entry before it, the waits add up. This happens when entries follow one
+another faster than the solve takes them. At N = 6 the plan H of 64 symbols at
+s - 127, V of 512 at s, H of 64 at s + 1 and H of 64 at s + 129 is such a case.
+The burst at s - 127 goes alone and holds the solve, so the pair of V and the
+H burst at s + 1 is committed 51 samples later than without it, and the H burst
+at s + 129 is read at an age of 2,052 samples. A burst that is overtaken in this
+way is treated as any other overrun below. No stall margin is specified for
+plans denser than the rated burst rate.
+
+13.4 Overrun
+-------------------------------------------------------------------------------
 
 The capture write index is compared in every cycle with the oldest index that
 each queued or running burst needs. A burst that is overtaken before it starts
 is dropped, and a burst overtaken while it is sent ends early with a last beat
 and the drop flag. Both are counted in CNT_OVERRUN. Every symbol sent before
-the cut was computed from intact samples.
+the cut was computed from intact samples. Each burst of a pair is judged on
+its own. A burst starts when the filter issues the first step that computes
+its symbol, and that symbol is then sent, so a burst overtaken before it
+starts sends nothing while the other burst of its pair can still be sent.
+
+No overrun is judged in the clk_core cycle in which the time base is lost,
+because the frame mark that loses it can, in the same edge, restart the other
+stream's write index at 0 as the first mark of a new time base (section 8),
+and the correlator's compare would then find its request overtaken. The
+filter's compares are signed and registered and the pair queue's check is held
+off by the flush, so no check sees a restarted index before the loss has cut
+or flushed its bursts. A burst cut or abandoned at a loss is therefore not
+counted in CNT_OVERRUN.
 
 14 Timing budgets
 ===============================================================================
@@ -994,8 +1362,8 @@ the memory's typical-only timing model are estimates.
        gate's early clock pin (about 2 ns), which leaves about 6 ns for a
        direct wire. Nothing sits between the enable register and the gate.
    * - Solve lane accumulate
-     - A 40-bit complex add in one cycle, fed by a registered product from a
-       multiplier pipelined over two stages.
+     - A 52-bit complex add in one cycle, fed by a registered product from a
+       24 x 28-bit multiplier pipelined over two stages.
    * - Clock-domain crossings
      - Bounded to 9.4 ns of data path with clock latency ignored. Hold is not
        checked on the crossings, whose receivers are synchronizers or

@@ -189,6 +189,10 @@ class Block:
         return outcome
 
     def collect(self):
+        # A pair takes NOISE and the active table at its decision. The solve
+        # takes them when it starts the pair, which is later only while the
+        # pair waits in the pair queue, so a case writes NOISE or swaps a
+        # table only when no decided pair waits there.
         taken = self.aligner.taken
         while self.taken < len(taken):
             record = taken[self.taken]
@@ -236,7 +240,7 @@ class Block:
             self.frame_len = value & 0xFFFFFF
             self.time.frame_len = self.frame_len
         elif address == NOISE:
-            self.noise = value & 0xFFFF
+            self.noise = value & 0xFFFFFF
         elif address >= LS_WINDOW:
             self.tables[1 - self.active][(address >> 2) & 0x1FF] = value & 0xFFFFFFFF
 

@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from xpic_model import aligner, output, solve, top  # noqa: E402
 from xpic_model import filter as filter_model  # noqa: E402
+from xpic_model.fixed import sample_iq  # noqa: E402
 import precision_study  # noqa: E402
 
 # -----------------------------------------------------------------------------
@@ -89,6 +90,10 @@ LEAKAGE_DB    = -10.0
 SNR_DB        = 20.0
 PROFILE       = np.array([0.15, 1.0, 0.6, 0.1])
 
+# channel of the high-SNR case in LSB, per transmitter [receive H, receive V]
+HIGH_SNR_H    = np.array([[500, 100, 0, 0], [150j, 0, 0, 0]])
+HIGH_SNR_V    = np.array([[150, 0, 0, 0], [500, -80j, 0, 0]])
+
 
 def lanes():
     text = (ROOT / "rtl" / "xpic_pkg.sv").read_text()
@@ -146,10 +151,11 @@ class Case:
         self.hold       = set()
         self.hidden     = set()
         self.period_ps  = 0
+        self.quiet      = []
         level           = 2048 * 10 ** (LEVEL_DBFS / 20)
         self.amplitude  = level / np.sqrt(1.0 + 10 ** (LEAKAGE_DB / 10))
         self.noise_power = level ** 2 / 10 ** (SNR_DB / 10)
-        self.noise_reg  = int(round(self.noise_power / 4))
+        self.noise_reg  = noise_word(self.noise_power)
 
     # -------------------------------------------------------------------------
     # Command list
@@ -324,8 +330,8 @@ class Case:
 
     def burst(self, pol, cont_start, length, uw, table, ident=None, transmit=True, column=None):
         """A burst at continuous start in the current epoch; returns its descriptor.
-        `column` gives the channel from this burst to each receive polarization,
-        four sample taps each, in place of a random one."""
+        column: the burst's channel [receive H, receive V] in LSB, else random
+        at the case's level."""
         if ident is None:
             ident = self.ident
             self.ident += 1
@@ -334,14 +340,16 @@ class Case:
             symbols = [complex(*s) for s in words]
             data = self.rng.choice([-1.0, 1.0], size=(length - len(symbols), 2))
             symbols += [complex(i, q) for i, q in data]
+            scale = 1.0
             if column is None:
+                scale = self.amplitude
                 column = np.zeros((2, 4), complex)
                 for p in range(2):
                     gain = 1.0 if p == pol else 10 ** (LEAKAGE_DB / 20)
                     taps = (self.rng.standard_normal(4) + 1j * self.rng.standard_normal(4)) * PROFILE
                     column[p] = gain * taps / np.linalg.norm(taps)
             position = self.epoch + cont_start
-            self.bursts.append((position, np.array(symbols[:length]), column))
+            self.bursts.append((position, pol, np.array(symbols[:length]), column, scale))
             self.length = max(self.length, position + 2 * length + 64)
         return self.desc_word(cont_start, length, uw, ident, reserved=self.reserved)
 
@@ -395,14 +403,16 @@ class Case:
             raise ValueError(f"{self.name}: {length} samples")
         sigma = np.sqrt(self.noise_power / 2)
         rx = sigma * (self.rng.standard_normal((2, length)) + 1j * self.rng.standard_normal((2, length)))
-        for position, symbols, column in self.bursts:
+        for first, last, power in self.quiet:
+            rx[:, first:last] *= np.sqrt(power / self.noise_power)
+        for position, _, symbols, column, scale in self.bursts:
             wave = np.zeros(2 * len(symbols) + 4, complex)
             for p in range(2):
                 wave[:] = 0
                 for tau in range(4):
                     wave[tau:tau + 2 * len(symbols):2] += column[p, tau] * symbols
                 end = min(length, position + len(wave))
-                rx[p, position:end] += self.amplitude * wave[:end - position]
+                rx[p, position:end] += scale * wave[:end - position]
         quant_i = np.clip(np.round(rx.real), -2048, 2047).astype(np.int64)
         quant_q = np.clip(np.round(rx.imag), -2048, 2047).astype(np.int64)
         marks = {n: (1, 1) for n in range(self.first_mark, length, self.frame_len)}
@@ -447,6 +457,11 @@ class Case:
         write_hex(directory / f"{self.name}.smp.hex", banner, sample_words, digits)
         write_hex(directory / f"{self.name}.exp.hex", banner, beats, 32)
         return len(words), len(samples), len(beats), replay.pairs
+
+
+def noise_word(power):
+    """NOISE register value of a noise power per sample in LSB squared."""
+    return min((1 << solve.NOISE_W) - 1, int(round(power * 2 ** solve.NOISE_FRAC)))
 
 
 def command_word(op, flags=0, addr=0, a=0, b=0, c=0):
@@ -997,10 +1012,38 @@ def case_review_plans():
 
     # two V candidates equal in overlap, start and id: the lower slot pairs
     case.note("equal V")
-    equal_descriptors(case, table, base, pol=1, lengths=(200, 150), partner=128)
+    base = equal_descriptors(case, table, base, pol=1, lengths=(200, 150), partner=128)
+
+    # pair order: a burst that starts inside a long pair waits behind it
+    case.ready(0)
+    pair_order(case, table, base + gap)
     case.at(case.length + 2600)
     case.finish()
     return case
+
+
+def pair_order(case, table, base):
+    """A short burst, a long burst of the other polarization 43 samples earlier
+    and a long burst of the short burst's polarization 376 samples later
+    (specification, section 9), at the rated input with sym_ready high. The
+    long early burst pairs with the short one and the late burst goes alone
+    behind them, so every burst must be sent whole and CNT_OVERRUN must not
+    move. The plan runs with the short burst on H and then on V."""
+    for short_pol in (0, 1):
+        case.note("pair order %s" % "HV"[short_pol])
+        events = []
+        for pol, start, length, uw, lead in ((short_pol, base, 64, 0, 1300),
+                                             (1 - short_pol, base - 43, 441, 1, 1247),
+                                             (short_pol, base + 376, 442, 2, 1656)):
+            word = case.burst(pol, start, length, uw, table)
+            events.append((case.epoch + start - lead, pol, word))
+        send(case, sorted(events, key=lambda e: (e[0], e[1])))
+        case.at(decided(case, base + 376) + 2000)
+        case.wait_all_out()
+        case.deferred(lambda m, replay: [command_word(OP_APB_READ, addr=top.CNT_OVERRUN,
+                                                      a=m.counters()[top.CNT_OVERRUN][0],
+                                                      b=m.counters()[top.CNT_OVERRUN][1], c=MASK32)])
+        base += 5000
 
 
 def equal_descriptors(case, table, base, pol, lengths, partner):
@@ -1033,7 +1076,7 @@ def case_review_tables():
     case.note("bring-up")
     case.bring_up(table, pairs=(0,))
     case.rate(*rated()[0])
-    stall = 4250 // lanes()
+    stall = 4143 // lanes()
     send(case, paired_plan(case, table, first=5000, count=1, uws=(0,)))
     send(case, paired_plan(case, table, first=9000, count=1, uws=(0,)))
     send(case, paired_plan(case, other, first=11000, count=1, uws=(0,)))
@@ -1061,7 +1104,7 @@ def case_review_tables():
     case.read(top.CTRL, 0x001)
 
     # DR-6 stall on sym_ready at the lossless limit, then far beyond it
-    case.note("stall 80")
+    case.note("stall 78")
     case.at(decided(case, 13000))
     case.command(OP_READY, flags=2 | 8, a=stall)
     case.at(decided(case, 13400) + 1200)
@@ -1100,6 +1143,7 @@ def case_review_tables():
     case.at(decided(case, 26000))
     case.command(OP_READY, flags=2 | 8, a=stall)
     case.at(case.length + 2600)
+    solve_sections(case, other)
     case.finish()
     return case
 
@@ -1136,7 +1180,7 @@ def case_wake():
     case.write(top.FRAME_LEN, 0xFFFFFFFF)
     case.read(top.FRAME_LEN, 0x00FFFFFF)
     case.write(top.NOISE, 0xFFFFFFFF)
-    case.read(top.NOISE, 0x0000FFFF)
+    case.read(top.NOISE, 0x00FFFFFF)
     case.write(top.CTRL, 0xFFFFFCFE)
     case.read(top.CTRL, 0)
     case.write(top.ID, 0)
@@ -1292,13 +1336,6 @@ def symbols_of(beats, side):
     return np.array(values)
 
 
-def sinr_db(received, sent):
-    """SINR of received symbols against the sent ones, after the best complex gain."""
-    gain = np.sum(received * sent.conj()) / np.sum(np.abs(sent) ** 2)
-    error = received - gain * sent
-    return 10 * np.log10(np.abs(gain) ** 2 * np.sum(np.abs(sent) ** 2) / np.sum(np.abs(error) ** 2))
-
-
 def float_outputs(pair, out_pol, noise_power):
     """One output of a pair filtered with taps from a float64 MMSE solve of
     the model's own channel estimate."""
@@ -1324,14 +1361,14 @@ def float_outputs(pair, out_pol, noise_power):
 def case_high_snr_taps():
     """An aligned pair at high SNR: direct paths of 500 LSB with an echo,
     cross paths of 150 LSB, noise of 1 LSB per component and NOISE at that
-    noise power, rounded to the register's unit of 4 LSB squared. The generator compares the SINR of the model's outputs
-    with a float64 MMSE solve of the model's channel estimate, and the
-    bench compares the block with the model. A failed first check is written
-    into the case, so that the bench fails too."""
+    noise power (128, exactly 2 LSB squared). The generator compares the
+    SINR of the model's outputs with a float64 MMSE solve of the model's
+    channel estimate, and the bench compares the block with the model. A
+    failed first check is written into the case, so that the bench fails
+    too."""
     case = Case("high_snr_taps", 1515, frame_len=8192)
-    case.amplitude = 1.0
     case.noise_power = 2.0
-    noise = int(np.floor(case.noise_power / 2 ** -solve.NOISE_FRAC + 0.5))
+    noise = noise_word(case.noise_power)
     table = Table(1)
     case.note("bring-up")
     case.bring_up(table, pairs=(0,), noise=noise)
@@ -1341,11 +1378,9 @@ def case_high_snr_taps():
     # 500 with an echo of -80j, H at 150j (rows are the receive polarizations)
     case.note("high SNR")
     start = 1536
-    h_column = np.array([[500, 100, 0, 0], [150j, 0, 0, 0]])
-    v_column = np.array([[150, 0, 0, 0], [500, -80j, 0, 0]])
-    h_word = case.burst(0, start, 512, 0, table, column=h_column)
-    v_word = case.burst(1, start, 512, 0, table, column=v_column)
-    sent = (case.bursts[-2][1], case.bursts[-1][1])
+    h_word = case.burst(0, start, 512, 0, table, column=HIGH_SNR_H)
+    v_word = case.burst(1, start, 512, 0, table, column=HIGH_SNR_V)
+    sent = (case.bursts[-2][2], case.bursts[-1][2])
     send(case, [(case.epoch + start - 1300, 0, h_word), (case.epoch + start - 1300, 1, v_word)])
     case.at(case.epoch + start + 2 * 512 + 64)
 
@@ -1355,8 +1390,8 @@ def case_high_snr_taps():
         words = []
         for pol, side in enumerate(("h", "v")):
             data = slice(solve.UW_LEN, None)
-            fixed = sinr_db(symbols_of(pair["beats"], side)[data], sent[pol][data])
-            ideal = sinr_db(float_outputs(stored, pol, noise * 2 ** -solve.NOISE_FRAC)[data], sent[pol][data])
+            fixed = sinr_of(symbols_of(pair["beats"], side)[data], sent[pol][data])
+            ideal = sinr_of(float_outputs(stored, pol, noise * 2 ** -solve.NOISE_FRAC)[data], sent[pol][data])
             text = f"{side.upper()} output SINR {fixed:.2f} dB, float64 MMSE {ideal:.2f} dB, loss {ideal - fixed:.2f} dB"
             print(f"{case.name}: {text}")
             if ideal - fixed > 0.5:
@@ -1536,6 +1571,80 @@ def case_enable_after_core_reset():
     case.at(case.length + 2600)
     case.finish()
     return case
+
+
+def solve_sections(case, table):
+    """An aligned pair through a fixed channel at 1 LSB of noise a component
+    ("high snr"), then NOISE written while pairs are solved ("noise held")."""
+    power = 2.0
+    first = case.cont(case.position) + 1400
+    base = first + 3072
+    case.quiet.append((case.epoch + first - 200, case.epoch + base + 2600, power))
+    case.note("high snr")
+    case.write(top.NOISE, noise_word(power))
+    plans = [(0, first, 512, HIGH_SNR_H), (1, first, 512, HIGH_SNR_V),
+             (0, base, 150, HIGH_SNR_H), (1, base + 1, 150, HIGH_SNR_V),
+             (0, base + 1024, 150, HIGH_SNR_H), (1, base + 1024, 150, HIGH_SNR_V),
+             (0, base + 2048, 150, HIGH_SNR_H)]
+    events = []
+    for pol, start, length, column in plans:
+        word = case.burst(pol, start, length, 0, table, column=column)
+        events.append((case.epoch + start - 1300, pol, word))
+    send(case, sorted(events, key=lambda e: (e[0], e[1])))
+    case.at(decided(case, first) + 1200)
+    case.wait_all_out()
+    case.model(lambda m: check_high_snr(case, m, first, power))
+
+    # NOISE written during an odd-offset pair's second system and before an
+    # aligned pair's only system: each pair keeps the value it started with,
+    # and the alone burst after them takes the last one
+    case.note("noise held")
+    case.at(decided(case, base) + 120)
+    case.write(top.NOISE, noise_word(8000.0))
+    case.at(decided(case, base + 1024) + 30)
+    case.write(top.NOISE, noise_word(power))
+    case.at(decided(case, base + 2048) + 300)
+    case.wait_all_out()
+
+
+def check_high_snr(case, m, first, power):
+    """The model's symbols of the pair at `first` lose at most 0.5 dB of SINR
+    against float64 MMSE taps from the model's own channel estimate."""
+    pair = next(p for p in m.pairs if p["record"]["h_start"] == first and p["record"]["v_valid"])
+    record = pair["record"]
+    rings = pair["rings"]
+    detail = solve.solve_detail(record, rings[0], rings[1], pair["table"], pair["noise"])
+    h = np.array([[[complex(*tap) / (1 << solve.H_FRAC) for tap in path] for path in row]
+                  for row in detail["h"]])
+    length = record["h_length"]
+    starts = (record["h_start"], record["v_start"])
+    samples = np.zeros((2, first + 2 * length + 16), complex)
+    for p in range(2):
+        for n in range(first - 16, samples.shape[1]):
+            samples[p, n] = complex(*sample_iq(rings[p][n]))
+    beats = next(e for e in m.expected() if e["record"] is record)["beats"]
+    data = range(solve.UW_LEN, length)
+    for p, side in enumerate(("h", "v")):
+        sent = next(symbols for position, pol, symbols, _, _ in case.bursts
+                    if position == case.epoch + first and pol == p)
+        reference = sent[solve.UW_LEN:length]
+        taps = precision_study.float_taps(h, starts, power, p)
+        float_out = np.array([sum(taps[q][t] * samples[q, starts[p] + 2 * k + t - 4]
+                                  for q in range(2) for t in range(12)) for k in data])
+        model_out = np.array([complex(*output.unpack_symbol(beats[k][side + "_data"])) for k in data])
+        model_sinr = sinr_of(model_out, reference)
+        float_sinr = sinr_of(float_out, reference)
+        print(f"{case.name}: {side.upper()} output SINR {model_sinr:.2f} dB, float64 MMSE {float_sinr:.2f} dB")
+        if float_sinr - model_sinr > 0.5:
+            raise ValueError(f"{case.name}: {side.upper()} output loses {float_sinr - model_sinr:.2f} dB "
+                             "against float64 MMSE")
+
+
+def sinr_of(values, reference):
+    """SINR in dB of received values against the sent symbols, after the best gain."""
+    gain = np.sum(values * reference.conj()) / np.sum(np.abs(reference) ** 2)
+    error = values - gain * reference
+    return 10 * np.log10(np.abs(gain) ** 2 * np.sum(np.abs(reference) ** 2) / np.sum(np.abs(error) ** 2))
 
 
 CASES = {

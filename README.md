@@ -34,7 +34,7 @@ earlier runs in the other records of [runs/](runs/), and the open items in
 | Cells, synthesized | about 88,000 | 93,155 (18,715 registers) at N = 6 | r73, 967774e |
 | Lane count N | 4, 6, 8 or 12, nearest 88,000 cells | 6 (N = 8 gave 103,822) | r01, 9326a0b |
 | Sustained rate | pair cycles x N at most 25,600 | 4,236.6 x 6 = 25,419.6 | r73, 967774e |
-| Solve latency | at most 19,125/N = 3,187 cycles | 2,391 (odd-offset pair, cycle model) | b64d891 |
+| Solve latency | at most 19,125/N = 3,187 cycles | 2,711 (odd-offset pair, cycle model) | 1ccec40 |
 | Outline | near-square, at most 7 mm2 | 2,585.2 x 2,585.2 um, 6.683 mm2, frozen | r31, 1ce5514 |
 | Utilization at start of placement | 55% | 54.4%, not met | r73, 967774e |
 | clk_core insertion delay, ss | 3.5 to 4.0 ns at every flop and clocked SRAM pin | 3.539 to 4.112 ns at ss, mean 3.860 ns, 1,702 of 17,661 sinks over 4.0 ns, none under 3.5 ns, not met; 1.300 to 1.563 ns at ff | r73, 967774e |
@@ -121,14 +121,15 @@ The make targets are the following.
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
-| `make acceptance` | acceptance report: insertion, skew, enable slack, gating share, utilization, clock slew |
-| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed, which must fail |
+| `make acceptance` | acceptance report: insertion, skew, enable slack and drivers, gating share, utilization, clock slew |
+| `make acceptance_fails` | the acceptance report on a copy of the final database with one leaf clock delayed and a buffer before the capture gate's enable, which must fail |
 | `make views` | hand-off views of the final database: GDS, LEF, Liberty, netlists, SPEF and SDC ([doc/integration.rst](doc/integration.rst), section 8) |
 | `make views_check` | checks of the views against the final database, and `make views_check_fails` their failing cases |
 | `make clock_calibration` | fit of the clock wires' capacitance against a routed run's SPEF |
 | `make survivor6_proof` | proof that mutant survivor 6 cannot be reached, and `make survivor6_proof_fails` its failing copy; outside CI ([runs/m01_mutants.rst](runs/m01_mutants.rst)) |
 | `make signoff_routed` | sign-off's slack, limit, clock pin slew, antenna and goal checks on the final design |
 | `make tap_check_fails` | the clock stage's tap check on the built tree with a budget of four leaf drivers a tap, which must fail (the stage itself fails when a tap drives more than twelve) |
+| `make enable_check_fails` | the clock stage's enable check on a copy of its database with a buffer between the capture gate and its enable register, which must fail (the stage itself fails when any regional gate's enable is not driven directly by its register) |
 | `make antenna_check` | the router's antenna check on the final routes with the gate areas that sign-off reads, and `make antenna_check_fails` its failing case (the memory inputs at a tenth of their gate area) |
 | `make signoff` | the whole sign-off, which writes runs/signoff.csv, and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design |
