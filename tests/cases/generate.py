@@ -1408,11 +1408,14 @@ def case_high_snr_taps():
 def case_noise_during_solve():
     """NOISE written while an odd-offset pair is solved, about 600 clk_core
     cycles after its decision: both outputs must come from the value that
-    the pair started with (interface specification, section 6.2)."""
+    the pair started with (interface specification, section 6.2). The pair
+    starts with 28 LSB squared, and the write gives 8,000."""
     case = Case("noise_during_solve", 1616, frame_len=8192)
+    low = noise_word(28.0)
+    high = noise_word(8000.0)
     table = Table(1)
     case.note("bring-up")
-    case.bring_up(table, pairs=(1,), noise=7)
+    case.bring_up(table, pairs=(1,), noise=low)
     case.rate(*rated()[0])
 
     case.note("NOISE in solve")
@@ -1425,12 +1428,12 @@ def case_noise_during_solve():
         stored = m.pairs[-1]
         record = stored["record"]
         ring_h, ring_v = stored["rings"]
-        taps = solve.solve_pair(record, ring_h, ring_v, stored["table"], 2000)
+        taps = solve.solve_pair(record, ring_h, ring_v, stored["table"], high)
         beats = filter_model.filter_pair(record, taps, ring_h, ring_v)
-        if stored["noise"] != 7 or [b["v_data"] for b in beats] == [b["v_data"] for b in m.expected()[-1]["beats"]]:
-            raise ValueError(f"{case.name}: NOISE 2000 leaves the V output unchanged")
+        if stored["noise"] != low or [b["v_data"] for b in beats] == [b["v_data"] for b in m.expected()[-1]["beats"]]:
+            raise ValueError(f"{case.name}: NOISE {high} leaves the V output unchanged")
     case.model(differs)
-    case.write(top.NOISE, 2000)
+    case.write(top.NOISE, high)
     case.at(case.length + 2600)
     case.finish()
     return case
@@ -1524,12 +1527,11 @@ def case_overrun_at_mark():
     case.write(top.CTRL, 0x201)
 
     # The mark while an odd-offset pair is solved and the next one waits at
-    # the head of the pair queue. CNT_FLUSH counts that pair once or each
-    # of its bursts, which the interface specification leaves open.
+    # the head of the pair queue, which is flushed and counts two in CNT_FLUSH.
     case.note("in queue")
     mark_during(case, table, [(0, 0, 64, 3), (1, 1, 64, 3), (0, 200, 241, 1), (1, 201, 241, 1)], 1200, ABSENT)
     case.read(top.CNT_OVERRUN, 0)
-    case.read(top.CNT_FLUSH, 1, 2)
+    case.read(top.CNT_FLUSH, 2)
     case.write(top.CTRL, 0x201)
 
     # the mark while both bursts of a pair are sent
