@@ -289,3 +289,43 @@ bench. The mutant stays listed.
 
 The gate-level runs of the new bench run, the layout and a whole sign-off
 run were not made for this record.
+
+Mutant check after the mends of release 1.3
+-------------------------------------------
+
+The RTL merged at commit 44575ec (pairing by earliest start, the widened
+solve, NOISE held per pair, and the cut, overrun and FIFO mends) moves the
+draw again. The check was run at commit 97db5ca, with the six cases of the
+faults of release 1.3 in the bench, by ``signoff run signoff/xpic.toml -j 3
+--only lock,design,bench,coverage,mutants``. Every check of that selection
+passed.
+
+.. table:: Mutant check and coverage at commit 97db5ca
+
+   ========================  ===========================  ==============
+   Item                      Result                       Bar
+   ========================  ===========================  ==============
+   All modules               26 of 30 (4 proved equal)    26 of 30
+   Control logic             16 of 20 (2 proved equal)    14 of 20
+   Lines                     99.4% (2,065 of 2,077)       90%
+   Branches                  97.7% (1,039 of 1,063)       90%
+   Bench runs                12, all pass
+   Mutant run time           929 s, three jobs
+   ========================  ===========================  ==============
+
+Seven of the eight survivors are those of commit db8dcad under the numbers
+of the new draw: 8 (was 7), 25, 29 (was 30), 94, 96, 104 and 105, for the
+reasons given above. Survivor 33 is new.
+
+.. code-block:: text
+
+   33  (all): rtl/xpic_filter_window.sv:95: u_filter.g_window[1].u_window.shift
+       inverted as the condition of 'shift ? at_count[i / 2] : at_count[i / 2 - 1]',
+       in the logic of u_filter.g_window[1].u_window.g_sample[4].second
+
+The mutant changes slot 4 of window 1 only when a read lands while the fill
+level is one pair, or two pairs while the window shifts. A window starts at 0
+pairs and each landing adds two, and the filter never shifts a window that
+holds fewer than six pairs (the proof of survivor 6 above), so below six pairs
+the level is 0, 2, 4 or, after a shift from six, 5. Neither case is reached,
+and no test can catch the mutant. It stays listed.
