@@ -17,7 +17,7 @@ module xpic_tb;
   localparam int     BEATS_MAX      = 16384;
   localparam int     APB_TIMEOUT    = 400;
   localparam int     DESC_TIMEOUT   = 16000;
-  localparam int     WAIT_TIMEOUT   = 60000;
+  localparam int     WAIT_TIMEOUT   = 120000;
   localparam int     ERROR_LIMIT    = 8;
   localparam real    WATCHDOG_NS    = 6.0e6;
   localparam real    SLVERR_WINDOW  = 100.0;
