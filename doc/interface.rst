@@ -627,9 +627,10 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
      - NOISE
      - RW
      - 0x00000000
-     - [23:0] MMSE regularization, noise power per sample in units of 2^-6
-       LSB squared, the samples' quantization noise included (specification,
-       section 7.5)
+     - [23:0] MMSE regularization, noise power per complex sample in units
+       of 2^-6 LSB squared, the samples' quantization noise included, rounded
+       to the nearest unit and 0xFFFFFF for 262,144 LSB squared or more
+       (specification, section 7.5)
    * - 0x020
      - CNT_PAIRS
      - RO
@@ -795,8 +796,14 @@ FRAME_LEN, NOISE and the counters take effect as follows.
   every descriptor taken after the write. Software changes it with
   CTRL.enable at 0, because a new length applied to a frame that still has
   the old one loses the time base.
-* A write to NOISE takes effect at the next pair that the solve starts. The
-  pair being solved keeps the value it started with.
+* The solve takes NOISE, with the active LS table, when it accepts a pair from
+  the pair queue, and regularizes every system of the pair with that copy. It
+  accepts a pair a few clk_core cycles after its decision when it is idle,
+  and otherwise once it has committed the taps of the entry ahead. A write to
+  NOISE therefore applies to every pair accepted after the write, a pair
+  decided before the write and still waiting in the pair queue included.
+  Software that must know which value a pair uses writes NOISE only while no
+  decided pair waits for the solve.
 * A clear holds the counters at 0 for 8 clk_core cycles and wakes every
   region for that time. Events in those cycles are not counted.
 
@@ -977,7 +984,8 @@ accept both.
        made, so a descriptor is never taken in the cycle of a decision.
    * - FRAME_LEN or NOISE written during a pair
      - FRAME_LEN takes effect at the next frame mark and for descriptors taken
-       after the write, NOISE at the next pair the solve starts (section 6.2).
+       after the write, NOISE for every pair that the solve accepts after the
+       write (section 6.2).
    * - CTRL.enable cleared during a pair
      - The time base is lost at once, with the outcome of section 4.4 and the
        flush of every queued descriptor and pair.

@@ -513,6 +513,9 @@ pivot, takes a first Newton step in one product, y1 = 3/2 y - x y^3/2, and a
 second full step, and gives its mantissa 11 cycles after the pivot. A pivot
 that rounding leaves below the noise, normalized like the band, is taken at
 the noise, and with NOISE at 0 a pivot of zero or below is taken at one LSB.
+NOISE is added to every diagonal of the band unrounded, as four times the
+register in the band's units of 2^-8 LSB squared, and is rounded half up with
+the band at its normalizing shift.
 
 The study draws random channels at -12 dBFS with the cross paths 10 dB down,
 at per-sample SNRs of 15 to 60 dB, the upper end being what 12-bit samples
@@ -918,9 +921,12 @@ within four samples of overwriting the sample it reads, so a sample not yet
 written never counts as an overrun. Pairs offset by 500 and 511 symbols are
 solved since this change.
 
-The solve registers NOISE when it accepts a pair, and every system of the pair
-is regularized by that copy, so a write takes effect at the next pair. The
-solve uses the table that is active when it starts the pair.
+The solve registers NOISE and takes the active LS table when it accepts a pair
+from the pair queue, not at the pair's decision (interface specification,
+section 6.2), and every system of the pair is regularized by that copy. The
+reference model takes both at the pair's decision, which gives the same values
+whenever no decided pair waits in the pair queue when NOISE is written or a
+swap takes effect.
 
 11 Filter and output
 ===============================================================================
