@@ -493,38 +493,44 @@ of the time base is not counted, and the loss shows in STATUS.time_lost.
 4.5 Longest stall
 -------------------------------------------------------------------------------
 
-sym_ready may be held low for any length of time. The ring of 2,048 samples
-holds 1,024 symbols per polarization, and a window is overtaken 16 samples
-before the capture reaches it. When the bursts of each polarization start at
-least 1,024 samples apart, the worst case pair (offset of 1,023 samples, solve
-at its full budget) has its first window 1,875 samples old when it is read
-(specification, section 13). The specification's figure for the stall that
-loses nothing is therefore 78 symbol periods of the input. At the rated input
-this is 39/N us, or 4,143/N clk_core cycles (6.5 us and 690 cycles at N = 6).
-For plans whose bursts of a polarization start closer together, no stall
-margin is specified, and a burst that waits behind the pairs decided before it
-can be overtaken without a stall (specification, section 13.3).
-At N = 12 the solve of an odd-offset pair misses its budget of 360 symbol
-periods (specification, section 12.2), so the worst case pair is overtaken
-with sym_ready always high. At N = 12 the figure and the rule that no symbol
-is lost within it hold up to an input of 16 Msym/s per polarization, the rated
-input of N = 8.
+sym_ready may be held low for any length of time. A burst plan loses nothing,
+with sym_ready high or stalled within the figure below, when every descriptor
+is taken with the lead of section 3.2 and the bursts of each polarization start
+at least 1,024 samples apart (the rated burst rate, one 512-symbol burst of a
+polarization at a time). The ring of 2,048 samples holds 1,024 symbols per
+polarization, and a window is overtaken 16 samples before the capture reaches
+it. In such a plan no first window is older than that of the worst case pair
+(offset of 1,023 samples, solve at its full budget of 360 symbol periods),
+1,875 samples when it is read (specification, section 13). The
+specification's figure for the stall that loses nothing is therefore 78
+symbol periods of the input. At the rated input this is 39/N us, or 4,143/N
+clk_core cycles (6.5 us and 690 cycles at N = 6).
 
 The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's
 first beat counts against that pair too, so stalls during one pair that push
 the next pair's start also count against the next pair. Within this figure no
-symbol of such a plan is lost. A longer stall cuts the earlier burst of the pair first,
-as in section 4.4, and can drop the bursts queued behind it.
+symbol of such a plan is lost. A longer stall cuts the earlier burst of the
+pair first, as in section 4.4, and can drop the bursts queued behind it.
 
-The solve takes as long for a pair of short bursts as for a pair of
-512-symbol bursts (specification, section 12.2), so the solve and not the
-input limits a plan of short bursts. Such a plan loses nothing while each
-pair or burst alone starts no sooner after the one before it than that one's
-solve time. At N = 6 this is 2,397 clk_core cycles (271 symbol periods of the
-rated input) after an odd-offset pair, 1,419 (161) after any other pair and
-777 (88) after a burst alone. A denser plan drops bursts by ring overrun and
-counts them in CNT_OVERRUN.
+A plan whose bursts of a polarization start closer than 1,024 samples apart can
+lose bursts with sym_ready always high, and no stall margin is specified for
+it. A burst can wait behind the rest of a longer burst decided before it, and
+pairs and bursts alone can follow one another faster than the solve and the
+filter take them.
+The solve takes as long for short bursts as for 512-symbol bursts, at N = 6
+2,717 clk_core cycles for an odd-offset pair, at most 1,579 for any other pair
+and 877 for a burst alone (specification, sections 12.2 and 13.3). A burst
+overtaken in such a plan is dropped, or cut if it has begun, as in section 4.4,
+and is counted in CNT_OVERRUN.
+
+At N = 8 and N = 12 the solve misses its budget (specification, section 12.2).
+At the rated input of N = 8 the worst case pair is read at 1,935 samples, and
+the stall that loses nothing is 48 symbol periods (3.0 us, 318 clk_core
+cycles). At the rated input of N = 12 the worst case pair is overtaken with
+sym_ready always high. The rule above and the figure of 78 symbol periods hold
+up to an input of 14.7 Msym/s per polarization at N = 8 and 14.4 Msym/s at
+N = 12 (specification, section 13.2).
 
 5 APB access
 ===============================================================================
@@ -1004,7 +1010,7 @@ accept both.
        region has served it.
    * - register access with every region closed
      - The registers are always clocked, so the access wakes no region.
-   * - sym_ready held low beyond 78 symbol periods
+   * - sym_ready held low beyond the figure of section 4.5
      - The earlier burst of the pair is cut as in section 4.4 and counted in
        CNT_OVERRUN. Queued bursts whose samples are overwritten are dropped
        and counted there too.

@@ -811,11 +811,15 @@ descriptors were taken before it was due.
 A descriptor taken when the H write index has reached its start plus 864
 samples (32 samples before its decision) is late. A late descriptor is queued
 alone at once if the write index is at most its start plus 1,792 samples, the
-ring less a margin of 256 samples (at N = 12 enough only up to the input rate
-of section 13), and is otherwise dropped and counted in
-CNT_LATE. A decided pair or burst that reaches the head of the pair queue with
-its start more than 1,792 samples behind the write index is dropped and counted
-in CNT_OVERRUN.
+ring less a margin of 256 samples, and is otherwise dropped and counted in
+CNT_LATE. The margin covers the solve of such a burst when the solve is free.
+A descriptor taken with the write index at its start plus 1,792 had the
+burst's first window read at an age of 1,945 samples at N = 4 and 1,997 at
+N = 6 at the rated input, and of 2,031 at N = 8 and 12 at the inputs of
+section 13.2 (top-level testbench, RTL of commit 44575ec). At the rated input
+of N = 8 and 12 such a burst is overtaken. A decided pair or burst that
+reaches the head of the pair queue with its start more than 1,792 samples
+behind the write index is dropped and counted in CNT_OVERRUN.
 
 The rule gives the pair queue the following order. Every burst decided after
 an entry of the pair queue, with a descriptor taken with the full lead, starts
@@ -1006,11 +1010,11 @@ simulation of the filter gave on the RTL of commit e7058e8 at each N, with the
 burst's samples captured before it starts (interface specification, section
 4.2). At N = 8 a paired symbol takes 6.5 cycles against 48/N = 6, so the
 filter alone misses the target per pair at N = 8. At N = 12 the solve of an
-odd-offset pair (2,263 cycles, section 12.2) exceeds the target per pair of
-2,133, so odd-offset pairs back to back at the rated input lose bursts. At
-N = 12 the figures of this section hold up to an input of 16 Msym/s per
-polarization, the rated input of N = 8, where the target per pair is 3,200
-cycles (section 13).
+odd-offset pair (2,653 cycles on the RTL, section 12.2) exceeds the target per
+pair of 2,133, so odd-offset pairs back to back at the rated input lose
+bursts. At N = 12 the figures of this section hold up to an input of
+14.4 Msym/s per polarization (section 13.2), where the target per pair is
+3,555 cycles.
 
 The sample rate per polarization at the rated input is 4N Msample/s, at most
 48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
@@ -1209,8 +1213,9 @@ The decision comes 896 samples after the earlier start, so it sets no more than
 896 + 720 + 4 = 1,620 samples. The total leaves 2,032 - 1,875 = 157 samples.
 The specification's figure for the stall on sym_ready that loses nothing is 78
 symbol periods (156 samples). At the rated input this is 39/N us or 4,143/N
-clk_core cycles (6.5 us and 690 cycles at N = 6). The interface
-specification, section 4.5, states the stall rule at the port.
+clk_core cycles (6.5 us and 690 cycles at N = 6). This holds where the solve
+meets its budget, at N = 4 and 6, and section 13.2 gives N = 8 and 12. The
+interface specification, section 4.5, states the stall rule at the port.
 
 13.2 Waits behind the entry ahead
 -------------------------------------------------------------------------------
@@ -1225,25 +1230,45 @@ A plan at the rated burst rate starts the bursts of each polarization at least
 1,024 samples apart, which is at most one burst a polarization in the time of
 a 512-symbol burst, the rate that the sustained throughput of section 12
 assumes. For such a plan the own terms bound every wait, for the reasons
-below.
+below, where S is an entry's solve latency in samples, 720 at the budget.
 
 * Behind a pair, every later burst starts at least 1,024 samples after the
   pair's earlier burst, because the pair holds a burst of its polarization
-  that starts no later than it. The pair takes the filter for at most 512
-  beats at the rate of both bursts, at most 1,006 samples (N = 8), so the
-  entry behind is read younger than the pair was. The pair's solve is
-  committed by its earlier start plus 1,023 + 128 + 720 = 1,871 samples,
-  before any later decision at 1,024 + 896 = 1,920.
-* Behind a burst alone, a burst of the other polarization may start with it.
-  Its solve then waits at most for the alone burst's decision, the 17 samples
-  of the decision engine and the pair queue, and the alone burst's solve, so
-  its age is at most 896 + 17 + 222 + 720 + 4 = 1,859 samples at N = 8 and
-  less at N = 4 and 6. Its filter waits at most for the 512 beats of the alone
-  burst, which gives 896 + 17 + 222 + 350 + 4 = 1,489 samples at N = 8.
+  that starts no later than it. The pair's solve is committed by its earlier
+  start plus 1,023 + 128 + S samples, so the entry behind waits for it until
+  its own start plus 127 + S at the latest, and its age is at most
+  131 + 2S samples. This is below the own terms of 1,155 + S while S is below
+  1,024 samples. The pair takes the filter for at most 512 beats of both
+  bursts, at most 1,003 samples (N = 8, at the rates above), so the entry
+  behind is read younger than the pair was.
+* Behind a burst alone, the entry behind starts at least 65 samples later. A
+  burst of the same polarization starts at least 1,024 samples later, and a
+  burst of the other polarization that does not overlap the alone burst starts
+  after its end, at least 128 samples later. A burst of the other polarization
+  that overlaps it was undecided at its decision, so the alone burst had a
+  candidate c, which starts no later than that burst, and was left alone
+  because a burst r of its own polarization overlaps c by more samples. With d
+  the distance from the alone burst's start to c's start, r starts at least
+  1,024 samples after the alone burst and overlaps c by at most d samples,
+  while the alone burst, at least 128 samples long, overlaps c by at least
+  128 - d samples, so d is at least 65. The entry behind waits at most for the
+  alone burst's decision and solve, which take 70 clk_core cycles more than
+  the alone solve of section 12.2 (the decision's 49 cycles and the hand-over
+  to the solve, as the N = 8 column of the table below shows). Its age is
+  therefore at most 896 - 65 + 4 = 835 samples plus the alone burst's decision
+  and solve plus S, within the own terms while the alone burst's decision and
+  solve take at most 320 samples. They take 158, 214 and 273 samples at
+  N = 4, 6 and 8. Its filter waits at most for the 512 beats of the alone
+  burst, 350 samples at N = 8.
 
-The table below gives the own terms with the solve latency of the cycle model
-(section 12.2, with the 6 cycles that the RTL takes more), against the age
-measured for a pair offset by 1,023 samples on the RTL of commit 9dcc93c.
+The table below gives the own terms with the solve latency of the RTL (section
+12.2, the cycle model's figure and 6 cycles), against the ages measured in
+the top-level testbench on the RTL of commit 44575ec with LANES set to each N,
+at the rated input with sym_ready high. The first measured row is a pair of
+two 512-symbol bursts offset by 1,023 samples. The second is the pair of the
+plan H of 64 symbols at s, V of 512 at s + 65 and H of 512 at s + 1,024, which
+waits behind the burst alone at s, with its own terms at
+959 + 128 + S + 4 samples.
 
 .. list-table::
    :header-rows: 1
@@ -1255,28 +1280,41 @@ measured for a pair offset by 1,023 samples on the RTL of commit 9dcc93c.
      - N = 8
      - N = 12
    * - solve of an odd-offset pair
-     - 448
-     - 541
-     - 683
-     - 1,025
+     - 457
+     - 614
+     - 780
+     - 1,199
    * - own terms, 1,023 + 128 + solve + 4
-     - 1,603
-     - 1,696
-     - 1,838
-     - 2,180
-   * - measured age
-     - 1,602
-     - 1,695
-     - 1,836
-     - 2,176, cut
-   * - filter time of a 512-symbol pair, measured
-     - 927
-     - 928
-     - 1,006
-     - 932
+     - 1,612
+     - 1,769
+     - 1,935
+     - 2,354
+   * - measured age, offset 1,023
+     - 1,612
+     - 1,768
+     - 1,933
+     - 2,350, cut
+   * - measured age behind a burst alone
+     - 1,548
+     - 1,704
+     - 1,888
+     - 2,458, cut
 
-At N = 12 the solve misses its budget (section 12.2) and the first window of
-such a pair is overtaken before it is read.
+At N = 4 and 6 the pair behind the burst alone is read at its own terms,
+because its later unique word is captured after the alone burst's solve. At
+N = 8 it waits 17 samples longer.
+
+At N = 8 and 12 the solve misses its budget (section 12.2). At the rated input
+of N = 8 the worst case pair is read at 1,935 samples, which leaves 97
+samples, a stall of 48 symbol periods (3.0 us, 318 clk_core cycles) in place
+of 78. At the rated input of N = 12 the worst case pair is overtaken with
+sym_ready always high. Below the rated input the solve's cycles span fewer
+samples. The odd-offset solve meets 360 symbol periods up to an input of
+360 x 106.25 / 2,589 = 14.7 Msym/s per polarization at N = 8 and
+360 x 106.25 / 2,653 = 14.4 Msym/s at N = 12. Up to these inputs the own
+terms stay within 1,875 samples, the alone burst's decision and solve take at
+most 252 samples, the stall figure of 78 symbol periods holds, and so does
+the late margin of section 9.
 
 13.3 Denser plans
 -------------------------------------------------------------------------------
@@ -1290,8 +1328,8 @@ polarization at s + 1, an odd offset decided at s + 896, with the next burst
 of the short burst's polarization at s + 129. Its first window is read after
 the pair's decision, the odd-offset solve, 64 beats of both bursts and 448
 beats of one, so its age is 896 + solve + filter - 129 + 4 samples plus the
-decision's own cycles. The table below gives the age measured on the RTL of
-commit 9dcc93c.
+decision's own cycles. The table below gives the ages measured in the
+top-level testbench on the RTL of commit 44575ec, with LANES set to each N.
 
 .. list-table::
    :header-rows: 1
@@ -1302,26 +1340,32 @@ commit 9dcc93c.
      - N = 6
      - N = 8
      - N = 12
-   * - filter time of the pair
-     - 556
-     - 675
-     - 805
-     - 577
+   * - measured age of the pair
+     - 1,366
+     - 1,526
+     - 1,696
+     - 2,124, cut
    * - measured age of the next burst
-     - 1,783
-     - 2,001
-     - 2,277, cut
-     - 2,400, cut
+     - 1,793
+     - 2,073, cut
+     - 2,373, cut
+     - 2,381, cut
 
-At N = 4 and 6 one such wait fits the ring, with 31 samples left at N = 6. When the entry ahead was itself delayed by the solve or the filter of
-an entry before it, the waits add up. This happens when entries follow one
-another faster than the solve takes them. At N = 6 the plan H of 64 symbols at
-s - 127, V of 512 at s, H of 64 at s + 1 and H of 64 at s + 129 is such a case.
-The burst at s - 127 goes alone and holds the solve, so the pair of V and the
-H burst at s + 1 is committed 51 samples later than without it, and the H burst
-at s + 129 is read at an age of 2,052 samples. A burst that is overtaken in this
-way is treated as any other overrun below. No stall margin is specified for
-plans denser than the rated burst rate.
+At N = 4 one such wait fits the ring, with 239 samples left. From N = 6 on the
+next burst is overtaken before it is read, so such a plan loses a burst with
+sym_ready always high. When the entry ahead was itself delayed by the solve or
+the filter of an entry before it, the waits add up.
+
+Entries spaced by the solve's time can still lose bursts, because a pair of a
+long and a short burst can take the filter longer than its solve. At N = 6 a
+chain of pairs 615 samples apart, each of a 512-symbol burst, on V and H in
+turn, and a 64-symbol burst of the other polarization that starts 1,024
+samples after that polarization's previous 512-symbol burst (the first at
+s + 1), takes the filter for 670 samples a pair. Each pair is read 63 or 64
+samples older than the one before, and the ninth, at 2,034 samples, is cut
+(top-level testbench, RTL of commit 44575ec). No stall margin is specified for
+plans denser than the rated burst rate, and a burst overtaken in them is
+treated as any other overrun below.
 
 13.4 Overrun
 -------------------------------------------------------------------------------
