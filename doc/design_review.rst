@@ -43,7 +43,7 @@ column says so.
        12x12 direct-path solve and 12 MACs a symbol, so two alone bursts cost
        less than one pair.
      - case review_plans (staggered), unit bench aligner (staggered),
-       solve cycle model (alone burst 771 cycles at N = 6)
+       solve cycle model (alone burst 871 cycles at N = 6)
    * - DR-2
      - The Cholesky banks give two complex accesses a cycle whatever N is. A
        left-looking 24x24 factor then needs about 1,450 cycles alone, and the
@@ -54,7 +54,7 @@ column says so.
        word a port, so that the banks feed N/2 lanes. The solve latency is
        budgeted at 360 symbols (19,125/N cycles) and counted by a cycle model
        before its RTL.
-     - solve cycle model (2,391 of 3,187 cycles at N = 6), unit bench solve,
+     - solve cycle model (2,711 of 3,187 cycles at N = 6), unit bench solve,
        case workload (pair_cycles 4,236.5)
    * - DR-3
      - SRAM ports used by two regions lost their clock. A UW read of the
