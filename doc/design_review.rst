@@ -582,3 +582,148 @@ row of the table of causes as coded.
      - minor
      - Corrected in the section and the code.
      - section 16; flow/cts.tcl
+
+5 Review of the pairing order and the solve's precision
+===============================================================================
+
+The pairing rule of commit 9dcc93c (specification, sections 9 and 13,
+interface specification, section 4.5) and the solve arithmetic of commit
+1ccec40 (specification, sections 7.5, 10 and 12.2) were reviewed on the merged
+tree of commit 44575ec, apart from their design, with the statement of work,
+the plan and both specifications. Burst plans were worked through the decision
+rule and the ring budget by hand and in the aligner model, and run at the
+rated input in the top-level testbench on the RTL of commit 44575ec and, for
+comparison, of commit 37fdccc, which has the new pairing rule and the previous
+solve. Their case files were built with the case generator's classes and are
+not kept. The solve was checked with its unit bench at two, three, four and
+six lanes, the cycle model, the precision study at other seeds, channels and
+levels, the reciprocal square root's RTL against the model, and every memory
+for a read and a write of one address in one cycle. The whole block was
+synthesized with the project's script at commits 766b46a and 44575ec, and at
+44575ec with N = 4. No placement, layout or sign-off run was made of the
+merged RTL, and N = 8 was not simulated.
+
+The cases that held were the order of the pair queue (pairs, alone bursts, a
+candidate refused by the rival check, ties), the budget of plans at the rated
+burst rate at N = 4 and 6 (own terms of 1,769 samples at N = 6 with the
+odd-offset solve of 2,717 cycles, and the pair offset by 1,023 samples sent
+whole with sym_ready low for 690 and for 1,200 cycles, cut at 1,250), a late
+descriptor taken 1,780 samples after its start at N = 6, the spacing of short
+bursts at the new solve time (fourteen odd-offset pairs of 64 symbols 614
+samples apart), the aligner unit bench (43 runs), the twelve runs of the
+top-level bench (pair_cycles 4,236.6), the solve unit bench (1,526 checks at
+each lane count, odd offsets in 3,037, 2,717, 2,589 and 2,653 cycles, 6 more
+than the cycle model), the reciprocal square root (equal to the model on
+200,000 pivots that include every normalization boundary, relative error at
+most 2^-22.9), NOISE at 0 and at its maximum, a pivot at the floor and
+channels with zero paths (unit bench items, bit exact), the right-hand side
+and the floor within their formats (below 2^26.5 and 2^27 by bound), the
+precision study (0.355 dB reproduced, at most 0.380 dB at seeds 2 to 5, 0.253
+dB with the cross paths at 0 dB, 0.197 dB with one-tap paths, 0.338 dB at -3
+dBFS), the largest NOISE (262,144 LSB squared, as before), the Cholesky map
+(384 of 512 words), no read and write of one address in one cycle on any
+memory in the solve unit bench and four top-level runs, and synthesis's timing
+estimate (met by 0.03 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-17
+     - Synthesis of the block at N = 6 gives 121,030 cells at commit 44575ec
+       against 92,627 at commit 766b46a, 28,403 more (31%) and 38% over the
+       statement's 88,000. Section 1.1 still gives 90,870, and its rule now
+       picks N = 4 (97,622 cells). At the frozen outline the cells and taps
+       would fill about 66% of the rows (estimate, run 73's 54.4% plus
+       241,500 um2 of synthesized cells over 2,133,113 um2 of rows), and 55%
+       would need an outline of at least 7.1 mm2, over the 7 mm2 cap.
+     - serious
+     - open
+     - trial synthesis of the merged RTL in runs/, floorplan check on its
+       placement
+   * - CR-18
+     - The interface specification, section 4.5, keeps the solve times of
+       the previous arithmetic (2,397, 1,419 and 777 cycles at N = 6) for
+       the spacing of short bursts that loses nothing. Fourteen pairs of H
+       64 symbols at s and V 64 symbols at s + 1, 542 samples (2,399 cycles)
+       apart, lose the last seven pairs at commit 44575ec (the output stops
+       after beat 448 of 896) and are sent whole at commit 37fdccc.
+     - moderate
+     - open. At 614 samples (2,717 cycles) apart the plan is sent whole. The
+       solve times are now 2,717, 1,579 and 877 cycles.
+     - top-level case of that plan at the stated spacing, none yet
+   * - CR-19
+     - Section 13.3 says that one wait behind a pair of a 512-symbol burst
+       and a 64-symbol burst offset by one sample fits the ring at N = 6
+       with 31 samples left, from ages measured with the previous solve. The
+       plan V 512 symbols at s, H 64 at s + 1 and H 64 at s + 129 drops the
+       third burst at commit 44575ec (it is never sent), while commit 37fdccc
+       sends it whole.
+     - minor
+     - open
+     - top-level case of that plan, none yet
+   * - CR-20
+     - The interface specification, section 4.5, and the specification,
+       section 9, hold the 78-symbol stall and the late margin of 256
+       samples at N = 12 up to 16 Msym/s. There the odd-offset solve of
+       2,653 cycles lasts 799 samples, over the budget's 720. At N = 12 and
+       16 Msym/s the pair of H 512 symbols at s and V 512 at s + 1,023 with
+       sym_ready low for 518 cycles (78 symbol periods) is cut (drop flag on
+       beat 12, CNT_OVERRUN 1), and a burst whose descriptor is taken 1,780
+       samples after its start is dropped. Both pass at commit 37fdccc with
+       N = 12. N = 8 misses by the same sums (2,589 cycles, 780 samples), and
+       section 4.5 does not exclude it.
+     - moderate
+     - open
+     - both plans at N = 12 and 16 Msym/s, none yet
+   * - CR-21
+     - Figures of the previous solve remain in section 12.1 (2,263 cycles at
+       N = 12, now 2,653), in section 13.2 (an alone solve of 222 samples at
+       N = 8, now 252, and odd-offset solves of 448, 541, 683 and 1,025
+       samples with own terms of 1,603, 1,696, 1,838 and 2,180, now 457, 614,
+       780 and 1,199 and 1,612, 1,769, 1,935 and 2,354, beside ages measured
+       at commit 9dcc93c), and in rows DR-1 (771 cycles, now 871) and DR-2
+       (2,391, now 2,711).
+     - minor
+     - open
+     - section 12.2 as the one source of solve times
+   * - CR-22
+     - The precision holds only at high input levels. The taps (Q2.13) grow
+       as the level falls and saturate below about -36 dBFS, and the band is
+       only shifted right, so at -40 dBFS its largest diagonal uses 17 to 18
+       of its 26 bits. With the quantization noise counted the study's worst
+       loss is 0.238 dB at -34 dBFS, 3.76 dB at -37 dBFS (35 dB SNR) and
+       15.4 dB at -40 dBFS, where 15 dB SNR already loses about 3.3 dB, as
+       with the previous formats. The specification states no range of
+       input level.
+     - moderate
+     - open
+     - precision study at the lowest level that the specification states
+   * - CR-23
+     - Section 9 counts in symbols that the 576-symbol lead makes every
+       rival known. In samples a rival can start at b0 + 2,045, as with H 512
+       symbols at 0, V 512 at 1,023 (1 sample shared) and H 512 at 2,045 (2
+       samples shared with V). That descriptor, presented with the full lead
+       at 893, meets desc_h_ready low from 887 and is taken after the
+       decision at 896, so the first H pairs with V and the last goes alone.
+       Taken at 886 it makes the first H go alone and the last pair with V
+       (aligner model, which rejects a descriptor taken at 893).
+     - minor
+     - open
+     - aligner unit bench case with a full-lead descriptor inside the hold,
+       none yet
+   * - CR-24
+     - No case runs the pair that sets the 78-symbol figure. Case
+       review_tables holds sym_ready low for 690 cycles behind offsets of
+       400 samples (stall 78) and 1,022 samples (offset 511), both even with
+       a solve of 1,547 cycles, not the odd offset of 1,023 samples with a
+       solve of 2,717. That pair is sent whole with the stall at commit
+       44575ec.
+     - minor
+     - open
+     - case review_tables with the odd offset of 1,023 samples
