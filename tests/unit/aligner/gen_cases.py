@@ -205,6 +205,21 @@ def case_pair_order():
     return c, 12000
 
 
+def case_lead_hold():
+    """H 512 symbols at b, V 512 at b + 1,023 and H 512 at b + 2,045, whose
+    descriptor meets the hold before the first decision when it is presented
+    with the bare lead at b + 893: the first H pairs with V and the last goes
+    alone. Presented at b + 884 it is taken before the hold, the first H goes
+    alone and the last pairs with V."""
+    c = Case()
+    c.time(0, 1)
+    for base, present in ((3000, 893), (9000, 884)):
+        c.burst(0, base, 512, base - 1300)
+        c.burst(1, base + 1023, 512, base - 1300)
+        c.burst(0, base + 2045, 512, base + present)
+    return c, 14000
+
+
 def case_random(seed, holds=True):
     rng = random.Random(seed)
     c = Case()
@@ -245,7 +260,7 @@ def case_edges(seed):
 CASES = dict(staggered=case_staggered, idle_v=case_idle_v, look_ahead=case_look_ahead,
              second_review=case_second_review, late=case_late, same_cycle=case_same_cycle,
              flush=case_flush, frames=case_frames, overrun=case_overrun, reset=case_reset,
-             ties=case_ties, pair_order=case_pair_order,
+             ties=case_ties, pair_order=case_pair_order, lead_hold=case_lead_hold,
              random1=lambda: case_random(1), random2=lambda: case_random(2),
              random3=lambda: case_random(3, holds=False), random4=lambda: case_random(4),
              edges1=lambda: case_edges(11), edges2=lambda: case_edges(12), edges3=lambda: case_edges(13))

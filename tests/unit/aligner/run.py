@@ -25,6 +25,7 @@ EXPECTED = dict(
     second_review=[(1, 0), (2, 3), (0, 4)],
     ties=[(1, 2), (0, 3), (4, 5), (8, 6), (0, 7), (9, 10), (0, 11)],
     pair_order=[(1, 2), (3, 0), (5, 4), (0, 6)],
+    lead_hold=[(1, 2), (3, 0), (4, 0), (6, 5)],
 )
 
 # counters that a case exists to exercise must end nonzero
