@@ -1142,6 +1142,27 @@ def case_review_tables():
     case.note("offset 511")
     case.at(decided(case, 26000))
     case.command(OP_READY, flags=2 | 8, a=stall)
+
+    # the pair that sets the stall figure, an odd offset of 1,023 samples:
+    # whole with the lossless stall, cut by a stall three times as long
+    first = 41000
+    send(case, paired_plan(case, other, first=first, count=1, offset=1023, uws=(0,)))
+    send(case, paired_plan(case, other, first=first + 4000, count=1, offset=1023, uws=(0,)))
+    case.note("offset 1023")
+    case.at(decided(case, first))
+    case.command(OP_READY, flags=2 | 8, a=stall)
+    case.at(decided(case, first + 1023) + 1200)
+    case.wait_all_out()
+    case.read(top.CNT_OVERRUN, 0)
+
+    case.note("stall cut")
+    case.at(decided(case, first + 4000))
+    case.model(lambda m: m.allow_cut(1, 1, 2))
+    case.mark_cuts()
+    case.command(OP_READY, flags=2 | 8, a=3 * stall)
+    case.at(decided(case, first + 5023) + 3000)
+    case.wait_all_out()
+    case.expect_cuts(1, 2)
     case.at(case.length + 2600)
     solve_sections(case, other)
     case.finish()
