@@ -12,7 +12,7 @@ symbols of both polarizations to the tracking stage on its east edge, and it
 is configured through an APB slave on its north edge. This document gives
 everything that is seen at the ports and registers, and with the specification
 (doc/spec.rst) it is the document that verification works from. N is the lane
-count, 6 in this build (commit fdbb38e) and read back in VERSION.
+count, 4 in this build (commit 57efbaf) and read back in VERSION.
 
 1 Ports
 ===============================================================================
@@ -237,11 +237,11 @@ loaded with 20 fF in the constraints.
 ===============================================================================
 
 Each polarization delivers at most one sample a clk_smp cycle, qualified by its
-valid, at two samples a symbol and at most 4N Msample/s (2N Msym/s). There is
-no ready. The capture writes samples only while CTRL.enable is 1. A sample
-that finds the block's sample FIFO full is lost and counted in CNT_FIFO, and
-the time base is lost with it. This does not happen while the clk_core logic
-runs at its rated clock.
+valid, at two samples a symbol and at most 4N Msample/s (2N Msym/s), which is
+16 Msample/s (8 Msym/s) at N = 4. There is no ready. The capture writes
+samples only while CTRL.enable is 1. A sample that finds the block's sample
+FIFO full is lost and counted in CNT_FIFO, and the time base is lost with it.
+This does not happen while the clk_core logic runs at its rated clock.
 
 smp_frame is read in every cycle in which either valid is high and marks the
 sample of each stream whose valid is high. In a cycle in which both valids are
@@ -504,7 +504,7 @@ it. In such a plan no first window is older than that of the worst case pair
 1,875 samples when it is read (specification, section 13). The
 specification's figure for the stall that loses nothing is therefore 78
 symbol periods of the input. At the rated input this is 39/N us, or 4,143/N
-clk_core cycles (6.5 us and 690 cycles at N = 6).
+clk_core cycles (9.75 us and 1,035 cycles at N = 4).
 
 The figure bounds the total time that sym_ready is low between the moment a
 pair could send its first beat and its last beat. A stall that delays a pair's
@@ -518,9 +518,9 @@ lose bursts with sym_ready always high, and no stall margin is specified for
 it. A burst can wait behind the rest of a longer burst decided before it, and
 pairs and bursts alone can follow one another faster than the solve and the
 filter take them.
-The solve takes as long for short bursts as for 512-symbol bursts, at N = 6
-2,717 clk_core cycles for an odd-offset pair, at most 1,579 for any other pair
-and 877 for a burst alone (specification, sections 12.2 and 13.3). A burst
+The solve takes as long for short bursts as for 512-symbol bursts, at N = 4
+3,037 clk_core cycles for an odd-offset pair, at most 1,739 for any other pair
+and 977 for a burst alone (specification, sections 12.2 and 13.3). A burst
 overtaken in such a plan is dropped, or cut if it has begun, as in section 4.4,
 and is counted in CNT_OVERRUN.
 
@@ -610,7 +610,7 @@ types are RO (read-only), RW (read-write), W1C (write 1 to clear) and W1S
    * - 0x004
      - VERSION
      - RO
-     - 0x00060100 at N = 6
+     - 0x00040100 at N = 4
      - lane count and version
    * - 0x008
      - CTRL

@@ -22,9 +22,8 @@ The cleaned symbols go to the per-burst tracking stage with the burst's tag.
 
 The block, ``xpic``, is one flat level in the sky130 high-density cell library
 (sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It
-was planned at about 88,000 cells. The trial synthesis of the RTL at commit
-9326a0b gave 90,870 cells at the chosen lane count
-(runs/r01_trial_synthesis.rst).
+was planned at about 88,000 cells. Synthesis of the RTL at commit 57efbaf
+gives 95,848 cells at the chosen lane count of 4 (section 1.1).
 
 This specification and the interface specification (doc/interface.rst) are the
 documents that verification works from. The interface specification gives
@@ -43,29 +42,39 @@ nearest 88,000 while the solve budget (section 12) and the outline cap
 (section 15) still hold. Every throughput figure below scales with N, and the
 value is read back in the VERSION register.
 
-N is set to 6 (commit fdbb38e), from the cells of the trial synthesis of the
-RTL at commit 9326a0b (runs/r01_trial_synthesis.rst). The table gives those
-cells and the solve cycles of the cycle model (model/solve_cycles.py) at
-commit 1ccec40, whose wider solve arithmetic (section 7.5) leaves N = 8 over
-the solve budget. N = 4 was not synthesized, because N = 6 already lies within
-3% of the plan.
+N is set to 4 (commit 57efbaf). The solve arithmetic widened for 60 dB of
+SNR (section 7.5) took the block at N = 6 from 92,627 synthesized cells
+(commit 766b46a) to 121,030 (commit 44575ec), and to 114,917 with the solve
+lanes' products from three real multipliers (commit 17edc6d). A placement of
+that netlist at the frozen outline reached 78.5% utilization and moved cells
+up to 2.5 mm in the clock stage (commit 57efbaf). At N = 4 the block synthesizes to 95,848
+cells (commit 57efbaf), the allowed value nearest the plan, and its solve
+meets the budget. The table below gives the cells and the odd-offset solve of
+the cycle model (model/solve_cycles.py), which the RTL exceeds by 6 cycles
+(section 12.2). N = 8 misses the solve budget and was last synthesized before
+the wider solve arithmetic, and N = 12 was not synthesized.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 22 24 26
+   :widths: 10 24 18 22 26
 
    * - N
-     - Cells
+     - Cells (commit)
      - Against 88,000
      - Odd-offset solve (cycles)
      - Solve budget (cycles)
+   * - 4
+     - 95,848 (57efbaf)
+     - 9% over
+     - 3,031
+     - 4,781, met
    * - 6
-     - 90,870
-     - 3% over
+     - 114,917 (17edc6d)
+     - 31% over
      - 2,711
      - 3,187, met
    * - 8
-     - 103,822
+     - 103,822 (9326a0b, before the wider solve)
      - 18% over
      - 2,583
      - 2,390, missed by 193
@@ -134,10 +143,10 @@ interface specification, sections 2 to 4.
      - Value
      - Meaning
    * - LANES
-     - 6
+     - 4
      - N, the filter's complex lanes
    * - SOLVE_LANES
-     - LANES/2
+     - 2, LANES/2
      - the solve's complex lanes
    * - SAMPLE_W
      - 12
@@ -1016,18 +1025,22 @@ bursts. At N = 12 the figures of this section hold up to an input of
 14.4 Msym/s per polarization (section 13.2), where the target per pair is
 3,555 cycles.
 
-The sample rate per polarization at the rated input is 4N Msample/s, at most
-48 Msample/s at N = 12, which clk_smp (76.8 MHz) takes with one sample a cycle
-and clk_core drains at one sample a cycle per stream.
+The sample rate per polarization at the rated input is 4N Msample/s,
+16 Msample/s at N = 4 and at most 48 Msample/s at N = 12, which clk_smp
+(76.8 MHz) takes with one sample a cycle and clk_core drains at one sample a
+cycle per stream.
 
-At the chosen N = 6 the filter spends 8 cycles a paired symbol and 4,096
-cycles a 512-symbol pair, against the target of 25,600/6 = 4,266.7 cycles.
+At the chosen N = 4 the rated input is 8 Msym/s per polarization, a
+512-symbol burst lasts 64 us (6,800 clk_core cycles), and the filter spends
+12 cycles a paired symbol and 6,144 cycles a 512-symbol pair, against the
+target of 25,600/4 = 6,400 cycles.
 
 The testbench's workload run drives back-to-back 512-symbol pairs on both
 polarizations at one pair per 25,400/N cycles for at least eight pairs and
 measures the mean number of clk_core cycles between the last beats of
 consecutive pairs. The goal is that figure times N at most 25,600. The results
-below are from the sign-off bench on the RTL of commit b64d891.
+below are from the sign-off bench at commit b9738d6, and the bench gave the
+same figure at commit 912f2cb.
 
 .. list-table::
    :header-rows: 1
@@ -1037,17 +1050,17 @@ below are from the sign-off bench on the RTL of commit b64d891.
      - Goal
      - Measured
    * - pair_cycles, clk_core cycles between pairs
-     - 4,266.7
-     - 4,236.5
+     - 6,400
+     - 6,351.6
    * - pair_cycles x N
      - at most 25,600
-     - 25,419
+     - 25,406
 
-The input rate of the run sets this pace (25,400/6 = 4,233.3 cycles a pair),
+The input rate of the run sets this pace (25,400/4 = 6,350 cycles a pair),
 so the figure shows that the block keeps up with that input. It is not a
 measure of the block's own upper limit. The filter unit bench, which feeds
-back-to-back pairs together with the solve's read runs, measured 4,110 to
-4,111 cycles between 512-symbol pairs at N = 6 on the RTL of commit b64d891.
+back-to-back pairs together with the solve's read runs, measured 6,159 to
+6,160 cycles between 512-symbol pairs at N = 4 on the RTL of commit 81a25dc.
 
 12.2 Solve latency
 -------------------------------------------------------------------------------
@@ -1056,14 +1069,15 @@ The solve latency is counted from the later of the pair's acceptance and the
 capture of the last sample of the later unique word, to the commit of the 48
 taps. It must stay within 360 symbol periods at the rated input. One symbol
 period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
-is 360 x 53.125/N = 19,125/N cycles, 3,187 at N = 6. The cycle model
+is 360 x 53.125/N = 19,125/N cycles, 4,781 at N = 4. The cycle model
 (model/solve_cycles.py) counts the figure from the memory ports and the
 dependencies of the sequencer's schedule. Its results at commit 1ccec40 are
-below. The solve's unit bench, run on the same commit with three lanes,
-measured 6 cycles more than the model for each kind of pair (2,717 for an odd
-offset, 1,579 aligned, 877 alone), so the model is 0.2% to 0.7% short of the
-RTL. With two, four and six lanes the bench measured 6 cycles more than the
-model as well.
+below, and the model is unchanged since. The solve's unit bench, run at
+commit 81a25dc with the two lanes of N = 4, measured 6 cycles more than the
+model for each kind of pair (3,037 for an odd offset, 1,739 aligned, 1,707 for
+an even offset, 977 alone), so the model is 0.2% to 0.6% short of the RTL.
+With three, four and six lanes the bench measured 6 cycles more than the
+model as well (commit 1ccec40).
 
 .. list-table::
    :header-rows: 1
@@ -1101,15 +1115,17 @@ model as well.
      - missed by 1,054
 
 A pair with an odd offset factors two systems, one per output, and sets the
-figure. At N = 6 its largest phases are the two factorizations (704 cycles
-each), the two back substitutions (384 each) and the UW correlation (268). A
-complex entry of the system and the factor takes the read ports of both
-Cholesky banks (section 7.5). A factor step therefore reads the next row of the
-band one entry a cycle, each once the window has used the entry it replaces,
-which sets the step at 22 cycles at N = 6. A back substitution step reads its
-factor row, the next pivot and the two solution entries one a cycle, 12
-cycles. From N = 8 on the factor step is set by the pivot chain through the
-reciprocal square root, 20 cycles, so N = 8 and N = 12 miss the budget.
+figure. At N = 4 its largest phases are the two factorizations (832 cycles
+each), the two back substitutions (416 each) and the UW correlation (268). A
+factor step issues 42 window and border updates, 26 cycles on the two lanes of
+N = 4. A complex entry of the system and the factor takes the read ports of
+both Cholesky banks (section 7.5), so a factor step also reads the
+next row of the band one entry a cycle, each once the window has used the
+entry it replaces, which sets the step at 22 cycles at N = 6. A back
+substitution step reads its factor row, the next pivot and the two solution
+entries one a cycle, 13 cycles at N = 4 and 12 at N = 6. From N = 8 on the
+factor step is set by the pivot chain through the reciprocal square root, 20
+cycles, so N = 8 and N = 12 miss the budget.
 
 13 Ring budget and overrun
 ===============================================================================
@@ -1213,9 +1229,15 @@ The decision comes 896 samples after the earlier start, so it sets no more than
 896 + 720 + 4 = 1,620 samples. The total leaves 2,032 - 1,875 = 157 samples.
 The specification's figure for the stall on sym_ready that loses nothing is 78
 symbol periods (156 samples). At the rated input this is 39/N us or 4,143/N
-clk_core cycles (6.5 us and 690 cycles at N = 6). This holds where the solve
-meets its budget, at N = 4 and 6, and section 13.2 gives N = 8 and 12. The
-interface specification, section 4.5, states the stall rule at the port.
+clk_core cycles (9.75 us and 1,035 cycles at N = 4). This holds where the
+solve meets its budget, at N = 4 and 6, and section 13.2 gives N = 8 and 12.
+The interface specification, section 4.5, states the stall rule at the port.
+At N = 4 the solve of the RTL is shorter than its budget, and the pair offset
+by 1,023 samples is read at 1,612 samples (section 13.2). In the top-level
+testbench on the RTL of commit 81a25dc that pair was sent whole with
+sym_ready low for 2,900 clk_core cycles and cut with 2,920. The testbench's
+case review_tables holds sym_ready low behind it for the figure's 1,035
+cycles and for three times as long (commit 912f2cb).
 
 13.2 Waits behind the entry ahead
 -------------------------------------------------------------------------------
@@ -1300,6 +1322,9 @@ waits behind the burst alone at s, with its own terms at
      - 1,888
      - 2,458, cut
 
+At N = 4 the two plans were measured again on the RTL of commit 81a25dc, with
+ages of 1,612 and 1,549 samples.
+
 At N = 4 and 6 the pair behind the burst alone is read at its own terms,
 because its later unique word is captured after the alone burst's solve. At
 N = 8 it waits 17 samples longer.
@@ -1351,21 +1376,35 @@ top-level testbench on the RTL of commit 44575ec, with LANES set to each N.
      - 2,373, cut
      - 2,381, cut
 
-At N = 4 one such wait fits the ring, with 239 samples left. From N = 6 on the
+At N = 4 one such wait fits the ring, with 239 samples left, and the RTL of
+commit 81a25dc gave the same ages. From N = 6 on the
 next burst is overtaken before it is read, so such a plan loses a burst with
 sym_ready always high. When the entry ahead was itself delayed by the solve or
 the filter of an entry before it, the waits add up.
 
-Entries spaced by the solve's time can still lose bursts, because a pair of a
-long and a short burst can take the filter longer than its solve. At N = 6 a
-chain of pairs 615 samples apart, each of a 512-symbol burst, on V and H in
-turn, and a 64-symbol burst of the other polarization that starts 1,024
-samples after that polarization's previous 512-symbol burst (the first at
-s + 1), takes the filter for 670 samples a pair. Each pair is read 63 or 64
-samples older than the one before, and the ninth, at 2,034 samples, is cut
-(top-level testbench, RTL of commit 44575ec). No stall margin is specified for
-plans denser than the rated burst rate, and a burst overtaken in them is
-treated as any other overrun below.
+Entries that follow one another faster than the solve takes them lose bursts.
+At N = 4 fourteen pairs of an H burst of 64 symbols at s and a V burst of 64
+symbols at s + 1, an odd offset solved in 457 samples, spaced 459 samples
+apart, were sent whole, each read 1 or 2 samples older than the one before.
+Spaced 400 samples apart, each was read about 60 samples older than the one
+before, and the last two were dropped before their first beat (top-level
+testbench, RTL of commit 81a25dc).
+
+A pair of a long and a short burst can also take the filter longer than its
+solve. At N = 6 a chain of pairs 615 samples apart, each of a 512-symbol
+burst, on V and H in turn, and a 64-symbol burst of the other polarization
+that starts 1,024 samples after that polarization's previous 512-symbol burst
+(the first at s + 1), takes the filter for 670 samples a pair. Each pair is
+read 63 or 64 samples older than the one before, and the ninth, at 2,034
+samples, is cut (top-level testbench, RTL of commit 44575ec). At N = 4 such a
+pair takes the filter for 554 samples (64 beats at 12 cycles and 448 at 6.5).
+The chain's short burst ends 1,152 samples after its polarization's previous
+512-symbol burst and must end before that polarization's next one, which
+starts two pairs later, so the pairs lie at least 576 samples apart and the
+filter keeps up. Twelve such pairs 577 samples apart were all read at 1,369
+samples (RTL of commit 81a25dc). No stall margin is specified for plans denser
+than the rated burst rate, and a burst overtaken in them is treated as any
+other overrun below.
 
 13.4 Overrun
 -------------------------------------------------------------------------------
