@@ -255,6 +255,14 @@ frames, and the time base then starts at a later frame.
 A mark whose distance from its stream's previous mark differs from a nonzero
 FRAME_LEN loses the time base (specification, section 8).
 
+The solve's precision is specified for input levels from -9 to -35 dBFS, taken
+as the RMS magnitude of the complex samples of both streams against 2,048 LSB,
+with NOISE stating the noise power together with the samples' quantization
+noise. Within this range the solve's precision study loses at most 0.5 dB of
+SINR against float64 MMSE taps from the same channel estimate (specification,
+section 7.5). Outside it the precision is not specified, and the study lost
+up to 0.59 dB at -6 dBFS and 15 dB at -40 dBFS.
+
 3 Descriptors
 ===============================================================================
 

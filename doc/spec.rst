@@ -599,10 +599,101 @@ window Q2.17), lost up to 0.435 dB at 30 dB and up to 66.6 dB from 35 dB on.
 
 The samples' own quantization noise, 1/6 LSB squared, is part of the noise
 power that NOISE states. At lower levels it dominates at high SNR, and the
-study's option --quantization counts it. So counted, the worst loss was
-0.138 dB at -24 dBFS and 0.171 dB at -30 dBFS (commit 1ccec40). At -30 dBFS
-with NOISE below the quantization noise the system is regularized too little,
-and the loss reached 73.5 dB.
+study's option --quantization counts it. With NOISE below the quantization
+noise the system is regularized too little, and at -30 dBFS the loss reached
+73.5 dB (commit 1ccec40).
+
+The precision holds for input levels from -9 to -35 dBFS, the level being the
+RMS magnitude of the complex samples of both streams against 2,048 LSB, with
+NOISE counting the quantization noise. This is the specification's input
+range (interface specification, section 2). The study was run with
+--quantization on the model of commit 81a25dc at the levels below, with seed 1
+at every level and seeds 2 and 3 at the edges of the range. Each figure is the
+worst loss in dB over the four kinds of pair and the ten SNRs, against the
+study's limit of 0.5 dB. Above the range the worst loss falls on bursts alone
+at 45 to 50 dB of SNR. Below it the taps (Q2.13) grow as the level falls and
+saturate (design review, section 5, CR-22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level (dBFS)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - -3
+     - 0.921
+     - 
+     - 
+   * - -6
+     - 0.524
+     - 0.589
+     - 0.410
+   * - -9
+     - 0.451
+     - 0.379
+     - 0.391
+   * - -12
+     - 0.227
+     - 
+     - 
+   * - -15
+     - 0.224
+     - 
+     - 
+   * - -18
+     - 0.172
+     - 
+     - 
+   * - -21
+     - 0.178
+     - 
+     - 
+   * - -24
+     - 0.138
+     - 
+     - 
+   * - -27
+     - 0.212
+     - 
+     - 
+   * - -30
+     - 0.171
+     - 
+     - 
+   * - -32
+     - 0.175
+     - 
+     - 
+   * - -33
+     - 0.183
+     - 
+     - 
+   * - -34
+     - 0.238
+     - 
+     - 
+   * - -35
+     - 0.213
+     - 0.226
+     - 0.173
+   * - -36
+     - 0.349
+     - 0.400
+     - 1.150
+   * - -37
+     - 3.762
+     - 
+     - 
+   * - -38
+     - 9.312
+     - 
+     - 
+   * - -40
+     - 15.389
+     - 
+     - 
 
 The solve's RTL (rtl/xpic_solve_seq.sv, commit 1ccec40) places its working
 values in chol0 and chol1 as below. Port 0 writes both macros at one address.
