@@ -337,6 +337,22 @@ e7058e8.
 A descriptor must be taken at least 576 symbols (1,152 samples) before its
 burst's first sample is written, that is while the H write index is at most
 the burst's continuous start less 1,152. Descriptors may arrive in any order.
+
+The lead counts from the edge at which the descriptor is taken, not from the
+cycle in which its valid rises, so a source must present each descriptor early
+enough to be taken with the lead while desc_*_ready is low for the reasons
+above. Before each decision ready is low for up to 9 samples and a further 34
+to 49 clk_core cycles, and the decisions of bursts whose holds meet follow one
+another. With H 512 symbols at 0, V 512 at 1,023 and H 512 at 2,045, for
+example, the last descriptor presented at 893, with the bare lead, meets
+desc_h_ready low from 887 and is taken after the first decision at 896. The
+first H burst then pairs with V and the last goes alone, whereas taken by 886
+it makes the first H burst go alone and the last pair with V. In a plan at the
+rated burst rate the holds of at most two decisions meet, which lasts up to
+18 samples and 98 clk_core cycles, so at N = 4's rated input a descriptor
+presented at least 1,200 samples (600 symbols) ahead of its start, to a store
+with a free slot, is taken with the lead.
+
 The length must lie from 64 to 512, and the block's behaviour for other
 lengths is not specified. The first two symbols of a burst whose continuous
 start is below 4 are not specified, because the filter's first window begins

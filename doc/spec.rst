@@ -896,17 +896,24 @@ taken, unless a slot below the first one's was freed between the two
 acceptances, in which case the later one goes first. Since they may differ in
 length and UW pair, the outcome can be seen at the symbol port.
 
-The descriptor lead of 576 symbols makes every rival known at decision time.
-A burst b of its own polarization that could overlap the candidate c more must
-start before c ends, so no later than b0 + 511 + 511 = b0 + 1,022 symbols,
-where b0 is the start of the burst being decided. Its descriptor arrives at the
-latest 576 symbols before its start, that is by b0 + 446, which is before the
-decision at b0 + 448. The same bound holds for the candidate itself.
+The descriptor lead of 1,152 samples (576 symbols) makes every rival known at
+decision time. Counted in samples, a candidate c starts no later than
+b0 + 1,023, where b0 is the start of the burst being decided. A burst of the
+same polarization that could overlap c more must share at least two samples
+with c, because the burst being decided shares at least one, so it starts no
+later than b0 + 1,023 + 1,022 = b0 + 2,045. A descriptor taken with the lead is
+taken by its start less 1,152 samples, that is by b0 + 893, before the decision
+at b0 + 896. The same bound holds for the candidate itself.
 
 To keep this exact, desc_*_ready is held low from the moment the H write index
 reaches the start plus 887 samples of the earliest undecided burst until that
 burst is decided. The bursts known to a decision are then exactly those whose
-descriptors were taken before it was due.
+descriptors were taken before it was due. A rival's descriptor taken with the
+lead is therefore taken by b0 + 886. One that meets the hold is taken after
+the decision, with less than the lead, and the decision is made without it.
+The lead counts from the edge at which a descriptor is taken, so a source must
+present each descriptor early enough to be taken with it (interface
+specification, section 3.2).
 
 A descriptor taken when the H write index has reached its start plus 864
 samples (32 samples before its decision) is late. A late descriptor is queued
