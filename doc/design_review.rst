@@ -17,7 +17,8 @@ fixed plan and hold for it. Every fix is now in the specification or the
 interface specification.
 
 The last column names what covers each fix in the repository at commit
-cf1980a. A case is one of the top-level bench's cases (tests/cases, listed in
+cf1980a, with the solve and stall figures of rows DR-1, DR-2 and DR-6 given
+at the chosen N = 4 (commit 912f2cb). A case is one of the top-level bench's cases (tests/cases, listed in
 design.json), which the sign-off bench runs, with the part of the case named
 in brackets. A unit bench is under tests/unit, a run is a record in runs/, and
 the floorplan check is scripts/check_floorplan.py, which fails on the bad
@@ -43,7 +44,8 @@ column says so.
        12x12 direct-path solve and 12 MACs a symbol, so two alone bursts cost
        less than one pair.
      - case review_plans (staggered), unit bench aligner (staggered),
-       solve cycle model (alone burst 871 cycles at N = 6)
+       solve cycle model (alone burst 971 cycles at N = 4, 977 in the unit
+       bench solve)
    * - DR-2
      - The Cholesky banks give two complex accesses a cycle whatever N is. A
        left-looking 24x24 factor then needs about 1,450 cycles alone, and the
@@ -54,8 +56,8 @@ column says so.
        word a port, so that the banks feed N/2 lanes. The solve latency is
        budgeted at 360 symbols (19,125/N cycles) and counted by a cycle model
        before its RTL.
-     - solve cycle model (2,711 of 3,187 cycles at N = 6), unit bench solve,
-       case workload (pair_cycles 4,236.5)
+     - solve cycle model (3,031 of 4,781 cycles at N = 4), unit bench solve
+       (3,037 cycles), case workload (pair_cycles 6,351.6)
    * - DR-3
      - SRAM ports used by two regions lost their clock. A UW read of the
        capture banks with the filter region closed saw a stopped clock, and
@@ -94,8 +96,10 @@ column says so.
        each queued or running burst needs. An overtaken burst ends early with
        a last beat and the drop flag, and is counted. The interface states the
        longest stall that loses nothing (78 symbol periods).
-     - case review_tables (stall at 690 cycles without loss, stall of 9,000
-       cycles with cuts, offset 511 with the lossless stall)
+     - case review_tables (stall at 1,035 cycles without loss, stall of
+       9,000 cycles with cuts, offsets of 511 symbols and 1,023 samples with
+       the lossless stall, offset of 1,023 samples cut by a stall of 3,105
+       cycles)
    * - DR-7
      - Pairing could not be decided from descriptors alone. With the V plan
        idle, H bursts waited for a partner for ever. With H0 at 0, V0 at 300
@@ -643,9 +647,16 @@ estimate (met by 0.03 ns).
        241,500 um2 of synthesized cells over 2,133,113 um2 of rows), and 55%
        would need an outline of at least 7.1 mm2, over the 7 mm2 cap.
      - serious
-     - open
-     - trial synthesis of the merged RTL in runs/, floorplan check on its
-       placement
+     - N = 4, by the rule of the specification, section 1.1: synthesis gives
+       95,848 cells at commit 57efbaf (9% over 88,000) against 114,917 at
+       N = 6 (commit 17edc6d), whose placement at the frozen outline reached
+       78.5% utilization. Its odd-offset solve of 3,037 cycles meets the
+       budget of 4,781. Sections 1.1 and 3 of the specification give N = 4,
+       and the outline stays 2,585.2 um square. Open until a placement of the
+       N = 4 netlist is checked.
+     - synthesis at commit 57efbaf, sign-off bench at N = 4 (17 of 17,
+       pair_cycles 6,351.6, commit 912f2cb), unit bench solve with two lanes.
+       No placement of the N = 4 netlist is recorded in runs/ yet
    * - CR-18
      - The interface specification, section 4.5, keeps the solve times of
        the previous arithmetic (2,397, 1,419 and 777 cycles at N = 6) for
@@ -654,9 +665,16 @@ estimate (met by 0.03 ns).
        apart, lose the last seven pairs at commit 44575ec (the output stops
        after beat 448 of 896) and are sent whole at commit 37fdccc.
      - moderate
-     - open. At 614 samples (2,717 cycles) apart the plan is sent whole. The
-       solve times are now 2,717, 1,579 and 877 cycles.
-     - top-level case of that plan at the stated spacing, none yet
+     - The interface specification, section 4.5, no longer gives a spacing of
+       short bursts that loses nothing (commit 3fc084f). Plans whose bursts
+       of a polarization start closer than 1,024 samples get no stall margin
+       and can lose bursts, and the solve times quoted are those of section
+       12.2, at N = 4 3,037, 1,739 and 977 cycles.
+     - top-level runs at N = 4 on the RTL of commit 81a25dc, with case files
+       built from the case generator's classes and not kept: fourteen pairs
+       of H and V 64 symbols offset by one sample, sent whole 459 samples
+       apart, the last two dropped 400 samples apart (specification, section
+       13.3)
    * - CR-19
      - Section 13.3 says that one wait behind a pair of a 512-symbol burst
        and a 64-symbol burst offset by one sample fits the ring at N = 6
@@ -665,8 +683,12 @@ estimate (met by 0.03 ns).
        third burst at commit 44575ec (it is never sent), while commit 37fdccc
        sends it whole.
      - minor
-     - open
-     - top-level case of that plan, none yet
+     - Section 13.3 gives the ages measured with the new solve (commit
+       3fc084f). The third burst is read at 1,793 samples at N = 4, 239
+       samples inside the ring, and is overtaken from N = 6 on.
+     - top-level run of that plan at N = 4 on the RTL of commit 81a25dc
+       (case file not kept): all three bursts sent whole, the pair read at
+       1,366 samples and the third burst at 1,793
    * - CR-20
      - The interface specification, section 4.5, and the specification,
        section 9, hold the 78-symbol stall and the late margin of 256
@@ -679,8 +701,17 @@ estimate (met by 0.03 ns).
        N = 12. N = 8 misses by the same sums (2,589 cycles, 780 samples), and
        section 4.5 does not exclude it.
      - moderate
-     - open
-     - both plans at N = 12 and 16 Msym/s, none yet
+     - The specification, section 13.2, and the interface specification,
+       section 4.5, state the limits (commit 3fc084f). At N = 8 and 12 the
+       78-period stall and the late margin hold up to 14.7 and 14.4 Msym/s,
+       and at the rated input of N = 8 the lossless stall is 48 symbol
+       periods. At the chosen N = 4 the solve meets its budget.
+     - at N = 4, case review_tables (the pair offset by 1,023 samples, read at
+       1,612 samples, sent whole with sym_ready low for 1,035 cycles and cut
+       with 3,105, commit 912f2cb) and a top-level run of a descriptor taken
+       1,780 samples after its start, processed alone and sent whole with its
+       first window read at 1,932 samples (RTL of commit 81a25dc, case file
+       not kept). Neither plan was run at N = 8 or 12
    * - CR-21
      - Figures of the previous solve remain in section 12.1 (2,263 cycles at
        N = 12, now 2,653), in section 13.2 (an alone solve of 222 samples at
@@ -690,7 +721,10 @@ estimate (met by 0.03 ns).
        at commit 9dcc93c), and in rows DR-1 (771 cycles, now 871) and DR-2
        (2,391, now 2,711).
      - minor
-     - open
+     - Corrected: section 12.1 gives 2,653 cycles at N = 12 and section 13.2
+       the new solves and own terms (commit 3fc084f), and rows DR-1 and DR-2
+       the cycle model's figures at the chosen N = 4. No figure of the
+       previous solve remains in either specification.
      - section 12.2 as the one source of solve times
    * - CR-22
      - The precision holds only at high input levels. The taps (Q2.13) grow
@@ -702,8 +736,14 @@ estimate (met by 0.03 ns).
        with the previous formats. The specification states no range of
        input level.
      - moderate
-     - open
-     - precision study at the lowest level that the specification states
+     - The specification, section 7.5, and the interface specification,
+       section 2, state the input levels within which the precision holds,
+       -9 to -35 dBFS with NOISE counting the quantization noise, and the
+       study's record gives each level from -3 to -40 dBFS. The range is a
+       specification. The formats are unchanged.
+     - precision study with --quantization on the model of commit 81a25dc,
+       seeds 1 to 3 at the range's ends: at most 0.451 dB at -9 dBFS and
+       0.226 dB at -35 dBFS
    * - CR-23
      - Section 9 counts in symbols that the 576-symbol lead makes every
        rival known. In samples a rival can start at b0 + 2,045, as with H 512
@@ -714,9 +754,13 @@ estimate (met by 0.03 ns).
        Taken at 886 it makes the first H go alone and the last pair with V
        (aligner model, which rejects a descriptor taken at 893).
      - minor
-     - open
-     - aligner unit bench case with a full-lead descriptor inside the hold,
-       none yet
+     - Section 9 counts in samples: a rival's descriptor taken with the lead
+       is taken before the hold from b0 + 887, and one that meets the hold is
+       taken after the decision with less than the lead. The interface
+       specification, section 3.2, counts the lead from the edge at which a
+       descriptor is taken and says how early a source must present it.
+     - unit bench aligner, case lead_hold (the finding's plan with the last
+       descriptor presented at b + 893 and at b + 884, commit 2c57757)
    * - CR-24
      - No case runs the pair that sets the 78-symbol figure. Case
        review_tables holds sym_ready low for 690 cycles behind offsets of
@@ -725,5 +769,8 @@ estimate (met by 0.03 ns).
        solve of 2,717. That pair is sent whole with the stall at commit
        44575ec.
      - minor
-     - open
-     - case review_tables with the odd offset of 1,023 samples
+     - Case review_tables runs that pair with sym_ready low for 4,143/N
+       cycles (1,035 at N = 4) and then with a stall three times as long,
+       which must cut it.
+     - case review_tables (offset 1023, stall cut; commit 912f2cb), sign-off
+       bench 17 of 17 at N = 4
