@@ -258,8 +258,8 @@ FRAME_LEN loses the time base (specification, section 8).
 The solve's precision is specified for input levels from -9 to -35 dBFS, taken
 as the RMS magnitude of the complex samples of both streams against 2,048 LSB,
 with NOISE stating the noise power together with the samples' quantization
-noise. Within this range the solve's precision study loses at most 0.5 dB of
-SINR against float64 MMSE taps from the same channel estimate (specification,
+noise. Within this range the precision study loses at most 0.5 dB of SINR
+against float64 MMSE taps from the same channel estimate (specification,
 section 7.5). Outside it the precision is not specified, and the study lost
 up to 0.59 dB at -6 dBFS and 15 dB at -40 dBFS.
 
@@ -340,16 +340,16 @@ the burst's continuous start less 1,152. Descriptors may arrive in any order.
 
 The lead counts from the edge at which the descriptor is taken, not from the
 cycle in which its valid rises, so a source must present each descriptor early
-enough to be taken with the lead while desc_*_ready is low for the reasons
-above. Before each decision ready is low for up to 9 samples and a further 34
+enough to be taken with the lead although desc_*_ready is low in the cases
+listed above. Before each decision ready is low for up to 9 samples and a further 34
 to 49 clk_core cycles, and the decisions of bursts whose holds meet follow one
 another. With H 512 symbols at 0, V 512 at 1,023 and H 512 at 2,045, for
 example, the last descriptor presented at 893, with the bare lead, meets
 desc_h_ready low from 887 and is taken after the first decision at 896. The
 first H burst then pairs with V and the last goes alone, whereas taken by 886
 it makes the first H burst go alone and the last pair with V. In a plan at the
-rated burst rate the holds of at most two decisions meet, which lasts up to
-18 samples and 98 clk_core cycles, so at N = 4's rated input a descriptor
+rated burst rate the holds of at most two decisions meet, and together they
+last up to 18 samples and 98 clk_core cycles, so at N = 4's rated input a descriptor
 presented at least 1,200 samples (600 symbols) ahead of its start, to a store
 with a free slot, is taken with the lead.
 
