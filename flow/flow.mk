@@ -10,7 +10,11 @@ SYNTH_DIR  ?= build/synth
 FLOW_DIR   ?= build/flow
 # Outline frozen with the RTL; auto would size the die for the target utilization
 OUTLINE    ?= 2585.2
-DENSITY    ?= 0.78
+# Global placement's target density. At N = 4 the solve's wider datapath
+# fills the middle band, and at 0.78 the placer packed the west strip beside
+# the inner sample banks until global routing lacked 41,641 tracks there;
+# 0.60 spreads it to 8,118 and routes with no violation (runs/r74_lane_count.rst).
+DENSITY    ?= 0.60
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 PDK_ROOT   ?= /opt/pdk
