@@ -126,3 +126,16 @@ r72_trial_T21,89bd5e0 (fourth attempt; trial 21 of run 72),final (signoff slack 
 r72_trial_T22F,967774e (fourth attempt; trial 22 with the finish stage of 967774e),final (signoff slack subset),0.228,0,0.090,2291,not run,not measured,not measured
 r72_trial_T23,967774e with six children on level 4 (trial 23 of run 72),final (signoff slack subset),-0.478,-9.11,0.070,7521,not run,not measured,not measured
 r73_make_signoff,967774e,final (whole signoff),0.2277,0,0.0900,2291,0,1496986,54.4
+r74_t2_lanes6_auto_outline,44575ec (N = 6; outline automatic),placement,-8.138,-1219.08,0.647,not run,not run,not measured,62.9 (estimate at 2640.4 um)
+r74_t2b_lanes6_frozen,44575ec (N = 6; outline 2585.2 um),clock stage (stopped),-22.292,-2643.40,0.627,not run,not run,not measured,65.5 (estimate)
+r74_t3_lanes6_density090,44575ec (N = 6; density 0.90),clock stage (stopped),-26.026,-1997.37,0.632,not run,not run,not measured,65.5 (estimate)
+r74_t4_lanes4_four_multipliers,44575ec with N = 4 (97622 cells),clock stage,-1.950,not measured,not measured,not run,not run,not measured,56.7 (estimate)
+r74_t5_lanes4_density078,57efbaf,detailed route (stopped),-0.316,-0.544,0.005,41641,71517 (iteration 2),not measured,55.3 (estimate)
+r74_t6_west_soft_blockage,57efbaf with a soft blockage on the west strip,clock stage,-11.653,not measured,not measured,not run,not run,not measured,55.3 (estimate)
+r74_t7_72_density072,57efbaf with density 0.72,detailed route (stopped),0.137,not measured,not measured,20657,3363 (iteration 7),not measured,55.3 (estimate)
+r74_t7_66_density066,57efbaf with density 0.66,ECO stage,-0.255,-9.585,0.095,14425,0,not measured,55.3 (estimate)
+r74_t7_60_density060,57efbaf with density 0.60 (the flow of 063ea61),final (signoff slack subset),-0.0117,-0.0117,0.0632,8118,0,not measured,55.3 (estimate)
+r74_t8_finish_aims,t7_60 with finish-stage aims of 0.40 and 0.42 ns,final (signoff slack subset),-0.0847,-0.1222,0.0703,8118,0,not measured,55.3 (estimate)
+r74_t9a_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 15%),final (signoff slack subset),-0.6209,not measured,0.0613,8118,0,not measured,55.3 (estimate)
+r74_t9b_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 10%),final (signoff slack subset),-1.3432,not measured,0.0639,8118,0,not measured,55.3 (estimate)
+r74_t10_finish_repeat,t7_60 with the tree step repeated and a last pass after the antennas,final (signoff slack subset),-0.0177,-0.0177,0.0708,8118,0,not measured,55.3 (estimate)
