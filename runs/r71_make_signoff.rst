@@ -109,5 +109,6 @@ release bars:
 
 Every check of the whole run passed again, and the record check found the
 figures of runs/signoff.csv, which run 71 wrote and which is committed with
-it, equal to its own. Release 1.2 is made at commit e5b41bc: section 2.1 of
-the release history gives its bars, and its views are those that run 71 built.
+it, equal to its own. Release 1.2 is made at commit e5b41bc. The release
+history gives its bars in its section on release 1.2, and its views are
+those that run 71 built.

@@ -115,6 +115,6 @@ release bars:
 
 Every check of the whole run passed again, and the record check found the
 figures of runs/signoff.csv, which run 73 wrote and which is committed with
-it, equal to its own. Release 1.3 is made at commit 967774e: section 2.1 of
-the release history gives its bars, and its views are those that run 73
-built.
+it, equal to its own. Release 1.3 is made at commit 967774e. The release
+history gives its bars in its section on release 1.3, and its views are
+those that run 73 built.
