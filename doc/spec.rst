@@ -2452,8 +2452,9 @@ data by a reviewer who had no part in it (design review, section 4).
 16.5 Result of the fourth attempt
 -------------------------------------------------------------------------------
 
-Run 73 (``make signoff`` of commit 967774e, SIGNOFF PASS) builds the tree of
-section 16.4. On sign-off's extraction its sinks lie at 3.539 to 4.112 ns at
+Run 73 (``make signoff`` of commit 967774e, release 1.3 at N = 6, SIGNOFF
+PASS) builds the tree of section 16.4. The figures of this section are run
+73's. On sign-off's extraction its sinks lie at 3.539 to 4.112 ns at
 ss, with a mean of 3.860 ns, none under 3.5 ns and 1,702 of 17,661 over 4.0
 ns, and the skew is 0.573 ns at ss and 0.263 ns at ff, within the 0.6 ns
 limit at both corners. The following table gives the figures by region.
@@ -2538,6 +2539,13 @@ delay cells (clkbuf_1) and the one tap that the finish stage grew stand in
 some paths and not in others. The stage's tap check found 435 taps, none
 with more than 12 leaf drivers.
 
+Run 75 (``make signoff`` of commit 3560359 at N = 4, not signed off) builds
+the same tree for the N = 4 netlist. Its acceptance report is not recorded in
+this document, so its figures by region are not given here. Sign-off's
+timing of run 75 puts the mean of its 18,149 clk_core sinks at 3.836 ns at ss
+and 1.450 ns at ff, counting the constraints' driving cell, against 3.860 and
+1.457 ns over 17,640 sinks in run 73.
+
 17 Design for test
 ===============================================================================
 
@@ -2573,106 +2581,118 @@ leave at 0.05 ns (runs/r68_slew_classes.rst).
 18 Status
 ===============================================================================
 
-The RTL was frozen at commit 020ecd9. From that commit on, an RTL change needs
-a reason from a report, a review or a failing test, and the outline is frozen
-at 2,585.2 um square (section 15.1). Five changes were made since: commit
-791ffb6 for failing tests (design review, IM-10), commit 0874017, which
-takes the APB request fields into clk_core registers before decode, for run
-56's worst setup path (section 14), commit 76ce18f, which makes the pairing
-limit of frame marks follow FRAME_LEN, for failing tests (design review,
-IM-13), commits 6738264 and 059aab3, which register the APB word select
-between the decode and the read multiplexer, for run 62's path from word_q
-to response_data (-0.778 ns at ss), and commit 7b56edf, which opens the
-port handshakes by a register one clk_core edge after the core reset's
-release, for the synthesized netlist's path from the reset tree to the
-ports. The state of the design is below. Every figure in this document
-names the run or commit that made it, and the rest are targets,
-derivations from the formats and clock rates, or marked estimates.
+The RTL was frozen at commit 020ecd9 with N = 6, and the outline at 2,585.2 um
+square (section 15.1). From that commit on, an RTL change needs a reason from
+a report, a review or a failing test. Release 1.3 (commit 967774e, run 73)
+held the frozen RTL with five such changes. Bench cases written from the
+specification and the design review of its section 5 then found faults in
+that RTL, and the following repairs were made after it:
+
+* pairing by the earliest-starting overlapping burst of the other
+  polarization (commit 9dcc93c, section 9)
+* solve arithmetic for per-sample SNR up to 60 dB, with the window in Q1.26,
+  the factor in Q0.23 and NOISE 24 bits in units of 2^-6 LSB squared
+  (commit 1ccec40, section 7.5)
+* NOISE registered when the solve accepts a pair and held for the whole pair
+  (commit 8f83f31, section 10)
+* a burst overtaken before it starts is dropped and counted, each burst of a
+  pair on its own (commit 1adc6f0, section 13.4)
+* no overrun judged in the clk_core cycle of a loss of the time base (commit
+  352a92a, section 13.4)
+* the clk_smp side of the sample FIFOs opened only on the flushed read
+  pointer (commit 63f6517, section 8)
+* solve lanes with three real multipliers a complex product, bit for bit the
+  previous results (commit 47649ae)
+* N = 4 (LANES 4, SOLVE_LANES 2), since the widened solve gave 121,030 cells
+  at N = 6, which did not fit the frozen outline (commit 57efbaf, section 1.1,
+  runs/r74_lane_count.rst)
+
+The flow holds the outline at 2,585.2 um in its settings (commit 57efbaf)
+and places at a target density of 0.60 (commit 063ea61). The clock stage and
+the acceptance report check that each regional gate is driven directly by its
+enable register (commits 9fb5650 and 7c1cb90, section 6). The state of
+the design is below. Every figure in this document names the run or commit
+that made it, and the rest are targets, derivations from the formats and
+clock rates, or marked estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 30 16 54
 
    * - Item
      - State
      - Record
-   * - RTL at full size, N = 6
-     - frozen, five changes
-     - commit 020ecd9, commit 791ffb6 for IM-10, commit 0874017 for the
-       APB crossing, commit 76ce18f for IM-13, commits 6738264 and 059aab3
-       for the APB read select and commit 7b56edf for the port
-       handshakes. Commit 1f49c99 (restored by 0951b9d) gives each
-       regional gate its own copy of the enable register; commit 020ecd9
-       adds a register stage to the filter's bank reader
-       (runs/r34_reader_path.rst)
+   * - RTL at full size, N = 4
+     - frozen RTL with repairs
+     - release 1.3's RTL (commit 020ecd9 with commits 791ffb6, 0874017,
+       76ce18f, 6738264, 059aab3 and 7b56edf) and the repairs listed above;
+       95,848 synthesized cells at commit 57efbaf and again in run 75
    * - unit benches of every unit
-     - pass
-     - tests/unit, all six, at commit db8dcad, with the capture cases for
-       IM-10 (commit 2460944) and IM-13 (65 capture runs, eight of them at
-       the pairing limit and one past it)
-   * - top-level bench, twelve runs, and coverage
-     - pass
-     - commit db8dcad: 99.2% of lines, 97.3% of branches
-       (runs/m01_mutants.rst); short_frames and mark_limit among the runs
+     - pass at N = 4
+     - tests/unit, all six, at commit 57efbaf, and the aligner's 45 runs
+       with case lead_hold at commit 2c57757. Each of the six fault repairs
+       has a unit or top-level case that fails on release 1.3's RTL
+   * - top-level bench, twelve runs
+     - pass at N = 4
+     - 17 of 17 items at commits b9738d6 and 86cb465, pair_cycles 6,351.6;
+       the six cases of release 1.3's faults among the runs
+   * - coverage
+     - pass at N = 4
+     - commit b9738d6: 99.4% of lines (2,066 of 2,078) and 97.7% of branches
+       (1,038 of 1,062)
    * - mutants
-     - pass
-     - commit db8dcad: 27 of 30, and 16 of 20 in control logic
-       (runs/m01_mutants.rst)
+     - pass at N = 4
+     - commit b9738d6: 27 of 30 (90%), four others proved equivalent, and
+       16 of 20 in control logic (80%), two others proved equivalent;
+       survivors 8, 25 and 30, and 94, 96, 104 and 105 in control logic
    * - workload figure
      - met
-     - pair_cycles 4,236.6, times N = 25,419.6 against 25,600 (run 66,
-       commit 449bbc1)
+     - pair_cycles 6,351.6, times N = 25,406 against 25,600 (commit
+       b9738d6)
    * - floorplan and outline
      - frozen
-     - 2,585.2 um square, 53.8% utilization at the start of placement
-       (run 56, section 15.1), against 55%
-   * - clock tree
-     - matched levels finished, skew met, window not met at ss
-     - run 73, commit 967774e: 3.539 to 4.112 ns (1,702 sinks over 4.0
-       ns), skew 0.573 ns at ss and 0.263 ns at ff (acceptance report;
-       section 16.5, runs/r73_make_signoff.rst, runs/r72_fourth_attempt.rst);
-       run 71, commit e5b41bc: 3.605 to 4.355 ns, skew 0.750 ns at ss and
-       0.338 ns at ff; release 1.1's bisected tree, run 69, commit
-       f598787: 3.584 to 4.966 ns, skew 1.382 ns at ss and 0.487 ns at ff
-   * - routing, fill, GDS
-     - done
-     - run 73: no router violation, DRC and LVS pass, no antenna net in
-       sign-off's check or the router's
-   * - equivalence of the routed netlist
-     - proved
-     - run 73, scan_en held at 0
-   * - scan shift simulation
-     - pass
-     - run 73, eight chains of 2,339 and 2,340 cells (section 17)
-   * - whole sign-off run
+     - 2,585.2 um square, placement density 0.60, 55.3% by
+       the floorplan's estimate at N = 4 (run 74) against 55%
+   * - whole sign-off run at N = 4
      - made, not signed off
-     - run 56, commit 950e09c (release 1.0): SIGNOFF FAIL, 26 passed;
-       setup at ss -0.181 ns and one antenna net failed, slew and clock
-       pin slew open; open items in signoff/pending
-   * - whole sign-off run after release 1.0
-     - made, signed off at runs 71 and 73
-     - run 62, commit f6762d0: SIGNOFF FAIL, 26 passed; setup at ss
-       -0.925 ns, 939 slew pins at ss (runs/r62_make_signoff.rst). Run
-       66, commit 449bbc1: SIGNOFF OPEN, 28 passed, setup and hold met in
-       both modes at every corner, open slew (169 pins at ss) and one
-       antenna net. Run 67, commit 1a7bb7f, with the slew ECO: SIGNOFF
-       FAIL, 27 passed, setup +0.041 ns and hold +0.109 ns, clocks failed
-       on one pin (151.66 ps against 150 ps at tt), open slew (50 pins at
-       ss, 1 at tt) and the antenna net (runs/r67_make_signoff.rst).
-       Run 69, commit f598787, with the slew fixes by cause of run 68:
-       SIGNOFF OPEN, 28 passed, setup +0.119 ns and hold +0.086 ns, open
-       slew on six clock nets (22 pins at ss, none at tt or ff), clock pin
-       slew and antenna pass (runs/r69_make_signoff.rst). Run 71, commit
-       e5b41bc, with the matched clock tree: SIGNOFF PASS, 30 passed, setup
-       +0.136 ns and hold +0.052 ns, no slew or clock pin over its limit
-       (runs/r71_make_signoff.rst). Run 73, commit 967774e, with the
-       finished tree: SIGNOFF PASS, 30 passed, setup +0.228 ns and hold
-       +0.090 ns, no slew pin over its limit, clock pins 142.3 ps at tt
-       (runs/r73_make_signoff.rst)
-   * - short frames
-     - fixed
-     - design review IM-13, commit 76ce18f; the capture unit bench (65
-       runs) and the top-level bench of twelve runs, short_frames and
-       mark_limit among them, pass at commit db8dcad, with coverage and
-       mutants (runs/m01_mutants.rst); the layout of the change is runs 66
-       and 67
+     - run 75, ``make signoff`` of commit 3560359 from a clean clone: SIGNOFF
+       FAIL with slack and electrical failed, both listed in signoff/pending
+       from run 74 (runs/r74_lane_count.rst). 26 checks passed, among them
+       rtl, equiv, gatesim, lvs, ir, clocks and routing. Its drc and goals
+       checks are not recorded in this document
+   * - timing
+     - setup missed at one end, hold met
+     - run 75: setup at ss -0.012 ns at one of 50,764 ends
+       (u_solve.u_seq.paired_q to a_plus_q[13] of solve lane 1), met at tt
+       and ff and in the shift mode; hold +0.063 ns at worst (shift mode,
+       ff); the routed netlist proved equal to the synthesized one with
+       scan_en held at 0
+   * - slew and clock pins
+     - 13 pins over the limit at ss
+     - run 75: 13 pins over 0.5 ns at ss in both modes, worst 0.612 ns at
+       u_apb.u_regs.cfg_frame_len[9], none at tt or ff; clock pins at most
+       138.8 ps at tt against 150 ps
+   * - IR drop, DRC, LVS, antennas
+     - pass as recorded
+     - run 75: static IR drop 4.16 mV on VDD and 4.24 mV on VSS at 197 mW,
+       no router violation, LVS pass, no antenna net in sign-off's
+       check
+   * - clock tree
+     - matched levels, built at N = 4
+     - run 75: sign-off's mean clk_core arrival 3.836 ns at ss and 1.450 ns
+       at ff over 18,149 sinks, counting the constraints' driving cell (run
+       73: 3.860 and 1.457 ns). Run 75's acceptance report is not recorded in
+       this document
+   * - project's own checks
+     - not recorded
+     - run 75's acceptance report, scan shift and four-state simulations,
+       failing cases and views' checks follow its sign-off run and are not
+       recorded in this document. In run 73 the acceptance report failed on
+       insertion and utilization and the other checks passed
+   * - last signed-off layout
+     - release 1.3, N = 6
+     - run 73, commit 967774e: SIGNOFF PASS, 30 passed, setup +0.228 ns
+       and hold +0.090 ns, no slew pin over its limit, skew 0.573 ns at ss
+       and 0.263 ns at ff, insertion 3.539 to 4.112 ns (section 16.5,
+       runs/r73_make_signoff.rst). Earlier whole runs: runs 56, 62, 66, 67,
+       69 and 71 (release history, section 3)
