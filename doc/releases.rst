@@ -9,30 +9,82 @@ XPIC releases and status
 1 State of the design
 ===============================================================================
 
-The block ``xpic`` is signed off. ``make signoff`` from a clean clone of
-commit 967774e (run 73) ends SIGNOFF PASS with 30 checks passed (frozen,
-levels, faults and record not applicable), and the project's own checks pass
-except the acceptance report. Setup and hold are met in both modes at every
-corner (+0.228 ns at ss, +0.090 ns in the shift mode at ff), no pin is over
-the slew limit at any corner, the worst clock pin reads 142.3 ps at tt, and
-DRC, LVS and the antenna rule pass.
+The block ``xpic`` is not signed off at run 75. ``make signoff`` from a clean
+clone of commit 3560359 (run 75, N = 4) ended SIGNOFF FAIL. The slack check
+failed on one setup end at ss (-0.012 ns, one of 50,764 ends) and the
+electrical check on 13 pins over the 0.5 ns slew limit at ss in both modes,
+both listed in signoff/pending from run 74. Hold is met in both modes at every
+corner (+0.063 ns at worst, in the shift mode at ff), the clock pins read at
+most 138.8 ps at tt, and LVS, the antenna rule, static IR drop (4.24 mV at
+worst) and routing pass, with 26 checks passed in all. Its drc and goals
+checks, which end the sign-off run, and the project's own checks of run 75 are
+not recorded in this document.
 
-The clk_core tree is the matched tree of release 1.2, finished at the causes
-that run 70 traced (specification, sections 16.4 and 16.5). Against run 71
-this took the skew at ss from 0.750 to 0.573 ns, within the 0.6 ns limit at
-both corners, and the latest sink from 4.355 to 4.112 ns. The acceptance
-report still misses the 3.5 to 4.0 ns window (1,702 of 17,661 sinks above
-it, none below) and the 55% utilization. These two rows stand in
-signoff/pending under the keys ``acceptance_insertion`` (the fourth
-attempt's figures) and ``acceptance_utilization``. Release 1.3 is made at
-commit 967774e: ``signoff run --release`` on run 73's clone ends SIGNOFF
-PASS (31 passed, the record check among them), and its hand-off views come
-from run 73's database.
+Release 1.3 (commit 967774e, run 73, N = 6) is the last signed-off release.
+Its RTL carries faults that were repaired after it (section 2.1): a burst
+could be queued behind a pair whose later burst starts after it and be cut,
+the solve lost its precision at high SNR (an output SINR of -30 dB where a
+float64 solve gives 31 dB), a NOISE write during a solve reached the
+pair's later systems, an overtaken burst that had not started sent a drop
+beat, an overrun was counted in the cycle of a loss of the time base, and a
+sample of each stream could be lost at CTRL.enable after a core or clk_smp
+reset. Each of these has a bench case that fails on release 1.3's RTL. The
+repaired RTL is too large for the frozen outline at N = 6, so N is 4 since
+commit 57efbaf, and its layout is not yet signed off.
 
 2 Releases
 ===============================================================================
 
-2.1 Release 1.3
+2.1 Repairs after release 1.3 (no release)
+-------------------------------------------------------------------------------
+
+No release was made after release 1.3. The following table gives the
+repairs made since and the state of their candidate, run 75.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Commits
+     - from e7058e8 (release 1.3's tree) to 3560359
+   * - RTL repairs
+     - pairing by the earliest-starting overlapping burst (9dcc93c), solve
+       arithmetic for 60 dB of SNR with NOISE 24 bits in units of 2^-6 LSB
+       squared (1ccec40), NOISE held per pair (8f83f31), a burst overtaken
+       before it starts dropped and counted (1adc6f0), no overrun in the
+       cycle of a loss of the time base (352a92a), the sample FIFOs' write
+       side opened on the flushed read pointer (63f6517), solve lanes with
+       three real multipliers (47649ae)
+   * - Lane count
+     - N = 4 (commit 57efbaf): 95,848 synthesized cells against 121,030 at
+       N = 6 with the widened solve (runs/r74_lane_count.rst)
+   * - Checks
+     - the enable check of the regional gates in the clock stage and the
+       acceptance report's item direct, each with a failing case (commits
+       9fb5650, 02f487a and 7c1cb90)
+   * - Flow
+     - outline held at 2,585.2 um in the flow settings (57efbaf), global
+       placement density 0.60 (063ea61)
+   * - Benches at N = 4
+     - sign-off bench 17 of 17 (b9738d6, 86cb465), pair_cycles 6,351.6;
+       coverage 99.4% of lines and 97.7% of branches, mutants 27 of 30 and
+       16 of 20 (b9738d6); unit benches pass (57efbaf, 2c57757)
+   * - Trials
+     - run 74, lane count, placement density and finish stage
+       (runs/r74_lane_count.rst)
+   * - Candidate run
+     - run 75, ``make signoff`` from a clean clone of commit 3560359 (the flow
+       of commit 063ea61): SIGNOFF FAIL, slack and electrical
+       failed, 26 checks passed (drc and goals not recorded here)
+   * - Release
+     - not made, since run 75 is not signed off
+   * - Views
+     - built by ``make signoff`` from run 75's database after its sign-off
+       run, not recorded here, and not release views
+
+2.2 Release 1.3
 -------------------------------------------------------------------------------
 
 Release 1.3 is made from run 73. The following table gives its state against
@@ -73,7 +125,7 @@ the bars of this release.
        GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
        SDC (integration notes, section 8)
 
-2.2 Release 1.2
+2.3 Release 1.2
 -------------------------------------------------------------------------------
 
 Release 1.2 is made from run 71. The following table gives its state against
@@ -112,7 +164,7 @@ the bars of a release.
        GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
        SDC (integration notes, section 8)
 
-2.3 Release 1.1, not made
+2.4 Release 1.1, not made
 -------------------------------------------------------------------------------
 
 Release 1.1 was not made, because the slew row of run 69 stayed open. The
@@ -145,7 +197,7 @@ following table gives the candidate's state.
      - built from run 69's database and checked by ``make signoff``; not
        release views
 
-2.4 Release 1.0
+2.5 Release 1.0
 -------------------------------------------------------------------------------
 
 Release 1.0 is made from run 56. The following table gives its state.
@@ -186,11 +238,12 @@ Release 1.0 is made from run 56. The following table gives its state.
 ===============================================================================
 
 The following table compares the whole sign-off runs since release 1.0.
-Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
+Runs 66, 67, 69, 71, 73 and 75 are ``make signoff`` from clean clones, run 75
+at N = 4 and the others at N = 6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 12 11 11 11 11 11 11 11 11
 
    * - Item
      - Run 56 (950e09c)
@@ -200,6 +253,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - Run 69 (f598787)
      - Run 71 (e5b41bc)
      - Run 73 (967774e)
+     - Run 75 (3560359)
    * - Sign-off
      - FAIL, 26 passed
      - FAIL, 26 passed
@@ -208,6 +262,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - OPEN, 28 passed; open electrical (lock passed beside the limits)
      - PASS, 30 passed (lock passed)
      - PASS, 30 passed (lock passed)
+     - FAIL; failed slack, electrical; 26 passed (drc, goals not recorded)
    * - Setup at ss (worst)
      - -0.181 ns, 17 ends
      - -0.925 ns, 1,008 ends
@@ -216,6 +271,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - +0.119 ns
      - +0.136 ns
      - +0.228 ns
+     - -0.012 ns, 1 end
    * - Hold (worst)
      - +0.081 ns
      - -0.006 ns (shift, ff)
@@ -224,6 +280,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - +0.086 ns
      - +0.052 ns
      - +0.090 ns
+     - +0.063 ns (shift, ff)
    * - Slew over 0.5 ns
      - 51 at ss
      - 939 at ss, 157 at tt, 54 at ff
@@ -232,6 +289,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - 22 at ss, on six clock nets
      - none
      - none
+     - 13 at ss, in both modes
    * - Clock pins over 150 ps at tt
      - 8
      - 320
@@ -240,11 +298,13 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - none
      - none (128.3 ps)
      - none (worst 142.3 ps)
+     - none (worst 138.8 ps)
    * - Antenna (sign-off's check)
      - 1 net
      - none
      - 1 net (net181629)
      - 1 net (net181629, tool row)
+     - none
      - none
      - none
      - none
@@ -256,6 +316,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - 3.584 to 4.966 ns
      - 3.605 to 4.355 ns
      - 3.539 to 4.112 ns
+     - not recorded
    * - clk_core skew at ss
      - 0.767 ns (probe)
      - 1.092 ns
@@ -264,6 +325,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - 1.382 ns
      - 0.750 ns
      - 0.573 ns
+     - not recorded
    * - Utilization
      - 53.8%
      - 54.3%
@@ -272,6 +334,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - 54.4%
      - 54.4%
      - 54.4%
+     - 55.3% (estimate)
    * - Cells, synthesized
      - 89,402
      - 91,585
@@ -280,6 +343,16 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - 93,155
      - 93,155
      - 93,155
+     - 95,848
+   * - Lanes (N)
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 4
    * - Scan shift, four-state, views' checks
      - pass
      - pass; the Liberty check failed
@@ -288,6 +361,7 @@ Runs 66, 67, 69, 71 and 73 are ``make signoff`` from clean clones.
      - pass
      - pass
      - pass
+     - not recorded
 
 The durations of these runs and of continuous integration are recorded in
 runs/ci_times.rst.
@@ -298,19 +372,28 @@ runs/ci_times.rst.
 4.1 RTL
 -------------------------------------------------------------------------------
 
-The RTL was frozen at commit 020ecd9. Five RTL changes were made since, each
-for a failing test or report. Commit 791ffb6 restarts a waiting stream's
-time base on each frame mark until both streams are armed (design review
-IM-10). Commit 0874017 takes the APB request fields into clk_core registers
-on the synchronized toggle before they are decoded, since run 56's worst
-setup path crossed from pclk through the decode. Commit 76ce18f makes the
-pairing limit of frame marks follow FRAME_LEN, so that a mark missed on one
-stream delays the time base by one frame at every frame length (design
+The RTL was frozen at commit 020ecd9 with N = 6. Release 1.3 holds it with
+five changes, each for a failing test or report. Commit 791ffb6 restarts a
+waiting stream's time base on each frame mark until both streams are armed
+(design review IM-10). Commit 0874017 takes the APB request fields into
+clk_core registers on the synchronized toggle before they are decoded, since
+run 56's worst setup path crossed from pclk through the decode. Commit
+76ce18f makes the pairing limit of frame marks follow FRAME_LEN (design
 review IM-13). Commits 6738264 and 059aab3 register the APB word select
 between the decode and the read multiplexer (run 62: word_q to
 response_data -0.778 ns at ss). Commit 7b56edf opens the port handshakes by
-a register one clk_core edge after the core reset's release. The outline is
-frozen at 2,585.2 um square.
+a register one clk_core edge after the core reset's release.
+
+The repairs after release 1.3 (section 2.1) change the aligner's pairing
+rule, the solve's arithmetic, its NOISE register and its lanes, the filter's
+cut of overtaken bursts, the overrun check at a loss of the time base and the
+capture's sample FIFOs, each for a bench case written from the specification
+or a finding of the design review, section 5. The widened solve grew the
+solve's sequencer by 9,665 cells and its lanes by about 15,700 at N = 6, so
+N is 4 since commit 57efbaf (design review CR-17). At N = 4 the block
+synthesizes to 95,848 cells, the rated input is 8 Msym/s per polarization and
+the sustained workload reads pair_cycles 6,351.6 (times N = 25,406 against
+25,600, commit b9738d6). The outline stays frozen at 2,585.2 um square.
 
 4.2 Flow
 -------------------------------------------------------------------------------
@@ -327,7 +410,11 @@ of sinks). Each level's inverters and the taps are sized to their load, and
 delay cells at the first level bring the trees together. ``CLOCK_TREE =
 bisected`` builds release 1.1's bisected tree instead. The placement stage
 plans the trees of the synchronized resets and the scan control leaves
-(runs/r58_control_trees.rst).
+(runs/r58_control_trees.rst). Since release 1.3 the clock stage fails when
+a regional gate is not driven directly by its enable register, scan
+stitching holds each enable net with a buffer of its own for the scan path,
+the outline is held at 2,585.2 um in the flow settings, and global placement
+aims at a density of 0.60 (commit 063ea61).
 
 4.3 Runs after release 1.0
 -------------------------------------------------------------------------------
@@ -372,11 +459,52 @@ finish stage now mends with a midway repeater on such nets. The clock stage
 takes about 100 s where it took 300 s, and the routed ECO 212 s where it
 took 579 s.
 
+Run 74 (runs/r74_lane_count.rst) chose the lane count and the placement
+density for the repaired RTL. At N = 6 its 121,030 cells did not place at
+the frozen outline. At N = 4 global routing lacked 41,641 tracks on the west
+strip at a density of 0.78 and 8,118 at 0.60, where the routes end with no
+violation. Sign-off's subset on that layout (trial t7_60) missed setup by
+0.012 ns at one end and found 13 pins over the slew limit, and three changes
+to the finish stage did not clear them. Run 75 is ``make signoff`` of the
+flow of commit 063ea61 at commit 3560359. It repeated those misses to the
+figure and ended SIGNOFF FAIL on them, and every other check of it that this
+document records passed.
+
 5 Known weaknesses
 ===============================================================================
 
 The following weaknesses stand besides the open items of signoff/pending.
 
+* The layout at N = 4 is not signed off. Run 75 misses setup at ss by
+  0.012 ns at one end (u_solve.u_seq.paired_q to a_plus_q[13] of solve lane
+  1, with about 0.5 ns of wire) and has 13 pins over the 0.5 ns slew limit
+  at ss in both modes (worst 0.612 ns), which no trial of the finish stage
+  cleared (runs/r74_lane_count.rst). Its hold margin, +0.063 ns in the
+  shift mode at ff, is below release 1.3's +0.090 ns.
+* The finish stage's trials of run 74 on one ECO database moved sign-off's
+  setup from -0.012 ns to -0.085, -0.621, -1.343 and -0.018 ns and the slew
+  misses from 13 pins to 70, 27, 11 and 13, with no change that was better in
+  both. A small change to the finish stage can move the result far, so a
+  single trial says little about the next layout.
+* N = 4 halves the throughput of the planned N = 8. The rated input is
+  8 Msym/s per polarization (16 Msample/s), and the sustained target is one
+  512-symbol pair per 6,400 clk_core cycles against 3,200 at N = 8. The
+  workload reads 6,351.6 cycles a pair (commit b9738d6).
+* The solve arithmetic for 60 dB of SNR costs 9,665 cells in the solve's
+  sequencer and about 15,700 in its lanes at N = 6 before the
+  three-multiplier lanes (runs/r74_lane_count.rst). Its precision is
+  specified only for input levels from -9 to -35 dBFS (specification,
+  section 7.5). The precision study of commit d69805c lost 0.589 dB at -6 dBFS
+  and 1.150 dB at -36 dBFS, and a channelizer that gives a level outside the
+  range must be scaled to it.
+* The behaviour that the repairs after release 1.3 state in the
+  specification is verified only by the benches named with them: the
+  aligner's cases pair_order and lead_hold, the solve's high-SNR items and
+  the loss item, the filter's overtaken pair, the capture's reset runs and
+  the top-level cases loss_behind_pair, high_snr_taps, noise_during_solve,
+  overtaken_unstarted, overrun_at_mark and enable_after_core_reset, with
+  review_plans' pair order and review_tables' high snr, noise held, offset
+  1023 and stall cut sections. No proof covers them.
 * Builds of two netlists that differ by the port handshake register alone
   (run 63, builds R and P) end the clock stage 0.18 ns apart and global
   routing 0.34 ns apart, more than the 0.1 ns aimed at. Their worst paths
