@@ -9,6 +9,13 @@ XPIC integration datasheet
 1 Block
 ===============================================================================
 
+The block is not signed off. Run 75, ``make signoff`` from a clean checkout
+of commit 3560359 at N = 4, ended SIGNOFF FAIL on one setup end at ss and 13 pins over the slew limit
+(section 9). The last signed-off layout is
+that of release 1.3 (run 73, commit 967774e, N = 6), whose RTL has faults that
+were repaired since (release history, section 1), so it is not the current
+block either.
+
 XPIC is one flat hard block in the sky130 high-density library
 (sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
 inside. The chip carries one instance. The outline is a 2,585.2 um square
@@ -16,15 +23,70 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-The block is signed off by run 73 (commit 967774e, release 1.3), a ``make
-signoff`` from a clean checkout that ended SIGNOFF PASS. That run built the
-final database, made the whole sign-off run on it, and built and checked its
-hand-off views by ``make views views_check views_check_fails`` with the view
-scripts of the same commit. ``signoff run --release`` on the same clone also
-passed (runs/r73_make_signoff.rst). Every figure below is run 73's unless
-it names another run. Later
-layouts change the figures, and the views are rebuilt from whatever database
-``FINAL_DIR`` holds. Section 9 lists every known miss.
+Run 75 built the final database, made the whole sign-off run on it, and
+built and checked its hand-off views by ``make views views_check
+views_check_fails`` with the view scripts of the same commit. Every figure
+below names its run. Run 75's figures describe the current block. Where run
+75 did not produce a figure, the figure is run 73's and describes release
+1.3's layout at N = 6, not the current one. The views are rebuilt from
+whatever database ``FINAL_DIR`` holds. Section 9 lists every known miss.
+
+1.1 Changes since release 1.3
+-------------------------------------------------------------------------------
+
+The ports and the register map are those of release 1.3. The following table
+gives the changes in rates and behaviour that a user of release 1.3 must take
+up. The interface specification gives each of them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.3
+     - Current (commit 3560359)
+   * - Lane count N, VERSION
+     - 6, 0x00060100
+     - 4, 0x00040100
+   * - Rated input per polarization
+     - 12 Msym/s, 24 Msample/s
+     - 8 Msym/s, 16 Msample/s (interface specification, section 2)
+   * - Sustained rate
+     - one 512-symbol pair per 4,267 clk_core cycles
+     - one 512-symbol pair per 6,400 clk_core cycles
+   * - NOISE
+     - [15:0], noise power per sample in units of 4 LSB squared, read at
+       each system of the solve
+     - [23:0], noise power per complex sample in units of 2^-6 LSB squared
+       with the samples' quantization noise included, taken when the solve
+       accepts a pair and held for the pair (interface specification,
+       sections 6.1 and 6.2)
+   * - Input level of the precision
+     - not specified
+     - -9 to -35 dBFS, the RMS magnitude of the complex samples against
+       2,048 LSB (interface specification, section 2)
+   * - Descriptor lead
+     - 1,152 samples before the start, with no allowance for desc_*_ready
+       held low before a decision
+     - 1,152 samples, counted from the edge at which the descriptor is
+       taken, which can come up to 18 samples and 98 clk_core cycles after
+       it is presented. A descriptor presented 1,200 samples ahead to a store
+       with a free slot is taken with the lead at N = 4 (interface
+       specification, section 3.2)
+   * - Stall on sym_ready that loses nothing
+     - 80 symbol periods, 708 clk_core cycles at N = 6
+     - 78 symbol periods, 9.75 us or 1,035 clk_core cycles at N = 4, for
+       plans whose bursts of a polarization start at least 1,024 samples
+       apart (interface specification, section 4.5)
+   * - Pairing
+     - the overlapping burst that overlaps most
+     - the overlapping burst that starts first (specification, section 9)
+   * - Overtaken bursts
+     - every burst of an overrun pair ends with a drop beat
+     - a burst overtaken before its first beat sends nothing, and the other
+       burst of its pair can still be sent. CNT_OVERRUN leaves out bursts cut
+       at a loss of the time base (interface specification, sections 4.4 and
+       6.1)
 
 2 Pins
 ===============================================================================
@@ -35,9 +97,10 @@ the west and east edges met3 rectangles of 0.80 x 0.30 um, each flush with the
 outline. The supply pins are met5 rectangles at the ends of the met5 straps
 (section 6). The floorplan gives each interface its range of the edge, and
 the pin placer orders the pins within it, so the positions can change from
-one layout run to the next. Run 73 places every pin, supply pins included,
-exactly where run 71 placed it. The following table gives the positions in
-run 73's final DEF, in um along the edge from the die's south-west corner
+one layout run to the next. Run 75 places most signal pins elsewhere than
+run 73 did, within the same edges, so a chip floorplan made for release 1.3
+must take the positions below. The following table gives the positions in
+run 75's final DEF, in um along the edge from the die's south-west corner
 (upwards on the west and east edges, eastwards on the north and south
 edges).
 
@@ -51,39 +114,34 @@ edges).
      - Position (um)
      - Partner
    * - west
-     - desc_h_*, desc_v_*
-     - 132
-     - 960.5 to 1,584.7
-     - channelizer, burst descriptors
-   * - west
-     - smp_v_valid, smp_v_data
-     - 25
-     - 1,482.7 to 1,602.4
-     - channelizer, V stream
-   * - west
      - smp_h_data, smp_h_valid
      - 25
-     - 1,583.4 to 1,624.2
+     - 960.5 to 993.1
      - channelizer, H stream
-   * - west
-     - rst_smp_n
-     - 1
-     - 1,586.1
-     - reset control
    * - west
      - clk_smp
      - 1
-     - 1,587.5
+     - 1,271.9
      - channelizer output clock
    * - west
-     - smp_frame
+     - desc_h_*, desc_v_*
+     - 132
+     - 1,338.6 to 1,590.2
+     - channelizer, burst descriptors
+   * - west
+     - rst_smp_n
      - 1
-     - 1,625.5
-     - channelizer
+     - 1,499.1
+     - reset control
+   * - west
+     - smp_v_valid, smp_frame, smp_v_data
+     - 26
+     - 1,591.5 to 1,625.5
+     - channelizer, V stream and frame mark
    * - east
      - sym_h_*, sym_v_*, sym_ready
      - 101
-     - 990.4 to 1,171.3
+     - 1,199.9 to 1,456.9
      - burst tracking
    * - north
      - clk_core, rst_core_n
@@ -96,14 +154,9 @@ edges).
      - 1,649.8 to 2,564.3
      - APB bridge, reset control
    * - south
-     - scan_en, scan_mode, scan_in[0]
-     - 3
-     - 1,649.8 to 1,651.6
-     - chip scan controller
-   * - south
-     - scan_out[7:0]
-     - 8
-     - 1,656.2 to 1,674.6
+     - scan_en, scan_mode, scan_in[0], scan_out[7:0]
+     - 11
+     - 1,649.8 to 1,663.6
      - chip scan controller
    * - south
      - scan_in[7:1]
@@ -111,17 +164,19 @@ edges).
      - 1,740.9 to 1,749.2
      - chip scan controller
 
-On the west edge 71 descriptor pins lie from 960.5 to 1,168.6 um, with
-desc_h_ready at the top of that span. Eight more stand alone between 1,255.6
-and 1,436.5 um, among them desc_v_ready (1,255.6 um) and desc_v_valid
-(1,285.5 um). The last 53, desc_h_valid among them, lie from 1,489.5 to
-1,584.7 um, interleaved with the V stream. rst_smp_n and clk_smp sit at the
-lower end of the H stream, which ends with smp_frame. On the north edge 71 APB
-pins, rst_apb_n among them (1,678.3 um), lie from 1,649.8 to 1,761.1 um.
-pclk sits apart at 1,860.5 um, apb_wdata[31:24] at 2,441.9 to 2,453.0 um,
-and apb_enable, apb_addr[1] and apb_addr[0] at 2,559.7 to 2,564.3 um. The
-LEF abstract gives every pin by name, and ``make views_check`` compares each
-one with the final DEF.
+On the west edge 24 descriptor data pins lie from 1,338.6 to 1,369.9 um,
+and the other 108 descriptor pins from 1,443.3 to 1,590.2 um, among them
+desc_h_ready (1,458.3 um), desc_v_ready (1,465.1 um), desc_v_valid
+(1,515.4 um) and desc_h_valid (1,543.9 um), with rst_smp_n between them.
+smp_frame (1,592.9 um) stands between smp_v_valid and the V stream's data.
+On the east edge the data pins lie from 1,199.9 to 1,346.7 um and the tags,
+last, valid and sym_ready (1,413.4 um) from 1,364.4 to 1,456.9 um. On the
+north edge 80 APB pins, rst_apb_n (1,693.0 um) and pclk (1,705.0 um) among
+them, lie from 1,649.8 to 1,729.8 um, and apb_enable, apb_addr[1] and
+apb_addr[0] at 2,559.7 to 2,564.3 um. On the south edge the scan outputs
+are interleaved with scan_en, scan_mode and scan_in[0]. The LEF abstract
+gives every pin by name, and ``make views_check`` compares each one with the
+final DEF.
 
 3 Clocks
 ===============================================================================
@@ -175,8 +230,9 @@ carry the delay of each clock from its pin as clock-tree arcs, on the views'
 SPEF and without on-chip variation or a driver. The table gives their arcs
 for an ideal edge at the pin (the first slew index), and their mean is the
 clock arrival at the register that the port budgets take as their reference,
-timed on the same SPEF without a driver. The following table gives the three
-for run 73.
+timed on the same SPEF without a driver. The following table gives the three.
+The sign-off run's figures are run 75's. The acceptance report's and the
+models' are run 73's, since run 75's are not recorded in this document.
 
 .. list-table::
    :header-rows: 1
@@ -188,35 +244,35 @@ for run 73.
      - tt (ns)
      - ff (ns)
    * - clk_core
-     - acceptance report, sign-off SPEF
+     - acceptance report, sign-off SPEF, run 73
      - 3.539 to 4.112, mean 3.860
      - not measured
      - 1.300 to 1.563, mean 1.457
    * - clk_core
-     - sign-off run, sign-off SPEF
-     - mean 3.860
-     - mean 2.166
-     - mean 1.457
+     - sign-off run, sign-off SPEF, run 75
+     - mean 3.836
+     - mean 2.162
+     - mean 1.450
    * - clk_core
      - timing models, views' SPEF
      - 3.184 to 3.799, mean 3.541
      - 1.762 to 2.137, mean 1.979
      - 1.172 to 1.442, mean 1.331
    * - clk_smp
-     - sign-off run, sign-off SPEF
-     - mean 4.040
-     - mean 2.211
-     - mean 1.466
+     - sign-off run, sign-off SPEF, run 75
+     - mean 3.947
+     - mean 2.164
+     - mean 1.440
    * - clk_smp
      - timing models, views' SPEF
      - 3.650 to 3.783, mean 3.739
      - 1.990 to 2.071, mean 2.045
      - 1.321 to 1.377, mean 1.362
    * - pclk
-     - sign-off run, sign-off SPEF
-     - mean 3.540
-     - mean 1.965
-     - mean 1.300
+     - sign-off run, sign-off SPEF, run 75
+     - mean 3.783
+     - mean 2.084
+     - mean 1.385
    * - pclk
      - timing models, views' SPEF
      - 3.034 to 3.313, mean 3.299
@@ -224,10 +280,10 @@ for run 73.
      - 1.106 to 1.216, mean 1.210
 
 The acceptance report reads ss and ff only, so clk_core has no tt figure from
-it. It places 1,702 of clk_core's 17,661 sinks above the specification's
+it. In run 73 it places 1,702 of clk_core's 17,661 sinks above the specification's
 window of 3.5 to 4.0 ns at ss and none below (section 9), and measures a
 skew of 0.573 ns at ss and 0.263 ns at ff, within the limit of 0.6 ns.
-The models' clk_core arcs span 0.614 ns at ss and 0.270 ns at ff. clk_smp
+Run 73's models' clk_core arcs span 0.614 ns at ss and 0.270 ns at ff. clk_smp
 and pclk pass a chain of delay buffers behind their pins, so that in shift
 mode the one test clock reaches every register of the three trees at about
 clk_core's arrival.
@@ -241,12 +297,12 @@ registers are clocked together. The block's registers see clk_core at its
 mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
 the neighbours' insertion, or later where that difference is negative. With a
-neighbour at 4.0 ns the block's pin is clocked 0.14 ns later at ss on the
-sign-off figure of run 73, which counts the constraints' driver, or 0.46 ns
-later on the models' figure, which starts at the pin. The same holds for
+neighbour at 4.0 ns the block's pin is clocked 0.16 ns later at ss on the
+sign-off figure of run 75, which counts the constraints' driver. On the
+models' figure, which starts at the pin, it was 0.46 ns later in run 73. The same holds for
 clk_smp against the channelizer and for pclk against the APB bridge.
 
-The tree cells are 2.6 to 2.8 times faster at ff in run 73, and the
+The tree cells are 2.6 to 2.8 times faster at ff in runs 73 and 75, and the
 neighbours' ff insertion is not known to this block. The chip must therefore
 check the offset at ff in its own timing. At an input, the hold slack of
 section 3.4 bounds how much later than its sender the block may be clocked,
@@ -259,7 +315,8 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 73 with those budgets, from the hand-off
+worst slack at each interface of run 73 (release 1.3's layout, since run
+75's views are not recorded in this document) with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -312,7 +369,7 @@ The reserved descriptor bits (desc_h_data[63:52] and desc_v_data[63:52]),
 apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 73's netlist,
 so they have no slack. The reset ports carry no budget in the functional
 mode. Their paths to the reset synchronizers are bounded to 9.4 ns, with
-7.108 ns of slack at ss.
+7.108 ns of slack at ss in run 73.
 
 4 Resets
 ===============================================================================
@@ -362,8 +419,8 @@ lengths differ by at most one flop. Chain i runs from scan_in[i] to
 scan_out[i], and a chain that changes clock domain passes a lockup latch
 (``sky130_fd_sc_hd__dlxtn``), so the chip can shift all eight from its one
 test clock. Every clock gate has its test enable on scan_en. The following
-table gives the chains of run 73, as the chain tracer of the scan shift
-simulation read them from the final netlist.
+table gives the chains of run 75 as the stitch stage wrote them
+(scan_chains.json in the flow's build folder).
 
 .. list-table::
    :header-rows: 1
@@ -374,26 +431,22 @@ simulation read them from the final netlist.
      - Lockup latches
      - Domains
    * - 0
-     - 2,340
-     - 1, after flop 990
+     - 2,404
+     - 1, after flop 991
      - clk_smp (sample FIFOs and their synchronizers), then clk_core
-   * - 1 and 2
-     - 2,340 each
-     - none
-     - clk_core
-   * - 3 to 6
-     - 2,339 each
+   * - 1 to 6
+     - 2,403 each
      - none
      - clk_core
    * - 7
-     - 2,339
-     - 1, after flop 2,253
+     - 2,403
+     - 1, after flop 2,317
      - clk_core, then pclk (APB)
 
-The 18,715 scan flops are all on chains. The scan shift simulation flushes a
-pattern through all eight chains of run 73 in 5,080 shift cycles, in four
-states from an unknown start and in two states from a random start, and
-passes.
+The 19,225 scan flops are all on chains. Run 75's scan shift simulation is not recorded in this
+document. Run 73's flushed a pattern through its eight chains of 2,339 and
+2,340 flops in 5,080 shift cycles, in four states from an unknown start and in
+two states from a random start, and passed.
 
 5.2 Shift mode
 -------------------------------------------------------------------------------
@@ -423,15 +476,15 @@ SDC of section 8 holds with every value resolved.
 
 The chip must deliver the test clock to the three clock pins at the same time,
 within the skew that its own shift timing allows. Shift-mode hold inside the
-block passes in run 73's sign-off, with +0.445 ns at ss, +0.217 ns at tt and
-+0.090 ns at ff.
+block passes in run 75's sign-off, with +0.344 ns at ss, +0.154 ns at tt and
++0.063 ns at ff.
 
 6 Power
 ===============================================================================
 
 The block has one supply net, VDD, and one ground net, VSS, which join the
 cells' VPWR and VGND and the memories' vccd1 and vssd1. The following table
-gives the grid of run 73 (flow/pdn.tcl at commit 967774e, unchanged since
+gives the grid of run 75 (flow/pdn.tcl at commit 3560359, unchanged since
 run 54).
 
 .. list-table::
@@ -457,22 +510,25 @@ The grid is fed at both ends of every met5 strap. The supply pins of the LEF
 abstract are these feed points, met5 rectangles of 1.60 x 3.20 um at the west
 and east edges: 93 straps of VDD (186 pins, the topmost centred at
 y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
-y = 2,562.24 um). The chip grid must join every one of them. Run 73's LEF
-abstract holds exactly these rectangles, counted one by one, 186 for VDD and
-188 for VSS.
+y = 2,562.24 um). The chip grid must join every one of them. Run 75's final
+DEF holds exactly these supply pins, 186 for VDD and 188 for VSS, at the
+places of run 73's. Run 75's LEF abstract is not recorded here. Run 73's
+held exactly these rectangles, counted one by one.
 
-Static IR drop inside the block must stay within 3% per rail (48 mV at
-1.60 V), counting 5 mW per SRAM. The whole sign-off run on run 73 measured
-5.18 mV (0.32%) on VDD and 5.26 mV (0.33%) on VSS at ss and 206.7 mW, from
-the feed points as ideal sources, both worst near (912, 1,062) um. Drops in
-series add, so the block takes 3% of each rail from the chip's limit, and the
-chip's grid may drop no more than its limit less 3% up to the feed points.
-The worst met4-to-met5 connection of run 73, at bank_h1's west supply pin on
-VDD, carried 2.923 mA through its two via4 cuts, about 1.46 mA a cut against
-the technology LEF's 2.49 mA (specification, section 15.3). The memories'
-power rests only on their Liberty data and the 5 mW figure, and the activity
-comes from a simulation without cell delays, which leaves out glitch power,
-so the power and the IR drop are estimates.
+Static IR drop inside the block must stay within 3% per rail (48 mV at 1.60 V),
+counting 5 mW per SRAM. The whole sign-off run on run 75 measured 4.16 mV
+(0.26%) on VDD and 4.24 mV (0.26%) on VSS at ss and 197 mW, from the feed
+points as ideal sources, both worst near (1,030, 1,505) um. Run 73 measured
+5.18 and 5.26 mV at 206.7 mW. Drops in series add, so the block takes 3% of
+each rail from the chip's limit, and the chip's grid may drop no more than its
+limit less 3% up to the feed points. The worst met4-to-met5 connection of run
+75, at bank_h1's west supply pin on VDD, carried 2.833 mA (run 73: 2.923 mA at
+the same pin). The grid and the macros stand where they stood in run 73, so
+this connection has its two via4 cuts, about 1.42 mA a cut against the
+technology LEF's 2.49 mA (specification, section 15.3). The memories' power
+rests only on their Liberty data and the 5 mW figure, and the activity comes
+from a simulation without cell delays, which leaves out glitch power, so the
+power and the IR drop are estimates.
 
 7 Keep-outs and routing above the block
 ===============================================================================
@@ -514,7 +570,10 @@ checks passed and each failing case failed. The views were last timed on
 run 54's database (commit 1679019), where they took about 130 s and the
 checks with their failing cases about 80 s, with four threads a session and
 another layout run on the machine. In run 73 they ran inside ``make signoff``
-and were not timed alone.
+and were not timed alone. Run 75's ``make signoff`` builds and checks its
+views after the sign-off run, and they are not recorded in this document, so
+the checks and the flat timing below are run 73's and describe release 1.3's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -642,63 +701,73 @@ views' SPEF than on sign-off's own (section 9).
 9 Known misses and weaknesses
 ===============================================================================
 
-Run 73 (commit 967774e, release 1.3) ended SIGNOFF PASS with 30 checks
-passed, and ``signoff run --release`` on the same clone passed with 31. The
-antenna, slack, slew and clock-pin slew checks, which run 56 (release 1.0)
-failed or left open, all pass. The project's acceptance report of run 73 ended
-ACCEPTANCE FAIL on insertion and utilization, which signoff/pending lists. It
-passed the skew (0.573 ns at ss and 0.263 ns at ff against 0.6 ns), which run
-71 failed with 0.750 ns at ss. It also passed the enable slack (setup
-4.882 ns, hold 1.216 ns) and the gated share (98.7% of clk_core flops). The
-following table gives every failed or open item of run 73 and the weaknesses
-found while its views were made and checked.
+Run 75 (commit 3560359, N = 4) ended SIGNOFF FAIL.
+Its slack check failed on one setup end at ss and its electrical check on 13
+pins over the slew limit at ss, both listed in signoff/pending. Its acceptance
+report is not recorded in this document. Run 73's ended ACCEPTANCE FAIL on
+insertion and utilization, which signoff/pending lists, and passed the skew,
+the enable slack and the gated share.
+The following table gives every failed or open item of run 75, and the
+weaknesses found while run 73's views were made and checked. A row that
+names run 73 gives release 1.3's layout and was not measured again on run
+75.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - State and figure (run 73)
-   * - clk_core insertion window (acceptance, failed)
-     - 3.539 to 4.112 ns at ss on sign-off's extraction, mean 3.860 ns, with
-       1,702 of 17,661 sinks over 4.0 ns and none under 3.5 ns. The earliest
-       sinks are ls1's port 0 read registers (solve) and bank_h2's port 1
-       clock pin (filter), the latest are in u_filter.g_window[1] (filter).
-       Run 71 read 3.605 to 4.355 ns with 8,771 sinks over. A chip that
-       times the block's ports from its clock pin should take the insertion
-       delay of section 3.2 rather than 3.5 to 4.0 ns
-   * - utilization (acceptance, failed)
-     - 54.4% at the start of placement against 55%. The outline is kept
+     - State and figure
+   * - setup at ss (sign-off, failed)
+     - run 75: -0.012 ns at one of 50,764 ends, from u_solve.u_seq.paired_q
+       to u_solve.u_seq.g_lane[1].u_lane.a_plus_q[13], with about 0.5 ns of
+       wire from the sequencer's operand selection to lane 1. Setup is met
+       at tt and ff and in the shift mode
+   * - slew at ss (sign-off, failed)
+     - run 75: 13 pins over 0.5 ns in both modes, worst 0.612 ns at
+       u_apb.u_regs.cfg_frame_len[9]. Trial t7_60 of run 74, whose layout
+       run 75 repeats, traced them to the loads of a reset-tree repeater
+       midway on a 2,500 um net, a scan output gate over 446 um, an o21ai_1
+       into an APB register and an a221oi_4 over 88 um
+       (runs/r74_lane_count.rst). None is over the limit at tt or ff
+   * - clk_core insertion window (acceptance)
+     - run 73: 3.539 to 4.112 ns at ss on sign-off's extraction, mean 3.860
+       ns, with 1,702 of 17,661 sinks over 4.0 ns and none under 3.5 ns.
+       Run 75's acceptance report is not recorded here. A chip that times
+       the block's ports from its clock pin should take the insertion delay
+       of section 3.2 rather than 3.5 to 4.0 ns
+   * - utilization (acceptance)
+     - run 73: 54.4% at the start of placement against 55%. At N = 4 the
+       floorplan estimates 55.3% (run 74). The outline is kept
    * - views' SPEF at ss
-     - the flow's extractor, with sign-off's rules, reads the functional
-       setup at ss 0.125 ns worse than the sign-off run's own SPEF (+0.102
-       against +0.228 ns), and no endpoint fails. The worst endpoint on the
-       views is u_aligner.u_count_flush.count[14], from
+     - run 73: the flow's extractor, with sign-off's rules, reads the
+       functional setup at ss 0.125 ns worse than the sign-off run's own SPEF
+       (+0.102 against +0.228 ns), and no endpoint fails. The worst endpoint on
+       the views is u_aligner.u_count_flush.count[14], from
        u_aligner.dec1_age_q[26] (+0.289 ns at sign-off). Sign-off's worst
-       endpoint, u_aligner.dec1_start_q[30], reads +0.11 ns on the views.
-       The functional model at ss gives clk_core a minimum period of
-       9.309 ns, 0.102 ns below its period of 9.4118 ns. Run 71's views
-       failed this setup by 0.024 ns at u_aligner.dec1_start_q[30] and [31],
-       and its model gave 9.435 ns. The other functional figures agree
-       within 0.01 ns. Shift mode reads up to 0.033 ns less on the views
-       (setup 14.501 against 14.534 ns and hold 0.421 against 0.445 ns at
-       ss)
+       endpoint, u_aligner.dec1_start_q[30], reads +0.11 ns on the views. The
+       functional model at ss gives clk_core a minimum period of 9.309 ns,
+       0.102 ns below its period of 9.4118 ns. Run 71's views failed this setup
+       by 0.024 ns at u_aligner.dec1_start_q[30] and [31], and its model gave
+       9.435 ns. The other functional figures agree within 0.01 ns. Shift mode
+       reads up to 0.033 ns less on the views (setup 14.501 against 14.534 ns
+       and hold 0.421 against 0.445 ns at ss)
    * - timing models, reconvergence
-     - the models cannot credit clock reconvergence between the block's
-       registers and the port reference. Against the hand-off timing the
-       APB outputs read 0.18 to 0.28 ns pessimistic at ss, in setup most at
+     - run 73: the models cannot credit clock reconvergence between the block's
+       registers and the port reference. Against the hand-off timing the APB
+       outputs read 0.18 to 0.28 ns pessimistic at ss, in setup most at
        apb_rdata[15]
    * - timing models, shift mode
-     - every arc relates to clk_core. The models hold only where the three
-       clock pins see the test clock at the same time, and read the pclk and
-       clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
+     - run 73: every arc relates to clk_core. The models hold only where the
+       three clock pins see the test clock at the same time, and read the pclk
+       and clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
    * - timing models, resets
-     - in the functional mode the reset ports are bounded by a path delay,
-       which the models do not carry. Their reset arcs read up to 3.35 ns
-       more slack than flat timing and must not be used
+     - run 73: in the functional mode the reset ports are bounded by a path
+       delay, which the models do not carry. Their reset arcs read up to 3.35
+       ns more slack than flat timing and must not be used
    * - timing models, exceptions
-     - the functional models leave out the crossing exceptions, which end on
-       clocks. The Liberty check finds no port whose slack they change
+     - run 73: the functional models leave out the crossing exceptions, which
+       end on clocks. The Liberty check finds no port whose slack they change
    * - timing models, port wires
      - a model can show a port wire only as a load at the pin. On run 62's
        database (commit f6762d0, not a release), with input port wires of
