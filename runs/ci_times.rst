@@ -59,6 +59,11 @@ and what else ran on the machine.
      - 19.9
      - 23 passed, 0 failed
      - timing sessions of the integration notes beside it
+   * - 3560359
+     - 40.5
+     - 24 passed, 0 failed (the enable check's failing case added); the
+       ECO and finish step took 17.0 minutes at N = 4
+     - run 75's ``make signoff`` and a documentation session
 
 2. Steps at commit 2135c0f
 --------------------------

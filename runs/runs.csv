@@ -139,3 +139,4 @@ r74_t8_finish_aims,t7_60 with finish-stage aims of 0.40 and 0.42 ns,final (signo
 r74_t9a_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 15%),final (signoff slack subset),-0.6209,not measured,0.0613,8118,0,not measured,55.3 (estimate)
 r74_t9b_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 10%),final (signoff slack subset),-1.3432,not measured,0.0639,8118,0,not measured,55.3 (estimate)
 r74_t10_finish_repeat,t7_60 with the tree step repeated and a last pass after the antennas,final (signoff slack subset),-0.0177,-0.0177,0.0708,8118,0,not measured,55.3 (estimate)
+r75_make_signoff,3560359,final (whole signoff),-0.01169,-0.01169,0.0632,8118,0,1557530,56.1
