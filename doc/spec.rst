@@ -2452,12 +2452,13 @@ data by a reviewer who had no part in it (design review, section 4).
 16.5 Result of the fourth attempt
 -------------------------------------------------------------------------------
 
-Run 73 (``make signoff`` of commit 967774e, release 1.3 at N = 6, SIGNOFF
-PASS) builds the tree of section 16.4. The figures of this section are run
-73's. On sign-off's extraction its sinks lie at 3.539 to 4.112 ns at
-ss, with a mean of 3.860 ns, none under 3.5 ns and 1,702 of 17,661 over 4.0
-ns, and the skew is 0.573 ns at ss and 0.263 ns at ff, within the 0.6 ns
-limit at both corners. The following table gives the figures by region.
+Run 73 (``make signoff`` of commit 967774e, release 1.3 at N = 6, SIGNOFF PASS)
+builds the tree of section 16.4. The figures of this section are run 73's,
+except the closing paragraphs and table, which give run 75's. On sign-off's
+extraction its sinks lie at 3.539 to 4.112 ns at ss, with a mean of 3.860 ns,
+none under 3.5 ns and 1,702 of 17,661 over 4.0 ns, and the skew is 0.573 ns at
+ss and 0.263 ns at ff, within the 0.6 ns limit at both corners. The following
+table gives the figures by region.
 
 .. list-table:: clk_core insertion of run 73 by region (ns)
    :header-rows: 1
@@ -2540,11 +2541,60 @@ some paths and not in others. The stage's tap check found 435 taps, none
 with more than 12 leaf drivers.
 
 Run 75 (``make signoff`` of commit 3560359 at N = 4, not signed off) builds
-the same tree for the N = 4 netlist. Its acceptance report is not recorded in
-this document, so its figures by region are not given here. Sign-off's
-timing of run 75 puts the mean of its 18,149 clk_core sinks at 3.836 ns at ss
-and 1.450 ns at ff, counting the constraints' driving cell, against 3.860 and
-1.457 ns over 17,640 sinks in run 73.
+the same tree for the N = 4 netlist. On sign-off's extraction its acceptance
+report puts the sinks at 3.464 to 4.175 ns at ss, with a mean of 3.835 ns,
+35 under 3.5 ns and 1,601 of 18,170 over 4.0 ns, and the skew at 0.711 ns at
+ss and 0.293 ns at ff, over the 0.6 ns limit at ss. Sign-off's timing of run
+75 puts the mean of its 18,149 clk_core sinks at 3.836 ns at ss and 1.450 ns
+at ff, counting the constraints' driving cell, against 3.860 and 1.457 ns
+over 17,640 sinks in run 73. The following table gives run 75's figures by
+region.
+
+.. list-table:: clk_core insertion of run 75 by region (ns)
+   :header-rows: 1
+   :widths: 18 14 22 12 22 12
+
+   * - Region
+     - Sinks
+     - ss
+     - Skew
+     - ff
+     - Skew
+   * - capture
+     - 2,507
+     - 3.606 to 4.154
+     - 0.548
+     - 1.334 to 1.552
+     - 0.218
+   * - solve
+     - 7,468
+     - 3.464 to 4.154
+     - 0.690
+     - 1.291 to 1.575
+     - 0.284
+   * - filter
+     - 7,752
+     - 3.481 to 4.095
+     - 0.614
+     - 1.306 to 1.560
+     - 0.253
+   * - output
+     - 202
+     - 3.767 to 3.903
+     - 0.136
+     - 1.401 to 1.449
+     - 0.048
+   * - always-on
+     - 241
+     - 3.724 to 4.175
+     - 0.451
+     - 1.423 to 1.584
+     - 0.161
+
+The 35 sinks under 3.5 ns lie in the solve (31) and filter (4) regions; the
+earliest are registers of u_solve.u_seq.win_im_q at 3.464 ns. The latest are
+APB write-data registers of the always-on region (u_apb.u_regs.ls_wdata_apb,
+4.175 ns). Run 75's earliest and latest paths were not traced stage by stage.
 
 17 Design for test
 ===============================================================================
@@ -2651,15 +2701,15 @@ clock rates, or marked estimates.
        b9738d6)
    * - floorplan and outline
      - frozen
-     - 2,585.2 um square, placement density 0.60, 55.3% by
-       the floorplan's estimate at N = 4 (run 74) against 55%
+     - 2,585.2 um square, placement density 0.60; utilization 56.1% at the
+       start of placement in run 75 against 55% (floorplan's estimate
+       55.3%)
    * - whole sign-off run at N = 4
      - made, not signed off
      - run 75, ``make signoff`` of commit 3560359 from a clean clone: SIGNOFF
        FAIL with slack and electrical failed, both listed in signoff/pending
-       from run 74 (runs/r74_lane_count.rst). 26 checks passed, among them
-       rtl, equiv, gatesim, lvs, ir, clocks and routing. Its drc and goals
-       checks are not recorded in this document
+       from run 74 (runs/r74_lane_count.rst). 28 checks passed, among them
+       rtl, equiv, gatesim, lvs, drc, goals, ir, clocks and routing
    * - timing
      - setup missed at one end, hold met
      - run 75: setup at ss -0.012 ns at one of 50,764 ends
@@ -2673,22 +2723,26 @@ clock rates, or marked estimates.
        u_apb.u_regs.cfg_frame_len[9], none at tt or ff; clock pins at most
        138.8 ps at tt against 150 ps
    * - IR drop, DRC, LVS, antennas
-     - pass as recorded
+     - pass
      - run 75: static IR drop 4.16 mV on VDD and 4.24 mV on VSS at 197 mW,
-       no router violation, LVS pass, no antenna net in sign-off's
+       no router violation, DRC pass, LVS pass, no antenna net in sign-off's
        check
    * - clock tree
-     - matched levels, built at N = 4
-     - run 75: sign-off's mean clk_core arrival 3.836 ns at ss and 1.450 ns
-       at ff over 18,149 sinks, counting the constraints' driving cell (run
-       73: 3.860 and 1.457 ns). Run 75's acceptance report is not recorded in
-       this document
+     - window and skew missed
+     - run 75's acceptance report: insertion 3.464 to 4.175 ns at ss, 35
+       sinks under 3.5 ns and 1,601 over 4.0 ns; skew 0.711 ns at ss and
+       0.293 ns at ff against 0.6 ns; enable setup 4.714 ns and hold
+       1.264 ns, 4 of 4 gates driven directly, 98.7% of clk_core flops gated
+       (section 16.5). Sign-off's mean clk_core arrival 3.836 ns at ss and
+       1.450 ns at ff, counting the constraints' driving cell
    * - project's own checks
-     - not recorded
-     - run 75's acceptance report, scan shift and four-state simulations,
-       failing cases and views' checks follow its sign-off run and are not
-       recorded in this document. In run 73 the acceptance report failed on
-       insertion and utilization and the other checks passed
+     - acceptance failed, others pass
+     - run 75: ACCEPTANCE FAIL on insertion, skew and utilization (56.1% at
+       the start of placement against 55%); scan trace and shift pass on 8
+       chains of 2,403 and 2,404 cells, the four-state simulation passes,
+       every failing case fails, and the views' LEF, SDC and Liberty checks
+       pass (integration datasheet, section 8). The views' functional setup
+       at ss is -0.144 ns on their own SPEF
    * - last signed-off layout
      - release 1.3, N = 6
      - run 73, commit 967774e: SIGNOFF PASS, 30 passed, setup +0.228 ns
