@@ -231,8 +231,7 @@ SPEF and without on-chip variation or a driver. The table gives their arcs
 for an ideal edge at the pin (the first slew index), and their mean is the
 clock arrival at the register that the port budgets take as their reference,
 timed on the same SPEF without a driver. The following table gives the three.
-The sign-off run's figures are run 75's. The acceptance report's and the
-models' are run 73's, since run 75's are not recorded in this document.
+Every figure of the table is run 75's.
 
 .. list-table::
    :header-rows: 1
@@ -244,49 +243,49 @@ models' are run 73's, since run 75's are not recorded in this document.
      - tt (ns)
      - ff (ns)
    * - clk_core
-     - acceptance report, sign-off SPEF, run 73
-     - 3.539 to 4.112, mean 3.860
+     - acceptance report, sign-off SPEF, run 75
+     - 3.464 to 4.175, mean 3.835
      - not measured
-     - 1.300 to 1.563, mean 1.457
+     - 1.291 to 1.584, mean 1.450
    * - clk_core
      - sign-off run, sign-off SPEF, run 75
      - mean 3.836
      - mean 2.162
      - mean 1.450
    * - clk_core
-     - timing models, views' SPEF
-     - 3.184 to 3.799, mean 3.541
-     - 1.762 to 2.137, mean 1.979
-     - 1.172 to 1.442, mean 1.331
+     - timing models, views' SPEF, run 75
+     - 3.115 to 3.876, mean 3.515
+     - 1.740 to 2.183, mean 1.975
+     - 1.156 to 1.461, mean 1.327
    * - clk_smp
      - sign-off run, sign-off SPEF, run 75
      - mean 3.947
      - mean 2.164
      - mean 1.440
    * - clk_smp
-     - timing models, views' SPEF
-     - 3.650 to 3.783, mean 3.739
-     - 1.990 to 2.071, mean 2.045
-     - 1.321 to 1.377, mean 1.362
+     - timing models, views' SPEF, run 75
+     - 3.653 to 3.784, mean 3.741
+     - 1.998 to 2.080, mean 2.050
+     - 1.327 to 1.387, mean 1.364
    * - pclk
      - sign-off run, sign-off SPEF, run 75
      - mean 3.783
      - mean 2.084
      - mean 1.385
    * - pclk
-     - timing models, views' SPEF
-     - 3.034 to 3.313, mean 3.299
-     - 1.667 to 1.832, mean 1.824
-     - 1.106 to 1.216, mean 1.210
+     - timing models, views' SPEF, run 75
+     - 3.460 to 3.681, mean 3.639
+     - 1.896 to 2.020, mean 1.998
+     - 1.259 to 1.341, mean 1.328
 
 The acceptance report reads ss and ff only, so clk_core has no tt figure from
-it. In run 73 it places 1,702 of clk_core's 17,661 sinks above the specification's
-window of 3.5 to 4.0 ns at ss and none below (section 9), and measures a
-skew of 0.573 ns at ss and 0.263 ns at ff, within the limit of 0.6 ns.
-Run 73's models' clk_core arcs span 0.614 ns at ss and 0.270 ns at ff. clk_smp
-and pclk pass a chain of delay buffers behind their pins, so that in shift
-mode the one test clock reaches every register of the three trees at about
-clk_core's arrival.
+it. In run 75 it places 1,601 of clk_core's 18,170 sinks above the
+specification's window of 3.5 to 4.0 ns at ss and 35 below (section 9), and
+measures a skew of 0.711 ns at ss and 0.293 ns at ff, over the limit of 0.6 ns
+at ss. Run 75's models' clk_core arcs span 0.761 ns at ss and 0.305 ns at ff.
+clk_smp and pclk pass a chain of delay buffers behind their pins, so that in
+shift mode the one test clock reaches every register of the three trees at
+about clk_core's arrival.
 
 3.3 Balancing clk_core
 -------------------------------------------------------------------------------
@@ -298,8 +297,8 @@ mean insertion delay after the pin, so the chip's tree must bring clk_core to
 the block's pin earlier than to the neighbours' pins by the block's mean less
 the neighbours' insertion, or later where that difference is negative. With a
 neighbour at 4.0 ns the block's pin is clocked 0.16 ns later at ss on the
-sign-off figure of run 75, which counts the constraints' driver. On the
-models' figure, which starts at the pin, it was 0.46 ns later in run 73. The same holds for
+sign-off figure of run 75, which counts the constraints' driver, and 0.49 ns
+later on its models' figure, which starts at the pin. The same holds for
 clk_smp against the channelizer and for pclk against the APB bridge.
 
 The tree cells are 2.6 to 2.8 times faster at ff in runs 73 and 75, and the
@@ -315,8 +314,7 @@ The budgets of the interface specification, section 1, count from the mean
 clock arrival at the block's registers. In the hand-off SDC they stand as
 port delays against a reference pin, a register clock pin of the block whose
 arrival is nearest that mean at each corner. The following table gives the
-worst slack at each interface of run 73 (release 1.3's layout, since run
-75's views are not recorded in this document) with those budgets, from the hand-off
+worst slack at each interface of run 75 with those budgets, from the hand-off
 netlist, SPEF and SDC, as the block's sign-off times them (5% on-chip
 variation).
 
@@ -331,45 +329,45 @@ variation).
      - Hold, ss (ns)
    * - smp_* inputs, clk_smp
      - 5.9
-     - 1.355
-     - 0.167
-     - 0.613
+     - 1.684
+     - 0.154
+     - 0.709
    * - desc_* inputs, clk_core
      - 3.8
-     - 0.177
-     - 0.210
-     - 0.766
+     - 0.918
+     - 0.109
+     - 0.506
    * - desc_*_ready outputs
      - 3.8
-     - 1.793
-     - 0.493
-     - 1.737
+     - 0.544
+     - 0.462
+     - 1.632
    * - sym_ready input
      - 4.7
-     - 0.310
-     - 0.414
-     - 1.312
+     - 0.347
+     - 0.282
+     - 0.857
    * - sym_* outputs
      - 4.7
-     - 0.973
-     - 0.398
-     - 1.331
+     - 0.363
+     - 0.539
+     - 1.802
    * - apb_* inputs, pclk
      - 7.0
-     - 7.761
-     - 0.145
-     - 0.649
+     - 6.058
+     - 0.131
+     - 0.661
    * - apb_* outputs
      - 7.0
-     - 8.833
-     - 0.402
-     - 1.266
+     - 8.705
+     - 0.627
+     - 1.902
 
 The reserved descriptor bits (desc_h_data[63:52] and desc_v_data[63:52]),
-apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 73's netlist,
+apb_enable, apb_addr[1] and apb_addr[0] drive no cell in run 75's netlist,
 so they have no slack. The reset ports carry no budget in the functional
 mode. Their paths to the reset synchronizers are bounded to 9.4 ns, with
-7.108 ns of slack at ss in run 73.
+6.848 ns of slack at ss in run 75 (rst_core_n).
 
 4 Resets
 ===============================================================================
@@ -443,10 +441,13 @@ table gives the chains of run 75 as the stitch stage wrote them
      - 1, after flop 2,317
      - clk_core, then pclk (APB)
 
-The 19,225 scan flops are all on chains. Run 75's scan shift simulation is not recorded in this
-document. Run 73's flushed a pattern through its eight chains of 2,339 and
-2,340 flops in 5,080 shift cycles, in four states from an unknown start and in
-two states from a random start, and passed.
+The 19,225 scan flops are all on chains. Run 75's scan trace found every
+scan flop on a chain, and its shift simulation flushed a pattern through the
+eight chains of 2,403 and 2,404 cells in 5,208 shift cycles, in four states
+and in two states, with no mismatch. A netlist with one cell cut out of chain
+5 fails the trace and both simulations, and one whose output gate has its
+test enable tied to its functional enable fails both simulations on the two
+chains behind that gate.
 
 5.2 Shift mode
 -------------------------------------------------------------------------------
@@ -512,8 +513,9 @@ and east edges: 93 straps of VDD (186 pins, the topmost centred at
 y = 2,548.64 um) and 94 straps of VSS (188 pins, the topmost at
 y = 2,562.24 um). The chip grid must join every one of them. Run 75's final
 DEF holds exactly these supply pins, 186 for VDD and 188 for VSS, at the
-places of run 73's. Run 75's LEF abstract is not recorded here. Run 73's
-held exactly these rectangles, counted one by one.
+places of run 73's. Run 75's LEF abstract holds 187 met5 pin shapes on each
+of the west and east edges, 186 of VDD and 188 of VSS, and the LEF check
+finds them in agreement with the DEF.
 
 Static IR drop inside the block must stay within 3% per rail (48 mV at 1.60 V),
 counting 5 mW per SRAM. The whole sign-off run on run 75 measured 4.16 mV
@@ -569,11 +571,9 @@ bad copy that it builds itself. The views of release 1.3 are those that
 checks passed and each failing case failed. The views were last timed on
 run 54's database (commit 1679019), where they took about 130 s and the
 checks with their failing cases about 80 s, with four threads a session and
-another layout run on the machine. In run 73 they ran inside ``make signoff``
-and were not timed alone. Run 75's ``make signoff`` builds and checks its
-views after the sign-off run, and they are not recorded in this document, so
-the checks and the flat timing below are run 73's and describe release 1.3's
-layout.
+another layout run on the machine. Run 75's ``make signoff`` built and
+checked its views after the sign-off run, and they were not timed alone. The
+checks and the flat timing below are run 75's.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +632,7 @@ block's on-chip variation. Their clock-to-output and clock-tree arcs do not,
 so the chip's own cell derate must apply to the instance, and the check below
 times the models with sign-off's 5%.
 
-The following table gives the checks and their results on run 73.
+The following table gives the checks and their results on run 75.
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +640,7 @@ The following table gives the checks and their results on run 73.
 
    * - Check
      - What it compares
-     - Result on run 73
+     - Result on run 75
    * - LEF
      - the abstract read back by the layout tool against the final DEF:
        pins, directions, shapes, layers, edges, antenna areas, obstructions
@@ -652,17 +652,17 @@ The following table gives the checks and their results on run 73.
      - worst slack and total negative slack of the hand-off SDC against the
        project's SDC, on the hand-off netlist and SPEF
      - pass, equal to 0.1 ps in both modes at ss, tt and ff. The bad copy
-       without derates fails
+       without derates fails on functional setup and hold at ss
    * - Liberty
      - port slacks of each model in a wrapper against flat timing at the same
        corner, both without the clock pins' driver and without reconvergence
        credit
-     - pass. Functional mode +0.013 to -0.014 ns, shift mode +0.003 to
-       -0.219 ns, against a margin of +0.025 ns and -0.05 ns (func) or
-       -0.25 ns (shift). An ff model holding the ss delays fails at 675
+     - pass. Functional mode +0.013 to -0.015 ns, shift mode +0.003 to
+       -0.222 ns, against a margin of +0.025 ns and -0.05 ns (func) or
+       -0.25 ns (shift). An ff model holding the ss delays fails at 674
        port slacks
 
-The flat timing of run 73 on the views, with the project's SDC, gives the
+The flat timing of run 75 on the views, with the project's SDC, gives the
 following worst slacks.
 
 .. list-table::
@@ -676,41 +676,42 @@ following worst slacks.
      - ff (ns)
    * - func
      - setup
-     - 0.102
-     - 2.228
-     - 3.055
+     - -0.144
+     - 2.238
+     - 3.072
    * - func
      - hold
-     - 0.531
-     - 0.249
-     - 0.126
+     - 0.506
+     - 0.218
+     - 0.103
    * - shift
      - setup
-     - 14.501
-     - 16.485
-     - 17.317
+     - 14.867
+     - 16.600
+     - 17.366
    * - shift
      - hold
-     - 0.421
-     - 0.217
-     - 0.103
+     - 0.315
+     - 0.131
+     - 0.047
 
-Every slack is positive. The functional setup at ss reads 0.125 ns less on the
-views' SPEF than on sign-off's own (section 9).
+The functional setup at ss fails, with -0.540 ns of total negative slack,
+and reads 0.132 ns less on the views' SPEF than on sign-off's own
+(section 9). Every other slack is positive.
 
 9 Known misses and weaknesses
 ===============================================================================
 
 Run 75 (commit 3560359, N = 4) ended SIGNOFF FAIL.
 Its slack check failed on one setup end at ss and its electrical check on 13
-pins over the slew limit at ss, both listed in signoff/pending. Its acceptance
-report is not recorded in this document. Run 73's ended ACCEPTANCE FAIL on
-insertion and utilization, which signoff/pending lists, and passed the skew,
-the enable slack and the gated share.
+pins over the slew limit at ss, both listed in signoff/pending; its other 28
+checks passed. Its acceptance report ended ACCEPTANCE FAIL on insertion, skew
+and utilization, and passed the enable slack, the direct enables and the
+gated share. Its scan, four-state and views' checks passed, and each failing
+case failed.
 The following table gives every failed or open item of run 75, and the
-weaknesses found while run 73's views were made and checked. A row that
-names run 73 gives release 1.3's layout and was not measured again on run
-75.
+weaknesses found while the views were made and checked. A row that names
+run 73 gives release 1.3's layout and was not measured again on run 75.
 
 .. list-table::
    :header-rows: 1
@@ -731,40 +732,47 @@ names run 73 gives release 1.3's layout and was not measured again on run
        into an APB register and an a221oi_4 over 88 um
        (runs/r74_lane_count.rst). None is over the limit at tt or ff
    * - clk_core insertion window (acceptance)
-     - run 73: 3.539 to 4.112 ns at ss on sign-off's extraction, mean 3.860
-       ns, with 1,702 of 17,661 sinks over 4.0 ns and none under 3.5 ns.
-       Run 75's acceptance report is not recorded here. A chip that times
-       the block's ports from its clock pin should take the insertion delay
-       of section 3.2 rather than 3.5 to 4.0 ns
+     - run 75: 3.464 to 4.175 ns at ss on sign-off's extraction, mean 3.835
+       ns, with 1,601 of 18,170 sinks over 4.0 ns and 35 under 3.5 ns
+       (run 73: 3.539 to 4.112 ns, 1,702 over and none under). A chip that
+       times the block's ports from its clock pin should take the insertion
+       delay of section 3.2 rather than 3.5 to 4.0 ns
+   * - clk_core skew (acceptance)
+     - run 75: 0.711 ns at ss and 0.293 ns at ff against 0.6 ns; the solve
+       region alone spans 0.690 ns at ss (run 73: 0.573 and 0.263 ns, within
+       the limit)
    * - utilization (acceptance)
-     - run 73: 54.4% at the start of placement against 55%. At N = 4 the
-       floorplan estimates 55.3% (run 74). The outline is kept
-   * - views' SPEF at ss
-     - run 73: the flow's extractor, with sign-off's rules, reads the
-       functional setup at ss 0.125 ns worse than the sign-off run's own SPEF
-       (+0.102 against +0.228 ns), and no endpoint fails. The worst endpoint on
-       the views is u_aligner.u_count_flush.count[14], from
-       u_aligner.dec1_age_q[26] (+0.289 ns at sign-off). Sign-off's worst
-       endpoint, u_aligner.dec1_start_q[30], reads +0.11 ns on the views. The
-       functional model at ss gives clk_core a minimum period of 9.309 ns,
-       0.102 ns below its period of 9.4118 ns. Run 71's views failed this setup
-       by 0.024 ns at u_aligner.dec1_start_q[30] and [31], and its model gave
-       9.435 ns. The other functional figures agree within 0.01 ns. Shift mode
-       reads up to 0.033 ns less on the views (setup 14.501 against 14.534 ns
-       and hold 0.421 against 0.445 ns at ss)
+     - run 75: 56.1% at the start of placement against 55%, taps included
+       (55.3% without them); the floorplan estimated 55.3%. Run 73 had
+       54.4%. The outline is kept
+   * - views' SPEF at ss (setup negative)
+     - run 75: the flow's extractor, with sign-off's rules, reads the
+       functional setup at ss 0.132 ns worse than the sign-off run's own SPEF
+       (-0.144 against -0.012 ns), with -0.540 ns of total negative slack.
+       A separate timing session on the views with the constraints of
+       commit 3560359 lists eight failing ends, worst
+       u_aligner.out_over_q from u_aligner.free_index_q[15] (-0.144 ns);
+       sign-off's worst end, a_plus_q[13] of solve lane 1, reads -0.10 ns on
+       the views. The functional model at ss gives clk_core a minimum period
+       of 9.555 ns, 0.144 ns above its period of 9.4118 ns. The other
+       functional figures read up to 0.033 ns more on the views (hold 0.506
+       against 0.473 ns at ss). Shift mode reads up to 0.029 ns less (hold
+       0.315 against 0.344 ns at ss, 0.047 against 0.063 ns at ff). Run
+       73's views met this setup with +0.102 ns
    * - timing models, reconvergence
      - run 73: the models cannot credit clock reconvergence between the block's
        registers and the port reference. Against the hand-off timing the APB
        outputs read 0.18 to 0.28 ns pessimistic at ss, in setup most at
        apb_rdata[15]
    * - timing models, shift mode
-     - run 73: every arc relates to clk_core. The models hold only where the
+     - run 75: every arc relates to clk_core. The models hold only where the
        three clock pins see the test clock at the same time, and read the pclk
-       and clk_smp paths up to 0.22 ns pessimistic at ss (cause not found)
+       and clk_smp paths up to 0.222 ns pessimistic at ss, in setup at
+       scan_out[7] and in hold 0.215 ns at smp_h_data[10] (cause not found)
    * - timing models, resets
-     - run 73: in the functional mode the reset ports are bounded by a path
-       delay, which the models do not carry. Their reset arcs read up to 3.35
-       ns more slack than flat timing and must not be used
+     - run 75: in the functional mode the reset ports are bounded by a path
+       delay, which the models do not carry. Their reset arcs read up to 3.72
+       ns more slack than flat timing (rst_core_n at ss) and must not be used
    * - timing models, exceptions
      - run 73: the functional models leave out the crossing exceptions, which
        end on clocks. The Liberty check finds no port whose slack they change
@@ -772,7 +780,7 @@ names run 73 gives release 1.3's layout and was not measured again on run
      - a model can show a port wire only as a load at the pin. On run 62's
        database (commit f6762d0, not a release), with input port wires of
        583 to 680 um, the Liberty check failed at five port arcs by up to
-       0.045 ns. On run 73 every port arc is within the check's margin
+       0.045 ns. On run 75 every port arc is within the check's margin
    * - LVS netlist
      - not yet run through an LVS at the chip (not measured)
    * - coupling over the block
