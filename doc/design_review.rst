@@ -655,16 +655,18 @@ estimate (met by 0.03 ns).
        and the outline stays 2,585.2 um square. The N = 4 netlist places at
        the frozen outline with a placement density of 0.60 (commit 063ea61)
        and routes with no violation. Closed for the cell count and the
-       outline. Its layout of run 75 misses setup by 0.012 ns
-       at one end and has 13 pins over the slew limit, which
-       signoff/pending lists
+       outline. Its layout of run 75 misses setup by 0.012 ns at one end
+       and has 13 pins over the slew limit, which signoff/pending lists,
+       and fills 56.1% of the rows at the start of placement against the
+       target of 55%
      - synthesis at commit 57efbaf, sign-off bench at N = 4 (17 of 17,
        pair_cycles 6,351.6, commit 912f2cb), unit bench solve with two lanes.
        Run 74 (runs/r74_lane_count.rst): trial t7_60 at 55.3% estimated
        utilization, 8,118 of global-routing overflow and no router
        violation. Run 75 (``make signoff`` of commit 3560359):
-       no router violation, LVS pass, setup -0.012 ns at one end and 13
-       slew pins over at ss
+       no router violation, DRC and LVS pass, setup -0.012 ns at one end
+       and 13 slew pins over at ss, 28 checks passed; its acceptance report
+       measures 56.1% utilization at the start of placement
    * - CR-18
      - The interface specification, section 4.5, keeps the solve times of
        the previous arithmetic (2,397, 1,419 and 777 cycles at N = 6) for

@@ -15,10 +15,13 @@ failed on one setup end at ss (-0.012 ns, one of 50,764 ends) and the
 electrical check on 13 pins over the 0.5 ns slew limit at ss in both modes,
 both listed in signoff/pending from run 74. Hold is met in both modes at every
 corner (+0.063 ns at worst, in the shift mode at ff), the clock pins read at
-most 138.8 ps at tt, and LVS, the antenna rule, static IR drop (4.24 mV at
-worst) and routing pass, with 26 checks passed in all. Its drc and goals
-checks, which end the sign-off run, and the project's own checks of run 75 are
-not recorded in this document.
+most 138.8 ps at tt, and DRC, LVS, the antenna rule, static IR drop (4.24 mV
+at worst), routing and goals pass, with 28 checks passed in all. Of the
+project's own checks of run 75, the acceptance report failed on insertion
+(3.464 to 4.175 ns at ss), skew (0.711 ns at ss, 0.293 ns at ff) and
+utilization (56.1%), and the scan, four-state and views' checks passed, each
+failing case failing. On the views' own SPEF the functional setup at ss reads
+-0.144 ns.
 
 Release 1.3 (commit 967774e, run 73, N = 6) is the last signed-off release.
 Its RTL carries faults that were repaired after it (section 2.1): a burst
@@ -77,12 +80,14 @@ repairs made since and the state of their candidate, run 75.
    * - Candidate run
      - run 75, ``make signoff`` from a clean clone of commit 3560359 (the flow
        of commit 063ea61): SIGNOFF FAIL, slack and electrical
-       failed, 26 checks passed (drc and goals not recorded here)
+       failed, 28 checks passed; ACCEPTANCE FAIL on insertion, skew and
+       utilization
    * - Release
      - not made, since run 75 is not signed off
    * - Views
      - built by ``make signoff`` from run 75's database after its sign-off
-       run, not recorded here, and not release views
+       run; the LEF, SDC and Liberty checks pass, the functional setup at ss
+       reads -0.144 ns on them. Not release views
 
 2.2 Release 1.3
 -------------------------------------------------------------------------------
@@ -262,7 +267,7 @@ at N = 4 and the others at N = 6.
      - OPEN, 28 passed; open electrical (lock passed beside the limits)
      - PASS, 30 passed (lock passed)
      - PASS, 30 passed (lock passed)
-     - FAIL; failed slack, electrical; 26 passed (drc, goals not recorded)
+     - FAIL, 28 passed; failed slack, electrical
    * - Setup at ss (worst)
      - -0.181 ns, 17 ends
      - -0.925 ns, 1,008 ends
@@ -316,7 +321,7 @@ at N = 4 and the others at N = 6.
      - 3.584 to 4.966 ns
      - 3.605 to 4.355 ns
      - 3.539 to 4.112 ns
-     - not recorded
+     - 3.464 to 4.175 ns
    * - clk_core skew at ss
      - 0.767 ns (probe)
      - 1.092 ns
@@ -325,7 +330,7 @@ at N = 4 and the others at N = 6.
      - 1.382 ns
      - 0.750 ns
      - 0.573 ns
-     - not recorded
+     - 0.711 ns
    * - Utilization
      - 53.8%
      - 54.3%
@@ -334,7 +339,7 @@ at N = 4 and the others at N = 6.
      - 54.4%
      - 54.4%
      - 54.4%
-     - 55.3% (estimate)
+     - 56.1%
    * - Cells, synthesized
      - 89,402
      - 91,585
@@ -361,7 +366,7 @@ at N = 4 and the others at N = 6.
      - pass
      - pass
      - pass
-     - not recorded
+     - pass
 
 The durations of these runs and of continuous integration are recorded in
 runs/ci_times.rst.
@@ -467,8 +472,8 @@ violation. Sign-off's subset on that layout (trial t7_60) missed setup by
 0.012 ns at one end and found 13 pins over the slew limit, and three changes
 to the finish stage did not clear them. Run 75 is ``make signoff`` of the
 flow of commit 063ea61 at commit 3560359. It repeated those misses to the
-figure and ended SIGNOFF FAIL on them, and every other check of it that this
-document records passed.
+figure and ended SIGNOFF FAIL on them, with its other 28 checks passed. Its
+acceptance report failed on insertion, skew and utilization.
 
 5 Known weaknesses
 ===============================================================================
@@ -481,6 +486,12 @@ The following weaknesses stand besides the open items of signoff/pending.
   at ss in both modes (worst 0.612 ns), which no trial of the finish stage
   cleared (runs/r74_lane_count.rst). Its hold margin, +0.063 ns in the
   shift mode at ff, is below release 1.3's +0.090 ns.
+* Run 75's acceptance report misses the insertion window (35 sinks under
+  3.5 ns and 1,601 over 4.0 ns at ss), the skew limit (0.711 ns at ss against
+  0.6 ns, where release 1.3 had 0.573 ns) and the utilization target (56.1%
+  against 55%). On the views' own SPEF its functional setup at ss reads
+  -0.144 ns at eight ends, worst u_aligner.out_over_q, against -0.012 ns on
+  sign-off's extraction.
 * The finish stage's trials of run 74 on one ECO database moved sign-off's
   setup from -0.012 ns to -0.085, -0.621, -1.343 and -0.018 ns and the slew
   misses from 13 pins to 70, 27, 11 and 13, with no change that was better in
