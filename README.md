@@ -48,7 +48,7 @@ other records of [runs/](runs/), and the open items in
 | Slew and capacitance | 0.5 ns; Liberty limits | 13 pins over 0.5 ns at ss in both modes, worst 0.612 ns, not met; capacitance met | r75, 3560359 |
 | Clock pin slew | 150 ps at tt | met, worst 125.7 ps | r75, 3560359 |
 | Antenna | no net over the rule | met in sign-off's check and in the router's | r75, 3560359 |
-| Equivalence of the routed netlist | proved | sign-off's equiv and rtl checks pass; eqcheck proves the routed netlist in continuous integration | r75, 3560359 |
+| Equivalence of the routed netlist | proved | sign-off's equiv and rtl checks pass; the equivalence proof of the routed netlist passes in continuous integration | r75, 3560359 |
 | DRC and LVS | no marker, no fault | passed | r75, 3560359 |
 | Static IR drop | 3% per rail | 0.265% (4.24 mV) at 196.8 mW | r75, 3560359 |
 | Coverage | 90% of lines and branches | 99.4% lines, 97.7% branches | r75, 3560359 |
