@@ -329,3 +329,25 @@ pairs and each landing adds two, and the filter never shifts a window that
 holds fewer than six pairs (the proof of survivor 6 above), so below six pairs
 the level is 0, 2, 4 or, after a shift from six, 5. Neither case is reached,
 and no test can catch the mutant. It stays listed.
+
+At N = 4 (run 75)
+-----------------
+
+The whole sign-off run of run 75 (commit 3560359, N = 4) drew the mutants
+again on the repaired RTL. The following table gives its figures.
+
+.. table:: Mutants and coverage at N = 4 (run 75)
+
+   ========================  ===========================  ==============
+   Item                      Run 75                       Bar
+   ========================  ===========================  ==============
+   All modules               27 of 30 (4 proved equal)    at least 85%
+   Control logic             16 of 20 (2 proved equal)    at least 70%
+   Lines                     99.4%                        90%
+   Branches                  97.7%                        90%
+   ========================  ===========================  ==============
+
+The seven survivors are 8, 25, 30, 94, 96, 104 and 105, each one of those
+explained above under the same location (30 is the APB request-toggle
+comparison of rtl/xpic_apb_regs.sv, 29 in the draw at commit 97db5ca).
+Survivor 33 of that draw was not drawn this time.
