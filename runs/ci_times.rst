@@ -64,6 +64,10 @@ and what else ran on the machine.
      - 24 passed, 0 failed (the enable check's failing case added); the
        ECO and finish step took 17.0 minutes at N = 4
      - run 75's ``make signoff`` and a documentation session
+   * - 9fec1b0
+     - 43.5
+     - 24 passed, 0 failed
+     - nothing else running
 
 2. Steps at commit 2135c0f
 --------------------------
