@@ -685,6 +685,53 @@ module filter_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Beat intervals
+  // ---------------------------------------------------------------------------
+
+  // Intervals between consecutive beats of one pair, by kind: both bursts of a
+  // pair, the longer burst after the shorter ended, and a burst alone. Only
+  // pairs that keep sym_ready high and whose samples are captured ahead count.
+  localparam int STEADY_EXCLUDE = PRESSURE | HOLD | SLOW_SAMPLE | LOSE_TIME | LOSE_EARLY
+                                | HOLD_FIRST | MAY_CUT | DROPPED | OVERTAKEN_H;
+  localparam int KIND_PAIRED    = 0;
+  localparam int KIND_LONGER    = 1;
+  localparam int KIND_ALONE     = 2;
+
+  longint interval_total [3] = '{0, 0, 0};
+  int     interval_count [3] = '{0, 0, 0};
+  int     interval_limit [3];
+  string  interval_name  [3] = '{"paired", "longer after the shorter", "alone"};
+  int     previous_beat = 0;
+  int     previous_kind = -1;
+
+  // A step takes 48/N cycles for a pair and half of that for one output
+  // polarization. The mean may exceed it by 1/16 cycle, for the solve's reads
+  // and the capture's pace at twelve lanes. Bursts alone are reported only,
+  // since this bench's capture paces them at twelve lanes.
+  initial begin
+    interval_limit[KIND_PAIRED] = TAPS / LANES;
+    interval_limit[KIND_LONGER] = TAPS / LANES / 2;
+    interval_limit[KIND_ALONE]  = 0;
+  end
+
+  always @(posedge clk) begin
+    if (sym_ready && (sym_h_valid || sym_v_valid) && current < PAIRS) begin
+      pair_t pair;
+      int    kind;
+      pair = pair_of(current);
+      kind = !(pair.h_valid && pair.v_valid) ? KIND_ALONE
+           : (sym_h_valid && sym_v_valid) ? KIND_PAIRED
+           : KIND_LONGER;
+      if (opened && kind == previous_kind && (flags_of(current) & STEADY_EXCLUDE) == 0) begin
+        interval_total[kind] += longint'(cycle - previous_beat);
+        interval_count[kind]++;
+      end
+      previous_beat <= cycle;
+      previous_kind <= kind;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // End of run
   // ---------------------------------------------------------------------------
 
@@ -734,6 +781,21 @@ module filter_tb;
           end
         end
         $display("solve reads checked %0d in %0d bursts and single reads, beats checked %0d", reads_done, bursts, beats_checked);
+        for (int kind = 0; kind < 3; kind++) begin
+          if (interval_count[kind] == 0) begin
+            $display("BENCH FAIL: no beat interval of kind %s measured", interval_name[kind]);
+            errors++;
+          end else begin
+            $display("beat interval %s: mean %0.3f cycles over %0d intervals, limit %0s",
+                     interval_name[kind], real'(interval_total[kind]) / real'(interval_count[kind]),
+                     interval_count[kind], interval_limit[kind] == 0 ? "none" : $sformatf("%0d", interval_limit[kind]));
+            if (interval_limit[kind] != 0
+                && 16 * interval_total[kind] > longint'(16 * interval_limit[kind] + 1) * longint'(interval_count[kind])) begin
+              $display("BENCH FAIL: mean beat interval %s over %0d and 1/16 cycles", interval_name[kind], interval_limit[kind]);
+              errors++;
+            end
+          end
+        end
         if (bursts == 0) begin
           $display("BENCH FAIL: no burst of solve reads");
           errors++;

@@ -8,15 +8,27 @@ set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${FILTER_BUILD:-$root/build/filter}
 threads=${FILTER_THREADS:-2}
+lanes=${FILTER_LANES:-}
 
 cd "$root"
 mkdir -p "$build"
+
+# package, at another lane count on request
+package=rtl/xpic_pkg.sv
+if [ -n "$lanes" ]; then
+  package="$build/xpic_pkg.sv"
+  sed "s/^\(  localparam int LANES *= \)[0-9]*;/\1$lanes;/" rtl/xpic_pkg.sv > "$package"
+  if ! grep -q "^  localparam int LANES *= $lanes;" "$package"; then
+    echo "BENCH FAIL: lane count $lanes not set in the package"
+    exit 1
+  fi
+fi
 
 # build
 verilator --binary --timing --timescale 1ns/1ps -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module filter_tb -Mdir "$build/obj" \
   -Itests/unit/filter/vectors \
-  rtl/xpic_pkg.sv \
+  "$package" \
   rtl/xpic_sram.sv \
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
   rtl/xpic_filter_lane.sv \
