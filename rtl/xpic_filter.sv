@@ -60,11 +60,14 @@ module xpic_filter
   localparam int PRODUCT_W = SAMPLE_W + TAP_W + 1;
 
   // An alone burst reads one sample a cycle at eight lanes, so its window
-  // keeps two reads in flight behind the twelve samples in use. The cross
-  // windows serve only pairs, at a third of that rate, and keep one. Twelve
-  // lanes need one more read in flight in each.
+  // keeps two reads in flight behind the twelve samples in use. A cross
+  // window serves only pairs and keeps one read in flight beside the fourteen
+  // samples that a step boundary needs, since at six and eight lanes a step
+  // of one output is shorter than the six cycles of a read. At four lanes no
+  // step is shorter than a read, and sixteen samples suffice. Twelve lanes
+  // need one more read in flight in each.
   localparam int DIRECT_DEPTH = LANES > 8 ? 24 : 20;
-  localparam int CROSS_DEPTH  = LANES > 8 ? 20 : 16;
+  localparam int CROSS_DEPTH  = LANES > 8 ? 20 : LANES > 4 ? 18 : 16;
 
   logic                                           credit;
   logic [LANES-1:0]                               lane_issue;

@@ -151,8 +151,10 @@ module xpic_filter_window
   end
 
   // read request
+  // The pair that a shift drops in this cycle counts as free, so a read
+  // issued at a step boundary lands in time for the step after next.
   assign pending = enable && reads_left != '0;
-  assign space   = 8'(count) + 8'(2 * flight) + 8'd2 <= 8'(PAIRS);
+  assign space   = 8'(count) + 8'(2 * flight) + 8'd2 <= 8'(PAIRS) + 8'(shift);
   assign request = pending && settled && available && !too_old && space;
   assign overrun = pending && settled && too_old;
 
