@@ -415,10 +415,12 @@ hold unchanged. A valid once raised stays high until its beat is taken, except
 when the clk_core logic is reset.
 
 Once the samples of a burst are captured, the filter gives its beats at the
-mean intervals below, in clk_core cycles, as measured with sym_ready high on
-the RTL of commit e7058e8. Every interval is shorter than a symbol period of
-the rated input (53.125/N cycles), so at the input's pace the beats follow
-the input.
+mean intervals below, in clk_core cycles, with sym_ready high. The filter
+unit bench measured them on the RTL of commit c341b67, except the interval of
+a burst alone at N = 12, which a simulation of the filter gave on the RTL of
+commit e7058e8. A pair's step takes 48/N cycles, and 24/N once one burst has
+ended. Every interval is shorter than a symbol period of the rated input
+(53.125/N cycles), so at the input's pace the beats follow the input.
 
 .. list-table::
    :header-rows: 1
@@ -432,17 +434,17 @@ the input.
    * - a pair while both bursts last
      - 12
      - 8
-     - 6.5
+     - 6
      - 4
    * - the longer burst of a pair after the shorter has ended
-     - 6.5
-     - 5.5
-     - 5
-     - 2.25
+     - 6
+     - 4
+     - 3
+     - 2
    * - a burst alone
      - 3
-     - 2.25
-     - 2.25
+     - 2.23
+     - 2.23
      - 1.33
 
 4.3 Beat order

@@ -1059,7 +1059,7 @@ A paired symbol needs 2 outputs x 2 inputs x 12 taps = 48 complex MACs. A
 512-symbol pair thus costs 24,576 MACs, or 24,576/N lane cycles. The sustained
 target of one pair per 25,600/N clk_core cycles leaves 1,024/N cycles between
 pairs for switching. An alone burst needs 12 MACs a symbol, and it takes 3
-cycles a symbol at N = 4, 2.25 at N = 6 and 8 and 1.33 at N = 12, so two
+cycles a symbol at N = 4, 2.23 at N = 6 and 8 and 1.33 at N = 12, so two
 alone bursts cost less than one pair.
 
 At the rated input of 2N Msym/s a 512-symbol burst lasts 256/N us, which is
@@ -1076,20 +1076,20 @@ rounded down where the figure is a limit.
      - N = 6
      - N = 8
      - N = 12
-   * - filter cycles per paired symbol, 48/N except at N = 8
+   * - filter cycles per paired symbol, 48/N
      - 12
      - 8
-     - 6.5
+     - 6
      - 4
    * - filter cycles per alone symbol
      - 3
-     - 2.25
-     - 2.25
+     - 2.23
+     - 2.23
      - 1.33
    * - filter cycles per pair, 512 paired symbols
      - 6,144
      - 4,096
-     - 3,328
+     - 3,072
      - 2,048
    * - target per pair, 25,600/N
      - 6,400
@@ -1099,7 +1099,7 @@ rounded down where the figure is a limit.
    * - switching time, target less filter cycles
      - 256
      - 170
-     - none, 128 over
+     - 128
      - 85
    * - rated input per pair, 27,200/N
      - 6,800
@@ -1112,14 +1112,12 @@ rounded down where the figure is a limit.
      - 2,390
      - 1,593
 
-The filter cycles per symbol are the mean intervals between beats that a
-simulation of the filter gave on the RTL of commit e7058e8 at each N, with the
-burst's samples captured before it starts (interface specification, section
-4.2). At N = 8 a paired symbol takes 6.5 cycles against 48/N = 6, so the
-filter alone misses the target per pair at N = 8. At N = 12 the solve of an
-odd-offset pair (2,653 cycles on the RTL, section 12.2) exceeds the target per
-pair of 2,133, so odd-offset pairs back to back at the rated input lose
-bursts. At N = 12 the figures of this section hold up to an input of
+The filter cycles per symbol are the mean intervals between beats given in
+the interface specification, section 4.2. A paired symbol takes 48/N cycles
+at every N, so the filter leaves the switching time of the table at each N.
+At N = 12 the solve of an odd-offset pair (2,653 cycles on the RTL, section
+12.2) exceeds the target per pair of 2,133, so odd-offset pairs back to back
+at the rated input lose bursts. At N = 12 the figures of this section hold up to an input of
 14.4 Msym/s per polarization (section 13.2), where the target per pair is
 3,555 cycles.
 
@@ -1137,8 +1135,7 @@ The testbench's workload run drives back-to-back 512-symbol pairs on both
 polarizations at one pair per 25,400/N cycles for at least eight pairs and
 measures the mean number of clk_core cycles between the last beats of
 consecutive pairs. The goal is that figure times N at most 25,600. The results
-below are from the sign-off bench at commit b9738d6, and the bench gave the
-same figure at commit 912f2cb.
+below are from the sign-off bench at commit c341b67.
 
 .. list-table::
    :header-rows: 1
@@ -1149,16 +1146,33 @@ same figure at commit 912f2cb.
      - Measured
    * - pair_cycles, clk_core cycles between pairs
      - 6,400
-     - 6,351.6
+     - 6,351.5
    * - pair_cycles x N
      - at most 25,600
      - 25,406
 
 The input rate of the run sets this pace (25,400/4 = 6,350 cycles a pair),
 so the figure shows that the block keeps up with that input. It is not a
-measure of the block's own upper limit. The filter unit bench, which feeds
-back-to-back pairs together with the solve's read runs, measured 6,159 to
-6,160 cycles between 512-symbol pairs at N = 4 on the RTL of commit 81a25dc.
+measure of the block's own upper limit. The same run with the testbench built
+at N = 8 gave 3,179.8 cycles a pair (25,438 times N) on the RTL of commit
+c341b67, every symbol equal to the model's. The filter unit bench, which
+feeds back-to-back pairs together with the solve's read runs, measured the
+cycles between 512-symbol pairs below on the RTL of commit c341b67.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure (clk_core cycles)
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - filter unit bench, cycles between pairs
+     - 6,159 to 6,160
+     - 4,111 to 4,112
+     - 3,087 to 3,088
+     - 2,111 to 2,113
 
 12.2 Solve latency
 -------------------------------------------------------------------------------
