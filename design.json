@@ -85,7 +85,7 @@
       "+case=reset_min",
       "+case=review_plans",
       "+case=review_tables",
-      "+case=wake",
+      "+case=wake,solve_latency",
       "+case=time_base",
       "+case=missed_v_mark,missed_h_mark,short_frames",
       "+case=reset_min +seed=2",

@@ -29,6 +29,20 @@ module xpic_tb;
   // sustained rate, one 512-symbol pair per 25,600/N clk_core cycles
   localparam int     PAIR_CYCLES_X_LANES = 25600;
 
+  // Solve latency limits in clk_core cycles, from the later of a pair's
+  // decision and the capture of its last UW sample to its first beat
+  // (specification, section 12.2, Solve latency). Columns are N, then the
+  // odd-offset pair, the aligned pair and the burst alone. N = 4, 6 and 8
+  // take the budget of 19,125/N cycles. N = 12 cannot meet that budget and
+  // is held to the figures in its row.
+  localparam int LATENCY_ROWS = 4;
+  localparam int LATENCY_LIMIT [LATENCY_ROWS][4] = '{
+    '{ 4, 4781, 4781, 4781},
+    '{ 6, 3187, 3187, 3187},
+    '{ 8, 2390, 2390, 2390},
+    '{12, 2269, 1355,  737}
+  };
+
   // Waits that wake a closed region. A descriptor may see at most three
   // clk_core edges with ready low, and an LS_WINDOW access may take four pclk
   // cycles more than the six of a register access (two clk_core edges of wake
@@ -492,6 +506,10 @@ module xpic_tb;
           tracker.take(1, beat.v_last, beat.v_tag, beat.v_data);
         end
         board.take(beat, core_cycle);
+        if (latency_watch) begin
+          latency_beat  = core_cycle;
+          latency_watch = 1'b0;
+        end
         if (board.errors + tracker.errors > ERROR_LIMIT) begin
           fail("too many symbol errors");
         end
@@ -688,6 +706,83 @@ module xpic_tb;
       fail($sformatf("%0.1f cycles a pair at %0d lanes, over the sustained rate of %0d/N",
                      real'(total) / real'(pairs - 1), lanes, PAIR_CYCLES_X_LANES));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Solve latency
+  // ---------------------------------------------------------------------------
+
+  // The decision is seen at the ports: desc_*_ready is held low from shortly
+  // before a burst's decision is due until it is decided (specification,
+  // section 9), so the decision's cycle is the first with ready high again.
+  // A sample counts as captured at the seventh clk_core edge after the
+  // clk_smp edge that takes it (interface specification, section 3.2).
+  localparam int    LATENCY_HOLD_WAIT = 200;
+  localparam string LATENCY_NAMES [3] = '{"odd", "aligned", "alone"};
+
+  int     latency_armed    = 0;
+  int     latency_done     = 0;
+  bit     latency_watch    = 1'b0;
+  longint latency_beat     = 0;
+
+  task automatic uw_captured(int position, output longint cycle);
+    wait (smp_sent > position);
+    @(posedge clk_smp);
+    repeat (7) @(posedge clk_core);
+    cycle = core_cycle;
+  endtask
+
+  task automatic decision_seen(int position, output longint cycle);
+    int waited;
+    cycle = -1;
+    wait (smp_sent > position);
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > LATENCY_HOLD_WAIT) begin
+        fail($sformatf("desc_h_ready not held low before the decision due after sample %0d", position));
+        return;
+      end
+    end while (desc_h_ready);
+    while (!desc_h_ready) begin
+      @(negedge clk_core);
+    end
+    cycle = core_cycle;
+  endtask
+
+  task automatic measure_latency(int kind, int due, int uw_last);
+    longint uw_cycle;
+    longint decided;
+    longint reference;
+    longint figure;
+    int     row;
+    latency_armed++;
+    fork
+      uw_captured(uw_last, uw_cycle);
+      decision_seen(due, decided);
+    join
+    if (decided < 0) begin
+      return;
+    end
+    reference     = decided > uw_cycle ? decided : uw_cycle;
+    latency_watch = 1'b1;
+    wait (!latency_watch);
+    figure = latency_beat - reference;
+    $display("FIGURE latency_%s %0d", LATENCY_NAMES[kind], figure);
+    row = -1;
+    for (int i = 0; i < LATENCY_ROWS; i++) begin
+      if (LATENCY_LIMIT[i][0] == lanes) begin
+        row = i;
+      end
+    end
+    if (row < 0) begin
+      fail($sformatf("no solve latency limit at %0d lanes", lanes));
+    end else if (figure > LATENCY_LIMIT[row][kind + 1]) begin
+      fail($sformatf("%s solve latency %0d cycles at %0d lanes, over the limit of %0d",
+                     LATENCY_NAMES[kind], figure, lanes, LATENCY_LIMIT[row][kind + 1]));
+    end
+    latency_done++;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -937,6 +1032,16 @@ module xpic_tb;
       OP_CORE_LOOP: begin
         core_loop(command.a, command.b[31:16], command.b[15:0], command.c[31:16], command.c[15:0]);
       end
+      OP_LATENCY: begin
+        if (lanes == 0) begin
+          wait (!apb_busy);
+          read_lanes();
+        end
+        fork
+          measure_latency(command.flags[1:0], command.a, command.b);
+        join_none
+        #0;
+      end
       OP_MODEL_MISS: begin
         fail($sformatf("the case generator's check of the reference model failed: %s output SINR %0.2f dB, %0.2f dB below the floating-point solve",
                        command.flags[0] ? "V" : "H", $signed(command.a) / 100.0, $signed(command.b) / 100.0));
@@ -982,6 +1087,9 @@ module xpic_tb;
     apb_register_max  = 0;
     apb_wake_max      = 0;
     figure_first_pair = 0;
+    latency_armed     = 0;
+    latency_done      = 0;
+    latency_watch     = 1'b0;
     cut_base          = 0;
     absent_base       = 0;
     #(500.0);
@@ -1004,6 +1112,9 @@ module xpic_tb;
       if (desc_queue[0].size() > 0 || desc_queue[1].size() > 0) begin
         fail("descriptors left untaken");
       end
+    end
+    if (latency_done != latency_armed) begin
+      fail($sformatf("%0d of %0d solve latencies measured", latency_done, latency_armed));
     end
     total = errors + board.errors + tracker.errors;
     $display("BENCH %0d beats, %0d pairs, %0d cut, %0d absent; desc wait max %0d, APB register max %0d, APB wake max %0d",

@@ -34,6 +34,7 @@ package xpic_tb_pkg;
     OP_BURSTS_END = 8'h18,
     OP_CORE_LOOP  = 8'h19,
     OP_MODEL_MISS = 8'h1A,
+    OP_LATENCY    = 8'h1B,
     OP_HEADER     = 8'hFF
   } op_t;
 

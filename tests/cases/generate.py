@@ -47,6 +47,7 @@ OP_BURST      = 0x17
 OP_BURSTS_END = 0x18
 OP_CORE_LOOP  = 0x19
 OP_MODEL_MISS = 0x1A
+OP_LATENCY    = 0x1B
 OP_HEADER     = 0xFF
 
 # APB flags
@@ -95,8 +96,12 @@ HIGH_SNR_H    = np.array([[500, 100, 0, 0], [150j, 0, 0, 0]])
 HIGH_SNR_V    = np.array([[150, 0, 0, 0], [500, -80j, 0, 0]])
 
 
+# package that sets the lane count; --package names another copy
+PACKAGE = ROOT / "rtl" / "xpic_pkg.sv"
+
+
 def lanes():
-    text = (ROOT / "rtl" / "xpic_pkg.sv").read_text()
+    text = PACKAGE.read_text()
     return int(re.search(r"localparam int LANES\s*=\s*(\d+)", text).group(1))
 
 
@@ -1596,6 +1601,44 @@ def case_enable_after_core_reset():
     return case
 
 
+def case_solve_latency():
+    """At the rated clocks with the solve idle, 200-symbol bursts: a pair with
+    V 37 samples after H, an aligned pair and an H burst alone, each with its
+    descriptors 1,300 samples ahead. The bench counts each one's clk_core
+    cycles from the later of its decision and the capture of its last UW
+    sample to its first beat (specification, section 12.2)."""
+    case = Case("solve_latency", 3434, frame_len=8192)
+    table = Table(1)
+    case.note("bring-up")
+    case.bring_up(table, pairs=(0,))
+
+    # The figures in cycles do not depend on the input's pace, and at the
+    # rated input of N = 12 the odd-offset pair would be overtaken, so every
+    # N runs at N = 4's rated input of 16 Msample/s.
+    case.rate(20, 96)
+
+    # kind of pair as the bench's limit table orders them, V offset
+    sections = (("odd offset", 0, 37), ("aligned", 1, 0), ("alone", 2, None))
+    for index, (name, kind, offset) in enumerate(sections):
+        start = 1536 + 4096 * index
+        plans = [(0, start, 200, 0)]
+        later = start
+        if offset is not None:
+            plans.append((1, start + offset, 200, 0))
+            later = start + offset
+        events = pair_events(case, table, plans)
+        case.note(name)
+        send(case, events)
+        case.at(events[-1][0])
+        case.command(OP_LATENCY, flags=kind, a=case.epoch + start + aligner.DECIDE - 16,
+                     b=case.epoch + later + 2 * solve.UW_LEN - 1)
+        case.at(decided(case, start) + 1200)
+        case.wait_all_out()
+        case.command(OP_WAIT_IDLE, a=400)
+    case.finish()
+    return case
+
+
 def solve_sections(case, table):
     """An aligned pair through a fixed channel at 1 LSB of noise a component
     ("high snr"), then NOISE written while pairs are solved ("noise held")."""
@@ -1688,14 +1731,20 @@ CASES = {
     "overtaken_unstarted":     case_overtaken_unstarted,
     "overrun_at_mark":         case_overrun_at_mark,
     "enable_after_core_reset": case_enable_after_core_reset,
+    "solve_latency":           case_solve_latency,
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the top-level testbench's case files.")
     parser.add_argument("names", nargs="*", help="cases to generate (default: all)")
+    parser.add_argument("--package", type=pathlib.Path, help="package that sets LANES (default: the RTL's)")
+    parser.add_argument("--out", type=pathlib.Path, help="folder of the case files (default: this one)")
     args = parser.parse_args()
-    directory = pathlib.Path(__file__).resolve().parent
+    global PACKAGE
+    if args.package:
+        PACKAGE = args.package.resolve()
+    directory = args.out.resolve() if args.out else pathlib.Path(__file__).resolve().parent
     misses = []
     for name in args.names or CASES:
         case = CASES[name]()
