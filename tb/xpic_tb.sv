@@ -681,6 +681,7 @@ module xpic_tb;
 
   int lanes             = 0;
   int figure_first_pair = 0;
+  int figure_first_cuts = 0;
 
   task automatic read_lanes();
     apb_access(1'b0, 12'h004, 32'h0, 1'b0);
@@ -691,15 +692,26 @@ module xpic_tb;
     end
   endtask
 
+  // A cut pair ends early and would shorten the mean, so the figure counts
+  // the pairs up to the first cut.
   task automatic print_pair_cycles();
     longint total;
     int     pairs;
-    pairs = board.pair_end_cycle.size() - figure_first_pair;
+    int     last;
+    last = figure_first_pair - 1;
+    while (last + 1 < board.pair_end_cycle.size() && board.pair_end_cuts[last + 1] == figure_first_cuts) begin
+      last++;
+    end
+    if (last + 1 < board.pair_end_cycle.size()) begin
+      $display("BENCH pairs %0d to %0d of the figure window are left out, from the first cut",
+               last + 1 - figure_first_pair, board.pair_end_cycle.size() - 1 - figure_first_pair);
+    end
+    pairs = last + 1 - figure_first_pair;
     if (pairs < 9) begin
-      fail($sformatf("only %0d pairs in the figure window", pairs));
+      fail($sformatf("only %0d whole pairs in the figure window", pairs));
       return;
     end
-    total = board.pair_end_cycle[board.pair_end_cycle.size() - 1] - board.pair_end_cycle[figure_first_pair];
+    total = board.pair_end_cycle[last] - board.pair_end_cycle[figure_first_pair];
     $display("FIGURE pair_cycles %0.1f", real'(total) / real'(pairs - 1));
     $display("FIGURE lanes %0d", lanes);
     if (total * lanes > longint'(PAIR_CYCLES_X_LANES) * (pairs - 1)) begin
@@ -991,6 +1003,7 @@ module xpic_tb;
           $display("FIGURE traffic_end_ns %0.1f", $realtime);
         end else begin
           figure_first_pair = board.pair_end_cycle.size();
+          figure_first_cuts = board.cuts;
           $display("FIGURE traffic_start_ns %0.1f", $realtime);
         end
       end
@@ -1087,6 +1100,7 @@ module xpic_tb;
     apb_register_max  = 0;
     apb_wake_max      = 0;
     figure_first_pair = 0;
+    figure_first_cuts = 0;
     latency_armed     = 0;
     latency_done      = 0;
     latency_watch     = 1'b0;

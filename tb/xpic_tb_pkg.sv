@@ -97,6 +97,7 @@ package xpic_tb_pkg;
     int        absents;
     int        pairs_done;
     longint    pair_end_cycle[$];
+    int        pair_end_cuts[$];
 
     function new(int size);
       expected   = new[size];
@@ -193,6 +194,7 @@ package xpic_tb_pkg;
       if (h_done && v_done) begin
         pairs_done++;
         pair_end_cycle.push_back(cycle);
+        pair_end_cuts.push_back(cuts);
         if (!item.final_beat) begin
           skip_pair();
         end else begin
