@@ -17,6 +17,7 @@ include tests/unit/aligner/unit.mk
 include tests/unit/apb/unit.mk
 include tests/unit/filter/filter.mk
 include tests/unit/lane/unit.mk
+include tests/lanes/lanes.mk
 include tests/proof/survivor6/survivor6.mk
 
 SIGNOFF_CONFIG = signoff/xpic.toml
@@ -38,7 +39,7 @@ unit-apb:
 unit-clocks:
 	tests/unit/clocks/run.sh
 
-units: unit-capture unit-capture-self-test unit-aligner unit-aligner-self-test test-filter unit-lane unit-lane-self-test unit-solve unit-apb unit-apb-crossing unit-apb-crossing-fails unit-clocks
+units: unit-capture unit-capture-self-test unit-aligner unit-aligner-self-test test-filter unit-lane unit-lane-self-test unit-solve unit-apb unit-apb-crossing unit-apb-crossing-fails unit-clocks bench-lanes
 
 # ------------------------------------------------------------------------------
 # Simulation of the whole block
