@@ -115,7 +115,8 @@ The make targets are the following.
 
 | Target | What it does |
 |--------|--------------|
-| `make units` | unit benches of every unit, the APB crossing bench at the minimum reset lengths and its failing copy |
+| `make units` | unit benches of every unit, the APB crossing bench at the minimum reset lengths and its failing copy, and `make bench-lanes` |
+| `make bench-lanes` | top-level testbench at N = 8 (solve latency and workload) and N = 12 (solve latency) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | the same with coverage |
 | `make mutants` | the same with coverage and mutants |
@@ -159,6 +160,7 @@ stage is redone when the content of its inputs changes.
 | `tb/` | top-level testbench; `tests/cases/` its generated cases |
 | `tests/scan/` | scan chain tracer, shift bench and broken-chain case |
 | `tests/unit/` | unit benches |
+| `tests/lanes/` | top-level testbench at another lane count |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and GDS stages, acceptance report |
 | `tools/` | tool command lines, synthesis script, tool notes |
