@@ -34,6 +34,7 @@ package xpic_tb_pkg;
     OP_BURSTS_END = 8'h18,
     OP_CORE_LOOP  = 8'h19,
     OP_MODEL_MISS = 8'h1A,
+    OP_LATENCY    = 8'h1B,
     OP_HEADER     = 8'hFF
   } op_t;
 
@@ -96,6 +97,7 @@ package xpic_tb_pkg;
     int        absents;
     int        pairs_done;
     longint    pair_end_cycle[$];
+    int        pair_end_cuts[$];
 
     function new(int size);
       expected   = new[size];
@@ -192,6 +194,7 @@ package xpic_tb_pkg;
       if (h_done && v_done) begin
         pairs_done++;
         pair_end_cycle.push_back(cycle);
+        pair_end_cuts.push_back(cuts);
         if (!item.final_beat) begin
           skip_pair();
         end else begin
