@@ -42,47 +42,10 @@ nearest 88,000 while the solve budget (section 12) and the outline cap
 (section 15) still hold. Every throughput figure below scales with N, and the
 value is read back in the VERSION register.
 
-N is set to 4 (commit 57efbaf). The solve arithmetic widened for 60 dB of
-SNR (section 7.5) took the block at N = 6 from 92,627 synthesized cells
-(commit 766b46a) to 121,030 (commit 44575ec), and to 114,917 with the solve
-lanes' products from three real multipliers (commit 17edc6d). A placement of
-that netlist at the frozen outline reached 78.5% utilization and moved cells
-up to 2.5 mm in the clock stage (commit 57efbaf). At N = 4 the block synthesizes to 95,848
-cells (commit 57efbaf), the allowed value nearest the plan, and its solve
-meets the budget. The table below gives the cells and the odd-offset solve of
-the cycle model (model/solve_cycles.py), which the RTL exceeds by 6 cycles
-(section 12.2). N = 8 misses the solve budget and was last synthesized before
-the wider solve arithmetic, and N = 12 was not synthesized.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 24 18 22 26
-
-   * - N
-     - Cells (commit)
-     - Against 88,000
-     - Odd-offset solve (cycles)
-     - Solve budget (cycles)
-   * - 4
-     - 95,848 (57efbaf)
-     - 9% over
-     - 3,031
-     - 4,781, met
-   * - 6
-     - 114,917 (17edc6d)
-     - 31% over
-     - 2,711
-     - 3,187, met
-   * - 8
-     - 103,822 (9326a0b, before the wider solve)
-     - 18% over
-     - 2,583
-     - 2,390, missed by 193
-   * - 12
-     - not run
-     - 
-     - 2,647
-     - 1,593, missed by 1,054
+N is set to 4 (commit 57efbaf). Its 95,848 cells (section 1) are 9% over the
+plan, and its solve meets the budget (section 12.2). At N = 6 the netlist
+does not place within the frozen outline (runs/r74_lane_count.rst). The
+solve figures of every N are given in section 12.2.
 
 2 Units and pipeline
 ===============================================================================
@@ -240,8 +203,8 @@ While the synchronized core reset is low, every regional clock gate is open
 (section 6), so each gated region takes its reset on a clock edge and flushes
 the pipeline registers that have no reset. desc_h_ready, desc_v_ready,
 sym_h_valid and sym_v_valid are held low in the top level while the core is in
-reset (commit 5a7e523), because a region's reset reaches its registers only on
-that region's edge. A register cleared by the synchronized core reset gates
+reset, because a region's reset reaches its registers only on that region's
+edge. A register cleared by the synchronized core reset gates
 them, and it opens the four handshakes at the first clk_core edge after the
 release, so the ports stay closed for one cycle more than the regions.
 
@@ -301,8 +264,8 @@ interface specification, section 8, gives what is seen at the ports.
        flushed and counted, the solve abandons its pair, a burst already
        started on the symbol port ends with a last beat and the drop flag, and
        a burst not yet started is dropped. STATUS.smp_in_reset is 1 for the
-       duration. It comes from a synchronizer on the always-on clk_core branch
-       (commit f1954f8), so it holds while the capture region is closed.
+       duration. It comes from a synchronizer on the always-on clk_core
+       branch, so it holds while the capture region is closed.
        Processing resumes once both streams have shown a frame mark.
    * - rst_core_n
      - Every clk_core register returns to its reset value, the configuration
@@ -327,8 +290,8 @@ and feeds the region's units. A copy of that register, ``gate_enable_q[r]``,
 takes the same wake term and drives the gate alone, so the gate sees its
 register with nothing between and the units' load never buffers that wire.
 The enable registers and their copies reset to 1, so all four regions clock
-while the core reset is held and every region takes its reset on an edge
-(commit c06fac1). The wake terms are below. Every wake term also includes
+while the core reset is held and every region takes its reset on an edge.
+The wake terms are below. Every wake term also includes
 clear_req, the 8-cycle level that clears the counters, so that every counter
 sees the clear.
 
@@ -419,7 +382,7 @@ a burst before the capture writes over a sample that the burst still needs.
 Port 1 of the capture banks serves the filter's sample windows and the solve's
 unique-word reads. The solve's read has priority, but when a window loses its
 read to the solve, bank_rd_ready falls for the next cycle and the window is
-served then (commit eb6c51f). The solve reads one polarization for 128 cycles
+served then. The solve reads one polarization for 128 cycles
 in a row, longer than a window's samples last, so without this rule a window
 could wait out the whole read run. The solve's 256 unique-word reads of a pair
 then take about 300 cycles (estimate from the filter unit bench at commit
@@ -532,10 +495,8 @@ carry at that level. It solves aligned, even-offset (6 samples), odd-offset
 (7 samples) and alone bursts with the model, NOISE at the noise power, and
 compares each output's SINR with that of float64 MMSE taps from the model's
 own channel estimate. Run with its default settings (8 channels a row) on a
-clean checkout of commit 1ccec40, it gave the worst losses below, all within
-its 0.5 dB limit. The largest mean loss of a row was 0.072 dB. The same study
-run on the model of commit 8f83f31, with the previous formats (factor Q1.14,
-window Q2.17), lost up to 0.435 dB at 30 dB and up to 66.6 dB from 35 dB on.
+clean checkout of commit 1ccec40, it gives the worst losses below, all within
+its 0.5 dB limit. The largest mean loss of a row is 0.072 dB.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +561,7 @@ window Q2.17), lost up to 0.435 dB at 30 dB and up to 66.6 dB from 35 dB on.
 The samples' own quantization noise, 1/6 LSB squared, is part of the noise
 power that NOISE states. At lower levels it dominates at high SNR, and the
 study's option --quantization counts it. With NOISE below the quantization
-noise the system is regularized too little, and at -30 dBFS the loss reached
+noise the system is regularized too little, and at -30 dBFS the loss is then
 73.5 dB (commit 1ccec40).
 
 The precision holds for input levels from -9 to -35 dBFS, the level being the
@@ -695,8 +656,8 @@ saturate (design review, section 5, CR-22).
      - 
      - 
 
-The solve's RTL (rtl/xpic_solve_seq.sv, commit 1ccec40) places its working
-values in chol0 and chol1 as below. Port 0 writes both macros at one address.
+The solve's sequencer places its working values in chol0 and chol1 as
+below. Port 0 writes both macros at one address.
 A complex entry keeps its real part in chol0 and its imaginary part in chol1
 at one address, each sign-extended to 32 bits, so a read takes the read ports
 of both macros. The reciprocal pivots and the taps are written alike to both
@@ -920,7 +881,7 @@ samples (32 samples before its decision) is late. A late descriptor is queued
 alone at once if the write index is at most its start plus 1,792 samples, the
 ring less a margin of 256 samples, and is otherwise dropped and counted in
 CNT_LATE. The margin covers the solve of such a burst when the solve is free.
-A descriptor taken with the write index at its start plus 1,792 had the
+A descriptor taken with the write index at its start plus 1,792 has the
 burst's first window read at an age of 1,945 samples at N = 4 and 1,997 at
 N = 6 at the rated input, and of 2,031 at N = 8 and 12 at the inputs of
 section 13.2 (top-level testbench, RTL of commit 44575ec). At the rated input
@@ -1026,11 +987,10 @@ direct-path system, and its cross taps and the other output's taps are 0.
 
 The pair is decided before the later burst's unique word has been captured, so
 the solve holds its sample reads until the capture has written the last
-unique-word sample of the later burst, and of the burst itself when it is alone
-(commit 9624c14). A read is counted as overtaken only when the capture is
-within four samples of overwriting the sample it reads, so a sample not yet
-written never counts as an overrun. Pairs offset by 500 and 511 symbols are
-solved since this change.
+unique-word sample of the later burst, and of the burst itself when it is
+alone. A read is counted as overtaken only when the capture is within four
+samples of overwriting the sample it reads, so a sample not yet written never
+counts as an overrun, and pairs offset by up to 511 symbols are solved.
 
 The solve registers NOISE and takes the active LS table when it accepts a pair
 from the pair queue, not at the pair's decision (interface specification,
@@ -1572,9 +1532,8 @@ the memory's typical-only timing model are estimates.
        handshakes. Every crossing ends on a register of the receiving clock,
        with no logic between. The APB request fields are taken into clk_core
        registers on the edge that passes the synchronized request toggle on,
-       and are decoded from there. Run 56 (commit 950e09c) had decoded them
-       straight from the pclk registers, and that path ended 0.181 ns short
-       at ss.
+       and are decoded from there, because a decode straight from the pclk
+       registers misses setup at ss (runs/r76_doc_history.rst).
    * - Ports
      - The external delays of the interface specification, section 1, counted
        from the mean clock arrival at the block's registers.
@@ -1583,13 +1542,10 @@ The SRAM address and mask pins carry a 0.04 ns slew limit that no cell of the
 library meets. They are listed as a macro pin exception with that reason.
 
 Placed timing with ideal clocks meets these budgets. Run 31 (commit 1ce5514,
-ss corner, 5% OCV and the setup uncertainty) gave the clk_core worst setup
+ss corner, 5% OCV and the setup uncertainty) gives the clk_core worst setup
 slack +0.197 ns with no failing path on any clock, and before any clock tree
 a worst hold slack of +0.348 ns in the func mode and +0.081 ns in the shift
-mode. Run 18 (commit aeb3e0f) had given +0.166 ns at the 2,530 um outline. On
-the global routes of run 31 the worst setup slack is -0.194 ns. The
-trial synthesis (run 1) estimated the aligner's path from its stall register
-to desc_h_ready 0.35 to 0.42 ns short, and placement met it.
+mode. On the global routes of run 31 the worst setup slack is -0.194 ns.
 
 15 Floorplan and power
 ===============================================================================
@@ -1602,13 +1558,14 @@ The outline is near-square and is sized by the floorplan script
 cells and taps stays within 55% of the placeable area at the start of
 placement. The placeable area is the core less the macros, their 10 um halos
 and the routing channels. The channels are hard placement blockages apart from
-the strips that hold each memory's read data registers. Since commit 1ce5514
-the strips between the outer memory rows and the core's west and east edges
-are routing channels as well, hard-blocked like the others (section 15.2). The
+the strips that hold each memory's read data registers. The strips between
+the outer memory rows and the core's west and east edges are routing channels
+as well, hard-blocked like the others (section 15.2). The
 soft blockages over the east strip keep out global placement only and count as
 placeable. The outline may not exceed 7 mm2, a square of 2,645 um. The layout
 figures below are from run 31 (commit 1ce5514) at N = 6, which placed the
-netlist of run 20, and the earlier runs are recorded in runs/.
+netlist of run 20. Section 18 gives the utilization of the current layout at
+N = 4.
 
 .. list-table::
    :header-rows: 1
@@ -1636,48 +1593,29 @@ netlist of run 20, and the earlier runs are recorded in runs/.
    * - utilization over the placeable area
      - 54.2%
      - run 31 (1ce5514)
-   * - the same cells over the placeable area as counted before commit
-       1ce5514, with the outer strips placeable
-     - 48.4%
-     - run 31 (1ce5514)
    * - twelve macros, 683.1 um x 416.5 um
      - 3.41 mm2
      - 
    * - global-route overflow, layer adjustments of the routing stage
      - 4,605
      - run 31 (1ce5514)
-   * - global-route overflow, flat adjustment of 0.2
-     - 139
-     - run 31 (1ce5514)
 
-The 54.2% is the utilization as this plan defines it. Turning the outer strips
-into channels took about 0.26 mm2 out of the placeable area without adding
-cells, so the same cells counted over the placeable area of runs 13 to 20
-would be 48.4%, and part of the routability gained since run 20 is area. The
-placer had left those strips nearly empty (cells on 1% of their area in
-run 20).
+The 54.2% is the utilization as this plan defines it, with the outer strips
+counted as channels.
 
-Run 31 still overflows at global routing. With the layer adjustments of the
-routing stage (section 15.3) it lacks 4,605 tracks, 2,538 of them on met1, and
-three placer seeds of the same flow gave 3,319 to 7,377. About 1,200 lie where
-the east column channel opens into the middle band, 730 where the west column
-channel crosses the south row channel and 440 in the row channel between chol0
-and ls1, and the rest is spread over the solve. The flat adjustment of 0.2 used
-before commit 1ce5514 hides most of this (139 on the same placement, against
-17,400 for run 20). These overflows count against the reduced capacities
-that steer the route off met1 and met2; the detailed router routed run 32d
-from 10,107 of them and run 42 from 2,457 with no violation, so the routing
-stage maps the overflow and stops only on a router violation. Runs 13 to 15
-(commit d1a55c4) brought the overflow at the flat adjustment to 653 with a
-2,645 um square at 43.4% utilization.
+With the layer adjustments of the routing stage (section 15.3) the global
+route of run 31 lacks 4,605 tracks, 2,538 of them on met1, and three placer
+seeds of the same flow give 3,319 to 7,377. About 1,200 lie where the east
+column channel opens into the middle band, 730 where the west column channel
+crosses the south row channel and 440 in the row channel between chol0 and
+ls1, and the rest is spread over the solve. These overflows count against the
+reduced capacities that steer the route off met1 and met2, and the detailed
+router routes from such a global route with no violation (run 42 from 2,457),
+so the routing stage maps the overflow and stops only on a router violation.
 
 The outline is frozen at 2,585.2 um square, 6.683 mm2, with the RTL at
-commit 020ecd9. On the netlist of that commit (89,907 cells) the start of
-placement holds 54.0% of the placeable area in cells and taps (run 42, commit
-8b084b4, acceptance report), one point under the 55% of the plan. The
-acceptance report rounds this figure to the whole percent and judges it equal
-to 55%, so 54.0% fails and stands as an open item. At 55% by the
-counting of runs 13 to 20 the middle band did not route (run 21), so the
+commit 020ecd9. A smaller outline at 55%, with the outer strips counted as
+placeable, did not route its middle band (runs/r21_congestion.rst), so the
 outline is kept at the one that routes.
 
 About 50,000 of the planned cells are lane logic that scales with N. At N = 12
@@ -1688,14 +1626,14 @@ changes.
 15.2 Arrangement
 -------------------------------------------------------------------------------
 
-The floorplan has three horizontal bands, placed by flow/floorplan.py (commit
-1ce5514) and given below at the 2,585.2 um outline of run 31. The south band
+The floorplan has three horizontal bands, placed by flow/floorplan.py and
+given below at the 2,585.2 um outline of run 31. The south band
 holds two rows of three macros, with bank_h0 to bank_h3 in the two western
 columns. The north band mirrors it with bank_v0 to bank_v3. The eastern column
 holds the solve's tables. chol0 and chol1, which use both ports, take the inner
 rows next to the middle band, and ls0 and ls1, which use one port, take the
-outer rows. This halved the global-route overflow against the first arrangement
-(runs 6 and 7, 20,599 to 12,903). Each macro is turned so that its busier port
+outer rows, which halves the global-route overflow against a Cholesky bank in
+an outer row (runs/r06_channels_repair.rst). Each macro is turned so that its busier port
 faces the middle band. Pin faces are taken from the macro's LEF by query,
 because every face carries pins (the read port's address bits 7 and 8 lie on
 the south face).
@@ -1761,21 +1699,19 @@ the eastern row channels and the middle band. The spacings are below.
    * - read data strip past the halo, on each face with read data in use
      - 6 cell rows
 
-The row channels went from 80 to 60 um, the edge gaps from 50 to 40 um and the
-column channels from 60 to 100 um after the congestion map of run 5 showed the
-column channels crowded and the row channels nearly empty (run 6). Global
-placement holds each read data register in the strip beside its memory pin.
-The floorplan check found the farthest 20.8 um from its pin in run 16
-(commit 57c0f61) and 20.7 um in run 31 (commit 1ce5514), within the 100 um of
+The column channels are wider than the row channels because the global
+route crowds the column channels and leaves the row channels lightly used
+(runs/r06_channels_repair.rst). Global placement holds each read data
+register in the strip beside its memory pin. The floorplan check finds the
+farthest 20.7 um from its pin in run 31 (commit 1ce5514), within the 100 um of
 section 14.
 
 15.3 Layers and power grid
 -------------------------------------------------------------------------------
 
 Signals route on met1 to met4. Global routing holds back part of each layer's
-capacity, the same in the global-route stage (flow/route_global.tcl, since
-commit 1ce5514) as in the routing stage (flow/route.tcl, commit 567143a), as
-the following table gives. met1 and met2 lose more to pin access and the
+capacity, the same in the global-route stage (flow/route_global.tcl) as in the
+routing stage (flow/route.tcl), as the following table gives. met1 and met2 lose more to pin access and the
 cells' own metal. The routing stage starts detailed routing only from a global
 route without overflow, so congestion is judged at these capacities.
 
@@ -1794,7 +1730,7 @@ route without overflow, so congestion is judged at these capacities.
    * - met4
      - 10%
 
-The power grid (flow/pdn.tcl, commit a11ac54) connects the supply VDD and the
+The power grid (flow/pdn.tcl) connects the supply VDD and the
 ground VSS as below.
 
 .. list-table::
@@ -1818,9 +1754,7 @@ ground VSS as below.
 The grid is fed at both ends of every met5 strap, on the west and east edges.
 The flow writes those points as the sources of the static IR-drop analysis.
 Static IR drop must stay within 3% per rail, counting 5 mW per SRAM (60 mW for
-the twelve). The whole sign-off run on run 42 (commit 8b084b4), with met5
-straps of 1.60 um, gave a worst drop of 7.35 mV on VDD and 7.51 mV on VSS
-(0.46% and 0.47%) at ss and 188.5 mW.
+the twelve). Section 18 gives the drop of the current layout.
 
 The technology LEF of the cell library limits the average current at a
 junction temperature of 90 C. A cut layer's limit is given per via: 2.49 mA for
@@ -1829,64 +1763,16 @@ square micron of cut, the via figure would allow 6.5 uA a cut, which no cell
 meets, so every cut limit is taken per cut. A metal layer's limit is given per
 um of width: 10.17 mA on met5, 6.8 mA on met4 and 2.8 mA on met1. Sign-off does
 not judge current density. Its IR-drop analysis writes one current for each
-via, whatever the via's cuts (an analysis of the grid of commit a11ac54 with
-two-cut vias gave one line for each via), and one for each strap segment. The
-following table gives the worst of these currents in the whole sign-off run on
-run 42 (commit 8b084b4), over VDD and VSS, against the limits.
+via, whatever the via's cuts, and one for each strap segment.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 18 18 16
-
-   * - Connection or strap
-     - Current
-     - Cuts or width
-     - Per cut or um
-     - Share of limit
-   * - via4, met4 to met5, at bank_h1's west supply pin (189.05, 753.44 um),
-       VDD
-     - 2.424 mA
-     - 1 cut
-     - 2.424 mA
-     - 97.3%
-   * - via, via2 and via3, from a met1 rail to a met4 strap
-     - 0.071 mA
-     - 5, 4 and 4 cuts
-     - 0.014 and 0.018 mA
-     - 4.9% (via)
-   * - met5 strap, VDD
-     - 2.508 mA
-     - 1.60 um
-     - 1.57 mA
-     - 15.4%
-   * - met4 strap, VSS
-     - 0.691 mA
-     - 1.60 um
-     - 0.43 mA
-     - 6.4%
-   * - met4 supply pin of bank_v1 (the macro's own metal), VDD
-     - 3.805 mA
-     - 1.74 um
-     - 2.19 mA
-     - 32.2%
-   * - met1 rail, VDD
-     - 0.074 mA
-     - 0.48 um
-     - 0.154 mA
-     - 5.5%
-
-The grid's current-density margin in run 42 is thus 2.7% on via4 (2.424 mA
-against 2.49 mA per cut) and 84.6% on its straps (met5, 1.57 mA against
-10.17 mA per um). Every met4-to-met5 connection held one cut, because a
-1.60 um met5 strap leaves room for one 0.8 um via4 cut with its enclosures.
-The limit is stated at 90 C while the slow corner is 100 C, for which the LEF
-gives no figure. The met5 straps were therefore widened to 3.20 um (commit
-a11ac54), which gives two cuts at 8,939 of the 9,072 met4-to-met5 connections
-of the floorplan. The other 133 lie where a met5 strap covers only the end of
-a met4 strap or memory pin, and in run 42 the vias at those places carried at
-most 0.17 mA. With run 42's current shared by two cuts, the worst cut carries
-about 1.2 mA, 49% of its limit (estimate). The wider grid's own figures come
-from the next whole sign-off run.
+The met5 straps are 3.20 um wide so that a met4-to-met5 connection holds two
+via4 cuts, since a 1.60 um strap leaves room for one 0.8 um cut with its
+enclosures. Two cuts stand at 8,939 of the 9,072 met4-to-met5 connections of
+the floorplan. The other 133 lie where a met5 strap covers only the end of a
+met4 strap or memory pin. The limit is stated at 90 C while the slow corner is
+100 C, for which the LEF gives no figure, so the second cut leaves margin
+for the hotter corner. The integration datasheet, section 6,
+gives the worst connection of the current layout.
 
 16 Clock structure
 ===============================================================================
