@@ -108,8 +108,8 @@ column says so.
      - Each burst is decided at its start plus 448 symbols, in start order,
        against the descriptors already received, with ties to the earlier
        start and then to H. A late descriptor is processed alone if its
-       samples are intact, and otherwise dropped and counted. The lead, first
-       64 symbols, is now 576 (SR-2).
+       samples are intact, and otherwise dropped and counted. The descriptor
+       lead is 576 symbols (SR-2).
      - case review_plans (look-ahead, idle V, late), unit bench aligner
        (look_ahead, idle_v, late)
    * - DR-8
@@ -131,14 +131,11 @@ column says so.
        to the outer rows.
      - serious
      - Utilization (55%) is taken over the placeable area, which excludes the
-       macros, their halos and the channels. The outline is sized at 55%
-       (a 2,585.2 um square at N = 6 since commit 1ce5514, whose channels
-       include the strips beside the outer rows), and the outline set at
+       macros, their halos and the channels, the strips beside the outer rows
+       included. The outline is a 2,585.2 um square, and the outline set at
        freeze stays within 7 mm2, which bounds N to 8 or below.
-     - floorplan check, runs 13 to 31 (outline against overflow). Run 31
-       measures 54.2% over the placeable area, 48.4% as counted before
-       commit 1ce5514. The global route still overflows (4,605 in run 31 at
-       the routing stage's layer adjustments)
+     - floorplan check, runs 13 to 31 (outline against overflow), acceptance
+       report (utilization at the start of placement)
    * - DR-10
      - The insertion window could not hold at ff. Tree cells are 2.1 to 2.8
        times slower at ss (clkbuf_16 0.342 ns against 0.162 ns, sdlclkp_4
@@ -147,17 +144,15 @@ column says so.
      - The window is read at ss, the corner at which the neighbours' 4 ns
        trees are quoted. The ff figure is reported, and the skew limit holds
        at both corners.
-     - clock report (flow/clock_report.tcl) of run c5, on the placement
-       of run 20: at ss 3.522 to 3.980 ns on placed wire estimates and
-       3.854 to 4.747 ns on global routes, outside the window, at ff
-       1.387 to 1.597 ns reported. Not yet run on a routed database
+     - acceptance report, insertion and skew at ss and ff (run 75)
    * - DR-11
      - The kit's usual inferred clock gate has no test pin. In shift mode a
        gate whose enable decodes to 0 stops its flops and the pattern is lost.
      - serious
      - Local gates are inferred as sdlclkp cells with the test enable on
        scan_en.
-     - nothing yet. The scan shift simulation has not been run
+     - scan shift simulation through every chain (run 75), whose case of a
+       regional gate without its test enable fails
    * - DR-12
      - The SRAM read budget left out skew and OCV, so about 2.6 ns remain
        rather than 3.6 ns, and the dout pin's 27.6 fF limit bounds the wire
@@ -166,10 +161,9 @@ column says so.
      - dout registers are placed within 100 um of their pins. The unused clk1
        pins are tied low and left out of the insertion target, which the
        acceptance report states.
-     - floorplan check of the read data registers (run 16, farthest
-       20.8 um, run 31, 20.7 um), placed timing (run 31). The clock report
-       of run c5 leaves the tied clk1 pins out and counts 22 memory clock
-       pins
+     - floorplan check of the read data registers (run 31, farthest
+       20.7 um), placed timing (run 31), acceptance report (tied clk1 pins
+       left out)
    * - DR-13
      - Bits 7 and 8 of the read port's address lie on the macro's south face,
        not only on its east and north faces.
@@ -275,8 +269,7 @@ the commit named, and the specification states the behaviour as built.
        simulator did, so the synthesized correlations differed from the RTL.
      - serious
      - One register per polarization with fixed slices (commit b64d891).
-     - nothing yet. Neither gate-level simulation nor equivalence of the
-       full netlist has been run
+     - sign-off's gate-level simulation and equivalence check (run 75)
    * - IM-5
      - Under strict priority for the solve's unique-word reads a filter
        window waited out a run of 128 reads, and each pair lost about 220
@@ -300,10 +293,10 @@ the commit named, and the specification states the behaviour as built.
      - serious
      - Each register keeps its place beside its pin through repair
        (commit 57c0f61).
-     - floorplan check (run 16, farthest 20.8 um; runs 17 and 18 pass)
+     - floorplan check (run 31, farthest 20.7 um)
    * - IM-8
-     - The setup repair at placement buffered long wires, ended 13 to 26 ns
-       short when timed in full, and was taken back whole (runs 7, 9 and 10).
+     - The setup repair at placement buffered long wires and ended 13 to
+       26 ns short when timed in full.
      - serious
      - The repair only sizes cells, and only up (commits d1a55c4 and
        aeb3e0f).
@@ -314,10 +307,8 @@ the commit named, and the specification states the behaviour as built.
        also loads the units, so the enable was not one wire from its register
        (runs c1 to c5).
      - minor
-     - A copy of each enable register for its gate alone (commit 1f49c99,
-       restored by 0951b9d after its revert in cf1980a). The placement miss
-       that had led to the revert lay on the filter's bank address path and
-       is mended by IM-11. From scan stitching on, the enable net carries
+     - A copy of each enable register for its gate alone (commit 0951b9d).
+       From scan stitching on, the enable net carries
        only the gate and a buffer of the scan path, and is held from repair.
      - the clock stage's enable check and the acceptance report's direct
        item, which fail unless each GATE pin is driven by the Q pin of
@@ -403,12 +394,7 @@ changed in the section; the last column names the run or report that covers
 it (run 70 is the set of clock-tree trials and builds recorded in
 runs/r70_matched_tree.rst).
 
-The cases that held were the enable slack at a regional gate (5.9 ns at ss),
-the two-edge wake rule, shift through every gate, the polarity of the new
-tree (ten inversions from the north pin), the channel tracks for the long
-levels (about 108 met4 tracks in a 100 um channel against 61 long-level nets
-of five trees), the default routing rule, the read half cycle (3.24 ns left
-before on-chip variation) and the ff skew.
+The cases that held are recorded in runs/r76_doc_history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -498,13 +484,7 @@ both corners, the shift mode through every gate, the skew budget against the
 measured spread and the table of causes against the code. The fix column
 gives what changed; the last column names the run or report that covers it.
 
-The cases that held were the shift mode (all 131 sdlclkp_4 take their test
-enable from scan_en, every flop of the three clocks reaches its port through
-buffers, inverters and gates with an even number of inversions, and the new
-clkbuf_16 and delay cells do not invert), run 71's latest-sink table and its
-gate-load figures against the traces and the Liberty, the fanout caps and the
-tap cap of 12, the ff skew, the enable slack and the gated share, and every
-row of the table of causes as coded.
+The cases that held are recorded in runs/r76_doc_history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -594,40 +574,8 @@ The pairing rule of commit 9dcc93c (specification, sections 9 and 13,
 interface specification, section 4.5) and the solve arithmetic of commit
 1ccec40 (specification, sections 7.5, 10 and 12.2) were reviewed on the merged
 tree of commit 44575ec, apart from their design, with the statement of work,
-the plan and both specifications. Burst plans were worked through the decision
-rule and the ring budget by hand and in the aligner model, and run at the
-rated input in the top-level testbench on the RTL of commit 44575ec and, for
-comparison, of commit 37fdccc, which has the new pairing rule and the previous
-solve. Their case files were built with the case generator's classes and are
-not kept. The solve was checked with its unit bench at two, three, four and
-six lanes, the cycle model, the precision study at other seeds, channels and
-levels, the reciprocal square root's RTL against the model, and every memory
-for a read and a write of one address in one cycle. The whole block was
-synthesized with the project's script at commits 766b46a and 44575ec, and at
-44575ec with N = 4. No placement, layout or sign-off run was made of the
-merged RTL, and N = 8 was not simulated.
-
-The cases that held were the order of the pair queue (pairs, alone bursts, a
-candidate refused by the rival check, ties), the budget of plans at the rated
-burst rate at N = 4 and 6 (own terms of 1,769 samples at N = 6 with the
-odd-offset solve of 2,717 cycles, and the pair offset by 1,023 samples sent
-whole with sym_ready low for 690 and for 1,200 cycles, cut at 1,250), a late
-descriptor taken 1,780 samples after its start at N = 6, the spacing of short
-bursts at the new solve time (fourteen odd-offset pairs of 64 symbols 614
-samples apart), the aligner unit bench (43 runs), the twelve runs of the
-top-level bench (pair_cycles 4,236.6), the solve unit bench (1,526 checks at
-each lane count, odd offsets in 3,037, 2,717, 2,589 and 2,653 cycles, 6 more
-than the cycle model), the reciprocal square root (equal to the model on
-200,000 pivots that include every normalization boundary, relative error at
-most 2^-22.9), NOISE at 0 and at its maximum, a pivot at the floor and
-channels with zero paths (unit bench items, bit exact), the right-hand side
-and the floor within their formats (below 2^26.5 and 2^27 by bound), the
-precision study (0.355 dB reproduced, at most 0.380 dB at seeds 2 to 5, 0.253
-dB with the cross paths at 0 dB, 0.197 dB with one-tap paths, 0.338 dB at -3
-dBFS), the largest NOISE (262,144 LSB squared, as before), the Cholesky map
-(384 of 512 words), no read and write of one address in one cycle on any
-memory in the solve unit bench and four top-level runs, and synthesis's timing
-estimate (met by 0.03 ns).
+the plan and both specifications. What was worked and run, and the cases that
+held, are recorded in runs/r76_doc_history.rst.
 
 .. list-table::
    :header-rows: 1
@@ -647,26 +595,16 @@ estimate (met by 0.03 ns).
        241,500 um2 of synthesized cells over 2,133,113 um2 of rows), and 55%
        would need an outline of at least 7.1 mm2, over the 7 mm2 cap.
      - serious
-     - N = 4, by the rule of the specification, section 1.1: synthesis gives
-       95,848 cells at commit 57efbaf (9% over 88,000) against 114,917 at
-       N = 6 (commit 17edc6d), whose placement at the frozen outline reached
-       78.5% utilization. Its odd-offset solve of 3,037 cycles meets the
-       budget of 4,781. Sections 1.1 and 3 of the specification give N = 4,
-       and the outline stays 2,585.2 um square. The N = 4 netlist places at
-       the frozen outline with a placement density of 0.60 (commit 063ea61)
-       and routes with no violation. Closed for the cell count and the
-       outline. Its layout of run 75 misses setup by 0.012 ns at one end
-       and has 13 pins over the slew limit, which signoff/pending lists,
-       and fills 56.1% of the rows at the start of placement against the
-       target of 55%
+     - N = 4, by the rule of the specification, section 1.1: 95,848 cells at
+       commit 57efbaf (9% over 88,000), and an odd-offset solve within the
+       budget of 4,781 cycles. The outline stays 2,585.2 um square. Closed
+       for the cell count and the outline. The utilization at the start of
+       placement (56.1% in run 75) is over the target of 55% and stays open
+       in signoff/pending.
      - synthesis at commit 57efbaf, sign-off bench at N = 4 (17 of 17,
-       pair_cycles 6,351.6, commit 912f2cb), unit bench solve with two lanes.
-       Run 74 (runs/r74_lane_count.rst): trial t7_60 at 55.3% estimated
-       utilization, 8,118 of global-routing overflow and no router
-       violation. Run 75 (``make signoff`` of commit 3560359):
-       no router violation, DRC and LVS pass, setup -0.012 ns at one end
-       and 13 slew pins over at ss, 28 checks passed; its acceptance report
-       measures 56.1% utilization at the start of placement
+       pair_cycles 6,351.6, commit 912f2cb), unit bench solve with two lanes,
+       runs/r74_lane_count.rst (lane count and placement density),
+       runs/r75_make_signoff.rst (acceptance report)
    * - CR-18
      - The interface specification, section 4.5, keeps the solve times of
        the previous arithmetic (2,397, 1,419 and 777 cycles at N = 6) for
@@ -675,11 +613,11 @@ estimate (met by 0.03 ns).
        apart, lose the last seven pairs at commit 44575ec (the output stops
        after beat 448 of 896) and are sent whole at commit 37fdccc.
      - moderate
-     - The interface specification, section 4.5, no longer gives a spacing of
-       short bursts that loses nothing (commit 3fc084f). Plans whose bursts
-       of a polarization start closer than 1,024 samples get no stall margin
-       and can lose bursts, and the solve times quoted are those of section
-       12.2, at N = 4 3,037, 1,739 and 977 cycles.
+     - The interface specification, section 4.5, gives no spacing of short
+       bursts that loses nothing (commit 3fc084f). Plans whose bursts of a
+       polarization start closer than 1,024 samples get no stall margin and
+       can lose bursts, and the solve times quoted are those of section
+       12.2.
      - top-level runs at N = 4 on the RTL of commit 81a25dc, with case files
        built from the case generator's classes and not kept: fourteen pairs
        of H and V 64 symbols offset by one sample, sent whole 459 samples
@@ -712,10 +650,8 @@ estimate (met by 0.03 ns).
        section 4.5 does not exclude it.
      - moderate
      - The specification, section 13.2, and the interface specification,
-       section 4.5, state the limits (commit 3fc084f). At N = 8 and 12 the
-       78-period stall and the late margin hold up to 14.7 and 14.4 Msym/s,
-       and at the rated input of N = 8 the lossless stall is 48 symbol
-       periods. At the chosen N = 4 the solve meets its budget.
+       section 4.5, state the limits at N = 8 and 12 (commit 3fc084f). At the
+       chosen N = 4 the solve meets its budget.
      - at N = 4, case review_tables (the pair offset by 1,023 samples, read at
        1,612 samples, sent whole with sym_ready low for 1,035 cycles and cut
        with 3,105, commit 912f2cb) and a top-level run of a descriptor taken
@@ -731,10 +667,9 @@ estimate (met by 0.03 ns).
        at commit 9dcc93c), and in rows DR-1 (771 cycles, now 871) and DR-2
        (2,391, now 2,711).
      - minor
-     - Corrected: section 12.1 gives 2,653 cycles at N = 12 and section 13.2
-       the new solves and own terms (commit 3fc084f), and rows DR-1 and DR-2
-       the cycle model's figures at the chosen N = 4. No figure of the
-       previous solve remains in either specification.
+     - Corrected (commit 3fc084f). Section 12.2 is the one source of solve
+       times, and rows DR-1 and DR-2 give the cycle model's figures at the
+       chosen N = 4.
      - section 12.2 as the one source of solve times
    * - CR-22
      - The precision holds only at high input levels. The taps (Q2.13) grow
@@ -748,8 +683,8 @@ estimate (met by 0.03 ns).
      - moderate
      - The specification, section 7.5, and the interface specification,
        section 2, state the input levels within which the precision holds,
-       -9 to -35 dBFS with NOISE counting the quantization noise, and the
-       study's record gives each level from -3 to -40 dBFS. The range is a
+       -9 to -35 dBFS with NOISE counting the quantization noise, and
+       section 7.5 gives each level from -3 to -40 dBFS. The range is a
        specification. The formats are unchanged.
      - precision study with --quantization on the model of commit 81a25dc,
        seeds 1 to 3 at the range's ends: at most 0.451 dB at -9 dBFS and

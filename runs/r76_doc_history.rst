@@ -168,3 +168,88 @@ against 2.49 mA per cut) and 84.6% on its straps (met5, 1.57 mA against
 10.17 mA per um). Since the limit is stated at 90 C and the slow corner is
 100 C, the met5 straps were widened to 3.20 um (commit a11ac54). In run 42
 the vias at the 133 connections that keep one cut carried at most 0.17 mA.
+
+8. Review of the matched clock tree (design review, section 3)
+--------------------------------------------------------------
+
+The cases that held were the enable slack at a regional gate (5.9 ns at ss),
+the two-edge wake rule, shift through every gate, the polarity of the new
+tree (ten inversions from the north pin), the channel tracks for the long
+levels (about 108 met4 tracks in a 100 um channel against 61 long-level nets
+of five trees), the default routing rule, the read half cycle (3.24 ns left
+before on-chip variation) and the ff skew.
+
+9. Review of the amended budget (design review, section 4)
+----------------------------------------------------------
+
+The cases that held were the shift mode (all 131 sdlclkp_4 take their test
+enable from scan_en, every flop of the three clocks reaches its port through
+buffers, inverters and gates with an even number of inversions, and the new
+clkbuf_16 and delay cells do not invert), run 71's latest-sink table and its
+gate-load figures against the traces and the Liberty, the fanout caps and the
+tap cap of 12, the ff skew, the enable slack and the gated share, and every
+row of the table of causes as coded.
+
+10. Review of the pairing order and the solve's precision (design review, section 5)
+------------------------------------------------------------------------------------
+
+The pairing rule of commit 9dcc93c (specification, sections 9 and 13,
+interface specification, section 4.5) and the solve arithmetic of commit
+1ccec40 (specification, sections 7.5, 10 and 12.2) were reviewed on the merged
+tree of commit 44575ec, apart from their design, with the statement of work,
+the plan and both specifications. Burst plans were worked through the decision
+rule and the ring budget by hand and in the aligner model, and run at the
+rated input in the top-level testbench on the RTL of commit 44575ec and, for
+comparison, of commit 37fdccc, which has the new pairing rule and the previous
+solve. Their case files were built with the case generator's classes and are
+not kept. The solve was checked with its unit bench at two, three, four and
+six lanes, the cycle model, the precision study at other seeds, channels and
+levels, the reciprocal square root's RTL against the model, and every memory
+for a read and a write of one address in one cycle. The whole block was
+synthesized with the project's script at commits 766b46a and 44575ec, and at
+44575ec with N = 4. No placement, layout or sign-off run was made of the
+merged RTL, and N = 8 was not simulated.
+
+The cases that held were the order of the pair queue (pairs, alone bursts, a
+candidate refused by the rival check, ties), the budget of plans at the rated
+burst rate at N = 4 and 6 (own terms of 1,769 samples at N = 6 with the
+odd-offset solve of 2,717 cycles, and the pair offset by 1,023 samples sent
+whole with sym_ready low for 690 and for 1,200 cycles, cut at 1,250), a late
+descriptor taken 1,780 samples after its start at N = 6, the spacing of short
+bursts at the new solve time (fourteen odd-offset pairs of 64 symbols 614
+samples apart), the aligner unit bench (43 runs), the twelve runs of the
+top-level bench (pair_cycles 4,236.6), the solve unit bench (1,526 checks at
+each lane count, odd offsets in 3,037, 2,717, 2,589 and 2,653 cycles, 6 more
+than the cycle model), the reciprocal square root (equal to the model on
+200,000 pivots that include every normalization boundary, relative error at
+most 2^-22.9), NOISE at 0 and at its maximum, a pivot at the floor and
+channels with zero paths (unit bench items, bit exact), the right-hand side
+and the floor within their formats (below 2^26.5 and 2^27 by bound), the
+precision study (0.355 dB reproduced, at most 0.380 dB at seeds 2 to 5, 0.253
+dB with the cross paths at 0 dB, 0.197 dB with one-tap paths, 0.338 dB at -3
+dBFS), the largest NOISE (262,144 LSB squared, as before), the Cholesky map
+(384 of 512 words), no read and write of one address in one cycle on any
+memory in the solve unit bench and four top-level runs, and synthesis's timing
+estimate (met by 0.03 ns).
+
+11. Lane count finding CR-17 (design review, section 5)
+-------------------------------------------------------
+
+The finding's fix and coverage as they stood at run 75: N = 4, by the rule of
+the specification, section 1.1: synthesis gives 95,848 cells at commit 57efbaf
+(9% over 88,000) against 114,917 at N = 6 (commit 17edc6d), whose placement at
+the frozen outline reached 78.5% utilization. Its odd-offset solve of 3,037
+cycles meets the budget of 4,781. Sections 1.1 and 3 of the specification give
+N = 4, and the outline stays 2,585.2 um square. The N = 4 netlist places at
+the frozen outline with a placement density of 0.60 (commit 063ea61) and
+routes with no violation. Closed for the cell count and the outline. Its
+layout of run 75 misses setup by 0.012 ns at one end and has 13 pins over the
+slew limit, which signoff/pending lists, and fills 56.1% of the rows at the
+start of placement against the target of 55%. Coverage: synthesis at commit
+57efbaf, sign-off bench at N = 4 (17 of 17, pair_cycles 6,351.6, commit
+912f2cb), unit bench solve with two lanes. Run 74 (runs/r74_lane_count.rst):
+trial t7_60 at 55.3% estimated utilization, 8,118 of global-routing overflow
+and no router violation. Run 75 (``make signoff`` of commit 3560359): no
+router violation, DRC and LVS pass, setup -0.012 ns at one end and 13 slew
+pins over at ss, 28 checks passed; its acceptance report measures 56.1%
+utilization at the start of placement.
