@@ -260,8 +260,8 @@ as the RMS magnitude of the complex samples of both streams against 2,048 LSB,
 with NOISE stating the noise power together with the samples' quantization
 noise. Within this range the precision study loses at most 0.5 dB of SINR
 against float64 MMSE taps from the same channel estimate (specification,
-section 7.5). Outside it the precision is not specified, and the study lost
-up to 0.59 dB at -6 dBFS and 15 dB at -40 dBFS.
+section 7.5, which gives the study's loss at each level). Outside it the
+precision is not specified.
 
 3 Descriptors
 ===============================================================================
