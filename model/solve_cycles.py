@@ -16,7 +16,7 @@ import sys
 # -----------------------------------------------------------------------------
 
 LAT     = 5      # lane issue to first dependent issue
-RSQRT   = 11     # reciprocal square root, value to mantissa
+RSQRT   = 8      # reciprocal square root, accumulator to mantissa
 F_SOPS  = 9      # scale operations per factor step (7 rows, 2 borders)
 F_AOPS  = 28     # window updates per factor step
 F_UOPS  = 42     # window and border updates per factor step
@@ -51,15 +51,19 @@ def factor_period(lanes):
     def consume(c):
         return 6 // lanes if c == 0 else uissue(a_op(7, c)) + 3
 
-    # one band entry a cycle, each once its old window entry has been read
+    # one band entry a cycle, each once its old window entry has been read,
+    # issued within the step and in the window before the next step reads it
     row_read = -1
+    row_ready = 0
     for k in range(ROW):
         row_read = max(row_read + 1, consume(k) - 3)
+        row_ready = max(row_ready, row_read + 4 - consume(k))
     limits = {
         "pivot chain": ustart + LAT - 1 + RSQRT,
         "lane occupancy": ustart + ceil_div(F_UOPS, lanes),
         "border load delay": uissue(F_UOPS - 1),
-        "row load (port 1)": row_read + 4,
+        "row load (port 1)": row_read + 1,
+        "row in window": row_ready,
         "factor writes (port 0)": write + 9,
     }
     for r in range(1, 7):

@@ -6,6 +6,7 @@ module xpic_rsqrt (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
+  input  logic               select,
   input  logic signed [27:0] value,
   input  logic [26:0]        floor,
   output logic [22:0]        mantissa,
@@ -17,40 +18,39 @@ module xpic_rsqrt (
   // ---------------------------------------------------------------------------
 
   // phase[k] is high in cycle k + 1 after the start cycle
-  logic [9:0] phase_q;
+  logic [5:0] phase_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
     end else begin
-      phase_q <= {phase_q[8:0], start};
+      phase_q <= {phase_q[4:0], start};
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Floor, then normalize to [1, 4) in Q2.26 by an even shift
+  // Normalize to [1, 4) in Q2.26 by an even shift
   // ---------------------------------------------------------------------------
 
-  logic signed [27:0] value_q;
-  logic [26:0]        pivot_q;
-  logic [27:0]        norm;
-  logic [3:0]         norm_exponent;
+  // The start cycle normalizes the value and compares it with the floor side
+  // by side, so the floor's normalized form and seed are taken beforehand, in
+  // the cycles without a start, from a register of the floor, which holds for
+  // the whole factorization. Select is a copy of start with a smaller load.
+  logic [26:0] floor_q;
+  logic        above;
+  logic [26:0] source;
+  logic [27:0] norm;
+  logic [3:0]  norm_exponent;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      value_q <= value;
-    end
-    if (phase_q[0]) begin
-      pivot_q <= (value_q > $signed({1'b0, floor})) ? value_q[26:0] : floor;
-    end
-  end
+  assign above  = value > $signed({1'b0, floor_q});
+  assign source = select ? value[26:0] : floor_q;
 
   always_comb begin
-    norm          = {1'b0, pivot_q};
+    norm          = {1'b0, source};
     norm_exponent = 4'd0;
     for (int k = 13; k >= 0; k--) begin
-      if ((56'(pivot_q) << (2 * k)) >= 56'h4000000) begin
-        norm          = 28'(56'(pivot_q) << (2 * k));
+      if ((56'(source) << (2 * k)) >= 56'h4000000) begin
+        norm          = 28'(56'(source) << (2 * k));
         norm_exponent = 4'(k);
       end
     end
@@ -168,12 +168,25 @@ module xpic_rsqrt (
     endcase
   end
 
+  logic [27:0] floor_norm_q;
+  logic [3:0]  floor_exponent_q;
+  logic [31:0] floor_seed_q;
+
   always_ff @(posedge clk) begin
-    if (phase_q[1]) begin
-      norm_q         <= norm;
-      exponent_q     <= norm_exponent;
-      three_halves_q <= seed[31:16];
-      cube_q         <= seed[15:0];
+    floor_q <= floor;
+    if (!start) begin
+      floor_norm_q     <= norm;
+      floor_exponent_q <= norm_exponent;
+      floor_seed_q     <= seed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      norm_q         <= above ? norm : floor_norm_q;
+      exponent_q     <= above ? norm_exponent : floor_exponent_q;
+      three_halves_q <= above ? seed[31:16] : floor_seed_q[31:16];
+      cube_q         <= above ? seed[15:0] : floor_seed_q[15:0];
     end
   end
 
@@ -182,7 +195,9 @@ module xpic_rsqrt (
   // ---------------------------------------------------------------------------
 
   // The seed's step is y1 = 3/2 y - x (y^3 / 2). The full step that follows is
-  // y2 = y1 (3 - x y1^2) / 2, with x y1 taken first.
+  // y2 = y1 (3 - x y1^2) / 2, with x y1 taken first. The last product stays in
+  // the partial registers until the next start, so the rounded result is
+  // read from them without a register of its own.
   logic [27:0] multiplicand;
   logic [15:0] multiplier;
   logic [35:0] partial_hi_q;
@@ -194,13 +209,13 @@ module xpic_rsqrt (
   logic [24:0] result;
 
   always_comb begin
-    if (phase_q[2]) begin
+    if (phase_q[0]) begin
       multiplicand = norm_q;
       multiplier   = cube_q;
-    end else if (phase_q[4]) begin
+    end else if (phase_q[2]) begin
       multiplicand = norm_q;
       multiplier   = y1_q;
-    end else if (phase_q[6]) begin
+    end else if (phase_q[4]) begin
       multiplicand = root_q;
       multiplier   = y1_q;
     end else begin
@@ -214,22 +229,20 @@ module xpic_rsqrt (
     partial_lo_q <= multiplicand * multiplier[7:0];
   end
 
-  assign product = (44'(partial_hi_q) << 8) + 44'(partial_lo_q);
-  assign result  = 25'((product + 44'd262144) >> 19);
+  assign product  = (44'(partial_hi_q) << 8) + 44'(partial_lo_q);
+  assign result   = 25'((product + 44'd262144) >> 19);
+  assign mantissa = (result > 25'h7FFFFF) ? 23'h7FFFFF : result[22:0];
+  assign exponent = exponent_q;
 
   always_ff @(posedge clk) begin
-    if (phase_q[3]) begin
+    if (phase_q[1]) begin
       y1_q <= three_halves_q - 16'((product + 44'd134217728) >> 28);
     end
-    if (phase_q[5]) begin
+    if (phase_q[3]) begin
       root_q <= 28'((product + 44'd16384) >> 15);
     end
-    if (phase_q[7]) begin
+    if (phase_q[5]) begin
       step_q <= 28'(((44'd3 << 41) - product + 44'd16384) >> 15);
-    end
-    if (phase_q[9]) begin
-      mantissa <= (result > 25'h7FFFFF) ? 23'h7FFFFF : result[22:0];
-      exponent <= exponent_q;
     end
   end
 

@@ -85,7 +85,7 @@ module xpic_solve_seq
   localparam int F_AOPS   = 28;
   localparam int F_UOPS   = 42;
   localparam int B_UOPS   = 14;
-  localparam int RSQRT    = 11;
+  localparam int RSQRT    = 8;
   localparam int ROW      = 8;
   localparam int L_READS  = 7;
 
@@ -155,7 +155,8 @@ module xpic_solve_seq
   endfunction
 
   // bank read cycle of entry k of the new window row, one a cycle, once the
-  // old entry has been read
+  // old entry has been read. The entry reaches the window four cycles after
+  // its read, which can be in the next step, before that step reads it.
   function automatic int f_row_read(int k);
     int x;
     x = -1;
@@ -172,7 +173,10 @@ module xpic_solve_seq
     t = F_USTART + LAT - 1 + RSQRT;
     t = max2(t, F_USTART + ceil_div(F_UOPS, L));
     t = max2(t, f_uissue(F_UOPS - 1));
-    t = max2(t, f_row_read(ROW - 1) + 4);
+    t = max2(t, f_row_read(ROW - 1) + 1);
+    for (int k = 0; k < ROW; k++) begin
+      t = max2(t, f_row_read(k) + 4 - f_consume(k));
+    end
     t = max2(t, F_WRITE + 9);
     for (int r = 1; r <= 6; r++) begin
       t = max2(t, f_uissue(a_op(r + 1, 1)) + LAT - (r - 1) / L);
@@ -391,16 +395,19 @@ module xpic_solve_seq
   // Reciprocal square root
   // ---------------------------------------------------------------------------
 
-  logic        rsqrt_start;
-  logic [26:0] pivot_floor;
-  logic [22:0] rsqrt_mantissa;
-  logic [3:0]  rsqrt_exponent;
+  logic               rsqrt_start;
+  logic               rsqrt_select;
+  logic signed [27:0] pivot_value;
+  logic [26:0]        pivot_floor;
+  logic [22:0]        rsqrt_mantissa;
+  logic [3:0]         rsqrt_exponent;
 
   xpic_rsqrt u_rsqrt (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (rsqrt_start),
-    .value    (lane_result_re[0]),
+    .select   (rsqrt_select),
+    .value    (pivot_value),
     .floor    (pivot_floor),
     .mantissa (rsqrt_mantissa),
     .exponent (rsqrt_exponent)
@@ -662,6 +669,15 @@ module xpic_solve_seq
   localparam logic [4:0] BORDER_SHIFT = 5'd19;
   localparam logic [4:0] BACK_SHIFT   = 5'd23;
 
+  // The next pivot's update runs in lane 0 with the window's shift, so its
+  // value is taken from the accumulator by that fixed shift, without the
+  // lane's variable shifter.
+  xpic_solve_saturate u_pivot_saturate (
+    .value  (lane_acc_re[0] >>> UPDATE_SHIFT),
+    .width  (WIDTH_28),
+    .result (pivot_value)
+  );
+
   // scales to the factor (Q0.23), forward substitution (Q1.22) and solution
   // formats
   logic [4:0] factor_scale_shift;
@@ -669,7 +685,7 @@ module xpic_solve_seq
   logic [4:0] back_scale_shift;
 
   // In the factorization the pivot comes straight from the reciprocal square
-  // root, whose output holds for the whole of the next step.
+  // root, whose output holds until its next start, after the scale issues.
   logic [22:0] inv_m;
   logic [3:0]  inv_e;
 
@@ -864,7 +880,18 @@ module xpic_solve_seq
     end
   end
 
-  assign rsqrt_start = (sched_d[4] == SCH_FACTOR) & (cyc_d[4] == 6'(F_USTART));
+  // The start comes from a register rather than from a compare of the
+  // delayed counters, and a second register of it selects the input of the
+  // normalizer, so that select carries a small load.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsqrt_start  <= 1'b0;
+      rsqrt_select <= 1'b0;
+    end else begin
+      rsqrt_start  <= (sched_d[3] == SCH_FACTOR) & (cyc_d[3] == 6'(F_USTART));
+      rsqrt_select <= (sched_d[3] == SCH_FACTOR) & (cyc_d[3] == 6'(F_USTART));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Cholesky bank requests
