@@ -85,12 +85,24 @@ def factor_period(lanes):
     return period, reason
 
 
+def two_ports(lanes):
+    """From three lanes on, a substitution step reads on both ports."""
+    return lanes > 2
+
+
+def inv_read(lanes):
+    """Read cycle of the next pivot, beside the last factor entry or after it."""
+    return L_READS // 2 if two_ports(lanes) else L_READS
+
+
 def back_start(lanes):
     """First update issue of a substitution step: factor entry t, read in cycle
-    t - 1, is in its register four cycles later for its first update."""
+    (t - 1) // 2 on two ports or t - 1 on one, is in its register four cycles
+    later for its first update."""
     start = LAT
     for t in range(1, L_READS + 1):
-        start = max(start, t - 1 + 4 - (2 * t - 2) // lanes)
+        read = (t - 1) // 2 if two_ports(lanes) else t - 1
+        start = max(start, read + 4 - (2 * t - 2) // lanes)
     return start
 
 
@@ -101,12 +113,16 @@ def back_period(lanes):
     def uissue(o):
         return ustart + o // lanes
 
-    # factor row and next pivot in cycles 0 to 7, then one solution entry a cycle
-    yread = L_READS
-    for b in range(2):
-        yread = max(yread + 1, uissue(B_UOPS - 2 + b))
+    # factor row and next pivot, then the solution entries, the second on
+    # port 0 once the tap writes of cycles LAT and LAT + 1 have passed, or on
+    # port 1 after the first
+    first = max(inv_read(lanes) + 1, uissue(B_UOPS - 2))
+    if two_ports(lanes):
+        yread = max(first, inv_read(lanes) + 1, LAT + 2, uissue(B_UOPS - 1))
+    else:
+        yread = max(first + 1, uissue(B_UOPS - 1))
     limits = {
-        "next pivot": L_READS + 5,
+        "next pivot": inv_read(lanes) + 5,
         "pivot chain": uissue(1) + LAT,
         "lane occupancy": ustart + ceil_div(B_UOPS, lanes),
         "solution load": yread + 1,

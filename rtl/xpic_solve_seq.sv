@@ -207,13 +207,23 @@ module xpic_solve_seq
     6'(f_row_read(3)), 6'(f_row_read(2)), 6'(f_row_read(1)), 6'(f_row_read(0))
   };
 
-  // Factor entry t of a substitution step is read in cycle t - 1 and is in its
-  // register four cycles later, for its first update.
+  // From three lanes on, a substitution step reads its factor row and the
+  // next pivot on both ports, two a cycle. Two lanes are slower than one
+  // port, so they keep to port 1 and save its second read path.
+  localparam bit B_PORT0 = (L > 2);
+  localparam int B_INV_READ = B_PORT0 ? L_READS / 2 : L_READS;
+
+  function automatic int b_read(int t);
+    return B_PORT0 ? (t - 1) / 2 : t - 1;
+  endfunction
+
+  // Factor entry t is in its register four cycles after its read, for its
+  // first update.
   function automatic int b_start();
     int t;
     t = LAT;
     for (int e = 1; e <= L_READS; e++) begin
-      t = max2(t, e + 3 - (2 * e - 2) / L);
+      t = max2(t, b_read(e) + 4 - (2 * e - 2) / L);
     end
     return t;
   endfunction
@@ -225,17 +235,19 @@ module xpic_solve_seq
   endfunction
 
   // The solution entries enter the border once its last update has read the
-  // old entry, one a cycle after the factor row and the next pivot.
-  localparam int B_YREAD0 = max2(L_READS + 1, b_uissue(B_UOPS - 2));
-  localparam int B_YREAD1 = max2(B_YREAD0 + 1, b_uissue(B_UOPS - 1));
+  // old entry. The second is read on port 0, which is free of tap writes
+  // after cycle LAT + 1, or else on port 1 after the first.
+  localparam int B_YREAD0 = max2(B_INV_READ + 1, b_uissue(B_UOPS - 2));
+  localparam int B_YREAD1 = B_PORT0 ? max2(max2(B_INV_READ + 1, LAT + 2), b_uissue(B_UOPS - 1))
+                                    : max2(B_YREAD0 + 1, b_uissue(B_UOPS - 1));
 
   // substitution step period
   function automatic int b_period();
     int t;
-    t = L_READS + 5;
+    t = B_INV_READ + 5;
     t = max2(t, b_uissue(1) + LAT);
     t = max2(t, B_USTART + ceil_div(B_UOPS, L));
-    t = max2(t, B_YREAD1 + 1);
+    t = max2(t, max2(B_YREAD0, B_YREAD1) + 1);
     for (int o = 0; o + 2 < B_UOPS; o++) begin
       t = max2(t, b_uissue(o + 2) + LAT - b_uissue(o) - 3);
     end
@@ -912,6 +924,9 @@ module xpic_solve_seq
   logic [1:0][31:0] write_data;
   logic             read0_en;
   logic [8:0]       read0_addr;
+  logic [2:0]       read0_kind;
+  logic [2:0]       read0_target;
+  logic             read0_mask;
   logic             read_en;
   logic [8:0]       read_addr;
   logic [2:0]       read_kind;
@@ -933,8 +948,11 @@ module xpic_solve_seq
     write_en    = 1'b0;
     write_addr  = '0;
     write_data  = '0;
-    read0_en    = 1'b0;
-    read0_addr  = '0;
+    read0_en     = 1'b0;
+    read0_addr   = '0;
+    read0_kind   = READ_C;
+    read0_target = '0;
+    read0_mask   = 1'b0;
     read_en     = 1'b0;
     read_addr   = '0;
     read_kind   = '0;
@@ -1010,29 +1028,56 @@ module xpic_solve_seq
     end
 
     if (state_q == ST_BACK) begin
-      // factor row, then the next pivot
+      // factor row, even entries on port 0 from three lanes on
       for (int t = 1; t <= L_READS; t++) begin
-        if (cyc_q == 6'(t - 1)) begin
-          read_en     = 1'b1;
-          read_kind   = READ_L;
-          read_target = 3'(t);
-          read_addr   = L_BASE + {j_back - 5'(t), 3'd0} + 9'(t);
-          read_mask   = ~pre & (j_back >= 5'(t));
+        if (cyc_q == 6'(b_read(t))) begin
+          if (!B_PORT0 || t % 2 == 1) begin
+            read_en     = 1'b1;
+            read_kind   = READ_L;
+            read_target = 3'(t);
+            read_addr   = L_BASE + {j_back - 5'(t), 3'd0} + 9'(t);
+            read_mask   = ~pre & (j_back >= 5'(t));
+          end else begin
+            read0_en     = 1'b1;
+            read0_kind   = READ_L;
+            read0_target = 3'(t);
+            read0_addr   = L_BASE + {j_back - 5'(t), 3'd0} + 9'(t);
+            read0_mask   = ~pre & (j_back >= 5'(t));
+          end
         end
       end
-      if (cyc_q == 6'(L_READS)) begin
-        read_en   = 1'b1;
-        read_kind = READ_INV;
-        read_addr = INV_BASE + 9'(j_back - 5'd1);
+
+      // next pivot
+      if (cyc_q == 6'(B_INV_READ)) begin
+        if (B_PORT0) begin
+          read0_en   = 1'b1;
+          read0_kind = READ_INV;
+          read0_addr = INV_BASE + 9'(j_back - 5'd1);
+        end else begin
+          read_en   = 1'b1;
+          read_kind = READ_INV;
+          read_addr = INV_BASE + 9'(j_back - 5'd1);
+        end
       end
 
       // solution entries entering the window
-      for (int b = 0; b < 2; b++) begin
-        if (cyc_q == 6'(b == 0 ? B_YREAD0 : B_YREAD1)) begin
+      if (cyc_q == 6'(B_YREAD0)) begin
+        read_en     = 1'b1;
+        read_kind   = READ_Y;
+        read_addr   = Y_BASE + 9'(j_back - 5'd8);
+        read_mask   = (step_q <= 6'(size_q - 5'd1));
+      end
+      if (cyc_q == 6'(B_YREAD1)) begin
+        if (B_PORT0) begin
+          read0_en   = 1'b1;
+          read0_kind = READ_Y;
+          read0_addr = Y_BASE + 9'd32 + 9'(j_back - 5'd8);
+          read0_mask = (step_q <= 6'(size_q - 5'd1));
+        end else begin
           read_en     = 1'b1;
           read_kind   = READ_Y;
-          read_target = 3'(b);
-          read_addr   = Y_BASE + 9'(b * 32) + 9'(j_back - 5'd8);
+          read_target = 3'd1;
+          read_addr   = Y_BASE + 9'd32 + 9'(j_back - 5'd8);
           read_mask   = (step_q <= 6'(size_q - 5'd1));
         end
       end
@@ -1122,6 +1167,40 @@ module xpic_solve_seq
       return_valid_q <= '0;
     end else begin
       return_valid_q <= {return_valid_q[1:0], read_en};
+    end
+  end
+
+  // port 0 reads of the substitution step, on the same latency
+  logic [2:0] return0_valid_q;
+  logic [2:0] return0_kind_q [3];
+  logic [2:0] return0_target_q [3];
+  logic       return0_mask_q [3];
+
+  if (B_PORT0) begin : g_return0
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        return0_valid_q <= '0;
+      end else begin
+        return0_valid_q <= {return0_valid_q[1:0], read0_en & (state_q == ST_BACK)};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return0_kind_q[0]   <= read0_kind;
+      return0_target_q[0] <= read0_target;
+      return0_mask_q[0]   <= read0_mask;
+      for (int s = 1; s < 3; s++) begin
+        return0_kind_q[s]   <= return0_kind_q[s - 1];
+        return0_target_q[s] <= return0_target_q[s - 1];
+        return0_mask_q[s]   <= return0_mask_q[s - 1];
+      end
+    end
+  end else begin : g_no_return0
+    assign return0_valid_q = '0;
+    for (genvar s = 0; s < 3; s++) begin : g_stage
+      assign return0_kind_q[s]   = READ_C;
+      assign return0_target_q[s] = '0;
+      assign return0_mask_q[s]   = 1'b0;
     end
   end
 
@@ -1286,16 +1365,42 @@ module xpic_solve_seq
           win_im_q[28 + int'(return_target_q[2])] <= return_mask_q[2] ? chol_read_data[1][27:0] : 28'sd0;
         end
         READ_L: begin
-          l_re_q[return_target_q[2]] <= return_mask_q[2] ? chol_read_data[0][23:0] : 24'sd0;
-          l_im_q[return_target_q[2]] <= return_mask_q[2] ? chol_read_data[1][23:0] : 24'sd0;
+          for (int t = 1; t <= L_READS; t += (B_PORT0 ? 2 : 1)) begin
+            if (return_target_q[2] == 3'(t)) begin
+              l_re_q[t] <= return_mask_q[2] ? chol_read_data[0][23:0] : 24'sd0;
+              l_im_q[t] <= return_mask_q[2] ? chol_read_data[1][23:0] : 24'sd0;
+            end
+          end
         end
         READ_INV: begin
           inv_next_m_q <= chol_read_data[0][26:4];
           inv_next_e_q <= chol_read_data[0][3:0];
         end
         READ_Y: begin
-          border_re_q[return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[0][23:0])) : 28'sd0;
-          border_im_q[return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[1][23:0])) : 28'sd0;
+          border_re_q[B_PORT0 ? 0 : return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[0][23:0])) : 28'sd0;
+          border_im_q[B_PORT0 ? 0 : return_target_q[2][0]][7] <= return_mask_q[2] ? 28'(signed'(chol_read_data[1][23:0])) : 28'sd0;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (return0_valid_q[2]) begin
+      case (return0_kind_q[2])
+        READ_L: begin
+          for (int t = 2; t <= L_READS; t += 2) begin
+            if (return0_target_q[2] == 3'(t)) begin
+              l_re_q[t] <= return0_mask_q[2] ? chol_rdata0[0][23:0] : 24'sd0;
+              l_im_q[t] <= return0_mask_q[2] ? chol_rdata0[1][23:0] : 24'sd0;
+            end
+          end
+        end
+        READ_INV: begin
+          inv_next_m_q <= chol_rdata0[0][26:4];
+          inv_next_e_q <= chol_rdata0[0][3:0];
+        end
+        READ_Y: begin
+          border_re_q[1][7] <= return0_mask_q[2] ? 28'(signed'(chol_rdata0[0][23:0])) : 28'sd0;
+          border_im_q[1][7] <= return0_mask_q[2] ? 28'(signed'(chol_rdata0[1][23:0])) : 28'sd0;
         end
         default: begin
         end
