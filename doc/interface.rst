@@ -548,13 +548,11 @@ and 977 for a burst alone (specification, sections 12.2 and 13.3). A burst
 overtaken in such a plan is dropped, or cut if it has begun, as in section 4.4,
 and is counted in CNT_OVERRUN.
 
-At N = 8 and N = 12 the solve misses its budget (specification, section 12.2).
-At the rated input of N = 8 the worst case pair is read at 1,935 samples, and
-the stall that loses nothing is 48 symbol periods (3.0 us, 318 clk_core
-cycles). At the rated input of N = 12 the worst case pair is overtaken with
-sym_ready always high. The rule above and the figure of 78 symbol periods hold
-up to an input of 14.7 Msym/s per polarization at N = 8 and 14.4 Msym/s at
-N = 12 (specification, section 13.2).
+At N = 12 the solve misses its budget (specification, section 12.2), and at
+its rated input the worst case pair is overtaken with sym_ready always high.
+The rule above and the figure of 78 symbol periods hold at the rated input of
+N = 4, 6 and 8, and at N = 12 up to an input of 16.8 Msym/s per polarization
+(specification, section 13.2).
 
 5 APB access
 ===============================================================================

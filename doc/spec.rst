@@ -51,8 +51,8 @@ up to 2.5 mm in the clock stage (commit 57efbaf). At N = 4 the block synthesizes
 cells (commit 57efbaf), the allowed value nearest the plan, and its solve
 meets the budget. The table below gives the cells and the odd-offset solve of
 the cycle model (model/solve_cycles.py), which the RTL exceeds by 6 cycles
-(section 12.2). N = 8 misses the solve budget and was last synthesized before
-the wider solve arithmetic, and N = 12 was not synthesized.
+(section 12.2). N = 8 was last synthesized before the wider solve arithmetic,
+and N = 12 was not synthesized.
 
 .. list-table::
    :header-rows: 1
@@ -71,18 +71,18 @@ the wider solve arithmetic, and N = 12 was not synthesized.
    * - 6
      - 114,917 (17edc6d)
      - 31% over
-     - 2,711
+     - 2,391
      - 3,187, met
    * - 8
      - 103,822 (9326a0b, before the wider solve)
      - 18% over
-     - 2,583
-     - 2,390, missed by 193
+     - 2,263
+     - 2,390, met
    * - 12
      - not run
      - 
-     - 2,647
-     - 1,593, missed by 1,054
+     - 2,263
+     - 1,593, missed by 670
 
 2 Units and pipeline
 ===============================================================================
@@ -922,11 +922,12 @@ ring less a margin of 256 samples, and is otherwise dropped and counted in
 CNT_LATE. The margin covers the solve of such a burst when the solve is free.
 A descriptor taken with the write index at its start plus 1,792 had the
 burst's first window read at an age of 1,945 samples at N = 4 and 1,997 at
-N = 6 at the rated input, and of 2,031 at N = 8 and 12 at the inputs of
-section 13.2 (top-level testbench, RTL of commit 44575ec). At the rated input
-of N = 8 and 12 such a burst is overtaken. A decided pair or burst that
-reaches the head of the pair queue with its start more than 1,792 samples
-behind the write index is dropped and counted in CNT_OVERRUN.
+N = 6 at the rated input, and of 2,031 at N = 8 and 12 at inputs of 14.7 and
+14.4 Msym/s per polarization (top-level testbench, RTL of commit 44575ec).
+At the rated input of N = 12 such a burst is overtaken, and section 13.2
+gives N = 8. A decided pair or burst that reaches the head of the pair queue
+with its start more than 1,792 samples behind the write index is dropped and
+counted in CNT_OVERRUN.
 
 The rule gives the pair queue the following order. Every burst decided after
 an entry of the pair queue, with a descriptor taken with the full lead, starts
@@ -1117,11 +1118,11 @@ simulation of the filter gave on the RTL of commit e7058e8 at each N, with the
 burst's samples captured before it starts (interface specification, section
 4.2). At N = 8 a paired symbol takes 6.5 cycles against 48/N = 6, so the
 filter alone misses the target per pair at N = 8. At N = 12 the solve of an
-odd-offset pair (2,653 cycles on the RTL, section 12.2) exceeds the target per
+odd-offset pair (2,269 cycles on the RTL, section 12.2) exceeds the target per
 pair of 2,133, so odd-offset pairs back to back at the rated input lose
 bursts. At N = 12 the figures of this section hold up to an input of
-14.4 Msym/s per polarization (section 13.2), where the target per pair is
-3,555 cycles.
+16.8 Msym/s per polarization (section 13.2), where the target per pair is
+3,047 cycles.
 
 The sample rate per polarization at the rated input is 4N Msample/s,
 16 Msample/s at N = 4 and at most 48 Msample/s at N = 12, which clk_smp
@@ -1169,13 +1170,13 @@ taps. It must stay within 360 symbol periods at the rated input. One symbol
 period at 2N Msym/s is 106.25/(2N) = 53.125/N clk_core cycles, so the budget
 is 360 x 53.125/N = 19,125/N cycles, 4,781 at N = 4. The cycle model
 (model/solve_cycles.py) counts the figure from the memory ports and the
-dependencies of the sequencer's schedule. Its results at commit 1ccec40 are
-below, and the model is unchanged since. The solve's unit bench, run at
-commit 81a25dc with the two lanes of N = 4, measured 6 cycles more than the
-model for each kind of pair (3,037 for an odd offset, 1,739 aligned, 1,707 for
-an even offset, 977 alone), so the model is 0.2% to 0.6% short of the RTL.
-With three, four and six lanes the bench measured 6 cycles more than the
-model as well (commit 1ccec40).
+dependencies of the sequencer's schedule, and its results are below. The
+solve's unit bench measured 6 cycles more than the model for each kind of
+pair with two, three, four and six lanes, so the model is 0.2% to 0.8% short
+of the RTL. With the two lanes of N = 4 it measured 3,037 cycles for an odd
+offset, 1,739 aligned, 1,707 for an even offset and 977 alone, with three
+lanes 2,397, 1,419, 1,387 and 777, and with four and with six lanes 2,269,
+1,355, 1,323 and 737.
 
 .. list-table::
    :header-rows: 1
@@ -1194,23 +1195,23 @@ model as well (commit 1ccec40).
      - 4,781
      - met
    * - 6
-     - 1,573
-     - 2,711
-     - 871
+     - 1,413
+     - 2,391
+     - 771
      - 3,187
      - met
    * - 8
-     - 1,509
-     - 2,583
-     - 831
+     - 1,349
+     - 2,263
+     - 731
      - 2,390
-     - missed by 193
+     - met
    * - 12
-     - 1,541
-     - 2,647
-     - 851
+     - 1,349
+     - 2,263
+     - 731
      - 1,593
-     - missed by 1,054
+     - missed by 670
 
 A pair with an odd offset factors two systems, one per output, and sets the
 figure. At N = 4 its largest phases are the two factorizations (832 cycles
@@ -1218,12 +1219,20 @@ each), the two back substitutions (416 each) and the UW correlation (268). A
 factor step issues 42 window and border updates, 26 cycles on the two lanes of
 N = 4. A complex entry of the system and the factor takes the read ports of
 both Cholesky banks (section 7.5), so a factor step also reads the
-next row of the band one entry a cycle, each once the window has used the
-entry it replaces, which sets the step at 22 cycles at N = 6. A back
-substitution step reads its factor row, the next pivot and the two solution
-entries one a cycle, 13 cycles at N = 4 and 12 at N = 6. From N = 8 on the
-factor step is set by the pivot chain through the reciprocal square root, 20
-cycles, so N = 8 and N = 12 miss the budget.
+next row of the band one entry a cycle on port 1, each once the window has
+used the entry it replaces, which sets the step at 19 cycles at N = 6. From
+N = 8 on the factor step is set by the pivot chain, 17 cycles: the scale of
+the first factor entry (5 cycles), the update of the next pivot (4 cycles)
+and the reciprocal square root (8 cycles), which normalizes the pivot and
+looks up its seed in the cycle in which the lane's accumulator holds it and
+hands its result from the multiplier's registers straight to the lanes. A
+back substitution step reads its factor row, the next pivot and the two
+solution entries one a cycle on port 1 with the two lanes of N = 4, 13
+cycles. From three lanes on it reads them on both ports, since port 0 is
+free of writes except for the two tap writes, and the step is set at 10
+cycles by the chain of the scale and the first update. N = 12 misses the
+budget, and its figures equal those of N = 8 because the chain, not the lane
+count, sets both steps.
 
 13 Ring budget and overrun
 ===============================================================================
@@ -1328,7 +1337,7 @@ The decision comes 896 samples after the earlier start, so it sets no more than
 The specification's figure for the stall on sym_ready that loses nothing is 78
 symbol periods (156 samples). At the rated input this is 39/N us or 4,143/N
 clk_core cycles (9.75 us and 1,035 cycles at N = 4). This holds where the
-solve meets its budget, at N = 4 and 6, and section 13.2 gives N = 8 and 12.
+solve meets its budget, at N = 4, 6 and 8, and section 13.2 gives N = 12.
 The interface specification, section 4.5, states the stall rule at the port.
 At N = 4 the solve of the RTL is shorter than its budget, and the pair offset
 by 1,023 samples is read at 1,612 samples (section 13.2). In the top-level
@@ -1377,17 +1386,19 @@ below, where S is an entry's solve latency in samples, 720 at the budget.
   to the solve, as the N = 8 column of the table below shows). Its age is
   therefore at most 896 - 65 + 4 = 835 samples plus the alone burst's decision
   and solve plus S, within the own terms while the alone burst's decision and
-  solve take at most 320 samples. They take 158, 214 and 273 samples at
+  solve take at most 320 samples. They take 158, 191 and 243 samples at
   N = 4, 6 and 8. Its filter waits at most for the 512 beats of the alone
   burst, 350 samples at N = 8.
 
 The table below gives the own terms with the solve latency of the RTL (section
-12.2, the cycle model's figure and 6 cycles), against the ages measured in
-the top-level testbench on the RTL of commit 44575ec with LANES set to each N,
-at the rated input with sym_ready high. The first measured row is a pair of
-two 512-symbol bursts offset by 1,023 samples. The second is the pair of the
-plan H of 64 symbols at s, V of 512 at s + 65 and H of 512 at s + 1,024, which
-waits behind the burst alone at s, with its own terms at
+12.2, the cycle model's figure and 6 cycles), against the ages measured in the
+top-level testbench on the RTL of commit 44575ec with LANES set to each N, at
+the rated input with sym_ready high. The solve of that RTL took 2,717, 2,589
+and 2,653 cycles for an odd offset at N = 6, 8 and 12, longer than the present
+one, and the ages were not measured again at those N. The first measured row is
+a pair of two 512-symbol bursts offset by 1,023 samples. The second is the pair
+of the plan H of 64 symbols at s, V of 512 at s + 65 and H of 512 at s + 1,024,
+which waits behind the burst alone at s, with its own terms at
 959 + 128 + S + 4 samples.
 
 .. list-table::
@@ -1401,14 +1412,14 @@ waits behind the burst alone at s, with its own terms at
      - N = 12
    * - solve of an odd-offset pair
      - 457
-     - 614
-     - 780
-     - 1,199
+     - 541
+     - 683
+     - 1,025
    * - own terms, 1,023 + 128 + solve + 4
      - 1,612
-     - 1,769
-     - 1,935
-     - 2,354
+     - 1,696
+     - 1,838
+     - 2,180
    * - measured age, offset 1,023
      - 1,612
      - 1,768
@@ -1427,17 +1438,22 @@ At N = 4 and 6 the pair behind the burst alone is read at its own terms,
 because its later unique word is captured after the alone burst's solve. At
 N = 8 it waits 17 samples longer.
 
-At N = 8 and 12 the solve misses its budget (section 12.2). At the rated input
-of N = 8 the worst case pair is read at 1,935 samples, which leaves 97
-samples, a stall of 48 symbol periods (3.0 us, 318 clk_core cycles) in place
-of 78. At the rated input of N = 12 the worst case pair is overtaken with
-sym_ready always high. Below the rated input the solve's cycles span fewer
-samples. The odd-offset solve meets 360 symbol periods up to an input of
-360 x 106.25 / 2,589 = 14.7 Msym/s per polarization at N = 8 and
-360 x 106.25 / 2,653 = 14.4 Msym/s at N = 12. Up to these inputs the own
-terms stay within 1,875 samples, the alone burst's decision and solve take at
-most 252 samples, the stall figure of 78 symbol periods holds, and so does
-the late margin of section 9.
+At the rated input of N = 8 the own terms of the worst case pair are 1,838
+samples, which leaves 194 samples, more than the 156 of the stall of 78
+symbol periods. A late descriptor taken at its start plus 1,792 samples is
+solved alone in 737 cycles, 222 samples at that input, against the 232
+samples of the alone solve in the N = 8 case measured in section 9, so its
+first window is read at about 2,022 samples, within the ring. That age was not
+measured on this RTL.
+
+At N = 12 the solve misses its budget (section 12.2), and at its rated input
+the worst case pair is overtaken with sym_ready always high. Below the rated
+input the solve's cycles span fewer samples. The odd-offset solve meets 360
+symbol periods up to an input of 360 x 106.25 / 2,269 = 16.8 Msym/s per
+polarization at N = 12. Up to this input the own terms stay within 1,875
+samples, the alone burst's decision and solve take about 255 samples, the
+stall figure of 78 symbol periods holds, and so does the late margin of
+section 9.
 
 13.3 Denser plans
 -------------------------------------------------------------------------------
