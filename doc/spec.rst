@@ -482,7 +482,7 @@ The lanes multiply a 24-bit by a 28-bit complex operand into a 52-bit
 accumulate. The reciprocal square root reads a seed of 3/2 y and y^3/2 for
 y = 1/sqrt(x) from a 96-entry table on the top 7 bits of the normalized
 pivot, takes a first Newton step in one product, y1 = 3/2 y - x y^3/2, and a
-second full step, and gives its mantissa 11 cycles after the pivot. A pivot
+second full step, and gives its mantissa 8 cycles after the pivot. A pivot
 that rounding leaves below the noise, normalized like the band, is taken at
 the noise, and with NOISE at 0 a pivot of zero or below is taken at one LSB.
 NOISE is added to every diagonal of the band unrounded, as four times the
