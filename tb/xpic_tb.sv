@@ -34,13 +34,15 @@ module xpic_tb;
   // (specification, section 12.2, Solve latency). Columns are N, then the
   // odd-offset pair, the aligned pair and the burst alone. N = 4, 6 and 8
   // take the budget of 19,125/N cycles. N = 12 cannot meet that budget and
-  // is held to the figures in its row.
+  // is held to the solve's speed before its arithmetic was widened: this
+  // case measured 2,298, 1,384 and 761 cycles on the RTL of commit 8f83f31,
+  // whose solve took 2,269, 1,355 and 737 cycles to the commit of its taps.
   localparam int LATENCY_ROWS = 4;
   localparam int LATENCY_LIMIT [LATENCY_ROWS][4] = '{
     '{ 4, 4781, 4781, 4781},
     '{ 6, 3187, 3187, 3187},
     '{ 8, 2390, 2390, 2390},
-    '{12, 2269, 1355,  737}
+    '{12, 2298, 1384,  761}
   };
 
   // Waits that wake a closed region. A descriptor may see at most three
