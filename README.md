@@ -116,7 +116,7 @@ The make targets are the following.
 | Target | What it does |
 |--------|--------------|
 | `make units` | unit benches of every unit, the APB crossing bench at the minimum reset lengths and its failing copy, and `make bench-lanes` |
-| `make bench-lanes` | top-level testbench at N = 8 (solve latency and workload) and N = 12 (solve latency) |
+| `make bench-lanes` | top-level testbench at N = 6 and 8 (solve latency and workload) and N = 12 (solve latency) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make coverage` | the same with coverage |
 | `make mutants` | the same with coverage and mutants |
