@@ -1296,6 +1296,7 @@ puts [format "balance: %d nets, means %.3f to %.3f ns, target %.3f ns" [llength 
 # ahead of a matched tree's first-level inverter gives about 0.3 ns.
 set step 0.15
 set pad_count 0
+set settled {}
 for {set round 0} {$round < 20} {incr round} {
   set added 0
   set index -1
@@ -1304,9 +1305,10 @@ for {set round 0} {$round < 20} {incr round} {
     incr index
     set tree_branch [expr {$clock_tree eq "matched" && $index < [llength $balanced] - 2}]
     set half [expr {$tree_branch ? 0.05 : $step / 2}]
-    if {$target - $mean <= $half || $index == $target_branch} continue
+    if {$target - $mean <= $half || $index == $target_branch || $index in $settled} continue
     set inst [$load getInst]
     lassign [center_of $inst] x y
+    set feed_held [[$load getNet] isDoNotTouch]
     unset_dont_touch [[$load getNet] getName]
     unset_dont_touch [$inst getName]
     insert_buffer -buffer_cell $pad_master -load_pins [list "[$inst getName]/[[$load getMTerm] getName]"] \
@@ -1324,6 +1326,24 @@ for {set round 0} {$round < 20} {incr round} {
         estimate_parasitics -placement
         set error [expr {abs([mean_arrival $sinks] - $target)}]
         if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+      }
+      # The least cell ahead of a first-level inverter gives about 0.15 ns,
+      # so a branch short by less than that can end further from the target
+      # with the cell than without it (the capture tree's larger branch came
+      # 0.12 ns over it in run 75). Such a cell is taken out again, and the
+      # branch stays as it is.
+      if {[lindex $best 0] >= $target - $mean} {
+        set pad_net [$load getNet]
+        set feed [[$pad findITerm A] getNet]
+        $load disconnect
+        $load connect $feed
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $feed setDoNotTouch $feed_held
+        lappend settled $index
+        incr added -1
+        puts [format "branch %s kept without a delay cell, %.3f ns short of the target" [$inst getName] [expr {$target - $mean}]]
+        continue
       }
       $pad swapMaster [$db findMaster [lindex $best 1]]
     }
