@@ -40,7 +40,7 @@ export ACCEPTANCE_THREADS
 
 # The sign-off run's SPEF of a corner serves where it is newer than the
 # database; otherwise the routed wires are extracted here.
-$(ACCEPTANCE_DIR)/parasitics/%.spef: $(ACCEPTANCE_DB) flow/acceptance_extract.tcl $(wildcard $(ACCEPTANCE_SPEF_DIR)/*.spef)
+$(ACCEPTANCE_DIR)/parasitics/%.spef: $(ACCEPTANCE_DB) flow/acceptance_extract.tcl flow/cut_resistance.tcl $(wildcard $(ACCEPTANCE_SPEF_DIR)/*.spef)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@if test $(ACCEPTANCE_SPEF_DIR)/$(SIGNOFF_CORNER_$*).spef -nt $(ACCEPTANCE_DB); then \

@@ -12,6 +12,7 @@ PLACE_DIR     := $(FLOW_DIR)
 CELL_LIB_FAST  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES       = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/tap_check.tcl flow/enable_check.tcl \
                  flow/scan_tree.tcl
@@ -23,15 +24,21 @@ SHIFT_SCRIPTS  = flow/corners.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
 ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl
 FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/antenna_areas.tcl
+CLOSURE_SCRIPTS = flow/closure.tcl flow/slew_eco.tcl flow/scan_tree.tcl flow/extract.tcl flow/cut_resistance.tcl
+FINAL_SCRIPTS  = flow/corners.tcl flow/final.tcl flow/slew_eco.tcl flow/scan_tree.tcl flow/antenna_areas.tcl
 
-export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW CLOCK_TREE
+# The last repairs read sign-off's own extractor's parasitics, since the
+# router's extraction reads paths and slews differently (flow/closure.tcl).
+EXTRACT_COMMAND = openroad -no_init -no_splash -threads 4 -exit
+
+export CTS_DIR FINAL_DIR PLACE_DIR CELL_LIB_FAST RC_RULES RC_RULES_SLOW RC_RULES_FAST TECH_LEF CELL_LEF MEMORY_LEF EXTRACT_COMMAND CLOCK_TREE
 
 .PHONY: cts route eco picture_routed picture_routed_small
 
 # The stages below write their logs through run_stage, which puts them in
 # FLOW_DIR; here that is the clock and routing folder. The value is private,
 # so the placement stages that these depend on keep their own folder.
-$(CTS_DIR)/cts.odb $(CTS_DIR)/shift_hold.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
+$(CTS_DIR)/cts.odb $(CTS_DIR)/shift_hold.odb $(CTS_DIR)/route.odb $(CTS_DIR)/eco.odb $(CTS_DIR)/finish.odb $(CTS_DIR)/closure.odb $(FINAL_DIR)/xpic.odb: private override FLOW_DIR = $(CTS_DIR)
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -124,14 +131,34 @@ $(CTS_DIR)/eco.odb: $(CTS_DIR)/eco.stamp
 	$(call run_stage,eco)
 
 # ------------------------------------------------------------------------------
-# Shift-mode hold, fill and final views
+# Shift-mode hold and slew repairs
 # ------------------------------------------------------------------------------
 
 $(CTS_DIR)/finish.stamp: FORCE $(CTS_DIR)/eco.odb
 	$(call content_stamp,$(CTS_DIR)/eco.odb $(FINISH_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
 
-$(FINAL_DIR)/xpic.odb: $(CTS_DIR)/finish.stamp
+$(CTS_DIR)/finish.odb: $(CTS_DIR)/finish.stamp
 	$(call run_stage,finish)
+
+# ------------------------------------------------------------------------------
+# Last repairs on sign-off's parasitics
+# ------------------------------------------------------------------------------
+
+$(CTS_DIR)/closure.stamp: FORCE $(CTS_DIR)/finish.odb
+	$(call content_stamp,$(CTS_DIR)/finish.odb $(CLOSURE_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW) $(RC_RULES_FAST) $(TECH_LEF))
+
+$(CTS_DIR)/closure.odb: $(CTS_DIR)/closure.stamp
+	$(call run_stage,closure)
+
+# ------------------------------------------------------------------------------
+# Antennas, fill, checks and final views
+# ------------------------------------------------------------------------------
+
+$(CTS_DIR)/final.stamp: FORCE $(CTS_DIR)/closure.odb
+	$(call content_stamp,$(CTS_DIR)/closure.odb $(FINAL_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
+
+$(FINAL_DIR)/xpic.odb: $(CTS_DIR)/final.stamp
+	$(call run_stage,final)
 
 $(FINAL_DIR)/xpic.def $(FINAL_DIR)/xpic.v: $(FINAL_DIR)/xpic.odb ;
 

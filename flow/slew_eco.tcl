@@ -11,7 +11,10 @@
 # either mode. Clock nets are left to the tree's own stages, and nets with a
 # driver or load under dont_touch (the planned trees) to their own repair.
 
-namespace eval slew_eco {}
+# The scene whose slews are judged; a session with modes names its own.
+namespace eval slew_eco {
+  variable scene ss
+}
 
 # The repeaters below take their paths and seats from the planned trees'
 # helpers.
@@ -52,7 +55,8 @@ proc legalize_new {cells} {
 # full names of the drivers' pins of those nets.
 proc slew_eco::drivers {limit} {
   set_max_transition $limit [current_design]
-  with_output_to_variable report { report_check_types -max_slew -violators -scenes ss }
+  variable scene
+  with_output_to_variable report { report_check_types -max_slew -violators -scenes $scene }
   set drivers [dict create]
   foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
     set p [get_pins -quiet $pin]

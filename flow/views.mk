@@ -36,7 +36,7 @@ export VIEWS_THREADS
 
 # Sign-off's rules for each corner (maximum RC at ss, nominal at tt, minimum at
 # ff) and the kit's via resistances, through the acceptance extraction script.
-$(VIEWS_DIR)/spef/xpic_%.spef: $(VIEWS_DB) flow/acceptance_extract.tcl
+$(VIEWS_DIR)/spef/xpic_%.spef: $(VIEWS_DB) flow/acceptance_extract.tcl flow/cut_resistance.tcl
 	@mkdir -p $(@D)
 	@echo "views: extract $(VIEWS_DB) for $*"
 	ACCEPTANCE_THREADS=$(VIEWS_THREADS) ACCEPTANCE_DB=$(VIEWS_DB) ACCEPTANCE_RC_RULES=$(VIEWS_RC_RULES_$*) \
