@@ -503,8 +503,8 @@ The cases that held are recorded in runs/r76_doc_history.rst.
        of 0.08 to 0.10 ns and blamed the early tail on sizing; the leaf
        padding, judged on the estimate, cannot see it.
      - serious
-     - The cause in section 16.4 is rewritten and section 16.5 gives the
-       error by branch. Open: the clock wires are calibrated on release
+     - The cause in section 16.4 is rewritten and run 73's record gives
+       the error by branch. Open: the clock wires are calibrated on release
        1.1's tree, and no step balances on extracted parasitics.
      - acceptance report of run 73; signoff/pending, insertion row
    * - CR-10
@@ -514,15 +514,16 @@ The cases that held are recorded in runs/r76_doc_history.rst.
      - serious
      - open, as CR-2. The late side is set by the filter tree's full-size
        paths (a level-3 wire of seven children over 748 um), which no step
-       makes earlier. Section 16.5 gives the limiting stage and the figures.
+       makes earlier. Run 73's record gives the limiting stage and the
+       figures.
      - acceptance report of run 73; signoff/pending, insertion and skew rows
    * - CR-11
      - 147 leaf drivers are still beyond reach (filter 109, by up to 1,223
        um); misses at levels 2 to 4 still go to the nearest node, and 11
        taps stand 409 to 1,316 um from a driver.
      - moderate
-     - open. The count is reported by the clock stage and stated in section
-       16.5; the stage fails only on a tap of more than 12 leaf drivers.
+     - open. The count is reported by the clock stage and given in run 73's
+       record; the stage fails only on a tap of more than 12 leaf drivers.
      - clock stage log of run 73
    * - CR-12
      - The level table and the uniform path of section 16.2 do not describe
@@ -531,8 +532,9 @@ The cases that held are recorded in runs/r76_doc_history.rst.
        times), two taps on some level-5 wires, and the clkbuf_16 and delay
        cells below the gates.
      - moderate
-     - Section 16.5 states these departures with run 73's figures.
-     - section 16.5
+     - Section 16.2 states these departures, and run 73's record gives
+       their figures.
+     - section 16.2; run 73
    * - CR-13
      - A tap with one leaf driver cannot be slowed by sizing it down (its
        sinks read 3.630, 3.582, 3.566 and 3.579 ns at clkinv_16 to

@@ -2365,152 +2365,12 @@ unchanged; the clkbuf_16 after a gate and the sized first-level delay cells
 change the cells below the gates. The section was reviewed with trial 17's
 data by a reviewer who had no part in it (design review, section 4).
 
-16.5 Result of the fourth attempt
+16.5 Result
 -------------------------------------------------------------------------------
 
-Run 73 (``make signoff`` of commit 967774e, release 1.3 at N = 6, SIGNOFF PASS)
-builds the tree of section 16.4. The figures of this section are run 73's,
-except the closing paragraphs and table, which give run 75's. On sign-off's
-extraction its sinks lie at 3.539 to 4.112 ns at ss, with a mean of 3.860 ns,
-none under 3.5 ns and 1,702 of 17,661 over 4.0 ns, and the skew is 0.573 ns at
-ss and 0.263 ns at ff, within the 0.6 ns limit at both corners. The following
-table gives the figures by region.
-
-.. list-table:: clk_core insertion of run 73 by region (ns)
-   :header-rows: 1
-   :widths: 18 14 22 12 22 12
-
-   * - Region
-     - Sinks
-     - ss
-     - Skew
-     - ff
-     - Skew
-   * - capture
-     - 2,507
-     - 3.629 to 4.071
-     - 0.442
-     - 1.358 to 1.530
-     - 0.172
-   * - solve
-     - 6,329
-     - 3.539 to 4.084
-     - 0.545
-     - 1.300 to 1.544
-     - 0.244
-   * - filter
-     - 8,390
-     - 3.539 to 4.112
-     - 0.573
-     - 1.326 to 1.563
-     - 0.237
-   * - output
-     - 202
-     - 3.668 to 3.788
-     - 0.121
-     - 1.380 to 1.421
-     - 0.041
-   * - always-on
-     - 233
-     - 3.643 to 3.909
-     - 0.266
-     - 1.383 to 1.510
-     - 0.127
-
-The latest sink (u_filter.g_window[1] samples, 4.112 ns) passes the filter
-gate at 1.479 ns (0.48 ns with one inverter and the clkbuf_16 on its output,
-against 0.594 ns in run 71), then levels 1 and 2 of four children each
-(0.409 and 0.401 ns), level 3 of six children over 614 um (0.452 ns), level
-4 of seven children over 373 um (0.450 ns), a level-5 inverter that the
-sizing took to clkinv_4 (0.359 ns), a tap of 12 leaf drivers over 349 um
-(0.243 ns) and a clkbuf_8 leaf of 11 registers (0.319 ns). The earliest
-(ls1 rdata0[30], 3.539 ns) passes the solve gate and a first-level delay
-cell sized to clkbuf_8 (1.620 ns), levels of two and three children whose
-inverters the sizing took to clkinv_8, 8 and 4, a tap of three local gates
-(0.148 ns) and a local gate of four registers (0.339 ns).
-
-The window is missed by the spread: 0.573 ns of sinks against a window of
-0.5 ns. Centred on the window, the tree would still leave 0.037 ns on each
-side. The stages that limit it are the heavily loaded long levels on the
-latest paths (a level-3 or level-4 wire with six or seven children takes
-about 0.05 ns more than one with four, twice on the latest path) against the
-lightly loaded ones of the earliest, which no sizing makes slower (design
-review, CR-13), and the estimate's error by branch: the clock stage's
-estimate read the latest sink 0.11 ns early and the earliest 0.15 ns late on
-trial 17 (design review, CR-9), so the balance, which sees the estimate
-only, cannot correct it. The mean lies 0.11 ns above the window's middle,
-since no step makes the latest large branch (the target of the balance)
-earlier. A trial with at most six children on level 4 (run 72, trial 23)
-came out with a skew of 0.664 ns and missed setup by 0.478 ns.
-
-The built tree departs from the uniform path of section 16.2 in these
-ways, all on run 73's database: the planner widens a level's tolerance up to
-four times where no place is free at its length, and the routes differ from
-the planned lengths (on the two traced paths 600 to 724 um on the long
-levels, 348 and 373 um on level 4 and 129 and 146 um on level 5); 147 leaf
-drivers are left beyond their level's reach and hang on the nearest node
-(design review, CR-11); a level-5 wire can carry two taps, one for each leaf
-kind; the filter gate's second first-level inverter stands behind a
-clkbuf_16; and the first-level delay cells (clkbuf_16 to clkbuf_2), 17 leaf
-delay cells (clkbuf_1) and the one tap that the finish stage grew stand in
-some paths and not in others. The stage's tap check found 435 taps, none
-with more than 12 leaf drivers.
-
-Run 75 (``make signoff`` of commit 3560359 at N = 4, not signed off) builds
-the same tree for the N = 4 netlist. On sign-off's extraction its acceptance
-report puts the sinks at 3.464 to 4.175 ns at ss, with a mean of 3.835 ns,
-35 under 3.5 ns and 1,601 of 18,170 over 4.0 ns, and the skew at 0.711 ns at
-ss and 0.293 ns at ff, over the 0.6 ns limit at ss. Sign-off's timing of run
-75 puts the mean of its 18,149 clk_core sinks at 3.836 ns at ss and 1.450 ns
-at ff, counting the constraints' driving cell, against 3.860 and 1.457 ns
-over 17,640 sinks in run 73. The following table gives run 75's figures by
-region.
-
-.. list-table:: clk_core insertion of run 75 by region (ns)
-   :header-rows: 1
-   :widths: 18 14 22 12 22 12
-
-   * - Region
-     - Sinks
-     - ss
-     - Skew
-     - ff
-     - Skew
-   * - capture
-     - 2,507
-     - 3.606 to 4.154
-     - 0.548
-     - 1.334 to 1.552
-     - 0.218
-   * - solve
-     - 7,468
-     - 3.464 to 4.154
-     - 0.690
-     - 1.291 to 1.575
-     - 0.284
-   * - filter
-     - 7,752
-     - 3.481 to 4.095
-     - 0.614
-     - 1.306 to 1.560
-     - 0.253
-   * - output
-     - 202
-     - 3.767 to 3.903
-     - 0.136
-     - 1.401 to 1.449
-     - 0.048
-   * - always-on
-     - 241
-     - 3.724 to 4.175
-     - 0.451
-     - 1.423 to 1.584
-     - 0.161
-
-The 35 sinks under 3.5 ns lie in the solve (31) and filter (4) regions; the
-earliest are registers of u_solve.u_seq.win_im_q at 3.464 ns. The latest are
-APB write-data registers of the always-on region (u_apb.u_regs.ls_wdata_apb,
-4.175 ns). Run 75's earliest and latest paths were not traced stage by stage.
+The acceptance report measures the targets of this section on the signed-off
+database, by region and at both corners. The figures of the current layout
+are given in section 18.
 
 17 Design for test
 ===============================================================================

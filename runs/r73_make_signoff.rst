@@ -8,7 +8,7 @@ Run 73: make signoff from a clean clone of commit 967774e
 Run 73 is ``make signoff`` from a clean clone of main at commit 967774e,
 beside the folder of the locked limits, with an empty HOME and four threads
 a layout stage, on this machine. It has the matched clk_core tree finished
-at run 70's causes (specification, sections 16.4 and 16.5), the flow of run
+at run 70's causes (specification, section 16), the flow of run
 72's trial 22 with the finish stage of the same commit; its clock-stage and
 global-routing figures equal that trial's. Continuous integration of the
 same commit ran beside it. It took 51.0 minutes, of which the whole sign-off
@@ -97,8 +97,43 @@ On the flow's own extraction of trial 22 of run 72, the same tree, the sinks
 read 3.430 to 4.045 ns with a mean of 3.788 ns, so sign-off's extraction
 reads them about 0.07 ns later and 0.04 ns narrower. The latest sink
 (u_filter.g_window[1] samples, 4.112 ns) and the earliest (ls1 rdata0[30],
-3.539 ns) were traced stage by stage on the run's extraction at ss and ff;
-section 16.5 of the specification gives the stages that limit them.
+3.539 ns) were traced stage by stage on the run's extraction at ss and ff.
+
+The latest sink passes the filter gate at 1.479 ns (0.48 ns with one
+inverter and the clkbuf_16 on its output, against 0.594 ns in run 71), then
+levels 1 and 2 of four children each (0.409 and 0.401 ns), level 3 of six
+children over 614 um (0.452 ns), level 4 of seven children over 373 um
+(0.450 ns), a level-5 inverter that the sizing took to clkinv_4 (0.359 ns),
+a tap of 12 leaf drivers over 349 um (0.243 ns) and a clkbuf_8 leaf of 11
+registers (0.319 ns). The earliest passes the solve gate and a first-level
+delay cell sized to clkbuf_8 (1.620 ns), levels of two and three children
+whose inverters the sizing took to clkinv_8, 8 and 4, a tap of three local
+gates (0.148 ns) and a local gate of four registers (0.339 ns).
+
+The window is missed by the spread: 0.573 ns of sinks against a window of
+0.5 ns. Centred on the window, the tree would still leave 0.037 ns on each
+side. The stages that limit it are the heavily loaded long levels on the
+latest paths (a level-3 or level-4 wire with six or seven children takes
+about 0.05 ns more than one with four, twice on the latest path) against the
+lightly loaded ones of the earliest, which no sizing makes slower (design
+review, CR-13), and the estimate's error by branch: the clock stage's
+estimate read the latest sink 0.11 ns early and the earliest 0.15 ns late on
+trial 17 of run 72 (design review, CR-9), so the balance, which sees the
+estimate only, cannot correct it. The mean lies 0.11 ns above the window's
+middle, since no step makes the latest large branch (the target of the
+balance) earlier. A trial with at most six children on level 4 (run 72,
+trial 23) came out with a skew of 0.664 ns and missed setup by 0.478 ns.
+
+The built tree departs from the uniform path of the matched levels in these
+ways on this run's database. The routes differ from the planned lengths (on
+the two traced paths 600 to 724 um on the long levels, 348 and 373 um on
+level 4 and 129 and 146 um on level 5). 147 leaf drivers are left beyond
+their level's reach and hang on the nearest node (design review, CR-11).
+The filter gate's second first-level inverter stands behind a clkbuf_16,
+and the first-level delay cells (clkbuf_16 to clkbuf_2), 17 leaf delay cells
+(clkbuf_1) and the one tap that the finish stage grew stand in some paths
+and not in others. The stage's tap check found 435 taps, none with more
+than 12 leaf drivers.
 
 4. Release check
 ----------------

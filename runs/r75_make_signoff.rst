@@ -111,6 +111,27 @@ the APB table-load registers on the always-on branch (4.175 ns), so the
 skew at ss rose from 0.573 to 0.711 ns. Re-balancing the plan for N = 4 is
 open.
 
+The following table gives the report's insertion delay at ss and ff with
+the skew of each region (ns).
+
+.. table:: Insertion delay at ss and ff by region (run 75)
+
+   ==========  ======  ================  =====  ================  =====
+   Region      Sinks   ss                Skew   ff                Skew
+   ==========  ======  ================  =====  ================  =====
+   capture     2,507   3.606 to 4.154    0.548  1.334 to 1.552    0.218
+   solve       7,468   3.464 to 4.154    0.690  1.291 to 1.575    0.284
+   filter      7,752   3.481 to 4.095    0.614  1.306 to 1.560    0.253
+   output      202     3.767 to 3.903    0.136  1.401 to 1.449    0.048
+   always_on   241     3.724 to 4.175    0.451  1.423 to 1.584    0.161
+   all         18,170  3.464 to 4.175    0.711  1.291 to 1.584    0.293
+   ==========  ======  ================  =====  ================  =====
+
+Sign-off's own timing puts the mean of the 18,149 clk_core sinks that it
+counts at 3.836 ns at ss and 1.450 ns at ff, counting the constraints'
+driving cell, against 3.860 and 1.457 ns over 17,640 sinks in run 73. The
+earliest and latest paths of run 75 were not traced stage by stage.
+
 4. What was not run
 -------------------
 
