@@ -474,10 +474,11 @@ The cases that held are recorded in runs/r76_doc_history.rst.
 4 Review of the amended budget
 ===============================================================================
 
-The amended clock budget (specification, section 16.4) and its construction
-in flow/cts.tcl and flow/clock_plan.py were reviewed by a reviewer who had no
-part in them, with the statement of work, the plan and section 3 above. The
-reviewer was given the latest and earliest sinks of run 71 and of trial 17
+The amended clock budget (specification, sections 16.2 and 16.3) and its
+construction in flow/cts.tcl and flow/clock_plan.py were reviewed by a
+reviewer who had no part in them, with the statement of work, the plan and
+section 3 above. The reviewer was given the latest and earliest sinks of
+run 71 and of trial 17
 of run 72 (runs/r72_fourth_attempt.rst), traced stage by stage at ss and ff,
 and both acceptance reports, and worked the latest and the earliest sink at
 both corners, the shift mode through every gate, the skew budget against the
@@ -503,9 +504,10 @@ The cases that held are recorded in runs/r76_doc_history.rst.
        of 0.08 to 0.10 ns and blamed the early tail on sizing; the leaf
        padding, judged on the estimate, cannot see it.
      - serious
-     - The cause in section 16.4 is rewritten and run 73's record gives
-       the error by branch. Open: the clock wires are calibrated on release
-       1.1's tree, and no step balances on extracted parasitics.
+     - Run 73's record gives the error by branch. Section 16.4 gives the
+       closure stage, which balances the routed tree on sign-off's
+       parasitics; no whole sign-off run has measured it yet. Open: the
+       clock wires are calibrated on release 1.1's tree.
      - acceptance report of run 73; signoff/pending, insertion row
    * - CR-10
      - Trial 17 spreads 0.597 ns against a window of 0.5 ns, so no common
@@ -549,15 +551,15 @@ The cases that held are recorded in runs/r76_doc_history.rst.
      - moderate
      - The section now names what acts after the clock stage: the finish
        stage grows a tree inverter that reads over 0.45 ns on the routes.
-       Balancing on the routed wires stays open.
+       Section 16.4 gives the balance on the routed wires.
      - section 16
    * - CR-15
      - Trial 17 ran older code than the section described (taps within 0.40
        ns, clk_smp and pclk within 0.45 ns), so no figure stood for the code
        as written, and the section said no review was held.
      - moderate
-     - The section names the run that measured the code (run 73, make
-       signoff) and this review.
+     - The code was measured by run 73 (make signoff), whose record gives
+       the figures, and this review is recorded here.
      - run 73
    * - CR-16
      - Run 71's second branch had 105 sinks, not 93; the trunk comparison

@@ -2152,36 +2152,64 @@ not sized (section 16.3).
 16.3 Sizing and balance
 -------------------------------------------------------------------------------
 
-A node's children load the wire that feeds it, so a tap under nodes of many
-children comes later: on the first trial each child on a tap's path added
-0.03 to 0.044 ns at ss, and the filter tree's taps spread over 0.65 ns. The
-clock stage therefore sizes each level's inverters to their load, from the
-taps up: every inverter of a level is timed at each of its sizes, and each
-takes the size that brings its sinks' mean nearest to the level's 75th
-percentile at full size, with the slew at its loads within 0.33 ns at ss on
-the estimate (sign-off read 0.506 ns where the estimate read 0.40 ns under a
-level-4 wire of 16 children) and its latest sink no later than its region's
-latest at full size. It then sizes the taps to their tree's median, and
-times the leaf drivers, by the same procedure. The leaf drivers keep their
-size (clkbuf_8 and sdlclkp_4): smaller leaves missed the 150 ps at the clock
-pins once the later repairs had spread their registers along the strips,
-and larger ones crowded the band (run 70). The two kinds stand on taps of
-their own at each node (a tap of local gates and a tap of leaf buffers), so
-the tap sizing takes up their difference of about 0.16 ns at ss. Tree nodes
-stand 80 um clear of the channels' mouths, where the scan, reset and signal
-nets enter the rows.
+The clock stage sizes and balances the trees on its estimate of the placed
+wires (section 16.1), in the following steps.
 
-Before the sizing, a regional gate that drives more than one first-level
-inverter keeps the one of most sinks on its output and feeds the others
-through a clkbuf_16, so the gate drives about one inverter's load, as
-section 16.4 derives. The trees are then brought together by delay cells at their first
-level, ahead of every path of a first-level branch alike: the target is the
-latest first-level branch of at least 500 sinks, which is not padded, and
-each delay cell takes the size (clkbuf_16, 8, 4 or 2) that brings its branch
-nearest the target. clk_smp and pclk are brought to the same target for the
-shift mode. A leaf driver whose sinks come more than 0.2 ns before its
-tree's mean then gets a clkbuf_1 ahead of it. No twin or shortcut stands
-inside a tree.
+1. Gate load. A regional gate that drives more than one first-level inverter
+   keeps the inverter of most sinks on its output and feeds the others
+   through a clkbuf_16 (0.0075 pF against 0.038 pF), so every gate drives
+   about one inverter's load.
+2. Levels. A node's children load the wire that feeds it, so the inverters
+   are sized to their load, level by level from level 5 up. Every inverter
+   of a level is timed at each of its sizes (clkinv_16 and 8 on the long
+   levels, clkinv_16, 8 and 4 on levels 4 and 5) and takes the size that
+   brings its sinks' mean nearest to the 75th percentile of its region's
+   means at full size. A smaller size is taken only if the slew at its loads
+   stays within 0.33 ns at ss on the estimate and its latest sink comes no
+   later than its region's latest at full size.
+3. Taps. The taps are sized in the same way (clkinv_16, 8, 4 or 2) to the
+   median of their tree, with their leaf drivers' slew within 0.40 ns. A
+   local gate is about 0.16 ns slower than a clkbuf_8 leaf buffer at ss, so
+   the two kinds stand on taps of their own at each node, and the tap sizing
+   takes up the difference.
+4. Leaves. The leaf drivers keep their size (clkbuf_8 and sdlclkp_4).
+   Smaller leaves miss the 150 ps at the clock pins once the later repairs
+   have spread their registers along the strips, and larger ones crowd the
+   band.
+5. Balance. The first-level branches of all five trees are brought to one
+   target, the latest first-level branch of at least 500 sinks, which is
+   not padded. A small branch to a far corner can come latest, and as the
+   target it would take every other sink up with it. In up to 20 rounds,
+   every branch more than 0.05 ns short of the target gets a delay cell
+   ahead of its first-level inverter, sized (clkbuf_16, 8, 4 or 2) to bring
+   the branch nearest the target. The least of these cells gives about
+   0.15 ns, so a cell stays only if the branch ends nearer the target with
+   it than without it. Otherwise the cell is taken out and the branch is
+   left as it is.
+6. Early leaves. A leaf driver whose sinks come more than 0.2 ns before its
+   tree's mean gets a clkbuf_1 ahead of it, in up to two rounds.
+
+The delay cells are legalized and held like the tree cells. No twin,
+shortcut or second feed of a leaf driver stands in a matched tree. After the
+stage's timing repair, a register that stands more than 100 um from its
+leaf driver moves to the nearest leaf driver of its own kind with room
+(12 sinks on a leaf buffer, 8 on a copy of its local gate), and tree cells
+left without loads are removed.
+
+The balance has no absolute aim. The trees' mean lands where the target
+branch lies, and no step makes a tree earlier than that branch. The
+window's middle, 3.75 ns at sign-off, lies at about 3.65 ns on the
+estimate, so the trees are centred on the window only where the target
+branch lies at or below that figure.
+
+The always-on branch starts at a clkbuf_16 beside the split, where a region
+has its gate. It clocks the regional enable registers, the reset and
+crossing synchronizers and the other clk_core registers outside the
+regions, the APB table-load registers among them. It is planned with the
+same matched levels, sized in the same steps and brought to the common
+target by its own first-level delay cells, so the enable registers clock
+with the gated sinks. clk_smp and pclk are brought to the same target at
+their roots with clkbuf_2 cells, for the shift mode.
 
 The arrangement of the memories is kept: the budget fits it, since every
 sink lies within the levels' reach along the corridors, and a new
@@ -2190,180 +2218,45 @@ long levels use. A read-data register and its memory's clock pin are placed
 within 100 um of each other and so usually share a tap or a node of the
 fifth level.
 
-16.4 Amended budget
+After routing, the ECO stage (flow/eco.tcl) evens out the routed trees in up
+to three rounds aimed at 0.4 ns of skew, judged by skew and slack alone
+(held to slew as well, such rounds kept changes that put pins over the
+limit). The cells of the clk_core trees are held against repair, so these
+rounds leave them as they are. The finish stage then takes a tap or level
+inverter smaller than clkinv_16 whose loads read over 0.45 ns at ss on the
+routed wires to the next larger size.
+
+16.4 Balance on sign-off's parasitics
 -------------------------------------------------------------------------------
 
-Run 71 (commit e5b41bc) met sign-off with the matched tree but left its sinks
-at 3.605 to 4.355 ns at ss, with a mean of 4.007 ns and 0.750 ns of skew. Its
-latest sink, traced on sign-off's extraction without the derates of the
-constraints, is given in the following table (arrival at each stage's load
-pin of the rising edge).
+The clock stage balances on its estimate, whose error against sign-off's
+extraction differs from branch to branch, and the routes spread the tree
+further. The closure stage (flow/closure.tcl), between the finish stage and
+the final views, therefore balances the routed clk_core tree once more. It
+extracts the routed design at ss and ff with sign-off's extractor and the
+kit's via resistances, times the functional and shift modes at both corners
+on those parasitics, and traces the tree from the port as the acceptance
+report does.
 
-.. list-table:: Latest sink of run 71, u_solve.u_seq.win_re_q[21][17]
-   :header-rows: 1
-   :widths: 34 16 12 12 12 14
+Each step takes the latest sink, or the earliest, and tries the cells on its
+path from the leaf driver up: the next larger size for the latest sink, the
+next smaller for the earliest. The trunk, the split and the regional gates
+are left alone, and no cell is added or removed. A change is kept only if
+every one of these holds:
 
-   * - Stage
-     - Cell
-     - Route (um)
-     - Loads
-     - ss (ns)
-     - ff (ns)
-   * - north pin to the trunk
-     - port
-     - 38
-     - 1
-     - 0.161
-     - 0.069
-   * - trunk, three inverters and the split, to the regional gate
-     - clkinv_16
-     - 1,863
-     - 5
-     - 0.999
-     - 0.393
-   * - solve gate to the first level's delay cell
-     - sdlclkp_4
-     - 33
-     - 1
-     - 1.312
-     - 0.484
-   * - delay cell to level 1
-     - clkbuf_2
-     - 4
-     - 1
-     - 1.716
-     - 0.649
-   * - level 1
-     - clkinv_16
-     - 621
-     - 4
-     - 2.145
-     - 0.805
-   * - level 2
-     - clkinv_16
-     - 579
-     - 4
-     - 2.534
-     - 0.970
-   * - level 3
-     - clkinv_16
-     - 602
-     - 5
-     - 2.931
-     - 1.120
-   * - level 4
-     - clkinv_16
-     - 342
-     - 7
-     - 3.358
-     - 1.307
-   * - level 5
-     - clkinv_4
-     - 166
-     - 1
-     - 3.727
-     - 1.426
-   * - tap
-     - clkinv_16
-     - 407
-     - 19
-     - 4.009
-     - 1.541
-   * - leaf buffer to the register
-     - clkbuf_8
-     - 118
-     - 12
-     - 4.355
-     - 1.665
+* the extreme sink below the cell's parent moves inward, and no sink there
+  passes the other end of the spread;
+* the slew at the cell's loads stays within 0.40 ns at ss, or within its
+  old figure where that was higher;
+* setup of the functional mode at ss stays at 0.02 ns or more, and hold at
+  ff in each mode at 0.03 ns or more, or at its old figure where that was
+  lower.
 
-The common part reaches the regional gate's clock pin at 0.999 ns (its
-output at 1.31 to 1.59 ns, by the gate's load). The trunk's route from its
-first inverter to the split is 1,804 um against 1,590 um of Manhattan
-distance, since it runs down the channel between the north macro columns
-west of the pin; the 214 um cost about 0.04 ns and stay, since the trunk and
-the pin are not changed. The earliest sink (bank_v0 rdata1[3], 3.605 ns)
-hangs on the filter tree's second first-level branch of 105 sinks, whose
-lower inverters the sizing had taken to clkinv_8, clkinv_8 and clkinv_4 and
-whose tap drives one local gate (0.124 ns).
-
-Each cause of the spread and the window's upper edge is given with its
-figure at ss on run 71 and the fix of the fourth attempt in the following
-table.
-
-.. list-table:: Causes and fixes
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Cause
-     - Figure (run 71)
-     - Fix
-   * - the planner left leaf drivers beyond reach and hung them on the
-       nearest node
-     - 4 to 226 a tree (filter 226, solve 100, capture 73); a tap with 19
-       leaf drivers over 407 um, 0.28 ns against 0.12 to 0.2 ns
-     - leaf drivers count from the nearest point the short levels can pass,
-       a child does not count drivers nearer than its own children can
-       reach, the reach is counted in full before a driver is given up, and
-       a tap takes only the drivers it was picked for (at most 12); a driver
-       still unreached takes a tap of its own at the nearest place of the
-       last level. The clock stage fails when a tap drives more than 12.
-   * - the regional gate's load
-     - the filter gate drove two clkinv_16 (0.076 pF) in 0.594 ns, the solve
-       gate one delay cell in 0.313 ns; every tree was brought to the
-       filter tree, so the solve path above carries a delay cell of 0.404 ns
-     - before the sizing, every first-level inverter on a gate but the one
-       of most sinks is fed through a clkbuf_16 (0.0075 pF), so the gate
-       drives about one inverter's load
-   * - the balance target
-     - the latest first-level branch (3.902 ns on the estimate) set the
-       target of all trees
-     - the target is the latest branch of at least 500 sinks, which is not
-       padded itself, and each first-level delay cell takes the size
-       (clkbuf_16 to clkbuf_2) that brings its branch nearest the target
-   * - children on the latest path
-     - a level-4 wire with 7 children, a level-5 inverter sized down to
-       clkinv_4 on the branch that held the latest sinks
-     - sizing aims each level at the 75th percentile of its means rather than
-       the 90th, and no size may take a branch's latest sink past its
-       region's latest at full size; taps keep 0.33 ns of slew on the
-       estimate, as the levels do
-   * - leaf kinds
-     - a local gate about 0.16 ns slower than a clkbuf_8 leaf buffer, both
-       under one tap
-     - the two kinds take taps of their own at each node, and the tap
-       sizing sets them apart
-   * - small branches
-     - the filter tree's second branch read 0.03 ns before the target on the
-       estimate and 0.24 ns before the mean at sign-off; the estimate reads
-       lightly loaded stages slow and heavily loaded ones fast (section
-       16.5), so its sinks come early at sign-off
-     - a leaf driver more than 0.2 ns before its tree's mean on the estimate
-       gets a delay cell ahead of it; the estimate's error by branch is not
-       corrected (open)
-   * - repairs after the clock stage
-     - leaf spans grew by more than 30 um on 10 of 2,380 leaf nets between
-       the clock stage's start and its end, and not at all after it (run 71)
-     - none needed; the leaf buffer of the latest sink drives 12 registers
-       over 118 um of wire from its own clustering (at most 100 um apart)
-
-The aim of the balance is the window's middle, 3.75 ns at sign-off. On run
-71 the capture, solve and filter means read 0.08 to 0.10 ns earlier on the
-clock stage's estimate than at sign-off (output 0.04 ns later, always-on
-0.03 ns earlier), which puts the aim at 3.65 to 3.67 ns on the estimate. No
-step can make a tree earlier than its latest large branch, which the balance
-takes as its target, so the aim is met only where that branch lies at or
-below it.
-
-The skew budget of section 16.2 holds with the leaf kinds in it as
-follows: route tolerances 0.07 ns, children after sizing 0.08 ns, taps and
-leaves with the kinds on taps of their own 0.08 ns, between trees after the
-first level's sized delay cells 0.04 ns, repairs 0.08 ns, 0.35 ns on the
-estimate and 0.50 ns at sign-off with the estimate's spread.
-
-The trunk, the pin, the regional gate cells and the leaf cells are
-unchanged; the clkbuf_16 after a gate and the sized first-level delay cells
-change the cells below the gates. The section was reviewed with trial 17's
-data by a reviewer who had no part in it (design review, section 4).
+A side whose extreme sink finds no such change ends, and the balance stops
+when both sides have ended or after 300 steps. Arrivals carry the
+constraints' derates, which scale every path of the tree alike. The stage
+then repairs slew and setup on the same parasitics, and legalizes and
+routes the changed cells.
 
 16.5 Result
 -------------------------------------------------------------------------------

@@ -253,3 +253,161 @@ and no router violation. Run 75 (``make signoff`` of commit 3560359): no
 router violation, DRC and LVS pass, setup -0.012 ns at one end and 13 slew
 pins over at ss, 28 checks passed; its acceptance report measures 56.1%
 utilization at the start of placement.
+
+12. Clock structure (specification, section 16)
+-----------------------------------------------
+
+Until the datasheet of the clock structure was written, section 16 derived
+the matched tree through the runs that built it. The figures below are those
+that the records of runs 69 to 75 do not hold.
+
+The fourth attempt (run 72) started from run 71's latest sink, traced on
+sign-off's extraction without the derates of the constraints. The following
+table gives it, with the arrival at each stage's load pin of the rising edge.
+
+.. list-table:: Latest sink of run 71, u_solve.u_seq.win_re_q[21][17]
+   :header-rows: 1
+   :widths: 34 16 12 12 12 14
+
+   * - Stage
+     - Cell
+     - Route (um)
+     - Loads
+     - ss (ns)
+     - ff (ns)
+   * - north pin to the trunk
+     - port
+     - 38
+     - 1
+     - 0.161
+     - 0.069
+   * - trunk, three inverters and the split, to the regional gate
+     - clkinv_16
+     - 1,863
+     - 5
+     - 0.999
+     - 0.393
+   * - solve gate to the first level's delay cell
+     - sdlclkp_4
+     - 33
+     - 1
+     - 1.312
+     - 0.484
+   * - delay cell to level 1
+     - clkbuf_2
+     - 4
+     - 1
+     - 1.716
+     - 0.649
+   * - level 1
+     - clkinv_16
+     - 621
+     - 4
+     - 2.145
+     - 0.805
+   * - level 2
+     - clkinv_16
+     - 579
+     - 4
+     - 2.534
+     - 0.970
+   * - level 3
+     - clkinv_16
+     - 602
+     - 5
+     - 2.931
+     - 1.120
+   * - level 4
+     - clkinv_16
+     - 342
+     - 7
+     - 3.358
+     - 1.307
+   * - level 5
+     - clkinv_4
+     - 166
+     - 1
+     - 3.727
+     - 1.426
+   * - tap
+     - clkinv_16
+     - 407
+     - 19
+     - 4.009
+     - 1.541
+   * - leaf buffer to the register
+     - clkbuf_8
+     - 118
+     - 12
+     - 4.355
+     - 1.665
+
+The common part reached the regional gate's clock pin at 0.999 ns (its
+output at 1.31 to 1.59 ns, by the gate's load). The trunk's route from its
+first inverter to the split is 1,804 um against 1,590 um of Manhattan
+distance, since it runs down the channel between the north macro columns
+west of the pin; the 214 um cost about 0.04 ns and stay, since the trunk and
+the pin are not changed. The earliest sink (bank_v0 rdata1[3], 3.605 ns)
+hung on the filter tree's second first-level branch of 105 sinks, whose
+lower inverters the sizing had taken to clkinv_8, clkinv_8 and clkinv_4 and
+whose tap drove one local gate (0.124 ns).
+
+The following table gives each cause of run 71's spread and of the window's
+upper edge, with its figure at ss and the fix of the fourth attempt. Section 16.3
+of the specification gives the sizing and balance as they now stand.
+
+.. list-table:: Causes in run 71 and their fixes
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cause
+     - Figure (run 71)
+     - Fix
+   * - the planner left leaf drivers beyond reach and hung them on the
+       nearest node
+     - 4 to 226 a tree (filter 226, solve 100, capture 73); a tap with 19
+       leaf drivers over 407 um, 0.28 ns against 0.12 to 0.2 ns
+     - leaf drivers count from the nearest point the short levels can pass,
+       a child does not count drivers nearer than its own children can
+       reach, the reach is counted in full before a driver is given up, and
+       a tap takes only the drivers it was picked for (at most 12); a driver
+       still unreached takes a tap of its own at the nearest place of the
+       last level. The clock stage fails when a tap drives more than 12.
+   * - the regional gate's load
+     - the filter gate drove two clkinv_16 (0.076 pF) in 0.594 ns, the solve
+       gate one delay cell in 0.313 ns; every tree was brought to the
+       filter tree, so the solve path above carries a delay cell of 0.404 ns
+     - before the sizing, every first-level inverter on a gate but the one
+       of most sinks is fed through a clkbuf_16 (0.0075 pF)
+   * - the balance target
+     - the latest first-level branch (3.902 ns on the estimate) set the
+       target of all trees
+     - the target is the latest branch of at least 500 sinks, which is not
+       padded itself, and each first-level delay cell is sized to the target
+   * - children on the latest path
+     - a level-4 wire with 7 children, a level-5 inverter sized down to
+       clkinv_4 on the branch that held the latest sinks
+     - sizing aims each level at the 75th percentile of its means rather than
+       the 90th, and no size may take a branch's latest sink past its
+       region's latest at full size; taps keep 0.33 ns of slew on the
+       estimate, as the levels do
+   * - leaf kinds
+     - a local gate about 0.16 ns slower than a clkbuf_8 leaf buffer, both
+       under one tap
+     - the two kinds take taps of their own at each node
+   * - small branches
+     - the filter tree's second branch read 0.03 ns before the target on the
+       estimate and 0.24 ns before the mean at sign-off
+     - a leaf driver more than 0.2 ns before its tree's mean on the estimate
+       gets a delay cell ahead of it
+   * - repairs after the clock stage
+     - leaf spans grew by more than 30 um on 10 of 2,380 leaf nets between
+       the clock stage's start and its end, and not at all after it
+     - none needed
+
+On run 71 the capture, solve and filter means read 0.08 to 0.10 ns earlier
+on the clock stage's estimate than at sign-off (output 0.04 ns later,
+always-on 0.03 ns earlier), which put the aim of the window's middle, 3.75
+ns at sign-off, at 3.65 to 3.67 ns on the estimate. In run 70 the estimate
+read 0.40 ns where sign-off read 0.506 ns at the inputs of level 5 under a
+level-4 wire of 16 children, which set the sizing's slew cap of 0.33 ns.
