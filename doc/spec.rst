@@ -1793,19 +1793,23 @@ gives the worst connection of the current layout.
 16 Clock structure
 ===============================================================================
 
-clk_core enters at the north edge and runs down a planned trunk through the
-channel between the north macro columns to the middle of the core, where the
-four regional gates and the always-on buffer stand side by side, each gate
-with its enable register beside it. Below each of them a tree of matched
-levels, drawn from the insertion budget below, carries the edge to the leaf
-drivers: the local gates, copied to groups of at most eight registers, and
-leaf buffers for up to twelve sinks within 100 um. The SRAM clock pins hang
-on their region's leaf buffers. The clock stage (flow/cts.tcl with
-flow/clock_plan.py) builds the trees, the finish stage (flow/finish.tcl)
-grows a tree inverter whose loads read over 0.45 ns on the routed wires, and
-the acceptance report (flow/acceptance.tcl,
-scripts/acceptance.py) measures the targets below on the signed-off
-database.
+clk_core enters at the north edge and runs down a planned trunk of four
+clkinv_16 through the channel between the north macro columns to the middle
+of the core. There the four regional gates (sdlclkp_4) and the always-on
+branch's clkbuf_16 stand side by side, each gate with its enable register
+beside it, so the enable net is a few microns long. Below each of them a
+tree of matched levels carries the edge to the leaf drivers: the local
+gates, copied to groups of at most eight registers within 100 um, and
+clkbuf_8 leaf buffers for up to twelve sinks within 100 um. The SRAM clock
+pins hang on their region's leaf buffers.
+
+The clock stage (flow/cts.tcl, with CLOCK_TREE set to matched) builds the
+trunk and the trees, plans the levels with flow/clock_plan.py, and sizes
+and balances them on its estimate of the placed wires (sections 16.1 to
+16.3). The ECO and finish stages act on the routed tree as section 16.3
+gives, and the closure stage balances it on sign-off's parasitics (section
+16.4). The acceptance report (flow/acceptance.tcl, scripts/acceptance.py)
+measures the targets on the signed-off database.
 
 The following table gives the targets.
 
@@ -1834,25 +1838,29 @@ The following table gives the targets.
 
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
-tree cells are 2.7 to 3.3 times faster at ff (run 69), so no tree can sit
-inside one window at both corners. The ff insertion delay is reported beside the ss
-figure. The tied clk1 pins of ls0 and ls1 carry no clock and are left out of
-the insertion target, and the clock report counts the 22 clocked SRAM pins
-only. In the shift mode the clk_smp and pclk trees are delayed at their roots
-to the latest first-level branch of clk_core with at least 500 sinks at ss
-on the estimate, so that
-one test clock reaches every port register within sign-off's 1.2 ns. Their
-own trees are built for 0.1 ns of skew, and the delay cells stand in the
-functional mode as well. The regional enable registers stand in u_clocks and
-are clocked by the always-on tree.
+tree cells are 2.7 to 3.3 times faster at ff (run 69, section 16.1), so no
+tree can sit inside one window at both corners, and the ff insertion delay
+is reported beside the ss figure. The skew limit holds at both corners, and
+the ff skew is not the binding figure. The tied clk1 pins of ls0 and ls1
+carry no clock and are left out of the insertion target, and the clock
+report counts the 22 clocked SRAM pins only.
+
+In the shift mode one test clock drives the clk_core, clk_smp and pclk
+trees. The clk_smp and pclk trees are built with clkbuf_8 and clkbuf_16
+buffers at most 600 um apart, for 0.1 ns of skew of their own, and are
+delayed at their roots to the balance target of clk_core (section 16.3), so
+that the test clock reaches every port register within sign-off's 1.2 ns.
+Their delay cells stand in the functional mode as well. The regional enable
+registers stand in u_clocks and are clocked by the always-on tree.
 
 16.1 Insertion budget
 -------------------------------------------------------------------------------
 
-The budget is taken from sign-off's extraction of run 69 (commit f598787,
-the bisected tree of release 1.1), at ss and ff without the derates of the
-constraints, stage by stage from the north pin. Every figure below is an
-arrival at the stage's load pin of the rising clock edge.
+The budget rests on sign-off's extraction of run 69 (commit f598787) at ss
+and ff without the derates of the constraints, stage by stage from the north
+pin. The trunk, the pin and the regional gates are built the same way
+today. Every figure below is an arrival of the rising clock edge at the
+stage's load pin.
 
 .. list-table:: Common part of every clk_core path, run 69
    :header-rows: 1
@@ -1894,71 +1902,6 @@ arrival at the stage's load pin of the rising clock edge.
      - 1.470
      - 0.547
 
-The sinks below were traced from the regional gate on. The nearest is the
-earliest sink of run 69; the others are the farthest kinds: the read-data
-strip past an outer memory row, the outer rows' clock pins, the ends of the
-west strip and the south edge.
-
-.. list-table:: Sinks of run 69 below the regional gate
-   :header-rows: 1
-   :widths: 30 12 22 12 12 12
-
-   * - Sink
-     - Route from the split (um)
-     - Stages below the gate (longest nets, um)
-     - ss (ns)
-     - ff (ns)
-     - Worst slew ss (ns)
-   * - u_filter lane 3 ire_high[13], band (nearest)
-     - 990
-     - 6 clkinv_16, clkbuf_8 (1,249, 895, 596)
-     - 3.585
-     - 1.347
-     - 0.422
-   * - bank_v2 rdata1[22], north read-data strip
-     - 1,880
-     - 8 clkinv_16, sdlclkp_4 (1,833, 1,645, 2,364)
-     - 4.966
-     - 1.834
-     - 0.634
-   * - bank_v0 clk1, outer north row
-     - 1,690
-     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
-     - 4.773
-     - 1.787
-     - 0.522
-   * - bank_v0 read1_q, west strip, north end
-     - 2,390
-     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
-     - 4.757
-     - 1.781
-     - 0.522
-   * - bank_h0 clk1, outer south row
-     - 1,690
-     - 6 clkinv_16, clkbuf_2, clkbuf_8 (1,249, 1,256)
-     - 4.063
-     - 1.519
-     - 0.422
-   * - bank_h0 read1_q, west strip, south end
-     - 2,390
-     - 6 clkinv_16, clkbuf_1, clkbuf_8 (1,249, 973)
-     - 3.811
-     - 1.434
-     - 0.422
-   * - bank_h2 read1_q, south read-data strip
-     - 1,830
-     - 8 clkinv_16, clkbuf_8 (1,249, 1,256, 1,377)
-     - 4.340
-     - 1.638
-     - 0.422
-
-So the paths below the gate pass 6 or 8 inverters, some with a delay cell,
-and differ in their wire, and
-the late ones pass nets of 1.3 to 2.4 mm that reach loads on both sides of a
-memory row, whose stages take 0.44 to 0.68 ns at slews of 0.51 to 0.63 ns.
-The gate-to-sink spread of 1.381 ns at ss (0.487 ns at ff) is that of the
-acceptance report of run 69.
-
 The stages of run 69 give the following model, at ss on sign-off's
 extraction:
 
@@ -1974,11 +1917,11 @@ extraction:
 * a clock wire's own RC is small: 0.5 x 0.157 ohm/um x 0.288 fF/um x L^2 is
   9 ps at 640 um, so the driver and the loads set a stage's delay.
 
-The clock stage builds on the placement estimate with the met3 and met4
-capacitance scaled by 1.34. On the bisected tree its sinks read within 25 ps
-of sign-off on the mean, with a spread of 52 ps (run 46), and the leaf
-drivers' inputs 0.05 to 0.2 ns early (median 0.115 ns, run 47). That offset
-is counted as +0.1 ns below and is measured again on the matched tree.
+The clock stage times on the placement estimate with the met3 and met4
+capacitance scaled by 1.34, which brings the sinks' mean within 25 ps of
+sign-off's extraction, with a spread of 52 ps (run 46). On that estimate the
+leaf drivers' inputs read 0.05 to 0.2 ns early (median 0.115 ns, run 47),
+and the budget below counts that offset.
 
 The core spans 10 to 2,575 um in x and 19 to 2,568 um in y. The twelve
 memories (683 x 417 um) stand in three columns, x 183 to 866, 966 to 1,650
@@ -1991,10 +1934,7 @@ west strip (x 10 to 183 um, y 487 to 2,099 um and the die's corners), the
 east strip (x 2,433 to 2,575 um, y 445 to 2,141 um), the strips between
 the rows (67 um high), the strips by the north and south edges (42 and
 41 um high, reaching the die's west corners beyond the west strip's hard
-blockages) and the east column's gaps. Of the 17,661 sinks of run 69, 12,903
-stand in the band, 3,261 in the west strip, 878 in the east strip, 597 in
-the other strips and gaps, and the 22 memory clock pins on the memories'
-faces.
+blockages) and the east column's gaps.
 
 Route lengths follow the free corridors round the memories (met3 and met4
 are closed over them), on a 10 um grid from the split at (1,289, 1,296 um):
@@ -2003,10 +1943,10 @@ away, the middle strips' clock pins 1,200 um, the outer rows' clock pins
 1,690 um, the read-data strips by the die edge 1,830 to 1,880 um, the east
 column's read registers 1,980 um and the read registers in the die's north
 and south west corners 2,390 um, the farthest sinks. The die's other corners
-lie up to 2,550 um away but hold no cell. The
-channels between the macro columns are 900 um long on each side of the
-band, crossed by the middle strips at their halves, and no cell can stand in
-them, so a level that cannot span 450 um cannot leave the band.
+lie up to 2,550 um away but hold no cell. The channels between the macro
+columns are 900 um long on each side of the band, crossed by the middle
+strips at their halves, and no cell can stand in them, so a level that
+cannot span 450 um cannot leave the band.
 
 16.2 Matched levels
 -------------------------------------------------------------------------------
@@ -2019,7 +1959,9 @@ level's tolerance. The levels are set by the budget as follows.
   so the levels' lengths and the tap's reach add up to more than that
   (2,500 um), each level's children are placed at its length from their
   parent, and a sink near the split is reached by a path that goes out and
-  comes back.
+  comes back. Children are picked with 90% of the lower levels' reach on
+  levels 1 to 3 and 95% on level 4, since the lower nodes must also find
+  free rows.
 * Wires: a node holds one inverter for each of its children, and each
   drives its own wire to its child, so every level's net is a single wire of
   the level's length, loaded at its end by the child's inverters.
@@ -2030,21 +1972,16 @@ level's tolerance. The levels are set by the budget as follows.
   paths that its lower levels can take.
 * Number: five levels and the tap's inverter are six inverters, an even
   number, so the leaves see the rising edge. With the leaf that is seven
-  stages below the gate, as run 69's shortest paths and two fewer than its
-  longest.
+  stages below the gate.
 * Cells: clkinv_16 on the long levels and at the 320 um level, clkinv_8 at
-  the 160 um level and the tap, all sized to their load as below; the leaves
-  keep release 1.1's clkbuf_8 and sdlclkp_4.
-* Routing rule: the default rule on every level. The rule of double width
-  and spacing on met3 and met4 gains little here (the wire's own RC is 9 ps
-  at 640 um) and takes two more tracks along each net: on the matched tree
-  of the first trial of run 70, the rule on its 61 nets of the three long
-  levels raised global routing's overflow from 2,657 to 4,720, 92% of the
-  rise in the middle band and mostly on gcell edges that no clock net
-  crosses, where the displaced signal nets went. Run 57 gave the rule to
-  every net from the roots to the 64 taps of five trees that stood together
-  in the middle band, some ten times as many nets, which accounts for its
-  overflow of 34,718 against 5,212.
+  the 160 um level and the tap, all sized to their load (section 16.3); the
+  leaves are clkbuf_8 leaf buffers and sdlclkp_4 local gates.
+* Routing rule: the default rule on every level. A rule of double width and
+  spacing on met3 and met4 gains little here (the wire's own RC is 9 ps at
+  640 um) and takes two more tracks along each net, which raises global
+  routing's overflow in the middle band, where the displaced signal nets go.
+
+The following table gives the levels.
 
 .. list-table:: Levels of the matched tree (flow/cts.tcl, matched_levels)
    :header-rows: 1
@@ -2061,14 +1998,14 @@ level's tolerance. The levels are set by the budget as follows.
      - 640
      - 50
      - 4
-     - clkinv_16
+     - clkinv_16 or clkinv_8
      - 0.32 to 0.43
      - 0.11 to 0.15
    * - 2
      - 640
      - 50
      - 4
-     - clkinv_16
+     - clkinv_16 or clkinv_8
      - 0.32 to 0.43
      - 0.11 to 0.15
    * - 3
@@ -2108,14 +2045,14 @@ level's tolerance. The levels are set by the budget as follows.
      - 0.08 to 0.15
 
 The delays of levels 4 and 5 include their children's inputs: a level-4
-wire carries up to 10 level-5 inverters, and a level-5 wire one tap. With
-the common part at 1.47 ns, the six inverters at 1.6 to 2.6 ns and the leaf
-at 0.22 to 0.45 ns, the sinks can reach 3.3 to 4.5 ns at ss on the estimate.
-The sizes below bring each sink towards its tree's common figure and the
-first level's delay cells bring the trees together. A sink lands in the
-window at sign-off if it lies at 3.45 to 3.80 ns on the estimate, with the
-offset of +0.05 to +0.2 ns, so the tree's own spread on the estimate is
-budgeted as follows.
+wire carries up to 10 level-5 inverters, and a level-5 wire one tap, or two
+where a node holds both leaf kinds. With the common part at 1.47 ns, the six
+inverters at 1.6 to 2.6 ns and the leaf at 0.22 to 0.45 ns, the sinks can
+reach 3.3 to 4.5 ns at ss on the estimate. The sizing brings each sink
+towards its tree's common figure, and the first level's delay cells bring
+the trees together (section 16.3). A sink lands in the window at sign-off
+if it lies at 3.45 to 3.80 ns on the estimate, with the offset of +0.05 to
++0.2 ns, so the tree's own spread on the estimate is budgeted as follows.
 
 .. list-table:: Skew budget at ss
    :header-rows: 1
@@ -2141,13 +2078,25 @@ budgeted as follows.
    * - total at sign-off
      - 0.50
 
-The cells are 2.7 to 3.3 times faster at ff (run 69), so the ff skew is not
-the binding figure.
+The budget allows 0.50 ns of spread at sign-off, the width of the window, so
+the window holds only with every line of the budget met and the trees' mean
+at the window's middle.
 
-The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves, which
-keep run 69's construction (at most 8 registers on a local gate, 12 sinks on
-a leaf buffer, within 100 um; run 69's worst was 123.9 ps), and which are
-not sized (section 16.3).
+The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves: at most
+8 registers on a local gate and 12 sinks on a leaf buffer, within 100 um,
+and the leaf drivers are not sized down (section 16.3).
+
+The built tree departs from the uniform path in these ways. The planner
+widens a level's tolerance by a factor of 1.5 at a time, up to four times,
+where no place is free at its length, and the routes differ from the
+planned lengths. A leaf driver that no child of a node can reach goes to
+the nearest child and is reported as beyond reach. At the last level it
+takes a tap of its own, or room on a tap, at the level's place nearest to
+it, and the clock stage fails when a tap drives more than 12 leaf drivers.
+The clkbuf_16 after a gate, the delay cells and the cells that the finish
+and closure stages resize stand in some paths and not in others. Tree nodes
+stand 80 um clear of the channels' mouths, where the scan, reset and signal
+nets enter the rows.
 
 16.3 Sizing and balance
 -------------------------------------------------------------------------------
@@ -2202,8 +2151,8 @@ window's middle, 3.75 ns at sign-off, lies at about 3.65 ns on the
 estimate, so the trees are centred on the window only where the target
 branch lies at or below that figure.
 
-The always-on branch starts at a clkbuf_16 beside the split, where a region
-has its gate. It clocks the regional enable registers, the reset and
+The always-on branch starts at a clkbuf_16 beside the split, in the place
+of a regional gate. It clocks the regional enable registers, the reset and
 crossing synchronizers and the other clk_core registers outside the
 regions, the APB table-load registers among them. It is planned with the
 same matched levels, sized in the same steps and brought to the common
@@ -2219,12 +2168,12 @@ within 100 um of each other and so usually share a tap or a node of the
 fifth level.
 
 After routing, the ECO stage (flow/eco.tcl) evens out the routed trees in up
-to three rounds aimed at 0.4 ns of skew, judged by skew and slack alone
-(held to slew as well, such rounds kept changes that put pins over the
-limit). The cells of the clk_core trees are held against repair, so these
-rounds leave them as they are. The finish stage then takes a tap or level
-inverter smaller than clkinv_16 whose loads read over 0.45 ns at ss on the
-routed wires to the next larger size.
+to three rounds aimed at 0.4 ns of skew. The rounds are judged by skew and
+slack alone, since rounds held to slew as well kept changes that put pins
+over the limit. The cells of the clk_core trees are held against repair,
+so these rounds leave them as they are. The finish stage then takes a tap or
+level inverter smaller than clkinv_16 whose loads read over 0.45 ns at ss on
+the routed wires to the next larger size.
 
 16.4 Balance on sign-off's parasitics
 -------------------------------------------------------------------------------

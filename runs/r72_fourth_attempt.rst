@@ -8,7 +8,8 @@ Run 72: the matched tree finished at the causes of run 70
 Run 72 is the fourth attempt at the insertion window and the skew limit. It
 keeps release 1.2's matched tree (the trunk, the pin, the regional gates and
 the leaf cells unchanged) and fixes the causes that runs 70 and 71 traced,
-as the specification's clock structure section (section 16.4) derives them.
+as the specification's clock structure section then derived them (the
+causes and fixes are kept in runs/r76_doc_history.rst, section 12).
 Every trial starts from the placement of run 71 (commit e5b41bc), four
 threads a stage, and was judged at the clock stage on the calibrated
 estimate and each region's arrival table (``CTS_TREE_ONLY`` was not used:

@@ -411,3 +411,77 @@ always-on 0.03 ns earlier), which put the aim of the window's middle, 3.75
 ns at sign-off, at 3.65 to 3.67 ns on the estimate. In run 70 the estimate
 read 0.40 ns where sign-off read 0.506 ns at the inputs of level 5 under a
 level-4 wire of 16 children, which set the sizing's slew cap of 0.33 ns.
+
+The insertion budget (specification, section 16.1) was drawn from sign-off's
+extraction of run 69 (commit f598787, the bisected tree of release 1.1). Its
+sinks were traced from the regional gate on. The nearest is the earliest
+sink of run 69, and the others are the farthest kinds: the read-data strip
+past an outer memory row, the outer rows' clock pins, the ends of the west
+strip and the south edge. The following table gives them.
+
+.. list-table:: Sinks of run 69 below the regional gate
+   :header-rows: 1
+   :widths: 30 12 22 12 12 12
+
+   * - Sink
+     - Route from the split (um)
+     - Stages below the gate (longest nets, um)
+     - ss (ns)
+     - ff (ns)
+     - Worst slew ss (ns)
+   * - u_filter lane 3 ire_high[13], band (nearest)
+     - 990
+     - 6 clkinv_16, clkbuf_8 (1,249, 895, 596)
+     - 3.585
+     - 1.347
+     - 0.422
+   * - bank_v2 rdata1[22], north read-data strip
+     - 1,880
+     - 8 clkinv_16, sdlclkp_4 (1,833, 1,645, 2,364)
+     - 4.966
+     - 1.834
+     - 0.634
+   * - bank_v0 clk1, outer north row
+     - 1,690
+     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
+     - 4.773
+     - 1.787
+     - 0.522
+   * - bank_v0 read1_q, west strip, north end
+     - 2,390
+     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
+     - 4.757
+     - 1.781
+     - 0.522
+   * - bank_h0 clk1, outer south row
+     - 1,690
+     - 6 clkinv_16, clkbuf_2, clkbuf_8 (1,249, 1,256)
+     - 4.063
+     - 1.519
+     - 0.422
+   * - bank_h0 read1_q, west strip, south end
+     - 2,390
+     - 6 clkinv_16, clkbuf_1, clkbuf_8 (1,249, 973)
+     - 3.811
+     - 1.434
+     - 0.422
+   * - bank_h2 read1_q, south read-data strip
+     - 1,830
+     - 8 clkinv_16, clkbuf_8 (1,249, 1,256, 1,377)
+     - 4.340
+     - 1.638
+     - 0.422
+
+The paths below the gate passed 6 or 8 inverters, some with a delay cell,
+and differed in their wire. The late ones passed nets of 1.3 to 2.4 mm that
+reached loads on both sides of a memory row, whose stages took 0.44 to
+0.68 ns at slews of 0.51 to 0.63 ns. The gate-to-sink spread was 1.381 ns at
+ss and 0.487 ns at ff. Of run 69's 17,661 sinks, 12,903 stood in the middle
+band, 3,261 in the west strip, 878 in the east strip and 597 in the other
+strips and gaps, and 22 were memory clock pins. The matched tree has seven
+stages below the gate, as many as run 69's shortest paths and two fewer
+than its longest. Run 69's worst clock pin slew at tt was 123.9 ps. The
+rule of double width and spacing that run 57 gave its upper levels left a
+global-routing overflow of 34,718 against 5,212 without it, and on trial e
+of run 70 92% of the rule's rise in overflow lay in the middle band
+(runs/r70_matched_tree.rst, section 4).
