@@ -1793,19 +1793,23 @@ gives the worst connection of the current layout.
 16 Clock structure
 ===============================================================================
 
-clk_core enters at the north edge and runs down a planned trunk through the
-channel between the north macro columns to the middle of the core, where the
-four regional gates and the always-on buffer stand side by side, each gate
-with its enable register beside it. Below each of them a tree of matched
-levels, drawn from the insertion budget below, carries the edge to the leaf
-drivers: the local gates, copied to groups of at most eight registers, and
-leaf buffers for up to twelve sinks within 100 um. The SRAM clock pins hang
-on their region's leaf buffers. The clock stage (flow/cts.tcl with
-flow/clock_plan.py) builds the trees, the finish stage (flow/finish.tcl)
-grows a tree inverter whose loads read over 0.45 ns on the routed wires, and
-the acceptance report (flow/acceptance.tcl,
-scripts/acceptance.py) measures the targets below on the signed-off
-database.
+clk_core enters at the north edge and runs down a planned trunk of four
+clkinv_16 through the channel between the north macro columns to the middle
+of the core. There the four regional gates (sdlclkp_4) and the always-on
+branch's clkbuf_16 stand side by side, each gate with its enable register
+beside it, so the enable net is a few microns long. Below each of them a
+tree of matched levels carries the edge to the leaf drivers: the local
+gates, copied to groups of at most eight registers within 100 um, and
+clkbuf_8 leaf buffers for up to twelve sinks within 100 um. The SRAM clock
+pins hang on their region's leaf buffers.
+
+The clock stage (flow/cts.tcl, with CLOCK_TREE set to matched) builds the
+trunk and the trees, plans the levels with flow/clock_plan.py, and sizes
+and balances them on its estimate of the placed wires (sections 16.1 to
+16.3). The ECO and finish stages act on the routed tree as section 16.3
+gives, and the closure stage balances it on sign-off's parasitics (section
+16.4). The acceptance report (flow/acceptance.tcl, scripts/acceptance.py)
+measures the targets on the signed-off database.
 
 The following table gives the targets.
 
@@ -1834,25 +1838,29 @@ The following table gives the targets.
 
 The insertion window is a slow-corner figure. It matches the channelizer and
 tracking neighbours, whose trees of about 4 ns are quoted at that corner. The
-tree cells are 2.7 to 3.3 times faster at ff (run 69), so no tree can sit
-inside one window at both corners. The ff insertion delay is reported beside the ss
-figure. The tied clk1 pins of ls0 and ls1 carry no clock and are left out of
-the insertion target, and the clock report counts the 22 clocked SRAM pins
-only. In the shift mode the clk_smp and pclk trees are delayed at their roots
-to the latest first-level branch of clk_core with at least 500 sinks at ss
-on the estimate, so that
-one test clock reaches every port register within sign-off's 1.2 ns. Their
-own trees are built for 0.1 ns of skew, and the delay cells stand in the
-functional mode as well. The regional enable registers stand in u_clocks and
-are clocked by the always-on tree.
+tree cells are 2.7 to 3.3 times faster at ff (run 69, section 16.1), so no
+tree can sit inside one window at both corners, and the ff insertion delay
+is reported beside the ss figure. The skew limit holds at both corners, and
+the ff skew is not the binding figure. The tied clk1 pins of ls0 and ls1
+carry no clock and are left out of the insertion target, and the clock
+report counts the 22 clocked SRAM pins only.
+
+In the shift mode one test clock drives the clk_core, clk_smp and pclk
+trees. The clk_smp and pclk trees are built with clkbuf_8 and clkbuf_16
+buffers at most 600 um apart, for 0.1 ns of skew of their own, and are
+delayed at their roots to the balance target of clk_core (section 16.3), so
+that the test clock reaches every port register within sign-off's 1.2 ns.
+Their delay cells stand in the functional mode as well. The regional enable
+registers stand in u_clocks and are clocked by the always-on tree.
 
 16.1 Insertion budget
 -------------------------------------------------------------------------------
 
-The budget is taken from sign-off's extraction of run 69 (commit f598787,
-the bisected tree of release 1.1), at ss and ff without the derates of the
-constraints, stage by stage from the north pin. Every figure below is an
-arrival at the stage's load pin of the rising clock edge.
+The budget rests on sign-off's extraction of run 69 (commit f598787) at ss
+and ff without the derates of the constraints, stage by stage from the north
+pin. The trunk, the pin and the regional gates are built the same way
+today. Every figure below is an arrival of the rising clock edge at the
+stage's load pin.
 
 .. list-table:: Common part of every clk_core path, run 69
    :header-rows: 1
@@ -1894,71 +1902,6 @@ arrival at the stage's load pin of the rising clock edge.
      - 1.470
      - 0.547
 
-The sinks below were traced from the regional gate on. The nearest is the
-earliest sink of run 69; the others are the farthest kinds: the read-data
-strip past an outer memory row, the outer rows' clock pins, the ends of the
-west strip and the south edge.
-
-.. list-table:: Sinks of run 69 below the regional gate
-   :header-rows: 1
-   :widths: 30 12 22 12 12 12
-
-   * - Sink
-     - Route from the split (um)
-     - Stages below the gate (longest nets, um)
-     - ss (ns)
-     - ff (ns)
-     - Worst slew ss (ns)
-   * - u_filter lane 3 ire_high[13], band (nearest)
-     - 990
-     - 6 clkinv_16, clkbuf_8 (1,249, 895, 596)
-     - 3.585
-     - 1.347
-     - 0.422
-   * - bank_v2 rdata1[22], north read-data strip
-     - 1,880
-     - 8 clkinv_16, sdlclkp_4 (1,833, 1,645, 2,364)
-     - 4.966
-     - 1.834
-     - 0.634
-   * - bank_v0 clk1, outer north row
-     - 1,690
-     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
-     - 4.773
-     - 1.787
-     - 0.522
-   * - bank_v0 read1_q, west strip, north end
-     - 2,390
-     - 8 clkinv_16, clkbuf_8 (1,833, 1,645, 1,043)
-     - 4.757
-     - 1.781
-     - 0.522
-   * - bank_h0 clk1, outer south row
-     - 1,690
-     - 6 clkinv_16, clkbuf_2, clkbuf_8 (1,249, 1,256)
-     - 4.063
-     - 1.519
-     - 0.422
-   * - bank_h0 read1_q, west strip, south end
-     - 2,390
-     - 6 clkinv_16, clkbuf_1, clkbuf_8 (1,249, 973)
-     - 3.811
-     - 1.434
-     - 0.422
-   * - bank_h2 read1_q, south read-data strip
-     - 1,830
-     - 8 clkinv_16, clkbuf_8 (1,249, 1,256, 1,377)
-     - 4.340
-     - 1.638
-     - 0.422
-
-So the paths below the gate pass 6 or 8 inverters, some with a delay cell,
-and differ in their wire, and
-the late ones pass nets of 1.3 to 2.4 mm that reach loads on both sides of a
-memory row, whose stages take 0.44 to 0.68 ns at slews of 0.51 to 0.63 ns.
-The gate-to-sink spread of 1.381 ns at ss (0.487 ns at ff) is that of the
-acceptance report of run 69.
-
 The stages of run 69 give the following model, at ss on sign-off's
 extraction:
 
@@ -1974,11 +1917,11 @@ extraction:
 * a clock wire's own RC is small: 0.5 x 0.157 ohm/um x 0.288 fF/um x L^2 is
   9 ps at 640 um, so the driver and the loads set a stage's delay.
 
-The clock stage builds on the placement estimate with the met3 and met4
-capacitance scaled by 1.34. On the bisected tree its sinks read within 25 ps
-of sign-off on the mean, with a spread of 52 ps (run 46), and the leaf
-drivers' inputs 0.05 to 0.2 ns early (median 0.115 ns, run 47). That offset
-is counted as +0.1 ns below and is measured again on the matched tree.
+The clock stage times on the placement estimate with the met3 and met4
+capacitance scaled by 1.34, which brings the sinks' mean within 25 ps of
+sign-off's extraction, with a spread of 52 ps (run 46). On that estimate the
+leaf drivers' inputs read 0.05 to 0.2 ns early (median 0.115 ns, run 47),
+and the budget below counts that offset.
 
 The core spans 10 to 2,575 um in x and 19 to 2,568 um in y. The twelve
 memories (683 x 417 um) stand in three columns, x 183 to 866, 966 to 1,650
@@ -1991,10 +1934,7 @@ west strip (x 10 to 183 um, y 487 to 2,099 um and the die's corners), the
 east strip (x 2,433 to 2,575 um, y 445 to 2,141 um), the strips between
 the rows (67 um high), the strips by the north and south edges (42 and
 41 um high, reaching the die's west corners beyond the west strip's hard
-blockages) and the east column's gaps. Of the 17,661 sinks of run 69, 12,903
-stand in the band, 3,261 in the west strip, 878 in the east strip, 597 in
-the other strips and gaps, and the 22 memory clock pins on the memories'
-faces.
+blockages) and the east column's gaps.
 
 Route lengths follow the free corridors round the memories (met3 and met4
 are closed over them), on a 10 um grid from the split at (1,289, 1,296 um):
@@ -2003,10 +1943,10 @@ away, the middle strips' clock pins 1,200 um, the outer rows' clock pins
 1,690 um, the read-data strips by the die edge 1,830 to 1,880 um, the east
 column's read registers 1,980 um and the read registers in the die's north
 and south west corners 2,390 um, the farthest sinks. The die's other corners
-lie up to 2,550 um away but hold no cell. The
-channels between the macro columns are 900 um long on each side of the
-band, crossed by the middle strips at their halves, and no cell can stand in
-them, so a level that cannot span 450 um cannot leave the band.
+lie up to 2,550 um away but hold no cell. The channels between the macro
+columns are 900 um long on each side of the band, crossed by the middle
+strips at their halves, and no cell can stand in them, so a level that
+cannot span 450 um cannot leave the band.
 
 16.2 Matched levels
 -------------------------------------------------------------------------------
@@ -2019,7 +1959,9 @@ level's tolerance. The levels are set by the budget as follows.
   so the levels' lengths and the tap's reach add up to more than that
   (2,500 um), each level's children are placed at its length from their
   parent, and a sink near the split is reached by a path that goes out and
-  comes back.
+  comes back. Children are picked with 90% of the lower levels' reach on
+  levels 1 to 3 and 95% on level 4, since the lower nodes must also find
+  free rows.
 * Wires: a node holds one inverter for each of its children, and each
   drives its own wire to its child, so every level's net is a single wire of
   the level's length, loaded at its end by the child's inverters.
@@ -2030,21 +1972,16 @@ level's tolerance. The levels are set by the budget as follows.
   paths that its lower levels can take.
 * Number: five levels and the tap's inverter are six inverters, an even
   number, so the leaves see the rising edge. With the leaf that is seven
-  stages below the gate, as run 69's shortest paths and two fewer than its
-  longest.
+  stages below the gate.
 * Cells: clkinv_16 on the long levels and at the 320 um level, clkinv_8 at
-  the 160 um level and the tap, all sized to their load as below; the leaves
-  keep release 1.1's clkbuf_8 and sdlclkp_4.
-* Routing rule: the default rule on every level. The rule of double width
-  and spacing on met3 and met4 gains little here (the wire's own RC is 9 ps
-  at 640 um) and takes two more tracks along each net: on the matched tree
-  of the first trial of run 70, the rule on its 61 nets of the three long
-  levels raised global routing's overflow from 2,657 to 4,720, 92% of the
-  rise in the middle band and mostly on gcell edges that no clock net
-  crosses, where the displaced signal nets went. Run 57 gave the rule to
-  every net from the roots to the 64 taps of five trees that stood together
-  in the middle band, some ten times as many nets, which accounts for its
-  overflow of 34,718 against 5,212.
+  the 160 um level and the tap, all sized to their load (section 16.3); the
+  leaves are clkbuf_8 leaf buffers and sdlclkp_4 local gates.
+* Routing rule: the default rule on every level. A rule of double width and
+  spacing on met3 and met4 gains little here (the wire's own RC is 9 ps at
+  640 um) and takes two more tracks along each net, which raises global
+  routing's overflow in the middle band, where the displaced signal nets go.
+
+The following table gives the levels.
 
 .. list-table:: Levels of the matched tree (flow/cts.tcl, matched_levels)
    :header-rows: 1
@@ -2061,14 +1998,14 @@ level's tolerance. The levels are set by the budget as follows.
      - 640
      - 50
      - 4
-     - clkinv_16
+     - clkinv_16 or clkinv_8
      - 0.32 to 0.43
      - 0.11 to 0.15
    * - 2
      - 640
      - 50
      - 4
-     - clkinv_16
+     - clkinv_16 or clkinv_8
      - 0.32 to 0.43
      - 0.11 to 0.15
    * - 3
@@ -2108,14 +2045,14 @@ level's tolerance. The levels are set by the budget as follows.
      - 0.08 to 0.15
 
 The delays of levels 4 and 5 include their children's inputs: a level-4
-wire carries up to 10 level-5 inverters, and a level-5 wire one tap. With
-the common part at 1.47 ns, the six inverters at 1.6 to 2.6 ns and the leaf
-at 0.22 to 0.45 ns, the sinks can reach 3.3 to 4.5 ns at ss on the estimate.
-The sizes below bring each sink towards its tree's common figure and the
-first level's delay cells bring the trees together. A sink lands in the
-window at sign-off if it lies at 3.45 to 3.80 ns on the estimate, with the
-offset of +0.05 to +0.2 ns, so the tree's own spread on the estimate is
-budgeted as follows.
+wire carries up to 10 level-5 inverters, and a level-5 wire one tap, or two
+where a node holds both leaf kinds. With the common part at 1.47 ns, the six
+inverters at 1.6 to 2.6 ns and the leaf at 0.22 to 0.45 ns, the sinks can
+reach 3.3 to 4.5 ns at ss on the estimate. The sizing brings each sink
+towards its tree's common figure, and the first level's delay cells bring
+the trees together (section 16.3). A sink lands in the window at sign-off
+if it lies at 3.45 to 3.80 ns on the estimate, with the offset of +0.05 to
++0.2 ns, so the tree's own spread on the estimate is budgeted as follows.
 
 .. list-table:: Skew budget at ss
    :header-rows: 1
@@ -2141,47 +2078,87 @@ budgeted as follows.
    * - total at sign-off
      - 0.50
 
-The cells are 2.7 to 3.3 times faster at ff (run 69), so the ff skew is not
-the binding figure.
+The budget allows 0.50 ns of spread at sign-off, the width of the window, so
+the window holds only with every line of the budget met and the trees' mean
+at the window's middle.
 
-The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves, which
-keep run 69's construction (at most 8 registers on a local gate, 12 sinks on
-a leaf buffer, within 100 um; run 69's worst was 123.9 ps), and which are
-not sized (section 16.3).
+The clock pins' slew at tt (sign-off's 150 ps) is set by the leaves: at most
+8 registers on a local gate and 12 sinks on a leaf buffer, within 100 um,
+and the leaf drivers are not sized down (section 16.3).
+
+The built tree departs from the uniform path in these ways. The planner
+widens a level's tolerance by a factor of 1.5 at a time, up to four times,
+where no place is free at its length, and the routes differ from the
+planned lengths. A leaf driver that no child of a node can reach goes to
+the nearest child and is reported as beyond reach. At the last level it
+takes a tap of its own, or room on a tap, at the level's place nearest to
+it, and the clock stage fails when a tap drives more than 12 leaf drivers.
+The clkbuf_16 after a gate, the delay cells and the cells that the finish
+and closure stages resize stand in some paths and not in others. Tree nodes
+stand 80 um clear of the channels' mouths, where the scan, reset and signal
+nets enter the rows.
 
 16.3 Sizing and balance
 -------------------------------------------------------------------------------
 
-A node's children load the wire that feeds it, so a tap under nodes of many
-children comes later: on the first trial each child on a tap's path added
-0.03 to 0.044 ns at ss, and the filter tree's taps spread over 0.65 ns. The
-clock stage therefore sizes each level's inverters to their load, from the
-taps up: every inverter of a level is timed at each of its sizes, and each
-takes the size that brings its sinks' mean nearest to the level's 75th
-percentile at full size, with the slew at its loads within 0.33 ns at ss on
-the estimate (sign-off read 0.506 ns where the estimate read 0.40 ns under a
-level-4 wire of 16 children) and its latest sink no later than its region's
-latest at full size. It then sizes the taps to their tree's median, and
-times the leaf drivers, by the same procedure. The leaf drivers keep their
-size (clkbuf_8 and sdlclkp_4): smaller leaves missed the 150 ps at the clock
-pins once the later repairs had spread their registers along the strips,
-and larger ones crowded the band (run 70). The two kinds stand on taps of
-their own at each node (a tap of local gates and a tap of leaf buffers), so
-the tap sizing takes up their difference of about 0.16 ns at ss. Tree nodes
-stand 80 um clear of the channels' mouths, where the scan, reset and signal
-nets enter the rows.
+The clock stage sizes and balances the trees on its estimate of the placed
+wires (section 16.1), in the following steps.
 
-Before the sizing, a regional gate that drives more than one first-level
-inverter keeps the one of most sinks on its output and feeds the others
-through a clkbuf_16, so the gate drives about one inverter's load, as
-section 16.4 derives. The trees are then brought together by delay cells at their first
-level, ahead of every path of a first-level branch alike: the target is the
-latest first-level branch of at least 500 sinks, which is not padded, and
-each delay cell takes the size (clkbuf_16, 8, 4 or 2) that brings its branch
-nearest the target. clk_smp and pclk are brought to the same target for the
-shift mode. A leaf driver whose sinks come more than 0.2 ns before its
-tree's mean then gets a clkbuf_1 ahead of it. No twin or shortcut stands
-inside a tree.
+1. Gate load. A regional gate that drives more than one first-level inverter
+   keeps the inverter of most sinks on its output and feeds the others
+   through a clkbuf_16 (0.0075 pF against 0.038 pF), so every gate drives
+   about one inverter's load.
+2. Levels. A node's children load the wire that feeds it, so the inverters
+   are sized to their load, level by level from level 5 up. Every inverter
+   of a level is timed at each of its sizes (clkinv_16 and 8 on the long
+   levels, clkinv_16, 8 and 4 on levels 4 and 5) and takes the size that
+   brings its sinks' mean nearest to the 75th percentile of its region's
+   means at full size. A smaller size is taken only if the slew at its loads
+   stays within 0.33 ns at ss on the estimate and its latest sink comes no
+   later than its region's latest at full size.
+3. Taps. The taps are sized in the same way (clkinv_16, 8, 4 or 2) to the
+   median of their tree, with their leaf drivers' slew within 0.40 ns. A
+   local gate is about 0.16 ns slower than a clkbuf_8 leaf buffer at ss, so
+   the two kinds stand on taps of their own at each node, and the tap sizing
+   takes up the difference.
+4. Leaves. The leaf drivers keep their size (clkbuf_8 and sdlclkp_4).
+   Smaller leaves miss the 150 ps at the clock pins once the later repairs
+   have spread their registers along the strips, and larger ones crowd the
+   band.
+5. Balance. The first-level branches of all five trees are brought to one
+   target, the latest first-level branch of at least 500 sinks, which is
+   not padded. A small branch to a far corner can come latest, and as the
+   target it would take every other sink up with it. In up to 20 rounds,
+   every branch more than 0.05 ns short of the target gets a delay cell
+   ahead of its first-level inverter, sized (clkbuf_16, 8, 4 or 2) to bring
+   the branch nearest the target. The least of these cells gives about
+   0.15 ns, so a cell stays only if the branch ends nearer the target with
+   it than without it. Otherwise the cell is taken out and the branch is
+   left as it is.
+6. Early leaves. A leaf driver whose sinks come more than 0.2 ns before its
+   tree's mean gets a clkbuf_1 ahead of it, in up to two rounds.
+
+The delay cells are legalized and held like the tree cells. No twin,
+shortcut or second feed of a leaf driver stands in a matched tree. After the
+stage's timing repair, a register that stands more than 100 um from its
+leaf driver moves to the nearest leaf driver of its own kind with room
+(12 sinks on a leaf buffer, 8 on a copy of its local gate), and tree cells
+left without loads are removed.
+
+The balance has no absolute aim. The trees' mean lands where the target
+branch lies, and no step makes a tree earlier than that branch. The
+window's middle, 3.75 ns at sign-off, lies at about 3.65 ns on the
+estimate, so the trees are centred on the window only where the target
+branch lies at or below that figure.
+
+The always-on branch starts at a clkbuf_16 beside the split, in the place
+of a regional gate. It clocks the regional enable registers, the reset and
+crossing synchronizers and the other clk_core registers outside the
+regions, the APB table-load registers among them. It is planned with the
+same matched levels, sized in the same steps and brought to the common
+target by its own first-level delay cells, so the enable registers clock
+with the gated sinks. clk_smp and pclk are brought to the same target at
+their roots with clkbuf_2 cells, for the shift mode.
 
 The arrangement of the memories is kept: the budget fits it, since every
 sink lies within the levels' reach along the corridors, and a new
@@ -2190,327 +2167,52 @@ long levels use. A read-data register and its memory's clock pin are placed
 within 100 um of each other and so usually share a tap or a node of the
 fifth level.
 
-16.4 Amended budget
+After routing, the ECO stage (flow/eco.tcl) evens out the routed trees in up
+to three rounds aimed at 0.4 ns of skew. The rounds are judged by skew and
+slack alone, since rounds held to slew as well kept changes that put pins
+over the limit. The cells of the clk_core trees are held against repair,
+so these rounds leave them as they are. The finish stage then takes a tap or
+level inverter smaller than clkinv_16 whose loads read over 0.45 ns at ss on
+the routed wires to the next larger size.
+
+16.4 Balance on sign-off's parasitics
 -------------------------------------------------------------------------------
 
-Run 71 (commit e5b41bc) met sign-off with the matched tree but left its sinks
-at 3.605 to 4.355 ns at ss, with a mean of 4.007 ns and 0.750 ns of skew. Its
-latest sink, traced on sign-off's extraction without the derates of the
-constraints, is given in the following table (arrival at each stage's load
-pin of the rising edge).
+The clock stage balances on its estimate, whose error against sign-off's
+extraction differs from branch to branch, and the routes spread the tree
+further. The closure stage (flow/closure.tcl), between the finish stage and
+the final views, therefore balances the routed clk_core tree once more. It
+extracts the routed design at ss and ff with sign-off's extractor and the
+kit's via resistances, times the functional and shift modes at both corners
+on those parasitics, and traces the tree from the port as the acceptance
+report does.
 
-.. list-table:: Latest sink of run 71, u_solve.u_seq.win_re_q[21][17]
-   :header-rows: 1
-   :widths: 34 16 12 12 12 14
+Each step takes the latest sink, or the earliest, and tries the cells on its
+path from the leaf driver up: the next larger size for the latest sink, the
+next smaller for the earliest. The trunk, the split and the regional gates
+are left alone, and no cell is added or removed. A change is kept only if
+every one of these holds:
 
-   * - Stage
-     - Cell
-     - Route (um)
-     - Loads
-     - ss (ns)
-     - ff (ns)
-   * - north pin to the trunk
-     - port
-     - 38
-     - 1
-     - 0.161
-     - 0.069
-   * - trunk, three inverters and the split, to the regional gate
-     - clkinv_16
-     - 1,863
-     - 5
-     - 0.999
-     - 0.393
-   * - solve gate to the first level's delay cell
-     - sdlclkp_4
-     - 33
-     - 1
-     - 1.312
-     - 0.484
-   * - delay cell to level 1
-     - clkbuf_2
-     - 4
-     - 1
-     - 1.716
-     - 0.649
-   * - level 1
-     - clkinv_16
-     - 621
-     - 4
-     - 2.145
-     - 0.805
-   * - level 2
-     - clkinv_16
-     - 579
-     - 4
-     - 2.534
-     - 0.970
-   * - level 3
-     - clkinv_16
-     - 602
-     - 5
-     - 2.931
-     - 1.120
-   * - level 4
-     - clkinv_16
-     - 342
-     - 7
-     - 3.358
-     - 1.307
-   * - level 5
-     - clkinv_4
-     - 166
-     - 1
-     - 3.727
-     - 1.426
-   * - tap
-     - clkinv_16
-     - 407
-     - 19
-     - 4.009
-     - 1.541
-   * - leaf buffer to the register
-     - clkbuf_8
-     - 118
-     - 12
-     - 4.355
-     - 1.665
+* the extreme sink below the cell's parent moves inward, and no sink there
+  passes the other end of the spread;
+* the slew at the cell's loads stays within 0.40 ns at ss, or within its
+  old figure where that was higher;
+* setup of the functional mode at ss stays at 0.02 ns or more, and hold at
+  ff in each mode at 0.03 ns or more, or at its old figure where that was
+  lower.
 
-The common part reaches the regional gate's clock pin at 0.999 ns (its
-output at 1.31 to 1.59 ns, by the gate's load). The trunk's route from its
-first inverter to the split is 1,804 um against 1,590 um of Manhattan
-distance, since it runs down the channel between the north macro columns
-west of the pin; the 214 um cost about 0.04 ns and stay, since the trunk and
-the pin are not changed. The earliest sink (bank_v0 rdata1[3], 3.605 ns)
-hangs on the filter tree's second first-level branch of 105 sinks, whose
-lower inverters the sizing had taken to clkinv_8, clkinv_8 and clkinv_4 and
-whose tap drives one local gate (0.124 ns).
+A side whose extreme sink finds no such change ends, and the balance stops
+when both sides have ended or after 300 steps. Arrivals carry the
+constraints' derates, which scale every path of the tree alike. The stage
+then repairs slew and setup on the same parasitics, and legalizes and
+routes the changed cells.
 
-Each cause of the spread and the window's upper edge is given with its
-figure at ss on run 71 and the fix of the fourth attempt in the following
-table.
-
-.. list-table:: Causes and fixes
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Cause
-     - Figure (run 71)
-     - Fix
-   * - the planner left leaf drivers beyond reach and hung them on the
-       nearest node
-     - 4 to 226 a tree (filter 226, solve 100, capture 73); a tap with 19
-       leaf drivers over 407 um, 0.28 ns against 0.12 to 0.2 ns
-     - leaf drivers count from the nearest point the short levels can pass,
-       a child does not count drivers nearer than its own children can
-       reach, the reach is counted in full before a driver is given up, and
-       a tap takes only the drivers it was picked for (at most 12); a driver
-       still unreached takes a tap of its own at the nearest place of the
-       last level. The clock stage fails when a tap drives more than 12.
-   * - the regional gate's load
-     - the filter gate drove two clkinv_16 (0.076 pF) in 0.594 ns, the solve
-       gate one delay cell in 0.313 ns; every tree was brought to the
-       filter tree, so the solve path above carries a delay cell of 0.404 ns
-     - before the sizing, every first-level inverter on a gate but the one
-       of most sinks is fed through a clkbuf_16 (0.0075 pF), so the gate
-       drives about one inverter's load
-   * - the balance target
-     - the latest first-level branch (3.902 ns on the estimate) set the
-       target of all trees
-     - the target is the latest branch of at least 500 sinks, which is not
-       padded itself, and each first-level delay cell takes the size
-       (clkbuf_16 to clkbuf_2) that brings its branch nearest the target
-   * - children on the latest path
-     - a level-4 wire with 7 children, a level-5 inverter sized down to
-       clkinv_4 on the branch that held the latest sinks
-     - sizing aims each level at the 75th percentile of its means rather than
-       the 90th, and no size may take a branch's latest sink past its
-       region's latest at full size; taps keep 0.33 ns of slew on the
-       estimate, as the levels do
-   * - leaf kinds
-     - a local gate about 0.16 ns slower than a clkbuf_8 leaf buffer, both
-       under one tap
-     - the two kinds take taps of their own at each node, and the tap
-       sizing sets them apart
-   * - small branches
-     - the filter tree's second branch read 0.03 ns before the target on the
-       estimate and 0.24 ns before the mean at sign-off; the estimate reads
-       lightly loaded stages slow and heavily loaded ones fast (section
-       16.5), so its sinks come early at sign-off
-     - a leaf driver more than 0.2 ns before its tree's mean on the estimate
-       gets a delay cell ahead of it; the estimate's error by branch is not
-       corrected (open)
-   * - repairs after the clock stage
-     - leaf spans grew by more than 30 um on 10 of 2,380 leaf nets between
-       the clock stage's start and its end, and not at all after it (run 71)
-     - none needed; the leaf buffer of the latest sink drives 12 registers
-       over 118 um of wire from its own clustering (at most 100 um apart)
-
-The aim of the balance is the window's middle, 3.75 ns at sign-off. On run
-71 the capture, solve and filter means read 0.08 to 0.10 ns earlier on the
-clock stage's estimate than at sign-off (output 0.04 ns later, always-on
-0.03 ns earlier), which puts the aim at 3.65 to 3.67 ns on the estimate. No
-step can make a tree earlier than its latest large branch, which the balance
-takes as its target, so the aim is met only where that branch lies at or
-below it.
-
-The skew budget of section 16.2 holds with the leaf kinds in it as
-follows: route tolerances 0.07 ns, children after sizing 0.08 ns, taps and
-leaves with the kinds on taps of their own 0.08 ns, between trees after the
-first level's sized delay cells 0.04 ns, repairs 0.08 ns, 0.35 ns on the
-estimate and 0.50 ns at sign-off with the estimate's spread.
-
-The trunk, the pin, the regional gate cells and the leaf cells are
-unchanged; the clkbuf_16 after a gate and the sized first-level delay cells
-change the cells below the gates. The section was reviewed with trial 17's
-data by a reviewer who had no part in it (design review, section 4).
-
-16.5 Result of the fourth attempt
+16.5 Result
 -------------------------------------------------------------------------------
 
-Run 73 (``make signoff`` of commit 967774e, release 1.3 at N = 6, SIGNOFF PASS)
-builds the tree of section 16.4. The figures of this section are run 73's,
-except the closing paragraphs and table, which give run 75's. On sign-off's
-extraction its sinks lie at 3.539 to 4.112 ns at ss, with a mean of 3.860 ns,
-none under 3.5 ns and 1,702 of 17,661 over 4.0 ns, and the skew is 0.573 ns at
-ss and 0.263 ns at ff, within the 0.6 ns limit at both corners. The following
-table gives the figures by region.
-
-.. list-table:: clk_core insertion of run 73 by region (ns)
-   :header-rows: 1
-   :widths: 18 14 22 12 22 12
-
-   * - Region
-     - Sinks
-     - ss
-     - Skew
-     - ff
-     - Skew
-   * - capture
-     - 2,507
-     - 3.629 to 4.071
-     - 0.442
-     - 1.358 to 1.530
-     - 0.172
-   * - solve
-     - 6,329
-     - 3.539 to 4.084
-     - 0.545
-     - 1.300 to 1.544
-     - 0.244
-   * - filter
-     - 8,390
-     - 3.539 to 4.112
-     - 0.573
-     - 1.326 to 1.563
-     - 0.237
-   * - output
-     - 202
-     - 3.668 to 3.788
-     - 0.121
-     - 1.380 to 1.421
-     - 0.041
-   * - always-on
-     - 233
-     - 3.643 to 3.909
-     - 0.266
-     - 1.383 to 1.510
-     - 0.127
-
-The latest sink (u_filter.g_window[1] samples, 4.112 ns) passes the filter
-gate at 1.479 ns (0.48 ns with one inverter and the clkbuf_16 on its output,
-against 0.594 ns in run 71), then levels 1 and 2 of four children each
-(0.409 and 0.401 ns), level 3 of six children over 614 um (0.452 ns), level
-4 of seven children over 373 um (0.450 ns), a level-5 inverter that the
-sizing took to clkinv_4 (0.359 ns), a tap of 12 leaf drivers over 349 um
-(0.243 ns) and a clkbuf_8 leaf of 11 registers (0.319 ns). The earliest
-(ls1 rdata0[30], 3.539 ns) passes the solve gate and a first-level delay
-cell sized to clkbuf_8 (1.620 ns), levels of two and three children whose
-inverters the sizing took to clkinv_8, 8 and 4, a tap of three local gates
-(0.148 ns) and a local gate of four registers (0.339 ns).
-
-The window is missed by the spread: 0.573 ns of sinks against a window of
-0.5 ns. Centred on the window, the tree would still leave 0.037 ns on each
-side. The stages that limit it are the heavily loaded long levels on the
-latest paths (a level-3 or level-4 wire with six or seven children takes
-about 0.05 ns more than one with four, twice on the latest path) against the
-lightly loaded ones of the earliest, which no sizing makes slower (design
-review, CR-13), and the estimate's error by branch: the clock stage's
-estimate read the latest sink 0.11 ns early and the earliest 0.15 ns late on
-trial 17 (design review, CR-9), so the balance, which sees the estimate
-only, cannot correct it. The mean lies 0.11 ns above the window's middle,
-since no step makes the latest large branch (the target of the balance)
-earlier. A trial with at most six children on level 4 (run 72, trial 23)
-came out with a skew of 0.664 ns and missed setup by 0.478 ns.
-
-The built tree departs from the uniform path of section 16.2 in these
-ways, all on run 73's database: the planner widens a level's tolerance up to
-four times where no place is free at its length, and the routes differ from
-the planned lengths (on the two traced paths 600 to 724 um on the long
-levels, 348 and 373 um on level 4 and 129 and 146 um on level 5); 147 leaf
-drivers are left beyond their level's reach and hang on the nearest node
-(design review, CR-11); a level-5 wire can carry two taps, one for each leaf
-kind; the filter gate's second first-level inverter stands behind a
-clkbuf_16; and the first-level delay cells (clkbuf_16 to clkbuf_2), 17 leaf
-delay cells (clkbuf_1) and the one tap that the finish stage grew stand in
-some paths and not in others. The stage's tap check found 435 taps, none
-with more than 12 leaf drivers.
-
-Run 75 (``make signoff`` of commit 3560359 at N = 4, not signed off) builds
-the same tree for the N = 4 netlist. On sign-off's extraction its acceptance
-report puts the sinks at 3.464 to 4.175 ns at ss, with a mean of 3.835 ns,
-35 under 3.5 ns and 1,601 of 18,170 over 4.0 ns, and the skew at 0.711 ns at
-ss and 0.293 ns at ff, over the 0.6 ns limit at ss. Sign-off's timing of run
-75 puts the mean of its 18,149 clk_core sinks at 3.836 ns at ss and 1.450 ns
-at ff, counting the constraints' driving cell, against 3.860 and 1.457 ns
-over 17,640 sinks in run 73. The following table gives run 75's figures by
-region.
-
-.. list-table:: clk_core insertion of run 75 by region (ns)
-   :header-rows: 1
-   :widths: 18 14 22 12 22 12
-
-   * - Region
-     - Sinks
-     - ss
-     - Skew
-     - ff
-     - Skew
-   * - capture
-     - 2,507
-     - 3.606 to 4.154
-     - 0.548
-     - 1.334 to 1.552
-     - 0.218
-   * - solve
-     - 7,468
-     - 3.464 to 4.154
-     - 0.690
-     - 1.291 to 1.575
-     - 0.284
-   * - filter
-     - 7,752
-     - 3.481 to 4.095
-     - 0.614
-     - 1.306 to 1.560
-     - 0.253
-   * - output
-     - 202
-     - 3.767 to 3.903
-     - 0.136
-     - 1.401 to 1.449
-     - 0.048
-   * - always-on
-     - 241
-     - 3.724 to 4.175
-     - 0.451
-     - 1.423 to 1.584
-     - 0.161
-
-The 35 sinks under 3.5 ns lie in the solve (31) and filter (4) regions; the
-earliest are registers of u_solve.u_seq.win_im_q at 3.464 ns. The latest are
-APB write-data registers of the always-on region (u_apb.u_regs.ls_wdata_apb,
-4.175 ns). Run 75's earliest and latest paths were not traced stage by stage.
+The acceptance report measures the targets of this section on the signed-off
+database, by region and at both corners. The figures of the current layout
+are given in section 18.
 
 17 Design for test
 ===============================================================================
