@@ -1335,8 +1335,10 @@ for {set round 0} {$round < 20} {incr round} {
       if {[lindex $best 0] >= $target - $mean} {
         set pad_net [$load getNet]
         set feed [[$pad findITerm A] getNet]
+        unset_dont_touch [$inst getName]
         $load disconnect
         $load connect $feed
+        set_dont_touch [$inst getName]
         odb::dbInst_destroy $pad
         odb::dbNet_destroy $pad_net
         $feed setDoNotTouch $feed_held
