@@ -118,8 +118,9 @@ foreach port {clk_core clk_smp pclk} {
           lappend pending [list [[$inst findITerm GCLK] getNet] $region local]
         }
       } elseif {[regexp $passing $name] && $term eq "A"} {
+        # The antenna repair leaves some gates with an open output.
         foreach other [$inst getITerms] {
-          if {[$other isOutputSignal]} { lappend pending [list [$other getNet] $region $gating] }
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [list [$other getNet] $region $gating] }
         }
       } elseif {[regexp {__s?e?df} $name] && $term in {CLK CLK_N}} {
         lappend sinks [list $port $region flop $gating $pin]
