@@ -134,9 +134,10 @@ proc trace_tree {} {
       set term   [[$iterm getMTerm] getName]
       set gate   [expr {[regexp {__sdlclkp_} $master] && $term eq "CLK"}]
       if {$gate || ([regexp $::passing $master] && $term eq "A")} {
+        set output [$inst findITerm [expr {$gate ? "GCLK" : ([$inst findITerm X] ne "NULL" ? "X" : "Y")}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
         dict set ::tree_parent $inst $parent
         lappend ::tree_order $inst
-        set output [$inst findITerm [expr {$gate ? "GCLK" : ([$inst findITerm X] ne "NULL" ? "X" : "Y")}]]
         lappend pending [list [$output getNet] $inst]
       } elseif {[[$inst getMaster] isBlock] && $term eq "clk1"} {
         continue
@@ -343,6 +344,124 @@ set slewed [slew_eco::repair 0.47 0 {} 0.05 2]
 read_modes
 lappend slewed {*}[slew_eco::repair 0.47 0 {} 0.05 1]
 read_modes
+
+# The passes above leave nets with a held driver or load, the planned reset
+# and scan trees. In run 75 a buf_12 that the finish stage had put midway on
+# a reset tree net drove seven held repeaters over 1,251 um at 0.55 ns, five
+# of them in a cluster 450 um from it; a repeater midway on the route landed
+# beside the driver and took all the loads, and sign-off read 0.58 ns. Such a
+# net's loads more than 150 um from its driver get a buf_12 of their own,
+# placed halfway between the driver and their centre, with the tree's cells
+# freed for the change and held again after it.
+proc split_far_loads {inst net} {
+  lassign [$inst getLocation] x0 y0
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > 150000} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {![llength $far]} { return "" }
+  set x [expr {($x0 + $sx / [llength $far]) / 2000.0}]
+  set y [expr {($y0 + $sy / [llength $far]) / 2000.0}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $far -location [list $x $y] \
+    -buffer_name slew_split -net_name slew_split
+}
+
+set controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $controls
+set over [slew_eco::drivers 0.47]
+set_case_analysis 0 $controls
+read_modes
+foreach pin $over {
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set cells  [lsort -unique [concat [list $inst] [lmap iterm [$net getITerms] { $iterm getInst }]]]
+  set states [lmap cell $cells { $cell isDoNotTouch }]
+  set net_held [$net isDoNotTouch]
+  if {!$net_held && 1 ni $states} continue
+  foreach cell $cells { $cell setDoNotTouch 0 }
+  $net setDoNotTouch 0
+  set buffer [split_far_loads $inst $net]
+  foreach cell $cells state $states { $cell setDoNotTouch $state }
+  $net setDoNotTouch $net_held
+  if {$buffer eq ""} {
+    puts "slew: [$inst getName] on a held net left, no load far from it"
+    continue
+  }
+  puts "slew: [$inst getName] on a held net gave its far loads [$buffer getName]"
+  lappend slewed $buffer
+}
+read_modes
+
+# The drivers still over are those near setup paths under 0.05 ns, where a
+# larger cell loads the path into it. Each is tried here, a larger cell
+# first and a buf_4 beside it next, and a change stays if neither the worst
+# setup nor hold in either mode became worse, so a driver on the late path
+# itself, which its own edge delays, is mended too.
+proc undo_buffer {buffer net} {
+  set moved [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set own [[$buffer findITerm X] getNet]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $own
+}
+
+proc worse {now before} {
+  foreach value $now old $before {
+    if {$value < $old - 0.0005} { return 1 }
+  }
+  return 0
+}
+
+set controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $controls
+set over [slew_eco::drivers 0.47]
+set_case_analysis 0 $controls
+read_modes
+set before [slacks]
+foreach pin $over {
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [slew_eco::is_register [$inst getMaster]]} continue
+  set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+  if {[llength [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? $iterm : [continue]} }]]} continue
+  set old [$inst getMaster]
+  set larger [slew_eco::larger $old]
+  if {$larger ne ""} {
+    $inst swapMaster $larger
+    set now [slacks]
+    if {![worse $now $before] && [get_property [get_pins $pin] slew_max] <= 0.47} {
+      puts [format "slew: %s %s to %s on a late path, slacks %s" [$inst getName] [$old getName] [$larger getName] $now]
+      set before $now
+      lappend slewed $inst
+      continue
+    }
+    $inst swapMaster $old
+  }
+  set buffer [slew_eco::buffer_behind $inst $net]
+  set now [slacks]
+  if {![worse $now $before]} {
+    puts [format "slew: %s %s given %s on a late path, slacks %s" [$inst getName] [$old getName] [$buffer getName] $now]
+    set before $now
+    lappend slewed $buffer
+    continue
+  }
+  undo_buffer $buffer $net
+  puts "slew: [$inst getName] left, each change cost slack"
+}
+read_modes
 puts "drivers over 0.47 ns given a larger cell or a buffer: [llength $slewed]"
 report_closure slew
 
@@ -351,9 +470,13 @@ report_closure slew
 # in either mode fell below its floor or its old figure. The router's own
 # repair estimates every wire again, which here read -0.32 ns and 29 pins
 # over the slew limit on wires that sign-off reads at -0.013 ns and 13.
+# Worst setup slack at one end, over every clock group that reaches it
 proc end_slack {pin} {
-  set ends [find_timing_paths -path_delay max -scenes func_ss -to $pin -endpoint_path_count 1]
-  get_property [lindex $ends 0] slack
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay max -scenes func_ss -to $pin -group_path_count 20 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
 }
 
 proc size_paths {floor limit} {

@@ -213,6 +213,14 @@ proc slew_eco::slack {pin} {
   return $slack
 }
 
+# A buf_4 beside the driver takes over all the loads of its net.
+proc slew_eco::buffer_behind {inst net} {
+  set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? "[[$it getInst] getName]/[[$it getMTerm] getName]" : [continue]} }]
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -buffer_name slew_buffer -net_name slew_net \
+    -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
 # Resizes or buffers the drivers of nets over the limit; with a list of
 # cells, only drivers of nets that touch one of them. With a guard over 0
 # (ns, in a session of the functional mode), a driver is left as it is where
@@ -269,6 +277,12 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
     set larger [larger [$inst getMaster]]
     if {$larger ne "" && [is_register [$inst getMaster]]} {
       set x [register_room $inst $larger]
+      if {$x eq "" && $buffers == 1} {
+        set buffer [buffer_behind $inst $net]
+        puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName], a register whose place held cells close to [$larger getName]"
+        lappend changed $buffer
+        continue
+      }
       if {$x eq ""} {
         puts "slew: [$inst getName] [[$inst getMaster] getName] left, a register whose place held cells close to [$larger getName]"
         continue
@@ -297,10 +311,7 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       puts "slew: [$inst getName] [[$inst getMaster] getName] given [$repeater getName] midway on its route"
       lappend changed $repeater
     } elseif {$buffers} {
-      set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? "[[$it getInst] getName]/[[$it getMTerm] getName]" : [continue]} }]
-      set box [$inst getBBox]
-      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -buffer_name slew_buffer -net_name slew_net \
-        -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+      set buffer [buffer_behind $inst $net]
       puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName]"
       lappend changed $buffer
     } else {
