@@ -530,20 +530,53 @@ report_closure repaired
 # The clock stage leaves its cells FIRM, which legalization does not move,
 # so a tree cell that grew would overlap its neighbour; the changed ones are
 # free while they are legalized.
+# Only the changed cells move while they are legalized; every other cell
+# stays where its routes lie. With its neighbours free to give way by 30 um,
+# as in the finish stage, a trial on the netlist of 5457664 moved 3,493
+# cells for 111 changes, 112 of them by more than 12 rows, and its routes
+# began with 15,886 violations.
 set changed [lsort -unique [concat $balanced $slewed $repaired]]
 set firm [lmap inst $changed { expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]} }]
 foreach inst $firm { $inst setPlacementStatus PLACED }
-if {[llength $changed]} {
-  foreach net [slew_eco::legalize $changed] {
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $net setDoNotTouch $held
+set own [dict create]
+foreach inst $changed { dict set own $inst 1 }
+set locked {}
+set places {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $own $inst]} {
+    dict set places $inst [$inst getLocation]
+    continue
   }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement -max_displacement 60
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $firm { $inst setPlacementStatus FIRM }
+set moved 0
+dict for {inst place} $places {
+  if {[$inst getLocation] ne $place} { incr moved }
+}
+puts "changed cells moved by legalization: $moved of [llength $changed]"
+
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+  }
+}
+foreach net [lsort -unique $nets] {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net setDoNotTouch $held
+}
+if {[llength $changed]} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/closure_drc.rpt
 }
-foreach inst $firm { $inst setPlacementStatus FIRM }
 puts "cells changed on sign-off's parasitics: [llength $changed]"
 
 write_db $cts_dir/closure.odb
