@@ -351,3 +351,34 @@ The seven survivors are 8, 25, 30, 94, 96, 104 and 105, each one of those
 explained above under the same location (30 is the APB request-toggle
 comparison of rtl/xpic_apb_regs.sv, 29 in the draw at commit 97db5ca).
 Survivor 33 of that draw was not drawn this time.
+
+After the faster solve and filter (commit 6e407d7)
+--------------------------------------------------
+
+The mutants were drawn again on the RTL with the reciprocal square root in
+eight cycles, the back substitution reading on both ports from three lanes
+on and the filter windows' read at the step boundary, by ``signoff run
+signoff/xpic.toml -j 6 --only lock,design,bench,coverage,mutants`` on a clone
+of commit 6e407d7. Every check of that selection passed. The following table
+gives its figures.
+
+.. table:: Mutants and coverage at commit 6e407d7
+
+   ========================  ===========================  ==============
+   Item                      Commit 6e407d7               Bar
+   ========================  ===========================  ==============
+   All modules               27 of 30 (90%)               at least 85%
+   Control logic             16 of 20 (80%)               at least 70%
+   Lines                     99.5%                        90%
+   Branches                  97.9%                        90%
+   Mutant run time           605 s, six jobs
+   ========================  ===========================  ==============
+
+The seven survivors are those of run 75 under the numbers of this draw: 8
+(filter window slot select), 25 (stage 2 of a Gray synchronizer never
+reset), 30 (APB request-toggle comparison), 93 (capture state RUN), 95
+(solve state ST_TAPS for tap_valid), 103 (V reader turn inverted) and 104
+(solve schedule SCH_FACTOR in the window's imaginary write), each explained
+above under the same location. The proof of survivor 6 (``make
+survivor6_proof``) still holds on the changed window: 8 assertions proved in
+8 s at commit 6e407d7.
