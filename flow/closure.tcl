@@ -530,35 +530,47 @@ report_closure repaired
 # The clock stage leaves its cells FIRM, which legalization does not move,
 # so a tree cell that grew would overlap its neighbour; the changed ones are
 # free while they are legalized.
-# Only the changed cells move while they are legalized; every other cell
-# stays where its routes lie. With its neighbours free to give way by 30 um,
-# as in the finish stage, a trial on the netlist of 5457664 moved 3,493
-# cells for 111 changes, 112 of them by more than 12 rows, and its routes
-# began with 15,886 violations.
+# The changed cells are legalized with the cells within 40 um of them free
+# to give way and every other cell locked where its routes lie. With every
+# other cell locked, a trial on the netlist of 5457664 found no room nearer
+# than 2.6 mm for some grown cells in the full rows, whose pins the router
+# then could not reach; with every cell free, 3,493 cells moved for 111
+# changes, 112 of them by more than 12 rows, and the routes began with 15,886
+# violations.
 set changed [lsort -unique [concat $balanced $slewed $repaired]]
 set firm [lmap inst $changed { expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]} }]
 foreach inst $firm { $inst setPlacementStatus PLACED }
-set own [dict create]
-foreach inst $changed { dict set own $inst 1 }
+set window 40000
+set near {}
+foreach inst $changed {
+  lassign [$inst getLocation] x y
+  for {set gx [expr {($x - $window) / $window}]} {$gx <= ($x + $window) / $window} {incr gx} {
+    for {set gy [expr {($y - $window) / $window}]} {$gy <= ($y + $window) / $window} {incr gy} {
+      dict set near "$gx,$gy" 1
+    }
+  }
+}
 set locked {}
 set places {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $own $inst]} {
-    dict set places $inst [$inst getLocation]
+  lassign [$inst getLocation] x y
+  if {[dict exists $near "[expr {$x / $window}],[expr {$y / $window}]"]} {
+    dict set places $inst [list $x $y]
     continue
   }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement -max_displacement 60
+detailed_placement -max_displacement 30
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $firm { $inst setPlacementStatus FIRM }
-set moved 0
+set moved {}
 dict for {inst place} $places {
-  if {[$inst getLocation] ne $place} { incr moved }
+  if {[$inst getLocation] ne $place} { lappend moved $inst }
 }
-puts "changed cells moved by legalization: $moved of [llength $changed]"
+puts "cells free to move: [dict size $places], moved: [llength $moved], changed: [llength $changed]"
+set changed [lsort -unique [concat $changed $moved]]
 
 set nets {}
 foreach inst $changed {
