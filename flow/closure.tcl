@@ -518,7 +518,14 @@ proc size_paths {floor limit} {
   }
   return $sized
 }
-set repaired [size_paths $setup_floor 20]
+# Rounds of 20 ends each, while the worst setup is under the floor and the
+# round sized a cell.
+set repaired {}
+for {set round 0} {$round < 4} {incr round} {
+  set sized [size_paths $setup_floor 20]
+  lappend repaired {*}$sized
+  if {![llength $sized] || [lindex [slacks] 0] >= $setup_floor} break
+}
 read_modes
 puts "cells sized for setup: [llength $repaired]"
 report_closure repaired
