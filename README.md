@@ -88,8 +88,8 @@ The test command, which continuous integration runs, is
 
 It runs the unit benches, the four-state simulation, the sign-off groups
 `lock`, `design`, `bench`, `coverage` and `mutants`, the flow at full
-size from synthesis through placement, the clock tree, routing, the ECO and
-finish stages to the GDS, the floorplan and scan check (and its check on a bad
+size from synthesis through placement, the clock tree, routing, the ECO,
+finish, closure and final stages to the GDS, the floorplan and scan check (and its check on a bad
 floorplan), `signoff run --early` on the placed DEF, the equivalence proof of
 the routed netlist and the scan shift simulation (each with a case that must
 fail), sign-off's slack, limit, clock pin slew and antenna checks on the
@@ -127,7 +127,7 @@ The make targets are the following.
 | `make route_global` | global routing of the placement and its congestion report |
 | `make cts` | clock tree of matched levels (flow/cts.tcl, flow/clock_plan.py; `CLOCK_TREE=bisected` for release 1.1's tree) and its clock report, then the shift mode's hold on the placed tree (flow/shift_hold.tcl) |
 | `make route` | global and detailed routing with antenna repair; stops on any router violation |
-| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: larger cells, registers grown over their own place, a buf_12 midway on long routes of the largest drivers and of the planned scan and reset trees), shift-mode hold, fill, route checks, final DEF, database and netlist in `build/final` |
+| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: larger cells, registers grown over their own place, a buf_12 midway on long routes of the largest drivers and of the planned scan and reset trees) and shift-mode hold (flow/finish.tcl); then the closure stage (flow/closure.tcl), which extracts the routed design with sign-off's extractor and sizes clock tree cells, slew drivers and setup paths on those parasitics in both modes; then antennas, fill, route checks, final DEF, database and netlist in `build/final` (flow/final.tcl) |
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
@@ -162,7 +162,7 @@ stage is redone when the content of its inputs changes.
 | `tests/unit/` | unit benches |
 | `tests/lanes/` | top-level testbench at another lane count |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and GDS stages, acceptance report |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finish, closure, final and GDS stages, acceptance report |
 | `tools/` | tool command lines, synthesis script, tool notes |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs, records of the runs that decided something, durations |
