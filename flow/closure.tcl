@@ -192,17 +192,6 @@ proc load_slew {inst} {
   return $worst
 }
 
-proc load_slew {inst} {
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isOutputSignal]} continue
-      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
-    }
-  }
-  return $worst
-}
 
 # The clock stage balances the tree on estimated wires, and the routes then
 # spread it: in run 75 sign-off's sinks lay from 3.464 to 4.175 ns, with all
@@ -233,12 +222,6 @@ proc arrivals_of {pins} {
   foreach pin $pins { dict set ::arrival $pin [get_property $pin arrival_max_rise] }
 }
 
-proc set_master {inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $master
-  $inst setDoNotTouch $held
-}
 
 proc extreme_sink {side} {
   set best ""
@@ -263,7 +246,10 @@ proc try_step {pin side low high} {
     set group  [dict get $::tree_sinks $parent]
     set old_slew [load_slew $cell]
     set old [$cell getMaster]
-    set_master $cell $next
+    set box [$cell getBBox]
+    set bx [$box xMin]
+    set by [$box yMin]
+    if {![resize_in_place $cell $next 1]} continue
     set new_low 1e9
     set new_high -1e9
     foreach sink $group {
@@ -292,7 +278,8 @@ proc try_step {pin side low high} {
       dict unset ::tried early
       return 1
     }
-    set_master $cell $old
+    restore_master $cell $old $bx $by
+    set ::needs_room [lsearch -all -inline -not -exact $::needs_room $cell]
   }
   return 0
 }
@@ -322,8 +309,164 @@ proc balance_tree {} {
 }
 
 # ------------------------------------------------------------------------------
+# Room in the rows
+# ------------------------------------------------------------------------------
+
+# Every change here keeps the other cells where they stand: a larger cell
+# takes the free sites beside it, and a new cell a free gap near its aim,
+# or the change is not made. Trials that let legalization move neighbours
+# moved 3,800 to 4,700 cells for 110 to 170 changes, and the routes of their
+# nets read -1.0 ns and 90 to 160 pins over the slew limit at sign-off where
+# this session had read -0.29 ns and 18 pins before routing.
+proc build_rows {} {
+  set block [ord::get_db_block]
+  set ::row_segments {}
+  set ::row_orient {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set ::row_orient [$box yMin] [$row getOrient]
+    set ::site_width [[$row getSite] getWidth]
+    set ::row_height [[$row getSite] getHeight]
+  }
+  set ::row_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend ::row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+# Free interval of row y around x, leaving out one cell, or {} if none
+proc free_span {y x {skip ""}} {
+  if {![dict exists $::row_segments $y]} { return {} }
+  set low ""
+  foreach segment [dict get $::row_segments $y] {
+    lassign $segment x0 x1
+    if {$x >= $x0 && $x < $x1} { set low $x0; set high $x1 }
+  }
+  if {$low eq ""} { return {} }
+  if {[dict exists $::row_cells $y]} {
+    foreach entry [dict get $::row_cells $y] {
+      lassign $entry c0 c1 inst
+      if {$inst eq $skip} continue
+      if {$c1 <= $x && $c1 > $low} { set low $c1 }
+      if {$c0 > $x && $c0 < $high} { set high $c0 }
+      if {$c0 <= $x && $c1 > $x} { return {} }
+    }
+  }
+  list $low $high
+}
+
+proc move_entry {inst} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  foreach key [dict keys $::row_cells] {
+    set entries [dict get $::row_cells $key]
+    set index [lsearch -index 2 -exact $entries $inst]
+    if {$index >= 0} { dict set ::row_cells $key [lreplace $entries $index $index] }
+  }
+  dict lappend ::row_cells $y [list [$box xMin] [$box xMax] $inst]
+}
+
+# A larger master in the cell's own row span, or 0 where it does not fit.
+# With make_room, a cell that does not fit still takes the master where it
+# stands and is listed in needs_room, for its neighbours to give way.
+set needs_room {}
+proc resize_in_place {inst master {make_room 0}} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set x [$box xMin]
+  set span [free_span $y $x $inst]
+  set width [$master getWidth]
+  if {![llength $span] || [lindex $span 1] - [lindex $span 0] < $width} {
+    if {!$make_room} { return 0 }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+    move_entry $inst
+    if {$inst ni $::needs_room} { lappend ::needs_room $inst }
+    return 1
+  }
+  lassign $span low high
+  set new_x [expr {min($x, $high - $width)}]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set status [$inst getPlacementStatus]
+  $inst swapMaster $master
+  if {$new_x != $x} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $new_x $y
+    $inst setPlacementStatus $status
+  }
+  $inst setDoNotTouch $held
+  move_entry $inst
+  return 1
+}
+
+proc restore_master {inst master x y} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set status [$inst getPlacementStatus]
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  $inst setDoNotTouch $held
+  move_entry $inst
+}
+
+# A new cell into the free gap nearest (x, y) within reach, or 0
+proc place_in_gap {inst x y {reach 40000}} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set row_y [expr {$y - ($y % $::row_height)}]
+  foreach key [dict keys $::row_segments] {
+    if {abs($key - $row_y) > $reach} continue
+    foreach segment [dict get $::row_segments $key] {
+      lassign $segment x0 x1
+      set edges [list $x0]
+      if {[dict exists $::row_cells $key]} {
+        foreach entry [dict get $::row_cells $key] {
+          lassign $entry c0 c1
+          if {$c1 >= $x0 && $c1 <= $x1 && abs($c1 - $x) <= $reach} { lappend edges $c1 }
+        }
+      }
+      foreach edge $edges {
+        set span [free_span $key $edge]
+        if {![llength $span]} continue
+        lassign $span low high
+        if {$high - $low < $width} continue
+        set at [expr {max($low, min($x - $width / 2, $high - $width))}]
+        set at [expr {$x0 + (($at - $x0 + $::site_width - 1) / $::site_width) * $::site_width}]
+        if {$at + $width > $high} continue
+        set cost [expr {abs($at + $width / 2 - $x) + abs($key - $y)}]
+        if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} { set best [list $cost $at $key] }
+      }
+    }
+  }
+  if {$best eq ""} { return 0 }
+  lassign $best - at key
+  $inst setOrient [dict get $::row_orient $key]
+  $inst setLocation $at $key
+  $inst setPlacementStatus PLACED
+  move_entry $inst
+  return 1
+}
+
+# ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
+
+# The global routes follow every change from here on, so the nets that the
+# changes touch are routed again on guides of their own.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -start_incremental
+build_rows
 
 trace_tree
 set tree_top [lindex $tree_order 0]
@@ -332,87 +475,25 @@ report_closure before
 set balanced [balance_tree]
 report_closure balanced
 
-# Drivers over 0.47 ns at ss take a larger cell, or a repeater midway on a
-# long route, as in the finish stage; 0.03 ns is kept for the routes that the
-# changes move. This session reads the setup slack itself, so a driver is
-# left only where its own or its inputs' slack is under 0.05 ns, not where
-# an earlier stage marked it. A second pass gives the drivers still over
-# with no larger cell a buf_4 beside them (in run 75 two and2_4 scan output
-# gates and an a221oi_4 on short routes). The controls are left at their
-# functional values afterwards.
-set slewed [slew_eco::repair 0.47 0 {} 0.05 2]
-read_modes
-lappend slewed {*}[slew_eco::repair 0.47 0 {} 0.05 1]
-read_modes
-
-# The passes above leave nets with a held driver or load, the planned reset
-# and scan trees. In run 75 a buf_12 that the finish stage had put midway on
-# a reset tree net drove seven held repeaters over 1,251 um at 0.55 ns, five
-# of them in a cluster 450 um from it; a repeater midway on the route landed
-# beside the driver and took all the loads, and sign-off read 0.58 ns. Such a
-# net's loads more than 150 um from its driver get a buf_12 of their own,
-# placed halfway between the driver and their centre, with the tree's cells
-# freed for the change and held again after it.
-proc split_far_loads {inst net} {
-  lassign [$inst getLocation] x0 y0
-  set far {}
-  set sx 0.0
-  set sy 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $x0) + abs($y - $y0) > 150000} {
-      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-    }
-  }
-  if {![llength $far]} { return "" }
-  set x [expr {($x0 + $sx / [llength $far]) / 2000.0}]
-  set y [expr {($y0 + $sy / [llength $far]) / 2000.0}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $far -location [list $x $y] \
-    -buffer_name slew_split -net_name slew_split
-}
-
-set controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $controls
-set over [slew_eco::drivers 0.47]
-set_case_analysis 0 $controls
-read_modes
-foreach pin $over {
-  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-  if {$inst eq "NULL"} continue
-  set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
-  if {[$net getSigType] eq "CLOCK"} continue
-  set cells  [lsort -unique [concat [list $inst] [lmap iterm [$net getITerms] { $iterm getInst }]]]
-  set states [lmap cell $cells { $cell isDoNotTouch }]
-  set net_held [$net isDoNotTouch]
-  if {!$net_held && 1 ni $states} continue
-  foreach cell $cells { $cell setDoNotTouch 0 }
-  $net setDoNotTouch 0
-  set buffer [split_far_loads $inst $net]
-  foreach cell $cells state $states { $cell setDoNotTouch $state }
-  $net setDoNotTouch $net_held
-  if {$buffer eq ""} {
-    puts "slew: [$inst getName] on a held net left, no load far from it"
-    continue
-  }
-  puts "slew: [$inst getName] on a held net gave its far loads [$buffer getName]"
-  lappend slewed $buffer
-}
-read_modes
-
-# The drivers still over are those near setup paths under 0.05 ns, where a
-# larger cell loads the path into it. Each is tried here, a larger cell
-# first and a buf_4 beside it next, and a change stays if neither the worst
-# setup nor hold in either mode became worse, so a driver on the late path
-# itself, which its own edge delays, is mended too.
+# Each driver over 0.47 ns at ss takes the next larger cell of its kind
+# where it fits, or a buf_4 in a free gap beside it, and keeps the change if
+# neither the worst setup nor hold in either mode fell and its own edge
+# came down; 0.03 ns is kept for the routes. A held net of the planned reset
+# and scan trees (a buf_12 that the finish stage put on a reset net drove
+# seven held repeaters over 1,251 um at 0.55 ns in run 75, five of them
+# 450 um away) gives its loads more than 150 um from the driver a buf_12 of
+# their own halfway to them. The controls keep their functional values.
 proc undo_buffer {buffer net} {
-  set moved [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set own [[$buffer findITerm X] getNet]
-  foreach iterm $moved {
+  foreach iterm [$own getITerms] {
+    if {![$iterm isInputSignal]} continue
     $iterm disconnect
     $iterm connect $net
+  }
+  foreach key [dict keys $::row_cells] {
+    set entries [dict get $::row_cells $key]
+    set index [lsearch -index 2 -exact $entries $buffer]
+    if {$index >= 0} { dict set ::row_cells $key [lreplace $entries $index $index] }
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $own
@@ -420,57 +501,120 @@ proc undo_buffer {buffer net} {
 
 proc worse {now before} {
   foreach value $now old $before {
-    if {$value < $old - 0.0005} { return 1 }
+    if {$value < min($old - 0.0005, 0.0)} { return 1 }
   }
   return 0
 }
 
-set controls [get_ports {scan_en scan_mode}]
-unset_case_analysis $controls
-set over [slew_eco::drivers 0.47]
-set_case_analysis 0 $controls
-read_modes
-set before [slacks]
-foreach pin $over {
-  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || [slew_eco::is_register [$inst getMaster]]} continue
-  set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
-  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-  if {[llength [lmap iterm [$net getITerms] { expr {[[$iterm getInst] isDoNotTouch] ? $iterm : [continue]} }]]} continue
-  set old [$inst getMaster]
-  set larger [slew_eco::larger $old]
-  if {$larger ne ""} {
-    $inst swapMaster $larger
-    set now [slacks]
-    if {![worse $now $before] && [get_property [get_pins $pin] slew_max] <= 0.47} {
-      puts [format "slew: %s %s to %s on a late path, slacks %s" [$inst getName] [$old getName] [$larger getName] $now]
-      set before $now
-      lappend slewed $inst
+proc add_buffer {master loads x y name} {
+  set made [insert_buffer -buffer_cell $master -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $name -net_name $name]
+  set buffer [[ord::get_db_block] findInst [$made getName]]
+  if {![place_in_gap $buffer $x $y]} {
+    return [list $buffer 0]
+  }
+  list $buffer 1
+}
+
+proc repair_slews {limit} {
+  set block [ord::get_db_block]
+  set changed {}
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  set over [slew_eco::drivers $limit]
+  set_case_analysis 0 $controls
+  read_modes
+  set before [slacks]
+  foreach pin $over {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    set cells  [lsort -unique [concat [list $inst] [lmap iterm [$net getITerms] { $iterm getInst }]]]
+    set states [lmap cell $cells { $cell isDoNotTouch }]
+    set net_held [$net isDoNotTouch]
+    lassign [$inst getLocation] x y
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {$net_held || 1 in $states} {
+      # held tree net: its far loads get a buf_12 halfway to them
+      set far {}
+      set sx 0.0
+      set sy 0.0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > 150000} {
+          lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          set sx [expr {$sx + $lx}]
+          set sy [expr {$sy + $ly}]
+        }
+      }
+      if {![llength $far]} {
+        puts "slew: [$inst getName] on a held net left, no load far from it"
+        continue
+      }
+      foreach cell $cells { $cell setDoNotTouch 0 }
+      $net setDoNotTouch 0
+      set mid_x [expr {int(($x + $sx / [llength $far]) / 2)}]
+      set mid_y [expr {int(($y + $sy / [llength $far]) / 2)}]
+      lassign [add_buffer sky130_fd_sc_hd__buf_12 $far $mid_x $mid_y slew_split] buffer placed
+      if {!$placed} { undo_buffer $buffer $net }
+      foreach cell $cells state $states { $cell setDoNotTouch $state }
+      $net setDoNotTouch $net_held
+      if {$placed} {
+        puts "slew: [$inst getName] on a held net gave its far loads [$buffer getName]"
+        lappend changed $buffer
+      } else {
+        puts "slew: [$inst getName] on a held net left, no free gap halfway"
+      }
       continue
     }
-    $inst swapMaster $old
+    set old [$inst getMaster]
+    set old_slew [get_property [get_pins $pin] slew_max]
+    set larger [lindex [size_steps $old] 1]
+    if {$larger ne "" && ![slew_eco::is_register $old]} {
+      lassign [[$inst getBBox] xMin] bx
+      set by [[$inst getBBox] yMin]
+      if {[resize_in_place $inst $larger]} {
+        set now [slacks]
+        if {![worse $now $before] && [get_property [get_pins $pin] slew_max] < $old_slew - 0.005} {
+          puts [format "slew: %s %s to %s, slacks %s" [$inst getName] [$old getName] [$larger getName] $now]
+          set before $now
+          lappend changed $inst
+          continue
+        }
+        restore_master $inst $old $bx $by
+      }
+    }
+    set names [lmap iterm $loads { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+    set box [$inst getBBox]
+    lassign [add_buffer sky130_fd_sc_hd__buf_4 $names [$box xMax] [$box yMin] slew_buffer] buffer placed
+    if {$placed} {
+      set now [slacks]
+      if {![worse $now $before]} {
+        puts [format "slew: %s %s given %s, slacks %s" [$inst getName] [$old getName] [$buffer getName] $now]
+        set before $now
+        lappend changed $buffer
+        continue
+      }
+    }
+    undo_buffer $buffer $net
+    puts "slew: [$inst getName] left, [expr {$placed ? "each change cost slack" : "no room beside it"}]"
   }
-  set buffer [slew_eco::buffer_behind $inst $net]
-  set now [slacks]
-  if {![worse $now $before]} {
-    puts [format "slew: %s %s given %s on a late path, slacks %s" [$inst getName] [$old getName] [$buffer getName] $now]
-    set before $now
-    lappend slewed $buffer
-    continue
-  }
-  undo_buffer $buffer $net
-  puts "slew: [$inst getName] left, each change cost slack"
+  read_modes
+  return $changed
 }
-read_modes
+
+set slewed [repair_slews 0.47]
+lappend slewed {*}[repair_slews 0.47]
 puts "drivers over 0.47 ns given a larger cell or a buffer: [llength $slewed]"
 report_closure slew
 
-# Setup ends under setup_floor take larger cells on their paths, one cell at
-# a time, each kept if its end gained and neither the worst setup nor hold
-# in either mode fell below its floor or its old figure. The router's own
-# repair estimates every wire again, which here read -0.32 ns and 29 pins
-# over the slew limit on wires that sign-off reads at -0.013 ns and 13.
-# Worst setup slack at one end, over every clock group that reaches it
+# Setup ends under setup_floor take larger cells on their paths where the
+# cells fit, one cell at a time, each kept if its end gained and neither the
+# worst setup nor hold in either mode fell below its floor or its old figure.
+# The router's own repair estimates every wire again, which here read
+# -0.32 ns and 29 pins over the slew limit on wires that sign-off reads at
+# -0.013 ns and 13.
 proc end_slack {pin} {
   set worst 1e9
   foreach end [find_timing_paths -path_delay max -scenes func_ss -to $pin -group_path_count 20 -endpoint_path_count 1] {
@@ -498,7 +642,10 @@ proc size_paths {floor limit} {
       set larger [lindex [size_steps [$inst getMaster]] 1]
       if {$larger eq ""} continue
       set old [$inst getMaster]
-      $inst swapMaster $larger
+      set box [$inst getBBox]
+      set bx [$box xMin]
+      set by [$box yMin]
+      if {![resize_in_place $inst $larger]} continue
       set now [slacks]
       set gained [end_slack $pin]
       set good [expr {$gained > $slack + 0.001}]
@@ -512,14 +659,13 @@ proc size_paths {floor limit} {
         set ::slack_state $now
         lappend sized $inst
       } else {
-        $inst swapMaster $old
+        restore_master $inst $old $bx $by
       }
     }
   }
   return $sized
 }
-# Rounds of 20 ends each, while the worst setup is under the floor and the
-# round sized a cell.
+
 set repaired {}
 for {set round 0} {$round < 4} {incr round} {
   set sized [size_paths $setup_floor 20]
@@ -531,25 +677,26 @@ puts "cells sized for setup: [llength $repaired]"
 report_closure repaired
 
 # ------------------------------------------------------------------------------
-# Legalization and routes of the changed cells
+# Routes of the changed cells
 # ------------------------------------------------------------------------------
 
-# The clock stage leaves its cells FIRM, which legalization does not move,
-# so a tree cell that grew would overlap its neighbour; the changed ones are
-# free while they are legalized.
-# The changed cells are legalized with the cells within 40 um of them free
-# to give way and every other cell locked where its routes lie. With every
-# other cell locked, a trial on the netlist of 5457664 found no room nearer
-# than 2.6 mm for some grown cells in the full rows, whose pins the router
-# then could not reach; with every cell free, 3,493 cells moved for 111
-# changes, 112 of them by more than 12 rows, and the routes began with 15,886
-# violations.
+# The changed cells stand on free sites already; legalization with every
+# other cell locked only confirms it, and the nets of the changed cells are
+# routed again.
 set changed [lsort -unique [concat $balanced $slewed $repaired]]
 set firm [lmap inst $changed { expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]} }]
 foreach inst $firm { $inst setPlacementStatus PLACED }
-set window 40000
-set near {}
+set own [dict create]
+set places [dict create]
 foreach inst $changed {
+  dict set own $inst 1
+  dict set places $inst [$inst getLocation]
+}
+# Tree cells that grew without room have the cells within 20 um of them
+# free to give way.
+set window 20000
+set near {}
+foreach inst $needs_room {
   lassign [$inst getLocation] x y
   for {set gx [expr {($x - $window) / $window}]} {$gx <= ($x + $window) / $window} {incr gx} {
     for {set gy [expr {($y - $window) / $window}]} {$gy <= ($y + $window) / $window} {incr gy} {
@@ -558,9 +705,8 @@ foreach inst $changed {
   }
 }
 set locked {}
-set places {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
   lassign [$inst getLocation] x y
   if {[dict exists $near "[expr {$x / $window}],[expr {$y / $window}]"]} {
     dict set places $inst [list $x $y]
@@ -569,14 +715,14 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement -max_displacement 30
+detailed_placement -max_displacement 20
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $firm { $inst setPlacementStatus FIRM }
 set moved {}
 dict for {inst place} $places {
   if {[$inst getLocation] ne $place} { lappend moved $inst }
 }
-puts "cells free to move: [dict size $places], moved: [llength $moved], changed: [llength $changed]"
+puts "changed cells: [llength $changed], tree cells grown without room: [llength $needs_room], cells moved by legalization: [llength $moved]"
 set changed [lsort -unique [concat $changed $moved]]
 
 set nets {}
@@ -592,10 +738,10 @@ foreach net [lsort -unique $nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net setDoNotTouch $held
 }
+global_route -end_incremental
 if {[llength $changed]} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/closure_drc.rpt
 }
-puts "cells changed on sign-off's parasitics: [llength $changed]"
 
 write_db $cts_dir/closure.odb
