@@ -120,6 +120,7 @@ proc trace_tree {} {
   set ::tree_sinks  {}
   set ::tree_order  {}
   set ::sink_driver {}
+  set ::leaf_cells {}
   set pending [list [list [[$block findBTerm clk_core] getNet] ""]]
   set seen {}
   while {[llength $pending]} {
@@ -144,6 +145,7 @@ proc trace_tree {} {
       } elseif {$term in {CLK clk0}} {
         set pin [sta::db_to_sta_pin $iterm]
         dict set ::sink_driver $pin $parent
+        dict set ::leaf_cells $parent 1
         for {set up $parent} {$up ne ""} {set up [dict get $::tree_parent $up]} {
           dict lappend ::tree_sinks $up $pin
         }
@@ -213,7 +215,12 @@ proc load_slew {inst} {
 # scale every path of the tree alike. In a trial on run 75's database
 # without the slack floors, the spread fell from 0.711 to 0.559 ns in 32
 # steps, and setup fell to -0.32 ns and shift-mode hold to -0.16 ns.
+# A leaf driver, whose loads are register and memory clock pins, keeps them
+# within 0.28 ns at ss: with 0.40 ns, as for the tree's inner nets, a trial
+# on run 75's database left 32 clock pins over sign-off's 150 ps at tt
+# (246.8 ps at ls0.rdata0[16]).
 set clock_slew_cap 0.40
+set leaf_slew_cap  0.28
 set clock_steps    300
 set setup_floor    0.02
 set hold_floor     0.03
@@ -257,7 +264,8 @@ proc try_step {pin side low high} {
       set new_low  [expr {min($new_low, $value)}]
       set new_high [expr {max($new_high, $value)}]
     }
-    set good [expr {[load_slew $cell] <= max($::clock_slew_cap, $old_slew)}]
+    set cap [expr {[dict exists $::leaf_cells $cell] ? $::leaf_slew_cap : $::clock_slew_cap}]
+    set good [expr {[load_slew $cell] <= max($cap, min($old_slew, $::clock_slew_cap))}]
     if {$side eq "late"} {
       set good [expr {$good && $new_high < $high - 0.001 && $new_low >= $low}]
     } else {
