@@ -36,6 +36,12 @@ proc antenna_cells {} {
   return $cells
 }
 
+# The router keeps antenna faults on held nets, and the closure stage routes
+# held clock nets again (clk_filter_tap_31_net at 3,720 against 3,436 on met4
+# in run 77), so every net is free while the rounds repair and held again
+# after them.
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held_nets { $net setDoNotTouch 0 }
 for {set round 0} {$round < 3} {incr round} {
   set faults [check_antennas -report_file $reports/final_antenna.rpt]
   puts "antenna round $round: $faults faults at the rule"
@@ -51,6 +57,7 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/final_antenna_drc.rpt
 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 set faults [check_antennas -report_file $reports/final_antenna.rpt]
 puts "antenna faults on the final routes: $faults"
 
