@@ -13,7 +13,7 @@ read_db $::env(PLACE_DIR)/placed.odb
 # With the platform's values the sinks come 0.2 to 0.4 ns later on sign-off's
 # extraction than on these estimates; with the capacitance of both layers
 # scaled by 1.34 the mean error is under 25 ps, with a spread of 52 ps, on
-# the planned tree of run 46 (make clock_calibration).
+# the planned tree of run 46 (make clock_calibration, runs/r46_clock_tree.rst).
 # Signal nets are estimated on met1's values and are left as they are.
 set clock_wire_scale 1.34
 
@@ -244,7 +244,7 @@ set_dont_touch [$port_net getName]
 
 # Below each regional gate, and below the always-on buffer, the tree is built
 # here rather than by the tree builder, which on this die wandered between
-# the memory columns, with paths of 5 to 18 cells in run 44.
+# the memory columns, with paths of 5 to 18 cells (runs/r44_clock_tree.rst).
 # Every sink sees the same cells: a root inverter beside the gate, seven
 # levels of inverters that each split their leaf drivers in two, then one
 # leaf driver, which is either a local clock gate or a leaf buffer for up to
