@@ -9,12 +9,12 @@ XPIC integration datasheet
 1 Block
 ===============================================================================
 
-The block is not signed off. Run 75, ``make signoff`` from a clean checkout
-of commit 3560359 at N = 4, ended SIGNOFF FAIL on one setup end at ss and 13 pins over the slew limit
-(section 9). The last signed-off layout is
-that of release 1.3 (run 73, commit 967774e, N = 6), whose RTL has faults that
-were repaired since (release history, section 1), so it is not the current
-block either.
+The block is not signed off. Run 77, ``make signoff`` of commit 5494615 at
+N = 4, ended SIGNOFF FAIL on setup at ss (-0.632 ns over 156 ends), 81 pins
+over the slew limit at ss and 8 clock pins over 150 ps at tt (section 9).
+The last signed-off layout is that of release 1.3 (run 73, commit 967774e,
+N = 6), whose RTL has faults that were repaired since (release history,
+section 1), so it is not the current block either.
 
 XPIC is one flat hard block in the sky130 high-density library
 (sky130_fd_sc_hd) with twelve ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
@@ -23,13 +23,15 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-Run 75 built the final database, made the whole sign-off run on it, and
+Run 77 built the final database, made the whole sign-off run on it, and
 built and checked its hand-off views by ``make views views_check
-views_check_fails`` with the view scripts of the same commit. Every figure
-below names its run. Run 75's figures describe the current block. Where run
-75 did not produce a figure, the figure is run 73's and describes release
-1.3's layout at N = 6, not the current one. The views are rebuilt from
-whatever database ``FINAL_DIR`` holds. Section 9 lists every known miss.
+views_check_fails`` with the view scripts of the same commit. Sections 1 and
+9 give run 77's figures. The figures of sections 2 to 8 were measured on run
+75 (commit 3560359), the layout of the same block at N = 4 before the faster
+solve and filter, and were not measured again on run 77; where run 75 did
+not produce a figure, the figure is run 73's and describes release 1.3's
+layout at N = 6. The pins, grid and outline are the same in all three. The
+views are rebuilt from whatever database ``FINAL_DIR`` holds.
 
 1.1 Changes since release 1.3
 -------------------------------------------------------------------------------
@@ -44,7 +46,7 @@ up. The interface specification gives each of them in full.
 
    * - Item
      - Release 1.3
-     - Current (commit 3560359)
+     - Current (commit 5494615)
    * - Lane count N, VERSION
      - 6, 0x00060100
      - 4, 0x00040100
@@ -702,16 +704,17 @@ and reads 0.132 ns less on the views' SPEF than on sign-off's own
 9 Known misses and weaknesses
 ===============================================================================
 
-Run 75 (commit 3560359, N = 4) ended SIGNOFF FAIL.
-Its slack check failed on one setup end at ss and its electrical check on 13
-pins over the slew limit at ss, both listed in signoff/pending; its other 28
-checks passed. Its acceptance report ended ACCEPTANCE FAIL on insertion, skew
-and utilization, and passed the enable slack, the direct enables and the
+Run 77 (commit 5494615, N = 4) ended SIGNOFF FAIL with 27 checks passed:
+setup at ss -0.632 ns over 156 ends (slack open), 81 pins over the 0.5 ns
+slew limit at ss, 10 at tt and 2 at ff in both modes (electrical), and 8
+register clock pins over 150 ps at tt (clocks), all listed in
+signoff/pending. Its acceptance report failed on insertion (3.693 to 4.332 ns
+at ss, 9,938 sinks over 4.0 ns), skew (0.639 ns at ss, 0.285 ns at ff) and
+utilization (55.8%), and passed the enable slack, the direct enables and the
 gated share. Its scan, four-state and views' checks passed, and each failing
-case failed.
-The following table gives every failed or open item of run 75, and the
-weaknesses found while the views were made and checked. A row that names
-run 73 gives release 1.3's layout and was not measured again on run 75.
+case failed (runs/r77_make_signoff.rst). The table below gives run 75's
+items and the weaknesses found while its views were made and checked; they
+describe the layout before the faster solve and filter.
 
 .. list-table::
    :header-rows: 1

@@ -9,36 +9,52 @@ XPIC releases and status
 1 State of the design
 ===============================================================================
 
-The block ``xpic`` is not signed off at run 75. ``make signoff`` from a clean
-clone of commit 3560359 (run 75, N = 4) ended SIGNOFF FAIL. The slack check
-failed on one setup end at ss (-0.012 ns, one of 50,764 ends) and the
-electrical check on 13 pins over the 0.5 ns slew limit at ss in both modes,
-both listed in signoff/pending from run 74. Hold is met in both modes at every
-corner (+0.063 ns at worst, in the shift mode at ff), the clock pins read at
-most 138.8 ps at tt, and DRC, LVS, the antenna rule, static IR drop (4.24 mV
-at worst), routing and goals pass, with 28 checks passed in all. Of the
-project's own checks of run 75, the acceptance report failed on insertion
-(3.464 to 4.175 ns at ss), skew (0.711 ns at ss, 0.293 ns at ff) and
-utilization (56.1%), and the scan, four-state and views' checks passed, each
-failing case failing. On the views' own SPEF the functional setup at ss reads
--0.144 ns.
+The block ``xpic`` is not signed off at run 77. ``make signoff`` of commit
+5494615 (run 77, N = 4) ended SIGNOFF FAIL with 27 checks passed: setup
+misses by 0.632 ns at ss over 156 ends, 81 pins are over the 0.5 ns slew
+limit at ss (10 at tt, 2 at ff) and 8 register clock pins over 150 ps at tt,
+all listed in signoff/pending. Hold is met (+0.081 ns), and DRC, LVS, the
+antenna rule, static IR drop (4.20 mV at worst), rtl, equiv, routing and
+goals pass. Of the project's own checks, the acceptance report failed on
+insertion (3.693 to 4.332 ns at ss), skew (0.639 ns at ss, 0.285 ns at ff)
+and utilization (55.8%), and the scan, four-state and views' checks passed,
+each failing case failing. Run 75 (commit 3560359), the layout of the same
+block before the faster solve and filter, missed by 0.012 ns at one end and
+13 slew pins; the netlist of run 77 ended its finish stage much further from
+sign-off, and the new closure stage found little room to repair it
+(runs/r77_closure_trials.rst).
 
 Release 1.3 (commit 967774e, run 73, N = 6) is the last signed-off release.
-Its RTL carries faults that were repaired after it (section 2.1): a burst
+Its RTL carries faults that were repaired after it (section 2.2): a burst
 could be queued behind a pair whose later burst starts after it and be cut,
-the solve lost its precision at high SNR (an output SINR of -30 dB where a
-float64 solve gives 31 dB), a NOISE write during a solve reached the
-pair's later systems, an overtaken burst that had not started sent a drop
-beat, an overrun was counted in the cycle of a loss of the time base, and a
-sample of each stream could be lost at CTRL.enable after a core or clk_smp
-reset. Each of these has a bench case that fails on release 1.3's RTL. The
-repaired RTL is too large for the frozen outline at N = 6, so N is 4 since
-commit 57efbaf, and its layout is not yet signed off.
+the solve lost its precision at high SNR, a NOISE write during a solve
+reached the pair's later systems, an overtaken burst that had not started
+sent a drop beat, an overrun was counted in the cycle of a loss of the time
+base, and a sample of each stream could be lost at CTRL.enable after a core
+or clk_smp reset. Each of these has a bench case that fails on release 1.3's
+RTL.
 
 2 Releases
 ===============================================================================
 
-2.1 Repairs after release 1.3 (no release)
+2.1 Faster solve and filter, closure stage (no release)
+-------------------------------------------------------------------------------
+
+The widened solve arithmetic had slowed the odd-offset solve to 2,589 cycles
+at N = 8 and 2,653 at N = 12. The reciprocal square root now takes eight
+cycles, normalizing the pivot and looking up its seed in the cycle in which
+lane 0's accumulator holds it, and from three lanes on the back substitution
+reads on both Cholesky ports (commits 97096a5 and b88f5d8): 2,397 cycles at
+N = 6 and 2,269 at N = 8 and 12, the figure before the widening, bit for bit
+the same taps. At N = 8 a paired beat took 6.5 cycles, since a window read
+could not issue at the step boundary; it now may, and the cross windows hold
+one read in flight at N = 6 and 8 (commit c341b67): 3,179.7 cycles a pair at
+N = 8. ``make bench-lanes`` runs the top-level testbench at N = 6, 8 and 12
+and fails on the RTL before these commits. Synthesis runs at high effort.
+The flow gained the closure stage, which repairs on sign-off's own
+parasitics (flow/closure.tcl), and the final stage. Run 77 is the layout.
+
+2.2 Repairs after release 1.3 (no release)
 -------------------------------------------------------------------------------
 
 No release was made after release 1.3. The following table gives the
@@ -89,7 +105,7 @@ repairs made since and the state of their candidate, run 75.
        run; the LEF, SDC and Liberty checks pass, the functional setup at ss
        reads -0.144 ns on them. Not release views
 
-2.2 Release 1.3
+2.3 Release 1.3
 -------------------------------------------------------------------------------
 
 Release 1.3 is made from run 73. The following table gives its state against
@@ -130,7 +146,7 @@ the bars of this release.
        GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
        SDC (integration notes, section 8)
 
-2.3 Release 1.2
+2.4 Release 1.2
 -------------------------------------------------------------------------------
 
 Release 1.2 is made from run 71. The following table gives its state against
@@ -169,7 +185,7 @@ the bars of a release.
        GDS, LEF, Liberty at ss, tt and ff for both modes, netlists, SPEF and
        SDC (integration notes, section 8)
 
-2.4 Release 1.1, not made
+2.5 Release 1.1, not made
 -------------------------------------------------------------------------------
 
 Release 1.1 was not made, because the slew row of run 69 stayed open. The
@@ -202,7 +218,7 @@ following table gives the candidate's state.
      - built from run 69's database and checked by ``make signoff``; not
        release views
 
-2.5 Release 1.0
+2.6 Release 1.0
 -------------------------------------------------------------------------------
 
 Release 1.0 is made from run 56. The following table gives its state.
@@ -243,12 +259,15 @@ Release 1.0 is made from run 56. The following table gives its state.
 ===============================================================================
 
 The following table compares the whole sign-off runs since release 1.0.
-Runs 66, 67, 69, 71, 73 and 75 are ``make signoff`` from clean clones, run 75
-at N = 4 and the others at N = 6.
+Runs 66, 67, 69, 71, 73, 75 and 77 are ``make signoff`` of their commits,
+runs 75 and 77 at N = 4 and the others at N = 6. Run 77 ran in one clone
+made at commit 85a46e4, whose closure and final stages were run again with
+the scripts of commit 5494615, at which every stage reads the same files
+(runs/r77_make_signoff.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 11 11 11 11 11 11 11 11
+   :widths: 12 10 10 10 10 10 10 10 10 10
 
    * - Item
      - Run 56 (950e09c)
@@ -259,6 +278,7 @@ at N = 4 and the others at N = 6.
      - Run 71 (e5b41bc)
      - Run 73 (967774e)
      - Run 75 (3560359)
+     - Run 77 (5494615)
    * - Sign-off
      - FAIL, 26 passed
      - FAIL, 26 passed
@@ -268,6 +288,7 @@ at N = 4 and the others at N = 6.
      - PASS, 30 passed (lock passed)
      - PASS, 30 passed (lock passed)
      - FAIL, 28 passed; failed slack, electrical
+     - FAIL, 27 passed
    * - Setup at ss (worst)
      - -0.181 ns, 17 ends
      - -0.925 ns, 1,008 ends
@@ -277,6 +298,7 @@ at N = 4 and the others at N = 6.
      - +0.136 ns
      - +0.228 ns
      - -0.012 ns, 1 end
+     - -0.632 ns, 156 ends
    * - Hold (worst)
      - +0.081 ns
      - -0.006 ns (shift, ff)
@@ -286,6 +308,7 @@ at N = 4 and the others at N = 6.
      - +0.052 ns
      - +0.090 ns
      - +0.063 ns (shift, ff)
+     - +0.081 ns
    * - Slew over 0.5 ns
      - 51 at ss
      - 939 at ss, 157 at tt, 54 at ff
@@ -295,6 +318,7 @@ at N = 4 and the others at N = 6.
      - none
      - none
      - 13 at ss, in both modes
+     - 81 pins at ss, 10 at tt, 2 at ff
    * - Clock pins over 150 ps at tt
      - 8
      - 320
@@ -304,6 +328,7 @@ at N = 4 and the others at N = 6.
      - none (128.3 ps)
      - none (worst 142.3 ps)
      - none (worst 138.8 ps)
+     - 8 (154.8 ps)
    * - Antenna (sign-off's check)
      - 1 net
      - none
@@ -313,6 +338,7 @@ at N = 4 and the others at N = 6.
      - none
      - none
      - none
+     - pass
    * - clk_core insertion at ss
      - 3.559 to 4.326 ns (probe)
      - 3.727 to 4.819 ns
@@ -322,6 +348,7 @@ at N = 4 and the others at N = 6.
      - 3.605 to 4.355 ns
      - 3.539 to 4.112 ns
      - 3.464 to 4.175 ns
+     - 3.693 to 4.332 ns
    * - clk_core skew at ss
      - 0.767 ns (probe)
      - 1.092 ns
@@ -331,6 +358,7 @@ at N = 4 and the others at N = 6.
      - 0.750 ns
      - 0.573 ns
      - 0.711 ns
+     - 0.639 ns
    * - Utilization
      - 53.8%
      - 54.3%
@@ -340,6 +368,7 @@ at N = 4 and the others at N = 6.
      - 54.4%
      - 54.4%
      - 56.1%
+     - 55.8%
    * - Cells, synthesized
      - 89,402
      - 91,585
@@ -349,6 +378,7 @@ at N = 4 and the others at N = 6.
      - 93,155
      - 93,155
      - 95,848
+     - 96,499
    * - Lanes (N)
      - 6
      - 6
@@ -358,9 +388,11 @@ at N = 4 and the others at N = 6.
      - 6
      - 6
      - 4
+     - 4
    * - Scan shift, four-state, views' checks
      - pass
      - pass; the Liberty check failed
+     - pass
      - pass
      - pass
      - pass
@@ -389,7 +421,7 @@ between the decode and the read multiplexer (run 62: word_q to
 response_data -0.778 ns at ss). Commit 7b56edf opens the port handshakes by
 a register one clk_core edge after the core reset's release.
 
-The repairs after release 1.3 (section 2.1) change the aligner's pairing
+The repairs after release 1.3 (section 2.2) change the aligner's pairing
 rule, the solve's arithmetic, its NOISE register and its lanes, the filter's
 cut of overtaken bursts, the overrun check at a loss of the time base and the
 capture's sample FIFOs, each for a bench case written from the specification
@@ -480,18 +512,33 @@ acceptance report failed on insertion, skew and utilization.
 
 The following weaknesses stand besides the open items of signoff/pending.
 
-* The layout at N = 4 is not signed off. Run 75 misses setup at ss by
-  0.012 ns at one end (u_solve.u_seq.paired_q to a_plus_q[13] of solve lane
-  1, with about 0.5 ns of wire) and has 13 pins over the 0.5 ns slew limit
-  at ss in both modes (worst 0.612 ns), which no trial of the finish stage
-  cleared (runs/r74_lane_count.rst). Its hold margin, +0.063 ns in the
-  shift mode at ff, is below release 1.3's +0.090 ns.
-* Run 75's acceptance report misses the insertion window (35 sinks under
-  3.5 ns and 1,601 over 4.0 ns at ss), the skew limit (0.711 ns at ss against
-  0.6 ns, where release 1.3 had 0.573 ns) and the utilization target (56.1%
-  against 55%). On the views' own SPEF its functional setup at ss reads
-  -0.144 ns at eight ends, worst u_aligner.out_over_q, against -0.012 ns on
-  sign-off's extraction.
+* The layout at N = 4 is not signed off. Run 77 misses setup at ss by
+  0.632 ns over 156 ends (the UW correlator's accumulators, the capture
+  FIFO's read, the aligner's overrun counter), has 81 pins over the 0.5 ns
+  slew limit at ss, 10 at tt and 2 at ff, and 8 register clock pins over
+  150 ps at tt. Run 75, the layout before the faster solve and filter,
+  missed by 0.012 ns and 13 pins.
+* The finish stage judges slews and setup on the router's extraction, which
+  differs from sign-off's, and its slew passes leave every driver that the
+  ECO stage marked setup-critical on that extraction: about 30,000 cells in
+  run 77. The closure stage reads sign-off's parasitics, but its changes
+  keep the other cells in place and found room for few of them in the full
+  rows round the late cells; letting neighbours move undid the gains on the
+  new routes (runs/r77_closure_trials.rst). One trial (c7) left a driver
+  with 9.5 ns edges whose cause was not traced.
+* The closure stage's trace of clk_core passes over every memory clk1 pin,
+  taking each for the tied one of ls0 and ls1, so the sample banks' read
+  clocks were not balanced: run 77's three earliest sinks (3.693 to
+  3.741 ns at ss) are those pins, and its skew reads 0.639 ns against the
+  stage's own 0.575 ns. Its cap of 0.28 ns at ss on a leaf driver's clock
+  pins still left 8 pins over 150 ps at tt.
+* Run 77's acceptance report misses the insertion window (9,938 sinks over
+  4.0 ns at ss, mean 4.030 ns), the skew limit (0.639 ns at ss) and the
+  utilization target (55.8% against 55%; release 1.3 had 54.4%).
+* Layout results move far between netlists that differ little: the netlist
+  of commit 5457664 at the default synthesis effort began its ECO stage at
+  -0.314 ns, that of commit 85a46e4 at high effort at -0.536 ns and run 75's
+  at -0.117 ns, on the same reading.
 * The finish stage's trials of run 74 on one ECO database moved sign-off's
   setup from -0.012 ns to -0.085, -0.621, -1.343 and -0.018 ns and the slew
   misses from 13 pins to 70, 27, 11 and 13, with no change that was better in

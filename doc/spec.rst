@@ -2249,39 +2249,12 @@ leave at 0.05 ns (runs/r68_slew_classes.rst).
 18 Status
 ===============================================================================
 
-The RTL was frozen at commit 020ecd9 with N = 6, and the outline at 2,585.2 um
-square (section 15.1). From that commit on, an RTL change needs a reason from
-a report, a review or a failing test. Release 1.3 (commit 967774e, run 73)
-held the frozen RTL with five such changes. Bench cases written from the
-specification and the design review of its section 5 then found faults in
-that RTL, and the following repairs were made after it:
-
-* pairing by the earliest-starting overlapping burst of the other
-  polarization (commit 9dcc93c, section 9)
-* solve arithmetic for per-sample SNR up to 60 dB, with the window in Q1.26,
-  the factor in Q0.23 and NOISE 24 bits in units of 2^-6 LSB squared
-  (commit 1ccec40, section 7.5)
-* NOISE registered when the solve accepts a pair and held for the whole pair
-  (commit 8f83f31, section 10)
-* a burst overtaken before it starts is dropped and counted, each burst of a
-  pair on its own (commit 1adc6f0, section 13.4)
-* no overrun judged in the clk_core cycle of a loss of the time base (commit
-  352a92a, section 13.4)
-* the clk_smp side of the sample FIFOs opened only on the flushed read
-  pointer (commit 63f6517, section 8)
-* solve lanes with three real multipliers a complex product, bit for bit the
-  previous results (commit 47649ae)
-* N = 4 (LANES 4, SOLVE_LANES 2), since the widened solve gave 121,030 cells
-  at N = 6, which did not fit the frozen outline (commit 57efbaf, section 1.1,
-  runs/r74_lane_count.rst)
-
-The flow holds the outline at 2,585.2 um in its settings (commit 57efbaf)
-and places at a target density of 0.60 (commit 063ea61). The clock stage and
-the acceptance report check that each regional gate is driven directly by its
-enable register (commits 9fb5650 and 7c1cb90, section 6). The state of
-the design is below. Every figure in this document names the run or commit
-that made it, and the rest are targets, derivations from the formats and
-clock rates, or marked estimates.
+The RTL at N = 4 is that of release 1.3 (commit 967774e) with the repairs
+of the faults found in it, the widened solve arithmetic, the solve's
+shorter pivot chain and the filter's window reads at the step boundary
+(sections 7.5, 9, 10, 12 and 13). The outline is frozen at 2,585.2 um square
+and placement runs at a target density of 0.60. The following table gives
+the state of each item, with the run or commit that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -2291,80 +2264,47 @@ clock rates, or marked estimates.
      - State
      - Record
    * - RTL at full size, N = 4
-     - frozen RTL with repairs
-     - release 1.3's RTL (commit 020ecd9 with commits 791ffb6, 0874017,
-       76ce18f, 6738264, 059aab3 and 7b56edf) and the repairs listed above;
-       95,848 synthesized cells at commit 57efbaf and again in run 75
+     - current
+     - 96,499 synthesized cells at high synthesis effort (run 77, commit
+       5494615)
    * - unit benches of every unit
-     - pass at N = 4
-     - tests/unit, all six, at commit 57efbaf, and the aligner's 45 runs
-       with case lead_hold at commit 2c57757. Each of the six fault repairs
-       has a unit or top-level case that fails on release 1.3's RTL
-   * - top-level bench, twelve runs
-     - pass at N = 4
-     - 17 of 17 items at commits b9738d6 and 86cb465, pair_cycles 6,351.6;
-       the six cases of release 1.3's faults among the runs
-   * - coverage
-     - pass at N = 4
-     - commit b9738d6: 99.4% of lines (2,066 of 2,078) and 97.7% of branches
-       (1,038 of 1,062)
-   * - mutants
-     - pass at N = 4
-     - commit b9738d6: 27 of 30 (90%), four others proved equivalent, and
-       16 of 20 in control logic (80%), two others proved equivalent;
-       survivors 8, 25 and 30, and 94, 96, 104 and 105 in control logic
-   * - workload figure
-     - met
-     - pair_cycles 6,351.6, times N = 25,406 against 25,600 (commit
-       b9738d6)
+     - pass
+     - tests/unit; the solve bench at 2, 3, 4 and 6 lanes and the filter
+       bench at N = 4, 6, 8 and 12 (commits b88f5d8 and c341b67)
+   * - top-level bench, twelve runs at N = 4
+     - pass
+     - 17 of 17 items in run 77; pair_cycles 6,351.5, times N = 25,406
+   * - top-level bench at N = 6, 8 and 12
+     - pass
+     - ``make bench-lanes`` at commit ce7dec0: solve latency to the first
+       beat within 19,125/N at N = 6 and 8, and at N = 12 the figures of the
+       RTL before the widened arithmetic (2,298, 1,384 and 761 cycles);
+       pair cycles 4,236.6 at N = 6 and 3,179.7 at N = 8
+   * - coverage and mutants
+     - pass
+     - commit 6e407d7: 99.5% of lines, 97.9% of branches, 27 of 30 mutants
+       and 16 of 20 in control logic caught (runs/m01_mutants.rst)
    * - floorplan and outline
      - frozen
-     - 2,585.2 um square, placement density 0.60; utilization 56.1% at the
-       start of placement in run 75 against 55% (floorplan's estimate
-       55.3%)
+     - 2,585.2 um square; utilization 55.8% at the start of placement in
+       run 77 against 55%
    * - whole sign-off run at N = 4
      - made, not signed off
-     - run 75, ``make signoff`` of commit 3560359 from a clean clone: SIGNOFF
-       FAIL with slack and electrical failed, both listed in signoff/pending
-       from run 74 (runs/r74_lane_count.rst). 28 checks passed, among them
-       rtl, equiv, gatesim, lvs, drc, goals, ir, clocks and routing
-   * - timing
-     - setup missed at one end, hold met
-     - run 75: setup at ss -0.012 ns at one of 50,764 ends
-       (u_solve.u_seq.paired_q to a_plus_q[13] of solve lane 1), met at tt
-       and ff and in the shift mode; hold +0.063 ns at worst (shift mode,
-       ff); the routed netlist proved equal to the synthesized one with
-       scan_en held at 0
-   * - slew and clock pins
-     - 13 pins over the limit at ss
-     - run 75: 13 pins over 0.5 ns at ss in both modes, worst 0.612 ns at
-       u_apb.u_regs.cfg_frame_len[9], none at tt or ff; clock pins at most
-       138.8 ps at tt against 150 ps
-   * - IR drop, DRC, LVS, antennas
+     - run 77 (commit 5494615): SIGNOFF FAIL, 27 checks passed; setup
+       -0.632 ns at ss over 156 ends, 81 pins over the slew limit at ss, 8
+       clock pins over 150 ps at tt, all listed in signoff/pending
+       (runs/r77_make_signoff.rst)
+   * - acceptance report
+     - fails
+     - run 77: insertion 3.693 to 4.332 ns at ss (section 16.5), skew
+       0.639 ns at ss and 0.285 ns at ff, utilization 55.8%; enable slack,
+       direct enables and the gated share (98.7%) pass
+   * - scan, four-state, views
      - pass
-     - run 75: static IR drop 4.16 mV on VDD and 4.24 mV on VSS at 197 mW,
-       no router violation, DRC pass, LVS pass, no antenna net in sign-off's
-       check
-   * - clock tree
-     - window and skew missed
-     - run 75's acceptance report: insertion 3.464 to 4.175 ns at ss, 35
-       sinks under 3.5 ns and 1,601 over 4.0 ns; skew 0.711 ns at ss and
-       0.293 ns at ff against 0.6 ns; enable setup 4.714 ns and hold
-       1.264 ns, 4 of 4 gates driven directly, 98.7% of clk_core flops gated
-       (section 16.5). Sign-off's mean clk_core arrival 3.836 ns at ss and
-       1.450 ns at ff, counting the constraints' driving cell
-   * - project's own checks
-     - acceptance failed, others pass
-     - run 75: ACCEPTANCE FAIL on insertion, skew and utilization (56.1% at
-       the start of placement against 55%); scan trace and shift pass on 8
-       chains of 2,403 and 2,404 cells, the four-state simulation passes,
-       every failing case fails, and the views' LEF, SDC and Liberty checks
-       pass (integration datasheet, section 8). The views' functional setup
-       at ss is -0.144 ns on their own SPEF
-   * - last signed-off layout
-     - release 1.3, N = 6
-     - run 73, commit 967774e: SIGNOFF PASS, 30 passed, setup +0.228 ns
-       and hold +0.090 ns, no slew pin over its limit, skew 0.573 ns at ss
-       and 0.263 ns at ff, insertion 3.539 to 4.112 ns (section 16.5,
-       runs/r73_make_signoff.rst). Earlier whole runs: runs 56, 62, 66, 67,
-       69 and 71 (release history, section 3)
+     - run 77: eight chains of 2,404 cells shift in four and two states;
+       four-state simulation; views' LEF, SDC and Liberty checks, each
+       failing case failing
+   * - last signed-off release
+     - release 1.3
+     - run 73, commit 967774e, N = 6, whose RTL has the faults repaired
+       since (doc/releases.rst)

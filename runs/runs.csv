@@ -140,3 +140,6 @@ r74_t9a_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 15
 r74_t9b_finish_coupled_repair,t7_60 with a coupled design repair (slew margin 10%),final (signoff slack subset),-1.3432,not measured,0.0639,8118,0,not measured,55.3 (estimate)
 r74_t10_finish_repeat,t7_60 with the tree step repeated and a last pass after the antennas,final (signoff slack subset),-0.0177,-0.0177,0.0708,8118,0,not measured,55.3 (estimate)
 r75_make_signoff,3560359,final (whole signoff),-0.01169,-0.01169,0.0632,8118,0,1557530,56.1
+r77_closure_trial_b1,85a46e4+,final (sign-off slack and limits),-1.0345,not read,0.0808,not read,0,not read,not read
+r77_closure_trial_c5a,85a46e4+,final (sign-off slack and limits),-0.99517,not read,0.0792,not read,0,not read,not read
+r77_make_signoff,5494615,final (whole signoff),-0.63168,-17.98,0.08082,11387,0,1551290,55.8
