@@ -530,8 +530,8 @@ The following weaknesses stand besides the open items of signoff/pending.
   taking each for the tied one of ls0 and ls1, so the sample banks' read
   clocks were not balanced: run 77's three earliest sinks (3.693 to
   3.741 ns at ss) are those pins, and its skew reads 0.639 ns against the
-  stage's own 0.575 ns. Its cap of 0.28 ns at ss on a leaf driver's clock
-  pins still left 8 pins over 150 ps at tt.
+  stage's own 0.575 ns. Eight register clock pins read over 150 ps at tt;
+  whether they hang on leaf drivers that the stage resized was not traced.
 * Run 77's acceptance report misses the insertion window (9,938 sinks over
   4.0 ns at ss, mean 4.030 ns), the skew limit (0.639 ns at ss) and the
   utilization target (55.8% against 55%; release 1.3 had 54.4%).

@@ -94,8 +94,10 @@ gained (runs/r77_closure_trials.rst). The acceptance report reads a skew of
 0.639 ns at ss: the earliest sinks are the read clocks (clk1) of three
 sample banks at 3.693 to 3.741 ns, which the stage's trace of the tree
 passes over, since it takes every clk1 pin for the tied one of ls0 and ls1.
-The leaf drivers that it took to smaller sizes left 8 register clock pins
-over 150 ps at tt, since a leaf is held to 0.28 ns at ss or to its old slew.
+Eight register clock pins read over 150 ps at tt (worst 154.83 ps); the
+stage holds a leaf driver that it resizes to 0.28 ns at ss on its clock pins
+or to their old slew, and whether these pins hang on resized leaves was not
+traced.
 
 3. The project's own checks
 ---------------------------
