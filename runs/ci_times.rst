@@ -68,6 +68,12 @@ and what else ran on the machine.
      - 43.5
      - 24 passed, 0 failed
      - nothing else running
+   * - f68fe5f
+     - 58.1
+     - 24 passed, 0 failed; synthesis at high effort took 7.8 minutes, and
+       the ECO, finish, closure and final step 21.2 minutes; the units step
+       runs the testbench at N = 6, 8 and 12 too
+     - the sign-off and project checks of run 77
 
 2. Steps at commit 2135c0f
 --------------------------
@@ -184,6 +190,13 @@ following table gives its duration in each run where it was timed.
      - 51.0
      - continuous integration beside it for its first 20 minutes; the whole
        sign-off run took about 36 minutes
+   * - 77
+     - 5494615
+     - about 110
+     - one clone across commits 85a46e4 to 5494615 (runs/r77_make_signoff.rst);
+       the stages took synthesis through finish 32 minutes, closure 6, and 72
+       from the final stage on (the whole sign-off run about 63); the clone's
+       wall time was longer, with stops and closure trials beside it
 
 ``signoff run --release`` on run 71's clone took 33.4 minutes (release 1.2), and on run
 73's clone 36.2 minutes (release 1.3).
