@@ -14,8 +14,10 @@ ran synthesis through the finish stage there. Its closure stage was stopped
 twice and run again with the script of commit e7f52c6 (runs/r77_closure_trials.rst),
 and its final stage once more at commit 5494615, whose change to the final
 stage mends an antenna fault. Every file that a stage reads is the same at
-commit 5494615 as in the run, so that commit rebuilds the same database; its
-continuous integration ran beside the run. The last ``make signoff`` took
+commit 5494615 as in the run, so that commit rebuilds the same database.
+Continuous integration of commit f68fe5f, whose stage inputs are the same,
+ran beside the run's last part from a clean clone: 24 passed, 0 failed, 58.1
+minutes, and its closure stage read the same figures as the run's. The last ``make signoff`` took
 about 70 minutes from the final stage on (sign-off about 63, of which DRC 61); the
 stages before took synthesis 6.5 minutes, placement 1.2, clock tree 3.0,
 routing 6.3, ECO 11.8, finish 2.8 and closure 5.7. Its figures are in
