@@ -18,12 +18,12 @@ lock,design,slack,electrical,clocks``.
 1. Reading sign-off's figures
 -----------------------------
 
-On run 75's final database, laypnr's extraction with the kit's via
+On run 75's final database, the router's extraction with the kit's via
 resistances and rules (extract_parasitics, written and read back) read
 -0.144 ns of setup, 33 pins over 0.5 ns and a clk_core spread of 0.761 ns at
 ss; sign-off read -0.013 ns, 13 pins and 0.711 ns. OpenROAD's extractor, the
 one sign-off runs, on a DEF of the same database (flow/extract.tcl) gave
-sign-off's figures exactly once its files were read back into laypnr with a
+sign-off's figures exactly once its files were read back into the router with a
 scene of each mode at each corner: setup -0.013 ns, hold 0.103 ns at ff,
 shift-mode hold 0.063 ns at ff and the same 13 pins. The stage therefore
 extracts with OpenROAD (tools/README.rst).
