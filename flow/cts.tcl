@@ -10,10 +10,10 @@ read_db $::env(PLACE_DIR)/placed.odb
 # ------------------------------------------------------------------------------
 
 # Clock nets are estimated on the layers they are routed on, met3 and met4.
-# With the platform's values the sinks come 0.2 to 0.4 ns later on sign-off's
-# extraction than on these estimates; with the capacitance of both layers
-# scaled by 1.34 the mean error is under 25 ps, with a spread of 52 ps, on
-# the planned tree of run 46 (make clock_calibration, runs/r46_clock_tree.rst).
+# With the platform's values the sinks come later on sign-off's extraction
+# than on these estimates. The capacitance of both layers is scaled by the
+# factor that make clock_calibration measures on the planned tree, which
+# brings the mean error of the sinks near zero.
 # Signal nets are estimated on met1's values and are left as they are.
 set clock_wire_scale 1.34
 
@@ -244,13 +244,13 @@ set_dont_touch [$port_net getName]
 
 # Below each regional gate, and below the always-on buffer, the tree is built
 # here rather than by the tree builder, which on this die wandered between
-# the memory columns, with paths of 5 to 18 cells (runs/r44_clock_tree.rst).
+# the memory columns, with paths of unequal length.
 # Every sink sees the same cells: a root inverter beside the gate, seven
 # levels of inverters that each split their leaf drivers in two, then one
 # leaf driver, which is either a local clock gate or a leaf buffer for up to
 # 12 sinks that have no local gate. Leaves span at most 100 um, which holds
-# sign-off's 150 ps at the registers at tt (run 46: 3,499 pins over it with
-# 16 sinks and 150 um on clkbuf_4).
+# sign-off's 150 ps at the registers at tt; leaves of 16 sinks over 150 um
+# on a clkbuf_4 broke it.
 set tree_depth     7
 set upper_levels   3
 set leaf_size      12
