@@ -22,7 +22,7 @@ CTS_SCRIPTS    = flow/corners.tcl flow/cts.tcl flow/clock_plan.py flow/tap_check
 CLOCK_TREE    ?= matched
 SHIFT_SCRIPTS  = flow/corners.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS  = flow/corners.tcl flow/route.tcl flow/overflow_map.py
-ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl
+ECO_SCRIPTS    = flow/corners.tcl flow/eco.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/extract.tcl flow/cut_resistance.tcl
 FINISH_SCRIPTS = flow/corners.tcl flow/finish.tcl flow/eco_branches.tcl flow/scan_tree.tcl flow/slew_eco.tcl flow/antenna_areas.tcl
 CLOSURE_SCRIPTS = flow/closure.tcl flow/slew_eco.tcl flow/scan_tree.tcl flow/extract.tcl flow/cut_resistance.tcl
 FINAL_SCRIPTS  = flow/corners.tcl flow/final.tcl flow/slew_eco.tcl flow/scan_tree.tcl flow/antenna_areas.tcl
@@ -125,7 +125,7 @@ route: $(CTS_DIR)/route.odb
 # ------------------------------------------------------------------------------
 
 $(CTS_DIR)/eco.stamp: FORCE $(CTS_DIR)/route.odb
-	$(call content_stamp,$(CTS_DIR)/route.def $(ECO_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW))
+	$(call content_stamp,$(CTS_DIR)/route.def $(ECO_SCRIPTS) $(SDC_FILES) $(RC_RULES_SLOW) $(TECH_LEF))
 
 $(CTS_DIR)/eco.odb: $(CTS_DIR)/eco.stamp
 	$(call run_stage,eco)

@@ -20,6 +20,22 @@ source flow/slew_eco.tcl
 # keeps a margin.
 set extract [list -ext_model_file $::env(RC_RULES_SLOW)]
 
+# The marks of setup-critical cells below are read on sign-off's own
+# extractor's parasitics at ss (flow/extract.tcl, as the closure stage reads
+# them). On the router's extraction, which read run 75's final routes
+# 0.13 ns worse than sign-off, the last marks held some 30,000 cells in
+# run 77, and the finish stage's slew passes left their drivers over the
+# limit.
+proc signoff_parasitics {tag} {
+  set reports $::env(CTS_DIR)/reports
+  set def $reports/$tag.def
+  set spef $reports/${tag}_ss.spef
+  write_def $def
+  file delete $spef
+  exec sh -c "env EXTRACT_DEF=$def EXTRACT_RULES=$::env(RC_RULES_SLOW) EXTRACT_OUT=$spef $::env(EXTRACT_COMMAND) flow/extract.tcl > $reports/${tag}_ss.log 2>&1"
+  read_spef -corner ss $spef
+}
+
 # ------------------------------------------------------------------------------
 # Routed slack before the repair
 # ------------------------------------------------------------------------------
@@ -108,7 +124,8 @@ repair_routed_timing -rounds 6 -all_gains -setup_margin 0.1 -hold_margin 0.08 -e
 # is over 500 um; a buf_4 beside such a driver, among cells held in place,
 # found no pin access in a trial of run 65, and a trial of run 68 left 26
 # drivers of the largest sizes over 0.46 ns. Two more rounds follow.
-extract_parasitics -for_timing {*}$extract
+signoff_parasitics eco_slew
+read_port_budgets
 slew_eco::mark_critical 0.3
 set changed [slew_eco::repair 0.46 0 {} 0.3 2]
 read_port_budgets
@@ -139,9 +156,9 @@ if {$faults > 0} {
 # ------------------------------------------------------------------------------
 
 # The finish stage times the shift mode alone, so the cells within 0.3 ns of
-# setup slack here are marked in the database, and its ECO holds them where
-# they stand (flow/slew_eco.tcl).
-extract_parasitics -for_timing {*}$extract
+# setup slack on sign-off's parasitics are marked in the database, and its
+# ECO holds them where they stand (flow/slew_eco.tcl).
+signoff_parasitics eco_marks
 read_port_budgets
 slew_eco::mark_critical 0.3
 
