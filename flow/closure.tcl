@@ -111,7 +111,9 @@ proc report_closure {tag} {
 
 # The tree is traced from the port as the acceptance report traces it. Each
 # cell below the regional gates and the always-on split records its parent
-# and the sinks below it.
+# and the sinks below it. Register clock pins and both memory clock pins are
+# sinks wherever they are on the tree; the tied read clocks of ls0 and ls1
+# are on no clock net.
 set passing {__(clkbuf|buf|inv|clkinv|clkdlybuf4s\d+|dlygate4sd\d)_\d+$}
 
 proc trace_tree {} {
@@ -140,9 +142,7 @@ proc trace_tree {} {
         dict set ::tree_parent $inst $parent
         lappend ::tree_order $inst
         lappend pending [list [$output getNet] $inst]
-      } elseif {[[$inst getMaster] isBlock] && $term eq "clk1"} {
-        continue
-      } elseif {$term in {CLK clk0}} {
+      } elseif {$term in {CLK clk0 clk1}} {
         set pin [sta::db_to_sta_pin $iterm]
         dict set ::sink_driver $pin $parent
         dict set ::leaf_cells $parent 1
@@ -216,11 +216,12 @@ proc load_slew {inst} {
 # without the slack floors, the spread fell from 0.711 to 0.559 ns in 32
 # steps, and setup fell to -0.32 ns and shift-mode hold to -0.16 ns.
 # A leaf driver, whose loads are register and memory clock pins, keeps them
-# within 0.28 ns at ss: with 0.40 ns, as for the tree's inner nets, a trial
-# on run 75's database left 32 clock pins over sign-off's 150 ps at tt
-# (246.8 ps at ls0.rdata0[16]).
+# within 0.23 ns at ss. Sign-off's edges at these pins at tt are 0.62 of
+# those at ss (run 77: 154.8 ps at tt where ss read 0.249 ns at the eight
+# registers of one clkbuf_8), so 0.23 ns holds sign-off's 150 ps at tt with
+# 7 ps to spare.
 set clock_slew_cap 0.40
-set leaf_slew_cap  0.28
+set leaf_slew_cap  0.23
 set clock_steps    300
 set setup_floor    0.02
 set hold_floor     0.03
@@ -480,7 +481,35 @@ trace_tree
 set tree_top [lindex $tree_order 0]
 report_closure before
 
-set balanced [balance_tree]
+# Leaf drivers whose clock pins are over the leaf cap take the next larger
+# size of their kind, with the cells within 20 um free to give way where it
+# does not fit, until the pins are within the cap or no size is left. The
+# run 77 layout left eight register clock pins at 154.8 ps at tt on a leaf
+# that the clock stage had built and no later stage had resized.
+proc repair_leaves {} {
+  set grown {}
+  foreach leaf [dict keys $::leaf_cells] {
+    if {$leaf eq ""} continue
+    while {[set slew [load_slew $leaf]] > $::leaf_slew_cap} {
+      set larger [lindex [size_steps [$leaf getMaster]] 1]
+      if {$larger eq ""} {
+        puts [format "leaf %s %s left at %.3f ns, no larger size" [$leaf getName] [[$leaf getMaster] getName] $slew]
+        break
+      }
+      set old [$leaf getMaster]
+      resize_in_place $leaf $larger 1
+      puts [format "leaf %s %s to %s, %.3f to %.3f ns at its clock pins" [$leaf getName] [$old getName] [$larger getName] $slew [load_slew $leaf]]
+      lappend grown $leaf
+    }
+  }
+  read_modes
+  puts "leaf drivers grown for their clock pins: [llength [lsort -unique $grown]]"
+  lsort -unique $grown
+}
+set leaves [repair_leaves]
+report_closure leaves
+
+set balanced [concat $leaves [balance_tree]]
 report_closure balanced
 
 # Each driver over 0.47 ns at ss takes the next larger cell of its kind
