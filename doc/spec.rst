@@ -1247,37 +1247,36 @@ age is that time less the window's start.
      - filter switching time, window
 
 Once an entry has started, the filter sends its beats faster than the input
-brings symbols. The rates below were measured in the top-level testbench on
-the RTL of commit 9dcc93c, with LANES set to each N. A beat of a pair carries
-both bursts until the shorter one ends, and then the longer one alone. A step
-whose window has not yet received its next samples waits for them, so some
-beats take more cycles than their MACs need (48/N with both bursts, 24/N with
-one left and 12/N rounded up alone).
+brings symbols, at the mean intervals given in the interface specification,
+section 4.2. A beat of a pair carries both bursts until the shorter one ends,
+and then the longer one alone. At the rated input a beat of c clk_core cycles
+lasts 4Nc/106.25 samples, so the intervals of that section give the samples
+a beat below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Beat (cycles, samples)
+   * - Beat (samples)
      - N = 4
      - N = 6
      - N = 8
      - N = 12
-   * - pair, both bursts
-     - 12, 1.81
-     - 8, 1.81
-     - 6.5, 1.96
-     - 4, 1.81
-   * - pair, one burst left
-     - 6.5, 0.98
-     - 5.5, 1.24
-     - 5.0, 1.51
-     - 2.25, 1.02
+   * - pair, both bursts (48/N cycles)
+     - 1.81
+     - 1.81
+     - 1.81
+     - 1.81
+   * - pair, longer burst after the shorter (24/N cycles)
+     - 0.90
+     - 0.90
+     - 0.90
+     - 0.90
    * - burst alone
-     - 3.0, 0.46
-     - 2.27, 0.51
-     - 2.25, 0.68
-     - 1.34, 0.60
+     - 0.45
+     - 0.50
+     - 0.67
+     - 0.60
 
 Each rate is below two samples a beat, so the first window is the oldest read
 of an entry.
@@ -1342,7 +1341,7 @@ below, where S is an entry's solve latency in samples, 720 at the budget.
   its own start plus 127 + S at the latest, and its age is at most
   131 + 2S samples. This is below the own terms of 1,155 + S while S is below
   1,024 samples. The pair takes the filter for at most 512 beats of both
-  bursts, at most 1,003 samples (N = 8, at the rates above), so the entry
+  bursts, 24,576/N clk_core cycles or 925 samples at every N, so the entry
   behind is read younger than the pair was.
 * Behind a burst alone, the entry behind starts at least 65 samples later. A
   burst of the same polarization starts at least 1,024 samples later, and a
@@ -1362,7 +1361,7 @@ below, where S is an entry's solve latency in samples, 720 at the budget.
   and solve plus S, within the own terms while the alone burst's decision and
   solve take at most 320 samples. They take 158, 191 and 243 samples at
   N = 4, 6 and 8. Its filter waits at most for the 512 beats of the alone
-  burst, 350 samples at N = 8.
+  burst, 344 samples at N = 8 and fewer at the other N.
 
 The table below gives the own terms with the solve latency of the RTL (section
 12.2, the cycle model's figure and 6 cycles), against the ages measured in the
@@ -1484,8 +1483,9 @@ burst, on V and H in turn, and a 64-symbol burst of the other polarization
 that starts 1,024 samples after that polarization's previous 512-symbol burst
 (the first at s + 1), takes the filter for 670 samples a pair. Each pair is
 read 63 or 64 samples older than the one before, and the ninth, at 2,034
-samples, is cut (top-level testbench, RTL of commit 44575ec). At N = 4 such a
-pair takes the filter for 554 samples (64 beats at 12 cycles and 448 at 6.5).
+samples, is cut (top-level testbench, RTL of commit 44575ec). Such a pair
+takes the filter for 521 samples at every N (64 beats at 48/N cycles and 448
+at 24/N).
 The chain's short burst ends 1,152 samples after its polarization's previous
 512-symbol burst and must end before that polarization's next one, which
 starts two pairs later, so the pairs lie at least 576 samples apart and the
