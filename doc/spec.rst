@@ -880,15 +880,13 @@ A descriptor taken when the H write index has reached its start plus 864
 samples (32 samples before its decision) is late. A late descriptor is queued
 alone at once if the write index is at most its start plus 1,792 samples, the
 ring less a margin of 256 samples, and is otherwise dropped and counted in
-CNT_LATE. The margin covers the solve of such a burst when the solve is free.
-A descriptor taken with the write index at its start plus 1,792 has the
-burst's first window read at an age of 1,945 samples at N = 4 and 1,997 at
-N = 6 at the rated input, and of 2,031 at N = 8 and 12 at inputs of 14.7 and
-14.4 Msym/s per polarization (top-level testbench, RTL of commit 44575ec).
-At the rated input of N = 12 such a burst is overtaken, and section 13.2
-gives N = 8. A decided pair or burst that reaches the head of the pair queue
-with its start more than 1,792 samples behind the write index is dropped and
-counted in CNT_OVERRUN.
+CNT_LATE. The margin covers the decision and the solve of such a burst when
+the solve is free. Section 13.2 gives the age at which the burst's first
+window is read and the inputs at which the margin holds, which are the rated
+input of N = 4, 6 and 8 and, at N = 12, inputs up to the limit given there. A
+decided pair or burst that reaches the head of the pair queue with its start
+more than 1,792 samples behind the write index is dropped and counted in
+CNT_OVERRUN.
 
 The rule gives the pair queue the following order. Every burst decided after
 an entry of the pair queue, with a descriptor taken with the full lead, starts
@@ -1354,25 +1352,22 @@ below, where S is an entry's solve latency in samples, 720 at the budget.
   1,024 samples after the alone burst and overlaps c by at most d samples,
   while the alone burst, at least 128 samples long, overlaps c by at least
   128 - d samples, so d is at least 65. The entry behind waits at most for the
-  alone burst's decision and solve, which take 70 clk_core cycles more than
-  the alone solve of section 12.2 (the decision's 49 cycles and the hand-over
-  to the solve, as the N = 8 column of the table below shows). Its age is
-  therefore at most 896 - 65 + 4 = 835 samples plus the alone burst's decision
-  and solve plus S, within the own terms while the alone burst's decision and
-  solve take at most 320 samples. They take 158, 191 and 243 samples at
+  alone burst's decision and solve, which take at most 70 clk_core cycles
+  more than the alone solve of section 12.2 (the decision's 49 cycles and the
+  hand-over to the solve). Its age is therefore at most 896 - 65 + 4 = 835
+  samples plus the alone burst's decision and solve plus S, within the own
+  terms while the alone burst's decision and solve take at most 320 samples. They take 158, 191 and 243 samples at
   N = 4, 6 and 8. Its filter waits at most for the 512 beats of the alone
   burst, 344 samples at N = 8 and fewer at the other N.
 
 The table below gives the own terms with the solve latency of the RTL (section
 12.2, the cycle model's figure and 6 cycles), against the ages measured in the
-top-level testbench on the RTL of commit 44575ec with LANES set to each N, at
-the rated input with sym_ready high. The solve of that RTL took 2,717, 2,589
-and 2,653 cycles for an odd offset at N = 6, 8 and 12, longer than the present
-one, and the ages were not measured again at those N. The first measured row is
-a pair of two 512-symbol bursts offset by 1,023 samples. The second is the pair
-of the plan H of 64 symbols at s, V of 512 at s + 65 and H of 512 at s + 1,024,
-which waits behind the burst alone at s, with its own terms at
-959 + 128 + S + 4 samples.
+top-level testbench on the RTL of commit 5a808b0 with LANES set to each N, at
+the rated input with sym_ready high. The first plan is a pair of two
+512-symbol bursts offset by 1,023 samples. The second is the pair of the plan
+H of 64 symbols at s, V of 512 at s + 65 and H of 512 at s + 1,024, which
+waits behind the burst alone at s, with its own terms at 959 + 128 + S + 4
+samples.
 
 .. list-table::
    :header-rows: 1
@@ -1395,38 +1390,78 @@ which waits behind the burst alone at s, with its own terms at
      - 2,180
    * - measured age, offset 1,023
      - 1,612
-     - 1,768
-     - 1,933
-     - 2,350, cut
-   * - measured age behind a burst alone
+     - 1,696
+     - 1,837
+     - overtaken
+   * - own terms behind a burst alone, 959 + 128 + solve + 4
      - 1,548
-     - 1,704
-     - 1,888
-     - 2,458, cut
+     - 1,632
+     - 1,774
+     - 2,116
+   * - measured age behind a burst alone
+     - 1,549
+     - 1,632
+     - 1,779
+     - overtaken
 
-At N = 4 the two plans were measured again on the RTL of commit 81a25dc, with
-ages of 1,612 and 1,549 samples.
-
-At N = 4 and 6 the pair behind the burst alone is read at its own terms,
-because its later unique word is captured after the alone burst's solve. At
-N = 8 it waits 17 samples longer.
+At N = 4 and 6 the pair behind the burst alone is read within one sample of
+its own terms, because its later unique word is captured after the alone
+burst's decision and solve. At N = 8 it is read 5 samples after them. At N =
+12 the earlier burst of each plan's pair is overtaken before it is read and
+dropped, and the later burst is sent.
 
 At the rated input of N = 8 the own terms of the worst case pair are 1,838
 samples, which leaves 194 samples, more than the 156 of the stall of 78
-symbol periods. A late descriptor taken at its start plus 1,792 samples is
-solved alone in 737 cycles, 222 samples at that input, against the 232
-samples of the alone solve in the N = 8 case measured in section 9, so its
-first window is read at about 2,022 samples, within the ring. That age was not
-measured on this RTL.
+symbol periods.
+
+The late margin of section 9 is measured with a burst alone of 512 symbols
+whose descriptor is taken with the write index at its start plus 1,792
+samples, the latest that is queued, and the solve free. The table below gives
+the age at which its first window is read, in the top-level testbench on the
+RTL of commit 5a808b0. The margin holds where that age is within 2,032
+samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Samples
+     - N = 4
+     - N = 6
+     - N = 8
+     - N = 12
+   * - late descriptor, age at the rated input
+     - 1,945
+     - 1,974
+     - 2,022
+     - overtaken
 
 At N = 12 the solve misses its budget (section 12.2), and at its rated input
 the worst case pair is overtaken with sym_ready always high. Below the rated
 input the solve's cycles span fewer samples. The odd-offset solve meets 360
 symbol periods up to an input of 360 x 106.25 / 2,269 = 16.8 Msym/s per
 polarization at N = 12. Up to this input the own terms stay within 1,875
-samples, the alone burst's decision and solve take about 255 samples, the
-stall figure of 78 symbol periods holds, and so does the late margin of
-section 9.
+samples, the alone burst's decision and solve take about 255 samples, and the
+stall figure of 78 symbol periods holds. The late margin holds up to
+16.7 Msym/s. The table below gives the ages measured at N = 12 at two inputs
+below the rated one, on the RTL of commit 5a808b0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Samples at N = 12
+     - 16.7 Msym/s
+     - 16.8 Msym/s
+   * - measured age, offset 1,023
+     - 1,867
+     - 1,871
+   * - measured age behind a burst alone
+     - 1,810
+     - 1,815
+   * - late descriptor, age
+     - 2,031
+     - 2,033, overtaken
 
 13.3 Denser plans
 -------------------------------------------------------------------------------
@@ -1441,7 +1476,8 @@ of the short burst's polarization at s + 129. Its first window is read after
 the pair's decision, the odd-offset solve, 64 beats of both bursts and 448
 beats of one, so its age is 896 + solve + filter - 129 + 4 samples plus the
 decision's own cycles. The table below gives the ages measured in the
-top-level testbench on the RTL of commit 44575ec, with LANES set to each N.
+top-level testbench on the RTL of commit 5a808b0, with LANES set to each N, at
+the rated input with sym_ready high.
 
 .. list-table::
    :header-rows: 1
@@ -1454,20 +1490,19 @@ top-level testbench on the RTL of commit 44575ec, with LANES set to each N.
      - N = 12
    * - measured age of the pair
      - 1,366
-     - 1,526
-     - 1,696
-     - 2,124, cut
+     - 1,455
+     - 1,601
+     - 1,952
    * - measured age of the next burst
-     - 1,793
-     - 2,073, cut
-     - 2,373, cut
-     - 2,381, cut
+     - 1,760
+     - 1,850
+     - 1,997
+     - overtaken
 
-At N = 4 one such wait fits the ring, with 239 samples left, and the RTL of
-commit 81a25dc gave the same ages. From N = 6 on the
-next burst is overtaken before it is read, so such a plan loses a burst with
-sym_ready always high. When the entry ahead was itself delayed by the solve or
-the filter of an entry before it, the waits add up.
+At N = 4, 6 and 8 one such wait fits the ring, with 272, 182 and 35 samples
+left. At N = 12 the next burst is overtaken before it is read, so such a plan
+loses a burst with sym_ready always high. When the entry ahead was itself
+delayed by the solve or the filter of an entry before it, the waits add up.
 
 Entries that follow one another faster than the solve takes them lose bursts.
 At N = 4 fourteen pairs of an H burst of 64 symbols at s and a V burst of 64
@@ -1478,21 +1513,22 @@ before, and the last two were dropped before their first beat (top-level
 testbench, RTL of commit 81a25dc).
 
 A pair of a long and a short burst can also take the filter longer than its
-solve. At N = 6 a chain of pairs 615 samples apart, each of a 512-symbol
-burst, on V and H in turn, and a 64-symbol burst of the other polarization
-that starts 1,024 samples after that polarization's previous 512-symbol burst
-(the first at s + 1), takes the filter for 670 samples a pair. Each pair is
-read 63 or 64 samples older than the one before, and the ninth, at 2,034
-samples, is cut (top-level testbench, RTL of commit 44575ec). Such a pair
-takes the filter for 521 samples at every N (64 beats at 48/N cycles and 448
-at 24/N).
-The chain's short burst ends 1,152 samples after its polarization's previous
-512-symbol burst and must end before that polarization's next one, which
-starts two pairs later, so the pairs lie at least 576 samples apart and the
-filter keeps up. Twelve such pairs 577 samples apart were all read at 1,369
-samples (RTL of commit 81a25dc). No stall margin is specified for plans denser
-than the rated burst rate, and a burst overtaken in them is treated as any
-other overrun below.
+solve. Such a pair takes the filter for 521 samples at every N (64 beats at
+48/N cycles and 448 at 24/N), against an odd-offset solve of 457 samples at
+N = 4. Take a chain of such pairs, each of a 512-symbol burst, on V and H in
+turn, and a 64-symbol burst of the other polarization that starts 1,024
+samples after that polarization's previous 512-symbol burst (the first at
+s + 1). The chain's short burst ends 1,152 samples after its polarization's
+previous 512-symbol burst and must end before that polarization's next one,
+which starts two pairs later, so the pairs lie at least 576 samples apart and
+the filter keeps up. Twelve such pairs 577 samples apart were all sent whole
+at N = 4 and 6, each read at 1,369 and 1,462 samples from the second pair on.
+At N = 8 and 12 the odd-offset solve is longer than the spacing. At N = 8
+each pair was read about 121 samples older than the one before and the fifth
+was overtaken, and at N = 12 the second was overtaken (top-level testbench,
+RTL of commit 5a808b0). No stall margin is specified for plans denser than
+the rated burst rate, and a burst overtaken in them is treated as any other
+overrun below.
 
 13.4 Overrun
 -------------------------------------------------------------------------------
