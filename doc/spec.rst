@@ -1406,9 +1406,9 @@ samples.
 
 At N = 4 and 6 the pair behind the burst alone is read within one sample of
 its own terms, because its later unique word is captured after the alone
-burst's decision and solve. At N = 8 it is read 5 samples after them. At N =
-12 the earlier burst of each plan's pair is overtaken before it is read and
-dropped, and the later burst is sent.
+burst's decision and solve. At N = 8 it is read 5 samples after them. At
+N = 12 the earlier burst of each plan's pair is overtaken before it is read
+and dropped, and the later burst is sent.
 
 At the rated input of N = 8 the own terms of the worst case pair are 1,838
 samples, which leaves 194 samples, more than the 156 of the stall of 78
