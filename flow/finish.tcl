@@ -89,7 +89,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/final_slew_drc.rpt
-  set touched [concat $touched $changed]
+  set touched [concat $touched [slew_eco::alive $changed]]
 }
 
 # The planned trees' buffers (flow/scan_tree.tcl) are held by dont_touch,
@@ -131,7 +131,7 @@ if {[llength $repeaters]} {
   }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/final_slew_drc.rpt
-  set touched [concat $touched $repeaters]
+  set touched [concat $touched [slew_eco::alive $repeaters]]
 }
 puts "planned tree buffers given a midway repeater: [llength $repeaters]"
 
@@ -208,7 +208,7 @@ if {[llength $midway]} {
   }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/final_slew_drc.rpt
-  set touched [concat $touched $midway]
+  set touched [concat $touched [slew_eco::alive $midway]]
 }
 puts "long nets given a midway repeater: [llength $midway]"
 
@@ -232,8 +232,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $reports/final_slew_drc.rpt
-  set touched [concat $touched $changed]
-  set only $changed
+  set touched [concat $touched [slew_eco::alive $changed]]
+  set only [slew_eco::alive $changed]
 }
 if {[llength $touched] > [llength $new_cells]} {
   extract_parasitics -for_timing {*}$extract

@@ -86,12 +86,16 @@ proc slew_eco::larger {master} {
   return $best
 }
 
-# A register that grows must stay beside its clock leaf. In run 67 the
+# A cell that grows must stay where it stands. In run 77 the ECO stage grew
+# an xor2_1 on the correlator's late path to an xor2_4 in full rows, and the
+# legalizer moved it 150 um: its input net grew from 46 to 231 um on a buf_1
+# (1.26 ns at ss) and the path fell from -0.262 to -0.574 ns on sign-off's
+# parasitics. A register must also stay beside its clock leaf. In run 67 the
 # finish stage grew 22 APB request registers from sedfxtp_1 to sedfxtp_4 in
 # rows 97 to 98% full, and the legalizer moved them up to 195 um: their pclk
 # leaf net grew from 74 to 572 um of wire and one clock pin read 151.66 ps
 # at tt against sign-off's 150 ps (the clock pin's capacitance is the same
-# at every size, 1.767 to 1.774 fF at tt). A register therefore takes its
+# at every size, 1.767 to 1.774 fF at tt). A cell therefore takes its
 # larger cell over its own place and is held there while the legalizer
 # moves its neighbours; with free sites only, trial h of run 68 left a
 # register's output at 0.84 ns. Returns the x (database units) at which the
@@ -226,8 +230,11 @@ proc slew_eco::buffer_behind {inst net} {
 # (ns, in a session of the functional mode), a driver is left as it is where
 # the setup slack through it, or through a driver of one of its inputs,
 # which then sees a larger load, is under the guard; a driver marked
-# setup_critical (slew_eco::mark_critical) is left too. With buffers at 0, a
-# driver with no larger kind is left as it is. The slews are read with
+# setup_critical (slew_eco::mark_critical) is left too. A larger cell takes
+# the driver's own place, or the driver gets, where that place is held by
+# cells that may not move or it has no larger kind, a buf_4 behind it with
+# buffers at 1, a buf_12 midway on a long route with buffers at 2, and
+# nothing with buffers at 0. The slews are read with
 # the scan controls free, and the controls are held at the mode's value
 # again before the slack is read. Returns the cells that changed.
 proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
@@ -275,18 +282,11 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       }
     }
     set larger [larger [$inst getMaster]]
-    if {$larger ne "" && [is_register [$inst getMaster]]} {
+    set x ""
+    if {$larger ne ""} {
       set x [register_room $inst $larger]
-      if {$x eq "" && $buffers == 1} {
-        set buffer [buffer_behind $inst $net]
-        puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName], a register whose place held cells close to [$larger getName]"
-        lappend changed $buffer
-        continue
-      }
-      if {$x eq ""} {
-        puts "slew: [$inst getName] [[$inst getMaster] getName] left, a register whose place held cells close to [$larger getName]"
-        continue
-      }
+    }
+    if {$x ne ""} {
       set y [lindex [$inst getLocation] 1]
       variable restore
       dict set restore $inst [$inst getPlacementStatus]
@@ -298,10 +298,12 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
       variable occupied
       dict lappend occupied $y [list $x [expr {$x + [$larger getWidth]}] $inst 1]
       lappend changed $inst
-    } elseif {$larger ne ""} {
-      puts "slew: [$inst getName] [[$inst getMaster] getName] to [$larger getName]"
-      replace_cell [$inst getName] [$larger getName]
-      lappend changed $inst
+    } elseif {$larger ne "" && $buffers == 1} {
+      set buffer [buffer_behind $inst $net]
+      puts "slew: [$inst getName] [[$inst getMaster] getName] given [$buffer getName], its place held by cells close to [$larger getName]"
+      lappend changed $buffer
+    } elseif {$larger ne "" && $buffers == 0} {
+      puts "slew: [$inst getName] [[$inst getMaster] getName] left, its place held by cells close to [$larger getName]"
     } elseif {$buffers == 2} {
       set repeater [repeater $inst $net]
       if {$repeater eq ""} {
@@ -353,12 +355,30 @@ proc slew_eco::mark_critical {guard} {
 # stands: in a trial (run 65) neighbours of resized drivers moved by up to
 # 17 um on the worst paths of the aligner and the correlator and cost them
 # 0.055 ns, and in another a move of 0.92 um beside the APB register fields
-# and the routes again cost the correlator's worst path 0.115 ns. Returns
-# the nets to route again.
+# and the routes again cost the correlator's worst path 0.115 ns. A new
+# buffer that the legalizer puts more than far_move um from its aim, in
+# rows full round it, is taken out again and its loads go back to the
+# driver. Returns the nets to route again.
+namespace eval slew_eco {
+  variable far_move 25.0
+  variable destroyed [dict create]
+}
+
+# The cells of a list that no legalization here has taken out again
+proc slew_eco::alive {cells} {
+  variable destroyed
+  lmap inst $cells { expr {[dict exists $destroyed $inst] ? [continue] : $inst} }
+}
+
 proc slew_eco::legalize {changed} {
+  variable far_move
   set block [ord::get_db_block]
   set own [dict create]
-  foreach inst $changed { dict set own $inst 1 }
+  set aims [dict create]
+  foreach inst $changed {
+    dict set own $inst 1
+    dict set aims $inst [$inst getLocation]
+  }
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
@@ -372,9 +392,43 @@ proc slew_eco::legalize {changed} {
   set nets [legalize_new $changed]
   foreach inst $held { $inst setPlacementStatus PLACED }
   variable restore
+  set grown [dict create]
   if {[info exists restore]} {
-    dict for {inst status} $restore { $inst setPlacementStatus $status }
+    dict for {inst status} $restore {
+      $inst setPlacementStatus $status
+      dict set grown $inst 1
+    }
     unset restore
   }
-  return $nets
+  set gone [dict create]
+  set dropped 0
+  variable destroyed
+  foreach inst $changed {
+    if {[dict exists $grown $inst] || ![regexp {^slew_(buffer|repeater)} [$inst getName]]} continue
+    lassign [dict get $aims $inst] ax ay
+    lassign [$inst getLocation] x y
+    if {(abs($x - $ax) + abs($y - $ay)) / 1000.0 <= $far_move} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    puts [format "slew: %s taken out again, placed %.0f um from its aim" [$inst getName] [expr {(abs($x - $ax) + abs($y - $ay)) / 1000.0}]]
+    set input_held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set load_held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $load_held
+    }
+    $input setDoNotTouch $input_held
+    dict set gone $output 1
+    dict set destroyed $inst 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr dropped
+  }
+  puts "new buffers taken out again, placed far from their aims: $dropped"
+  lmap net $nets { expr {[dict exists $gone $net] ? [continue] : $net} }
 }
