@@ -406,10 +406,11 @@ proc slew_eco::legalize {changed} {
   foreach inst $changed {
     if {[dict exists $grown $inst] || ![regexp {^slew_(buffer|repeater)} [$inst getName]]} continue
     lassign [dict get $aims $inst] ax ay
+    set cell [$block findInst [$inst getName]]
     lassign [$inst getLocation] x y
     if {(abs($x - $ax) + abs($y - $ay)) / 1000.0 <= $far_move} continue
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
+    set input  [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
     puts [format "slew: %s taken out again, placed %.0f um from its aim" [$inst getName] [expr {(abs($x - $ax) + abs($y - $ay)) / 1000.0}]]
     set input_held [$input isDoNotTouch]
     $input setDoNotTouch 0
@@ -425,7 +426,7 @@ proc slew_eco::legalize {changed} {
     $input setDoNotTouch $input_held
     dict set gone $output 1
     dict set destroyed $inst 1
-    odb::dbInst_destroy $inst
+    odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
     incr dropped
   }
