@@ -423,11 +423,13 @@ proc slew_eco::legalize {changed} {
       $iterm connect $input
       $load setDoNotTouch $load_held
     }
-    $input setDoNotTouch $input_held
+    $output setDoNotTouch 0
+    $cell setDoNotTouch 0
     dict set gone $output 1
     dict set destroyed $inst 1
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
+    $input setDoNotTouch $input_held
     incr dropped
   }
   puts "new buffers taken out again, placed far from their aims: $dropped"
