@@ -186,9 +186,107 @@ proc slew_eco::repeater {inst net} {
     set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
   }
   if {![info exists ::scan_tree::row_seats]} { scan_tree::find_seats }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
+  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+    lassign [scan_tree::point_along $points [expr {$length * $share}]] px py
+    set place [free_place $px $py [$master getWidth] 20.0]
+    if {[llength $place]} break
+  }
+  if {[llength $place]} {
+    lassign $place at row orient
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads \
+      -location [list [expr {$at / 1000.0}] [expr {$row / 1000.0}]] -buffer_name slew_repeater -net_name slew_repeater_net]
+    set_in_gap $buffer $at $row $orient
+    return $buffer
+  }
+  if {![info exists ::scan_tree::row_seats]} { scan_tree::find_seats }
   set seat [scan_tree::cell_seat {*}[scan_tree::point_along $points [expr {$length / 2}]]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads -location $seat \
     -buffer_name slew_repeater -net_name slew_repeater_net
+}
+
+# Free gaps of the rows, row y -> list of {x0 x1} in database units, taken
+# once a pass and carved as new buffers take them. A repeater or buffer set
+# into a gap makes no neighbour move; where the legalizer had to find room
+# for it, in rows full round its aim, it moved it up to 190 um (run 79's
+# trial on the default-effort netlist) and the buffer was taken out again.
+proc slew_eco::build_gaps {} {
+  variable gaps
+  variable gap_orient
+  variable gap_site
+  set block [ord::get_db_block]
+  set gaps [dict create]
+  set gap_orient [dict create]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set gap_site [[$row getSite] getWidth]
+    dict set gap_orient $y [$row getOrient]
+    set taken [expr {[dict exists $cells $y] ? [lsort -integer -index 0 [dict get $cells $y]] : {}}]
+    set x $x0
+    foreach cell $taken {
+      lassign $cell c0 c1
+      if {$c1 <= $x0 || $c0 >= $x1} continue
+      if {$c0 > $x} { dict lappend gaps $y [list $x $c0] }
+      set x [expr {max($x, $c1)}]
+    }
+    if {$x < $x1} { dict lappend gaps $y [list $x $x1] }
+  }
+}
+
+# The free place nearest to (x, y) um for a cell of the given width (dbu),
+# within reach um: {x row_y orient} in database units, or {} where none is.
+# The place is taken out of its gap.
+proc slew_eco::free_place {x y width reach} {
+  variable gaps
+  variable gap_orient
+  variable gap_site
+  if {![info exists gaps]} { build_gaps }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$x * $dbu}]
+  set y [expr {$y * $dbu}]
+  set reach [expr {$reach * $dbu}]
+  set best {}
+  dict for {row list} $gaps {
+    if {abs($row - $y) > $reach} continue
+    foreach gap $list {
+      lassign $gap g0 g1
+      if {$g1 - $g0 < $width} continue
+      set at [expr {max($g0, min(int($x) - $width / 2, $g1 - $width))}]
+      set at [expr {$g0 + (($at - $g0 + $gap_site - 1) / $gap_site) * $gap_site}]
+      if {$at + $width > $g1} continue
+      set cost [expr {abs($at + $width / 2 - $x) + abs($row - $y)}]
+      if {$cost <= $reach && (![llength $best] || $cost < [lindex $best 0])} {
+        set best [list $cost $at $row $gap]
+      }
+    }
+  }
+  if {![llength $best]} { return {} }
+  lassign $best - at row gap
+  lassign $gap g0 g1
+  set list [dict get $gaps $row]
+  set index [lsearch -exact $list $gap]
+  set parts {}
+  if {$at > $g0} { lappend parts [list $g0 $at] }
+  if {$at + $width < $g1} { lappend parts [list [expr {$at + $width}] $g1] }
+  dict set gaps $row [lreplace $list $index $index {*}$parts]
+  list $at $row [dict get $gap_orient $row]
+}
+
+# Puts a new buffer, as the buffer command returns it, into its free place.
+proc slew_eco::set_in_gap {buffer at row orient} {
+  set inst [[ord::get_db_block] findInst [$buffer getName]]
+  $inst setOrient $orient
+  $inst setLocation $at $row
+  $inst setPlacementStatus PLACED
 }
 
 # Whether a driver of one of the cell's inputs is marked setup_critical: a
@@ -221,8 +319,12 @@ proc slew_eco::slack {pin} {
 proc slew_eco::buffer_behind {inst net} {
   set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? "[[$it getInst] getName]/[[$it getMTerm] getName]" : [continue]} }]
   set box [$inst getBBox]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -buffer_name slew_buffer -net_name slew_net \
-    -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set place [free_place [expr {[$box xMax] / 1000.0 + 2}] [expr {[$box yMin] / 1000.0}] [$master getWidth] 20.0]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -buffer_name slew_buffer -net_name slew_net \
+    -location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+  if {[llength $place]} { set_in_gap $buffer {*}$place }
+  return $buffer
 }
 
 # Resizes or buffers the drivers of nets over the limit; with a list of
@@ -239,7 +341,8 @@ proc slew_eco::buffer_behind {inst net} {
 # again before the slack is read. Returns the cells that changed.
 proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
   variable occupied
-  unset -nocomplain occupied
+  variable gaps
+  unset -nocomplain occupied gaps
   set block [ord::get_db_block]
   set controls [get_ports {scan_en scan_mode}]
   unset_case_analysis $controls
