@@ -167,8 +167,10 @@ module xpic_solve_corr (
   logic [5:0]             response_k_q;
   logic                   response_p;
   logic                   response_q_pol;
-  logic [1:0]             symbol;
-  logic [127:0]           uw_word;
+  logic [5:0]             symbol_k;
+  logic [1:0]             symbol_combo;
+  logic [127:0]           symbol_word;
+  logic [1:0]             symbol_q;
   logic [3:0][19:0]       acc_re_q;
   logic [3:0][19:0]       acc_im_q;
   logic [3:0][19:0]       next_re;
@@ -230,8 +232,22 @@ module xpic_solve_corr (
 
   assign response_p     = paired ? response_combo_q[0] : alone_pol;
   assign response_q_pol = paired ? response_combo_q[1] : alone_pol;
-  assign uw_word        = response_q_pol ? uw_v_q : uw_h_q;
-  assign symbol         = uw_word[{response_k_q, 1'b0} +: 2];
+
+  // The symbol of a response is read from the unique word a cycle ahead, at
+  // the count and combination that the response will have, so that the
+  // select of the symbol is off the path into the sums. The unique words
+  // are loaded before the correlation starts and held while it runs.
+  assign symbol_k     = start ? 6'd0
+                      : response_q ? response_k_q + 6'd1
+                      : response_k_q;
+  assign symbol_combo = start ? 2'd0
+                      : (response_q & (response_k_q == 6'd63)) ? response_combo_q + 2'd1
+                      : response_combo_q;
+  assign symbol_word  = (paired ? symbol_combo[1] : alone_pol) ? uw_v_q : uw_h_q;
+
+  always_ff @(posedge clk) begin
+    symbol_q <= symbol_word[{symbol_k, 1'b0} +: 2];
+  end
 
   always_comb begin
     for (int tau = 0; tau < 4; tau++) begin
@@ -241,8 +257,8 @@ module xpic_solve_corr (
       logic signed [19:0] term_im;
       sample_i = 20'(signed'(response_data_q[tau][23:12]));
       sample_q = 20'(signed'(response_data_q[tau][11:0]));
-      term_re  = (symbol[1] ? -sample_i : sample_i) + (symbol[0] ? -sample_q : sample_q);
-      term_im  = (symbol[1] ? -sample_q : sample_q) - (symbol[0] ? -sample_i : sample_i);
+      term_re  = (symbol_q[1] ? -sample_i : sample_i) + (symbol_q[0] ? -sample_q : sample_q);
+      term_im  = (symbol_q[1] ? -sample_q : sample_q) - (symbol_q[0] ? -sample_i : sample_i);
       next_re[tau] = (response_k_q == 6'd0) ? term_re : acc_re_q[tau] + term_re;
       next_im[tau] = (response_k_q == 6'd0) ? term_im : acc_im_q[tau] + term_im;
     end
