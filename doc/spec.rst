@@ -2221,7 +2221,13 @@ the final views, therefore balances the routed clk_core tree once more. It
 extracts the routed design at ss and ff with sign-off's extractor and the
 kit's via resistances, times the functional and shift modes at both corners
 on those parasitics, and traces the tree from the port as the acceptance
-report does.
+report does, with every register clock pin and both clock pins of each
+clocked SRAM as sinks.
+
+A leaf driver whose clock pins are over 0.23 ns at ss first takes the next
+larger size of its kind until they are within it. Sign-off judges these
+pins at tt against 150 ps, and their edges at tt are about 0.62 of those at
+ss, so 0.23 ns at ss leaves about 7 ps in hand.
 
 Each step takes the latest sink, or the earliest, and tries the cells on its
 path from the leaf driver up: the next larger size for the latest sink, the
@@ -2231,8 +2237,8 @@ every one of these holds:
 
 * the extreme sink below the cell's parent moves inward, and no sink there
   passes the other end of the spread;
-* the slew at the cell's loads stays within 0.40 ns at ss, or within its
-  old figure where that was higher;
+* the slew at the cell's loads stays within 0.40 ns at ss, 0.23 ns at a
+  leaf driver's clock pins, or within its old figure where that was higher;
 * setup of the functional mode at ss stays at 0.02 ns or more, and hold at
   ff in each mode at 0.03 ns or more, or at its old figure where that was
   lower.
