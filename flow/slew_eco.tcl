@@ -100,7 +100,7 @@ proc slew_eco::larger {master} {
 # moves its neighbours; with free sites only, trial h of run 68 left a
 # register's output at 0.84 ns. Returns the x (database units) at which the
 # larger cell covers the old one's place, overlaps no cell that the
-# legalizer cannot move (held, fixed or marked setup_critical) and overlaps
+# legalizer cannot move (held, fixed or marked setup_held) and overlaps
 # the least of the others, or "" where there is none.
 proc slew_eco::register_room {inst master} {
   variable occupied
@@ -111,7 +111,7 @@ proc slew_eco::register_room {inst master} {
     foreach other [$block getInsts] {
       if {[$other getPlacementStatus] eq "NONE" || [[$other getMaster] isBlock]} continue
       set box [$other getBBox]
-      set mark [odb::dbBoolProperty_find $other setup_critical]
+      set mark [odb::dbBoolProperty_find $other setup_held]
       set fixed [expr {[$other getPlacementStatus] ne "PLACED" || ($mark ne "NULL" && [$mark getValue])}]
       dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $other $fixed]
     }
@@ -187,9 +187,13 @@ proc slew_eco::repeater {inst net} {
   }
   if {![info exists ::scan_tree::row_seats]} { scan_tree::find_seats }
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
-  foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
-    lassign [scan_tree::point_along $points [expr {$length * $share}]] px py
-    set place [free_place $px $py [$master getWidth] 20.0]
+  set place {}
+  foreach reach {20.0 60.0} {
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+      lassign [scan_tree::point_along $points [expr {$length * $share}]] px py
+      set place [free_place $px $py [$master getWidth] $reach]
+      if {[llength $place]} break
+    }
     if {[llength $place]} break
   }
   if {[llength $place]} {
@@ -210,6 +214,8 @@ proc slew_eco::repeater {inst net} {
 # into a gap makes no neighbour move; where the legalizer had to find room
 # for it, in rows full round its aim, it moved it up to 190 um (run 79's
 # trial on the default-effort netlist) and the buffer was taken out again.
+# A repeater takes the gap nearest to a point of its route within 20 um,
+# from the route's middle outwards, or within 60 um where none is nearer.
 proc slew_eco::build_gaps {} {
   variable gaps
   variable gap_orient
@@ -427,34 +433,46 @@ proc slew_eco::repair {limit controls_value {only {}} {guard 0} {buffers 1}} {
 }
 
 # Marks each cell with an output whose setup slack is under the guard with
-# the database property setup_critical, and clears the mark of the others,
-# so that a later session of the shift mode alone, which cannot see the
-# functional mode's slack, still knows them. Returns the count marked.
+# the database property setup_critical, and each whose slack is under
+# hold_guard with setup_held, and clears the marks of the others, so that a
+# later session of the shift mode alone, which cannot see the functional
+# mode's slack, still knows them. A driver marked setup_critical is left as
+# it is; a cell marked setup_held does not give way to a changed cell. In
+# run 79's finish stage a legalization with only the cells under 0.3 ns
+# held moved a neighbour on an aligner path of 0.525 ns by 88 um, and the
+# new routes took that path to -0.175 ns on sign-off's parasitics. Returns
+# the count marked setup_critical.
+namespace eval slew_eco { variable hold_guard 1.0 }
+
 proc slew_eco::mark_critical {guard} {
+  variable hold_guard
   set count 0
+  set held 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set critical 0
+    set least 1e30
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] < $guard} {
-        set critical 1
-        break
+      set least [expr {min($least, [slack [get_pins [$inst getName]/[[$iterm getMTerm] getName]]])}]
+    }
+    foreach name {setup_critical setup_held} limit [list $guard $hold_guard] {
+      set value [expr {$least < $limit}]
+      set mark [odb::dbBoolProperty_find $inst $name]
+      if {$mark ne "NULL"} {
+        $mark setValue $value
+      } elseif {$value} {
+        odb::dbBoolProperty_create $inst $name 1
       }
     }
-    set mark [odb::dbBoolProperty_find $inst setup_critical]
-    if {$mark ne "NULL"} {
-      $mark setValue $critical
-    } elseif {$critical} {
-      odb::dbBoolProperty_create $inst setup_critical 1
-    }
-    incr count $critical
+    incr count [expr {$least < $guard}]
+    incr held [expr {$least < $hold_guard}]
   }
   puts "cells marked setup_critical (under $guard ns of setup slack): $count"
+  puts "cells marked setup_held (under $hold_guard ns of setup slack): $held"
   return $count
 }
 
 # Legalizes the changed cells with their neighbours free to give way, as
-# legalize_new does, but holds every cell marked setup_critical where it
+# legalize_new does, but holds every cell marked setup_held where it
 # stands: in a trial (run 65) neighbours of resized drivers moved by up to
 # 17 um on the worst paths of the aligner and the correlator and cost them
 # 0.055 ns, and in another a move of 0.92 um beside the APB register fields
@@ -485,7 +503,7 @@ proc slew_eco::legalize {changed} {
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
-    set mark [odb::dbBoolProperty_find $inst setup_critical]
+    set mark [odb::dbBoolProperty_find $inst setup_held]
     if {$mark ne "NULL" && [$mark getValue]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
