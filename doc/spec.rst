@@ -1356,9 +1356,10 @@ below, where S is an entry's solve latency in samples, 720 at the budget.
   more than the alone solve of section 12.2 (the decision's 49 cycles and the
   hand-over to the solve). Its age is therefore at most 896 - 65 + 4 = 835
   samples plus the alone burst's decision and solve plus S, within the own
-  terms while the alone burst's decision and solve take at most 320 samples. They take 158, 191 and 243 samples at
-  N = 4, 6 and 8. Its filter waits at most for the 512 beats of the alone
-  burst, 344 samples at N = 8 and fewer at the other N.
+  terms while the alone burst's decision and solve take at most 320
+  samples. They take 158, 191 and 243 samples at N = 4, 6 and 8. Its filter
+  waits at most for the 512 beats of the alone burst, 344 samples at N = 8
+  and fewer at the other N.
 
 The table below gives the own terms with the solve latency of the RTL (section
 12.2, the cycle model's figure and 6 cycles), against the ages measured in the
