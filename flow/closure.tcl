@@ -481,15 +481,30 @@ trace_tree
 set tree_top [lindex $tree_order 0]
 report_closure before
 
-# Leaf drivers whose clock pins are over the leaf cap take the next larger
-# size of their kind, with the cells within 20 um free to give way where it
-# does not fit, until the pins are within the cap or no size is left. The
-# run 77 layout left eight register clock pins at 154.8 ps at tt on a leaf
-# that the clock stage had built and no later stage had resized.
+# Leaf drivers of every clock tree (clk_core, clk_smp, pclk and the
+# scan-clock paths) whose clock pins are over the leaf cap take the next
+# larger size of their kind, with the cells within 20 um free to give way
+# where it does not fit, until the pins are within the cap or no size is
+# left. The run 77 layout left eight register clock pins at 154.8 ps at tt
+# on a clk_core leaf that the clock stage had built and no later stage had
+# resized, and a trial of run 79 seven on a pclk leaf at 165.1 ps.
 proc repair_leaves {} {
   set grown {}
-  foreach leaf [dict keys $::leaf_cells] {
-    if {$leaf eq ""} continue
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+        incr sinks
+      }
+    }
+    if {$driver ne "" && $sinks && ![[$driver getMaster] isBlock]} { dict set leaves $driver 1 }
+  }
+  foreach leaf [dict keys $leaves] {
     while {[set slew [load_slew $leaf]] > $::leaf_slew_cap} {
       set larger [lindex [size_steps [$leaf getMaster]] 1]
       if {$larger eq ""} {
@@ -741,17 +756,35 @@ foreach inst $needs_room {
     }
   }
 }
+# Of those, only cells with at least give_slack ns of setup slack at ss give
+# way: in a trial of run 79 the neighbours of six grown tree cells moved by
+# up to 92 um, and a lane's path of the solve that had met fell to
+# -0.555 ns on the new routes.
+set give_slack 1.0
+proc cell_slack {inst} {
+  set least 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $slack]} { set least [expr {min($least, $slack)}] }
+  }
+  return $least
+}
 set locked {}
+set given 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
   lassign [$inst getLocation] x y
-  if {[dict exists $near "[expr {$x / $window}],[expr {$y / $window}]"]} {
+  if {[dict exists $near "[expr {$x / $window}],[expr {$y / $window}]"] && [cell_slack $inst] >= $give_slack} {
     dict set places $inst [list $x $y]
+    incr given
     continue
   }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+puts "cells free to give way to grown tree cells: $given"
+
 detailed_placement -max_displacement 20
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst $firm { $inst setPlacementStatus FIRM }
