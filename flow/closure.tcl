@@ -527,8 +527,25 @@ report_closure leaves
 set balanced [concat $leaves [balance_tree]]
 report_closure balanced
 
+# Cells with at least give_slack ns of setup slack at ss may give way to a
+# grown cell: in a trial of run 79 the neighbours of six grown tree cells
+# moved by up to 92 um, and a lane's path of the solve that had met fell to
+# -0.555 ns on the new routes.
+set give_slack 1.0
+proc cell_slack {inst} {
+  set least 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $slack]} { set least [expr {min($least, $slack)}] }
+  }
+  return $least
+}
+
 # Each driver over 0.47 ns at ss takes the next larger cell of its kind
-# where it fits, or a buf_4 in a free gap beside it, and keeps the change if
+# where it fits, or where its own slack is at least give_slack with the
+# neighbours that have as much giving way, or a buf_4 in a free gap beside
+# it, and keeps the change if
 # neither the worst setup nor hold in either mode fell and its own edge
 # came down; 0.03 ns is kept for the routes. A held net of the planned reset
 # and scan trees (a buf_12 that the finish stage put on a reset net drove
@@ -623,10 +640,11 @@ proc repair_slews {limit} {
     set old [$inst getMaster]
     set old_slew [get_property [get_pins $pin] slew_max]
     set larger [lindex [size_steps $old] 1]
-    if {$larger ne "" && ![slew_eco::is_register $old]} {
+    set roomy [expr {[cell_slack $inst] >= $::give_slack}]
+    if {$larger ne "" && (![slew_eco::is_register $old] || $roomy)} {
       lassign [[$inst getBBox] xMin] bx
       set by [[$inst getBBox] yMin]
-      if {[resize_in_place $inst $larger]} {
+      if {[resize_in_place $inst $larger $roomy]} {
         set now [slacks]
         if {![worse $now $before] && [get_property [get_pins $pin] slew_max] < $old_slew - 0.005} {
           puts [format "slew: %s %s to %s, slacks %s" [$inst getName] [$old getName] [$larger getName] $now]
@@ -635,6 +653,7 @@ proc repair_slews {limit} {
           continue
         }
         restore_master $inst $old $bx $by
+        set ::needs_room [lsearch -all -inline -not -exact $::needs_room $inst]
       }
     }
     set names [lmap iterm $loads { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
@@ -744,8 +763,8 @@ foreach inst $changed {
   dict set own $inst 1
   dict set places $inst [$inst getLocation]
 }
-# Tree cells that grew without room have the cells within 20 um of them
-# free to give way.
+# Cells that grew without room have the cells within 20 um of them free to
+# give way, those with at least give_slack ns of setup slack.
 set window 20000
 set near {}
 foreach inst $needs_room {
@@ -755,20 +774,6 @@ foreach inst $needs_room {
       dict set near "$gx,$gy" 1
     }
   }
-}
-# Of those, only cells with at least give_slack ns of setup slack at ss give
-# way: in a trial of run 79 the neighbours of six grown tree cells moved by
-# up to 92 um, and a lane's path of the solve that had met fell to
-# -0.555 ns on the new routes.
-set give_slack 1.0
-proc cell_slack {inst} {
-  set least 1e30
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
-    if {[string is double -strict $slack]} { set least [expr {min($least, $slack)}] }
-  }
-  return $least
 }
 set locked {}
 set given 0
@@ -792,7 +797,7 @@ set moved {}
 dict for {inst place} $places {
   if {[$inst getLocation] ne $place} { lappend moved $inst }
 }
-puts "changed cells: [llength $changed], tree cells grown without room: [llength $needs_room], cells moved by legalization: [llength $moved]"
+puts "changed cells: [llength $changed], cells grown without room: [llength $needs_room], cells moved by legalization: [llength $moved]"
 set changed [lsort -unique [concat $changed $moved]]
 
 set nets {}
