@@ -23,6 +23,7 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set block   [ord::get_db_block]
 set reports $cts_dir/reports
 source flow/slew_eco.tcl
+set slew_eco::gaps_only 1
 
 # ------------------------------------------------------------------------------
 # Sign-off's parasitics and both modes
@@ -543,9 +544,9 @@ proc cell_slack {inst} {
 }
 
 # Each driver over 0.47 ns at ss takes the next larger cell of its kind
-# where it fits, or where its own slack is at least give_slack with the
-# neighbours that have as much giving way, or a buf_4 in a free gap beside
-# it, and keeps the change if
+# where it fits, a buf_12 in a free gap along a route of over 500 um, or a
+# buf_4 in a free gap within 40 um, 80 um where its own slack is at least
+# give_slack, and keeps the change if
 # neither the worst setup nor hold in either mode fell and its own edge
 # came down; 0.03 ns is kept for the routes. A held net of the planned reset
 # and scan trees (a buf_12 that the finish stage put on a reset net drove
@@ -575,11 +576,11 @@ proc worse {now before} {
   return 0
 }
 
-proc add_buffer {master loads x y name} {
+proc add_buffer {master loads x y name {reach 40000}} {
   set made [insert_buffer -buffer_cell $master -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name $name -net_name $name]
   set buffer [[ord::get_db_block] findInst [$made getName]]
-  if {![place_in_gap $buffer $x $y]} {
+  if {![place_in_gap $buffer $x $y $reach]} {
     return [list $buffer 0]
   }
   list $buffer 1
@@ -644,7 +645,7 @@ proc repair_slews {limit} {
     if {$larger ne "" && (![slew_eco::is_register $old] || $roomy)} {
       lassign [[$inst getBBox] xMin] bx
       set by [[$inst getBBox] yMin]
-      if {[resize_in_place $inst $larger $roomy]} {
+      if {[resize_in_place $inst $larger]} {
         set now [slacks]
         if {![worse $now $before] && [get_property [get_pins $pin] slew_max] < $old_slew - 0.005} {
           puts [format "slew: %s %s to %s, slacks %s" [$inst getName] [$old getName] [$larger getName] $now]
@@ -653,12 +654,29 @@ proc repair_slews {limit} {
           continue
         }
         restore_master $inst $old $bx $by
-        set ::needs_room [lsearch -all -inline -not -exact $::needs_room $inst]
+      }
+    }
+    # a long route takes a buf_12 in a free gap along it
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire getLength] / 1000.0 >= $slew_eco::repeat_wire} {
+      unset -nocomplain slew_eco::gaps
+      set made [slew_eco::repeater $inst $net]
+      if {$made ne ""} {
+        set buffer [$block findInst [$made getName]]
+        move_entry $buffer
+        set now [slacks]
+        if {![worse $now $before]} {
+          puts [format "slew: %s %s given %s midway on its route, slacks %s" [$inst getName] [$old getName] [$buffer getName] $now]
+          set before $now
+          lappend changed $buffer
+          continue
+        }
+        undo_buffer $buffer $net
       }
     }
     set names [lmap iterm $loads { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
     set box [$inst getBBox]
-    lassign [add_buffer sky130_fd_sc_hd__buf_4 $names [$box xMax] [$box yMin] slew_buffer] buffer placed
+    lassign [add_buffer sky130_fd_sc_hd__buf_4 $names [$box xMax] [$box yMin] slew_buffer [expr {$roomy ? 80000 : 40000}]] buffer placed
     if {$placed} {
       set now [slacks]
       if {![worse $now $before]} {

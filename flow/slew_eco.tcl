@@ -160,7 +160,10 @@ proc slew_eco::register_room {inst master} {
 # driver to its loads' centroid that goes round the memories
 # (scan_tree::path_points), at the standard cell nearest to that point, and
 # the buffer takes all the loads. Returns the buffer, or "" for a short net.
-namespace eval slew_eco { variable repeat_wire 500.0 }
+namespace eval slew_eco {
+  variable repeat_wire 500.0
+  variable gaps_only 0
+}
 
 proc slew_eco::repeater {inst net} {
   variable repeat_wire
@@ -203,6 +206,8 @@ proc slew_eco::repeater {inst net} {
     set_in_gap $buffer $at $row $orient
     return $buffer
   }
+  variable gaps_only
+  if {$gaps_only} { return "" }
   if {![info exists ::scan_tree::row_seats]} { scan_tree::find_seats }
   set seat [scan_tree::cell_seat {*}[scan_tree::point_along $points [expr {$length / 2}]]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $loads -location $seat \
