@@ -126,7 +126,7 @@ The make targets are the following.
 | `make route_global` | global routing of the placement and its congestion report |
 | `make cts` | clock tree of matched levels (flow/cts.tcl, flow/clock_plan.py; `CLOCK_TREE=bisected` for release 1.1's tree) and its clock report, then the shift mode's hold on the placed tree (flow/shift_hold.tcl) |
 | `make route` | global and detailed routing with antenna repair; stops on any router violation |
-| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: larger cells, registers grown over their own place, a buf_12 midway on long routes of the largest drivers and of the planned scan and reset trees) and shift-mode hold (flow/finish.tcl); then the closure stage (flow/closure.tcl), which extracts the routed design with sign-off's extractor and sizes clock tree cells, slew drivers and setup paths on those parasitics in both modes; then antennas, fill, route checks, final DEF, database and netlist in `build/final` (flow/final.tcl) |
+| `make eco` | repair on the routed design with the slew ECO (flow/slew_eco.tcl: a driver grows over its own place, with only neighbours of 1 ns of setup slack on sign-off's parasitics giving way; buffers and a buf_12 midway on long routes go into free gaps of the rows, and one that the legalizer puts far from its aim is taken out again) and shift-mode hold (flow/finish.tcl); then the closure stage (flow/closure.tcl), which extracts the routed design with sign-off's extractor, grows clock leaf drivers of every tree to hold their clock pins, balances the clk_core tree and sizes slew drivers and setup paths on those parasitics in both modes, without moving other cells for them; then antennas, fill, route checks, final DEF, database and netlist in `build/final` (flow/final.tcl) |
 | `make gds` | GDS of the final design, merged with KLayout |
 | `make equivalence` | equivalence of the final netlist and the RTL |
 | `make scan_shift` | scan shift simulation of the final netlist |
