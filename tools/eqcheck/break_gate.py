@@ -26,10 +26,20 @@ def main():
     instance = re.compile(r"^(\s*)" + CELL_PREFIX + re.escape(args.old) + r"_(\d+)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
     wanted = re.compile(r"\.[AB]\s*\(\s*\\?" + args.input)
 
-    # The scan port gates are skipped, because scan_en is held low in the proof.
+    # The scan port gates are skipped, because scan_en is held low in the proof,
+    # and so are the hold repair's buffers and a gate whose output only feeds
+    # scan data inputs: on run 79's netlist the first match was a chain of hold
+    # buffers into an SCD pin, which the proof cannot see.
+    out_pin = args.output_pin.split(":")[0] if args.output_pin else "X"
     for match in instance.finditer(text):
         indent, size, name, pins = match.groups()
-        if name.startswith("scan_") or not wanted.search(pins):
+        if name.startswith(("scan_", "hold")) or not wanted.search(pins):
+            continue
+        driven = re.search(r"\." + out_pin + r"\s*\(\s*(\\?\S+)\s*\)", pins)
+        if not driven:
+            continue
+        readers = re.findall(r"\.(\w+)\s*\(\s*" + re.escape(driven.group(1)) + r"\s*\)", text)
+        if not [pin for pin in readers if pin not in (out_pin, "SCD")]:
             continue
         cell = f"{CELL_PREFIX}{args.new}_{size}"
         if args.output_pin:
