@@ -144,14 +144,14 @@ column says so.
      - The window is read at ss, the corner at which the neighbours' 4 ns
        trees are quoted. The ff figure is reported, and the skew limit holds
        at both corners.
-     - acceptance report, insertion and skew at ss and ff (run 77)
+     - acceptance report, insertion and skew at ss and ff (run 79)
    * - DR-11
      - The kit's usual inferred clock gate has no test pin. In shift mode a
        gate whose enable decodes to 0 stops its flops and the pattern is lost.
      - serious
      - Local gates are inferred as sdlclkp cells with the test enable on
        scan_en.
-     - scan shift simulation through every chain (run 77), whose case of a
+     - scan shift simulation through every chain (run 79), whose case of a
        regional gate without its test enable fails
    * - DR-12
      - The SRAM read budget left out skew and OCV, so about 2.6 ns remain
@@ -269,7 +269,7 @@ the commit named, and the specification states the behaviour as built.
        simulator did, so the synthesized correlations differed from the RTL.
      - serious
      - One register per polarization with fixed slices (commit b64d891).
-     - sign-off's gate-level simulation and equivalence check (run 77)
+     - sign-off's gate-level simulation and equivalence check (run 79)
    * - IM-5
      - Under strict priority for the solve's unique-word reads a filter
        window waited out a run of 128 reads, and each pair lost about 220
@@ -603,7 +603,7 @@ held, are recorded in runs/r76_doc_history.rst.
        commit 57efbaf (9% over 88,000), and an odd-offset solve within the
        budget of 4,781 cycles. The outline stays 2,585.2 um square. Closed
        for the cell count and the outline. The utilization at the start of
-       placement (55.8% in run 77) is over the target of 55% and stays open
+       placement (55.5% in run 79) is over the target of 55% and stays open
        in signoff/pending.
      - synthesis at commit 57efbaf, sign-off bench at N = 4 (17 of 17,
        pair_cycles 6,351.6, commit 912f2cb), unit bench solve with two lanes,

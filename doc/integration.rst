@@ -9,9 +9,9 @@ XPIC integration datasheet
 1 Block
 ===============================================================================
 
-The block is not signed off. Run 77, ``make signoff`` of commit 5494615 at
-N = 4, ended SIGNOFF FAIL on setup at ss (-0.632 ns over 156 ends), 81 pins
-over the slew limit at ss and 8 clock pins over 150 ps at tt (section 9).
+The block is not signed off. Run 79, ``make signoff`` of commit a28f571 at
+N = 4, ended SIGNOFF FAIL on 52 pins over the slew limit at ss and 2 at tt
+(section 9); setup, hold and the clock pins' slew pass.
 The last signed-off layout is that of release 1.3 (run 73, commit 967774e,
 N = 6), whose RTL has faults that were repaired since (release history,
 section 1), so it is not the current block either.
@@ -23,14 +23,15 @@ inside. The chip carries one instance. The outline is a 2,585.2 um square
 given in the interface specification, and its function, floorplan and
 clocking in the specification.
 
-Run 77 built the final database, made the whole sign-off run on it, and
+Run 79 built the final database, made the whole sign-off run on it, and
 built and checked its hand-off views by ``make views views_check
 views_check_fails`` with the view scripts of the same commit. Sections 1 and
-9 give run 77's figures. The figures of sections 2 to 8 were measured on run
-75 (commit 3560359), the layout of the same block at N = 4 before the faster
-solve and filter, and were not measured again on run 77; where run 75 did
-not produce a figure, the figure is run 73's and describes release 1.3's
-layout at N = 6. The pins, grid and outline are the same in all three. The
+9 give run 79's figures. The figures of sections 2 to 8 were measured on
+run 75 (commit 3560359), the layout of the same block at N = 4 before the
+faster solve and filter, and were not measured again on runs 77 and 79;
+where run 75 did not produce a figure, the figure is run 73's and describes
+release 1.3's layout at N = 6. The pins, grid and outline are the same in
+each of them. The
 views are rebuilt from whatever database ``FINAL_DIR`` holds.
 
 1.1 Changes since release 1.3
@@ -46,7 +47,7 @@ up. The interface specification gives each of them in full.
 
    * - Item
      - Release 1.3
-     - Current (commit 5494615)
+     - Current (commit a28f571)
    * - Lane count N, VERSION
      - 6, 0x00060100
      - 4, 0x00040100
@@ -704,15 +705,17 @@ and reads 0.132 ns less on the views' SPEF than on sign-off's own
 9 Known misses and weaknesses
 ===============================================================================
 
-Run 77 (commit 5494615, N = 4) ended SIGNOFF FAIL with 27 checks passed:
-setup at ss -0.632 ns over 156 ends (slack open), 81 pins over the 0.5 ns
-slew limit at ss, 10 at tt and 2 at ff in both modes (electrical), and 8
-register clock pins over 150 ps at tt (clocks), all listed in
-signoff/pending. Its acceptance report failed on insertion (3.693 to 4.332 ns
-at ss, 9,938 sinks over 4.0 ns), skew (0.639 ns at ss, 0.285 ns at ff) and
-utilization (55.8%), and passed the enable slack, the direct enables and the
-gated share. Its scan, four-state and views' checks passed, and each failing
-case failed (runs/r77_make_signoff.rst). The table below gives run 75's
+Run 79 (commit a28f571, N = 4) ended SIGNOFF FAIL with 27 checks passed:
+52 pins over the 0.5 ns slew limit at ss and 2 at tt in both modes
+(electrical), listed in signoff/pending; setup (+0.178 ns at ss), hold
+(+0.092 ns at ff) and the clock pins (137.96 ps at tt) pass, and sign-off
+failed the slack and clocks items only on rows of the run's pending file
+under which nothing failed any more (removed at commit 3af76d7). Its acceptance
+report failed on insertion (3.662 to 4.307 ns at ss, 7,552 sinks over
+4.0 ns), skew (0.646 ns at ss, 0.280 ns at ff) and utilization (55.5%), and
+passed the enable slack, the direct enables and the gated share. Its scan,
+four-state and views' checks passed, and each failing case failed
+(runs/r79_make_signoff.rst). The table below gives run 75's
 items and the weaknesses found while its views were made and checked; they
 describe the layout before the faster solve and filter.
 

@@ -9,20 +9,21 @@ XPIC releases and status
 1 State of the design
 ===============================================================================
 
-The block ``xpic`` is not signed off at run 77. ``make signoff`` of commit
-5494615 (run 77, N = 4) ended SIGNOFF FAIL with 27 checks passed: setup
-misses by 0.632 ns at ss over 156 ends, 81 pins are over the 0.5 ns slew
-limit at ss (10 at tt, 2 at ff) and 8 register clock pins over 150 ps at tt,
-all listed in signoff/pending. Hold is met (+0.081 ns), and DRC, LVS, the
-antenna rule, static IR drop (4.20 mV at worst), rtl, equiv, routing and
-goals pass. Of the project's own checks, the acceptance report failed on
-insertion (3.693 to 4.332 ns at ss), skew (0.639 ns at ss, 0.285 ns at ff)
-and utilization (55.8%), and the scan, four-state and views' checks passed,
-each failing case failing. Run 75 (commit 3560359), the layout of the same
-block before the faster solve and filter, missed by 0.012 ns at one end and
-13 slew pins; the netlist of run 77 ended its finish stage much further from
-sign-off, and the new closure stage found little room to repair it
-(runs/r77_closure_trials.rst).
+The block ``xpic`` is not signed off at run 79. ``make signoff`` of commit
+a28f571 (run 79, N = 4) ended SIGNOFF FAIL with 27 checks passed: 52 pins
+are over the 0.5 ns slew limit at ss and 2 at tt, on 19 drivers in rows
+full round them, listed in signoff/pending. Setup (+0.178 ns at ss), hold
+(+0.092 ns at ff) and the clock pins (137.96 ps at tt) pass; the run's
+pending file, that of commit a28f571, still held rows for setup, the ff
+slew and the clock pins, under which nothing failed any more, so sign-off
+also failed the slack and clocks items on those rows, which commit 3af76d7
+removes. DRC, LVS, the antenna rule, static IR drop (4.26 mV at worst),
+rtl, equiv, gatesim, routing and goals pass. Of the project's own checks,
+the acceptance report failed on insertion (3.662 to 4.307 ns at ss), skew
+(0.646 ns at ss, 0.280 ns at ff) and utilization (55.5%), and the scan, four-state and views' checks passed, each failing case failing.
+Run 77 (commit 5494615) had missed setup by 0.632 ns over 156 ends, with 81
+slew pins and 8 clock pins over their limits (runs/r79_trials.rst gives the
+causes and the trials).
 
 Release 1.3 (commit 967774e, run 73, N = 6) is the last signed-off release.
 Its RTL carries faults that were repaired after it (section 2.2): a burst
@@ -37,7 +38,7 @@ RTL.
 2 Releases
 ===============================================================================
 
-2.1 Faster solve and filter, closure stage (no release)
+2.1 Faster solve and filter, closure stage, correlator register (no release)
 -------------------------------------------------------------------------------
 
 The widened solve arithmetic had slowed the odd-offset solve to 2,589 cycles
@@ -52,7 +53,23 @@ one read in flight at N = 6 and 8 (commit c341b67): 3,179.7 cycles a pair at
 N = 8. ``make bench-lanes`` runs the top-level testbench at N = 6, 8 and 12
 and fails on the RTL before these commits. Synthesis runs at high effort.
 The flow gained the closure stage, which repairs on sign-off's own
-parasitics (flow/closure.tcl), and the final stage. Run 77 is the layout.
+parasitics (flow/closure.tcl), and the final stage. Run 77 is the layout
+of these changes.
+
+Run 77 missed setup by 0.632 ns, and 128 of its late ends were the UW
+correlator's accumulators, whose paths began at the response count's select
+of the unique-word symbol. The correlator now reads each response's symbol
+into a register a cycle ahead (commit 1aa7de6), with the same cycles and
+sums; the top-level bench, the solve unit bench, ``make bench-lanes`` and the
+mutant draw (27 of 30 and 16 of 20, as before) pass on it, and the netlist
+has 95,544 cells. The ECO stage's slew pass had lost 0.27 ns of setup by
+letting the legalizer move a grown cell 150 um; a cell now grows over its
+own place, only neighbours with 1 ns of setup slack on sign-off's
+parasitics give way, new buffers go into free gaps of the rows, and a buffer
+placed far from its aim is taken out again. The ECO stage reads its marks
+on sign-off's parasitics. The closure stage traces both clock pins of every
+clocked SRAM and grows clock leaf drivers of every tree to hold their clock
+pins within 0.23 ns at ss. Run 79 is the layout (runs/r79_trials.rst).
 
 2.2 Repairs after release 1.3 (no release)
 -------------------------------------------------------------------------------
@@ -259,15 +276,16 @@ Release 1.0 is made from run 56. The following table gives its state.
 ===============================================================================
 
 The following table compares the whole sign-off runs since release 1.0.
-Runs 66, 67, 69, 71, 73, 75 and 77 are ``make signoff`` of their commits,
-runs 75 and 77 at N = 4 and the others at N = 6. Run 77 ran in one clone
-made at commit 85a46e4, whose closure and final stages were run again with
-the scripts of commit 5494615, at which every stage reads the same files
-(runs/r77_make_signoff.rst).
+Runs 66, 67, 69, 71, 73, 75, 77 and 79 are ``make signoff`` of their
+commits, runs 75, 77 and 79 at N = 4 and the others at N = 6. Run 77 ran in
+one clone made at commit 85a46e4, whose closure and final stages were run
+again with the scripts of commit 5494615, at which every stage reads the
+same files (runs/r77_make_signoff.rst). Run 79's clone began at the routed
+database of a trial with the same stage inputs (runs/r79_make_signoff.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 10 10 10 10 10 10 10 10
+   :widths: 12 9 9 9 9 9 9 9 9 9 9
 
    * - Item
      - Run 56 (950e09c)
@@ -279,6 +297,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - Run 73 (967774e)
      - Run 75 (3560359)
      - Run 77 (5494615)
+     - Run 79 (a28f571)
    * - Sign-off
      - FAIL, 26 passed
      - FAIL, 26 passed
@@ -289,6 +308,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - PASS, 30 passed (lock passed)
      - FAIL, 28 passed; failed slack, electrical
      - FAIL, 27 passed
+     - FAIL, 27 passed; failed electrical (slack and clocks on stale pending rows)
    * - Setup at ss (worst)
      - -0.181 ns, 17 ends
      - -0.925 ns, 1,008 ends
@@ -299,6 +319,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - +0.228 ns
      - -0.012 ns, 1 end
      - -0.632 ns, 156 ends
+     - +0.178 ns
    * - Hold (worst)
      - +0.081 ns
      - -0.006 ns (shift, ff)
@@ -309,6 +330,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - +0.090 ns
      - +0.063 ns (shift, ff)
      - +0.081 ns
+     - +0.092 ns (ff)
    * - Slew over 0.5 ns
      - 51 at ss
      - 939 at ss, 157 at tt, 54 at ff
@@ -319,6 +341,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - none
      - 13 at ss, in both modes
      - 81 pins at ss, 10 at tt, 2 at ff
+     - 52 pins at ss, 2 at tt
    * - Clock pins over 150 ps at tt
      - 8
      - 320
@@ -329,6 +352,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - none (worst 142.3 ps)
      - none (worst 138.8 ps)
      - 8 (154.8 ps)
+     - none (worst 137.96 ps)
    * - Antenna (sign-off's check)
      - 1 net
      - none
@@ -338,6 +362,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - none
      - none
      - none
+     - pass
      - pass
    * - clk_core insertion at ss
      - 3.559 to 4.326 ns (probe)
@@ -349,6 +374,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - 3.539 to 4.112 ns
      - 3.464 to 4.175 ns
      - 3.693 to 4.332 ns
+     - 3.662 to 4.307 ns
    * - clk_core skew at ss
      - 0.767 ns (probe)
      - 1.092 ns
@@ -359,6 +385,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - 0.573 ns
      - 0.711 ns
      - 0.639 ns
+     - 0.646 ns
    * - Utilization
      - 53.8%
      - 54.3%
@@ -369,6 +396,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - 54.4%
      - 56.1%
      - 55.8%
+     - 55.5%
    * - Cells, synthesized
      - 89,402
      - 91,585
@@ -379,6 +407,7 @@ the scripts of commit 5494615, at which every stage reads the same files
      - 93,155
      - 95,848
      - 96,499
+     - 95,544
    * - Lanes (N)
      - 6
      - 6
@@ -389,9 +418,11 @@ the scripts of commit 5494615, at which every stage reads the same files
      - 6
      - 4
      - 4
+     - 4
    * - Scan shift, four-state, views' checks
      - pass
      - pass; the Liberty check failed
+     - pass
      - pass
      - pass
      - pass
@@ -512,33 +543,43 @@ acceptance report failed on insertion, skew and utilization.
 
 The following weaknesses stand besides the open items of signoff/pending.
 
-* The layout at N = 4 is not signed off. Run 77 misses setup at ss by
-  0.632 ns over 156 ends (the UW correlator's accumulators, the capture
-  FIFO's read, the aligner's overrun counter), has 81 pins over the 0.5 ns
-  slew limit at ss, 10 at tt and 2 at ff, and 8 register clock pins over
-  150 ps at tt. Run 75, the layout before the faster solve and filter,
-  missed by 0.012 ns and 13 pins.
-* The finish stage judges slews and setup on the router's extraction, which
-  differs from sign-off's, and its slew passes leave every driver that the
-  ECO stage marked setup-critical on that extraction: about 30,000 cells in
-  run 77. The closure stage reads sign-off's parasitics, but its changes
-  keep the other cells in place and found room for few of them in the full
-  rows round the late cells; letting neighbours move undid the gains on the
-  new routes (runs/r77_closure_trials.rst). One trial (c7) left a driver
-  with 9.5 ns edges whose cause was not traced.
-* The closure stage's trace of clk_core passes over every memory clk1 pin,
-  taking each for the tied one of ls0 and ls1, so the sample banks' read
-  clocks were not balanced: run 77's three earliest sinks (3.693 to
-  3.741 ns at ss) are those pins, and its skew reads 0.639 ns against the
-  stage's own 0.575 ns. Eight register clock pins read over 150 ps at tt;
-  whether they hang on leaf drivers that the stage resized was not traced.
-* Run 77's acceptance report misses the insertion window (9,938 sinks over
-  4.0 ns at ss, mean 4.030 ns), the skew limit (0.639 ns at ss) and the
-  utilization target (55.8% against 55%; release 1.3 had 54.4%).
+* The layout at N = 4 is not signed off. Run 79 meets setup (+0.178 ns at
+  ss), hold (+0.092 ns at ff) and the clock pin limit (137.96 ps at tt),
+  and leaves 52 pins over the 0.5 ns slew limit at ss and 2 at tt on 19
+  drivers: two buffers on routes of 1.2 and 1.3 mm and 17 small cells
+  (size-1 buffers, delay cells, small gates, two registers) on nets of 60 to
+  250 um.
+* The rows round those drivers are full: the closure stage found no free
+  site for a larger cell and no free gap for a buffer within 80 um of any of
+  them. Letting neighbours with 1 ns of slack give way fixed them before
+  routing, but the 1,438 cells that moved were routed again and left as many
+  drivers over the limit elsewhere (trial R1b, runs/r79_trials.rst). The
+  1.15 mm2 of cells at the start of placement become 1.40 mm2 after the
+  clock stage's repair and 1.45 mm2 after the routed repairs, and the rows
+  round the late paths fill up: 99% in an 80 um square round run 77's
+  correlator path.
+* The ECO and finish stages let only cells with 1 ns of setup slack on
+  sign-off's parasitics give way to a grown cell; 52,865 cells were held in
+  run 79. The router's own extraction reads the routed design far from
+  sign-off's (run 79's ECO stage: -0.520 ns where sign-off's extractor read
+  +0.2035 ns), so the stages' repair rounds judge on figures that sign-off
+  does not read.
+* Run 79's acceptance report: insertion 3.662 to 4.307 ns at ss (mean 3.999 ns,
+  7,552 of 18,179 sinks over 4.0 ns, none under 3.5 ns; 1.355 to 1.635 ns
+  at ff), skew
+  0.646 ns at ss (0.280 ns at ff) and utilization 55.5% miss their targets;
+  the enable slack (4.697 / 1.299 ns), the direct enables and the gated
+  share (98.7%) pass. The closure stage balances on arrivals with the
+  constraints' late derate and read a spread of 0.624 ns; the report's
+  earliest sinks without derates, two filter registers at 3.662 ns, were
+  not the stage's own extreme, and its balance ended at the solve's window
+  registers on both sides.
 * Layout results move far between netlists that differ little: the netlist
   of commit 5457664 at the default synthesis effort began its ECO stage at
   -0.314 ns, that of commit 85a46e4 at high effort at -0.536 ns and run 75's
-  at -0.117 ns, on the same reading.
+  at -0.117 ns, on the same reading. With the correlator register, the
+  default effort routed at -0.645 ns with 1,143 pins over the slew limit and
+  the high effort at +0.132 ns with 139 (runs/r79_trials.rst).
 * The finish stage's trials of run 74 on one ECO database moved sign-off's
   setup from -0.012 ns to -0.085, -0.621, -1.343 and -0.018 ns and the slew
   misses from 13 pins to 70, 27, 11 and 13, with no change that was better in

@@ -2294,8 +2294,8 @@ leave at 0.05 ns (runs/r68_slew_classes.rst).
 
 The RTL at N = 4 is that of release 1.3 (commit 967774e) with the repairs
 of the faults found in it, the widened solve arithmetic, the solve's
-shorter pivot chain and the filter's window reads at the step boundary
-(sections 7.5, 9, 10, 12 and 13). The outline is frozen at 2,585.2 um square
+shorter pivot chain, the filter's window reads at the step boundary and the
+correlator's symbol register (sections 7.5, 9, 10, 12 and 13). The outline is frozen at 2,585.2 um square
 and placement runs at a target density of 0.60. The following table gives
 the state of each item, with the run or commit that measured it.
 
@@ -2308,45 +2308,49 @@ the state of each item, with the run or commit that measured it.
      - Record
    * - RTL at full size, N = 4
      - current
-     - 96,499 synthesized cells at high synthesis effort (run 77, commit
-       5494615)
+     - 95,544 synthesized cells at high synthesis effort (run 79, commit
+       a28f571)
    * - unit benches of every unit
      - pass
      - tests/unit; the solve bench at 2, 3, 4 and 6 lanes and the filter
        bench at N = 4, 6, 8 and 12 (commits b88f5d8 and c341b67)
    * - top-level bench, twelve runs at N = 4
      - pass
-     - 17 of 17 items in run 77; pair_cycles 6,351.5, times N = 25,406
+     - 17 of 17 items in run 79; pair_cycles 6,351.5, times N = 25,406
    * - top-level bench at N = 6, 8 and 12
      - pass
      - ``make bench-lanes`` at commit ce7dec0: solve latency to the first
        beat within 19,125/N at N = 6 and 8, and at N = 12 the figures of the
        RTL before the widened arithmetic (2,298, 1,384 and 761 cycles);
-       pair cycles 4,236.6 at N = 6 and 3,179.7 at N = 8
+       pair cycles 4,236.6 at N = 6 and 3,179.7 at N = 8, the same at
+       commit 1aa7de6
    * - coverage and mutants
      - pass
-     - commit 6e407d7: 99.5% of lines, 97.9% of branches, 27 of 30 mutants
-       and 16 of 20 in control logic caught (runs/m01_mutants.rst)
+     - commit 1aa7de6: 99.5% of lines, 97.9% of branches, 27 of 30 mutants
+       and 16 of 20 in control logic caught, as at commit 6e407d7
+       (runs/m01_mutants.rst)
    * - floorplan and outline
      - frozen
-     - 2,585.2 um square; utilization 55.8% at the start of placement in
-       run 77 against 55%
+     - 2,585.2 um square; utilization 55.5% at the start of placement in
+       run 79 against 55%
    * - whole sign-off run at N = 4
      - made, not signed off
-     - run 77 (commit 5494615): SIGNOFF FAIL, 27 checks passed; setup
-       -0.632 ns at ss over 156 ends, 81 pins over the slew limit at ss, 8
-       clock pins over 150 ps at tt, all listed in signoff/pending
-       (runs/r77_make_signoff.rst)
+     - run 79 (commit a28f571): SIGNOFF FAIL, 27 checks passed; 52
+       pins over the slew limit at ss and 2 at tt, listed in
+       signoff/pending; setup +0.178 ns at ss, hold +0.092 ns at ff, clock
+       pins 137.96 ps at tt; the slack and clocks items failed only on the
+       run's stale pending rows, removed at commit 3af76d7
+       (runs/r79_make_signoff.rst)
    * - acceptance report
      - fails
-     - run 77: insertion 3.693 to 4.332 ns at ss (section 16.5), skew
-       0.639 ns at ss and 0.285 ns at ff, utilization 55.8%; enable slack,
+     - run 79: insertion 3.662 to 4.307 ns at ss (section 16.5), skew
+       0.646 ns at ss and 0.280 ns at ff, utilization 55.5%; enable slack,
        direct enables and the gated share (98.7%) pass
    * - scan, four-state, views
      - pass
-     - run 77: eight chains of 2,404 cells shift in four and two states;
-       four-state simulation; views' LEF, SDC and Liberty checks, each
-       failing case failing
+     - run 79: two chains of 2,405 cells and six of 2,404 shift in four
+       and two states; four-state simulation; views' LEF, SDC and Liberty
+       checks, each failing case failing
    * - last signed-off release
      - release 1.3
      - run 73, commit 967774e, N = 6, whose RTL has the faults repaired

@@ -74,6 +74,14 @@ and what else ran on the machine.
        the ECO, finish, closure and final step 21.2 minutes; the units step
        runs the testbench at N = 6, 8 and 12 too
      - the sign-off and project checks of run 77
+   * - 3af76d7
+     - 77.9
+     - 23 of 24 passed; the equivalence proof's failing case found its
+       broken netlist equal, since the gate it broke was a hold buffer into
+       a scan data pin (mended at commit f75251d, whose failing case then
+       failed as it must on the same netlist)
+     - ``make signoff`` of run 79 (DRC and LVS) beside it; the ECO stage
+       took 39.8 minutes under that load
 
 2. Steps at commit 2135c0f
 --------------------------
@@ -197,6 +205,15 @@ following table gives its duration in each run where it was timed.
        the stages took synthesis through finish 32 minutes, closure 6, and 72
        from the final stage on (the whole sign-off run about 63); the clone's
        wall time was longer, with stops and closure trials beside it
+
+   * - 79
+     - a28f571
+     - 112.9
+     - one clone whose build began at the routed database of trial R1, with
+       the same stage inputs (runs/r79_make_signoff.rst); it ran the ECO
+       stage 21.8 minutes, finish 3.9, closure 7.2, final 0.6, and sign-off
+       with the project's checks about 76 (DRC 69), with continuous
+       integration beside it
 
 ``signoff run --release`` on run 71's clone took 33.4 minutes (release 1.2), and on run
 73's clone 36.2 minutes (release 1.3).

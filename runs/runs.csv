@@ -143,3 +143,9 @@ r75_make_signoff,3560359,final (whole signoff),-0.01169,-0.01169,0.0632,8118,0,1
 r77_closure_trial_b1,85a46e4+,final (sign-off slack and limits),-1.0345,not read,0.0808,not read,0,not read,not read
 r77_closure_trial_c5a,85a46e4+,final (sign-off slack and limits),-0.99517,not read,0.0792,not read,0,not read,not read
 r77_make_signoff,5494615,final (whole signoff),-0.63168,-17.98,0.08082,11387,0,1551290,55.8
+r79_trial_A,a6f53ec+default synthesis effort,route (sign-off extractor on the routed database),-0.105,-0.394,not read,14778,0,not read,55.81
+r79_trial_RD,1aa7de6+default synthesis effort,route (sign-off extractor on the routed database),-0.645,-7.402,not read,15134,0,not read,not read
+r79_trial_H,5494615 routes+fbfd4b2,closure (its own reading before routing),-0.285,not read,0.076,11387,not read,not read,55.8
+r79_trial_R0,1aa7de6,final (sign-off slack and limits),-0.55498,-4.843,not read,9718,0,not read,55.50
+r79_trial_R1c,a28f571,final (this session's sign-off extractor reading),0.177,0,not read,9718,0,not read,55.50
+r79_make_signoff,a28f571,final (whole signoff),0.17815,0,0.092674,9718,0,1558420,55.5
